@@ -47,6 +47,16 @@ for name, comb in rows.items():
         f"Info: \t        TRELLIS_COMB: {comb:5d}/  83640    0%\n"
         "Info: \t              DP16KD:     1/    208    0%\n"
         "Info: \t          MULT18X18D:     1/    156    0%\n")
+
+# adder whose carry output is read, and one whose carry output is not
+def ccu2c(carry):
+    return {"type": "CCU2C", "port_directions": {"A0": "input", "S0": "output", "COUT": "output"},
+            "connections": {"A0": [2], "S0": [3], "COUT": [carry]}}
+reader = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+          "connections": {"A": [4], "Z": [5]}}
+netlist = {"modules": {"top": {"ports": {"s": {"direction": "output", "bits": [3]}},
+                               "cells": {"read": ccu2c(4), "unread": ccu2c(6), "lut": reader}}}}
+json.dump(netlist, open(f"{base}/carry.json", "w"))
 PYTHON
 
 expect() {
@@ -72,6 +82,12 @@ expect fail "crossing too long"           python3 scripts/check_crossings.py $ca
 expect fail "crossing, missing report"    python3 scripts/check_crossings.py $cases/none
 expect fail "fit, over the device"        python3 scripts/check_fit.py $cases/pack_over.log
 expect pass "fit, within the device"      python3 scripts/check_fit.py $cases/pack_fits.log
+expect fail "carry trim, no such module"  python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json other
+expect pass "carry trim, one of two"      python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json top
+expect pass "carry trim, read one kept"   python3 -c "
+import json, sys
+cells = json.load(open('$cases/trim.json'))['modules']['top']['cells']
+sys.exit(cells['read']['connections']['COUT'] != [4] or cells['unread']['connections']['COUT'] != ['x'])"
 
-echo "timing checks: $((11 - failures)) passed, $failures failed"
+echo "timing checks: $((14 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

@@ -52,12 +52,16 @@ done
 
 cat > "$OUT/synth.ys" <<EOF
 read_slang ${PARAMS[*]} ${SOURCES[*]} --top $TOP
-synth_ecp5 -nowidelut -top $TOP -json $OUT/$TOP.json
+synth_ecp5 -nowidelut -top $TOP -json $OUT/${TOP}_yosys.json
 tee -o $OUT/synth_stat.txt stat
 EOF
 
 if ! yosys -q -l "$OUT/synth.log" "$OUT/synth.ys" > /dev/null; then
   echo "ooc.sh: synthesis failed, see $OUT/synth.log" >&2
+  exit 2
+fi
+
+if ! python3 "$ROOT/scripts/trim_carry.py" "$OUT/${TOP}_yosys.json" "$OUT/$TOP.json" "$TOP"; then
   exit 2
 fi
 
