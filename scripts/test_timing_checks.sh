@@ -48,14 +48,22 @@ for name, comb in rows.items():
         "Info: \t              DP16KD:     1/    208    0%\n"
         "Info: \t          MULT18X18D:     1/    156    0%\n")
 
-# adder whose carry output is read, and one whose carry output is not
-def ccu2c(carry):
-    return {"type": "CCU2C", "port_directions": {"A0": "input", "S0": "output", "COUT": "output"},
-            "connections": {"A0": [2], "S0": [3], "COUT": [carry]}}
-reader = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
-          "connections": {"A": [4], "Z": [5]}}
-netlist = {"modules": {"top": {"ports": {"s": {"direction": "output", "bits": [3]}},
-                               "cells": {"read": ccu2c(4), "unread": ccu2c(6), "lut": reader}}}}
+# adder whose carry output and upper half are read, and one whose are not
+def ccu2c(carry_in, carry, upper):
+    ports = ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"]
+    cell = {"type": "CCU2C", "parameters": {"INIT0": "1001011010101010", "INIT1": "1001011010101010",
+                                            "INJECT1_0": "NO", "INJECT1_1": "NO"},
+            "port_directions": dict({port: "input" for port in ports},
+                                    S0="output", S1="output", COUT="output"),
+            "connections": {"A0": [2], "B0": [9], "C0": ["0"], "D0": ["1"], "A1": [10], "B1": [11],
+                            "C1": ["0"], "D1": ["1"], "CIN": [carry_in], "S0": [3], "S1": [upper],
+                            "COUT": [carry]}}
+    return cell
+reader = {"type": "LUT4", "port_directions": {"A": "input", "B": "input", "Z": "output"},
+          "connections": {"A": [4], "B": [7], "Z": [5]}}
+netlist = {"modules": {"top": {"ports": {"s": {"direction": "output", "bits": [3, 5]}},
+                               "cells": {"read": ccu2c("0", 4, 7), "unread": ccu2c("1", 6, 8),
+                                         "lut": reader}}}}
 json.dump(netlist, open(f"{base}/carry.json", "w"))
 PYTHON
 
@@ -84,10 +92,14 @@ expect fail "fit, over the device"        python3 scripts/check_fit.py $cases/pa
 expect pass "fit, within the device"      python3 scripts/check_fit.py $cases/pack_fits.log
 expect fail "carry trim, no such module"  python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json other
 expect pass "carry trim, one of two"      python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json top
-expect pass "carry trim, read one kept"   python3 -c "
+expect pass "carry trim, unread one moved" python3 -c "
 import json, sys
 cells = json.load(open('$cases/trim.json'))['modules']['top']['cells']
-sys.exit(cells['read']['connections']['COUT'] != [4] or cells['unread']['connections']['COUT'] != ['x'])"
+read, unread = cells['read']['connections'], cells['unread']['connections']
+kept = read['COUT'] == [4] and read['CIN'] == ['0'] and read['S0'] == [3]
+moved = unread['COUT'] == ['x'] and unread['CIN'] == ['x'] and unread['S1'] == [3] \\
+    and unread['A1'] == [2] and cells['unread']['parameters']['INIT0'] == '0' * 15 + '1'
+sys.exit(not (kept and moved))"
 
 echo "timing checks: $((14 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]
