@@ -55,7 +55,10 @@ module sf_register_port
   output logic [2:0]                                    link_count_select,
   input  logic [31:0]                                   link_count [NUM_LINKS],
   input  logic [31:0]                                   store_late [NUM_STATIONS],
+  // LATE holds the late writes already
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                                   store_late_write [NUM_STATIONS],
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]                                   store_early [NUM_STATIONS],
   input  logic [31:0]                                   store_overflow [NUM_STATIONS],
   input  logic [NUM_STATIONS-1:0][NUM_THREADS-1:0]      result_valid,
@@ -109,7 +112,6 @@ module sf_register_port
   logic is_clear, is_config, is_phase, is_snapshot_register, is_control, is_snapshot_read;
   logic is_link_counter, is_misc_counter, is_tubemap, is_rt, is_z, is_inverse, is_chi2;
   logic is_road, is_root;
-  logic [5:0] misc_index;
   logic [4:0] chi2_index;
 
   always_ff @(posedge clk) begin
@@ -126,7 +128,6 @@ module sf_register_port
     is_misc_counter      <= address[23:8] == 16'h0001 && address[7:0] >= 8'h70 &&
                             address[7:0] <= 8'h91 &&
                             (address[7:0] >= 8'h84 || address[1:0] != 2'd3);
-    misc_index           <= 6'(address[7:0] - 8'h70);
     is_tubemap           <= address[23:13] == 11'h008 && int'(address[12:9]) < NUM_LINKS;
     is_rt                <= address[23:13] == 11'h010 && int'(address[12:11]) < NUM_STATIONS;
     is_z                 <= address[23:5] == 19'h01800 && int'(address[4:0]) < NUM_STATIONS * 8;
@@ -158,29 +159,26 @@ module sf_register_port
         refused_count <= refused_count + 32'd1;
       for (int s = 0; s < NUM_STATIONS; s++) begin
         logic [NUM_THREADS-1:0] station_valid;
-        logic [31:0]            window_sum, road_sum;
+        logic [9:0]             window_sum;
+        logic [7:0]             road_sum;
         station_valid = result_valid[s];
         window_sum    = '0;
         road_sum      = '0;
         for (int t = 0; t < NUM_THREADS; t++)
           if (station_valid[t]) begin
-            window_sum = window_sum + 32'(window_drop[s][t]);
-            road_sum   = road_sum + 32'(road_drop[s][t]);
+            window_sum = window_sum + 10'(window_drop[s][t]);
+            road_sum   = road_sum + 8'(road_drop[s][t]);
           end
-        window_overflow[s] <= window_overflow[s] + window_sum;
-        road_overflow[s]   <= road_overflow[s] + road_sum;
+        window_overflow[s] <= window_overflow[s] + 32'(window_sum);
+        road_overflow[s]   <= road_overflow[s] + 32'(road_sum);
       end
     end
   end
 
   // The store counters have no clear input, so a clear records their values
-  // and a read returns the difference.
-  logic [31:0] late_sum [NUM_STATIONS];
+  // and a read returns the difference. A store's late count already holds
+  // its late writes, so LATE is that count alone.
   logic [31:0] late_base [NUM_STATIONS], early_base [NUM_STATIONS], overflow_base [NUM_STATIONS];
-
-  always_comb
-    for (int s = 0; s < NUM_STATIONS; s++)
-      late_sum[s] = store_late[s] + store_late_write[s];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_STATIONS; s++) begin
@@ -189,7 +187,7 @@ module sf_register_port
         early_base[s]    <= '0;
         overflow_base[s] <= '0;
       end else if (counter_clear) begin
-        late_base[s]     <= late_sum[s];
+        late_base[s]     <= store_late[s];
         early_base[s]    <= store_early[s];
         overflow_base[s] <= store_overflow[s];
       end
@@ -206,7 +204,7 @@ module sf_register_port
       misc_base[i]  = '0;
     end
     for (int s = 0; s < NUM_STATIONS; s++) begin
-      misc_value[s]       = late_sum[s];
+      misc_value[s]       = store_late[s];
       misc_base[s]        = late_base[s];
       misc_value[4 + s]   = store_early[s];
       misc_base[4 + s]    = early_base[s];
@@ -240,19 +238,48 @@ module sf_register_port
 
   assign link_index = address[3:0];
 
-  // one station of each table first, a single variable index for Icarus
-  logic [7:0][11:0] z_station;
-  logic [8:0][23:0] cut_station;
-
-  assign z_station   = zq[address[4:3]];
-  assign cut_station = chi2_cut[address[5:4]];
+  // One-hot selects are registered with the decode, so every pick is an
+  // AND-OR of its sources in place of a binary multiplexer tree.
+  logic [33:0]             misc_select;
+  logic [NUM_LINKS-1:0]    link_select;
+  logic [NUM_STATIONS*8-1:0] z_select;
+  logic [NUM_STATIONS*9-1:0] cut_select;
 
   always_ff @(posedge clk) begin
-    misc_pick  <= misc_value[misc_index];
-    base_pick  <= misc_base[misc_index];
-    link_pick  <= int'(link_index) < NUM_LINKS && link_count_select != 3'd6 ?
-                  link_count[link_index] : '0;
-    table_pick <= is_z ? 32'(z_station[address[2:0]]) : 32'(cut_station[address[3:0]]);
+    for (int i = 0; i < 34; i++)
+      misc_select[i] <= address[7:0] == 8'(8'h70 + i);
+    for (int l = 0; l < NUM_LINKS; l++)
+      link_select[l] <= link_index == 4'(l);
+    for (int i = 0; i < NUM_STATIONS * 8; i++)
+      z_select[i] <= address[23:5] == 19'h01800 && address[4:0] == 5'(i);
+    for (int s = 0; s < NUM_STATIONS; s++)
+      for (int h = 0; h < 9; h++)
+        cut_select[9 * s + h] <= address[23:6] == 18'h00C80 && address[5:4] == 2'(s) &&
+                                 address[3:0] == 4'(h);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] misc_or, base_or, link_or, table_or;
+    misc_or  = '0;
+    base_or  = '0;
+    link_or  = '0;
+    table_or = '0;
+    for (int i = 0; i < 34; i++) begin
+      misc_or = misc_or | (misc_select[i] ? misc_value[i] : '0);
+      base_or = base_or | (misc_select[i] ? misc_base[i] : '0);
+    end
+    for (int l = 0; l < NUM_LINKS; l++)
+      link_or = link_or | (link_select[l] ? link_count[l] : '0);
+    for (int s = 0; s < NUM_STATIONS; s++) begin
+      for (int i = 0; i < 8; i++)
+        table_or = table_or | (z_select[8 * s + i] ? 32'(zq[s][i]) : '0);
+      for (int h = 0; h < 9; h++)
+        table_or = table_or | (cut_select[9 * s + h] ? 32'(chi2_cut[s][h]) : '0);
+    end
+    misc_pick  <= misc_or;
+    base_pick  <= base_or;
+    link_pick  <= link_count_select != 3'd6 ? link_or : '0;
+    table_pick <= table_or;
     case (low)
       8'h31:   register_pick <= 32'(sector_phase);
       8'h33:   register_pick <= 32'(output_phase);

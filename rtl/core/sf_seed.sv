@@ -82,13 +82,9 @@ module sf_seed
 
   typedef struct packed {
     logic [11:0] window;
-    logic [11:0] start;
-  } pending_t;
-
-  typedef struct packed {
-    logic [11:0]                      window;
-    station_seed_t [NUM_STATIONS-1:0] station;
-  } seed_entry_t;
+    logic [7:0]  region;
+    logic [5:0]  curv;
+  } launch_t;
 
   typedef struct packed {
     logic        idle;
@@ -190,7 +186,8 @@ module sf_seed
   logic        crc_good, word_good;
   logic        frame_wanted, eligible;
   logic [7:0]  expected_tag, answer_tag;
-  logic [11:0] output_crossing, start_crossing;
+  logic [11:0] output_crossing;
+  logic [4:0]  start_crossing;
 
   assign capture         = bx_count - 12'(CAPTURE_C);
   assign capture_latency = latency_history[CAPTURE_C-1];
@@ -209,7 +206,7 @@ module sf_seed
     answer_tag      = (word_good && (word_type == TYPE_CANDIDATE || word_type == TYPE_RESERVED))
                       ? word_tag : expected_tag;
     output_crossing = capture + 12'(capture_latency);
-    start_crossing  = output_crossing - 12'(START_OFFSET);
+    start_crossing  = 5'(output_crossing - 12'(START_OFFSET));
   end
 
   assign expected = expected_tag;
@@ -243,12 +240,59 @@ module sf_seed
   end
 
   // ==========================================================================
-  // Seed, R to R + 2
+  // Launch line, by start crossing
   // ==========================================================================
-  // phase 0 of R: road read
+  // An eligible candidate waits in the launch line and enters the seed
+  // pipeline in phase 0 of S - 2, straight from the arrival when S = R + 2.
+  // The line holds only the region, curvature and window, and the seed is
+  // complete in phase 0 of S.
+  (* no_rw_check *)
+  (* ram_style = "block" *)
+  launch_t     launch_line [32];
+  launch_t     line_read;
+  launch_t     arriving;
+  launch_t     launched;
+  logic [31:0] launch_pending;
+  logic [4:0]  launch_crossing;
+  logic        queued, from_arrival, from_line;
+
+  always_comb begin
+    arriving        = '{capture - 12'(window_offset), sector_word[21:14], sector_word[13:8]};
+    launch_crossing = 5'(bx_count + 12'd2);
+    queued          = arrival && eligible && capture_latency != 6'(START_OFFSET + CAPTURE_C + 2);
+    from_arrival    = arrival && eligible && capture_latency == 6'(START_OFFSET + CAPTURE_C + 2);
+    from_line       = launch_pending[launch_crossing];
+    launched        = from_arrival ? arriving : line_read;
+  end
+
+  // written in phase 0 and read in phase 1, so a write and a read never meet
+  always_ff @(posedge clk) begin
+    if (phase0 && arrival && eligible)
+      launch_line[start_crossing] <= arriving;
+    if (phase1)
+      line_read <= launch_line[5'(bx_count + 12'd3)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      launch_pending <= '0;
+    end else if (phase0) begin
+      if (from_line)
+        launch_pending[launch_crossing] <= 1'b0;
+      if (queued)
+        launch_pending[start_crossing] <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Seed, S - 2 to S
+  // ==========================================================================
+  // phase 0 of S - 2: road read
   logic [NUM_STATIONS*60-1:0] road_data;
 
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_road
+    // host writes come only in the configure state, when no read is used
+    (* no_rw_check *)
     logic [59:0] road_table [256];
     logic [59:0] road_read;
     logic        road_write;
@@ -262,41 +306,40 @@ module sf_seed
         road_table[table_address[7:0]][31:0] <= table_data[31:0];
       if (road_write && !table_skip[1])
         road_table[table_address[7:0]][59:32] <= table_data[59:32];
-      road_read <= road_table[sector_word[21:14]];
+      road_read <= road_table[launched.region];
     end
 
     assign road_data[s*60 +: 60] = road_read;
   end
 
-  logic        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
-  pending_t    stage1, stage2, stage3, stage4;
+  logic        stage1_valid, stage2_valid, stage3_valid;
+  logic [11:0] stage1_window, stage2_window, stage3_window;
   logic [5:0]  stage1_curv, stage2_curv;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_valid <= 1'b0;
     end else if (phase0) begin
-      stage1_valid  <= arrival && eligible;
-      stage1.window <= capture - 12'(window_offset);
-      stage1.start  <= start_crossing;
-      stage1_curv   <= sector_word[13:8];
+      stage1_valid  <= from_arrival || from_line;
+      stage1_window <= launched.window;
+      stage1_curv   <= launched.curv;
     end
   end
 
-  // phase 1 of R: road entry registered
+  // phase 1 of S - 2: road entry registered
   road_t [NUM_STATIONS-1:0] road_q;
 
   always_ff @(posedge clk) begin
     if (phase1) begin
       for (int s = 0; s < NUM_STATIONS; s++)
         road_q[s] <= road_data[s*60 +: 60];
-      stage2_valid <= stage1_valid && !reset;
-      stage2       <= stage1;
-      stage2_curv  <= stage1_curv;
+      stage2_valid  <= stage1_valid && !reset;
+      stage2_window <= stage1_window;
+      stage2_curv   <= stage1_curv;
     end
   end
 
-  // phase 0 of R + 1: products
+  // phase 0 of S - 1: products
   logic signed [19:0] pos0_q   [NUM_STATIONS];
   logic signed [15:0] slope0_q [NUM_STATIONS];
   logic signed [17:0] dpos_product   [NUM_STATIONS];
@@ -310,12 +353,12 @@ module sf_seed
         pos0_q[s]         <= road_q[s].pos0;
         slope0_q[s]       <= road_q[s].slope0;
       end
-      stage3_valid <= stage2_valid && !reset;
-      stage3       <= stage2;
+      stage3_valid  <= stage2_valid && !reset;
+      stage3_window <= stage2_window;
     end
   end
 
-  // phase 1 of R + 1: sums, saturation and root addresses
+  // phase 1 of S - 1: sums, saturation and roots, held through S
   logic signed [19:0] b0     [NUM_STATIONS];
   logic signed [15:0] m      [NUM_STATIONS];
   logic signed [19:0] b0_next [NUM_STATIONS];
@@ -333,8 +376,6 @@ module sf_seed
         b0[s] <= b0_next[s];
         m[s]  <= m_next[s];
       end
-      stage4_valid <= stage3_valid && !reset;
-      stage4       <= stage3;
     end
   end
 
@@ -345,6 +386,7 @@ module sf_seed
   assign root_write = table_write && configure && table_select == 2'd3;
 
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_root
+    (* no_rw_check *)
     logic [15:0] root_table [1024];
     logic [15:0] root_q;
 
@@ -353,37 +395,21 @@ module sf_seed
     always_ff @(posedge clk) begin
       if (root_write)
         root_table[table_address] <= table_data[15:0];
-      root_q <= root_table[m_next[s][15:6]];
+      if (phase1)
+        root_q <= root_table[m_next[s][15:6]];
     end
 
     assign root_read[s] = root_q;
   end
 
-  // phase 0 of R + 2: seed complete, into the start line by start crossing
-  seed_entry_t seed_new;
-  seed_entry_t start_line [32];
-  logic [31:0] start_pending;
-
-  always_comb begin
-    station_seed_t [NUM_STATIONS-1:0] stations;
+  always_comb
     for (int s = 0; s < NUM_STATIONS; s++)
-      stations[s] = {b0[s], m[s], root_read[s]};
-    seed_new.window  = stage4.window;
-    seed_new.station = stations;
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase0 && stage4_valid)
-      start_line[stage4.start[4:0]] <= seed_new;
-  end
+      seed[s] = {b0[s], m[s], root_read[s]};
 
   // ==========================================================================
   // Thread allocation, decided in S - 1, started in phase 0 of S
   // ==========================================================================
-  logic [11:0]            next_crossing;
-  logic                   bypass, root_bypass, candidate_ready;
-  seed_entry_t            candidate_seed, bypass_seed;
-  station_seed_t [NUM_STATIONS-1:0] seed_held;
+  logic                   candidate_ready;
   logic [4:0]             busy_left [NUM_THREADS];
   logic [NUM_THREADS-1:0] idle_next;
   logic [NUM_THREADS-1:0] start_planned;
@@ -391,30 +417,7 @@ module sf_seed
   logic                   loaded, loaded_next, resync_seen, offset_stable;
   logic                   decided_eligible, decided_stable, decided_idle;
 
-  // At L = 40 the seed is not finished before S. Its window, position and
-  // slope are taken from the sums in S - 1, and its roots come straight from
-  // the root tables in phase 0 of S, when the finders take the seed.
-  always_comb begin
-    station_seed_t [NUM_STATIONS-1:0] stations;
-    for (int s = 0; s < NUM_STATIONS; s++)
-      stations[s] = {b0_next[s], m_next[s], 16'd0};
-    bypass_seed.window  = stage3.window;
-    bypass_seed.station = stations;
-  end
-
-  assign next_crossing   = bx_count + 12'd1;
-  assign bypass          = stage3_valid && stage3.start == next_crossing;
-  assign candidate_ready = bypass || start_pending[next_crossing[4:0]];
-  assign candidate_seed  = bypass ? bypass_seed : start_line[next_crossing[4:0]];
-
-  always_comb
-    for (int s = 0; s < NUM_STATIONS; s++) begin
-      station_seed_t held;
-      held = seed_held[s];
-      if (root_bypass)
-        held.root = root_read[s];
-      seed[s] = held;
-    end
+  assign candidate_ready = stage3_valid;
 
   always_comb begin
     for (int t = 0; t < NUM_THREADS; t++)
@@ -449,24 +452,11 @@ module sf_seed
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_pending <= '0;
-    end else begin
-      if (phase0 && stage4_valid && stage4.start != bx_count)
-        start_pending[stage4.start[4:0]] <= 1'b1;
-      if (phase1)
-        start_pending[next_crossing[4:0]] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
       start_planned    <= '0;
       decided_eligible <= 1'b0;
       decided_stable   <= 1'b0;
       decided_idle     <= 1'b0;
       seed_window      <= '0;
-      seed_held        <= '0;
-      root_bypass      <= 1'b0;
     end else if (phase1) begin
       start_planned <= '0;
       if (candidate_ready && offset_stable) begin
@@ -477,9 +467,7 @@ module sf_seed
       decided_eligible <= candidate_ready;
       decided_stable   <= offset_stable;
       decided_idle     <= |idle_next;
-      seed_window      <= candidate_seed.window;
-      seed_held        <= candidate_seed.station;
-      root_bypass      <= bypass;
+      seed_window      <= stage3_window;
     end else begin
       start_planned <= '0;
     end

@@ -29,10 +29,13 @@ uint64_t pack_hit(const sf::DecodedHit& hit) { return hit.pack(); }
 struct Result {
   uint64_t slots = 0, entries = 0, mismatches = 0, missing_starts = 0;
   bool counters_ok = false;
-  uint64_t overflow = 0, late = 0, early = 0, late_at_write = 0;
+  uint64_t overflow = 0, late = 0, early = 0, late_at_write = 0, queue_overflow = 0;
 };
 
-Result run(int close, int crossings, unsigned seed, double rate) {
+// spacing is the least number of cycles between two hits of a link, and
+// reset_cycle a cycle at which a core reset of 3 cycles starts (-1 none)
+Result run(int close, int crossings, unsigned seed, double rate, int spacing = 8,
+           int64_t reset_cycle = -1) {
   VerilatedContext context;
   Vsf_store store(&context);
   sf::StationStore model(close);
@@ -81,6 +84,17 @@ Result run(int close, int crossings, unsigned seed, double rate) {
     store.bx_count = bx % 4096;
     store.bx_phase = phase;
 
+    // reset in mid-traffic, the model starts again and the slot in flight
+    // is not compared
+    bool in_reset = reset_cycle >= 0 && cycle >= reset_cycle && cycle < reset_cycle + 3;
+    store.reset = in_reset;
+    if (in_reset && cycle == reset_cycle) {
+      model = sf::StationStore(close);
+      expected.clear();
+      seen.clear();
+      seen_slot = -1;
+    }
+
     // model: close at the start of the crossing, then the cycle
     if (phase == 0) {
       std::vector<uint64_t> hits;
@@ -97,7 +111,8 @@ Result run(int close, int crossings, unsigned seed, double rate) {
     if (unit(random) < 0.02) burst_slot = -1;
     uint8_t valid = 0;
     for (int k = 0; k < 4; ++k) {
-      if (cycle - last_hit[k] < 8 || unit(random) > rate || cycle >= quiet_from) continue;
+      if (cycle - last_hit[k] < spacing || unit(random) > rate || cycle >= quiet_from || in_reset)
+        continue;
       last_hit[k] = cycle;
       sf::DecodedHit& hit = hits[k];
       hit.chamber = k;
@@ -137,6 +152,7 @@ Result run(int close, int crossings, unsigned seed, double rate) {
   result.late = model.late;
   result.early = model.early;
   result.late_at_write = model.late_at_write;
+  result.queue_overflow = model.queue_overflow;
   result.counters_ok = store.count_overflow == model.overflow && store.count_late == model.late &&
                        store.count_early == model.early &&
                        store.count_late_at_write == model.late_at_write &&
@@ -172,6 +188,28 @@ int main(int argc, char** argv) {
                   static_cast<unsigned long long>(result.overflow),
                   static_cast<unsigned long long>(result.late_at_write));
     check(name, result.counters_ok && result.late > 0 && result.early > 0 && result.overflow > 0);
+  }
+
+  // every link up to one hit a cycle, so the queues fill and overflow, with
+  // a reset in mid-traffic that must empty every slot
+  for (int close : {32, 54}) {
+    Result result = run(close, 20000, 101u + close, 0.3, 1, 2 * 9001 + 1);
+    char name[200];
+    std::snprintf(name, sizeof name,
+                  "CLOSE %d, dense, reset at crossing 9001: %llu slots, %llu entries as the model", close,
+                  static_cast<unsigned long long>(result.slots),
+                  static_cast<unsigned long long>(result.entries));
+    check(name, result.mismatches == 0 && result.slots >= 19980 && result.entries > 1000);
+    std::snprintf(name, sizeof name, "CLOSE %d, dense: every slot start in its crossing", close);
+    check(name, result.missing_starts == 0);
+    std::snprintf(name, sizeof name,
+                  "CLOSE %d, dense: counters as the model after the reset (queue overflow %llu, "
+                  "overflow %llu, late at write %llu)",
+                  close, static_cast<unsigned long long>(result.queue_overflow),
+                  static_cast<unsigned long long>(result.overflow),
+                  static_cast<unsigned long long>(result.late_at_write));
+    check(name, result.counters_ok && result.queue_overflow > 0 && result.overflow > 0 &&
+                    result.late_at_write > 0);
   }
 
   std::printf("%d passed, %d failed\n", passed, failed);

@@ -93,3 +93,41 @@ Info: Promoted 'out_eclk' to bank 2 ECLK0.
 ## 6. Not Checked
 
 The transfers between core_clk, out_sclk and the 120 MHz reference at 270 degrees (crossing marker samplers and the four-slot frame store) are asynchronous to nextpnr and are not timed here. Their windows are set by the design. In the unit simulation a slot is read 23 to 30 ns after it is written and at least 70 ns before it is written again, and each cycle of marker delay moves the read 8.3 ns later. The routed delays of these paths belong to the crossing check of the whole device. The serializer timing into the I/O cells was not checked out of context.
+
+## 7. Area of the Seed Manager and Register Port
+
+Both units were cut in area with every register, counter, latency and start kept. Each step was measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` out of context, and the final versions were timed with `flow/ooc/ooc.sh` at 107 MHz on seeds 1, 2 and 3.
+
+Most of the seed manager's logic sat in the start line, 32 seeds of 168 bits in LUT RAM (84 DPR16X4), read through a 32-way and a bypass multiplexer. A candidate now waits in a launch line of 26 bits (window, region and curvature) in one block RAM and enters the seed pipeline in phase 0 of S - 2, straight from the arrival when S = R + 2 (L = 41). The road is read at the launch, the sums are registered in phase 1 of S - 1 and the roots are read in the same cycle, so the seed registers hold the seed through S. The start line, its bypass and the root bypass are gone. The line is written in phase 0 and read in phase 1, so a write and a read never meet. The road and root tables carry `no_rw_check`, which removed the bypass yosys built to keep old data when a host write meets a read. A host write comes only in the configure state, when no read is used.
+
+The road table is now read at S - 2 instead of R + 0. A table is written only in the configure state, and a started candidate was captured while running, more than L crossings before the configure state can begin, so no started seed can see a table change. The unit test checks the seed of every start against the model in its six scenarios (260,944 checks, L = 41, 47 and 60).
+
+The steps are listed below.
+
+| Step | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| Previous seed manager | 3,127 | 1,407 | 120 | 9 |
+| Tables with `no_rw_check` | 2,770 | 1,261 | 120 | 9 |
+| Launch line in LUT RAM, seed computed from S - 2 | 1,965 | 1,069 | 50 | 9 |
+| Launch line in block RAM | 1,861 | 1,043 | 36 | 10 |
+
+The register port read every counter, link counter and constant table through binary multiplexer trees of about one LUT4 per source bit. The selects are now registered one-hot with the decode, and each pick is an AND-OR of its sources. The read of `LATE` returned the store's late count plus its late writes, which that count already holds, so any late write was counted twice against the model. It now returns the late count alone, and the three 32-bit adders of the sum are gone. No test read `LATE` with a late write in the window, so the fault had no failing check.
+
+| Step | TRELLIS_COMB | TRELLIS_FF | CCU2C |
+|---|---|---|---|
+| Previous register port | 3,393 | 842 | 277 |
+| `LATE` without the second count, one-hot AND-OR picks | 3,139 | 927 | 225 |
+| Table selects including the address page | 3,033 | 927 | 225 |
+
+The out-of-context timing of the final versions is given below.
+
+| Unit | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| sf_seed, previous | 3,083 | 137.02 | 137.12 | not run |
+| sf_seed | 1,861 | 133.23 | 140.13 | 125.96 |
+| sf_register_port, previous | 3,393 | 182.85 | 181.00 | 185.01 |
+| sf_register_port | 3,033 | 193.95 | 182.68 | 186.92 |
+
+The register port stays 11% below its previous size, short of a quarter. About 2,500 source bits reach its read multiplexers (28 counters, 9 clear bases, 12 link counters and 936 bits of constant tables), and an AND-OR costs about two thirds of a LUT4 per source bit. The six finder overflow counters with their four-way sums take about 560 TRELLIS_COMB. A larger cut needs the sources to present one value at a time through a select, as the link counters do, which changes the ports of the seed manager, the stores and the snapshot unit. The launch path from the sector word through the CRC into the road table address is timed here only from the unit's input port. In the whole design it starts at the LUT RAM read of the sector FIFO.
+
+The configuration unit packs at 635 TRELLIS_COMB with the register-file copy (`USE_COPY = 1`, 429 without) and was not changed. Section 3 of the specification still describes the seed computed from A + 4 to A + 6, which is now the order inside the seed manager only for L = 41. The register port's `LATE` correction has no check of its own, and no post-synthesis simulation of the three units was run.

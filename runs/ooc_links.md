@@ -43,6 +43,46 @@ The four banks now map to DP16KD with no attribute. A bank alone, 128 x 36 with 
 
 The unit test compares every broadcast and counter with the model's station store at CLOSE 8, 32 and 54 over 20,000 crossings each. It compares 19,998 slots where the old store gave 20,000, because the broadcasts start later after reset. The first broadcast now carries the slot that closes in crossing 1, and the slots before it lie before the reset and hold no hits.
 
+The store was then cut to 1,252 TRELLIS_COMB, packed out of context, with every rule, counter and broadcast cycle kept. The board holds three stores. The changes are listed below.
+
+- A slot's count is a valid flag in a flop and the index of its last entry in LUT RAM, read at the written slot and at the closing slot. The 256 count flops, the three 64-way one-hot decodes and the AND-OR trees are gone. The flags stay in flops because a core reset must empty every slot at once. A version with the flags in LUT RAM as well passed the previous unit test and failed the new reset check.
+- A link's queue is a ring of two places, loaded straight from the input. The front needs no bypass of the input register, and the chosen hit is one AND-OR over the eight places.
+- The late test of a waiting hit is made once, on the chosen hit. The crossings waited are registered in stage 1 and compared with the close delay of that cycle in stage 2.
+- The bank read register is declared inside each bank, so yosys merges it into the block RAM, and the banks carry `no_rw_check`. Without them yosys kept the old data of a read that meets a write of its address, with 147 LUT4 and 140 flops of bypass. The only such meeting is the patched write above, whose read is replaced anyway.
+- The late counter adds one registered 3-bit sum of the input and write events.
+
+The unit test gained two runs at CLOSE 32 and 54 in which every link may present a hit in every cycle, so the queues fill and overflow, with a core reset at crossing 9001 after which the model starts again. They pass on the previous RTL and on the new one. On a copy of the new RTL without the reset of the valid flags they fail, with slots broadcast after the reset that the model holds empty.
+
+```
+  slot close crossing 9004: 2 entries, model 0
+  counters rtl/model: stored 14998/14999 late 3271/3271 early 773/773 overflow 4526/4525
+FAIL: CLOSE 32, dense, reset at crossing 9001: 19994 slots, 27041 entries as the model
+```
+
+The steps were measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only`, and are listed below.
+
+| Step | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| Previous store | 2,155 | 1,432 | 0 | 4 |
+| Counts as valid flags and LUT RAM index | 1,464 | 918 | 8 | 4 |
+| Queues as rings, AND-OR choice | 1,388 | 922 | 8 | 4 |
+| Valid flags read through one-hot selects (dropped) | 1,419 | 986 | 8 | 4 |
+| Patched write through a second bank port (dropped) | 1,300 | 780 | 8 | 4 |
+| Bank read register in the bank, `no_rw_check` | 1,235 | 780 | 8 | 4 |
+| Crossings waited registered in stage 1 | 1,252 | 774 | 8 | 4 |
+
+The second port was dropped because yosys merged the two write ports of each bank into one and rebuilt the write-through in logic, which left the design no smaller than the last step. The out-of-context runs at 107 MHz (`flow/ooc/ooc.sh`, seeds 1, 2 and 3) are listed below. With the whole late test in stage 2, seed 1 missed the target on the path from the stage 2 input register through the two carry chains of the test into the patch select. Registering the crossings waited moved one chain into stage 1. The critical path now runs from the slot index through the LUT RAM count and the overflow test into the bank write address (2.22 ns logic, 5.91 to 6.29 ns routing).
+
+| Version | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| Previous store | 2,163 | 108.74 | 111.12 | 110.96 |
+| Late test in stage 2 | 1,235 | 106.66 | 117.80 | 119.39 |
+| Crossings waited registered in stage 1 | 1,252 | 117.51 | 120.89 | 122.97 |
+
+Removing one block at a time from the 1,464 version put about 300 TRELLIS_COMB in the valid flags, 245 in the six 32-bit counters and 148 in the patch multiplexer.
+
+The sector receiver was not changed in this step.
+
 ## 4. Hit receiver and calibration
 
 The six 32-bit counters alone took 96 CCU2C. Removing one block at a time in synthesis, after the first of the changes below, gave about 270 LUT4 and 90 CCU2C for the in-lock eye tracking, 190 LUT4 for the frame cut with its 6-bit index, 90 LUT4 for the CRC and 80 LUT4 and 17 CCU2C for the counter block. The following changes keep every function and the 16-cycle delay to the store input:
