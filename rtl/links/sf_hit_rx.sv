@@ -53,6 +53,33 @@ module sf_hit_rx
   localparam int   STAY_WINDOWS   = 4;
 
   // ==========================================================================
+  // Arithmetic in LUTs
+  // ==========================================================================
+  // Short sums and compares are rippled through LUTs. A carry chain costs
+  // two carry cells at its ends, more than such an operation in LUTs, and
+  // a compare with a constant folds to a few LUTs.
+  function automatic logic [9:0] ripple_sum(input logic [9:0] a, input logic [9:0] b,
+                                            input logic carry_in);
+    logic [9:0] sum;
+    logic       carry;
+    carry = carry_in;
+    for (int i = 0; i < 10; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  // a < b, unsigned
+  function automatic logic ripple_below(input logic [9:0] a, input logic [9:0] b);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 10; i++)
+      carry = (a[i] & !b[i]) | (carry & (a[i] ^ !b[i]));
+    return !carry;
+  endfunction
+
+  // ==========================================================================
   // Input delay and deserializer
   // ==========================================================================
   logic       delay_loadn;
@@ -104,11 +131,26 @@ module sf_hit_rx
   logic [34:0] half_shifted;
   logic        slip_later;
   logic        slip_earlier;
+  logic        frame_due;
+  logic [5:0]  remaining_step;
 
   always_ff @(posedge clk) group_q <= group;
 
   assign window_bits = {history_bits, group_q[0], group_q[1], group_q[2], group_q[3]};
-  assign frame_end   = 2'(3'd4 - remaining[2:0]);
+  assign frame_end   = {remaining[1] ^ remaining[0], remaining[0]};
+  assign frame_due   = ripple_below(10'(remaining), 10'd5);
+
+  // 30 after a frame, else -4, one more for a later slip, one less for an earlier
+  always_comb
+    case ({frame_due, slip_later, slip_earlier})
+      3'b001:  remaining_step = 6'd59;
+      3'b010:  remaining_step = 6'd61;
+      3'b101:  remaining_step = 6'd29;
+      3'b110:  remaining_step = 6'd31;
+      3'b100,
+      3'b111:  remaining_step = 6'd30;
+      default: remaining_step = 6'd60;
+    endcase
 
   // two shift steps share their first level between neighbouring bits
   assign half_shifted = frame_end[1] ? window_bits[36:2] : window_bits[34:0];
@@ -121,14 +163,10 @@ module sf_hit_rx
       frame_bits   <= '0;
     end else begin
       history_bits <= window_bits[32:0];
-      frame_strobe <= 1'b0;
-      if (remaining <= 6'd4) begin
-        frame_strobe <= 1'b1;
-        frame_bits   <= frame_end[0] ? half_shifted[34:1] : half_shifted[33:0];
-        remaining    <= remaining + 6'd30 + {5'd0, slip_later} - {5'd0, slip_earlier};
-      end else begin
-        remaining    <= remaining - 6'd4 + {5'd0, slip_later} - {5'd0, slip_earlier};
-      end
+      frame_strobe <= frame_due;
+      remaining    <= 6'(ripple_sum(10'(remaining), 10'(remaining_step), 1'b0));
+      if (frame_due)
+        frame_bits <= frame_end[0] ? half_shifted[34:1] : half_shifted[33:0];
     end
   end
 
@@ -193,7 +231,7 @@ module sf_hit_rx
   assign control_type = decoded_payload[31:28];
   assign crc_match    = decoded_payload[15:0] == crc_running;
   assign is_training  = is_control && control_type == 4'd1 && crc_match;
-  assign frame_good   = header_valid && !(is_control && control_type > 4'd1)
+  assign frame_good   = header_valid && !(is_control && !ripple_below(10'(control_type), 10'd2))
                         && !(is_control && control_type == 4'd1 && !crc_match);
 
   // ==========================================================================
@@ -224,11 +262,11 @@ module sf_hit_rx
         delay_loadn <= 1'b0;
         tap         <= DELAY_DEFAULT[6:0];
       end else if (!move_phase && tap != goal) begin
-        delay_direction <= goal < tap;
+        delay_direction <= ripple_below(10'(goal), 10'(tap));
         move_phase      <= 1'b1;
       end else if (move_phase) begin
         delay_move <= 1'b1;
-        tap        <= delay_direction ? tap - 7'd1 : tap + 7'd1;
+        tap        <= 7'(ripple_sum(10'(tap), delay_direction ? 10'h3FF : 10'd1, 1'b0));
       end
     end
   end
@@ -292,7 +330,7 @@ module sf_hit_rx
   logic        probe_failed;
   logic        shifted;
   logic [2:0]  stay;
-  logic [6:0]  probe_offset;
+  logic        probing;
   logic [3:0]  dwell;
   logic        disturbed;
   logic [1:0]  flush;
@@ -304,102 +342,166 @@ module sf_hit_rx
   logic [31:0] hit_pending_word;
 
   // window budget in core cycles
-  logic signed [9:0] budget;
-  logic signed [9:0] reach_window;
-  logic signed [9:0] shift_limit_next;
-  logic signed [9:0] shift_limit;
+  logic [7:0] shift_limit;
   logic [6:0] spent;
-  logic signed [8:0] reach_width;
   logic [6:0] probe_reach;
   logic [6:0] walk_budget;
   logic       wrap_allowed;
   logic [8:0] wrap_span;
-  logic [6:0] wrap_goal;
   logic [6:0] wrap_clamped;
   logic       deliver;
+  logic [6:0] window_reach;
+  logic [6:0] width_reach;
+  logic [7:0] span_base;
 
-  // The budgets follow TRAIN_LEN and the eye width, both static while
-  // locked, so they are registered.
-  always_comb begin
-    budget       = $signed({2'b00, train_len, 1'b0}) - 10'sd40;
-    reach_window = (budget - 10'(DWELL_CYCLES)) >>> 2;
-    shift_limit_next = budget - 10'(2 * TRACK_STEP + 4);
-    reach_width  = $signed({2'b00, half_width}) - 9'(PROBE_GUARD);
-  end
+  // The budgets of a training window follow TRAIN_LEN alone, so they come
+  // from a table in block RAM. A window of 2 * TRAIN_LEN - 40 cycles
+  // gives a walk budget of half its last 4 cycles, a probe reach of a
+  // quarter of what its dwell leaves and a shift limit 20 cycles short of
+  // its end, held to -1 to 127. The wrap span, one bit less the half
+  // width plus the probe reach, starts from one bit plus the reach.
+  function automatic logic [29:0] budget_entry(input int length);
+    int         window;
+    int         limit;
+    logic [6:0] walk;
+    logic [5:0] reach;
+    window = 2 * length - 40;
+    walk   = window <= 4 ? 7'd0 : 7'((window - 4) / 2);
+    reach  = window < DWELL_CYCLES ? 6'd0 : 6'((window - DWELL_CYCLES) / 4);
+    limit  = window - (2 * TRACK_STEP + 4);
+    limit  = limit < -1 ? -1 : limit > TAP_LAST ? TAP_LAST : limit;
+    return {8'(TAPS_PER_BIT) + {2'b00, reach}, walk, reach, 8'(limit), window >= WRAP_BUDGET};
+  endfunction
 
+  (* rom_style = "block" *)
+  logic [29:0] budget_table [128];
+  logic [29:0] budget_read;
+  logic [29:0] budget_word;
+
+  initial
+    for (int i = 0; i < 128; i++)
+      budget_table[i] = budget_entry(i);
+
+  // registered once more, away from the slow block RAM output
   always_ff @(posedge clk) begin
-    shift_limit <= shift_limit_next;
-    if (reach_window < 0 || reach_width < 0)
-      probe_reach <= '0;
-    else if (reach_window > 10'(reach_width))
-      probe_reach <= reach_width[6:0];
-    else
-      probe_reach <= reach_window[6:0];
-    walk_budget  <= budget <= 10'sd4 ? 7'd0 : 7'((budget - 10'sd4) >>> 1);
-    wrap_allowed <= budget >= 10'(WRAP_BUDGET);
+    budget_read <= budget_table[train_len];
+    budget_word <= budget_read;
   end
+
+  assign span_base    = budget_word[29:22];
+  assign walk_budget  = budget_word[21:15];
+  assign window_reach = {1'b0, budget_word[14:9]};
+  assign shift_limit  = budget_word[8:1];
+  assign wrap_allowed = budget_word[0];
+
+  // reach allowed by the eye
+  assign width_reach = 7'(ripple_sum(10'(half_width), -10'(PROBE_GUARD), 1'b0));
+
+  // A probe is made only with a reach of 2 or more, and then a reach held
+  // by the eye width gives a wrap span of one bit less the probe guard.
+  always_ff @(posedge clk) begin
+    if (ripple_below(10'(half_width), 10'(PROBE_GUARD)))
+      probe_reach <= '0;
+    else if (ripple_below(10'(width_reach), 10'(window_reach)))
+      probe_reach <= width_reach;
+    else
+      probe_reach <= window_reach;
+    wrap_span <= ripple_below(10'(width_reach), 10'(window_reach)) ? 9'(TAPS_PER_BIT - PROBE_GUARD)
+               : 9'(ripple_sum(10'(span_base), ~10'(half_width), 1'b1));
+  end
+
+  // edge_low + SCAN_SPAN held at the last tap
+  always_ff @(posedge clk)
+    scan_limit <= ripple_below(10'(TAP_LAST - SCAN_SPAN), 10'(edge_low)) ? 7'(TAP_LAST)
+                : 7'(ripple_sum(10'(edge_low), 10'(SCAN_SPAN), 1'b0));
 
   always_ff @(posedge clk)
-    scan_limit <= {1'b0, edge_low} + 8'(SCAN_SPAN) > 8'(TAP_LAST) ? 7'(TAP_LAST)
-                                                                 : edge_low + 7'(SCAN_SPAN);
-
-  // The wrap goal is needed only in a later training window, so it is
-  // derived from the wrap destination over two registered steps, as the
-  // clamped destination held within the walk budget of the default tap.
-  logic [6:0] wrap_low;
-  logic [6:0] wrap_high;
-  logic [6:0] wrap_bound;
-  logic       wrap_beyond;
-
-  always_ff @(posedge clk) begin
-    wrap_low     <= walk_budget > 7'(DELAY_DEFAULT) ? 7'd0 : 7'(DELAY_DEFAULT) - walk_budget;
-    wrap_high    <= {1'b0, walk_budget} + 8'(DELAY_DEFAULT) > 8'(TAP_LAST) ? 7'(TAP_LAST)
-                                                                      : 7'(DELAY_DEFAULT) + walk_budget;
-    wrap_clamped <= wrap_destination < 9'sd16 ? 7'(TRACK_LOW)
-                  : wrap_destination > 9'sd111 ? 7'(TRACK_HIGH)
+    wrap_clamped <= wrap_destination[8] || ripple_below(10'(wrap_destination[7:0]), 10'(TRACK_LOW))
+                  ? 7'(TRACK_LOW)
+                  : ripple_below(10'(TRACK_HIGH), 10'(wrap_destination[7:0])) ? 7'(TRACK_HIGH)
                   : wrap_destination[6:0];
-    wrap_goal    <= wrap_beyond ? wrap_bound : wrap_clamped;
-  end
 
-  // One adder moves the tap for a return or a probe, another moves the
-  // centre for a verdict, in every case by a signed step. The tap moves
-  // are computed from goal over two registered steps. A training action
-  // needs the mover idle, so the tap equals goal, and goal, target and the
-  // budgets have been still for far longer than those two cycles.
+  // One adder moves the tap for the action of a training window, another
+  // moves the centre for a verdict, in every case by a signed step. The
+  // action goal is computed over three registered steps and the moved
+  // centre over one. A return walks from goal towards target, a wrap from
+  // the default tap towards its clamped destination, both by at most the
+  // walk budget, and a probe moves from goal by the probe reach. A
+  // training action needs the mover idle, so the tap equals goal, and
+  // goal, target, the wrap destination and the budgets have been still
+  // for far longer than those three cycles. A wrap destination never
+  // equals the default tap, because it lies at least 65 taps from a
+  // centre at most 24 taps from its end.
+  logic [6:0] walk_from;
+  logic [6:0] walk_towards;
+  logic       walk_needed;
+  logic       walk_up;
   logic       step_up;
+  logic       step_return;
   logic [7:0] stepped;
   logic [6:0] step_target;
   logic       passes_target;
-  logic [6:0] return_goal;
-  logic [6:0] probe_goal;
+  logic [6:0] action_goal;
   logic       near_end;
   logic [8:0] centre_step;
   logic [8:0] moved_target;
+  logic [9:0] tap_offset;
+  logic [7:0] tap_moved;
+  logic       tap_past_half;
+  logic       edge_high_end;
+  logic       edge_by_half;
+  logic [6:0] edge_moved;
+  logic [6:0] eye_span;
+  logic [6:0] eye_half;
 
   always_ff @(posedge clk) begin
-    logic       up;
+    logic [6:0] from;
+    logic [6:0] towards;
     logic [6:0] size;
-    up          = target != goal ? target > goal : probe_high;
-    size        = target != goal ? walk_budget : probe_reach;
-    step_up     <= up;
-    step_target <= target;
-    stepped     <= up ? {1'b0, goal} + {1'b0, size} : {1'b0, goal} - {1'b0, size};
-    return_goal <= passes_target ? step_target : stepped[6:0];
-    probe_goal  <= stepped[7] ? (step_up ? 7'(TAP_LAST) : 7'd0) : stepped[6:0];
+    from         = target == goal && wrap_pending ? 7'(DELAY_DEFAULT) : goal;
+    towards      = target == goal && wrap_pending ? wrap_clamped : target;
+    walk_from    <= from;
+    walk_towards <= towards;
+    walk_needed  <= target != goal || wrap_pending;
+    walk_up      <= target != goal || wrap_pending ? ripple_below(10'(from), 10'(towards)) : probe_high;
+
+    size         = walk_needed ? walk_budget : probe_reach;
+    step_up      <= walk_up;
+    step_return  <= walk_needed;
+    step_target  <= walk_towards;
+    stepped      <= 8'(ripple_sum(10'(walk_from), walk_up ? 10'(size) : ~10'(size), !walk_up));
+
+    action_goal  <= step_return ? (passes_target ? step_target : stepped[6:0])
+                  : stepped[7] ? (step_up ? 7'(TAP_LAST) : 7'd0) : stepped[6:0];
+
+    moved_target <= 9'(ripple_sum(10'(target), probe_high == near_end ? 10'(centre_step)
+                                                                      : ~10'(centre_step),
+                                  probe_high != near_end));
   end
 
   always_comb begin
-    wrap_span  = 9'(TAPS_PER_BIT) - {2'b00, half_width} + {2'b00, probe_offset};
-    wrap_bound = wrap_clamped > 7'(DELAY_DEFAULT) ? wrap_high : wrap_low;
-    wrap_beyond = wrap_clamped > 7'(DELAY_DEFAULT) ? wrap_clamped > wrap_bound : wrap_clamped < wrap_bound;
-
-    passes_target = step_up ? stepped >= {1'b0, step_target}
-                            : (stepped[7] || stepped <= {1'b0, step_target});
+    passes_target = step_up ? !ripple_below(10'(stepped), 10'(step_target))
+                            : (stepped[7] || !ripple_below(10'(step_target), 10'(stepped)));
 
     // a failed high probe moves the centre down, a failed low probe up
-    near_end     = probe_high ? target < 7'(TRACK_LOW + TRACK_STEP) : target > 7'(TRACK_HIGH - TRACK_STEP);
+    near_end     = probe_high ? ripple_below(10'(target), 10'(TRACK_LOW + TRACK_STEP))
+                              : ripple_below(10'(TRACK_HIGH - TRACK_STEP), 10'(target));
     centre_step  = near_end ? wrap_span : 9'(TRACK_STEP);
-    moved_target = (probe_high == near_end) ? {2'b00, target} + centre_step : {2'b00, target} - centre_step;
+
+    // link-up scan sums, one on the tap and one on the low edge
+    case (state)
+      HUNT:      tap_offset = ripple_below(10'(tap), 10'(HALF_BIT)) ? 10'(HALF_BIT) : -10'(HALF_BIT);
+      SCAN_DOWN: tap_offset = -10'(SCAN_STEP);
+      default:   tap_offset = floor_reached && !header_valid ? -10'(HALF_BIT) : 10'(SCAN_STEP);
+    endcase
+    tap_moved     = 8'(ripple_sum(10'(tap), tap_offset, 1'b0));
+    tap_past_half = ripple_below(10'(HALF_BIT), 10'(tap));
+    edge_high_end = ripple_below(10'(TAP_LAST - HALF_BIT), 10'(edge_low));
+    edge_by_half  = !floor_reached && header_valid && tap == 7'(TAP_LAST);
+    // two sums in series, so both in carry chains for speed
+    eye_span      = tap - edge_low;
+    eye_half      = eye_span >> 1;
+    edge_moved    = edge_low + (edge_by_half ? 7'(HALF_BIT) : eye_half);
 
     // A training frame cut one bit off while the tap is out can look like
     // a hit. The flush frames after the return can hold real hits.
@@ -426,7 +528,7 @@ module sf_hit_rx
       shifted             <= 1'b0;
       stay                <= '0;
       spent               <= '0;
-      probe_offset        <= '0;
+      probing             <= 1'b0;
       dwell               <= '0;
       disturbed           <= 1'b0;
       flush               <= '0;
@@ -453,7 +555,8 @@ module sf_hit_rx
 
       // Probe motion. A probe that has failed turns back at once, which
       // leaves time in the window to move the centre on the return.
-      spent <= action == ACTION_NONE ? 7'd0 : spent == 7'd127 ? spent : spent + 7'd1;
+      spent <= action == ACTION_NONE ? 7'd0 : spent == 7'd127 ? spent
+             : 7'(ripple_sum(10'(spent), 10'd1, 1'b0));
       case (action)
         ACTION_PROBE_OUT:
           if (probe_failed) begin
@@ -468,13 +571,13 @@ module sf_hit_rx
             action <= ACTION_RETURN;
             goal   <= target;
           end else begin
-            dwell <= dwell - 4'd1;
+            dwell <= 4'(ripple_sum(10'(dwell), 10'h3FF, 1'b0));
           end
         ACTION_RETURN:
           if (mover_idle) begin
             // failed probe, centre moved away on the same return
-            if (probe_offset != 0 && probe_failed && !shifted && !near_end
-                && $signed({3'b000, spent}) <= shift_limit) begin
+            if (probing && probe_failed && !shifted && !near_end
+                && !shift_limit[7] && !ripple_below(10'(shift_limit[6:0]), 10'(spent))) begin
               shifted <= 1'b1;
               target  <= moved_target[6:0];
               goal    <= moved_target[6:0];
@@ -499,8 +602,8 @@ module sf_hit_rx
         crc_nibble  <= 3'd1;
         crc_busy    <= 1'b1;
       end else if (crc_busy) begin
-        crc_running <= crc16_nibble(crc_running, decoded_payload[31 - 4 * crc_nibble -: 4]);
-        crc_nibble  <= crc_nibble + 3'd1;
+        crc_running <= crc16_nibble(crc_running, decoded_payload[{~crc_nibble, 2'b00} +: 4]);
+        crc_nibble  <= 3'(ripple_sum(10'(crc_nibble), 10'd1, 1'b0));
         crc_busy    <= crc_nibble != 3'd7;
       end
 
@@ -510,8 +613,8 @@ module sf_hit_rx
           // ------------------------------------------------------------------
           HUNT: begin
             if (header_valid) begin
-              good_run <= good_run == 7'd127 ? good_run : good_run + 7'd1;
-              if (good_run >= 7'(SCAN_RUN - 1) && mover_idle) begin
+              good_run <= good_run == 7'd127 ? good_run : 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
+              if (!ripple_below(10'(good_run), 10'(SCAN_RUN - 1)) && mover_idle) begin
                 state  <= SCAN_DOWN;
                 target <= tap;
               end
@@ -519,23 +622,23 @@ module sf_hit_rx
               good_run      <= '0;
               slip_later    <= 1'b1;
               events[COUNT_SLIPS] <= 1'b1;
-              hunt_failures <= hunt_failures + 8'd1;
+              hunt_failures <= 8'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
               if (hunt_failures == 8'(HUNT_LIMIT)) begin
                 hunt_failures <= '0;
-                goal          <= tap < 7'(HALF_BIT) ? tap + 7'(HALF_BIT) : tap - 7'(HALF_BIT);
+                goal          <= tap_moved[6:0];
               end
             end
           end
           // ------------------------------------------------------------------
           SCAN_DOWN: begin
-            if (!header_valid || (mover_idle && tap < 7'(SCAN_STEP))) begin
+            if (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP)))) begin
               edge_low      <= tap;
               floor_reached <= header_valid;
               goal          <= target;
               settle        <= 2'(SETTLE_FRAMES);
               state         <= SCAN_UP;
             end else if (mover_idle) begin
-              goal <= tap - 7'(SCAN_STEP);
+              goal <= tap_moved[6:0];
             end
           end
           // ------------------------------------------------------------------
@@ -544,26 +647,26 @@ module sf_hit_rx
               // the walk back to the hunt tap recrosses any edge found below
               if (mover_idle)
                 settle <= settle - 2'd1;
-            end else if (!header_valid || (mover_idle && tap >= scan_limit)) begin
+            end else if (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit)))) begin
               // An end of the delay range is no eye edge, so an eye cut
               // off there is centred half a bit from its one edge.
               if (floor_reached && !header_valid) begin
                 half_width <= 7'(HALF_BIT);
-                target     <= tap > 7'(HALF_BIT) ? tap - 7'(HALF_BIT) : '0;
-                goal       <= tap > 7'(HALF_BIT) ? tap - 7'(HALF_BIT) : '0;
+                target     <= tap_past_half ? tap_moved[6:0] : '0;
+                goal       <= tap_past_half ? tap_moved[6:0] : '0;
               end else if (!floor_reached && header_valid && tap == 7'(TAP_LAST)) begin
                 half_width <= 7'(HALF_BIT);
-                target     <= edge_low > 7'(TAP_LAST - HALF_BIT) ? 7'(TAP_LAST) : edge_low + 7'(HALF_BIT);
-                goal       <= edge_low > 7'(TAP_LAST - HALF_BIT) ? 7'(TAP_LAST) : edge_low + 7'(HALF_BIT);
+                target     <= edge_high_end ? 7'(TAP_LAST) : edge_moved;
+                goal       <= edge_high_end ? 7'(TAP_LAST) : edge_moved;
               end else begin
-                half_width <= (tap - edge_low) >> 1;
-                target     <= edge_low + ((tap - edge_low) >> 1);
-                goal       <= edge_low + ((tap - edge_low) >> 1);
+                half_width <= eye_half;
+                target     <= edge_moved;
+                goal       <= edge_moved;
               end
               settle     <= 2'(SETTLE_FRAMES);
               state      <= CENTRE;
             end else if (mover_idle) begin
-              goal <= {1'b0, tap} + 8'(SCAN_STEP) > {1'b0, scan_limit} ? scan_limit : tap + 7'(SCAN_STEP);
+              goal <= ripple_below(10'(scan_limit), 10'(tap_moved)) ? scan_limit : tap_moved[6:0];
             end
           end
           // ------------------------------------------------------------------
@@ -578,7 +681,7 @@ module sf_hit_rx
               hunt_failures <= '0;
               state         <= HUNT;
             end else begin
-              good_run <= good_run + 7'd1;
+              good_run <= 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
               if (good_run == 7'(LOCK_RUN - 1)) begin
                 state        <= LOCKED;
                 locked       <= 1'b1;
@@ -602,22 +705,22 @@ module sf_hit_rx
                 probe_failed <= 1'b1;
               crc_armed <= 1'b0;
             end else begin
-              block_frames <= block_frames == 7'd63 ? '0 : block_frames + 7'd1;
+              block_frames <= block_frames == 7'd63 ? '0 : 7'(ripple_sum(10'(block_frames), 10'd1, 1'b0));
               if (block_frames == 7'd63)
                 block_errors <= '0;
               if (!header_valid) begin
                 events[COUNT_HEADER] <= 1'b1;
-                if (block_errors + 5'd1 >= 5'(LOSS_ERRORS)) begin
+                if (!ripple_below(ripple_sum(10'(block_errors), 10'd1, 1'b0) & 10'h1F, 10'(LOSS_ERRORS))) begin
                   events[COUNT_LOCK_LOSS] <= 1'b1;
                   state         <= HUNT;
                   locked        <= 1'b0;
                   good_run      <= '0;
                   hunt_failures <= '0;
                 end else if (block_frames != 7'd63) begin
-                  block_errors <= block_errors + 5'd1;
+                  block_errors <= 5'(ripple_sum(10'(block_errors), 10'd1, 1'b0));
                 end
               end else if (is_control) begin
-                if (control_type > 4'd1)
+                if (!ripple_below(10'(control_type), 10'd2))
                   events[COUNT_TYPE] <= 1'b1;
                 if (crc_armed && !crc_match)
                   events[COUNT_CRC] <= 1'b1;
@@ -633,7 +736,7 @@ module sf_hit_rx
                 if (target != tap) begin
                   disturbed <= 1'b1;
                   action    <= ACTION_RETURN;
-                  goal      <= return_goal;
+                  goal      <= action_goal;
                 end else if (wrap_pending) begin
                   if (wrap_allowed) begin
                     disturbed    <= 1'b1;
@@ -644,16 +747,16 @@ module sf_hit_rx
                     slip_earlier <= !wrap_up;
                     events[COUNT_SLIPS] <= 1'b1;
                     target       <= wrap_clamped;
-                    goal         <= wrap_goal;
+                    goal         <= action_goal;
                   end else begin
                     range_alarm <= 1'b1;
                   end
-                end else if (probe_reach >= 7'(PROBE_MINIMUM)) begin
+                end else if (!ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM))) begin
                   disturbed    <= 1'b1;
                   probe_failed <= 1'b0;
-                  probe_offset <= probe_reach;
+                  probing      <= 1'b1;
                   action       <= ACTION_PROBE_OUT;
-                  goal         <= probe_goal;
+                  goal         <= action_goal;
                 end
               end
             end else if (!disturbed) begin
@@ -666,9 +769,9 @@ module sf_hit_rx
                 flush <= flush - 2'd1;
               end else begin
                 disturbed    <= 1'b0;
-                probe_offset <= '0;
+                probing      <= 1'b0;
                 shifted      <= 1'b0;
-                if (probe_offset != 0 && (probe_failed || !frame_good)) begin
+                if (probing && (probe_failed || !frame_good)) begin
                   // probe the same side in the next windows
                   stay <= 3'(STAY_WINDOWS);
                   if (!shifted && near_end) begin
@@ -678,9 +781,9 @@ module sf_hit_rx
                   end else if (!shifted) begin
                     target <= moved_target[6:0];
                   end
-                end else if (probe_offset != 0) begin
+                end else if (probing) begin
                   if (stay != 0)
-                    stay <= stay - 3'd1;
+                    stay <= 3'(ripple_sum(10'(stay), 10'h3FF, 1'b0));
                   else
                     probe_high <= !probe_high;
                 end
@@ -718,7 +821,7 @@ module sf_hit_rx
         hold_word  <= hit_pending_word;
         hold_count <= 3'(HOLD_CYCLES);
       end else if (hold_count != 0) begin
-        hold_count <= hold_count - 3'd1;
+        hold_count <= 3'(ripple_sum(10'(hold_count), 10'h3FF, 1'b0));
         if (hold_count == 3'd1) begin
           hit_valid <= 1'b1;
           hit_word  <= hold_word;
@@ -730,51 +833,71 @@ module sf_hit_rx
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // The eight 32-bit counters share one LUT RAM and one incrementer. Events
-  // wait as pending bits and are added one per cycle, lowest number first.
-  // A counter sees at most one event per frame of 8 cycles, so no event is
-  // lost. The read port is refreshed in every cycle without an addition.
+  // The eight 32-bit counters share one block RAM and one incrementer.
+  // Events wait as pending bits and are added lowest number first, one
+  // every two cycles, as a read and then a write of the incremented value.
+  // A counter sees at most one event per frame of 8 cycles and a frame
+  // makes at most three, so no event is lost. The read port serves the
+  // counter read in every cycle without an addition, and count_value
+  // follows one cycle later. A read in a write cycle is never used, so
+  // the collision of the two ports is left undefined.
+  (* ram_style = "block", no_rw_check *)
   logic [31:0] counter_memory [8];
   logic [7:0]  pending;
   logic [7:0]  arriving;
   logic [2:0]  clear_index;
   logic        clearing;
   logic        adding;
+  logic        incrementing;
+  logic        selected;
   logic [2:0]  add_index;
+  logic [2:0]  increment_index;
   logic [2:0]  read_index;
   logic [31:0] read_value;
 
   always_comb begin
     arriving = events;
     arriving[COUNT_ABSENT] = absent_tube;
-    adding    = pending != 0 && !clearing;
+    adding    = pending != 0 && !clearing && !incrementing;
     add_index = '0;
     for (int i = 7; i >= 0; i--)
       if (pending[i]) add_index = 3'(i);
     read_index = adding ? add_index : count_select;
-    read_value = counter_memory[read_index];
+  end
+
+  // The read register is held at zero while clearing, so the clearing
+  // writes need no multiplexer of their own.
+  always_ff @(posedge clk) begin
+    if (reset || clearing)
+      read_value <= '0;
+    else
+      read_value <= counter_memory[read_index];
   end
 
   always_ff @(posedge clk) begin
-    if (clearing)
-      counter_memory[clear_index] <= '0;
-    else if (adding)
-      counter_memory[add_index] <= read_value + 32'd1;
+    if (clearing || incrementing)
+      counter_memory[clearing ? clear_index : increment_index] <= read_value + {31'd0, incrementing};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending     <= '0;
-      clear_index <= '0;
-      clearing    <= 1'b1;
-      count_value <= '0;
+      pending         <= '0;
+      clear_index     <= '0;
+      clearing        <= 1'b1;
+      incrementing    <= 1'b0;
+      selected        <= 1'b0;
+      increment_index <= '0;
+      count_value     <= '0;
     end else begin
-      pending <= (pending & ~(adding ? 8'd1 << add_index : 8'd0)) | arriving;
+      pending         <= (pending & ~(adding ? 8'd1 << add_index : 8'd0)) | arriving;
+      incrementing    <= adding;
+      selected        <= !adding && !clearing && !incrementing;
+      increment_index <= add_index;
       if (clearing) begin
-        clear_index <= clear_index + 3'd1;
+        clear_index <= 3'(ripple_sum(10'(clear_index), 10'd1, 1'b0));
         clearing    <= clear_index != 3'd7;
       end
-      if (!adding && !clearing)
+      if (selected)
         count_value <= read_value;
     end
   end

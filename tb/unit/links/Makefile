@@ -11,10 +11,10 @@ VFLAGS := --timescale 1ps/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include"
 TFLAGS := $(VFLAGS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all drift lint model hit_rx hit_lock hit_train store calib sector ooc clean
+.PHONY: all drift lint model hit_rx hit_lock hit_train hit_budget store calib sector ooc clean
 
 all: lint model
-	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock store calib sector
+	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget store calib sector
 
 # drift faster than the specified tracking rate, run on its own
 drift:
@@ -41,6 +41,11 @@ hit_lock:
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_lock -o tb_hit_lock \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_lock.sv --top-module tb_hit_lock
+
+hit_budget:
+	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_budget -o tb_hit_budget \
+	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
+	  tb_hit_budget.sv --top-module tb_hit_budget
 
 hit_train:
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_train -o tb_hit_train \

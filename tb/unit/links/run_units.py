@@ -19,6 +19,7 @@ TIME_LIMIT = 900
 UNITS = [
     ("hit_rx", ["hit_rx/tb_hit_rx"]),
     ("hit_lock", ["hit_lock/tb_hit_lock"]),
+    ("hit_budget", ["hit_budget/tb_hit_budget"]),
     ("hit_train", ["hit_train/tb_hit_train"]),
     ("store", ["store/tb_store"]),
     ("calib", ["calib/tb_calib", ROOT]),

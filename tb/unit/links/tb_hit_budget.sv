@@ -1,0 +1,111 @@
+// ============================================================================
+// tb_hit_budget.sv
+// Training-window budget table of the hit receiver
+// ============================================================================
+`timescale 1ps / 1ps
+
+module tb_hit_budget;
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+  logic       clk   = 1'b0;
+  logic       reset = 1'b1;
+  logic [6:0] train_len = '0;
+  logic [6:0] half_width;
+  int         passed = 0;
+  int         failed = 0;
+
+  always #6250 clk = ~clk;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sf_hit_rx dut (
+    .clk          (clk),
+    .reset        (reset),
+    .link_eclk    (clk),
+    .serial_in    (1'b0),
+    .train_len    (train_len),
+    .hit_valid    (),
+    .hit_word     (),
+    .absent_tube  (1'b0),
+    .locked       (),
+    .delay_tap    (),
+    .range_alarm  (),
+    .count_select (3'd0),
+    .count_value  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  task automatic check(input string name, input bit ok);
+    if (ok) begin
+      passed++;
+      $display("PASS: %s", name);
+    end else begin
+      failed++;
+      $display("FAIL: %s", name);
+    end
+  endtask
+
+  // ==========================================================================
+  // Budgets of a window, from the receiver's rules
+  // ==========================================================================
+  // A window of TRAIN_LEN crossings leaves 2 * TRAIN_LEN - 40 core cycles
+  // for tap moves. A return walks at most half of them less 4, a probe
+  // reaches a quarter of them less the 10-cycle dwell and stays 8 taps
+  // inside the half width, the centre may move while at least 20 cycles
+  // remain, and a wrap needs 48 cycles.
+  function automatic int walk_rule(input int length);
+    int window = 2 * length - 40;
+    return window <= 4 ? 0 : (window - 4) / 2;
+  endfunction
+
+  function automatic int reach_rule(input int length, input int width);
+    int window = 2 * length - 40;
+    int by_window;
+    int by_width;
+    if (window < 10 || width < 8) return 0;
+    by_window = (window - 10) / 4;
+    by_width  = width - 8;
+    return by_window < by_width ? by_window : by_width;
+  endfunction
+
+  // ==========================================================================
+  // Sweep of TRAIN_LEN and half width
+  // ==========================================================================
+  initial begin
+    int walk_errors  = 0;
+    int reach_errors = 0;
+    int allow_errors = 0;
+    int limit_errors = 0;
+    int span_errors  = 0;
+    int settings     = 0;
+    repeat (4) @(posedge clk);
+    reset = 1'b0;
+    for (int length = 0; length < 128; length++) begin
+      for (int width = 0; width <= 70; width++) begin
+        // the eye width is set only at the end of the link-up scan
+        train_len  = 7'(length);
+        half_width = 7'(width);
+        force dut.half_width = half_width;
+        repeat (6) @(posedge clk);
+        settings++;
+        if (int'(dut.walk_budget) != walk_rule(length)) walk_errors++;
+        if (int'(dut.probe_reach) != reach_rule(length, width)) reach_errors++;
+        if (dut.wrap_allowed != (2 * length - 40 >= 48)) allow_errors++;
+        for (int spent = 0; spent < 128; spent++)
+          if ((!dut.shift_limit[7] && int'(dut.shift_limit[6:0]) >= spent) != (spent <= 2 * length - 60))
+            limit_errors++;
+        // one bit less the half width plus the probe reach, used only after a probe
+        if (reach_rule(length, width) >= 2 && int'(dut.wrap_span) != 125 - width + reach_rule(length, width))
+          span_errors++;
+      end
+    end
+    $display("%0d settings of TRAIN_LEN and half width", settings);
+    check("walk budget", walk_errors == 0);
+    check("probe reach", reach_errors == 0);
+    check("wrap allowed", allow_errors == 0);
+    check("centre shift limit", limit_errors == 0);
+    check("wrap span", span_errors == 0);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+endmodule

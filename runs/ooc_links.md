@@ -176,3 +176,52 @@ The core-to-sector path is the sector reset into the reset synchronizer, 1.15 ns
 The FIFO data do not appear in the cross-domain report. nextpnr models a LUT RAM read as a path from its read address and has no arc from the write clock to the data output, so the write in `sl_clk` and the read in `core_clk` are timed as two separate paths in their own domains. The part of the core critical path after the LUT RAM output is 7.21, 6.82 and 7.32 ns on seeds 1 to 3, against the 11.5 ns window. That leaves about 4.2 ns for the LUT RAM write-to-output time, which is not in the nextpnr timing model and was not checked. The figure is the RAM-out part of the worst core path, not a search over every RAM output, so another RAM output can be up to the spread of the read address delays (about 0.3 ns) worse.
 
 The check was run once on each bad input. A forwarded clock constrained at 400 MHz on seed 1 gave `sl_clk` FAIL at 200 MHz and the target exited with an error. A window of 0.5 ns on seed 2 stopped at the 0.94 ns crossing. A forwarded clock on a pin that does not exist stopped at the missing frequency line.
+
+## 10. Area of the hit receiver and calibration
+
+The previous receiver and calibration packed at 1,468 TRELLIS_COMB in the link wrapper with yosys 0.69 and nextpnr 0.11, against the estimate of 750 per link and a cut to 850. Each step below was measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` on the wrapper `ooc_link` and its pins. The wrapper alone (PLL, divider, settings register and the fold of the outputs) packs at 34 slots, measured with both units replaced by registers, so one link is the wrapper figure less 34. ABC maps logically equal sources differently by up to about 25 slots, so smaller differences were not counted as gains.
+
+The previous netlist held 47 carry chains, nearly all of them compares and sums of 2 to 10 bits. nextpnr adds about five slots to such a chain at its ends, so the chains cost about 240 slots beyond their own carry cells, and a compare with a constant took a whole chain. The following changes keep every port, counter, register and latency:
+
+- Short sums and compares ripple through LUTs (`ripple_sum`, `ripple_below`), and a compare with a constant folds to a few LUTs. Three chains remain, the 32-bit counter increment and the t0 subtraction and slot sum of calibration. The two sums in series at the end of the up-scan went back to carry chains, because rippled they made the slowest path.
+- The eight counters moved from LUT RAM into one block RAM. An addition is a read and then a write of the incremented value, one every two cycles, which still covers the three events a frame can make. The read register is held at zero while clearing, so the clearing writes need no multiplexer. `count_value` now follows `count_select` after two cycles instead of one, well inside the 16 cycles the register port waits. A read in a write cycle is never used, so the collision of the two ports is left undefined (`no_rw_check`).
+- The window budgets (walk budget, probe reach, shift limit, wrap permission and the base of the wrap span) come from a 128 x 30 table in block RAM indexed by `TRAIN_LEN`. Its output is registered once more, because the block RAM clock-to-output of 4.1 ns made the slowest path (90 MHz).
+- One action goal serves a return, a wrap and a probe, computed over three registered stages. A wrap walks from the default tap towards its clamped destination by at most the walk budget, which is the return rule with goal at the default tap, so the wrap bounds, their compares and the separate wrap goal went.
+- The wrap span is registered from the half width and the probe reach, so the probe offset became a flag. It differs from the previous span only when `TRAIN_LEN` is written during a probe.
+- The moved centre is registered. Its inputs are still for at least two frames before a return or verdict uses it.
+
+Every step was compared cycle by cycle with the previous RTL, in lockstep on every DELAYF control, hit, lock, tap and alarm output, with counters compared whenever they had been still for 12 cycles. The stimuli were those of `tb_hit_rx` (also at `TRAIN_LEN` 30, 100 and 127, and with the drift reversed and 500 ps of jitter), `tb_hit_lock` and `tb_hit_train`. Over 250 link-ups, about 600 probes, 117 returns from a failed probe and 13 wraps there was no difference. The same comparison with `STAY_WINDOWS` set to 3 gave 25,472 differing cycles while `tb_hit_rx` still passed. The rewrites that keep every register were also proven equal with the yosys `equiv` passes. The lockstep bench and the proofs need a copy of the previous RTL and are not part of the repository. The new unit test `tb_hit_budget.sv` checks the table against the window rules for every `TRAIN_LEN` and 71 half widths. It failed on a table with a walk budget of (W - 2) / 2.
+
+The steps and their packed figures are listed below.
+
+| Step | TRELLIS_COMB, wrapper | One link |
+|---|---|---|
+| Previous RTL | 1,468 | 1,434 |
+| Frame counter, mover and scan limit in LUTs | 1,425 | 1,391 |
+| Wrap, return, probe and centre sums in LUTs | 1,348 | 1,314 |
+| Scan sums and small counters in LUTs | 1,241 | 1,207 |
+| Window budgets in LUTs | 1,169 | 1,135 |
+| Counters in block RAM | 1,109 | 1,075 |
+| Window budgets from a block RAM table, registered twice | 1,053 | 1,019 |
+| One action goal for return, wrap and probe | 1,022 | 988 |
+| Wrap span from the table, probe flag | 1,008 | 974 |
+| Up-scan sums in carry chains, goal over three stages, centre registered | 1,030 | 996 |
+| Constants named in every compare | 1,036 | 1,002 |
+
+The placed figures are listed below, seeds 1, 2 and 3 side by side, at 107 MHz with `make -C tb/unit/links ooc`.
+
+| RTL | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Fmax core_clk (MHz) |
+|---|---|---|---|---|---|
+| Previous | 1,468 | 759 | 8 | 1 | 117.48, 116.90, 117.10 |
+| Reduced | 1,036 | 779 | 0 | 3 | 115.92, 116.56, 119.32 |
+
+The same previous RTL placed at 1,400 slots in section 7, with the tools of that run. The critical path now runs from `goal` or `tap` through the mover's idle test and the link-up state into `goal` or `target` (8.38 to 8.63 ns). Synthesis per unit gave the figures below.
+
+| Unit | LUT4 before | CCU2C before | LUT4 after | CCU2C after | Block RAM after |
+|---|---|---|---|---|---|
+| sf_hit_rx | 790 | 169 | 858 | 24 | 2 |
+| sf_calib | 68 | 15 | 68 | 15 | 1 |
+
+One link now takes 1,002 slots, 30% less than 1,434, and the twelve links about 12,000 instead of 17,200. The cut to 850 is not met. Split by the registers that the logic feeds, the lock and tracking state machine with the delay mover holds about 630 slots, most of them in the many-source multiplexers of `goal` and `target` and in the small counters of the link-up and training steps. The frame cut holds about 90, the descrambler 30, the CRC 50, the counter block 85 and calibration about 100. About 30 slots of calibration emulate the old-data read of the tube map when a host write meets a hit on the same tube. Removing that emulation would leave the hit of such a cycle undefined in hardware, which the contract does not allow, so it stays.
+
+The hit receivers now use two block RAMs each, 24 for the board, in addition to the 12 of the tube maps. The block RAM and LUT tables of the specification (section 11) and the README still give the previous figures. `make -C tb/unit/links` passes 64 checks (59 before, and the 5 of `tb_hit_budget`), the top-level cases nominal, full_load, link_errors, reset_mid_traffic and clock_loss pass, `make -C model/tests` passes 867 checks and `scripts/lint.sh` reports no warning. `make -C tb/unit/links drift` fails as before (README known issues) with the same figures in both runs, 10,796 word errors and 32 lock losses at 0.35 bit a window and 1,127 of 14,350 hits off the sampling rule at 0.02 bit a window. The other top-level cases, the full-board synthesis and the mutation run were not run. The mutation table has no row in these files.
