@@ -46,14 +46,22 @@ module sf_eth_bridge_core
   // --------------------------------------------------------------------------
   logic table_access, processing_write, run_write, configure_only;
 
+  // processing registers as a map of the low address bits
+  function automatic logic [63:0] processing_words();
+    logic [63:0] map;
+    for (int word = 0; word < 64; word++)
+      map[word] = (word >= int'(ADDRESS_LATENCY) && word <= int'(ADDRESS_TRAIN_LEN)) ||
+                  (word >= int'(ADDRESS_LINK_OFFSET) && word < int'(ADDRESS_LINK_OFFSET) + 12) ||
+                  word == int'(ADDRESS_SECTOR_DELAY) || word == int'(ADDRESS_OUTPUT_DELAY);
+    return map;
+  endfunction
+
+  localparam logic [63:0] PROCESSING_WORDS = processing_words();
+
   always_comb begin
-    table_access     = held_address[23:16] >= 8'h01 && held_address[23:16] <= 8'h03;
-    processing_write = held_write &&
-                       ((held_address >= ADDRESS_LATENCY && held_address <= ADDRESS_TRAIN_LEN) ||
-                        (held_address >= ADDRESS_LINK_OFFSET &&
-                         held_address < ADDRESS_LINK_OFFSET + 24'd12) ||
-                        held_address == ADDRESS_SECTOR_DELAY ||
-                        held_address == ADDRESS_OUTPUT_DELAY);
+    table_access     = held_address[23:18] == '0 && held_address[17:16] != 2'd0;
+    processing_write = held_write && held_address[23:6] == '0 &&
+                       PROCESSING_WORDS[held_address[5:0]];
     run_write        = held_write && held_address == ADDRESS_RUN;
     configure_only   = table_access || processing_write;
   end

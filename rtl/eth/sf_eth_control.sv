@@ -152,12 +152,12 @@ module sf_eth_control
                          distance == 16'd0;
     decode_stale      <= request_opcode != 8'(OPCODE_STATUS) && reference_valid &&
                          distance[15];
-    decode_opcode_bad <= request_opcode > 8'(OPCODE_RUN_STATE);
+    decode_opcode_bad <= !below(16'(request_opcode), 16'(OPCODE_RUN_STATE) + 16'd1);
     decode_single     <= request_length == 16'd1;
     decode_length_bad <= request_length == 16'd0 ||
                          (request_address[31:24] == 8'h01 ?
-                            request_length > 16'(SNAPSHOT_WORDS) :
-                            request_length > 16'(MAX_WORDS)) ||
+                            !below(request_length, 16'(SNAPSHOT_WORDS + 1)) :
+                            !below(request_length, 16'(MAX_WORDS + 1))) ||
                          (request_length != 16'd1 &&
                           request_opcode != 8'(OPCODE_BLOCK_READ) &&
                           request_opcode != 8'(OPCODE_BLOCK_WRITE));
@@ -240,7 +240,7 @@ module sf_eth_control
         execute_class <= CLASS_DUPLICATE;
       else
         execute_class <= CLASS_NEW;
-      words_left         <= 8'(request_length - 16'd1);
+      words_left         <= request_length[7:0];
     end else begin
       case (execute_state)
         EXECUTE_CHECK:
@@ -258,7 +258,8 @@ module sf_eth_control
         default: ;
       endcase
     end
-    last_word <= words_left == 8'd0;
+    // the count runs from the length down to 1, 256 words starting at 0
+    last_word <= words_left == 8'd1;
   end
 
   always_ff @(posedge clk) begin

@@ -121,6 +121,16 @@ package sf_eth_pkg;
 
   localparam logic [31:0] CRC32_RESIDUE = 32'hDEBB_20E3;
 
+  // unsigned compare as plain logic, which keeps a compare with a constant
+  // off the carry chains
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic less;
+    less = 1'b0;
+    for (int i = 0; i < 16; i++)
+      less = (!value[i] && limit[i]) || (value[i] == limit[i] && less);
+    return less;
+  endfunction
+
   // one's complement sum, folded to 16 bits
   function automatic logic [15:0] fold_sum(input logic [31:0] sum);
     logic [31:0] partial;

@@ -77,10 +77,8 @@ module sf_eth_receive
   logic [15:0]  ip_total_length;
   logic [31:0]  source_ip, destination_ip;
   logic [15:0]  source_port, destination_port, udp_length, udp_checksum;
-  // 1,100 words of at most 0xFFFF stay below 2^27
-  localparam int SUM_BITS = 28;
-
-  logic [SUM_BITS-1:0] ip_sum, udp_sum;
+  // ones' complement sums, the carry added back in the next cycle
+  logic [16:0]  ip_sum, udp_sum;
   logic [15:0]  magic, seq, length;
   logic [7:0]   opcode;
   logic [31:0]  address;
@@ -95,60 +93,122 @@ module sf_eth_receive
   // ==========================================================================
   logic        byte_valid;
   logic [7:0]  byte_data;
-  logic [15:0] byte_term, sum_term;
-  logic [16:0] udp_term;
+  logic [15:0] byte_term, ip_term, udp_term;
   logic        at_destination_mac, at_source_mac, at_ether_type;
   logic        at_arp_fixed, at_arp_sender, at_arp_target;
-  logic        at_ip_fixed, at_ip_sum, at_ip_length, at_source_ip, at_destination_ip;
+  logic        at_ip_fixed, at_ip_length, at_source_ip, at_destination_ip;
   logic        at_source_port, at_destination_port, at_udp_length, at_udp_checksum;
-  logic        at_udp_sum, at_payload, at_magic, at_seq, at_opcode, at_length, at_address;
+  logic        at_payload, at_magic, at_seq, at_opcode, at_length, at_address;
   logic        at_word;
   logic [7:0]  expected_byte, ip_expected, ip_mask;
+  logic        at_ip_flags;
+
+  // bit 6 of the IPv4 flags byte is don't fragment, which may be set
+  assign ip_mask = {1'b1, !at_ip_flags, 6'h3F};
 
   // header bytes below 64 are decoded from the low index bits
-  logic index_near;
+  logic        index_near, near_next;
+  logic [11:0] index_next;
 
   function automatic logic in_bytes(input logic [5:0] first, input logic [5:0] after);
-    return index_near && index[5:0] >= first && index[5:0] < after;
+    logic [63:0] map;
+    for (int position = 0; position < 64; position++)
+      map[position] = position >= int'(first) && position < int'(after);
+    return index_near && map[index[5:0]];
   endfunction
 
-  // checksum terms, with the UDP length counted twice for the pseudo-header
+  // The field flags are a table in block RAM, read with the index of the
+  // next cycle and registered once, so they follow the index as a decode
+  // would. The table is addressed by the low six index bits and whether the
+  // index has passed 63.
+  localparam int FLAG_BITS = 30;
+
+  function automatic logic in_range(input logic near, input logic [5:0] low,
+                                    input int first, input int after);
+    return near && int'(low) >= first && int'(low) < after;
+  endfunction
+
+  function automatic logic [FLAG_BITS-1:0] position_flags(input logic near,
+                                                          input logic [5:0] low);
+    return {in_range(near, low, 0, 6), in_range(near, low, 6, 12), in_range(near, low, 12, 14),
+            in_range(near, low, 28, 32), in_range(near, low, 38, 42), in_range(near, low, 16, 18),
+            in_range(near, low, 26, 30), in_range(near, low, 30, 34), in_range(near, low, 34, 36),
+            in_range(near, low, 36, 38), in_range(near, low, 38, 40), in_range(near, low, 40, 42),
+            !in_range(near, low, 0, 42), in_range(near, low, 42, 44), in_range(near, low, 44, 46),
+            in_range(near, low, 46, 47), in_range(near, low, 48, 50), in_range(near, low, 50, 54),
+            !in_range(near, low, 0, 54) && low[1:0] == 2'd1,
+            in_range(near, low, 14, 22),
+            in_range(near, low, 14, 15) || in_range(near, low, 20, 22) ||
+              in_range(near, low, 23, 24),
+            in_range(near, low, 20, 21),
+            in_range(near, low, 14, 15) ? 8'h45 : in_range(near, low, 23, 24) ? 8'h11 : 8'h00};
+  endfunction
+
+  // the table is a flat constant, which every tool reads as a memory image
+  function automatic logic [128*FLAG_BITS-1:0] flag_entries();
+    logic [128*FLAG_BITS-1:0] entries;
+    for (int entry = 0; entry < 128; entry++) begin
+      logic [6:0] bits;
+      bits = 7'(entry);
+      entries[entry*FLAG_BITS +: FLAG_BITS] = position_flags(!bits[6], bits[5:0]);
+    end
+    return entries;
+  endfunction
+
+  localparam logic [128*FLAG_BITS-1:0] FLAG_ENTRIES = flag_entries();
+
+  logic [FLAG_BITS-1:0] position_table [128];
+  logic [FLAG_BITS-1:0] position_read;
+
+  initial
+    for (int entry = 0; entry < 128; entry++)
+      position_table[entry] = FLAG_ENTRIES[entry*FLAG_BITS +: FLAG_BITS];
+
+  always_ff @(posedge clk)
+    position_read <= position_table[{!near_next, index_next[5:0]}];
+
+  always_comb begin
+    index_next = index;
+    near_next  = index_near;
+    if (reset) begin
+      index_next = '0;
+    end else if (data_valid) begin
+      index_next = index + 12'd1;
+      near_next  = below(16'(index), 16'd63);
+    end else if (parse_state == PARSE_LENGTH_DONE) begin
+      index_next = '0;
+      near_next  = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index      <= index_next;
+    index_near <= near_next;
+  end
+
+  // Checksum terms are zero outside their bytes, so the sums add in every
+  // cycle and settle their last carry after the frame. The UDP length counts
+  // twice for the pseudo-header, which in ones' complement is a rotation.
   assign byte_term = index[0] ? {8'h00, data} : {data, 8'h00};
 
   always_ff @(posedge clk) begin
     byte_valid          <= data_valid;
     byte_data           <= data;
-    sum_term            <= byte_term;
-    udp_term            <= in_bytes(38, 40) ? {byte_term, 1'b0} : {1'b0, byte_term};
-    at_destination_mac  <= in_bytes(0, 6);
-    at_source_mac       <= in_bytes(6, 12);
-    at_ether_type       <= in_bytes(12, 14);
-    at_arp_sender       <= in_bytes(28, 32);
-    at_arp_target       <= in_bytes(38, 42);
-    at_ip_sum           <= in_bytes(14, 34);
-    at_ip_length        <= in_bytes(16, 18);
-    at_source_ip        <= in_bytes(26, 30);
-    at_destination_ip   <= in_bytes(30, 34);
-    at_source_port      <= in_bytes(34, 36);
-    at_destination_port <= in_bytes(36, 38);
-    at_udp_length       <= in_bytes(38, 40);
-    at_udp_checksum     <= in_bytes(40, 42);
+    ip_term             <= data_valid && in_bytes(14, 34) ? byte_term : '0;
 
     // udp_end settles two cycles after byte 39, just when byte 42 is here
-    at_udp_sum          <= in_bytes(26, 42) || (!in_bytes(0, 42) && index < udp_end);
-    at_payload          <= !in_bytes(0, 42);
-    at_magic            <= in_bytes(42, 44);
-    at_seq              <= in_bytes(44, 46);
-    at_opcode           <= in_bytes(46, 47);
-    at_length           <= in_bytes(48, 50);
-    at_address          <= in_bytes(50, 54);
-    at_word             <= !in_bytes(0, 54) && index[1:0] == 2'd1;
+    udp_term            <= !data_valid ? '0 :
+                           in_bytes(38, 40) ? {byte_term[14:0], byte_term[15]} :
+                           in_bytes(26, 42) || (!in_bytes(0, 42) && index < udp_end) ? byte_term :
+                           '0;
 
-    // fixed bytes of ARP and IPv4, and the board address
-    at_arp_fixed <= in_bytes(14, 22);
-    at_ip_fixed  <= in_bytes(14, 15) || in_bytes(20, 22) || in_bytes(23, 24);
-    ip_mask      <= in_bytes(20, 21) ? 8'hBF : 8'hFF;
-    ip_expected  <= in_bytes(14, 15) ? 8'h45 : in_bytes(23, 24) ? 8'h11 : 8'h00;
+    // field flags
+    {at_destination_mac, at_source_mac, at_ether_type, at_arp_sender, at_arp_target,
+     at_ip_length, at_source_ip, at_destination_ip, at_source_port, at_destination_port,
+     at_udp_length, at_udp_checksum, at_payload, at_magic, at_seq, at_opcode, at_length,
+     at_address, at_word, at_arp_fixed, at_ip_fixed, at_ip_flags, ip_expected} <= position_read;
+
+    // the board address
     case (index[4:0])
       5'd0:    expected_byte <= board_mac[47:40];
       5'd1:    expected_byte <= board_mac[39:32];
@@ -168,45 +228,48 @@ module sf_eth_receive
   // ==========================================================================
   // Checks at the end of a frame, in three registered steps
   // ==========================================================================
-  logic [16:0] ip_partial, udp_partial;
   logic        type_arp, type_ip, arp_for_board, ip_for_board, port_for_board;
   logic        arp_length_ok, ip_length_ok, udp_length_ok, udp_checksum_zero;
-  logic [15:0] payload_size;
-  logic [19:0] expected_size;
+  logic [13:0] data_words;
+  logic        size_exact;
   logic        magic_ok, opcode_known;
   logic        ip_sum_ok, udp_sum_ok, size_ok, is_arp, udp_addressed;
   logic        is_udp;
 
-  // the limits settle long before the end of the shortest frame
-  logic [15:0] ip_length_limit, udp_length_limit;
+  // The length limits are differences with a sign. The frame holds at least
+  // 60 bytes, and a UDP length limit that wraps below an IPv4 length of 20
+  // is refused by the IPv4 length check anyway.
+  logic [16:0] ip_length_room, udp_length_room;
 
   always_ff @(posedge clk) begin
-    ip_length_limit   <= 16'(frame_length) - 16'd14;
-    udp_length_limit  <= ip_total_length - 16'd20;
-    ip_partial        <= 17'(ip_sum[SUM_BITS-1:16]) + 17'(ip_sum[15:0]);
-    udp_partial       <= 17'(udp_sum[SUM_BITS-1:16]) + 17'(udp_sum[15:0]);
+    ip_length_room    <= 17'(frame_length) - 17'(ip_total_length);
+    udp_length_room   <= 17'(ip_total_length) - 17'(udp_length);
     type_arp          <= ether_type == 16'h0806;
     type_ip           <= ether_type == 16'h0800;
     arp_for_board     <= arp_target_ip == board_ip;
     ip_for_board      <= destination_ip == board_ip;
     port_for_board    <= destination_port == board_port;
-    arp_length_ok     <= frame_length >= 12'd42;
-    ip_length_ok      <= ip_total_length >= 16'd28 && ip_total_length <= ip_length_limit;
-    udp_length_ok     <= udp_length >= 16'd8 && udp_length <= udp_length_limit;
+    arp_length_ok     <= !below(16'(frame_length), 16'd42);
+    ip_length_ok      <= !below(ip_total_length, 16'd28) && !ip_length_room[16] &&
+                         !below(ip_length_room[15:0], 16'd14);
+    udp_length_ok     <= !below(udp_length, 16'd8) && !udp_length_room[16] &&
+                         !below(udp_length_room[15:0], 16'd20);
     udp_checksum_zero <= udp_checksum == 16'h0;
-    payload_size      <= udp_length - 16'd8;
-    expected_size     <= 20'd12;
-    if (opcode == OPCODE_WRITE || opcode == OPCODE_BLOCK_WRITE || opcode == OPCODE_RUN_STATE)
-      expected_size <= 20'd12 + ({4'h0, length} << (address[31:24] == 8'h01 ? 3 : 2));
-    magic_ok          <= magic == MAGIC_REQUEST;
-    opcode_known      <= opcode <= 8'd5;
 
-    // the second fold cannot carry again
-    ip_sum_ok     <= ip_partial[16] ? ip_partial[15:0] == 16'hFFFE : ip_partial[15:0] == 16'hFFFF;
-    udp_sum_ok    <= udp_partial[16] ? udp_partial[15:0] == 16'hFFFE :
-                                       udp_partial[15:0] == 16'hFFFF;
-    size_ok       <= payload_size >= 16'd12 && magic_ok &&
-                     (!opcode_known || 20'(payload_size) == expected_size);
+    // the payload is 12 header bytes and the data, 4 or 8 bytes a word
+    data_words        <= udp_length[15:2] - 14'd5;
+    size_exact        <= udp_length == 16'd20;
+    if (opcode == OPCODE_WRITE || opcode == OPCODE_BLOCK_WRITE || opcode == OPCODE_RUN_STATE)
+      size_exact <= udp_length[1:0] == 2'd0 &&
+                    (address[31:24] == 8'h01 ?
+                       !length[15] && 16'(data_words) == {length[14:0], 1'b0} :
+                       16'(data_words) == length);
+    magic_ok          <= magic == MAGIC_REQUEST;
+    opcode_known      <= below(16'(opcode), 16'd6);
+
+    ip_sum_ok     <= ip_sum[15:0] == 16'hFFFF;
+    udp_sum_ok    <= udp_sum[15:0] == 16'hFFFF;
+    size_ok       <= !below(udp_length, 16'd20) && magic_ok && (!opcode_known || size_exact);
     is_arp        <= type_arp && (mac_unicast || mac_broadcast) && arp_fixed_ok &&
                      arp_for_board && arp_length_ok;
     udp_addressed <= type_ip && mac_unicast && ip_fixed_ok && ip_for_board && ip_length_ok &&
@@ -224,7 +287,6 @@ module sf_eth_receive
       parse_state   <= PARSE_IDLE;
       frame_length  <= '0;
       issued        <= '0;
-      index         <= '0;
       length_low    <= '0;
       data_valid    <= 1'b0;
       data_issued   <= 1'b0;
@@ -263,15 +325,13 @@ module sf_eth_receive
         PARSE_LENGTH_DONE: begin
           frame_length  <= {data[3:0], length_low};
           issued        <= '0;
-          index         <= '0;
-          index_near    <= 1'b1;
           word_count    <= '0;
           mac_unicast   <= 1'b1;
           mac_broadcast <= 1'b1;
           arp_fixed_ok  <= 1'b1;
           ip_fixed_ok   <= 1'b1;
           ip_sum        <= '0;
-          udp_sum       <= SUM_BITS'(8'h11);
+          udp_sum       <= 17'h00011;
           udp_length    <= '0;
           udp_end       <= '0;
           parse_state   <= PARSE_BODY;
@@ -327,11 +387,6 @@ module sf_eth_receive
           parse_state <= PARSE_IDLE;
       endcase
 
-      if (data_valid) begin
-        index      <= index + 12'd1;
-        index_near <= index < 12'd63;
-      end
-
       // ----------------------------------------------------------------------
       // Field extraction, one byte a cycle
       // ----------------------------------------------------------------------
@@ -356,8 +411,6 @@ module sf_eth_receive
           arp_target_ip <= {arp_target_ip[23:0], byte_data};
 
         // IPv4 header
-        if (at_ip_sum)
-          ip_sum <= ip_sum + SUM_BITS'(sum_term);
         if (at_ip_fixed && (byte_data & ip_mask) != ip_expected)
           ip_fixed_ok <= 1'b0;
         if (at_ip_length)
@@ -376,8 +429,6 @@ module sf_eth_receive
           udp_length <= {udp_length[7:0], byte_data};
         if (at_udp_checksum)
           udp_checksum <= {udp_checksum[7:0], byte_data};
-        if (at_udp_sum)
-          udp_sum <= udp_sum + SUM_BITS'(udp_term);
 
         // control header and data words
         if (at_payload)
@@ -401,6 +452,10 @@ module sf_eth_receive
       end
 
       udp_end <= 12'd34 + udp_length[11:0];
+      if (parse_state != PARSE_LENGTH_DONE) begin
+        ip_sum  <= {1'b0, ip_sum[15:0]} + {1'b0, ip_term} + 17'(ip_sum[16]);
+        udp_sum <= {1'b0, udp_sum[15:0]} + {1'b0, udp_term} + 17'(udp_sum[16]);
+      end
     end
   end
 
@@ -411,7 +466,7 @@ module sf_eth_receive
     read_next = 1'b0;
     case (parse_state)
       PARSE_LENGTH_LOW, PARSE_LENGTH_HIGH: read_next = 1'b1;
-      PARSE_BODY:                          read_next = issued < frame_length;
+      PARSE_BODY:                          read_next = issued != frame_length;
       default: ;
     endcase
   end

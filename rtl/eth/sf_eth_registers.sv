@@ -116,48 +116,111 @@ module sf_eth_registers
 
   // the access address is held from its start to its end, and the decode
   // takes two cycles
-  logic       small_word, space_registers, large_word;
+  logic       space_registers, large_word;
   logic [6:0] low;
-  logic       low_local, low_shadow, low_read_only;
 
   always_ff @(posedge clk) begin
     space_registers <= access_address[31:24] == 8'h00;
-    small_word      <= word[23:7] == '0;
     large_word      <= word[23:8] != '0;
     low             <= word[6:0];
   end
 
-  always_comb begin
-    low_local     = low <= 7'(ADDRESS_COUNTER_CLEAR) ||
-                    (low >= 7'(ADDRESS_PROTO_STATUS) && low <= 7'(ADDRESS_UDP_PORT));
-    low_shadow    = (low >= 7'(ADDRESS_LATENCY) && low <= 7'(ADDRESS_RUN)) ||
-                    (low >= 7'(ADDRESS_LINK_OFFSET) && low < 7'(ADDRESS_LINK_OFFSET) + 7'd12) ||
-                    low == 7'(ADDRESS_SECTOR_DELAY) || low == 7'(ADDRESS_OUTPUT_DELAY) ||
-                    low == 7'(ADDRESS_CAPTURE_BASE) || low == 7'(ADDRESS_CAPTURE_CROSSINGS) ||
-                    low == 7'(ADDRESS_REPLAY_LINKS);
-    low_read_only = low == 7'(ADDRESS_BOARD_ID) || low == 7'(ADDRESS_RUN_STATE) ||
-                    low == 7'(ADDRESS_CLOCK_STATUS) ||
-                    (low >= 7'(ADDRESS_PROTO_STATUS) && low <= 7'(ADDRESS_PROTO_MALFORMED));
+  // word classes of the low address bits, as constant maps
+  function automatic logic [127:0] words(input logic [6:0] first, input logic [6:0] last);
+    logic [127:0] map;
+    map = '0;
+    for (int word_index = 0; word_index < 128; word_index++)
+      map[word_index] = word_index >= int'(first) && word_index <= int'(last);
+    return map;
+  endfunction
+
+  localparam logic [127:0] LOCAL_WORDS =
+    words(ADDRESS_BOARD_ID[6:0], ADDRESS_COUNTER_CLEAR[6:0]) |
+    words(ADDRESS_PROTO_STATUS[6:0], ADDRESS_UDP_PORT[6:0]);
+  localparam logic [127:0] SHADOW_WORDS =
+    words(ADDRESS_LATENCY[6:0], ADDRESS_RUN[6:0]) |
+    words(LINK_FIRST, LINK_FIRST + 7'd11) |
+    words(ADDRESS_SECTOR_DELAY[6:0], ADDRESS_SECTOR_DELAY[6:0]) |
+    words(ADDRESS_OUTPUT_DELAY[6:0], ADDRESS_OUTPUT_DELAY[6:0]) |
+    words(ADDRESS_CAPTURE_BASE[6:0], ADDRESS_CAPTURE_CROSSINGS[6:0]) |
+    words(ADDRESS_REPLAY_LINKS[6:0], ADDRESS_REPLAY_LINKS[6:0]);
+  localparam logic [127:0] READ_ONLY_WORDS =
+    words(ADDRESS_BOARD_ID[6:0], ADDRESS_RUN_STATE[6:0]) |
+    words(ADDRESS_CLOCK_STATUS[6:0], ADDRESS_CLOCK_STATUS[6:0]) |
+    words(ADDRESS_PROTO_STATUS[6:0], ADDRESS_PROTO_MALFORMED[6:0]);
+  localparam logic [127:0] CORE_WORDS =
+    words(7'h31, 7'h31) | words(7'h33, 7'h33) | words(7'h3A, 7'h3A) | words(7'h3C, 7'h3D);
+
+  // The one-hot select of the words that are written or read live and the
+  // word classes are a table in block RAM, read with the held address and
+  // registered once. Words 0x31, 0x33, 0x3A, 0x3C, 0x3D and from 0x100 on
+  // live in the core.
+  localparam int SELECTED = 39;
+
+  localparam logic [SELECTED*7-1:0] SELECTED_WORDS = {
+    ADDRESS_RUN_STATE[6:0], ADDRESS_RESET_CTRL[6:0], ADDRESS_CLOCK_STATUS[6:0],
+    ADDRESS_ALARM[6:0], ADDRESS_COUNTER_CLEAR[6:0], ADDRESS_LATENCY[6:0],
+    ADDRESS_WINDOW_OFS[6:0], ADDRESS_CLOSE[6:0], ADDRESS_MAX_REMOVE[6:0],
+    ADDRESS_RS_DELAY[6:0], ADDRESS_TRAIN_START[6:0], ADDRESS_TRAIN_LEN[6:0],
+    ADDRESS_RUN[6:0], LINK_FIRST, LINK_FIRST + 7'd1, LINK_FIRST + 7'd2, LINK_FIRST + 7'd3,
+    LINK_FIRST + 7'd4, LINK_FIRST + 7'd5, LINK_FIRST + 7'd6, LINK_FIRST + 7'd7,
+    LINK_FIRST + 7'd8, LINK_FIRST + 7'd9, LINK_FIRST + 7'd10, LINK_FIRST + 7'd11,
+    ADDRESS_SECTOR_DELAY[6:0], ADDRESS_OUTPUT_DELAY[6:0], ADDRESS_CAPTURE_BASE[6:0],
+    ADDRESS_CAPTURE_CROSSINGS[6:0], ADDRESS_REPLAY_LINKS[6:0], ADDRESS_PROTO_STATUS[6:0],
+    ADDRESS_PROTO_EXECUTED[6:0], ADDRESS_PROTO_DUPLICATES[6:0], ADDRESS_PROTO_STALE[6:0],
+    ADDRESS_PROTO_MALFORMED[6:0], ADDRESS_MAC_HIGH[6:0], ADDRESS_MAC_LOW[6:0],
+    ADDRESS_IP[6:0], ADDRESS_UDP_PORT[6:0]};
+
+  localparam int DECODE_BITS = SELECTED + 4;
+
+  // the table is a flat constant, which every tool reads as a memory image
+  function automatic logic [256*DECODE_BITS-1:0] decode_entries();
+    logic [256*DECODE_BITS-1:0] entries;
+    for (int entry = 0; entry < 256; entry++) begin
+      logic [7:0]          bits;
+      logic                short_word;
+      logic [SELECTED-1:0] used_select;
+      bits       = 8'(entry);
+      short_word = bits[7];
+      for (int used = 0; used < SELECTED; used++)
+        used_select[used] = short_word && bits[6:0] == SELECTED_WORDS[used*7 +: 7];
+      entries[entry*DECODE_BITS +: DECODE_BITS] =
+        {short_word && (LOCAL_WORDS[bits[6:0]] || SHADOW_WORDS[bits[6:0]] ||
+                        CORE_WORDS[bits[6:0]]),
+         short_word && LOCAL_WORDS[bits[6:0]], short_word && SHADOW_WORDS[bits[6:0]],
+         READ_ONLY_WORDS[bits[6:0]], used_select};
+    end
+    return entries;
+  endfunction
+
+  localparam logic [256*DECODE_BITS-1:0] DECODE_ENTRIES = decode_entries();
+
+  logic [DECODE_BITS-1:0] decode_table [256];
+  logic [DECODE_BITS-1:0] decode_read;
+  logic                   known_small;
+  logic [SELECTED-1:0]    selected;
+
+  initial
+    for (int entry = 0; entry < 256; entry++)
+      decode_table[entry] = DECODE_ENTRIES[entry*DECODE_BITS +: DECODE_BITS];
+
+  always_ff @(posedge clk) begin
+    decode_read <= decode_table[{word[23:7] == '0, word[6:0]}];
+    {known_small, is_local, is_shadow, local_read_only, selected} <= decode_read;
   end
 
-  // words 0x31, 0x33, 0x3A, 0x3C, 0x3D and from 0x100 on live in the core
-  always_ff @(posedge clk) begin
-    address_known   <= space_registers &&
-                       (large_word ||
-                        (small_word && (low_local || low_shadow || low == 7'h31 ||
-                                        low == 7'h33 || low == 7'h3A || low == 7'h3C ||
-                                        low == 7'h3D)));
-    is_local        <= small_word && low_local;
-    is_shadow       <= small_word && low_shadow;
-    local_read_only <= low_read_only;
-    select          <= small_word ? 80'(1) << low : '0;
+  always_comb begin
+    select = '0;
+    for (int used = 0; used < SELECTED; used++)
+      select[SELECTED_WORDS[used*7 +: 7]] = selected[used];
   end
+
+  assign address_known = space_registers && (large_word || known_small);
 
   // --------------------------------------------------------------------------
   // Schedule rules of interface section 11.3
   // --------------------------------------------------------------------------
   logic [5:0] new_latency, new_window, new_close;
-  logic [7:0] close_low, close_high, window_end;
   logic       schedule_write, remove_bad;
   logic       value_bad;
 
@@ -167,79 +230,113 @@ module sf_eth_registers
     new_close   = select[ADDRESS_CLOSE[6:0]] ? access_data[5:0] : copy.close_delay;
   end
 
-  // sums in one cycle, compares in the next
+  // The window rules compare close + 68 and close + 99 with window +
+  // latency, so one margin window + latency - close (-63 to 126) is formed in
+  // one cycle and compared in the next.
   logic       latency_bad, close_bad;
+  logic [8:0] margin;
 
   always_ff @(posedge clk) begin
     schedule_write <= select[ADDRESS_LATENCY[6:0]] || select[ADDRESS_WINDOW_OFS[6:0]] ||
                       select[ADDRESS_CLOSE[6:0]];
     remove_bad     <= select[ADDRESS_MAX_REMOVE[6:0]] && access_data[1:0] == 2'd3;
-    latency_bad    <= new_latency < 6'd41 || new_latency > 6'd60;
-    close_bad      <= new_close > 6'd54;
-    close_low      <= 8'(new_close) + 8'd68;
-    close_high     <= 8'(new_close) + 8'd99;
-    window_end     <= 8'(new_window) + 8'(new_latency);
+    latency_bad    <= below(16'(new_latency), 16'd41) || !below(16'(new_latency), 16'd61);
+    close_bad      <= !below(16'(new_close), 16'd55);
+    margin         <= 9'(new_window) + 9'(new_latency) - 9'(new_close);
 
     value_bad <= remove_bad ||
-                 (schedule_write && (latency_bad || close_bad || close_low > window_end ||
-                                     window_end > close_high));
+                 (schedule_write && (latency_bad || close_bad || margin[8] ||
+                                     below(16'(margin), 16'd68) ||
+                                     !below(16'(margin), 16'd100)));
   end
 
   // ==========================================================================
   // Local read
   // ==========================================================================
+  // The registers that only an access writes are read back from an image in
+  // block RAM, masked to their width by a table of the same depth. Only the
+  // registers that change by themselves are an AND-OR of the one-hot select.
+  localparam int IMAGE_WORDS = 128;
+
+  (* no_rw_check *) logic [31:0] image [IMAGE_WORDS];
+  logic [31:0] width_mask [IMAGE_WORDS];
+  logic [31:0] image_data, image_held, mask_data, mask_held;
+  logic [31:0] live_data, local_data;
   logic [7:0]  alarm;
-  logic [31:0] scratch;
-  logic [31:0] local_data, status_data, copy_data, link_data;
+  logic        image_write;
 
-  // an AND-OR of the one-hot select in two steps, as three groups and their OR
-  function automatic logic [31:0] pick(input logic selected, input logic [31:0] value);
-    return selected ? value : '0;
-  endfunction
-
-  logic [31:0] link_any;
-
-  always_comb begin
-    link_any = '0;
+  initial begin
+    for (int address = 0; address < IMAGE_WORDS; address++) begin
+      image[address]      = '0;
+      width_mask[address] = '0;
+    end
     for (int link = 0; link < 12; link++)
-      link_any = link_any | pick(select[LINK_FIRST + 7'(link)], 32'(link_offset[link]));
+      width_mask[LINK_FIRST + 7'(link)] = 32'h0000_0FFF;
+
+    image[ADDRESS_BOARD_ID[6:0]]          = BOARD_ID;
+    image[ADDRESS_LATENCY[6:0]]           = 32'd60;
+    image[ADDRESS_WINDOW_OFS[6:0]]        = 32'd40;
+    image[ADDRESS_CLOSE[6:0]]             = 32'd32;
+    image[ADDRESS_MAX_REMOVE[6:0]]        = 32'd2;
+    image[ADDRESS_RUN[6:0]]               = 32'd1;
+    image[ADDRESS_SECTOR_DELAY[6:0]]      = 32'd4;
+    image[ADDRESS_OUTPUT_DELAY[6:0]]      = 32'd1;
+    image[ADDRESS_CAPTURE_CROSSINGS[6:0]] = 32'd131072;
+    image[ADDRESS_MAC_HIGH[6:0]]          = 32'(BOARD_MAC[47:32]);
+    image[ADDRESS_MAC_LOW[6:0]]           = BOARD_MAC[31:0];
+    image[ADDRESS_IP[6:0]]                = BOARD_IP;
+    image[ADDRESS_UDP_PORT[6:0]]          = 32'(BOARD_PORT);
+
+    width_mask[ADDRESS_BOARD_ID[6:0]]          = 32'hFFFF_FFFF;
+    width_mask[ADDRESS_RESET_CTRL[6:0]]        = 32'h0000_000F;
+    width_mask[ADDRESS_LATENCY[6:0]]           = 32'h0000_003F;
+    width_mask[ADDRESS_WINDOW_OFS[6:0]]        = 32'h0000_003F;
+    width_mask[ADDRESS_CLOSE[6:0]]             = 32'h0000_003F;
+    width_mask[ADDRESS_MAX_REMOVE[6:0]]        = 32'h0000_0003;
+    width_mask[ADDRESS_RS_DELAY[6:0]]          = 32'h0000_0FFF;
+    width_mask[ADDRESS_TRAIN_START[6:0]]       = 32'h0000_0FFF;
+    width_mask[ADDRESS_TRAIN_LEN[6:0]]         = 32'h0000_007F;
+    width_mask[ADDRESS_RUN[6:0]]               = 32'h0000_0001;
+    width_mask[ADDRESS_SECTOR_DELAY[6:0]]      = 32'h0000_0007;
+    width_mask[ADDRESS_OUTPUT_DELAY[6:0]]      = 32'h0000_0003;
+    width_mask[ADDRESS_CAPTURE_BASE[6:0]]      = 32'h001F_FFFF;
+    width_mask[ADDRESS_CAPTURE_CROSSINGS[6:0]] = 32'h000F_FFFF;
+    width_mask[ADDRESS_REPLAY_LINKS[6:0]]      = 32'h0000_0001;
+    width_mask[ADDRESS_PROTO_SCRATCH[6:0]]     = 32'hFFFF_FFFF;
+    width_mask[ADDRESS_MAC_HIGH[6:0]]          = 32'h0000_FFFF;
+    width_mask[ADDRESS_MAC_LOW[6:0]]           = 32'hFFFF_FFFF;
+    width_mask[ADDRESS_IP[6:0]]                = 32'hFFFF_FFFF;
+    width_mask[ADDRESS_UDP_PORT[6:0]]          = 32'h0000_FFFF;
   end
 
+  always_ff @(posedge clk)
+    if (image_write)
+      image[low] <= access_data;
+
+  // the block RAM outputs are registered once before they are used
   always_ff @(posedge clk) begin
-    status_data <= pick(select[ADDRESS_BOARD_ID[6:0]],         BOARD_ID) |
-                   pick(select[ADDRESS_RUN_STATE[6:0]],        32'(run_state)) |
-                   pick(select[ADDRESS_RESET_CTRL[6:0]],       32'(reset_control)) |
-                   pick(select[ADDRESS_CLOCK_STATUS[6:0]],
-                        32'({clock_sync[7:5], bridge_ready, clock_sync[3:0]})) |
-                   pick(select[ADDRESS_ALARM[6:0]],            32'(alarm)) |
-                   pick(select[ADDRESS_PROTO_STATUS[6:0]],     proto_status) |
-                   pick(select[ADDRESS_PROTO_EXECUTED[6:0]],   proto_executed) |
-                   pick(select[ADDRESS_PROTO_DUPLICATES[6:0]], proto_duplicates) |
-                   pick(select[ADDRESS_PROTO_STALE[6:0]],      proto_stale) |
-                   pick(select[ADDRESS_PROTO_MALFORMED[6:0]],  proto_malformed) |
-                   pick(select[ADDRESS_PROTO_SCRATCH[6:0]],    scratch) |
-                   pick(select[ADDRESS_MAC_HIGH[6:0]],         32'(board_mac[47:32])) |
-                   pick(select[ADDRESS_MAC_LOW[6:0]],          board_mac[31:0]) |
-                   pick(select[ADDRESS_IP[6:0]],               board_ip) |
-                   pick(select[ADDRESS_UDP_PORT[6:0]],         32'(board_port));
+    image_data <= image[low];
+    mask_data  <= width_mask[low];
+    image_held <= image_data;
+    mask_held  <= mask_data;
+  end
 
-    copy_data <= pick(select[ADDRESS_LATENCY[6:0]],           32'(copy.latency)) |
-                 pick(select[ADDRESS_WINDOW_OFS[6:0]],        32'(copy.window_offset)) |
-                 pick(select[ADDRESS_CLOSE[6:0]],             32'(copy.close_delay)) |
-                 pick(select[ADDRESS_MAX_REMOVE[6:0]],        32'(copy.max_remove)) |
-                 pick(select[ADDRESS_RS_DELAY[6:0]],          32'(copy.rs_delay)) |
-                 pick(select[ADDRESS_TRAIN_START[6:0]],       32'(copy.train_start)) |
-                 pick(select[ADDRESS_TRAIN_LEN[6:0]],         32'(copy.train_len)) |
-                 pick(select[ADDRESS_RUN[6:0]],               32'(copy.run)) |
-                 pick(select[ADDRESS_SECTOR_DELAY[6:0]],      32'(copy.sector_delay)) |
-                 pick(select[ADDRESS_OUTPUT_DELAY[6:0]],      32'(copy.output_delay)) |
-                 pick(select[ADDRESS_CAPTURE_BASE[6:0]],      32'(copy.capture_base)) |
-                 pick(select[ADDRESS_CAPTURE_CROSSINGS[6:0]], 32'(copy.capture_crossings)) |
-                 pick(select[ADDRESS_REPLAY_LINKS[6:0]],      32'(copy.replay_links));
+  function automatic logic [31:0] pick(input logic chosen, input logic [31:0] value);
+    return chosen ? value : '0;
+  endfunction
 
-    link_data <= link_any;
+  always_ff @(posedge clk) begin
+    live_data <= pick(select[ADDRESS_RUN_STATE[6:0]],        32'(run_state)) |
+                 pick(select[ADDRESS_CLOCK_STATUS[6:0]],
+                      32'({clock_sync[7:5], bridge_ready, clock_sync[3:0]})) |
+                 pick(select[ADDRESS_ALARM[6:0]],            32'(alarm)) |
+                 pick(select[ADDRESS_PROTO_STATUS[6:0]],     proto_status) |
+                 pick(select[ADDRESS_PROTO_EXECUTED[6:0]],   proto_executed) |
+                 pick(select[ADDRESS_PROTO_DUPLICATES[6:0]], proto_duplicates) |
+                 pick(select[ADDRESS_PROTO_STALE[6:0]],      proto_stale) |
+                 pick(select[ADDRESS_PROTO_MALFORMED[6:0]],  proto_malformed);
 
-    local_data <= status_data | copy_data | link_data;
+    local_data <= (image_held & mask_held) | live_data;
   end
 
   // ==========================================================================
@@ -257,10 +354,11 @@ module sf_eth_registers
   } access_state_t;
 
   access_state_t access_state;
-  logic          local_write;
+  logic          local_write, copy_write;
 
   assign local_write = access_state == ACCESS_ACT && access_write && address_known &&
                        is_local && !local_read_only;
+  assign image_write = local_write || copy_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -338,7 +436,6 @@ module sf_eth_registers
   // ==========================================================================
   initial begin
     alarm         = '0;
-    scratch       = '0;
     reset_control = '0;
     board_mac     = BOARD_MAC;
     board_ip      = BOARD_IP;
@@ -350,7 +447,6 @@ module sf_eth_registers
     if (local_write) begin
       if (select[ADDRESS_RESET_CTRL[6:0]])    reset_control    <= access_data[3:0];
       if (select[ADDRESS_ALARM[6:0]])         alarm            <= (alarm & ~access_data[7:0]) | alarm_sync;
-      if (select[ADDRESS_PROTO_SCRATCH[6:0]]) scratch          <= access_data;
       if (select[ADDRESS_MAC_HIGH[6:0]])      board_mac[47:32] <= access_data[15:0];
       if (select[ADDRESS_MAC_LOW[6:0]])       board_mac[31:0]  <= access_data;
       if (select[ADDRESS_IP[6:0]])            board_ip         <= access_data;
@@ -382,8 +478,6 @@ module sf_eth_registers
     for (int link = 0; link < 12; link++)
       link_offset[link] = '0;
   end
-
-  logic copy_write;
 
   always_ff @(posedge clk) begin
     copy_write <= access_state == ACCESS_BRIDGE && bridge_done && bridge_status == STATUS_OK &&

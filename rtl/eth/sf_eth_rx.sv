@@ -113,14 +113,13 @@ module sf_eth_rx
   } rx_state_t;
 
   rx_state_t             rx_state;
-  logic [ADDRESS_BITS:0] frame_start, write_pointer;
+  logic [ADDRESS_BITS:0] write_pointer;
   logic [11:0]           byte_count;
   logic [31:0]           crc;
   logic [31:0]           delay_line;
   logic                  frame_bad, past_check, crc_good;
   logic [7:0]            frames_written;
   logic [7:0]            frames_gray;
-  logic [11:0]           frame_length;
 
   logic                    ram_write;
   logic [ADDRESS_BITS-1:0] ram_write_address;
@@ -129,14 +128,23 @@ module sf_eth_rx
 
   // The free space is registered, so it can be one write old and one more
   // entry is kept free.
-  logic [ADDRESS_BITS:0] read_pointer_held;
+  logic [ADDRESS_BITS:0] read_pointer_held, fill;
+
+  assign fill = write_pointer - read_pointer_held;
 
   always_ff @(posedge rgmii_rxc) begin
     read_pointer_held <= read_pointer_rx;
-    space_left        <= (write_pointer - read_pointer_held) < (ADDRESS_BITS + 1)'(DEPTH - 2);
+    space_left        <= below(16'(fill), 16'(DEPTH - 2));
   end
 
-  assign frame_length = byte_count - 12'd4;
+  // The two length bytes of a frame go ahead of its data. The write pointer
+  // passes them when the frame before is stored, and the addresses are kept.
+  logic [ADDRESS_BITS-1:0] length_low_address, length_high_address;
+  logic [ADDRESS_BITS:0]   data_start;
+
+  // The byte count starts at -4, so it ends at the length without the check
+  // sequence.
+  localparam logic [11:0] COUNT_START = 12'hFFC;
 
   always_ff @(posedge rgmii_rxc)
     crc_good <= crc == CRC32_RESIDUE;
@@ -144,9 +152,11 @@ module sf_eth_rx
   always_ff @(posedge rgmii_rxc or posedge rx_reset) begin
     if (rx_reset) begin
       rx_state       <= RX_IDLE;
-      frame_start    <= '0;
+      length_low_address  <= ADDRESS_BITS'(0);
+      length_high_address <= ADDRESS_BITS'(1);
+      data_start     <= (ADDRESS_BITS + 1)'(2);
       write_pointer  <= '0;
-      byte_count     <= '0;
+      byte_count     <= COUNT_START;
       past_check     <= 1'b0;
       crc            <= '1;
       delay_line     <= '0;
@@ -168,11 +178,11 @@ module sf_eth_rx
             rx_state <= RX_DISCARD;
 
         RX_PREAMBLE: begin
-          byte_count    <= '0;
+          byte_count    <= COUNT_START;
           past_check    <= 1'b0;
           crc           <= '1;
           frame_bad     <= 1'b0;
-          write_pointer <= frame_start + 2;
+          write_pointer <= data_start;
           if (!rx_valid)
             rx_state <= RX_IDLE;
           else if (rx_byte == 8'hD5)
@@ -185,13 +195,13 @@ module sf_eth_rx
           if (rx_valid) begin
             crc        <= crc32_byte(crc, rx_byte);
             delay_line <= {delay_line[23:0], rx_byte};
-            if (byte_count != 12'(MAX_FRAME))
+            if (byte_count != 12'(MAX_FRAME - 4))
               byte_count <= byte_count + 12'd1;
-            if (rx_error || byte_count == 12'(MAX_FRAME))
+            if (rx_error || byte_count == 12'(MAX_FRAME - 4))
               frame_bad <= 1'b1;
 
             // the last four bytes are the check sequence and never written
-            past_check <= past_check || byte_count == 12'd3;
+            past_check <= past_check || byte_count == 12'hFFF;
             if (past_check && !frame_bad) begin
               if (space_left) begin
                 ram_write         <= 1'b1;
@@ -208,24 +218,29 @@ module sf_eth_rx
 
         // the check sequence compare is registered, so the frame ends here
         RX_END:
-          if (frame_bad || !crc_good || byte_count < 12'(MIN_FRAME)) begin
+          if (frame_bad || !crc_good || byte_count[11:2] == 10'h3FF ||
+              below(16'(byte_count), 16'(MIN_FRAME - 4))) begin
             rx_state <= RX_IDLE;
           end else begin
-            ram_write         <= 1'b1;
-            ram_write_address <= frame_start[ADDRESS_BITS-1:0];
-            ram_write_data    <= frame_length[7:0];
-            rx_state          <= RX_LENGTH_LOW;
+            ram_write          <= 1'b1;
+            ram_write_address  <= length_low_address;
+            ram_write_data     <= byte_count[7:0];
+            length_low_address <= write_pointer[ADDRESS_BITS-1:0];
+            write_pointer      <= write_pointer + 1;
+            rx_state           <= RX_LENGTH_LOW;
           end
 
         RX_LENGTH_LOW: begin
-          ram_write         <= 1'b1;
-          ram_write_address <= frame_start[ADDRESS_BITS-1:0] + 1'b1;
-          ram_write_data    <= {4'h0, frame_length[11:8]};
-          rx_state          <= RX_LENGTH_HIGH;
+          ram_write           <= 1'b1;
+          ram_write_address   <= length_high_address;
+          ram_write_data      <= {4'h0, byte_count[11:8]};
+          length_high_address <= write_pointer[ADDRESS_BITS-1:0];
+          write_pointer       <= write_pointer + 1;
+          rx_state            <= RX_LENGTH_HIGH;
         end
 
         RX_LENGTH_HIGH: begin
-          frame_start    <= write_pointer;
+          data_start     <= write_pointer;
           frames_written <= frames_written + 8'd1;
           rx_state       <= RX_IDLE;
         end

@@ -41,9 +41,7 @@ module sf_eth_transmit
   output logic        tx_enable
 );
 
-  localparam int MIN_BODY   = 60;
-  localparam int DATA_START = 54;
-  localparam int GAP        = 12;
+  localparam int GAP = 12;
 
   typedef enum logic [2:0] {
     TX_IDLE,
@@ -54,11 +52,10 @@ module sf_eth_transmit
   } tx_state_t;
 
   tx_state_t   tx_state;
-  logic [11:0] position;
+  logic [5:0]  position;
   logic        frame_arp;
   logic        frame_immediate;
   logic [31:0] frame_word, current_word;
-  logic [15:0] ip_checksum;
   logic [31:0] crc;
 
   // byte stream ahead of the check sequence stage
@@ -69,75 +66,341 @@ module sf_eth_transmit
   // pending ARP reply
   logic        arp_pending;
 
-  // --------------------------------------------------------------------------
-  // Header, loaded in every idle cycle and shifted out one byte a cycle
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Header fields, held from the start of the frame
+  // ==========================================================================
   // A control reply goes ahead of an ARP reply. The parser holds the ARP
-  // fields until its next ARP frame. The IPv4 checksum is not in the header
-  // register but is put into the stream at its bytes.
-  localparam int HEADER_BITS = 8 * DATA_START;
-
-  logic [HEADER_BITS-1:0] header, reply_header, arp_header;
-  logic [15:0]            ip_total, udp_total;
-
-  // header bytes read back in the preamble
-  function automatic logic [15:0] header_field(input logic [HEADER_BITS-1:0] bits,
-                                               input int offset);
-    return bits[HEADER_BITS - 8 * offset - 1 -: 16];
-  endfunction
-
-  assign ip_total  = 16'd40 + {reply_length[13:0], 2'b00};
-  assign udp_total = 16'd20 + {reply_length[13:0], 2'b00};
-
-  assign reply_header = {reply_mac, board_mac, 16'h0800,
-                         16'h4500, ip_total, 16'h0000, 16'h4000, 16'h4011, 16'h0000,
-                         board_ip, reply_ip,
-                         board_port, reply_port, udp_total, 16'h0000,
-                         MAGIC_REPLY, reply_seq, reply_opcode, reply_status, reply_length,
-                         reply_address};
-  assign arp_header   = {arp_mac, board_mac, 16'h0806,
-                         64'h0001_0800_0604_0002, board_mac, board_ip,
-                         arp_mac, arp_ip, 96'h0};
+  // fields until its next ARP frame, and the board address can be written
+  // while a frame leaves, so every field is held here.
+  logic [47:0] held_board_mac, held_reply_mac, held_arp_mac;
+  logic [31:0] held_board_ip, held_reply_ip, held_arp_ip, held_address;
+  logic [15:0] held_board_port, held_reply_port, held_seq;
+  logic [7:0]  held_opcode, held_status;
+  logic [15:0] held_length, ip_total, udp_total;
+  logic        short_frame, data_any, data_single;
 
   always_ff @(posedge clk) begin
     if (tx_state == TX_IDLE) begin
-      header          <= reply_valid ? reply_header : arp_header;
+      held_board_mac  <= board_mac;
+      held_board_ip   <= board_ip;
+      held_board_port <= board_port;
+      held_reply_mac  <= reply_mac;
+      held_reply_ip   <= reply_ip;
+      held_reply_port <= reply_port;
+      held_seq        <= reply_seq;
+      held_opcode     <= reply_opcode;
+      held_status     <= reply_status;
+      held_length     <= reply_length;
+      held_address    <= reply_address;
+      held_arp_mac    <= arp_mac;
+      held_arp_ip     <= arp_ip;
+      ip_total        <= 16'd40 + {reply_length[13:0], 2'b00};
+      udp_total       <= 16'd20 + {reply_length[13:0], 2'b00};
       frame_arp       <= !reply_valid;
       frame_immediate <= reply_immediate;
       frame_word      <= reply_word;
-    end else if (tx_state == TX_BODY) begin
-      header <= header << 8;
+      short_frame     <= !reply_valid || reply_length[15:1] == '0;
+      data_any        <= reply_valid && reply_length != '0;
+      data_single     <= reply_length == 16'd1;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Sequence
-  // --------------------------------------------------------------------------
-  // IPv4 header checksum, four preamble cycles in steps
-  logic [19:0] sum_fixed, sum_source, sum_destination;
-  logic [19:0] header_sum;
-  logic [16:0] sum_folded;
-  logic [15:0] frame_length;
+  // ==========================================================================
+  // Header words, one-hot select registered one word ahead
+  // ==========================================================================
+  typedef enum logic [5:0] {
+    SOURCE_REPLY_MAC,
+    SOURCE_REPLY_MAC_1,
+    SOURCE_REPLY_MAC_2,
+    SOURCE_BOARD_MAC,
+    SOURCE_BOARD_MAC_1,
+    SOURCE_BOARD_MAC_2,
+    SOURCE_ARP_MAC,
+    SOURCE_ARP_MAC_1,
+    SOURCE_ARP_MAC_2,
+    SOURCE_BOARD_IP,
+    SOURCE_BOARD_IP_1,
+    SOURCE_REPLY_IP,
+    SOURCE_REPLY_IP_1,
+    SOURCE_ARP_IP,
+    SOURCE_ARP_IP_1,
+    SOURCE_IP_TOTAL,
+    SOURCE_CHECKSUM,
+    SOURCE_BOARD_PORT,
+    SOURCE_REPLY_PORT,
+    SOURCE_UDP_TOTAL,
+    SOURCE_SEQ,
+    SOURCE_CODES,
+    SOURCE_LENGTH,
+    SOURCE_ADDRESS,
+    SOURCE_ADDRESS_1,
+    SOURCE_TYPE_IP,
+    SOURCE_TYPE_ARP,
+    SOURCE_IP_VERSION,
+    SOURCE_ARP_HARDWARE,
+    SOURCE_ARP_SIZES,
+    SOURCE_ARP_OPERATION,
+    SOURCE_IP_FLAGS,
+    SOURCE_IP_PROTOCOL,
+    SOURCE_MAGIC,
+    SOURCE_NONE
+  } source_t;
 
-  assign frame_length = header_field(header, 48);
+  localparam int SOURCES = 34;
 
-  always_ff @(posedge clk) begin
-    sum_fixed       <= 20'h4500 + 20'(header_field(header, 16)) + 20'h4000 + 20'h4011;
-    sum_source      <= 20'(header_field(header, 26)) + 20'(header_field(header, 28));
-    sum_destination <= 20'(header_field(header, 30)) + 20'(header_field(header, 32));
-    header_sum      <= sum_fixed + sum_source + sum_destination;
-    sum_folded      <= 17'(header_sum[15:0]) + 17'(header_sum[19:16]);
+  logic [15:0]        checksum;
+  logic [15:0]        source_word [SOURCES];
+  logic [SOURCES-1:0] select;
+  logic [15:0]        header_word, selected_word;
+
+  always_comb begin
+    source_word[SOURCE_REPLY_MAC]     = held_reply_mac[47:32];
+    source_word[SOURCE_REPLY_MAC_1]   = held_reply_mac[31:16];
+    source_word[SOURCE_REPLY_MAC_2]   = held_reply_mac[15:0];
+    source_word[SOURCE_BOARD_MAC]     = held_board_mac[47:32];
+    source_word[SOURCE_BOARD_MAC_1]   = held_board_mac[31:16];
+    source_word[SOURCE_BOARD_MAC_2]   = held_board_mac[15:0];
+    source_word[SOURCE_ARP_MAC]       = held_arp_mac[47:32];
+    source_word[SOURCE_ARP_MAC_1]     = held_arp_mac[31:16];
+    source_word[SOURCE_ARP_MAC_2]     = held_arp_mac[15:0];
+    source_word[SOURCE_BOARD_IP]      = held_board_ip[31:16];
+    source_word[SOURCE_BOARD_IP_1]    = held_board_ip[15:0];
+    source_word[SOURCE_REPLY_IP]      = held_reply_ip[31:16];
+    source_word[SOURCE_REPLY_IP_1]    = held_reply_ip[15:0];
+    source_word[SOURCE_ARP_IP]        = held_arp_ip[31:16];
+    source_word[SOURCE_ARP_IP_1]      = held_arp_ip[15:0];
+    source_word[SOURCE_IP_TOTAL]      = ip_total;
+    source_word[SOURCE_CHECKSUM]      = ~checksum;
+    source_word[SOURCE_BOARD_PORT]    = held_board_port;
+    source_word[SOURCE_REPLY_PORT]    = held_reply_port;
+    source_word[SOURCE_UDP_TOTAL]     = udp_total;
+    source_word[SOURCE_SEQ]           = held_seq;
+    source_word[SOURCE_CODES]         = {held_opcode, held_status};
+    source_word[SOURCE_LENGTH]        = held_length;
+    source_word[SOURCE_ADDRESS]       = held_address[31:16];
+    source_word[SOURCE_ADDRESS_1]     = held_address[15:0];
+    source_word[SOURCE_TYPE_IP]       = 16'h0800;
+    source_word[SOURCE_TYPE_ARP]      = 16'h0806;
+    source_word[SOURCE_IP_VERSION]    = 16'h4500;
+    source_word[SOURCE_ARP_HARDWARE]  = 16'h0001;
+    source_word[SOURCE_ARP_SIZES]     = 16'h0604;
+    source_word[SOURCE_ARP_OPERATION] = 16'h0002;
+    source_word[SOURCE_IP_FLAGS]      = 16'h4000;
+    source_word[SOURCE_IP_PROTOCOL]   = 16'h4011;
+    source_word[SOURCE_MAGIC]         = MAGIC_REPLY;
+
+    selected_word = '0;
+    for (int source = 0; source < SOURCES; source++)
+      selected_word = selected_word | (select[source] ? source_word[source] : '0);
   end
 
+  // source of header word 0 to 29, ARP words from 21 on are zero
+  function automatic source_t reply_source(input logic [4:0] word);
+    case (word)
+      5'd0:    return SOURCE_REPLY_MAC;
+      5'd1:    return SOURCE_REPLY_MAC_1;
+      5'd2:    return SOURCE_REPLY_MAC_2;
+      5'd3:    return SOURCE_BOARD_MAC;
+      5'd4:    return SOURCE_BOARD_MAC_1;
+      5'd5:    return SOURCE_BOARD_MAC_2;
+      5'd6:    return SOURCE_TYPE_IP;
+      5'd7:    return SOURCE_IP_VERSION;
+      5'd8:    return SOURCE_IP_TOTAL;
+      5'd10:   return SOURCE_IP_FLAGS;
+      5'd11:   return SOURCE_IP_PROTOCOL;
+      5'd12:   return SOURCE_CHECKSUM;
+      5'd13:   return SOURCE_BOARD_IP;
+      5'd14:   return SOURCE_BOARD_IP_1;
+      5'd15:   return SOURCE_REPLY_IP;
+      5'd16:   return SOURCE_REPLY_IP_1;
+      5'd17:   return SOURCE_BOARD_PORT;
+      5'd18:   return SOURCE_REPLY_PORT;
+      5'd19:   return SOURCE_UDP_TOTAL;
+      5'd21:   return SOURCE_MAGIC;
+      5'd22:   return SOURCE_SEQ;
+      5'd23:   return SOURCE_CODES;
+      5'd24:   return SOURCE_LENGTH;
+      5'd25:   return SOURCE_ADDRESS;
+      5'd26:   return SOURCE_ADDRESS_1;
+      default: return SOURCE_NONE;
+    endcase
+  endfunction
+
+  function automatic source_t arp_source(input logic [4:0] word);
+    case (word)
+      5'd0:    return SOURCE_ARP_MAC;
+      5'd1:    return SOURCE_ARP_MAC_1;
+      5'd2:    return SOURCE_ARP_MAC_2;
+      5'd3:    return SOURCE_BOARD_MAC;
+      5'd4:    return SOURCE_BOARD_MAC_1;
+      5'd5:    return SOURCE_BOARD_MAC_2;
+      5'd6:    return SOURCE_TYPE_ARP;
+      5'd7:    return SOURCE_ARP_HARDWARE;
+      5'd8:    return SOURCE_TYPE_IP;
+      5'd9:    return SOURCE_ARP_SIZES;
+      5'd10:   return SOURCE_ARP_OPERATION;
+      5'd11:   return SOURCE_BOARD_MAC;
+      5'd12:   return SOURCE_BOARD_MAC_1;
+      5'd13:   return SOURCE_BOARD_MAC_2;
+      5'd14:   return SOURCE_BOARD_IP;
+      5'd15:   return SOURCE_BOARD_IP_1;
+      5'd16:   return SOURCE_ARP_MAC;
+      5'd17:   return SOURCE_ARP_MAC_1;
+      5'd18:   return SOURCE_ARP_MAC_2;
+      5'd19:   return SOURCE_ARP_IP;
+      5'd20:   return SOURCE_ARP_IP_1;
+      default: return SOURCE_NONE;
+    endcase
+  endfunction
+
+  // The select is a table in block RAM, read with the state, position and
+  // frame type of the next cycle and registered once, so it holds the source
+  // chosen by the present cycle as a decode would. The IPv4 checksum words
+  // pass the same select in the preamble. Word n of the body is selected in
+  // body byte 2n - 2 and loaded in byte 2n - 1.
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_PREAMBLE,
+    PHASE_BODY,
+    PHASE_END
+  } phase_t;
+
+  function automatic source_t decode_source(input phase_t phase, input logic arp,
+                                            input logic [5:0] at);
+    case (phase)
+      PHASE_IDLE:
+        return SOURCE_IP_TOTAL;
+      PHASE_PREAMBLE:
+        case (at[2:0])
+          3'd0:    return SOURCE_BOARD_IP;
+          3'd1:    return SOURCE_BOARD_IP_1;
+          3'd2:    return SOURCE_REPLY_IP;
+          3'd3:    return SOURCE_REPLY_IP_1;
+          3'd6:
+            if (arp)
+              return SOURCE_ARP_MAC;
+            else
+              return SOURCE_REPLY_MAC;
+          default: return SOURCE_NONE;
+        endcase
+      PHASE_BODY:
+        if (arp)
+          return arp_source(at[5:1] + 5'd1);
+        else
+          return reply_source(at[5:1] + 5'd1);
+      default:
+        return SOURCE_NONE;
+    endcase
+  endfunction
+
+  logic [SOURCES-1:0] select_table [512];
+  logic [SOURCES-1:0] select_read;
+  logic [8:0]         select_address;
+  tx_state_t          next_state;
+  logic [5:0]         next_position;
+  logic               next_arp, at_last;
+  phase_t             next_phase;
+
+  // the table is a flat constant, which every tool reads as a memory image
+  function automatic logic [512*SOURCES-1:0] select_entries();
+    logic [512*SOURCES-1:0] entries;
+    for (int entry = 0; entry < 512; entry++) begin
+      logic [8:0] bits;
+      source_t    source;
+      bits   = 9'(entry);
+      source = decode_source(phase_t'(bits[8:7]), bits[6], bits[5:0]);
+      entries[entry*SOURCES +: SOURCES] = source == SOURCE_NONE ? '0 : SOURCES'(1) << source;
+    end
+    return entries;
+  endfunction
+
+  localparam logic [512*SOURCES-1:0] SELECT_ENTRIES = select_entries();
+
+  initial
+    for (int entry = 0; entry < 512; entry++)
+      select_table[entry] = SELECT_ENTRIES[entry*SOURCES +: SOURCES];
+
+  always_comb begin
+    next_state    = tx_state;
+    next_position = position + 6'd1;
+    case (tx_state)
+      TX_IDLE: begin
+        next_position = '0;
+        if ((reply_valid && !reply_taken) || (arp_pending && !arp_valid))
+          next_state = TX_PREAMBLE;
+      end
+      TX_PREAMBLE:
+        if (position[2:0] == 3'd7) begin
+          next_position = '0;
+          next_state    = TX_BODY;
+        end
+      TX_BODY:
+        if (at_last) begin
+          next_position = '0;
+          next_state    = TX_CHECK;
+        end
+      TX_CHECK:
+        if (position[1:0] == 2'd3) begin
+          next_position = '0;
+          next_state    = TX_GAP;
+        end
+      default:
+        if (position[3:0] == 4'(GAP - 1))
+          next_state = TX_IDLE;
+    endcase
+    if (reset) begin
+      next_state    = TX_IDLE;
+      next_position = '0;
+    end
+
+    case (next_state)
+      TX_IDLE:     next_phase = PHASE_IDLE;
+      TX_PREAMBLE: next_phase = PHASE_PREAMBLE;
+      TX_BODY:     next_phase = PHASE_BODY;
+      default:     next_phase = PHASE_END;
+    endcase
+    next_arp       = tx_state == TX_IDLE ? !reply_valid : frame_arp;
+    select_address = {next_phase, next_arp, next_position};
+  end
+
+  always_ff @(posedge clk) begin
+    select_read <= select_table[select_address];
+    select      <= select_read;
+  end
+
+  // the word register takes a new word in every odd body byte
+  always_ff @(posedge clk)
+    if (!(tx_state == TX_BODY && !position[0]))
+      header_word <= selected_word;
+
+  // Ones' complement sum of the word register, which holds the checksum
+  // words in preamble bytes 1 to 5 and zero in bytes 6 and 7. The carry is
+  // added back in the next step, so the two zero steps settle the last one.
+  logic [16:0] sum;
+
+  assign checksum = sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (tx_state == TX_IDLE)
+      sum <= 17'(16'h4500 + 16'h4000 + 16'h4011);
+    else if (tx_state == TX_PREAMBLE && position[2:0] != 3'd0)
+      sum <= {1'b0, sum[15:0]} + {1'b0, header_word} + 17'(sum[16]);
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
   // body position flags, registered one byte ahead
-  logic in_header, in_data, fetch, at_last, checksum_high, checksum_low;
-  logic [11:0] data_last, body_before_last;
+  logic in_header, in_data, fetch;
+
+  always_ff @(posedge clk) begin
+    tx_state <= next_state;
+    position <= next_position;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tx_state      <= TX_IDLE;
       busy          <= 1'b0;
-      position      <= '0;
       reply_taken   <= 1'b0;
       arp_pending   <= 1'b0;
       stream_byte   <= '0;
@@ -150,8 +413,6 @@ module sf_eth_transmit
       in_data       <= 1'b0;
       fetch         <= 1'b0;
       at_last       <= 1'b0;
-      checksum_high <= 1'b0;
-      checksum_low  <= 1'b0;
     end else begin
       reply_taken   <= 1'b0;
       stream_byte   <= 8'h00;
@@ -166,88 +427,59 @@ module sf_eth_transmit
 
       case (tx_state)
         TX_IDLE: begin
-          position           <= '0;
           reply_read_address <= '0;
           if (reply_valid && !reply_taken) begin
             reply_taken <= 1'b1;
             busy        <= 1'b1;
-            tx_state    <= TX_PREAMBLE;
           end else if (arp_pending && !arp_valid) begin
             arp_pending <= 1'b0;
             busy        <= 1'b1;
-            tx_state    <= TX_PREAMBLE;
           end
         end
 
         TX_PREAMBLE: begin
-          stream_enable    <= 1'b1;
-          stream_start     <= 1'b1;
-          stream_byte      <= (position == 12'd7) ? 8'hD5 : 8'h55;
-          position         <= position + 12'd1;
-          ip_checksum      <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
-          data_last        <= 12'(DATA_START - 1) + {frame_length[9:0], 2'b00};
-          body_before_last <= (frame_arp || frame_length < 16'd2) ? 12'(MIN_BODY - 2) :
-                              12'd52 + {frame_length[9:0], 2'b00};
-          in_header        <= 1'b1;
-          in_data          <= 1'b0;
-          at_last          <= 1'b0;
-          checksum_high    <= 1'b0;
-          checksum_low     <= 1'b0;
-          if (position == 12'd7) begin
-            position <= '0;
-            tx_state <= TX_BODY;
-          end
+          stream_enable <= 1'b1;
+          stream_start  <= 1'b1;
+          stream_byte   <= (position[2:0] == 3'd7) ? 8'hD5 : 8'h55;
+          in_header     <= 1'b1;
+          in_data       <= 1'b0;
+          at_last       <= 1'b0;
         end
 
+        // The position wraps at 64, which the flags below allow for.
         TX_BODY: begin
           stream_enable <= 1'b1;
           stream_body   <= 1'b1;
-          position      <= position + 12'd1;
-          if (checksum_high)
-            stream_byte <= ip_checksum[15:8];
-          else if (checksum_low)
-            stream_byte <= ip_checksum[7:0];
-          else if (in_header)
-            stream_byte <= header[HEADER_BITS-1 -: 8];
+          if (in_header)
+            stream_byte <= position[0] ? header_word[7:0] : header_word[15:8];
           else if (in_data)
             stream_byte <= current_word[31:24];
 
-          // flags of the next byte
-          in_header     <= position < 12'(DATA_START - 1);
-          in_data       <= !frame_arp && position >= 12'(DATA_START - 1) && position < data_last;
-          fetch         <= position >= 12'(DATA_START - 2) && position[1:0] == 2'd0;
-          at_last       <= position == body_before_last;
-          checksum_high <= !frame_arp && position == 12'd23;
-          checksum_low  <= !frame_arp && position == 12'd24;
+          // flags of the next byte, header bytes 0 to 53, data from byte 54
+          in_header <= in_header && position != 6'd53;
+          if (in_header && position == 6'd53)
+            in_data <= data_any;
+          else if (data_single && position == 6'd57)
+            in_data <= 1'b0;
+          fetch   <= (position == 6'd52 || !in_header) && position[1:0] == 2'd0;
+          // a reply holds at most 256 words, so nine length bits suffice
+          at_last <= short_frame ? position == 6'd58 :
+                     reply_read_address == held_length[8:0] && position[1:0] == 2'd0;
 
           // next data word, fetched one word ahead
           if (fetch)
             reply_read_address <= reply_read_address + 9'd1;
-
-          if (at_last) begin
-            position <= '0;
-            tx_state <= TX_CHECK;
-          end
         end
 
         TX_CHECK: begin
           stream_enable <= 1'b1;
           stream_check  <= 1'b1;
           stream_index  <= position[1:0];
-          position      <= position + 12'd1;
-          if (position == 12'd3) begin
-            position <= '0;
-            tx_state <= TX_GAP;
-          end
         end
 
-        default: begin
-          position <= position + 12'd1;
-          if (position == 12'(GAP - 1)) begin
-            busy     <= 1'b0;
-            tx_state <= TX_IDLE;
-          end
-        end
+        default:
+          if (position[3:0] == 4'(GAP - 1))
+            busy <= 1'b0;
       endcase
     end
   end

@@ -34,9 +34,8 @@ module tb_eth
   logic [2:0]     core_status;
   register_copy_t register_copy;
 
-  sf_eth #(
-    .PHY_RESET_CYCLES (1_250_000)
-  ) dut (
+  // default parameters, which the elaborated netlist has as well
+  sf_eth dut (
     .eth_clk         (eth_clk),
     .eth_clk90       (eth_clk90),
     .eth_reset       (eth_reset),

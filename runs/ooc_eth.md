@@ -123,3 +123,112 @@ The margin of seed 1 is therefore only 0.7 MHz.
 The snapshot memory space (0x01) is not yet connected in `sf_eth` and
 answers `BAD_ADDRESS` after the length check, so the 182-word snapshot limit
 is checked only for its `BAD_LENGTH` boundary.
+
+## 5. Area reduction
+
+The unit packed at 3,869 LUT slots in this run (3,863 in section 2), counted
+as TRELLIS_COMB of `nextpnr-ecp5 --pack-only` after `synth_ecp5 -nowidelut`
+out of context, against the estimate of 3,000 for the Ethernet, register bus
+and memory access. A third of it was carry logic, 532 CCU2C in 75 chains, most
+of them short compares with a constant, and each chain took about two more
+slots at its ends. The transmitter loaded its 54-byte header register from two
+sources and shifted it, the register file read some 40 registers through one
+AND-OR, and the parser, the transmitter and the register file decoded byte
+positions and addresses in logic.
+
+The transmitter now holds the header fields from the start of the frame with
+an enable only, and a 16-bit word register takes one of 34 sources (fields
+and constant words) through a one-hot select every second byte. The select is
+a table in block RAM, read with the state, position and frame type of the
+next cycle. The IPv4 checksum is summed through the same word register in
+the preamble, one word a cycle with the carry added back, and the body flags
+use equality compares and the reply read address. The register file reads
+the registers that only an access writes from an image in block RAM, masked
+by a width table, and takes its one-hot select and word classes from a table
+read with the held address. The parser keeps 17-bit ones' complement sums
+whose terms are zero outside their bytes, checks the length limits as signed
+differences and the datagram size on the UDP length, and reads its field
+flags from a table with the index of the next cycle. The receive MAC passes
+the two length bytes with its write pointer and counts from -4, and the
+remaining compares with a constant are plain logic (`below` in the package).
+No port of `sf_eth` changed.
+
+Each step below was measured packed, and placed on seeds 1 to 3 at 166.3 MHz
+where stated (`eth_clk` in MHz).
+
+| Change | TRELLIS_COMB | DP16KD | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| before | 3,869 | 5 | 174.03 | 170.21 | 168.78 |
+| header from a word select | 3,473 | 5 | not run | not run | not run |
+| register image, constant maps, one schedule margin | 3,115 | 7 | not run | not run | not run |
+| parser sums, length differences, constant maps | 2,794 | 7 | not run | not run | not run |
+| compares with constants in control, bridge, MAC | 2,662 | 7 | 151.03 | 147.43 | 152.39 |
+| transmitter select table | 2,570 | 8 | 161.94 | 172.09 | 164.34 |
+| checksum from the word register, parser flag table | 2,521 | 9 | 171.76 | 169.52 | 167.95 |
+| register decode table | 2,438 | 11 | 166.67 | 166.89 | 167.90 |
+| MAC length addresses, count from -4, tables as flat constants | 2,399 | 11 | 174.03 | 169.75 | 168.12 |
+
+The decoded select, with its position increment, limited the run at 2,662,
+and the checksum that added the select output through a 17-bit chain in one
+cycle limited the next one. The utilization before and after is compared
+below (seed 1).
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 after synthesis | 2,461 | 1,781 |
+| CCU2C after synthesis | 532 | 246 |
+| TRELLIS_COMB after placement | 3,869 | 2,399 |
+| TRELLIS_FF | 3,531 | 3,331 |
+| TRELLIS_RAMW | 0 | 0 |
+| DP16KD | 5 | 11 |
+
+The submodules synthesized alone pack as listed below.
+
+| Module | Before | After |
+|---|---|---|
+| `sf_eth_rx` | 380 | 318 |
+| `sf_eth_receive` | 985 | 593 |
+| `sf_eth_control` | 523 | 466 |
+| `sf_eth_registers` | 771 | 321 |
+| `sf_eth_transmit` | 1,074 | 583 |
+| `sf_eth_bridge` | 48 | 48 |
+| `sf_eth_bridge_core` | 140 | 66 |
+
+Both states were placed and routed on seeds 1 to 6 at 166.3 MHz with the
+command of section 1 (`-f 166.3`), and the figures below are read from the
+logs for every clock. `core_clk` is constrained at 166.3 MHz as well, far
+above its 107 MHz target.
+
+| Seed | eth_clk before | eth_clk after | rgmii_rxc after | core_clk after |
+|---|---|---|---|---|
+| 1 | 174.03 MHz | 174.03 MHz | 227.17 MHz | 239.01 MHz |
+| 2 | 170.21 MHz | 169.75 MHz | 219.15 MHz | 211.95 MHz |
+| 3 | 168.78 MHz | 168.12 MHz | 221.53 MHz | 271.08 MHz |
+| 4 | 172.47 MHz | 171.94 MHz | 216.54 MHz | 243.61 MHz |
+| 5 | 163.16 MHz | 167.87 MHz | 230.89 MHz | 270.42 MHz |
+| 6 | 169.89 MHz | 169.35 MHz | 213.90 MHz | 273.82 MHz |
+
+The worst path is still a block RAM read port into its first fabric register,
+for example on seed 5:
+
+    clk-to-q  4.26  4.26 Source control.request_memory.0.1.DOB7
+    routing  1.69  5.96 Net control.request_ram_data[25] (24,22) -> (23,5)
+    setup  0.00  5.96 Source control.request_word_TRELLIS_FF_Q_25.M
+
+The three tables add three such paths. The longest routed transfer from
+`eth_clk` into `core_clk` is 6.38 ns (seed 2) against the 11.5 ns window, and
+from `core_clk` into `eth_clk` 1.55 ns against 7.0 ns.
+
+The unit testbench passes 26 of 26 tests on the RTL and, in a new step of
+`make -C tb/unit/eth`, on the netlist that yosys elaborates. That step was
+added because a table filled by a loop of function calls in an `initial`
+block simulates correctly but is read as zeros by yosys, which failed 19
+tests on the netlist while the RTL passed. The tables are therefore flat
+constants, which Icarus also accepts. The top-level cases `nominal`,
+`configure_state`, `reset_mid_traffic`, `latency_41`, `link_errors`,
+`sector_crc_error`, `sector_phase_sweep` and `four_state` pass, with logs
+equal to those before the change, and the known misses `training_drift` and
+`training_drift_slow` give the same logs as before. A comparison of the old
+and new `sf_eth`, side by side in the unit testbench, found every output equal
+in every cycle. That comparison is not kept in the project, the whole board
+was not synthesized again, and no hardware was run.
