@@ -6,7 +6,7 @@
 """Usage:
   mutate.py draw --seed N [--count K]   draw K new rows into tests/mutants.tsv
   mutate.py run [ID ...]                run every row (or the named ones)
-  mutate.py prune                       remove the rows whose line is gone
+  mutate.py prune                       remove the rows whose line is gone, renumber moved ones
 
 A row names a file, a line, the operator applied and the check that must
 fail on the faulty copy. Rows are only added by draws. A row leaves the table
@@ -163,6 +163,15 @@ def copy_tree(destination):
     os.makedirs(os.path.join(destination, "build"), exist_ok=True)
 
 
+def locate(lines, number, original):
+    # a line that moved keeps its row when its text is still unique
+    index = int(number) - 1
+    if index < len(lines) and lines[index] == original:
+        return index
+    matches = [position for position, line in enumerate(lines) if line == original]
+    return matches[0] if len(matches) == 1 else None
+
+
 def run(selected):
     rows = read_table()
     if not rows:
@@ -185,12 +194,15 @@ def run(selected):
             continue
         full = os.path.join(ROOT, path)
         lines = open(full).read().split("\n") if os.path.exists(full) else []
-        index = int(number) - 1
-        if index >= len(lines) or lines[index] != original:
+        index = locate(lines, number, original)
+        if index is None:
             gone.append(identifier)
             print(f"{identifier} line gone {path}:{number}, to be pruned from the table")
             continue
         live.append(path)
+        if index != int(number) - 1:
+            print(f"{identifier} moved    {path}:{number} to line {index + 1}")
+            number = str(index + 1)
 
         copy = os.path.join(WORK, identifier)
         copy_tree(copy)
@@ -228,8 +240,9 @@ def prune():
     for row in rows:
         full = os.path.join(ROOT, row[1])
         lines = open(full).read().split("\n") if os.path.exists(full) else []
-        index = int(row[2]) - 1
-        if index < len(lines) and lines[index] == row[4]:
+        index = locate(lines, row[2], row[4])
+        if index is not None:
+            row[2] = str(index + 1)
             kept.append(row)
         else:
             print("pruned", row[0], row[1], row[2], "(line gone)")
