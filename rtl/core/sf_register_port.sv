@@ -258,6 +258,13 @@ module sf_register_port
                                  address[3:0] == 4'(h);
   end
 
+  // flat tables, because Icarus takes no variable index into two dimensions
+  logic [8*NUM_STATIONS-1:0][11:0] z_flat;
+  logic [9*NUM_STATIONS-1:0][23:0] cut_flat;
+
+  assign z_flat   = zq;
+  assign cut_flat = chi2_cut;
+
   always_ff @(posedge clk) begin
     logic [31:0] misc_or, base_or, link_or, table_or;
     misc_or  = '0;
@@ -270,12 +277,10 @@ module sf_register_port
     end
     for (int l = 0; l < NUM_LINKS; l++)
       link_or = link_or | (link_select[l] ? link_count[l] : '0);
-    for (int s = 0; s < NUM_STATIONS; s++) begin
-      for (int i = 0; i < 8; i++)
-        table_or = table_or | (z_select[8 * s + i] ? 32'(zq[s][i]) : '0);
-      for (int h = 0; h < 9; h++)
-        table_or = table_or | (cut_select[9 * s + h] ? 32'(chi2_cut[s][h]) : '0);
-    end
+    for (int i = 0; i < 8 * NUM_STATIONS; i++)
+      table_or = table_or | (z_select[i] ? 32'(z_flat[i]) : '0);
+    for (int i = 0; i < 9 * NUM_STATIONS; i++)
+      table_or = table_or | (cut_select[i] ? 32'(cut_flat[i]) : '0);
     misc_pick  <= misc_or;
     base_pick  <= base_or;
     link_pick  <= link_count_select != 3'd6 ? link_or : '0;
