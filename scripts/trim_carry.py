@@ -123,10 +123,11 @@ def main():
             trimmed += 1
 
     # chains in carry order
+    outputs = {single(cell, "COUT", name) for name, cell in cells.items()}
     follower = {}
     for name, cell in cells.items():
         carry = single(cell, "CIN", name)
-        if isinstance(carry, int):
+        if isinstance(carry, int) and carry in outputs:
             if carry in follower:
                 sys.exit(f"trim_carry: carry net {carry} feeds two CCU2C")
             follower[carry] = name
