@@ -65,6 +65,11 @@ netlist = {"modules": {"top": {"ports": {"s": {"direction": "output", "bits": [3
                                "cells": {"read": ccu2c("0", 4, 7), "unread": ccu2c("1", 6, 8),
                                          "lut": reader}}}}
 json.dump(netlist, open(f"{base}/carry.json", "w"))
+
+# two chains whose carry input is one ordinary net
+shared = {"first": ccu2c(12, 13, 14), "second": ccu2c(12, 15, 16), "lut": reader}
+netlist["modules"]["top"]["cells"] = shared
+json.dump(netlist, open(f"{base}/carry_shared.json", "w"))
 PYTHON
 
 expect() {
@@ -91,6 +96,7 @@ expect fail "crossing, missing report"    python3 scripts/check_crossings.py $ca
 expect fail "fit, over the device"        python3 scripts/check_fit.py $cases/pack_over.log
 expect pass "fit, within the device"      python3 scripts/check_fit.py $cases/pack_fits.log
 expect fail "carry trim, no such module"  python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json other
+expect pass "carry trim, shared carry input" python3 scripts/trim_carry.py $cases/carry_shared.json $cases/trim_shared.json top
 expect pass "carry trim, one of two"      python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json top
 expect pass "carry trim, unread one moved" python3 -c "
 import json, sys
@@ -101,5 +107,5 @@ moved = unread['COUT'] == ['x'] and unread['CIN'] == ['x'] and unread['S1'] == [
     and unread['A1'] == [2] and cells['unread']['parameters']['INIT0'] == '0' * 15 + '1'
 sys.exit(not (kept and moved))"
 
-echo "timing checks: $((14 - failures)) passed, $failures failed"
+echo "timing checks: $((15 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]
