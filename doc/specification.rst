@@ -216,6 +216,12 @@ in crossing N + 65 + CLOSE, which must come after S. This gives
 ``K + L - CLOSE <= 99``. A broadcast slot holds at most 8 entries, so the
 ring holds at least 256 crossings and is never the limit.
 
+One ring writer per station keeps the append pointer, rotates the four
+broadcast lanes onto the banks and writes the banks and the index of all four
+finders. It registers the bank writes, so the last four entries of a slot
+broadcast in crossing S - 1 are written in cycle 0 of S. A window read
+reaches entry 4 of a slot in cycle 2 at the earliest.
+
 6. Segment finder
 =================
 
@@ -375,11 +381,12 @@ b + 9      2             pass test (fit 2 in cycle 63 with the result)
 
 The three fits start in cycles 38, 46 and 54 and each takes exactly 8
 cycles, so the schedule has no spare cycle. The last slot of the window is
-broadcast in crossing S - 1 at the latest, so the whole window is in the ring
-when the read starts. The residual is kept to 11 bits, which is exact while
-every residual lies within +-1023. The fit inverse of interface 7.2 bounds it
-to about +-650 and the finder testbench checks the bound on every fit. The
-schedule is the one of the RTL, whose out-of-context run meets 107 MHz.
+broadcast in crossing S - 1 at the latest, so every entry of the window is in
+the ring before the read reaches it. The residual is kept to 11 bits, which
+is exact while every residual lies within +-1023. The fit inverse of
+interface 7.2 bounds it to about +-650 and the finder testbench checks the
+bound on every fit. The schedule is the one of the RTL, whose out-of-context
+run meets 107 MHz.
 
 7. Output
 =========

@@ -293,6 +293,12 @@ module boulia_sf_top
   logic [31:0]         store_late_write [NUM_STATIONS];
   logic [31:0]         store_early      [NUM_STATIONS];
   logic [31:0]         store_overflow   [NUM_STATIONS];
+  logic [3:0]          ring_bank_write     [NUM_STATIONS];
+  logic [3:0][8:0]     ring_bank_row       [NUM_STATIONS];
+  ring_entry_t [3:0]   ring_bank_data      [NUM_STATIONS];
+  logic                ring_index_write    [NUM_STATIONS];
+  logic [5:0]          ring_index_address  [NUM_STATIONS];
+  logic [10:0]         ring_index_data     [NUM_STATIONS];
 
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_store
     decoded_hit_t station_hits  [4];
@@ -320,6 +326,22 @@ module boulia_sf_top
       .count_early          (store_counts[s][3]),
       .count_overflow       (store_counts[s][4]),
       .count_queue_overflow (store_counts[s][5])
+    );
+
+    // one append side for the rings of the station's four finders
+    sf_ring_writer ring_writer (
+      .clk              (core_clk),
+      .rst              (core_reset),
+      .bcast_valid      (bcast_valid[s]),
+      .bcast_entry      (bcast_entry[s]),
+      .bcast_slot_start (bcast_slot_start[s]),
+      .bcast_slot       (bcast_slot[s][5:0]),
+      .bank_write       (ring_bank_write[s]),
+      .bank_row         (ring_bank_row[s]),
+      .bank_data        (ring_bank_data[s]),
+      .index_write      (ring_index_write[s]),
+      .index_address    (ring_index_address[s]),
+      .index_data       (ring_index_data[s])
     );
 
     assign store_late[s]       = store_counts[s][1];
@@ -473,11 +495,6 @@ module boulia_sf_top
   logic     [7:0]                               inverse_address;
 
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_station
-    ring_entry_t [3:0] station_entry;
-    for (genvar c = 0; c < 4; c++) begin : g_entry
-      assign station_entry[c] = bcast_entry[s][c];
-    end
-
     // a table write reaches the copies of all four threads
     for (genvar t = 0; t < NUM_THREADS; t++) begin : g_thread
       sf_finder #(
@@ -486,10 +503,12 @@ module boulia_sf_top
       ) finder (
         .clk              (core_clk),
         .rst              (core_reset),
-        .bcast_valid      (bcast_valid[s]),
-        .bcast_entry      (station_entry),
-        .bcast_slot_start (bcast_slot_start[s]),
-        .bcast_slot       (bcast_slot[s]),
+        .bank_write       (ring_bank_write[s]),
+        .bank_row         (ring_bank_row[s]),
+        .bank_data        (ring_bank_data[s]),
+        .index_write      (ring_index_write[s]),
+        .index_address    (ring_index_address[s]),
+        .index_data       (ring_index_data[s]),
         .start            (start[t]),
         .window           (seed_window),
         .seed             (seed[s]),

@@ -14,6 +14,7 @@ links/sf_hit_rx.sv
 links/sf_calib.sv
 links/sf_store.sv
 links/sf_sector_rx.sv
+finder/sf_ring_writer.sv
 finder/sf_ring.sv
 finder/sf_finder_stage1.sv
 finder/sf_finder_stage2.sv

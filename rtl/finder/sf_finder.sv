@@ -3,14 +3,8 @@
 // Segment finder of one station and thread
 // ============================================================================
 
-// Station broadcast bus, driven by the station store:
-//   bcast_slot_start  phase 0 of the crossing in which slot bcast_slot closes
-//   bcast_slot        crossing number of the closing slot
-//   bcast_valid       entries on lanes 0 .. count-1, always contiguous from lane 0
-//   bcast_entry       ring entries in slot order, lane 0 first
-// A slot's first four entries come with its bcast_slot_start, the next four in
-// phase 1. The ring appends every valid entry, so all finders of a station hold
-// identical rings.
+// The station's ring writer appends every broadcast entry to the rings of its
+// four finders, so all of them hold identical rings.
 
 module sf_finder
   import sf_pkg::NUM_BINS, sf_pkg::ring_entry_t, sf_pkg::station_seed_t,
@@ -23,13 +17,13 @@ module sf_finder
   input  logic                clk,
   input  logic                rst,
 
-  // station broadcast bus
-  input  logic [3:0]          bcast_valid,
-  input  ring_entry_t [3:0]   bcast_entry,
-  input  logic                bcast_slot_start,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]         bcast_slot,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // ring writes of the station's ring writer
+  input  logic [3:0]          bank_write,
+  input  logic [3:0][8:0]     bank_row,
+  input  ring_entry_t [3:0]   bank_data,
+  input  logic                index_write,
+  input  logic [5:0]          index_address,
+  input  logic [10:0]         index_data,
 
   // seed, phase 0 of the start crossing
   input  logic                start,
@@ -113,10 +107,12 @@ module sf_finder
   sf_ring u_ring (
     .clk,
     .rst,
-    .bcast_valid,
-    .bcast_entry,
-    .bcast_slot_start,
-    .bcast_slot  (bcast_slot[5:0]),
+    .bank_write,
+    .bank_row,
+    .bank_data,
+    .index_write,
+    .index_address,
+    .index_data,
     .start,
     .window      (window[5:0]),
     .pair_valid,

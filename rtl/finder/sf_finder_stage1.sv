@@ -32,7 +32,7 @@ module sf_finder_stage1
   input  logic [10:0]              rt_address,
   input  logic [8:0]               rt_data,
 
-  // histogram, final at age 27
+  // histogram, final at age 26
   output logic [NUM_BINS-1:0][5:0] histogram,
   output logic [4:0]               road_count,
   output logic [5:0]               road_drop,
@@ -49,26 +49,23 @@ module sf_finder_stage1
   // Candidate registers
   // ==========================================================================
 
-  logic [5:0]         age;
+  logic [10:1]        at_age;
   logic [4:0]         first_slot;
   logic        [21:0] road_base;
-  logic signed [15:0] slope;
   logic        [15:0] root;
 
+  // one flag per age, starts at least 32 cycles apart
   always_ff @(posedge clk) begin
     if (rst)
-      age <= 6'd63;
-    else if (start)
-      age <= 6'd1;
-    else if (age != 6'd63)
-      age <= age + 6'd1;
+      at_age <= '0;
+    else
+      at_age <= {at_age[9:1], start};
   end
 
   always_ff @(posedge clk)
     if (start) begin
       first_slot  <= window_slot;
       road_base   <= 22'd2048 - 22'(seed.b0);
-      slope       <= seed.m;
       root        <= seed.root;
     end
 
@@ -85,40 +82,57 @@ module sf_finder_stage1
   logic [8:0]         rt_read_0;
   logic [8:0]         rt_read_1;
 
-  // layers 0/1/2 from age 0, 3/4/5 from age 1, 6/7 from age 2
-  logic       slope_phase;
-  logic [2:0] slope_layer;
+  // zf^2 on the spare multiplier at ages 2-9, each layer's height held one
+  // cycle ahead in a register cleared by its reset, so an OR picks it
+  logic [7:0][9:0] square_height;
+  logic [9:0]      square_z;
 
-  assign slope_phase = start | age == 6'd1 | age == 6'd2;
-  assign slope_layer = start ? 3'd0 : age == 6'd1 ? 3'd3 : 3'd6;
+  always_ff @(posedge clk)
+    for (int layer = 0; layer < 8; layer++)
+      square_height[layer] <= at_age[1 + layer] ? 10'(zq[layer] >> 2) : '0;
 
-  logic signed [15:0] slope_now;
-  assign slope_now = start ? seed.m : slope;
+  always_comb begin
+    square_z = '0;
+    for (int layer = 0; layer < 8; layer++)
+      square_z = square_z | square_height[layer];
+  end
 
-  // zf^2 on the spare multiplier at ages 2-9
-  logic [2:0] square_layer;
-  logic [9:0] square_z;
-  assign square_layer = 3'(age - 6'd2);
-  assign square_z     = 10'(zq[square_layer] >> 2);
+  // The b side holds m from the start to age 2, then root or zf. The a side
+  // takes the heights of layers 0/1/2 at age 0, 3/4/5 at age 1 and 6/7 at
+  // age 2, the later ones held in registers cleared by their reset, so the a
+  // side is an OR of values of which at most one is nonzero.
+  logic             slope_phase;
+  logic [1:0][11:0] lane_height_one;
+  logic [1:0][11:0] lane_height_two;
+  logic [11:0]      height_next;
+
+  assign slope_phase = start | at_age[1] | at_age[2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (slope_phase) begin
-        lane_operand_a[lane] <= 18'(slope_now);
-        lane_operand_b[lane] <= 18'($signed(zq[slope_layer + 3'(lane)]));
-      end else begin
-        lane_operand_a[lane] <= {9'd0, lane == 0 ? rt_read_0 : rt_read_1};
+      lane_height_one[lane] <= start ? zq[3 + lane] : '0;
+      lane_height_two[lane] <= at_age[1] ? zq[6 + lane] : '0;
+    end
+    height_next <= start ? zq[5] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [11:0] height;
+      height = (start ? zq[lane] : '0) | lane_height_one[lane] | lane_height_two[lane];
+      lane_operand_a[lane] <= 18'($signed(height))
+                            | (slope_phase ? '0 : {9'd0, lane == 0 ? rt_read_0 : rt_read_1});
+      if (start)
+        lane_operand_b[lane] <= 18'(seed.m);
+      else if (at_age[3])
         lane_operand_b[lane] <= {2'd0, root};
-      end
     end
 
-    if (slope_phase && slope_layer != 3'd6) begin
-      height_operand_a <= 18'(slope_now);
-      height_operand_b <= 18'($signed(zq[slope_layer + 3'd2]));
-    end else begin
-      height_operand_a <= 18'($signed(square_z));
+    height_operand_a <= 18'($signed((start ? zq[2] : '0) | height_next)) | 18'($signed(square_z));
+    if (start)
+      height_operand_b <= 18'(seed.m);
+    else if (!at_age[1])
       height_operand_b <= 18'($signed(square_z));
-    end
   end
 
   assign lane_product[0] = 28'($signed(lane_operand_a[0]) * $signed(lane_operand_b[0]));
@@ -130,18 +144,19 @@ module sf_finder_stage1
 
   always_ff @(posedge clk)
     for (int layer = 0; layer < 8; layer++) begin
-      if (age == 6'(1 + layer / 3))
+      if (at_age[1 + layer / 3])
         slope_height[layer] <= layer % 3 == 0 ? lane_product[0][27:10] :
                                layer % 3 == 1 ? lane_product[1][27:10] : height_product[27:10];
-      if (age == 6'(3 + layer))
+      if (at_age[3 + layer])
         height_square[layer] <= height_product[18:0];
     end
 
   // ==========================================================================
-  // Stage A: entry valid, r-t address, y - b0
+  // Stage A: entry index, r-t address, y - b0
   // ==========================================================================
 
-  logic [1:0]       a_valid;
+  logic             a_valid;
+  logic [1:0][5:0]  a_entry;
   logic             a_reversed;
   logic [1:0][2:0]  a_layer;
   logic [1:0][21:0] a_offset;
@@ -155,7 +170,8 @@ module sf_finder_stage1
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
-      a_valid[lane]  <= pair_valid & ({pair_index, 1'(lane) ^ pair_reversed} < read_count);
+      a_valid        <= pair_valid;
+      a_entry[lane]  <= {pair_index, 1'(lane) ^ pair_reversed};
       a_reversed     <= pair_reversed;
       a_layer[lane]  <= pair_entry[lane].layer;
       a_offset[lane] <= {3'd0, pair_entry[lane].y} + road_base;
@@ -179,20 +195,36 @@ module sf_finder_stage1
   end
 
   // ==========================================================================
-  // Stage B: radius into multiplier
+  // Stage B: entry valid, radius into multiplier, m*zq of the layer
   // ==========================================================================
 
-  logic [1:0]       b_valid;
-  logic             b_reversed;
-  logic [1:0][2:0]  b_layer;
-  logic [1:0][21:0] b_offset;
+  // Every lane keeps one register per layer, cleared by its reset unless the
+  // entry is on that layer, so stage C selects m*zq with an OR instead of an
+  // 8:1 multiplexer. Layers 6 and 7 come from the multipliers in age 3, the
+  // cycle in which they are registered.
+  logic [7:0][17:0]      slope_source;
+  logic [1:0]            b_valid;
+  logic                  b_reversed;
+  logic [1:0][2:0]       b_layer;
+  logic [1:0][21:0]      b_offset;
+  logic [15:0][17:0]     b_slope_height;
+
+  always_comb begin
+    slope_source = slope_height;
+    if (at_age[3]) begin
+      slope_source[6] = lane_product[0][27:10];
+      slope_source[7] = lane_product[1][27:10];
+    end
+  end
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
-      b_valid[lane]  <= a_valid[lane];
+      b_valid[lane]  <= a_valid && a_entry[lane] < read_count;
       b_reversed     <= a_reversed;
       b_layer[lane]  <= a_layer[lane];
       b_offset[lane] <= a_offset[lane];
+      for (int layer = 0; layer < 8; layer++)
+        b_slope_height[8 * lane + layer] <= a_layer[lane] == 3'(layer) ? slope_source[layer] : '0;
     end
 
   // ==========================================================================
@@ -206,10 +238,14 @@ module sf_finder_stage1
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
+      logic [17:0] slope_pick;
+      slope_pick = '0;
+      for (int layer = 0; layer < 8; layer++)
+        slope_pick = slope_pick | b_slope_height[8 * lane + layer];
       c_valid[lane]  <= b_valid[lane];
       c_reversed     <= b_reversed;
       c_radius[lane] <= 12'(lane_product[lane] >> 13);
-      c_offset[lane] <= 23'($signed(b_offset[lane])) - 23'($signed(slope_height[b_layer[lane]]));
+      c_offset[lane] <= 23'($signed(b_offset[lane])) - 23'($signed(slope_pick));
     end
 
   logic [1:0][2:0] c_layer;
@@ -223,34 +259,119 @@ module sf_finder_stage1
 
   // side 0 is "-", side 1 is "+"; positions are d + 2048
   logic [1:0]                      d_road;
+  logic [1:0]                      d_keep;
   logic                            d_reversed;
   logic [1:0][2:0]                 d_layer;
   logic [1:0][1:0][NUM_BINS-1:0]   d_bin;
   logic [1:0][1:0][13:0]           d_near;
+  logic [5:0]                      road_total;
 
-  function automatic logic [13:0] saturate14(input logic signed [22:0] value);
-    if (value[22:13] == '0 || value[22:13] == '1)
-      return value[13:0];
-    else
-      return value[22] ? 14'h2000 : 14'h1fff;
-  endfunction
+  // Only the low 13 bits of the sides are added. |r * root >> 13| < 4096, so
+  // the high part of a side is that of the offset plus its carry or less its
+  // borrow, and the road test and saturation need only whether the offset's
+  // high part is -2, -1, 0 or +1 and its sign.
+  logic [1:0][1:0][13:0] near;
+  logic [1:0][1:0][4:0]  side_bin;
+  logic [1:0][1:0]       inroad;
+  logic [1:0]            road_now;
+  logic [1:0]            keep_now;
+
+  always_comb
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [22:0]      offset;
+      logic [9:0]       high;
+      logic             high_zero;
+      logic             high_minus;
+      logic             high_plus;
+      logic             high_minus_two;
+      logic [13:0]      low [2];
+      logic [1:0]       inrange;
+      logic [1:0]       lane_inroad;
+      logic [1:0][13:0] lane_near;
+      logic [1:0][4:0]  lane_bin;
+      offset         = c_offset[lane];
+      high           = offset[22:13];
+      high_zero      = high == 10'd0;
+      high_minus     = high == 10'h3ff;
+      high_plus      = high == 10'd1;
+      high_minus_two = high == 10'h3fe;
+      low[0]         = {1'b0, offset[12:0]} - {2'b0, c_radius[lane]};
+      low[1]         = {1'b0, offset[12:0]} + {2'b0, c_radius[lane]};
+
+      // "-" side borrows, "+" side carries
+      lane_inroad[0] = (high_zero && !low[0][13] || high_plus && low[0][13]) && !low[0][12];
+      lane_inroad[1] = (high_zero && !low[1][13] || high_minus && low[1][13]) && !low[1][12];
+      inrange[0]     = high_zero || high_minus && !low[0][13] || high_plus && low[0][13];
+      inrange[1]     = high_zero && !low[1][13] || high_minus || high_minus_two && low[1][13];
+
+      for (int side = 0; side < 2; side++) begin
+        lane_near[side] = inrange[side] ? {high[0] ^ low[side][13], low[side][12:0]}
+                                        : {high[9], {13{!high[9]}}};
+        lane_bin[side]  = low[side][11:7];
+      end
+      inroad[lane]   = lane_inroad;
+      near[lane]     = lane_near;
+      side_bin[lane] = lane_bin;
+      road_now[lane] = c_valid[lane] && lane_inroad != 2'd0;
+    end
+
+`ifndef SYNTHESIS
+  // narrow sides against the full-width sum
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0]       lane_inroad;
+      logic [1:0][13:0] lane_near;
+      logic [1:0][4:0]  lane_bin;
+      lane_inroad = inroad[lane];
+      lane_near   = near[lane];
+      lane_bin    = side_bin[lane];
+      for (int side = 0; side < 2; side++) begin
+        logic signed [22:0] full;
+        logic        [13:0] saturated;
+        full      = side == 0 ? $signed(c_offset[lane]) - $signed({11'd0, c_radius[lane]})
+                              : $signed(c_offset[lane]) + $signed({11'd0, c_radius[lane]});
+        saturated = full[22:13] == '0 || full[22:13] == '1 ? full[13:0]
+                  : full[22] ? 14'h2000 : 14'h1fff;
+        if (!rst && (lane_inroad[side] != (full[22:12] == '0) || lane_near[side] != saturated
+                     || lane_inroad[side] && lane_bin[side] != full[11:7]))
+          $error("sf_finder_stage1: side %0d of lane %0d differs from %0d", side, lane, full);
+      end
+    end
+`endif
+
+  // Road hits kept in this pair, from the count after the pair in stage E. A
+  // side in the road makes its entry a road hit, so its bin needs only the
+  // room left, which keeps the other lane's road test off the bin path of
+  // the lane read first.
+  logic [1:0] room;
+
+  always_comb begin
+    logic [5:0] total_next;
+    logic       room_one;
+    logic       room_two;
+    total_next  = start ? 6'd0 : road_total + 6'(d_road[0]) + 6'(d_road[1]);
+    room_one    = total_next < 6'(ROAD_CAP);
+    room_two    = total_next < 6'(ROAD_CAP - 1);
+    room[0]     = c_reversed && road_now[1] ? room_two : room_one;
+    room[1]     = !c_reversed && road_now[0] ? room_two : room_one;
+    keep_now[0] = road_now[0] && room[0];
+    keep_now[1] = road_now[1] && room[1];
+  end
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
-      logic signed [22:0]       position [2];
-      logic                     inroad [2];
-      logic [1:0][NUM_BINS-1:0] side_bins;
-      logic [1:0][13:0]         side_near;
-      position[0] = $signed(c_offset[lane]) - $signed({11'd0, c_radius[lane]});
-      position[1] = $signed(c_offset[lane]) + $signed({11'd0, c_radius[lane]});
-      for (int side = 0; side < 2; side++) begin
-        inroad[side]    = position[side][22:12] == '0;
-        side_bins[side] = inroad[side] ? NUM_BINS'(1) << position[side][11:7] : '0;
-        side_near[side] = saturate14(position[side]);
-      end
-      d_bin[lane]   <= side_bins;
-      d_near[lane]  <= side_near;
-      d_road[lane]  <= c_valid[lane] && (inroad[0] || inroad[1]);
+      logic [1:0]               lane_inroad;
+      logic [1:0][4:0]          lane_bin;
+      logic [1:0][NUM_BINS-1:0] lane_onehot;
+      lane_inroad = inroad[lane];
+      lane_bin    = side_bin[lane];
+      for (int side = 0; side < 2; side++)
+        lane_onehot[side] = NUM_BINS'(c_valid[lane] && lane_inroad[side] && room[lane])
+                            << lane_bin[side];
+      d_bin[lane]   <= lane_onehot;
+      d_near[lane]  <= near[lane];
+      d_road[lane]  <= road_now[lane];
+      d_keep[lane]  <= keep_now[lane];
       d_reversed    <= c_reversed;
       d_layer[lane] <= c_layer[lane];
     end
@@ -259,18 +380,16 @@ module sf_finder_stage1
   // Stage E: road hits, road buffer, histogram
   // ==========================================================================
 
-  logic [5:0]      road_total;
   logic [1:0]      road;
   logic [1:0]      keep;
   logic [1:0][5:0] place;
 
   assign road = d_road;
+  assign keep = d_keep;
 
   // lane 1 holds the earlier entry of a reversed pair
   assign place[0] = road_total + 6'(d_reversed & road[1]);
   assign place[1] = road_total + 6'(!d_reversed & road[0]);
-  assign keep[0]  = road[0] & place[0] < 6'(ROAD_CAP);
-  assign keep[1]  = road[1] & place[1] < 6'(ROAD_CAP);
 
   always_ff @(posedge clk) begin
     if (start)
@@ -312,31 +431,33 @@ module sf_finder_stage1
     assign road_hit[bank] = storage[road_row];
   end
 
-  // Four counters share one carry chain, each followed by a zero guard bit
-  // that no count can carry into. A chain of its own would cost every counter
+  // Eight counters share one carry chain. No count exceeds 2 * ROAD_CAP = 32,
+  // so no carry leaves a counter. A chain of its own would cost every counter
   // two more carry cells, which nextpnr adds at both ends of every chain.
-  logic clear;
-  assign clear = age == 6'd5;
+  localparam int CHAIN = 8;
 
-  logic [NUM_BINS/4-1:0][27:0] counter;
+  logic clear;
+  assign clear = at_age[5];
+
+  logic [NUM_BINS/CHAIN-1:0][6*CHAIN-1:0] counter;
 
   always_ff @(posedge clk)
-    for (int group = 0; group < NUM_BINS / 4; group++) begin
-      logic [27:0] step;
-      for (int member = 0; member < 4; member++) begin
+    for (int group = 0; group < NUM_BINS / CHAIN; group++) begin
+      logic [6*CHAIN-1:0] step;
+      for (int member = 0; member < CHAIN; member++) begin
         logic [3:0] hit;
         logic [2:0] increment;
         for (int lane = 0; lane < 2; lane++) begin
           logic [2*NUM_BINS-1:0] lane_bins;
           lane_bins = d_bin[lane];
           for (int side = 0; side < 2; side++)
-            hit[2 * lane + side] = keep[lane] && lane_bins[NUM_BINS * side + 4 * group + member];
+            hit[2 * lane + side] = lane_bins[NUM_BINS * side + CHAIN * group + member];
         end
         increment[0] = ^hit;
         increment[1] = (hit[0] & hit[1]) ^ (hit[2] & hit[3])
                      ^ ((hit[0] ^ hit[1]) & (hit[2] ^ hit[3]));
         increment[2] = &hit;
-        step[7 * member +: 7] = {4'd0, increment};
+        step[6 * member +: 6] = {3'd0, increment};
       end
       if (clear)
         counter[group] <= '0;
@@ -346,6 +467,6 @@ module sf_finder_stage1
 
   always_comb
     for (int bin = 0; bin < NUM_BINS; bin++)
-      histogram[bin] = 6'(counter[bin / 4] >> (7 * (bin % 4)));
+      histogram[bin] = 6'(counter[bin / CHAIN] >> (6 * (bin % CHAIN)));
 
 endmodule

@@ -9,11 +9,13 @@ module sf_ring
   input  logic                clk,
   input  logic                rst,
 
-  // station broadcast bus
-  input  logic [3:0]          bcast_valid,
-  input  ring_entry_t [3:0]   bcast_entry,
-  input  logic                bcast_slot_start,
-  input  logic [5:0]          bcast_slot,
+  // bank and index writes of the station's ring writer
+  input  logic [3:0]          bank_write,
+  input  logic [3:0][8:0]     bank_row,
+  input  ring_entry_t [3:0]   bank_data,
+  input  logic                index_write,
+  input  logic [5:0]          index_address,
+  input  logic [10:0]         index_data,
 
   // window read request, age 0
   input  logic                start,
@@ -26,7 +28,7 @@ module sf_ring
   output ring_entry_t [1:0]   pair_entry,
   output logic                pair_reversed,
 
-  // window size, visible from age 2
+  // read count visible from age 3, window drop from age 4
   output logic [5:0]          read_count,
   output logic [7:0]          window_drop
 );
@@ -35,50 +37,18 @@ module sf_ring
   localparam int PAIRS     = WINDOW_CAP / 2;
 
   // ==========================================================================
-  // Append
+  // Crossing index
   // ==========================================================================
 
-  logic [10:0] write_pointer;
-  logic [2:0]  append_count;
-
-  always_comb begin
-    append_count = 3'd0;
-    for (int lane = 0; lane < 4; lane++)
-      append_count = append_count + 3'(bcast_valid[lane]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      write_pointer <= '0;
-    else
-      write_pointer <= write_pointer + 11'(append_count);
-  end
-
-  // lane rotation onto banks
-  logic [3:0]        bank_write;
-  logic [3:0][8:0]   bank_write_row;
-  ring_entry_t [3:0] bank_write_data;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] lane;
-      lane                  = 2'(bank) - write_pointer[1:0];
-      bank_write[bank]      = bcast_valid[lane];
-      bank_write_data[bank] = bcast_entry[lane];
-      bank_write_row[bank]  = write_pointer[10:2] + 9'(2'(bank) < write_pointer[1:0]);
-    end
-  end
-
-  // crossing index
   logic [10:0] crossing_start [RING_CROSSINGS];
-  logic [5:0]  index_address;
-  logic [10:0] index_data;
+  logic [5:0]  index_read;
+  logic [10:0] index_start;
 
   always_ff @(posedge clk)
-    if (bcast_slot_start)
-      crossing_start[bcast_slot[5:0]] <= write_pointer;
+    if (index_write)
+      crossing_start[index_address] <= index_data;
 
-  assign index_data = crossing_start[index_address];
+  assign index_start = crossing_start[index_read];
 
   // ==========================================================================
   // Window read
@@ -92,8 +62,8 @@ module sf_ring
   logic [10:0] window_start;
 
   // first window crossing at age 0, end crossing at age 1
-  assign index_address = start ? window[5:0] : window_first + 6'd32;
-  assign pair_address  = start ? index_data : read_address;
+  assign index_read   = start ? window : {~window_first[5], window_first[4:0]};
+  assign pair_address = start ? index_start : read_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,39 +81,61 @@ module sf_ring
   always_ff @(posedge clk) begin
     if (start) begin
       window_first <= window[5:0];
-      window_start <= index_data;
+      window_start <= index_start;
     end
     read_address <= pair_address + 11'd2;
   end
 
-  // window size at age 1
+  // window end registered at age 1, size at age 2, excess at age 3
   logic        sizing;
+  logic        sized;
+  logic        capped;
+  logic [10:0] window_end;
   logic [10:0] window_size;
+  logic        window_large;
+  logic [7:0]  size_low;
+  logic        size_large;
 
-  assign window_size = index_data - window_start;
+  assign window_size = window_end - window_start;
+
+  // cap compared in lookup tables, not on a second carry chain
+  always_comb begin
+    logic [5:0] cap;
+    cap          = 6'(WINDOW_CAP);
+    window_large = 1'b0;
+    for (int position = 0; position < 6; position++)
+      window_large = window_size[position] & ~cap[position]
+                   | window_large & ~(window_size[position] ^ cap[position]);
+    window_large = window_large | (|window_size[10:6]);
+  end
 
   always_ff @(posedge clk) begin
     sizing <= start;
-    if (sizing) begin
-      if (window_size > 11'(WINDOW_CAP)) begin
-        read_count  <= 6'(WINDOW_CAP);
-        window_drop <= 8'(window_size - 11'(WINDOW_CAP));
-      end else begin
-        read_count  <= 6'(window_size);
-        window_drop <= '0;
-      end
+    sized  <= sizing;
+    capped <= sized;
+    if (sizing)
+      window_end <= index_start;
+    if (sized) begin
+      read_count <= window_large ? 6'(WINDOW_CAP) : window_size[5:0];
+      size_low   <= window_size[7:0];
+      size_large <= window_large;
     end
+    if (capped)
+      window_drop <= size_large ? size_low - 8'(WINDOW_CAP) : '0;
   end
 
-  // bank rows covering pair_address .. pair_address + 3
+  // bank rows of pair_address and pair_address + 1, where only bank 0 can
+  // hold the second entry one row further on
   logic [3:0][8:0] bank_read_row;
   logic            issue;
 
   assign issue = start | reading;
 
-  always_comb
-    for (int bank = 0; bank < 4; bank++)
-      bank_read_row[bank] = pair_address[10:2] + 9'(2'(bank) < pair_address[1:0]);
+  always_comb begin
+    bank_read_row[0] = pair_address[10:2] + 9'(pair_address[1:0] == 2'd3);
+    for (int bank = 1; bank < 4; bank++)
+      bank_read_row[bank] = pair_address[10:2];
+  end
 
   // ==========================================================================
   // Banks
@@ -156,7 +148,7 @@ module sf_ring
 
     always_ff @(posedge clk) begin
       if (bank_write[bank])
-        storage[bank_write_row[bank]] <= bank_write_data[bank];
+        storage[bank_row[bank]] <= bank_data[bank];
       if (issue)
         bank_read_data[bank] <= storage[bank_read_row[bank]];
     end

@@ -7,6 +7,7 @@ ROOT      := $(abspath ../../..)
 BUILD     := $(ROOT)/build/finder/tb
 MODEL     := $(ROOT)/build/finder/model
 RTL       := $(ROOT)/rtl/sf_pkg.sv $(wildcard $(ROOT)/rtl/finder/*.sv)
+BENCH     := finder_bench.sv
 TABLES    := $(ROOT)/tables
 SEED      ?= 1
 COUNT     ?= 400
@@ -21,6 +22,9 @@ all: run
 # ----------------------------------------------------------------------------
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) --top-module sf_finder
+	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) $(BENCH) --top-module finder_bench
+	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) $(ROOT)/rtl/links/sf_store.sv \
+	  ooc_ring_station.sv --top-module ooc_ring_station
 
 # ----------------------------------------------------------------------------
 # Model library and testbench
@@ -28,24 +32,24 @@ lint:
 $(MODEL)/libsfmodel.a: $(wildcard $(ROOT)/model/src/*.cpp) $(ROOT)/model/include/sf_model.hpp
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) -j$(JOBS) $(MODEL)/libsfmodel.a
 
-$(BUILD)/Vsf_finder: $(RTL) tb_finder.cpp reference.hpp lint.vlt $(MODEL)/libsfmodel.a
+$(BUILD)/Vfinder_bench: $(RTL) $(BENCH) tb_finder.cpp reference.hpp lint.vlt $(MODEL)/libsfmodel.a
 	verilator --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal --assert \
-	  -I$(ROOT)/rtl --Mdir $(BUILD) --top-module sf_finder \
+	  -I$(ROOT)/rtl --Mdir $(BUILD) --top-module finder_bench \
 	  -GRT_FILE='"$(TABLES)/rt_0.hex"' -GINV_FILE='"$(TABLES)/inv_0.hex"' \
 	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -I$(CURDIR)" \
 	  -LDFLAGS "$(MODEL)/libsfmodel.a" \
-	  lint.vlt $(RTL) tb_finder.cpp
+	  lint.vlt $(RTL) $(BENCH) tb_finder.cpp
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-run: $(BUILD)/Vsf_finder
-	$(BUILD)/Vsf_finder --tables $(TABLES) --seed $(SEED) --candidates $(COUNT)
+run: $(BUILD)/Vfinder_bench
+	$(BUILD)/Vfinder_bench --tables $(TABLES) --seed $(SEED) --candidates $(COUNT)
 
 # each planted fault must make the testbench fail
-plant: $(BUILD)/Vsf_finder
-	! $(BUILD)/Vsf_finder --tables $(TABLES) --candidates 60 --plant-mismatch
-	! $(BUILD)/Vsf_finder --tables $(TABLES) --candidates 60 --plant-early-start
+plant: $(BUILD)/Vfinder_bench
+	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-mismatch
+	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-early-start
 
 clean:
 	rm -rf $(BUILD) $(MODEL)

@@ -13,7 +13,7 @@
 #include <string>
 #include <vector>
 
-#include "Vsf_finder.h"
+#include "Vfinder_bench.h"
 #include "reference.hpp"
 #include "sf_model.hpp"
 #include "verilated.h"
@@ -60,6 +60,7 @@ struct Coverage {
   int window_overflow = 0;
   int road_overflow = 0;
   int out_of_domain = 0;
+  int last_slot = 0;
 };
 
 // ----------------------------------------------------------------------------
@@ -129,7 +130,9 @@ std::array<uint32_t, 256> inverse_for(const std::array<int16_t, 8>& zq) {
 // ----------------------------------------------------------------------------
 // Candidates and their windows
 // ----------------------------------------------------------------------------
-enum class Kind { kRandom, kWorst, kPeakTie, kSelectTie, kEmpty, kSparse, kSteep, kEdge };
+enum class Kind {
+  kRandom, kWorst, kPeakTie, kSelectTie, kEmpty, kSparse, kSteep, kEdge, kLastSlot
+};
 
 struct Candidate {
   int64_t start = 0;  // crossing S
@@ -295,6 +298,19 @@ void populate(Generator& gen, Candidate& c, const TableSet& tables) {
       }
       break;
     }
+    case Kind::kLastSlot: {
+      // every hit in the last slot of the window, broadcast just before the read
+      int64_t intercept = gen.uniform(-1800, 1800);
+      int64_t slope_q8 = gen.uniform(-700, 700);
+      int layers = gen.uniform(1, 8);
+      for (int layer = 0; layer < layers; ++layer) {
+        int64_t d = intercept + sf::asr(slope_q8 * sf::asr(tables.zq[layer], 2), 8) +
+                    gen.uniform(-20, 20);
+        gen.place(c, tables, layer, d, gen.uniform(0, 1), gen.uniform(992, 1023),
+                  gen.uniform(0, 3));
+      }
+      break;
+    }
     case Kind::kSparse: {
       int64_t centre = gen.uniform(-1800, 1800);
       int count = gen.uniform(1, 4);
@@ -312,7 +328,7 @@ void populate(Generator& gen, Candidate& c, const TableSet& tables) {
 // ----------------------------------------------------------------------------
 class Bench {
  public:
-  explicit Bench(VerilatedContext* context) : dut_(new Vsf_finder(context)) {
+  explicit Bench(VerilatedContext* context) : dut_(new Vfinder_bench(context)) {
     dut_->clk = 0;
     dut_->rst = 1;
     dut_->start = 0;
@@ -341,11 +357,11 @@ class Bench {
     dut_->max_remove = max_remove;
   }
 
-  Vsf_finder* operator->() { return dut_.get(); }
+  Vfinder_bench* operator->() { return dut_.get(); }
   int64_t cycle() const { return cycle_; }
 
  private:
-  std::unique_ptr<Vsf_finder> dut_;
+  std::unique_ptr<Vfinder_bench> dut_;
   int64_t cycle_ = 0;
 };
 
@@ -360,7 +376,7 @@ std::string describe(const sf::Segment& s) {
 // One configuration: a CLOSE value and a sequence of table phases
 // ----------------------------------------------------------------------------
 void run_configuration(const Options& options, const sf::Tables& base, int close,
-                       uint32_t seed, Tally& tally, Coverage& coverage) {
+                       uint32_t seed, bool last_slot, Tally& tally, Coverage& coverage) {
   std::map<int64_t, std::vector<sf::RingEntry>> slots;
   Generator gen(seed, slots);
   const int offset = 65;  // S - N with K = 40, L = 60
@@ -410,6 +426,7 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
                : pick < 91 ? Kind::kSparse
                : pick < 95 ? Kind::kEdge
                            : Kind::kSteep;
+      if (last_slot) c.kind = pick < 50 ? Kind::kLastSlot : Kind::kRandom;
       // isolated windows for the crafted cases, back to back otherwise
       bool isolated = c.kind != Kind::kRandom && c.kind != Kind::kSteep;
       if (!candidates.empty() && candidates.back().phase == int(p)) {
@@ -571,6 +588,7 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
         coverage.window_overflow += c.trace.window_overflow > 0;
         coverage.road_overflow += c.trace.road_overflow > 0;
         coverage.out_of_domain += c.reference.largest_residual >= 1024;
+        coverage.last_slot += c.kind == Kind::kLastSlot && c.trace.window_entries > 0;
       } else {
         if (bench->result_valid)
           tally.check(false, "result_valid outside cycle 64 at cycle " + std::to_string(now));
@@ -613,16 +631,18 @@ int main(int argc, char** argv) {
   sf::Tables base = sf::load_tables(options.tables);
   Tally tally;
   Coverage coverage;
-  run_configuration(options, base, 32, options.seed, tally, coverage);
-  run_configuration(options, base, 33, options.seed + 1, tally, coverage);
+  run_configuration(options, base, 32, options.seed, false, tally, coverage);
+  run_configuration(options, base, 33, options.seed + 1, false, tally, coverage);
+  // windows whose last slot is broadcast in the crossing before the start
+  run_configuration(options, base, 33, options.seed + 2, true, tally, coverage);
 
   std::printf("coverage: worst case %d, three fits %d, peak ties %d, selection ties %d, "
               "removal ties %d, empty %d, nearly empty %d, back to back %d, failed fits %d, "
-              "saturated %d, window overflow %d, road overflow %d\n",
+              "saturated %d, window overflow %d, road overflow %d, last slot only %d\n",
               coverage.worst_case, coverage.three_fits, coverage.peak_ties, coverage.select_ties,
               coverage.worst_ties, coverage.empty, coverage.nearly_empty, coverage.back_to_back,
               coverage.failed_fits, coverage.saturated, coverage.window_overflow,
-              coverage.road_overflow);
+              coverage.road_overflow, coverage.last_slot);
   tally.check(coverage.worst_case > 0, "coverage: worst case");
   tally.check(coverage.peak_ties > 0, "coverage: peak tie");
   tally.check(coverage.select_ties > 0, "coverage: selection tie");
@@ -632,6 +652,7 @@ int main(int argc, char** argv) {
   tally.check(coverage.back_to_back > 0, "coverage: back to back");
   tally.check(coverage.failed_fits > 0, "coverage: failed fit");
   tally.check(coverage.saturated > 0, "coverage: saturated field");
+  tally.check(coverage.last_slot > 0, "coverage: window in the last slot only");
   tally.check(coverage.out_of_domain == 0, "residuals within +-1023");
 
   std::printf("%d passed, %d failed\n", tally.passed, tally.failed);

@@ -80,10 +80,10 @@ The schedule below is the one of the final RTL, in core cycles from the start (a
 | 0 | 1 | seed loaded, ring index of crossing N, `m * zq` operands of layers 0 to 2 | |
 | 1 to 3 | 1 | `m * zq` of layers 0 to 2, 3 to 5, 6 and 7 | A, B, H (H only in 1, 2) |
 | 3 to 10 | 1 | `zf^2` of layers 0 to 7 | H |
-| 2 + i | 1 | pair i visible: entry valid, r-t address, `y + 2048 - b0` | |
-| 3 + i | 1 | r-t data into the `r * root` operands | |
+| 2 + i | 1 | pair i visible: r-t address, `y + 2048 - b0` | |
+| 3 + i | 1 | r-t data into the `r * root` operands, entry valid against the read count, `m * zq` of its layer | |
 | 4 + i | 1 | `r * root`, offset less `mz` | A, B |
-| 5 + i | 1 | both sides, road test, bin, saturated position | |
+| 5 + i | 1 | both sides, road test, saturated position, road hits kept, bins of the kept sides | |
 | 6 + i | 1 | road hits, road buffer write, histogram increment | |
 | 21, 25 | 1 | pair 19 visible, last histogram increment | |
 | 26 to 28 | 2 | peak search, 32 bins to 8 to 2 to 1, peak and peak +- 1 registered | |
@@ -138,3 +138,76 @@ The selection of run 7 chose the side of each road hit directly from the stored 
 The finder does not reach a size at which twelve of them fit on the device with the rest of the board. The cause is the schedule. The result is due in cycle 64, the histogram is final in cycle 26 after a window read of 20 cycles, and the layer table is complete at the end of cycle 37 at two road hits a cycle. Three dependent fits then have the 26 cycles from 38 to 63, and each fit is a chain of eight single-cycle steps (sums, sum products, numerators, inverse products, `qf` and `pf`, `qf * zf`, residuals, largest residual), so the fit loop is 8 cycles with no spare cycle. Forming the eight residuals on fewer lanes adds a cycle to every fit for every further group of layers, so stage 2 keeps eight residual lanes, eight squares a cycle, the five sum trees and the all-pairs search. Two changes outside the finder would help most: the rotation of the broadcast lanes onto the ring banks is the same in the four finders of a station and could be done once in the station store (about 300 slots a finder), and a design maximum of one removal would free 8 cycles for a four-lane fit.
 
 Hold time is not reported by nextpnr for this design, and paths from and to the ports, including the broadcast bus and the seed inputs, are not timed out of context. The finder inside the full device, next to eleven others, has not been placed. The saving of merging several comparisons into one carry chain was not tried for the largest-residual search, whose path clears the removed layer in the same cycle.
+
+## 8. Shared ring writer and stage 1 reductions
+
+The append side of the ring was the same in the four finders of a station: the append pointer, the rotation of the four broadcast lanes onto the four banks (a 4:1 multiplexer of 37 bits for each bank), the bank rows and the crossing-index write. It is now `sf_ring_writer`, one per station next to the store in `boulia_sf_top.sv`, which rotates by one lane and then by two and drives the bank writes and index writes of its four finders. Each finder keeps its own four bank block RAMs, its own index and its own read side. The writer registers the bank writes to keep the rotation and the fan-out to sixteen block RAMs in separate cycles. The second half of a slot broadcast in the last cycle of S - 1 is then written in cycle 0 of S, while the read reaches entry 4 of a slot in cycle 2 at the earliest, and the index write keeps its cycle. The finder testbench runs the finder behind the writer and gained a third configuration at CLOSE 33 in which every hit of a window lies in its last slot. With the bank writes delayed by one more cycle it fails 90 of 2,414 checks, and the other two configurations pass with a delay of three cycles, so they could not see this.
+
+Stage 1 was reduced without changing its arithmetic. The road hits kept in a pair are decided in stage D with the bins, so the registered one-hot bins already carry the cap and each bin adds the count of four registered bits. Eight histogram counters share a carry chain without guard bits, because no count exceeds 2 * ROAD_CAP = 32. The sides are added on 13 bits and a carry, since `|r * root >> 13| < 4096`, with the road test and the saturation taken from whether the offset's high part is -2, -1, 0 or +1. The selection of `m * zq` by layer and of `zf` by age uses one register per layer that its reset clears unless the layer matches, so an OR replaces each 8:1 multiplexer. The age counter became one flag per age, and the multipliers take `m` or `root` held on one side and the heights, the radius or `zf` on the other as an OR of registers of which at most one is nonzero. A simulation check compares the narrow sides with the full-width sum in every cycle, because the testbench cannot see the saturated positions of sides beyond the road. With the -2 case left out the check stops the finder testbench, whose result comparisons alone still pass.
+
+Combining the road base and `m * zq` per layer before the read was not used. Layers 6 and 7 leave the multipliers in cycle 3 and pair 0 needs them in cycle 4, so the eight offsets would need three more 22-bit adders in cycles 1 to 3 and a 22-bit instead of an 18-bit selection. A per-layer table in LUT RAM was rejected for the same reason, since it takes one layer a cycle.
+
+The first two runs with these changes failed. Both ended on some seeds in the side choice of stage 2, as run 14 nearly did, and on others in the ring, from the index read through the window size and the cap compare into the read count or the window drop (9.44 and 9.74 ns). The end index is now registered in cycle 1, the size and the read count are formed in cycle 2 and the window drop in cycle 3. The entry validity moved from stage A to stage B, which reads the count in cycle 3. Run 19 rewrote the stage 1 constructs that Icarus cannot compile (a variable index followed by a part select) and then ended in stage 1, from the offset through the road tests of both lanes and the cap into the reset of the one-hot bins (9.2 to 9.6 ns). A side in the road already makes its entry a road hit, so a bin now needs only the room left after the other lane, and the bins are formed by shifting that bit. The runs are listed below, with the default placer.
+
+| Run | Change | Slots | Seeds 1/2/3, MHz | Limiting path |
+|---|---|---|---|---|
+| 15 | writer, histogram, sides, per-layer registers | 5,999 | 102.95 / 105.88 / 114.44 | side choice (stage 2), window drop (ring) |
+| 16 | one flag per age, cap compared in lookup tables | 5,948 | 98.44 / 104.46 / 102.67 | side choice (stage 2), read count (ring) |
+| 17 | window size over three cycles, validity in stage B | 5,940 | 102.83 / 108.01 / 108.64 | side choice (stage 2), 9.73 ns |
+| 18 | multiplier operands | 5,878 | 109.66 / 112.55 / 108.12 | side choice and fit operands (stage 2), 8.9 to 9.3 ns |
+| 19 | constructs Icarus compiles | 5,880 | 106.09 / 104.20 / 109.13 | bin reset (stage 1), 9.2 to 9.6 ns |
+| 20 | bins from the room left | 5,921 | 108.57 / 111.09 / 110.08 | side choice (stage 2), bin reset (stage 1), 9.0 to 9.2 ns |
+| 21 | bins by shifting the kept bit | 5,907 | 111.51 / 110.74 / 116.46 | side choice (stage 2), bins (stage 1), 8.6 to 9.0 ns |
+
+The units, each synthesized as the top and packed, are compared below. The finder rows are the placed finder of run 14 and run 21.
+
+| Unit | Before | After |
+|---|---|---|
+| `sf_ring` per finder | 657 | 284 |
+| `sf_finder_stage1` per finder | 1,688 | 1,250 |
+| ring and stage 1 per finder | 2,345 | 1,534 |
+| `sf_ring_writer` per station | | 209 |
+| `sf_finder` placed, TRELLIS_COMB | 6,655 | 5,907 |
+| `sf_finder` TRELLIS_FF | 2,955 | 3,329 |
+| `sf_finder` TRELLIS_RAMW, DP16KD, MULT18X18D | 28, 6, 11 | 28, 6, 11 |
+
+Twelve finders and three writers take 71,511 slots against 79,860 before. A finder has 374 more flip-flops, most of them the registers cleared by their reset, which the slot count does not include. The steps are listed below, each measured with the packed slot count of its unit after the previous step.
+
+| Step | Unit | Slots |
+|---|---|---|
+| append side moved to the writer | ring | -359 |
+| bank 0 alone takes the next row, end index address by one inverted bit | ring | -15 |
+| window size over three cycles | ring | +1 |
+| eight counters per chain, no guard bits | stage 1 | -66 |
+| road hits kept in stage D, one-hot bins carry the cap | stage 1 | -155 |
+| sides on 13 bits and a carry | stage 1 | -34 |
+| `m * zq` selected by registers cleared by reset | stage 1 | -49 |
+| `zf` selected the same way | stage 1 | -47 |
+| one flag per age | stage 1 | -37 |
+| entry validity in stage B | stage 1 | -2 |
+| multiplier operands as an OR, `m` and `root` held | stage 1 | -63 |
+| constructs Icarus compiles, bins by shifting the kept bit | stage 1 | +15 |
+
+The writer was placed with the loads of four finders' rings, once behind the real store (`ooc_ring_station`) and once behind block RAM lanes (`-G STORE=0`), three seeds each.
+
+```
+flow/ooc/ooc.sh -o build/finder/ooc/writer -s "1 2 3" -G STORE=0 ooc_ring_station \
+  rtl/sf_pkg.sv rtl/links/sf_store.sv rtl/finder/sf_ring_writer.sv \
+  rtl/finder/sf_ring.sv tb/unit/finder/ooc_ring_station.sv
+```
+
+| Wrapper | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|
+| store, writer, four rings | 104.48 MHz | 110.27 MHz | 108.38 MHz | store queue and pick logic, 9.1 to 9.6 ns |
+| block RAM lanes, writer, four rings | 128.87 MHz | 116.84 MHz | 115.87 MHz | ring read address, 7.8 to 8.6 ns |
+
+Report lines of run 21, seed 1, and of the writer wrapper, seed 1:
+
+```
+Info:         TRELLIS_COMB:    5907/  83640     7%
+Info:           MULT18X18D:      11/    156     7%
+Info: Max frequency for clock 'clk': 111.51 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk': 128.87 MHz (PASS at 107.00 MHz)
+```
+
+Run 21 ends in stage 2 on seeds 1 and 2 and in stage 1 at 8.59 ns on seed 3, and the writer wrappers end in the store or a ring, so the writer has at least the slack of the reported paths. The static placer was started for run 21 and stopped after 25 minutes, with seed 1 still at 16.7% block RAM overlap in its legalisation, so it has no figure. The paths from the writer to four finders placed beside their stage 2 in the full device are not timed.
