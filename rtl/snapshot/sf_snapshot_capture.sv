@@ -334,25 +334,54 @@ module sf_snapshot_capture
     end
   end
 
+  // fields of the header, the rest of its bits are constant
+  logic [11:0] field_z0, field_z1, field_rs, field_last;
+  logic        field_seen;
+  logic [6:0]  field_since;
+  logic [19:0] field_occupancy;
+  logic [2:0]  field_status;
+  logic [20:0] field_words;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int k = 0; k < 8; k++)
-        header[k] <= {CODE_HEADER, 4'(k), 28'd0};
+      field_z0        <= '0;
+      field_z1        <= '0;
+      field_rs        <= '0;
+      field_seen      <= 1'b0;
+      field_since     <= '0;
+      field_occupancy <= '0;
+      field_status    <= '0;
+      field_last      <= '0;
+      field_words     <= '0;
     end else begin
       if (state == ARMED && header_z0_pending && bx_count == z0 && !bx_phase) begin
-        for (int k = 2; k < 8; k++)
-          header[k] <= {CODE_HEADER, 4'(k), 28'd0};
-        header[0] <= {CODE_HEADER, 4'd0, z0, 4'd0, z1};
-        header[1] <= {CODE_HEADER, 4'd1, rs_offset, rs_seen, rs_seen ? rs_since : 7'd127, 8'd0};
+        field_z0        <= z0;
+        field_z1        <= z1;
+        field_rs        <= rs_offset;
+        field_seen      <= rs_seen;
+        field_since     <= rs_seen ? rs_since : 7'd127;
+        field_occupancy <= '0;
+        field_status    <= '0;
+        field_last      <= '0;
+        field_words     <= '0;
       end
       if (state == RUNNING && header_z1_pending && bx_count == z1 && !bx_phase)
-        header[2] <= {CODE_HEADER, 4'd2, 8'd0, thread_remaining[3], thread_remaining[2],
-                      thread_remaining[1], thread_remaining[0]};
+        field_occupancy <= {thread_remaining[3], thread_remaining[2], thread_remaining[1], thread_remaining[0]};
       if (state == SETTLE) begin
-        header[3] <= {CODE_HEADER, 4'd3, 11'd0, 1'b0, 1'b0, aborted, overflow, complete, last_bx};
-        header[4] <= {CODE_HEADER, 4'd4, 7'd0, words};
+        field_status <= {aborted, overflow, complete};
+        field_last   <= last_bx;
+        field_words  <= words;
       end
     end
+  end
+
+  assign header[0] = {CODE_HEADER, 4'd0, field_z0, 4'd0, field_z1};
+  assign header[1] = {CODE_HEADER, 4'd1, field_rs, field_seen, field_since, 8'd0};
+  assign header[2] = {CODE_HEADER, 4'd2, 8'd0, field_occupancy};
+  assign header[3] = {CODE_HEADER, 4'd3, 11'd0, 2'd0, field_status, field_last};
+  assign header[4] = {CODE_HEADER, 4'd4, 7'd0, field_words};
+  for (genvar k = 5; k < 8; k++) begin : g_header_zero
+    assign header[k] = {CODE_HEADER, 4'(k), 28'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -404,31 +433,23 @@ module sf_snapshot_capture
   end
 
   // ==========================================================================
-  // Groups and source queues
+  // Groups in block RAM
   // ==========================================================================
   // One group per model cycle with events: its count, its distance from the
-  // previous group and the sources that have a word. The payloads wait in
-  // one queue per source. A LUT RAM holds 16 entries, so every queue takes
-  // all of them.
-  logic [SOURCES-1:0] source_full, source_pop;
-  // a source is taken only when its group bit is set, so never empty
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SOURCES-1:0] source_empty;
-  logic [4:0]         source_level [SOURCES];
-  logic [4:0]         group_level;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // previous group, the sources that have a word and all their payloads,
+  // in one row of a block RAM. A group is taken whole or lost whole.
+  localparam int ROW_LOG2    = 9;
+  localparam int ROW_WIDTH   = 33 + NUM_LINKS * 27 + 24 + 75;
+  localparam int ROW_LIMIT   = (1 << ROW_LOG2) - 4;
+
   logic [SOURCES-1:0] push_mask;
   logic [5:0]         since, since_now;
-  logic               group_full, group_empty, group_push, group_pop;
-  logic [32:0]        group_head;
-  logic [NUM_LINKS-1:0][26:0] hit_head;
-  logic [23:0]        seed_head;
-  logic [74:0]        output_head;
+  logic               group_full, group_push;
   logic [SOURCES-1:0] lost_q;
   logic [4:0]         dropped_q;
 
   assign since_now  = first_q ? 6'd0 : since;
-  assign push_mask  = group_full ? '0 : (mask_q & ~source_full);
+  assign push_mask  = group_full ? '0 : mask_q;
   assign group_push = |push_mask;
 
   // lost words, counted a cycle later in a balanced sum
@@ -460,35 +481,19 @@ module sf_snapshot_capture
     end
   end
 
-  sf_snapshot_queue #(.WIDTH(33), .DEPTH_LOG2(4)) group_queue (
-    .clk(clk), .reset(clear),
-    .push(group_push), .push_data({stamp_q, since_now, push_mask}),
-    .pop(group_pop), .head(group_head), .empty(group_empty), .full(group_full), .level(group_level)
-  );
+  logic                 row_ready, row_fetch, rows_empty;
+  logic [ROW_WIDTH-1:0] row_in, row_out;
 
-  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_hit_queue
-    sf_snapshot_queue #(.WIDTH(27), .DEPTH_LOG2(4)) hit_queue (
-      .clk(clk), .reset(clear),
-      .push(push_mask[l]), .push_data(hit_payload_q[l]),
-      .pop(source_pop[l]), .head(hit_head[l]), .empty(source_empty[l]), .full(source_full[l]),
-      .level(source_level[l])
-    );
+  always_comb begin
+    row_in = {stamp_q, since_now, push_mask, (NUM_LINKS * 27)'(0), output_payload_q, seed_payload_q};
+    for (int l = 0; l < NUM_LINKS; l++)
+      row_in[99 + 27 * l +: 27] = hit_payload_q[l];
   end
 
-  sf_snapshot_queue #(.WIDTH(24), .DEPTH_LOG2(4)) seed_queue (
+  sf_snapshot_queue #(.WIDTH(ROW_WIDTH), .DEPTH_LOG2(ROW_LOG2), .LIMIT(ROW_LIMIT)) group_rows (
     .clk(clk), .reset(clear),
-    .push(push_mask[SEED_SOURCE]), .push_data(seed_payload_q),
-    .pop(source_pop[SEED_SOURCE]), .head(seed_head),
-    .empty(source_empty[SEED_SOURCE]), .full(source_full[SEED_SOURCE]),
-    .level(source_level[SEED_SOURCE])
-  );
-
-  sf_snapshot_queue #(.WIDTH(75), .DEPTH_LOG2(4)) output_queue (
-    .clk(clk), .reset(clear),
-    .push(push_mask[OUT_SOURCE]), .push_data(output_payload_q),
-    .pop(source_pop[OUT_SOURCE]), .head(output_head),
-    .empty(source_empty[OUT_SOURCE]), .full(source_full[OUT_SOURCE]),
-    .level(source_level[OUT_SOURCE])
+    .push(group_push), .push_data(row_in),
+    .pop(row_fetch), .head(row_out), .ready(row_ready), .full(group_full), .empty(rows_empty)
   );
 
   // ==========================================================================
@@ -496,17 +501,17 @@ module sf_snapshot_capture
   // ==========================================================================
   // A group expands into up to 17 word items in memory order: a marker,
   // the hits by link, the seed and the three output words. Two items leave
-  // in every cycle, and the last item of one group may share the cycle
-  // with the first of the next. The lowest items of the next group are
-  // found one cycle ahead, in a prefetch register.
+  // in every cycle. The row read from the block RAM is registered, then
+  // waits in a head register, where its lowest items are found one cycle
+  // ahead.
   localparam int ITEMS       = NUM_LINKS + 5;
   localparam int ITEM_MARKER = 0;
   localparam int ITEM_SEED   = NUM_LINKS + 1;
   localparam int ITEM_OUT0   = NUM_LINKS + 2;
   localparam int ITEM_OUT2   = NUM_LINKS + 4;
 
-  // lowest item, and whether two or more are left, in gates and not in a
-  // carry chain, so that logic synthesis can balance them
+  // lowest item in gates and not in a carry chain, so that logic
+  // synthesis can balance it
   function automatic logic [ITEMS-1:0] lowest(input logic [ITEMS-1:0] items);
     logic [ITEMS-1:0] low;
     logic             below;
@@ -518,107 +523,100 @@ module sf_snapshot_capture
     return low;
   endfunction
 
-  function automatic logic several(input logic [ITEMS-1:0] items);
-    logic seen, more;
-    seen = 1'b0;
-    more = 1'b0;
-    for (int i = 0; i < ITEMS; i++) begin
-      more = more || (seen && items[i]);
-      seen = seen || items[i];
-    end
-    return more;
-  endfunction
+  logic                 fetched, head_valid, head_take, fetched_move;
+  logic [ROW_WIDTH-1:0] fetched_row, head_row;
+  logic [ITEMS-1:0]     head_low, head_second, head_rest;
+  logic                 head_rest_clear;
 
-  logic               head_valid, head_take;
-  logic [32:0]        head_q;
-  logic               next_valid, next_take;
-  logic [ITEMS-1:0]   next_low, next_second, next_rest1, next_rest2;
-  logic [12:0]        next_stamp;
-  logic [4:0]         next_delta;
-
-  // the group head is registered before its items are found
-  assign head_take = head_valid && (!next_valid || next_take);
-
-  sf_snapshot_head #(.WIDTH(33)) group_head_register (
-    .clk(clk), .reset(clear),
-    .queue_head(group_head), .queue_empty(group_empty), .queue_pop(group_pop),
-    .head(head_q), .valid(head_valid), .take(head_take)
-  );
+  assign fetched_move = fetched && (!head_valid || head_take);
+  assign row_fetch    = row_ready && (!fetched || fetched_move);
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      next_valid <= 1'b0;
-    end else if (head_take) begin
+      fetched    <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      if (row_fetch)
+        fetched <= 1'b1;
+      else if (fetched_move)
+        fetched <= 1'b0;
+      if (fetched_move)
+        head_valid <= 1'b1;
+      else if (head_take)
+        head_valid <= 1'b0;
+    end
+    if (row_fetch)
+      fetched_row <= row_out;
+    if (fetched_move) begin
       logic [ITEMS-1:0] items, rest;
-      items       = {{3{head_q[OUT_SOURCE]}}, head_q[SEED_SOURCE], head_q[NUM_LINKS-1:0],
-                     head_q[19:14] == 6'd32};
+      items       = {{3{fetched_row[OUT_SOURCE + 99 + 27 * NUM_LINKS]}}, fetched_row[SEED_SOURCE + 99 + 27 * NUM_LINKS],
+                     fetched_row[99 + 27 * NUM_LINKS +: NUM_LINKS], fetched_row[ROW_WIDTH - 14 -: 6] == 6'd32};
       rest        = items & ~lowest(items);
-      next_valid  <= 1'b1;
-      next_low    <= lowest(items);
-      next_second <= lowest(rest);
-      next_rest1  <= rest;
-      next_rest2  <= rest & ~lowest(rest);
-      next_stamp  <= head_q[32:20];
-      next_delta  <= head_q[19:14] == 6'd32 ? 5'd0 : head_q[18:14];
-    end else if (next_take) begin
-      next_valid <= 1'b0;
+      head_row    <= fetched_row;
+      head_low    <= lowest(items);
+      head_second <= lowest(rest);
+      head_rest   <= rest & ~lowest(rest);
+      head_rest_clear <= two_or_fewer(items);
     end
   end
 
   // ==========================================================================
   // Item selection, one cycle ahead of the words
   // ==========================================================================
-  logic [ITEMS-1:0] slot0, slot1, rest;
-  logic [12:0]      stamp0, stamp1;
-  logic [4:0]       delta0, delta1;
-  logic [ITEMS-1:0] rest_low, rest_after, rest_second;
-  logic             rest_several, conflict;
+  logic [ITEMS-1:0]          slot0, slot1, rest;
+  logic                      rest_clear;
+  logic [12:0]               stamp;
+  logic [4:0]                delta;
+  logic [ITEMS-1:0]          rest_low, rest_after, rest_second;
+  logic [NUM_LINKS-1:0][26:0] hits;
+  logic [23:0]               seed;
+  logic [74:0]               frame_words;
 
-  assign rest_low     = lowest(rest);
-  assign rest_after   = rest & ~rest_low;
-  assign rest_second  = lowest(rest_after);
-  assign rest_several = several(rest);
+  assign rest_low    = lowest(rest);
+  assign rest_after  = rest & ~rest_low;
+  assign rest_second = lowest(rest_after);
+  assign head_take   = head_valid && rest_clear;
 
-  // The last item of a group and the first of the next share a queue. It
-  // matters only when one item is left, so that item is the whole rest.
-  assign conflict = |(rest[ITEM_SEED:1] & next_low[ITEM_SEED:1]) ||
-                    (rest[ITEM_OUT2] && next_low[ITEM_OUT0]);
+  // whether at most two items are set, in gates
+  function automatic logic two_or_fewer(input logic [ITEMS-1:0] items);
+    logic one, two, three;
+    one   = 1'b0;
+    two   = 1'b0;
+    three = 1'b0;
+    for (int i = 0; i < ITEMS; i++) begin
+      three = three || (two && items[i]);
+      two   = two || (one && items[i]);
+      one   = one || items[i];
+    end
+    return !three;
+  endfunction
 
-  always_comb begin
-    next_take = 1'b0;
-    if (rest_several)
-      next_take = 1'b0;
-    else if (rest != '0)
-      next_take = next_valid && !conflict;
-    else
-      next_take = next_valid;
-  end
-
+  // The rest is known to be empty from a register, a cycle ahead, so that
+  // the take of the next group does not wait for a test of all items.
   always_ff @(posedge clk) begin
     if (clear) begin
-      slot0 <= '0;
-      slot1 <= '0;
-      rest  <= '0;
-    end else if (rest_several) begin
-      slot0  <= rest_low;
-      slot1  <= rest_second;
-      rest   <= rest_after & ~rest_second;
-      delta0 <= '0;
-      delta1 <= '0;
-    end else if (rest != '0) begin
-      slot0  <= rest_low;
-      delta0 <= '0;
-      slot1  <= next_take ? next_low : '0;
-      stamp1 <= next_stamp;
-      delta1 <= next_delta;
-      rest   <= next_take ? next_rest1 : '0;
+      slot0      <= '0;
+      slot1      <= '0;
+      rest       <= '0;
+      rest_clear <= 1'b1;
+    end else if (!rest_clear) begin
+      slot0      <= rest_low;
+      slot1      <= rest_second;
+      rest       <= rest_after & ~rest_second;
+      rest_clear <= two_or_fewer(rest);
     end else begin
-      slot0  <= next_valid ? next_low : '0;
-      stamp0 <= next_stamp;
-      delta0 <= next_delta;
-      slot1  <= next_valid ? next_second : '0;
-      delta1 <= '0;
-      rest   <= next_valid ? next_rest2 : '0;
+      slot0      <= head_valid ? head_low : '0;
+      slot1      <= head_valid ? head_second : '0;
+      rest       <= head_valid ? head_rest : '0;
+      rest_clear <= !head_valid || head_rest_clear;
+    end
+    if (head_take) begin
+      stamp       <= head_row[ROW_WIDTH - 1 -: 13];
+      delta       <= head_row[ROW_WIDTH - 14 -: 6] == 6'd32 ? 5'd0 : head_row[ROW_WIDTH - 15 -: 5];
+      frame_words <= head_row[24 +: 75];
+      seed        <= head_row[23:0];
+      for (int l = 0; l < NUM_LINKS; l++)
+        hits[l] <= head_row[99 + 27 * l +: 27];
     end
   end
 
@@ -626,21 +624,20 @@ module sf_snapshot_capture
   // Words of the cycle
   // ==========================================================================
   logic [35:0] word0, word1;
+  logic        group_first;
 
-  function automatic logic [35:0] item_word(input logic [ITEMS-1:0] slot, input logic [12:0] stamp,
-                                            input logic [4:0] delta, input logic [NUM_LINKS-1:0][26:0] hits,
-                                            input logic [23:0] seed, input logic [74:0] frame_words);
+  function automatic logic [35:0] item_word(input logic [ITEMS-1:0] slot, input logic [4:0] item_delta);
     logic [35:0] word;
     word = '0;
     if (slot[ITEM_MARKER])
       word = word | {CODE_MARKER, 19'd0, stamp};
     for (int l = 0; l < NUM_LINKS; l++)
       if (slot[l + 1])
-        word = word | {4'(l), hits[l], delta};
+        word = word | {4'(l), hits[l], item_delta};
     if (slot[ITEM_SEED])
-      word = word | {CODE_SEED, seed, 3'd0, delta};
+      word = word | {CODE_SEED, seed, 3'd0, item_delta};
     if (slot[ITEM_OUT0])
-      word = word | {CODE_OUTPUT, 2'd0, frame_words[74], 2'd0, delta, frame_words[65:44]};
+      word = word | {CODE_OUTPUT, 2'd0, frame_words[74], 2'd0, item_delta, frame_words[65:44]};
     if (slot[ITEM_OUT0 + 1])
       word = word | {CODE_OUTPUT, 2'd1, frame_words[73:66], frame_words[43:22]};
     if (slot[ITEM_OUT2])
@@ -648,31 +645,44 @@ module sf_snapshot_capture
     return word;
   endfunction
 
-  assign word0 = item_word(slot0, stamp0, delta0, hit_head, seed_head, output_head);
-  assign word1 = item_word(slot1, stamp1, delta1, hit_head, seed_head, output_head);
-
-  always_comb begin
-    for (int l = 0; l < NUM_LINKS; l++)
-      source_pop[l] = slot0[l + 1] || slot1[l + 1];
-    source_pop[SEED_SOURCE] = slot0[ITEM_SEED] || slot1[ITEM_SEED];
-    source_pop[OUT_SOURCE]  = slot0[ITEM_OUT2] || slot1[ITEM_OUT2];
+  // Only the first item of a group carries the delta. After a marker the
+  // delta is zero, as the marker gives the cycle.
+  always_ff @(posedge clk) begin
+    if (clear)
+      group_first <= 1'b0;
+    else
+      group_first <= head_take;
   end
+
+  assign word0 = item_word(slot0, group_first ? delta : 5'd0);
+  assign word1 = item_word(slot1, 5'd0);
 
   // ==========================================================================
   // Memory words
   // ==========================================================================
-  // A single word waits for the next. The pad word after an odd count is
-  // beyond the count of header word 4.
+  // The words of the cycle are registered once, then a single word waits
+  // for the next. The pad word after an odd count is beyond the count of
+  // header word 4.
   logic        held_valid, flush;
-  logic [35:0] held;
+  logic [35:0] held, word0_q, word1_q;
+  logic        valid0_q, valid1_q;
   logic        write_q;
   logic [1:0]  write_count_q;
   logic [71:0] write_data_q;
-  logic        valid0, valid1;
 
-  assign valid0 = slot0 != '0;
-  assign valid1 = slot1 != '0;
-  assign flush  = state == SETTLE && settle_count == 4'd0 && held_valid;
+  assign flush = state == SETTLE && settle_count == 4'd0 && held_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      valid0_q <= 1'b0;
+      valid1_q <= 1'b0;
+    end else begin
+      valid0_q <= slot0 != '0;
+      valid1_q <= slot1 != '0;
+    end
+    word0_q <= word0;
+    word1_q <= word1;
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -687,16 +697,16 @@ module sf_snapshot_capture
         write_count_q <= 2'd1;
         write_data_q  <= {36'd0, held};
         held_valid    <= 1'b0;
-      end else if (held_valid && valid0) begin
+      end else if (held_valid && valid0_q) begin
         write_q      <= 1'b1;
-        write_data_q <= {word0, held};
-        held         <= word1;
-        held_valid   <= valid1;
-      end else if (valid0 && valid1) begin
+        write_data_q <= {word0_q, held};
+        held         <= word1_q;
+        held_valid   <= valid1_q;
+      end else if (valid0_q && valid1_q) begin
         write_q      <= 1'b1;
-        write_data_q <= {word1, word0};
-      end else if (valid0) begin
-        held       <= word0;
+        write_data_q <= {word1_q, word0_q};
+      end else if (valid0_q) begin
+        held       <= word0_q;
         held_valid <= 1'b1;
       end
     end
@@ -704,8 +714,8 @@ module sf_snapshot_capture
 
   assign fifo_write     = write_q && !fifo_full;
   assign fifo_data      = write_data_q;
-  assign encoder_idle   = mask_q == '0 && lost_q == '0 && group_empty && !head_valid && !next_valid &&
-                          !valid0 && rest == '0 && !write_q;
+  assign encoder_idle   = mask_q == '0 && lost_q == '0 && rows_empty && !fetched && !head_valid &&
+                          slot0 == '0 && !valid0_q && rest_clear && !write_q;
   assign overflow_event = (write_q && fifo_full) || dropped_q != '0;
 
   always_ff @(posedge clk) begin

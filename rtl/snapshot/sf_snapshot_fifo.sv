@@ -55,7 +55,9 @@ module sf_snapshot_fifo #(
 
   // Full, empty and both levels are registers. Each is computed from the
   // pointer after this cycle's transfer and the other side's pointer as
-  // last decoded, so it can only be pessimistic, never optimistic.
+  // last synchronized, so it can only be pessimistic, never optimistic.
+  // Full and empty compare the Gray pointers, and only the levels need the
+  // decoded pointer.
 
   // ==========================================================================
   // Write side
@@ -67,9 +69,12 @@ module sf_snapshot_fifo #(
   logic [DEPTH_LOG2:0] read_pointer_at_write, read_half_at_write, write_level_now, write_level_after;
   logic                write_accept;
 
+  logic [DEPTH_LOG2:0] write_gray_plus, read_gray_full;
+
   assign write_accept      = write_enable && !write_full;
   assign write_level_now   = write_pointer - read_pointer_at_write;
   assign write_level_after = write_pointer_plus - read_pointer_at_write;
+  assign read_gray_full    = {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]};
 
   always_ff @(posedge write_clk) begin
     if (write_accept)
@@ -81,6 +86,7 @@ module sf_snapshot_fifo #(
       write_pointer         <= '0;
       write_pointer_plus    <= (DEPTH_LOG2 + 1)'(1);
       write_gray            <= '0;
+      write_gray_plus       <= to_gray((DEPTH_LOG2 + 1)'(1));
       read_gray_meta        <= '0;
       read_gray_sync        <= '0;
       read_half_at_write    <= '0;
@@ -91,14 +97,15 @@ module sf_snapshot_fifo #(
       if (write_accept) begin
         write_pointer      <= write_pointer_plus;
         write_pointer_plus <= write_pointer_plus + (DEPTH_LOG2 + 1)'(1);
+        write_gray         <= write_gray_plus;
+        write_gray_plus    <= to_gray(write_pointer_plus + (DEPTH_LOG2 + 1)'(1));
       end
-      write_gray            <= to_gray(write_accept ? write_pointer_plus : write_pointer);
       read_gray_meta        <= read_gray;
       read_gray_sync        <= read_gray_meta;
       read_half_at_write    <= decode_upper(read_gray_sync);
       read_pointer_at_write <= decode_lower(read_half_at_write);
       write_level           <= write_accept ? write_level_after : write_level_now;
-      write_full            <= write_accept ? write_level_after[DEPTH_LOG2] : write_level_now[DEPTH_LOG2];
+      write_full            <= write_accept ? write_gray_plus == read_gray_full : write_gray == read_gray_full;
     end
   end
 
@@ -110,19 +117,20 @@ module sf_snapshot_fifo #(
   // visible across the crossing.
   (* keep *) logic [DEPTH_LOG2:0] write_gray_meta, write_gray_sync;
   logic [DEPTH_LOG2:0] write_pointer_at_read, write_half_at_read;
-  logic [DEPTH_LOG2:0] read_pointer, read_pointer_plus, read_next;
+  logic [DEPTH_LOG2:0] read_pointer, read_pointer_plus;
+  logic [DEPTH_LOG2-1:0] read_next;
   logic [DEPTH_LOG2:0] read_level_now, read_level_after;
-  logic                read_accept, empty_now, empty_after;
+  logic                read_accept;
+
+  logic [DEPTH_LOG2:0] read_gray_plus;
 
   assign read_accept      = read_enable && !read_empty;
-  assign read_next        = read_accept ? read_pointer_plus : read_pointer;
-  assign empty_now        = read_pointer == write_pointer_at_read;
-  assign empty_after      = read_pointer_plus == write_pointer_at_read;
+  assign read_next        = read_accept ? read_pointer_plus[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
   assign read_level_now   = write_pointer_at_read - read_pointer;
   assign read_level_after = write_pointer_at_read - read_pointer_plus;
 
   always_ff @(posedge read_clk) begin
-    read_data <= memory[read_next[DEPTH_LOG2-1:0]];
+    read_data <= memory[read_next];
   end
 
   always_ff @(posedge read_clk) begin
@@ -130,6 +138,7 @@ module sf_snapshot_fifo #(
       read_pointer          <= '0;
       read_pointer_plus     <= (DEPTH_LOG2 + 1)'(1);
       read_gray             <= '0;
+      read_gray_plus        <= to_gray((DEPTH_LOG2 + 1)'(1));
       write_gray_meta       <= '0;
       write_gray_sync       <= '0;
       write_half_at_read    <= '0;
@@ -140,14 +149,15 @@ module sf_snapshot_fifo #(
       if (read_accept) begin
         read_pointer      <= read_pointer_plus;
         read_pointer_plus <= read_pointer_plus + (DEPTH_LOG2 + 1)'(1);
+        read_gray         <= read_gray_plus;
+        read_gray_plus    <= to_gray(read_pointer_plus + (DEPTH_LOG2 + 1)'(1));
       end
-      read_gray             <= to_gray(read_next);
       write_gray_meta       <= write_gray;
       write_gray_sync       <= write_gray_meta;
       write_half_at_read    <= decode_upper(write_gray_sync);
       write_pointer_at_read <= decode_lower(write_half_at_read);
       read_level            <= read_accept ? read_level_after : read_level_now;
-      read_empty            <= read_accept ? empty_after : empty_now;
+      read_empty            <= read_accept ? read_gray_plus == write_gray_sync : read_gray == write_gray_sync;
     end
   end
 

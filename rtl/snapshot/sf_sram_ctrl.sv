@@ -76,7 +76,7 @@ module sf_sram_ctrl #(
   logic        replay_active, replay_stopping, replay_count_known, replay_count_pending;
   logic [19:0] replay_address;
   logic [2:0]  replay_header_issued;
-  logic [20:0] replay_left, replay_left_less, replay_total;
+  logic [20:0] replay_left, replay_total;
   logic [3:0]  replay_in_flight;
   logic [2:0]  host_in_flight;
   logic [1:0]  returned_index;
@@ -159,7 +159,7 @@ module sf_sram_ctrl #(
       access_q <= ACCESS_NONE;
     else
       access_q <= access;
-    header_address_q  <= capture_base[20:1] + 20'(header_index);
+    header_address_q  <= {capture_base[20:3], header_index};
     header_word_q     <= {header[2 * header_index + 1], header[2 * header_index]};
     capture_address_q <= capture_address;
     capture_word_q    <= capture_data;
@@ -198,7 +198,6 @@ module sf_sram_ctrl #(
       replay_address       <= '0;
       replay_header_issued <= '0;
       replay_left          <= '0;
-      replay_left_less     <= '0;
       replay_more          <= 1'b0;
     end else begin
 
@@ -257,16 +256,14 @@ module sf_sram_ctrl #(
           replay_count_pending <= 1'b0;
           replay_count_known   <= 1'b1;
           replay_left          <= replay_total;
-          replay_left_less     <= replay_total - 21'd1;
           replay_more          <= replay_total != '0;
         end else begin
           replay_more <= !(replay_header_issued == 3'd3 && access == ACCESS_REPLAY) &&
                          replay_header_issued != 3'd4;
         end
       end else if (access == ACCESS_REPLAY) begin
-        replay_left      <= replay_left_less;
-        replay_left_less <= replay_left_less - 21'd1;
-        replay_more      <= replay_left_less != '0;
+        replay_left <= replay_left - 21'd1;
+        replay_more <= replay_left != 21'd1;
       end else begin
         replay_more <= replay_left != '0;
       end
@@ -364,7 +361,6 @@ module sf_sram_ctrl #(
       ACCESS_CAPTURE: begin
         address_next = capture_address_q;
         bytes_n_next = 8'h00;
-        data_next    = capture_word_q;
       end
       ACCESS_REPLAY:     address_next = replay_address_q;
       ACCESS_HOST_READ:  address_next = host_address_q;
@@ -380,11 +376,19 @@ module sf_sram_ctrl #(
   // A write already at the pins when the domain reset comes still drives
   // its data, so the SRAMs never take a word from a floating bus. The
   // write pipeline and the data pin registers therefore have no reset.
+  // The capture word takes a second register and joins the pipeline in
+  // its second stage, so that the register after the FIFO's block RAM has
+  // a single load and can sit next to it.
+  logic        capture_1;
+  logic [71:0] capture_word_1;
+
   always_ff @(posedge clk) begin
-    write_1      <= issue_write_q;
-    write_2      <= write_1;
-    write_data_1 <= data_next;
-    write_data_2 <= write_data_1;
+    write_1        <= issue_write_q;
+    write_2        <= write_1;
+    capture_1      <= access_q == ACCESS_CAPTURE;
+    capture_word_1 <= capture_word_q;
+    write_data_1   <= data_next;
+    write_data_2   <= capture_1 ? capture_word_1 : write_data_1;
   end
 
   sf_sram_pins pins (

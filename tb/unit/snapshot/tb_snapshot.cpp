@@ -433,6 +433,70 @@ void full_rate_run(int crossings) {
         std::to_string(matched) + " of " + std::to_string(expected.size()) + " matched, " +
             std::to_string(events.size()) + " decoded " + error + first_difference);
   check("full-rate run without bus contention", bench.sram.contention == 0 && bench.sram.bad_write == 0);
+
+  // the same capture replayed, every hit in its cycle from the offset load
+  std::vector<std::pair<int64_t, int>> injected;
+  int64_t offset_cycle = -1;
+  int64_t replay_cycle = bench.core_cycle + 10;
+  int replay_status = -1;
+  bench.on_core = [&](int64_t cycle) {
+    set_bx(top, cycle);
+    top->control_write = cycle == replay_cycle;
+    top->control_value = 3;
+    top->tap_hit_valid = 0;
+    top->tap_seed_valid = 0;
+    top->tap_frame_valid = 0;
+  };
+  bench.after_core = [&]() {
+    int64_t cycle = bench.core_cycle;
+    if (cycle == replay_cycle + 1) replay_status = top->control_status;
+    for (int l = 0; l < 12; ++l)
+      if ((top->replay_hit_valid >> l) & 1) injected.push_back({cycle, l});
+    if (top->replay_offset_load) offset_cycle = cycle;
+  };
+  bench.run_core_cycles(40);
+  guard = 0;
+  while ((top->snapshot_status & 2) && guard++ < 2 * int64_t(crossings) + 20000) bench.run_core_cycles(1);
+  std::vector<std::pair<int64_t, int>> want;
+  for (const Event& e : events)
+    if (e.code < 12) want.push_back({2 * (offset_cycle / 2) + e.cycle - kInjectLead, e.code});
+  std::sort(want.begin(), want.end());
+  std::sort(injected.begin(), injected.end());
+  check("full-rate replay without underrun or abort",
+        replay_status == 0 && !(top->snapshot_status & 2) && ((top->snapshot_status >> 6) & 3) == 0,
+        "status " + std::to_string(top->snapshot_status));
+  check("full-rate replay injects every hit in its cycle", offset_cycle >= 0 && injected == want,
+        std::to_string(injected.size()) + " injected, " + std::to_string(want.size()) + " expected");
+
+  // Two short replays of the start of the stream, 400 words and then 130,
+  // both to the same last crossing. The slots of the first that the
+  // second does not write must not inject again.
+  auto short_replay = [&](uint32_t keep, std::vector<Event>* kept_events) {
+    size_t cut = 8;
+    while (cut - 8 < keep) cut += bits(words[cut], 35, 32) == 13 ? 3 : 1;
+    std::vector<uint64_t> kept(words.begin(), words.begin() + long(cut));
+    kept[4] = (kept[4] & ~uint64_t(0x1FFFFF)) | uint64_t(cut - 8);
+    bench.sram.low[2] = kept[4];
+    kept_events->clear();
+    bool kept_decoded = decode(kept, kept_events, &error);
+    injected.clear();
+    offset_cycle = -1;
+    replay_cycle = bench.core_cycle + 10;
+    bench.run_core_cycles(40);
+    guard = 0;
+    while ((top->snapshot_status & 2) && guard++ < 2 * int64_t(crossings) + 20000) bench.run_core_cycles(1);
+    return kept_decoded;
+  };
+  std::vector<Event> first_events, second_events;
+  bool short_decoded = short_replay(400, &first_events);
+  short_decoded = short_replay(130, &second_events) && short_decoded;
+  want.clear();
+  for (const Event& e : second_events)
+    if (e.code < 12) want.push_back({2 * (offset_cycle / 2) + e.cycle - kInjectLead, e.code});
+  std::sort(want.begin(), want.end());
+  std::sort(injected.begin(), injected.end());
+  check("a shorter replay injects only its own hits", short_decoded && offset_cycle >= 0 && injected == want,
+        std::to_string(injected.size()) + " injected, " + std::to_string(want.size()) + " expected");
 }
 
 }  // namespace

@@ -210,3 +210,110 @@ SRAM stub, and needs the `BB` per data pin, the I/O flip-flop declarations
 in its synthesis stubs and their models in its simulation sources before the
 unit joins it. No hold figure is given for the out-of-context run, whose
 ports have no placement.
+
+## 8. Area reduction
+
+The unit packed at 10,601 TRELLIS_COMB out of context (the quick measure of
+section 1 with `--pack-only`) against a budget of 5,000. Most of it was
+queue logic in LUT RAM: 14 injection queues of the replay decoder with
+their head registers and time compares, and 14 source queues of the
+capture encoder, each with its own pointers, levels and flags.
+
+The replay decoder now writes time wheels in block RAM instead of queues.
+One block RAM per link holds its hit words by recorded cycle modulo 512,
+and a group wheel of four block RAMs holds, for each recorded cycle, which
+links, seed and output it has, the seed word and the recorded output,
+tagged with the upper bits of the cycle. Every slot is read once, seven
+cycles before its hits leave, so no entry carries a time and nothing is
+compared against the running cycle. A cycle closes at most one group in
+the group wheel per decode cycle. When both items of a decode cycle open a
+recorded cycle, the first is a single hit and goes to a narrow wheel of
+its own. Both wheels are cleared in the 512 cycles before a replay starts,
+so that no group of an earlier replay is taken for one of the present
+replay. The hits reach their wheels through four lanes (link l through
+lane l mod 4), and the two items of a decode cycle never share a lane. A
+window of three FIFO entries replaces the six-word buffer, the comparison
+expectation is a 64-place line moved once a crossing instead of a bitmap
+with indexed set and clear, and the offset in force is kept as a distance
+below the start crossing, with its reach from a two-bit count of cycles.
+The replay now starts eight crossings after the prefill instead of four.
+
+The capture encoder keeps one block RAM row per group, 456 bits with every
+payload, in 13 block RAMs and 512 groups. A group is taken or lost whole
+and no longer shares a cycle with the next. The dual-clock FIFOs take
+full and empty straight from the Gray pointers. Synthesis had added read
+and write bypass logic to every same-clock block RAM. A read in the cycle
+of a write to the same slot is never used (an unread row, or a replay
+underrun), so the memories carry `no_rw_check`, which removed 661 slots
+and 1,245 flip-flops. The steps are listed below, each measured packed.
+
+| Step | TRELLIS_COMB | DP16KD |
+|---|---|---|
+| Unit as it was | 10,601 | 6 |
+| Injection queues replaced by time wheels | 7,694 | 22 |
+| Source queues replaced by group rows | 6,901 | 35 |
+| Expectation line | 6,735 | 35 |
+| Full and empty from Gray pointers, host FIFOs in block RAM | 6,508 | 39 |
+| Single-hit wheel and wheel clearing | 6,578 | 40 |
+| Header fields as constants, header address without adder | 6,559 | 40 |
+| Row register, flags precomputed, host FIFOs back in LUT RAM, offset reach by distance | 6,688 | 36 |
+| No bypass on same-clock block RAMs | 6,027 | 36 |
+| Single replay down count, row queue module | 5,986 | 36 |
+| Registered wheel outputs, rest flag, capture word stage | 6,009 | 36 |
+
+The host FIFOs went back to LUT RAM because their block RAM output, 4.26 ns
+from the clock, fed the arbiter and failed `sram_clk` at 86 to 93 MHz. The
+last row holds the timing fixes of the run below. The resources before and
+after are given below.
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4, logic | 6,257 | 4,217 |
+| CCU2C | 840 | 632 |
+| TRELLIS_DPR16X4 | 351 | 25 |
+| TRELLIS_COMB, packed | 10,601 | 6,009 |
+| TRELLIS_FF | 5,742 | 7,998 |
+| DP16KD | 6 | 36 |
+
+The timing of the present unit, by the method of section 1, is given below.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `core_clk` | 106.4 MHz | 111.82 MHz | 110.94 MHz | 110.02 MHz |
+| `sram_clk` | 159.6 MHz | 158.40 MHz | 173.76 MHz | 176.99 MHz |
+| `eth_clk` | 166.3 MHz | 196.81 MHz | 193.57 MHz | 210.61 MHz |
+
+```
+ERROR: Max frequency for clock 'sram_clk': 158.40 MHz (FAIL at 159.62 MHz)
+Info:   clk-to-q  4.26  4.26 Source capture_fifo.memory.0.1.DOB6
+Info:    routing  2.05  6.31 Net capture_read_data[24] (28,46) -> (28,17)
+```
+
+Three paths were closed on the way. The tag compare of the wheels took the
+block RAM output directly and is now one register later. The take of the
+next capture group waited for a test of all 17 items and reached the row
+RAM's read address, so the empty rest is a register found a cycle ahead.
+The capture word gets a second register and joins the write pipeline in
+its second stage.
+
+At the full load of specification 10.1 the replay decoder needs about 0.81
+of its cycles, against about 0.72 before, by a count of random hits at
+that rate. The testbench has three new checks: the full-rate capture of
+section 6 replayed without underrun, every one of its 314,534 hits injected
+in its cycle, and a replay of 130 words after one of 400 words that
+injects only its own hits. With the decoder held to one item a cycle both
+full-rate checks failed (189 hits injected before the underrun), and with
+the wheel clearing removed the three hit checks failed (354 hits against
+109 in the shorter replay). All 44 checks pass.
+
+The unit misses its budget by 1,009 slots. What remains is spread out: the
+two 17-way selections of capture words (about 660 LUT4), the replay hit
+path with its lanes, link offsets and item crossings (about 985 slots),
+the comparison (about 370), the header and write data path of the
+controller (about 330) and the four dual-clock FIFOs. The unit uses 36
+DP16KD against the estimate of 8. `sram_clk` misses on seed 1, where the
+capture FIFO's block RAM output reaches its register across the die, and
+that path depends on placement alone: with one signal of the replay
+decoder renamed, the same logic missed on all three seeds (152.70, 158.48
+and 154.49 MHz). The full-rate replay checks link and cycle of each hit
+but not the hit word, and no top-level case exercises capture or replay.
