@@ -81,6 +81,10 @@ frame is sent unprocessed. The finder result is ready P = 32 crossings after
 S, in crossing A + L - 3, and the frame leaves the pins three crossings later,
 in crossing A + L.
 
+The finders of the odd threads (1 and 3) run one core cycle behind, from
+phase 1 of S, so that each shares a fit engine with the finder of the even
+thread below it (section 6.5) and its result is ready in phase 1 of S + 32.
+
 The finder has two stages, each at most 32 core cycles long. Stage 1 reads
 the window and fills the histogram, stage 2 selects hits and fits. A thread
 that starts at S runs stage 1 in crossings S to S + 15 and stage 2 in S + 16
@@ -310,40 +314,49 @@ Product        Operands               Stage          Multipliers        Cycles
 ``m * zq``     16s x 12s              1              3                  1 to 3
 ``r * root``   9u x 16u               1              2                  4 on
 ``zf * e``     10s x 9s               2, selection   2, picked side     30 to 37
-``Sz * Se``    13s x 12s              2, fit         1 lane             b
-``Szz * Se``   22u x 12s              2, fit         2 lanes            b
-``Sz * Sze``   13s x 21s              2, fit         2 lanes            b
-``qn * inv``   24s x 18u              2, fit         2 lanes            b + 1
-``pn * inv``   34s x 18u              2, fit         2 lanes            b + 1
-``qf * zf``    17s x 10s              2, fit         8 lanes            b + 2
-``res^2``      13s x 13s, saturated   2, fit         8 lanes            b + 3
+``Sz * Se``    13s x 12s              2, fit         1 lane             b + 1
+``Szz * Se``   22u x 12s              2, fit         2 lanes            b + 1
+``Sz * Sze``   13s x 21s              2, fit         2 lanes            b + 1
+``n * Sze``    4u x 21s               2, fit         2 lanes            b + 1
+``qn * inv``   24s x 18u              2, fit         2 lanes            b + 3
+``pn * inv``   34s x 18u              2, fit         2 lanes            b + 3
+``qf * zf``    17s x 10s              2, fit         8 lanes            b + 5
+``res^2``      13s x 13s, saturated   2, fit         8 lanes            b + 7
 ============== ====================== ============== ================== =======
 
 Stage 1 uses 3 multipliers, which compute ``mz`` for the 8 layers in cycles
-1 to 3 and then ``r * root`` two a cycle. Stage 2 uses 8 multiplier lanes,
-each fed through an input multiplexer, which is the number needed for the 8
-residuals and squares of one fit step. A finder therefore takes 11 MULT18 and
-the twelve finders 132. ``Sze`` comes from the ``zf * e`` products of the
+1 to 3 and then ``r * root`` two a cycle. The selection has 2 of its own, one
+per road buffer bank. ``Sze`` comes from their ``zf * e`` products of the
 picked sides, formed during selection and kept with each layer's choice.
+
+The fit uses 8 multiplier lanes, each fed through an input multiplexer, which
+is the number needed for the 8 residuals and squares of one fit step. A fit
+uses the lanes only in its cycles b + 1, b + 3, b + 5 and b + 7, so the two
+finders of a thread pair (threads 0 and 1, and threads 2 and 3, of one
+station) share one fit engine, with the odd thread one cycle behind
+(section 6.6). A pair therefore takes 2 x 5 + 8 = 18 MULT18 and the twelve
+finders 108.
 
 6.6 Worst-case schedule
 -----------------------
 
 The worst case is a window of 40 entries read two per cycle, 16 road hits and
-three fits with two removals. Cycles are core cycles counted from phase 0 of
-the start crossing S. Every step is one register-to-register transfer with at
+three fits with two removals. Cycles are core cycles counted from the
+finder's start, phase 0 of the start crossing S for an even thread and phase 1
+for an odd one. Every step is one register-to-register transfer with at
 most one multiplier and one adder level. The speed grade 8 timing data give
 2.5 ns from a MULT18 input to its output register and 0.53 ns from that
 register to the output, and 4.1 ns from the clock of a block RAM to its data
 without the output register.
 
-The finder is one pipeline whose steps are counted in core cycles from
-phase 0 of the start crossing S. Stage 1 (window read and histogram) and
-stage 2 (peak, selection and fits) overlap by a few cycles inside the 64, but
-no step is used by one candidate for more than 32 cycles, so a new candidate
-can start every 16 crossings. Units A, B and H are the multipliers of stage 1
-and units 0 to 7 those of stage 2, 11 in all. The schedule of the worst case
-is listed below.
+The finder is one pipeline whose steps are counted in core cycles from its
+start. Stage 1 (window read and histogram) and stage 2 (peak, selection and
+fits) overlap by a few cycles inside the 64, but no step is used by one
+candidate for more than 32 cycles, so a new candidate can start every 16
+crossings. Units A, B and H are the multipliers of stage 1,
+P and Q those of the selection, and units 0 to 7 those of the fit engine,
+which the finder shares with the other finder of its pair. The schedule of
+the worst case is listed below.
 
 ========== ===== ======= ============================================================
 Cycle      Stage Units   Step
@@ -356,14 +369,15 @@ Cycle      Stage Units   Step
 4 + i      1     A, B    ``r * root``, offset less ``mz``
 5 + i      1             both sides, road test, bin, saturated position
 6 + i      1             road hits, road buffer, histogram (last increment in 25)
-26 to 28   2             peak search 32 to 8 to 2 to 1, peak and peak +- 1 registered
-28 + r     2             road buffer row r (r = 0 to 7), distances of the three cases
-29 + r     2             row r against the peak, ``e``, distance, side pick
-30 + r     2     6, 7    layer table update, ``zf * e`` of the picked sides
-b          2             sums by adder trees, fit inverse read (b = 38 + 8k, k = 0 to 2)
-b + 1      2     0 to 6  ``Sz * Se``, ``Szz * Se``, ``Sz * Sze``, ``n * Sze``
-b + 2      2             ``qn``, ``pn``
-b + 3      2     0 to 3  ``qn * inv``, ``pn * inv``
+26 to 28   2             peak search 32 to 8 to 2 to 1, peak registered
+28 + r     2             road buffer row r (r = 0 to 7), distances of the three cases,
+                         bins against the peak (row 0 against the last tree level)
+29 + r     2             row r: ``e``, distance, side pick
+30 + r     2     P, Q    layer table update, ``zf * e`` of the picked sides
+b          2             sums by adder trees into registers, ``n`` (b = 38 + 8k, k = 0 to 2)
+b + 1      2     0 to 6  ``Sz * Se``, ``Szz * Se``, ``Sz * Sze``, ``n * Sze``, fit inverse read
+b + 2      2             ``qn``, ``pn``, their operands with the inverse
+b + 3      2     0 to 3  ``qn * inv``, ``pn * inv``, top bit of the inverse applied
 b + 4      2             ``qf``, ``pf``
 b + 5      2     0 to 7  ``qf * zf`` for 8 layers, ``e - pf``, position and angle
 b + 6      2             residuals and magnitudes
@@ -376,17 +390,39 @@ b + 9      2             pass test (fit 2 in cycle 63 with the result)
 The three fits start in cycles 38, 46 and 54 and each takes exactly 8
 cycles, so the schedule has no spare cycle. The last slot of the window is
 broadcast in crossing S - 1 at the latest, so the whole window is in the ring
-when the read starts. The residual is kept to 11 bits, which is exact while
-every residual lies within +-1023. The fit inverse of interface 7.2 bounds it
-to about +-650 and the finder testbench checks the bound on every fit. The
-schedule is the one of the RTL, whose out-of-context run meets 107 MHz.
+when the read starts. An odd thread reads the index entry of crossing N in
+phase 1 of S and that of crossing N + 32 in phase 0 of S + 1. The second is
+written in crossing S at the latest and the first overwritten in S + 1 at the
+earliest, so the rules of sections 4.3 and 5 hold for it unchanged.
+
+The fit engine holds the multiplier lanes 0 to 7 with their operand and
+product registers, the fit inverse table, the numerators, ``qf`` and ``pf``,
+the residuals and their magnitudes, the largest-residual search, the
+chi-square and the pass test. Each of its registers is written in one step of
+a fit and read in the next. The odd thread's finder starts one cycle after the
+even thread's, so for any two start crossings the fit steps of one finder fall
+on even cycles and those of the other on odd cycles, and the two never write
+an engine register in the same cycle. Values that live longer stay in each
+finder: the layer table, the sums and ``n`` (b to b + 1, ``n`` to b + 8), the
+fit mask (b to b + 7), the peak centre and the position, angle and pass of
+each fit. For the same reason the top bit of the fit inverse multiplies the
+numerators in b + 3, taken from the operand registers. The odd thread's
+result is registered in cycle 64 counted from phase 0 of S and is valid from
+phase 1 of S + 32, when the framer takes it (section 7).
+
+The residual is kept to 11 bits, which is exact while every residual lies
+within +-1023. The fit inverse of interface 7.2 bounds it to about +-650 and
+the finder testbench checks the bound on every fit. The schedule is the one
+of the RTL. Out of context a finder pair reaches 108.1,
+101.2 and 110.9 MHz on three seeds, limited by the ring's window size.
 
 7. Output
 =========
 
 The framer builds one frame per crossing from the candidate delay line and
-the three finders of the candidate's thread in crossing A + L - 3, computes
-the CRC and writes the frame into the output crossing FIFO. The output domain
+the three finders of the candidate's thread in phase 1 of crossing A + L - 3,
+computes the CRC in the same cycle and writes the frame into the output
+crossing FIFO. The output domain
 reads it ``OUTPUT_DELAY`` cycles of ``out_sclk`` after its crossing marker in
 crossing A + L - 2, and the gearbox and serializers send it in crossing
 A + L - 1 so that its first bit leaves the pins in crossing A + L, at a
@@ -640,25 +676,26 @@ Tube calibration           12    12      tube map 512 x 32 per link
 Station hit stores         3     12      64 x 8 entries in 4 banks, 4 per store
 Seed manager               1     9       road 256 x 60 in 2 per station, root
                                          1024 x 16 in 1 per station
-Segment finders            12    72      ring 2048 x 36 in 4, r-t 2048 x 9 in 1
-                                         with two read ports, fit inverse
-                                         256 x 18 in 1, 6 per finder
+Segment finders            12    66      ring 2048 x 36 in 4, r-t 2048 x 9 in 1
+                                         with two read ports per finder, fit
+                                         inverse 256 x 18 in 1 per pair
 Output framer              1     0       delay lines in LUT RAM
 Snapshot and SRAM control  1     6       capture FIFO 2048 x 36 in 4, replay FIFO
                                          in 2, recorded outputs in registers
 Ethernet and register bus  1     5       receive, transmit and stored-reply
                                          buffers, as synthesized
-Total                            116     of 208 (56%), as synthesized
+Total                            110     of 208 (53%), as synthesized
 ========================== ===== ======= =========================================
 
 11.2 Multipliers and logic
 --------------------------
 
-The finders take 132 MULT18 (section 6.5) and the seed manager 6, 138 of the
-156 in the device (88%). The logic does not fit. The requirement estimates
+The finders take 108 MULT18 (section 6.5) and the seed manager 6, 114 of the
+156 in the device (73%). The logic does not fit. The requirement estimates
 50,600 LUT4, while the units' out-of-context runs measure the LUT slots
-below, one slot being a LUT4 or half of a carry cell. The whole board packs
-at 121,013 slots against 83,640 (run ``synth_02``).
+below, one slot being a LUT4 or half of a carry cell. The whole board packed
+at 121,013 slots against 83,640 (run ``synth_02``) before the finders of a
+thread pair shared their fit engine.
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
@@ -668,21 +705,21 @@ Hit receiver, calibration  12    9,300    1,353      16,236   12     0
 Sector receiver            1     (above)  not run    not run  0      0
 Station hit stores         3     4,500    2,163      6,489    12     0
 Seed manager               1     2,500    3,083      3,083    9      6
-Segment finders            12    27,600   6,664      79,968   72     132
+Segment finders, pairs     6     27,600   10,988     65,928   66     108
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    10,030     10,030   6      0
 Ethernet and register bus  1     3,000    3,863      3,863    5      0
-Total                            50,600              120,254  116    138
+Total                            50,600              106,214  110    114
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 
 The snapshot figure is its LUT4 count after synthesis, the others are slots
-after an out-of-context placement. The finder is two thirds of the total. Its
-stage 2 keeps eight residual and square lanes, because the three dependent
-fits of 8 cycles each fill the 26 cycles that remain after selection, and
-the sums, numerators and residuals are carry chains. The board fits only
-when the finders share their fit datapaths or move the ring's lane rotation
-into the stores (the run record ``synth_02`` gives the plan).
+after an out-of-context placement. The finders are three fifths of the
+total. The fit keeps eight residual and square lanes, because the three
+dependent fits of 8 cycles each fill the 26 cycles that remain after
+selection, and the sums, numerators and residuals are carry chains. The two
+finders of a thread pair share one fit engine (section 6.6), which saved
+about 2,300 slots a pair, and the board still does not fit.
 
 11.3 Clock resources
 --------------------

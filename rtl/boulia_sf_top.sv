@@ -437,7 +437,7 @@ module boulia_sf_top
   );
 
   // ==========================================================================
-  // Segment finders, station by thread
+  // Segment finders, station by thread pair
   // ==========================================================================
   logic [NUM_STATIONS-1:0][7:0][11:0]   zq;
   logic [NUM_STATIONS-1:0][8:0][23:0]   chi2_cut;
@@ -472,6 +472,21 @@ module boulia_sf_top
   logic     [10:0]                              rt_address;
   logic     [7:0]                               inverse_address;
 
+  // The odd threads start one core cycle behind, in phase 1, so that the two
+  // finders of a pair never use their shared fit engine in the same cycle.
+  // Their seed is held here, because the seed manager's root bypass is valid
+  // in phase 0 only.
+  logic [NUM_THREADS/2-1:0]         late_start;
+  logic [11:0]                      late_window;
+  station_seed_t [NUM_STATIONS-1:0] late_seed;
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < NUM_THREADS / 2; p++)
+      late_start[p] <= start[2 * p + 1] && !core_reset;
+    late_window <= seed_window;
+    late_seed   <= seed;
+  end
+
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_station
     ring_entry_t [3:0] station_entry;
     for (genvar c = 0; c < 4; c++) begin : g_entry
@@ -479,20 +494,25 @@ module boulia_sf_top
     end
 
     // a table write reaches the copies of all four threads
-    for (genvar t = 0; t < NUM_THREADS; t++) begin : g_thread
-      sf_finder #(
+    for (genvar p = 0; p < NUM_THREADS / 2; p++) begin : g_pair
+      segment_t [1:0]  pair_result;
+      logic [1:0]      pair_valid, pair_error;
+      logic [1:0][7:0] pair_window_drop;
+      logic [1:0][5:0] pair_road_drop;
+
+      sf_finder_pair #(
         .RT_FILE  ({"tables/rt_", 8'("0" + s), ".hex"}),
         .INV_FILE ({"tables/inv_", 8'("0" + s), ".hex"})
-      ) finder (
+      ) finders (
         .clk              (core_clk),
         .rst              (core_reset),
         .bcast_valid      (bcast_valid[s]),
         .bcast_entry      (station_entry),
         .bcast_slot_start (bcast_slot_start[s]),
         .bcast_slot       (bcast_slot[s]),
-        .start            (start[t]),
-        .window           (seed_window),
-        .seed             (seed[s]),
+        .start            ({late_start[p], start[2 * p]}),
+        .window           ({late_window, seed_window}),
+        .seed             ({late_seed[s], seed[s]}),
         .zq               (zq[s]),
         .chi2_cut         (chi2_cut[s]),
         .max_remove       (max_remove),
@@ -503,18 +523,28 @@ module boulia_sf_top
         .inv_write        (inverse_write[s]),
         .inv_address      (inverse_address),
         .inv_data         (table_data[17:0]),
-        .result           (segment[s][t]),
-        .result_valid     (segment_valid[s][t]),
-        .window_drop      (window_drop[s][t]),
-        .road_drop        (road_drop[s][t]),
-        .schedule_error   (schedule_error[s][t])
+        .result           (pair_result),
+        .result_valid     (pair_valid),
+        .window_drop      (pair_window_drop),
+        .road_drop        (pair_road_drop),
+        .schedule_error   (pair_error)
       );
+
+      for (genvar t = 0; t < 2; t++) begin : g_thread
+        assign segment[s][2 * p + t]        = pair_result[t];
+        assign segment_valid[s][2 * p + t]  = pair_valid[t];
+        assign schedule_error[s][2 * p + t] = pair_error[t];
+        assign window_drop[s][2 * p + t]    = pair_window_drop[t];
+        assign road_drop[s][2 * p + t]      = pair_road_drop[t];
+      end
     end
   end
 
   // ==========================================================================
   // Output framer
   // ==========================================================================
+  logic [75:0] frame_body;
+
   // status without a register
   /* verilator lint_off UNUSEDSIGNAL */
   logic        out_locked, output_alarm;
@@ -532,6 +562,7 @@ module boulia_sf_top
     .frame_tag       (frame_tag),
     .frame_thread    (frame_thread),
     .segment         (segment),
+    .frame_body      (frame_body),
     .out_sclk        (out_sclk),
     .out_eclk        (out_eclk),
     .out_ref         (out_ref),
@@ -609,28 +640,11 @@ module boulia_sf_top
   assign tap_seed_word  = seed_aligned ? seed_word_in :
                           {seed_word_in[31:8], ~sector_crc(seed_word_in[31:8])};
 
-  // Frame tap, phase 1 of the framer crossing, when the framer writes the
-  // frame for the output domain
-  logic        frame_tap_valid;
+  // Frame tap, the framer's body in phase 1 of its crossing, when the framer
+  // writes the frame for the output domain
   logic [83:0] frame_tap;
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      frame_tap_valid <= 1'b0;
-    end else if (!bx_phase) begin
-      frame_tap_valid <= frame_valid;
-      frame_tap       <= '0;
-      frame_tap[83]   <= frame_valid;
-      frame_tap[82]   <= frame_processed;
-      frame_tap[81:74] <= frame_tag;
-      if (frame_processed)
-        for (int s = 0; s < NUM_STATIONS; s++) begin
-          segment_t [NUM_THREADS-1:0] station_segment;
-          station_segment = segment[s];
-          frame_tap[73 - SEGMENT_BITS * s -: SEGMENT_BITS] <= station_segment[frame_thread];
-        end
-    end
-  end
+  assign frame_tap = {frame_body, 8'd0};
 
   // ==========================================================================
   // Snapshot, replay and SRAM control
@@ -711,7 +725,7 @@ module boulia_sf_top
     .tap_resync              (resync),
     .tap_rs_offset           (rs_offset),
     .tap_thread_remaining    (thread_remaining),
-    .tap_frame_valid         (frame_tap_valid && bx_phase),
+    .tap_frame_valid         (frame_valid && bx_phase),
     .tap_frame               (frame_tap),
     .replay_active           (replay_active),
     .replay_hit_valid        (replay_hit_valid),

@@ -17,7 +17,9 @@ links/sf_sector_rx.sv
 finder/sf_ring.sv
 finder/sf_finder_stage1.sv
 finder/sf_finder_stage2.sv
+finder/sf_fit_engine.sv
 finder/sf_finder.sv
+finder/sf_finder_pair.sv
 eth/sf_eth_rx.sv
 eth/sf_eth_receive.sv
 eth/sf_eth_bridge.sv

@@ -16,6 +16,7 @@ module sf_framer
   input  logic [7:0]                                    frame_tag,
   input  logic [1:0]                                    frame_thread,
   input  segment_t [NUM_STATIONS-1:0][NUM_THREADS-1:0]  segment,
+  output logic [OUT_FRAME_BITS-9:0]                     frame_body,
 
   // output domain
   input  logic                                          out_sclk,
@@ -39,8 +40,9 @@ module sf_framer
   // ==========================================================================
   // Core domain
   // ==========================================================================
-  // The body is taken in phase 0 of the output crossing, the CRC is added in
-  // phase 1 and the frame is written to the store slot of its crossing.
+  // The body is formed in phase 1 of the output crossing, because the odd
+  // threads' results arrive only then, and the frame with its CRC is written
+  // to the store slot of its crossing in the same cycle.
   logic [BODY_BITS-1:0]      body;
   logic [OUT_FRAME_BITS-1:0] frame_store [4];
   logic                      marker;
@@ -68,26 +70,24 @@ module sf_framer
 
   localparam crc_masks_t CRC_MASKS = crc_masks();
 
+  always_comb begin
+    segment_t [NUM_THREADS-1:0] station_segment;
+    body                   = '0;
+    body[BODY_BITS-1]      = frame_valid;
+    body[BODY_BITS-2]      = frame_processed;
+    body[BODY_BITS-3 -: 8] = frame_tag;
+    for (int s = 0; s < NUM_STATIONS; s++) begin
+      station_segment = segment[s];
+      if (frame_processed)
+        body[BODY_BITS-11-SEGMENT_BITS*s -: SEGMENT_BITS] = station_segment[frame_thread];
+    end
+  end
+
   always_comb
     for (int b = 0; b < 8; b++)
       body_crc[b] = ^(body & CRC_MASKS[BODY_BITS * b +: BODY_BITS]);
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      body <= '0;
-    end else if (!bx_phase) begin
-      body <= '0;
-      body[BODY_BITS-1]               <= frame_valid;
-      body[BODY_BITS-2]               <= frame_processed;
-      body[BODY_BITS-3 -: 8]          <= frame_tag;
-      if (frame_processed)
-        for (int s = 0; s < NUM_STATIONS; s++) begin
-          segment_t [NUM_THREADS-1:0] station_segment;
-          station_segment = segment[s];
-          body[BODY_BITS-11-SEGMENT_BITS*s -: SEGMENT_BITS] <= station_segment[frame_thread];
-        end
-    end
-  end
+  assign frame_body = body;
 
   always_ff @(posedge core_clk) begin
     if (bx_phase)

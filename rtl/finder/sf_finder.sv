@@ -17,8 +17,7 @@ module sf_finder
                  sf_pkg::segment_t;
 #(
   // untyped, because Icarus overrides a string parameter only with a literal
-  parameter RT_FILE  = "",
-  parameter INV_FILE = ""
+  parameter RT_FILE = ""
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -40,17 +39,31 @@ module sf_finder
 
   // station constants, held while running
   input  logic [7:0][11:0]    zq,
-  input  logic [8:0][23:0]    chi2_cut,
   input  logic [1:0]          max_remove,
 
-  // table writes, accepted in the configure state only
+  // r-t table writes, accepted in the configure state only
   input  logic                configure,
   input  logic                rt_write,
   input  logic [10:0]         rt_address,
   input  logic [8:0]          rt_data,
-  input  logic                inv_write,
-  input  logic [7:0]          inv_address,
-  input  logic [17:0]         inv_data,
+
+  // fit engine, shared with the other finder of the pair
+  output logic                fit_start,
+  output logic [7:0]          fit_layers,
+  output logic [12:0]         fit_sum_height,
+  output logic [21:0]         fit_sum_height_square,
+  output logic [11:0]         fit_sum_residual,
+  output logic [20:0]         fit_sum_product,
+  output logic [3:0]          fit_sum_count,
+  input  logic [3:0]          fit_layer_count,
+  output logic [7:0]          fit_mask,
+  output logic [7:0][8:0]     fit_residual_table,
+  output logic [3:0]          fit_count,
+  output logic [11:0]         fit_centre,
+  input  logic [9:0]          fit_position_now,
+  input  logic [6:0]          fit_angle_now,
+  input  logic [7:0]          fit_worst,
+  input  logic                fit_passed,
 
   // result, valid from cycle 64 after start until the next result
   output segment_t            result,
@@ -161,7 +174,7 @@ module sf_finder
     .height_square
   );
 
-  sf_finder_stage2 #(.INV_FILE(INV_FILE)) u_stage2 (
+  sf_finder_stage2 u_stage2 (
     .clk,
     .tick,
     .histogram,
@@ -172,11 +185,23 @@ module sf_finder
     .road_hit,
     .height_square,
     .zq,
-    .chi2_cut,
     .max_remove,
-    .inv_write          (inv_write & configure),
-    .inv_address,
-    .inv_data,
+    .fit_start,
+    .fit_layers,
+    .fit_sum_height,
+    .fit_sum_height_square,
+    .fit_sum_residual,
+    .fit_sum_product,
+    .fit_sum_count,
+    .fit_layer_count,
+    .fit_mask,
+    .fit_residual_table,
+    .fit_count,
+    .fit_centre,
+    .fit_position_now,
+    .fit_angle_now,
+    .fit_worst,
+    .fit_passed,
     .result,
     .result_valid,
     .result_window_drop (window_drop),

@@ -124,6 +124,8 @@ module tb_sf_framer;
   logic [7:0]  frame_tag = '0;
   logic [1:0]  frame_thread = '0;
   segment_t [NUM_STATIONS-1:0][NUM_THREADS-1:0] segment = '0;
+  segment_t [NUM_STATIONS-1:0][NUM_THREADS-1:0] segment_late = '0;
+  logic [75:0] frame_body;
   logic        marker_edge = 1'b0;
   logic [2:0]  marker_delay = '0;
   logic [NUM_LANES_OUT-1:0] seg_out;
@@ -141,6 +143,7 @@ module tb_sf_framer;
     .frame_tag       (frame_tag),
     .frame_thread    (frame_thread),
     .segment         (segment),
+    .frame_body      (frame_body),
     .out_sclk        (out_sclk),
     .out_eclk        (out_eclk),
     .out_ref         (out_ref),
@@ -158,11 +161,16 @@ module tb_sf_framer;
   // ==========================================================================
   // Stimulus, one random descriptor per crossing
   // ==========================================================================
+  // The odd threads' results arrive in phase 1 and hold garbage in phase 0,
+  // as a finder pair delivers them. The body the framer forms in phase 1 is
+  // the snapshot's frame tap and is checked against the model there.
   longint expected_high [int];
   longint expected_low  [int];
   time    crossing_start [int];
   int     crossing_number = -1;
   int     misaligned = 0;
+  int     tap_checked = 0;
+  int     tap_wrong = 0;
 
   function automatic logic [21:0] random_segment();
     return 22'($urandom);
@@ -192,14 +200,30 @@ module tb_sf_framer;
       frame_tag       = 8'($urandom);
       frame_thread    = 2'($urandom);
       for (int s = 0; s < NUM_STATIONS; s++)
-        for (int t = 0; t < NUM_THREADS; t++)
-          segment[s][t] = random_segment();
+        for (int t = 0; t < NUM_THREADS; t++) begin
+          segment[s][t]      = random_segment();
+          segment_late[s][t] = segment[s][t];
+          if (t % 2 == 1)
+            segment[s][t] = random_segment();
+        end
       for (int s = 0; s < NUM_STATIONS; s++)
-        chosen[s] = frame_processed ? segment[s][frame_thread] : 22'd0;
+        chosen[s] = frame_processed ? segment_late[s][frame_thread] : 22'd0;
       model_frame(int'(frame_valid), int'(frame_processed), int'(frame_tag),
                   int'(chosen[0]), int'(chosen[1]), int'(chosen[2]), high, low);
       expected_high[crossing_number] = high;
       expected_low[crossing_number]  = low;
+    end else if (expected_low.exists(crossing_number)) begin
+      logic [83:0] expected;
+      segment = segment_late;
+      #1;
+      expected = {expected_high[crossing_number][19:0], expected_low[crossing_number]};
+      tap_checked++;
+      if (frame_body != expected[83:8]) begin
+        tap_wrong++;
+        if (tap_wrong <= 3)
+          $display("  frame body of crossing %0d: %h expected %h", crossing_number, frame_body,
+                   expected[83:8]);
+      end
     end
   end
 
@@ -434,6 +458,9 @@ module tb_sf_framer;
     // the start sequence must have had to move a divider at least once
     $display("ALIGNWD pulses over all starts: %0d", align_pulses);
     check(align_pulses > 0, "ALIGNWD exercised");
+
+    check(tap_checked > 1000 && tap_wrong == 0,
+          $sformatf("frame body in phase 1, %0d checked, %0d wrong", tap_checked, tap_wrong));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);

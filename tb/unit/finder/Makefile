@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Finder unit testbench: lint, build and run against the model
+# Finder pair testbench: lint, build and run against the model
 # ============================================================================
 
 ROOT      := $(abspath ../../..)
@@ -20,7 +20,7 @@ all: run
 # Lint
 # ----------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) --top-module sf_finder
+	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) --top-module sf_finder_pair
 
 # ----------------------------------------------------------------------------
 # Model library and testbench
@@ -28,9 +28,9 @@ lint:
 $(MODEL)/libsfmodel.a: $(wildcard $(ROOT)/model/src/*.cpp) $(ROOT)/model/include/sf_model.hpp
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) -j$(JOBS) $(MODEL)/libsfmodel.a
 
-$(BUILD)/Vsf_finder: $(RTL) tb_finder.cpp reference.hpp lint.vlt $(MODEL)/libsfmodel.a
+$(BUILD)/Vsf_finder_pair: $(RTL) tb_finder.cpp reference.hpp lint.vlt $(MODEL)/libsfmodel.a
 	verilator --cc --exe --build -j $(JOBS) -O2 -Wall -Wno-fatal --assert \
-	  -I$(ROOT)/rtl --Mdir $(BUILD) --top-module sf_finder \
+	  -I$(ROOT)/rtl --Mdir $(BUILD) --top-module sf_finder_pair \
 	  -GRT_FILE='"$(TABLES)/rt_0.hex"' -GINV_FILE='"$(TABLES)/inv_0.hex"' \
 	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -I$(CURDIR)" \
 	  -LDFLAGS "$(MODEL)/libsfmodel.a" \
@@ -39,13 +39,14 @@ $(BUILD)/Vsf_finder: $(RTL) tb_finder.cpp reference.hpp lint.vlt $(MODEL)/libsfm
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-run: $(BUILD)/Vsf_finder
-	$(BUILD)/Vsf_finder --tables $(TABLES) --seed $(SEED) --candidates $(COUNT)
+run: $(BUILD)/Vsf_finder_pair
+	$(BUILD)/Vsf_finder_pair --tables $(TABLES) --seed $(SEED) --candidates $(COUNT)
 
 # each planted fault must make the testbench fail
-plant: $(BUILD)/Vsf_finder
-	! $(BUILD)/Vsf_finder --tables $(TABLES) --candidates 60 --plant-mismatch
-	! $(BUILD)/Vsf_finder --tables $(TABLES) --candidates 60 --plant-early-start
+plant: $(BUILD)/Vsf_finder_pair
+	! $(BUILD)/Vsf_finder_pair --tables $(TABLES) --candidates 60 --plant-mismatch
+	! $(BUILD)/Vsf_finder_pair --tables $(TABLES) --candidates 60 --plant-early-start
+	! $(BUILD)/Vsf_finder_pair --tables $(TABLES) --candidates 60 --plant-same-phase
 
 clean:
 	rm -rf $(BUILD) $(MODEL)

@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_finder.cpp
-// Unit testbench of one segment finder against the model
+// Unit testbench of a finder pair against the model
 // ============================================================================
 #include <algorithm>
 #include <cmath>
@@ -13,7 +13,7 @@
 #include <string>
 #include <vector>
 
-#include "Vsf_finder.h"
+#include "Vsf_finder_pair.h"
 #include "reference.hpp"
 #include "sf_model.hpp"
 #include "verilated.h"
@@ -29,6 +29,7 @@ struct Options {
   int candidates = 400;
   bool plant_mismatch = false;
   bool plant_early_start = false;
+  bool plant_same_phase = false;
 };
 
 struct Tally {
@@ -57,6 +58,9 @@ struct Coverage {
   int back_to_back = 0;
   int failed_fits = 0;
   int saturated = 0;
+  int same_phase = 0;
+  int paired_worst_4 = 0;
+  int paired_worst_8 = 0;
   int window_overflow = 0;
   int road_overflow = 0;
   int out_of_domain = 0;
@@ -133,6 +137,8 @@ enum class Kind { kRandom, kWorst, kPeakTie, kSelectTie, kEmpty, kSparse, kSteep
 
 struct Candidate {
   int64_t start = 0;  // crossing S
+  int thread = 0;
+  int64_t partner_gap = 0;  // crossings after a worst-case partner on the other thread
   int64_t window = 0;  // N, absolute
   Kind kind = Kind::kRandom;
   sf::StationSeed seed;
@@ -312,7 +318,7 @@ void populate(Generator& gen, Candidate& c, const TableSet& tables) {
 // ----------------------------------------------------------------------------
 class Bench {
  public:
-  explicit Bench(VerilatedContext* context) : dut_(new Vsf_finder(context)) {
+  explicit Bench(VerilatedContext* context) : dut_(new Vsf_finder_pair(context)) {
     dut_->clk = 0;
     dut_->rst = 1;
     dut_->start = 0;
@@ -341,11 +347,18 @@ class Bench {
     dut_->max_remove = max_remove;
   }
 
-  Vsf_finder* operator->() { return dut_.get(); }
+  Vsf_finder_pair* operator->() { return dut_.get(); }
   int64_t cycle() const { return cycle_; }
 
+  uint32_t result(int thread) const {
+    return uint32_t(dut_->result >> (22 * thread)) & 0x3FFFFF;
+  }
+  bool result_valid(int thread) const { return (dut_->result_valid >> thread) & 1; }
+  int window_drop(int thread) const { return (dut_->window_drop >> (8 * thread)) & 0xFF; }
+  int road_drop(int thread) const { return (dut_->road_drop >> (6 * thread)) & 0x3F; }
+
  private:
-  std::unique_ptr<Vsf_finder> dut_;
+  std::unique_ptr<Vsf_finder_pair> dut_;
   int64_t cycle_ = 0;
 };
 
@@ -392,12 +405,36 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
     phases.push_back(phase);
   }
 
-  // candidate schedule
+  // Candidate schedule on the two threads of the pair. A crossing starts at
+  // most one thread, and a thread at most every 16 crossings. Starts that
+  // differ by a multiple of 4 crossings put the fits of both threads on the
+  // same cycles of the crossing, which the odd thread's delay separates.
   std::vector<Candidate> candidates;
   int64_t crossing = 120;
   int per_phase = options.candidates / int(phases.size());
   for (size_t p = 0; p < phases.size(); ++p) {
     phases[p].first = crossing;
+    int64_t last[2] = {crossing - 34, crossing - 34};
+    Kind previous = Kind::kWorst;
+
+    // worst-case partners 4 and 8 crossings apart
+    if (phases[p].max_remove == 2)
+      for (int64_t gap : {4, 8, 4, 8, 4, 8}) {
+        for (int thread = 0; thread < 2; ++thread) {
+          Candidate c;
+          c.phase = int(p);
+          c.kind = Kind::kWorst;
+          c.thread = thread;
+          c.partner_gap = gap;
+          c.start = crossing + thread * gap;
+          c.window = c.start - offset;
+          c.seed = gen.seed(base, 12000);
+          candidates.push_back(c);
+          last[thread] = c.start;
+        }
+        crossing += gap + 34;
+      }
+
     for (int k = 0; k < per_phase; ++k) {
       Candidate c;
       c.phase = int(p);
@@ -410,21 +447,29 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
                : pick < 91 ? Kind::kSparse
                : pick < 95 ? Kind::kEdge
                            : Kind::kSteep;
-      // isolated windows for the crafted cases, back to back otherwise
+      // isolated windows for the crafted cases, overlapping otherwise
       bool isolated = c.kind != Kind::kRandom && c.kind != Kind::kSteep;
-      if (!candidates.empty() && candidates.back().phase == int(p)) {
-        int64_t gap = isolated || candidates.back().kind != Kind::kRandom ? 34 : 16;
-        if (!isolated && gen.uniform(0, 3) == 0) gap = gen.uniform(16, 24);
-        crossing = candidates.back().start + gap;
-        c.back_to_back = gap == 16;
+      static const int gaps[] = {1, 2, 3, 4, 4, 5, 8, 8, 12, 12, 16, 16, 20};
+      int64_t latest = std::max(last[0], last[1]);
+      int64_t gap = isolated || previous != Kind::kRandom ? 34 : gaps[gen.uniform(0, 12)];
+      int64_t start = latest + gap;
+      int thread = gen.uniform(0, 1);
+      if (last[thread] + 16 > start) thread ^= 1;
+      if (last[thread] + 16 > start) {
+        thread = last[0] <= last[1] ? 0 : 1;
+        start = std::max(last[thread] + 16, latest + 1);
       }
-      c.start = crossing;
-      c.window = crossing - offset;
+      c.thread = thread;
+      c.back_to_back = start == last[thread] + 16;
+      c.start = start;
+      c.window = start - offset;
       c.seed = gen.seed(base, c.kind == Kind::kSteep ? 30000 : 12000);
       candidates.push_back(c);
+      last[thread] = start;
+      previous = c.kind;
     }
-    phases[p].last = candidates.back().start;
-    crossing = candidates.back().start + 80;
+    phases[p].last = std::max(last[0], last[1]);
+    crossing = phases[p].last + 80;
   }
 
   // windows, then the expected results on the final slot contents
@@ -449,6 +494,22 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
       c.expected.angle ^= 1;
   }
 
+  // fits of both threads on the same cycles of a crossing
+  for (const Candidate& odd : candidates) {
+    if (odd.thread != 1) continue;
+    for (const Candidate& even : candidates) {
+      int64_t apart = odd.start - even.start;
+      if (even.thread == 0 && apart > -16 && apart < 16 && apart % 4 == 0) {
+        ++coverage.same_phase;
+        if (odd.partner_gap == apart && odd.trace.fits.size() == 3 &&
+            even.trace.fits.size() == 3) {
+          coverage.paired_worst_4 += apart == 4;
+          coverage.paired_worst_8 += apart == 8;
+        }
+      }
+    }
+  }
+
   // simulation
   VerilatedContext context;
   Bench bench(&context);
@@ -458,15 +519,17 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
   if (options.plant_early_start) {
     static Candidate early;
     early = candidates[1];
+    early.thread = candidates[0].thread;
     early.start = candidates[0].start + 15;
     by_start[early.start] = &early;
   }
 
-  int64_t end = candidates.back().start + 40;
-  uint32_t held = 0;
-  bool holding = false;
+  int64_t end = phases.back().last + 40;
+  uint32_t held[2] = {0, 0};
+  bool holding[2] = {false, false};
   size_t phase_index = 0;
-  std::map<int64_t, const Candidate*> due;  // by result cycle
+  std::map<int64_t, const Candidate*> due[2];  // by result cycle
+  std::mt19937_64 noise(seed);
 
   for (int64_t x = 0; x <= end; ++x) {
     // table phase change: host writes while no candidate is in flight
@@ -507,76 +570,90 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
         put_bits(bench->bcast_entry, 36 * lane, 36,
                  lane < lanes ? entry_bits((*entries)[first + lane]) : 0);
 
+      // The even thread starts in phase 0 and the odd one in phase 1, as the
+      // top level delays it. Each seed is valid in its start cycle only.
       const Candidate* starting = nullptr;
-      if (phase_bit == 0) {
-        auto s = by_start.find(x);
-        if (s != by_start.end()) starting = s->second;
-      }
-      bench->start = starting != nullptr;
+      auto s = by_start.find(x);
+      int start_phase = options.plant_same_phase ? 0 : 1;
+      if (s != by_start.end() && (s->second->thread == 0 ? 0 : start_phase) == phase_bit)
+        starting = s->second;
+      bench->start = starting != nullptr ? 1 << starting->thread : 0;
+      bench->window = uint32_t(noise() & 0xFFFFFF);
+      for (int thread = 0; thread < 2; ++thread)
+        put_bits(bench->seed, 52 * thread, 52, noise());
       if (starting) {
-        bench->window = uint16_t(starting->window & 0xFFF);
+        int thread = starting->thread;
         uint64_t seed_bits = (uint64_t(starting->seed.b0 & 0xFFFFF) << 32) |
                              (uint64_t(starting->seed.m & 0xFFFF) << 16) |
                              uint64_t(starting->seed.root & 0xFFFF);
-        bench->seed = seed_bits;
-        due[bench.cycle() + 63] = starting;
+        bench->window = (bench->window & ~(0xFFFu << (12 * thread))) |
+                        (uint32_t(starting->window & 0xFFF) << (12 * thread));
+        put_bits(bench->seed, 52 * thread, 52, seed_bits);
+        due[thread][bench.cycle() + 63] = starting;
       }
 
       int64_t now = bench.cycle();
       bench.tick();
 
-      // result in cycle 64 of its candidate, held until the next one
-      auto d = due.find(now);
-      if (d != due.end()) {
-        const Candidate& c = *d->second;
-        uint32_t got = bench->result;
-        uint32_t want = c.expected.pack();
-        char name[160];
-        std::snprintf(name, sizeof name, "start %lld kind %d", (long long)c.start, int(c.kind));
-        bool ok = bench->result_valid && got == want &&
-                  bench->window_drop == std::min(c.trace.window_overflow, 255) &&
-                  bench->road_drop == c.trace.road_overflow;
-        if (!ok)
-          std::printf("  %s: got %s valid %d drops %d/%d, want %s drops %d/%d\n", name,
-                      describe(sf::Segment::unpack(got)).c_str(), int(bench->result_valid),
-                      int(bench->window_drop), int(bench->road_drop),
-                      describe(c.expected).c_str(), c.trace.window_overflow,
-                      c.trace.road_overflow);
-        tally.check(ok, std::string("result of ") + name);
+      // result in cycle 64 of its finder's start, which is cycle 65 of the
+      // crossing count on the odd thread, held until the next one
+      for (int thread = 0; thread < 2; ++thread) {
+        auto d = due[thread].find(now);
+        if (d != due[thread].end()) {
+          const Candidate& c = *d->second;
+          uint32_t got = bench.result(thread);
+          uint32_t want = c.expected.pack();
+          char name[160];
+          std::snprintf(name, sizeof name, "start %lld thread %d kind %d", (long long)c.start,
+                        c.thread, int(c.kind));
+          bool ok = bench.result_valid(thread) && got == want &&
+                    bench.window_drop(thread) == std::min(c.trace.window_overflow, 255) &&
+                    bench.road_drop(thread) == c.trace.road_overflow;
+          if (!ok)
+            std::printf("  %s: got %s valid %d drops %d/%d, want %s drops %d/%d\n", name,
+                        describe(sf::Segment::unpack(got)).c_str(), int(bench.result_valid(thread)),
+                        bench.window_drop(thread), bench.road_drop(thread),
+                        describe(c.expected).c_str(), c.trace.window_overflow,
+                        c.trace.road_overflow);
+          tally.check(ok, std::string("result of ") + name);
 
-        const finder_reference::Result& r = c.reference;
-        bool agree = r.position == c.expected.position && r.angle == c.expected.angle &&
-                     r.hits == c.expected.hits && r.pass == c.expected.pass &&
-                     r.window_drop == c.trace.window_overflow &&
-                     r.road_drop == c.trace.road_overflow;
-        tally.check(agree, std::string("model and independent reference agree on ") + name);
+          const finder_reference::Result& r = c.reference;
+          bool agree = r.position == c.expected.position && r.angle == c.expected.angle &&
+                       r.hits == c.expected.hits && r.pass == c.expected.pass &&
+                       r.window_drop == c.trace.window_overflow &&
+                       r.road_drop == c.trace.road_overflow;
+          tally.check(agree, std::string("model and independent reference agree on ") + name);
 
-        held = got;
-        holding = true;
-        due.erase(d);
+          held[thread] = got;
+          holding[thread] = true;
+          due[thread].erase(d);
 
-        bool worst = c.trace.window_entries >= 40 && c.trace.road.size() == 16 &&
-                     c.trace.fits.size() == 3;
-        coverage.worst_case += worst;
-        coverage.three_fits += c.trace.fits.size() == 3;
-        coverage.peak_ties += c.reference.peak_ties > 0 && c.expected.hits > 0;
-        coverage.select_ties += c.reference.select_ties > 0;
-        coverage.worst_ties += c.reference.worst_ties > 0;
-        coverage.empty += c.expected.hits == 0;
-        coverage.nearly_empty += c.expected.hits > 0 && c.expected.hits < 3;
-        coverage.back_to_back += c.back_to_back;
-        coverage.failed_fits += c.expected.hits >= 3 && !c.expected.pass;
-        coverage.saturated += std::abs(c.expected.angle) == 64 ||
-                              c.expected.position == 511 || c.expected.position == -512;
-        coverage.window_overflow += c.trace.window_overflow > 0;
-        coverage.road_overflow += c.trace.road_overflow > 0;
-        coverage.out_of_domain += c.reference.largest_residual >= 1024;
-      } else {
-        if (bench->result_valid)
-          tally.check(false, "result_valid outside cycle 64 at cycle " + std::to_string(now));
-        if (holding && bench->result != held)
-          tally.check(false, "result not held at cycle " + std::to_string(now) + " " +
-                                 std::to_string(bench->result) + " != " + std::to_string(held));
+          bool worst = c.trace.window_entries >= 40 && c.trace.road.size() == 16 &&
+                       c.trace.fits.size() == 3;
+          coverage.worst_case += worst;
+          coverage.three_fits += c.trace.fits.size() == 3;
+          coverage.peak_ties += c.reference.peak_ties > 0 && c.expected.hits > 0;
+          coverage.select_ties += c.reference.select_ties > 0;
+          coverage.worst_ties += c.reference.worst_ties > 0;
+          coverage.empty += c.expected.hits == 0;
+          coverage.nearly_empty += c.expected.hits > 0 && c.expected.hits < 3;
+          coverage.back_to_back += c.back_to_back;
+          coverage.failed_fits += c.expected.hits >= 3 && !c.expected.pass;
+          coverage.saturated += std::abs(c.expected.angle) == 64 ||
+                                c.expected.position == 511 || c.expected.position == -512;
+          coverage.window_overflow += c.trace.window_overflow > 0;
+          coverage.road_overflow += c.trace.road_overflow > 0;
+          coverage.out_of_domain += c.reference.largest_residual >= 1024;
+        } else {
+          if (bench.result_valid(thread))
+            tally.check(false, "result_valid outside its cycle at cycle " + std::to_string(now) +
+                                   " thread " + std::to_string(thread));
+          if (holding[thread] && bench.result(thread) != held[thread])
+            tally.check(false, "result not held at cycle " + std::to_string(now) + " thread " +
+                                   std::to_string(thread) + " " +
+                                   std::to_string(bench.result(thread)) + " != " +
+                                   std::to_string(held[thread]));
+        }
       }
       if (bench->schedule_error) {
         tally.check(false, "schedule_error at cycle " + std::to_string(now));
@@ -584,7 +661,7 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
       }
     }
   }
-  tally.check(due.empty(), "every result arrived");
+  tally.check(due[0].empty() && due[1].empty(), "every result arrived");
   std::printf("CLOSE %d: %zu candidates, %zu phases\n", close, candidates.size(), phases.size());
 }
 
@@ -604,6 +681,8 @@ int main(int argc, char** argv) {
       options.plant_mismatch = true;
     else if (arg == "--plant-early-start")
       options.plant_early_start = true;
+    else if (arg == "--plant-same-phase")
+      options.plant_same_phase = true;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
       return 2;
@@ -618,11 +697,13 @@ int main(int argc, char** argv) {
 
   std::printf("coverage: worst case %d, three fits %d, peak ties %d, selection ties %d, "
               "removal ties %d, empty %d, nearly empty %d, back to back %d, failed fits %d, "
-              "saturated %d, window overflow %d, road overflow %d\n",
+              "saturated %d, window overflow %d, road overflow %d, same phase %d, "
+              "worst-case partners 4 and 8 apart %d and %d\n",
               coverage.worst_case, coverage.three_fits, coverage.peak_ties, coverage.select_ties,
               coverage.worst_ties, coverage.empty, coverage.nearly_empty, coverage.back_to_back,
               coverage.failed_fits, coverage.saturated, coverage.window_overflow,
-              coverage.road_overflow);
+              coverage.road_overflow, coverage.same_phase, coverage.paired_worst_4,
+              coverage.paired_worst_8);
   tally.check(coverage.worst_case > 0, "coverage: worst case");
   tally.check(coverage.peak_ties > 0, "coverage: peak tie");
   tally.check(coverage.select_ties > 0, "coverage: selection tie");
@@ -632,6 +713,9 @@ int main(int argc, char** argv) {
   tally.check(coverage.back_to_back > 0, "coverage: back to back");
   tally.check(coverage.failed_fits > 0, "coverage: failed fit");
   tally.check(coverage.saturated > 0, "coverage: saturated field");
+  tally.check(coverage.same_phase > 0, "coverage: threads in the same phase");
+  tally.check(coverage.paired_worst_4 > 0, "coverage: worst-case partners 4 crossings apart");
+  tally.check(coverage.paired_worst_8 > 0, "coverage: worst-case partners 8 crossings apart");
   tally.check(coverage.out_of_domain == 0, "residuals within +-1023");
 
   std::printf("%d passed, %d failed\n", tally.passed, tally.failed);

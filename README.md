@@ -79,7 +79,7 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 13 of 15 cases, in CI | the two drift cases are known misses (item 14) |
-| Finder at 107 MHz out of context | met | 111.3 / 108.3 / 108.5 MHz on three seeds (`ooc_finder`), run before the finder's constructs were rewritten for Icarus, a rewrite with no logic change |
+| Finder at 107 MHz out of context | met on two of three seeds | a finder pair with its shared fit engine reaches 108.1 / 101.2 / 110.9 MHz, limited by the ring (`ooc_finder`) |
 | Other units at a third above their clock | met | `ooc_links` (sector receiver 112.0 to 122.8 MHz), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Whole board fits the LFE5U-85F | not met | 121,013 of 83,640 LUT slots, 144% (`synth_02`) |
 | Every clock met after place and route, hold too | not run | no legal placement (`synth_02`) |
@@ -100,11 +100,11 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 
 1. **The board does not fit the device.** It packs at 121,013 of 83,640 LUT
    slots, 144% (`runs/synth_02.md`), and at 121,920 in the CI trial of
-   the commit named in section 4. Twelve finders take about 80,000 slots,
-   6,664 each against an estimate of 2,300. Two reductions (7,874 to 6,664
-   slots) kept the finder bit-exact at 107 MHz. Its stage 2 keeps eight
-   residual and square lanes because three dependent 8-cycle fits fill the
-   26 cycles left after selection. The snapshot unit (10,030 LUT4), the hit
+   the commit named in section 4, before the finders of two threads shared
+   one fit engine. Six finder pairs now take about 65,900 slots, 10,988
+   each against an estimate of 4,600, where twelve finders took about
+   80,000. The fit keeps eight residual and square lanes because three
+   dependent 8-cycle fits fill the 26 cycles left after selection. The snapshot unit (10,030 LUT4), the hit
    receivers (1,353 slots each) and the stores (2,163 each) are also above
    their estimates. The CI check `synth` fails in `scripts/check_fit.py` and
    is a known miss.
@@ -153,9 +153,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     the sector receiver's read side leaves about 4.2 ns of the 11.5 ns
     window for that write-to-output time, which is not checked. Once
     aligned, the sector receiver never checks its alignment again.
-11. **Margins.** The finder meets 107 MHz out of context by 1 to 4%, the
-    snapshot core clock by 0.6% on one seed, and out-of-context runs report
-    no hold figure.
+11. **Margins.** Out of context the finder pair meets 107 MHz by 1.0% and
+    3.6% on two of three seeds and misses it by 5% on the third, the
+    snapshot core clock meets it by 0.6% on one seed, and out-of-context
+    runs report no hold figure.
 12. **Model limits.** A snapshot whose capture holds more than 4,096
     crossings without a word cannot place its last crossing, a capture that
     fills the memory stops the model with an error, and the generator never

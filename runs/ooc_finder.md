@@ -138,3 +138,54 @@ The selection of run 7 chose the side of each road hit directly from the stored 
 The finder does not reach a size at which twelve of them fit on the device with the rest of the board. The cause is the schedule. The result is due in cycle 64, the histogram is final in cycle 26 after a window read of 20 cycles, and the layer table is complete at the end of cycle 37 at two road hits a cycle. Three dependent fits then have the 26 cycles from 38 to 63, and each fit is a chain of eight single-cycle steps (sums, sum products, numerators, inverse products, `qf` and `pf`, `qf * zf`, residuals, largest residual), so the fit loop is 8 cycles with no spare cycle. Forming the eight residuals on fewer lanes adds a cycle to every fit for every further group of layers, so stage 2 keeps eight residual lanes, eight squares a cycle, the five sum trees and the all-pairs search. Two changes outside the finder would help most: the rotation of the broadcast lanes onto the ring banks is the same in the four finders of a station and could be done once in the station store (about 300 slots a finder), and a design maximum of one removal would free 8 cycles for a four-lane fit.
 
 Hold time is not reported by nextpnr for this design, and paths from and to the ports, including the broadcast bus and the seed inputs, are not timed out of context. The finder inside the full device, next to eleven others, has not been placed. The saving of merging several comparisons into one carry chain was not tried for the largest-residual search, whose path clears the removed layer in the same cycle.
+
+## 8. Finder pair with a shared fit engine
+
+The fit of section 4 uses the eight multiplier lanes only in its cycles b + 1, b + 3, b + 5 and b + 7, and every register of the fit datapath except a few is read one cycle after it is written. The finders of the odd threads (1 and 3) therefore start one core cycle late, in phase 1 of S, and the two finders of a pair (threads 0 and 1, and 2 and 3, of one station) share one fit engine, `sf_fit_engine`, in `sf_finder_pair`. For any two start crossings the fit steps of one finder then fall on even cycles and those of the other on odd cycles. The engine holds the lanes 0 to 7 with their operand and product registers, the fit inverse table, the numerators, `qf` and `pf`, the residuals and magnitudes, the largest-residual search, the chi-square and the pass test. The layer table, the sums, `n`, the fit mask, the peak and the results stay in each finder. Two values lived two cycles and were moved. The inverse is read in b + 1 instead of b, and its top bit multiplies the numerators in b + 3, taken from the operand registers. The sums are registered in each finder in b and reach the multipliers in b + 1 as the OR of both finders' sum registers and the engine's operand registers, each of which holds zero when not in use. The selection keeps two multipliers of its own for `zf * e`, so a pair takes 18 MULT18 instead of 22. The framer takes the frame body in phase 1 of the output crossing and writes it with its CRC in the same cycle, and the snapshot's frame tap is that body, so every frame keeps its bits and its crossing.
+
+The pair was run as in section 1 with top `sf_finder_pair` and the files `sf_fit_engine.sv` and `sf_finder_pair.sv` added. The same two finders without sharing, two instances of the previous RTL in one wrapper, were run the same way for comparison. Intermediate sizes of stage 2 are the two stage 2 units and the engine in one wrapper, packed with `--pack-only`.
+
+The runs are listed below in order. The frequencies are the three seeds of the default placer.
+
+| Run | Change | Stage 2 pair and engine | Finder pair | Seeds 1/2/3, MHz | Limiting path |
+|---|---|---|---|---|---|
+| 15 | two finders of section 2, no sharing | 8,808 | 13,331 | 109.2 / 111.2 / 108.2 | side choice, histogram counter, 9.0 to 9.3 ns |
+| 16 | engine shared, sums selected into the operand registers | 6,541 | | | |
+| 17 | peak tree shared as well | 6,300 | 10,811 | 98.1 / 98.2 / 95.6 | stage 1 histogram counters, 10.2 to 10.5 ns, and the odd start register into the ring |
+| 18 | each pick compared with its own layer's entry only, `peak +- 1` in the engine | 6,119 | | | |
+| 19 | peak trees back in the finders, run 18 kept | | 10,908 | 107.6 / 100.9 / 102.7 | layer update of run 18, 9.9 ns, sums into the operands, 9.7 ns |
+| 20 | run 18 undone, sums registered in the finder and selected at the multiplier inputs, odd start delayed inside the pair | 6,592 | 11,147 | 94.3 / 97.3 / 99.9 | odd start register into the ring window size, 10.6 ns |
+| 21 | odd start, window and seed delayed in the top level | | 11,274 | 105.9 / 104.8 / 111.2 | side choice, ring window size, 9.4 to 9.6 ns |
+| 22 | fit steps counted in the engine | | 11,223 | 101.7 / 104.9 / 107.3 | step select into the multipliers, 9.8 ns |
+| 23 | step 1 operands as the OR of registers that hold zero when idle | 6,588 | 11,142 | 103.7 / 101.7 / 101.6 | side choice, ring window size, 9.6 to 9.8 ns |
+| 24 | step counters written as two vectors for Icarus, same logic | 6,574 | 11,149 | 107.7 / 103.6 / 107.0 | histogram counter, 9.65 ns, side choice, ring window size |
+| 25 | the same with the counters renamed | | 11,120 | 100.9 / 107.8 / 102.4 | side choice, 9.9 ns, ring window size |
+| 26 | bins compared with the peak as each road buffer row is read | 6,481 | 10,988 | 108.1 / 101.2 / 110.9 | ring window size, 9.9 ns, row 0 against the last peak level, 9.25 ns |
+
+The static placer gave 100.0 / 98.4 / 103.8 MHz on run 17, 104.0 / 107.1 / 97.4 MHz on run 21, 104.3 / 104.0 / 98.5 MHz on run 24 and 107.9 / 103.0 / 106.2 MHz on run 26.
+
+The shared peak tree of run 17 saved 241 slots, but it drew the histogram registers of both finders to one place, and the counter chains of stage 1, which met 107 MHz in run 15, then failed at 10.2 ns. Run 18 compared each pick with the entry of its own layer through a multiplexer instead of with all eight entries, which saved 150 slots and added 0.7 ns to the layer update. Both were undone. In run 20 the odd finder's start register drove the whole finder, a path that the single finder of section 2 never had out of context because its start is a port. The delay registers moved to the top level in run 21, next to the seed manager, so that both finders of a pair take their start from a port, as one finder did in section 2. In runs 22 and 23 the finder select and then every select were taken off the multiplier inputs. Runs 23 to 25 are the same logic, and their nine seeds spread from 100.9 to 107.8 MHz on the side choice of the selection, a path of the previous RTL. Run 26 compares the bin of each side with the peak, and with the peak plus and minus one, when the row is read, one cycle before the side choice. Row 0 is read in age 28 and is compared with the output of the last level of the peak tree. This took the three equality comparisons off the side choice and saved 57 slots in each stage 2.
+
+The resources of run 26, the final RTL, are compared below with the two unshared finders of run 15.
+
+| Resource | Two finders, run 15 | Finder pair, run 26 |
+|---|---|---|
+| TRELLIS_COMB (LUT4 slots) | 13,331 | 10,988 |
+| of which stage 2 and engine, packed alone | 8,808 | 6,481 |
+| TRELLIS_FF | 5,910 | 5,265 |
+| DP16KD | 12 | 11 |
+| MULT18X18D | 22 | 18 |
+
+Packed alone, one stage 2 takes 2,048 slots and the engine 2,383. Report lines of run 26, seed 1:
+
+```
+Info:         TRELLIS_COMB:   10988/  83640    13%
+Info:           MULT18X18D:      18/    156    11%
+Info: Max frequency for clock 'clk': 108.12 MHz (PASS at 107.00 MHz)
+```
+
+Run 26 meets 107 MHz on seeds 1 and 3 of the default placer, by 1.0% and 3.6%, and on seed 1 of the static placer. No path of the engine limits any of its six seeds. Seed 2 of the default placer ends in the window size of the ring (9.88 ns), and the static seeds in the road buffer write of stage 1 (9.71 ns) and in the new comparison of row 0 (9.27 to 9.41 ns). The ring and stage 1 met 107 MHz in run 15 and lose 0.3 to 0.6 ns in the larger pair. The margin is small, and runs 23 to 25 show that a rename alone moves a seed by 5%.
+
+Six pairs take about 65,900 slots instead of 80,000 for twelve finders, so the board is still about 12,000 slots above the device. The area target is not met: two stage 2 units with their engine take 6,481 slots against 5,800. The savings left are the all-pairs search (about 500 slots, section 3), the chi-square cut multiplexer (about 110) and the two height sum trees of each finder (about 260), which could be one tree in the engine if the engine had its own squared heights. Each of them adds logic to the removal or sum paths, which have little slack in the pair.
+
+Not checked: the pair inside the full device, hold time, the paths from the seed manager's registers to the finders, and the interaction with a ring or stage 1 other than the one of section 2. The framer now forms the body from the finder results and adds the CRC in one cycle, a path from the finders to the output store that is timed only in the full device, because out of context both ends are ports. The overflow counters of the register port see an odd thread's result one core cycle later than before, so a counter clear in exactly that cycle now keeps its counts. The counters are read over the register bridge, which does not resolve single core cycles.
