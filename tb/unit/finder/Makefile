@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Finder unit testbench: lint, build and run against the model
+# Finder pair testbench: lint, build and run against the model
 # ============================================================================
 
 ROOT      := $(abspath ../../..)
@@ -21,7 +21,7 @@ all: run
 # Lint
 # ----------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) --top-module sf_finder
+	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) --top-module sf_finder_pair
 	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) $(BENCH) --top-module finder_bench
 	verilator --lint-only -Wall -I$(ROOT)/rtl lint.vlt $(RTL) $(ROOT)/rtl/links/sf_store.sv \
 	  ooc_ring_station.sv --top-module ooc_ring_station
@@ -50,6 +50,7 @@ run: $(BUILD)/Vfinder_bench
 plant: $(BUILD)/Vfinder_bench
 	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-mismatch
 	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-early-start
+	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-same-phase
 
 clean:
 	rm -rf $(BUILD) $(MODEL)

@@ -1,6 +1,6 @@
 // ============================================================================
 // finder_bench.sv
-// One finder behind its station's ring writer
+// Finder pair behind its station's ring writer
 // ============================================================================
 
 module finder_bench
@@ -20,10 +20,10 @@ module finder_bench
   input  logic [11:0]         bcast_slot,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // seed
-  input  logic                start,
-  input  logic [11:0]         window,
-  input  station_seed_t       seed,
+  // seeds, even thread in phase 0 and odd thread in phase 1
+  input  logic [1:0]          start,
+  input  logic [1:0][11:0]    window,
+  input  station_seed_t [1:0] seed,
 
   // station constants
   input  logic [7:0][11:0]    zq,
@@ -39,12 +39,12 @@ module finder_bench
   input  logic [7:0]          inv_address,
   input  logic [17:0]         inv_data,
 
-  // result
-  output segment_t            result,
-  output logic                result_valid,
-  output logic [7:0]          window_drop,
-  output logic [5:0]          road_drop,
-  output logic                schedule_error
+  // results
+  output segment_t [1:0]      result,
+  output logic [1:0]          result_valid,
+  output logic [1:0][7:0]     window_drop,
+  output logic [1:0][5:0]     road_drop,
+  output logic [1:0]          schedule_error
 );
 
   logic [3:0]        bank_write;
@@ -69,10 +69,10 @@ module finder_bench
     .index_data
   );
 
-  sf_finder #(
+  sf_finder_pair #(
     .RT_FILE  (RT_FILE),
     .INV_FILE (INV_FILE)
-  ) finder (
+  ) finders (
     .clk,
     .rst,
     .bank_write,
