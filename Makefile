@@ -8,7 +8,7 @@ SEEDS ?= 1 2 3 4
 
 .PHONY: test lint synth pack pnr pnr-seeds release model figures tables clean
 
-# top-level cases of CI; training_drift runs as its own check
+# top-level cases of CI; training_drift and counter_readback run as their own checks
 TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flight \
             sector_crc_error link_errors reset_mid_traffic clock_loss configure_state \
             sector_phase_sweep latency_41 four_state
@@ -22,6 +22,7 @@ test:
 	  "top_tb=tb/top/run.sh $(TOP_CASES)" \
 	  "top_drift=TB_BUILD=build/tb_drift tb/top/run.sh training_drift" \
 	  "top_drift_slow=TB_BUILD=build/tb_drift_slow tb/top/run.sh training_drift_slow" \
+	  "top_counters=TB_BUILD=build/tb_counters tb/top/run.sh counter_readback" \
 	  "mutants=python3 scripts/mutate.py run" \
 	  "finder_unit=make -C tb/unit/finder" \
 	  "links_unit=make -C tb/unit/links" \

@@ -288,9 +288,9 @@ module boulia_sf_top
   ring_entry_t [NUM_STATIONS-1:0][3:0] bcast_entry;
   logic                bcast_slot_start [NUM_STATIONS];
   logic [11:0]         bcast_slot       [NUM_STATIONS];
+  logic                counter_clear;
   logic [31:0]         store_counts     [NUM_STATIONS][6];
   logic [31:0]         store_late       [NUM_STATIONS];
-  logic [31:0]         store_late_write [NUM_STATIONS];
   logic [31:0]         store_early      [NUM_STATIONS];
   logic [31:0]         store_overflow   [NUM_STATIONS];
   logic [3:0]          ring_bank_write     [NUM_STATIONS];
@@ -320,6 +320,7 @@ module boulia_sf_top
       .bcast_entry          (station_bcast),
       .bcast_slot_start     (bcast_slot_start[s]),
       .bcast_slot           (bcast_slot[s]),
+      .counter_clear        (counter_clear),
       .count_stored         (store_counts[s][0]),
       .count_late           (store_counts[s][1]),
       .count_late_at_write  (store_counts[s][2]),
@@ -345,7 +346,6 @@ module boulia_sf_top
     );
 
     assign store_late[s]       = store_counts[s][1];
-    assign store_late_write[s] = store_counts[s][2];
     assign store_early[s]      = store_counts[s][3];
     assign store_overflow[s]   = store_counts[s][4];
   end
@@ -402,7 +402,6 @@ module boulia_sf_top
   logic                                 seed_table_done, seed_table_error;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]                          seed_counts [9];
-  logic                                 counter_clear;
   logic                                 seed_write;
   logic [1:0]                           seed_select, seed_skip;
   logic [9:0]                           seed_address;
@@ -469,18 +468,20 @@ module boulia_sf_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic                                 constants_write, constants_select;
   logic [4:0]                           constants_address;
+  logic [23:0]                          constants_read_data;
 
   sf_constants constants (
-    .clk           (core_clk),
-    .configure     (configure),
-    .table_write   (constants_write),
-    .table_select  (constants_select),
-    .table_address (constants_address),
-    .table_data    (table_data[23:0]),
-    .table_done    (constants_done),
-    .table_error   (constants_error),
-    .zq            (zq),
-    .chi2_cut      (chi2_cut)
+    .clk             (core_clk),
+    .configure       (configure),
+    .table_write     (constants_write),
+    .table_select    (constants_select),
+    .table_address   (constants_address),
+    .table_data      (table_data[23:0]),
+    .table_done      (constants_done),
+    .table_error     (constants_error),
+    .table_read_data (constants_read_data),
+    .zq              (zq),
+    .chi2_cut        (chi2_cut)
   );
 
   segment_t [NUM_STATIONS-1:0][NUM_THREADS-1:0] segment;
@@ -838,7 +839,6 @@ module boulia_sf_top
     .link_count_select      (link_count_select),
     .link_count             (link_count),
     .store_late             (store_late),
-    .store_late_write       (store_late_write),
     .store_early            (store_early),
     .store_overflow         (store_overflow),
     .result_valid           (segment_valid),
@@ -856,8 +856,7 @@ module boulia_sf_top
     .constants_write        (constants_write),
     .constants_select       (constants_select),
     .constants_address      (constants_address),
-    .zq                     (zq),
-    .chi2_cut               (chi2_cut),
+    .constants_read_data    (constants_read_data),
     .seed_write             (seed_write),
     .seed_select            (seed_select),
     .seed_skip              (seed_skip),

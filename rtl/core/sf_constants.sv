@@ -18,6 +18,7 @@ module sf_constants
   input  logic [23:0]                            table_data,
   output logic                                   table_done,
   output logic                                   table_error,
+  output logic [23:0]                            table_read_data,
 
   output logic [NUM_STATIONS-1:0][7:0][11:0]     zq,
   output logic [NUM_STATIONS-1:0][8:0][23:0]     chi2_cut
@@ -46,6 +47,27 @@ module sf_constants
       chi2_table[table_address] <= table_data;
     table_done  <= table_write;
     table_error <= table_write && !(write_z || write_chi2);
+  end
+
+  // Read copy
+  // The host reads the tables from this block RAM copy, written with them,
+  // so that no read multiplexer spans the 51 entries. Heights sit at 0 to
+  // 23 and cuts at 32 to 58.
+  (* ram_style = "block", no_rw_check *)
+  logic [23:0] read_copy [64];
+  logic [5:0]  copy_address;
+
+  initial begin
+    $readmemh({TABLE_DIRECTORY, "/z.hex"}, read_copy, 0, Z_ENTRIES - 1);
+    $readmemh({TABLE_DIRECTORY, "/chi2.hex"}, read_copy, 32, 32 + CHI2_ENTRIES - 1);
+  end
+
+  assign copy_address = {table_select, table_address};
+
+  always_ff @(posedge clk) begin
+    if (write_z || write_chi2)
+      read_copy[copy_address] <= write_z ? 24'(table_data[11:0]) : table_data;
+    table_read_data <= read_copy[copy_address];
   end
 
   always_comb begin

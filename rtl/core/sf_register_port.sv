@@ -55,10 +55,6 @@ module sf_register_port
   output logic [2:0]                                    link_count_select,
   input  logic [31:0]                                   link_count [NUM_LINKS],
   input  logic [31:0]                                   store_late [NUM_STATIONS],
-  // LATE holds the late writes already
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                                   store_late_write [NUM_STATIONS],
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]                                   store_early [NUM_STATIONS],
   input  logic [31:0]                                   store_overflow [NUM_STATIONS],
   input  logic [NUM_STATIONS-1:0][NUM_THREADS-1:0]      result_valid,
@@ -78,8 +74,7 @@ module sf_register_port
   output logic                                          constants_write,
   output logic                                          constants_select,
   output logic [4:0]                                    constants_address,
-  input  logic [NUM_STATIONS-1:0][7:0][11:0]            zq,
-  input  logic [NUM_STATIONS-1:0][8:0][23:0]            chi2_cut,
+  input  logic [23:0]                                   constants_read_data,
   output logic                                          seed_write,
   output logic [1:0]                                    seed_select,
   output logic [1:0]                                    seed_skip,
@@ -147,6 +142,48 @@ module sf_register_port
   logic [31:0] road_overflow [NUM_STATIONS];
   logic        refusal;
 
+  // Each finder result is held until its drops are added, one thread per
+  // station and cycle, lowest first. A thread starts at most once in 32
+  // cycles, so a held result is added before the next one of its thread. A
+  // clear drops the held results, as it drops the additions of its cycle.
+  logic [NUM_THREADS-1:0] drop_held [NUM_STATIONS];
+  logic [7:0]             held_window [NUM_STATIONS][NUM_THREADS];
+  logic [5:0]             held_road   [NUM_STATIONS][NUM_THREADS];
+  logic [NUM_THREADS-1:0] drop_pick [NUM_STATIONS];
+  logic [7:0]             window_add [NUM_STATIONS];
+  logic [5:0]             road_add   [NUM_STATIONS];
+  logic                   drops_held;
+
+  always_comb begin
+    drops_held = 1'b0;
+    for (int s = 0; s < NUM_STATIONS; s++) begin
+      drop_pick[s]  = drop_held[s] & ~(drop_held[s] - 1'b1);
+      window_add[s] = '0;
+      road_add[s]   = '0;
+      for (int t = 0; t < NUM_THREADS; t++) begin
+        window_add[s] = window_add[s] | (drop_pick[s][t] ? held_window[s][t] : '0);
+        road_add[s]   = road_add[s] | (drop_pick[s][t] ? held_road[s][t] : '0);
+      end
+      drops_held = drops_held || drop_held[s] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_STATIONS; s++) begin
+      logic [NUM_THREADS-1:0] station_valid;
+      station_valid = result_valid[s];
+      for (int t = 0; t < NUM_THREADS; t++)
+        if (station_valid[t]) begin
+          held_window[s][t] <= window_drop[s][t];
+          held_road[s][t]   <= road_drop[s][t];
+        end
+      if (reset || counter_clear)
+        drop_held[s] <= '0;
+      else
+        drop_held[s] <= (drop_held[s] & ~drop_pick[s]) | station_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || counter_clear) begin
       refused_count <= '0;
@@ -158,58 +195,24 @@ module sf_register_port
       if (bus_refused || refusal)
         refused_count <= refused_count + 32'd1;
       for (int s = 0; s < NUM_STATIONS; s++) begin
-        logic [NUM_THREADS-1:0] station_valid;
-        logic [9:0]             window_sum;
-        logic [7:0]             road_sum;
-        station_valid = result_valid[s];
-        window_sum    = '0;
-        road_sum      = '0;
-        for (int t = 0; t < NUM_THREADS; t++)
-          if (station_valid[t]) begin
-            window_sum = window_sum + 10'(window_drop[s][t]);
-            road_sum   = road_sum + 8'(road_drop[s][t]);
-          end
-        window_overflow[s] <= window_overflow[s] + 32'(window_sum);
-        road_overflow[s]   <= road_overflow[s] + 32'(road_sum);
+        window_overflow[s] <= window_overflow[s] + 32'(window_add[s]);
+        road_overflow[s]   <= road_overflow[s] + 32'(road_add[s]);
       end
     end
   end
 
-  // The store counters have no clear input, so a clear records their values
-  // and a read returns the difference. A store's late count already holds
+  // The stores clear their own counters. A store's late count already holds
   // its late writes, so LATE is that count alone.
-  logic [31:0] late_base [NUM_STATIONS], early_base [NUM_STATIONS], overflow_base [NUM_STATIONS];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NUM_STATIONS; s++) begin
-      if (reset) begin
-        late_base[s]     <= '0;
-        early_base[s]    <= '0;
-        overflow_base[s] <= '0;
-      end else if (counter_clear) begin
-        late_base[s]     <= store_late[s];
-        early_base[s]    <= store_early[s];
-        overflow_base[s] <= store_overflow[s];
-      end
-    end
-  end
-
   // addresses 0x170 to 0x191
   logic [31:0] misc_value [34];
-  logic [31:0] misc_base  [34];
 
   always_comb begin
-    for (int i = 0; i < 34; i++) begin
+    for (int i = 0; i < 34; i++)
       misc_value[i] = '0;
-      misc_base[i]  = '0;
-    end
     for (int s = 0; s < NUM_STATIONS; s++) begin
       misc_value[s]       = store_late[s];
-      misc_base[s]        = late_base[s];
       misc_value[4 + s]   = store_early[s];
-      misc_base[4 + s]    = early_base[s];
       misc_value[8 + s]   = store_overflow[s];
-      misc_base[8 + s]    = overflow_base[s];
       misc_value[12 + s]  = window_overflow[s];
       misc_value[16 + s]  = road_overflow[s];
     end
@@ -233,7 +236,7 @@ module sf_register_port
   // ==========================================================================
   // Read data, registered before the access ends
   // ==========================================================================
-  logic [31:0] misc_pick, base_pick, link_pick, table_pick, register_pick, config_pick;
+  logic [31:0] misc_pick, link_pick, register_pick, config_pick;
   logic [3:0]  link_index;
 
   assign link_index = address[3:0];
@@ -242,49 +245,24 @@ module sf_register_port
   // AND-OR of its sources in place of a binary multiplexer tree.
   logic [33:0]             misc_select;
   logic [NUM_LINKS-1:0]    link_select;
-  logic [NUM_STATIONS*8-1:0] z_select;
-  logic [NUM_STATIONS*9-1:0] cut_select;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 34; i++)
       misc_select[i] <= address[7:0] == 8'(8'h70 + i);
     for (int l = 0; l < NUM_LINKS; l++)
       link_select[l] <= link_index == 4'(l);
-    for (int i = 0; i < NUM_STATIONS * 8; i++)
-      z_select[i] <= address[23:5] == 19'h01800 && address[4:0] == 5'(i);
-    for (int s = 0; s < NUM_STATIONS; s++)
-      for (int h = 0; h < 9; h++)
-        cut_select[9 * s + h] <= address[23:6] == 18'h00C80 && address[5:4] == 2'(s) &&
-                                 address[3:0] == 4'(h);
   end
 
-  // flat tables, because Icarus takes no variable index into two dimensions
-  logic [8*NUM_STATIONS-1:0][11:0] z_flat;
-  logic [9*NUM_STATIONS-1:0][23:0] cut_flat;
-
-  assign z_flat   = zq;
-  assign cut_flat = chi2_cut;
-
   always_ff @(posedge clk) begin
-    logic [31:0] misc_or, base_or, link_or, table_or;
+    logic [31:0] misc_or, link_or;
     misc_or  = '0;
-    base_or  = '0;
     link_or  = '0;
-    table_or = '0;
-    for (int i = 0; i < 34; i++) begin
+    for (int i = 0; i < 34; i++)
       misc_or = misc_or | (misc_select[i] ? misc_value[i] : '0);
-      base_or = base_or | (misc_select[i] ? misc_base[i] : '0);
-    end
     for (int l = 0; l < NUM_LINKS; l++)
       link_or = link_or | (link_select[l] ? link_count[l] : '0);
-    for (int i = 0; i < 8 * NUM_STATIONS; i++)
-      table_or = table_or | (z_select[i] ? 32'(z_flat[i]) : '0);
-    for (int i = 0; i < 9 * NUM_STATIONS; i++)
-      table_or = table_or | (cut_select[i] ? 32'(cut_flat[i]) : '0);
     misc_pick  <= misc_or;
-    base_pick  <= base_or;
     link_pick  <= link_count_select != 3'd6 ? link_or : '0;
-    table_pick <= table_or;
     case (low)
       8'h31:   register_pick <= 32'(sector_phase);
       8'h33:   register_pick <= 32'(output_phase);
@@ -433,10 +411,12 @@ module sf_register_port
             if (!configure) begin
               status <= running ? STATUS_RUNNING : STATUS_DRAINING;
             end else if (!bus_write) begin
-              // only the constant tables have a read port
-              if (is_z || is_chi2)
-                read_table <= 1'b1;
-              else
+              // only the constant tables have a read port, a block RAM copy
+              // addressed as for a write
+              if (is_z || is_chi2) begin
+                read_table       <= 1'b1;
+                constants_select <= is_chi2;
+              end else
                 status <= STATUS_BAD_ADDRESS;
             end else begin
               for (int l = 0; l < NUM_LINKS; l++)
@@ -477,11 +457,14 @@ module sf_register_port
             state  <= STATE_READ;
           end
 
-        STATE_WAIT: begin
-          wait_count <= wait_count - 5'd1;
-          if (wait_count == 5'd1)
-            state <= STATE_READ;
-        end
+        // a counter read is sampled only with no finder drop held
+        STATE_WAIT:
+          if (wait_count != 5'd1) begin
+            wait_count <= wait_count - 5'd1;
+          end else if (!(read_misc && drops_held)) begin
+            wait_count <= '0;
+            state      <= STATE_READ;
+          end
 
         default: begin
           bus_done   <= 1'b1;
@@ -490,11 +473,11 @@ module sf_register_port
           if (status != STATUS_OK || bus_write)
             bus_read_data <= '0;
           else if (read_misc)
-            bus_read_data <= misc_pick - base_pick;
+            bus_read_data <= misc_pick;
           else if (read_link)
             bus_read_data <= link_pick;
           else if (read_table)
-            bus_read_data <= table_pick;
+            bus_read_data <= 32'(constants_read_data);
           else if (read_register)
             bus_read_data <= register_pick;
           else if (is_config)

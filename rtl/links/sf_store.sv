@@ -18,7 +18,8 @@ module sf_store
   output ring_entry_t         bcast_entry [4],
   output logic                bcast_slot_start,
   output logic [11:0]         bcast_slot,
-  // counters
+  // counters, cleared together
+  input  logic                counter_clear,
   output logic [31:0]         count_stored,
   output logic [31:0]         count_late,
   output logic [31:0]         count_late_at_write,
@@ -323,12 +324,23 @@ module sf_store
       late_total           <= ones(late) + 3'(write_late);
       early_inputs         <= ones(early);
       losses               <= ones(lost);
-      count_stored         <= count_stored + 32'(stored_event);
-      count_late           <= count_late + 32'(late_total);
-      count_late_at_write  <= count_late_at_write + 32'(late_event);
-      count_early          <= count_early + 32'(early_inputs);
-      count_overflow       <= count_overflow + 32'(overflow_event);
-      count_queue_overflow <= count_queue_overflow + 32'(losses);
+
+      // the events of the clear cycle are counted
+      if (counter_clear) begin
+        count_stored         <= 32'(stored_event);
+        count_late           <= 32'(late_total);
+        count_late_at_write  <= 32'(late_event);
+        count_early          <= 32'(early_inputs);
+        count_overflow       <= 32'(overflow_event);
+        count_queue_overflow <= 32'(losses);
+      end else begin
+        count_stored         <= count_stored + 32'(stored_event);
+        count_late           <= count_late + 32'(late_total);
+        count_late_at_write  <= count_late_at_write + 32'(late_event);
+        count_early          <= count_early + 32'(early_inputs);
+        count_overflow       <= count_overflow + 32'(overflow_event);
+        count_queue_overflow <= count_queue_overflow + 32'(losses);
+      end
     end
   end
 

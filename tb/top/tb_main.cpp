@@ -373,8 +373,14 @@ class Bench {
     failures += check_held();
     std::vector<std::map<int64_t, sf::OutputFrame>> model(boards_.size());
     int64_t last = st_.end_crossing - 1;
-    for (size_t b = 0; b < boards_.size(); b++)
+    for (size_t b = 0; b < boards_.size(); b++) {
+      if (b == 0 && st_.counters_cleared >= 0) {
+        for (auto& entry : boards_[b]->run_until(st_.counters_cleared)) model[b][entry.first] = entry.second;
+        at_clear_ = boards_[b]->counters();
+        cleared_ = true;
+      }
       for (auto& entry : boards_[b]->run_until(last)) model[b][entry.first] = entry.second;
+    }
 
     // From tables_from on board 0 is answered by the model with the written
     // tables. The written entry must change some of those frames, or the
@@ -1039,8 +1045,30 @@ class Bench {
           }
         }
       }
+      std::string counter_errors;
+      if (result.answered && result.reply.status == kOk && !step.model_counters.empty()) {
+        const Reply& reply = result.reply;
+        if (reply.data.size() != step.model_counters.size()) {
+          counter_errors = ", " + std::to_string(reply.data.size()) + " words";
+          ok = false;
+        }
+        for (size_t w = 0; w < reply.data.size() && w < step.model_counters.size(); w++) {
+          const std::string& name = step.model_counters[w];
+          if (name == "-") continue;
+          uint64_t value = counter(name) & 0xffffffffu;
+          if (reply.data[w] != value) {
+            char word[160];
+            std::snprintf(word, sizeof word, ", word %zu %08x, expected %s = %" PRIu64, w,
+                          reply.data[w], name.c_str(), value);
+            counter_errors += word;
+            ok = false;
+          }
+        }
+        if (ok) counter_errors = ", every word as expected";
+      }
       (void)print_limit;
-      std::printf("  host: %s: %s%s\n", step.label.c_str(), line, ok ? "" : " FAIL");
+      std::printf("  host: %s: %s%s%s\n", step.label.c_str(), line, counter_errors.c_str(),
+                  ok ? "" : " FAIL");
       if (!ok) failures++;
     }
     if (host_errors_) {
@@ -1203,21 +1231,12 @@ class Bench {
   }
 
   uint64_t counter(const std::string& name) const {
+    // a value the case expects, for a counter the model does not keep
+    if (name.rfind("value ", 0) == 0) return std::stoull(name.substr(6));
     uint64_t total = 0;
-    for (auto& board : boards_) {
-      const sf::Counters& c = board->counters();
-      if (name == "window_overflow") total += c.window_overflow[0] + c.window_overflow[1] + c.window_overflow[2];
-      if (name == "road_overflow") total += c.road_overflow[0] + c.road_overflow[1] + c.road_overflow[2];
-      if (name == "header_errors_link5") total += c.header_errors[5];
-      if (name == "lock_losses_link5") total += c.lock_losses[5];
-      if (name == "sector_crc") total += c.sector_crc;
-      if (name == "sector_reserved") total += c.sector_reserved;
-      if (name == "candidates") total += c.candidates;
-      if (name == "unprocessed") total += c.unprocessed;
-      if (name == "slips") total += c.slips;
-      for (int s = 0; s < sf::kStations; s++)
-        if (name == "late_station" + std::to_string(s)) total += c.late[s];
-    }
+    for (auto& board : boards_) total += model_counter(board->counters(), name);
+    // model counts from the host's COUNTER_CLEAR, which comes before traffic
+    if (cleared_) total -= model_counter(at_clear_, name);
     // CANDIDATES counts candidate words with a good CRC (interface 11.6),
     // taken from the stimulus from the last core reset on
     if (name == "good_candidate_words") {
@@ -1225,6 +1244,39 @@ class Bench {
         sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
         if (st_.sector_word_sent[x] && w.type == sf::kSectorCandidate && w.crc_ok()) total++;
       }
+    }
+    return total;
+  }
+
+  static uint64_t model_counter(const sf::Counters& c, const std::string& name) {
+    uint64_t total = 0;
+    {
+      for (int l = 0; l < sf::kLinks; l++) {
+        std::string link = "_link" + std::to_string(l);
+        if (name == "lock_losses" + link) total += c.lock_losses[l];
+        if (name == "header_errors" + link) total += c.header_errors[l];
+        if (name == "crc_errors" + link) total += c.crc_errors[l];
+        if (name == "absent_tubes" + link) total += c.absent_tubes[l];
+      }
+      for (int s = 0; s < sf::kStations; s++) {
+        std::string station = "_station" + std::to_string(s);
+        if (name == "early" + station) total += c.early[s];
+        if (name == "slot_overflow" + station) total += c.slot_overflow[s];
+        if (name == "window_overflow" + station) total += c.window_overflow[s];
+        if (name == "road_overflow" + station) total += c.road_overflow[s];
+      }
+      if (name == "busy") total += c.busy;
+      if (name == "resyncs") total += c.resyncs;
+      if (name == "latency_loss") total += c.latency_loss;
+      if (name == "window_overflow") total += c.window_overflow[0] + c.window_overflow[1] + c.window_overflow[2];
+      if (name == "road_overflow") total += c.road_overflow[0] + c.road_overflow[1] + c.road_overflow[2];
+      if (name == "sector_crc") total += c.sector_crc;
+      if (name == "sector_reserved") total += c.sector_reserved;
+      if (name == "candidates") total += c.candidates;
+      if (name == "unprocessed") total += c.unprocessed;
+      if (name == "slips") total += c.slips;
+      for (int s = 0; s < sf::kStations; s++)
+        if (name == "late_station" + std::to_string(s)) total += c.late[s];
     }
     return total;
   }
@@ -1377,6 +1429,8 @@ class Bench {
   int64_t quiet_end_ = -1;
   int frame_failures_ = 0;
   int64_t counted_from_ = 0;
+  sf::Counters at_clear_;
+  bool cleared_ = false;
   std::set<int64_t> excluded_;
   std::vector<std::map<int64_t, sf::OutputFrame>> model_frames_;
   std::map<int64_t, std::array<uint64_t, 2>> loopback_;

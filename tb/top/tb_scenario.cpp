@@ -645,6 +645,75 @@ void configure(Stimulus* st, int64_t crossing,
   st->host.push_back(start);
 }
 
+// Every counter, then the layer height and chi-square tables in the
+// configure state, read once traffic has ended. The counters are cleared
+// before traffic, and each is compared with the model's count from then on,
+// or with zero where the case gives it nothing to count. Each table word is
+// compared with the loaded tables. BIT_SLIPS has no model and is read
+// unchecked.
+constexpr int64_t kReadEverythingCrossings = 5000;
+
+void read_everything(Stimulus* st, const sf::Tables& tables, int64_t clear, int64_t read) {
+  st->host.push_back(write_step(clear, 0x000005, 1, "COUNTER_CLEAR"));
+  st->counters_cleared = clear;
+
+  const std::vector<std::pair<uint32_t, std::string>> link_counters = {
+      {0x000100, "lock_losses"}, {0x000110, "header_errors"}, {0x000120, "crc_errors"},
+      {0x000130, "-"},           {0x000140, "absent_tubes"},  {0x000150, "value 0"},
+      {0x000160, "value 0"}};
+  for (auto& base : link_counters) {
+    HostStep step = host_step(read, kOpBlockRead, base.first, {}, {kOk}, "");
+    step.request.length = sf::kLinks;
+    for (int l = 0; l < sf::kLinks; l++)
+      step.model_counters.push_back(base.second == "value 0" || base.second == "-"
+                                        ? base.second
+                                        : base.second + "_link" + std::to_string(l));
+    char label[64];
+    std::snprintf(label, sizeof label, "read every link counter at %06x", base.first);
+    step.label = label;
+    st->host.push_back(step);
+  }
+
+  const std::vector<std::pair<uint32_t, std::string>> station_counters = {
+      {0x000170, "late"}, {0x000174, "early"}, {0x000178, "slot_overflow"},
+      {0x00017C, "window_overflow"}, {0x000180, "road_overflow"}};
+  for (auto& base : station_counters) {
+    HostStep step = host_step(read, kOpBlockRead, base.first, {}, {kOk}, "");
+    step.request.length = sf::kStations;
+    for (int s = 0; s < sf::kStations; s++)
+      step.model_counters.push_back(base.second + "_station" + std::to_string(s));
+    step.label = "read every " + base.second + " counter";
+    st->host.push_back(step);
+  }
+
+  // 0x184 to 0x191, no capture or replay, no output reset, nothing refused
+  HostStep single = host_step(read, kOpBlockRead, kRegCandidates, {}, {kOk},
+                              "read every single counter");
+  single.model_counters = {"good_candidate_words", "unprocessed", "busy", "sector_crc",
+                           "slips", "sector_reserved", "resyncs", "value 0", "value 0",
+                           "latency_loss", "value 0", "value 0", "value 0", "value 0"};
+  single.request.length = uint16_t(single.model_counters.size());
+  st->host.push_back(single);
+
+  HostStep stop = host_step(read, kOpRunState, kRegRun, {0}, {kOk}, "run state 0, drain");
+  stop.model = HostStep::kRunStop;
+  st->host.push_back(stop);
+  HostStep heights = host_step(read, kOpBlockRead, kTableLayerHeight, {}, {kOk},
+                               "read every layer height");
+  for (int s = 0; s < sf::kStations; s++)
+    for (int l = 0; l < sf::kLayers; l++)
+      heights.expect.push_back(int64_t(uint16_t(tables.zq[s][l]) & 0xfff));
+  heights.request.length = uint16_t(heights.expect.size());
+  st->host.push_back(heights);
+  for (int s = 0; s < sf::kStations; s++) {
+    HostStep cuts = host_step(read, kOpBlockRead, kTableChiSquare + 0x10 * uint32_t(s), {}, {kOk},
+                              "read every chi-square cut of station " + std::to_string(s));
+    for (int h = 0; h < 9; h++) cuts.expect.push_back(int64_t(tables.chi2[s][h] & 0xffffff));
+    cuts.request.length = 9;
+    st->host.push_back(cuts);
+  }
+}
+
 }  // namespace
 
 HostStep host_step(int64_t crossing, Opcode opcode, uint32_t address, std::vector<uint32_t> data,
@@ -667,7 +736,7 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow"};
+          "latency_41",       "training_drift_slow", "counter_readback"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -677,7 +746,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"finder_worst_case", 104}, {"resync_in_flight", 105}, {"sector_crc_error", 106},
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
-      {"latency_41", 114},       {"training_drift_slow", 115}};
+      {"latency_41", 114},       {"training_drift_slow", 115},
+      {"counter_readback", 104}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -694,11 +764,12 @@ bool build_case(const std::string& name, const CaseOptions& options,
     bool full = name == "full_load";
     int64_t traffic = long_run ? 131072 : 2000;
     int64_t end_words = up + 1 + traffic;
-    b.set_end(end_words + tail);
+    b.set_end(end_words + tail + (full ? 0 : kReadEverythingCrossings));
     b.resync(up);
     random_candidates(b, up + 1, end_words, 1.0 / 12.0);
     b.fill_to_rate(full ? 0.2 : 0.05, up + 1, end_words, all_links());
     finish(b, st, up - settle, end_words - 1);
+    if (!full) read_everything(st, tables, up - 400, end_words + tail);
     return true;
   }
 
@@ -723,10 +794,13 @@ bool build_case(const std::string& name, const CaseOptions& options,
     return true;
   }
 
-  if (name == "finder_worst_case") {
+  // counter_readback is finder_worst_case, which fills every drop counter,
+  // followed by the read of every counter and table
+  if (name == "finder_worst_case" || name == "counter_readback") {
+    bool readback = name == "counter_readback";
     int64_t traffic = long_run ? 6000 : 1200;
     int64_t end_words = up + 1 + traffic;
-    b.set_end(end_words + tail);
+    b.set_end(end_words + tail + (readback ? kReadEverythingCrossings : 0));
     b.resync(up);
     std::uniform_int_distribution<int> short_cable(0, 8);
     for (auto& channel : st->channels) channel.cable_bits = short_cable(b.rng());
@@ -746,6 +820,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
     b.fill_to_rate(0.02, up + 1, end_words, all_links());
     finish(b, st, up - settle, end_words - 1);
     st->floors.push_back({"road_overflow", 1});
+    if (readback) read_everything(st, tables, up - 400, end_words + tail);
     return true;
   }
 

@@ -58,6 +58,7 @@ struct HostStep {
   uint32_t mask = 0, value = 0;     // read word AND mask must equal value
   int64_t at_least = -1;            // read word must reach this
   std::string model_counter;        // read word equals this model counter at the end
+  std::vector<std::string> model_counters;  // block read words, "-" unchecked
   Model model = kNoModel;           // what the model is told of the request
   std::string label;
 };
@@ -94,6 +95,9 @@ struct Stimulus {
   // built with them answers the output crossings from tables_from on.
   std::vector<std::pair<uint32_t, uint32_t>> table_writes;  // address, word
   int64_t tables_from = -1;
+  // the host clears the counters before this crossing and after every event
+  // that the model counts up to it, -1 none
+  int64_t counters_cleared = -1;
   SectorSettings sector;
   std::vector<SlipRead> slip_reads;
   uint64_t min_slips = 0;      // slips every drifting link must make

@@ -54,6 +54,7 @@ module ooc_ring_station
       .bcast_entry,
       .bcast_slot_start,
       .bcast_slot,
+      .counter_clear        (1'b0),
       .count_stored         (counts[0]),
       .count_late           (counts[1]),
       .count_late_at_write  (counts[2]),

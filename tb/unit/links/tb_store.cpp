@@ -50,6 +50,7 @@ Result run(int close, int crossings, unsigned seed, double rate, int spacing = 8
   int burst_slot = -1;
 
   store.close_delay = close;
+  store.counter_clear = 0;
   store.reset = 1;
   store.clk = 0;
   store.eval();

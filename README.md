@@ -78,7 +78,7 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Bit-exact model and its unit tests | met, in CI | 867 checks (`model/tests`) |
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
-| Top-level testbench against the model | met for 13 of 15 cases, in CI | the two drift cases are known misses (item 14) |
+| Top-level testbench against the model | met for 13 of 16 cases, in CI | the two drift cases (item 14) and `counter_readback` (item 16) are known misses |
 | Finder at 107 MHz out of context | met | 111.3 / 108.3 / 108.5 MHz on three seeds (`ooc_finder`), run before the finder's constructs were rewritten for Icarus, a rewrite with no logic change |
 | Other units at a third above their clock | met | `ooc_links` (sector receiver 112.0 to 122.8 MHz), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Whole board fits the LFE5U-85F | not met | 121,013 of 83,640 LUT slots, 144% (`synth_02`) |
@@ -183,5 +183,14 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 15. **Replay of the control test cases at the top level.** The six
     `tests/cases/control_*.txt` sequences are replayed by the Ethernet unit
     testbench only.
+16. **One hit late against the model.** The case `counter_readback` runs the
+    traffic of `finder_worst_case` and then reads every counter and table.
+    `LATE` of station 2 reads 26 against 25 in the model and
+    `WINDOW_OVERFLOW` of station 2 reads 10 against 11, so one hit that the
+    model counts in a full window reaches the RTL store late. Every output
+    frame still matches, because the hit lies beyond the window cap. The
+    register port before its area cut reads the same values. The case is a
+    known miss (`top_counters`). `BIT_SLIPS` has no model and is read
+    unchecked.
 
 

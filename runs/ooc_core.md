@@ -131,3 +131,37 @@ The out-of-context timing of the final versions is given below.
 The register port stays 11% below its previous size, short of a quarter. About 2,500 source bits reach its read multiplexers (28 counters, 9 clear bases, 12 link counters and 936 bits of constant tables), and an AND-OR costs about two thirds of a LUT4 per source bit. The six finder overflow counters with their four-way sums take about 560 TRELLIS_COMB. A larger cut needs the sources to present one value at a time through a select, as the link counters do, which changes the ports of the seed manager, the stores and the snapshot unit. The launch path from the sector word through the CRC into the road table address is timed here only from the unit's input port. In the whole design it starts at the LUT RAM read of the sector FIFO.
 
 The configuration unit packs at 635 TRELLIS_COMB with the register-file copy (`USE_COPY = 1`, 429 without) and was not changed. Section 3 of the specification still describes the seed computed from A + 4 to A + 6, which is now the order inside the seed manager only for L = 41. The register port's `LATE` correction has no check of its own, and no post-synthesis simulation of the three units was run.
+
+The register port was cut a second time, to 1,739 TRELLIS_COMB. Three groups of sources held most of its read logic: the 936 bits of the layer height and chi-square tables, the nine clear bases of the store counters with their subtraction, and the six finder overflow counters with their four-way sums of drops. Every register, counter and read value is kept.
+
+The constants unit now keeps a copy of both tables in one block RAM (64 words of 24 bits, heights at 0 to 23, cuts at 32 to 58). The copy is loaded from the same files and written with the same enable as the table registers, so it always holds their contents. The port reads it by the write address in the first of the two wait cycles, and a table read takes as long as before. The stores now clear their own counters with `COUNTER_CLEAR`. An event in the clear cycle is counted, as it was when the base was taken in that cycle, so the bases and the subtraction are gone. A finder result is held per thread and its drops are added one thread per station and cycle. A thread starts at most once in 32 cycles (the finder reports an earlier start as an error), so a held result is always added before the next one of its thread. A counter read leaves its last wait cycle only when no result is held, so it returns what the four-way sum would have given in that cycle. Held results clear within four cycles, and the bridge sets no limit on the core side of a read. The new case `counter_readback` and the nominal case read every counter and both tables after traffic, and every reply, with its crossing, is the same with the previous port and with this one.
+
+Summing the drops as a balanced tree before the counters gave no gain (2,000 TRELLIS_COMB). A shift-and-add in place of the multiplier of the chi-square index cost 31 TRELLIS_COMB and was dropped, so the port keeps its one MULT18X18D. The steps were measured as before.
+
+| Step | TRELLIS_COMB | TRELLIS_FF | CCU2C |
+|---|---|---|---|
+| Previous register port, present flow | 2,960 | 927 | 225 |
+| Tables read from the block RAM copy, store counters cleared in the stores | 2,002 | 532 | 209 |
+| Finder drops held and added one thread a cycle | 1,739 | 712 | 128 |
+
+The previous port packs at 2,960 here against 3,033 in the table above from the same source. The difference comes from the flow and was not traced. The other units changed as below, each packed out of context with its outputs as ports.
+
+| Unit | TRELLIS_COMB before | TRELLIS_COMB after | DP16KD before | DP16KD after |
+|---|---|---|---|---|
+| sf_register_port | 2,960 | 1,739 | 0 | 0 |
+| sf_constants | 70 | 83 | 0 | 1 |
+| sf_store | 1,226 | 1,223 | 0 | 0 |
+
+The board therefore saves about 1,200 LUT slots for one block RAM. Both versions were timed at 107 MHz with `flow/ooc/ooc.sh`.
+
+```
+before: seed 1: 184.84 MHz (PASS at 107 MHz)  seed 2: 200.04 MHz  seed 3: 180.15 MHz
+after:  seed 1: 191.06 MHz (PASS at 107 MHz)  seed 2: 200.96 MHz  seed 3: 193.72 MHz
+```
+
+| Unit | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| sf_register_port, previous | 2,960 | 184.84 | 200.04 | 180.15 |
+| sf_register_port | 1,739 | 191.06 | 200.96 | 193.72 |
+
+`counter_readback` fails on two words that the previous port reads the same way. `LATE` of station 2 reads one above the model and `WINDOW_OVERFLOW` of station 2 one below it, so one hit that the model keeps in a full window reaches the RTL store late. `BIT_SLIPS` has no model and is read unchecked. It reads 3 to 34 per link in the nominal case, which sends no training frame, and `COUNTER_CLEAR` does not clear it. The drop hold relies on the finder's start spacing, which is checked only by that error message in simulation. No post-synthesis simulation was run.
