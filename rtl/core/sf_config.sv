@@ -89,7 +89,7 @@ module sf_config
 
   run_state_t state;
   logic       run;
-  logic [5:0] drain_left;
+  logic [5:0] drain_count;
   logic       resync_pending;
   logic       crossing_end;
 
@@ -98,18 +98,53 @@ module sf_config
   // --------------------------------------------------------------------------
   // Schedule rule of a candidate register set
   // --------------------------------------------------------------------------
+  // The rule 68 <= K + L - CLOSE <= 99 is one test of the top bits of
+  // K + L - CLOSE - 68, and the bounds on L and CLOSE are table lookups,
+  // which keeps every compare off the carry chains.
+  function automatic logic [63:0] range_mask(input int low, input int high);
+    logic [63:0] mask;
+    for (int value = 0; value < 64; value++)
+      mask[value] = value >= low && value <= high;
+    return mask;
+  endfunction
+
+  localparam logic [63:0] LATENCY_OK = range_mask(41, 60);
+  localparam logic [63:0] CLOSE_OK   = range_mask(0, 54);
+
+  // address classes as tables over the word address
+  localparam logic [63:0] LINK_MASK = range_mask(int'(ADDRESS_LINK_OFFSET),
+                                                 int'(ADDRESS_LINK_OFFSET) + NUM_LINKS - 1);
+  localparam logic [63:0] PROCESSING_MASK =
+      LINK_MASK | range_mask(int'(ADDRESS_LATENCY), int'(ADDRESS_TRAIN_LEN)) |
+      range_mask(int'(ADDRESS_SECTOR_DELAY), int'(ADDRESS_SECTOR_DELAY)) |
+      range_mask(int'(ADDRESS_OUTPUT_DELAY), int'(ADDRESS_OUTPUT_DELAY));
+  localparam logic [63:0] KNOWN_MASK = PROCESSING_MASK |
+      range_mask(int'(ADDRESS_RUN), int'(ADDRESS_RUN)) |
+      range_mask(int'(ADDRESS_STATE), int'(ADDRESS_STATE));
+
+  // short sums in LUTs
+  function automatic logic [7:0] ripple_sum(input logic [7:0] a, input logic [7:0] b,
+                                            input logic carry_in);
+    logic [7:0] sum;
+    logic       carry;
+    carry = carry_in;
+    for (int i = 0; i < 8; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
   function automatic logic set_valid(input logic [5:0] l, input logic [5:0] k,
                                      input logic [5:0] c, input logic [1:0] r);
-    int sum;
-    sum = int'(k) + int'(l);
-    return (l >= 6'd41) && (l <= 6'd60) && (int'(c) <= sum - 68) &&
-           (sum - int'(c) <= 99) && (c <= 6'd54) && (r <= 2'd2);
+    logic [7:0] excess;
+    excess = 8'(k) + 8'(l) - 8'(c) - 8'd68;
+    return LATENCY_OK[l] && CLOSE_OK[c] && (excess >> 5) == 8'd0 && r != 2'd3;
   endfunction
 
   logic [5:0] new_latency, new_window_offset, new_close;
-  logic [3:0] link_index;
   logic [1:0] new_max_remove;
-  logic       address_known, address_processing, address_link, write_refused;
+  logic       address_known, address_processing, write_refused;
   logic       run_written, run_effective;
 
   always_comb begin
@@ -117,14 +152,8 @@ module sf_config
     new_window_offset = window_offset;
     new_close         = close_delay;
     new_max_remove    = max_remove;
-    link_index        = 4'(host_address - ADDRESS_LINK_OFFSET);
-    address_link      = (host_address >= ADDRESS_LINK_OFFSET) &&
-                        (host_address < ADDRESS_LINK_OFFSET + 6'(NUM_LINKS));
-    address_processing = address_link ||
-                         (host_address >= ADDRESS_LATENCY && host_address <= ADDRESS_TRAIN_LEN) ||
-                         host_address == ADDRESS_SECTOR_DELAY || host_address == ADDRESS_OUTPUT_DELAY;
-    address_known     = address_processing || host_address == ADDRESS_RUN ||
-                        host_address == ADDRESS_STATE;
+    address_processing = PROCESSING_MASK[host_address];
+    address_known      = KNOWN_MASK[host_address];
 
     case (host_address)
       ADDRESS_LATENCY:    new_latency       = host_write_data[5:0];
@@ -150,81 +179,72 @@ module sf_config
   // --------------------------------------------------------------------------
   // Host access
   // --------------------------------------------------------------------------
+  // Every register is gated by its own address decode and the results are
+  // ORed, which maps to fewer LUTs than a multiplexer tree on the address.
+  logic [11:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    for (int link = 0; link < NUM_LINKS; link++)
+      if (host_address == ADDRESS_LINK_OFFSET + 6'(link))
+        read_value = read_value | link_offset[link];
+    if (host_address == ADDRESS_LATENCY)      read_value = read_value | 12'(latency);
+    if (host_address == ADDRESS_WINDOW_OFS)   read_value = read_value | 12'(window_offset);
+    if (host_address == ADDRESS_CLOSE)        read_value = read_value | 12'(close_delay);
+    if (host_address == ADDRESS_MAX_REMOVE)   read_value = read_value | 12'(max_remove);
+    if (host_address == ADDRESS_RS_DELAY)     read_value = read_value | rs_delay;
+    if (host_address == ADDRESS_TRAIN_START)  read_value = read_value | train_start;
+    if (host_address == ADDRESS_TRAIN_LEN)    read_value = read_value | 12'(train_len);
+    if (host_address == ADDRESS_RUN)          read_value = read_value | 12'(run);
+    if (host_address == ADDRESS_SECTOR_DELAY) read_value = read_value | 12'(sector_delay);
+    if (host_address == ADDRESS_OUTPUT_DELAY) read_value = read_value | 12'(output_delay);
+    if (host_address == ADDRESS_STATE)        read_value = read_value | 12'(state);
+  end
+
+  logic write_accept;
+
+  assign write_accept = host_request && host_write && !write_refused;
+
   always_ff @(posedge clk) begin
-    if (reset && USE_COPY) begin
-      run            <= copy_run;
-      latency        <= copy_latency;
-      window_offset  <= copy_window_offset;
-      close_delay    <= copy_close_delay;
-      max_remove     <= copy_max_remove;
-      rs_delay       <= copy_rs_delay;
-      link_offset    <= copy_link_offset;
-      train_start    <= copy_train_start;
-      train_len      <= copy_train_len;
-      sector_delay   <= copy_sector_delay;
-      output_delay   <= copy_output_delay;
-      host_done      <= 1'b0;
-      host_error     <= 1'b0;
-      host_read_data <= '0;
-    end else if (reset) begin
-      run            <= 1'b1;
-      latency        <= LATENCY_DEFAULT;
-      window_offset  <= WINDOW_OFS_DEFAULT;
-      close_delay    <= CLOSE_DEFAULT;
-      max_remove     <= MAX_REMOVE_DEFAULT;
-      rs_delay       <= '0;
-      link_offset    <= '0;
-      train_start    <= '0;
-      train_len      <= '0;
-      sector_delay   <= 3'd4;
-      output_delay   <= 2'd1;
+    if (reset) begin
       host_done      <= 1'b0;
       host_error     <= 1'b0;
       host_read_data <= '0;
     end else begin
       host_done      <= host_request;
-      host_error     <= 1'b0;
-      host_read_data <= '0;
+      host_error     <= host_request && (host_write ? write_refused : !address_known);
+      host_read_data <= host_request && !host_write ? 32'(read_value) : '0;
+    end
+  end
 
-      if (host_request && host_write) begin
-        if (write_refused) begin
-          host_error <= 1'b1;
-        end else begin
-          case (host_address)
-            ADDRESS_RUN:         run           <= host_write_data[0];
-            ADDRESS_LATENCY:     latency       <= new_latency;
-            ADDRESS_WINDOW_OFS:  window_offset <= new_window_offset;
-            ADDRESS_CLOSE:       close_delay   <= new_close;
-            ADDRESS_MAX_REMOVE:  max_remove    <= new_max_remove;
-            ADDRESS_RS_DELAY:    rs_delay      <= host_write_data[11:0];
-            ADDRESS_TRAIN_START: train_start   <= host_write_data[11:0];
-            ADDRESS_TRAIN_LEN:   train_len     <= host_write_data[6:0];
-            ADDRESS_SECTOR_DELAY: sector_delay <= host_write_data[2:0];
-            ADDRESS_OUTPUT_DELAY: output_delay <= host_write_data[1:0];
-            default:             link_offset[link_index] <= host_write_data[11:0];
-          endcase
-        end
-      end
-
-      if (host_request && !host_write) begin
-        host_error <= !address_known;
-        case (host_address)
-          ADDRESS_RUN:         host_read_data <= 32'(run);
-          ADDRESS_LATENCY:     host_read_data <= 32'(latency);
-          ADDRESS_WINDOW_OFS:  host_read_data <= 32'(window_offset);
-          ADDRESS_CLOSE:       host_read_data <= 32'(close_delay);
-          ADDRESS_MAX_REMOVE:  host_read_data <= 32'(max_remove);
-          ADDRESS_RS_DELAY:    host_read_data <= 32'(rs_delay);
-          ADDRESS_TRAIN_START: host_read_data <= 32'(train_start);
-          ADDRESS_TRAIN_LEN:   host_read_data <= 32'(train_len);
-          ADDRESS_SECTOR_DELAY: host_read_data <= 32'(sector_delay);
-          ADDRESS_OUTPUT_DELAY: host_read_data <= 32'(output_delay);
-          ADDRESS_STATE:       host_read_data <= 32'(state);
-          default:
-            if (address_link)
-              host_read_data <= 32'(link_offset[link_index]);
-        endcase
-      end
+  // registers, loaded from the register file copy or the defaults in reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run           <= USE_COPY ? copy_run           : 1'b1;
+      latency       <= USE_COPY ? copy_latency       : LATENCY_DEFAULT;
+      window_offset <= USE_COPY ? copy_window_offset : WINDOW_OFS_DEFAULT;
+      close_delay   <= USE_COPY ? copy_close_delay   : CLOSE_DEFAULT;
+      max_remove    <= USE_COPY ? copy_max_remove    : MAX_REMOVE_DEFAULT;
+      rs_delay      <= USE_COPY ? copy_rs_delay      : '0;
+      link_offset   <= USE_COPY ? copy_link_offset   : '0;
+      train_start   <= USE_COPY ? copy_train_start   : '0;
+      train_len     <= USE_COPY ? copy_train_len     : '0;
+      sector_delay  <= USE_COPY ? copy_sector_delay  : 3'd4;
+      output_delay  <= USE_COPY ? copy_output_delay  : 2'd1;
+    end else if (write_accept) begin
+      if (host_address == ADDRESS_RUN)          run           <= host_write_data[0];
+      if (host_address == ADDRESS_LATENCY)      latency       <= host_write_data[5:0];
+      if (host_address == ADDRESS_WINDOW_OFS)   window_offset <= host_write_data[5:0];
+      if (host_address == ADDRESS_CLOSE)        close_delay   <= host_write_data[5:0];
+      if (host_address == ADDRESS_MAX_REMOVE)   max_remove    <= host_write_data[1:0];
+      if (host_address == ADDRESS_RS_DELAY)     rs_delay      <= host_write_data[11:0];
+      if (host_address == ADDRESS_TRAIN_START)  train_start   <= host_write_data[11:0];
+      if (host_address == ADDRESS_TRAIN_LEN)    train_len     <= host_write_data[6:0];
+      if (host_address == ADDRESS_SECTOR_DELAY) sector_delay  <= host_write_data[2:0];
+      if (host_address == ADDRESS_OUTPUT_DELAY) output_delay  <= host_write_data[1:0];
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (host_address == ADDRESS_LINK_OFFSET + 6'(link))
+          link_offset[link] <= host_write_data[11:0];
     end
   end
 
@@ -233,22 +253,23 @@ module sf_config
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      state      <= run_state_t'((USE_COPY && !copy_run) ? STATE_CONFIGURE : STATE_RUNNING);
-      drain_left <= '0;
+      state       <= run_state_t'((USE_COPY && !copy_run) ? STATE_CONFIGURE : STATE_RUNNING);
+      drain_count <= '0;
     end else if (crossing_end) begin
       if (run_effective) begin
         state <= STATE_RUNNING;
       end else begin
         case (state)
           STATE_RUNNING: begin
-            state      <= STATE_DRAINING;
-            drain_left <= latency - 6'd1;
+            state       <= STATE_DRAINING;
+            drain_count <= 6'd1;
           end
+          // draining crossings counted up to LATENCY
           STATE_DRAINING: begin
-            if (drain_left == '0)
+            if (drain_count == latency)
               state <= STATE_CONFIGURE;
             else
-              drain_left <= drain_left - 6'd1;
+              drain_count <= 6'(ripple_sum(8'(drain_count), 8'd1, 1'b0));
           end
           default: state <= STATE_CONFIGURE;
         endcase
@@ -263,6 +284,21 @@ module sf_config
   // --------------------------------------------------------------------------
   // Resynchronization offset, A + RS_DELAY loaded at the end of A + 4
   // --------------------------------------------------------------------------
+  // CAPTURE_C is a multiple of 4, so it is taken from the upper ten bits
+  // together with the carry of the low two, which leaves one carry chain.
+  if (CAPTURE_C % 4 != 0) begin : capture_check
+    $error("sf_config: CAPTURE_C must be a multiple of 4");
+  end
+
+  logic [2:0]  resync_low;
+  logic [11:0] resync_value;
+
+  always_comb begin
+    resync_low   = {1'b0, bx_count[1:0]} + {1'b0, rs_delay[1:0]};
+    resync_value = {bx_count[11:2] + rs_delay[11:2] + 10'(resync_low[2]) - 10'(CAPTURE_C / 4),
+                    resync_low[1:0]};
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rs_offset      <= '0;
@@ -273,7 +309,7 @@ module sf_config
     end else if (crossing_end) begin
       resync_pending <= 1'b0;
       if (resync || resync_pending)
-        rs_offset <= bx_count - 12'(CAPTURE_C) + rs_delay;
+        rs_offset <= resync_value;
     end else if (resync) begin
       resync_pending <= 1'b1;
     end

@@ -34,6 +34,30 @@ module sf_sector_rx
   output logic [31:0] count_crc_errors
 );
   // ==========================================================================
+  // Short sums and compares in LUTs
+  // ==========================================================================
+  function automatic logic [7:0] ripple_sum(input logic [7:0] a, input logic [7:0] b,
+                                            input logic carry_in);
+    logic [7:0] sum;
+    logic       carry;
+    carry = carry_in;
+    for (int i = 0; i < 8; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  // a < b, unsigned
+  function automatic logic ripple_below(input logic [7:0] a, input logic [7:0] b);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++)
+      carry = (a[i] & !b[i]) | (carry & (a[i] ^ !b[i]));
+    return !carry;
+  endfunction
+
+  // ==========================================================================
   // Clocks and deserializers
   // ==========================================================================
   logic        sector_eclk;
@@ -100,6 +124,18 @@ module sf_sector_rx
   // bits per lane, so its first bit at the pins lies 13 + lead_index bit
   // times before the write edge. The search takes the smallest lead index
   // first, which keeps the write within 16 bit times of the first bit.
+
+  // The lane index lead_index + lane_skew - 1 is read from a table, so the
+  // cut selects come from the registers through two LUT levels.
+  function automatic logic [127:0] lane_index_table();
+    logic [127:0] table_value;
+    for (int entry = 0; entry < 32; entry++)
+      table_value[4 * entry +: 4] = 4'(entry / 4 + entry % 4 - 1);
+    return table_value;
+  endfunction
+
+  localparam logic [127:0] LANE_INDEX = lane_index_table();
+
   logic [8:0]  history [4];
   logic [12:0] window [4];
   logic        word_cycle;
@@ -109,14 +145,13 @@ module sf_sector_rx
   logic [3:0]  lane_index [4];
   logic [31:0] cut;
   logic        write_now;
-  logic [31:0] assembled;
   logic        assembled_strobe;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       window[lane] = {history[lane], group[lane][0], group[lane][1], group[lane][2], group[lane][3]};
       // skew 0, 1, 2 is one bit newer, level or one bit older than lane 0
-      lane_index[lane] = lane == 0 ? 4'(lead_index) : 4'(lead_index) + 4'(lane_skew[lane]) - 4'd1;
+      lane_index[lane] = lane == 0 ? 4'(lead_index) : LANE_INDEX[4 * {lead_index, lane_skew[lane]} +: 4];
       cut[31 - 8 * lane -: 8] = lane_index[lane] > 4'd5 ? 8'd0 : window[lane][lane_index[lane] +: 8];
     end
     write_now = word_cycle == write_parity;
@@ -126,14 +161,11 @@ module sf_sector_rx
     if (sl_reset) begin
       word_cycle       <= 1'b0;
       assembled_strobe <= 1'b0;
-      assembled        <= '0;
       for (int lane = 0; lane < 4; lane++)
         history[lane] <= '0;
     end else begin
       word_cycle       <= !word_cycle;
       assembled_strobe <= write_now;
-      if (write_now)
-        assembled <= cut;
       for (int lane = 0; lane < 4; lane++)
         history[lane] <= window[lane][8:0];
     end
@@ -150,15 +182,27 @@ module sf_sector_rx
   // A lane byte of all zeros or all ones reads the same one bit off, so
   // a word proves the alignment only when every lane byte holds both a 0
   // and a 1. Idle words of constant lanes then never align the link.
+  logic cut_error;
+  logic cut_proof;
   logic assembled_good;
   logic assembled_proof;
 
   always_comb begin
-    assembled_good  = crc8(assembled[31:8]) == assembled[7:0];
-    assembled_proof = assembled_good;
+    cut_error = crc8(cut[31:8]) != cut[7:0];
+    cut_proof = !cut_error;
     for (int lane = 0; lane < 4; lane++)
-      if (assembled[31 - 8 * lane -: 8] == 8'h00 || assembled[31 - 8 * lane -: 8] == 8'hFF)
-        assembled_proof = 1'b0;
+      if (cut[31 - 8 * lane -: 8] == 8'h00 || cut[31 - 8 * lane -: 8] == 8'hFF)
+        cut_proof = 1'b0;
+  end
+
+  always_ff @(posedge sl_clk) begin
+    if (sl_reset) begin
+      assembled_good  <= 1'b0;
+      assembled_proof <= 1'b0;
+    end else if (write_now) begin
+      assembled_good  <= !cut_error;
+      assembled_proof <= cut_proof;
+    end
   end
 
   // ==========================================================================
@@ -182,40 +226,66 @@ module sf_sector_rx
   logic [3:0]   good_run;
   logic [1:0]   scan_lane;
   logic [6:0]   tap [4];
-  logic [6:0]   goal [4];
+  logic [6:0]   goal;
   logic [6:0]   edge_low;
   logic [6:0]   scan_limit;
   logic         settle;
-  logic [3:0]   move_phase;
+  logic         move_phase;
+  logic         direction;
   logic         lane_idle;
+  logic         rotate;
+  logic [6:0]   scan_middle;
+  logic         scan_below;
+  logic [7:0]   tap_up;
   logic         sl_aligned;
 
-  assign lane_idle = tap[scan_lane] == goal[scan_lane] && !move_phase[scan_lane];
+  // Only the scanned lane moves, so the taps are held as a ring with the
+  // scanned lane in tap[0] and one goal and one mover serve all lanes. The
+  // ring turns when the scan passes to the next lane and when a new search
+  // leaves lane 3 for lane 0. Every other lane rests at its goal.
+  always_comb begin
+    lane_idle   = tap[0] == goal && !move_phase;
 
+    // The middle edge_low + ((tap - edge_low) mod 128) / 2 is half the sum,
+    // moved by 64 when tap lies below edge_low, which saves one carry path.
+    scan_middle = 7'(ripple_sum(8'(tap[0]), 8'(edge_low), 1'b0) >> 1);
+    scan_below  = ripple_below(8'(tap[0]), 8'(edge_low));
+
+    tap_up      = ripple_sum(8'(tap[0]), 8'd2, 1'b0);
+    rotate      = assembled_strobe &&
+                  ((align_state == CENTRE && lane_idle && scan_lane != 2'd3) ||
+                   (align_state == SEARCH && assembled_proof && good_run == 4'd3 &&
+                    scan_lane != 2'd0));
+  end
+
+  assign delay_direction = {4{direction}};
+
+  // edge_low + 124 modulo 128 when edge_low is below 4
   always_ff @(posedge sl_clk)
-    scan_limit <= edge_low > 7'd3 ? 7'd127 : edge_low + 7'd124;
+    scan_limit <= edge_low[6:2] != 5'd0 ? 7'd127 : {5'b11111, edge_low[1:0]};
 
-  // delay movers, one tap every second cycle per lane
+  // delay mover, one tap every second cycle
   always_ff @(posedge sl_clk) begin
     if (sl_reset) begin
-      delay_loadn     <= '0;
-      delay_move      <= '0;
-      delay_direction <= '0;
-      move_phase      <= '0;
+      delay_loadn <= '0;
+      delay_move  <= '0;
+      direction   <= 1'b0;
+      move_phase  <= 1'b0;
       for (int lane = 0; lane < 4; lane++)
         tap[lane] <= DELAY_DEFAULT[6:0];
     end else begin
       delay_loadn <= '1;
       delay_move  <= '0;
-      move_phase  <= '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (!move_phase[lane] && tap[lane] != goal[lane]) begin
-          delay_direction[lane] <= goal[lane] < tap[lane];
-          move_phase[lane]      <= 1'b1;
-        end else if (move_phase[lane]) begin
-          delay_move[lane] <= 1'b1;
-          tap[lane]        <= delay_direction[lane] ? tap[lane] - 7'd1 : tap[lane] + 7'd1;
-        end
+      move_phase  <= 1'b0;
+      if (rotate) begin
+        for (int lane = 0; lane < 4; lane++)
+          tap[lane] <= tap[(lane + 1) % 4];
+      end else if (!move_phase && tap[0] != goal) begin
+        direction  <= ripple_below(8'(goal), 8'(tap[0]));
+        move_phase <= 1'b1;
+      end else if (move_phase) begin
+        delay_move[scan_lane] <= 1'b1;
+        tap[0]                <= 7'(ripple_sum(8'(tap[0]), {8{direction}}, !direction));
       end
     end
   end
@@ -230,17 +300,19 @@ module sf_sector_rx
       lead_index   <= '0;
       write_parity <= 1'b0;
       sl_aligned   <= 1'b0;
-      for (int lane = 0; lane < 4; lane++) begin
+      goal         <= DELAY_DEFAULT[6:0];
+      for (int lane = 0; lane < 4; lane++)
         lane_skew[lane] <= 2'd0;
-        goal[lane]      <= DELAY_DEFAULT[6:0];
-      end
     end else if (assembled_strobe) begin
+      if (rotate)
+        goal <= tap[1];
+
       case (align_state)
         SEARCH: begin
           if (assembled_good && !assembled_proof) begin
             good_run <= good_run;
           end else if (assembled_good) begin
-            good_run <= good_run + 4'd1;
+            good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
             if (good_run == 4'd3) begin
               align_state <= SCAN_DOWN;
               scan_lane   <= '0;
@@ -251,20 +323,20 @@ module sf_sector_rx
             // next lane skews, then write parity, then lead index
             good_run <= '0;
             if (lane_skew[3] != 2'd2) begin
-              lane_skew[3] <= lane_skew[3] + 2'd1;
+              lane_skew[3] <= {lane_skew[3][0], !lane_skew[3][0]};
             end else begin
               lane_skew[3] <= '0;
               if (lane_skew[2] != 2'd2) begin
-                lane_skew[2] <= lane_skew[2] + 2'd1;
+                lane_skew[2] <= {lane_skew[2][0], !lane_skew[2][0]};
               end else begin
                 lane_skew[2] <= '0;
                 if (lane_skew[1] != 2'd2) begin
-                  lane_skew[1] <= lane_skew[1] + 2'd1;
+                  lane_skew[1] <= {lane_skew[1][0], !lane_skew[1][0]};
                 end else begin
                   lane_skew[1] <= '0;
                   write_parity <= !write_parity;
                   if (write_parity)
-                    lead_index <= lead_index == 3'd4 ? 3'd0 : lead_index + 3'd1;
+                    lead_index <= lead_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(lead_index), 8'd1, 1'b0));
                 end
               end
             end
@@ -274,15 +346,15 @@ module sf_sector_rx
           if (lane_idle) begin
             if (settle) begin
               settle <= 1'b0;
-            end else if (!assembled_good || tap[scan_lane] < 7'd2) begin
+            end else if (!assembled_good || tap[0][6:1] == 6'd0) begin
               // back to the default tap, recrossing the edge just found
-              edge_low          <= tap[scan_lane];
-              goal[scan_lane]   <= DELAY_DEFAULT[6:0];
-              align_state       <= SCAN_UP;
-              settle            <= 1'b1;
+              edge_low    <= tap[0];
+              goal        <= DELAY_DEFAULT[6:0];
+              align_state <= SCAN_UP;
+              settle      <= 1'b1;
             end else if (assembled_proof) begin
-              goal[scan_lane] <= tap[scan_lane] - 7'd2;
-              settle          <= 1'b1;
+              goal   <= 7'(ripple_sum(8'(tap[0]), 8'hFE, 1'b0));
+              settle <= 1'b1;
             end
           end
         end
@@ -290,13 +362,12 @@ module sf_sector_rx
           if (lane_idle) begin
             if (settle) begin
               settle <= 1'b0;
-            end else if (!assembled_good || tap[scan_lane] >= scan_limit) begin
-              goal[scan_lane] <= edge_low + ((tap[scan_lane] - edge_low) >> 1);
-              align_state     <= CENTRE;
+            end else if (!assembled_good || !ripple_below(8'(tap[0]), 8'(scan_limit))) begin
+              goal        <= {scan_middle[6] ^ scan_below, scan_middle[5:0]};
+              align_state <= CENTRE;
             end else if (assembled_proof) begin
-              goal[scan_lane] <= {1'b0, tap[scan_lane]} + 8'd2 > {1'b0, scan_limit} ? scan_limit
-                                                                                : tap[scan_lane] + 7'd2;
-              settle          <= 1'b1;
+              goal   <= ripple_below(8'(scan_limit), tap_up) ? scan_limit : tap_up[6:0];
+              settle <= 1'b1;
             end
           end
         end
@@ -306,7 +377,7 @@ module sf_sector_rx
               align_state <= VERIFY;
               good_run    <= '0;
             end else begin
-              scan_lane   <= scan_lane + 2'd1;
+              scan_lane   <= {scan_lane[1] ^ scan_lane[0], !scan_lane[0]};
               align_state <= SCAN_DOWN;
               settle      <= 1'b1;
             end
@@ -320,7 +391,7 @@ module sf_sector_rx
             align_state <= READY;
             sl_aligned  <= 1'b1;
           end else if (assembled_proof) begin
-            good_run <= good_run + 4'd1;
+            good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
           end
         end
         default: ;
@@ -331,15 +402,17 @@ module sf_sector_rx
   // ==========================================================================
   // Crossing FIFO, write side
   // ==========================================================================
-  // Four LUT RAM slots. The write count also crosses in Gray code, so its
-  // parity toggles with every write and marks each write with its slot. A
-  // core reset then finds the slot order again within two crossings.
-  logic [31:0] fifo [4];
+  // Four LUT RAM slots of the word and its CRC error. The write count also
+  // crosses in Gray code, so its parity toggles with every write and marks
+  // each write with its slot. A core reset then finds the slot order again
+  // within two crossings.
+  logic [32:0] fifo [4];
+  logic        crc_error;
   logic [1:0]  write_slot;
   logic [1:0]  write_next;
   logic [1:0]  write_gray;
 
-  assign write_next = write_slot + 2'd1;
+  assign write_next = {write_slot[1] ^ write_slot[0], !write_slot[0]};
 
   always_ff @(posedge sl_clk) begin
     if (sl_reset) begin
@@ -353,7 +426,7 @@ module sf_sector_rx
 
   always_ff @(posedge sl_clk) begin
     if (write_now)
-      fifo[write_slot] <= cut;
+      fifo[write_slot] <= {cut_error, cut};
   end
 
   // ==========================================================================
@@ -399,6 +472,7 @@ module sf_sector_rx
   logic       marker_seen;
   logic       marker_late;
   logic [4:0] write_time;
+  logic [4:0] lead_term;
   logic [4:0] first_bit;
   logic [4:0] from_point;
   logic [2:0] point_offset;
@@ -411,14 +485,15 @@ module sf_sector_rx
   always_comb begin
     marker_seen = ^rise_3 != ^fall_3 || ^fall_3 != ^rise_2;
     marker_late = ^rise_3 == ^fall_3;
-    marker_slot = {rise_2[1], rise_2[1] ^ rise_2[0]} - 2'd1;
+    marker_slot = 2'(ripple_sum({6'd0, rise_2[1], rise_2[1] ^ rise_2[0]}, 8'hFF, 1'b0));
 
     // start of the quarter holding the write and centre estimate of the
     // first bit at the pins, in eighths modulo 32
-    write_time = {bx_count[1:0], bx_phase, 2'b00} - 5'd8 + {3'd0, marker_late, 1'b0};
-    first_bit  = write_time + 5'd1 - 5'd13 - {2'd0, lead_core};
+    write_time = {bx_count[1] ^ !bx_count[0], !bx_count[0], bx_phase, marker_late, 1'b0};
+    lead_term  = 5'(ripple_sum(8'(5'(1 - 13)), {5'h1F, ~lead_core}, 1'b1));  // 1 - 13 - lead
+    first_bit  = 5'(ripple_sum(8'(write_time), 8'(lead_term), 1'b0));
 
-    from_point      = first_bit - {2'd0, point};
+    from_point      = 5'(ripple_sum(8'(first_bit), {5'h1F, ~point}, 1'b1));
     point_offset    = from_point[2:0];
     marker_crossing = from_point[4:3];
 
@@ -426,8 +501,11 @@ module sf_sector_rx
     // keep every first bit at least 2 eighths inside the crossing
     in_guard    = point_offset <= 3'd2 || point_offset >= 3'd6;
     // the write must come no later than the start of crossing X + 4
-    in_time     = 6'd13 + {3'd0, lead_core} + {3'd0, point} + {3'd0, point_offset} <= 6'(8 * CAPTURE_C - 1);
-    slot_offset = marker_crossing + 2'(CAPTURE_C) - marker_slot;
+    in_time     = !ripple_below(8'(8 * CAPTURE_C - 1 - 13),
+                                ripple_sum(ripple_sum(8'(lead_core), 8'(point), 1'b0),
+                                           8'(point_offset), 1'b0));
+    slot_offset = 2'(ripple_sum(ripple_sum(8'(marker_crossing), 8'(CAPTURE_C), 1'b0),
+                                8'(~marker_slot), 1'b1));
   end
 
   logic [1:0] start_offset;
@@ -471,7 +549,8 @@ module sf_sector_rx
       word_valid <= 1'b0;
     end else begin
       if (bx_phase) begin
-        read_slot  <= bx_count[1:0] + 2'd1 - start_offset;
+        read_slot  <= 2'(ripple_sum(ripple_sum(8'(bx_count[1:0]), 8'd1, 1'b0),
+                                    8'(~start_offset), 1'b1));
         word_valid <= started;
       end else begin
         word_valid <= 1'b0;
@@ -479,27 +558,30 @@ module sf_sector_rx
     end
   end
 
-  assign word   = fifo[read_slot];
-  assign crc_ok = crc8(word[31:8]) == word[7:0];
+  // a slot never written reads as zero, a word with a good CRC
+  assign {crc_error, word} = fifo[read_slot];
+  assign crc_ok            = !crc_error;
 
   // ==========================================================================
   // Expected tag and counters, end of phase 0
   // ==========================================================================
   // The expected tag starts at the low bits of A = bx_count - 4.
+  logic [7:0] tag_next;
+
+  assign tag_next = ripple_sum(word_valid && crc_ok ? word[29:22] : expected_tag, 8'd1, 1'b0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       expected_tag     <= 8'(-CAPTURE_C);
       count_slips      <= '0;
       count_crc_errors <= '0;
     end else if (!bx_phase) begin
+      expected_tag <= tag_next;
       if (word_valid && crc_ok) begin
-        expected_tag <= word[29:22] + 8'd1;
         if (word[29:22] != expected_tag)
           count_slips <= count_slips + 32'd1;
-      end else begin
-        expected_tag <= expected_tag + 8'd1;
-        if (word_valid)
-          count_crc_errors <= count_crc_errors + 32'd1;
+      end else if (word_valid) begin
+        count_crc_errors <= count_crc_errors + 32'd1;
       end
     end
   end

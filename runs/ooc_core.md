@@ -130,4 +130,36 @@ The out-of-context timing of the final versions is given below.
 
 The register port stays 11% below its previous size, short of a quarter. About 2,500 source bits reach its read multiplexers (28 counters, 9 clear bases, 12 link counters and 936 bits of constant tables), and an AND-OR costs about two thirds of a LUT4 per source bit. The six finder overflow counters with their four-way sums take about 560 TRELLIS_COMB. A larger cut needs the sources to present one value at a time through a select, as the link counters do, which changes the ports of the seed manager, the stores and the snapshot unit. The launch path from the sector word through the CRC into the road table address is timed here only from the unit's input port. In the whole design it starts at the LUT RAM read of the sector FIFO.
 
-The configuration unit packs at 635 TRELLIS_COMB with the register-file copy (`USE_COPY = 1`, 429 without) and was not changed. Section 3 of the specification still describes the seed computed from A + 4 to A + 6, which is now the order inside the seed manager only for L = 41. The register port's `LATE` correction has no check of its own, and no post-synthesis simulation of the three units was run.
+The configuration unit was cut afterwards (section 8). Section 3 of the specification still describes the seed computed from A + 4 to A + 6, which is now the order inside the seed manager only for L = 41. The register port's `LATE` correction has no check of its own, and no post-synthesis simulation of the three units was run.
+
+## 8. Area of the Configuration Unit
+
+The configuration unit was cut with every register, reset value, status, run state and the resynchronization load kept. Each step was measured with `synth_ecp5 -nowidelut`, the carry trim and `nextpnr-ecp5 --pack-only` out of context, with `USE_COPY = 1` as on the board. Without the trim the unit packed at 635 slots before and 540 after.
+
+The schedule rule `68 <= K + L - CLOSE <= 99` is now one test of the top three bits of `K + L - CLOSE - 68` in eight bits, and the bounds on `LATENCY` and `CLOSE` and the address classes (known, processing) are lookups in constant 64-bit tables over the value, so no compare builds a carry chain. The read is an OR of every register gated by its own address decode, which mapped to 26 fewer slots than the multiplexer on the address. Each register is written under its own decode. The drain counts its crossings up to `LATENCY` instead of down from `LATENCY - 1`, which gives the same crossing for every value, 0 included, because `LATENCY` cannot change while draining. `CAPTURE_C` is a multiple of 4, so `bx_count - CAPTURE_C + RS_DELAY` is taken as the upper ten bits less one with the carry of the low two, in one carry chain. An elaboration check stops the build if `CAPTURE_C` is changed to a value that is not a multiple of 4.
+
+The steps are listed below.
+
+| Step | TRELLIS_COMB, `USE_COPY = 1` | TRELLIS_COMB, `USE_COPY = 0` |
+|---|---|---|
+| Previous unit | 619 | 413 |
+| Schedule rule as one sum and two tables | 583 | |
+| Address classes as tables | 573 | |
+| Drain counted up | 570 | |
+| Read as gated OR | 544 | 350 |
+| Write enable per register | 544 | 334 |
+| Resynchronization sum in one chain | 534 | 331 |
+
+The target of 450 is not met. The register-file copy costs one LUT per register bit (203 slots for 201 bits), because the flop has one data input that must take the copy in reset and the host data otherwise, and its set and reset input loads only a constant. The read picks 12 bits out of 203 register bits and takes 154 slots, about three quarters of a LUT per source bit, against a bound near two thirds for LUT4 selection with one select per pair. Removed one at a time from the version at 544 slots, the write check took 44, the resynchronization offset with its replay load 47 and the write decodes 14. A copy and a read near their bounds leave less than 100 slots for the check, the offset, the decodes and the run state, which take about 180.
+
+The new unit was compared with the previous one in a lockstep testbench that drives both with the same inputs, for `USE_COPY` 0 and 1 side by side, and compares every output in every cycle. Over 400,000 cycles with random requests in 40% of them (two thirds writes, addresses weighted to the register blocks, half of the data in range), random resets, random register-file copies (half of them valid register sets), jumps of `bx_count`, resynchronization words and replay loads, it saw 60,175 accepted accesses, 24,003 draining and 150,165 configure cycles, and no difference. A version whose drain starts at 2 differed from the first drain on. The unit test `config_test` runs with `USE_COPY = 0` only, so the copy load is covered by this comparison and the top-level cases. The lockstep bench needs a copy of the previous RTL and is not part of the repository.
+
+Both versions were timed with `flow/ooc/ooc.sh -f 107 -s "1 2 3" -G USE_COPY=1`, the previous one from a copy of its RTL. The previous unit had not been timed out of context and misses the target on every seed. Its critical path ran from `latency` or `window_offset` through the 32-bit sums of the schedule rule and the write refusal into the reset of the run state (9.8 to 10.5 ns). The new path runs from `latency` through the schedule rule into the write enables of the link offsets (7.8 to 8.2 ns). The figures are listed below.
+
+| Unit | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| sf_config, previous | 619 | 100.24 | 95.48 | 101.65 |
+| sf_config | 534 | 121.52 | 127.36 | 128.82 |
+
+The unit test (92 checks), the other core tests, the top-level cases nominal, sector_crc_error, resync_in_flight, sector_phase_sweep, latency_41, configure_state and four_state, and `scripts/lint.sh` pass. The full board was not synthesized or placed with the new unit, and the mutation table holds no row in this file.
+

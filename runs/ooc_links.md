@@ -33,6 +33,46 @@ The testbench sweeps the first bit across the crossing in 40 steps of 625 ps, at
 | 4 | 2 to 6 | 3, 5 | 2 or 3 | all |
 | 4 | 6 to 8 | 7 | 3 | none |
 
+The receiver was then cut in area with every port, register, counter, alarm and latency kept. Each step was measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` on the wrapper `ooc_sector` and its pins (section 9), without the carry trim, as the 940 slots of the previous run. The wrapper alone (PLL, divider, crossing counter, settings register and the fold of the outputs) packs at about 65 slots, measured with the receiver replaced by registers. ABC maps logically equal sources differently by up to about 20 slots in this unit, so the last steps lie within that spread.
+
+Only the scanned lane's delay moves during link-up, and every other lane rests with its tap at its goal. The taps are now held as a ring with the scanned lane in front. The ring turns when the scan passes to the next lane and when a search after a failed verify starts again at lane 0, so one goal register, one comparator and one up-down step serve the four lanes, and the tap multiplexers by `scan_lane` are gone. The four DELAYF direction inputs share one flop, which a DELAYF samples only on its own move pulse.
+
+The CRC is computed once, on the cut word in `sl_clk`, and the result is written into the FIFO as a 33rd bit beside the word. The bit holds the CRC error, so a slot that was never written reads as a zero word with a good CRC, which is what the CRC of that word gives. The link-up state takes the CRC and proof results from flops loaded at the write, in the cycle in which it used to take them from the registered word, so the core side no longer holds a CRC.
+
+The short sums and compares of the mover, the scan, the phase measurement, the read slot and the tags ripple through LUTs (`ripple_sum`, `ripple_below`). Only the two 32-bit counters keep carry chains. The scan limit is always 124 to 127, so it needs no sum. The middle of the eye, `edge_low + ((tap - edge_low) mod 128) / 2`, is half the sum of the two edges, moved by 64 when the tap lies below `edge_low`, which is the same value modulo 128 with one sum instead of two.
+
+The steps and their packed figures are listed below.
+
+| Step | TRELLIS_COMB, wrapper | CCU2C | LUT4 | DPR16X4 |
+|---|---|---|---|---|
+| Previous RTL | 940 | 116 | 554 | 8 |
+| CRC once, result stored with the word | 923 | 116 | 531 | 9 |
+| One goal and mover, taps in a ring | 754 | 83 | 464 | 9 |
+| Mover and scan sums in LUTs | 722 | 47 | 544 | 9 |
+| Phase, slot, tag and step sums in LUTs, one tag increment | 697 | 33 | 563 | 9 |
+| Middle of the eye from one sum | 679 | 33 | 545 | 9 |
+| Scan limit without a sum | 654 | 33 | 520 | 9 |
+| CRC error computed directly, lane indices from a table | 645 | 33 | 511 | 9 |
+
+The last step shortens the `sl_clk` path, which the single CRC had made the slowest (below). The lane index of each lane, `lead_index + lane_skew - 1`, is read from a 32-entry constant table, so the cut selects come from the registers through two LUT levels, and the FIFO takes the CRC error from the compare itself. With the carry trim of the board flow the wrapper packs at 639 slots, against 874 before the cut. The receiver alone takes about 580 slots, a third less than the 875 it took before. Removing one block at a time from the version at 698 slots put about 110 slots in the word cut (140 with its lane indices), 100 in the two counters and the tag compare, 25 in the CRC and 26 in the phase measurement. A four-slot LUT RAM of 32 bits alone packs at 49 slots. The cut is a 7-way selection of each of the 32 bits and stays near 4 LUTs a bit in every form tried (shift, case, explicit log shifter).
+
+Every step was compared cycle by cycle with the previous RTL in a copy of `tb_sector_rx` that drives both receivers from the same lanes and compares every output in each core cycle, the word while `word_valid` is set, and the four DELAYF taps on each `sl_clk` edge. Over 891,067 core cycles, 6,964 presented words and 244,000 move cycles there was no difference, and the unit test passed its 28 checks. The unit test never fails a verify, so the comparison was repeated with random single-bit errors on the lanes (4 in 1,000 bit times). That gave 166 failed verifies, each followed by a search that turns the ring from lane 3 to lane 0, and again no difference. The comparison failed on two bad versions. A CRC bit stored as the good flag differed in 22 cycles before the first write of each slot, and a ring that did not turn at a new search differed in 378,934 cycles. A lane index computed as `lead + skew - 4` failed 3 of the 28 unit checks. The lockstep bench needs a copy of the previous RTL and is not part of the repository.
+
+The reduced receiver was placed and routed with `make -C tb/unit/links ooc_sector` as in section 9. The single CRC first made the `sl_clk` path from `lead_index` through the lane index, the cut and the CRC into the FIFO write data the slowest, at 106.55, 106.12 and 103.39 MHz for `sl_clk` on seeds 1 to 3, which failed the target on every seed. Taking the CRC error from the compare alone gave 105.93, 110.20 and 108.67 MHz. With the lane indices from the table as well, every seed met both clocks. The figures are listed below, against those of section 9 before the cut.
+
+| RTL | Seed | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Fmax sl_clk (MHz) | Fmax core_clk (MHz) | sl_clk to core_clk rise, fall (ns) |
+|---|---|---|---|---|---|---|---|
+| Previous | 1 | 940 | 328 | 8 | 118.57 | 114.97 | 1.33, 1.11 |
+| Previous | 2 | 940 | 328 | 8 | 118.15 | 122.77 | 0.94, 0.94 |
+| Previous | 3 | 940 | 328 | 8 | 111.97 | 114.40 | 1.13, 0.97 |
+| Reduced | 1 | 645 | 264 | 9 | 111.01 | 165.59 | 1.41, 0.78 |
+| Reduced | 2 | 645 | 264 | 9 | 109.09 | 161.81 | 1.22, 1.04 |
+| Reduced | 3 | 645 | 264 | 9 | 111.94 | 167.70 | 1.45, 1.18 |
+
+The `sl_clk` critical path now runs from `lead_index` or a deserializer output through the cut and the CRC into the FIFO write data (8.9 to 9.2 ns), so `sl_clk` has less margin than before. The `core_clk` critical path runs from the marker samplers into the phase alarm, or from `read_slot` through the FIFO read into the expected tag (6.0 to 6.2 ns), because the core side no longer computes a CRC. Every core path from a LUT RAM read is therefore at most 6.2 ns including its read address, against the 11.5 ns window, where the previous figure after the RAM output alone was 6.8 to 7.3 ns. The LUT RAM write-to-output time is still not in the timing model.
+
+`make -C tb/unit/links` passes its 70 checks, the top-level cases nominal, sector_crc_error, resync_in_flight, sector_phase_sweep, latency_41, configure_state and four_state pass, and `scripts/lint.sh` reports no warning. The mutation table holds no row in this file. The full board was not synthesized or placed with the new receiver, and no post-synthesis simulation of it was run.
+
 ## 3. Station store
 
 The store's critical path ran from the input register through the accept rule, the link choice, the 64-way slot-count multiplexer and the overflow compare into the slot counts, about 20.7 ns. The write decision is now split over two stages. The accept rule is evaluated on the way into the input register. Stage 1 holds the link queues and the link choice, makes the late test of every link's front hit in parallel and decodes the slot indices to one-hot. Stage 2 looks up the slot count through an AND-OR tree, tests for overflow and writes. Every rule still uses the crossing of the input cycle, so the decisions are those of the model.
