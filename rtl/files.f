@@ -28,6 +28,7 @@ eth/sf_eth_control.sv
 eth/sf_eth_transmit.sv
 eth/sf_eth_rgmii_tx.sv
 eth/sf_eth.sv
+snapshot/sf_snapshot_ram.sv
 snapshot/sf_snapshot_fifo.sv
 snapshot/sf_snapshot_queue.sv
 snapshot/sf_snapshot_delay.sv

@@ -267,7 +267,7 @@ module sf_snapshot
   logic [10:0] capture_write_level, capture_read_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  sf_snapshot_fifo #(.WIDTH(72), .DEPTH_LOG2(10)) capture_fifo (
+  sf_snapshot_fifo #(.WIDTH(72), .DEPTH_LOG2(10), .OUTPUT_REGISTER(1'b1)) capture_fifo (
     .write_clk(core_clk), .write_reset(!core_link), .write_enable(capture_fifo_write),
     .write_data(capture_fifo_data), .write_full(capture_fifo_full), .write_level(capture_write_level),
     .read_clk(sram_clk), .read_reset(!sram_link), .read_enable(capture_pop),

@@ -654,8 +654,9 @@ module sf_snapshot_capture
       group_first <= head_take;
   end
 
+  // A marker is always the lowest item, so the second slot never holds one
   assign word0 = item_word(slot0, group_first ? delta : 5'd0);
-  assign word1 = item_word(slot1, 5'd0);
+  assign word1 = item_word(slot1 & ~ITEMS'(1 << ITEM_MARKER), 5'd0);
 
   // ==========================================================================
   // Memory words

@@ -4,8 +4,9 @@
 // ============================================================================
 
 module sf_snapshot_fifo #(
-  parameter int WIDTH       = 72,
-  parameter int DEPTH_LOG2  = 10
+  parameter int WIDTH           = 72,
+  parameter int DEPTH_LOG2      = 10,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   // write side
   input  logic                  write_clk,
@@ -50,7 +51,6 @@ module sf_snapshot_fifo #(
     return result;
   endfunction
 
-  logic [WIDTH-1:0]    memory [DEPTH];
   logic [DEPTH_LOG2:0] read_gray;
 
   // Full, empty and both levels are registers. Each is computed from the
@@ -75,11 +75,6 @@ module sf_snapshot_fifo #(
   assign write_level_now   = write_pointer - read_pointer_at_write;
   assign write_level_after = write_pointer_plus - read_pointer_at_write;
   assign read_gray_full    = {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]};
-
-  always_ff @(posedge write_clk) begin
-    if (write_accept)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
-  end
 
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
@@ -112,26 +107,17 @@ module sf_snapshot_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  // The block RAM is read at the next pointer in every cycle, so the word
-  // at the current pointer is already registered when the pointer becomes
-  // visible across the crossing.
   (* keep *) logic [DEPTH_LOG2:0] write_gray_meta, write_gray_sync;
   logic [DEPTH_LOG2:0] write_pointer_at_read, write_half_at_read;
   logic [DEPTH_LOG2:0] read_pointer, read_pointer_plus;
-  logic [DEPTH_LOG2-1:0] read_next;
   logic [DEPTH_LOG2:0] read_level_now, read_level_after;
   logic                read_accept;
 
   logic [DEPTH_LOG2:0] read_gray_plus;
 
   assign read_accept      = read_enable && !read_empty;
-  assign read_next        = read_accept ? read_pointer_plus[DEPTH_LOG2-1:0] : read_pointer[DEPTH_LOG2-1:0];
   assign read_level_now   = write_pointer_at_read - read_pointer;
   assign read_level_after = write_pointer_at_read - read_pointer_plus;
-
-  always_ff @(posedge read_clk) begin
-    read_data <= memory[read_next];
-  end
 
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
@@ -159,6 +145,46 @@ module sf_snapshot_fifo #(
       read_level            <= read_accept ? read_level_after : read_level_now;
       read_empty            <= read_accept ? read_gray_plus == write_gray_sync : read_gray == write_gray_sync;
     end
+  end
+
+  // ==========================================================================
+  // Memory
+  // ==========================================================================
+  // Show-ahead. An empty FIFO reads its head in every cycle, so the word
+  // is already registered when its pointer becomes visible across the
+  // crossing. A FIFO that holds words reads the word after the head, and a
+  // pop only enables the register. The reader's decision never reaches
+  // the memory address, and the head is the same in every cycle as with
+  // the address chosen by the pop.
+  if (!OUTPUT_REGISTER) begin : g_show_ahead
+    logic [WIDTH-1:0]      memory [DEPTH];
+    logic [DEPTH_LOG2-1:0] read_address;
+
+    assign read_address = read_empty ? read_pointer[DEPTH_LOG2-1:0] : read_pointer_plus[DEPTH_LOG2-1:0];
+
+    always_ff @(posedge write_clk) begin
+      if (write_accept)
+        memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (read_empty || read_enable)
+        read_data <= memory[read_address];
+    end
+
+  // Registered output. read_data is the word at the read pointer of two
+  // cycles before, from the output register of the block RAM, so the
+  // reader takes a popped word two cycles after its pop.
+  end else begin : g_registered
+    if (DEPTH_LOG2 != 10) begin : g_depth_check
+      $error("sf_snapshot_fifo: OUTPUT_REGISTER needs DEPTH_LOG2 = 10");
+    end
+
+    sf_snapshot_ram #(.WIDTH(WIDTH)) ram (
+      .write_clk(write_clk), .write_enable(write_accept), .write_address(write_pointer[DEPTH_LOG2-1:0]),
+      .write_data(write_data),
+      .read_clk(read_clk), .read_address(read_pointer[DEPTH_LOG2-1:0]), .read_data(read_data)
+    );
   end
 
 endmodule

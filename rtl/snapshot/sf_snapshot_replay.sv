@@ -681,8 +681,9 @@ module sf_snapshot_replay
   logic [23:0] group_margin, single_margin;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign group_margin  = group_write_cycle - read_cycle - 24'd1;
-  assign single_margin = single_cycle - read_cycle - 24'd1;
+  // a - b - 1 is written as a + ~b, a single carry chain
+  assign group_margin  = group_write_cycle + ~read_cycle;
+  assign single_margin = single_cycle + ~read_cycle;
 
   always_ff @(posedge clk) begin
     if (reset || state != RUN)
@@ -712,21 +713,24 @@ module sf_snapshot_replay
   // one. Hits leave at once, the seed four cycles later and the recorded
   // output when its frame is due. A slot written in the cycle of its read
   // is an underrun, so synthesis needs no bypass for it.
-  logic [31:0]  hit_read [NUM_LINKS];
-  logic [31:0]  hit_held [NUM_LINKS];
   logic [135:0] group_read, group_held;
   logic [18:0]  single_read, single_held;
   logic [23:9]  slot_cycle, slot_held;
   logic         slot_current, single_current;
 
+  // Each wheel keeps its own read and held registers. In arrays indexed
+  // by link, synthesis took them for memories and built the block RAM
+  // read in logic.
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_hit_wheel
     (* no_rw_check *) logic [31:0] wheel [1 << WHEEL_LOG2];
+    logic [31:0] read_word, held_word;
 
     always_ff @(posedge clk) begin
       if (lane_write[l % LANES] && lane_group[l % LANES] == 2'(l / LANES))
         wheel[lane_slot[l % LANES]] <= lane_word[l % LANES];
-      hit_read[l] <= wheel[read_cycle[WHEEL_LOG2-1:0]];
-      hit_held[l] <= hit_read[l];
+      read_word   <= wheel[read_cycle[WHEEL_LOG2-1:0]];
+      held_word   <= read_word;
+      hit_word[l] <= held_word;
     end
   end
 
@@ -820,8 +824,6 @@ module sf_snapshot_replay
         hit_valid[l] <= (slot_current && group_held[107 + l]) || (single_current && single_held[3:0] == 4'(l));
       sector_valid <= state == RUN && seed_line_valid[HIT_INJECT_LEAD - 1];
     end
-    for (int l = 0; l < NUM_LINKS; l++)
-      hit_word[l] <= hit_held[l];
     sector_word <= seed_line[HIT_INJECT_LEAD - 1];
   end
 

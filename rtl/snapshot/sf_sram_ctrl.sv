@@ -12,7 +12,7 @@ module sf_sram_ctrl #(
   input  logic                          reset,
   input  logic                          core_up,
 
-  // capture FIFO, read side
+  // capture FIFO, read side, a popped word two cycles after its pop
   input  logic [71:0]                   capture_data,
   input  logic                          capture_empty,
   output logic                          capture_pop,
@@ -113,45 +113,63 @@ module sf_sram_ctrl #(
   assign header_ready  = header_pending && (!header_final || capture_empty);
   assign capture_ready = !capture_empty && !header_pending;
   assign replay_ready  = replay_active && !replay_stopping && replay_more && replay_room;
-  assign host_ready    = !host_empty && (host_is_write ? host_idle : host_room);
+  assign host_ready    = !host_empty && !host_pop && (host_is_write ? host_idle : host_room);
+
+  // Each grant is built from its own ready flags, so that its users do
+  // not wait for the decode of an access code, which only goes to the
+  // issue register.
+  logic grant_header, grant_capture, grant_replay, grant_host_read, grant_host_write, grant_host_refuse;
+  logic lower_free, host_free;
+
+  assign grant_header      = header_ready && !last_was_read;
+  assign grant_capture     = capture_ready && !last_was_read;
+  assign lower_free        = !header_ready && !capture_ready;
+  assign grant_replay      = lower_free && replay_ready;
+  assign host_free         = lower_free && !replay_ready && host_ready;
+  assign grant_host_read   = host_free && !host_is_write;
+  assign grant_host_refuse = host_free && host_is_write && host_busy;
+  assign grant_host_write  = host_free && host_is_write && !host_busy && !last_was_read;
 
   always_comb begin
     access = ACCESS_NONE;
-    if (header_ready && !last_was_read)
+    if (grant_header)
       access = ACCESS_HEADER;
-    else if (capture_ready && !last_was_read)
+    else if (grant_capture)
       access = ACCESS_CAPTURE;
-    else if (header_ready || capture_ready)
-      access = ACCESS_NONE;
-    else if (replay_ready)
+    else if (grant_replay)
       access = ACCESS_REPLAY;
-    else if (host_ready && !host_is_write)
+    else if (grant_host_read)
       access = ACCESS_HOST_READ;
-    else if (host_ready && host_is_write && host_busy)
+    else if (grant_host_refuse)
       access = ACCESS_HOST_REFUSE;
-    else if (host_ready && host_is_write && !last_was_read)
+    else if (grant_host_write)
       access = ACCESS_HOST_WRITE;
   end
 
-  assign issue_read  = access == ACCESS_REPLAY || access == ACCESS_HOST_READ;
-  assign capture_pop = access == ACCESS_CAPTURE;
-  assign host_pop    = access == ACCESS_HOST_READ || access == ACCESS_HOST_WRITE ||
-                       access == ACCESS_HOST_REFUSE;
+  assign issue_read  = grant_replay || grant_host_read;
+  assign capture_pop = grant_capture;
 
+  // The host FIFO is popped a cycle after its grant, so that the decision
+  // does not reach the FIFO's head register within the cycle. Its old head
+  // is still shown in that cycle and is not granted again.
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       recent_reads <= '0;
-    else
+      host_pop     <= 1'b0;
+    end else begin
       recent_reads <= {recent_reads[0], issue_read};
+      host_pop     <= grant_host_read || grant_host_write || grant_host_refuse;
+    end
   end
 
   // ==========================================================================
   // Issue stage, one cycle after the decision
   // ==========================================================================
   // The candidates of every source are sampled in the decision cycle, when
-  // the FIFO heads still hold the words taken.
+  // the FIFO heads still hold the words taken. The capture word comes
+  // later, from the output register of the FIFO's block RAM.
   logic [19:0] header_address_q, capture_address_q, replay_address_q, host_address_q;
-  logic [71:0] header_word_q, capture_word_q;
+  logic [71:0] header_word_q;
   logic [36:0] host_word_q;
 
   always_ff @(posedge clk) begin
@@ -162,7 +180,6 @@ module sf_sram_ctrl #(
     header_address_q  <= {capture_base[20:3], header_index};
     header_word_q     <= {header[2 * header_index + 1], header[2 * header_index]};
     capture_address_q <= capture_address;
-    capture_word_q    <= capture_data;
     replay_address_q  <= replay_address;
     host_address_q    <= host_request[56:37];
     host_word_q       <= host_request[36:0];
@@ -205,7 +222,7 @@ module sf_sram_ctrl #(
       if (capture_start_event) begin
         capture_start_seen <= capture_start_toggle;
         capture_address    <= capture_base[20:1] + 20'd4;
-      end else if (access == ACCESS_CAPTURE) begin
+      end else if (grant_capture) begin
         capture_address <= capture_address + 20'd1;
       end
 
@@ -213,7 +230,7 @@ module sf_sram_ctrl #(
         header_seen    <= header_toggle;
         header_pending <= 1'b1;
         header_index   <= '0;
-      end else if (access == ACCESS_HEADER) begin
+      end else if (grant_header) begin
         header_index <= header_index + 2'd1;
         if (header_index == 2'd3) begin
           header_pending     <= 1'b0;
@@ -244,13 +261,13 @@ module sf_sram_ctrl #(
       // The first four reads fetch the header. Word 4 holds the count and
       // comes back in device 0 of the third memory word, and from then on
       // a down count of the memory words left decides the next issue.
-      if (access == ACCESS_REPLAY)
+      if (grant_replay)
         replay_address <= replay_address + 20'd1;
 
       // The count is taken once all four header reads have been issued,
       // so no read of the same cycle has to be subtracted.
       if (!replay_count_known) begin
-        if (access == ACCESS_REPLAY && replay_header_issued != 3'd4)
+        if (grant_replay && replay_header_issued != 3'd4)
           replay_header_issued <= replay_header_issued + 3'd1;
         if (replay_count_pending && replay_header_issued == 3'd4) begin
           replay_count_pending <= 1'b0;
@@ -258,10 +275,10 @@ module sf_sram_ctrl #(
           replay_left          <= replay_total;
           replay_more          <= replay_total != '0;
         end else begin
-          replay_more <= !(replay_header_issued == 3'd3 && access == ACCESS_REPLAY) &&
+          replay_more <= !(replay_header_issued == 3'd3 && grant_replay) &&
                          replay_header_issued != 3'd4;
         end
-      end else if (access == ACCESS_REPLAY) begin
+      end else if (grant_replay) begin
         replay_left <= replay_left - 21'd1;
         replay_more <= replay_left != 21'd1;
       end else begin
@@ -293,7 +310,7 @@ module sf_sram_ctrl #(
       read_host  <= '0;
     end else begin
       read_valid <= {read_valid[READ_LATENCY-1:1], issue_read};
-      read_host  <= {read_host[READ_LATENCY-1:1], access == ACCESS_HOST_READ};
+      read_host  <= {read_host[READ_LATENCY-1:1], grant_host_read};
     end
     read_device <= {read_device[READ_LATENCY-1:1], host_request[36]};
   end
@@ -306,11 +323,11 @@ module sf_sram_ctrl #(
       host_room        <= 1'b0;
       host_idle        <= 1'b1;
     end else begin
-      replay_in_flight <= replay_in_flight + 4'(access == ACCESS_REPLAY) - 4'(returned_replay);
-      host_in_flight   <= host_in_flight + 3'(access == ACCESS_HOST_READ) - 3'(returned_host);
+      replay_in_flight <= replay_in_flight + 4'(grant_replay) - 4'(returned_replay);
+      host_in_flight   <= host_in_flight + 3'(grant_host_read) - 3'(returned_host);
       replay_room      <= int'(replay_level) + int'(replay_in_flight) < REPLAY_LIMIT;
       host_room        <= int'(host_level) + int'(host_in_flight) < HOST_LIMIT;
-      host_idle        <= host_in_flight == 3'(returned_host) && access != ACCESS_HOST_READ;
+      host_idle        <= host_in_flight == 3'(returned_host) && !grant_host_read;
     end
   end
 
@@ -376,19 +393,16 @@ module sf_sram_ctrl #(
   // A write already at the pins when the domain reset comes still drives
   // its data, so the SRAMs never take a word from a floating bus. The
   // write pipeline and the data pin registers therefore have no reset.
-  // The capture word takes a second register and joins the pipeline in
-  // its second stage, so that the register after the FIFO's block RAM has
-  // a single load and can sit next to it.
-  logic        capture_1;
-  logic [71:0] capture_word_1;
+  // The capture word leaves the FIFO's output register two cycles after
+  // the decision and joins the pipeline in its second stage.
+  logic capture_1;
 
   always_ff @(posedge clk) begin
-    write_1        <= issue_write_q;
-    write_2        <= write_1;
-    capture_1      <= access_q == ACCESS_CAPTURE;
-    capture_word_1 <= capture_word_q;
-    write_data_1   <= data_next;
-    write_data_2   <= capture_1 ? capture_word_1 : write_data_1;
+    write_1      <= issue_write_q;
+    write_2      <= write_1;
+    capture_1    <= access_q == ACCESS_CAPTURE;
+    write_data_1 <= data_next;
+    write_data_2 <= capture_1 ? capture_data : write_data_1;
   end
 
   sf_sram_pins pins (

@@ -9,7 +9,7 @@ MODEL  := $(BUILD)/model/libsfmodel.a
 RTL    := $(ROOT)/rtl
 UNIT   ?= $(RTL)/snapshot
 SOURCES := $(RTL)/sf_pkg.sv $(RTL)/core/sf_sync_bit.sv $(RTL)/sim/ecp5_ioff_sim.sv \
-           $(UNIT)/sf_snapshot_fifo.sv $(UNIT)/sf_snapshot_queue.sv \
+           $(RTL)/sim/ecp5_ram_sim.sv $(UNIT)/sf_snapshot_ram.sv $(UNIT)/sf_snapshot_fifo.sv $(UNIT)/sf_snapshot_queue.sv \
            $(UNIT)/sf_snapshot_delay.sv $(UNIT)/sf_snapshot_head.sv \
            $(UNIT)/sf_snapshot_capture.sv \
            $(UNIT)/sf_snapshot_replay.sv $(UNIT)/sf_snapshot_host.sv \

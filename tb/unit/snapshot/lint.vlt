@@ -12,3 +12,6 @@ lint_off -rule UNUSEDPARAM -file "*sf_pkg.sv"
 lint_off -rule DECLFILENAME -file "*ecp5_ioff_sim.sv"
 lint_off -rule UNUSEDPARAM -file "*ecp5_ioff_sim.sv"
 lint_off -rule PROCASSINIT -file "*ecp5_ioff_sim.sv"
+
+// device block RAM model
+lint_off -rule DECLFILENAME -file "*ecp5_ram_sim.sv"

@@ -317,3 +317,124 @@ that path depends on placement alone: with one signal of the replay
 decoder renamed, the same logic missed on all three seeds (152.70, 158.48
 and 154.49 MHz). The full-rate replay checks link and cycle of each hit
 but not the hit word, and no top-level case exercises capture or replay.
+
+## 9. Block RAM output registers
+
+The `sram_clk` path of section 8 starts at the clock of the capture FIFO's
+block RAMs. Without the output register a DP16KD gives its data 4.26 ns
+after the clock, which left 2.01 ns of the 6.27 ns period for the route to
+the register in the controller, and the route took 2.05 ns on seed 1.
+Synthesis never sets the output register of an inferred block RAM,
+because its mapping ties `REGMODE` to `NOREG`. The speed 8 timing database
+gives 0.70 ns from the clock to the output with `OUTREG`.
+
+The capture FIFO now instantiates its four DP16KD (1024 x 18 each) through
+`sf_snapshot_ram`, with the output register on the read port. The read
+address is the read pointer itself, so a popped word leaves the output
+register two cycles after its pop. The controller had two registers of 72
+bits between the FIFO and the same point of its write pipeline, and now
+takes the word from the block RAM's output register in their place. The
+write data reach the pins in the same cycle as before, so `READ_LATENCY`,
+the arbiter and the capture rate are unchanged. The simulation model of
+DP16KD covers only the 1024 x 18 organization and stops the simulation on
+any other setting.
+
+Every path that starts at a block RAM output was traced through the
+routed arrival times of nextpnr's detailed timing report to its
+registers. The table below gives the latest arrival of each memory as a
+fraction of its period, the worst of seeds 1 to 3. Before the change only
+the capture FIFO came within 10% of its target. After it the capture word
+reaches the write data register at 3.31 ns or less, including the select
+of the write pipeline, and no block RAM path ends above 0.68 of its
+period.
+
+| Block RAM | Clock | Before | After |
+|---|---|---|---|
+| Capture FIFO, read side | `sram_clk` | 1.01 (6.31 ns) | 0.53 (3.31 ns) |
+| Capture group rows | `core_clk` | 0.69 (6.47 ns) | 0.68 (6.38 ns) |
+| Hit wheels | `core_clk` | read through logic | 0.65 (6.09 ns) |
+| Group wheel | `core_clk` | 0.66 (6.20 ns) | 0.63 (5.96 ns) |
+| Replay FIFO, read side | `core_clk` | 0.62 (5.79 ns) | 0.62 (5.86 ns) |
+| Single-hit wheel | `core_clk` | 0.62 (5.83 ns) | 0.62 (5.82 ns) |
+
+With the output register alone, `sram_clk` reached 168.69, 177.27 and
+183.79 MHz, and its worst path became a loop through the host request
+FIFO. The arbiter's decision popped the FIFO, the pop chose the next read
+address of its LUT RAM, and the word read became the write flag that the
+next decision uses. Once the area changes of section 10 had moved the
+placement, it gave 166.31 MHz (6.01 ns) on one seed and 163.80 MHz on
+another. Two changes open this loop. The
+show-ahead FIFOs read the word after the head while they hold words and
+the head itself while empty, so a pop only enables the head register and
+never reaches the memory address. The head register shows the same word
+in every cycle as before. The host FIFO is popped one cycle after its
+grant, and its old head, still shown in that cycle, is not granted again.
+A host access can therefore follow another host access only after one
+cycle, which gives 60 million host accesses a second against the 27.8
+million of the Ethernet link. The arbiter also builds each grant from its
+own ready flags, and its access code only goes to the issue register.
+
+## 10. Further area reduction
+
+The twelve hit wheels of the replay decoder read their block RAMs into
+arrays of registers indexed by link. Synthesis took those arrays for
+memories with twelve write ports, found no output register for the read
+ports of the wheels, and built each wheel's read from about 34 slots and
+44 flip-flops around the block RAM. The read and held words are now plain
+registers of each wheel, which removed 407 slots and 524 flip-flops. The
+underrun margins of the group and single wheels (a - b - 1) are written as
+a + ~b, one carry chain each, and the second word of the encoder never
+selects a marker, which is always the lowest item. The steps are listed
+below, each measured packed.
+
+| Step | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|
+| Unit as it was | 6,009 | 7,998 | 36 |
+| Capture FIFO output register | 5,997 | 7,854 | 36 |
+| Underrun margins in one chain | 5,990 | 7,854 | 36 |
+| Hit wheel registers out of arrays | 5,583 | 7,330 | 36 |
+| No marker in the second word | 5,576 | 7,330 | 36 |
+| Show-ahead head with enable | 5,583 | 7,330 | 36 |
+| Grants from own ready flags | 5,568 | 7,330 | 36 |
+| Host FIFO popped after its grant | 5,567 | 7,331 | 36 |
+
+The unit still misses its budget of 5,000 by 567 slots. By the
+destination of each LUT's output, the largest parts left are the two
+17-way word selections of the encoder (about 620 slots), the hit lanes of
+the replay decoder (about 285), the relative arrival crossings of the 12
+hit taps (about 250) and the entry window (about 150). A narrow sum of
+the lost words before the 32-bit drop count was tried and removed,
+because it added 14 slots.
+
+## 11. Timing after the changes
+
+The run of section 1 on the present unit gave the figures below, against
+158.40, 173.76 and 176.99 MHz for `sram_clk` on the unit of section 8.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `core_clk` | 106.4 MHz | 118.43 MHz | 114.10 MHz | 120.15 MHz |
+| `sram_clk` | 159.6 MHz | 205.59 MHz | 197.39 MHz | 176.34 MHz |
+| `eth_clk` | 166.3 MHz | 215.47 MHz | 215.89 MHz | 199.04 MHz |
+
+The intermediate runs show how much the figures move with placement. With
+the host FIFO popped in the grant cycle, one seed gave 145.24 MHz for
+`sram_clk` and 158.08 MHz for `eth_clk` on long routes, and another seed
+of the next step 156.23 MHz. The worst `sram_clk` path now runs from the
+replay stop flag through the replay grant into the replay count, 5.67 ns
+on seed 3.
+
+```
+Info: Max frequency for clock 'sram_clk': 176.34 MHz (PASS at 159.62 MHz)
+Info:   clk-to-q  0.40  0.40 Source controller.replay_stopping_TRELLIS_FF_Q.Q
+```
+
+The unit testbench passes its 44 checks. With the output register left
+out of `sf_snapshot_ram`, so that the word arrives a cycle early, 12 of
+them failed, among them the comparison of the memory words with the
+model's capture words (4,776 words differ). With the head register of a
+show-ahead FIFO enabled by the pop alone, so that an empty FIFO keeps a
+stale head, 14 failed, among them every replay check (no hit injected of
+3,657). With the old head of the host FIFO granted again in the cycle
+after its grant, 7 host checks failed. The
+whole board was not placed, and no hold figure is given.
