@@ -131,13 +131,19 @@ cycles from the decision in cycle D.
 Cycle     Step
 ========= =====================================================================
 D         arbiter decides from registered ready flags, FIFO heads and
-          addresses are sampled, the FIFO is popped
-D + 1     issue register selects address, byte writes and write data
+          addresses are sampled, the capture or replay FIFO is popped
+D + 1     issue register selects address, byte writes and write data, the
+          host FIFO is popped
 D + 2     command at the pins (E0)
 D + 4     write data at the pins (E2)
 D + 5     read data taken by the input registers (E4)
 D + 6     read data in the controller, ``READ_LATENCY`` = 6
 ========= =====================================================================
+
+The host FIFO is popped a cycle after its grant, which keeps the pop off the
+arbiter's path, so one host access follows another after a gap of at least
+one cycle. That still allows 60 million host accesses a second against the
+27.8 million that the Ethernet can request.
 
 Every ready flag is a register or a gate of registers. The capture FIFO's
 empty flag and the replay and host FIFO levels are registered, and each
