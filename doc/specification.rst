@@ -809,8 +809,8 @@ sram, core            SRAM domain ready, snapshot status       2 flops          
 core, out             output frame FIFO data (4 x 84, LUT RAM) read one         7.33 ns
                                                                crossing later
 core, out             frame write toggle, core domain ready    2 flops          7.33 ns
-sector, core          sector word FIFO data (4 x 32, LUT RAM)  read at          11.5 ns
-                                                               ``SECTOR_DELAY``
+sector, core          sector word FIFO data and CRC error      read at          11.5 ns
+                      (4 x 33, LUT RAM)                        ``SECTOR_DELAY``
 sector, core          word count (Gray), alignment status,     2 flops          11.5 ns
                       phase
 eth, core             register bridge request toggle and held  handshake        11.5 ns
