@@ -385,10 +385,10 @@ b + 1      2     0 to 6  ``Sz * Se``, ``Szz * Se``, ``Sz * Sze``, ``n * Sze``, f
 b + 2      2             ``qn``, ``pn``, their operands with the inverse
 b + 3      2     0 to 3  ``qn * inv``, ``pn * inv``, top bit of the inverse applied
 b + 4      2             ``qf``, ``pf``
-b + 5      2     0 to 7  ``qf * zf`` for 8 layers, ``e - pf``, position and angle
-b + 6      2             residuals and magnitudes
-b + 7      2     0 to 7  squares, largest residual removed (fits 0 and 1)
-b + 8      2             chi-square by adder tree
+b + 5      2     0 to 7  ``qf * zf`` for 8 layers, residuals, position and angle
+b + 6      2             magnitudes, larger residual of each layer pair
+b + 7      2     0 to 7  squares, largest of the four pairs removed (fits 0 and 1)
+b + 8      2             chi-square by adder tree, cut of the layer count
 b + 9      2             pass test (fit 2 in cycle 63 with the result)
 63         2             result register, valid from cycle 64
 ========== ===== ======= ============================================================
@@ -416,10 +416,11 @@ numerators in b + 3, taken from the operand registers. The odd thread's
 result is registered in cycle 64 counted from phase 0 of S and is valid from
 phase 1 of S + 32, when the framer takes it (section 7).
 
-The residual is kept to 11 bits, which is exact while every residual lies
-within +-1023. The fit inverse of interface 7.2 bounds it to about +-650 and
-the finder testbench checks the bound on every fit. The schedule is the one
-of the RTL, whose out-of-context figures are in the run record ``ooc_finder``.
+The residual is kept to 11 bits and its magnitude to 10 bits, which is exact
+while every residual lies within +-1023. The fit inverse of interface 7.2
+bounds it to about +-650 and the finder testbench checks the bound on every
+fit. The schedule is the one of the RTL, whose out-of-context figures are in
+the run record ``ooc_finder``.
 
 7. Output
 =========

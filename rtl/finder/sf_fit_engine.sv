@@ -110,10 +110,12 @@ module sf_fit_engine
   logic [7:0][35:0] product_q;
 
   // The sums products of step 1 take their operands straight from the
-  // finders' sum registers, and the operand registers are cleared when they
-  // are not loaded. A register not in use holds zero, so the inputs of a unit
-  // are the OR of the three with no select, which keeps the sum trees and the
-  // step count off the path through the multipliers.
+  // finders' sum registers, and the squares of step 7 from the magnitude
+  // registers. Every one of these registers and the operand registers holds
+  // zero when not in use, so the inputs of a unit are their OR with no
+  // select, which keeps the sum trees and the step count off the path
+  // through the multipliers.
+  logic [7:0][9:0]  magnitude_q;
   logic [7:0][17:0] factor_a;
   logic [7:0][17:0] factor_b;
 
@@ -144,8 +146,11 @@ module sf_fit_engine
       factor_a[6] |= 18'($signed(product_total[20:17]));
       factor_b[6] |= {14'd0, sum_count[thread]};
     end
-    for (int unit = 0; unit < 8; unit++)
+    for (int unit = 0; unit < 8; unit++) begin
+      factor_a[unit] |= 18'(magnitude_q[unit]);
+      factor_b[unit] |= 18'(magnitude_q[unit]);
       product[unit] = $signed(factor_a[unit]) * $signed(factor_b[unit]);
+    end
   end
 
   always_ff @(posedge clk)
@@ -262,65 +267,82 @@ module sf_fit_engine
     offset_sum    = 20'(offset_centre) + 20'(offset_fit_q);
     full_position = 18'(offset_sum >>> 2);
     full_angle    = 13'(slope_fit_q >>> 5);
-    segment_position = full_position > 18'sd511 ? 10'h1ff :
-                       full_position < -18'sd512 ? 10'h200 : full_position[9:0];
-    segment_angle    = full_angle > 13'sd63 ? 7'h3f :
-                       full_angle < -13'sd64 ? 7'h40 : full_angle[6:0];
+    segment_position = full_position[17:9] == {9{full_position[17]}} ? full_position[9:0] :
+                       {full_position[17], {9{!full_position[17]}}};
+    segment_angle    = full_angle[12:6] == {7{full_angle[12]}} ? full_angle[6:0] :
+                       {full_angle[12], {6{!full_angle[12]}}};
   end
 
   // ==========================================================================
   // Steps 5 to 7, residuals and the largest one
   // ==========================================================================
 
-  // residuals, exact modulo 2^11 because every residual lies within +-1023
+  // Residuals, exact modulo 2^11 because every residual lies within +-1023,
+  // so their magnitudes fit in 10 bits. The products qf * zf are taken from
+  // the multipliers ahead of their registers, so that step 6 has time for
+  // the magnitudes and the first level of the search.
   logic [7:0][8:0]  table_residual;
-  logic [7:0][10:0] centred;
-  logic [7:0][10:0] residual;
-  logic [7:0][10:0] magnitude;
-  logic [7:0][10:0] residual_size;
+  logic [7:0][10:0] residual_q;
+  logic [7:0][9:0]  magnitude;
   logic [7:0]       step_mask;
-  logic [7:0]       size_mask;
 
   assign table_residual = odd[5] ? residual_table[1] : residual_table[0];
   assign step_mask      = odd[6] ? fit_mask[1] : fit_mask[0];
 
   always_ff @(posedge clk)
     if (step[5])
-      for (int layer = 0; layer < 8; layer++)
-        centred[layer] <= 11'(chain_subtract(48'($signed(table_residual[layer])),
-                                             48'(offset_fit_q[10:0])));
-
-  always_comb
-    for (int layer = 0; layer < 8; layer++)
-      residual[layer] = 11'(chain_subtract(48'(centred[layer]), 48'(11'(product_q[layer] >> 8))));
+      for (int layer = 0; layer < 8; layer++) begin
+        logic [10:0] centred;
+        centred           = 11'(chain_subtract(48'($signed(table_residual[layer])),
+                                               48'(offset_fit_q[10:0])));
+        residual_q[layer] <= 11'(chain_subtract(48'(centred), 48'(11'(product[layer] >> 8))));
+      end
 
   always_comb
     for (int layer = 0; layer < 8; layer++) begin
       logic [10:0] value;
-      value            = residual[layer];
-      magnitude[layer] = value[10] ? -value : value;
+      value            = residual_q[layer];
+      magnitude[layer] = 10'(value[10] ? -value : value);
     end
+
+  // magnitudes of the fitted layers, the square operands of step 7
+  always_ff @(posedge clk)
+    for (int layer = 0; layer < 8; layer++)
+      magnitude_q[layer] <= step[6] && step_mask[layer] ? magnitude[layer] : '0;
+
+  // larger of each layer pair, the lower layer on a tie
+  logic [3:0] pair_upper;
+  logic [3:0] pair_valid;
 
   always_ff @(posedge clk)
-    if (step[6]) begin
-      residual_size <= magnitude;
-      size_mask     <= step_mask;
-    end
+    if (step[6])
+      for (int pair = 0; pair < 4; pair++) begin
+        logic lower_kept;
+        lower_kept       = step_mask[2 * pair] &&
+                           (!step_mask[2 * pair + 1] ||
+                            magnitude[2 * pair] >= magnitude[2 * pair + 1]);
+        pair_upper[pair] <= !lower_kept;
+        pair_valid[pair] <= step_mask[2 * pair] || step_mask[2 * pair + 1];
+      end
 
-  // largest residual, lowest layer on a tie
+  // largest of the four pairs, the lowest pair on a tie
   always_comb begin
-    logic not_below [8][8];
-    for (int low = 0; low < 8; low++)
-      for (int high = low + 1; high < 8; high++)
-        not_below[low][high] = residual_size[low] >= residual_size[high];
-    for (int layer = 0; layer < 8; layer++) begin
-      worst[layer] = size_mask[layer];
-      for (int other = 0; other < layer; other++)
-        if (size_mask[other] && not_below[other][layer])
-          worst[layer] = 1'b0;
-      for (int other = layer + 1; other < 8; other++)
-        if (size_mask[other] && !not_below[layer][other])
-          worst[layer] = 1'b0;
+    logic [9:0]  pair_size [4];
+    logic [3:0]  pair_worst;
+    for (int pair = 0; pair < 4; pair++)
+      pair_size[pair] = pair_upper[pair] ? magnitude_q[2 * pair + 1] : magnitude_q[2 * pair];
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_worst[pair] = pair_valid[pair];
+      for (int other = 0; other < pair; other++)
+        if (pair_valid[other] && pair_size[other] >= pair_size[pair])
+          pair_worst[pair] = 1'b0;
+      for (int other = pair + 1; other < 4; other++)
+        if (pair_valid[other] && !(pair_size[pair] >= pair_size[other]))
+          pair_worst[pair] = 1'b0;
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      worst[2 * pair]     = pair_worst[pair] && !pair_upper[pair];
+      worst[2 * pair + 1] = pair_worst[pair] && pair_upper[pair];
     end
   end
 
@@ -328,8 +350,9 @@ module sf_fit_engine
   // Steps 8 and 9, chi-square and pass test
   // ==========================================================================
 
-  logic [22:0] chi2;
-  logic [3:0]  chi2_count;
+  logic [22:0]      chi2;
+  logic [8:0][23:0] cut;
+  logic [23:0]      selected_cut;
 
   always_ff @(posedge clk)
     if (step[8]) begin
@@ -339,11 +362,25 @@ module sf_fit_engine
       for (int width = 4; width >= 1; width = width / 2)
         for (int node = 0; node < width; node++)
           level[node] = 23'(chain_add(48'(level[2 * node]), 48'(level[2 * node + 1])));
-      chi2       <= level[0];
-      chi2_count <= odd[8] ? fit_count[1] : fit_count[0];
+      chi2 <= level[0];
     end
 
-  assign passed = {1'b0, chi2} <= chi2_cut[chi2_count];
+  // The cut of the fit's layer count is loaded in step 8 and the others are
+  // cleared, so that an OR replaces the 9:1 multiplexer.
+  always_ff @(posedge clk) begin
+    logic [3:0] chi2_count;
+    chi2_count = odd[8] ? fit_count[1] : fit_count[0];
+    for (int hits = 0; hits < 9; hits++)
+      cut[hits] <= step[8] && chi2_count == 4'(hits) ? chi2_cut[hits] : '0;
+  end
+
+  always_comb begin
+    selected_cut = '0;
+    for (int hits = 0; hits < 9; hits++)
+      selected_cut |= cut[hits];
+  end
+
+  assign passed = {1'b0, chi2} <= selected_cut;
 
   // ==========================================================================
   // Multiplier operands
@@ -363,11 +400,6 @@ module sf_fit_engine
       for (int unit = 0; unit < 8; unit++) begin
         operand_a[unit] <= slope_fit;
         operand_b[unit] <= 18'($signed(height[unit]));
-      end
-    end else if (step[6]) begin
-      for (int unit = 0; unit < 8; unit++) begin
-        operand_a[unit] <= step_mask[unit] ? 18'(magnitude[unit]) : '0;
-        operand_b[unit] <= step_mask[unit] ? 18'(magnitude[unit]) : '0;
       end
     end
   end

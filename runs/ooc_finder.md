@@ -262,3 +262,58 @@ Run 26 meets 107 MHz on seeds 1 and 3 of the default placer, by 1.0% and 3.6%, a
 Six pairs take about 65,900 slots instead of 80,000 for twelve finders, so the board is still about 12,000 slots above the device. The area target is not met: two stage 2 units with their engine take 6,481 slots against 5,800. The savings left are the all-pairs search (about 500 slots, section 3), the chi-square cut multiplexer (about 110) and the two height sum trees of each finder (about 260), which could be one tree in the engine if the engine had its own squared heights. Each of them adds logic to the removal or sum paths, which have little slack in the pair.
 
 Not checked: the pair inside the full device, hold time, the paths from the seed manager's registers to the finders, and the interaction with a ring or stage 1 other than the one of section 2. The framer now forms the body from the finder results and adds the CRC in one cycle, a path from the finders to the output store that is timed only in the full device, because out of context both ends are ports. The overflow counters of the register port see an odd thread's result one core cycle later than before, so a counter clear in exactly that cycle now keeps its counts. The counters are read over the register bridge, which does not resolve single core cycles.
+
+## 10. Smaller fit engine
+
+At the start of this work the pair packed to 9,010 slots and met 103.33 / 103.69 / 102.40 MHz on seeds 1 to 3. The engine alone packed to 2,228 slots. Its three largest blocks, measured by removing each in a trial synthesis of the engine alone, were the all-pairs largest-residual search (441 slots, 28 comparators of 11 bits), the magnitudes of the residuals (208) and the 9:1 multiplexer of the chi-square cut (189).
+
+The search is now split over steps 6 and 7. The residuals are formed in step 5 from the products `qf * zf` ahead of their registers, so that step 6 has time for the magnitudes and for one comparison in each layer pair (0 and 1, 2 and 3, 4 and 5, 6 and 7), of which the lower layer wins a tie. Step 6 registers one bit per pair for the larger layer and one for a pair with a fitted layer, and step 7 compares the four pair winners with each other, the lowest pair winning a tie. The search takes 10 comparators instead of 28. The squares take their operands straight from the magnitude registers, which hold zero outside step 6, through the OR at the multiplier inputs, so the operand registers lost their step 6 source. The cut of the fit's layer count is loaded in step 8 into one of nine registers, which are otherwise cleared, and an OR replaces the multiplexer. The position and angle saturate on their sign bits instead of two comparisons each. The magnitudes are kept to 10 bits, because every residual lies within +-1023, the bound under which the 11-bit residual was already exact.
+
+A SAT proof in yosys showed the split search equal to the all-pairs search as combinational logic, for every magnitude and layer mask. With the pair comparison made strict, the same proof fails. The proof was run by hand and is not one of the checks of the repository. The finder testbench passes with 18 removal ties on seed 1 and 22 to 26 on seeds 2 to 4.
+
+The savings of each step are listed below, packed with the engine alone.
+
+| Step | Engine slots |
+|---|---|
+| engine at the start | 2,228 |
+| search over steps 6 and 7, squares from the magnitude registers | -432 |
+| cut from nine cleared registers | -97 |
+| saturation from the sign bits | -48 |
+| 10-bit magnitudes, pair registers loaded in step 6 only | -24 |
+| engine now | 1,627 |
+
+The pair runs are listed below, with the default placer.
+
+| Run | Change | Slots | Seeds 1/2/3, MHz | Limiting path |
+|---|---|---|---|---|
+| | pair at the start | 9,010 | 103.33 / 103.69 / 102.40 | side choice (stage 2), bins (stage 1), 9.64 to 9.77 ns |
+| 27 | split search, squares, cut registers | 8,502 | 112.59 / 98.20 / 100.12 | bins (stage 1), 10.18 ns |
+| 28 | saturation from the sign bits | 8,453 | 102.76 / 103.42 / 105.80 | residual in step 5, 9.73 ns, bins |
+| 29 | 10-bit magnitudes | 8,398 | 105.00 / 108.65 / 94.03 | side choice, 10.64 ns with a 2.9 ns route across the device |
+| 30 | pair registers loaded in step 6 only | 8,405 | 105.83 / 110.29 / 103.47 | residual in step 5, 9.66 ns, bins, side choice |
+| 31 | products registered again, residual and its negative side by side in step 6 | 8,405 | 111.00 / 99.80 / 107.34 | bins (stage 1), 10.02 ns, side choice |
+| 32 | run 31 with the pair winners registered in step 6 | 8,428 | | |
+
+Seeds 4 to 6 were run to show the spread. They gave 103.50 / 101.25 / 107.70 MHz on the pair at the start, 107.54 / 100.04 / 103.44 MHz on run 29, 104.01 / 104.32 / 105.31 MHz on run 30 and 104.07 / 113.30 / 108.93 MHz on run 31. Run 29 differs from run 30 only in the load enable of eight flip-flops, and its seed 3 ends in stage 2 of a finder, so the placement alone moves a seed by 10%.
+
+Run 30 is the final RTL. Its six seeds lie between 103.47 and 110.29 MHz, and seeds 3 to 6 end in the new step 5 path at 9.50 to 9.66 ns, from a register through the OR at a multiplier input, the multiplier and the 11-bit residual subtraction. Run 31 took this path away by registering the products as before and forming the residual and its negative side by side in step 6. Its seeds are higher on average, but seed 2 ends in stage 1 at 99.80 MHz, and seeds 4 and 5 end in the removal path of step 7, from the pair registers through the comparison of the pair winners into the clear of the layer table (9.61 and 8.83 ns). Run 32 moved the selection of the pair winners into step 6 to shorten that path and cost 23 slots, so it was not placed.
+
+The resources of run 30 are compared below with the pair at the start.
+
+| Resource | Start | Run 30 |
+|---|---|---|
+| TRELLIS_COMB (LUT4 slots) | 9,010 | 8,405 |
+| of which the engine, packed alone | 2,228 | 1,627 |
+| TRELLIS_FF | 6,013 | 6,169 |
+| DP16KD | 11 | 11 |
+| MULT18X18D | 18 | 18 |
+
+Report lines of run 30, seed 1:
+
+```
+Info:         TRELLIS_COMB:    8405/  83640    10%
+Info:           MULT18X18D:      18/    156    11%
+ERROR: Max frequency for clock 'clk': 105.83 MHz (FAIL at 107.00 MHz)
+```
+
+The pair is 605 slots smaller, and six pairs save about 3,600 slots. Run 30 meets 107 MHz on seed 2, and the pair at the start on none of seeds 1 to 3. The step 5 path starts at the operand registers or at the finders' sum registers, which hold zero in every step 5, so the second kind is false but still timed. The cut registers add 216 flip-flops with nine reset nets. Not checked: hold time, the static placer and the engine inside the full device.
