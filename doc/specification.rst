@@ -312,7 +312,9 @@ distinct integer heights the determinant is ``D = sum over pairs of
 ``|qn| <= 128 * n * sqrt(D)``, so ``|qf| <= 2^15 * n / sqrt(D)``, at most
 40,132 (n = 3, D = 6). A square is needed exactly only below 2^24, because
 every cut is a 24-bit number, so a residual of magnitude 4096 or more gives a
-saturated square and a failed fit, as the exact value would.
+saturated square and a failed fit, as the exact value would. The RTL squares
+10-bit magnitudes, which is exact for every residual within +-1023 (section
+6.6).
 
 ============== ====================== ============== ================== =======
 Product        Operands               Stage          Multipliers        Cycles
@@ -327,7 +329,7 @@ Product        Operands               Stage          Multipliers        Cycles
 ``qn * inv``   24s x 18u              2, fit         2 lanes            b + 3
 ``pn * inv``   34s x 18u              2, fit         2 lanes            b + 3
 ``qf * zf``    17s x 10s              2, fit         8 lanes            b + 5
-``res^2``      13s x 13s, saturated   2, fit         8 lanes            b + 7
+``res^2``      10u x 10u, magnitude   2, fit         8 lanes            b + 7
 ============== ====================== ============== ================== =======
 
 Stage 1 uses 3 multipliers, which compute ``mz`` for the 8 layers in cycles
