@@ -334,6 +334,8 @@ Stage 1 uses 3 multipliers, which compute ``mz`` for the 8 layers in cycles
 1 to 3 and then ``r * root`` two a cycle. The selection has 2 of its own, one
 per road buffer bank. ``Sze`` comes from their ``zf * e`` products of the
 picked sides, formed during selection and kept with each layer's choice.
+``Sz`` and ``Szz`` depend only on the set of layers and are read from a
+table of the thread pair (section 6.6).
 
 The fit uses 8 multiplier lanes, each fed through an input multiplexer, which
 is the number needed for the 8 residuals and squares of one fit step. A fit
@@ -341,7 +343,8 @@ uses the lanes only in its cycles b + 1, b + 3, b + 5 and b + 7, so the two
 finders of a thread pair (threads 0 and 1, and threads 2 and 3, of one
 station) share one fit engine, with the odd thread one cycle behind
 (section 6.6). A pair therefore takes 2 x 5 + 8 = 18 MULT18 and the twelve
-finders 108.
+finders 108. The height fill of section 6.6 takes one more, which squares
+the heights.
 
 6.6 Worst-case schedule
 -----------------------
@@ -369,7 +372,6 @@ Cycle      Stage Units   Step
 ========== ===== ======= ============================================================
 0          1             seed loaded, ring index of crossing N
 1 to 3     1     A, B, H ``m * zq`` of layers 0 to 2, 3 to 5, 6 and 7
-3 to 10    1     H       ``zf^2`` of layers 0 to 7
 2 + i      1             pair i read (i = 0 to 19), r-t address, ``y + 2048 - b0``
 3 + i      1             r-t data into the ``r * root`` operands
 4 + i      1     A, B    ``r * root``, offset less ``mz``
@@ -380,7 +382,9 @@ Cycle      Stage Units   Step
                          bins against the peak (row 0 against the last tree level)
 29 + r     2             row r: ``e``, distance, side pick
 30 + r     2     P, Q    layer table update, ``zf * e`` of the picked sides
-b          2             sums by adder trees into registers, ``n`` (b = 38 + 8k, k = 0 to 2)
+b - 1      2             height table read with the layer mask of the coming fit
+b          2             sums by adder trees and the height table into registers, ``n``
+                         (b = 38 + 8k, k = 0 to 2)
 b + 1      2     0 to 6  ``Sz * Se``, ``Szz * Se``, ``Sz * Sze``, ``n * Sze``, fit inverse read
 b + 2      2             ``qn``, ``pn``, their operands with the inverse
 b + 3      2     0 to 3  ``qn * inv``, ``pn * inv``, top bit of the inverse applied
@@ -415,6 +419,24 @@ each fit. For the same reason the top bit of the fit inverse multiplies the
 numerators in b + 3, taken from the operand registers. The odd thread's
 result is registered in cycle 64 counted from phase 0 of S and is valid from
 phase 1 of S + 32, when the framer takes it (section 7).
+
+The height sums ``Sz`` and ``Szz`` depend only on the layer mask and the
+station's heights, which change only in the configure state. Each pair
+therefore holds a table in two block RAMs, one for each half of the mask
+(layers 0 to 3 and 4 to 7), whose 16 entries hold the sums of ``zf`` and
+``zf^2`` over one subset of the half. It is read in b - 1 with the mask that
+the layer table holds in b, which is the valid bits with the picks of that
+cycle for fit 0 and without the removed layer for fits 1 and 2, and the two
+halves are added in b into the sum registers. The two finders of a pair
+never read in one cycle, because their cycles b - 1 have opposite parity.
+
+One height fill for the board writes the tables of the three stations. It
+visits the subsets of each half in Gray-code order, so that every step adds
+or removes one layer, and takes 96 cycles. It starts again on every
+constants write and after a core reset. A thread starts at the earliest
+K + L - 27 >= 41 crossings after the running state begins (section 8.1 and
+interface section 11.3), and its first read comes 37 cycles later, so no
+table is read before it is filled.
 
 The residual is kept to 11 bits, which is exact while every residual lies
 within +-1023. The fit inverse of interface 7.2 bounds it to about +-650 and

@@ -509,6 +509,21 @@ module boulia_sf_top
     late_seed   <= seed;
   end
 
+  // height sums of every layer subset, filled again after each constants write
+  logic [NUM_STATIONS-1:0] height_write;
+  logic [4:0]              height_address;
+  logic [32:0]             height_data;
+
+  sf_height_fill #(.STATIONS(NUM_STATIONS)) height_fill (
+    .clk           (core_clk),
+    .rst           (core_reset),
+    .restart       (constants_write && configure),
+    .zq            (zq),
+    .table_write   (height_write),
+    .table_address (height_address),
+    .table_data    (height_data)
+  );
+
   for (genvar s = 0; s < NUM_STATIONS; s++) begin : g_station
     // a table write reaches the copies of all four threads
     for (genvar p = 0; p < NUM_THREADS / 2; p++) begin : g_pair
@@ -535,6 +550,9 @@ module boulia_sf_top
         .zq               (zq[s]),
         .chi2_cut         (chi2_cut[s]),
         .max_remove       (max_remove),
+        .height_write     (height_write[s]),
+        .height_address   (height_address),
+        .height_data      (height_data),
         .configure        (configure),
         .rt_write         (rt_write[s]),
         .rt_address       (rt_address),

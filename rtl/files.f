@@ -19,6 +19,8 @@ finder/sf_ring.sv
 finder/sf_finder_stage1.sv
 finder/sf_finder_stage2.sv
 finder/sf_fit_engine.sv
+finder/sf_height_table.sv
+finder/sf_height_fill.sv
 finder/sf_finder.sv
 finder/sf_finder_pair.sv
 eth/sf_eth_rx.sv

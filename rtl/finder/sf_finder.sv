@@ -44,6 +44,9 @@ module sf_finder
   // fit engine, shared with the other finder of the pair
   output logic                fit_start,
   output logic [7:0]          fit_layers,
+  output logic [7:0]          table_layers,
+  input  logic [12:0]         table_sum_height,
+  input  logic [21:0]         table_sum_height_square,
   output logic [12:0]         fit_sum_height,
   output logic [21:0]         fit_sum_height_square,
   output logic [11:0]         fit_sum_residual,
@@ -145,7 +148,6 @@ module sf_finder
   logic [5:0]               stage_road_drop;
   logic [2:0]               road_row;
   logic [1:0][30:0]         road_hit;
-  logic [7:0][18:0]         height_square;
 
   sf_finder_stage1 #(.RT_FILE(RT_FILE)) u_stage1 (
     .clk,
@@ -166,8 +168,7 @@ module sf_finder
     .road_count,
     .road_drop  (stage_road_drop),
     .road_row,
-    .road_hit,
-    .height_square
+    .road_hit
   );
 
   sf_finder_stage2 u_stage2 (
@@ -179,11 +180,13 @@ module sf_finder
     .window_drop        (ring_window_drop),
     .road_row,
     .road_hit,
-    .height_square,
     .zq,
     .max_remove,
     .fit_start,
     .fit_layers,
+    .table_layers,
+    .table_sum_height,
+    .table_sum_height_square,
     .fit_sum_height,
     .fit_sum_height_square,
     .fit_sum_residual,

@@ -32,6 +32,11 @@ module sf_finder_pair
   input  logic [8:0][23:0]       chi2_cut,
   input  logic [1:0]             max_remove,
 
+  // height sum table of the station, from the height fill
+  input  logic                   height_write,
+  input  logic [4:0]             height_address,
+  input  logic [32:0]            height_data,
+
   // table writes, accepted in the configure state only
   input  logic                   configure,
   input  logic                   rt_write,
@@ -55,6 +60,9 @@ module sf_finder_pair
 
   logic [1:0]           fit_start;
   logic [1:0][7:0]      fit_layers;
+  logic [1:0][7:0]      table_layers;
+  logic [12:0]          table_sum_height;
+  logic [21:0]          table_sum_height_square;
   logic [1:0][12:0]     fit_sum_height;
   logic [1:0][21:0]     fit_sum_height_square;
   logic [1:0][11:0]     fit_sum_residual;
@@ -91,6 +99,9 @@ module sf_finder_pair
       .rt_data,
       .fit_start             (fit_start[thread]),
       .fit_layers            (fit_layers[thread]),
+      .table_layers          (table_layers[thread]),
+      .table_sum_height,
+      .table_sum_height_square,
       .fit_sum_height        (fit_sum_height[thread]),
       .fit_sum_height_square (fit_sum_height_square[thread]),
       .fit_sum_residual      (fit_sum_residual[thread]),
@@ -112,6 +123,21 @@ module sf_finder_pair
       .schedule_error        (schedule_error[thread])
     );
   end
+
+  // ==========================================================================
+  // Height sums
+  // ==========================================================================
+
+  // each finder's mask is zero except in the cycle before its fit step 0
+  sf_height_table heights (
+    .clk,
+    .write             (height_write),
+    .write_address     (height_address),
+    .write_data        (height_data),
+    .layers            (table_layers[0] | table_layers[1]),
+    .sum_height        (table_sum_height),
+    .sum_height_square (table_sum_height_square)
+  );
 
   // ==========================================================================
   // Fit engine

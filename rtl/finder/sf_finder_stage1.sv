@@ -39,17 +39,14 @@ module sf_finder_stage1
 
   // road buffer read port, hit 2 * row + bank
   input  logic [2:0]               road_row,
-  output logic [1:0][30:0]         road_hit,
-
-  // squared layer heights in mm
-  output logic [7:0][18:0]         height_square
+  output logic [1:0][30:0]         road_hit
 );
 
   // ==========================================================================
   // Candidate registers
   // ==========================================================================
 
-  logic [10:1]        at_age;
+  logic [5:1]         at_age;
   logic [4:0]         first_slot;
   logic        [21:0] road_base;
   logic        [15:0] root;
@@ -59,7 +56,7 @@ module sf_finder_stage1
     if (rst)
       at_age <= '0;
     else
-      at_age <= {at_age[9:1], start};
+      at_age <= {at_age[4:1], start};
   end
 
   always_ff @(posedge clk)
@@ -70,7 +67,7 @@ module sf_finder_stage1
     end
 
   // ==========================================================================
-  // Multipliers: m*zq at ages 1-3, then r*root and zf^2
+  // Multipliers: m*zq at ages 1-3, then r*root
   // ==========================================================================
 
   logic [1:0][17:0]   lane_operand_a;
@@ -78,29 +75,17 @@ module sf_finder_stage1
   logic signed [17:0] height_operand_a;
   logic signed [17:0] height_operand_b;
   logic [1:0][27:0]   lane_product;
+  // only the bits of m*zq >>> 10 are read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [27:0] height_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]         rt_read_0;
   logic [8:0]         rt_read_1;
 
-  // zf^2 on the spare multiplier at ages 2-9, each layer's height held one
-  // cycle ahead in a register cleared by its reset, so an OR picks it
-  logic [7:0][9:0] square_height;
-  logic [9:0]      square_z;
-
-  always_ff @(posedge clk)
-    for (int layer = 0; layer < 8; layer++)
-      square_height[layer] <= at_age[1 + layer] ? 10'(zq[layer] >> 2) : '0;
-
-  always_comb begin
-    square_z = '0;
-    for (int layer = 0; layer < 8; layer++)
-      square_z = square_z | square_height[layer];
-  end
-
-  // The b side holds m from the start to age 2, then root or zf. The a side
-  // takes the heights of layers 0/1/2 at age 0, 3/4/5 at age 1 and 6/7 at
-  // age 2, the later ones held in registers cleared by their reset, so the a
-  // side is an OR of values of which at most one is nonzero.
+  // The b side holds m from the start, in units A and B to age 2 and then
+  // root. The a side takes the heights of layers 0/1/2 at age 0, 3/4/5 at
+  // age 1 and 6/7 at age 2, the later ones held in registers cleared by their
+  // reset, so the a side is an OR of values of which at most one is nonzero.
   logic             slope_phase;
   logic [1:0][11:0] lane_height_one;
   logic [1:0][11:0] lane_height_two;
@@ -128,11 +113,9 @@ module sf_finder_stage1
         lane_operand_b[lane] <= {2'd0, root};
     end
 
-    height_operand_a <= 18'($signed((start ? zq[2] : '0) | height_next)) | 18'($signed(square_z));
+    height_operand_a <= 18'($signed((start ? zq[2] : '0) | height_next));
     if (start)
       height_operand_b <= 18'(seed.m);
-    else if (!at_age[1])
-      height_operand_b <= 18'($signed(square_z));
   end
 
   assign lane_product[0] = 28'($signed(lane_operand_a[0]) * $signed(lane_operand_b[0]));
@@ -147,8 +130,6 @@ module sf_finder_stage1
       if (at_age[1 + layer / 3])
         slope_height[layer] <= layer % 3 == 0 ? lane_product[0][27:10] :
                                layer % 3 == 1 ? lane_product[1][27:10] : height_product[27:10];
-      if (at_age[3 + layer])
-        height_square[layer] <= height_product[18:0];
     end
 
   // ==========================================================================
@@ -350,8 +331,9 @@ module sf_finder_stage1
     logic       room_one;
     logic       room_two;
     total_next  = start ? 6'd0 : road_total + 6'(d_road[0]) + 6'(d_road[1]);
-    room_one    = total_next < 6'(ROAD_CAP);
-    room_two    = total_next < 6'(ROAD_CAP - 1);
+    // below the cap of 16 and below 15
+    room_one    = total_next[5:4] == 2'd0;
+    room_two    = room_one && total_next[3:0] != 4'd15;
     room[0]     = c_reversed && road_now[1] ? room_two : room_one;
     room[1]     = !c_reversed && road_now[0] ? room_two : room_one;
     keep_now[0] = road_now[0] && room[0];
@@ -398,8 +380,14 @@ module sf_finder_stage1
       road_total <= road_total + 6'(road[0]) + 6'(road[1]);
   end
 
-  assign road_count = road_total > 6'(ROAD_CAP) ? 5'(ROAD_CAP) : road_total[4:0];
-  assign road_drop  = road_total > 6'(ROAD_CAP) ? road_total - 6'(ROAD_CAP) : 6'd0;
+  // The cap of 16, the size of the road buffer, is compared and subtracted
+  // bit by bit, because a comparison with a constant still takes a carry
+  // chain with its two end cells.
+  logic road_over;
+  assign road_over  = road_total[5] || road_total[4] && road_total[3:0] != 4'd0;
+  assign road_count = road_over ? 5'(ROAD_CAP) : road_total[4:0];
+  assign road_drop  = road_over ? {road_total[5] ~^ road_total[4], !road_total[4], road_total[3:0]}
+                               : 6'd0;
 
   // road buffer, banked by place parity
   logic [1:0][30:0] buffer_data;

@@ -9,7 +9,9 @@ module sf_finder_stage2
   input  logic                     clk,
 
   // schedule, tick[a] is high in age a of the candidate
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]              tick,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // from stage 1
   input  logic [NUM_BINS-1:0][5:0] histogram,
@@ -18,7 +20,6 @@ module sf_finder_stage2
   input  logic [7:0]               window_drop,
   output logic [2:0]               road_row,
   input  logic [1:0][30:0]         road_hit,
-  input  logic [7:0][18:0]         height_square,
 
   // station constants
   input  logic [7:0][11:0]         zq,
@@ -27,6 +28,9 @@ module sf_finder_stage2
   // fit engine, shared with the other finder of the pair
   output logic                     fit_start,
   output logic [7:0]               fit_layers,
+  output logic [7:0]               table_layers,
+  input  logic [12:0]              table_sum_height,
+  input  logic [21:0]              table_sum_height_square,
   output logic [12:0]              fit_sum_height,
   output logic [21:0]              fit_sum_height_square,
   output logic [11:0]              fit_sum_residual,
@@ -105,7 +109,7 @@ module sf_finder_stage2
   always_ff @(posedge clk)
     if (tick[28]) begin
       peak_index           <= peak.index;
-      peak_found           <= peak.count >= 6'(MIN_HITS);
+      peak_found           <= exceeds(peak.count, 6'(MIN_HITS - 1));
       selection_count      <= road_count;
       captured_road_drop   <= road_drop;
       captured_window_drop <= window_drop;
@@ -115,10 +119,11 @@ module sf_finder_stage2
   // Selection, buffer rows read at ages 28-35, sides at 29-36, layers at 30-37
   // ==========================================================================
 
-  logic             select_side;
-  logic [2:0]       row;
-  logic [3:0]       row_hit;
-  logic [1:0][2:0]  row_layer;
+  logic                 select_side;
+  logic [2:0]           row;
+  logic [3:0]           row_hit;
+  logic [1:0][2:0]      row_layer;
+  logic [15:0][9:0]     row_height;
 
   assign road_row = row;
 
@@ -136,6 +141,20 @@ module sf_finder_stage2
     logic       above;
     logic       below;
   } side_t;
+
+  // 64 - fine, each bit from the bits below it, which costs fewer cells than
+  // a carry chain with its two end cells
+  function automatic logic [6:0] complement(input logic [5:0] fine);
+    logic [6:0] value;
+    logic       below;
+    below = 1'b0;
+    for (int position = 0; position < 6; position++) begin
+      value[position] = fine[position] ^ below;
+      below           = below | fine[position];
+    end
+    value[6] = !below;
+    return value;
+  endfunction
 
   side_t [1:0][1:0] side_q;
   logic [6:0]       row_peak;
@@ -155,6 +174,8 @@ module sf_finder_stage2
       side_t [1:0] sides;
       hit = road_hit[bank];
       row_layer[bank] <= hit[30:28];
+      for (int layer = 0; layer < 8; layer++)
+        row_height[8 * bank + layer] <= hit[30:28] == 3'(layer) ? height[layer] : '0;
       for (int side = 0; side < 2; side++) begin
         logic [13:0] position;
         side_t       candidate;
@@ -162,7 +183,7 @@ module sf_finder_stage2
         candidate.fine   = position[5:0];
         candidate.upper  = position[6];
         candidate.middle = position[6:0] == 7'd64;
-        candidate.rest   = 7'd64 - 7'(position[5:0]);
+        candidate.rest   = complement(position[5:0]);
         candidate.centre = position[13:7] == row_peak;
         candidate.above  = position[13:7] == row_peak_above
                            && (!candidate.upper || candidate.middle);
@@ -213,12 +234,17 @@ module sf_finder_stage2
   logic [1:0][7:0] pick_distance;
   logic [1:0][9:0] pick_height;
 
+  // the height of the row's layer is the OR of registers cleared by reset
   always_ff @(posedge clk)
     for (int bank = 0; bank < 2; bank++) begin
+      logic [9:0] layer_height;
+      layer_height = '0;
+      for (int layer = 0; layer < 8; layer++)
+        layer_height = layer_height | row_height[8 * bank + layer];
       pick_here[bank]     <= pick_next_valid[bank] ? 8'(1) << row_layer[bank] : 8'd0;
       pick_residual[bank] <= chosen_residual[bank];
       pick_distance[bank] <= chosen_distance[bank];
-      pick_height[bank]   <= height[row_layer[bank]];
+      pick_height[bank]   <= layer_height;
     end
 
   // zf * e of the picked side, one multiplier per bank
@@ -234,8 +260,6 @@ module sf_finder_stage2
   logic [7:0][7:0]  best_distance;
   logic [7:0][8:0]  best_residual;
   logic [7:0][17:0] best_product;
-  logic [7:0][9:0]  best_height;
-  logic [7:0][18:0] best_height_square;
   logic             second_closer;
 
   assign second_closer = pick_distance[1] < pick_distance[0];
@@ -255,14 +279,10 @@ module sf_finder_stage2
         best_valid[layer]         <= 1'b0;
         best_residual[layer]      <= '0;
         best_product[layer]       <= '0;
-        best_height[layer]        <= '0;
-        best_height_square[layer] <= '0;
       end else if (write_a || write_b) begin
         best_valid[layer]         <= 1'b1;
         best_residual[layer]      <= write_b ? pick_residual[1] : pick_residual[0];
         best_product[layer]       <= write_b ? pick_product[1] : pick_product[0];
-        best_height[layer]        <= height[layer];
-        best_height_square[layer] <= height_square[layer];
       end
 
     always_ff @(posedge clk)
@@ -293,35 +313,29 @@ module sf_finder_stage2
   // Sums over the layer table, registered in step 0 for the engine
   // ==========================================================================
   // The sum registers hold zero outside step 1, so that the engine can take
-  // its operands as the OR of both finders' registers without a select.
+  // its operands as the OR of both finders' registers without a select. The
+  // height sums depend on the layer mask alone and come from the pair's
+  // table, read with the mask in step 0.
 
   always_ff @(posedge clk) begin
-    logic signed [12:0] height_level [8];
-    logic        [21:0] square_level [8];
     logic signed [11:0] residual_level [8];
     logic signed [20:0] product_level [8];
 
     for (int layer = 0; layer < 8; layer++) begin
-      height_level[layer]   = 13'($signed(best_height[layer]));
-      square_level[layer]   = 22'(best_height_square[layer]);
       residual_level[layer] = 12'($signed(best_residual[layer]));
       product_level[layer]  = 21'($signed(best_product[layer]));
     end
 
     for (int width = 4; width >= 1; width = width / 2)
       for (int node = 0; node < width; node++) begin
-        height_level[node]   = 13'(chain_add(48'(height_level[2 * node]),
-                                             48'(height_level[2 * node + 1])));
-        square_level[node]   = 22'(chain_add(48'(square_level[2 * node]),
-                                             48'(square_level[2 * node + 1])));
         residual_level[node] = 12'(chain_add(48'(residual_level[2 * node]),
                                              48'(residual_level[2 * node + 1])));
         product_level[node]  = 21'(chain_add(48'(product_level[2 * node]),
                                              48'(product_level[2 * node + 1])));
       end
 
-    fit_sum_height        <= fit_start ? height_level[0] : '0;
-    fit_sum_height_square <= fit_start ? square_level[0] : '0;
+    fit_sum_height        <= fit_start ? table_sum_height : '0;
+    fit_sum_height_square <= fit_start ? table_sum_height_square : '0;
     fit_sum_residual      <= fit_start ? residual_level[0] : '0;
     fit_sum_product       <= fit_start ? product_level[0] : '0;
     fit_sum_count         <= fit_start ? fit_layer_count : '0;
@@ -332,6 +346,11 @@ module sf_finder_stage2
 
   // the removed layer leaves the table before the next sums
   assign remove = tick[45] || tick[53] ? fit_worst : 8'd0;
+
+  // Mask of the next fit, read from the height table a cycle ahead. A layer
+  // picked in age 37 is set, because a pick always sets its layer's valid bit.
+  assign table_layers = tick[37] || tick[45] || tick[53]
+                      ? (best_valid | pick_here[0] | pick_here[1]) & ~remove : 8'd0;
 
   always_ff @(posedge clk)
     if (fit_start) begin
@@ -350,52 +369,50 @@ module sf_finder_stage2
 
   always_ff @(posedge clk)
     if (tick[38]) begin
-      fit_centre      <= 12'($signed({1'b0, peak_index, 7'd0}) - 13'sd1984);
+      fit_centre      <= {!peak_index[4], peak_index[3:0], 7'd64};
       fit_found       <= peak_found;
       selected        <= fit_layer_count;
       fit_window_drop <= captured_window_drop;
       fit_road_drop   <= captured_road_drop;
     end
 
-  // position, angle and pass of each fit, the last pass straight from the engine
-  logic [2:0][9:0] fit_position;
-  logic [2:0][6:0] fit_angle;
-  logic [1:0]      fit_pass;
-  logic            passed;
-
-  assign passed = fit_passed;
+  // The result of the fit that ends the removals is kept as the fits go. A
+  // fit's pass is known two cycles before the next fit's position.
+  logic [9:0] kept_position;
+  logic [6:0] kept_angle;
+  logic [3:0] kept_hits;
+  logic       kept_pass;
+  logic       removing;
 
   always_ff @(posedge clk) begin
-    for (int fit = 0; fit < 3; fit++)
-      if (tick[43 + 8 * fit]) begin
-        fit_position[fit] <= fit_position_now;
-        fit_angle[fit]    <= fit_angle_now;
-      end
-    if (tick[47])
-      fit_pass[0] <= fit_passed;
-    if (tick[55])
-      fit_pass[1] <= fit_passed;
+    if (tick[38])
+      kept_hits <= fit_layer_count;
+    if (tick[43] || (tick[51] || tick[59]) && removing) begin
+      kept_position <= fit_position_now;
+      kept_angle    <= fit_angle_now;
+    end
+    if (tick[47] || tick[55] && removing) begin
+      logic more;
+      more = !fit_passed && (tick[47] ? exceeds(6'(selected), 6'd3) && max_remove != 2'd0
+                                      : exceeds(6'(selected), 6'd4) && max_remove != 2'd1);
+      removing  <= more;
+      kept_pass <= fit_passed;
+      if (more)
+        kept_hits <= kept_hits - 4'd1;
+    end
   end
 
-  // fit that ends the removals
   always_ff @(posedge clk) begin
     result_valid <= tick[63];
     if (tick[63]) begin
-      logic stop_first, stop_second;
-      stop_first  = fit_pass[0] || selected <= 4'd3 || max_remove == 2'd0;
-      stop_second = fit_pass[1] || selected <= 4'd4 || max_remove == 2'd1;
       result_window_drop <= fit_window_drop;
       result_road_drop   <= fit_road_drop;
       if (!fit_found)
         result <= '0;
-      else if (selected < 4'(MIN_HITS))
+      else if (!exceeds(6'(selected), 6'(MIN_HITS - 1)))
         result <= '{'0, '0, selected, 1'b0};
-      else if (stop_first)
-        result <= '{fit_position[0], fit_angle[0], selected, fit_pass[0]};
-      else if (stop_second)
-        result <= '{fit_position[1], fit_angle[1], selected - 4'd1, fit_pass[1]};
       else
-        result <= '{fit_position[2], fit_angle[2], selected - 4'd2, passed};
+        result <= '{kept_position, kept_angle, kept_hits, removing ? fit_passed : kept_pass};
     end
   end
 

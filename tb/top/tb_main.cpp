@@ -174,8 +174,14 @@ class Bench {
     }
   }
 
-  // road entries only: bits 31:0 at the even address, 59:32 at the odd one
+  // road entries, bits 31:0 at the even address and 59:32 at the odd one,
+  // and layer heights, 12 bits signed
   static bool write_table(sf::Tables* tables, uint32_t address, uint32_t word) {
+    if (address >= kTableLayerHeight && address < kTableLayerHeight + 0x8 * sf::kStations) {
+      uint32_t offset = address - kTableLayerHeight;
+      tables->zq[offset / 8][offset % 8] = int16_t(uint16_t(word << 4)) >> 4;
+      return true;
+    }
     if (address < kTableRoad || address >= kTableRoad + 0x200 * sf::kStations) return false;
     uint32_t offset = address - kTableRoad;
     uint64_t& entry = tables->road[offset / 0x200][(offset % 0x200) / 2];

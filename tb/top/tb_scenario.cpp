@@ -1051,8 +1051,9 @@ bool build_case(const std::string& name, const CaseOptions& options,
 
   if (name == "configure_state") {
     // DR-6: a road entry written while running is refused and changes no
-    // frame. In the configure state it is written and kept, and the frames
-    // after RUN = 1 are compared with a model built with the new entry. The
+    // frame. In the configure state it and the inner layer heights are
+    // written and kept, and the frames after RUN = 1 are compared with a
+    // model built with the new tables. The
     // first write after RUN = 1 meets the running state. Candidates stay
     // away from the run-state changes (quiet_end).
     int64_t running_write = up + 400;
@@ -1114,6 +1115,13 @@ bool build_case(const std::string& name, const CaseOptions& options,
     HostStep chi = read_step(config, chi_address, "chi-square read in configure");
     chi.expect = {int64_t(tables.chi2[1][5] & 0xffffff)};
     st->host.push_back(chi);
+    // The inner station's layers move up by 1 mm together, which keeps the
+    // fit inverse table exact, and the height sum tables are filled again.
+    for (uint32_t layer = 0; layer < 8; layer++) {
+      uint32_t moved = uint32_t(tables.zq[0][layer] + 4) & 0xfff;
+      st->table_writes.push_back({kTableLayerHeight + layer, moved});
+      st->host.push_back(write_step(config, kTableLayerHeight + layer, moved, "layer height in configure"));
+    }
     HostStep start = host_step(config, kOpRunState, kRegRun, {1}, {kOk}, "run state 1");
     start.model = HostStep::kRunStart;
     st->host.push_back(start);

@@ -51,6 +51,7 @@ plant: $(BUILD)/Vfinder_bench
 	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-mismatch
 	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-early-start
 	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-same-phase
+	! $(BUILD)/Vfinder_bench --tables $(TABLES) --candidates 60 --plant-stale-heights
 
 clean:
 	rm -rf $(BUILD) $(MODEL)

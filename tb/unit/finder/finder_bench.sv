@@ -1,6 +1,6 @@
 // ============================================================================
 // finder_bench.sv
-// Finder pair behind its station's ring writer
+// Finder pair behind its station's ring writer and height fill
 // ============================================================================
 
 module finder_bench
@@ -29,6 +29,7 @@ module finder_bench
   input  logic [7:0][11:0]    zq,
   input  logic [8:0][23:0]    chi2_cut,
   input  logic [1:0]          max_remove,
+  input  logic                constants_write,
 
   // table writes
   input  logic                configure,
@@ -69,6 +70,20 @@ module finder_bench
     .index_data
   );
 
+  logic        height_write;
+  logic [4:0]  height_address;
+  logic [32:0] height_data;
+
+  sf_height_fill #(.STATIONS(1)) height_fill (
+    .clk,
+    .rst,
+    .restart       (constants_write),
+    .zq,
+    .table_write   (height_write),
+    .table_address (height_address),
+    .table_data    (height_data)
+  );
+
   sf_finder_pair #(
     .RT_FILE  (RT_FILE),
     .INV_FILE (INV_FILE)
@@ -87,6 +102,9 @@ module finder_bench
     .zq,
     .chi2_cut,
     .max_remove,
+    .height_write,
+    .height_address,
+    .height_data,
     .configure,
     .rt_write,
     .rt_address,

@@ -30,6 +30,7 @@ struct Options {
   bool plant_mismatch = false;
   bool plant_early_start = false;
   bool plant_same_phase = false;
+  bool plant_stale_heights = false;
 };
 
 struct Tally {
@@ -341,6 +342,7 @@ class Bench {
     dut_->configure = 0;
     dut_->rt_write = 0;
     dut_->inv_write = 0;
+    dut_->constants_write = 0;
     dut_->bcast_valid = 0;
     dut_->bcast_slot_start = 0;
     for (int i = 0; i < 4; ++i) tick();
@@ -356,11 +358,15 @@ class Bench {
     ++cycle_;
   }
 
-  void constants(const TableSet& tables, int max_remove) {
+  // a constants write restarts the height fill, unless a stale table is planted
+  void constants(const TableSet& tables, int max_remove, bool restart = true) {
     for (int layer = 0; layer < 8; ++layer)
       put_bits(dut_->zq, 12 * layer, 12, uint64_t(tables.zq[layer]) & 0xFFF);
     for (int n = 0; n < 9; ++n) put_bits(dut_->chi2_cut, 24 * n, 24, tables.chi2[n]);
     dut_->max_remove = max_remove;
+    dut_->constants_write = restart;
+    tick();
+    dut_->constants_write = 0;
   }
 
   Vfinder_bench* operator->() { return dut_.get(); }
@@ -569,7 +575,7 @@ void run_configuration(const Options& options, const sf::Tables& base, int close
       bench->rt_write = 0;
       bench->inv_write = 0;
       bench->configure = 0;
-      bench.constants(phase.tables, phase.max_remove);
+      bench.constants(phase.tables, phase.max_remove, !options.plant_stale_heights);
     }
 
     for (int phase_bit = 0; phase_bit < 2; ++phase_bit) {
@@ -701,6 +707,8 @@ int main(int argc, char** argv) {
       options.plant_early_start = true;
     else if (arg == "--plant-same-phase")
       options.plant_same_phase = true;
+    else if (arg == "--plant-stale-heights")
+      options.plant_stale_heights = true;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
       return 2;

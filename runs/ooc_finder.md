@@ -262,3 +262,50 @@ Run 26 meets 107 MHz on seeds 1 and 3 of the default placer, by 1.0% and 3.6%, a
 Six pairs take about 65,900 slots instead of 80,000 for twelve finders, so the board is still about 12,000 slots above the device. The area target is not met: two stage 2 units with their engine take 6,481 slots against 5,800. The savings left are the all-pairs search (about 500 slots, section 3), the chi-square cut multiplexer (about 110) and the two height sum trees of each finder (about 260), which could be one tree in the engine if the engine had its own squared heights. Each of them adds logic to the removal or sum paths, which have little slack in the pair.
 
 Not checked: the pair inside the full device, hold time, the paths from the seed manager's registers to the finders, and the interaction with a ring or stage 1 other than the one of section 2. The framer now forms the body from the finder results and adds the CRC in one cycle, a path from the finders to the output store that is timed only in the full device, because out of context both ends are ports. The overflow counters of the register port see an odd thread's result one core cycle later than before, so a counter clear in exactly that cycle now keeps its counts. The counters are read over the register bridge, which does not resolve single core cycles.
+
+## 11. Height sums from a table
+
+`Sz` and `Szz` depend only on the layer mask and on the station's heights, which change only in the configure state, yet each finder formed them with two trees of seven adders over a layer table that stored the height and its square for every layer. Stage 1 squared the eight heights for every candidate to fill that table. Each pair now holds the sums of every subset of layers 0 to 3 and of layers 4 to 7 in two block RAMs (`sf_height_table`), read in b - 1 with the mask that the layer table holds in b and added in b into the same sum registers as before, so the engine sees the sums in the same cycle. For fit 0 that mask is the valid bits with the picks of age 37, because a pick always sets its layer's valid bit, and for fits 1 and 2 it is the valid bits without the removed layer. One `sf_height_fill` for the board writes the tables of the three stations in Gray-code order, one layer added or removed a step, with one multiplier for the squares. It takes 96 cycles after a constants write or a core reset, and a thread starts at the earliest 41 crossings after the running state begins.
+
+Smaller changes were made on the way. The height that multiplies a picked residual is the OR of per-layer registers cleared unless their layer was read, instead of an 8:1 multiplexer of ten bits for each bank. Comparisons with constants (the peak against 3, the layer count against 3 and 4, the road count against the cap of 16) and `64 - fine` are formed bit by bit, because yosys maps each of them to a carry chain with its two end cells. The result keeps the position, angle and pass of the fit that ends the removals as the fits go, instead of three sets and a 3:1 multiplexer. The table read in b - 1 takes its mask from the largest-residual search of the engine, as the clear of the layer table does.
+
+The pair was run as in section 9 with `sf_height_table.sv` added, and the fill on its own. The steps are listed below, each packed with `--pack-only` after `trim_carry.py`.
+
+| Step | Pair, TRELLIS_COMB | Change |
+|---|---|---|
+| previous RTL | 9,010 | |
+| height table, stage 1 squares removed, picked height by cleared registers | 8,327 | -683 |
+| `64 - fine` bit by bit, result kept as the fits go | 8,279 | -48 |
+| comparisons with constants bit by bit | 8,239 | -40 |
+
+The units, each synthesized and packed alone, are compared below.
+
+| Unit | Before | After |
+|---|---|---|
+| `sf_finder_stage2` | 1,944 | 1,610 |
+| `sf_finder_stage1` | 1,208 | 1,136 |
+| `sf_height_table` per pair | | 42 and 2 DP16KD |
+| `sf_height_fill` per board | | 245 and 1 MULT18X18D |
+
+The pair before and after, three seeds of the default placer each, is compared below. The fill adds 245 slots for the board, 41 for each pair, so a pair saves 730 slots and a finder 365.
+
+| Resource | Previous RTL | Height table |
+|---|---|---|
+| TRELLIS_COMB | 9,010 | 8,239 |
+| TRELLIS_FF | 6,013 | 5,376 |
+| DP16KD | 11 | 13 |
+| MULT18X18D | 18 | 18 |
+| seeds 1 / 2 / 3 | 103.33 / 103.69 / 102.40 MHz | 109.90 / 109.99 / 111.54 MHz |
+
+Report lines of seed 1, and of the fill alone:
+
+```
+Info:         TRELLIS_COMB:    8239/  83640     9%
+Info:           MULT18X18D:      18/    156    11%
+Info: Max frequency for clock 'clk': 109.90 MHz (PASS at 107.00 MHz)
+seed 1: 119.96 MHz (PASS at 107 MHz)
+```
+
+Every seed ends in the engine, from the residual magnitudes through the largest-residual search into the clear of the layer table (8.97 to 9.10 ns). One run with the previous form of the result and the same table failed at 104.5, 97.4 and 94.6 MHz on the comparison of row 0 with the last level of the peak tree (9.6 to 10.6 ns), the path of section 9, and the result kept as the fits go was restored. That path was not changed and remains the nearest. Packing the residual and product sums into one tree, and the side neighbours of the peak bin formed bit by bit, each made the unit larger and were not kept.
+
+The finder testbench writes new heights in every phase and gained a planted fault that leaves the table unfilled after the write, which fails 10 of 593 checks. The top-level configure state case now writes the inner station's heights, all moved by 1 mm so that the fit inverse table stays exact, and fails 3 frames when the fill is not restarted. Not checked: the path from the fill to the six pairs, which is registered at both ends and timed only in the full device, and hold time.
