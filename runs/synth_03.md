@@ -56,8 +56,8 @@ each group of changes. The figures below come from nextpnr's pack log.
 
 `flow/pnr.sh 1` was started on the netlist of ae3b453. The static placer
 brought the overlap of logic cells down to 14% and stayed there, then began
-the strict legalisation of all 88,458 cells and had not finished it after
-40 minutes, when the run was stopped. No placement, routing or clock figure
+the strict legalisation of all 88,458 cells and had not finished
+it after 56 minutes, when the run was stopped. No placement, routing or clock figure
 exists from it. With two slots in a thousand free the legaliser finds almost
 no site, so the board was cut further before the next run.
 
