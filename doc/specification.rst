@@ -695,61 +695,63 @@ so no captured candidate carries the flag of the last line of section 8.1.
 11.1 Block RAM
 --------------
 
-The block RAM count is derived from the contract's table and store sizes. An
-EBR holds 18 kbit, as 2048 x 9, 1024 x 18 or 512 x 36.
+The block RAM count is derived from the contract's table and store sizes and
+from the units' own buffers. An EBR holds 18 kbit, as 2048 x 9, 1024 x 18 or
+512 x 36. The counts below are those of the synthesized board.
 
 ========================== ===== ======= =========================================
-Unit                       Count EBR     Derivation
+Unit                       Count EBR     Use
 ========================== ===== ======= =========================================
-Link receivers             13    0       registers only
+Link receivers             13    24      link counters and training window
+                                         budgets, 2 per hit link
 Tube calibration           12    12      tube map 512 x 32 per link
 Station hit stores         3     12      64 x 8 entries in 4 banks, 4 per store
-Seed manager               1     9       road 256 x 60 in 2 per station, root
-                                         1024 x 16 in 1 per station
-Segment finders            12    66      ring 2048 x 36 in 4, r-t 2048 x 9 in 1
-                                         with two read ports per finder, fit
-                                         inverse 256 x 18 in 1 per pair
+Seed manager               1     10      road 256 x 60 in 2 per station, root
+                                         1024 x 16 in 1 per station, launch line
+Segment finders            12    78      ring 2048 x 36 in 4 and r-t 2048 x 9 in
+                                         1 per finder, fit inverse 256 x 18 in 1
+                                         and height sums in 2 per pair
+Register port, constants   1     1       copy of the height and cut tables
 Output framer              1     0       delay lines in LUT RAM
-Snapshot and SRAM control  1     6       capture FIFO 2048 x 36 in 4, replay FIFO
-                                         in 2, recorded outputs in registers
-Ethernet and register bus  1     5       receive, transmit and stored-reply
-                                         buffers, as synthesized
-Total                            110     of 208 (53%), as synthesized
+Snapshot and SRAM control  1     36      capture FIFO in 4, capture groups,
+                                         replay wheels and queues
+Ethernet and register bus  1     11      packet buffers and field tables
+Total                            184     of 208 (88%)
 ========================== ===== ======= =========================================
 
 11.2 Multipliers and logic
 --------------------------
 
-The finders take 108 MULT18 (section 6.5) and the seed manager 6, 114 of the
-156 in the device (73%). The logic does not fit. The requirement estimates
-50,600 LUT4, while the units' out-of-context runs measure the LUT slots
-below, one slot being a LUT4 or half of a carry cell. The whole board packed
-at 121,013 slots against 83,640 (run ``synth_02``) before the finders of a
-thread pair shared their fit engine.
+The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
+manager 6 and the register port 1, 116 of the 156 in the device (74%). The
+requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
+LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
+board packs at 73,756 of 83,640 slots (88.2%, run ``synth_03``).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,353      16,236   12     0
-Sector receiver            1     (above)  not run    not run  0      0
-Station hit stores         3     4,500    2,163      6,489    12     0
-Seed manager               1     2,500    3,083      3,083    9      6
-Segment finders, pairs     6     27,600   10,988     65,928   66     108
+Hit receiver, calibration  12    9,300    1,002      12,024   36     0
+Sector receiver            1     (above)  about 580  580      0      0
+Station hit stores         3     4,500    1,223      3,669    12     0
+Seed manager               1     2,500    1,861      1,861    10     6
+Segment finders, pairs     6     27,600   7,685      46,110   78     109
 Output framer              1     1,200    585        585      0      0
-Snapshot and SRAM control  1     2,500    10,030     10,030   6      0
-Ethernet and register bus  1     3,000    3,863      3,863    5      0
-Total                            50,600              106,214  110    114
+Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
+Ethernet and register bus  1     3,000    4,672      4,672    12     1
+Total                            50,600              75,068   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 
-The snapshot figure is its LUT4 count after synthesis, the others are slots
-after an out-of-context placement. The finders are three fifths of the
-total. The fit keeps eight residual and square lanes, because the three
-dependent fits of 8 cycles each fill the 26 cycles that remain after
-selection, and the sums, numerators and residuals are carry chains. The two
-finders of a thread pair share one fit engine (section 6.6), which saved
-about 2,300 slots a pair, and the board still does not fit.
+A finder pair packs at 7,644 slots, and the row adds a sixth of the height
+fill (245). The Ethernet row
+holds the Ethernet unit (2,399), the register port (1,739) and the
+configuration unit (534). The unit figures are packed out of context and
+include some logic that the board shares or trims, so their total is above
+the board's. The finders are three fifths of the total. A pair's two finders
+share one fit engine (section 6.6) and one table of height sums (section
+6.6), and the write side of the ring is built once per station.
 
 11.3 Clock resources
 --------------------
