@@ -69,7 +69,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records and the whole-board figures from
-`runs/synth_02.md`.
+`runs/synth_03.md`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -79,43 +79,48 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 13 of 16 cases, in CI | the two drift cases (item 14) and `counter_readback` (item 16) are known misses |
-| Finder at 107 MHz out of context | met on two of three seeds | a finder pair with its shared fit engine reaches 108.1 / 101.2 / 110.9 MHz, limited by the ring (`ooc_finder`) |
-| Other units at a third above their clock | met | `ooc_links` (sector receiver 112.0 to 122.8 MHz), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
-| Whole board fits the LFE5U-85F | not met | 121,013 of 83,640 LUT slots, 144% (`synth_02`) |
-| Every clock met after place and route, hold too | not run | no legal placement (`synth_02`) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 73,756 of 83,640 LUT slots (88.2%), 184 of 208 block RAMs, 116 of 156 multipliers (`synth_03`) |
+| Finder pair at 107 MHz out of context | not met | 104.1 / 106.0 / 106.9 MHz, 30 to 34% above the 80 MHz clock (`ooc_finder`, `synth_03`) |
+| Other units at a third above their clock | met | `ooc_links`, `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Every clock met after place and route, hold too | not met | no legal placement at 88.2% on four seeds and three placers (`synth_03`, item 2) |
 | Crossing delays bounded in routed delays | not run | the check is tested on made-up reports only |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
 | Unprocessed fraction | model figure | 2.41% with random candidates one crossing in twelve (`model_figures`) |
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
-The whole-board figures come from a CI run of commit ed6246d on this machine
-(`bash .ci/run` in a fresh clone with an empty HOME: 13 checks passed, 0
-failed, 3 known misses, 15 minutes), the other figures from the runs named.
+The whole-board synthesis figures come from a CI run of commit 80261e6 on
+this machine (`bash .ci/run` in a fresh clone with an empty HOME: 14 checks
+passed, 0 failed, 4 known misses, 13 minutes), whose RTL is that of
+bd42033. The other figures come from the runs named.
 
 ## 5. Known issues
 
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The board does not fit the device.** It packs at 121,013 of 83,640 LUT
-   slots, 144% (`runs/synth_02.md`), and at 121,920 in the CI trial of
-   the commit named in section 4, before the finders of two threads shared
-   one fit engine. Six finder pairs now take about 65,900 slots, 10,988
-   each against an estimate of 4,600, where twelve finders took about
-   80,000. The fit keeps eight residual and square lanes because three
-   dependent 8-cycle fits fill the 26 cycles left after selection. The snapshot unit (10,030 LUT4), the hit
-   receivers (1,353 slots each) and the stores (2,163 each) are also above
-   their estimates. The CI check `synth` fails in `scripts/check_fit.py` and
-   is a known miss.
-2. **No place and route of the whole board.** Because of item 1 the placer
-   cannot legalize (29.7% of logic cells without a site after 746
-   iterations), so no clock, hold or crossing-delay figure of the full device
-   exists, no seed is reported, no placement picture is committed and no
-   bitstream is packed. `scripts/check_timing.py` and
-   `scripts/check_crossings.py` were run only on made-up reports
-   (`scripts/test_timing_checks.sh`), and `flow/clocks.tsv` holds net names
-   read from the pack log, not yet from a routed run.
+1. **The finders are well above their estimate.** The board fits at 88.2%
+   of the LUT slots, but the six finder pairs take about 46,100 slots against
+   the requirement's estimate of 27,600 for twelve finders, because the fit
+   keeps eight residual and square lanes (three dependent 8-cycle fits fill
+   the 26 cycles left after selection). Every other unit is within about
+   twice its estimate (specification 11.2). The fill leaves about 9,900
+   slots for the per-tube rate counters and masks that follow the release.
+2. **No legal placement of the whole board.** At 88.2% of the LUT slots,
+   88% of the block RAMs and 116 multipliers, the static placer's strict
+   legalisation did not finish on seeds 1 to 4, and the heap placer found no
+   site for a LUT of the first finder pair within 10,001 attempts, also
+   with control sets ignored, at other densities and on the netlist before
+   the carry trim (`runs/synth_03.md`, pnr_03). The logic around the block
+   RAM and multiplier rows is too dense; the twelve finders alone place and
+   route at the same LUT fill (81.5 MHz at 80). So no clock, hold or
+   crossing-delay figure of the full device exists, no seed is reported, no
+   placement picture is committed and no bitstream is packed.
+   `scripts/check_timing.py` and `scripts/check_crossings.py` were run only
+   on made-up reports (`scripts/test_timing_checks.sh`), and
+   `flow/clocks.tsv` holds net names read from the pack log. The next
+   attempt lowers the fill next to those rows and gives each station's
+   finders a region.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the
@@ -153,17 +158,18 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     the sector receiver's read side leaves about 4.2 ns of the 11.5 ns
     window for that write-to-output time, which is not checked. Once
     aligned, the sector receiver never checks its alignment again.
-11. **Margins.** Out of context the finder pair meets 107 MHz by 1.0% and
-    3.6% on two of three seeds and misses it by 5% on the third, the
-    snapshot core clock meets it by 0.6% on one seed, and out-of-context
-    runs report no hold figure.
+11. **Margins.** Out of context the finder pair reaches 104.1, 106.0 and
+    106.9 MHz against the 107 MHz target of a third above 80 MHz, limited by
+    the fit engine's largest-residual search into the clear of the layer
+    table and by the peak search into the selection. Out-of-context runs
+    report no hold figure.
 12. **Model limits.** A snapshot whose capture holds more than 4,096
     crossings without a word cannot place its last crossing, a capture that
     fills the memory stops the model with an error, and the generator never
     makes early hits, so the 10-crossing comparison margin is covered only by
     a unit test.
-13. **CI time.** `make test` takes about 15 minutes on this machine, 14 of
-    them the synthesis of the whole board.
+13. **CI time.** `make test` takes about 13 minutes on this machine, 12.6 of
+    them the synthesis of the whole board (CI trial of 80261e6).
 
 14. **The receivers do not follow the stated drift rate.** The case
     `training_drift_slow` drifts every link 200 ps per training window, the
@@ -193,5 +199,23 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     register port before its area cut reads the same values. The case is a
     known miss (`top_counters`). `BIT_SLIPS` has no model and is read
     unchecked.
-
-
+17. **Bit slips without training.** In the case `nominal` the hit links
+    report 3 to 34 bit slips each (`BIT_SLIPS`) although no training frame
+    is sent, while interface section 10 says that slips happen only while
+    training frames arrive. `BIT_SLIPS` has no model value, so no case
+    checks it, and the cause is not traced.
+18. **Snapshot at the top level.** No top-level case captures a snapshot and
+    replays it. Capture, replay and the comparison are checked by the
+    snapshot unit testbench against the model only.
+19. **Netlist simulation.** No unit and no top-level case runs on the
+    synthesized ECP5 netlist. The carry steps of `scripts/trim_carry.py`
+    change that netlist; each moved chain is checked structurally by the
+    script, and one 5-bit adder was simulated at gate level with its carry
+    input at X. The Ethernet unit test also runs on the netlist that yosys
+    elaborates before mapping. The block RAM model in `rtl/sim/` covers only
+    the 1024 x 18 organization that the snapshot's capture FIFO instantiates.
+20. **Counter clear against an odd thread's result.** The finder overflow
+    counters take an odd thread's result one core cycle later in its
+    crossing than an even thread's, so a counter clear in that cycle counts
+    the result after the clear, where the model, which counts per crossing,
+    may place it before. No case clears the counters in that cycle.

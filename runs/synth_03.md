@@ -1,4 +1,4 @@
-# synth_03 and pnr_02: the board cut to fit the device
+# synth_03, pnr_02 and pnr_03: the board cut to fit the device
 
 ## Cause and fix
 
@@ -70,3 +70,45 @@ against its 80 MHz target, although the placer's estimate was 58.9 MHz. The
 worst path ran from a selection register through an operand multiplexer
 into a multiplier 59 columns away and back, 8.45 ns of its 12.27 ns in
 routing, because twelve finders then took 132 of the 156 multipliers.
+
+## pnr_03: the board at 88.2%
+
+`flow/pnr.sh` was started on the netlist of bd42033 with seeds 1 to 4 side
+by side, which is `make pnr-seeds` with the static placer. On every seed the
+analytic phase brought the overlap of logic cells to 10%, as it did for the
+twelve finders alone, and the strict legalisation of 82,095 cells then
+began and did not finish. Seeds 3 and 4 were stopped after 30 minutes in
+it, seeds 1 and 2 after 80. Runs with the heap placer were made beside them
+to find the cause.
+
+| Run | Settings | Result |
+|---|---|---|
+| heap | defaults, 39.7 million attempts per cell | no first iteration after 37 minutes, stopped |
+| heap | `--placer-heap-cell-placement-timeout 100000` | no legal site for `engine.magnitude_LUT4_Z_9` of station 0, pair 0, after 10,001 attempts |
+| heap | the same with `--placer-heap-no-ctrl-set` | the same cell |
+| heap | the same with `--placer-heap-beta 0.8` and `0.99` | the same cell |
+| heap | the same on the netlist before `trim_carry.py` | a stage 2 LUT of the same pair |
+| sa | defaults | initial placement stuck at 113,500 of 131,947 cells, stopped after 12 minutes |
+
+```
+Info: Running main analytical placer, max placement attempts per cell = 10000.
+ERROR: Unable to find legal placement for cell 'g_station[0].g_pair[0].finders.engine.magnitude_LUT4_Z_9' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+No run reached a legal placement, so no clock, hold or crossing figure, no
+placement picture and no bitstream exist. The failing cell is an ordinary
+LUT feeding a register and a carry chain, and the same pair places and
+routes out of context, so the cause is the fill around it, not the cell.
+The twelve finders alone legalised at the same 88% of LUT slots, but with
+132 multipliers, no block RAM beyond their own and no I/O. The board also
+fills 184 of the 208 block RAMs (88%) and 116 multipliers, and the logic
+that reads and feeds them crowds the block RAM and multiplier rows, where
+the legaliser then finds no free site near the cells' spread positions. The
+carry trim is not the cause, because the netlist before it fails the same
+way.
+
+The next attempt lowers that local fill. The planned changes are a further
+cut of the finder logic next to its multipliers and block RAMs, fewer block
+RAMs where two units hold the same table, and a pre-place script that gives
+each station's finders a region of the die, followed by the four seeds side
+by side again.
