@@ -111,16 +111,18 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    legalisation did not finish on seeds 1 to 4, and the heap placer found no
    site for a LUT of the first finder pair within 10,001 attempts, also
    with control sets ignored, at other densities and on the netlist before
-   the carry trim (`runs/synth_03.md`, pnr_03). The logic around the block
-   RAM and multiplier rows is too dense; the twelve finders alone place and
-   route at the same LUT fill (81.5 MHz at 80). So no clock, hold or
+   the carry trim (`runs/synth_03.md`, pnr_03). The twelve finders alone
+   place and route at the same LUT fill (81.5 MHz at 80). The board adds
+   dense logic at the block RAM and multiplier rows and 2,278 flip-flop
+   control sets for 69% of the flip-flops, and the runs did not separate
+   the two causes. So no clock, hold or
    crossing-delay figure of the full device exists, no seed is reported, no
    placement picture is committed and no bitstream is packed.
    `scripts/check_timing.py` and `scripts/check_crossings.py` were run only
    on made-up reports (`scripts/test_timing_checks.sh`), and
    `flow/clocks.tsv` holds net names read from the pack log. The next
-   attempt lowers the fill next to those rows and gives each station's
-   finders a region.
+   attempt separates the two causes, merges reset groups and gives each
+   station's finders a region.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the

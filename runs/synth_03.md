@@ -98,17 +98,23 @@ ERROR: Unable to find legal placement for cell 'g_station[0].g_pair[0].finders.e
 No run reached a legal placement, so no clock, hold or crossing figure, no
 placement picture and no bitstream exist. The failing cell is an ordinary
 LUT feeding a register and a carry chain, and the same pair places and
-routes out of context, so the cause is the fill around it, not the cell.
-The twelve finders alone legalised at the same 88% of LUT slots, but with
-132 multipliers, no block RAM beyond their own and no I/O. The board also
-fills 184 of the 208 block RAMs (88%) and 116 multipliers, and the logic
-that reads and feeds them crowds the block RAM and multiplier rows, where
-the legaliser then finds no free site near the cells' spread positions. The
-carry trim is not the cause, because the netlist before it fails the same
-way.
+routes out of context, so the cause lies in the fill around it, not in the
+cell. The carry trim is not the cause, because the netlist before it fails
+the same way. The twelve finders alone legalised at the same 88% of LUT
+slots, and the board differs from them in two ways that the runs did not
+separate. It fills 184 of the 208 block RAMs and 116 multipliers, whose
+logic crowds the block RAM and multiplier rows. It also has 57,466
+flip-flops (69%) in 2,278 control sets with 1,213 reset nets, where the
+twelve finders had 34,068 (40%) in 854 sets with 386 reset nets. Two
+flip-flops of a slice share their clock, reset and enable, so many small
+reset groups leave slices whose second flip-flop no other register can use.
+Several of the area changes replaced multiplexers by registers cleared
+through their own reset, which added such groups.
 
-The next attempt lowers that local fill. The planned changes are a further
-cut of the finder logic next to its multipliers and block RAMs, fewer block
-RAMs where two units hold the same table, and a pre-place script that gives
-each station's finders a region of the die, followed by the four seeds side
-by side again.
+The next attempt first separates the two causes with one placement of the
+board with its reset groups merged into logic (yosys maps them to LUTs when
+told to) and one with the finder block RAMs and multipliers alone. The
+planned changes are fewer reset groups in the finders, a further cut of the
+finder logic next to its multipliers and block RAMs, and a pre-place script
+that gives each station's finders a region of the die, followed by the four
+seeds side by side again.
