@@ -108,11 +108,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    slots for the per-tube rate counters and masks that follow the release.
 2. **No legal placement of the whole board.** At 88.2% of the LUT slots,
    88% of the block RAMs and 116 multipliers, the static placer's strict
-   legalisation did not finish on seeds 1 to 4, and the heap placer found no
-   site for a LUT of the first finder pair within 10,001 attempts, also
-   with control sets ignored, at other densities and on the netlist before
-   the carry trim (`runs/synth_03.md`, pnr_03). The twelve finders alone
-   place and route at the same LUT fill (81.5 MHz at 80). The board adds
+   legalisation did not finish on seeds 1 to 4 in up to 80 minutes, and
+   heap and annealing runs did not place either (`runs/synth_03.md`,
+   pnr_03). The twelve finders alone legalise in minutes and route at the
+   same LUT fill (81.5 MHz at 80). The board adds
    dense logic at the block RAM and multiplier rows and 2,278 flip-flop
    control sets for 69% of the flip-flops, and the runs did not separate
    the two causes. So no clock, hold or

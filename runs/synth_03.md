@@ -89,6 +89,7 @@ to find the cause.
 | heap | the same with `--placer-heap-beta 0.8` and `0.99` | the same cell |
 | heap | the same on the netlist before `trim_carry.py` | a stage 2 LUT of the same pair |
 | sa | defaults | initial placement stuck at 113,500 of 131,947 cells, stopped after 12 minutes |
+| heap, twelve finders alone | `--placer-heap-cell-placement-timeout 100000`, the netlist that the static placer legalised | no legal site for a stage 2 LUT after 10,001 attempts |
 
 ```
 Info: Running main analytical placer, max placement attempts per cell = 10000.
@@ -96,13 +97,16 @@ ERROR: Unable to find legal placement for cell 'g_station[0].g_pair[0].finders.e
 ```
 
 No run reached a legal placement, so no clock, hold or crossing figure, no
-placement picture and no bitstream exist. The failing cell is an ordinary
-LUT feeding a register and a carry chain, and the same pair places and
-routes out of context, so the cause lies in the fill around it, not in the
-cell. The carry trim is not the cause, because the netlist before it fails
-the same way. The twelve finders alone legalised at the same 88% of LUT
-slots, and the board differs from them in two ways that the runs did not
-separate. It fills 184 of the 208 block RAMs and 116 multipliers, whose
+placement picture and no bitstream exist. The heap runs with 10,001 attempts
+do not locate the cause: the twelve finders alone, which the static placer
+legalised in a few minutes, fail them too, so at 88% the heap legaliser
+needs more attempts than that whatever the design. The failing cells are
+ordinary LUTs, and the same pair places and routes out of context. The carry
+trim was applied to the twelve finders as well, which legalised. What separates the board from
+the twelve finders is that the static placer's strict legalisation
+finished quickly for the finders and did not finish in 80 minutes for the
+board. The board differs from the finders in two ways that the runs did
+not separate. It fills 184 of the 208 block RAMs and 116 multipliers, whose
 logic crowds the block RAM and multiplier rows. It also has 57,466
 flip-flops (69%) in 2,278 control sets with 1,213 reset nets, where the
 twelve finders had 34,068 (40%) in 854 sets with 386 reset nets. Two
