@@ -254,10 +254,10 @@ The findings made while deriving the specification are listed below.
        testbench.
      - ``finder_worst_case``
    * - SP-15
-     - The finders need 72 block RAMs against the estimated 24 and 126
+     - The finders need 78 block RAMs against the estimated 24 and 108
        multipliers against the estimated 90.
      - low
-     - None needed. 117 of 208 block RAMs and 126 of 156 multipliers fit the
+     - None needed. 184 of 208 block RAMs and 116 of 156 multipliers fit the
        device (11).
      - ``full_pnr``
    * - SP-16
@@ -298,3 +298,92 @@ The findings made while deriving the specification are listed below.
        blocks in time and every large unit is cut down before the first
        place and route.
      - ``full_pnr``, run record ``synth_01``
+
+5. Review of the area changes
+=============================
+
+The changes that cut the board to fit the device were reviewed in the same
+way, from the requirements, the specification and the RTL, by working the
+cases below through the schedule. No fault of the RTL was shown. The review
+found the document mismatches AR-6 to AR-8 and the test weakness AR-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Case worked
+     - Severity
+     - Result and fix
+     - Covered by
+   * - AR-1
+     - The two threads of a pair start 4, 8 or 12 crossings apart, so their
+       fits would fall on the same cycles of the shared fit engine.
+     - none
+     - The odd thread starts one core cycle late, every fit starts at an
+       even offset, and every engine register is written in one step and
+       read in the next, so the two never meet. The odd result is read in
+       phase 1 of S + 32 by the framer.
+     - ``finder_unit`` (starts 4, 8 and 12 apart, planted same-phase start)
+   * - AR-2
+     - A slot is broadcast in the last cycle of S - 1 and the ring writer
+       registers the bank writes.
+     - none
+     - Entries 4 to 7 are in the banks by the end of cycle 0 of S and the
+       read reaches entry 4 in cycle 2 at the earliest. The odd thread reads
+       index N in phase 1 of S, before its earliest overwrite in S + 1.
+     - ``finder_unit`` (last-slot configuration at CLOSE 33)
+   * - AR-3
+     - Heights change in the configure state, or a core reset comes, just
+       before a thread reads the height-sum table.
+     - none
+     - The fill restarts and lands about 100 cycles later, and the first
+       read comes at least 119 cycles after running begins or after a core
+       reset.
+     - ``configure_state``, ``finder_unit`` (planted unfilled table)
+   * - AR-4
+     - A counter is read or cleared between two finder results that the
+       register port adds one thread per station per cycle.
+     - none
+     - A station gets at most one result per cycle, so a result is held one
+       cycle and a read waits for it. A clear behaves as the earlier clear
+       bases did.
+     - ``nominal``, ``counter_readback``
+   * - AR-5
+     - The capture FIFO reads through the block RAM output register, the host
+       FIFO is popped a cycle after its grant, and replay runs at full rate
+       from the time wheels.
+     - none
+     - The capture word joins the write data in D + 2, the host pop is
+       guarded, and the wheels are cleared before every replay with 160
+       slots of room margin.
+     - ``snapshot_unit``
+   * - AR-6
+     - The resource figures of section 14 and item SP-15 still gave 72 finder
+       block RAMs and 126 multipliers.
+     - low
+     - Restated from section 11.
+     - ``synth``
+   * - AR-7
+     - The SRAM controller table said the replay FIFO is popped in D and did
+       not show the capture word in D + 2. The interface said the height and
+       cut tables are read from registers.
+     - low
+     - Both documents corrected.
+     - ``snapshot_unit``, ``counter_readback``
+   * - AR-8
+     - The framer's body, thread select and CRC now form one cycle fed by
+       twelve finder result registers, and its out-of-context figure was
+       older than the change.
+     - low
+     - Timed again out of context (run record ``ooc_core``). The path from
+       the finders across the die is timed only in the whole device.
+     - place and route of the board
+   * - AR-9
+     - The default tables give the three stations the same heights, so a
+       wrong station index in the three-station height fill shows only in
+       ``configure_state``, which changes station 0 alone.
+     - low
+     - Open, listed in the README. Different heights per station or a
+       change of station 2 in ``configure_state`` would close it.
+     - none yet

@@ -559,8 +559,8 @@ active.
 The tables of section 7.2 are at the addresses below. Each entry is one word,
 except a road entry, which is two (bits 31:0 at the even address, bits 59:32
 at the odd one). Tables are written only in the configure state. The layer
-height and chi-square tables, which sit in registers, can also be read in
-the configure state. The other tables sit in block RAM whose ports serve the
+height and chi-square tables, which sit in registers and in a block-RAM
+copy written with them, can also be read in the configure state. The other tables sit in block RAM whose ports serve the
 data path (the finder's r-t table gives two reads a cycle), so they have no
 read path. A read of them returns the running status while running, as every
 table access does (specification 13.3), and the bad-address status in the

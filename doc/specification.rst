@@ -973,10 +973,12 @@ wraps round the lower corners: bank 4 14, bank 3 48, bank 6 30, bank 2 6 and
 8 dual-purpose pins of bank 8, 106 in all. The pin plan records the placement.
 
 The requirement estimates 24 block RAMs for the segment finders. The
-contract's ring, r-t and fit inverse tables need 6 per finder, 72 in all, and
-the total is 117 of 208 against the estimated 123, because calibration needs
-12 instead of 36 and the link receivers none. The requirement estimates 90
-multipliers and the finder schedule needs 126 of 156.
+contract's ring and r-t tables need 5 per finder, and a pair adds its fit
+inverse and two height-sum tables, 78 in all. The board uses 184 of 208
+against the estimated 123, because the link receivers, the snapshot unit and
+the Ethernet unit keep counters, queues and tables in block RAM to save
+logic (section 11.1). The requirement estimates 90 multipliers and the board
+uses 116 of 156, 108 of them in the finders.
 
 A candidate is numbered by the pin crossing of its sector word, A = X, and
 not by the crossing in which the word reaches the seed manager. Numbered the

@@ -131,10 +131,11 @@ cycles from the decision in cycle D.
 Cycle     Step
 ========= =====================================================================
 D         arbiter decides from registered ready flags, FIFO heads and
-          addresses are sampled, the capture or replay FIFO is popped
-D + 1     issue register selects address, byte writes and write data, the
-          host FIFO is popped
-D + 2     command at the pins (E0)
+          addresses are sampled, the capture FIFO is popped
+D + 1     issue register selects address and byte writes, the host FIFO is
+          popped
+D + 2     command at the pins (E0), capture word from the block RAM output
+          register joins the write data
 D + 4     write data at the pins (E2)
 D + 5     read data taken by the input registers (E4)
 D + 6     read data in the controller, ``READ_LATENCY`` = 6

@@ -220,3 +220,7 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     crossing than an even thread's, so a counter clear in that cycle counts
     the result after the clear, where the model, which counts per crossing,
     may place it before. No case clears the counters in that cycle.
+21. **Station heights in the tests.** The default tables give the three
+    stations the same layer heights, and `configure_state` changes those
+    of station 0 only, so a wrong station index in the height fill would
+    show in no test (design review AR-9).

@@ -197,3 +197,22 @@ Both versions were timed with `flow/ooc/ooc.sh -f 107 -s "1 2 3" -G USE_COPY=1`,
 
 The unit test (92 checks), the other core tests, the top-level cases nominal, sector_crc_error, resync_in_flight, sector_phase_sweep, latency_41, configure_state and four_state, and `scripts/lint.sh` pass. The full board was not synthesized or placed with the new unit, and the mutation table holds no row in this file.
 
+
+## 9. Framer after the Phase-1 Body
+
+The framer now forms the frame body, the thread select of the segments and
+the CRC in phase 1 of the output crossing and writes them to the frame store
+in the same cycle. It was run again as in section 1, with the same
+ODDRX2F stand-in, on seeds 1, 2 and 3 at 160 MHz. It packs at 758
+TRELLIS_COMB.
+
+| Clock | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|
+| core_clk | 507.10 | 504.03 | 516.80 |
+| out_sclk | 236.57 | 234.25 | 251.83 |
+
+The core_clk figure covers only paths that start and end inside the framer.
+The phase-1 path begins at the segment ports, which out of context have no
+launching register, so the path from the twelve finder result registers
+through the select and the CRC into the frame store is timed only in the
+whole device, which has not been placed.
