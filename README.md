@@ -89,9 +89,9 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Unprocessed fraction | model figure | 2.41% with random candidates one crossing in twelve (`model_figures`) |
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
-The whole-board synthesis figures come from a CI run of commit 80261e6 on
+The whole-board synthesis figures come from a CI run of commit 32c3edc on
 this machine (`bash .ci/run` in a fresh clone with an empty HOME: 14 checks
-passed, 0 failed, 4 known misses, 13 minutes), whose RTL is that of
+passed, 0 failed, 4 known misses, 14 minutes), whose RTL is that of
 bd42033. The other figures come from the runs named.
 
 ## 5. Known issues
@@ -169,8 +169,9 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     fills the memory stops the model with an error, and the generator never
     makes early hits, so the 10-crossing comparison margin is covered only by
     a unit test.
-13. **CI time.** `make test` takes about 13 minutes on this machine, 12.6 of
-    them the synthesis of the whole board (CI trial of 80261e6).
+13. **CI time.** `make test` takes about 14 minutes on this machine, set by
+    the synthesis of the whole board (829 s), which runs beside the other
+    checks (CI trial of 32c3edc).
 
 14. **The receivers do not follow the stated drift rate.** The case
     `training_drift_slow` drifts every link 200 ps per training window, the
