@@ -108,7 +108,7 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    slots for the per-tube rate counters and masks that follow the release.
 2. **No legal placement of the whole board.** At 88.2% of the LUT slots,
    88% of the block RAMs and 116 multipliers, the static placer's strict
-   legalisation did not finish on seeds 1 to 4 in up to 80 minutes, and
+   legalisation did not finish on seeds 1 to 4 in up to 73 minutes, and
    heap and annealing runs did not place either (`runs/synth_03.md`,
    pnr_03). The twelve finders alone legalise in minutes and route at the
    same LUT fill (81.5 MHz at 80). The board adds

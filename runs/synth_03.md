@@ -78,7 +78,7 @@ by side, which is `make pnr-seeds` with the static placer. On every seed the
 analytic phase brought the overlap of logic cells to 10%, as it did for the
 twelve finders alone, and the strict legalisation of 82,095 cells then
 began and did not finish. Seeds 3 and 4 were stopped after 30 minutes in
-it, seeds 1 and 2 after 80. Runs with the heap placer were made beside them
+it, seeds 1 and 2 after 73. Runs with the heap placer were made beside them
 to find the cause.
 
 | Run | Settings | Result |
@@ -104,7 +104,7 @@ needs more attempts than that whatever the design. The failing cells are
 ordinary LUTs, and the same pair places and routes out of context. The carry
 trim was applied to the twelve finders as well, which legalised. What separates the board from
 the twelve finders is that the static placer's strict legalisation
-finished quickly for the finders and did not finish in 80 minutes for the
+finished quickly for the finders and did not finish in 73 minutes for the
 board. The board differs from the finders in two ways that the runs did
 not separate. It fills 184 of the 208 block RAMs and 116 multipliers, whose
 logic crowds the block RAM and multiplier rows. It also has 57,466
