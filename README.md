@@ -224,4 +224,7 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 21. **Station heights in the tests.** The default tables give the three
     stations the same layer heights, and `configure_state` changes those
     of station 0 only, so a wrong station index in the height fill would
-    show in no test (design review AR-9).
+    show in no test (design review AR-9). A trial that also moved station
+    2's heights made two frames differ in their processed flag, because the
+    eight further writes moved the change to the running state among the
+    candidates, so the case's timing needs rework before it can carry them.
