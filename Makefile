@@ -34,6 +34,7 @@ test:
 	  "lint=scripts/lint.sh" \
 	  "tables=python3 scripts/gen_tables.py --check" \
 	  "timing_checks=scripts/test_timing_checks.sh" \
+	  "placement_flow=scripts/test_placement_flow.sh" \
 	  "docs=python3 scripts/check_docs.py" \
 	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf"
 

@@ -11,15 +11,50 @@ synth=${2:-build/synth}
 out=${3:-build/pnr/seed$seed}
 mkdir -p "$out"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+device=(--85k --package CABGA554 --speed 8 --lpf constraints/boulia_sf.lpf)
+
+# ----------------------------------------------------------------------------
+# Placement with the small reset groups tied off
+# ----------------------------------------------------------------------------
+# The static placer does not finish legalising the board with its 1,200
+# reset nets, and does within minutes when groups under 24 flip-flops are
+# tied off (runs/pnr_04.md).
+python3 scripts/mask_resets.py "$synth/boulia_sf.json" "$out/masked.json" boulia_sf_top 24
+
+# the first placement is kept while its netlist, seed and tool are unchanged
+stamp="$(sha256sum < "$out/masked.json" | cut -c1-64) seed $seed $(nextpnr-ecp5 --version 2>&1 | tail -1)"
+if [ ! -f "$out/placed_masked.json" ] || [ "$(cat "$out/place.stamp" 2> /dev/null)" != "$stamp" ]; then
+  rm -f "$out/place.stamp"
+  nextpnr-ecp5 "${device[@]}" \
+    --json "$out/masked.json" \
+    --seed "$seed" \
+    --placer static \
+    --no-route \
+    --write "$out/placed_masked.json" \
+    --log "$out/place.log" > "$out/place_stdout.txt" 2>&1
+  echo "$stamp" > "$out/place.stamp"
+fi
+
+# ----------------------------------------------------------------------------
+# Real netlist at that placement, reset groups legalised, routing
+# ----------------------------------------------------------------------------
+PLACED_JSON="$out/placed_masked.json" LEGALISE_REPORT="$out/legalise.json" \
+nextpnr-ecp5 "${device[@]}" \
   --json "$synth/boulia_sf.json" \
-  --lpf constraints/boulia_sf.lpf \
   --seed "$seed" \
-  --placer static \
+  --run flow/legalise_resets.py \
   --report "$out/report.json" \
   --detailed-timing-report \
   --write "$out/routed.json" \
-  --textcfg "$out/boulia_sf.config" \
   --log "$out/pnr.log" > "$out/stdout.txt" 2>&1
+
+# ----------------------------------------------------------------------------
+# Bitstream
+# ----------------------------------------------------------------------------
+nextpnr-ecp5 "${device[@]}" \
+  --json "$out/routed.json" \
+  --no-pack --no-place --no-route \
+  --textcfg "$out/boulia_sf.config" \
+  --log "$out/bitstream.log" > "$out/bitstream_stdout.txt" 2>&1
 
 ecppack --compress "$out/boulia_sf.config" "$out/boulia_sf.bit"
