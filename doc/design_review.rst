@@ -387,3 +387,13 @@ found the document mismatches AR-6 to AR-8 and the test weakness AR-9.
      - Open, listed in the README. Different heights per station or a
        change of station 2 in ``configure_state`` would close it.
      - none yet
+   * - AR-10
+     - The static placer did not finish legalising the board. nextpnr gives
+       the eight flip-flops of a logic tile one clock and one LSR net, and
+       the registers cleared through their own reset form 1,016 groups of
+       fewer than 24 flip-flops.
+     - high
+     - The board is placed in two passes, first with those resets tied off
+       and then with each tile given one reset group before routing
+       (``flow/pnr.sh``).
+     - ``placement_flow``, run record ``pnr_04``

@@ -25,6 +25,12 @@ BACKGROUND = (24, 24, 24)
 
 def unit_of(cell_name):
     name = cell_name.lstrip("\\")
+    if name.startswith("$nextpnr_CCU2C"):
+        return "carry ends (nextpnr)"
+    if "$tr_io" in name or name.startswith("$gbuf"):
+        return "I/O and clock buffers"
+    if not re.search(r"[./]", name):
+        return "top level"
     head = re.split(r"[./]", name, maxsplit=1)[0]
     return re.sub(r"\[\d+\]$|_\d+$", "", head)
 

@@ -58,7 +58,7 @@ Full-size runs, outside CI:
 
 | Command | Result |
 |---|---|
-| `make pnr SEED=1` | place and route with the committed seed, timing and crossing checks |
+| `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side, all four reported |
 | `make release` | `make test`, the four seeds and the full-length testbench runs |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
@@ -68,8 +68,8 @@ Full-size runs, outside CI:
 
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
-timing from the `runs/ooc_*.md` records and the whole-board figures from
-`runs/synth_03.md`.
+timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
+from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -82,7 +82,8 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Whole board fits the LFE5U-85F | met, checked in CI | 73,756 of 83,640 LUT slots (88.2%), 184 of 208 block RAMs, 116 of 156 multipliers (`synth_03`) |
 | Finder pair at 107 MHz out of context | not met | 104.1 / 106.0 / 106.9 MHz, 30 to 34% above the 80 MHz clock (`ooc_finder`, `synth_03`) |
 | Other units at a third above their clock | met | `ooc_links`, `ooc_core`, `ooc_eth`, `ooc_snapshot` |
-| Every clock met after place and route, hold too | not met | no legal placement at 88.2% on four seeds and three placers (`synth_03`, item 2) |
+| Legal placement of the whole board | met on seeds 1 to 4 | two passes, 25,000 flip-flops moved a median of 3 tiles (`pnr_04`) |
+| Every clock met after place and route, hold too | not met | routing did not converge in 58 minutes on four seeds; first-pass estimate of `core_clk` 32.6 to 37.9 MHz (`pnr_04`, item 2) |
 | Crossing delays bounded in routed delays | not run | the check is tested on made-up reports only |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
@@ -90,9 +91,12 @@ timing from the `runs/ooc_*.md` records and the whole-board figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from a CI run of commit 32c3edc on
-this machine (`bash .ci/run` in a fresh clone with an empty HOME: 14 checks
-passed, 0 failed, 4 known misses, 14 minutes), whose RTL is that of
-bd42033. The other figures come from the runs named.
+this machine, whose RTL is that of bd42033 and unchanged since. The last CI
+trial, of commit 8a079d2 (`bash .ci/run` in a fresh clone with an empty
+HOME), ended with 15 checks passed, 0 failed and 4 known misses in 17
+minutes while four place-and-route runs shared the machine. The placement
+figures come from `flow/pnr.sh` of 8a079d2 on that netlist. The other
+figures come from the runs named.
 
 ## 5. Known issues
 
@@ -106,22 +110,26 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    the 26 cycles left after selection). Every other unit is within about
    twice its estimate (specification 11.2). The fill leaves about 9,900
    slots for the per-tube rate counters and masks that follow the release.
-2. **No legal placement of the whole board.** At 88.2% of the LUT slots,
-   88% of the block RAMs and 116 multipliers, the static placer's strict
-   legalisation did not finish on seeds 1 to 4 in up to 73 minutes, and
-   heap and annealing runs did not place either (`runs/synth_03.md`,
-   pnr_03). The twelve finders alone legalise in minutes and route at the
-   same LUT fill (81.5 MHz at 80). The board adds
-   dense logic at the block RAM and multiplier rows and 2,278 flip-flop
-   control sets for 69% of the flip-flops, and the runs did not separate
-   the two causes. So no clock, hold or
-   crossing-delay figure of the full device exists, no seed is reported, no
-   placement picture is committed and no bitstream is packed.
-   `scripts/check_timing.py` and `scripts/check_crossings.py` were run only
-   on made-up reports (`scripts/test_timing_checks.sh`), and
-   `flow/clocks.tsv` holds net names read from the pack log. The next
-   attempt separates the two causes, merges reset groups and gives each
-   station's finders a region.
+2. **The whole board is placed but not routed.** nextpnr gives the eight
+   flip-flops of a logic tile one clock and one LSR net, and the static
+   placer never finished legalising the board's 1,225 clock and reset
+   groups, 1,016 of them under 24 flip-flops (per-lane registers of the
+   finders cleared through their own reset). `flow/pnr.sh` therefore places
+   the board in two passes, the first with those resets tied off, the
+   second giving each tile one reset group, and every seed from 1 to 4 now
+   has a legal placement (`runs/pnr_04.md`, design review AR-10). The
+   placement is congested: router1 still had 196,000 to 248,000 of the
+   327,494 arcs to route after 58 minutes, router2 kept 94,000 wires
+   overused, and the first pass's own netlist routes no faster. So no clock,
+   hold or crossing-delay figure of the full device exists, no seed is
+   reported, no routed picture is committed and no bitstream is packed, and
+   the first-pass estimate of `core_clk` (32.6 to 37.9 MHz at 80) suggests
+   that timing would not close either. `scripts/check_timing.py` and
+   `scripts/check_crossings.py` were run only on made-up reports
+   (`scripts/test_timing_checks.sh`), and `flow/clocks.tsv` holds net names
+   read from the pack log. The next attempt removes the small reset groups
+   from the RTL, so that one pass places the board without moving
+   flip-flops, and locates the congestion with router2's heat map.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the
@@ -171,7 +179,8 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     a unit test.
 13. **CI time.** `make test` takes about 14 minutes on this machine, set by
     the synthesis of the whole board (829 s), which runs beside the other
-    checks (CI trial of 32c3edc).
+    checks (CI trial of 32c3edc), and 17 minutes while place-and-route runs
+    share the machine (CI trial of 8a079d2).
 
 14. **The receivers do not follow the stated drift rate.** The case
     `training_drift_slow` drifts every link 200 ps per training window, the
