@@ -127,9 +127,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    that timing would not close either. `scripts/check_timing.py` and
    `scripts/check_crossings.py` were run only on made-up reports
    (`scripts/test_timing_checks.sh`), and `flow/clocks.tsv` holds net names
-   read from the pack log. The next attempt removes the small reset groups
-   from the RTL, so that one pass places the board without moving
-   flip-flops, and locates the congestion with router2's heat map.
+   read from the pack log. router2's heat map spreads the overuse over the
+   whole die. The next attempt removes the small reset groups from the RTL,
+   so that one pass places the board without moving flip-flops, and cuts
+   finder logic to lower the fill.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the

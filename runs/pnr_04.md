@@ -116,10 +116,15 @@ flip-flops of one group is lost to the others) and was not committed.
 
 ## Next
 
+router2's heat map of seed 1 (`--router2-heatmap`, first iteration, the
+run then stopped) spreads its 138,592 overused wires over the whole die,
+4,000 to 9,000 per block of 16 by 16 tiles, with the densest block at x 64
+to 79, y 32 to 47 (11,600) and the hottest tiles along row 46 from x 72 to
+87, and on every class of wire. So the
+congestion is general at this fill rather than at one unit.
+
 The legaliser needs no moves and the placer a less crowded placement once
 the per-lane registers clear through a LUT input that is free, or share
 one reset per finder, so that the groups under 24 flip-flops disappear
-from the RTL. The router's congestion should be located first
-(`--router2-heatmap`) to see whether it sits at the multiplier and block
-RAM rows of the finders, which would also call for a cut of finder logic
-there.
+from the RTL. As the congestion is spread over the die, the routing also
+needs fewer LUT slots in use, so the finder logic is the next to cut.
