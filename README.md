@@ -92,9 +92,11 @@ from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
 
 The whole-board synthesis figures come from a CI run of commit 32c3edc on
 this machine, whose RTL is that of bd42033 and unchanged since. The last CI
-trial, of commit 8a079d2 (`bash .ci/run` in a fresh clone with an empty
-HOME), ended with 15 checks passed, 0 failed and 4 known misses in 17
-minutes while four place-and-route runs shared the machine. The placement
+trial, of commit ded9447 (`bash .ci/run` in a fresh clone with an empty
+HOME), ended with 15 checks passed, 0 failed and 4 known misses in 16
+minutes, and the trial of 8a079d2 the same in 17 minutes while four
+place-and-route runs shared the machine. Later commits change run records
+and the README only. The placement
 figures come from `flow/pnr.sh` of 8a079d2 on that netlist. The other
 figures come from the runs named.
 
