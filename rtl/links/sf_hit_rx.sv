@@ -40,7 +40,6 @@ module sf_hit_rx
   localparam int   HUNT_LIMIT     = 40;
   localparam int   HALF_BIT       = 62;
   localparam int   SCAN_STEP      = 3;   // one step per frame
-  localparam int   SCAN_SPAN      = TAPS_PER_BIT - 1;
   localparam int   SETTLE_FRAMES  = 2;
   localparam int   TRACK_STEP     = 8;
   localparam int   PROBE_GUARD    = 8;
@@ -77,6 +76,14 @@ module sf_hit_rx
     for (int i = 0; i < 10; i++)
       carry = (a[i] & !b[i]) | (carry & (a[i] ^ !b[i]));
     return !carry;
+  endfunction
+
+  // A constant is chosen through masks, not a mux. Synthesis maps a mux to
+  // a constant onto the flop reset, which gives the register a reset net
+  // apart from the receiver reset and so logic tiles apart.
+  function automatic logic [9:0] choose(input logic select, input logic [9:0] constant,
+                                        input logic [9:0] value);
+    return (constant & {10{select}}) | (value & ~{10{select}});
   endfunction
 
   // ==========================================================================
@@ -255,19 +262,14 @@ module sf_hit_rx
       delay_direction <= 1'b0;
       move_phase      <= 1'b0;
     end else begin
-      delay_loadn <= 1'b1;
-      delay_move  <= 1'b0;
-      move_phase  <= 1'b0;
-      if (load_request) begin
-        delay_loadn <= 1'b0;
-        tap         <= DELAY_DEFAULT[6:0];
-      end else if (!move_phase && tap != goal) begin
+      delay_loadn <= !load_request;
+      delay_move  <= !load_request && move_phase;
+      move_phase  <= !load_request && !move_phase && tap != goal;
+      if (!load_request && !move_phase && tap != goal)
         delay_direction <= ripple_below(10'(goal), 10'(tap));
-        move_phase      <= 1'b1;
-      end else if (move_phase) begin
-        delay_move <= 1'b1;
-        tap        <= 7'(ripple_sum(10'(tap), delay_direction ? 10'h3FF : 10'd1, 1'b0));
-      end
+      if (load_request || move_phase)
+        tap <= load_request ? DELAY_DEFAULT[6:0]
+             : 7'(ripple_sum(10'(tap), delay_direction ? 10'h3FF : 10'd1, 1'b0));
     end
   end
 
@@ -317,14 +319,14 @@ module sf_hit_rx
   action_t     action;
   logic [7:0]  events;
   logic [6:0]  good_run;
-  logic [7:0]  hunt_failures;
+  logic [5:0]  hunt_failures;
   logic [6:0]  edge_low;
   logic        floor_reached;
   logic [6:0]  half_width;
   logic [1:0]  settle;
   logic [6:0]  scan_limit;
-  logic [6:0]  block_frames;
-  logic [4:0]  block_errors;
+  logic [5:0]  block_frames;
+  logic [3:0]  block_errors;
   logic [6:0]  target;
   logic        probe_high;
   logic        probe_failed;
@@ -337,9 +339,7 @@ module sf_hit_rx
   logic        window_used;
   logic        wrap_pending;
   logic        wrap_up;
-  logic signed [8:0] wrap_destination;
   logic        hit_pending;
-  logic [31:0] hit_pending_word;
 
   // window budget in core cycles
   logic [7:0] shift_limit;
@@ -400,26 +400,17 @@ module sf_hit_rx
   // A probe is made only with a reach of 2 or more, and then a reach held
   // by the eye width gives a wrap span of one bit less the probe guard.
   always_ff @(posedge clk) begin
-    if (ripple_below(10'(half_width), 10'(PROBE_GUARD)))
-      probe_reach <= '0;
-    else if (ripple_below(10'(width_reach), 10'(window_reach)))
-      probe_reach <= width_reach;
-    else
-      probe_reach <= window_reach;
-    wrap_span <= ripple_below(10'(width_reach), 10'(window_reach)) ? 9'(TAPS_PER_BIT - PROBE_GUARD)
-               : 9'(ripple_sum(10'(span_base), ~10'(half_width), 1'b1));
+    probe_reach <= 7'(choose(ripple_below(10'(half_width), 10'(PROBE_GUARD)), '0,
+                             ripple_below(10'(width_reach), 10'(window_reach)) ? 10'(width_reach)
+                                                                               : 10'(window_reach)));
+    wrap_span   <= 9'(choose(ripple_below(10'(width_reach), 10'(window_reach)),
+                             10'(TAPS_PER_BIT - PROBE_GUARD),
+                             ripple_sum(10'(span_base), ~10'(half_width), 1'b1)));
   end
 
-  // edge_low + SCAN_SPAN held at the last tap
-  always_ff @(posedge clk)
-    scan_limit <= ripple_below(10'(TAP_LAST - SCAN_SPAN), 10'(edge_low)) ? 7'(TAP_LAST)
-                : 7'(ripple_sum(10'(edge_low), 10'(SCAN_SPAN), 1'b0));
-
-  always_ff @(posedge clk)
-    wrap_clamped <= wrap_destination[8] || ripple_below(10'(wrap_destination[7:0]), 10'(TRACK_LOW))
-                  ? 7'(TRACK_LOW)
-                  : ripple_below(10'(TRACK_HIGH), 10'(wrap_destination[7:0])) ? 7'(TRACK_HIGH)
-                  : wrap_destination[6:0];
+  // The scan limit is edge_low + 124 held at the last tap, one bit less a
+  // tap above the low edge. It lies between 124 and 127 and needs no sum.
+  assign scan_limit = {5'b11111, edge_low[1:0] | {2{edge_low[6:2] != 0}}};
 
   // One adder moves the tap for the action of a training window, another
   // moves the centre for a verdict, in every case by a signed step. The
@@ -447,10 +438,10 @@ module sf_hit_rx
   logic [8:0] moved_target;
   logic [9:0] tap_offset;
   logic [7:0] tap_moved;
-  logic       tap_past_half;
-  logic       edge_high_end;
   logic       edge_by_half;
-  logic [6:0] edge_moved;
+  logic [7:0] edge_moved;
+  logic [6:0] scan_centre;
+  logic [6:0] scan_step;
   logic [6:0] eye_span;
   logic [6:0] eye_half;
 
@@ -495,17 +486,125 @@ module sf_hit_rx
       default:   tap_offset = floor_reached && !header_valid ? -10'(HALF_BIT) : 10'(SCAN_STEP);
     endcase
     tap_moved     = 8'(ripple_sum(10'(tap), tap_offset, 1'b0));
-    tap_past_half = ripple_below(10'(HALF_BIT), 10'(tap));
-    edge_high_end = ripple_below(10'(TAP_LAST - HALF_BIT), 10'(edge_low));
+
+    // Only the up-scan can step past the scan limit. The hunt steps stay
+    // within 62 taps of the middle and the down-scan below the tap.
+    scan_step     = ripple_below(10'(scan_limit), 10'(tap_moved)) ? scan_limit : tap_moved[6:0];
+
     edge_by_half  = !floor_reached && header_valid && tap == 7'(TAP_LAST);
     // two sums in series, so both in carry chains for speed
     eye_span      = tap - edge_low;
     eye_half      = eye_span >> 1;
-    edge_moved    = edge_low + (edge_by_half ? 7'(HALF_BIT) : eye_half);
+    edge_moved    = {1'b0, edge_low} + {1'b0, edge_by_half ? 7'(HALF_BIT) : eye_half};
+
+    // An eye cut off at tap 0 or at the last tap is centred half a bit from
+    // its one edge, held inside the delay range by the sign or carry of the sum.
+    scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
+                : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
     // A training frame cut one bit off while the tap is out can look like
     // a hit. The flush frames after the return can hold real hits.
     deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE;
+  end
+
+  // ==========================================================================
+  // Frame events
+  // ==========================================================================
+  logic in_lock;
+  logic hunt_slip;
+  logic lock_gained;
+  logic header_error;
+  logic lock_lost;
+  logic wrap_taken;
+
+  assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
+  assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
+  assign lock_gained  = decoded_strobe && state == CENTRE && settle == 0 && header_valid
+                        && good_run == 7'(LOCK_RUN - 1);
+  assign header_error = in_lock && !header_valid;
+  assign lock_lost    = header_error && block_errors == 4'(LOSS_ERRORS - 1);
+  assign wrap_taken   = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
+                        && action == ACTION_NONE && mover_idle && target == tap && wrap_pending
+                        && wrap_allowed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      events       <= '0;
+      slip_later   <= 1'b0;
+      slip_earlier <= 1'b0;
+      load_request <= 1'b0;
+    end else begin
+      events[COUNT_LOCK_LOSS] <= lock_lost;
+      events[COUNT_HEADER]    <= header_error;
+      events[COUNT_CRC]       <= in_lock && is_control && crc_armed && !crc_match;
+      events[COUNT_SLIPS]     <= hunt_slip || wrap_taken;
+      events[COUNT_ABSENT]    <= 1'b0;
+      events[COUNT_TRAINING]  <= decoded_strobe && state == LOCKED && is_training;
+      events[COUNT_LOCKS]     <= lock_gained;
+      events[COUNT_TYPE]      <= in_lock && is_control && !ripple_below(10'(control_type), 10'd2);
+      slip_later              <= hunt_slip || (wrap_taken && wrap_up);
+      slip_earlier            <= wrap_taken && !wrap_up;
+      load_request            <= wrap_taken;
+    end
+  end
+
+  // ==========================================================================
+  // Goal and target
+  // ==========================================================================
+  // The actions of a training window run in LOCKED alone and start only
+  // with no action running, so no two of these loads meet.
+  logic       window_start;
+  logic       probe_back;
+  logic       centre_shift;
+  logic       down_end;
+  logic       up_end;
+  logic       scan_move;
+  logic       window_goal;
+  logic       hunt_end;
+  logic       verdict_move;
+  logic [6:0] goal_next;
+  logic [6:0] target_next;
+
+  always_comb begin
+    window_start = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
+                   && action == ACTION_NONE && mover_idle;
+    probe_back   = (action == ACTION_PROBE_OUT && probe_failed)
+                   || (action == ACTION_PROBE_DWELL && (dwell == 0 || probe_failed));
+    centre_shift = action == ACTION_RETURN && mover_idle && probing && probe_failed && !shifted
+                   && !near_end && !shift_limit[7] && !ripple_below(10'(shift_limit[6:0]), 10'(spent));
+    down_end     = decoded_strobe && state == SCAN_DOWN
+                   && (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP))));
+    up_end       = decoded_strobe && state == SCAN_UP && settle == 0
+                   && (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit))));
+    scan_move    = decoded_strobe && ((state == HUNT && !header_valid && hunt_failures == 6'(HUNT_LIMIT))
+                                      || (state == SCAN_DOWN && !down_end && mover_idle)
+                                      || (state == SCAN_UP && settle == 0 && !up_end && mover_idle));
+    window_goal  = window_start && (target != tap || (wrap_pending && wrap_allowed)
+                                    || (!wrap_pending && !ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM))));
+    hunt_end     = decoded_strobe && state == HUNT && header_valid && mover_idle
+                   && !ripple_below(10'(good_run), 10'(SCAN_RUN - 1));
+    verdict_move = decoded_strobe && state == LOCKED && disturbed && action == ACTION_NONE && mover_idle
+                   && !load_request && flush == 0 && probing && (probe_failed || !frame_good)
+                   && !shifted && !near_end;
+
+    goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & moved_target[6:0])
+                   | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre)
+                   | ({7{window_goal}} & action_goal);
+    target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre)
+                   | ({7{centre_shift || verdict_move}} & moved_target[6:0])
+                   | ({7{wrap_taken}} & wrap_clamped);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      goal   <= DELAY_DEFAULT[6:0];
+      target <= DELAY_DEFAULT[6:0];
+    end else begin
+      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal)
+        goal <= goal_next;
+      if (hunt_end || up_end || centre_shift || verdict_move || wrap_taken)
+        target <= target_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -520,9 +619,6 @@ module sf_hit_rx
       settle              <= '0;
       block_frames        <= '0;
       block_errors        <= '0;
-      target              <= DELAY_DEFAULT[6:0];
-      goal                <= DELAY_DEFAULT[6:0];
-      load_request        <= 1'b0;
       probe_high          <= 1'b0;
       probe_failed        <= 1'b0;
       shifted             <= 1'b0;
@@ -535,9 +631,7 @@ module sf_hit_rx
       window_used         <= 1'b0;
       wrap_pending        <= 1'b0;
       wrap_up             <= 1'b0;
-      wrap_destination    <= '0;
-      slip_later          <= 1'b0;
-      slip_earlier        <= 1'b0;
+      wrap_clamped        <= 7'(TRACK_LOW);
       crc_running         <= 16'hFFFF;
       crc_nibble          <= '0;
       crc_busy            <= 1'b0;
@@ -545,23 +639,15 @@ module sf_hit_rx
       locked              <= 1'b0;
       range_alarm         <= 1'b0;
       hit_pending         <= 1'b0;
-      hit_pending_word    <= '0;
-      events              <= '0;
     end else begin
-      load_request <= 1'b0;
-      slip_later   <= 1'b0;
-      slip_earlier <= 1'b0;
-      events       <= '0;
-
       // Probe motion. A probe that has failed turns back at once, which
       // leaves time in the window to move the centre on the return.
-      spent <= action == ACTION_NONE ? 7'd0 : spent == 7'd127 ? spent
-             : 7'(ripple_sum(10'(spent), 10'd1, 1'b0));
+      spent <= 7'(choose(action == ACTION_NONE, '0,
+                         spent == 7'd127 ? 10'(spent) : ripple_sum(10'(spent), 10'd1, 1'b0)));
       case (action)
         ACTION_PROBE_OUT:
           if (probe_failed) begin
             action <= ACTION_RETURN;
-            goal   <= target;
           end else if (mover_idle) begin
             action <= ACTION_PROBE_DWELL;
             dwell  <= 4'(DWELL_CYCLES);
@@ -569,18 +655,14 @@ module sf_hit_rx
         ACTION_PROBE_DWELL:
           if (dwell == 0 || probe_failed) begin
             action <= ACTION_RETURN;
-            goal   <= target;
           end else begin
             dwell <= 4'(ripple_sum(10'(dwell), 10'h3FF, 1'b0));
           end
         ACTION_RETURN:
           if (mover_idle) begin
             // failed probe, centre moved away on the same return
-            if (probing && probe_failed && !shifted && !near_end
-                && !shift_limit[7] && !ripple_below(10'(shift_limit[6:0]), 10'(spent))) begin
+            if (centre_shift) begin
               shifted <= 1'b1;
-              target  <= moved_target[6:0];
-              goal    <= moved_target[6:0];
             end else begin
               action <= ACTION_NONE;
               flush  <= 2'(FLUSH_FRAMES);
@@ -589,22 +671,18 @@ module sf_hit_rx
         default: ;
       endcase
 
-      hit_pending      <= deliver;
-      hit_pending_word <= decoded_payload;
+      hit_pending <= deliver;
 
-      // Running CRC over hit payloads, a nibble a cycle. The payload stays
-      // in place until the next frame, at least 8 cycles later.
-      if (decoded_strobe && is_control) begin
-        crc_running <= 16'hFFFF;
-        crc_busy    <= 1'b0;
-      end else if (decoded_strobe && is_hit) begin
-        crc_running <= crc16_nibble(crc_running, decoded_payload[31:28]);
-        crc_nibble  <= 3'd1;
-        crc_busy    <= 1'b1;
-      end else if (crc_busy) begin
-        crc_running <= crc16_nibble(crc_running, decoded_payload[{~crc_nibble, 2'b00} +: 4]);
-        crc_nibble  <= 3'(ripple_sum(10'(crc_nibble), 10'd1, 1'b0));
-        crc_busy    <= crc_nibble != 3'd7;
+      // Running CRC over hit payloads, a nibble a cycle. Frames come at
+      // least 8 cycles apart, so the payload stays in place and crc_nibble
+      // is back at 0 when the next frame arrives. A control frame restarts
+      // the CRC.
+      if (crc_busy || (decoded_strobe && header_valid)) begin
+        crc_running <= decoded_strobe && is_control ? 16'hFFFF
+                       : crc16_nibble(crc_running, decoded_payload[{~crc_nibble, 2'b00} +: 4]);
+        if (!(decoded_strobe && is_control))
+          crc_nibble <= 3'(ripple_sum(10'(crc_nibble), 10'd1, 1'b0));
+        crc_busy <= !(decoded_strobe && is_control) && crc_nibble != 3'd7;
       end
 
       if (decoded_strobe) begin
@@ -614,31 +692,22 @@ module sf_hit_rx
           HUNT: begin
             if (header_valid) begin
               good_run <= good_run == 7'd127 ? good_run : 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
-              if (!ripple_below(10'(good_run), 10'(SCAN_RUN - 1)) && mover_idle) begin
-                state  <= SCAN_DOWN;
-                target <= tap;
-              end
+              if (hunt_end)
+                state <= SCAN_DOWN;
             end else begin
               good_run      <= '0;
-              slip_later    <= 1'b1;
-              events[COUNT_SLIPS] <= 1'b1;
-              hunt_failures <= 8'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
-              if (hunt_failures == 8'(HUNT_LIMIT)) begin
+              hunt_failures <= 6'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
+              if (hunt_failures == 6'(HUNT_LIMIT))
                 hunt_failures <= '0;
-                goal          <= tap_moved[6:0];
-              end
             end
           end
           // ------------------------------------------------------------------
           SCAN_DOWN: begin
-            if (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP)))) begin
+            if (down_end) begin
               edge_low      <= tap;
               floor_reached <= header_valid;
-              goal          <= target;
               settle        <= 2'(SETTLE_FRAMES);
               state         <= SCAN_UP;
-            end else if (mover_idle) begin
-              goal <= tap_moved[6:0];
             end
           end
           // ------------------------------------------------------------------
@@ -647,26 +716,11 @@ module sf_hit_rx
               // the walk back to the hunt tap recrosses any edge found below
               if (mover_idle)
                 settle <= settle - 2'd1;
-            end else if (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit)))) begin
-              // An end of the delay range is no eye edge, so an eye cut
-              // off there is centred half a bit from its one edge.
-              if (floor_reached && !header_valid) begin
-                half_width <= 7'(HALF_BIT);
-                target     <= tap_past_half ? tap_moved[6:0] : '0;
-                goal       <= tap_past_half ? tap_moved[6:0] : '0;
-              end else if (!floor_reached && header_valid && tap == 7'(TAP_LAST)) begin
-                half_width <= 7'(HALF_BIT);
-                target     <= edge_high_end ? 7'(TAP_LAST) : edge_moved;
-                goal       <= edge_high_end ? 7'(TAP_LAST) : edge_moved;
-              end else begin
-                half_width <= eye_half;
-                target     <= edge_moved;
-                goal       <= edge_moved;
-              end
+            end else if (up_end) begin
+              // An end of the delay range is no eye edge.
+              half_width <= (floor_reached && !header_valid) || edge_by_half ? 7'(HALF_BIT) : eye_half;
               settle     <= 2'(SETTLE_FRAMES);
               state      <= CENTRE;
-            end else if (mover_idle) begin
-              goal <= ripple_below(10'(scan_limit), 10'(tap_moved)) ? scan_limit : tap_moved[6:0];
             end
           end
           // ------------------------------------------------------------------
@@ -685,7 +739,6 @@ module sf_hit_rx
               if (good_run == 7'(LOCK_RUN - 1)) begin
                 state        <= LOCKED;
                 locked       <= 1'b1;
-                events[COUNT_LOCKS] <= 1'b1;
                 block_frames <= '0;
                 block_errors <= '0;
                 crc_armed    <= 1'b0;
@@ -705,49 +758,37 @@ module sf_hit_rx
                 probe_failed <= 1'b1;
               crc_armed <= 1'b0;
             end else begin
-              block_frames <= block_frames == 7'd63 ? '0 : 7'(ripple_sum(10'(block_frames), 10'd1, 1'b0));
-              if (block_frames == 7'd63)
+              block_frames <= 6'(ripple_sum(10'(block_frames), 10'd1, 1'b0));
+              if (block_frames == 6'd63)
                 block_errors <= '0;
               if (!header_valid) begin
-                events[COUNT_HEADER] <= 1'b1;
-                if (!ripple_below(ripple_sum(10'(block_errors), 10'd1, 1'b0) & 10'h1F, 10'(LOSS_ERRORS))) begin
-                  events[COUNT_LOCK_LOSS] <= 1'b1;
+                // Every action runs inside a disturbance, so action and
+                // disturbed are idle when the lock is lost and need no clear.
+                if (lock_lost) begin
                   state         <= HUNT;
                   locked        <= 1'b0;
                   good_run      <= '0;
                   hunt_failures <= '0;
-                end else if (block_frames != 7'd63) begin
-                  block_errors <= 5'(ripple_sum(10'(block_errors), 10'd1, 1'b0));
+                end else if (block_frames != 6'd63) begin
+                  block_errors <= 4'(ripple_sum(10'(block_errors), 10'd1, 1'b0));
                 end
               end else if (is_control) begin
-                if (!ripple_below(10'(control_type), 10'd2))
-                  events[COUNT_TYPE] <= 1'b1;
-                if (crc_armed && !crc_match)
-                  events[COUNT_CRC] <= 1'b1;
                 crc_armed <= 1'b1;
               end
             end
 
             // training window and its single action
             if (is_training) begin
-              events[COUNT_TRAINING] <= 1'b1;
               if (!window_used && !disturbed && action == ACTION_NONE && mover_idle) begin
                 window_used <= 1'b1;
                 if (target != tap) begin
                   disturbed <= 1'b1;
                   action    <= ACTION_RETURN;
-                  goal      <= action_goal;
                 end else if (wrap_pending) begin
                   if (wrap_allowed) begin
                     disturbed    <= 1'b1;
                     action       <= ACTION_RETURN;
-                    load_request <= 1'b1;
                     wrap_pending <= 1'b0;
-                    slip_later   <= wrap_up;
-                    slip_earlier <= !wrap_up;
-                    events[COUNT_SLIPS] <= 1'b1;
-                    target       <= wrap_clamped;
-                    goal         <= action_goal;
                   end else begin
                     range_alarm <= 1'b1;
                   end
@@ -756,7 +797,6 @@ module sf_hit_rx
                   probe_failed <= 1'b0;
                   probing      <= 1'b1;
                   action       <= ACTION_PROBE_OUT;
-                  goal         <= action_goal;
                 end
               end
             end else if (!disturbed) begin
@@ -777,9 +817,10 @@ module sf_hit_rx
                   if (!shifted && near_end) begin
                     wrap_pending     <= 1'b1;
                     wrap_up          <= probe_high;
-                    wrap_destination <= moved_target;
-                  end else if (!shifted) begin
-                    target <= moved_target[6:0];
+                    wrap_clamped     <= moved_target[8] || ripple_below(10'(moved_target[7:0]), 10'(TRACK_LOW))
+                                        ? 7'(TRACK_LOW)
+                                        : ripple_below(10'(TRACK_HIGH), 10'(moved_target[7:0])) ? 7'(TRACK_HIGH)
+                                        : moved_target[6:0];
                   end
                 end else if (probing) begin
                   if (stay != 0)
@@ -795,10 +836,6 @@ module sf_hit_rx
 
       end
 
-      if (state != LOCKED) begin
-        disturbed <= 1'b0;
-        action    <= ACTION_NONE;
-      end
     end
   end
 
@@ -816,16 +853,14 @@ module sf_hit_rx
       hit_valid  <= 1'b0;
       hit_word   <= '0;
     end else begin
-      hit_valid <= 1'b0;
+      hit_valid <= !hit_pending && hold_count == 3'd1;
       if (hit_pending) begin
-        hold_word  <= hit_pending_word;
+        hold_word  <= decoded_payload;
         hold_count <= 3'(HOLD_CYCLES);
       end else if (hold_count != 0) begin
         hold_count <= 3'(ripple_sum(10'(hold_count), 10'h3FF, 1'b0));
-        if (hold_count == 3'd1) begin
-          hit_valid <= 1'b1;
-          hit_word  <= hold_word;
-        end
+        if (hold_count == 3'd1)
+          hit_word <= hold_word;
       end
     end
   end
