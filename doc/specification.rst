@@ -732,7 +732,7 @@ board packs at 73,756 of 83,640 slots (88.2%, run ``synth_03``).
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,002      12,024   36     0
+Hit receiver, calibration  12    9,300    894        10,728   36     0
 Sector receiver            1     (above)  about 580  580      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -740,7 +740,7 @@ Segment finders, pairs     6     27,600   7,685      46,110   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              75,068   184    116
+Total                            50,600              73,772   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

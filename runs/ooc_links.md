@@ -305,3 +305,48 @@ The same previous RTL placed at 1,400 slots in section 7, with the tools of that
 One link now takes 1,002 slots, 30% less than 1,434, and the twelve links about 12,000 instead of 17,200. The cut to 850 is not met. Split by the registers that the logic feeds, the lock and tracking state machine with the delay mover holds about 630 slots, most of them in the many-source multiplexers of `goal` and `target` and in the small counters of the link-up and training steps. The frame cut holds about 90, the descrambler 30, the CRC 50, the counter block 85 and calibration about 100. About 30 slots of calibration emulate the old-data read of the tube map when a host write meets a hit on the same tube. Removing that emulation would leave the hit of such a cycle undefined in hardware, which the contract does not allow, so it stays.
 
 The hit receivers now use two block RAMs each, 24 for the board, in addition to the 12 of the tube maps. The block RAM and LUT tables of the specification (section 11) and the README still give the previous figures. `make -C tb/unit/links` passes 64 checks (59 before, and the 5 of `tb_hit_budget`), the top-level cases nominal, full_load, link_errors, reset_mid_traffic and clock_loss pass, `make -C model/tests` passes 867 checks and `scripts/lint.sh` reports no warning. `make -C tb/unit/links drift` fails as before (README known issues) with the same figures in both runs, 10,796 word errors and 32 lock losses at 0.35 bit a window and 1,127 of 14,350 hits off the sampling rule at 0.02 bit a window. The other top-level cases, the full-board synthesis and the mutation run were not run. The mutation table has no row in these files.
+
+## 11. Reset groups and area of the hit receiver
+
+nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net. yosys maps a register whose next value is a multiplexer to a constant onto the synchronous reset of its flops, with the select as the LSR net, so each such register forms a reset group beside the receiver reset and needs tiles of its own. In the link wrapper the receiver held 18 groups of fewer than 24 flip-flops, 77 flip-flops in all: `crc_running` with `crc_busy` (17), six groups of `events` (9), `wrap_span` (9), `tap` with `delay_loadn` (8), two groups of `probe_reach` (7), `scan_limit`, `spent` and `wrap_clamped` (7 each), `action` with `disturbed` (3), and `delay_move`, `hit_valid` and `slip_earlier` (1 each). Calibration held none. The wrapper's own reset synchronizer is a nineteenth group of 3.
+
+The clears were removed in three ways, with every port, counter and latency kept:
+
+- The one-cycle pulses (`events`, `slip_later`, `slip_earlier`, `load_request`, `delay_move`, `move_phase`, `hit_valid`) are assigned as expressions of named frame events (`lock_lost`, `wrap_taken` and others). `probe_reach`, `wrap_span` and `spent` take their constant through masks (`choose`). Synthesis keeps both forms in the LUTs, so these flops share the receiver reset. The CRC restart and the tap reload now sit under the load enable of their registers, where a constant maps to LUTs, because the ECP5 flop has no reset that acts only when enabled.
+- Clears that no behaviour needs were dropped. `action` and `disturbed` were cleared whenever the state was not LOCKED. Both are set only in LOCKED, every action runs inside a disturbance, and a lock loss needs a frame without one, so both are idle when the state leaves LOCKED.
+- Registers that held derived values were removed. The scan limit, `edge_low + 124` held at the last tap, lies between 124 and 127 and is now two OR gates on `edge_low`. The clamped wrap destination is stored at the verdict, in place of the destination and a second register. The hit word is held straight from `decoded_payload`, which stays in place for 8 cycles, so `hit_pending_word` (32 flops) went. `hunt_failures` (at most 40), `block_frames` (0 to 63) and `block_errors` (at most 15, so the loss test is an equality) are narrower.
+
+Most of the area was in `goal` and `target`. Counted by the registers that each LUT feeds, the logic that fed `goal` took about 150 slots and that of `target` about 100, mostly in priority chains over eight and five sources. The actions of a training window run in LOCKED alone and start only with no action running, so no two loads of either register meet in one cycle. Each is now loaded from one AND-OR of its sources under one enable. The hunt, down-scan and up-scan steps share one source clamped at the scan limit, because only the up-scan can reach it, and the two cut-off cases of the scan centre are held in the delay range by the sign or carry of their sums instead of two compares. The first CRC nibble goes through the same step as the other seven, because frames come at least 8 cycles apart and `crc_nibble` is back at 0 when the next frame arrives.
+
+Each step was measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` on the wrapper `ooc_link`, and with yosys alone on `sf_hit_rx` as LUT4 plus two per CCU2C, once with the board settings and once with `-dff`. ABC maps equal sources differently by up to about 25 slots, and the first step alone moved the wrapper figure by that much depending on how a clear was written, so all three columns are given. Reset groups were counted by clock and LSR net in the wrapper netlist. The steps are listed below.
+
+| Step | TRELLIS_COMB, wrapper | sf_hit_rx alone | sf_hit_rx alone, `-dff` | TRELLIS_FF, wrapper | Receiver groups under 24 flip-flops |
+|---|---|---|---|---|---|
+| Previous RTL | 1,036 | 906 | 915 | 779 | 18 (77 flip-flops) |
+| Clears in LUTs or dropped, derived registers removed | 1,035 | 897 | 886 | 733 | 0 |
+| One clamped scan step, centre cases from the sums | 1,024 | 887 | 883 | 733 | 0 |
+| Goal and target each from one AND-OR | 928 | 781 | 779 | 733 | 0 |
+
+The reduced receiver was placed and routed with `make -C tb/unit/links ooc` as in section 10, seeds 1, 2 and 3 side by side at 107 MHz. `flow/ooc/ooc.sh` was not used, because its `--out-of-context` mode cannot place DELAYF and IDDRX2F (section 1). The previous RTL was run again the same way from a clean export of the branch and gave the figures of section 10 exactly. One link is the wrapper figure less the 34 slots and 81 flops of the wrapper. The figures before and after are listed below.
+
+| RTL | TRELLIS_COMB, wrapper | One link | LUT4, wrapper | CCU2C, wrapper | TRELLIS_FF, wrapper | Receiver groups under 24 flip-flops | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|
+| Previous | 1,036 | 1,002 | 936 | 39 | 779 | 18 (77 flip-flops) | 115.92, 116.56, 119.32 |
+| Reduced | 928 | 894 | 828 | 39 | 733 | 0 | 132.47, 130.92, 127.78 |
+
+One link with calibration now takes 894 slots and 652 flops, 11% fewer slots and 46 fewer flops, and the twelve links about 10,700 slots instead of 12,000. `sf_hit_rx` alone went from 858 to 733 LUT4 and from 571 to 519 flops, with 24 CCU2C in both. Calibration was not changed. The cut to 850 slots of section 10 is still not met.
+
+The critical path was before from `goal` or `tap` through the mover's idle test and the link-up state into `goal` or `target` (8.38 to 8.63 ns). On seeds 1 and 2 it now runs from the tube map read through the old-data select and the t0 subtraction of calibration, and on seed 3 from `tap` into `goal`:
+
+```
+Info: Max frequency for clock '$glbnet$core_clk': 132.47 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source calibration.tubemap.0.0.DOA2
+Info:      setup  0.00  7.55 Source calibration.corrected_14_TRELLIS_FF_Q_16.DI
+Info: Max frequency for clock '$glbnet$core_clk': 127.78 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  0.40  0.40 Source receiver.tap_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.83 Source receiver.goal_TRELLIS_FF_Q_6.DI
+```
+
+The final RTL was compared cycle by cycle with the previous RTL, bound into every receiver of `tb_hit_rx`, `tb_hit_lock` and `tb_hit_train`, and of six variants of `tb_hit_rx` (`TRAIN_LEN` 30, 100 and 127, seed 11, a drift of 12,000 ps, and the drift reversed with 500 ps of jitter). `hit_valid`, `hit_word`, `locked`, `delay_tap`, `range_alarm`, `count_value` and the DELAYF controls were compared on every core cycle. Over 1,812,792 core cycles, with 97,828 hits, 312 eye scans, 47 lock losses, 823 window actions, 734 probes turned back, 93 centre moves at a verdict, 34 on a return and 15 wraps, there was no difference. The comparison failed on a copy of the last step whose target did not follow the probe verdict, with 22,169, 25,011 and 261,344 differing cycles in three of the six variants, while the other three showed none. The versions after the first step, after the change of the scan centre and after the change of goal and target were compared on the three unit testbenches alone, also with no difference. The lockstep bench needs a copy of the previous RTL and is not part of the repository.
+
+`make -C tb/unit/links` passes its 70 checks before and after. `make -C tb/unit/links drift` fails 5 of its 8 checks before and after, with the same figures (10,796 word errors, 10,998 cycle errors and 32 lock losses at 0.35 bit a window, 1,127 of 14,350 hits off the sampling rule at 0.02 bit a window), as listed in `tests/known_failures.txt`. The top-level cases nominal, link_errors, full_load, reset_mid_traffic and clock_loss pass, and so do the 13 cases of `TOP_CASES`. `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved from line 110 to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The full-board synthesis and place and route, a post-synthesis simulation, an equivalence proof with the previous RTL and the rest of the mutation run were not run, so the slots, flops and reset groups of the links in the board netlist were not measured again.
