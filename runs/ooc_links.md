@@ -327,7 +327,7 @@ Each step was measured with `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-onl
 | One clamped scan step, centre cases from the sums | 1,024 | 887 | 883 | 733 | 0 |
 | Goal and target each from one AND-OR | 928 | 781 | 779 | 733 | 0 |
 
-The reduced receiver was placed and routed with `make -C tb/unit/links ooc` as in section 10, seeds 1, 2 and 3 side by side at 107 MHz. `flow/ooc/ooc.sh` was not used, because its `--out-of-context` mode cannot place DELAYF and IDDRX2F (section 1). The previous RTL was run again the same way from a clean export of the branch and gave the figures of section 10 exactly. One link is the wrapper figure less the 34 slots and 81 flops of the wrapper. The figures before and after are listed below.
+The reduced receiver was placed and routed with `make -C tb/unit/links ooc` as in section 10, seeds 1, 2 and 3 side by side at 107 MHz. `flow/ooc/ooc.sh` was not used for the figures, because its `--out-of-context` mode cannot place DELAYF and IDDRX2F (section 1). Run once on the wrapper, it stopped with exit status 2 before place and route, because its synthesis reads the primitive stubs as empty modules, so the clocks are undriven and the logic is removed. The previous RTL was run again the same way from a clean export of the branch and gave the figures of section 10 exactly. One link is the wrapper figure less the 34 slots and 81 flops of the wrapper. The figures before and after are listed below.
 
 | RTL | TRELLIS_COMB, wrapper | One link | LUT4, wrapper | CCU2C, wrapper | TRELLIS_FF, wrapper | Receiver groups under 24 flip-flops | Fmax core_clk, seeds 1, 2, 3 (MHz) |
 |---|---|---|---|---|---|---|---|
