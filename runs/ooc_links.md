@@ -308,7 +308,7 @@ The hit receivers now use two block RAMs each, 24 for the board, in addition to 
 
 ## 11. Reset groups and area of the hit receiver
 
-nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net. yosys maps a register whose next value is a multiplexer to a constant onto the synchronous reset of its flops, with the select as the LSR net, so each such register forms a reset group beside the receiver reset and needs tiles of its own. In the link wrapper the receiver held 18 groups of fewer than 24 flip-flops, 77 flip-flops in all: `crc_running` with `crc_busy` (17), six groups of `events` (9), `wrap_span` (9), `tap` with `delay_loadn` (8), two groups of `probe_reach` (7), `scan_limit`, `spent` and `wrap_clamped` (7 each), `action` with `disturbed` (3), and `delay_move`, `hit_valid` and `slip_earlier` (1 each). Calibration held none. The wrapper's own reset synchronizer is a nineteenth group of 3.
+nextpnr gives the eight flip-flops of a logic tile one clock and one LSR net. yosys maps a register whose next value is a multiplexer to a constant onto the synchronous reset of its flops, with the select as the LSR net, so each such register forms a reset group beside the receiver reset and needs tiles of its own. In the link wrapper the receiver held 18 groups of fewer than 24 flip-flops, 77 flip-flops in all: `crc_running` with `crc_busy` (17), six groups of `events` with `slip_later` and `load_request` (9), `wrap_span` (9), `tap` with `move_phase` (8), two groups of `probe_reach` (7), `scan_limit`, `spent` and `wrap_clamped` (7 each), `action` with `disturbed` (3), and `delay_move`, `hit_valid` and `slip_earlier` (1 each). Calibration held none. The wrapper's own reset synchronizer is a nineteenth group of 3.
 
 The clears were removed in three ways, with every port, counter and latency kept:
 
