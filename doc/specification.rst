@@ -440,6 +440,13 @@ K + L - 27 >= 41 crossings after the running state begins (section 8.1 and
 interface section 11.3), and its first read comes 37 cycles later, so no
 table is read before it is filled.
 
+The entry of a single layer holds that layer's height ``zf``. Each pair copies
+these eight entries, one cycle after the table write, into a lookup-table RAM
+in each bank of both finders' selections, where the row's layer reads the
+height that multiplies the picked residual. The last of them is written about
+100 cycles after the fill starts, and the selection first reads them 29
+cycles after a start, at least 111 cycles after the running state begins.
+
 The residual is kept to 11 bits and its magnitude to 10 bits, which is exact
 while every residual lies within +-1023. The fit inverse of interface 7.2
 bounds it to about +-650 and the finder testbench checks the bound on every
@@ -736,16 +743,18 @@ Hit receiver, calibration  12    9,300    1,002      12,024   36     0
 Sector receiver            1     (above)  about 580  580      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
-Segment finders, pairs     6     27,600   7,685      46,110   78     109
+Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              75,068   184    116
+Total                            50,600              75,578   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 
-A finder pair packs at 7,644 slots, and the row adds a sixth of the height
-fill (245). The Ethernet row
+A finder pair packs at 7,730 slots and 68 LUT RAM write cells, and the row
+adds a sixth of the height fill (237). The board figure of ``synth_03``
+predates the pair's present form, which is 86 slots larger (run record
+``ooc_finder``, section 12). The Ethernet row
 holds the Ethernet unit (2,399), the register port (1,739) and the
 configuration unit (534). The unit figures are packed out of context and
 include some logic that the board shares or trims, so their total is above

@@ -35,6 +35,11 @@ module sf_finder
   input  logic [7:0][11:0]    zq,
   input  logic [1:0]          max_remove,
 
+  // layer heights zq >> 2, from the height fill
+  input  logic                layer_write,
+  input  logic [2:0]          layer_address,
+  input  logic [9:0]          layer_data,
+
   // r-t table writes, accepted in the configure state only
   input  logic                configure,
   input  logic                rt_write,
@@ -117,7 +122,7 @@ module sf_finder
   logic [4:0]        pair_index;
   ring_entry_t [1:0] pair_entry;
   logic              pair_reversed;
-  logic [5:0]        read_count;
+  logic [6:0]        read_size;
   logic [7:0]        ring_window_drop;
 
   sf_ring u_ring (
@@ -135,7 +140,7 @@ module sf_finder
     .pair_index,
     .pair_entry,
     .pair_reversed,
-    .read_count,
+    .read_size,
     .window_drop (ring_window_drop)
   );
 
@@ -144,8 +149,7 @@ module sf_finder
   // ==========================================================================
 
   logic [NUM_BINS-1:0][5:0] histogram;
-  logic [4:0]               road_count;
-  logic [5:0]               stage_road_drop;
+  logic [5:0]               road_total;
   logic [2:0]               road_row;
   logic [1:0][30:0]         road_hit;
 
@@ -159,14 +163,13 @@ module sf_finder
     .pair_index,
     .pair_entry,
     .pair_reversed,
-    .read_count,
+    .read_size,
     .zq,
     .rt_write   (rt_write & configure),
     .rt_address,
     .rt_data,
     .histogram,
-    .road_count,
-    .road_drop  (stage_road_drop),
+    .road_total,
     .road_row,
     .road_hit
   );
@@ -175,13 +178,14 @@ module sf_finder
     .clk,
     .tick,
     .histogram,
-    .road_count,
-    .road_drop          (stage_road_drop),
+    .road_total,
     .window_drop        (ring_window_drop),
     .road_row,
     .road_hit,
-    .zq,
     .max_remove,
+    .layer_write,
+    .layer_address,
+    .layer_data,
     .fit_start,
     .fit_layers,
     .table_layers,

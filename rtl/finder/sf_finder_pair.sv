@@ -77,6 +77,9 @@ module sf_finder_pair
   logic [6:0]           fit_angle;
   logic [7:0]           fit_worst;
   logic                 fit_passed;
+  logic                 layer_write;
+  logic [2:0]           layer_address;
+  logic [9:0]           layer_data;
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_thread
     sf_finder #(.RT_FILE(RT_FILE)) finder (
@@ -93,6 +96,9 @@ module sf_finder_pair
       .seed                  (seed[thread]),
       .zq,
       .max_remove,
+      .layer_write,
+      .layer_address,
+      .layer_data,
       .configure,
       .rt_write,
       .rt_address,
@@ -138,6 +144,19 @@ module sf_finder_pair
     .sum_height        (table_sum_height),
     .sum_height_square (table_sum_height_square)
   );
+
+  // The entry of a single layer holds its height. It is written to the
+  // finders' layer height tables one cycle later, so that the path from the
+  // fill, which reaches every pair of the board, stays registered at both
+  // ends.
+  always_ff @(posedge clk) begin
+    logic [3:0] subset;
+    subset        = height_address[3:0];
+    layer_write   <= height_write && (subset == 4'd1 || subset == 4'd2
+                                   || subset == 4'd4 || subset == 4'd8);
+    layer_address <= {height_address[4], subset[3] | subset[2], subset[3] | subset[1]};
+    layer_data    <= height_data[30:21];
+  end
 
   // ==========================================================================
   // Fit engine

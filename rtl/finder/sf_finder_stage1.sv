@@ -22,7 +22,7 @@ module sf_finder_stage1
   input  logic [4:0]               pair_index,
   input  ring_entry_t [1:0]        pair_entry,
   input  logic                     pair_reversed,
-  input  logic [5:0]               read_count,
+  input  logic [6:0]               read_size,
 
   // station constants
   input  logic [7:0][11:0]         zq,
@@ -34,8 +34,7 @@ module sf_finder_stage1
 
   // histogram, final at age 26
   output logic [NUM_BINS-1:0][5:0] histogram,
-  output logic [4:0]               road_count,
-  output logic [5:0]               road_drop,
+  output logic [5:0]               road_total,
 
   // road buffer read port, hit 2 * row + bank
   input  logic [2:0]               road_row,
@@ -107,10 +106,9 @@ module sf_finder_stage1
       height = (start ? zq[lane] : '0) | lane_height_one[lane] | lane_height_two[lane];
       lane_operand_a[lane] <= 18'($signed(height))
                             | (slope_phase ? '0 : {9'd0, lane == 0 ? rt_read_0 : rt_read_1});
-      if (start)
-        lane_operand_b[lane] <= 18'(seed.m);
-      else if (at_age[3])
-        lane_operand_b[lane] <= {2'd0, root};
+      // the sign extension of m is masked, not cleared, to need no reset
+      if (start || at_age[3])
+        lane_operand_b[lane] <= {{2{seed.m[15] & start}}, start ? seed.m : root};
     end
 
     height_operand_a <= 18'($signed((start ? zq[2] : '0) | height_next));
@@ -179,16 +177,17 @@ module sf_finder_stage1
   // Stage B: entry valid, radius into multiplier, m*zq of the layer
   // ==========================================================================
 
-  // Every lane keeps one register per layer, cleared by its reset unless the
-  // entry is on that layer, so stage C selects m*zq with an OR instead of an
-  // 8:1 multiplexer. Layers 6 and 7 come from the multipliers in age 3, the
-  // cycle in which they are registered.
+  // Every lane keeps m*zq of layers q and q + 4 in two registers, cleared by
+  // their reset unless the low layer bits of the entry are q, so that one
+  // reset covers 36 flip-flops. Stage C selects with two 4-input ORs and the
+  // high layer bit instead of an 8:1 multiplexer. Layers 6 and 7 come from
+  // the multipliers in age 3, the cycle in which they are registered.
   logic [7:0][17:0]      slope_source;
   logic [1:0]            b_valid;
   logic                  b_reversed;
   logic [1:0][2:0]       b_layer;
   logic [1:0][21:0]      b_offset;
-  logic [15:0][17:0]     b_slope_height;
+  logic [7:0][1:0][17:0] b_slope_height;
 
   always_comb begin
     slope_source = slope_height;
@@ -200,12 +199,18 @@ module sf_finder_stage1
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
-      b_valid[lane]  <= a_valid && a_entry[lane] < read_count;
+      logic [2:0] layer;
+      layer = a_layer[lane];
+      // every entry index lies below the cap of 40, so the uncapped size serves
+      b_valid[lane]  <= a_valid && (read_size[6] || a_entry[lane] < read_size[5:0]);
       b_reversed     <= a_reversed;
-      b_layer[lane]  <= a_layer[lane];
+      b_layer[lane]  <= layer;
       b_offset[lane] <= a_offset[lane];
-      for (int layer = 0; layer < 8; layer++)
-        b_slope_height[8 * lane + layer] <= a_layer[lane] == 3'(layer) ? slope_source[layer] : '0;
+      for (int low = 0; low < 4; low++)
+        if (layer[1:0] == 2'(low))
+          b_slope_height[4 * lane + low] <= {slope_source[low + 4], slope_source[low]};
+        else
+          b_slope_height[4 * lane + low] <= '0;
     end
 
   // ==========================================================================
@@ -216,23 +221,22 @@ module sf_finder_stage1
   logic             c_reversed;
   logic [1:0][11:0] c_radius;
   logic [1:0][22:0] c_offset;
+  logic [1:0][2:0]  c_layer;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < 2; lane++) begin
-      logic [17:0] slope_pick;
-      slope_pick = '0;
-      for (int layer = 0; layer < 8; layer++)
-        slope_pick = slope_pick | b_slope_height[8 * lane + layer];
+      logic [1:0][17:0] slope_half;
+      logic [2:0]       layer;
+      slope_half = '0;
+      for (int low = 0; low < 4; low++)
+        slope_half = slope_half | b_slope_height[4 * lane + low];
+      layer          = b_layer[lane];
       c_valid[lane]  <= b_valid[lane];
       c_reversed     <= b_reversed;
       c_radius[lane] <= 12'(lane_product[lane] >> 13);
-      c_offset[lane] <= 23'($signed(b_offset[lane])) - 23'($signed(slope_pick));
+      c_offset[lane] <= 23'($signed(b_offset[lane])) - 23'($signed(slope_half[layer[2]]));
+      c_layer[lane]  <= layer;
     end
-
-  logic [1:0][2:0] c_layer;
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < 2; lane++)
-      c_layer[lane] <= b_layer[lane];
 
   // ==========================================================================
   // Stage D: both sides, road test, decoded bins
@@ -245,7 +249,6 @@ module sf_finder_stage1
   logic [1:0][2:0]                 d_layer;
   logic [1:0][1:0][NUM_BINS-1:0]   d_bin;
   logic [1:0][1:0][13:0]           d_near;
-  logic [5:0]                      road_total;
 
   // Only the low 13 bits of the sides are added. |r * root >> 13| < 4096, so
   // the high part of a side is that of the offset plus its carry or less its
@@ -340,17 +343,44 @@ module sf_finder_stage1
     keep_now[1] = road_now[1] && room[1];
   end
 
-  always_ff @(posedge clk)
+  // A lane without room clears the bins of both sides by its reset. The bins
+  // are decoded by comparisons, not by a shift, whose multiplexers with zero
+  // inputs synthesis turns into one reset for each half of a side. The
+  // quarter, with the side's road test, is kept as a net, so that each bin
+  // takes one lookup table of it and the three low bin bits.
+  (* keep *) logic [3:0][3:0] bin_quarter;
+
+  always_comb
     for (int lane = 0; lane < 2; lane++) begin
-      logic [1:0]               lane_inroad;
-      logic [1:0][4:0]          lane_bin;
-      logic [1:0][NUM_BINS-1:0] lane_onehot;
+      logic [1:0]      lane_inroad;
+      logic [1:0][4:0] lane_bin;
       lane_inroad = inroad[lane];
       lane_bin    = side_bin[lane];
-      for (int side = 0; side < 2; side++)
-        lane_onehot[side] = NUM_BINS'(c_valid[lane] && lane_inroad[side] && room[lane])
-                            << lane_bin[side];
-      d_bin[lane]   <= lane_onehot;
+      for (int side = 0; side < 2; side++) begin
+        logic [3:0] quarter;
+        for (int part = 0; part < 4; part++)
+          quarter[part] = c_valid[lane] & lane_inroad[side]
+                        & (2'(lane_bin[side] >> 3) == 2'(part));
+        bin_quarter[2 * lane + side] = quarter;
+      end
+    end
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0][4:0]          lane_bin;
+      logic [2*NUM_BINS-1:0]    lane_onehot;
+      lane_bin = side_bin[lane];
+      for (int side = 0; side < 2; side++) begin
+        logic [3:0] quarter;
+        quarter = bin_quarter[2 * lane + side];
+        for (int index = 0; index < NUM_BINS; index++)
+          lane_onehot[NUM_BINS * side + index] = quarter[index / 8]
+                                               & (3'(lane_bin[side]) == 3'(index % 8));
+      end
+      if (room[lane])
+        d_bin[lane] <= lane_onehot;
+      else
+        d_bin[lane] <= '0;
       d_near[lane]  <= near[lane];
       d_road[lane]  <= road_now[lane];
       d_keep[lane]  <= keep_now[lane];
@@ -380,15 +410,6 @@ module sf_finder_stage1
       road_total <= road_total + 6'(road[0]) + 6'(road[1]);
   end
 
-  // The cap of 16, the size of the road buffer, is compared and subtracted
-  // bit by bit, because a comparison with a constant still takes a carry
-  // chain with its two end cells.
-  logic road_over;
-  assign road_over  = road_total[5] || road_total[4] && road_total[3:0] != 4'd0;
-  assign road_count = road_over ? 5'(ROAD_CAP) : road_total[4:0];
-  assign road_drop  = road_over ? {road_total[5] ~^ road_total[4], !road_total[4], road_total[3:0]}
-                               : 6'd0;
-
   // road buffer, banked by place parity
   logic [1:0][30:0] buffer_data;
   logic [1:0][2:0]  buffer_row;
@@ -410,7 +431,7 @@ module sf_finder_stage1
     end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_road_buffer
-    logic [30:0] storage [8];
+    logic [30:0] storage [ROAD_CAP / 2];
 
     always_ff @(posedge clk)
       if (buffer_write[bank])

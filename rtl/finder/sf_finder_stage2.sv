@@ -15,15 +15,18 @@ module sf_finder_stage2
 
   // from stage 1
   input  logic [NUM_BINS-1:0][5:0] histogram,
-  input  logic [4:0]               road_count,
-  input  logic [5:0]               road_drop,
+  input  logic [5:0]               road_total,
   input  logic [7:0]               window_drop,
   output logic [2:0]               road_row,
   input  logic [1:0][30:0]         road_hit,
 
   // station constants
-  input  logic [7:0][11:0]         zq,
   input  logic [1:0]               max_remove,
+
+  // layer heights zq >> 2, from the height fill
+  input  logic                     layer_write,
+  input  logic [2:0]               layer_address,
+  input  logic [9:0]               layer_data,
 
   // fit engine, shared with the other finder of the pair
   output logic                     fit_start,
@@ -52,12 +55,6 @@ module sf_finder_stage2
   output logic [7:0]               result_window_drop,
   output logic [5:0]               result_road_drop
 );
-
-  logic [7:0][9:0] height;
-
-  always_comb
-    for (int layer = 0; layer < 8; layer++)
-      height[layer] = 10'(zq[layer] >> 2);
 
   // ==========================================================================
   // Peak, ages 26-28
@@ -98,20 +95,22 @@ module sf_finder_stage2
                             larger(eighth[4 * group + 2], eighth[4 * group + 3]));
   end
 
-  assign peak = larger(half[0], half[1]);
+  // The last level is compared on a carry chain, because row 0 is compared
+  // with its output in the same cycle.
+  assign peak = half[1].count > half[0].count ? half[1] : half[0];
 
+  // The road hits are kept as their total, which needs no reset. The cap of
+  // 16 and the drop are applied where it is read.
   logic [4:0]        peak_index;
   logic              peak_found;
-  logic [4:0]        selection_count;
-  logic [5:0]        captured_road_drop;
+  logic [5:0]        captured_road_total;
   logic [7:0]        captured_window_drop;
 
   always_ff @(posedge clk)
     if (tick[28]) begin
       peak_index           <= peak.index;
       peak_found           <= exceeds(peak.count, 6'(MIN_HITS - 1));
-      selection_count      <= road_count;
-      captured_road_drop   <= road_drop;
+      captured_road_total  <= road_total;
       captured_window_drop <= window_drop;
     end
 
@@ -123,7 +122,6 @@ module sf_finder_stage2
   logic [2:0]           row;
   logic [3:0]           row_hit;
   logic [1:0][2:0]      row_layer;
-  logic [15:0][9:0]     row_height;
 
   assign road_row = row;
 
@@ -165,8 +163,11 @@ module sf_finder_stage2
   assign row_peak_above = row_peak + 7'd1;
   assign row_peak_below = row_peak - 7'd1;
 
+  // row r in age 28 + r, taken from the ticks so that it needs no reset
   always_ff @(posedge clk) begin
-    row         <= tick[27] ? 3'd0 : row + 3'd1;
+    row[0]      <= tick[28] | tick[30] | tick[32] | tick[34];
+    row[1]      <= tick[29] | tick[30] | tick[33] | tick[34];
+    row[2]      <= |tick[34:31];
     select_side <= |tick[35:28];
     row_hit     <= {row, 1'b0};
     for (int bank = 0; bank < 2; bank++) begin
@@ -174,8 +175,6 @@ module sf_finder_stage2
       side_t [1:0] sides;
       hit = road_hit[bank];
       row_layer[bank] <= hit[30:28];
-      for (int layer = 0; layer < 8; layer++)
-        row_height[8 * bank + layer] <= hit[30:28] == 3'(layer) ? height[layer] : '0;
       for (int side = 0; side < 2; side++) begin
         logic [13:0] position;
         side_t       candidate;
@@ -225,7 +224,8 @@ module sf_finder_stage2
       take_minus = side_ok[0] && (!side_ok[1] || side_distance[0] <= side_distance[1]);
       chosen_residual[bank] = take_minus ? side_residual[0] : side_residual[1];
       chosen_distance[bank] = take_minus ? side_distance[0] : side_distance[1];
-      pick_next_valid[bank] = select_side && (5'(row_hit) + 5'(bank)) < selection_count
+      // below the cap of 16 too, because no row hit index exceeds 15
+      pick_next_valid[bank] = select_side && (6'(row_hit) + 6'(bank)) < captured_road_total
                             && (side_ok[0] || side_ok[1]);
     end
 
@@ -234,17 +234,32 @@ module sf_finder_stage2
   logic [1:0][7:0] pick_distance;
   logic [1:0][9:0] pick_height;
 
-  // the height of the row's layer is the OR of registers cleared by reset
+  // The height of the row's layer is read from a lookup-table RAM in each
+  // bank, which the height fill writes with its single-layer entries. It is
+  // smaller than a multiplexer of the eight heights and needs no reset.
+  logic [1:0][9:0] layer_height;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_height
+    logic [9:0] storage [8];
+
+    always_ff @(posedge clk)
+      if (layer_write)
+        storage[layer_address] <= layer_data;
+
+    assign layer_height[bank] = storage[row_layer[bank]];
+  end
+
+  // The pick is decoded with AND gates, not a shift, so that no layer bit
+  // becomes the reset of a few flip-flops.
   always_ff @(posedge clk)
     for (int bank = 0; bank < 2; bank++) begin
-      logic [9:0] layer_height;
-      layer_height = '0;
+      logic [7:0] here;
       for (int layer = 0; layer < 8; layer++)
-        layer_height = layer_height | row_height[8 * bank + layer];
-      pick_here[bank]     <= pick_next_valid[bank] ? 8'(1) << row_layer[bank] : 8'd0;
+        here[layer] = pick_next_valid[bank] & (row_layer[bank] == 3'(layer));
+      pick_here[bank]     <= here;
       pick_residual[bank] <= chosen_residual[bank];
       pick_distance[bank] <= chosen_distance[bank];
-      pick_height[bank]   <= layer_height;
+      pick_height[bank]   <= layer_height[bank];
     end
 
   // zf * e of the picked side, one multiplier per bank
@@ -362,6 +377,13 @@ module sf_finder_stage2
   // Result
   // ==========================================================================
 
+  // road hits beyond the cap of 16, bit by bit and masked
+  function automatic logic [5:0] road_excess(input logic [5:0] total);
+    logic over;
+    over = total[5] | total[4] & (total[3:0] != 4'd0);
+    return {6{over}} & {total[5] ~^ total[4], !total[4], total[3:0]};
+  endfunction
+
   logic               fit_found;
   logic [3:0]         selected;
   logic [7:0]         fit_window_drop;
@@ -373,7 +395,7 @@ module sf_finder_stage2
       fit_found       <= peak_found;
       selected        <= fit_layer_count;
       fit_window_drop <= captured_window_drop;
-      fit_road_drop   <= captured_road_drop;
+      fit_road_drop   <= road_excess(captured_road_total);
     end
 
   // The result of the fit that ends the removals is kept as the fits go. A
@@ -402,17 +424,25 @@ module sf_finder_stage2
     end
   end
 
+  // Below MIN_HITS nothing is removed, so the kept count is the selected
+  // one and needs clearing only without a peak, which is done with AND
+  // gates. The position, angle and pass keep their reset, because masking
+  // them would take 17 lookup tables.
   always_ff @(posedge clk) begin
     result_valid <= tick[63];
     if (tick[63]) begin
       result_window_drop <= fit_window_drop;
       result_road_drop   <= fit_road_drop;
-      if (!fit_found)
-        result <= '0;
-      else if (!exceeds(6'(selected), 6'(MIN_HITS - 1)))
-        result <= '{'0, '0, selected, 1'b0};
-      else
-        result <= '{kept_position, kept_angle, kept_hits, removing ? fit_passed : kept_pass};
+      result.hits        <= kept_hits & {4{fit_found}};
+      if (fit_found && exceeds(6'(selected), 6'(MIN_HITS - 1))) begin
+        result.position <= kept_position;
+        result.angle    <= kept_angle;
+        result.pass     <= removing ? fit_passed : kept_pass;
+      end else begin
+        result.position <= '0;
+        result.angle    <= '0;
+        result.pass     <= 1'b0;
+      end
     end
   end
 

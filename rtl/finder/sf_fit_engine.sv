@@ -298,17 +298,23 @@ module sf_fit_engine
         residual_q[layer] <= 11'(chain_subtract(48'(centred), 48'(11'(product[layer] >> 8))));
       end
 
+  // A layer outside the fit has magnitude zero. The mask goes into the lookup
+  // table of the magnitude, so that the registers share one reset outside
+  // step 6. The pair search still tests the mask, so a zero outside the fit
+  // never wins.
   always_comb
     for (int layer = 0; layer < 8; layer++) begin
       logic [10:0] value;
       value            = residual_q[layer];
-      magnitude[layer] = 10'(value[10] ? -value : value);
+      magnitude[layer] = 10'(value[10] ? -value : value) & {10{step_mask[layer]}};
     end
 
   // magnitudes of the fitted layers, the square operands of step 7
   always_ff @(posedge clk)
-    for (int layer = 0; layer < 8; layer++)
-      magnitude_q[layer] <= step[6] && step_mask[layer] ? magnitude[layer] : '0;
+    if (step[6])
+      magnitude_q <= magnitude;
+    else
+      magnitude_q <= '0;
 
   // larger of each layer pair, the lower layer on a tie
   logic [3:0] pair_upper;
@@ -325,19 +331,22 @@ module sf_fit_engine
         pair_valid[pair] <= step_mask[2 * pair] || step_mask[2 * pair + 1];
       end
 
-  // largest of the four pairs, the lowest pair on a tie
+  // Largest of the four pairs, the lowest pair on a tie. The valid bit
+  // stands above the size in each comparison, so that a pair without a
+  // fitted layer never wins one and each winner takes one lookup table.
   always_comb begin
-    logic [9:0]  pair_size [4];
+    logic [10:0] pair_size [4];
     logic [3:0]  pair_worst;
     for (int pair = 0; pair < 4; pair++)
-      pair_size[pair] = pair_upper[pair] ? magnitude_q[2 * pair + 1] : magnitude_q[2 * pair];
+      pair_size[pair] = {pair_valid[pair],
+                         pair_upper[pair] ? magnitude_q[2 * pair + 1] : magnitude_q[2 * pair]};
     for (int pair = 0; pair < 4; pair++) begin
       pair_worst[pair] = pair_valid[pair];
       for (int other = 0; other < pair; other++)
-        if (pair_valid[other] && pair_size[other] >= pair_size[pair])
+        if (pair_size[other] >= pair_size[pair])
           pair_worst[pair] = 1'b0;
       for (int other = pair + 1; other < 4; other++)
-        if (pair_valid[other] && !(pair_size[pair] >= pair_size[other]))
+        if (!(pair_size[pair] >= pair_size[other]))
           pair_worst[pair] = 1'b0;
     end
     for (int pair = 0; pair < 4; pair++) begin

@@ -75,22 +75,30 @@ module sf_height_fill #(
   logic signed [11:0]            sum_height;
   logic [20:0]                   sum_square;
 
-  // One register per station and layer, cleared unless its layer is
-  // selected, so that an OR picks the height. They are indexed 8 * station +
-  // layer, a form that Icarus compiles.
+  // One register per layer holds that layer's height in every station and
+  // is cleared unless its layer is selected, so that one reset covers all
+  // stations. An OR picks the layer and AND gates the station. They are
+  // indexed STATIONS * layer + station, a form that Icarus compiles.
   logic [96*STATIONS-1:0] heights;
 
   assign heights = zq;
 
   always_ff @(posedge clk)
-    for (int entry = 0; entry < 8 * STATIONS; entry++)
-      selected[entry] <= entry == 8 * station + int'({step[4], toggle})
-                       ? 10'(heights[12 * entry + 2 +: 10]) : '0;
+    for (int layer = 0; layer < 8; layer++)
+      for (int index = 0; index < STATIONS; index++)
+        selected[STATIONS * layer + index] <= layer == int'({step[4], toggle})
+                                            ? 10'(heights[12 * (8 * index + layer) + 2 +: 10])
+                                            : '0;
 
   always_comb begin
     load_height = '0;
-    for (int entry = 0; entry < 8 * STATIONS; entry++)
-      load_height = load_height | selected[entry];
+    for (int index = 0; index < STATIONS; index++) begin
+      logic [9:0] station_height;
+      station_height = '0;
+      for (int layer = 0; layer < 8; layer++)
+        station_height = station_height | selected[STATIONS * layer + index];
+      load_height = load_height | (station_height & {10{load_station[index]}});
+    end
   end
 
   always_ff @(posedge clk) begin

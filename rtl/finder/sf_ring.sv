@@ -28,8 +28,9 @@ module sf_ring
   output ring_entry_t [1:0]   pair_entry,
   output logic                pair_reversed,
 
-  // read count visible from age 3, window drop from age 4
-  output logic [5:0]          read_count,
+  // window size visible from age 3, as a flag for 64 or more entries and
+  // the low six bits, window drop from age 4
+  output logic [6:0]          read_size,
   output logic [7:0]          window_drop
 );
 
@@ -115,13 +116,15 @@ module sf_ring
     capped <= sized;
     if (sizing)
       window_end <= index_start;
+    // The size is passed on uncapped, because no entry index reaches the cap,
+    // and the drop is masked, so that neither needs a reset.
     if (sized) begin
-      read_count <= window_large ? 6'(WINDOW_CAP) : window_size[5:0];
+      read_size  <= {|window_size[10:6], window_size[5:0]};
       size_low   <= window_size[7:0];
       size_large <= window_large;
     end
     if (capped)
-      window_drop <= size_large ? size_low - 8'(WINDOW_CAP) : '0;
+      window_drop <= (size_low - 8'(WINDOW_CAP)) & {8{size_large}};
   end
 
   // bank rows of pair_address and pair_address + 1, where only bank 0 can
@@ -165,7 +168,8 @@ module sf_ring
   always_ff @(posedge clk) begin
     first_bank   <= pair_address[1:0];
     issued      <= issue & ~rst;
-    issued_pair <= start ? 5'd0 : read_pair;
+    // cleared with the read pair, so that both take one reset
+    issued_pair <= rst || start ? 5'd0 : read_pair;
   end
 
   // lane 0 takes the even address and lane 1 the odd one, so an odd window

@@ -28,7 +28,7 @@ module ooc_ring_station
   output logic [3:0][4:0]       pair_index,
   output ring_entry_t [3:0][1:0] pair_entry,
   output logic [3:0]            pair_reversed,
-  output logic [3:0][5:0]       read_count,
+  output logic [3:0][6:0]       read_size,
   output logic [3:0][7:0]       window_drop,
   output logic [5:0][31:0]      counts
 );
@@ -130,7 +130,7 @@ module ooc_ring_station
       .pair_index    (pair_index[thread]),
       .pair_entry    (pair_entry[thread]),
       .pair_reversed (pair_reversed[thread]),
-      .read_count    (read_count[thread]),
+      .read_size     (read_size[thread]),
       .window_drop   (window_drop[thread])
     );
   end
