@@ -80,7 +80,7 @@ from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 13 of 16 cases, in CI | the two drift cases (item 14) and `counter_readback` (item 16) are known misses |
 | Whole board fits the LFE5U-85F | met, checked in CI | 73,756 of 83,640 LUT slots (88.2%), 184 of 208 block RAMs, 116 of 156 multipliers (`synth_03`) |
-| Finder pair at 107 MHz out of context | not met | 104.1 / 106.0 / 106.9 MHz, 30 to 34% above the 80 MHz clock (`ooc_finder`, `synth_03`) |
+| Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
 | Other units at a third above their clock | met | `ooc_links`, `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 to 4 | two passes, 25,000 flip-flops moved a median of 3 tiles (`pnr_04`) |
 | Every clock met after place and route, hold too | not met | routing did not converge in 58 minutes on four seeds; first-pass estimate of `core_clk` 32.6 to 37.9 MHz (`pnr_04`, item 2) |
@@ -91,14 +91,17 @@ from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from a CI run of commit 32c3edc on
-this machine, whose RTL is that of bd42033 and unchanged since. The last CI
+this machine, whose RTL is that of bd42033. The finder pair's reset-group
+changes of 0ee7607 came later, and the board has not been synthesized with
+them (`ooc_finder` section 12 gives the pair). The last CI
 trial, of commit ded9447 (`bash .ci/run` in a fresh clone with an empty
 HOME), ended with 15 checks passed, 0 failed and 4 known misses in 16
 minutes, and the trial of 8a079d2 the same in 17 minutes while four
 place-and-route runs shared the machine. Later commits change run records
-and the README only. The placement
-figures come from `flow/pnr.sh` of 8a079d2 on that netlist. The other
-figures come from the runs named.
+and the README only, except 0ee7607, which changes the finder RTL and has
+had no CI trial. The checks run on it are listed in `ooc_finder` section
+12. The placement figures come from `flow/pnr.sh` of 8a079d2 on that
+netlist. The other figures come from the runs named.
 
 ## 5. Known issues
 
@@ -106,7 +109,7 @@ Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
 1. **The finders are well above their estimate.** The board fits at 88.2%
-   of the LUT slots, but the six finder pairs take about 46,100 slots against
+   of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
@@ -130,9 +133,11 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    `scripts/check_crossings.py` were run only on made-up reports
    (`scripts/test_timing_checks.sh`), and `flow/clocks.tsv` holds net names
    read from the pack log. router2's heat map spreads the overuse over the
-   whole die. The next attempt removes the small reset groups from the RTL,
-   so that one pass places the board without moving flip-flops, and cuts
-   finder logic to lower the fill.
+   whole die. Commit 0ee7607 removed 112 of the 116 small reset groups of a
+   finder pair from the RTL and 24 of the height fill's 28 (`ooc_finder`
+   section 12), so that one pass may place the board without moving
+   flip-flops, at 86 more slots a pair. The board has not been synthesized or
+   placed since.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the
@@ -170,11 +175,13 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     the sector receiver's read side leaves about 4.2 ns of the 11.5 ns
     window for that write-to-output time, which is not checked. Once
     aligned, the sector receiver never checks its alignment again.
-11. **Margins.** Out of context the finder pair reaches 104.1, 106.0 and
-    106.9 MHz against the 107 MHz target of a third above 80 MHz, limited by
-    the fit engine's largest-residual search into the clear of the layer
-    table and by the peak search into the selection. Out-of-context runs
-    report no hold figure.
+11. **Margins.** Out of context the finder pair reaches 107.7, 106.5 and
+    113.0 MHz against the 107 MHz target of a third above 80 MHz. Seeds 1
+    and 2 end in step 5 of the fit engine, from the operand and sum registers
+    through the multiplier into the residual, and the largest-residual search
+    into the clear of the layer table is next. Seeds move by about 2% with
+    logic that differs only in its indexing. Out-of-context runs report no
+    hold figure.
 12. **Model limits.** A snapshot whose capture holds more than 4,096
     crossings without a word cannot place its last crossing, a capture that
     fills the memory stops the model with an error, and the generator never

@@ -364,3 +364,63 @@ seed 1: 119.96 MHz (PASS at 107 MHz)
 Every seed ends in the engine, from the residual magnitudes through the largest-residual search into the clear of the layer table (8.97 to 9.10 ns). One run with the previous form of the result and the same table failed at 104.5, 97.4 and 94.6 MHz on the comparison of row 0 with the last level of the peak tree (9.6 to 10.6 ns), the path of section 9, and the result kept as the fits go was restored. That path was not changed and remains the nearest. Packing the residual and product sums into one tree, and the side neighbours of the peak bin formed bit by bit, each made the unit larger and were not kept.
 
 The finder testbench writes new heights in every phase and gained a planted fault that leaves the table unfilled after the write, which fails 10 of 593 checks. The top-level configure state case now writes the inner station's heights, all moved by 1 mm so that the fit inverse table stays exact, and fails 3 frames when the fill is not restarted. Not checked: the path from the fill to the six pairs, which is registered at both ends and timed only in the full device, and hold time.
+
+## 12. Reset groups
+
+nextpnr gives all eight flip-flops of a logic tile one clock and one LSR net. yosys maps a register written as `q <= c ? x : '0` to a flip-flop with a synchronous reset, and it takes such resets from the zero inputs of the multiplexers of a shift such as `1 << index` as well. Every register cleared by a condition of its own, and every one-hot register decoded by a shift, therefore formed a reset group that needs tiles of its own. Most of them were the per-lane copies that are cleared so that a later stage selects with an OR. The groups were counted by the clock and LSR net of every TRELLIS_FF of the pair's netlist after `trim_carry.py`, and the pair had 116 groups of fewer than 24 flip-flops, which held 1,394 flip-flops.
+
+Each register was rewritten without changing a value at the finder's ports. The registers of one pair are listed below, before and after.
+
+| Register | Before, FF in groups under 24 | After |
+|---|---|---|
+| stage 1 `b_slope_height` | 576 in 32 | registers of layers q and q + 4 cleared unless the low layer bits are q, 576 in 16 groups of 36, selected by two 4-input ORs and the high layer bit |
+| stage 2 `row_height` | 320 in 32 | removed, the height is read from a lookup-table RAM of eight heights in each bank |
+| stage 1 `d_bin` | 256 in 16 | cleared by one reset a lane (no room left), 256 in 4 groups of 64, bins decoded by comparisons |
+| engine `magnitude_q` | 80 in 8 | fit mask folded into the magnitude, one reset outside step 6 |
+| stage 2 `pick_here` | 32 in 8 | decoded by AND gates, no reset |
+| stage 2 `result` | 44 in 4 | hit count masked by AND gates, 36 in 2 groups of 18 left |
+| `since_start`, ring `read_pair` and `issued_pair` | 28 in 4 | the issued pair cleared with the read pair, 28 in 2 groups of 14 |
+| ring `window_drop`, `read_count` | 28 in 4 | drop masked, `read_size` uncapped with a flag for 64 or more, no reset |
+| stage 2 `captured_road_drop`, `selection_count` | 22 in 4 | one register of the road total, drop formed and masked in age 38, no reset |
+| stage 2 `road_row`, stage 1 `lane_operand_b` | 8 in 4 | row from the ticks, sign of `m` masked, no reset |
+
+The heights are zf = zq >> 2. The fill's table entry of a single layer holds that layer's height, so each pair copies those eight entries one cycle after the table write into the RAMs of its four banks, 12 TRELLIS_DPR16X4 for the pair. The last of them is written about 100 cycles after the fill starts, and the selection first reads them in age 29 of a thread, at least 111 cycles after the running state begins (specification section 6.6). The comparison of a row hit index with the road count became a comparison with the road total, which is exact because no row hit index exceeds 15, the cap less one. The window size reaches stage 1 uncapped for the same reason, because no entry index reaches the cap of 40. In `sf_height_fill` one register per layer now holds that layer's height in all three stations, cleared unless the layer is selected, and AND gates pick the station. Its 24 groups of 10 became 8 of 30, and the fill alone packs at 237 slots instead of 245.
+
+The pair before and after is compared below, each packed with `--pack-only` after `trim_carry.py` and placed on three seeds of the default placer.
+
+| Resource | Before, 5099f08 | After |
+|---|---|---|
+| TRELLIS_COMB (LUT slots) | 7,644 | 7,730 |
+| LUT4 in synthesis | 4,502 | 4,476 |
+| CCU2C in synthesis | 1,232 | 1,244 |
+| TRELLIS_FF | 5,532 | 5,195 |
+| TRELLIS_RAMW | 56 | 68 |
+| reset groups under 24 FF (FF) | 116 (1,394) | 4 (64) |
+| DP16KD, MULT18X18D | 13, 18 | 13, 18 |
+| seeds 1 / 2 / 3 | 104.09 / 106.02 / 106.87 MHz | 107.65 / 106.52 / 112.99 MHz |
+
+Report lines of seed 1:
+
+```
+Info:         TRELLIS_COMB:    7730/  83640     9%
+Info:         TRELLIS_RAMW:      68/  10455     0%
+Info: Max frequency for clock 'clk': 107.65 MHz (PASS at 107.00 MHz)
+```
+
+The pair is 86 slots larger, and six pairs about 516, with 72 more RAM write cells, which the slot count does not include. The growth is the bin decode. Its reset held a bin bit, so the bins k and k + 16 shared one lookup table, while one reset a lane needs one table a bin. With the previous bin registers and every other change the pair packs at 7,612 slots and keeps 16 groups of 16. The other changes together save 32 slots. The layer-height RAM is smaller than the cleared registers and their ORs, and the `b_slope_height` form saves about 19 slots a finder.
+
+The runs are listed below in order, with the default placer.
+
+| Run | Change | Slots | Seeds 1/2/3, MHz | Limiting path |
+|---|---|---|---|---|
+| 33 | the rewrite, bins cleared by one reset a side | 7,728 | 106.91 / 106.83 / 101.17 | row 0 against the last peak level, bin reset (9.36 ns), step 5 (9.88 ns) |
+| 34 | bins cleared by one reset a lane | 7,707 | 100.77 / 108.19 / 102.60 | row 0 against the last peak level, 9.24 to 9.92 ns |
+| 35 | last peak level compared on a carry chain | 7,731 | 102.18 / 106.77 / 112.69 | largest residual into the layer table clear, 9.37 and 9.79 ns |
+| 36 | valid bit above the size in the pair comparisons | 7,732 | 109.95 / 107.81 / 111.36 | largest residual into the height table address, step 5, row 0 |
+| 37 | run 36 indexed as Icarus compiles it | 7,730 | 107.65 / 106.52 / 112.99 | step 5 (9.29 and 9.39 ns), largest residual (8.85 ns) |
+
+The bin reset of run 33 came after the road test and the room in a lookup table of its own, with a 1.4 ns route to 32 flip-flops. One reset a lane takes the room straight from its lookup table. The last peak level was compared in four levels of lookup tables, and its carry chain costs 6 slots a finder. In the four-pair search of the engine the valid bit now stands above the 10-bit size of each pair, so that a winner is one lookup table of its valid bit and three comparisons. A check of every valid pattern with the sizes 0, 1, 2 and 1023 and of 200,000 random cases found no difference from the previous form. The check was run by hand and is not one of the checks of the repository. Runs 36 and 37 differ only in how variables are indexed, and their seeds differ by up to 2.1%.
+
+Seeds 1 and 2 of run 37 end in step 5 of the engine, from a finder's sum register or an operand register through the multiplier into the residual, the path of section 10. The remaining groups are the position, angle and pass of the result (18 a finder), whose mask would take 17 lookup tables, and the schedule counters of the ring (14 a finder), which are cleared by the start as well as by the core reset.
+
+The checks were `make -C tb/unit/finder` (2,633 passed, and 2,633 on seeds 2 to 4), `make -C tb/unit/finder plant` (every planted fault fails the testbench), `make -C tb/unit/finder lint`, `scripts/lint.sh` and `tb/top/run.sh` with the 13 cases of `TOP_CASES`, all passed. Not run: the board synthesis and placement, so the board's group count and slot count are estimates from the pair, the static placer, hold time, and the path from the fill to the pairs' layer-height RAMs in the full device. The fill's other small groups (its step counter, station select and table write, 4 groups of 14 flip-flops) were not changed.
