@@ -384,9 +384,14 @@ found the document mismatches AR-6 to AR-8 and the test weakness AR-9.
        wrong station index in the three-station height fill shows only in
        ``configure_state``, which changes station 0 alone.
      - low
-     - Open, listed in the README. Different heights per station or a
-       change of station 2 in ``configure_state`` would close it.
-     - none yet
+     - Closed for the fill. The finder testbench ``tb_height_fill`` gives
+       each station different random heights, restarts the fill in mid-fill
+       and after a core reset, and checks every entry of the three sum
+       tables and every layer height copied by the pairs against sums
+       computed from the heights. ``configure_state`` still changes station
+       0 alone, which the README lists.
+     - ``finder_unit`` (``tb_height_fill``, planted swap of the heights of
+       stations 0 and 2)
    * - AR-10
      - The static placer did not finish legalising the board. nextpnr gives
        the eight flip-flops of a logic tile one clock and one LSR net, and

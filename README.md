@@ -240,10 +240,13 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     crossing than an even thread's, so a counter clear in that cycle counts
     the result after the clear, where the model, which counts per crossing,
     may place it before. No case clears the counters in that cycle.
-21. **Station heights in the tests.** The default tables give the three
-    stations the same layer heights, and `configure_state` changes those
-    of station 0 only, so a wrong station index in the height fill would
-    show in no test (design review AR-9). A trial that also moved station
-    2's heights made two frames differ in their processed flag, because the
-    eight further writes moved the change to the running state among the
-    candidates, so the case's timing needs rework before it can carry them.
+21. **Station heights in the top-level tests.** The default tables give the
+    three stations the same layer heights, and `configure_state` changes
+    those of station 0 only, so a wrong station index where the top level
+    connects the fill and the constants to the pairs would show in no test.
+    The fill itself is checked with different heights in each station by
+    the finder unit testbench `tb_height_fill` (design review AR-9). A
+    trial that also moved station 2's heights made two frames differ in
+    their processed flag, because the eight further writes moved the change
+    to the running state among the candidates, so the case's timing needs
+    rework before it can carry them.
