@@ -16,19 +16,28 @@ device=(--85k --package CABGA554 --speed 8 --lpf constraints/boulia_sf.lpf)
 # ----------------------------------------------------------------------------
 # Placement with the small reset groups tied off
 # ----------------------------------------------------------------------------
-# The static placer does not finish legalising the board with its 1,200
-# reset nets, and does within minutes when groups under 24 flip-flops are
-# tied off (runs/pnr_04.md).
-python3 scripts/mask_resets.py "$synth/boulia_sf.json" "$out/masked.json" boulia_sf_top 24
+# The static placer does not finish legalising a board with many small
+# reset groups, and does within minutes when they are tied off
+# (runs/pnr_04.md). PNR_MASK_BELOW sets the group size below which they are.
+mask_below=${PNR_MASK_BELOW:-24}
+python3 scripts/mask_resets.py "$synth/boulia_sf.json" "$out/masked.json" boulia_sf_top "$mask_below"
 
-# the first placement is kept while its netlist, seed and tool are unchanged
-stamp="$(sha256sum < "$out/masked.json" | cut -c1-64) seed $seed $(nextpnr-ecp5 --version 2>&1 | tail -1)"
+# station bands (flow/floorplan.py) with PNR_FLOORPLAN=1
+floorplan=()
+if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
+  floorplan=(--pre-place flow/floorplan.py)
+fi
+
+# the first placement is kept while its netlist, seed, floorplan and tool are unchanged
+stamp="$(cat "$out/masked.json" flow/floorplan.py | sha256sum | cut -c1-64) seed $seed"
+stamp="$stamp floorplan ${PNR_FLOORPLAN:-0} $(nextpnr-ecp5 --version 2>&1 | tail -1)"
 if [ ! -f "$out/placed_masked.json" ] || [ "$(cat "$out/place.stamp" 2> /dev/null)" != "$stamp" ]; then
   rm -f "$out/place.stamp"
   nextpnr-ecp5 "${device[@]}" \
     --json "$out/masked.json" \
     --seed "$seed" \
     --placer static \
+    "${floorplan[@]}" \
     --no-route \
     --write "$out/placed_masked.json" \
     --log "$out/place.log" > "$out/place_stdout.txt" 2>&1
@@ -38,10 +47,16 @@ fi
 # ----------------------------------------------------------------------------
 # Real netlist at that placement, reset groups legalised, routing
 # ----------------------------------------------------------------------------
+# router2 brings the overuse down where router1 stalls at this fill
+# (runs/pnr_05.md). Its threads are the only parallel step of the flow.
+threads=${PNR_THREADS:-3}
 PLACED_JSON="$out/placed_masked.json" LEGALISE_REPORT="$out/legalise.json" \
 nextpnr-ecp5 "${device[@]}" \
   --json "$synth/boulia_sf.json" \
   --seed "$seed" \
+  --router router2 \
+  --threads "$threads" \
+  --router2-heatmap "$out/heat" \
   --run flow/legalise_resets.py \
   --report "$out/report.json" \
   --detailed-timing-report \
