@@ -400,5 +400,8 @@ found the document mismatches AR-6 to AR-8 and the test weakness AR-9.
      - high
      - The board is placed in two passes, first with those resets tied off
        and then with each tile given one reset group before routing
-       (``flow/pnr.sh``).
-     - ``placement_flow``, run record ``pnr_04``
+       (``flow/pnr.sh``). The finder and hit receiver registers no longer
+       clear through resets of their own, which leaves 124 groups under 24
+       flip-flops and 276 of 24 to 63, and the first pass masks every group
+       under 64.
+     - ``placement_flow``, run records ``pnr_04`` and ``pnr_05``

@@ -733,7 +733,7 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 73,756 of 83,640 slots (88.2%, run ``synth_03``).
+board packs at 72,783 of 83,640 slots (87.0%, run ``pnr_05``).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
@@ -752,9 +752,7 @@ Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 
 A finder pair packs at 7,730 slots and 68 LUT RAM write cells, and the row
-adds a sixth of the height fill (237). The board figure of ``synth_03``
-predates the pair's present form, which is 86 slots larger (run record
-``ooc_finder``, section 12). The Ethernet row
+adds a sixth of the height fill (237). The Ethernet row
 holds the Ethernet unit (2,399), the register port (1,739) and the
 configuration unit (534). The unit figures are packed out of context and
 include some logic that the board shares or trims, so their total is above

@@ -18,8 +18,9 @@ device=(--85k --package CABGA554 --speed 8 --lpf constraints/boulia_sf.lpf)
 # ----------------------------------------------------------------------------
 # The static placer does not finish legalising a board with many small
 # reset groups, and does within minutes when they are tied off
-# (runs/pnr_04.md). PNR_MASK_BELOW sets the group size below which they are.
-mask_below=${PNR_MASK_BELOW:-24}
+# (runs/pnr_04.md). Groups of 24 to 63 flip-flops need masking too
+# (runs/pnr_05.md), and PNR_MASK_BELOW sets the size.
+mask_below=${PNR_MASK_BELOW:-64}
 python3 scripts/mask_resets.py "$synth/boulia_sf.json" "$out/masked.json" boulia_sf_top "$mask_below"
 
 # station bands (flow/floorplan.py) with PNR_FLOORPLAN=1
