@@ -2,11 +2,14 @@
 # floorplan.py
 # Station bands for the first placement
 # ============================================================================
-# Run inside nextpnr-ecp5 with --pre-place. Each station's finder pairs, ring
-# writer and hit store are kept to a band of rows beside the left-edge pins
-# of its four hit links, so that the wide buses of a station stay inside its
-# band. The bands overlap, and every other unit is placed freely.
+# Run inside nextpnr-ecp5 with --pre-place. FLOORPLAN=bands keeps each
+# station's finder pairs, ring writer and hit store to a band of rows beside
+# the left-edge pins of its four hit links, so that the wide buses of a
+# station stay inside its band. The bands overlap, and every other unit is
+# placed freely. FLOORPLAN=multipliers puts the multipliers of each station's
+# finders into a multiplier row of their own and leaves the logic free.
 
+import os
 import re
 
 # rows of each band, from the pin rows of the links (Y 11-20, 35-44, 47-56)
@@ -16,10 +19,19 @@ BANDS = {
     2: (52, 94),
 }
 
+# multiplier row of each station, next to its links
+ROWS = {
+    0: 10,
+    1: 34,
+    2: 58,
+}
+
 UNITS = [
     re.compile(r"^g_station\[(\d)\]\."),
     re.compile(r"^g_store\[(\d)\]\."),
 ]
+
+MODE = os.environ.get("FLOORPLAN", "bands")
 
 
 def fail(message):
@@ -38,9 +50,16 @@ while True:
     width = max(width, location.x + 1)
     height = max(height, location.y + 1)
 
-for station, (first, last) in BANDS.items():
+if MODE == "bands":
+    regions = BANDS
+elif MODE == "multipliers":
+    regions = {station: (row, row) for station, row in ROWS.items()}
+else:
+    fail(f"unknown floorplan {MODE!r}")
+
+for station, (first, last) in regions.items():
     if last >= height:
-        fail(f"band of station {station} ends at row {last}, the device has {height}")
+        fail(f"region of station {station} ends at row {last}, the device has {height}")
     ctx.createRectangularRegion(f"station{station}", 0, first, width - 1, last)
 
 constrained = {station: 0 for station in BANDS}
@@ -50,6 +69,8 @@ while True:
         name, cell = next(cell_iterator)
     except StopIteration:
         break
+    if MODE == "multipliers" and cell.type != "MULT18X18D":
+        continue
     for pattern in UNITS:
         match = pattern.match(name)
         if match:
@@ -63,4 +84,4 @@ while True:
 for station, count in constrained.items():
     if count == 0:
         fail(f"no cell of station {station} found")
-    print(f"floorplan: station {station}, {count} cells in rows {BANDS[station][0]} to {BANDS[station][1]}")
+    print(f"floorplan: station {station}, {count} cells in rows {regions[station][0]} to {regions[station][1]}")

@@ -23,9 +23,10 @@ device=(--85k --package CABGA554 --speed 8 --lpf constraints/boulia_sf.lpf)
 mask_below=${PNR_MASK_BELOW:-64}
 python3 scripts/mask_resets.py "$synth/boulia_sf.json" "$out/masked.json" boulia_sf_top "$mask_below"
 
-# station bands (flow/floorplan.py) with PNR_FLOORPLAN=1
+# floorplan of flow/floorplan.py with PNR_FLOORPLAN=bands or multipliers
 floorplan=()
-if [ "${PNR_FLOORPLAN:-0}" = 1 ]; then
+if [ "${PNR_FLOORPLAN:-0}" != 0 ]; then
+  export FLOORPLAN=$PNR_FLOORPLAN
   floorplan=(--pre-place flow/floorplan.py)
 fi
 
