@@ -68,8 +68,8 @@ Full-size runs, outside CI:
 
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
-timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
+timing from the `runs/ooc_*.md` records, and the whole-board synthesis and
+placement figures from `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
 |---|---|---|
@@ -79,65 +79,68 @@ from `runs/synth_03.md` and the placement figures from `runs/pnr_04.md`.
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 13 of 16 cases, in CI | the two drift cases (item 14) and `counter_readback` (item 16) are known misses |
-| Whole board fits the LFE5U-85F | met, checked in CI | 73,756 of 83,640 LUT slots (88.2%), 184 of 208 block RAMs, 116 of 156 multipliers (`synth_03`) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 72,783 of 83,640 LUT slots (87.0%), 54,759 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`pnr_05`) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
 | Other units at a third above their clock | met | `ooc_links`, `ooc_core`, `ooc_eth`, `ooc_snapshot` |
-| Legal placement of the whole board | met on seeds 1 to 4 | two passes, 25,000 flip-flops moved a median of 3 tiles (`pnr_04`) |
-| Every clock met after place and route, hold too | not met | routing did not converge in 58 minutes on four seeds; first-pass estimate of `core_clk` 32.6 to 37.9 MHz (`pnr_04`, item 2) |
+| Legal placement of the whole board | met on seeds 1 and 2 | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
+| Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
 | Crossing delays bounded in routed delays | not run | the check is tested on made-up reports only |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
 | Unprocessed fraction | model figure | 2.41% with random candidates one crossing in twelve (`model_figures`) |
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
-The whole-board synthesis figures come from a CI run of commit 32c3edc on
-this machine, whose RTL is that of bd42033. The finder pair's reset-group
-changes of 0ee7607 came later, and the board has not been synthesized with
-them (`ooc_finder` section 12 gives the pair). The last CI
-trial, of commit ded9447 (`bash .ci/run` in a fresh clone with an empty
-HOME), ended with 15 checks passed, 0 failed and 4 known misses in 16
-minutes, and the trial of 8a079d2 the same in 17 minutes while four
-place-and-route runs shared the machine. Later commits change run records
-and the README only, except 0ee7607, which changes the finder RTL and has
-had no CI trial. The checks run on it are listed in `ooc_finder` section
-12. The placement figures come from `flow/pnr.sh` of 8a079d2 on that
-netlist. The other figures come from the runs named.
+The whole-board synthesis figures come from `flow/synth.sh` and
+`flow/pack.sh` run on commit 5c9a608, whose RTL is that of the present main
+branch, and the placement figures from `flow/pnr.sh` of d278d16 to 599320d on
+that netlist, with the options that `runs/pnr_05.md` names. The last CI trial, of commit ed76ade
+(`bash .ci/run` in a fresh clone with an empty HOME), ended with 15 checks
+passed, 0 failed and 4 known misses in 15 minutes while place-and-route runs
+shared the machine. Later commits change run records and the README only.
+The other figures come from the runs
+named.
 
 ## 5. Known issues
 
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 88.2%
+1. **The finders are well above their estimate.** The board fits at 87.0%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 9,900
+   twice its estimate (specification 11.2). The fill leaves about 10,900
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
-   flip-flops of a logic tile one clock and one LSR net, and the static
-   placer never finished legalising the board's 1,225 clock and reset
-   groups, 1,016 of them under 24 flip-flops (per-lane registers of the
-   finders cleared through their own reset). `flow/pnr.sh` therefore places
-   the board in two passes, the first with those resets tied off, the
-   second giving each tile one reset group, and every seed from 1 to 4 now
-   has a legal placement (`runs/pnr_04.md`, design review AR-10). The
-   placement is congested: router1 still had 196,000 to 248,000 of the
-   327,494 arcs to route after 58 minutes, router2 kept 94,000 wires
-   overused, and the first pass's own netlist routes no faster. So no clock,
-   hold or crossing-delay figure of the full device exists, no seed is
-   reported, no routed picture is committed and no bitstream is packed, and
-   the first-pass estimate of `core_clk` (32.6 to 37.9 MHz at 80) suggests
-   that timing would not close either. `scripts/check_timing.py` and
-   `scripts/check_crossings.py` were run only on made-up reports
-   (`scripts/test_timing_checks.sh`), and `flow/clocks.tsv` holds net names
-   read from the pack log. router2's heat map spreads the overuse over the
-   whole die. Commit 0ee7607 removed 112 of the 116 small reset groups of a
-   finder pair from the RTL and 24 of the height fill's 28 (`ooc_finder`
-   section 12), so that one pass may place the board without moving
-   flip-flops, at 86 more slots a pair. The board has not been synthesized or
-   placed since.
+   flip-flops of a logic tile one clock and one LSR net. The finder and hit
+   receiver changes of 0ee7607 and d3046ef cut the clock and reset groups
+   under 24 flip-flops from 1,016 to 124, but left 276 groups of 24 to 63,
+   so `flow/pnr.sh` masks the groups under 64 in its first pass and gives
+   each tile one reset group in the second, which moves about 22,000
+   flip-flops a median of 2 tiles (design review AR-10). Seeds 1 and 2 place
+   legally. Routing does not converge: router2's overuse falls to about
+   73,000 wires in four iterations and then climbs. The board without one
+   finder pair (79%) and without two (70%) does not route either, the 70%
+   variant stalling at about 7,000 overused wires even with no flip-flop
+   moved, and its heat map puts the residue round the multiplier row at y 34,
+   where the placer packs most of the finders' multipliers with their logic
+   (`runs/pnr_05.md`). Local constant drivers for the block RAMs and
+   multipliers changed nothing measurable, and a floorplan that puts each
+   station's finder multipliers into a row of its own
+   (`PNR_FLOORPLAN=multipliers`) lowered the overuse by about 7%, but it
+   levelled off at 68,000 to 71,000 wires too. So no clock, hold or
+   crossing-delay figure of the full device exists, no seed is reported, no
+   routed picture is committed and no bitstream is packed.
+   `scripts/check_timing.py` and `scripts/check_crossings.py` were run only
+   on made-up reports (`scripts/test_timing_checks.sh`), and
+   `flow/clocks.tsv` holds net names read from the pack log. The station
+   bands of `PNR_FLOORPLAN=bands` kept the static legaliser from finishing.
+   The next attempt copies the fit engines' operand selects in the RTL (up
+   to 600 sinks each), removes the duplicated sign bits from the finders'
+   multiplier operands (962 of 4,176 inputs), folds the groups of 24 to 63
+   flip-flops into shared resets so that fewer flip-flops move, and cuts
+   finder logic.
 3. **Hits arrive late at full load** (second-review case 1, open). At 8
    million hits a second a 320 Mb/s link is 85% busy with the 34-bit frame,
    and one chamber per link puts the 8 hits of a track on one link. With the
