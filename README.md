@@ -93,10 +93,11 @@ placement figures from `runs/pnr_05.md`.
 The whole-board synthesis figures come from `flow/synth.sh` and
 `flow/pack.sh` run on commit 5c9a608, whose RTL is that of the present main
 branch, and the placement figures from `flow/pnr.sh` of d278d16 to 599320d on
-that netlist, with the options that `runs/pnr_05.md` names. The last CI trial, of commit ed76ade
+that netlist, with the options that `runs/pnr_05.md` names. The last CI trial, of commit dd2b0aa
 (`bash .ci/run` in a fresh clone with an empty HOME), ended with 15 checks
-passed, 0 failed and 4 known misses in 15 minutes while place-and-route runs
-shared the machine. Later commits change run records and the README only.
+passed, 0 failed and 4 known misses in 15 minutes, and the trial of ed76ade
+the same while place-and-route runs shared the machine. Later commits change
+the README only.
 The other figures come from the runs
 named.
 
