@@ -66,8 +66,8 @@ Header   Frame            Payload
 ``11``   invalid          counted as a header error
 ======== ================ =======================================================
 
-Control types are 0 (idle) and 1 (training). Other types are counted as
-errors and otherwise treated as idle.
+Control types are 0 (idle) and 1 (training). Other types are treated as idle
+and are not counted.
 
 The payload, and never the header, is scrambled with the self-synchronous
 scrambler 1 + x^39 + x^58. The scrambler state runs continuously over the
@@ -88,8 +88,11 @@ is 85% busy with hit frames.
 --------
 
 The receiver searches the 34 bit positions for the frame boundary. It locks
-after 64 consecutive frames with a valid header and loses lock after 16
-invalid headers within 64 frames. While unlocked it delivers no hits. Lock,
+after 64 consecutive frames with a valid header. It loses lock when 16 of the
+headers in one block of 64 frames are invalid, the blocks following each
+other from the lock. The frames received while a training window moves the
+delay, and the four frames after its return, are left out of the blocks.
+While unlocked it delivers no hits. Lock,
 header errors, CRC errors and bit slips are counted per link.
 
 2.4 Training window
@@ -135,8 +138,9 @@ region and curvature of an idle word.
 
 The word is sent on four LVDS lanes at 320 Mb/s with a 160 MHz forwarded clock
 (both edges used). Lane k carries bits ``[31-8k : 24-8k]`` of the word, most
-significant bit first, eight bits per crossing. Word and lane alignment are
-found by CRC delineation on idle words.
+significant bit first, eight bits per crossing. Each lane may lead or lag
+lane 0 by at most one bit at the pins. Word and lane alignment are found by
+CRC delineation on idle words.
 
 3.3 Receiver rules
 ------------------
@@ -203,8 +207,10 @@ bit of the frame.
 5. Latency
 ==========
 
-A word whose first bit reaches the sector-lane pins in crossing X is answered
-by a frame whose first bit leaves the segment-lane pins in crossing X + L.
+A word whose first bit reaches the sector-lane pins at or after the
+``SECTOR_DELAY`` point of crossing X and before that point of crossing X + 1
+is answered by a frame whose first bit leaves the segment-lane pins in
+crossing X + L.
 ``L`` is the latency register, 41 to 60 crossings, default 60. Inside the board
 the word is numbered by its capture crossing A = X, the local count of the
 pin crossing, and reaches the seed manager in crossing A + 4.
@@ -233,7 +239,9 @@ loaded by any command.
 Calibration maps each hit with the link's tube-map and t0 table (section 7.2).
 The corrected time is ``tc = {le_bx, le_fine} - t0`` modulo 2^17. Its crossing
 part, shifted to the local numbering, is the hit's slot:
-``slot = tc[16:5] + LINK_OFFSET[link] + RS_OFFSET`` modulo 4096.
+``slot = tc[16:5] + LINK_OFFSET[link] + RS_OFFSET`` modulo 4096. A hit takes
+``LINK_OFFSET`` and ``RS_OFFSET`` as they stand in the cycle it is presented
+to the store.
 
 ======= ========= ============================================================
 Bits    Field     Meaning
@@ -365,6 +373,27 @@ of that cycle. The store writes at most one hit a cycle, lower link first, and
 a hit waits in its link's two-deep queue until written. Arrival order in the
 slot is write order.
 
+Cycle 0 cannot be seen at the pins. Counted from the start of the frame's last
+bit at the pin, the store takes the hit at the ``core_clk`` edge that ends
+cycle ``R_HIT`` after
+
+::
+
+    t = t_s + t_g + 17 x 12.5 ns
+
+``t_s`` runs from the start of the bit to the ``link_eclk`` edge that
+samples it. The trained delay (0 to 127 taps of 25 ps) places the bit centre
+at that edge, so ``t_s`` lies between half a bit and one and a half bits
+(1.56 to 4.69 ns). ``t_g`` runs from that edge to the next ``core_clk`` edge
+and is 3.125, 6.25, 9.375 or 12.5 ns, depending on where the frame falls in
+the 4-bit groups. ``t`` therefore lies between 217.2 and 229.7 ns (17.375 to
+18.375 core cycles). With the bit edges 1.56 ns after a ``link_eclk`` edge
+the bit centre falls on an edge, and link-up takes either that edge (delay
+near tap 0, ``t_s`` = 1.56 ns) or the next one (near tap 125, ``t_s`` =
+4.69 ns). Over the four group positions ``t`` then averages 221.9 ns (17.75
+core cycles) or 225.0 ns (18.0 core cycles). These figures are those of the
+simulation models, which have no input buffer delay.
+
 The sector word captured from the crossing X at the pins is presented to the
 seed manager in phase 0 of crossing X + 4. Its capture crossing is A = X.
 
@@ -402,10 +431,20 @@ Port               Width   Dir    Use
 ``rgmii_rx_ctl``   1       in     RGMII receive control
 ``mdc``            1       out    PHY management clock
 ``mdio``           1       inout  PHY management data
-``phy_reset_n``    1       out    PHY reset
+``phy_reset_n``    1       out    PHY reset, held low for 10 ms after the
+                                  Ethernet PLL locks
 ================== ======= ====== ===========================================
 
 The SRAM uses 106 pins, the PHY 16, and the 38 LVDS pairs 76, 198 in all.
+
+``rgmii_rxd`` and ``rgmii_rx_ctl`` are sampled without an input delay in
+``IDDRX1F`` cells clocked straight by ``rgmii_rxc``, which reaches them
+through the primary clock network. ``rgmii_txc`` is ``eth_clk90``, 2 ns after
+the data, so the PHY must add no transmit delay. MDIO is not used (``mdc``
+is held low and ``mdio`` is never driven), so the PHY's straps must select
+RGMII, its link mode and whether it delays its receive clock. The RGMII
+timing budget gives the margins of both directions, with and without that
+delay.
 
 10. Training window
 ===================
@@ -524,7 +563,11 @@ Address  Register              Width Reset      Writable  Meaning
 0x000031 ``SECTOR_PHASE``      3     0          none      measured word boundary, eighths
                                                           of a crossing
 0x000032 ``OUTPUT_DELAY``      2     1          configure output read start, ``out_sclk``
-                                                          cycles after the crossing marker
+                                                          cycles after the crossing marker,
+                                                          0 to 2, the first bit 6.25, 14.58
+                                                          or 22.92 ns after the crossing
+                                                          edge in simulation. 3 is not
+                                                          allowed
 0x000033 ``OUTPUT_PHASE``      2     0          none      measured output write phase,
                                                           ``out_sclk`` cycles
 0x000034 ``OUTPUT_EDGE``       1     0          configure edge of ``out_sclk`` that samples
@@ -532,7 +575,8 @@ Address  Register              Width Reset      Writable  Meaning
 0x000038 ``CAPTURE_BASE``      21    0          idle      memory address of the header
                                                           word, a multiple of 8
 0x000039 ``CAPTURE_CROSSINGS`` 20    131072     idle      crossings of hit and output
-                                                          capture
+                                                          capture, 1 to 2^20 - 1. 0 is not
+                                                          allowed
 0x00003A ``SNAPSHOT_CTRL``     3     0          any       1 start capture, 2 stop capture,
                                                           3 start replay, 4 stop replay,
                                                           reads 0
@@ -545,6 +589,12 @@ Address  Register              Width Reset      Writable  Meaning
                                                           replay underrun, 7 replay aborted
 0x00003D ``CAPTURE_WORDS``     21    0          none      words written after the header
 ======== ===================== ===== ========== ========= =================================
+
+A write of ``SECTOR_DELAY`` moves the crossing numbering when the sector link
+next aligns after a reset of the sector domain, or after a reset of the core
+domain. ``OUTPUT_DELAY = 3`` and ``CAPTURE_CROSSINGS = 0`` are not refused.
+A ``SNAPSHOT_CTRL`` write of 0 does nothing, 5 to 7 are refused with the
+bad-value status, and a stop with nothing running returns OK.
 
 A start of capture is refused with the busy status while a capture or replay
 is active, and with the refused-running status outside the running state and
@@ -616,17 +666,29 @@ Base     Counter                 Copies  Counts
                                          was not aligned
 0x00018C ``OUTPUT_DROPS``        1       frames not sent because the output
                                          domain was in reset
-0x00018D ``LATENCY_LOSS``        1       frames displaced by a ``LATENCY`` change
+0x00018D ``LATENCY_LOSS``        1       valid frames displaced by a ``LATENCY``
+                                         change
 0x00018E ``CAPTURE_DROPS``       1       capture words lost to a full capture FIFO
-0x00018F ``COMPARED``            1       candidates compared in replay
-0x000190 ``MISMATCHES``          1       compared candidates that differ
-0x000191 ``REFUSED``             1       register, table and memory requests refused
+0x00018F ``COMPARED``            1       valid frames compared in replay
+                                         (section 12.4)
+0x000190 ``MISMATCHES``          1       compared frames that differ
+0x000191 ``REFUSED``             1       register-space requests refused in the
+                                         core domain
 ======== ======================= ======= ==================================================
 
 ``UNPROCESSED`` counts every unprocessed candidate frame, including those of
 sector words with a CRC error or the reserved type and those answered while the
-sector link was not aligned. ``BUSY`` is the part of it caused by four busy
-threads.
+sector link was not aligned. The latter are counted in ``SECTOR_UNLOCKED`` and
+not in ``SECTOR_CRC``. ``BUSY`` is the part of it caused by four busy
+threads. A flagged candidate is not counted in ``BUSY``.
+
+``REFUSED`` counts the register-space requests that the core domain answers
+with ``RUNNING``, ``DRAINING``, ``BAD_ADDRESS``, ``BAD_VALUE``, ``READ_ONLY``,
+``BUSY`` or ``IN_RESET``. Refusals made in the Ethernet domain are not
+counted. These are writes of its read-only registers (sections 11.2 and
+13.5), addresses below 0x000100 that hold no register, other spaces, and
+``IN_RESET`` from the register bridge. Snapshot memory requests and the
+protocol's own codes are not counted either.
 
 12. Snapshot memory
 ===================
@@ -655,6 +717,7 @@ the number of core cycles from the previous timed word or marker. Words of one
 core cycle are written in the order hits by link number, seed, output. When
 more than 31 cycles separate a timed word from the previous one, a marker
 holding its own cycle is written first and the word carries ``delta = 0``.
+The first timed word of a capture counts ``delta`` from phase 0 of Z0.
 
 A hit word records a hit presented to a station store (interface section 8)
 that passed the accept rule of section 6.3, including hits then dropped by a
@@ -747,7 +810,11 @@ candidate with window start ``A - K >= Z1 + 10`` and output crossing
 replayed frame. The 10 crossings cover hits presented up to 8 crossings
 before their slot and the 3 cycles they can wait in a store queue, so every
 hit of a compared window was captured and written in the same order.
-``COMPARED`` and ``MISMATCHES`` count the result. Capture is
+``COMPARED`` counts every valid frame of the compared span, candidates and the
+unprocessed answers to CRC-error, reserved-type and unaligned-link words, and
+``MISMATCHES`` those that differ. Words injected by replay are counted by the
+sector counters as received words are, and a seed word of kind 2 is injected
+as a word of the reserved type. Capture is
 aborted by a reset of the core or SRAM domain and by a write of ``RUN = 0``.
 
 .. include:: interface_control.rst

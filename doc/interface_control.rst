@@ -13,6 +13,7 @@ Registers, tables and the snapshot memory are reached over Ethernet through
 the RGMII port. The board has one MAC address and one IPv4 address, both
 parameters of the top level (``BOARD_MAC``, ``BOARD_IP``). It answers ARP
 requests for its IPv4 address and UDP datagrams sent to port 21318 (0x5346).
+A datagram is answered only when sent to the board's MAC and IPv4 address.
 Frames must be Ethernet II with IPv4 without options and without
 fragmentation. The board checks the frame check sequence, the IPv4 header
 checksum and a non-zero UDP checksum, and drops every other frame. A reply
@@ -88,7 +89,8 @@ Code   Name           Length       Action
 2      write          1            writes one word
 3      block read     1 to 256     reads ``length`` words
 4      block write    1 to 256     writes ``length`` words
-5      run state      1            one data word, the value for ``RUN``
+5      run state      1            one data word, the value for ``RUN``. The
+                                   address field is ignored
 ====== ============== ============ ==================================================
 
 A snapshot block access carries at most 182 words, so that its request or
@@ -212,7 +214,9 @@ loaded when decode takes a new request, because the store stage writes the
 last sequence number only after the execute stage finishes. Nothing else
 changes it, so the registered classification still holds when the request
 is taken.
-Requests leave the pipeline in arrival order. A write to a core_clk target
+Requests leave the pipeline in arrival order. Frames that arrive while a
+request waits for a drain may be dropped, and their senders repeat them.
+A write to a core_clk target
 passes the handshake bridge in three steps: request, commit at the target,
 acknowledge. The bridge refuses with ``IN_RESET`` when the target is down
 at the request, and also answers ``IN_RESET`` when the clock is lost

@@ -64,10 +64,11 @@ crossing.
 ------------------
 
 Four threads each own one finder per station. A sector word whose first bit
-reaches the pins in crossing X is numbered by that crossing in the local count,
-its capture crossing A = X. It reaches the seed manager four crossings later,
-in crossing A + 4, and is answered at the pins in crossing A + L (interface
-section 5). Its thread starts in crossing
+reaches the sector-lane pins at or after the ``SECTOR_DELAY`` point of crossing
+X and before that point of crossing X + 1 is numbered by that crossing in the
+local count, its capture crossing A = X. It reaches the seed manager four
+crossings later, in crossing A + 4, and is answered at the pins in crossing
+A + L (interface section 5). Its thread starts in crossing
 
 ::
 
@@ -464,7 +465,8 @@ reads it ``OUTPUT_DELAY`` cycles of ``out_sclk`` after its crossing marker in
 crossing A + L - 2, and the gearbox and serializers send it in crossing
 A + L - 1 so that its first bit leaves the pins in crossing A + L, at a
 point inside the crossing that ``OUTPUT_DELAY`` and ``OUTPUT_EDGE`` fix for the
-installation (7 to 23 ns after the crossing edge in simulation). The delay line holds, for every capture crossing, whether
+installation (6.25 to 22.92 ns after the crossing edge in simulation,
+interface section 11.4). The delay line holds, for every capture crossing, whether
 a word arrived, its tag, whether it was processed and its thread.
 
 8. Flags and run states
@@ -497,12 +499,15 @@ draining every ``RUN`` write is refused. Hit links, stores, the seed manager
 and the framer work in every state, so every candidate is answered at its
 latency.
 
-Every candidate uses the value of ``LATENCY`` of its capture crossing. A
-``LATENCY`` write can therefore bring two frames into one output crossing or
-leave a crossing without one. The frame of the later capture crossing is then
-sent and the other is counted in ``LATENCY_LOSS``, and a crossing without a
-frame sends an idle frame. This happens only within L crossings of a write in
-the configure state, when every candidate is unprocessed.
+Every word answered by a valid frame uses the value of ``LATENCY`` of its
+capture crossing, and idle frames follow a new value at once. A ``LATENCY``
+write can therefore bring two valid frames into one output crossing or leave
+a crossing without one. The valid frame of the later capture crossing is then
+sent and the other is counted in ``LATENCY_LOSS``, a valid frame is sent
+rather than an idle one, and a crossing without a valid frame sends an idle
+frame, whose tag is free for L crossings after the write. This happens only
+within L crossings of a write in the configure state, when every candidate is
+unprocessed.
 
 8.3 Resynchronization
 ---------------------
@@ -522,7 +527,7 @@ reset, because the right PLL takes its reference from the left one. The
 register file and the Ethernet domain keep working. The tables sit in block
 RAM of the core domain, so table writes and every other request into the held
 domains return the in-reset status. No frames are sent while
-the clock is lost.
+the clock is lost, and the frame on the lanes when it stops is cut short.
 
 After lock the domains leave reset, the core domain loads its register copies
 from the register file, ``bx_count`` restarts at zero and the links search for
@@ -873,7 +878,7 @@ crossing X of a word is counted from the ``SECTOR_DELAY`` point: a first bit
 at or after that point of crossing c and before that point of crossing c + 1
 gives X = c. The installation register, not the measurement, therefore
 decides X, and X is the same after every reset. When the measured phase lies
-within 2 eighths (6.25 ns) of the point the sector phase alarm is set.
+2 eighths (6.25 ns) or less from the point the sector phase alarm is set.
 ``SECTOR_PHASE`` reads in eighths but resolves a quarter of a crossing,
 because the word boundary is sampled on both edges of the 80 MHz core clock,
 so a reading lies within 2 eighths of the true phase. The output side reads
@@ -898,7 +903,8 @@ core         ``bx_count`` restarts at 0, links lose frame lock, stores, rings,
              threads and the delay line are cleared, ``RS_OFFSET`` is 0 and no
              resynchronization has been received, register copies are loaded
              from the register file before release, capture and replay are
-             aborted, core counters are cleared. Candidates in flight are lost,
+             aborted, ``SNAPSHOT_STATUS`` is cleared, core counters are
+             cleared. Candidates in flight are lost,
              and the output domain sends idle frames with tag 0 while no frame
              arrives from the core.
 SRAM         the controller and its FIFOs are idle, capture and replay are
@@ -961,8 +967,8 @@ Code   Name             Meaning
 4      ``BAD_ADDRESS``  no register or table at the address
 5      ``BAD_VALUE``    value out of range or breaking a rule of interface 11.3
 6      ``READ_ONLY``    write to a read-only register
-7      ``BUSY``         capture or replay start, or memory write, while capture
-                        or replay is active
+7      ``BUSY``         capture or replay start, memory write or write of an idle
+                        register while capture or replay is active
 ====== ================ ========================================================
 
 14. Figures kept against the device
