@@ -18,6 +18,7 @@ gigabit Ethernet. The device is an LFE5U-85F, speed grade 8, CABGA554.
 | `doc/interface_control.rst` | UDP control protocol, included by the interface document |
 | `doc/pins.rst` | pin and bank plan, frozen |
 | `doc/sram_timing.rst` | SRAM interface timing budget, assumed figures marked |
+| `doc/rgmii_timing.rst` | RGMII interface timing budget, assumed figures marked |
 | `doc/design_review.rst` | review findings, each with its fix and covering test or run |
 | `runs/` | records of the runs that decided something |
 
