@@ -53,7 +53,8 @@ module boulia_sf_top
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  logic link_eclk, core_clk, sram_clock, out_eclk, out_sclk, out_ref, eth_clk, eth_clk90;
+  logic link_eclk, core_clk, sram_clock, sram_pin_clock, out_eclk, out_sclk, out_ref;
+  logic eth_clk, eth_clk90;
   logic core_reset, sram_reset, out_reset, eth_reset, sector_reset;
   logic left_locked, right_locked, eth_locked;
   logic core_align_error, core_phase_error, out_align_error;
@@ -66,6 +67,7 @@ module boulia_sf_top
     .link_eclk        (link_eclk),
     .core_clk         (core_clk),
     .sram_clk         (sram_clock),
+    .sram_pin_clk     (sram_pin_clock),
     .out_eclk         (out_eclk),
     .out_sclk         (out_sclk),
     .out_ref          (out_ref),
@@ -729,7 +731,7 @@ module boulia_sf_top
     .core_reset              (core_reset),
     .sram_clk                (sram_clock),
     .sram_reset              (sram_reset),
-    .sram_pin_clk            (sram_clock),
+    .sram_pin_clk            (sram_pin_clock),
     .eth_clk                 (eth_clk),
     .eth_reset               (eth_reset),
     .bx_count                (bx_count),

@@ -14,6 +14,7 @@ module sf_clocks (
   output logic link_eclk,
   output logic core_clk,
   output logic sram_clk,
+  output logic sram_pin_clk,
   output logic out_eclk,
   output logic out_sclk,
   output logic out_ref,
@@ -39,17 +40,18 @@ module sf_clocks (
   // unused PLL outputs
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] left_spare;
-  logic [4:0] right_spare, eth_spare;
+  logic [2:0] right_spare;
+  logic [4:0] eth_spare;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
   // Left PLL, VCO 480 MHz
   // ==========================================================================
   // CLKOP 160 MHz edge clock, CLKOS 80 MHz at 270 degrees for the divider
-  // check, CLKOS2 120 MHz SRAM clock, CLKOS3 40 MHz at 90 degrees for the
-  // crossing phase and the right PLL. A zero phase is CPHASE = DIV - 1,
-  // FPHASE steps are 1/8 of a VCO cycle.
-  logic left_op, left_ref80, left_ref40, left_lock_raw;
+  // check, CLKOS2 120 MHz for the start sequence, CLKOS3 40 MHz at 90 degrees
+  // for the crossing phase and the right PLL. A zero phase is
+  // CPHASE = DIV - 1, FPHASE steps are 1/8 of a VCO cycle.
+  logic left_op, left_ref80, left_sequence_clk, left_ref40, left_lock_raw;
 
   (* FREQUENCY_PIN_CLKI = "40", FREQUENCY_PIN_CLKOP = "160", FREQUENCY_PIN_CLKOS = "80",
      FREQUENCY_PIN_CLKOS2 = "120", FREQUENCY_PIN_CLKOS3 = "40" *)
@@ -90,7 +92,7 @@ module sf_clocks (
     .ENCLKOS3     (1'b0),
     .CLKOP        (left_op),
     .CLKOS        (left_ref80),
-    .CLKOS2       (sram_clk),
+    .CLKOS2       (left_sequence_clk),
     .CLKOS3       (left_ref40),
     .LOCK         (left_lock_raw),
     .INTLOCK      (left_spare[0]),
@@ -119,10 +121,17 @@ module sf_clocks (
   // Right PLL, VCO 480 MHz, referenced to the left PLL's 40 MHz output
   // ==========================================================================
   // CLKOP 240 MHz edge clock, CLKOS 120 MHz at 270 degrees of out_sclk for
-  // the divider check and the marker samplers.
+  // the divider check and the marker samplers, CLKOS2 120 MHz SRAM clock,
+  // CLKOS3 120 MHz SRAM pin clock 19 VCO eighths behind sram_clk, which is a
+  // lead of 3.385 ns, the phase of the SRAM timing budget.
+  // The pin clock reaches the SRAM clock pins through general routing, so
+  // the PLL is fixed at the lower right corner beside those pins, where the
+  // route is short.
   logic right_op, right_lock_raw;
 
-  (* FREQUENCY_PIN_CLKI = "40", FREQUENCY_PIN_CLKOP = "240", FREQUENCY_PIN_CLKOS = "120" *)
+  (* BEL = "X124/Y94/EHXPLL_LR",
+     FREQUENCY_PIN_CLKI = "40", FREQUENCY_PIN_CLKOP = "240", FREQUENCY_PIN_CLKOS = "120",
+     FREQUENCY_PIN_CLKOS2 = "120", FREQUENCY_PIN_CLKOS3 = "120" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (6),
@@ -134,7 +143,15 @@ module sf_clocks (
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS_DIV     (4),
     .CLKOS_CPHASE  (6),
-    .CLKOS_FPHASE  (0)
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (4),
+    .CLKOS2_CPHASE (3),
+    .CLKOS2_FPHASE (0),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (4),
+    .CLKOS3_CPHASE (5),
+    .CLKOS3_FPHASE (3)
   ) right_pll (
     .CLKI         (left_ref40),
     .CLKFB        (right_op),
@@ -152,12 +169,12 @@ module sf_clocks (
     .ENCLKOS3     (1'b0),
     .CLKOP        (right_op),
     .CLKOS        (out_ref),
+    .CLKOS2       (sram_clk),
+    .CLKOS3       (sram_pin_clk),
     .LOCK         (right_lock_raw),
-    .CLKOS2       (right_spare[0]),
-    .CLKOS3       (right_spare[1]),
-    .INTLOCK      (right_spare[2]),
-    .REFCLK       (right_spare[3]),
-    .CLKINTFB     (right_spare[4])
+    .INTLOCK      (right_spare[0]),
+    .REFCLK       (right_spare[1]),
+    .CLKINTFB     (right_spare[2])
   );
 
   logic right_stop, right_divider_reset, right_align;
@@ -235,28 +252,22 @@ module sf_clocks (
   assign eth_locked   = eth_lock_raw;
 
   // ==========================================================================
-  // Left start sequence, on sram_clk
+  // Left start sequence
   // ==========================================================================
-  // sram_clk keeps running while the edge clock is stopped, so it times the
-  // stop, divider reset and ALIGNWD steps of the core clock.
+  // left_sequence_clk keeps running while the edge clock is stopped, so it
+  // times the stop, divider reset and ALIGNWD steps of the core clock.
   logic sequence_left_reset;
   logic core_aligned_core, core_aligned_left;
   logic core_release;
 
   sf_reset_sync left_sequence_reset (
-    .clk       (sram_clk),
+    .clk       (left_sequence_clk),
     .reset_in  (left_down),
     .reset_out (sequence_left_reset)
   );
 
-  sf_reset_sync sram_reset_sync (
-    .clk       (sram_clk),
-    .reset_in  (left_down || reset_request[1]),
-    .reset_out (sram_reset)
-  );
-
   sf_sync_bit core_aligned_to_left (
-    .clk      (sram_clk),
+    .clk      (left_sequence_clk),
     .reset    (1'b0),
     .data_in  (core_aligned_core),
     .data_out (core_aligned_left)
@@ -265,7 +276,7 @@ module sf_clocks (
   sf_divider_start #(
     .SETTLE_CYCLES (1024)
   ) left_start (
-    .clk           (sram_clk),
+    .clk           (left_sequence_clk),
     .reset         (sequence_left_reset),
     .aligned       (core_aligned_left),
     .stop          (left_stop),
@@ -383,8 +394,14 @@ module sf_clocks (
   assign sector_reset = sector_power_on || reset_request[3];
 
   // ==========================================================================
-  // Ethernet reset
+  // SRAM and Ethernet resets
   // ==========================================================================
+  sf_reset_sync sram_reset_sync (
+    .clk       (sram_clk),
+    .reset_in  (right_down || reset_request[1]),
+    .reset_out (sram_reset)
+  );
+
   sf_reset_sync eth_reset_sync (
     .clk       (eth_clk),
     .reset_in  (eth_down),

@@ -372,8 +372,9 @@ module sf_snapshot
     .sram_oe_n(sram_oe_n)
   );
 
-  // The SRAM clocks leave from their own PLL output, whose phase is set
-  // by the timing budget of the interface.
+  // The SRAM clocks leave without a register, straight from the right PLL's
+  // pin clock, which leads sram_clk by 3.385 ns on the same VCO. The SRAM
+  // timing budget rests on that phase and on this direct path.
   assign sram_clk_out = {2{sram_pin_clk}};
 
   // ==========================================================================

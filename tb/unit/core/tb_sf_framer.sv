@@ -51,7 +51,8 @@ module tb_sf_framer;
   // ==========================================================================
   logic core_clk, core_reset, out_sclk, out_eclk, out_ref, out_reset;
   logic [3:0] reset_request = '0;
-  logic [1:0]  spare_clock_a, spare_clock_b;
+  logic [2:0]  spare_clock_a;
+  logic [1:0]  spare_clock_b;
   logic [5:0]  spare_clock_c, spare_clock_d;
   logic [7:0]  spare_reset;
   logic [5:0]  status_core, status_out;
@@ -63,6 +64,7 @@ module tb_sf_framer;
     .link_eclk        (spare_clock_a[0]),
     .core_clk         (core_clk),
     .sram_clk         (spare_clock_a[1]),
+    .sram_pin_clk     (spare_clock_a[2]),
     .out_eclk         (spare_clock_c[0]),
     .out_sclk         (spare_clock_c[1]),
     .out_ref          (spare_clock_c[2]),
@@ -88,6 +90,7 @@ module tb_sf_framer;
     .link_eclk        (spare_clock_b[0]),
     .core_clk         (spare_clock_b[1]),
     .sram_clk         (spare_clock_d[0]),
+    .sram_pin_clk     (spare_clock_d[3]),
     .out_eclk         (out_eclk),
     .out_sclk         (out_sclk),
     .out_ref          (out_ref),
@@ -105,6 +108,13 @@ module tb_sf_framer;
     .core_phase_error (status_out[4]),
     .out_align_error  (status_out[5])
   );
+
+  // SRAM pin clock, 19 VCO eighths behind sram_clk
+  time sram_edge = 0;
+  time pin_lag   = 0;
+
+  always @(posedge spare_clock_a[1]) sram_edge = $time;
+  always @(posedge spare_clock_a[2]) pin_lag = $time - sram_edge;
 
   logic [11:0] bx_count;
   logic        bx_phase;
@@ -458,6 +468,9 @@ module tb_sf_framer;
     // the start sequence must have had to move a divider at least once
     $display("ALIGNWD pulses over all starts: %0d", align_pulses);
     check(align_pulses > 0, "ALIGNWD exercised");
+
+    check(pin_lag >= 4946 && pin_lag <= 4950,
+          $sformatf("SRAM pin clock %0d ps behind sram_clk, 4948 expected", pin_lag));
 
     check(tap_checked > 1000 && tap_wrong == 0,
           $sformatf("frame body in phase 1, %0d checked, %0d wrong", tap_checked, tap_wrong));
