@@ -647,7 +647,7 @@ The SRAM controller issues one access per ``sram_clk`` cycle, with capture
 first, replay second and the host third. Capture writes whenever its FIFO
 holds a full memory word. A write after a read needs two idle cycles to turn
 the data bus round, because one cycle would let the SRAM's read data overlap
-the board's write data by up to 3.9 ns with the assumed figures of the SRAM
+the board's write data by up to 4.6 ns with the assumed figures of the SRAM
 timing budget. The worst capture wait is therefore one lower-priority read
 already issued plus the turn, 3 cycles or 25 ns.
 The host reads at most 1 Gb/s / 36 = 27.8 million words a second, so capture

@@ -31,9 +31,28 @@ follow the write pipeline and release the bus within four cycles.
 
 A command leaves the pin registers at edge E0 and is taken by the SRAMs at
 their next clock edge. Write data leaves two edges later, at E2, and read
-data is taken by the input registers at E4. The SRAM clocks ``sram_clk[1:0]``
-are driven from a PLL output of the same frequency whose phase offset is
-``phi`` relative to ``sram_clk``, through a PIO output without a register.
+data is taken by the input registers at E4.
+
+The SRAM domain clock and the clock of the SRAM pins are two outputs of the
+right PLL, so they share one VCO and their phase offset ``phi`` is fixed. The
+offset is set in the PLL in eighths of a VCO cycle (0.26 ns). The two clocks
+are listed below.
+
+================= ======= ============ ========== ==============================
+Clock             PLL     Divider      Phase      Path
+================= ======= ============ ========== ==============================
+``sram_clk``      CLKOS2  VCO / 4      0          primary clock to the pin
+                                                  registers
+``sram_pin_clk``  CLKOS3  VCO / 4      phi =      general routing to the pad
+                                       -3.385 ns  buffers of ``sram_clk[1:0]``
+================= ======= ============ ========== ==============================
+
+The SRAM clocks leave through a PIO output without a register. Their path is
+general routing, whose delay follows the distance from the PLL, so the right
+PLL is fixed at the lower right corner (``EHXPLL_LR``), beside both clock pins
+(T26 in bank 3 for device 0, AB26 in bank 4 for device 1). An output register
+(``ODDRX1F``) on the clock pins was not taken, because its clock-to-pad range
+is that of D below and leaves no read window (section 4).
 
 2. Assumed figures
 ==================
@@ -64,61 +83,86 @@ Board trace difference, clock against its pins       -0.1 ns 0.1 ns  assumed
 
 The bank 8 pins carry eight address bits. Their traces run round the lower
 corner and are the longest, so the 1.0 ns maximum is taken for them and
-for every other pin alike.
+for every other pin alike. No jitter figure is assumed. The two clocks share
+one VCO, so jitter between them does not reach the commands, but the period
+jitter of the right PLL comes off the read margins.
+
+The board is not routed, and nextpnr has no delay model of the clock tree,
+the I/O logic or the pad buffers, so no figure above can be replaced by a
+routed delay. In a trial placement with the right PLL at its fixed site
+(``runs/sram_clock.md``), nextpnr routed the pin clock to T26 in 0.91 ns and
+to AB26 in 0.78 ns of general routing, which is part of C. From the upper
+right corner the same routes took 4.66 and 4.80 ns.
 
 3. Commands and write data
 ==========================
 
-With the data path D and the clock path C of one die tracking each other, the
-difference D - C lies within 0.5 ns +/- 0.6 ns. The SRAM edge that takes a
-command launched at E0 comes at E1 + phi + C. Setup and hold then require
+The data path D and the clock path C of one die track each other. D - C is
+2.0 - 3.0 = -1.0 ns at the fast corner and 5.4 - 5.0 = 0.4 ns at the slow
+corner, and the skew of 0.6 ns widens this to -1.6 to 1.0 ns. The SRAM edge
+that takes a command launched at E0 comes at E1 + phi + C. Setup and hold
+then require
 
 ::
 
-    phi >= (D - C)max + tS - T + trace difference = 1.1 + 1.4 - 8.33 + 0.1 = -5.73 ns
-    phi <= (D - C)min - tH - trace difference     = -0.1 - 0.4 - 0.1        = -0.60 ns
+    phi >= (D - C)max + tS - T + trace difference = 1.0 + 1.4 - 8.33 + 0.1 = -5.83 ns
+    phi <= (D - C)min - tH - trace difference     = -1.6 - 0.4 - 0.1        = -2.10 ns
 
-The window is 5.13 ns wide. The budget takes phi = -3.125 ns (225 degrees),
-which is 12 steps of the 480 MHz VCO eighth and leaves the margins below.
-Write data follows the same path two cycles later and has the same margins.
+Write data follows the same path two cycles later and has the same window.
+At phi = -3.385 ns the margins are as follows.
 
 ============================= ========== ==========
 Path                          Setup      Hold
 ============================= ========== ==========
-Address and control           2.61 ns    2.53 ns
-Write data                    2.61 ns    2.53 ns
+Address and control           2.45 ns    1.29 ns
+Write data                    2.45 ns    1.29 ns
 ============================= ========== ==========
 
 4. Read data
 ============
 
 Read data of the SRAM edge E3 + phi + C is taken by the input registers at
-E4. It is valid from E3 + phi + Cmax + tCO + trace max and holds until
-E4 + phi + Cmin + tOH + trace min.
+E4. The clock crosses the board to the SRAM and the data crosses it back, so
+two traces lie on the path. The data is valid at the FPGA pins from
+E3 + phi + Cmax + trace max + tCO + trace max and holds until
+E4 + phi + Cmin + trace min + tOH + trace min. The read window is
 
 ::
 
-    setup margin = T - (phi + Cmax + tCO + trace max + tSU)
-                 = 8.33 - (-3.125 + 5.0 + 3.0 + 1.0 + 1.0) = 1.46 ns
-    hold margin  = phi + Cmin + tOH + trace min - tHD
-                 = -3.125 + 3.0 + 1.3 + 0.3 - 1.0          = 0.48 ns
+    phi <= T - Cmax - 2 x trace max - tCO - tSU   = 8.33 - 5.0 - 2.0 - 3.0 - 1.0 = -2.67 ns
+    phi >= tHD - Cmin - 2 x trace min - tOH       = 1.0 - 3.0 - 0.6 - 1.3        = -3.90 ns
 
-The hold margin depends on the absolute clock path delay Cmin and is the
-smallest figure of the interface. A larger phi gains hold and loses setup
-of the commands, one for one.
+It is 1.23 ns wide and lies inside the command window, so it sets the phase.
+Its middle is -3.28 ns, and the nearest PLL step is 13 eighths of a VCO cycle
+ahead of ``sram_clk``, phi = -3.385 ns.
+
+::
+
+    setup margin = T - (phi + Cmax + 2 x trace max + tCO + tSU)
+                 = 8.33 - (-3.385 + 5.0 + 2.0 + 3.0 + 1.0) = 0.72 ns
+    hold margin  = phi + Cmin + 2 x trace min + tOH - tHD
+                 = -3.385 + 3.0 + 0.6 + 1.3 - 1.0          = 0.51 ns
+
+These are the smallest margins of the interface, and both rest on the
+absolute delay of C. Clock pins driven by an output register would take the
+range of D, 2.0 to 5.4 ns, for C. The window would then need
+phi <= -3.07 ns for setup and phi >= -2.90 ns for hold, which no phase meets.
 
 5. Bus turnaround
 =================
 
 The SRAMs drive the data of a read from their edge E3 + phi + C until tCHZ
-after their next edge, so by E4 + phi + Cmax + tCHZ + trace max = E4 + 5.9 ns.
-Write data of a command that follows the read with one idle cycle would leave
-the pins at E4 + Dmin = E4 + 2.0 ns and overlap by up to 3.9 ns. The
-controller therefore leaves two idle cycles after a read before a write, and
-the write data then leaves at E5 + 2.0 ns = E4 + 10.3 ns, 4.4 ns after the
-SRAMs have released the bus. A read may follow a write at once. The pin
-registers release the bus by E3 + Dmax = E3 + 5.4 ns, and the SRAMs drive the
-read data from E4 + phi + Cmin + tCLZ = E4 + 1.2 ns, 4.1 ns later.
+after their next edge. That data reaches the FPGA pins until
+E4 + phi + Cmax + trace max + tCHZ + trace max = E4 + 6.6 ns. Write data of a
+command that follows the read with one idle cycle would leave the pins at
+E4 + Dmin = E4 + 2.0 ns and overlap by up to 4.6 ns. The controller therefore
+leaves two idle cycles after a read before a write, and the write data then
+leaves at E5 + 2.0 ns = E4 + 10.3 ns, 3.7 ns after the read data has ended.
+
+A read may follow a write at once. The pin registers release the bus by
+E3 + Dmax = E3 + 5.4 ns, which reaches the SRAM pins by E3 + 6.4 ns. The SRAMs
+drive the read data from E4 + phi + Cmin + trace min + tCLZ = E4 + 1.2 ns
+(E3 + 9.5 ns), 3.1 ns later.
 
 6. Controller pipeline
 ======================
@@ -165,18 +209,19 @@ FIFO and its ready flag, which is latency and not a wait of the arbiter.
 7. Summary
 ==========
 
-The margins of the interface at 120 MHz are listed below. Every figure rests
-on the assumed values of section 2.
+The margins of the interface at 120 MHz are listed below for the built
+phase, phi = -3.385 ns from the right PLL's CLKOS3 through general routing to
+the clock pins. Every figure rests on the assumed values of section 2.
 
 ========================= ==========
 Path                      Margin
 ========================= ==========
-Command setup             2.61 ns
-Command hold              2.53 ns
-Write data setup          2.61 ns
-Write data hold           2.53 ns
-Read data setup           1.46 ns
-Read data hold            0.48 ns
-Turnaround, read to write 4.4 ns
-Turnaround, write to read 4.1 ns
+Command setup             2.45 ns
+Command hold              1.29 ns
+Write data setup          2.45 ns
+Write data hold           1.29 ns
+Read data setup           0.72 ns
+Read data hold            0.51 ns
+Turnaround, read to write 3.7 ns
+Turnaround, write to read 3.1 ns
 ========================= ==========
