@@ -359,7 +359,7 @@ class ThreadAllocator {
 // Sector receiver
 // ---------------------------------------------------------------------------
 struct SectorEvent {
-  enum Kind { kNone, kIdle, kCandidate, kResync, kReserved, kCrcError } kind = kNone;
+  enum Kind { kNone, kIdle, kCandidate, kResync, kReserved, kCrcError, kUnaligned } kind = kNone;
   int tag = 0;  // frame tag: the word's tag, or the expected tag
   int region = 0;
   int curv = 0;
@@ -369,10 +369,10 @@ struct SectorEvent {
 class SectorReceiver {
  public:
   // the word captured in crossing bx; present false when none arrived,
-  // which counts as an idle word with the expected tag
+  // which is answered as a word with a CRC error of an unaligned link
   SectorEvent receive(int64_t bx, bool present, uint32_t word);
   int expected_tag(int64_t bx) const;
-  uint64_t crc_errors = 0, reserved = 0, slips = 0;
+  uint64_t crc_errors = 0, reserved = 0, slips = 0, unaligned = 0;
 
  private:
   bool seen_ = false;
@@ -465,7 +465,7 @@ struct Counters {
 
   std::array<uint64_t, kLinks> type_errors{}, locks{}, lock_losses{}, hits{};
   std::array<uint64_t, kStations> stored{}, accepted{}, queue_overflow{}, late_at_write{};
-  uint64_t sector_reserved = 0, resyncs = 0, flagged = 0, latency_loss = 0;
+  uint64_t sector_reserved = 0, resyncs = 0, flagged = 0, latency_loss = 0, sector_unlocked = 0;
   uint64_t capture_words = 0;  // accepted hits, seed words, output words
   uint64_t core_resets = 0;    // core resets and clock losses, kept across them
 };
@@ -485,6 +485,10 @@ class Board {
 
   // The sector word whose first bit reaches the pins in crossing X.
   void sector(int64_t x, uint32_t word);
+  // No word reaches the receiver in crossing X, as while the forwarded clock
+  // is stopped or the link aligns again. A crossing given neither a word nor
+  // a loss is taken as a good idle word.
+  void sector_lost(int64_t x);
 
   // Runs the chain up to the end of pin crossing x and returns the frames
   // whose first bit leaves the pins in crossings up to x, one per crossing,

@@ -4,6 +4,7 @@
 // ============================================================================
 #include <algorithm>
 #include <map>
+#include <set>
 #include <stdexcept>
 
 #include "sf_model.hpp"
@@ -207,6 +208,7 @@ struct Board::Impl {
   // sector side
   SectorReceiver sector_receiver;
   std::map<int64_t, uint32_t> words;  // by pin crossing A
+  std::set<int64_t> lost_words;
   bool replaying = false;
   std::map<int64_t, SectorEvent> injected;
   int rs_offset = 0;
@@ -396,14 +398,21 @@ void Board::Impl::sector_stage(int64_t c) {
     }
   } else {
     auto word = words.find(c);
-    bool present = word != words.end();
+    bool given = word != words.end();
+    bool lost = lost_words.erase(c) > 0;
     // the expected tag is core-domain state and counts from bx_count
-    event = sector_receiver.receive(c - base, present, present ? word->second : 0);
-    if (present) words.erase(word);
+    if (lost || given) {
+      event = sector_receiver.receive(c - base, !lost, given ? word->second : 0);
+    } else {
+      event.kind = SectorEvent::kIdle;
+      event.tag = sector_receiver.expected_tag(c - base);
+    }
+    if (given) words.erase(word);
     configure = configure_or_draining(c) || c - run_start(c) < reg.window_offset + 8;
     counters.sector_crc = sector_receiver.crc_errors;
     counters.sector_reserved = sector_receiver.reserved;
     counters.slips = sector_receiver.slips;
+    counters.sector_unlocked = sector_receiver.unaligned;
   }
 
   if (capturing_seeds(c) && event.kind != SectorEvent::kIdle && event.kind != SectorEvent::kNone) {
@@ -427,7 +436,8 @@ void Board::Impl::apply_event(int64_t c, const SectorEvent& event, bool configur
       break;
     case SectorEvent::kCandidate:
     case SectorEvent::kReserved:
-    case SectorEvent::kCrcError: {
+    case SectorEvent::kCrcError:
+    case SectorEvent::kUnaligned: {
       Candidate candidate;
       candidate.event = event;
       candidate.flagged = configure || event.kind != SectorEvent::kCandidate;
@@ -763,6 +773,11 @@ void Board::link_frame(int link, int64_t cycle0, uint64_t frame34) {
 void Board::sector(int64_t x, uint32_t word) {
   if (x < impl_->next_crossing) throw std::runtime_error("sector: crossing already run");
   impl_->words[x] = word;
+}
+
+void Board::sector_lost(int64_t x) {
+  if (x < impl_->next_crossing) throw std::runtime_error("sector_lost: crossing already run");
+  impl_->lost_words.insert(x);
 }
 
 std::vector<std::pair<int64_t, OutputFrame>> Board::run_until(int64_t x) {

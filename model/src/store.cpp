@@ -187,7 +187,8 @@ SectorEvent SectorReceiver::receive(int64_t bx, bool present, uint32_t word) {
   int expected = expected_tag(bx);
   event.tag = expected;
   if (!present) {
-    event.kind = SectorEvent::kIdle;
+    ++unaligned;
+    event.kind = SectorEvent::kUnaligned;
     return event;
   }
 

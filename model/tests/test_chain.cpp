@@ -353,6 +353,29 @@ TEST("flags", sector_crc_and_reserved) {
   equal("reserved counted", c.sector_reserved, 1);
 }
 
+TEST("flags", sector_word_lost) {
+  rig::Rig r;
+  r.resync(kResync);
+  r.candidate(500, kRegion, 0);
+  for (int64_t x = 503; x < 511; ++x) r.board().sector_lost(x);
+  r.candidate(520, kRegion, 0);
+  r.run(600);
+  equal("candidate before the loss processed", r.at(560).processed, true);
+  equal("idle word before the loss", r.at(562).valid, false);
+  bool answered = true;
+  for (int64_t x = 503; x < 511; ++x) {
+    const sf::OutputFrame& f = r.at(x + 60);
+    if (!f.valid || f.processed || f.tag != r.tag_of(x)) answered = false;
+  }
+  equal("lost crossings unprocessed with the expected tag", answered, true);
+  equal("idle word after the loss", r.at(571).valid, false);
+  equal("candidate after the loss processed", r.at(580).processed, true);
+  const sf::Counters& c = r.board().counters();
+  equal("lost crossings counted unlocked", c.sector_unlocked, 8);
+  equal("lost crossings not CRC errors", c.sector_crc, 0);
+  equal("lost crossings unprocessed", c.unprocessed, 8);
+}
+
 TEST("flags", tag_slip) {
   rig::Rig r;
   r.resync(kResync);

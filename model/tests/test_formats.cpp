@@ -282,10 +282,12 @@ TEST("sector", receiver_rules) {
   equal("reserved kind", int(e.kind), int(sf::SectorEvent::kReserved));
   equal("reserved counted", rx.reserved, 1);
 
-  // missing word: idle with the expected tag
+  // no word: answered as an unaligned link with the expected tag
   e = rx.receive(306, false, 0);
-  equal("missing kind", int(e.kind), int(sf::SectorEvent::kIdle));
+  equal("missing kind", int(e.kind), int(sf::SectorEvent::kUnaligned));
   equal("missing tag", e.tag, 102);
+  equal("missing counted unaligned", rx.unaligned, 1);
+  equal("missing not a CRC error", rx.crc_errors, 1);
 
   // resynchronization
   e = rx.receive(307, true, sf::sector_word(2, 103, 0, 0));

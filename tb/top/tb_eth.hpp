@@ -57,6 +57,7 @@ constexpr uint32_t kRegCandidates = 0x000184;
 constexpr uint32_t kRegUnprocessed = 0x000185;
 constexpr uint32_t kRegSectorCrc = 0x000187;
 constexpr uint32_t kRegReservedTypes = 0x000189;
+constexpr uint32_t kRegSectorUnlocked = 0x00018B;
 constexpr uint32_t kTableRoad = 0x033000;
 constexpr uint32_t kTableRt = 0x020000;
 constexpr uint32_t kTableLayerHeight = 0x030000;

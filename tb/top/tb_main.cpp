@@ -152,7 +152,9 @@ class Bench {
       boards_[0]->core_reset(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
     for (int64_t x = 0; x < st_.end_crossing; x++) {
       int board = board_of(x);
-      if (board >= 0 && st_.sector_word_sent[x]) boards_[board]->sector(x, st_.sector_words[x]);
+      if (board < 0) continue;
+      if (st_.sector_word_sent[x]) boards_[board]->sector(x, st_.sector_words[x]);
+      else boards_[board]->sector_lost(x);
     }
 
     // second model with the tables the host leaves written, fed like board 0;
@@ -169,8 +171,11 @@ class Bench {
         edited_->clock_loss(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
       for (const ClockGap& gap : st_.core_resets)
         edited_->core_reset(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
-      for (int64_t x = 0; x < st_.end_crossing; x++)
-        if (board_of(x) == 0 && st_.sector_word_sent[x]) edited_->sector(x, st_.sector_words[x]);
+      for (int64_t x = 0; x < st_.end_crossing; x++) {
+        if (board_of(x) != 0) continue;
+        if (st_.sector_word_sent[x]) edited_->sector(x, st_.sector_words[x]);
+        else edited_->sector_lost(x);
+      }
     }
   }
 
@@ -279,8 +284,11 @@ class Bench {
     sf::Board board(st_.registers, tables_);
     for (const ClockGap& gap : st_.clock_gaps)
       board.clock_loss(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
-    for (int64_t x = 0; x < st_.end_crossing; x++)
-      if (board_of(x) >= 0 && st_.sector_word_sent[x]) board.sector(x, st_.sector_words[x]);
+    for (int64_t x = 0; x < st_.end_crossing; x++) {
+      if (board_of(x) < 0) continue;
+      if (st_.sector_word_sent[x]) board.sector(x, st_.sector_words[x]);
+      else board.sector_lost(x);
+    }
     RxTiming rx = hit_rx_timing();
     for (int link = 0; link < sf::kLinks; link++) {
       HitLink channel(link, st_.channels[link], rx, kOriginPs);
@@ -618,6 +626,13 @@ class Bench {
     return true;
   }
 
+  bool sector_clock_held(int64_t time_ps) const {
+    int64_t crossing = crossing_of(time_ps);
+    for (const ClockGap& stop : st_.sector_stops)
+      if (crossing >= stop.first_crossing && crossing < stop.end_crossing) return true;
+    return false;
+  }
+
   int board_of(int64_t crossing) const {
     if (!clock_running(crossing)) return -1;
     int board = -1;
@@ -781,6 +796,54 @@ class Bench {
       }
     }
     failures += place_reset();
+    failures += place_realignment();
+    return failures;
+  }
+
+  // The sector link aligns again after a stop of its forwarded clock at a
+  // crossing the specification does not fix. It is placed from the pins:
+  // every crossing from the return of the clock to the realignment is
+  // answered as a word with a CRC error, and the first idle frame after
+  // them answers the first word presented again. The words up to the limit
+  // must be good idle words, so that both kinds of frame tell them apart.
+  int place_realignment() {
+    int failures = 0;
+    int latency = st_.registers.latency;
+    for (const ClockGap& stop : st_.sector_stops) {
+      int64_t back = stop.end_crossing;
+      int64_t limit = std::min(back + st_.align_limit, st_.end_crossing);
+      bool idle_only = true;
+      for (int64_t x = back; x < limit; x++) {
+        sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
+        if (!st_.sector_word_sent[x] || w.type != sf::kSectorIdle || !w.crc_ok()) idle_only = false;
+      }
+      if (!idle_only) {
+        std::printf("  tb error: the words after the sector clock stop at %" PRId64
+                    " are not all good idle words\n", stop.first_crossing);
+        failures++;
+        continue;
+      }
+      int64_t aligned = -1;
+      for (int64_t x = back; x < limit && aligned < 0; x++) {
+        auto r = frames_.find(x + latency);
+        if (r == frames_.end()) break;
+        bool crc_ok = false;
+        if (!sf::OutputFrame::unpack(r->second.bits, &crc_ok).valid) aligned = x;
+      }
+      if (aligned < 0) {
+        std::printf("  sector link not aligned again within %" PRId64 " crossings of the clock"
+                    " returning in crossing %" PRId64 "\n", st_.align_limit, back);
+        failures++;
+        continue;
+      }
+      std::printf("  sector clock stopped in crossings %" PRId64 " to %" PRId64
+                  ", link aligned again from crossing %" PRId64 ", %" PRId64 " after the return\n",
+                  stop.first_crossing, back - 1, aligned, aligned - back);
+      for (int64_t x = back; x < aligned; x++) {
+        boards_[0]->sector_lost(x);
+        if (edited_) edited_->sector_lost(x);
+      }
+    }
     return failures;
   }
 
@@ -1153,7 +1216,7 @@ class Bench {
         break;
       }
       case kSectorClock: {
-        top_->sector_clk = (e.arg % 2 == 0) ? 1 : 0;
+        top_->sector_clk = (e.arg % 2 == 0 && !sector_clock_held(e.time)) ? 1 : 0;
         int64_t next = e.arg + 1;
         schedule(sector_bit_time(next / 8, int(next % 8)) + st_.sector.clock_offset_ps,
                  kSectorClock, next);
@@ -1277,6 +1340,7 @@ class Bench {
       if (name == "window_overflow") total += c.window_overflow[0] + c.window_overflow[1] + c.window_overflow[2];
       if (name == "road_overflow") total += c.road_overflow[0] + c.road_overflow[1] + c.road_overflow[2];
       if (name == "sector_crc") total += c.sector_crc;
+      if (name == "sector_unlocked") total += c.sector_unlocked;
       if (name == "sector_reserved") total += c.sector_reserved;
       if (name == "candidates") total += c.candidates;
       if (name == "unprocessed") total += c.unprocessed;

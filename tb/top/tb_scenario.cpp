@@ -106,6 +106,26 @@ class Builder {
     kinds_[x] = Kind::kReserved;
   }
 
+  // sector_clk held low from the start of crossing first to that of end.
+  // The receiver writes a word 13 to 16 bit times after its first bit, so
+  // the words whose write would fall after the stop never arrive. The link
+  // then aligns again on idle words, at a crossing placed from the pins.
+  void sector_stop(int64_t first, int64_t end, int64_t align_limit) {
+    st_.sector_stops.push_back({first, end});
+    st_.align_limit = std::max(st_.align_limit, align_limit);
+    int64_t stop_ps = first * kCrossingPs;
+    for (int64_t x = first - 4; x < end; x++) {
+      int64_t first_bit = x * kCrossingPs + st_.sector.phase_ps;
+      if (first_bit + 13 * kSectorBitPs >= stop_ps) {
+        st_.sector_word_sent[x] = false;
+      } else if (first_bit + 16 * kSectorBitPs + st_.sector.clock_offset_ps >= stop_ps) {
+        st_.blocked = "the write of the sector word of crossing " + std::to_string(x) +
+                      " may fall on either side of the clock stop";
+      }
+    }
+    for (int64_t x = end; x < end + align_limit && x < st_.end_crossing; x++) kinds_[x] = Kind::kAligning;
+  }
+
   // ---- candidates and tracks ----
   // A word's capture crossing is its pin crossing, A = X, its window starts
   // at N = A - K and its thread at S = A + L - 35 (specification 4).
@@ -389,14 +409,24 @@ class Builder {
     for (int64_t& b : busy_until) b = INT64_MIN;
     int64_t t_len = sf::kThreadT;
     for (int64_t x = epoch_start; x <= last_word && x < st_.end_crossing; x++) {
-      if (!st_.sector_word_sent[x]) continue;
+      if (kinds_[x] == Kind::kAligning) continue;
       int64_t start = x + latency_ - 35;
       int64_t window = x - window_offset_;
       int tag = int((x + kTagOffset) & 0xff);
       Expectation e{x + latency_, false, false, tag, ""};
 
+      // a crossing without a word is answered as a CRC error with the
+      // expected tag, which the unbroken tag sequence makes the sender's
+      if (!st_.sector_word_sent[x]) {
+        e.valid = true;
+        e.why = "no sector word received";
+        if (x >= first_word) st_.expect.push_back(e);
+        continue;
+      }
+
       switch (kinds_[x]) {
         case Kind::kIdle:
+        case Kind::kAligning:
           e.why = "idle word";
           break;
         case Kind::kResync:
@@ -445,7 +475,7 @@ class Builder {
   }
 
  private:
-  enum class Kind { kIdle, kCandidate, kResync, kCrcError, kReserved };
+  enum class Kind { kIdle, kCandidate, kResync, kCrcError, kReserved, kAligning };
 
   void index_geometry() {
     present_.assign(sf::kLinks, {});
@@ -736,7 +766,7 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback"};
+          "latency_41",       "training_drift_slow", "counter_readback", "sector_clock_stop"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -747,7 +777,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104}};
+      {"counter_readback", 104}, {"sector_clock_stop", 116}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -870,6 +900,59 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(counter_step(read, kRegReservedTypes, "sector_reserved", "read RESERVED_TYPES"));
     st->host.push_back(counter_step(read, kRegCandidates, "good_candidate_words", "read CANDIDATES"));
     st->host.push_back(counter_step(read, kRegUnprocessed, "unprocessed", "read UNPROCESSED"));
+    return true;
+  }
+
+  if (name == "sector_clock_stop") {
+    // The forwarded sector clock is held low twice in traffic, first three
+    // crossings after a candidate and then after idle words only. Each stop
+    // is answered as an unaligned link until the link has aligned again on
+    // idle words, and candidates then return at latency L. CLOCK_STATUS bit
+    // 3 is read while the clock is stopped and once the link runs again.
+    const int64_t stop_length = 400;
+    const int64_t align_limit = 1200;
+    int64_t first_stop = up + 600;
+    int64_t first_return = first_stop + stop_length;
+    int64_t second_stop = first_return + align_limit + 600;
+    int64_t second_return = second_stop + stop_length;
+    int64_t end_words = second_return + align_limit + (long_run ? 4000 : 900);
+    b.set_end(end_words + tail + 500);
+    b.resync(up);
+    random_candidates(b, up + 1, first_stop - 40, 1.0 / 12.0);
+    b.random_candidate(first_stop - 3);
+    random_candidates(b, first_return + align_limit, second_stop - 100, 1.0 / 12.0);
+    random_candidates(b, second_return + align_limit, end_words, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    b.sector_stop(first_stop, first_return, align_limit);
+    b.sector_stop(second_stop, second_return, align_limit);
+    finish(b, st, up - settle, end_words - 1);
+
+    st->host.push_back(write_step(up - 400, 0x000005, 1, "COUNTER_CLEAR"));
+    for (int64_t stop : {first_stop, second_stop}) {
+      // 2 us and 7 us into the stop
+      for (int64_t after : {80, 280}) {
+        HostStep stopped = read_step(stop + after, kRegClockStatus,
+                                     "read CLOCK_STATUS " + std::to_string(after) +
+                                         " crossings into the stop at " + std::to_string(stop));
+        stopped.mask = 0x88;
+        stopped.value = 0x80;
+        st->host.push_back(stopped);
+      }
+      HostStep unlocked = read_step(stop + 280, kRegSectorUnlocked,
+                                    "read SECTOR_UNLOCKED in the stop at " + std::to_string(stop));
+      unlocked.at_least = 200;
+      st->host.push_back(unlocked);
+      HostStep running = read_step(stop + stop_length + align_limit, kRegClockStatus,
+                                   "read CLOCK_STATUS after the stop at " + std::to_string(stop));
+      running.mask = 0x88;
+      running.value = 0x88;
+      st->host.push_back(running);
+    }
+    int64_t read = end_words + tail;
+    st->host.push_back(counter_step(read, kRegSectorUnlocked, "sector_unlocked", "read SECTOR_UNLOCKED"));
+    st->host.push_back(counter_step(read, kRegUnprocessed, "unprocessed", "read UNPROCESSED"));
+    st->host.push_back(counter_step(read, kRegSectorCrc, "sector_crc", "read SECTOR_CRC"));
+    st->host.push_back(counter_step(read, kRegCandidates, "good_candidate_words", "read CANDIDATES"));
     return true;
   }
 
@@ -1217,7 +1300,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
     // link has aligned (about 700 crossings after power-up), read back at
     // the end
     int64_t first = 1500, end_words = 2200;
-    b.set_end(end_words + tail + 300);
+    b.set_end(end_words + tail + 500);
     if (options.sector_phase_ps >= 0) st->sector.phase_ps = options.sector_phase_ps;
     b.resync(first - 100);
     for (int64_t x = first; x < end_words; x += 7) b.random_candidate(x, false);

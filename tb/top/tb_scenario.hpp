@@ -78,13 +78,17 @@ struct Stimulus {
   int64_t end_crossing = 0;
 
   std::vector<uint32_t> sector_words;          // by pin crossing
-  std::vector<bool> sector_word_sent;          // false while the sender is off
+  std::vector<bool> sector_word_sent;          // false where no word reaches the receiver
   std::vector<std::vector<std::pair<uint32_t, int64_t>>> hits;  // by link
   std::vector<ChannelSettings> channels;       // by link
   std::vector<Window> windows;                 // front-end crossings
   std::vector<std::pair<int, int64_t>> header_errors;  // link, frame index
   std::vector<ClockGap> clock_gaps;      // bc_clk stopped; the model is told
   std::vector<ClockGap> core_resets;     // core domain held in reset
+  // sector_clk held low; the sector link aligns again within align_limit
+  // crossings of the end, on idle words, at a crossing placed from the pins
+  std::vector<ClockGap> sector_stops;
+  int64_t align_limit = 0;
   std::vector<int64_t> board_starts;           // first pin crossing per model
   std::vector<CompareRange> compare;
   std::vector<Expectation> expect;
