@@ -383,13 +383,14 @@ module boulia_sf_top
     .count_crc_errors (sector_crc_errors)
   );
 
-  // replayed seeds replace the sector words, on an aligned link
+  // Replayed seeds replace the sector words. A crossing whose word the
+  // receiver does not present is answered as one of an unaligned link.
   logic        replay_sector_valid, seed_present, seed_aligned;
   logic [31:0] replay_sector_word, seed_word_in;
 
   assign seed_present = replay_active ? replay_sector_valid : sector_valid;
   assign seed_word_in = replay_active ? replay_sector_word : sector_word;
-  assign seed_aligned = replay_active || sector_aligned;
+  assign seed_aligned = replay_active || sector_valid;
 
   logic [NUM_THREADS-1:0]               start;
   logic [11:0]                          seed_window;

@@ -83,9 +83,13 @@ module sf_sector_rx
     .CDIVX   (sl_clk)
   );
 
+  // A lost link holds the sector logic in reset from the core side, so the
+  // reset is asserted while sl_clk is stopped and released on its return.
+  logic link_lost;
+
   sf_reset_sync sl_reset_sync (
     .clk       (sl_clk),
-    .reset_in  (sector_reset),
+    .reset_in  (sector_reset || link_lost),
     .reset_out (sl_reset)
   );
 
@@ -402,31 +406,34 @@ module sf_sector_rx
   // ==========================================================================
   // Crossing FIFO, write side
   // ==========================================================================
-  // Four LUT RAM slots of the word and its CRC error. The write count also
-  // crosses in Gray code, so its parity toggles with every write and marks
-  // each write with its slot. A core reset then finds the slot order again
-  // within two crossings.
-  logic [32:0] fifo [4];
+  // Four LUT RAM slots of the word, its CRC error and bit 2 of the write
+  // count, which tells the reader a slot written in this lap from one four
+  // writes old. The count also crosses in Gray code, so its parity toggles
+  // with every write and marks each write with its place. A core reset then
+  // finds the slot order again within two crossings.
+  logic [33:0] fifo [4];
   logic        crc_error;
-  logic [1:0]  write_slot;
-  logic [1:0]  write_next;
-  logic [1:0]  write_gray;
+  logic        slot_lap;
+  logic [2:0]  write_count;
+  logic [2:0]  write_next;
+  logic [2:0]  write_gray;
 
-  assign write_next = {write_slot[1] ^ write_slot[0], !write_slot[0]};
+  assign write_next = {write_count[2] ^ (write_count[1] & write_count[0]),
+                       write_count[1] ^ write_count[0], !write_count[0]};
 
   always_ff @(posedge sl_clk) begin
     if (sl_reset) begin
-      write_slot <= '0;
-      write_gray <= '0;
+      write_count <= '0;
+      write_gray  <= '0;
     end else if (write_now) begin
-      write_slot <= write_next;
-      write_gray <= {write_next[1], write_next[1] ^ write_next[0]};
+      write_count <= write_next;
+      write_gray  <= {write_next[2], write_next[2] ^ write_next[1], write_next[1] ^ write_next[0]};
     end
   end
 
   always_ff @(posedge sl_clk) begin
     if (write_now)
-      fifo[write_slot] <= {cut_error, cut};
+      fifo[write_count[1:0]] <= {write_count[2], cut_error, cut};
   end
 
   // ==========================================================================
@@ -437,8 +444,8 @@ module sf_sector_rx
   // was 8, 6 and 4 eighths of a crossing before P, so a change of parity
   // between two of them places the write within a quarter crossing. Writes
   // are a crossing apart, so rise_2 then holds the count after that write.
-  logic [1:0] rise_1, rise_2, rise_3;
-  logic [1:0] fall_1, fall_2, fall_3;
+  logic [2:0] rise_1, rise_2, rise_3;
+  logic [2:0] fall_1, fall_2, fall_3;
   logic aligned_core;
   logic [2:0] lead_core;
   logic [2:0] point;
@@ -471,31 +478,32 @@ module sf_sector_rx
 
   logic       marker_seen;
   logic       marker_late;
-  logic [4:0] write_time;
-  logic [4:0] lead_term;
-  logic [4:0] first_bit;
-  logic [4:0] from_point;
+  logic [5:0] write_time;
+  logic [5:0] lead_term;
+  logic [5:0] first_bit;
+  logic [5:0] from_point;
   logic [2:0] point_offset;
-  logic [1:0] marker_crossing;
-  logic [1:0] marker_slot;
-  logic [1:0] slot_offset;
+  logic [2:0] marker_crossing;
+  logic [2:0] marker_slot;
+  logic [2:0] slot_offset;
   logic       in_guard;
   logic       in_time;
 
   always_comb begin
     marker_seen = ^rise_3 != ^fall_3 || ^fall_3 != ^rise_2;
     marker_late = ^rise_3 == ^fall_3;
-    marker_slot = 2'(ripple_sum({6'd0, rise_2[1], rise_2[1] ^ rise_2[0]}, 8'hFF, 1'b0));
+    marker_slot = 3'(ripple_sum({5'd0, rise_2[2], rise_2[2] ^ rise_2[1], ^rise_2}, 8'hFF, 1'b0));
 
     // start of the quarter holding the write and centre estimate of the
-    // first bit at the pins, in eighths modulo 32
-    write_time = {bx_count[1] ^ !bx_count[0], !bx_count[0], bx_phase, marker_late, 1'b0};
-    lead_term  = 5'(ripple_sum(8'(5'(1 - 13)), {5'h1F, ~lead_core}, 1'b1));  // 1 - 13 - lead
-    first_bit  = 5'(ripple_sum(8'(write_time), 8'(lead_term), 1'b0));
+    // first bit at the pins, in eighths modulo 64
+    write_time = {bx_count[2] ^ !(bx_count[1] | bx_count[0]), bx_count[1] ^ !bx_count[0],
+                  !bx_count[0], bx_phase, marker_late, 1'b0};
+    lead_term  = 6'(ripple_sum(8'(6'(1 - 13)), {5'h1F, ~lead_core}, 1'b1));  // 1 - 13 - lead
+    first_bit  = 6'(ripple_sum(8'(write_time), 8'(lead_term), 1'b0));
 
-    from_point      = 5'(ripple_sum(8'(first_bit), {5'h1F, ~point}, 1'b1));
+    from_point      = 6'(ripple_sum(8'(first_bit), {5'h1F, ~point}, 1'b1));
     point_offset    = from_point[2:0];
-    marker_crossing = from_point[4:3];
+    marker_crossing = from_point[5:3];
 
     // the estimate is within one eighth of the first bit, so offsets 3 to 5
     // keep every first bit at least 2 eighths inside the crossing
@@ -504,15 +512,15 @@ module sf_sector_rx
     in_time     = !ripple_below(8'(8 * CAPTURE_C - 1 - 13),
                                 ripple_sum(ripple_sum(8'(lead_core), 8'(point), 1'b0),
                                            8'(point_offset), 1'b0));
-    slot_offset = 2'(ripple_sum(ripple_sum(8'(marker_crossing), 8'(CAPTURE_C), 1'b0),
+    slot_offset = 3'(ripple_sum(ripple_sum(8'(marker_crossing), 8'(CAPTURE_C), 1'b0),
                                 8'(~marker_slot), 1'b1));
   end
 
-  logic [1:0] start_offset;
+  logic [2:0] start_offset;
   logic       started;
 
   always_ff @(posedge clk) begin
-    if (reset || !aligned_core) begin
+    if (reset || !aligned_core || link_lost) begin
       started        <= 1'b0;
       phase_alarm    <= 1'b0;
       measured_phase <= '0;
@@ -529,38 +537,65 @@ module sf_sector_rx
     end
   end
 
-  assign aligned = aligned_core;
+  assign aligned = aligned_core && !link_lost;
   assign running = started;
 
   // ==========================================================================
   // Crossing FIFO, read side
   // ==========================================================================
-  // The slot of crossing A + 4 is set at the end of crossing A + 3 and the
+  // The place of crossing A + 4 is set at the end of crossing A + 3 and the
   // word is read from the LUT RAM through phase 0. The next write to that
   // slot follows the first bit of word A + 4 by 13 bit times, in phase 1
   // of A + 5 at the earliest. The read is a crossing
   // from sl_clk, written at least one core cycle before phase 0 ends when
   // the alarm is clear, which is the 11.5 ns window of the crossing list.
-  logic [1:0] read_slot;
+  logic [2:0] read_place;
+  logic       read_valid;
+  logic       stale;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_slot  <= '0;
-      word_valid <= 1'b0;
+      read_place <= '0;
+      read_valid <= 1'b0;
     end else begin
       if (bx_phase) begin
-        read_slot  <= 2'(ripple_sum(ripple_sum(8'(bx_count[1:0]), 8'd1, 1'b0),
+        read_place <= 3'(ripple_sum(ripple_sum(8'(bx_count[2:0]), 8'd1, 1'b0),
                                     8'(~start_offset), 1'b1));
-        word_valid <= started;
+        read_valid <= started && !link_lost;
       end else begin
-        word_valid <= 1'b0;
+        read_valid <= 1'b0;
       end
     end
   end
 
   // a slot never written reads as zero, a word with a good CRC
-  assign {crc_error, word} = fifo[read_slot];
-  assign crc_ok            = !crc_error;
+  assign {slot_lap, crc_error, word} = fifo[read_place[1:0]];
+  assign crc_ok                      = !crc_error;
+
+  // A slot of the previous lap holds a word four crossings old, so no word
+  // was written for this crossing. It is not presented, and the link counts
+  // as lost until the sector logic has been reset and aligned again.
+  assign stale      = read_valid && slot_lap != read_place[2];
+  assign word_valid = read_valid && !stale;
+
+  // A running link writes once a crossing, so a marker comes at least every
+  // third cycle. Longer silence means that sl_clk stopped, also before the
+  // first word was presented.
+  logic [1:0] quiet;
+
+  always_ff @(posedge clk) begin
+    if (reset || !aligned_core || marker_seen)
+      quiet <= '0;
+    else if (quiet != 2'd3)
+      quiet <= 2'(ripple_sum(8'(quiet), 8'd1, 1'b0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !aligned_core)
+      link_lost <= 1'b0;
+    else if (stale || quiet == 2'd3)
+      link_lost <= 1'b1;
+  end
 
   // ==========================================================================
   // Expected tag and counters, end of phase 0

@@ -163,7 +163,7 @@ module tb_sector_rx
     .window_offset      (window_offset),
     .running            (seed_running),
     .configure          (seed_configure),
-    .sector_aligned     (aligned),
+    .sector_aligned     (word_valid),
     .sector_present     (word_valid),
     .sector_word        (word),
     .resync             (resync),
@@ -217,6 +217,7 @@ module tb_sector_rx
   longint      corrupt_to = -1;
   longint      shift_from = -1;
   bit          zero_idle = 1'b0;
+  bit          clock_held = 1'b0;
   logic [31:0] special [longint];
   logic [31:0] sent [longint];
 
@@ -257,7 +258,7 @@ module tb_sector_rx
       for (int i = 0; i < 8; i++) begin
         for (int lane = 0; lane < 4; lane++)
           sector_in[lane] = data[31 - 8 * lane - i];
-        sector_clk = i[0] ? 1'b0 : 1'b1;
+        sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
         #(BIT_PS);
       end
       sector_clk = 1'b0;
@@ -656,6 +657,98 @@ module tb_sector_rx
   endtask
 
   // ==========================================================================
+  // Forwarded clock stopped and restarted
+  // ==========================================================================
+  // Each stop starts at another cycle of the slot order. Every presented word
+  // must be the one sent for its crossing, so no slot written before the stop
+  // may come again. Running must fall within 8 crossings of the stop and
+  // rise again once the clock is back. The last stop begins in a core reset,
+  // so the core never presents a word before the clock stops.
+  localparam int STOPS      = 4;
+  localparam int STOP_CYCLES = 400;
+
+  int stop_wrong = 0, stop_presented = 0;
+
+  task automatic check_presented;
+    longint n, numbered;
+    if (!bx_phase && word_valid) begin
+      n = find_word(word, $time);
+      numbered = (phase_ps + n * CROSSING_PS - crossing0_ps - longint'(sector_delay) * BIT_PS) / CROSSING_PS;
+      if (n < 0 || bx_count != 12'(numbered + CAPTURE_C) || !crc_ok) stop_wrong++;
+      stop_presented++;
+    end
+  endtask
+
+  task automatic resume_clock(output bit again);
+    longint limit;
+    clock_held = 1'b0;
+    limit = $time + ALIGN_LIMIT;
+    while (!running && $time < limit) begin
+      @(posedge clk);
+      check_presented();
+    end
+    again = running;
+    repeat (2 * 40) begin
+      @(posedge clk);
+      check_presented();
+    end
+  endtask
+
+  task automatic clock_stop_test;
+    int still_running = 0, not_again = 0, held_words = 0, reset_running = 0;
+    bit again;
+    sector_delay <= 3'd0;
+    stop_wrong     = 0;
+    stop_presented = 0;
+    start_link(3);
+    phase_ps = crossing0_ps % CROSSING_PS + 4 * BIT_PS;
+    while (!running) @(posedge clk);
+
+    for (int s = 0; s < STOPS; s++) begin
+      int presented_before;
+      repeat (40 + 3 * s) @(posedge clk);
+      clock_held = 1'b1;
+      presented_before = stop_presented;
+      repeat (16) begin
+        @(posedge clk);
+        check_presented();
+      end
+      if (running) still_running++;
+      repeat (STOP_CYCLES - 16) begin
+        @(posedge clk);
+        check_presented();
+      end
+      held_words += stop_presented - presented_before;
+      $display("- clock stop %0d: %0d words presented after the stop", s, stop_presented - presented_before);
+      resume_clock(again);
+      if (!again) not_again++;
+    end
+
+    // stop in a core reset, released while the clock is still stopped
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (20) @(negedge clk);
+    clock_held = 1'b1;
+    repeat (20) @(negedge clk);
+    reset = 1'b0;
+    repeat (STOP_CYCLES) begin
+      @(posedge clk);
+      check_presented();
+      if (running) reset_running++;
+    end
+    resume_clock(again);
+    if (!again) not_again++;
+    $display("clock stops: %0d words presented, %0d wrong, %0d after the stops", stop_presented,
+             stop_wrong, held_words);
+    check("clock stop: running clear within 8 crossings", still_running == 0);
+    check("clock stop: no word presented that was not sent for its crossing", stop_wrong == 0 &&
+          stop_presented > 100);
+    check("clock stop: at most 3 words presented after each stop", held_words <= 3 * STOPS);
+    check("clock stop in a core reset: never running while stopped", reset_running == 0);
+    check("clock stop: running again after every return", not_again == 0);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -666,6 +759,7 @@ module tb_sector_rx
     core_reset_test(3'd0, 4 * BIT_PS);
     core_reset_test(3'd4, BIT_PS / 2);
     zero_idle_test();
+    clock_stop_test();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
