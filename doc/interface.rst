@@ -149,7 +149,18 @@ candidate, CRC good          candidate frame (processed, or unprocessed)
 resynchronization, CRC good  idle frame; offset loaded (section 6.3)
 reserved type, CRC good      unprocessed frame, counted
 CRC error                    unprocessed frame with the expected tag, counted
+none, or link not aligned    unprocessed frame with the expected tag, counted
+                             in ``SECTOR_UNLOCKED``
 ============================ ===============================================
+
+A crossing in which no word arrives, as when the forwarded clock stops, is
+answered as a word with a CRC error and counted in ``SECTOR_UNLOCKED``, and
+``CLOCK_STATUS`` bit 3 reads 0 until the link has aligned again. With level
+lanes the receiver writes a word into its FIFO 13 to 16 bit times after the
+word's first bit reaches the pins, and a word not written by then has not
+arrived. The first such crossing of an aligned link makes the receiver align
+again on idle words, as after a reset of the sector domain, and words are
+then answered at latency L again.
 
 The expected tag of crossing A is the tag of the last word with a good CRC
 plus the number of crossings since it, modulo 256. Before the first good word

@@ -843,8 +843,8 @@ sram, core            SRAM domain ready, snapshot status       2 flops          
 core, out             output frame FIFO data (4 x 84, LUT RAM) read one         7.33 ns
                                                                crossing later
 core, out             frame write toggle, core domain ready    2 flops          7.33 ns
-sector, core          sector word FIFO data and CRC error      read at          11.5 ns
-                      (4 x 33, LUT RAM)                        ``SECTOR_DELAY``
+sector, core          sector word FIFO data, CRC error and     read at          11.5 ns
+                      write lap (4 x 34, LUT RAM)              ``SECTOR_DELAY``
 sector, core          word count (Gray), alignment status,     2 flops          11.5 ns
                       phase
 eth, core             register bridge request toggle and held  handshake        11.5 ns
@@ -856,6 +856,7 @@ rgmii_rxc, eth        receive FIFO pointers                    Gray, 2 flops    
 bx_ref, core          40 MHz phase toggle                      2 flops          11.5 ns
 bx_ref_r, out         40 MHz phase toggle                      2 flops          7.33 ns
 eth, every domain     ``RESET_CTRL`` bits                      reset release    none
+core, sector          sector link lost                         reset release    none
 PLL lock, domains     lock                                     reset release    none
 ===================== ======================================== ================ ========
 
@@ -935,10 +936,18 @@ host memory write          capture or replay active          status 7
 capture FIFO               SRAM domain in reset              capture aborted
 replay FIFO                core in reset                     replay aborted
 output frame FIFO          output domain in reset            frame dropped, counted
-sector word FIFO           sector domain in reset or         answered as a CRC
-                           not aligned                       error, counted
+sector word FIFO           sector domain in reset, not       answered as a CRC
+                           aligned, or no word written for   error, counted
+                           the crossing
 receive FIFO               Ethernet domain in reset          frame dropped
 ========================== ================================= ========================
+
+A crossing in which no word arrives, as when the forwarded clock stops, is
+answered as interface section 3.3 states. The receiver tells such a crossing
+from the slot it reads, which then still holds the word of four crossings
+before, and from a write count that has not changed for three core cycles.
+It then holds its ``sl_sclk`` logic in reset from the core side until the
+clock returns, and aligns again as after a reset of the sector domain.
 
 A request in the first source cycles after a destination's reset ends is
 either refused with status 3 or accepted whole, depending on when the ready

@@ -350,3 +350,20 @@ Info:      setup  0.00  7.83 Source receiver.goal_TRELLIS_FF_Q_6.DI
 The final RTL was compared cycle by cycle with the previous RTL, bound into every receiver of `tb_hit_rx`, `tb_hit_lock` and `tb_hit_train`, and of six variants of `tb_hit_rx` (`TRAIN_LEN` 30, 100 and 127, seed 11, a drift of 12,000 ps, and the drift reversed with 500 ps of jitter). `hit_valid`, `hit_word`, `locked`, `delay_tap`, `range_alarm`, `count_value` and the DELAYF controls were compared on every core cycle. Over 1,812,792 core cycles, with 97,828 hits, 312 eye scans, 47 lock losses, 823 window actions, 734 probes turned back, 93 centre moves at a verdict, 34 on a return and 15 wraps, there was no difference. The comparison failed on a copy of the last step whose target did not follow the probe verdict, with 22,169, 25,011 and 261,344 differing cycles in three of the six variants, while the other three showed none. The versions after the first step, after the change of the scan centre and after the change of goal and target were compared on the three unit testbenches alone, also with no difference. The lockstep bench needs a copy of the previous RTL and is not part of the repository.
 
 `make -C tb/unit/links` passes its 70 checks before and after. `make -C tb/unit/links drift` fails 5 of its 8 checks before and after, with the same figures (10,796 word errors, 10,998 cycle errors and 32 lock losses at 0.35 bit a window, 1,127 of 14,350 hits off the sampling rule at 0.02 bit a window), as listed in `tests/known_failures.txt`. The top-level cases nominal, link_errors, full_load, reset_mid_traffic and clock_loss pass, and so do the 13 cases of `TOP_CASES`. `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved from line 110 to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The full-board synthesis and place and route, a post-synthesis simulation, an equivalence proof with the previous RTL and the rest of the mutation run were not run, so the slots, flops and reset groups of the links in the board netlist were not measured again.
+
+## 12. Sector receiver with a stopped forwarded clock
+
+With `sector_clk` held low the core side went on presenting the four LUT RAM slots, which kept their last words, so a candidate written before the stop came back as a processed frame in every fourth crossing and `CLOCK_STATUS` bit 3 stayed set. The top-level case `sector_clock_stop` (two stops of 400 crossings, one 3 crossings after a candidate, one after idle words only) showed 806 frames differing from the model, 804 of them against the specification, and `CLOCK_STATUS` read 0xFF in both stops.
+
+Each slot now holds bit 2 of a three-bit write count beside the word, and the read place runs modulo 8. A slot of the previous lap is not presented, the crossing is answered as one of an unaligned link, and the link is taken as lost, as it is when the write count stays silent for three core cycles. The lost link clears `running` and holds the `sl_clk` logic in reset from the core side until the clock returns. The case then passes, with 5,360 frames compared and none differing, and the link aligns again 807 and 809 crossings after the clock returns.
+
+The wrapper was synthesized as in section 2 (`synth_ecp5 -nowidelut`, `nextpnr-ecp5 --pack-only`) and placed and routed on seed 1 only. The figures are listed below.
+
+| RTL | TRELLIS_COMB | TRELLIS_FF | DPR16X4 | Fmax sl_clk (MHz) | Fmax core_clk (MHz) | sl_clk to core_clk rise, fall (ns) |
+|---|---|---|---|---|---|---|
+| Before, seed 1 of section 2 | 645 | 264 | 9 | 111.01 | 165.59 | 1.41, 0.78 |
+| Lap bit and silence watchdog, seed 1 | 664 | 279 | 9 | 111.16 | 128.02 | 1.12, 0.97 |
+
+The `core_clk` critical path now runs from `read_place` through the FIFO read, the lap compare and the tag select into the ripple increment of `expected_tag` (7.81 ns), where it was 6.0 to 6.2 ns. That leaves about 3.7 ns of the 11.5 ns window for the untimed LUT RAM write-to-output time. The receiver's own expected tag and counters are unused on the board, where the seed manager keeps its own, so this path is not the board's. The seed manager's paths from the FIFO read were not timed, seeds 2 and 3 were not run, and the full board was not synthesized or placed with the new receiver.
+
+`make -C tb/unit/links` passes its 75 checks, 5 of them new clock-stop checks of `tb_sector_rx`, three of which fail on the previous RTL. The 14 cases of `TOP_CASES` pass, the model tests pass (877), and `scripts/lint.sh` reports no warning.
