@@ -238,8 +238,12 @@ void run(const Scenario& scenario, const sf::Tables& loaded) {
         event.kind = sf::SectorEvent::kCrcError;
         event.tag = receiver.expected_tag(a);
         ++expect_unlocked;
+      } else if (!a_present) {
+        // aligned without a word, as in replay: idle with the expected tag
+        event.kind = sf::SectorEvent::kIdle;
+        event.tag = receiver.expected_tag(a);
       } else {
-        event = receiver.receive(a, a_present, a_word);
+        event = receiver.receive(a, true, a_word);
       }
       words.erase(a);
       switch (event.kind) {
