@@ -713,8 +713,10 @@ A marker word holds code 14, bits 31:13 zero, ``bx_count`` in bits 12:1 and
 
 The header is eight words with code 15 and the word index in bits 31:28.
 Seed capture starts in crossing Z0, and hit and output capture in crossing
-``Z1 = Z0 + L - 35``, the seed delay. Words 0, 1 and 2 are written at Z1,
-words 3 and 4 when capture stops.
+``Z1 = Z0 + L - 35``, the seed delay. All three end with the last crossing,
+so the seed words of the last four crossings are written after hit capture
+has ended, unless a core reset comes first. Words 0, 1 and 2 are written at
+Z1, words 3 and 4 when capture stops.
 
 ====== ========= ===============================================================
 Word   Bits      Content

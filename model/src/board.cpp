@@ -50,10 +50,11 @@ struct Decoded {
   int64_t final_crossing = 0;  // crossing of the last timed word or marker
 
   int64_t z1_cycle_crossing() const { return z0 + ((z1 - z0) & 4095); }
-  // the header holds 12 bits, so the last crossing is the first one at or
-  // after the last word with that count
+  // the header holds 12 bits, so the last crossing is the first one with
+  // that count at or after the last word, less the seed delay because the
+  // seeds of the last crossing are written that much later
   int64_t last_crossing() const {
-    int64_t from = std::max(final_crossing, z1_cycle_crossing() - 1);
+    int64_t from = std::max(final_crossing - kCaptureC, z1_cycle_crossing() - 1);
     return from + ((last - from) & 4095);
   }
 };
@@ -286,7 +287,7 @@ struct Board::Impl {
   bool capturing_seeds(int64_t c) const { return capture == CaptureState::kActive && c >= z0 && c <= capture_last; }
   bool capturing_hits(int64_t c) const { return capture == CaptureState::kActive && c >= z1 && c <= capture_last; }
   void capture_flush();
-  void capture_end(int64_t c, int status_bit);
+  void capture_end(int64_t c, int status_bit, bool presented = true);
 };
 
 // ---------------------------------------------------------------------------
@@ -633,7 +634,12 @@ void Board::Impl::capture_flush() {
     throw std::runtime_error("capture: memory full");
 }
 
-void Board::Impl::capture_end(int64_t c, int status_bit) {
+void Board::Impl::capture_end(int64_t c, int status_bit, bool presented) {
+  // the seed words of crossings up to c that the seed manager sees after
+  // c, which it never does when the core domain is reset
+  for (const Item& item : seed_items)
+    if (presented && item.cycle < 2 * (c + 1 + kCaptureC)) items.push_back(item);
+  seed_items.clear();
   capture_flush();
   capture_last = std::min(capture_last, c);
   capture_status |= status_bit;
@@ -665,7 +671,7 @@ void Board::Impl::crossing(int64_t c) {
   const Outage* held = outage(c);
   if (held && c == held->from) {
     if (capture != CaptureState::kIdle) {
-      if (capture == CaptureState::kActive) capture_end(c - 1, 4);
+      if (capture == CaptureState::kActive) capture_end(c - 1, 4, false);
       capture = CaptureState::kIdle;
     }
     reset_core();

@@ -138,6 +138,8 @@ void stream_run(StreamRun& run) {
   r.sector(650, reference::sector_word(1, r.tag_of(650), kRegion, 0) ^ 0x100u);
   r.sector(655, reference::sector_word(3, r.tag_of(655), 0, 0));
   r.candidate(700, 200, 31);
+  // seen in 762, after the stop, and captured all the same
+  r.candidate(758, kRegion, 0);
 
   // the hand-worked hit: link 5 tube 7, t0 40 fine, slot 680 fine 12 gives
   // a local leading edge of 680 * 32 + 12 + 40 = 681 crossings and 20 fine,
@@ -249,8 +251,8 @@ TEST("capture", stream_words) {
     }
   equal("hit words and cycles", hit_mismatch, 0);
 
-  // seeds of every word other than a good idle one, A from Z0 on, phase 0
-  // of crossing A + 4, cycle 2A + 8
+  // seeds of every word other than a good idle one, A from Z0 to the last
+  // crossing, phase 0 of crossing A + 4, cycle 2A + 8
   struct WantSeed {
     int64_t cycle;
     uint64_t word;
@@ -260,6 +262,7 @@ TEST("capture", stream_words) {
       {2 * 650 + 8, reference::seed_capture(2, 650 & 255, 0, 0, 0)},
       {2 * 655 + 8, reference::seed_capture(2, 655 & 255, 0, 0, 0)},
       {2 * 700 + 8, reference::seed_capture(0, 700 & 255, 200, 31, 0)},
+      {2 * 758 + 8, reference::seed_capture(0, 758 & 255, kRegion, 0, 0)},
   };
   equal("seed words", seeds.size(), want_seeds.size());
   for (size_t i = 0; i < std::min(seeds.size(), want_seeds.size()); ++i) {

@@ -156,7 +156,7 @@ module sf_snapshot_capture
   logic [11:0] z0, z1, stop_bx, last_bx;
   logic [5:0]  to_z1;
   logic [19:0] crossings_left;
-  logic        seeds_on, hits_on, stop_pending, stop_abort;
+  logic        hits_on, stop_pending, stop_abort;
   logic        header_z0_pending, header_z1_pending, header_z1_request;
   logic [3:0]  settle_count;
   logic        ending, end_by_count, end_by_limit, stop_passed;
@@ -164,7 +164,8 @@ module sf_snapshot_capture
   logic        header_pending;
   logic        overflow_event;
   logic [11:0] stop_distance;
-  logic        first_cycle, hits_start, seeds_window, hits_window;
+  logic        first_cycle, hits_start, crossing_open, seeds_window, hits_window;
+  logic [2*CAPTURE_C-1:0] seeds_line;
 
   assign header_pending = header_request != header_acknowledge;
   assign header_final   = state == FINAL || state == WAIT_FINAL;
@@ -173,9 +174,21 @@ module sf_snapshot_capture
   assign end_by_count   = hits_on && event_phase && crossings_left == 20'd1;
   assign end_by_limit   = words >= WORD_LIMIT - 21'd256;
   assign first_cycle    = state == ARMED && event_bx == z0 && !event_phase && !(stop || abort);
-  assign hits_start     = state == RUNNING && seeds_on && !hits_on && !event_phase && to_z1 == '0;
-  assign seeds_window   = (first_cycle || (state == RUNNING && seeds_on)) && !stop_passed;
+  assign hits_start     = state == RUNNING && !hits_on && !event_phase && to_z1 == '0;
+  assign crossing_open  = (first_cycle || state == RUNNING) && !stop_passed;
   assign hits_window    = state == RUNNING && (hits_on || hits_start) && !stop_passed;
+
+  // A seed word reaches the tap CAPTURE_C crossings after its capture
+  // crossing, so the window of each crossing is delayed to meet its seeds,
+  // and the last seeds are taken after hit capture has ended.
+  always_ff @(posedge clk) begin
+    if (reset || sram_down)
+      seeds_line <= '0;
+    else
+      seeds_line <= {seeds_line[2*CAPTURE_C-2:0], crossing_open};
+  end
+
+  assign seeds_window = seeds_line[2*CAPTURE_C-1];
 
   always_comb begin
     ending = 1'b0;
@@ -189,7 +202,6 @@ module sf_snapshot_capture
   always_ff @(posedge clk) begin
     if (reset || sram_down) begin
       state             <= IDLE;
-      seeds_on          <= 1'b0;
       hits_on           <= 1'b0;
       stop_pending      <= 1'b0;
       stop_abort        <= 1'b0;
@@ -232,9 +244,8 @@ module sf_snapshot_capture
             if (abort)
               aborted <= 1'b1;
           end else if (event_bx == z0 && !event_phase) begin
-            state    <= RUNNING;
-            seeds_on <= 1'b1;
-            to_z1    <= latency - 6'(FINDER_P + FRAMER_F);
+            state <= RUNNING;
+            to_z1 <= latency - 6'(FINDER_P + FRAMER_F);
           end
         end
 
@@ -257,7 +268,6 @@ module sf_snapshot_capture
 
           if (ending) begin
             state    <= DRAIN;
-            seeds_on <= 1'b0;
             hits_on  <= 1'b0;
             last_bx  <= stop_passed ? stop_bx : event_bx;
             if (end_by_count)
@@ -268,7 +278,7 @@ module sf_snapshot_capture
         end
 
         DRAIN: begin
-          if (encoder_idle) begin
+          if (encoder_idle && seeds_line == '0) begin
             state        <= SETTLE;
             settle_count <= '0;
           end

@@ -460,9 +460,12 @@ module sf_snapshot_replay
         last_pending <= 1'b1;
         last_when    <= cycle[23:1];
       end
+      // The seeds of the last crossing are seen CAPTURE_C crossings after it,
+      // so the last crossing lies at most that far before the last word.
       if (last_pending && !last_known) begin
         last_known    <= 1'b1;
-        last_relative <= 24'(last_when) + 24'(12'(last_crossing - z0 - 12'(last_when)));
+        last_relative <= 24'(last_when) - 24'(CAPTURE_C) +
+                         24'(12'(last_crossing - z0 - 12'(last_when) + 12'(CAPTURE_C)));
       end
     end
     s1_code1 <= code1;
@@ -804,7 +807,8 @@ module sf_snapshot_replay
     if (reset || state != RUN)
       finished <= 1'b0;
     else
-      finished <= decoder_done && pipeline_idle && last_known && now[23:1] > last_relative[22:0] + 23'd2;
+      finished <= decoder_done && pipeline_idle && last_known &&
+                  now[23:1] > last_relative[22:0] + 23'(CAPTURE_C + 2);
   end
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,8 @@ done
 
 all_cases="nominal full_load thread_saturation finder_worst_case resync_in_flight
 sector_crc_error training_drift link_errors reset_mid_traffic clock_loss configure_state
-sector_phase_sweep latency_41 training_drift_slow counter_readback four_state"
+sector_phase_sweep latency_41 training_drift_slow counter_readback snapshot_seeds
+four_state"
 [ ${#cases[@]} -eq 0 ] && cases=($all_cases)
 
 # TB_BUILD moves the build and the logs, build/tb by default
@@ -122,7 +123,7 @@ if [ $need_verilator = 1 ] && [ $failed_build = 0 ]; then
   start=$(date +%s)
   if ! verilator --cc --exe --build --timing -j "$jobs" \
       -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique \
+      --x-assign unique --x-initial unique --pins-inout-enables \
       --top-module boulia_sf_top -Mdir "$mdir" -o tb_top $trace_flags \
       -F rtl/sim/files.f -F rtl/files.f $probes \
       -CFLAGS "-std=c++17 -O2 -I$root/model/include -I$root/tb/top" \

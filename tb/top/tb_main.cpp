@@ -141,6 +141,10 @@ class Bench {
     for (auto& e : st_.header_errors) links_[e.first]->corrupt_header(e.second);
 
     diag_hits_ = std::getenv("TB_DIAG_HITS") != nullptr;
+    if (!st_.captures.empty()) {
+      sram_low_.assign(size_t(1) << 20, 0);
+      sram_high_.assign(size_t(1) << 20, 0);
+    }
     results_.assign(st_.host.size(), HostResult());
     quiet_end_ = st_.quiet_end;
     for (size_t i = 0; i < st_.board_starts.size(); i++) {
@@ -585,6 +589,7 @@ class Bench {
                   probe_frames, probe_low, probe_high, probe_links_moved);
     if (duplicates_) std::printf("  %" PRIu64 " crossings held two frame starts\n", duplicates_);
     if (excluded) std::printf("  %" PRIu64 " crossings excluded at clock stops\n", excluded);
+    failures += check_captures(print_limit);
     failures += check_host(print_limit);
     frame_failures_ = int(mismatched + missing + rtl_spec);
     failures += int(mismatched + missing + clock_bad + model_spec + rtl_spec + floors_missed +
@@ -716,6 +721,308 @@ class Bench {
     return std::find(step.accept.begin(), step.accept.end(), int(result.reply.status)) != step.accept.end();
   }
 
+  // ---- snapshot captures ----
+  struct CaptureRun {
+    int64_t z0 = -1, z1 = -1, last = -1;  // pin crossings
+    int64_t shift = 0;                    // pin crossing minus bx_count
+    sf::Snapshot model;
+    bool modelled = false;
+    int compared = 0;  // model replay
+  };
+
+  std::vector<uint64_t> memory_words(uint32_t base, uint32_t count) const {
+    std::vector<uint64_t> words;
+    for (uint32_t i = 0; i < count; i++) words.push_back(sram_word((base + i) & 0x1fffff));
+    return words;
+  }
+
+  static int field(uint64_t word, int high, int low) {
+    return int((word >> low) & ((uint64_t(1) << (high - low + 1)) - 1));
+  }
+
+  // the crossing from first to last with this 12-bit count, -1 when none
+  static int64_t crossing_with(int count, int64_t shift, int64_t first, int64_t last) {
+    for (int64_t x = first; x <= last; x++)
+      if (((x - shift) & 4095) == count) return x;
+    return -1;
+  }
+
+  // The model's words with its crossing counts moved to the board's
+  // bx_count, which starts when the core domain leaves reset
+  static std::vector<uint64_t> board_count(std::vector<uint64_t> words, int64_t shift) {
+    auto move = [&](uint64_t& word, int low) {
+      uint64_t count = uint64_t((int64_t((word >> low) & 4095) - shift) & 4095);
+      word = (word & ~(uint64_t(4095) << low)) | (count << low);
+    };
+    for (size_t i = 0; i < words.size(); i++) {
+      if (i == 0) { move(words[i], 16); move(words[i], 0); }
+      if (i == 1) move(words[i], 16);
+      if (i == 3) move(words[i], 0);
+      if (i >= 8 && field(words[i], 35, 32) == sf::kCodeMarker) move(words[i], 1);
+    }
+    return words;
+  }
+
+  // Z0 of the header lies between the start request and its reply; the
+  // model starts its own capture there and, for a capture that ends by its
+  // count, runs to the end of it
+  int start_capture(size_t k, const HostResult& result) {
+    const Capture& capture = st_.captures[k];
+    CaptureRun& run = captures_[k];
+    if (!result.answered || result.reply.status != kOk) {
+      std::printf("  capture at %06x: start not answered OK\n", capture.base);
+      return 1;
+    }
+    std::vector<uint64_t> header = memory_words(capture.base, 8);
+    int z0 = field(header[0], 27, 16), z1 = field(header[0], 11, 0);
+
+    // bx_count against the pin crossings, from RS_OFFSET and the last
+    // resynchronization word loaded before the request
+    int64_t resync = -1;
+    for (int64_t x = 0; x + sf::kCaptureC < crossing_of(result.sent_ps) && x < st_.end_crossing; x++) {
+      sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
+      if (st_.sector_word_sent[x] && w.type == sf::kSectorResync && w.crc_ok()) resync = x;
+    }
+    if (resync < 0 || !field(header[1], 15, 15)) {
+      std::printf("  capture at %06x: no resynchronization before it, so its crossings cannot be placed\n",
+                  capture.base);
+      return 1;
+    }
+    run.shift = ((resync + st_.registers.rs_delay - field(header[1], 27, 16)) % 4096 + 4096) % 4096;
+    run.z0 = crossing_with(z0, run.shift, crossing_of(result.sent_ps), crossing_of(result.reply_ps) + 2);
+    if (run.z0 < 0 || field(header[0], 35, 28) != 0xf0) {
+      std::printf("  capture at %06x: header word 0 %09" PRIx64 " has no Z0 between crossings %" PRId64
+                  " and %" PRId64 " of its request\n", capture.base, header[0],
+                  crossing_of(result.sent_ps), crossing_of(result.reply_ps));
+      run.z0 = -1;
+      return 1;
+    }
+    run.z1 = run.z0 + st_.registers.latency - sf::kStartOffset;
+    if (((run.z1 - run.shift) & 4095) != z1) {
+      std::printf("  capture at %06x: Z1 %03x, expected Z0 + L - 35 = %03" PRIx64 "\n", capture.base, z1,
+                  (run.z1 - run.shift) & 4095);
+      return 1;
+    }
+    sf::Board& board = *boards_[0];
+    board.registers().capture_crossings = capture.crossings;
+    if (!board.capture_start(run.z0)) {
+      std::printf("  capture at %06x: the model refused a capture from crossing %" PRId64 "\n",
+                  capture.base, run.z0);
+      return 1;
+    }
+    if (capture.end == Capture::kCount) {
+      run.last = run.z1 + capture.crossings - 1;
+      run.model = board.capture_stop(run.last);
+      run.modelled = true;
+    }
+    return 0;
+  }
+
+  // the last crossing of header word 3 lies between the stop or abort
+  // request and its reply, an abort ending one crossing before its own
+  int end_capture(size_t k, const HostResult& result, int64_t early) {
+    const Capture& capture = st_.captures[k];
+    CaptureRun& run = captures_[k];
+    if (run.z0 < 0) return 0;
+    uint64_t word = sram_word((capture.base + 3) & 0x1fffff);
+    int64_t first = crossing_of(result.sent_ps) + early, last = crossing_of(result.reply_ps) + 2;
+    run.last = field(word, 35, 28) == 0xf3 ? crossing_with(field(word, 11, 0), run.shift, first, last) : -1;
+    if (run.last < 0) {
+      std::printf("  capture at %06x: header word 3 %09" PRIx64 " has no last crossing between %" PRId64
+                  " and %" PRId64 " of its %s\n", capture.base, word, first, last,
+                  capture.end == Capture::kStop ? "stop" : "abort");
+      return 1;
+    }
+    if (capture.end == Capture::kStop) {
+      run.model = boards_[0]->capture_stop(run.last);
+      run.modelled = true;
+    } else {
+      run.modelled = true;
+    }
+    return 0;
+  }
+
+  // Every capture in memory: the header, the seed words of capture
+  // crossings Z0 to the last one, and the words against the model's
+  // snapshot, whose replay gives the expected COMPARED
+  int check_captures(int print_limit) {
+    int failures = 0;
+    for (size_t k = 0; k < st_.captures.size(); k++) {
+      const Capture& capture = st_.captures[k];
+      CaptureRun& run = captures_[k];
+      std::vector<uint64_t> header = memory_words(capture.base, 8);
+      bool formed = true;
+      for (int w = 0; w < 8; w++)
+        if (field(header[w], 35, 28) != 0xf0 + w) formed = false;
+      int status = field(header[3], 16, 12);
+      uint32_t count = uint32_t(field(header[4], 20, 0));
+      std::printf("  capture at %06x: header %s, Z0 %03x, Z1 %03x, last %03x, status %02x, %u words,"
+                  " occupancy %05x\n", capture.base, formed ? "formed" : "MALFORMED",
+                  field(header[0], 27, 16), field(header[0], 11, 0), field(header[3], 11, 0), status, count,
+                  field(header[2], 19, 0));
+      if (!formed || run.z0 < 0 || run.last < 0) {
+        std::printf("  capture at %06x: not placed, nothing more checked\n", capture.base);
+        failures++;
+        continue;
+      }
+      if (((run.last - run.shift) & 4095) != field(header[3], 11, 0)) {
+        std::printf("  capture at %06x: last crossing %03x, expected %03" PRIx64 " (crossing %" PRId64 ")\n",
+                    capture.base, field(header[3], 11, 0), (run.last - run.shift) & 4095, run.last);
+        failures++;
+      }
+      if (status != capture.status) {
+        std::printf("  capture at %06x: header word 3 status %02x, expected %02x\n", capture.base, status,
+                    capture.status);
+        failures++;
+      }
+      std::vector<uint64_t> words = memory_words(capture.base, 8 + std::min<uint32_t>(count, 1u << 20));
+
+      // seed words by capture crossing A, against the stimulus
+      if (capture.model) {
+        std::set<int64_t> seeds, expected;
+        int64_t cycle = 0;
+        for (size_t i = 8; i < words.size(); i++) {
+          int code = field(words[i], 35, 32);
+          if (code == sf::kCodeMarker) {
+            int64_t now = 2 * (run.z0 - run.shift) + cycle, target = field(words[i], 12, 0);
+            cycle += ((target - now) % 8192 + 8192) % 8192;
+            continue;
+          }
+          cycle += code == sf::kCodeOutput ? field(words[i], 26, 22) : field(words[i], 4, 0);
+          if (code == sf::kCodeSeed) seeds.insert(run.z0 + cycle / 2 - sf::kCaptureC);
+          if (code == sf::kCodeOutput) i += 2;
+        }
+        for (int64_t x = run.z0; x <= run.last && x < st_.end_crossing; x++) {
+          sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
+          if (st_.sector_word_sent[x] && !(w.type == sf::kSectorIdle && w.crc_ok())) expected.insert(x);
+        }
+        uint64_t missing = 0, extra = 0;
+        for (int64_t x : expected) missing += seeds.count(x) ? 0 : 1;
+        for (int64_t x : seeds) extra += expected.count(x) ? 0 : 1;
+        std::printf("  capture at %06x: seed words of crossings A = Z0%+" PRId64 " to last%+" PRId64
+                    ", %zu expected, %" PRIu64 " missing, %" PRIu64 " outside Z0 to last\n", capture.base,
+                    seeds.empty() ? 0 : *seeds.begin() - run.z0, seeds.empty() ? 0 : *seeds.rbegin() - run.last,
+                    expected.size(), missing, extra);
+        if (missing || extra) failures++;
+      }
+
+      // every word against the model's snapshot
+      if (capture.model && run.modelled) {
+        std::vector<uint64_t> want = board_count(run.model.words, run.shift);
+        uint64_t differ = 0;
+        size_t length = std::max(words.size(), want.size());
+        for (size_t i = 0; i < length; i++) {
+          uint64_t got = i < words.size() ? words[i] : 0, model = i < want.size() ? want[i] : 0;
+          if (i >= 5 && i < 8) continue;
+          if (i < words.size() && i < want.size() && got == model) continue;
+          if (differ++ < uint64_t(print_limit))
+            std::printf("  capture at %06x: word %zu %09" PRIx64 ", model %09" PRIx64 "%s\n", capture.base, i,
+                        got, model, i >= words.size() ? " beyond the count" : i >= want.size() ? " beyond the model" : "");
+        }
+        std::printf("  capture at %06x: %zu words, model %zu, %" PRIu64 " differ\n", capture.base,
+                    words.size(), want.size(), differ);
+        if (differ) failures++;
+        if (!capture.replay_label.empty() && capture.compared && !want.empty()) {
+          int mismatches = -1;
+          sf::Board::replay(run.model, st_.registers, tables_, &mismatches, true, &run.compared);
+          std::printf("  capture at %06x: model replay compares %d, %d mismatches\n", capture.base,
+                      run.compared, mismatches);
+          if (mismatches != 0) failures++;
+        }
+      }
+    }
+    if (sram_contention_ || sram_bad_write_) {
+      std::printf("  snapshot memory: %" PRIu64 " cycles driven from both sides, %" PRIu64
+                  " writes without data\n", sram_contention_, sram_bad_write_);
+      failures++;
+    }
+    return failures;
+  }
+
+  // COMPARED expected after the replay step named: the model's counts of
+  // every replay up to it
+  uint64_t compared_through(const std::string& label) const {
+    size_t limit = st_.host.size();
+    for (size_t i = 0; i < st_.host.size(); i++)
+      if (st_.host[i].label == label) limit = i;
+    uint64_t total = 0;
+    for (size_t k = 0; k < st_.captures.size(); k++)
+      for (size_t i = 0; i <= limit && i < st_.host.size(); i++)
+        if (st_.host[i].label == st_.captures[k].replay_label && st_.captures[k].compared)
+          total += uint64_t(captures_[k].compared);
+    return total;
+  }
+
+  // ---- snapshot SRAM ----
+  // Two pipelined 1M x 36 devices on sram_clk: a command is taken at a
+  // rising edge, its write data two edges later, and its read data is
+  // driven after the second edge for the board to take at the third. The
+  // pins at an edge are those of the last evaluation before it.
+  struct SramCommand {
+    bool valid = false, write = false;
+    uint32_t address = 0;
+    uint32_t bytes_n = 0xff;
+  };
+  struct SramPins {
+    SramCommand command;
+    uint64_t low = 0, high = 0;
+    bool driving = false;
+  };
+
+  uint64_t sram_word(uint32_t index) const {
+    if (sram_low_.empty()) return 0;
+    uint32_t address = (index >> 1) & 0xfffff;
+    return (index & 1) ? sram_high_[address] : sram_low_[address];
+  }
+
+  static uint64_t merge(uint64_t old, uint64_t value, uint32_t bytes_n) {
+    for (int b = 0; b < 4; b++)
+      if (!((bytes_n >> b) & 1)) {
+        uint64_t mask = uint64_t(0x1ff) << (9 * b);
+        old = (old & ~mask) | (value & mask);
+      }
+    return old;
+  }
+
+  SramPins sram_pins() const {
+    SramPins pins;
+    pins.command.valid = !top_->sram_ce_n && !top_->sram_adv;
+    pins.command.write = !top_->sram_we_n;
+    pins.command.address = top_->sram_addr & 0xfffff;
+    pins.command.bytes_n = top_->sram_bw_n;
+    uint64_t w0 = top_->sram_dq__out[0], w1 = top_->sram_dq__out[1], w2 = top_->sram_dq__out[2];
+    pins.low = (w0 | (w1 << 32)) & 0xfffffffffull;
+    pins.high = ((w1 >> 4) | (w2 << 28)) & 0xfffffffffull;
+    pins.driving = (top_->sram_dq__en[0] | top_->sram_dq__en[1] | (top_->sram_dq__en[2] & 0xff)) != 0;
+    return pins;
+  }
+
+  void sram_watch() {
+    if (sram_low_.empty()) return;
+    int clock = top_->sram_clk & 1;
+    if (clock && !last_sram_clk_) sram_edge(sram_before_);
+    last_sram_clk_ = clock;
+    sram_before_ = sram_pins();
+  }
+
+  void sram_edge(const SramPins& pins) {
+    if (sram_driving_ && pins.driving) sram_contention_++;
+    for (int k = 2; k > 0; k--) sram_history_[k] = sram_history_[k - 1];
+    sram_history_[0] = pins.command;
+    const SramCommand& late = sram_history_[2];
+    if (late.valid && late.write) {
+      if (!pins.driving) sram_bad_write_++;
+      sram_low_[late.address] = merge(sram_low_[late.address], pins.low, late.bytes_n & 0xf);
+      sram_high_[late.address] = merge(sram_high_[late.address], pins.high, (late.bytes_n >> 4) & 0xf);
+    }
+    sram_driving_ = late.valid && !late.write;
+    uint64_t low = sram_driving_ ? sram_low_[late.address] : 0x123456789ull;
+    uint64_t high = sram_driving_ ? sram_high_[late.address] : 0x987654321ull;
+    top_->sram_dq[0] = uint32_t(low);
+    top_->sram_dq[1] = uint32_t(low >> 32) | uint32_t(high << 4);
+    top_->sram_dq[2] = uint32_t(high >> 28) & 0xff;
+  }
+
   // The model is told of run-state changes at the crossing after the
   // request left the host. Each case keeps candidates away from these
   // crossings by more than the bridge delay, so an error of a few crossings
@@ -725,9 +1032,18 @@ class Bench {
     int failures = 0;
     sf::Board& board = *boards_[0];
     sf::Registers registers = st_.registers;
+    captures_.assign(st_.captures.size(), CaptureRun());
     for (size_t i = 0; i < st_.host.size(); i++) {
       const HostStep& step = st_.host[i];
       const HostResult& result = results_[i];
+      int aborted = -1;
+      for (size_t k = 0; k < st_.captures.size(); k++) {
+        const Capture& capture = st_.captures[k];
+        if (capture.start_label == step.label) failures += start_capture(k, result);
+        if (capture.end_label == step.label && capture.end == Capture::kStop)
+          failures += end_capture(k, result, 0);
+        if (capture.end_label == step.label && capture.end == Capture::kAbort) aborted = int(k);
+      }
       if (step.model == HostStep::kNoModel || step.model == HostStep::kResetHold ||
           step.model == HostStep::kResetRelease)
         continue;
@@ -738,9 +1054,16 @@ class Bench {
       }
       int64_t x = crossing_of(result.end_ps) + 1;
       bool ok = true;
+      // RUN = 0 aborts a capture in the crossing after its last one
+      if (aborted >= 0) {
+        failures += end_capture(size_t(aborted), result, -1);
+        if (captures_[size_t(aborted)].last >= 0) x = captures_[size_t(aborted)].last + 1;
+      }
       switch (step.model) {
         case HostStep::kRunStop:
           ok = board.host_run(x, false);
+          if (aborted >= 0 && captures_[size_t(aborted)].last >= 0)
+            captures_[size_t(aborted)].model = board.capture_stop(x);
           if (edited_ && edited_->host_run(x, false) != ok) ok = false;
           // the reply comes once the drain of L crossings has ended;
           // TB_INJECT=drain:0 takes it as L crossings earlier
@@ -1186,6 +1509,7 @@ class Bench {
   // ---- output decoder ----
   void watch_outputs() {
     monitor_.sample(top_->rgmii_txc & 1, top_->rgmii_txd & 0xf, top_->rgmii_tx_ctl & 1);
+    sram_watch();
     int clock = top_->seg_clk & 1;
     if (clock && !last_seg_clk_ && !sampling_) {
       sampling_ = true;
@@ -1239,6 +1563,7 @@ class Bench {
   uint64_t counter(const std::string& name) const {
     // a value the case expects, for a counter the model does not keep
     if (name.rfind("value ", 0) == 0) return std::stoull(name.substr(6));
+    if (name.rfind("compared through ", 0) == 0) return compared_through(name.substr(17));
     uint64_t total = 0;
     for (auto& board : boards_) total += model_counter(board->counters(), name);
     // model counts from the host's COUNTER_CLEAR, which comes before traffic
@@ -1454,6 +1779,13 @@ class Bench {
   };
   std::vector<DeferredFrame> deferred_;
   std::array<sf::Scrambler, sf::kLinks> descramblers_{};
+  std::vector<CaptureRun> captures_;
+  std::vector<uint64_t> sram_low_, sram_high_;
+  SramCommand sram_history_[3];
+  SramPins sram_before_;
+  bool sram_driving_ = false;
+  int last_sram_clk_ = 0;
+  uint64_t sram_contention_ = 0, sram_bad_write_ = 0;
   std::string inject_kind_;
   int64_t inject_crossing_ = -1;
   int inject_bit_ = 40;

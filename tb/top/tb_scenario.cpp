@@ -645,6 +645,49 @@ void configure(Stimulus* st, int64_t crossing,
   st->host.push_back(start);
 }
 
+// ---- snapshot ----
+// CAPTURE_BASE, CAPTURE_CROSSINGS and SNAPSHOT_CTRL = 1, the last labelled
+// "<label> start"
+void capture_steps(Stimulus* st, int64_t crossing, uint32_t base, int crossings, const std::string& label) {
+  st->host.push_back(write_step(crossing, kRegCaptureBase, base, label + " base"));
+  st->host.push_back(write_step(crossing, kRegCaptureCrossings, uint32_t(crossings), label + " crossings"));
+  st->host.push_back(write_step(crossing, kRegSnapshotCtrl, 1, label + " start"));
+}
+
+void replay_steps(Stimulus* st, int64_t crossing, uint32_t base, const std::string& label) {
+  st->host.push_back(write_step(crossing, kRegCaptureBase, base, label + " base"));
+  st->host.push_back(write_step(crossing, kRegSnapshotCtrl, 3, label));
+}
+
+HostStep status_step(int64_t crossing, uint32_t mask, uint32_t value, const std::string& label) {
+  HostStep step = read_step(crossing, kRegSnapshotStatus, label);
+  step.mask = mask;
+  step.value = value;
+  return step;
+}
+
+// COMPARED as the model's replays up to the named one, MISMATCHES zero
+void compare_reads(Stimulus* st, int64_t crossing, const std::string& replay) {
+  HostStep compared = read_step(crossing, kRegCompared, "read COMPARED after the " + replay);
+  compared.model_counter = "compared through " + replay;
+  st->host.push_back(compared);
+  HostStep mismatches = read_step(crossing, kRegMismatches, "read MISMATCHES after the " + replay);
+  mismatches.expect = {0};
+  st->host.push_back(mismatches);
+}
+
+Capture capture_of(const std::string& label, Capture::End end, const std::string& end_label, uint32_t base,
+                   int crossings, int status) {
+  Capture capture;
+  capture.start_label = label + " start";
+  capture.end = end;
+  capture.end_label = end_label;
+  capture.base = base;
+  capture.crossings = crossings;
+  capture.status = status;
+  return capture;
+}
+
 // Every counter, then the layer height and chi-square tables in the
 // configure state, read once traffic has ended. The counters are cleared
 // before traffic, and each is compared with the model's count from then on,
@@ -736,7 +779,7 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback"};
+          "latency_41",       "training_drift_slow", "counter_readback",  "snapshot_seeds"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -747,7 +790,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104}};
+      {"counter_readback", 104},  {"snapshot_seeds", 117}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1229,6 +1272,44 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(read_step(read, kRegSectorPhase, "read SECTOR_PHASE"));
     st->host.push_back(read_step(read, kRegSectorDelay, "read SECTOR_DELAY"));
     st->host.push_back(read_step(read, kRegAlarm, "read ALARM"));
+    return true;
+  }
+
+  if (name == "snapshot_seeds") {
+    // The seed words of a capture are those of capture crossings Z0 to its
+    // last crossing, the header holds the threads of earlier seeds, and a
+    // replay starts every thread once (interface 12.2, specification 10.4).
+    // A candidate in every third crossing, a few with tracks, and captures
+    // of 300, 1, 2 and 3 crossings, the first started about 40 crossings
+    // into the candidates. The first two are replayed once traffic ends.
+    int64_t stream = up + 200;
+    int64_t first = stream - 130;
+    int64_t end_words = first + 2300;
+    int64_t replays = end_words + b.latency() + 100;
+    b.set_end(replays + 2400);
+    b.resync(up);
+    for (int64_t x = stream; x < end_words; x += 3) b.random_candidate(x, (x - stream) % 24 == 0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+
+    const int lengths[4] = {300, 1, 2, 3};
+    for (int k = 0; k < 4; k++) {
+      std::string label = "capture " + std::to_string(k + 1);
+      int64_t at = k == 0 ? first : first + 300 + 500 * k;
+      uint32_t base = 0x040000 * uint32_t(k);
+      capture_steps(st, at, base, lengths[k], label);
+      st->host.push_back(status_step(at + (k == 0 ? 700 : 400), 0xff, 0x0c,
+                                     "read SNAPSHOT_STATUS after " + label));
+      st->captures.push_back(capture_of(label, Capture::kCount, "", base, lengths[k], 1));
+    }
+    replay_steps(st, replays, 0x000000, "replay of capture 1");
+    st->host.push_back(status_step(replays + 1000, 0xc2, 0, "read SNAPSHOT_STATUS after the replay of capture 1"));
+    compare_reads(st, replays + 1000, "replay of capture 1");
+    replay_steps(st, replays + 1200, 0x040000, "replay of capture 2");
+    st->host.push_back(status_step(replays + 1900, 0xc2, 0, "read SNAPSHOT_STATUS after the replay of capture 2"));
+    compare_reads(st, replays + 1900, "replay of capture 2");
+    st->captures[0].replay_label = "replay of capture 1";
+    st->captures[1].replay_label = "replay of capture 2";
     return true;
   }
 

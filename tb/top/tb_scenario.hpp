@@ -71,6 +71,27 @@ struct SlipRead {
   std::string label;
 };
 
+// A capture started by the host step start_label and ended by its count
+// (kCount), by SNAPSHOT_CTRL = 2 (kStop) or by RUN = 0 (kAbort) in the host
+// step end_label. Its memory at base is read from the board's SRAM: header
+// word 3 must carry status in bits 16:12, the seed words must be those of
+// capture crossings Z0 to the last one, and with model set every word must
+// equal the model's snapshot. A replay of it is the host step replay_label,
+// and it counts in COMPARED what the model's replay compares, or nothing
+// when compared is false.
+struct Capture {
+  enum End { kCount, kStop, kAbort };
+  std::string start_label;
+  End end = kCount;
+  std::string end_label;
+  uint32_t base = 0;   // CAPTURE_BASE, a multiple of 8
+  int crossings = 0;   // CAPTURE_CROSSINGS
+  int status = 0;      // SNAPSHOT_STATUS bits 3 to 7 at the stop
+  bool model = true;
+  std::string replay_label;
+  bool compared = true;
+};
+
 struct Stimulus {
   std::string name;
   uint64_t seed = 0;
@@ -90,6 +111,7 @@ struct Stimulus {
   std::vector<Expectation> expect;
   std::vector<CounterFloor> floors;
   std::vector<HostStep> host;
+  std::vector<Capture> captures;
   int64_t quiet_end = -1;  // end of the crossings kept free of candidates
   // Table words written in the configure state and kept. A second model
   // built with them answers the output crossings from tables_from on.

@@ -313,7 +313,8 @@ void full_rate_run(int crossings) {
   std::vector<int64_t> next_hit(12);
   for (int l = 0; l < 12; ++l) next_hit[l] = first + int64_t(random() % 10);
   for (int64_t m = first; m < end; ++m) {
-    bool seed_window = m >= 2 * z0 && m < 2 * (last + 1);
+    // seeds meet the tap CAPTURE_C crossings after their capture crossing
+    bool seed_window = m >= 2 * (z0 + sf::kCaptureC) && m < 2 * (last + 1 + sf::kCaptureC);
     bool hit_window = m >= 2 * (z0 + z1_offset) && m < 2 * (last + 1);
     for (int l = 0; l < 12; ++l) {
       if (m != next_hit[l]) continue;
@@ -571,7 +572,7 @@ int main(int argc, char** argv) {
   }
   int extra = 0;
   for (int64_t c = 2 * (z0 - 300); c < 2 * (last + 300); c += 2) {
-    bool seed_window = c >= 2 * z0 && c < 2 * (last + 1);
+    bool seed_window = c >= 2 * (z0 + sf::kCaptureC) && c < 2 * (last + 1 + sf::kCaptureC);
     bool hit_window = c >= 2 * (z0 + z1_offset) && c < 2 * (last + 1);
     if (!taps.seeds.count(c)) {
       if (!seed_window && random() % 3 == 0) {

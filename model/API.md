@@ -88,6 +88,6 @@ The model implements the rules below. The RTL copies them.
 | Output | A frame answering a crossing without a word carries the expected tag and is idle. A reserved type or a CRC error gives a candidate frame with processed 0. |
 | Registers | `registers_valid` applies interface section 11.3 (41 <= L <= 60, CLOSE <= K + L - 68, K + L - CLOSE <= 99, CLOSE <= 54, MAX_REMOVE <= 2), the field widths and `capture_crossings` in 1 to 2^20 - 1. |
 | Snapshot | `capture_start(x)` sets Z0 = x and Z1 = x + L - 35 and is refused while a capture runs, outside the running state and when x is fewer than 128 crossings after the running state began. Header word 1 holds the state at the start of Z0, word 2 the thread occupancy at the start of Z1 before any thread starts there. Replay runs the record 1000 crossings later than recorded, preloads the occupancy and the offset state, injects seed words of crossings from Z0 (from Z1 when `preload` is false, which also leaves the threads idle) and hit words from Z1, and compares candidates with N >= Z1 + 10 and A + L at or before the last crossing. |
-| Capture words | A seed word has the cycle of phase 0 of crossing A + 4 and is written when seed capture was active in A. A hit word has its presentation cycle and `rel` = a - (`le_bx` + `LINK_OFFSET` + `RS_OFFSET`). The three output words have phase 1 of crossing A + L - 3. Kind 2 seed words carry the tag of their frame, the expected tag for a CRC error and the word's tag for a reserved type. The first timed word counts its delta from phase 0 of Z0. |
-| Capture decode | A marker sets the cycle to the first one at or after the running cycle with its 13 bits. The 12-bit last crossing of header word 3 is the first crossing with that count at or after the last timed word, so a capture whose last 4096 crossings hold no word cannot be decoded. |
+| Capture words | A seed word has the cycle of phase 0 of crossing A + 4 and is written when seed capture was active in A, from Z0 to the last crossing, also when A + 4 comes after the end of capture. A core reset drops the seed words not yet seen. A hit word has its presentation cycle and `rel` = a - (`le_bx` + `LINK_OFFSET` + `RS_OFFSET`). The three output words have phase 1 of crossing A + L - 3. Kind 2 seed words carry the tag of their frame, the expected tag for a CRC error and the word's tag for a reserved type. The first timed word counts its delta from phase 0 of Z0. |
+| Capture decode | A marker sets the cycle to the first one at or after the running cycle with its 13 bits. The 12-bit last crossing of header word 3 is the first crossing with that count at or after the crossing four before the last timed word, because the seeds of the last crossing are written four crossings later. A capture whose last 4096 crossings hold no word therefore cannot be decoded. |
 | Replay hits | A replayed hit word is given `le_bx` = a - `rel` - `LINK_OFFSET` - `RS_OFFSET` at presentation, with the values then in force, and is then calibrated as a received hit. Its slot relative to the windows is the recorded one. |
