@@ -750,6 +750,8 @@ replayed frame. The 10 crossings cover hits presented up to 8 crossings
 before their slot and the 3 cycles they can wait in a store queue, so every
 hit of a compared window was captured and written in the same order.
 ``COMPARED`` and ``MISMATCHES`` count the result. Capture is
-aborted by a reset of the core or SRAM domain and by a write of ``RUN = 0``.
+aborted by a reset of the core or SRAM domain and by a write of ``RUN = 0``,
+whose last crossing is the one before the write takes effect. A new capture
+starts with no stop or abort pending.
 
 .. include:: interface_control.rst

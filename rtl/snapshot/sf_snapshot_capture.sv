@@ -156,7 +156,7 @@ module sf_snapshot_capture
   logic [11:0] z0, z1, stop_bx, last_bx;
   logic [5:0]  to_z1;
   logic [19:0] crossings_left;
-  logic        hits_on, stop_pending, stop_abort;
+  logic        hits_on, stop_pending, stop_abort, abort_now;
   logic        header_z0_pending, header_z1_pending, header_z1_request;
   logic [3:0]  settle_count;
   logic        ending, end_by_count, end_by_limit, stop_passed;
@@ -175,8 +175,12 @@ module sf_snapshot_capture
   assign end_by_limit   = words >= WORD_LIMIT - 21'd256;
   assign first_cycle    = state == ARMED && event_bx == z0 && !event_phase && !(stop || abort);
   assign hits_start     = state == RUNNING && !hits_on && !event_phase && to_z1 == '0;
-  assign crossing_open  = (first_cycle || state == RUNNING) && !stop_passed;
-  assign hits_window    = state == RUNNING && (hits_on || hits_start) && !stop_passed;
+  assign crossing_open  = (first_cycle || state == RUNNING) && !stop_passed && !abort_now;
+  assign hits_window    = state == RUNNING && (hits_on || hits_start) && !stop_passed && !abort_now;
+
+  // An abort in phase 1 finds phase 0 of its own crossing on the taps, which
+  // already lies after the last crossing, so those events are not taken.
+  assign abort_now = abort && !stop_pending && event_bx == bx_count;
 
   // A seed word reaches the tap CAPTURE_C crossings after its capture
   // crossing, so the window of each crossing is delayed to meet its seeds,
@@ -230,6 +234,9 @@ module sf_snapshot_capture
             state             <= ARMED;
             z0                <= bx_count + 12'd1;
             z1                <= bx_count + 12'd1 + 12'(latency) - 12'(FINDER_P + FRAMER_F);
+            stop_pending      <= 1'b0;
+            stop_abort        <= 1'b0;
+            stop_bx           <= '0;
             header_z0_pending <= 1'b1;
             header_written    <= 1'b0;
             complete          <= 1'b0;

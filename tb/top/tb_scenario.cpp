@@ -779,7 +779,8 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback",  "snapshot_seeds"};
+          "latency_41",       "training_drift_slow", "counter_readback",  "snapshot_restart",
+          "snapshot_seeds"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -790,7 +791,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104},  {"snapshot_seeds", 117}};
+      {"counter_readback", 104},  {"snapshot_restart", 116}, {"snapshot_seeds", 117}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1272,6 +1273,45 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(read_step(read, kRegSectorPhase, "read SECTOR_PHASE"));
     st->host.push_back(read_step(read, kRegSectorDelay, "read SECTOR_DELAY"));
     st->host.push_back(read_step(read, kRegAlarm, "read ALARM"));
+    return true;
+  }
+
+  if (name == "snapshot_restart") {
+    // A stop or an abort ends any capture, and a capture after a stopped one
+    // runs its whole count (interface 12.1 and 12.4). Four captures in light
+    // traffic, each at its own base: stopped about 300 crossings in, 5000
+    // crossings to the end, stopped, and aborted by RUN = 0.
+    int64_t first = up + 300;
+    int64_t second = first + 900;
+    int64_t third = second + 5600;
+    int64_t fourth = third + 1000;
+    int64_t abort = fourth + 600;
+    int64_t end_words = abort - 150;
+    b.set_end(abort + tail + 600);
+    b.resync(up);
+    random_candidates(b, up + 1, end_words, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+
+    capture_steps(st, first, 0x000000, 2000, "capture 1");
+    st->host.push_back(write_step(first + 600, kRegSnapshotCtrl, 2, "capture 1 stop"));
+    st->host.push_back(status_step(first + 750, 0xff, 0x04, "read SNAPSHOT_STATUS after capture 1"));
+    capture_steps(st, second, 0x040000, 5000, "capture 2");
+    st->host.push_back(status_step(second + 5450, 0xff, 0x0c, "read SNAPSHOT_STATUS after capture 2"));
+    capture_steps(st, third, 0x080000, 2000, "capture 3");
+    st->host.push_back(write_step(third + 600, kRegSnapshotCtrl, 2, "capture 3 stop"));
+    st->host.push_back(status_step(third + 750, 0xff, 0x04, "read SNAPSHOT_STATUS after capture 3"));
+    capture_steps(st, fourth, 0x0c0000, 2000, "capture 4");
+    HostStep stop = host_step(abort, kOpRunState, kRegRun, {0}, {kOk}, "capture 4 abort, run state 0");
+    stop.model = HostStep::kRunStop;
+    st->host.push_back(stop);
+    st->host.push_back(status_step(abort + 150, 0xff, 0x24, "read SNAPSHOT_STATUS after capture 4"));
+
+    st->captures.push_back(capture_of("capture 1", Capture::kStop, "capture 1 stop", 0x000000, 2000, 0));
+    st->captures.push_back(capture_of("capture 2", Capture::kCount, "", 0x040000, 5000, 1));
+    st->captures.push_back(capture_of("capture 3", Capture::kStop, "capture 3 stop", 0x080000, 2000, 0));
+    st->captures.push_back(capture_of("capture 4", Capture::kAbort, "capture 4 abort, run state 0", 0x0c0000,
+                                      2000, 4));
     return true;
   }
 
