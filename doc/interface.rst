@@ -749,7 +749,8 @@ candidate with window start ``A - K >= Z1 + 10`` and output crossing
 replayed frame. The 10 crossings cover hits presented up to 8 crossings
 before their slot and the 3 cycles they can wait in a store queue, so every
 hit of a compared window was captured and written in the same order.
-``COMPARED`` and ``MISMATCHES`` count the result. Capture is
+``COMPARED`` and ``MISMATCHES`` count the result. A snapshot whose header
+word 3 carries the overflow bit is replayed but not compared. Capture is
 aborted by a reset of the core or SRAM domain and by a write of ``RUN = 0``,
 whose last crossing is the one before the write takes effect. A new capture
 starts with no stop or abort pending.

@@ -849,6 +849,10 @@ module sf_snapshot_replay
   logic        compare_now, compare_expected, compare_equal, compare_in_range;
   logic [5:0]  expect_place;
   logic [23:0] output_crossing;
+  logic        overflowed;
+
+  // a capture that lost words is replayed but never compared
+  assign overflowed = header[3][13];
 
   // a seed counts in the cycle it is injected, a resynchronization word never
   assign seed_crossing  = 24'(now[23:1]);
@@ -858,7 +862,7 @@ module sf_snapshot_replay
   assign compare_now    = state == RUN && tap_cycle[0] && now[23:22] != 2'b11;
   assign output_crossing = 24'(tap_cycle[23:1]) + 24'(FRAMER_F);
   assign compare_in_range = !last_known || output_crossing <= last_relative;
-  assign compare_expected = compare_now && expected[expect_place] && compare_in_range;
+  assign compare_expected = compare_now && expected[expect_place] && compare_in_range && !overflowed;
   assign compare_equal  = output_due && frame_valid && frame[83] &&
                           frame[82:8] == output_recorded;
 

@@ -220,6 +220,17 @@ class Builder {
     }
   }
 
+  // Hits ready one frame apart on every link, so that each link sends hit
+  // frames back to back and no hit waits for another
+  void back_to_back(int64_t first_crossing, int64_t end_crossing) {
+    for (int link = 0; link < sf::kLinks; link++) {
+      const std::vector<int>& tubes = early_[link].empty() ? present_[link] : early_[link];
+      std::uniform_int_distribution<int> pick(0, int(tubes.size()) - 1);
+      for (int64_t le = first_crossing * 32 + 4 * link; le < end_crossing * 32; le += 4 * kHitFrameBits)
+        hit(link, tubes[size_t(pick(rng_))], le, 2);
+    }
+  }
+
   // Hit of one layer whose intercept lies at d (u64 from the road centre),
   // on a tube of small t0 of the given link, or of any link when -1
   bool intercept_hit(int station, int link, int layer, const Seed& seed, int64_t window,
@@ -780,7 +791,7 @@ std::vector<std::string> case_names() {
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
           "latency_41",       "training_drift_slow", "counter_readback",  "snapshot_restart",
-          "snapshot_seeds"};
+          "snapshot_seeds",   "snapshot_overflow"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -791,7 +802,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104},  {"snapshot_restart", 116}, {"snapshot_seeds", 117}};
+      {"counter_readback", 104},  {"snapshot_restart", 116}, {"snapshot_seeds", 117},
+      {"snapshot_overflow", 118}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1350,6 +1362,47 @@ bool build_case(const std::string& name, const CaseOptions& options,
     compare_reads(st, replays + 1900, "replay of capture 2");
     st->captures[0].replay_label = "replay of capture 1";
     st->captures[1].replay_label = "replay of capture 2";
+    return true;
+  }
+
+  if (name == "snapshot_overflow") {
+    // A capture that overflows its FIFO is excluded from comparison
+    // (specification 10.2). A capture of 2600 crossings overflows once
+    // every link sends hit frames back to back and a candidate comes in
+    // every crossing, and its replay leaves COMPARED and MISMATCHES at zero.
+    // The first 800 crossings of hit capture carry light traffic, because
+    // the replay of the loaded part underruns and stops, and only the
+    // candidates before it can be compared.
+    int64_t first = up + 200;
+    int64_t loaded = first + 1000;
+    int64_t end_words = first + 3000;
+    int64_t replay = end_words + 2600;
+    b.set_end(replay + 3700);
+    b.resync(up);
+    random_candidates(b, up + 1, loaded, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, loaded, all_links());
+    for (int64_t x = loaded; x < end_words; x++) b.random_candidate(x, false);
+    b.back_to_back(loaded, end_words);
+    finish(b, st, up - settle, end_words - 1);
+
+    capture_steps(st, first, 0x000000, 2600, "capture 1");
+    st->host.push_back(status_step(end_words + 2200, 0xff, 0x1c, "read SNAPSHOT_STATUS after capture 1"));
+    st->host.push_back(read_step(end_words + 2200, kRegCaptureWords, "read CAPTURE_WORDS"));
+    HostStep drops = read_step(end_words + 2200, kRegCaptureDrops, "read CAPTURE_DROPS");
+    drops.at_least = 1;
+    st->host.push_back(drops);
+    HostStep alarm = read_step(end_words + 2200, kRegAlarm, "read ALARM");
+    alarm.mask = 0x40;
+    alarm.value = 0x40;
+    st->host.push_back(alarm);
+    replay_steps(st, replay, 0x000000, "replay of capture 1");
+    st->host.push_back(status_step(replay + 3300, 0x02, 0, "read SNAPSHOT_STATUS after the replay of capture 1"));
+    compare_reads(st, replay + 3300, "replay of capture 1");
+    Capture capture = capture_of("capture 1", Capture::kCount, "", 0x000000, 2600, 3);
+    capture.model = false;
+    capture.compared = false;
+    capture.replay_label = "replay of capture 1";
+    st->captures.push_back(capture);
     return true;
   }
 
