@@ -103,6 +103,8 @@ fi
 # ----------------------------------------------------------------------------
 # TB_PROBES=1 binds the receiver and store probes into the RTL for the
 # diagnostics; they name RTL signals, so the plain run leaves them out.
+# The SRAM data pins get separate output and enable ports, so that the
+# testbench's memory model sees which side drives them.
 mdir=$build/obj
 trace_flags=""
 probes=""

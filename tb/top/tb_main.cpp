@@ -836,8 +836,6 @@ class Bench {
     if (capture.end == Capture::kStop) {
       run.model = boards_[0]->capture_stop(run.last);
       run.modelled = true;
-    } else {
-      run.modelled = true;
     }
     return 0;
   }
@@ -1062,8 +1060,10 @@ class Bench {
       switch (step.model) {
         case HostStep::kRunStop:
           ok = board.host_run(x, false);
-          if (aborted >= 0 && captures_[size_t(aborted)].last >= 0)
+          if (aborted >= 0 && captures_[size_t(aborted)].last >= 0) {
             captures_[size_t(aborted)].model = board.capture_stop(x);
+            captures_[size_t(aborted)].modelled = true;
+          }
           if (edited_ && edited_->host_run(x, false) != ok) ok = false;
           // the reply comes once the drain of L crossings has ended;
           // TB_INJECT=drain:0 takes it as L crossings earlier
