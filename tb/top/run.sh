@@ -54,7 +54,7 @@ fi
 # a frame starting 15 ns late as a start outside 7 to 23 ns.
 if [ $selftest = 1 ]; then
   mdir=$build/obj_selftest
-  if ! verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --pins-inout-enables \
       --top-module boulia_sf_top -Mdir "$mdir" -o tb_top tb/top/selftest/loopback_top.sv \
       -CFLAGS "-std=c++17 -O2 -I$root/model/include -I$root/tb/top" \
       "$root"/tb/top/tb_main.cpp "$root"/tb/top/tb_links.cpp "$root"/tb/top/tb_scenario.cpp \
