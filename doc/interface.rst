@@ -787,8 +787,10 @@ A marker word holds code 14, bits 31:13 zero, ``bx_count`` in bits 12:1 and
 
 The header is eight words with code 15 and the word index in bits 31:28.
 Seed capture starts in crossing Z0, and hit and output capture in crossing
-``Z1 = Z0 + L - 35``, the seed delay. Words 0, 1 and 2 are written at Z1,
-words 3 and 4 when capture stops.
+``Z1 = Z0 + L - 35``, the seed delay. All three end with the last crossing,
+so the seed words of the last four crossings are written after hit capture
+has ended, unless a core reset comes first. Words 0, 1 and 2 are written at
+Z1, words 3 and 4 when capture stops.
 
 ====== ========= ===============================================================
 Word   Bits      Content
@@ -823,9 +825,12 @@ before their slot and the 3 cycles they can wait in a store queue, so every
 hit of a compared window was captured and written in the same order.
 ``COMPARED`` counts every valid frame of the compared span, candidates and the
 unprocessed answers to CRC-error, reserved-type and unaligned-link words, and
-``MISMATCHES`` those that differ. Words injected by replay are counted by the
-sector counters as received words are, and a seed word of kind 2 is injected
-as a word of the reserved type. Capture is
-aborted by a reset of the core or SRAM domain and by a write of ``RUN = 0``.
+``MISMATCHES`` those that differ. A snapshot whose header word 3 carries the
+overflow bit is replayed but not compared. Words injected by replay are
+counted by the sector counters as received words are, and a seed word of
+kind 2 is injected as a word of the reserved type. Capture is aborted by a
+reset of the core or SRAM domain and by a write of ``RUN = 0``, whose last
+crossing is the one before the write takes effect. A new capture starts with
+no stop or abort pending.
 
 .. include:: interface_control.rst

@@ -460,9 +460,12 @@ module sf_snapshot_replay
         last_pending <= 1'b1;
         last_when    <= cycle[23:1];
       end
+      // The seeds of the last crossing are seen CAPTURE_C crossings after it,
+      // so the last crossing lies at most that far before the last word.
       if (last_pending && !last_known) begin
         last_known    <= 1'b1;
-        last_relative <= 24'(last_when) + 24'(12'(last_crossing - z0 - 12'(last_when)));
+        last_relative <= 24'(last_when) - 24'(CAPTURE_C) +
+                         24'(12'(last_crossing - z0 - 12'(last_when) + 12'(CAPTURE_C)));
       end
     end
     s1_code1 <= code1;
@@ -804,7 +807,8 @@ module sf_snapshot_replay
     if (reset || state != RUN)
       finished <= 1'b0;
     else
-      finished <= decoder_done && pipeline_idle && last_known && now[23:1] > last_relative[22:0] + 23'd2;
+      finished <= decoder_done && pipeline_idle && last_known &&
+                  now[23:1] > last_relative[22:0] + 23'(CAPTURE_C + 2);
   end
 
   always_ff @(posedge clk) begin
@@ -845,6 +849,10 @@ module sf_snapshot_replay
   logic        compare_now, compare_expected, compare_equal, compare_in_range;
   logic [5:0]  expect_place;
   logic [23:0] output_crossing;
+  logic        overflowed;
+
+  // a capture that lost words is replayed but never compared
+  assign overflowed = header[3][13];
 
   // a seed counts in the cycle it is injected, a resynchronization word never
   assign seed_crossing  = 24'(now[23:1]);
@@ -854,7 +862,7 @@ module sf_snapshot_replay
   assign compare_now    = state == RUN && tap_cycle[0] && now[23:22] != 2'b11;
   assign output_crossing = 24'(tap_cycle[23:1]) + 24'(FRAMER_F);
   assign compare_in_range = !last_known || output_crossing <= last_relative;
-  assign compare_expected = compare_now && expected[expect_place] && compare_in_range;
+  assign compare_expected = compare_now && expected[expect_place] && compare_in_range && !overflowed;
   assign compare_equal  = output_due && frame_valid && frame[83] &&
                           frame[82:8] == output_recorded;
 

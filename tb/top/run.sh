@@ -27,7 +27,8 @@ done
 
 all_cases="nominal full_load thread_saturation finder_worst_case resync_in_flight
 sector_crc_error training_drift link_errors reset_mid_traffic clock_loss configure_state
-sector_phase_sweep latency_41 training_drift_slow counter_readback sector_clock_stop four_state"
+sector_phase_sweep latency_41 training_drift_slow counter_readback sector_clock_stop snapshot_restart
+snapshot_seeds snapshot_overflow four_state"
 [ ${#cases[@]} -eq 0 ] && cases=($all_cases)
 
 # TB_BUILD moves the build and the logs, build/tb by default
@@ -53,7 +54,7 @@ fi
 # a frame starting 15 ns late as a start outside 7 to 23 ns.
 if [ $selftest = 1 ]; then
   mdir=$build/obj_selftest
-  if ! verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --pins-inout-enables \
       --top-module boulia_sf_top -Mdir "$mdir" -o tb_top tb/top/selftest/loopback_top.sv \
       -CFLAGS "-std=c++17 -O2 -I$root/model/include -I$root/tb/top" \
       "$root"/tb/top/tb_main.cpp "$root"/tb/top/tb_links.cpp "$root"/tb/top/tb_scenario.cpp \
@@ -102,6 +103,8 @@ fi
 # ----------------------------------------------------------------------------
 # TB_PROBES=1 binds the receiver and store probes into the RTL for the
 # diagnostics; they name RTL signals, so the plain run leaves them out.
+# The SRAM data pins get separate output and enable ports, so that the
+# testbench's memory model sees which side drives them.
 mdir=$build/obj
 trace_flags=""
 probes=""
@@ -122,7 +125,7 @@ if [ $need_verilator = 1 ] && [ $failed_build = 0 ]; then
   start=$(date +%s)
   if ! verilator --cc --exe --build --timing -j "$jobs" \
       -Wno-fatal -Wno-lint -Wno-style \
-      --x-assign unique --x-initial unique \
+      --x-assign unique --x-initial unique --pins-inout-enables \
       --top-module boulia_sf_top -Mdir "$mdir" -o tb_top $trace_flags \
       -F rtl/sim/files.f -F rtl/files.f $probes \
       -CFLAGS "-std=c++17 -O2 -I$root/model/include -I$root/tb/top" \

@@ -240,6 +240,17 @@ class Builder {
     }
   }
 
+  // Hits ready one frame apart on every link, so that each link sends hit
+  // frames back to back and no hit waits for another
+  void back_to_back(int64_t first_crossing, int64_t end_crossing) {
+    for (int link = 0; link < sf::kLinks; link++) {
+      const std::vector<int>& tubes = early_[link].empty() ? present_[link] : early_[link];
+      std::uniform_int_distribution<int> pick(0, int(tubes.size()) - 1);
+      for (int64_t le = first_crossing * 32 + 4 * link; le < end_crossing * 32; le += 4 * kHitFrameBits)
+        hit(link, tubes[size_t(pick(rng_))], le, 2);
+    }
+  }
+
   // Hit of one layer whose intercept lies at d (u64 from the road centre),
   // on a tube of small t0 of the given link, or of any link when -1
   bool intercept_hit(int station, int link, int layer, const Seed& seed, int64_t window,
@@ -675,6 +686,49 @@ void configure(Stimulus* st, int64_t crossing,
   st->host.push_back(start);
 }
 
+// ---- snapshot ----
+// CAPTURE_BASE, CAPTURE_CROSSINGS and SNAPSHOT_CTRL = 1, the last labelled
+// "<label> start"
+void capture_steps(Stimulus* st, int64_t crossing, uint32_t base, int crossings, const std::string& label) {
+  st->host.push_back(write_step(crossing, kRegCaptureBase, base, label + " base"));
+  st->host.push_back(write_step(crossing, kRegCaptureCrossings, uint32_t(crossings), label + " crossings"));
+  st->host.push_back(write_step(crossing, kRegSnapshotCtrl, 1, label + " start"));
+}
+
+void replay_steps(Stimulus* st, int64_t crossing, uint32_t base, const std::string& label) {
+  st->host.push_back(write_step(crossing, kRegCaptureBase, base, label + " base"));
+  st->host.push_back(write_step(crossing, kRegSnapshotCtrl, 3, label));
+}
+
+HostStep status_step(int64_t crossing, uint32_t mask, uint32_t value, const std::string& label) {
+  HostStep step = read_step(crossing, kRegSnapshotStatus, label);
+  step.mask = mask;
+  step.value = value;
+  return step;
+}
+
+// COMPARED as the model's replays up to the named one, MISMATCHES zero
+void compare_reads(Stimulus* st, int64_t crossing, const std::string& replay) {
+  HostStep compared = read_step(crossing, kRegCompared, "read COMPARED after the " + replay);
+  compared.model_counter = "compared through " + replay;
+  st->host.push_back(compared);
+  HostStep mismatches = read_step(crossing, kRegMismatches, "read MISMATCHES after the " + replay);
+  mismatches.expect = {0};
+  st->host.push_back(mismatches);
+}
+
+Capture capture_of(const std::string& label, Capture::End end, const std::string& end_label, uint32_t base,
+                   int crossings, int status) {
+  Capture capture;
+  capture.start_label = label + " start";
+  capture.end = end;
+  capture.end_label = end_label;
+  capture.base = base;
+  capture.crossings = crossings;
+  capture.status = status;
+  return capture;
+}
+
 // Every counter, then the layer height and chi-square tables in the
 // configure state, read once traffic has ended. The counters are cleared
 // before traffic, and each is compared with the model's count from then on,
@@ -766,7 +820,8 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback", "sector_clock_stop"};
+          "latency_41",       "training_drift_slow", "counter_readback",  "sector_clock_stop",
+          "snapshot_restart", "snapshot_seeds",   "snapshot_overflow"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -777,7 +832,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104}, {"sector_clock_stop", 116}};
+      {"counter_readback", 104}, {"sector_clock_stop", 116}, {"snapshot_restart", 116},
+      {"snapshot_seeds", 117},   {"snapshot_overflow", 118}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1312,6 +1368,124 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(read_step(read, kRegSectorPhase, "read SECTOR_PHASE"));
     st->host.push_back(read_step(read, kRegSectorDelay, "read SECTOR_DELAY"));
     st->host.push_back(read_step(read, kRegAlarm, "read ALARM"));
+    return true;
+  }
+
+  if (name == "snapshot_restart") {
+    // A stop or an abort ends any capture, and a capture after a stopped one
+    // runs its whole count (interface 12.1 and 12.4). Four captures in light
+    // traffic, each at its own base: stopped about 300 crossings in, 5000
+    // crossings to the end, stopped, and aborted by RUN = 0.
+    int64_t first = up + 300;
+    int64_t second = first + 900;
+    int64_t third = second + 5600;
+    int64_t fourth = third + 1000;
+    int64_t abort = fourth + 600;
+    int64_t end_words = abort - 150;
+    b.set_end(abort + tail + 600);
+    b.resync(up);
+    random_candidates(b, up + 1, end_words, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+
+    capture_steps(st, first, 0x000000, 2000, "capture 1");
+    st->host.push_back(write_step(first + 600, kRegSnapshotCtrl, 2, "capture 1 stop"));
+    st->host.push_back(status_step(first + 750, 0xff, 0x04, "read SNAPSHOT_STATUS after capture 1"));
+    capture_steps(st, second, 0x040000, 5000, "capture 2");
+    st->host.push_back(status_step(second + 5450, 0xff, 0x0c, "read SNAPSHOT_STATUS after capture 2"));
+    capture_steps(st, third, 0x080000, 2000, "capture 3");
+    st->host.push_back(write_step(third + 600, kRegSnapshotCtrl, 2, "capture 3 stop"));
+    st->host.push_back(status_step(third + 750, 0xff, 0x04, "read SNAPSHOT_STATUS after capture 3"));
+    capture_steps(st, fourth, 0x0c0000, 2000, "capture 4");
+    HostStep stop = host_step(abort, kOpRunState, kRegRun, {0}, {kOk}, "capture 4 abort, run state 0");
+    stop.model = HostStep::kRunStop;
+    st->host.push_back(stop);
+    st->host.push_back(status_step(abort + 150, 0xff, 0x24, "read SNAPSHOT_STATUS after capture 4"));
+
+    st->captures.push_back(capture_of("capture 1", Capture::kStop, "capture 1 stop", 0x000000, 2000, 0));
+    st->captures.push_back(capture_of("capture 2", Capture::kCount, "", 0x040000, 5000, 1));
+    st->captures.push_back(capture_of("capture 3", Capture::kStop, "capture 3 stop", 0x080000, 2000, 0));
+    st->captures.push_back(capture_of("capture 4", Capture::kAbort, "capture 4 abort, run state 0", 0x0c0000,
+                                      2000, 4));
+    return true;
+  }
+
+  if (name == "snapshot_seeds") {
+    // The seed words of a capture are those of capture crossings Z0 to its
+    // last crossing, the header holds the threads of earlier seeds, and a
+    // replay starts every thread once (interface 12.2, specification 10.4).
+    // A candidate in every third crossing, a few with tracks, and captures
+    // of 300, 1, 2 and 3 crossings, the first started about 40 crossings
+    // into the candidates. The first two are replayed once traffic ends.
+    int64_t stream = up + 200;
+    int64_t first = stream - 130;
+    int64_t end_words = first + 2300;
+    int64_t replays = end_words + b.latency() + 100;
+    b.set_end(replays + 2400);
+    b.resync(up);
+    for (int64_t x = stream; x < end_words; x += 3) b.random_candidate(x, (x - stream) % 24 == 0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+
+    const int lengths[4] = {300, 1, 2, 3};
+    for (int k = 0; k < 4; k++) {
+      std::string label = "capture " + std::to_string(k + 1);
+      int64_t at = k == 0 ? first : first + 300 + 500 * k;
+      uint32_t base = 0x040000 * uint32_t(k);
+      capture_steps(st, at, base, lengths[k], label);
+      st->host.push_back(status_step(at + (k == 0 ? 700 : 400), 0xff, 0x0c,
+                                     "read SNAPSHOT_STATUS after " + label));
+      st->captures.push_back(capture_of(label, Capture::kCount, "", base, lengths[k], 1));
+    }
+    replay_steps(st, replays, 0x000000, "replay of capture 1");
+    st->host.push_back(status_step(replays + 1000, 0xc2, 0, "read SNAPSHOT_STATUS after the replay of capture 1"));
+    compare_reads(st, replays + 1000, "replay of capture 1");
+    replay_steps(st, replays + 1200, 0x040000, "replay of capture 2");
+    st->host.push_back(status_step(replays + 1900, 0xc2, 0, "read SNAPSHOT_STATUS after the replay of capture 2"));
+    compare_reads(st, replays + 1900, "replay of capture 2");
+    st->captures[0].replay_label = "replay of capture 1";
+    st->captures[1].replay_label = "replay of capture 2";
+    return true;
+  }
+
+  if (name == "snapshot_overflow") {
+    // A capture that overflows its FIFO is excluded from comparison
+    // (specification 10.2). A capture of 2600 crossings overflows once
+    // every link sends hit frames back to back and a candidate comes in
+    // every crossing, and its replay leaves COMPARED and MISMATCHES at zero.
+    // The first 800 crossings of hit capture carry light traffic, because
+    // the replay of the loaded part underruns and stops, and only the
+    // candidates before it can be compared.
+    int64_t first = up + 200;
+    int64_t loaded = first + 1000;
+    int64_t end_words = first + 3000;
+    int64_t replay = end_words + 2600;
+    b.set_end(replay + 3700);
+    b.resync(up);
+    random_candidates(b, up + 1, loaded, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, loaded, all_links());
+    for (int64_t x = loaded; x < end_words; x++) b.random_candidate(x, false);
+    b.back_to_back(loaded, end_words);
+    finish(b, st, up - settle, end_words - 1);
+
+    capture_steps(st, first, 0x000000, 2600, "capture 1");
+    st->host.push_back(status_step(end_words + 2200, 0xff, 0x1c, "read SNAPSHOT_STATUS after capture 1"));
+    st->host.push_back(read_step(end_words + 2200, kRegCaptureWords, "read CAPTURE_WORDS"));
+    HostStep drops = read_step(end_words + 2200, kRegCaptureDrops, "read CAPTURE_DROPS");
+    drops.at_least = 1;
+    st->host.push_back(drops);
+    HostStep alarm = read_step(end_words + 2200, kRegAlarm, "read ALARM");
+    alarm.mask = 0x40;
+    alarm.value = 0x40;
+    st->host.push_back(alarm);
+    replay_steps(st, replay, 0x000000, "replay of capture 1");
+    st->host.push_back(status_step(replay + 3300, 0x02, 0, "read SNAPSHOT_STATUS after the replay of capture 1"));
+    compare_reads(st, replay + 3300, "replay of capture 1");
+    Capture capture = capture_of("capture 1", Capture::kCount, "", 0x000000, 2600, 3);
+    capture.model = false;
+    capture.compared = false;
+    capture.replay_label = "replay of capture 1";
+    st->captures.push_back(capture);
     return true;
   }
 
