@@ -616,15 +616,26 @@ module boulia_sf_top
   );
 
   // measured output phase, read in the core domain
-  logic [1:0] output_phase;
+  logic [1:0] output_phase, output_phase_sync, output_phase_last;
 
   for (genvar b = 0; b < 2; b++) begin : g_output_phase
     sf_sync_bit sync_output_phase (
       .clk      (core_clk),
       .reset    (core_reset),
       .data_in  (marker_quarter[b]),
-      .data_out (output_phase[b])
+      .data_out (output_phase_sync[b])
     );
+  end
+
+  // Both bits of the quarter can change at once, and the two synchronizers
+  // may resolve a cycle apart. The quarter changes at most once a crossing,
+  // so a value is taken only when two samples a cycle apart agree.
+  always_ff @(posedge core_clk) begin
+    output_phase_last <= output_phase_sync;
+    if (core_reset)
+      output_phase <= '0;
+    else if (output_phase_sync == output_phase_last)
+      output_phase <= output_phase_sync;
   end
 
   // ==========================================================================
