@@ -462,11 +462,13 @@ module sf_sector_rx
     .data_out (aligned_core)
   );
 
-  // lead_index is static once aligned and SECTOR_DELAY changes only in the
-  // configure state, so a plain resample suffices
+  // lead_index changes only before alignment, so it is taken while the
+  // aligned flag is clear and held while it is set. A sector reset then
+  // cannot tear it in the cycles before the flag falls.
   always_ff @(posedge clk) begin
-    lead_core <= lead_index;
-    point     <= sector_delay;
+    if (!aligned_core)
+      lead_core <= lead_index;
+    point <= sector_delay;
   end
 
   logic       marker_seen;
