@@ -18,7 +18,7 @@ TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flig
 # ----------------------------------------------------------------------------
 test:
 	scripts/run_checks.sh \
-	  "synth=flow/synth.sh build/synth && flow/pack.sh build/synth" \
+	  "synth=flow/synth.sh build/synth && flow/pack.sh build/synth && python3 scripts/netlist_crossings.py build/synth/boulia_sf.json" \
 	  "top_tb=tb/top/run.sh $(TOP_CASES)" \
 	  "top_drift=TB_BUILD=build/tb_drift tb/top/run.sh training_drift" \
 	  "top_drift_slow=TB_BUILD=build/tb_drift_slow tb/top/run.sh training_drift_slow" \
@@ -56,10 +56,7 @@ pnr: synth
 	python3 scripts/check_crossings.py build/pnr/seed$(SEED)
 
 pnr-seeds: synth
-	for seed in $(SEEDS); do \
-	  flow/pnr.sh $$seed build/synth build/pnr/seed$$seed & \
-	done; wait
-	python3 scripts/check_timing.py $(foreach s,$(SEEDS),build/pnr/seed$(s))
+	flow/pnr_seeds.sh build/synth build/pnr $(SEEDS)
 
 release: test pnr-seeds
 	tb/top/run.sh --long

@@ -8,8 +8,9 @@
 nextpnr times no transfer between two PLL or CLKDIVF outputs, but its report
 still lists the worst routed path of every pair of clocks. Each such path
 must belong to a crossing of flow/crossings.tsv and fit the smallest window
-listed for its pair. A listed pair with no reported path also fails, since
-nothing then bounds it.
+listed for its pair. A pair with a window and no reported path also fails,
+since nothing then bounds it. A pair whose rows all have the window none
+carries no register path that nextpnr times.
 """
 
 import json
@@ -20,13 +21,16 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def table(name):
+def table(name, fields):
     rows = []
     path = os.environ.get(name.split(".")[0].upper() + "_TSV", os.path.join(ROOT, "flow", name))
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         if line.startswith("#") or not line.strip():
             continue
-        rows.append(line.split())
+        row = line.rstrip("\n").split("\t")
+        if len(row) != fields:
+            sys.exit(f"check_crossings: {path}:{number}: expected {fields} tab-separated fields")
+        rows.append(row)
     return rows
 
 
@@ -40,11 +44,14 @@ def main():
     if "critical_paths" not in report:
         sys.exit("check_crossings: report has no critical_paths section")
 
-    clocks = [(row[0], re.compile(row[1])) for row in table("clocks.tsv")]
-    windows = {}
-    for source, destination, window in table("crossings.tsv"):
+    clocks = [(row[0], re.compile(row[1])) for row in table("clocks.tsv", 4)]
+    windows, unbounded = {}, set()
+    for source, destination, window, *_ in table("crossings.tsv", 6):
         key = (source, destination)
-        windows[key] = min(float(window), windows.get(key, float("inf")))
+        if window == "none":
+            unbounded.add(key)
+        else:
+            windows[key] = min(float(window), windows.get(key, float("inf")))
 
     def domain_of(clock):
         net = re.sub(r"^(posedge|negedge) ", "", clock)
@@ -66,6 +73,9 @@ def main():
         key = (source_domain, destination_domain)
         delay = sum(step["delay"] for step in path["path"])
         window = windows.get(key)
+        if window is None and key in unbounded:
+            print(f"{source_domain:12s} {destination_domain:12s} {delay:7.2f}  no window")
+            continue
         seen.add(key)
         if window is None:
             problems.append(f"unlisted crossing {source_domain} -> {destination_domain}, {delay:.2f} ns")
@@ -81,7 +91,8 @@ def main():
 
     for problem in problems:
         print("  " + problem)
-    print(f"check_crossings: {len(seen)} crossings bounded, {len(problems)} problems")
+    bounded = len([key for key in seen if key in windows])
+    print(f"check_crossings: {bounded} crossings bounded, {len(problems)} problems")
     if problems:
         sys.exit(1)
 

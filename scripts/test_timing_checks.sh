@@ -72,9 +72,54 @@ netlist["modules"]["top"]["cells"] = shared
 json.dump(netlist, open(f"{base}/carry_shared.json", "w"))
 PYTHON
 
+# ----------------------------------------------------------------------------
+# Board of two clocks and a sampled reference, and bad tables for it
+# ----------------------------------------------------------------------------
+yosys -q -p "read_verilog tests/cases/timing/crossing_board.v;
+             synth_ecp5 -top crossing_board -json $cases/board.json" > "$cases/board.log" 2>&1 ||
+  { cat "$cases/board.log"; echo "test_timing_checks: yosys failed"; exit 1; }
+
+grep -v "toggle_sync" "$CROSSINGS_TSV" > "$cases/crossings_row_removed.tsv"
+cp "$CROSSINGS_TSV" "$cases/crossings_stale.tsv"
+printf 'sram\tcore\t11.5\t2 flops\tseen\tnone such\n' >> "$cases/crossings_stale.tsv"
+cp "$CROSSINGS_TSV" "$cases/crossings_window.tsv"
+printf 'ref80\tcore\t11.5\t2 flops\tref_samples\tr80\n' >> "$cases/crossings_window.tsv"
+sed 's/^\(ref80\t.*\t\)feed$/\1reg/' "$CLOCKS_TSV" > "$cases/clocks_ref80_reg.tsv"
+
+# report with a routed path of a pair that the list lacks
+python3 - "$cases" <<'PYTHON'
+import json, os, sys
+base = sys.argv[1]
+report = json.load(open(f"{base}/good/report.json"))
+path = report["critical_paths"][0]
+report["critical_paths"].append(dict(path, **{"from": path["to"], "to": path["from"]}))
+os.makedirs(f"{base}/unlisted")
+json.dump(report, open(f"{base}/unlisted/report.json", "w"))
+open(f"{base}/unlisted/pnr.log", "w").write("Info: Program finished normally.\n")
+PYTHON
+
+# place and route stand-in, FAKE_RUNS maps each seed to a report or to none
+cat > "$cases/fake_pnr.sh" <<'SHELL'
+#!/usr/bin/env bash
+seed=$1 out=$3 run=none
+for pair in $FAKE_RUNS; do
+  [ "${pair%%=*}" = "$seed" ] && run=${pair#*=}
+done
+[ "$run" = none ] && exit 1
+mkdir -p "$out" && cp "$FAKE_CASES/$run"/* "$out"/
+SHELL
+chmod +x "$cases/fake_pnr.sh"
+
+seeds() {
+  PNR_SCRIPT=$cases/fake_pnr.sh FAKE_CASES=$cases FAKE_RUNS="$1" \
+    flow/pnr_seeds.sh "$cases/synth" "$cases/seeds_$2" 1 2 3 4
+}
+
+checks=0
 expect() {
   local want=$1 name=$2
   shift 2
+  checks=$((checks + 1))
   if "$@" > /dev/null 2>&1; then got=pass; else got=fail; fi
   if [ "$got" = "$want" ]; then
     echo "ok    $name ($got)"
@@ -90,9 +135,26 @@ expect fail "timing, hold violation"      python3 scripts/check_timing.py $cases
 expect fail "timing, missing report"      python3 scripts/check_timing.py $cases/none
 expect pass "timing, one of three others" python3 scripts/check_timing.py $cases/good $cases/slow $cases/good
 expect fail "timing, no other seed meets" python3 scripts/check_timing.py $cases/good $cases/slow $cases/hold
+expect fail "timing, reference as reg"    env CLOCKS_TSV=$cases/clocks_ref80_reg.tsv \
+                                          python3 scripts/check_timing.py $cases/good
 expect pass "crossing within window"      python3 scripts/check_crossings.py $cases/good
 expect fail "crossing too long"           python3 scripts/check_crossings.py $cases/long
 expect fail "crossing, missing report"    python3 scripts/check_crossings.py $cases/none
+expect fail "crossing, unlisted pair"     python3 scripts/check_crossings.py $cases/unlisted
+expect pass "netlist, every crossing listed" python3 scripts/netlist_crossings.py $cases/board.json crossing_board
+expect fail "netlist, row removed"        env CROSSINGS_TSV=$cases/crossings_row_removed.tsv \
+                                          python3 scripts/netlist_crossings.py $cases/board.json crossing_board
+expect fail "netlist, stale row"          env CROSSINGS_TSV=$cases/crossings_stale.tsv \
+                                          python3 scripts/netlist_crossings.py $cases/board.json crossing_board
+expect fail "netlist, window on a clock sampled as data" env CROSSINGS_TSV=$cases/crossings_window.tsv \
+                                          python3 scripts/netlist_crossings.py $cases/board.json crossing_board
+expect fail "netlist, reference as reg"   env CLOCKS_TSV=$cases/clocks_ref80_reg.tsv \
+                                          python3 scripts/netlist_crossings.py $cases/board.json crossing_board
+expect fail "netlist, missing netlist"    python3 scripts/netlist_crossings.py $cases/none.json crossing_board
+expect pass "seeds, four reported"        seeds "1=good 2=slow 3=good 4=good" four
+expect fail "seeds, missing seed result"  seeds "1=good 2=good 3=none 4=good" missing
+expect fail "seeds, long crossing on one" seeds "1=good 2=good 3=good 4=long" long
+expect fail "seeds, committed seed slow"  seeds "1=slow 2=good 3=good 4=good" slow
 expect fail "fit, over the device"        python3 scripts/check_fit.py $cases/pack_over.log
 expect pass "fit, within the device"      python3 scripts/check_fit.py $cases/pack_fits.log
 expect fail "carry trim, no such module"  python3 scripts/trim_carry.py $cases/carry.json $cases/trim.json other
@@ -107,5 +169,5 @@ moved = unread['COUT'] == ['x'] and unread['CIN'] == ['x'] and unread['S1'] == [
     and unread['A1'] == [2] and cells['unread']['parameters']['INIT0'] == '0' * 15 + '1'
 sys.exit(not (kept and moved))"
 
-echo "timing checks: $((15 - failures)) passed, $failures failed"
+echo "timing checks: $((checks - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]
