@@ -83,9 +83,9 @@ The findings of the first review are listed below.
      - A 7 ns path from 80 MHz to 120 MHz passed nextpnr, because PLL and
        CLKDIVF outputs are not related.
      - high
-     - Every crossing listed with its structure and window, routed delays
-       checked by script (12.2).
-     - ``crossing_check``
+     - Every crossing listed with its structure and window, the list checked
+       against the netlist and the routed delays by script (12.2).
+     - ``synth`` netlist check, ``timing_checks``, ``make pnr-seeds``
    * - DR-9
      - Banks 3, 4, lower 6 and bank 2's spare pins gave 98 of the 106 SRAM
        pins.
@@ -217,13 +217,13 @@ The findings made while deriving the specification are listed below.
        increments at once.
      - medium
      - Gray pointer window is the shorter period less 1 ns, 7.33 ns (12.2).
-     - ``crossing_check``
+     - ``synth`` netlist check, ``make pnr-seeds``
    * - SP-10
      - Host memory access between ``eth_clk`` and ``sram_clk`` was missing from
        the crossing list.
      - low
      - Listed with Gray-coded FIFOs and a 7.0 ns window (12.2).
-     - ``crossing_check``
+     - ``synth`` netlist check, ``make pnr-seeds``
    * - SP-11
      - Capture and replay together at full load need 218.7 million words a
        second against 168 million.

@@ -469,10 +469,11 @@ Address  Register              Width Reset      Writable  Meaning
                                                           output and sector domains ready
 0x000004 ``ALARM``             8     0          any       sticky, a 1 written clears a bit:
                                                           bit 0 sector phase guard, 1 output
-                                                          phase guard, 2 left CLKDIVF, 3 right
-                                                          CLKDIVF, 4 sector CLKDIVF, 5 left
-                                                          PLL lock lost, 6 capture overflow,
-                                                          7 replay underrun
+                                                          phase guard, 2 left CLKDIVF or core
+                                                          crossing phase, 3 right CLKDIVF, 4
+                                                          reserved and always 0, 5 left PLL
+                                                          lock lost, 6 capture overflow, 7
+                                                          replay underrun
 0x000005 ``COUNTER_CLEAR``     1     0          any       a 1 clears every counter of 11.6
 ======== ===================== ===== ========== ========= ===================================
 

@@ -763,23 +763,26 @@ share one fit engine (section 6.6) and one table of height sums (section
 11.3 Clock resources
 --------------------
 
-The clock resources used are listed below against the device.
+The clock resources used are listed below against the device, as the packing
+of the whole board places them.
 
 ======================= ====== ====== =============================================
 Resource                Used   Device Use
 ======================= ====== ====== =============================================
 PLL                     3      4      left (LLC), right, Ethernet
 Edge clock              4      8      banks 6 and 7 ``link_eclk``, bank 2
-                                      ``out_eclk`` and ``sl_eclk``
-CLKDIVF                 3      4      left ``core_clk``, right ``out_sclk`` and
-                                      ``sl_sclk``
-Primary clock           9      16     ``core_clk``, ``sram_clk``, ``out_sclk``,
-                                      ``sl_sclk``, ``eth_clk``, ``eth_clk90``,
-                                      ``rgmii_rxc``, two 40 MHz phase references
+                                      ``out_eclk`` and ``sector_eclk``
+CLKDIVF                 3      4      left ``core_clk``, right ``out_sclk``,
+                                      sector ``sl_clk``
+Primary clock           8      16     ``core_clk``, ``sram_clk``, ``out_sclk``,
+                                      ``out_ref``, ``sl_clk``, ``eth_clk``,
+                                      ``eth_clk90``, ``rgmii_rxc``
 ======================= ====== ====== =============================================
 
 Bank 2 uses both its edge clocks and the right side both its CLKDIVF, so no
-further edge clock can be added on the right.
+further edge clock can be added on the right. The two references
+``left_ref40`` and ``left_ref80`` clock no register and are not promoted to
+the primary network.
 
 12. Clocks and crossings
 ========================
@@ -787,41 +790,78 @@ further edge clock can be added on the right.
 12.1 Clocks
 -----------
 
-The clocks are listed below. The left PLL has its reference on the LLC
-dedicated input and runs its VCO at 480 MHz. The right PLL takes the left
-PLL's 40 MHz output through the primary network.
+The clocks are listed below with the domain names that the crossing list and
+the checks use. The left PLL has its reference on the LLC dedicated input and
+runs its VCO at 480 MHz, and the right PLL takes ``left_ref40`` as its
+reference. A PLL phase is given against the PLL's CLKOP. A clock without
+registers clocks no register-to-register path, so nextpnr reports no
+frequency for it. It feeds only a PLL, an edge clock, the edge-clock input of
+the I/O registers, the RGMII clock output, whose data is constant, or a
+sampler that reads it as data.
 
-============== ========= =================================================== ===========
-Clock          Frequency Source                                              Period
-============== ========= =================================================== ===========
-``bc_ref``     40 MHz    crossing clock pair, LLC PLL input                  25 ns
-``link_eclk``  160 MHz   left PLL, VCO / 3, edge clocks of banks 6 and 7     6.25 ns
-``core_clk``   80 MHz    ``link_eclk`` / 2, left CLKDIVF                     12.5 ns
-``sram_clk``   120 MHz   left PLL, VCO / 4                                   8.33 ns
-``bx_ref``     40 MHz    left PLL, VCO / 12, phase reference and right PLL   25 ns
-``out_eclk``   240 MHz   right PLL, VCO 480 MHz / 2, edge clock of bank 2    4.17 ns
-``out_sclk``   120 MHz   ``out_eclk`` / 2, right CLKDIVF                     8.33 ns
-``bx_ref_r``   40 MHz    right PLL, VCO / 12, phase reference                25 ns
-``sl_eclk``    160 MHz   sector forwarded clock on ``PCLKT2_0``              6.25 ns
-``sl_sclk``    80 MHz    ``sl_eclk`` / 2, right CLKDIVF                      12.5 ns
-``eth_clk``    125 MHz   Ethernet PLL from the oscillator on ``PCLKT0_0``    8 ns
-``eth_clk90``  125 MHz   Ethernet PLL, 90 degrees, RGMII transmit clock      8 ns
-``rgmii_rxc``  125 MHz   PHY                                                 8 ns
-============== ========= =================================================== ===========
+=============== =========== ========= ============================================ =========
+Clock           Domain      Frequency Source                                       Registers
+=============== =========== ========= ============================================ =========
+``bc_clk``      bc_ref      40 MHz    crossing clock pair, LLC PLL input           no
+``left_op``     left_op     160 MHz   left PLL CLKOP, VCO 480 MHz / 3              no
+``link_eclk``   link_eclk   160 MHz   ``left_op`` through ECLKSYNCB, edge clocks   no
+                                      of banks 6 and 7
+``core_clk``    core        80 MHz    ``link_eclk`` / 2, left CLKDIVF              yes
+``left_ref80``  left_ref80  80 MHz    left PLL CLKOS, VCO / 6 at 270 degrees       no
+``sram_clk``    sram        120 MHz   left PLL CLKOS2, VCO / 4                     yes
+``left_ref40``  left_ref40  40 MHz    left PLL CLKOS3, VCO / 12 at 90 degrees      no
+``right_op``    right_op    240 MHz   right PLL CLKOP, VCO 480 MHz / 2             no
+``out_eclk``    out_eclk    240 MHz   ``right_op`` through ECLKSYNCB, edge clock   no
+                                      of bank 2
+``out_sclk``    out         120 MHz   ``out_eclk`` / 2, right CLKDIVF              yes
+``out_ref``     out_ref     120 MHz   right PLL CLKOS, VCO / 4 at 270 degrees      yes
+``sector_clk``  sector_pin  160 MHz   sector forwarded clock on ``PCLKT2_0``       no
+``sector_eclk`` sector_eclk 160 MHz   ``sector_clk`` through ECLKSYNCB, edge clock no
+                                      of bank 2
+``sl_clk``      sector      80 MHz    ``sector_eclk`` / 2, sector CLKDIVF          yes
+``eth_osc``     eth_osc     125 MHz   oscillator on ``PCLKT0_0``                   no
+``eth_clk``     eth         125 MHz   Ethernet PLL CLKOP                           yes
+``eth_clk90``   eth90       125 MHz   Ethernet PLL CLKOS, 90 degrees               no
+``rgmii_rxc``   rgmii       125 MHz   PHY receive clock                            yes
+=============== =========== ========= ============================================ =========
 
 nextpnr relates two clocks only through a common driver, which PLL and
 CLKDIVF outputs lack, so it checks no transfer between any two rows of this
-table. Every such transfer is a crossing listed in 12.2 and a script checks
-its routed delay against its window after every full place and route (the
-run ``crossing_check``). A transfer between two domains that is not listed
-fails that check.
+table. Every such transfer is a crossing listed in 12.2. In CI a script
+derives the transfers from the synthesized netlist and fails on one that the
+list lacks and on a row that matches no transfer. After every place and route
+another script checks each routed delay that nextpnr reports between two
+domains against the smallest window of its pair.
 
 Every unit port in the core domain is clocked by ``core_clk`` and carries
 ``bx_phase``, and no unit boundary passes ``link_eclk`` with an enable. The
 output gearbox takes ``out_sclk`` and its crossing phase (0 to 2), and the
-sector receiver ``sl_sclk`` and its word phase. Each CLKDIVF is aligned to
-the crossing at start with ALIGNWD and checked against its 40 MHz phase
-reference in every crossing, and a mismatch sets its alarm bit.
+sector receiver ``sl_clk`` and its word phase.
+
+The left and right CLKDIVF are started and aligned by a sequencer on a clock
+that keeps running while the edge clock is stopped, ``sram_clk`` on the left
+and ``out_ref`` on the right. The sequencer holds the edge clock stopped while
+the divider leaves reset, starts it, and then reads the divider's phase
+through two flops. ``core_clk`` samples ``left_ref80`` and reads 1 when the
+divider is on the crossing's even edges, and ``out_sclk`` samples ``out_ref``
+and reads 1 when the right divider is on its aligned edge. Each miss gives one
+ALIGNWD pulse, which moves the divided clock by one edge-clock cycle, up to
+four pulses. The sequencer then releases the domain reset, and checks the
+sample in every cycle for as long as the PLL lock holds. A miss after the
+fourth pulse or while running sets ALARM bit 2 on the left and bit 3 on the
+right. The core domain also compares
+``left_ref40``, sampled by ``core_clk``, with its own crossing phase in every
+cycle, and a mismatch sets ALARM bit 2 too.
+
+The sector CLKDIVF divides the sector logic's forwarded clock, which has no
+phase relation to ``bc_clk``, so no clock of this board can check it. It is
+reset with the sector domain and never aligned with ALIGNWD. The receiver
+finds the word and lane alignment in the ``sl_clk`` words by CRC delineation,
+which absorbs the divider's phase, and the sector crossing measures the word
+phase against the crossing (12.3). A slip of the divider after alignment
+shifts each lane by two bits, which shows as sector words with a CRC error
+(``SECTOR_CRC``), and only a sector reset realigns the link. ALARM bit 4 is
+therefore reserved and reads 0.
 
 12.2 Crossings
 --------------
@@ -829,39 +869,119 @@ reference in every crossing, and a mismatch sets its alarm bit.
 The window of a crossing is the period of the destination clock less a setup
 margin of 1 ns, which covers register setup and the skew between two primary
 clock trees. A multi-bit Gray-coded pointer also must not change twice within
-its window, so its window is the shorter of the two periods less 1 ns. The
-crossings are listed below.
+its window, so its window is the shorter of the two periods less 1 ns. Data
+held with a toggle changes in the same source cycle as the toggle and is
+taken at least two destination edges later, so it has the window of the
+toggle. A multi-bit value that is neither Gray-coded nor held is static while
+it is read, or its bits are independent flags. The crossings are listed
+below, in the order of ``flow/crossings.tsv``, which adds the names of the
+receiving registers.
 
-===================== ======================================== ================ ========
-From, to              Signals                                  Structure        Window
-===================== ======================================== ================ ========
-core, sram            capture FIFO write pointer, replay read  Gray, 2 flops    7.33 ns
-                      pointer, capture control
-sram, core            capture read pointer, replay write       Gray, 2 flops    7.33 ns
-                      pointer
-sram, core            SRAM domain ready, snapshot status       2 flops          11.5 ns
-core, out             output frame FIFO data (4 x 84, LUT RAM) read one         7.33 ns
-                                                               crossing later
-core, out             frame write toggle, core domain ready    2 flops          7.33 ns
-sector, core          sector word FIFO data and CRC error      read at          11.5 ns
-                      (4 x 33, LUT RAM)                        ``SECTOR_DELAY``
-sector, core          word count (Gray), alignment status,     2 flops          11.5 ns
-                      phase
-eth, core             register bridge request toggle and held  handshake        11.5 ns
-                      address and data
-core, eth             bridge acknowledge, read data, status    handshake        7.0 ns
-eth, sram             host memory FIFO pointers                Gray, 2 flops    7.0 ns
-sram, eth             host memory FIFO pointers                Gray, 2 flops    7.0 ns
-rgmii_rxc, eth        receive FIFO pointers                    Gray, 2 flops    7.0 ns
-bx_ref, core          40 MHz phase toggle                      2 flops          11.5 ns
-bx_ref_r, out         40 MHz phase toggle                      2 flops          7.33 ns
-eth, every domain     ``RESET_CTRL`` bits                      reset release    none
-PLL lock, domains     lock                                     reset release    none
-===================== ======================================== ================ ========
+=========== =========== ======================================== ======================== =======
+From        To          Signals                                  Structure                Window
+=========== =========== ======================================== ======================== =======
+core        sram        capture FIFO write pointer, replay FIFO  Gray, 2 flops            7.33 ns
+                        read pointer
+core        sram        capture start, header request and replay toggle, 2 flops          7.33 ns
+                        command toggles
+core        sram        capture base, header words, final-header held with its toggle     7.33 ns
+                        flag, replay run flag
+core        sram        capture or replay active, core domain    2 flops                  7.33 ns
+                        up, left CLKDIVF aligned
+sram        core        capture FIFO read pointer, replay FIFO   Gray, 2 flops            7.33 ns
+                        write pointer
+sram        core        header and replay acknowledge toggles    toggle, 2 flops          11.5 ns
+sram        core        SRAM domain up                           2 flops                  11.5 ns
+sram        core        end of the left start sequence           reset release            none
+core        out         output frame store, 4 x 84               LUT RAM, read a crossing 7.33 ns
+                                                                 later
+core        out         crossing marker on both out_sclk edges   2 samplers, 2 flops      7.33 ns
+core        out         core domain in reset                     2 flops                  7.33 ns
+core        out         OUTPUT_DELAY                             static while frames are  7.33 ns
+                                                                 idle
+core        out_ref     crossing marker on both out_ref edges    2 samplers, 2 flops      7.33 ns
+out_ref     out         out_ref samples of the crossing marker   2 flops                  7.33 ns
+out_ref     out         out_ref, right CLKDIVF check             clock sampled as data    none
+out_ref     out         end of the right start sequence          reset release            none
+out         out_ref     right CLKDIVF aligned                    2 flops                  7.33 ns
+out         core        measured output quarter (OUTPUT_PHASE)   2 flops per bit, two     11.5 ns
+                                                                 equal samples
+sector      core        sector word FIFO and CRC error, 4 x 33   LUT RAM, read at         11.5 ns
+                                                                 SECTOR_DELAY
+sector      core        sector word count                        Gray, 2 flops on each    11.5 ns
+                                                                 edge
+sector      core        sector link aligned                      2 flops                  11.5 ns
+sector      core        sector lead index                        static while aligned     11.5 ns
+core        sector      power-on reset of the sector domain      reset release            none
+eth         sector      RESET_CTRL bit 3                         reset release            none
+eth         core        register bridge request toggle           toggle, 2 flops          11.5 ns
+eth         core        bridge address, write flag, data and     held with its toggle     11.5 ns
+                        bad-value flag
+eth         core        register file copy                       static while the core is 11.5 ns
+                                                                 in reset
+eth         core        RESET_CTRL bit 0                         reset release            none
+core        eth         bridge acknowledge toggle, core port     toggle, 2 flops          7.0 ns
+                        ready
+core        eth         bridge status and read data              held with its toggle     7.0 ns
+core        eth         CLOCK_STATUS and ALARM bits, run state   2 flops per bit          7.0 ns
+eth         sram        Ethernet domain up                       2 flops                  7.0 ns
+eth         sram        host response FIFO read pointer          Gray, 2 flops            7.0 ns
+eth         sram        RESET_CTRL bit 1                         reset release            none
+sram        eth         SRAM domain up, left CLKDIVF alarm       2 flops                  7.0 ns
+eth         out         RESET_CTRL bit 2                         reset release            none
+out         eth         output phase alarm, output domain ready  2 flops per bit          7.0 ns
+out_ref     eth         right CLKDIVF alarm                      2 flops                  7.0 ns
+rgmii       eth         receive FIFO frame count                 Gray, 2 flops            7.0 ns
+eth         rgmii       receive FIFO read pointer                Gray, 2 flops            7.0 ns
+eth         rgmii       Ethernet domain reset                    reset release            none
+left_ref40  core        left_ref40, crossing phase check         clock sampled as data    none
+left_ref80  core        left_ref80, left CLKDIVF check           clock sampled as data    none
+sram        left_op     STOP of the left edge clock              clock control            none
+sram        link_eclk   RST and ALIGNWD of the left CLKDIVF      clock control            none
+out_ref     right_op    STOP of the right edge clock             clock control            none
+out_ref     out_eclk    RST and ALIGNWD of the right CLKDIVF     clock control            none
+core        sector_eclk RST of the sector CLKDIVF, power-on      clock control            none
+                        reset
+eth         sector_eclk RST of the sector CLKDIVF, RESET_CTRL    clock control            none
+                        bit 3
+=========== =========== ======================================== ======================== =======
 
-Reset inputs are asserted at once and released through two flops of the
-destination clock, so they have no window. The data of a block RAM FIFO
-crosses inside the block RAM and has no routed path.
+A reset is asserted at once and released through three flops of the
+destination clock, so it needs no window. nextpnr still times the path into
+the asynchronous reset and reports it with the other paths of its pair, so
+the check holds it to the smallest window of the pair. A clock control
+(STOP, RST or ALIGNWD of a clock primitive) and a clock sampled as data are
+not timed by nextpnr, and no check bounds them. The reference phases leave a
+quarter of the reference period between the sampling edge and the nearest
+reference edge: 3.1 ns for ``left_ref80``, 6.25 ns for ``left_ref40`` and
+2.1 ns for ``out_ref``. That margin must cover the difference between the
+reference's routed delay and the insertion delay of the sampling clock.
+
+The data of a block RAM FIFO (capture, replay and Ethernet receive) crosses
+inside the block RAM and has no routed path. The data of the two LUT RAM
+FIFOs has a routed path, but nextpnr gives no delay from the write clock to
+the LUT RAM output, so the check bounds only their read address.
+
+The values in the table that cross without a Gray code or a handshake are
+safe for the reasons below.
+
+- ``OUTPUT_PHASE`` is taken only when two samples a cycle apart agree. The
+  quarter changes at most once a crossing, and its two synchronizers resolve
+  at most a cycle apart.
+- The run state of ``RUN_STATE`` is taken in the same way.
+- The bits of ``CLOCK_STATUS`` and ``ALARM`` are independent flags, each
+  synchronized and used on its own.
+- The register file copy is written only by an acknowledged bridge write,
+  that is while the core is running, and the core loads it only in reset.
+  A reset through ``RESET_CTRL`` follows the write's reply, and a reset by
+  lock loss lasts at least the 1,024-cycle settling of the start sequence.
+- ``OUTPUT_DELAY`` is written only in the configure state. Its two select
+  bits can be seen a cycle apart, so the output side can take one marker at
+  a wrong time or miss one, which it reports as a realignment with ALARM
+  bit 1.
+- The sector lead index changes only before the link is aligned, at least
+  16 words before the aligned flag rises. The core takes it only while its
+  synchronized aligned flag is clear and holds it while the flag is set.
 
 12.3 Fixed-latency crossings
 ----------------------------
@@ -875,11 +995,17 @@ gives X = c. The installation register, not the measurement, therefore
 decides X, and X is the same after every reset. When the measured phase lies
 within 2 eighths (6.25 ns) of the point the sector phase alarm is set.
 ``SECTOR_PHASE`` reads in eighths but resolves a quarter of a crossing,
-because the word boundary is sampled on both edges of the 80 MHz core clock,
-so a reading lies within 2 eighths of the true phase. The output side reads
-its FIFO ``OUTPUT_DELAY``
-cycles after its crossing marker and sets the output phase alarm when the
-write toggle is seen within one ``out_sclk`` cycle of the read.
+because the word count is sampled on both edges of the 80 MHz core clock,
+so a reading lies within 2 eighths of the true phase.
+
+The output side samples the core's crossing marker on both edges of
+``out_sclk`` and of ``out_ref``, a quarter of an ``out_sclk`` cycle apart, and
+places each marker transition in one quarter (``OUTPUT_PHASE``). It reads the
+frame store ``OUTPUT_DELAY`` cycles after the marker as sampled on the edge
+that ``OUTPUT_EDGE`` selects. The output phase alarm is set when a transition
+is not a clean step across the four samples, when it falls in a quarter next
+to the selected edge, or when a marker arrives out of step with the output's
+own crossing count.
 
 13. Resets and ports
 ====================
