@@ -897,8 +897,7 @@ core        out         output frame store, 4 x 84               LUT RAM, read a
                                                                  later
 core        out         crossing marker on both out_sclk edges   2 samplers, 2 flops      7.33 ns
 core        out         core domain in reset                     2 flops                  7.33 ns
-core        out         OUTPUT_DELAY                             static while frames are  7.33 ns
-                                                                 idle
+core        out         OUTPUT_DELAY                             configure-state register 7.33 ns
 core        out_ref     crossing marker on both out_ref edges    2 samplers, 2 flops      7.33 ns
 out_ref     out         out_ref samples of the crossing marker   2 flops                  7.33 ns
 out_ref     out         out_ref, right CLKDIVF check             clock sampled as data    none
