@@ -606,7 +606,7 @@ class Bench {
   }
 
  private:
-  enum Kind { kHit, kBcRise, kBcFall, kSectorBit, kSectorClock, kEth, kRxc, kRxcData, kSample };
+  enum Kind { kHit, kBcRise, kBcFall, kSectorBit, kSectorClock, kEth, kRxc, kRxcData, kSample, kSramData };
   struct Event {
     int64_t time;
     uint64_t order;
@@ -967,10 +967,16 @@ class Bench {
   }
 
   // ---- snapshot SRAM ----
-  // Two pipelined 1M x 36 devices on sram_clk: a command is taken at a
-  // rising edge, its write data two edges later, and its read data is
-  // driven after the second edge for the board to take at the third. The
-  // pins at an edge are those of the last evaluation before it.
+  // Two pipelined 1M x 36 devices on the sram_clk pins: a command is taken
+  // at a rising edge, its write data two edges later, and its read data is
+  // driven kSramDataPs after the second edge for the board to take at the
+  // next sram_clk edge after that. The pins at an edge are those of the last
+  // evaluation before it. The simulation has no pad or trace delay, so the
+  // pin clock leads sram_clk by the whole 3.385 ns, and kSramDataPs stands
+  // for the pin clock's path to the pad (C) and the SRAM's clock to output
+  // together, 4.0 + 2.0 ns of the SRAM timing budget, which puts the data
+  // 2.6 ns after the sram_clk edge before the one that takes it.
+  static constexpr int64_t kSramDataPs = 6000;
   struct SramCommand {
     bool valid = false, write = false;
     uint32_t address = 0;
@@ -1029,11 +1035,15 @@ class Bench {
       sram_high_[late.address] = merge(sram_high_[late.address], pins.high, (late.bytes_n >> 4) & 0xf);
     }
     sram_driving_ = late.valid && !late.write;
-    uint64_t low = sram_driving_ ? sram_low_[late.address] : 0x123456789ull;
-    uint64_t high = sram_driving_ ? sram_high_[late.address] : 0x987654321ull;
-    top_->sram_dq[0] = uint32_t(low);
-    top_->sram_dq[1] = uint32_t(low >> 32) | uint32_t(high << 4);
-    top_->sram_dq[2] = uint32_t(high >> 28) & 0xff;
+    sram_out_low_ = sram_driving_ ? sram_low_[late.address] : 0x123456789ull;
+    sram_out_high_ = sram_driving_ ? sram_high_[late.address] : 0x987654321ull;
+    schedule(now_ps_ + kSramDataPs, kSramData, 0);
+  }
+
+  void sram_drive() {
+    top_->sram_dq[0] = uint32_t(sram_out_low_);
+    top_->sram_dq[1] = uint32_t(sram_out_low_ >> 32) | uint32_t(sram_out_high_ << 4);
+    top_->sram_dq[2] = uint32_t(sram_out_high_ >> 28) & 0xff;
   }
 
   // The model is told of run-state changes at the crossing after the
@@ -1566,6 +1576,9 @@ class Bench {
       case kSample:
         sample(int(e.arg));
         break;
+      case kSramData:
+        sram_drive();
+        break;
     }
   }
 
@@ -1846,6 +1859,7 @@ class Bench {
   std::vector<CaptureRun> captures_;
   std::vector<uint64_t> sram_low_, sram_high_;
   SramCommand sram_history_[3];
+  uint64_t sram_out_low_ = 0, sram_out_high_ = 0;
   SramPins sram_before_;
   bool sram_driving_ = false;
   int last_sram_clk_ = 0;
