@@ -774,14 +774,15 @@ of the whole board places them.
 ======================= ====== ====== =============================================
 Resource                Used   Device Use
 ======================= ====== ====== =============================================
-PLL                     3      4      left (LLC), right, Ethernet
+PLL                     3      4      left (LLC), right (LRC), Ethernet
 Edge clock              4      8      banks 6 and 7 ``link_eclk``, bank 2
                                       ``out_eclk`` and ``sector_eclk``
 CLKDIVF                 3      4      left ``core_clk``, right ``out_sclk``,
                                       sector ``sl_clk``
-Primary clock           8      16     ``core_clk``, ``sram_clk``, ``out_sclk``,
-                                      ``out_ref``, ``sl_clk``, ``eth_clk``,
-                                      ``eth_clk90``, ``rgmii_rxc``
+Primary clock           9      16     ``core_clk``, ``left_sequence_clk``,
+                                      ``sram_clk``, ``out_sclk``, ``out_ref``,
+                                      ``sl_clk``, ``eth_clk``, ``eth_clk90``,
+                                      ``rgmii_rxc``
 ======================= ====== ====== =============================================
 
 Bank 2 uses both its edge clocks and the right side both its CLKDIVF, so no
@@ -798,37 +799,42 @@ the primary network.
 The clocks are listed below with the domain names that the crossing list and
 the checks use. The left PLL has its reference on the LLC dedicated input and
 runs its VCO at 480 MHz, and the right PLL takes ``left_ref40`` as its
-reference. A PLL phase is given against the PLL's CLKOP. A clock without
+reference. The right PLL is fixed at the lower right corner (``EHXPLL_LR``)
+near the ``sram_clk`` pins, because ``sram_pin_clk`` reaches them through
+general routing (SRAM timing budget). A PLL phase is given against the PLL's CLKOP. A clock without
 registers clocks no register-to-register path, so nextpnr reports no
 frequency for it. It feeds only a PLL, an edge clock, the edge-clock input of
 the I/O registers, the RGMII clock output, whose data is constant, or a
 sampler that reads it as data.
 
-=============== =========== ========= ============================================ =========
-Clock           Domain      Frequency Source                                       Registers
-=============== =========== ========= ============================================ =========
-``bc_clk``      bc_ref      40 MHz    crossing clock pair, LLC PLL input           no
-``left_op``     left_op     160 MHz   left PLL CLKOP, VCO 480 MHz / 3              no
-``link_eclk``   link_eclk   160 MHz   ``left_op`` through ECLKSYNCB, edge clocks   no
-                                      of banks 6 and 7
-``core_clk``    core        80 MHz    ``link_eclk`` / 2, left CLKDIVF              yes
-``left_ref80``  left_ref80  80 MHz    left PLL CLKOS, VCO / 6 at 270 degrees       no
-``sram_clk``    sram        120 MHz   left PLL CLKOS2, VCO / 4                     yes
-``left_ref40``  left_ref40  40 MHz    left PLL CLKOS3, VCO / 12 at 90 degrees      no
-``right_op``    right_op    240 MHz   right PLL CLKOP, VCO 480 MHz / 2             no
-``out_eclk``    out_eclk    240 MHz   ``right_op`` through ECLKSYNCB, edge clock   no
-                                      of bank 2
-``out_sclk``    out         120 MHz   ``out_eclk`` / 2, right CLKDIVF              yes
-``out_ref``     out_ref     120 MHz   right PLL CLKOS, VCO / 4 at 270 degrees      yes
-``sector_clk``  sector_pin  160 MHz   sector forwarded clock on ``PCLKT2_0``       no
-``sector_eclk`` sector_eclk 160 MHz   ``sector_clk`` through ECLKSYNCB, edge clock no
-                                      of bank 2
-``sl_clk``      sector      80 MHz    ``sector_eclk`` / 2, sector CLKDIVF          yes
-``eth_osc``     eth_osc     125 MHz   oscillator on ``PCLKT0_0``                   no
-``eth_clk``     eth         125 MHz   Ethernet PLL CLKOP                           yes
-``eth_clk90``   eth90       125 MHz   Ethernet PLL CLKOS, 90 degrees               no
-``rgmii_rxc``   rgmii       125 MHz   PHY receive clock                            yes
-=============== =========== ========= ============================================ =========
+===================== ============= ========= ============================================ =========
+Clock                 Domain        Frequency Source                                       Registers
+===================== ============= ========= ============================================ =========
+``bc_clk``            bc_ref        40 MHz    crossing clock pair, LLC PLL input           no
+``left_op``           left_op       160 MHz   left PLL CLKOP, VCO 480 MHz / 3              no
+``link_eclk``         link_eclk     160 MHz   ``left_op`` through ECLKSYNCB, edge clocks   no
+                                              of banks 6 and 7
+``core_clk``          core          80 MHz    ``link_eclk`` / 2, left CLKDIVF              yes
+``left_ref80``        left_ref80    80 MHz    left PLL CLKOS, VCO / 6 at 270 degrees       no
+``left_sequence_clk`` left_sequence 120 MHz   left PLL CLKOS2, VCO / 4                     yes
+``left_ref40``        left_ref40    40 MHz    left PLL CLKOS3, VCO / 12 at 90 degrees      no
+``right_op``          right_op      240 MHz   right PLL CLKOP, VCO 480 MHz / 2             no
+``out_eclk``          out_eclk      240 MHz   ``right_op`` through ECLKSYNCB, edge clock   no
+                                              of bank 2
+``out_sclk``          out           120 MHz   ``out_eclk`` / 2, right CLKDIVF              yes
+``out_ref``           out_ref       120 MHz   right PLL CLKOS, VCO / 4 at 270 degrees      yes
+``sram_clk``          sram          120 MHz   right PLL CLKOS2, VCO / 4                    yes
+``sram_pin_clk``      sram_pin      120 MHz   right PLL CLKOS3, VCO / 4, 3.385 ns ahead    no
+                                              of ``sram_clk``, to the ``sram_clk`` pins
+``sector_clk``        sector_pin    160 MHz   sector forwarded clock on ``PCLKT2_0``       no
+``sector_eclk``       sector_eclk   160 MHz   ``sector_clk`` through ECLKSYNCB, edge clock no
+                                              of bank 2
+``sl_clk``            sector        80 MHz    ``sector_eclk`` / 2, sector CLKDIVF          yes
+``eth_osc``           eth_osc       125 MHz   oscillator on ``PCLKT0_0``                   no
+``eth_clk``           eth           125 MHz   Ethernet PLL CLKOP                           yes
+``eth_clk90``         eth90         125 MHz   Ethernet PLL CLKOS, 90 degrees               no
+``rgmii_rxc``         rgmii         125 MHz   PHY receive clock                            yes
+===================== ============= ========= ============================================ =========
 
 nextpnr relates two clocks only through a common driver, which PLL and
 CLKDIVF outputs lack, so it checks no transfer between any two rows of this
@@ -844,8 +850,8 @@ output gearbox takes ``out_sclk`` and its crossing phase (0 to 2), and the
 sector receiver ``sl_clk`` and its word phase.
 
 The left and right CLKDIVF are started and aligned by a sequencer on a clock
-that keeps running while the edge clock is stopped, ``sram_clk`` on the left
-and ``out_ref`` on the right. The sequencer holds the edge clock stopped while
+that keeps running while the edge clock is stopped, ``left_sequence_clk`` on
+the left and ``out_ref`` on the right. The sequencer holds the edge clock stopped while
 the divider leaves reset, starts it, and then reads the divider's phase
 through two flops. ``core_clk`` samples ``left_ref80`` and reads 1 when the
 divider is on the crossing's even edges, and ``out_sclk`` samples ``out_ref``
@@ -882,101 +888,75 @@ it is read, or its bits are independent flags. The crossings are listed
 below, in the order of ``flow/crossings.tsv``, which adds the names of the
 receiving registers.
 
-From, to              Signals                                  Structure        Window
-===================== ======================================== ================ ========
-core, sram            capture FIFO write pointer, replay read  Gray, 2 flops    7.33 ns
-                      pointer, capture control
-sram, core            capture read pointer, replay write       Gray, 2 flops    7.33 ns
-                      pointer
-sram, core            SRAM domain ready, snapshot status       2 flops          11.5 ns
-core, out             output frame FIFO data (4 x 84, LUT RAM) read one         7.33 ns
-                                                               crossing later
-core, out             frame write toggle, core domain ready    2 flops          7.33 ns
-sector, core          sector word FIFO data, CRC error and     read at          11.5 ns
-                      write lap (4 x 34, LUT RAM)              ``SECTOR_DELAY``
-sector, core          word count (Gray), alignment status,     2 flops          11.5 ns
-                      phase
-eth, core             register bridge request toggle and held  handshake        11.5 ns
-                      address and data
-core, eth             bridge acknowledge, read data, status    handshake        7.0 ns
-eth, sram             host memory FIFO pointers                Gray, 2 flops    7.0 ns
-sram, eth             host memory FIFO pointers                Gray, 2 flops    7.0 ns
-rgmii_rxc, eth        receive FIFO pointers                    Gray, 2 flops    7.0 ns
-bx_ref, core          40 MHz phase toggle                      2 flops          11.5 ns
-bx_ref_r, out         40 MHz phase toggle                      2 flops          7.33 ns
-eth, every domain     ``RESET_CTRL`` bits                      reset release    none
-core, sector          sector link lost                         reset release    none
-PLL lock, domains     lock                                     reset release    none
-===================== ======================================== ================ ========
-=======
-=========== =========== ======================================== ======================== =======
-From        To          Signals                                  Structure                Window
-=========== =========== ======================================== ======================== =======
-core        sram        capture FIFO write pointer, replay FIFO  Gray, 2 flops            7.33 ns
-                        read pointer
-core        sram        capture start, header request and replay toggle, 2 flops          7.33 ns
-                        command toggles
-core        sram        capture base, header words, final-header held with its toggle     7.33 ns
-                        flag, replay run flag
-core        sram        capture or replay active, core domain    2 flops                  7.33 ns
-                        up, left CLKDIVF aligned
-sram        core        capture FIFO read pointer, replay FIFO   Gray, 2 flops            7.33 ns
-                        write pointer
-sram        core        header and replay acknowledge toggles    toggle, 2 flops          11.5 ns
-sram        core        SRAM domain up                           2 flops                  11.5 ns
-sram        core        end of the left start sequence           reset release            none
-core        out         output frame store, 4 x 84               LUT RAM, read a crossing 7.33 ns
-                                                                 later
-core        out         crossing marker on both out_sclk edges   2 samplers, 2 flops      7.33 ns
-core        out         core domain in reset                     2 flops                  7.33 ns
-core        out         OUTPUT_DELAY                             configure-state register 7.33 ns
-core        out_ref     crossing marker on both out_ref edges    2 samplers, 2 flops      7.33 ns
-out_ref     out         out_ref samples of the crossing marker   2 flops                  7.33 ns
-out_ref     out         out_ref, right CLKDIVF check             clock sampled as data    none
-out_ref     out         end of the right start sequence          reset release            none
-out         out_ref     right CLKDIVF aligned                    2 flops                  7.33 ns
-out         core        measured output quarter (OUTPUT_PHASE)   2 flops per bit, two     11.5 ns
-                                                                 equal samples
-sector      core        sector word FIFO, CRC error and write    LUT RAM, read at         11.5 ns
-                        lap, 4 x 34                              SECTOR_DELAY
-sector      core        sector word count                        Gray, 2 flops on each    11.5 ns
-                                                                 edge
-sector      core        sector link aligned                      2 flops                  11.5 ns
-sector      core        sector lead index                        static while aligned     11.5 ns
-core        sector      power-on reset of the sector domain,     reset release            none
-                        sector link lost
-eth         sector      RESET_CTRL bit 3                         reset release            none
-eth         core        register bridge request toggle           toggle, 2 flops          11.5 ns
-eth         core        bridge address, write flag, data and     held with its toggle     11.5 ns
-                        bad-value flag
-eth         core        register file copy                       static while the core is 11.5 ns
-                                                                 in reset
-eth         core        RESET_CTRL bit 0                         reset release            none
-core        eth         bridge acknowledge toggle, core port     toggle, 2 flops          7.0 ns
-                        ready
-core        eth         bridge status and read data              held with its toggle     7.0 ns
-core        eth         CLOCK_STATUS and ALARM bits, run state   2 flops per bit          7.0 ns
-eth         sram        Ethernet domain up                       2 flops                  7.0 ns
-eth         sram        host response FIFO read pointer          Gray, 2 flops            7.0 ns
-eth         sram        RESET_CTRL bit 1                         reset release            none
-sram        eth         SRAM domain up, left CLKDIVF alarm       2 flops                  7.0 ns
-eth         out         RESET_CTRL bit 2                         reset release            none
-out         eth         output phase alarm, output domain ready  2 flops per bit          7.0 ns
-out_ref     eth         right CLKDIVF alarm                      2 flops                  7.0 ns
-rgmii       eth         receive FIFO frame count                 Gray, 2 flops            7.0 ns
-eth         rgmii       receive FIFO read pointer                Gray, 2 flops            7.0 ns
-eth         rgmii       Ethernet domain reset                    reset release            none
-left_ref40  core        left_ref40, crossing phase check         clock sampled as data    none
-left_ref80  core        left_ref80, left CLKDIVF check           clock sampled as data    none
-sram        left_op     STOP of the left edge clock              clock control            none
-sram        link_eclk   RST and ALIGNWD of the left CLKDIVF      clock control            none
-out_ref     right_op    STOP of the right edge clock             clock control            none
-out_ref     out_eclk    RST and ALIGNWD of the right CLKDIVF     clock control            none
-core        sector_eclk RST of the sector CLKDIVF, power-on      clock control            none
-                        reset
-eth         sector_eclk RST of the sector CLKDIVF, RESET_CTRL    clock control            none
-                        bit 3
-=========== =========== ======================================== ======================== =======
+============= ============= ======================================== ======================== =======
+From          To            Signals                                  Structure                Window
+============= ============= ======================================== ======================== =======
+core          sram          capture FIFO write pointer, replay FIFO  Gray, 2 flops            7.33 ns
+                            read pointer
+core          sram          capture start, header request and replay toggle, 2 flops          7.33 ns
+                            command toggles
+core          sram          capture base, header words, final-header held with its toggle     7.33 ns
+                            flag, replay run flag
+core          sram          capture or replay active, core domain up 2 flops                  7.33 ns
+core          left_sequence left CLKDIVF aligned                     2 flops                  7.33 ns
+sram          core          capture FIFO read pointer, replay FIFO   Gray, 2 flops            7.33 ns
+                            write pointer
+sram          core          header and replay acknowledge toggles    toggle, 2 flops          11.5 ns
+sram          core          SRAM domain up                           2 flops                  11.5 ns
+left_sequence core          end of the left start sequence           reset release            none
+core          out           output frame store, 4 x 84               LUT RAM, read a crossing 7.33 ns
+                                                                     later
+core          out           crossing marker on both out_sclk edges   2 samplers, 2 flops      7.33 ns
+core          out           core domain in reset                     2 flops                  7.33 ns
+core          out           OUTPUT_DELAY                             configure-state register 7.33 ns
+core          out_ref       crossing marker on both out_ref edges    2 samplers, 2 flops      7.33 ns
+out_ref       out           out_ref samples of the crossing marker   2 flops                  7.33 ns
+out_ref       out           out_ref, right CLKDIVF check             clock sampled as data    none
+out_ref       out           end of the right start sequence          reset release            none
+out           out_ref       right CLKDIVF aligned                    2 flops                  7.33 ns
+out           core          measured output quarter (OUTPUT_PHASE)   2 flops per bit, two     11.5 ns
+                                                                     equal samples
+sector        core          sector word FIFO, CRC error and write    LUT RAM, read at         11.5 ns
+                            lap, 4 x 34                              SECTOR_DELAY
+sector        core          sector word count                        Gray, 2 flops on each    11.5 ns
+                                                                     edge
+sector        core          sector link aligned                      2 flops                  11.5 ns
+sector        core          sector lead index                        static while aligned     11.5 ns
+core          sector        power-on reset of the sector domain,     reset release            none
+                            sector link lost
+eth           sector        RESET_CTRL bit 3                         reset release            none
+eth           core          register bridge request toggle           toggle, 2 flops          11.5 ns
+eth           core          bridge address, write flag, data and     held with its toggle     11.5 ns
+                            bad-value flag
+eth           core          register file copy                       static while the core is 11.5 ns
+                                                                     in reset
+eth           core          RESET_CTRL bit 0                         reset release            none
+core          eth           bridge acknowledge toggle, core port     toggle, 2 flops          7.0 ns
+                            ready
+core          eth           bridge status and read data              held with its toggle     7.0 ns
+core          eth           CLOCK_STATUS and ALARM bits, run state   2 flops per bit          7.0 ns
+eth           sram          Ethernet domain up                       2 flops                  7.0 ns
+eth           sram          host response FIFO read pointer          Gray, 2 flops            7.0 ns
+eth           sram          RESET_CTRL bit 1                         reset release            none
+sram          eth           SRAM domain up                           2 flops                  7.0 ns
+left_sequence eth           left CLKDIVF alarm                       2 flops                  7.0 ns
+eth           out           RESET_CTRL bit 2                         reset release            none
+out           eth           output phase alarm, output domain ready  2 flops per bit          7.0 ns
+out_ref       eth           right CLKDIVF alarm                      2 flops                  7.0 ns
+rgmii         eth           receive FIFO frame count                 Gray, 2 flops            7.0 ns
+eth           rgmii         receive FIFO read pointer                Gray, 2 flops            7.0 ns
+eth           rgmii         Ethernet domain reset                    reset release            none
+left_ref40    core          left_ref40, crossing phase check         clock sampled as data    none
+left_ref80    core          left_ref80, left CLKDIVF check           clock sampled as data    none
+left_sequence left_op       STOP of the left edge clock              clock control            none
+left_sequence link_eclk     RST and ALIGNWD of the left CLKDIVF      clock control            none
+out_ref       right_op      STOP of the right edge clock             clock control            none
+out_ref       out_eclk      RST and ALIGNWD of the right CLKDIVF     clock control            none
+core          sector_eclk   RST of the sector CLKDIVF, power-on      clock control            none
+                            reset
+eth           sector_eclk   RST of the sector CLKDIVF, RESET_CTRL    clock control            none
+                            bit 3
+============= ============= ======================================== ======================== =======
 
 A reset is asserted at once and released through three flops of the
 destination clock, so it needs no window. nextpnr still times the path into
