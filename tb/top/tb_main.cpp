@@ -420,11 +420,19 @@ class Bench {
 
     // output frames, bit for bit
     // A frame whose twelve bit times reach into a stopped crossing clock is
-    // sent only in part, so it is excluded and listed.
+    // sent only in part, so it is excluded and listed. In a window where the
+    // lanes may fall quiet a frame may be absent, but one that is sent is
+    // compared.
+    failures += lanes_windows();
+    failures += whole_frames(print_limit);
     uint64_t compared = 0, mismatched = 0, missing = 0, clock_bad = 0, printed = 0;
-    uint64_t excluded = 0, start_outside = 0;
+    uint64_t excluded = 0, start_outside = 0, quiet = 0;
     for (const CompareRange& range : st_.compare) {
       for (int64_t x = range.first; x <= range.last; x++) {
+        if (in_quiet_window(x) && frames_.find(x) == frames_.end()) {
+          quiet++;
+          continue;
+        }
         auto m = model[range.board].find(x);
         if (m == model[range.board].end()) {
           std::printf("  model gave no frame for crossing %" PRId64 "\n", x);
@@ -585,6 +593,9 @@ class Bench {
                   probe_frames, probe_low, probe_high, probe_links_moved);
     if (duplicates_) std::printf("  %" PRIu64 " crossings held two frame starts\n", duplicates_);
     if (excluded) std::printf("  %" PRIu64 " crossings excluded at clock stops\n", excluded);
+    if (!quiet_windows_.empty())
+      std::printf("  %zu windows of quiet lanes, %" PRIu64 " crossings without a frame in them\n",
+                  quiet_windows_.size(), quiet);
     failures += check_host(print_limit);
     frame_failures_ = int(mismatched + missing + rtl_spec);
     failures += int(mismatched + missing + clock_bad + model_spec + rtl_spec + floors_missed +
@@ -990,6 +1001,99 @@ class Bench {
     return on_time ? 1 : 0;
   }
 
+  // Crossings in which the lanes may be quiet, from the host's requests. An
+  // output reset opens a window with its request and the next release
+  // closes it a few crossings after its reply, once the lanes have locked
+  // again. Each reset must leave at least one crossing without a frame, and
+  // a new OUTPUT_DELAY at most three (specification 12.3).
+  static constexpr int64_t kRelockCrossings = 6;
+  static constexpr int64_t kRealignGap = 3;
+
+  int lanes_windows() {
+    int failures = 0;
+    quiet_windows_.clear();
+    for (size_t i = 0; i < st_.host.size(); i++) {
+      const HostStep& step = st_.host[i];
+      if (step.lanes == HostStep::kLanesKept || step.lanes == HostStep::kLanesStart) continue;
+      size_t last = i;
+      if (step.lanes == HostStep::kLanesStop) {
+        last = st_.host.size();
+        for (size_t k = i + 1; k < st_.host.size() && last == st_.host.size(); k++)
+          if (st_.host[k].lanes == HostStep::kLanesStart) last = k;
+      }
+      if (last == st_.host.size() || !results_[i].sent || !results_[last].answered) {
+        std::printf("  host: %s has no answered end, the quiet lanes cannot be placed\n",
+                    step.label.c_str());
+        failures++;
+        continue;
+      }
+      int64_t first = crossing_of(results_[i].sent_ps);
+      int64_t end = crossing_of(results_[last].reply_ps) + kRelockCrossings;
+      quiet_windows_.push_back({first, end});
+      int64_t absent = 0;
+      for (int64_t x = first; x <= end; x++)
+        if (!frames_.count(x)) absent++;
+      std::printf("  lanes around %s: crossings %" PRId64 " to %" PRId64 ", %" PRId64
+                  " without a frame\n", step.label.c_str(), first, end, absent);
+      if (step.lanes == HostStep::kLanesStop && absent == 0) {
+        std::printf("  the lanes never fell quiet in that output reset\n");
+        failures++;
+      }
+      if (step.lanes == HostStep::kLanesRealign && absent > kRealignGap) {
+        std::printf("  more than %" PRId64 " crossings without a frame\n", kRealignGap);
+        failures++;
+      }
+    }
+    return failures;
+  }
+
+  bool in_quiet_window(int64_t crossing) const {
+    for (const auto& window : quiet_windows_)
+      if (crossing >= window.first && crossing <= window.second) return true;
+    return false;
+  }
+
+  // Every frame on the lanes is whole: the clock pattern and a good CRC-8
+  // (interface 4), in every crossing of the run and not only in the
+  // compared ranges. A frame cut by a stop of the crossing clock is left out.
+  int whole_frames(int print_limit) {
+    uint64_t cut = 0;
+    for (const auto& entry : frames_) {
+      const PinFrame& frame = entry.second;
+      if (clock_stop_within(frame.start_ps, frame.start_ps + kCrossingPs) >= 0) continue;
+      bool crc_ok = false;
+      sf::OutputFrame::unpack(frame.bits, &crc_ok);
+      if (frame.clock_ok && crc_ok) continue;
+      if (cut++ < uint64_t(print_limit))
+        std::printf("  frame of crossing %" PRId64 " not whole: clock lane %s\n    rtl   %s\n",
+                    entry.first, frame.clock_ok ? "right" : "wrong", describe(frame.bits).c_str());
+    }
+    std::printf("  frames on the lanes %zu, not whole %" PRIu64 "\n", frames_.size(), cut);
+    return cut ? 1 : 0;
+  }
+
+  // REFUSED counts the requests of the register space answered RUNNING,
+  // DRAINING, BAD_ADDRESS, BAD_VALUE, READ_ONLY or BUSY. It counts from the
+  // last COUNTER_CLEAR or core reset among the requests before this one.
+  uint64_t refused_before(size_t step_index) const {
+    uint64_t count = 0;
+    for (size_t i = 0; i < step_index; i++) {
+      const HostStep& step = st_.host[i];
+      const HostResult& result = results_[i];
+      if (!result.answered) continue;
+      const Request& request = step.request;
+      bool write = request.opcode == kOpWrite || request.opcode == kOpBlockWrite;
+      uint32_t first_word = request.data.empty() ? 0 : request.data[0];
+      int status = result.reply.status;
+      if (status == kOk && write && request.address == 0x000005 && (first_word & 1)) count = 0;
+      if (status == kOk && write && request.address == kRegResetCtrl && (first_word & 1)) count = 0;
+      bool counted = status == kRunning || status == kDraining || status == kBadAddress ||
+                     status == kBadValue || status == kReadOnly || status == kBusy;
+      if (counted && (request.address >> 24) == 0) count++;
+    }
+    return count;
+  }
+
   int check_host(int print_limit) {
     int failures = 0;
     for (size_t i = 0; i < st_.host.size(); i++) {
@@ -1041,7 +1145,8 @@ class Bench {
           }
         }
         if (reply.status == kOk && !step.model_counter.empty()) {
-          uint64_t value = counter(step.model_counter) & 0xffffffffu;
+          uint64_t value = step.model_counter == "refused" ? refused_before(i)
+                                                           : counter(step.model_counter) & 0xffffffffu;
           if (reply.data.size() != 1 || reply.data[0] != value) {
             n += std::snprintf(line + n, sizeof line - n, ", expected %s = %" PRIu64,
                                step.model_counter.c_str(), value);
@@ -1061,7 +1166,7 @@ class Bench {
         for (size_t w = 0; w < reply.data.size() && w < step.model_counters.size(); w++) {
           const std::string& name = step.model_counters[w];
           if (name == "-") continue;
-          uint64_t value = counter(name) & 0xffffffffu;
+          uint64_t value = name == "refused" ? refused_before(i) : counter(name) & 0xffffffffu;
           if (reply.data[w] != value) {
             char word[160];
             std::snprintf(word, sizeof word, ", word %zu %08x, expected %s = %" PRIu64, w,
@@ -1438,6 +1543,7 @@ class Bench {
   sf::Counters at_clear_;
   bool cleared_ = false;
   std::set<int64_t> excluded_;
+  std::vector<std::pair<int64_t, int64_t>> quiet_windows_;
   std::vector<std::map<int64_t, sf::OutputFrame>> model_frames_;
   std::map<int64_t, std::array<uint64_t, 2>> loopback_;
   std::map<int64_t, int64_t> rtl_d_;

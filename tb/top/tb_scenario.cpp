@@ -627,6 +627,16 @@ HostStep counter_step(int64_t crossing, uint32_t address, const std::string& cou
   return step;
 }
 
+// A request the board may refuse, then REFUSED, which must equal the
+// refusals among the host's replies since the last counter clear
+void refused_step(Stimulus* st, HostStep step) {
+  std::string label = step.label;
+  st->host.push_back(step);
+  HostStep count = read_step(step.crossing, kRegRefused, "read REFUSED after " + label);
+  count.model_counter = "refused";
+  st->host.push_back(count);
+}
+
 // RUN = 0 with its drain, the writes, then RUN = 1 (specification 8.2)
 void configure(Stimulus* st, int64_t crossing,
                const std::vector<std::pair<uint32_t, uint32_t>>& writes) {
@@ -686,12 +696,13 @@ void read_everything(Stimulus* st, const sf::Tables& tables, int64_t clear, int6
     st->host.push_back(step);
   }
 
-  // 0x184 to 0x191, no capture or replay, no output reset, nothing refused
+  // 0x184 to 0x191, no capture or replay and no output reset; REFUSED
+  // follows the host's own replies
   HostStep single = host_step(read, kOpBlockRead, kRegCandidates, {}, {kOk},
                               "read every single counter");
   single.model_counters = {"good_candidate_words", "unprocessed", "busy", "sector_crc",
                            "slips", "sector_reserved", "resyncs", "value 0", "value 0",
-                           "latency_loss", "value 0", "value 0", "value 0", "value 0"};
+                           "latency_loss", "value 0", "value 0", "value 0", "refused"};
   single.request.length = uint16_t(single.model_counters.size());
   st->host.push_back(single);
 
@@ -736,7 +747,8 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback"};
+          "latency_41",       "training_drift_slow", "counter_readback", "output_reset",
+          "refused_count",    "alarm_clear"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -747,7 +759,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104}};
+      {"counter_readback", 104}, {"output_reset", 116},     {"refused_count", 117},
+      {"alarm_clear", 118}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1229,6 +1242,162 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(read_step(read, kRegSectorPhase, "read SECTOR_PHASE"));
     st->host.push_back(read_step(read, kRegSectorDelay, "read SECTOR_DELAY"));
     st->host.push_back(read_step(read, kRegAlarm, "read ALARM"));
+    return true;
+  }
+
+  if (name == "output_reset") {
+    // Six resets of the output domain through RESET_CTRL in traffic, held
+    // 30 to 60 crossings, then OUTPUT_DELAY moved to 2 and back to 1 in the
+    // configure state. The lanes must fall quiet in each reset, every frame
+    // on them must be whole, and every frame sent must be the model's.
+    int64_t first_reset = up + 200;
+    int64_t spacing = 300;
+    int64_t config = first_reset + 6 * spacing;
+    int64_t moved = config + 400;
+    int64_t resume = moved + 400;
+    int64_t end_words = resume + (long_run ? 4000 : 600);
+    b.set_end(end_words + tail);
+    b.resync(up);
+    random_candidates(b, up + 1, config - 5, 1.0 / 4.0, false);
+    random_candidates(b, up + 1, config - 5, 1.0 / 12.0);
+    random_candidates(b, resume, end_words, 1.0 / 4.0, false);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+    st->quiet_end = resume;
+
+    // the release follows the hold request without waiting for its reply
+    for (int k = 0; k < 6; k++) {
+      int64_t hold = first_reset + k * spacing;
+      std::string number = " " + std::to_string(k + 1);
+      HostStep held = write_step(hold, kRegResetCtrl, 4, "RESET_CTRL output held" + number);
+      held.lanes = HostStep::kLanesStop;
+      st->host.push_back(held);
+      HostStep freed = write_step(hold + 30 + 6 * k, kRegResetCtrl, 0,
+                                  "RESET_CTRL output released" + number);
+      freed.behind = true;
+      freed.lanes = HostStep::kLanesStart;
+      st->host.push_back(freed);
+    }
+
+    HostStep stop = host_step(config, kOpRunState, kRegRun, {0}, {kOk}, "run state 0, drain");
+    stop.model = HostStep::kRunStop;
+    st->host.push_back(stop);
+    for (auto& setting : std::vector<std::pair<int64_t, uint32_t>>{{config, 2}, {moved, 1}}) {
+      HostStep delay = write_step(setting.first, kRegOutputDelay, setting.second,
+                                  "OUTPUT_DELAY " + std::to_string(setting.second) + " in configure");
+      delay.model = HostStep::kConfigureWrite;
+      delay.lanes = HostStep::kLanesRealign;
+      st->host.push_back(delay);
+    }
+    HostStep start = host_step(moved, kOpRunState, kRegRun, {1}, {kOk}, "run state 1");
+    start.model = HostStep::kRunStart;
+    st->host.push_back(start);
+    return true;
+  }
+
+  if (name == "refused_count") {
+    // Requests of the register space refused by the Ethernet register file,
+    // by the bridge and by the core, each followed by a read of REFUSED.
+    // IN_RESET, the memory space and the protocol's own codes leave it
+    // unchanged. The configure state is entered and left with plain writes
+    // of RUN, which the model is not told of, so no candidate comes near it.
+    int64_t start = up + 100;
+    int64_t config = up + 3000;
+    int64_t settled = config + 300;
+    int64_t resume = config + 1500;
+    int64_t end_words = resume + (long_run ? 4000 : 600);
+    b.set_end(end_words + tail);
+    b.resync(up);
+    random_candidates(b, up + 1, config - 5, 1.0 / 12.0);
+    random_candidates(b, resume, end_words, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, end_words, all_links());
+    finish(b, st, up - settle, end_words - 1);
+
+    st->host.push_back(write_step(start, 0x000005, 1, "COUNTER_CLEAR"));
+    auto refused = [&](int64_t crossing, uint32_t address, std::vector<uint32_t> data, int status,
+                       const std::string& label) {
+      Opcode opcode = data.empty() ? kOpRead : kOpWrite;
+      refused_step(st, host_step(crossing, opcode, address, data, {status}, label));
+    };
+
+    // answered by the Ethernet register file
+    refused(start, kRegBoardId, {1}, kReadOnly, "BOARD_ID write");
+    refused(start, kRegRunState, {0}, kReadOnly, "RUN_STATE write");
+    refused(start, kRegProtoStatus, {0}, kReadOnly, "PROTO_STATUS write");
+    refused(start, kRegClockStatus, {0}, kReadOnly, "CLOCK_STATUS write");
+    refused(start, 0x00007F, {1}, kBadAddress, "write of unknown word 0x7f");
+    refused(start, 0x00000F, {}, kBadAddress, "read of unknown word 0x0f");
+
+    // answered by the bridge and the core
+    uint32_t road = kTableRoad + 2 * uint32_t(b.pick_region()) + 1;
+    refused(start, road, {0}, kRunning, "road write while running");
+    refused(start, kRegCandidates, {0}, kReadOnly, "CANDIDATES write");
+    refused(start, kRegSnapshotStatus, {0}, kReadOnly, "SNAPSHOT_STATUS write");
+    refused(start, 0x000200, {}, kBadAddress, "read of unknown word 0x200");
+    refused(start, kRegSnapshotCtrl, {6}, kBadValue, "SNAPSHOT_CTRL 6");
+    refused(start, kRegSnapshotCtrl, {1}, kOk, "SNAPSHOT_CTRL 1, capture");
+    refused(start, kRegSnapshotCtrl, {1}, kBusy, "SNAPSHOT_CTRL 1 while capturing");
+    refused(start, 0x000038, {8}, kBusy, "CAPTURE_BASE write while capturing");
+    refused(start, kRegSnapshotCtrl, {2}, kOk, "SNAPSHOT_CTRL 2, capture stopped");
+
+    // not counted
+    refused(start, kMemorySpace, {}, kBadAddress, "read of the memory space");
+    HostStep length = host_step(start, kOpRead, kRegBoardId, {}, {kBadLength}, "read of two words");
+    length.request.length = 2;
+    refused_step(st, length);
+    HostStep opcode = host_step(start, Opcode(9), kRegBoardId, {}, {kBadOpcode}, "opcode 9");
+    refused_step(st, opcode);
+    st->host.push_back(write_step(start, kRegResetCtrl, 2, "RESET_CTRL SRAM held"));
+    refused(start, kRegSnapshotCtrl, {1}, kInReset, "SNAPSHOT_CTRL 1 with the SRAM domain in reset");
+    st->host.push_back(write_step(start, kRegResetCtrl, 0, "RESET_CTRL SRAM released"));
+
+    // A plain write of RUN is answered at once, so a write right behind it
+    // meets the drain.
+    st->host.push_back(write_step(config, kRegRun, 0, "RUN 0, drain"));
+    HostStep draining = write_step(config, road, 0, "road write while draining", {kDraining});
+    draining.behind = true;
+    refused_step(st, draining);
+    refused(settled, kRegLatency, {40}, kBadValue, "LATENCY 40 in configure");
+    refused(settled, kTableRt + 0x0123, {}, kBadAddress, "r-t read in configure");
+    st->host.push_back(write_step(settled, kRegRun, 1, "RUN 1"));
+
+    // a clear takes every refusal back
+    st->host.push_back(write_step(resume, 0x000005, 1, "COUNTER_CLEAR at the end"));
+    HostStep cleared = read_step(resume, kRegRefused, "read REFUSED after the clear");
+    cleared.model_counter = "refused";
+    st->host.push_back(cleared);
+    return true;
+  }
+
+  if (name == "alarm_clear") {
+    // ALARM cleared at the reset values and read 100 crossings later, after
+    // power-up, after each of four core resets, which clear the crossing
+    // marker at either core cycle of a crossing, and after an output reset.
+    // Frames are compared before the resets.
+    int64_t first = 1500, end_words = 2200;
+    int64_t core = end_words + tail + 100;
+    int64_t output = core + 4 * 500;
+    b.set_end(output + 800);
+    b.resync(first - 100);
+    for (int64_t x = first; x < end_words; x += 7) b.random_candidate(x, false);
+    finish(b, st, first - settle, end_words - 1);
+    auto clear_and_read = [&](int64_t crossing, const std::string& when) {
+      st->host.push_back(write_step(crossing, kRegAlarm, 0xff, "clear ALARM " + when));
+      HostStep alarm = read_step(crossing + 100, kRegAlarm, "read ALARM " + when);
+      alarm.expect = {0};
+      st->host.push_back(alarm);
+    };
+    clear_and_read(first, "after power-up");
+    for (int k = 0; k < 4; k++) {
+      int64_t hold = core + 500 * k;
+      std::string number = std::to_string(k + 1);
+      st->host.push_back(write_step(hold, kRegResetCtrl, 1, "RESET_CTRL core held " + number));
+      st->host.push_back(write_step(hold, kRegResetCtrl, 0, "RESET_CTRL core released " + number));
+      clear_and_read(hold + 300, "after core reset " + number);
+    }
+    st->host.push_back(write_step(output, kRegResetCtrl, 4, "RESET_CTRL output held"));
+    st->host.push_back(write_step(output, kRegResetCtrl, 0, "RESET_CTRL output released"));
+    clear_and_read(output + 300, "after an output reset");
     return true;
   }
 

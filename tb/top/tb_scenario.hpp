@@ -60,6 +60,11 @@ struct HostStep {
   std::string model_counter;        // read word equals this model counter at the end
   std::vector<std::string> model_counters;  // block read words, "-" unchecked
   Model model = kNoModel;           // what the model is told of the request
+  // Lanes that may fall quiet around the request: an output reset from its
+  // request to the reply of the next kLanesStart, a realignment from the
+  // request to its reply. A frame sent meanwhile is still compared.
+  enum Lanes { kLanesKept, kLanesStop, kLanesStart, kLanesRealign };
+  Lanes lanes = kLanesKept;
   std::string label;
 };
 
