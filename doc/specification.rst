@@ -876,10 +876,12 @@ decides X, and X is the same after every reset. When the measured phase lies
 within 2 eighths (6.25 ns) of the point the sector phase alarm is set.
 ``SECTOR_PHASE`` reads in eighths but resolves a quarter of a crossing,
 because the word boundary is sampled on both edges of the 80 MHz core clock,
-so a reading lies within 2 eighths of the true phase. The output side reads
-its FIFO ``OUTPUT_DELAY``
-cycles after its crossing marker and sets the output phase alarm when the
-write toggle is seen within one ``out_sclk`` cycle of the read.
+so a reading lies within 2 eighths of the true phase. The output side samples
+its crossing marker on the edge of ``out_sclk`` that ``OUTPUT_EDGE`` selects
+and reads its FIFO ``OUTPUT_DELAY`` cycles later. It sets the output phase
+alarm when the marker changes within a quarter of an ``out_sclk`` cycle of that
+edge or arrives off the crossing count. The marker cleared by a core reset is
+not measured.
 
 13. Resets and ports
 ====================

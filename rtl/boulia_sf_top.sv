@@ -46,9 +46,9 @@ module boulia_sf_top
   // ==========================================================================
   // Installation settings
   // ==========================================================================
-  // Output marker edge, set once per installation from the measured quarter.
-  // The register map has no register for it.
-  localparam logic OUTPUT_MARKER_EDGE = 1'b1;
+  // Output marker edge, the reset value of OUTPUT_EDGE (rising). The
+  // register map has no register for it, so every installation takes this.
+  localparam logic OUTPUT_MARKER_EDGE = 1'b0;
 
   // ==========================================================================
   // Clocks and resets

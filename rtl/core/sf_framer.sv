@@ -159,8 +159,14 @@ module sf_framer
   // ==========================================================================
   // Output crossing counter
   // ==========================================================================
+  // The rising reference taps the line one place earlier. Its sample of a
+  // marker change in quarter 1, where the marker changes in simulation,
+  // comes one cycle after the falling one, so each OUTPUT_DELAY keeps the
+  // frame start it had with the falling edge.
   logic       event_now;
   logic [7:0] event_pipe, value_pipe;
+  logic [8:0] event_line, value_line;
+  logic [3:0] tap;
   logic       event_delayed, value_delayed;
   logic [1:0] slot, label, slot_next, label_next;
   logic       core_idle, label_known;
@@ -173,8 +179,8 @@ module sf_framer
     .data_out (core_idle)
   );
 
-  assign reference      = marker_edge ? samples[2] : samples[0];
-  assign event_now      = reference != reference_last;
+  assign reference = marker_edge ? samples[2] : samples[0];
+  assign event_now = reference != reference_last;
 
   always_ff @(posedge out_sclk) begin
     if (out_reset) begin
@@ -186,8 +192,11 @@ module sf_framer
     end
   end
 
-  assign event_delayed = event_pipe[marker_delay];
-  assign value_delayed = value_pipe[marker_delay];
+  assign event_line    = {event_pipe, event_now};
+  assign value_line    = {value_pipe, reference};
+  assign tap           = 4'(marker_delay) + 4'(marker_edge);
+  assign event_delayed = event_line[tap];
+  assign value_delayed = value_line[tap];
 
   always_comb begin
     slot_next  = slot == 2'd2 ? 2'd0 : slot + 2'd1;
@@ -209,7 +218,8 @@ module sf_framer
       if (core_idle)
         label_known <= 1'b0;
 
-      if (transition) begin
+      // the marker cleared by a core reset is no crossing and is not measured
+      if (transition && !core_idle) begin
         marker_quarter <= quarter;
         if (!thermometer || !quarter_allowed)
           phase_alarm <= 1'b1;
