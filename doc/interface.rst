@@ -197,8 +197,10 @@ Bits    Field     Meaning
 
 Seven lanes at 480 Mb/s carry 12 bits each per crossing. Lane k carries frame
 bits ``[83-12k : 72-12k]`` most significant bit first. The forwarded clock lane
-sends ``111111000000`` in every crossing, its first bit aligned with the first
-bit of the frame.
+sends ``111111000000`` with every frame, its first bit aligned with the first
+bit of the frame. Frames are sent whole. A crossing without a frame, in a reset
+of the output domain or after a new ``OUTPUT_DELAY`` (specification 12.3 and
+13.1), sends zeros on every lane, the clock lane included.
 
 5. Latency
 ==========

@@ -522,7 +522,7 @@ reset, because the right PLL takes its reference from the left one. The
 register file and the Ethernet domain keep working. The tables sit in block
 RAM of the core domain, so table writes and every other request into the held
 domains return the in-reset status. No frames are sent while
-the clock is lost.
+the clock is lost and the frame on the lanes when it stops is cut short.
 
 After lock the domains leave reset, the core domain loads its register copies
 from the register file, ``bx_count`` restarts at zero and the links search for
@@ -842,7 +842,8 @@ sram, core            capture read pointer, replay write       Gray, 2 flops    
 sram, core            SRAM domain ready, snapshot status       2 flops          11.5 ns
 core, out             output frame FIFO data (4 x 84, LUT RAM) read one         7.33 ns
                                                                crossing later
-core, out             frame write toggle, core domain ready    2 flops          7.33 ns
+core, out             frame write toggle, core domain ready,   2 flops          7.33 ns
+                      ``OUTPUT_DELAY``
 sector, core          sector word FIFO data and CRC error      read at          11.5 ns
                       (4 x 33, LUT RAM)                        ``SECTOR_DELAY``
 sector, core          word count (Gray), alignment status,     2 flops          11.5 ns
@@ -881,7 +882,9 @@ its crossing marker on the edge of ``out_sclk`` that ``OUTPUT_EDGE`` selects
 and reads its FIFO ``OUTPUT_DELAY`` cycles later. It sets the output phase
 alarm when the marker changes within a quarter of an ``out_sclk`` cycle of that
 edge or arrives off the crossing count. The marker cleared by a core reset is
-not measured.
+not measured. A new ``OUTPUT_DELAY`` is taken at the end of the frame on the
+lanes and the next marker starts the frames again, so at most three crossings
+pass without a frame and no alarm is raised.
 
 13. Resets and ports
 ====================
@@ -905,9 +908,10 @@ core         ``bx_count`` restarts at 0, links lose frame lock, stores, rings,
              arrives from the core.
 SRAM         the controller and its FIFOs are idle, capture and replay are
              aborted with their status bits set, the memory contents are kept
-output       the lanes send zeros, frames due meanwhile are counted in
-             ``OUTPUT_DROPS``, and on release the gearbox is realigned to the
-             crossing and checked against ``OUTPUT_DELAY``
+output       the lanes finish the frame on them and then send zeros, frames
+             due meanwhile are counted in ``OUTPUT_DROPS``, and on release the
+             gearbox is realigned to the crossing and checked against
+             ``OUTPUT_DELAY``
 sector       the receiver retrains its delays on idle words and finds word
              alignment again, and every crossing meanwhile is answered as a
              word with a CRC error

@@ -54,7 +54,7 @@ module boulia_sf_top
   // Clocks and resets
   // ==========================================================================
   logic link_eclk, core_clk, sram_clock, out_eclk, out_sclk, out_ref, eth_clk, eth_clk90;
-  logic core_reset, sram_reset, out_reset, eth_reset, sector_reset;
+  logic core_reset, sram_reset, out_reset, out_clock_reset, eth_reset, sector_reset;
   logic left_locked, right_locked, eth_locked;
   logic core_align_error, core_phase_error, out_align_error;
   logic [3:0] reset_control;
@@ -74,6 +74,7 @@ module boulia_sf_top
     .core_reset       (core_reset),
     .sram_reset       (sram_reset),
     .out_reset        (out_reset),
+    .out_clock_reset  (out_clock_reset),
     .eth_reset        (eth_reset),
     .sector_reset     (sector_reset),
     .left_locked      (left_locked),
@@ -605,6 +606,7 @@ module boulia_sf_top
     .out_eclk        (out_eclk),
     .out_ref         (out_ref),
     .out_reset       (out_reset),
+    .clock_reset     (out_clock_reset),
     .marker_edge     (OUTPUT_MARKER_EDGE),
     .marker_delay    ({1'b0, output_delay}),
     .seg_out         (seg_out),

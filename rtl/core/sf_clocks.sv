@@ -24,6 +24,7 @@ module sf_clocks (
   output logic core_reset,
   output logic sram_reset,
   output logic out_reset,
+  output logic out_clock_reset,
   output logic eth_reset,
   output logic sector_reset,
 
@@ -368,6 +369,14 @@ module sf_clocks (
     .clk       (out_sclk),
     .reset_in  (!out_release || right_down || reset_request[2]),
     .reset_out (out_reset)
+  );
+
+  // the same without the host's request, for the lanes, which take that
+  // request only at a frame boundary
+  sf_reset_sync out_clock_reset_sync (
+    .clk       (out_sclk),
+    .reset_in  (!out_release || right_down),
+    .reset_out (out_clock_reset)
   );
 
   // The sector domain is reset at power-up and by its own RESET_CTRL bit,

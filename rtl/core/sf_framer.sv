@@ -23,6 +23,7 @@ module sf_framer
   input  logic                                          out_eclk,
   input  logic                                          out_ref,
   input  logic                                          out_reset,
+  input  logic                                          clock_reset,
   input  logic                                          marker_edge,
   input  logic [2:0]                                    marker_delay,
   output logic [NUM_LANES_OUT-1:0]                      seg_out,
@@ -157,6 +158,55 @@ module sf_framer
                                        : (quarter == 2'd1 || quarter == 2'd2);
 
   // ==========================================================================
+  // Output reset
+  // ==========================================================================
+  // The host's reset of the output domain reaches the gearbox only at the
+  // end of the frame on the lanes, because a frame cut in its last third
+  // still carries a whole clock pattern. A reset of the clock start acts at
+  // once. The serializers follow two cycles later, once the last nibble has
+  // left them.
+  (* keep *) logic [1:0] reset_stages;
+  logic                  frame_end, gearbox_reset;
+  logic [1:0]            slot;
+  logic                  sending;
+
+  /* verilator lint_off PROCASSINIT */
+  logic       lanes_reset      = 1'b1;
+  logic [1:0] serializer_reset = 2'b11;
+  /* verilator lint_on PROCASSINIT */
+
+  assign frame_end     = !sending || slot == 2'd2;
+  assign gearbox_reset = clock_reset || lanes_reset;
+
+  always_ff @(posedge out_sclk) begin
+    reset_stages     <= {reset_stages[0], out_reset};
+    serializer_reset <= {serializer_reset[0], gearbox_reset};
+    if (clock_reset || (reset_stages[1] && frame_end))
+      lanes_reset <= 1'b1;
+    else if (!reset_stages[1])
+      lanes_reset <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Read delay
+  // ==========================================================================
+  // OUTPUT_DELAY comes from the core domain. A value is taken once two
+  // samples agree, so the bits of one write never mix.
+  (* keep *) logic [2:0] delay_meta, delay_sync;
+  logic [2:0]            delay_last, delay;
+  logic                  delay_update;
+
+  always_ff @(posedge out_sclk) begin
+    delay_meta <= marker_delay;
+    delay_sync <= delay_meta;
+    delay_last <= delay_sync;
+    if (gearbox_reset || delay_update)
+      delay <= delay_sync;
+  end
+
+  assign delay_update = delay_sync == delay_last && delay_sync != delay;
+
+  // ==========================================================================
   // Output crossing counter
   // ==========================================================================
   // The rising reference taps the line one place earlier. Its sample of a
@@ -168,13 +218,13 @@ module sf_framer
   logic [8:0] event_line, value_line;
   logic [3:0] tap;
   logic       event_delayed, value_delayed;
-  logic [1:0] slot, label, slot_next, label_next;
-  logic       core_idle, label_known;
+  logic [1:0] label, slot_next, label_next;
+  logic       core_idle, label_known, relock, misaligned;
 
   // while the core domain is in reset the lanes send idle frames with tag 0
   sf_sync_bit #(.RESET_VALUE(1'b1)) core_reset_sync (
     .clk      (out_sclk),
-    .reset    (out_reset),
+    .reset    (gearbox_reset),
     .data_in  (core_reset),
     .data_out (core_idle)
   );
@@ -183,7 +233,7 @@ module sf_framer
   assign event_now = reference != reference_last;
 
   always_ff @(posedge out_sclk) begin
-    if (out_reset) begin
+    if (gearbox_reset) begin
       event_pipe <= '0;
       value_pipe <= '0;
     end else begin
@@ -194,21 +244,23 @@ module sf_framer
 
   assign event_line    = {event_pipe, event_now};
   assign value_line    = {value_pipe, reference};
-  assign tap           = 4'(marker_delay) + 4'(marker_edge);
+  assign tap           = 4'(delay) + 4'(marker_edge);
   assign event_delayed = event_line[tap];
   assign value_delayed = value_line[tap];
 
   always_comb begin
     slot_next  = slot == 2'd2 ? 2'd0 : slot + 2'd1;
     label_next = slot == 2'd2 ? label + 2'd1 : label;
+    misaligned = slot_next != '0 || (label_known && label_next != {value_delayed, 1'b0});
   end
 
   always_ff @(posedge out_sclk) begin
-    if (out_reset) begin
+    if (gearbox_reset) begin
       slot           <= '0;
       label          <= '0;
       out_locked     <= 1'b0;
       label_known    <= 1'b0;
+      relock         <= 1'b0;
       marker_quarter <= '0;
       phase_alarm    <= 1'b0;
       realign_count  <= '0;
@@ -225,18 +277,26 @@ module sf_framer
           phase_alarm <= 1'b1;
       end
 
-      // The marker's new value gives bit 1 of the crossing that began. The
-      // count restarts with a core reset, so only the slot is checked on the
-      // first marker after one.
-      if (event_delayed && !core_idle) begin
-        out_locked  <= 1'b1;
-        label_known <= 1'b1;
-        slot        <= '0;
-        label       <= {value_delayed, 1'b0};
-        if (out_locked && (slot_next != '0 ||
-                           (label_known && label_next != {value_delayed, 1'b0}))) begin
+      // A new delay or a marker off the count stops the frames at the next
+      // frame boundary, and the following marker locks again, so the lanes
+      // never jump inside a frame. The marker's new value gives bit 1 of the
+      // crossing that began. The count restarts with a core reset, so only
+      // the slot is checked on the first marker after one.
+      if (relock && slot == 2'd2) begin
+        relock     <= 1'b0;
+        out_locked <= 1'b0;
+      end else if (delay_update) begin
+        relock <= 1'b1;
+      end else if (event_delayed && !core_idle && !relock) begin
+        if (out_locked && misaligned) begin
+          relock        <= 1'b1;
           phase_alarm   <= 1'b1;
           realign_count <= realign_count + 16'd1;
+        end else begin
+          out_locked  <= 1'b1;
+          label_known <= 1'b1;
+          slot        <= '0;
+          label       <= {value_delayed, 1'b0};
         end
       end
     end
@@ -249,11 +309,10 @@ module sf_framer
   // the last cycle of output crossing X, well inside its stable window.
   logic [OUT_FRAME_BITS-1:0] frame;
   logic [3:0]                nibble [NUM_LANES_OUT + 1];
-  logic                      sending;
 
   // lanes stay idle until the first whole frame is loaded
   always_ff @(posedge out_sclk) begin
-    if (out_reset || !out_locked) begin
+    if (gearbox_reset || !out_locked) begin
       frame   <= '0;
       sending <= 1'b0;
     end else if (slot == 2'd2) begin
@@ -263,7 +322,7 @@ module sf_framer
   end
 
   always_ff @(posedge out_sclk) begin
-    if (out_reset || !out_locked || !sending) begin
+    if (gearbox_reset || !out_locked || !sending) begin
       for (int k = 0; k <= NUM_LANES_OUT; k++)
         nibble[k] <= '0;
     end else begin
@@ -286,7 +345,7 @@ module sf_framer
     ODDRX2F serializer (
       .SCLK (out_sclk),
       .ECLK (out_eclk),
-      .RST  (out_reset),
+      .RST  (clock_reset || serializer_reset[1]),
       .D0   (nibble[k][3]),
       .D1   (nibble[k][2]),
       .D2   (nibble[k][1]),

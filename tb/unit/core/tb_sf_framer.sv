@@ -49,11 +49,11 @@ module tb_sf_framer;
   // ==========================================================================
   // Clocks, core from one instance and the output side from another
   // ==========================================================================
-  logic core_clk, core_reset, out_sclk, out_eclk, out_ref, out_reset;
+  logic core_clk, core_reset, out_sclk, out_eclk, out_ref, out_reset, out_clock_reset;
   logic [3:0] reset_request = '0;
   logic [1:0]  spare_clock_a, spare_clock_b;
   logic [5:0]  spare_clock_c, spare_clock_d;
-  logic [7:0]  spare_reset;
+  logic [8:0]  spare_reset;
   logic [5:0]  status_core, status_out;
 
   sf_clocks core_side (
@@ -71,6 +71,7 @@ module tb_sf_framer;
     .core_reset       (core_reset),
     .sram_reset       (spare_reset[0]),
     .out_reset        (spare_reset[1]),
+    .out_clock_reset  (spare_reset[8]),
     .eth_reset        (spare_reset[2]),
     .sector_reset     (spare_reset[6]),
     .left_locked      (status_core[0]),
@@ -96,6 +97,7 @@ module tb_sf_framer;
     .core_reset       (spare_reset[3]),
     .sram_reset       (spare_reset[4]),
     .out_reset        (out_reset),
+    .out_clock_reset  (out_clock_reset),
     .eth_reset        (spare_reset[5]),
     .sector_reset     (spare_reset[7]),
     .left_locked      (status_out[0]),
@@ -148,6 +150,7 @@ module tb_sf_framer;
     .out_eclk        (out_eclk),
     .out_ref         (out_ref),
     .out_reset       (out_reset),
+    .clock_reset     (out_clock_reset),
     .marker_edge     (marker_edge),
     .marker_delay    (marker_delay),
     .seg_out         (seg_out),
