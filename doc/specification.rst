@@ -850,6 +850,7 @@ sector, core          word count (Gray), alignment status,     2 flops          
                       phase
 eth, core             register bridge request toggle and held  handshake        11.5 ns
                       address and data
+eth, core             register file refusal toggle             2 flops          11.5 ns
 core, eth             bridge acknowledge, read data, status    handshake        7.0 ns
 eth, sram             host memory FIFO pointers                Gray, 2 flops    7.0 ns
 sram, eth             host memory FIFO pointers                Gray, 2 flops    7.0 ns

@@ -103,7 +103,7 @@ module boulia_sf_top
   logic        mdio_in, mdio_out, mdio_oe;
   logic [7:0]  clock_status, alarm_set;
   logic [1:0]  core_run_state;
-  logic        bus_request, bus_write, bus_done, bus_refused;
+  logic        bus_request, bus_write, bus_done, bus_refused, local_refused;
   logic [23:0] bus_address;
   logic [31:0] bus_write_data, bus_read_data;
   logic [2:0]  bus_status;
@@ -112,36 +112,37 @@ module boulia_sf_top
     .BOARD_MAC (BOARD_MAC),
     .BOARD_IP  (BOARD_IP)
   ) control_path (
-    .eth_clk         (eth_clk),
-    .eth_clk90       (eth_clk90),
-    .eth_reset       (eth_reset),
-    .rgmii_rxc       (rgmii_rxc),
-    .rgmii_rxd       (rgmii_rxd),
-    .rgmii_rx_ctl    (rgmii_rx_ctl),
-    .rgmii_txc       (rgmii_txc),
-    .rgmii_txd       (rgmii_txd),
-    .rgmii_tx_ctl    (rgmii_tx_ctl),
-    .mdc             (mdc),
-    .mdio_in         (mdio_in),
-    .mdio_out        (mdio_out),
-    .mdio_oe         (mdio_oe),
-    .phy_reset_n     (phy_reset_n),
-    .clock_status    (clock_status),
-    .alarm_set       (alarm_set),
-    .reset_control   (reset_control),
-    .register_copy   (register_copy),
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .core_locked     (left_locked),
-    .core_run_state  (core_run_state),
-    .core_request    (bus_request),
-    .core_address    (bus_address),
-    .core_write      (bus_write),
-    .core_write_data (bus_write_data),
-    .core_done       (bus_done),
-    .core_read_data  (bus_read_data),
-    .core_status     (bus_status),
-    .core_refused    (bus_refused)
+    .eth_clk            (eth_clk),
+    .eth_clk90          (eth_clk90),
+    .eth_reset          (eth_reset),
+    .rgmii_rxc          (rgmii_rxc),
+    .rgmii_rxd          (rgmii_rxd),
+    .rgmii_rx_ctl       (rgmii_rx_ctl),
+    .rgmii_txc          (rgmii_txc),
+    .rgmii_txd          (rgmii_txd),
+    .rgmii_tx_ctl       (rgmii_tx_ctl),
+    .mdc                (mdc),
+    .mdio_in            (mdio_in),
+    .mdio_out           (mdio_out),
+    .mdio_oe            (mdio_oe),
+    .phy_reset_n        (phy_reset_n),
+    .clock_status       (clock_status),
+    .alarm_set          (alarm_set),
+    .reset_control      (reset_control),
+    .register_copy      (register_copy),
+    .core_clk           (core_clk),
+    .core_reset         (core_reset),
+    .core_locked        (left_locked),
+    .core_run_state     (core_run_state),
+    .core_request       (bus_request),
+    .core_address       (bus_address),
+    .core_write         (bus_write),
+    .core_write_data    (bus_write_data),
+    .core_done          (bus_done),
+    .core_read_data     (bus_read_data),
+    .core_status        (bus_status),
+    .core_refused       (bus_refused),
+    .core_local_refused (local_refused)
   );
 
   assign mdio    = mdio_oe ? mdio_out : 1'bz;
@@ -846,6 +847,7 @@ module boulia_sf_top
     .bus_read_data          (bus_read_data),
     .bus_status             (bus_status),
     .bus_refused            (bus_refused),
+    .local_refused          (local_refused),
     .running                (running),
     .configure              (configure),
     .config_request         (config_request),

@@ -18,6 +18,7 @@ module sf_register_port
   output logic [31:0]                                   bus_read_data,
   output logic [2:0]                                    bus_status,
   input  logic                                          bus_refused,
+  input  logic                                          local_refused,
 
   // run state
   input  logic                                          running,
@@ -85,6 +86,7 @@ module sf_register_port
   localparam logic [2:0] STATUS_OK          = 3'd0;
   localparam logic [2:0] STATUS_RUNNING     = 3'd1;
   localparam logic [2:0] STATUS_DRAINING    = 3'd2;
+  localparam logic [2:0] STATUS_IN_RESET    = 3'd3;
   localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd4;
   localparam logic [2:0] STATUS_BAD_VALUE   = 3'd5;
   localparam logic [2:0] STATUS_READ_ONLY   = 3'd6;
@@ -192,8 +194,7 @@ module sf_register_port
         road_overflow[s]   <= '0;
       end
     end else begin
-      if (bus_refused || refusal)
-        refused_count <= refused_count + 32'd1;
+      refused_count <= refused_count + 32'(bus_refused || refusal) + 32'(local_refused);
       for (int s = 0; s < NUM_STATIONS; s++) begin
         window_overflow[s] <= window_overflow[s] + 32'(window_add[s]);
         road_overflow[s]   <= road_overflow[s] + 32'(road_add[s]);
@@ -292,7 +293,8 @@ module sf_register_port
   logic        read_misc, read_link, read_table, read_register;
 
   assign snapshot_active = snapshot_status[0] || snapshot_status[1];
-  assign refusal         = bus_done && bus_status != STATUS_OK;
+  // an answer of a domain in reset is not counted in REFUSED
+  assign refusal         = bus_done && bus_status != STATUS_OK && bus_status != STATUS_IN_RESET;
 
   assign table_data        = bus_write_data;
   assign tubemap_address   = address[8:0];

@@ -53,7 +53,8 @@ module sf_eth
   input  logic           core_done,
   input  logic [31:0]    core_read_data,
   input  logic [2:0]     core_status,
-  output logic           core_refused
+  output logic           core_refused,
+  output logic           core_local_refused
 );
 
   // ==========================================================================
@@ -192,7 +193,7 @@ module sf_eth
   // ==========================================================================
   // Register file and bridge
   // ==========================================================================
-  logic        bridge_start, bridge_write, bridge_bad_value, bridge_done;
+  logic        bridge_start, bridge_write, bridge_bad_value, bridge_done, local_refused_toggle;
   logic [23:0] bridge_address;
   logic [31:0] bridge_data, bridge_read_data;
   logic [7:0]  bridge_status;
@@ -234,7 +235,8 @@ module sf_eth
     .bridge_done      (bridge_done),
     .bridge_status    (bridge_status),
     .bridge_read_data (bridge_read_data),
-    .bridge_ready     (core_up)
+    .bridge_ready     (core_up),
+    .refused_toggle   (local_refused_toggle)
   );
 
   logic        request_toggle, held_write, held_bad_value;
@@ -269,26 +271,28 @@ module sf_eth
   );
 
   sf_eth_bridge_core bridge_core (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .run_state          (core_run_state),
-    .request_toggle     (request_toggle),
-    .held_address       (held_address),
-    .held_write         (held_write),
-    .held_data          (held_data),
-    .held_bad_value     (held_bad_value),
-    .acknowledge_toggle (acknowledge_toggle),
-    .acknowledge_status (acknowledge_status),
-    .acknowledge_data   (acknowledge_data),
-    .ready              (core_ready),
-    .bus_request        (core_request),
-    .bus_address        (core_address),
-    .bus_write          (core_write),
-    .bus_write_data     (core_write_data),
-    .bus_done           (core_done),
-    .bus_read_data      (core_read_data),
-    .bus_status         (core_status),
-    .refused            (core_refused)
+    .clk                  (core_clk),
+    .reset                (core_reset),
+    .run_state            (core_run_state),
+    .request_toggle       (request_toggle),
+    .held_address         (held_address),
+    .held_write           (held_write),
+    .held_data            (held_data),
+    .held_bad_value       (held_bad_value),
+    .local_refused_toggle (local_refused_toggle),
+    .acknowledge_toggle   (acknowledge_toggle),
+    .acknowledge_status   (acknowledge_status),
+    .acknowledge_data     (acknowledge_data),
+    .ready                (core_ready),
+    .bus_request          (core_request),
+    .bus_address          (core_address),
+    .bus_write            (core_write),
+    .bus_write_data       (core_write_data),
+    .bus_done             (core_done),
+    .bus_read_data        (core_read_data),
+    .bus_status           (core_status),
+    .refused              (core_refused),
+    .local_refused        (core_local_refused)
   );
 
   // ==========================================================================

@@ -16,6 +16,7 @@ module sf_eth_bridge_core
   input  logic        held_write,
   input  logic [31:0] held_data,
   input  logic        held_bad_value,
+  input  logic        local_refused_toggle,
 
   // acknowledge to the eth_clk side
   output logic        acknowledge_toggle,
@@ -31,15 +32,27 @@ module sf_eth_bridge_core
   input  logic        bus_done,
   input  logic [31:0] bus_read_data,
   input  logic [2:0]  bus_status,
-  output logic        refused
+  output logic        refused,
+  output logic        local_refused
 );
 
   (* keep *) logic [1:0] request_sync;
+  (* keep *) logic [1:0] local_refused_sync;
+  logic       local_refused_seen;
   logic       seen, busy;
   logic [1:0] startup;
 
-  always_ff @(posedge clk)
-    request_sync <= {request_sync[0], request_toggle};
+  always_ff @(posedge clk) begin
+    request_sync       <= {request_sync[0], request_toggle};
+    local_refused_sync <= {local_refused_sync[0], local_refused_toggle};
+    local_refused_seen <= local_refused_sync[1];
+  end
+
+  // One toggle for each request that the register file refused itself.
+  // Accesses are at least five eth_clk cycles (40 ns) apart, so no toggle is
+  // missed, and it crosses beside the request toggle, so it is counted before
+  // the next request arrives.
+  assign local_refused = local_refused_sync[1] != local_refused_seen;
 
   // --------------------------------------------------------------------------
   // Address classes

@@ -52,7 +52,10 @@ module sf_eth_registers
   input  logic           bridge_done,
   input  logic [7:0]     bridge_status,
   input  logic [31:0]    bridge_read_data,
-  input  logic           bridge_ready
+  input  logic           bridge_ready,
+
+  // one change for each register-space request refused here
+  output logic           refused_toggle
 );
 
   // ==========================================================================
@@ -395,12 +398,15 @@ module sf_eth_registers
           if (!address_known) begin
             access_status <= STATUS_BAD_ADDRESS;
             access_done   <= 1'b1;
+            if (space_registers)
+              refused_toggle <= !refused_toggle;
           end else if (!access_write && (is_local || is_shadow)) begin
             access_read_data <= local_data;
             access_done      <= 1'b1;
           end else if (access_write && is_local && local_read_only) begin
-            access_status <= STATUS_READ_ONLY;
-            access_done   <= 1'b1;
+            access_status  <= STATUS_READ_ONLY;
+            access_done    <= 1'b1;
+            refused_toggle <= !refused_toggle;
           end else if (access_write && is_local) begin
             // counters of the other domains are cleared through the bridge
             if (select[ADDRESS_COUNTER_CLEAR[6:0]] && access_data[0]) begin
@@ -434,9 +440,11 @@ module sf_eth_registers
   // ==========================================================================
   // Local registers, kept through a reset of the Ethernet domain
   // ==========================================================================
+  // the refusal toggle is never reset, so a reset is not seen as a refusal
   initial begin
-    alarm         = '0;
-    reset_control = '0;
+    refused_toggle = 1'b0;
+    alarm          = '0;
+    reset_control  = '0;
     board_mac     = BOARD_MAC;
     board_ip      = BOARD_IP;
     board_port    = BOARD_PORT;
