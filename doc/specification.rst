@@ -926,6 +926,7 @@ core          sector        power-on reset of the sector domain,     reset relea
                             sector link lost
 eth           sector        RESET_CTRL bit 3                         reset release            none
 eth           core          register bridge request toggle           toggle, 2 flops          11.5 ns
+eth           core          register file refusal toggle             toggle, 2 flops          11.5 ns
 eth           core          bridge address, write flag, data and     held with its toggle     11.5 ns
                             bad-value flag
 eth           core          register file copy                       static while the core is 11.5 ns
@@ -1018,6 +1019,10 @@ that ``OUTPUT_EDGE`` selects. The output phase alarm is set when a transition
 is not a clean step across the four samples, when it falls in a quarter next
 to the selected edge, or when a marker arrives out of step with the output's
 own crossing count.
+The marker cleared by a core reset is not measured. A new ``OUTPUT_DELAY``
+is taken at the end of the frame on the lanes and the next marker starts the
+frames again, so at most three crossings pass without a frame and no alarm
+is raised.
 
 13. Resets and ports
 ====================
@@ -1042,9 +1047,10 @@ core         ``bx_count`` restarts at 0, links lose frame lock, stores, rings,
              arrives from the core.
 SRAM         the controller and its FIFOs are idle, capture and replay are
              aborted with their status bits set, the memory contents are kept
-output       the lanes send zeros, frames due meanwhile are counted in
-             ``OUTPUT_DROPS``, and on release the gearbox is realigned to the
-             crossing and checked against ``OUTPUT_DELAY``
+output       the lanes finish the frame on them and then send zeros, frames
+             due meanwhile are counted in ``OUTPUT_DROPS``, and on release the
+             gearbox is realigned to the crossing and checked against
+             ``OUTPUT_DELAY``
 sector       the receiver retrains its delays on idle words and finds word
              alignment again, and every crossing meanwhile is answered as a
              word with a CRC error
