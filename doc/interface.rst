@@ -686,8 +686,7 @@ Base     Counter                 Copies  Counts
 0x00018F ``COMPARED``            1       valid frames compared in replay
                                          (section 12.4)
 0x000190 ``MISMATCHES``          1       compared frames that differ
-0x000191 ``REFUSED``             1       register-space requests refused in the
-                                         core domain
+0x000191 ``REFUSED``             1       register-space requests refused
 ======== ======================= ======= ==================================================
 
 ``UNPROCESSED`` counts every unprocessed candidate frame, including those of
@@ -696,13 +695,11 @@ sector link was not aligned. The latter are counted in ``SECTOR_UNLOCKED`` and
 not in ``SECTOR_CRC``. ``BUSY`` is the part of it caused by four busy
 threads. A flagged candidate is not counted in ``BUSY``.
 
-``REFUSED`` counts the register-space requests that the core domain answers
-with ``RUNNING``, ``DRAINING``, ``BAD_ADDRESS``, ``BAD_VALUE``, ``READ_ONLY``,
-``BUSY`` or ``IN_RESET``. Refusals made in the Ethernet domain are not
-counted. These are writes of its read-only registers (sections 11.2 and
-13.5), addresses below 0x000100 that hold no register, other spaces, and
-``IN_RESET`` from the register bridge. Snapshot memory requests and the
-protocol's own codes are not counted either.
+``REFUSED`` counts every register-space request answered ``RUNNING``,
+``DRAINING``, ``BAD_ADDRESS``, ``BAD_VALUE``, ``READ_ONLY`` or ``BUSY``,
+whether the Ethernet register file or the core domain answers it.
+``IN_RESET``, snapshot memory requests and the protocol's own codes are not
+counted.
 
 12. Snapshot memory
 ===================
