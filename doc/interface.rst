@@ -517,7 +517,8 @@ Address  Register              Width Reset      Writable  Meaning
                                                           core, 1 SRAM, 2 output, 3 sector
 0x000003 ``CLOCK_STATUS``      8     0          none      bit 0 left PLL lock, 1 right PLL
                                                           lock, 2 Ethernet PLL lock, 3 sector
-                                                          clock present, 4 to 7 core, SRAM,
+                                                          link aligned and its clock running,
+                                                          4 to 7 core, SRAM,
                                                           output and sector domains ready
 0x000004 ``ALARM``             8     0          any       sticky, a 1 written clears a bit:
                                                           bit 0 sector phase guard, 1 output
