@@ -908,7 +908,8 @@ core          out           output frame store, 4 x 84               LUT RAM, re
                                                                      later
 core          out           crossing marker on both out_sclk edges   2 samplers, 2 flops      7.33 ns
 core          out           core domain in reset                     2 flops                  7.33 ns
-core          out           OUTPUT_DELAY                             configure-state register 7.33 ns
+core          out           OUTPUT_DELAY                             2 flops, two equal       7.33 ns
+                                                                       samples
 core          out_ref       crossing marker on both out_ref edges    2 samplers, 2 flops      7.33 ns
 out_ref       out           out_ref samples of the crossing marker   2 flops                  7.33 ns
 out_ref       out           out_ref, right CLKDIVF check             clock sampled as data    none
