@@ -366,11 +366,19 @@ struct SectorEvent {
   bool slip = false;
 };
 
+// Three CRC errors in a row drop the link, and every later crossing is
+// answered as one of an unaligned link until align() is called.
+constexpr int kSectorLossRun = 3;
+
 class SectorReceiver {
  public:
   // the word captured in crossing bx; present false when none arrived,
   // which is answered as a word with a CRC error of an unaligned link
   SectorEvent receive(int64_t bx, bool present, uint32_t word);
+  // a crossing given no word, taken as a good idle word
+  SectorEvent idle(int64_t bx);
+  void align();
+  bool lost() const { return lost_; }
   int expected_tag(int64_t bx) const;
   uint64_t crc_errors = 0, reserved = 0, slips = 0, unaligned = 0;
 
@@ -378,6 +386,8 @@ class SectorReceiver {
   bool seen_ = false;
   int last_tag_ = 0;
   int64_t last_bx_ = 0;
+  int crc_run_ = 0;
+  bool lost_ = false;
 };
 
 // ---------------------------------------------------------------------------
@@ -489,6 +499,9 @@ class Board {
   // is stopped or the link aligns again. A crossing given neither a word nor
   // a loss is taken as a good idle word.
   void sector_lost(int64_t x);
+  // The sector link, dropped after a run of CRC errors, is aligned again
+  // from crossing X on.
+  void sector_aligned(int64_t x);
 
   // Runs the chain up to the end of pin crossing x and returns the frames
   // whose first bit leaves the pins in crossings up to x, one per crossing,

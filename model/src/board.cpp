@@ -210,6 +210,7 @@ struct Board::Impl {
   SectorReceiver sector_receiver;
   std::map<int64_t, uint32_t> words;  // by pin crossing A
   std::set<int64_t> lost_words;
+  std::set<int64_t> aligned_again;
   bool replaying = false;
   std::map<int64_t, SectorEvent> injected;
   int rs_offset = 0;
@@ -401,13 +402,12 @@ void Board::Impl::sector_stage(int64_t c) {
     auto word = words.find(c);
     bool given = word != words.end();
     bool lost = lost_words.erase(c) > 0;
+    if (aligned_again.erase(c) > 0) sector_receiver.align();
     // the expected tag is core-domain state and counts from bx_count
-    if (lost || given) {
+    if (lost || given)
       event = sector_receiver.receive(c - base, !lost, given ? word->second : 0);
-    } else {
-      event.kind = SectorEvent::kIdle;
-      event.tag = sector_receiver.expected_tag(c - base);
-    }
+    else
+      event = sector_receiver.idle(c - base);
     if (given) words.erase(word);
     configure = configure_or_draining(c) || c - run_start(c) < reg.window_offset + 8;
     counters.sector_crc = sector_receiver.crc_errors;
@@ -784,6 +784,11 @@ void Board::sector(int64_t x, uint32_t word) {
 void Board::sector_lost(int64_t x) {
   if (x < impl_->next_crossing) throw std::runtime_error("sector_lost: crossing already run");
   impl_->lost_words.insert(x);
+}
+
+void Board::sector_aligned(int64_t x) {
+  if (x < impl_->next_crossing) throw std::runtime_error("sector_aligned: crossing already run");
+  impl_->aligned_again.insert(x);
 }
 
 std::vector<std::pair<int64_t, OutputFrame>> Board::run_until(int64_t x) {

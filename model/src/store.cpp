@@ -182,11 +182,25 @@ int SectorReceiver::expected_tag(int64_t bx) const {
   return static_cast<int>(((last_tag_ + (bx - last_bx_)) % 256 + 256) % 256);
 }
 
+SectorEvent SectorReceiver::idle(int64_t bx) {
+  if (lost_) return receive(bx, false, 0);
+  crc_run_ = 0;
+  SectorEvent event;
+  event.kind = SectorEvent::kIdle;
+  event.tag = expected_tag(bx);
+  return event;
+}
+
+void SectorReceiver::align() {
+  lost_ = false;
+  crc_run_ = 0;
+}
+
 SectorEvent SectorReceiver::receive(int64_t bx, bool present, uint32_t word) {
   SectorEvent event;
   int expected = expected_tag(bx);
   event.tag = expected;
-  if (!present) {
+  if (!present || lost_) {
     ++unaligned;
     event.kind = SectorEvent::kUnaligned;
     return event;
@@ -195,9 +209,12 @@ SectorEvent SectorReceiver::receive(int64_t bx, bool present, uint32_t word) {
   SectorWord sector = SectorWord::unpack(word);
   if (!sector.crc_ok()) {
     ++crc_errors;
+    if (++crc_run_ == kSectorLossRun) lost_ = true;
     event.kind = SectorEvent::kCrcError;
     return event;
   }
+
+  crc_run_ = 0;
 
   if (sector.tag != expected) {
     ++slips;

@@ -353,6 +353,27 @@ TEST("flags", sector_crc_and_reserved) {
   equal("reserved counted", c.sector_reserved, 1);
 }
 
+TEST("flags", sector_crc_run) {
+  rig::Rig r;
+  r.resync(kResync);
+  for (int64_t x = 500; x < 503; ++x)
+    r.sector(x, reference::sector_word(0, r.tag_of(x), 0, 0) ^ 1u);
+  r.board().sector_aligned(530);
+  r.candidate(520, kRegion, 0);
+  r.candidate(540, kRegion, 0);
+  r.run(640);
+  bool answered = true;
+  for (int64_t x = 500; x < 530; ++x) {
+    const sf::OutputFrame& f = r.at(x + 60);
+    if (!f.valid || f.processed || f.tag != r.tag_of(x)) answered = false;
+  }
+  equal("crossings up to the alignment unprocessed with the expected tag", answered, true);
+  equal("candidate after the alignment processed", r.at(600).processed, true);
+  const sf::Counters& c = r.board().counters();
+  equal("three CRC errors", c.sector_crc, 3);
+  equal("later crossings counted unlocked", c.sector_unlocked, 27);
+}
+
 TEST("flags", sector_word_lost) {
   rig::Rig r;
   r.resync(kResync);

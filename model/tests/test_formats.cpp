@@ -310,3 +310,40 @@ TEST("sector", expected_tag_wrap_and_first_slip) {
   e = wrap.receive(259, true, sf::sector_word(0, 77, 0, 0));
   equal("slipped idle tag", e.tag, 3);
 }
+
+TEST("sector", crc_run_drops_the_link) {
+  sf::SectorReceiver rx;
+  auto good = [](int tag) { return sf::sector_word(0, tag, 0, 0); };
+  auto bad = [](int tag) { return sf::sector_word(0, tag, 0, 0) ^ 1u; };
+  rx.receive(10, true, good(10));
+
+  // two in a row and one alone keep the link
+  rx.receive(11, true, bad(11));
+  rx.receive(12, true, bad(12));
+  rx.receive(13, true, good(13));
+  rx.receive(14, true, bad(14));
+  rx.idle(15);
+  rx.receive(16, true, bad(16));
+  rx.receive(17, true, bad(17));
+  sf::SectorEvent e = rx.receive(18, true, good(18));
+  equal("good word after two errors", int(e.kind), int(sf::SectorEvent::kIdle));
+  equal("no loss before three in a row", rx.lost(), false);
+
+  // the third CRC error is counted as one, later crossings as unaligned
+  rx.receive(19, true, bad(19));
+  rx.receive(20, true, bad(20));
+  e = rx.receive(21, true, bad(21));
+  equal("third error kind", int(e.kind), int(sf::SectorEvent::kCrcError));
+  equal("link lost", rx.lost(), true);
+  e = rx.receive(22, true, sf::sector_word(1, 22, 5, 1));
+  equal("candidate of a lost link", int(e.kind), int(sf::SectorEvent::kUnaligned));
+  equal("lost tag", e.tag, 22);
+  e = rx.idle(23);
+  equal("idle crossing of a lost link", int(e.kind), int(sf::SectorEvent::kUnaligned));
+  equal("crc errors", rx.crc_errors, 8);
+  equal("unaligned", rx.unaligned, 2);
+
+  rx.align();
+  e = rx.receive(24, true, sf::sector_word(1, 24, 5, 1));
+  equal("candidate after alignment", int(e.kind), int(sf::SectorEvent::kCandidate));
+}

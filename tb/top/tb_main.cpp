@@ -635,6 +635,10 @@ class Bench {
     int64_t crossing = crossing_of(time_ps);
     for (const ClockGap& stop : st_.sector_stops)
       if (crossing >= stop.first_crossing && crossing < stop.end_crossing) return true;
+    for (const SectorGlitch& glitch : st_.sector_glitches) {
+      int64_t from = sector_bit_time(glitch.crossing, glitch.first_bit) + st_.sector.clock_offset_ps;
+      if (time_ps >= from && time_ps < from + glitch.bits * kSectorBitPs) return true;
+    }
     return false;
   }
 
@@ -1130,6 +1134,7 @@ class Bench {
     }
     failures += place_reset();
     failures += place_realignment();
+    failures += place_glitches();
     return failures;
   }
 
@@ -1176,6 +1181,68 @@ class Bench {
         boards_[0]->sector_lost(x);
         if (edited_) edited_->sector_lost(x);
       }
+    }
+    return failures;
+  }
+
+  // A stop of sector_clk shorter than a crossing slips the word cut, and the
+  // first word to fail its CRC and the realignment fall at crossings the
+  // specification does not fix. Both are placed from the pins: the first
+  // unprocessed frame after the stop answers the first word with a CRC
+  // error, and the first idle frame after it the first word presented
+  // again. The model is given CRC errors in between, so that its rule
+  // decides which of them are counted as CRC errors and which as crossings
+  // of an unaligned link.
+  int place_glitches() {
+    int failures = 0;
+    int latency = st_.registers.latency;
+    for (const SectorGlitch& glitch : st_.sector_glitches) {
+      int64_t from = glitch.crossing - 2;
+      int64_t limit = std::min(glitch.crossing + st_.align_limit, st_.end_crossing);
+      bool idle_only = true;
+      for (int64_t x = from; x < limit; x++) {
+        sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
+        if (!st_.sector_word_sent[x] || w.type != sf::kSectorIdle || !w.crc_ok()) idle_only = false;
+      }
+      if (!idle_only) {
+        std::printf("  tb error: the words around the short sector clock stop at %" PRId64
+                    " are not all good idle words\n", glitch.crossing);
+        failures++;
+        continue;
+      }
+      int64_t first = -1, aligned = -1;
+      for (int64_t x = from; x < limit; x++) {
+        auto r = frames_.find(x + latency);
+        if (r == frames_.end()) break;
+        bool crc_ok = false;
+        bool valid = sf::OutputFrame::unpack(r->second.bits, &crc_ok).valid;
+        if (first < 0 && valid) first = x;
+        if (first >= 0 && !valid) {
+          aligned = x;
+          break;
+        }
+      }
+      if (first < 0 || first > glitch.crossing + 1) {
+        std::printf("  no CRC error answered within a crossing of the short sector clock stop in"
+                    " crossing %" PRId64 "\n", glitch.crossing);
+        failures++;
+        continue;
+      }
+      if (aligned < 0) {
+        std::printf("  sector link not aligned again within %" PRId64 " crossings of the short clock"
+                    " stop in crossing %" PRId64 "\n", st_.align_limit, glitch.crossing);
+        failures++;
+        continue;
+      }
+      std::printf("  sector clock held low for %d bits in crossing %" PRId64 ", words failed from crossing %"
+                  PRId64 ", link aligned again from crossing %" PRId64 "\n", glitch.bits, glitch.crossing,
+                  first, aligned);
+      for (int64_t x = first; x < aligned; x++) {
+        boards_[0]->sector(x, st_.sector_words[x] ^ 1u);
+        if (edited_) edited_->sector(x, st_.sector_words[x] ^ 1u);
+      }
+      boards_[0]->sector_aligned(aligned);
+      if (edited_) edited_->sector_aligned(aligned);
     }
     return failures;
   }

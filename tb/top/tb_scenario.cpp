@@ -126,6 +126,15 @@ class Builder {
     for (int64_t x = end; x < end + align_limit && x < st_.end_crossing; x++) kinds_[x] = Kind::kAligning;
   }
 
+  // sector_clk held low for a few bits of the word of crossing x. The word
+  // cut slips, so the words from about x on fail their CRC until the link
+  // is dropped and aligns again.
+  void sector_glitch(int64_t x, int first_bit, int bits, int64_t align_limit) {
+    st_.sector_glitches.push_back({x, first_bit, bits});
+    st_.align_limit = std::max(st_.align_limit, align_limit);
+    for (int64_t c = x - 2; c < x + align_limit && c < st_.end_crossing; c++) kinds_[c] = Kind::kAligning;
+  }
+
   // ---- candidates and tracks ----
   // A word's capture crossing is its pin crossing, A = X, its window starts
   // at N = A - K and its thread at S = A + L - 35 (specification 4).
@@ -965,22 +974,27 @@ bool build_case(const std::string& name, const CaseOptions& options,
     // is answered as an unaligned link until the link has aligned again on
     // idle words, and candidates then return at latency L. CLOCK_STATUS bit
     // 3 is read while the clock is stopped and once the link runs again.
+    // A third stop lasts two bit times and drops one rising edge, which
+    // slips the word cut with the write count running on.
     const int64_t stop_length = 400;
     const int64_t align_limit = 1200;
     int64_t first_stop = up + 600;
     int64_t first_return = first_stop + stop_length;
     int64_t second_stop = first_return + align_limit + 600;
     int64_t second_return = second_stop + stop_length;
-    int64_t end_words = second_return + align_limit + (long_run ? 4000 : 900);
+    int64_t glitch = second_return + align_limit + 600;
+    int64_t end_words = glitch + align_limit + (long_run ? 4000 : 900);
     b.set_end(end_words + tail + 500);
     b.resync(up);
     random_candidates(b, up + 1, first_stop - 40, 1.0 / 12.0);
     b.random_candidate(first_stop - 3);
     random_candidates(b, first_return + align_limit, second_stop - 100, 1.0 / 12.0);
-    random_candidates(b, second_return + align_limit, end_words, 1.0 / 12.0);
+    random_candidates(b, second_return + align_limit, glitch - 100, 1.0 / 12.0);
+    random_candidates(b, glitch + align_limit, end_words, 1.0 / 12.0);
     b.fill_to_rate(0.05, up + 1, end_words, all_links());
     b.sector_stop(first_stop, first_return, align_limit);
     b.sector_stop(second_stop, second_return, align_limit);
+    b.sector_glitch(glitch, 2, 2, align_limit);
     finish(b, st, up - settle, end_words - 1);
 
     st->host.push_back(write_step(up - 400, 0x000005, 1, "COUNTER_CLEAR"));
@@ -1004,6 +1018,15 @@ bool build_case(const std::string& name, const CaseOptions& options,
       running.value = 0x88;
       st->host.push_back(running);
     }
+    HostStep dropped = read_step(glitch + 80, kRegClockStatus, "read CLOCK_STATUS after the short stop");
+    dropped.mask = 0x88;
+    dropped.value = 0x80;
+    st->host.push_back(dropped);
+    HostStep again = read_step(glitch + align_limit, kRegClockStatus,
+                               "read CLOCK_STATUS once aligned after the short stop");
+    again.mask = 0x88;
+    again.value = 0x88;
+    st->host.push_back(again);
     int64_t read = end_words + tail;
     st->host.push_back(counter_step(read, kRegSectorUnlocked, "sector_unlocked", "read SECTOR_UNLOCKED"));
     st->host.push_back(counter_step(read, kRegUnprocessed, "unprocessed", "read UNPROCESSED"));

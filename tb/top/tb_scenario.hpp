@@ -39,6 +39,14 @@ struct ClockGap {
   int64_t end_crossing;    // and running again from the start of this one
 };
 
+// sector_clk held low at bits first_bit to first_bit + bits - 1 of the
+// sector word of one crossing
+struct SectorGlitch {
+  int64_t crossing;
+  int first_bit;
+  int bits;
+};
+
 // Coverage the case must reach, read from the model's counters
 struct CounterFloor {
   std::string name;
@@ -109,6 +117,9 @@ struct Stimulus {
   // sector_clk held low; the sector link aligns again within align_limit
   // crossings of the end, on idle words, at a crossing placed from the pins
   std::vector<ClockGap> sector_stops;
+  // sector_clk held low for less than a crossing; the link is dropped on
+  // its CRC errors and aligns again within align_limit crossings
+  std::vector<SectorGlitch> sector_glitches;
   int64_t align_limit = 0;
   std::vector<int64_t> board_starts;           // first pin crossing per model
   std::vector<CompareRange> compare;

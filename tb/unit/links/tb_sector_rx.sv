@@ -36,6 +36,7 @@ module tb_sector_rx
   logic [11:0] bx_count = '0;
   logic        bx_phase = 1'b0;
   logic        sector_clk = 1'b0;
+  logic        clock_gap = 1'b0;
   logic [3:0]  sector_in = '0;
   logic [2:0]  sector_delay = '0;
   longint      phase_ps = 0;
@@ -55,14 +56,14 @@ module tb_sector_rx
   end
 
   logic        sl_clk;
-  logic        word_valid, crc_ok, aligned, running, phase_alarm;
+  logic        word_valid, crc_ok, running, phase_alarm;
   logic [31:0] word;
   logic [7:0]  expected_tag;
   logic [2:0]  measured_phase;
   logic [31:0] count_slips, count_crc_errors;
 
   sf_sector_rx dut (
-    .sector_clk       (sector_clk),
+    .sector_clk       (sector_clk && !clock_gap),
     .sector_in        (sector_in),
     .sector_reset     (sector_reset),
     .sl_clk           (sl_clk),
@@ -75,7 +76,6 @@ module tb_sector_rx
     .word             (word),
     .crc_ok           (crc_ok),
     .expected_tag     (expected_tag),
-    .aligned          (aligned),
     .running          (running),
     .phase_alarm      (phase_alarm),
     .measured_phase   (measured_phase),
@@ -213,13 +213,12 @@ module tb_sector_rx
   // Idle words are those of the interface, or with zero_idle the former
   // all-zero region and curvature, which hold lane 2 constant.
   int          tag_shift = 0;
-  longint      corrupt_from = -1;
-  longint      corrupt_to = -1;
   longint      shift_from = -1;
   bit          zero_idle = 1'b0;
   bit          clock_held = 1'b0;
   logic [31:0] special [longint];
   logic [31:0] sent [longint];
+  bit          corrupted [longint];
 
   function automatic logic [31:0] make_word(input longint n);
     logic [31:0] data;
@@ -233,7 +232,7 @@ module tb_sector_rx
       data = model_sector_word(0, tag, 0, 0);
     else
       data = model_idle_word(tag);
-    if (n >= corrupt_from && n < corrupt_to)
+    if (corrupted.exists(n))
       data[0] = ~data[0];
     return data;
   endfunction
@@ -443,8 +442,10 @@ module tb_sector_rx
     end
   end
 
+  // Two CRC errors in a row and one alone must leave the link running.
   task automatic tag_test;
     longint first_n;
+    int     dropped = 0;
     sector_delay <= 3'd0;
     model_on     = 1'b1;
     start_link(0);
@@ -452,18 +453,22 @@ module tb_sector_rx
     while (!running) @(posedge clk);
     repeat (40) @(posedge clk);
     first_n      = ($time - phase_ps) / CROSSING_PS + 10;
-    corrupt_from = first_n;
-    corrupt_to   = first_n + 3;
+    corrupted[first_n]     = 1'b1;
+    corrupted[first_n + 1] = 1'b1;
+    corrupted[first_n + 4] = 1'b1;
     shift_from   = first_n + 10;
     tag_shift    = 5;
-    repeat (2 * 60) @(posedge clk);
+    repeat (2 * 60) begin
+      @(posedge clk);
+      if (!running) dropped++;
+    end
     model_on     = 1'b0;
-    corrupt_from = -1;
-    corrupt_to   = -1;
+    corrupted.delete();
     shift_from   = -1;
     $display("tag test: %0d words, slips %0d (model %0d), CRC errors %0d (model %0d)", counted,
              count_slips, model_slips, count_crc_errors, model_crc);
     check("CRC errors counted", count_crc_errors == 32'(model_crc) && model_crc == 3);
+    check("two CRC errors in a row leave the link running", dropped == 0);
     check("slips counted as interface 3.3", count_slips == 32'(model_slips) && model_slips >= 1);
     check("expected tag as interface 3.3 in every crossing", tag_errors == 0 && counted > 50);
   endtask
@@ -487,17 +492,17 @@ module tb_sector_rx
       wrong = 0;
       while ($time < limit) begin
         @(posedge clk);
-        if (!bx_phase && word_valid && aligned) begin
+        if (!bx_phase && word_valid) begin
           longint n, numbered;
           n = find_word(word, $time);
           numbered = n < 0 ? -1 : (phase_ps + n * CROSSING_PS - crossing0_ps) / CROSSING_PS;
           if (n < 0 || longint'(bx_count) != numbered + CAPTURE_C) wrong++;
         end
       end
-      if (aligned) aligned_trials++;
+      if (running) aligned_trials++;
       if (wrong != 0) wrong_trials++;
       $display("- zero idle words, offset %0d ps: %s, %0d wrong words", longint'(r) * CROSSING_PS / OLD_TRIALS,
-               aligned ? "aligned" : "not aligned", wrong);
+               running ? "aligned" : "not aligned", wrong);
     end
     zero_idle = 1'b0;
     $display("zero idle words: %0d trials, %0d aligned, %0d with wrong words", OLD_TRIALS, aligned_trials,
@@ -749,6 +754,136 @@ module tb_sector_rx
   endtask
 
   // ==========================================================================
+  // Loss of the link with the clock running
+  // ==========================================================================
+  // A slip of the word cut leaves the write count running, so the stale
+  // slot and the silent count never see it. Each trial records when running
+  // falls, the words presented as good that were not sent for their
+  // crossing, and whether every word is right once the link runs again.
+  localparam int LOSS_LIMIT = 12;   // crossings from the disturbed word to running clear
+  localparam int AFTER_WORDS = 40;
+
+  typedef struct {
+    int lost_after;
+    int false_good;
+    int crc_words;
+    int unlocked;
+    int not_presented;
+    bit again;
+    int wrong_after;
+  } loss_trial_t;
+
+  // word n with a good CRC presented in its capture crossing
+  function automatic bit word_right(input longint now);
+    longint n, numbered;
+    n = find_word(word, now);
+    if (n < 0) return 1'b0;
+    numbered = (phase_ps + n * CROSSING_PS - crossing0_ps - longint'(sector_delay) * BIT_PS) / CROSSING_PS;
+    return bx_count == 12'(numbered + CAPTURE_C);
+  endfunction
+
+  // from the first bit of word n, disturbed by the caller
+  task automatic watch_loss(input longint n, output loss_trial_t trial);
+    longint limit;
+    int     crc_before, unlocked_before;
+    trial.lost_after    = -1;
+    trial.false_good    = 0;
+    trial.crc_words     = 0;
+    trial.not_presented = 0;
+    trial.again         = 1'b0;
+    trial.wrong_after   = 0;
+    crc_before      = int'(count_crc_errors);
+    unlocked_before = int'(seed_counts[7]);
+    limit = $time + ALIGN_LIMIT;
+    while ($time < limit) begin
+      @(posedge clk);
+      if (!running && trial.lost_after < 0)
+        trial.lost_after = int'(($time - phase_ps) / CROSSING_PS - n);
+      if (running && trial.lost_after >= 0) break;
+      if (!bx_phase && word_valid && crc_ok && !word_right($time)) begin
+        trial.false_good++;
+        $display("- word %08h presented as good in crossing %0d, %0d crossings after word %0d", word,
+                 bx_count, ($time - phase_ps) / CROSSING_PS - n, n);
+      end
+      if (!bx_phase && !word_valid) trial.not_presented++;
+    end
+    trial.crc_words = int'(count_crc_errors) - crc_before;
+    trial.unlocked  = int'(seed_counts[7]) - unlocked_before;
+    trial.again     = running;
+    repeat (2 * AFTER_WORDS) begin
+      @(posedge clk);
+      if (!bx_phase && (!word_valid || !crc_ok || !word_right($time))) trial.wrong_after++;
+    end
+  endtask
+
+  // A stop of 2 to 7 bit times starting 1, 9 or 17 ns into a word. A stop
+  // that only moves edges may disturb one word and leave the link running.
+  task automatic short_stop_test;
+    int late = 0, false_good = 0, not_again = 0, wrong_after = 0, uncounted = 0, trials = 0;
+    int longest = 0;
+    sector_delay <= 3'd0;
+    start_link(1);
+    phase_ps = crossing0_ps % CROSSING_PS + 4 * BIT_PS;
+    for (int offset = 1000; offset <= 17000; offset += 8000) begin
+      for (int bits = 2; bits <= 7; bits++) begin
+        longint      n, limit;
+        loss_trial_t t;
+        limit = $time + ALIGN_LIMIT;
+        while (!running && $time < limit) @(posedge clk);
+        repeat (60 + 2 * bits) @(posedge clk);
+        n = ($time - phase_ps) / CROSSING_PS + 2;
+        fork
+          begin
+            #(phase_ps + n * CROSSING_PS + longint'(offset) - $time);
+            clock_gap = 1'b1;
+            #(longint'(bits) * BIT_PS);
+            clock_gap = 1'b0;
+          end
+        join_none
+        watch_loss(n, t);
+        $display("- stop of %0d bits %0d ps into word %0d: lost after %0d crossings, %0d CRC errors, %0d unlocked of %0d, %0d words good but not sent, %0d wrong after",
+                 bits, offset, n, t.lost_after, t.crc_words, t.unlocked, t.not_presented, t.false_good, t.wrong_after);
+        trials++;
+        if (t.lost_after < 0 ? t.crc_words > 2 || t.wrong_after != 0 : t.lost_after > LOSS_LIMIT) late++;
+        if (t.lost_after > longest) longest = t.lost_after;
+        false_good += t.false_good;
+        if (!t.again) not_again++;
+        wrong_after += t.wrong_after;
+        if (t.unlocked != t.not_presented || (t.lost_after >= 0) != (t.unlocked > 0)) uncounted++;
+      end
+    end
+    $display("short stops: %0d trials, link lost at most %0d crossings after the stopped word, %0d words good but not sent",
+             trials, longest, false_good);
+    check($sformatf("short stops: link lost within %0d crossings, or at most two CRC errors", LOSS_LIMIT),
+          late == 0);
+    check("short stops: no word presented as good that was not sent for its crossing", false_good == 0);
+    check("short stops: crossings of the lost link counted in SECTOR_UNLOCKED", uncounted == 0);
+    check("short stops: aligned again and every word presented at latency L", not_again == 0 &&
+          wrong_after == 0);
+  endtask
+
+  // Three CRC errors in a row drop the link, the third still counted as one.
+  task automatic crc_run_test;
+    longint      n;
+    loss_trial_t t;
+    sector_delay <= 3'd0;
+    start_link(2);
+    phase_ps = crossing0_ps % CROSSING_PS + 4 * BIT_PS;
+    while (!running) @(posedge clk);
+    repeat (40) @(posedge clk);
+    n = ($time - phase_ps) / CROSSING_PS + 2;
+    for (int k = 0; k < 3; k++) corrupted[n + k] = 1'b1;
+    watch_loss(n, t);
+    corrupted.delete();
+    $display("three CRC errors from word %0d: lost after %0d crossings, %0d CRC errors, %0d unlocked",
+             n, t.lost_after, t.crc_words, t.unlocked);
+    check("three CRC errors in a row: link lost, all three counted as CRC errors",
+          t.lost_after >= 0 && t.lost_after <= LOSS_LIMIT && t.crc_words == 3 && t.false_good == 0);
+    check("three CRC errors in a row: aligned again and every word presented at latency L",
+          t.again && t.wrong_after == 0 && t.unlocked == t.not_presented);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -760,6 +895,8 @@ module tb_sector_rx
     core_reset_test(3'd4, BIT_PS / 2);
     zero_idle_test();
     clock_stop_test();
+    crc_run_test();
+    short_stop_test();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -33,7 +33,7 @@ The entry points are listed below in chain order, one line each.
 | Output | `OutputFrame::bits`, `OutputFrame::unpack(bits, &crc_ok)`, `OutputFrame::lane(k)` | 84-bit frame with CRC-8 |
 | Output | `frame_crc(bits)` | CRC-8 over frame bits 83:8 |
 | Front end | `FrontEnd::push`, `next_bit`, `next_frame`, `configure`, `set_training` | hit queue, framing, scrambling, training |
-| Board | `Board::link_frame`, `sector`, `sector_lost`, `run_until` | the whole chain, frames by pin crossing |
+| Board | `Board::link_frame`, `sector`, `sector_lost`, `sector_aligned`, `run_until` | the whole chain, frames by pin crossing |
 | Board | `Board::host_run`, `configure_state`, `host_write` | run states, refusals |
 | Board | `Board::core_reset(x, crossings)` | core domain held in reset from crossing x, `bx_count` 0 after it |
 | Board | `Board::clock_loss(x, crossings)` | crossing clock lost from crossing x, core in reset, no frames sent |
@@ -54,7 +54,7 @@ The scenario tool uses the trigger latency K = 40 (a sector word reaches the pin
 
 ## 3. Timing of the board model
 
-Core cycle 2X is phase 0 of pin crossing X, and `bx_count` equals X modulo 4096 until the first core reset. A hit frame given with `cycle0` reaches its link receiver in cycle `cycle0` and its hit is presented to the station store in cycle `cycle0 + 16`. A sector word given for pin crossing X is numbered A = X in the local count. It starts its thread in S = A + L - 35, which reads the window from the ring address of slot N = A - K to the end of slot N + 31, with the ring as it stands at the start of S. The framer builds its frame in crossing A + L - 3 and the frame leaves the pins in crossing A + L. A crossing given to `sector_lost` is answered as a word with a CRC error of an unaligned link and counted in `sector_unlocked`, and a crossing given neither a word nor a loss is taken as a good idle word. `run_until` returns one frame for every pin crossing from 0, except the crossings of a clock loss. A frame answering a crossing before the board started or before the release of a core reset is idle with every field zero apart from its CRC.
+Core cycle 2X is phase 0 of pin crossing X, and `bx_count` equals X modulo 4096 until the first core reset. A hit frame given with `cycle0` reaches its link receiver in cycle `cycle0` and its hit is presented to the station store in cycle `cycle0 + 16`. A sector word given for pin crossing X is numbered A = X in the local count. It starts its thread in S = A + L - 35, which reads the window from the ring address of slot N = A - K to the end of slot N + 31, with the ring as it stands at the start of S. The framer builds its frame in crossing A + L - 3 and the frame leaves the pins in crossing A + L. A crossing given to `sector_lost` is answered as a word with a CRC error of an unaligned link and counted in `sector_unlocked`, and a crossing given neither a word nor a loss is taken as a good idle word. Three CRC errors in consecutive crossings drop the sector link. The third is counted in `sector_crc`, and every later crossing is answered as one of an unaligned link and counted in `sector_unlocked` until the crossing given to `sector_aligned`. `run_until` returns one frame for every pin crossing from 0, except the crossings of a clock loss. A frame answering a crossing before the board started or before the release of a core reset is idle with every field zero apart from its CRC.
 
 A core reset or clock loss scheduled from crossing x takes effect at the start of x. Frames built before x are still sent. From x on the core clears its stores, rings, threads, delay line, `RS_OFFSET`, link lock and counters (`core_resets` excepted), aborts capture and drops the link frames and sector words of the reset crossings. `bx_count` is 0 in the first crossing after the reset, whose words are answered at latency L, unprocessed until the first resynchronization word. The expected tag restarts from `bx_count` after the reset, as interface 3.3 gives.
 
