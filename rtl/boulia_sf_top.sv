@@ -357,7 +357,7 @@ module boulia_sf_top
   // ==========================================================================
   // the seed manager keeps its own tag and counts
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        sl_clk, sector_valid, sector_crc_ok, sector_aligned, sector_running, sector_alarm;
+  logic        sl_clk, sector_valid, sector_crc_ok, sector_running, sector_alarm;
   logic [31:0] sector_word, sector_slips, sector_crc_errors;
   logic [7:0]  sector_expected_tag;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -377,7 +377,6 @@ module boulia_sf_top
     .word             (sector_word),
     .crc_ok           (sector_crc_ok),
     .expected_tag     (sector_expected_tag),
-    .aligned          (sector_aligned),
     .running          (sector_running),
     .phase_alarm      (sector_alarm),
     .measured_phase   (sector_phase),

@@ -26,7 +26,6 @@ module sf_sector_rx
   output logic        crc_ok,
   output logic [7:0]  expected_tag,
   // status
-  output logic        aligned,
   output logic        running,
   output logic        phase_alarm,
   output logic [2:0]  measured_phase,
@@ -127,7 +126,8 @@ module sf_sector_rx
   // The word is cut straight from the deserializer outputs and nine older
   // bits per lane, so its first bit at the pins lies 13 + lead_index bit
   // times before the write edge. The search takes the smallest lead index
-  // first, which keeps the write within 16 bit times of the first bit.
+  // first, which keeps the write within 16 bit times of the first bit when
+  // the lanes are level and within 17 when they are skewed.
 
   // The lane index lead_index + lane_skew - 1 is read from a table, so the
   // cut selects come from the registers through two LUT levels.
@@ -519,7 +519,9 @@ module sf_sector_rx
   end
 
   logic [2:0] start_offset;
+  logic [1:0] start_quarter;
   logic       started;
+  logic       phase_jump;
 
   always_ff @(posedge clk) begin
     if (reset || !aligned_core || link_lost) begin
@@ -527,19 +529,26 @@ module sf_sector_rx
       phase_alarm    <= 1'b0;
       measured_phase <= '0;
       start_offset   <= '0;
+      start_quarter  <= '0;
     end else if (marker_seen) begin
       measured_phase <= first_bit[2:0];
       if (!started) begin
-        started      <= 1'b1;
-        start_offset <= slot_offset;
-        phase_alarm  <= in_guard || !in_time;
+        started       <= 1'b1;
+        start_offset  <= slot_offset;
+        start_quarter <= first_bit[2:1];
+        phase_alarm   <= in_guard || !in_time;
       end else if (in_guard || !in_time || slot_offset != start_offset) begin
         phase_alarm <= 1'b1;
       end
     end
   end
 
-  assign aligned = aligned_core && !link_lost;
+  // A write two quarters away from the start phase means that sl_clk lost
+  // edges, and the word cut may then hold whole words of the wrong crossing
+  // with good CRCs. A move of one quarter is left to the CRC check, because
+  // a phase at a quarter boundary can read either quarter.
+  assign phase_jump = started && marker_seen && (first_bit[2:1] ^ start_quarter) == 2'b10;
+
   assign running = started;
 
   // ==========================================================================
@@ -580,6 +589,22 @@ module sf_sector_rx
   assign stale      = read_valid && slot_lap != read_place[2];
   assign word_valid = read_valid && !stale;
 
+  // A cut that slipped by a few bits while the write count ran on gives CRC
+  // errors in every crossing. The third CRC error in a row drops the link.
+  // One disturbance of up to 9 bit times touches at most two words, so it
+  // never drops the link.
+  logic [1:0] crc_run;
+  logic       crc_lost;
+
+  assign crc_lost = word_valid && crc_error && crc_run[1];
+
+  always_ff @(posedge clk) begin
+    if (reset || !started)
+      crc_run <= '0;
+    else if (word_valid)
+      crc_run <= crc_error ? {crc_run[0], 1'b1} : 2'b00;
+  end
+
   // A running link writes once a crossing, so a marker comes at least every
   // third cycle. Longer silence means that sl_clk stopped, also before the
   // first word was presented.
@@ -595,17 +620,22 @@ module sf_sector_rx
   always_ff @(posedge clk) begin
     if (reset || !aligned_core)
       link_lost <= 1'b0;
-    else if (stale || quiet == 2'd3)
+    else if (stale || quiet == 2'd3 || phase_jump || crc_lost)
       link_lost <= 1'b1;
   end
 
   // ==========================================================================
   // Expected tag and counters, end of phase 0
   // ==========================================================================
-  // The expected tag starts at the low bits of A = bx_count - 4.
+  // The expected tag starts at the low bits of A = bx_count - 4. The
+  // increments come before the select, so the lap compare meets only the mux.
   logic [7:0] tag_next;
+  logic [7:0] word_tag_next;
+  logic [7:0] expected_next;
 
-  assign tag_next = ripple_sum(word_valid && crc_ok ? word[29:22] : expected_tag, 8'd1, 1'b0);
+  assign word_tag_next = ripple_sum(word[29:22], 8'd1, 1'b0);
+  assign expected_next = ripple_sum(expected_tag, 8'd1, 1'b0);
+  assign tag_next      = word_valid && crc_ok ? word_tag_next : expected_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin

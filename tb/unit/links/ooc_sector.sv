@@ -110,7 +110,7 @@ module ooc_sector
   /* verilator lint_off UNUSEDSIGNAL */
   logic        sl_clk;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        word_valid, crc_ok, aligned, running, phase_alarm;
+  logic        word_valid, crc_ok, running, phase_alarm;
   logic [31:0] word, count_slips, count_crc_errors;
   logic [7:0]  expected_tag;
   logic [2:0]  measured_phase;
@@ -129,7 +129,6 @@ module ooc_sector
     .word             (word),
     .crc_ok           (crc_ok),
     .expected_tag     (expected_tag),
-    .aligned          (aligned),
     .running          (running),
     .phase_alarm      (phase_alarm),
     .measured_phase   (measured_phase),
@@ -147,7 +146,7 @@ module ooc_sector
   always_ff @(posedge core_clk) word_held <= {crc_ok, word};
 
   always_ff @(posedge core_clk)
-    check_out <= ^{word_held, word_valid, expected_tag, aligned, running, phase_alarm,
+    check_out <= ^{word_held, word_valid, expected_tag, running, phase_alarm,
                    measured_phase, count_slips, count_crc_errors};
 
 endmodule
