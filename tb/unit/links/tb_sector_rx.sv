@@ -818,12 +818,12 @@ module tb_sector_rx
 
   // A stop of 2 to 7 bit times starting 1, 9 or 17 ns into a word. A stop
   // that only moves edges may disturb one word and leave the link running.
-  task automatic short_stop_test;
+  task automatic short_stop_test(input int word_phase);
     int late = 0, false_good = 0, not_again = 0, wrong_after = 0, uncounted = 0, trials = 0;
     int longest = 0;
     sector_delay <= 3'd0;
     start_link(1);
-    phase_ps = crossing0_ps % CROSSING_PS + 4 * BIT_PS;
+    phase_ps = crossing0_ps % CROSSING_PS + longint'(word_phase) * BIT_PS;
     for (int offset = 1000; offset <= 17000; offset += 8000) begin
       for (int bits = 2; bits <= 7; bits++) begin
         longint      n, limit;
@@ -841,8 +841,8 @@ module tb_sector_rx
           end
         join_none
         watch_loss(n, t);
-        $display("- stop of %0d bits %0d ps into word %0d: lost after %0d crossings, %0d CRC errors, %0d unlocked of %0d, %0d words good but not sent, %0d wrong after",
-                 bits, offset, n, t.lost_after, t.crc_words, t.unlocked, t.not_presented, t.false_good, t.wrong_after);
+        $display("- phase %0d, stop of %0d bits %0d ps into word %0d: lost after %0d crossings, %0d CRC errors, %0d unlocked of %0d, %0d words good but not sent, %0d wrong after",
+                 word_phase, bits, offset, n, t.lost_after, t.crc_words, t.unlocked, t.not_presented, t.false_good, t.wrong_after);
         trials++;
         if (t.lost_after < 0 ? t.crc_words > 2 || t.wrong_after != 0 : t.lost_after > LOSS_LIMIT) late++;
         if (t.lost_after > longest) longest = t.lost_after;
@@ -852,14 +852,16 @@ module tb_sector_rx
         if (t.unlocked != t.not_presented || (t.lost_after >= 0) != (t.unlocked > 0)) uncounted++;
       end
     end
-    $display("short stops: %0d trials, link lost at most %0d crossings after the stopped word, %0d words good but not sent",
-             trials, longest, false_good);
-    check($sformatf("short stops: link lost within %0d crossings, or at most two CRC errors", LOSS_LIMIT),
-          late == 0);
-    check("short stops: no word presented as good that was not sent for its crossing", false_good == 0);
-    check("short stops: crossings of the lost link counted in SECTOR_UNLOCKED", uncounted == 0);
-    check("short stops: aligned again and every word presented at latency L", not_again == 0 &&
-          wrong_after == 0);
+    $display("short stops, word phase %0d: %0d trials, link lost at most %0d crossings after the stopped word, %0d words good but not sent",
+             word_phase, trials, longest, false_good);
+    check($sformatf("short stops, word phase %0d: link lost within %0d crossings, or at most two CRC errors",
+                    word_phase, LOSS_LIMIT), late == 0);
+    check($sformatf("short stops, word phase %0d: no word presented as good that was not sent for its crossing",
+                    word_phase), false_good == 0);
+    check($sformatf("short stops, word phase %0d: crossings of the lost link counted in SECTOR_UNLOCKED",
+                    word_phase), uncounted == 0);
+    check($sformatf("short stops, word phase %0d: aligned again and every word presented at latency L",
+                    word_phase), not_again == 0 && wrong_after == 0);
   endtask
 
   // Three CRC errors in a row drop the link, the third still counted as one.
@@ -896,7 +898,8 @@ module tb_sector_rx
     zero_idle_test();
     clock_stop_test();
     crc_run_test();
-    short_stop_test();
+    for (int word_phase = 3; word_phase <= 5; word_phase++)
+      short_stop_test(word_phase);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
