@@ -157,14 +157,22 @@ none, or link not aligned    unprocessed frame with the expected tag, counted
                              in ``SECTOR_UNLOCKED``
 ============================ ===============================================
 
-A crossing in which no word arrives, as when the forwarded clock stops, is
-answered as a word with a CRC error and counted in ``SECTOR_UNLOCKED``, and
-``CLOCK_STATUS`` bit 3 reads 0 until the link has aligned again. With level
-lanes the receiver writes a word into its FIFO 13 to 16 bit times after the
-word's first bit reaches the pins, and a word not written by then has not
-arrived. The first such crossing of an aligned link makes the receiver align
-again on idle words, as after a reset of the sector domain, and words are
-then answered at latency L again.
+The receiver writes each word into its crossing FIFO 13 to 17 bit times
+after the word's first bit on lane 0 reaches the pins, and reads it in phase
+0 of crossing A + 4. An aligned link is lost on any of the following, which
+cover a forwarded clock that stops or loses edges:
+
+- the word of crossing A is not in the FIFO when it is read,
+- no word is written for three core cycles,
+- a word is written at a phase (``SECTOR_PHASE``) 4 eighths from the phase
+  measured when the link started,
+- the words of three consecutive crossings have a CRC error.
+
+From the crossing after the loss, and in the crossing of a word not in the
+FIFO, the link counts as not aligned. ``CLOCK_STATUS`` bit 3 then reads 0
+until the receiver has aligned again on idle words, as after a reset of the
+sector domain, and words are answered at latency L again. The third of
+three words with a CRC error is still answered and counted as a CRC error.
 
 The expected tag of crossing A is the tag of the last word with a good CRC
 plus the number of crossings since it, modulo 256. Before the first good word

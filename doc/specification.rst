@@ -1095,17 +1095,16 @@ capture FIFO               SRAM domain in reset              capture aborted
 replay FIFO                core in reset                     replay aborted
 output frame FIFO          output domain in reset            frame dropped, counted
 sector word FIFO           sector domain in reset, not       answered as a CRC
-                           aligned, or no word written for   error, counted
-                           the crossing
+                           aligned, or link lost (interface  error, counted
+                           section 3.3)
 receive FIFO               Ethernet domain in reset          frame dropped
 ========================== ================================= ========================
 
-A crossing in which no word arrives, as when the forwarded clock stops, is
-answered as interface section 3.3 states. The receiver tells such a crossing
-from the slot it reads, which then still holds the word of four crossings
-before, and from a write count that has not changed for three core cycles.
-It then holds its ``sl_sclk`` logic in reset from the core side until the
-clock returns, and aligns again as after a reset of the sector domain.
+Each FIFO slot holds bit 2 of the write count beside the word, so a slot
+that still holds the word of four crossings before shows that the word of
+the crossing read has not arrived. A lost link holds the ``sl_clk`` logic of
+the receiver in reset from the core side until ``sl_clk`` runs, and the link
+then aligns again as after a reset of the sector domain.
 
 A request in the first source cycles after a destination's reset ends is
 either refused with status 3 or accepted whole, depending on when the ready
