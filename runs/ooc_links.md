@@ -367,3 +367,40 @@ The wrapper was synthesized as in section 2 (`synth_ecp5 -nowidelut`, `nextpnr-e
 The `core_clk` critical path now runs from `read_place` through the FIFO read, the lap compare and the tag select into the ripple increment of `expected_tag` (7.81 ns), where it was 6.0 to 6.2 ns. That leaves about 3.7 ns of the 11.5 ns window for the untimed LUT RAM write-to-output time. The receiver's own expected tag and counters are unused on the board, where the seed manager keeps its own, so this path is not the board's. The seed manager's paths from the FIFO read were not timed, seeds 2 and 3 were not run, and the full board was not synthesized or placed with the new receiver.
 
 `make -C tb/unit/links` passes its 75 checks, 5 of them new clock-stop checks of `tb_sector_rx`, three of which fail on the previous RTL. The 14 cases of `TOP_CASES` pass, the model tests pass (877), and `scripts/lint.sh` reports no warning.
+
+## 13. Sector receiver with a slipped word cut
+
+A stop of `sector_clk` shorter than a crossing slipped the word cut while the write count ran on, so no slot was stale and the silence counter never fired. The link stayed aligned and the receiver presented garbage. The new `short_stop_test` of `tb_sector_rx` holds the clock low for 2 to 7 bit times at 1, 9 and 17 ns into a word, at word phases of 3, 4 and 5 bits (54 stops). On the previous RTL it failed 9 of its 12 checks and `crc_run_test` one of its two, with 72,000 words presented as good that were not sent for their crossing. More than half of them were sent words presented in the wrong crossing with good CRCs, after 4- and 5-bit stops that had moved the write by two quarters of a crossing, which no CRC check can see.
+
+The core side now takes the link as lost on two more conditions, handled as a stopped clock is. The third presented word in a row with a CRC error drops the link. One disturbance of up to 9 bit times touches at most two consecutive words, and every further crossing of the run gives a slipped word another chance to pass the CRC-8 (1 in 256 for random content, up to 1 in 16 measured for slipped idle words), so three is the smallest run that a single event cannot reach. A FIFO write placed two quarters from the phase measured at the start also drops the link, at once and before the slipped word is read. A move of one quarter is left to the CRC run, because a phase on a quarter boundary can read either quarter. The receiver's unconnected `aligned` output was removed, and both tag increments now come before the select.
+
+The unit and top-level results are listed below.
+
+| Check | Previous RTL | New RTL |
+|---|---|---|
+| `tb_sector_rx` checks | 38 passed, 10 failed | 48 passed |
+| Short stops dropped | 10 of 54, on silence or a stale slot | 48 of 54 |
+| Dropped on the CRC run, 6 or 7 crossings after the stop | none | 24 |
+| Dropped before a slipped word is read, 3 or 4 crossings after the stop | none | 24 |
+| 2-bit stops that only move edges, one CRC error, link kept | 6 | 6 |
+| Words presented as good that were not sent for their crossing | 72,000 | 0 |
+| Three CRC errors in a row dropped, all three counted as CRC errors | no | yes |
+| Two CRC errors in a row and one alone keep the link | yes | yes |
+| `sector_clock_stop`, third stop of two bit times | 3003 failures, never aligned again | pass, 7160 frames, SECTOR_CRC 3, aligned 900 crossings after it |
+
+With the phase rule disabled in a scratch copy, one stop (5 bits, 9 ns into the word) was dropped only 12 crossings later and presented two slipped words as good. With both rules none was presented, but a slip of one quarter still reaches the CRC run, and a slipped word that passes the CRC before the third error is answered as a good word. At 1 in 16 that happens in about one such slip in six, and at 1 in 256 in about one in 85.
+
+The wrapper was run as in section 9 (`make -C tb/unit/links ooc_sector`, seeds 1 to 3 side by side) on the previous and the new RTL. nextpnr reports only the worst path of a domain, so the longest paths from `read_place` and from the LUT RAM outputs were summed from the routed net delays with 0.40 ns clock-to-out and 0.18 ns a LUT, in a script run after routing that reproduces the reported critical path of seed 3 (7.37 ns) and is not part of the repository. The figures are listed below.
+
+| RTL | Seed | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Fmax sl_clk (MHz) | Fmax core_clk (MHz) | sl_clk to core_clk rise, fall (ns) | From read_place, from RAM out (ns) |
+|---|---|---|---|---|---|---|---|---|
+| Previous | 1 | 693 | 279 | 9 | 109.65 | 126.97 | 1.43, 1.02 | 7.72, 6.27 |
+| Previous | 2 | 693 | 279 | 9 | 112.04 | 141.00 | 1.43, 1.16 | 6.98, 5.50 |
+| Previous | 3 | 693 | 279 | 9 | 104.79 (fail) | 150.26 | 1.23, 1.00 | 6.66, 5.06 |
+| New | 1 | 680 | 283 | 9 | 110.19 | 155.67 | 1.64, 1.14 | 4.79, 3.19 |
+| New | 2 | 680 | 283 | 9 | 108.41 | 155.35 | 1.63, 0.92 | 4.75, 3.12 |
+| New | 3 | 680 | 283 | 9 | 117.92 | 135.70 | 1.21, 1.17 | 4.96, 3.36 |
+
+The FIFO read now ends in the tag select and the enable of `count_slips`, and the `core_clk` critical path runs from the marker samplers into the phase alarm (6.42 to 7.37 ns) on every seed. At most 3.36 ns follow a LUT RAM output, which leaves about 8.1 ns of the 11.5 ns window for the write-to-output time, against 5.2 ns before. That time is still not in the timing model. The previous RTL failed `sl_clk` on seed 3, and the new one meets both clocks on all three seeds, which is placement spread of an unchanged `sl_clk` side.
+
+`make -C tb/unit/links` passes 90 checks, the model tests pass (893), the 17 cases of `TOP_CASES` pass and `scripts/lint.sh` reports no warning. The seed manager recomputes the CRC of the word from the FIFO read on the board, and that path was not timed. The full board was not synthesized or placed with the new receiver. The realignment after a drop takes 1,620 to 1,760 crossings in the unit bench and 900 in the top-level case, and no figure for it is specified.
