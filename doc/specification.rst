@@ -990,9 +990,8 @@ safe for the reasons below.
   A reset through ``RESET_CTRL`` follows the write's reply, and a reset by
   lock loss lasts at least the 1,024-cycle settling of the start sequence.
 - ``OUTPUT_DELAY`` is written only in the configure state. Its two select
-  bits can be seen a cycle apart, so the output side can take one marker at
-  a wrong time or miss one, which it reports as a realignment with ALARM
-  bit 1.
+  bits can be seen a cycle apart, so the output side takes a value only when
+  two samples a cycle apart agree.
 - The sector lead index changes only before the link is aligned, at least
   16 words before the aligned flag rises. The core takes it only while its
   synchronized aligned flag is clear and holds it while the flag is set.

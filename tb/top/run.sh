@@ -51,7 +51,7 @@ fi
 # ----------------------------------------------------------------------------
 # The loopback stand-in sends the model's own frames: the clean run must pass,
 # a flipped bit must fail as a mismatch, a dropped frame as a missing one and
-# a frame starting 15 ns late as a start outside 7 to 23 ns.
+# a frame starting 15 ns late as a start outside 6.25 to 22.92 ns.
 if [ $selftest = 1 ]; then
   mdir=$build/obj_selftest
   if ! verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --pins-inout-enables \
@@ -84,7 +84,7 @@ clock_loss:clean"
       late*) expect_status=1; expect="mismatched 0, missing 0" ;;
     esac
     # a late first bit must be named
-    if [ "${run%%:*}" = late ] && ! grep -q "outside 7 to 23 ns" "$log"; then expect="never"; fi
+    if [ "${run%%:*}" = late ] && ! grep -q "outside 6.25 to 22.92 ns" "$log"; then expect="never"; fi
     if [ $status = $expect_status ] && echo "$summary" | grep -q "$expect"; then
       echo "selftest $name $run: pass ($summary)"
       passed=$((passed + 1))

@@ -38,11 +38,11 @@ constexpr int64_t kOriginPs = 100000;
 constexpr int kOutBits = 12;
 constexpr int kOutLanes = 7;
 
-// The first bit of a frame leaves 7 to 23 ns into its crossing in
+// The first bit of a frame leaves 6.25 to 22.92 ns into its crossing in
 // simulation (specification 7), so frames are numbered by the crossing in
 // which their first bit falls and a start outside that span is an error.
-constexpr int64_t kFirstBitEarlyPs = 7000;
-constexpr int64_t kFirstBitLatePs = 23000;
+constexpr int64_t kFirstBitEarlyPs = 6250;
+constexpr int64_t kFirstBitLatePs = 22920;
 
 // A request without a reply within 40 us is sent again with its sequence
 // number (interface 13.6), at most three times, and then reported as lost
@@ -470,7 +470,7 @@ class Bench {
           if (offset < kFirstBitEarlyPs || offset > kFirstBitLatePs) {
             if (start_outside++ < 3)
               std::printf("  frame of crossing %" PRId64 " starts %" PRId64
-                          " ps into it, outside 7 to 23 ns\n", x, offset);
+                          " ps into it, outside 6.25 to 22.92 ns\n", x, offset);
           }
         }
         if (r == frames_.end()) {

@@ -1527,8 +1527,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
 
   if (name == "output_reset") {
     // Six resets of the output domain through RESET_CTRL in traffic, held
-    // 30 to 60 crossings, then OUTPUT_DELAY moved to 2 and back to 1 in the
-    // configure state. The lanes must fall quiet in each reset, every frame
+    // 30 to 60 crossings, then OUTPUT_DELAY moved to 2 and then to 0 in the
+    // configure state, and the traffic after it sent at 0. The lanes must fall quiet in each reset, every frame
     // on them must be whole, and every frame sent must be the model's.
     int64_t first_reset = up + 200;
     int64_t spacing = 300;
@@ -1562,7 +1562,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
     HostStep stop = host_step(config, kOpRunState, kRegRun, {0}, {kOk}, "run state 0, drain");
     stop.model = HostStep::kRunStop;
     st->host.push_back(stop);
-    for (auto& setting : std::vector<std::pair<int64_t, uint32_t>>{{config, 2}, {moved, 1}}) {
+    for (auto& setting : std::vector<std::pair<int64_t, uint32_t>>{{config, 2}, {moved, 0}}) {
       HostStep delay = write_step(setting.first, kRegOutputDelay, setting.second,
                                   "OUTPUT_DELAY " + std::to_string(setting.second) + " in configure");
       delay.model = HostStep::kConfigureWrite;
