@@ -839,7 +839,9 @@ overflow bit is replayed but not compared. Words injected by replay are
 counted by the sector counters as received words are, and a seed word of
 kind 2 is injected as a word of the reserved type. Capture is aborted by a
 reset of the core or SRAM domain and by a write of ``RUN = 0``, whose last
-crossing is the one before the write takes effect. A new capture starts with
+crossing is the one before the write takes effect. A write that takes effect
+in either phase of the last counted crossing also aborts the capture, which
+is then not complete. A new capture starts with
 no stop or abort pending.
 
 .. include:: interface_control.rst

@@ -273,14 +273,17 @@ module sf_snapshot_capture
             stop_bx      <= abort ? bx_count - 12'd1 : bx_count;
           end
 
+          // An abort in phase 1 of the last counted crossing meets the end of
+          // the count a cycle later. The abort wins, because that crossing
+          // is no longer whole.
           if (ending) begin
             state    <= DRAIN;
             hits_on  <= 1'b0;
             last_bx  <= stop_passed ? stop_bx : event_bx;
-            if (end_by_count)
-              complete <= 1'b1;
-            if (stop_pending && stop_abort && !end_by_count)
+            if (stop_pending && stop_abort)
               aborted <= 1'b1;
+            else if (end_by_count)
+              complete <= 1'b1;
           end
         end
 

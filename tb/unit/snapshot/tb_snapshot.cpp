@@ -500,6 +500,72 @@ void full_rate_run(int crossings) {
         std::to_string(injected.size()) + " injected, " + std::to_string(want.size()) + " expected");
 }
 
+// ============================================================================
+// Abort in the last counted crossing
+// ============================================================================
+// L = 41 and CAPTURE_CROSSINGS = 3 give Z0 0x00B, Z1 0x011 and a last
+// counted crossing 0x013. RUN = 0 in either phase of 0x013 ends the capture
+// aborted with last crossing 0x012 and the same words.
+struct AbortResult {
+  int status = -1;
+  uint64_t word3 = 0;
+  std::vector<uint64_t> words;
+};
+
+AbortResult abort_run(int phase) {
+  Bench bench;
+  Vsf_snapshot* top = bench.top.get();
+  top->latency = 41;
+  top->capture_crossings = 3;
+  for (int l = 0; l < 12; ++l) top->link_offset[l] = 0;
+  const int64_t start_cycle = 2 * (4096 + 0x00A);
+  const int64_t abort_cycle = 2 * (4096 + 0x013) + phase;
+  bench.on_core = [&](int64_t cycle) {
+    set_bx(top, cycle);
+    top->core_reset = cycle < 16;
+    top->control_write = cycle == start_cycle;
+    top->control_value = 1;
+    top->run_stop = cycle == abort_cycle;
+    top->tap_frame_valid = 0;
+    top->tap_hit_valid = (cycle % 3 == 0) ? 1 : 0;
+    top->tap_hit_word[0] = uint32_t(cycle * 2654435761u) & ~(uint32_t(4095) << 11);
+    top->tap_hit_crossing[0] = uint32_t((cycle >> 1) & 4095);
+    top->tap_hit_offset[0] = uint32_t((cycle >> 1) & 4095);
+    top->tap_seed_valid = (cycle % 2 == 0);
+    top->tap_seed_word = sector_word(1, int(cycle / 2), 5, 6);
+  };
+  bench.on_eth = [&]() {
+    top->eth_reset = bench.eth_cycles < 20;
+    top->sram_reset = bench.eth_cycles < 10;
+  };
+  bench.run_core_cycles(abort_cycle + 20);
+  int64_t guard = 0;
+  while ((top->snapshot_status & 1) && guard++ < 20000) bench.run_core_cycles(1);
+
+  AbortResult result;
+  result.status = top->snapshot_status;
+  result.word3 = bench.sram.word(3);
+  for (uint32_t i = 8; i < 8 + top->capture_words; ++i) result.words.push_back(bench.sram.word(i));
+  return result;
+}
+
+void abort_phase_runs() {
+  AbortResult early = abort_run(0), late = abort_run(1);
+  for (int phase = 0; phase < 2; ++phase) {
+    const AbortResult& r = phase ? late : early;
+    std::string name = "RUN = 0 in phase " + std::to_string(phase) + " of the last counted crossing";
+    char detail[96];
+    std::snprintf(detail, sizeof detail, "SNAPSHOT_STATUS %02x, header word 3 %09llx", r.status,
+                  (unsigned long long)r.word3);
+    check(name + " aborts, SNAPSHOT_STATUS 0x24", r.status == 0x24, detail);
+    check(name + " gives last crossing 0x012 and status 4 in header word 3",
+          bits(r.word3, 35, 28) == 0xF3 && bits(r.word3, 11, 0) == 0x012 && bits(r.word3, 16, 12) == 4, detail);
+  }
+  check("RUN = 0 in either phase of the last counted crossing records the same words",
+        !early.words.empty() && early.words == late.words,
+        std::to_string(early.words.size()) + " and " + std::to_string(late.words.size()) + " words");
+}
+
 }  // namespace
 
 // ============================================================================
@@ -1026,8 +1092,9 @@ int main(int argc, char** argv) {
         std::to_string(bench.sram.contention));
 
   // --------------------------------------------------------------------------
-  // Full-rate capture
+  // Abort in the last counted crossing and full-rate capture
   // --------------------------------------------------------------------------
+  abort_phase_runs();
   full_rate_run(full_rate_crossings);
 
   std::printf("%d passed, %d failed\n", passed, failed);
