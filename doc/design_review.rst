@@ -233,7 +233,8 @@ The findings made while deriving the specification are listed below.
      - ``capture_busy_threads``
    * - SP-12
      - A candidate in every crossing at full hit load gives 272.9 million
-       capture words a second and fills the 2048-word FIFO in 781 crossings.
+       capture words a second and fills the encoder's 508-group queue in
+       614 crossings.
      - low
      - None beyond counting. Overflow is counted and the snapshot is
        excluded from comparison, the specified load never fills it (10.2).

@@ -660,13 +660,17 @@ and host reads together need at most 137.1 million. Capture and replay at
 full load would need 2 x 109.3 = 218.7 million, more than 168 million, so
 each start is refused with the busy status while the other is active.
 
-The capture FIFO holds 2048 words. Its worst sustained input is every link
-sending back-to-back hit frames (12 x 9.41 = 112.9 million) with a candidate
-in every crossing (40 million seeds and 120 million output words), 272.9
-million words a second. The excess of 104.9 million over 168 million, 2.62
-words per crossing, fills the FIFO in 781 crossings. A longer run overflows
-it, which counts the lost words, sets the overflow bit of the snapshot and
-excludes it from comparison. At the full load of 10.1 the FIFO does not fill.
+The capture encoder takes the words of one core cycle as a group into a
+queue of 508 groups, and passes at most two words a cycle (160 million a
+second) to the capture FIFO of 2048 words. The bus drains the FIFO faster
+than that, so the queue is where a burst waits. The worst sustained input is
+every link sending back-to-back hit frames (12 x 9.41 = 112.9 million) with a
+candidate in every crossing (40 million seeds and 120 million output words),
+272.9 million words a second, a group of 3.41 words in every cycle. The queue
+then gains 80 - 160 / 3.41 = 33.1 million groups a second and is full after
+614 crossings. A longer run loses whole groups, which counts the lost words,
+sets the overflow bit of the snapshot and excludes it from comparison. At the
+full load of 10.1 the queue does not fill.
 
 10.3 Depth
 ----------
@@ -674,6 +678,12 @@ excludes it from comparison. At the full load of 10.1 the FIFO does not fill.
 The memory holds 2 x 2^20 = 2,097,152 words, or 2,097,144 after the header.
 At 2.733 words per crossing this is 767,000 crossings (19.2 ms). The
 required 131,072 crossings need 358,300 words, 17% of the memory.
+
+Capture ends by the memory limit once the words of every group taken into
+the queue reach 2,097,144 - 256, whether they are written yet or not. The
+256 words cover the groups still on their way into the queue and the seed
+words of the last four crossings, so no word is written past the end of the
+snapshot.
 
 10.4 Header, replay and comparison
 ----------------------------------

@@ -163,6 +163,7 @@ module sf_snapshot_capture
   logic        encoder_idle;
   logic        header_pending;
   logic        overflow_event;
+  logic [20:0] words_queued;
   logic [11:0] stop_distance;
   logic        first_cycle, hits_start, crossing_open, seeds_window, hits_window;
   logic [2*CAPTURE_C-1:0] seeds_line;
@@ -172,7 +173,7 @@ module sf_snapshot_capture
   assign stop_distance  = event_bx - stop_bx;
   assign stop_passed    = stop_pending && stop_distance != '0 && stop_distance[11:4] == '0;
   assign end_by_count   = hits_on && event_phase && crossings_left == 20'd1;
-  assign end_by_limit   = words >= WORD_LIMIT - 21'd256;
+  assign end_by_limit   = words_queued >= WORD_LIMIT - 21'd256;
   assign first_cycle    = state == ARMED && event_bx == z0 && !event_phase && !(stop || abort);
   assign hits_start     = state == RUNNING && !hits_on && !event_phase && to_z1 == '0;
   assign crossing_open  = (first_cycle || state == RUNNING) && !stop_passed && !abort_now;
@@ -472,26 +473,39 @@ module sf_snapshot_capture
   assign push_mask  = group_full ? '0 : mask_q;
   assign group_push = |push_mask;
 
-  // lost words, counted a cycle later in a balanced sum
-  function automatic logic [4:0] lost_words(input logic [SOURCES-1:0] lost);
+  // words of a set of sources, markers aside, in a balanced sum
+  function automatic logic [4:0] source_words(input logic [SOURCES-1:0] sources);
     logic [1:0] pairs [6];
     logic [2:0] quads [3];
     for (int k = 0; k < 6; k++)
-      pairs[k] = 2'(lost[2 * k]) + 2'(lost[2 * k + 1]);
+      pairs[k] = 2'(sources[2 * k]) + 2'(sources[2 * k + 1]);
     for (int k = 0; k < 3; k++)
       quads[k] = 3'(pairs[2 * k]) + 3'(pairs[2 * k + 1]);
-    return 5'(quads[0]) + 5'(quads[1]) + 5'(quads[2]) + 5'(lost[SEED_SOURCE]) +
-           (lost[OUT_SOURCE] ? 5'd3 : 5'd0);
+    return 5'(quads[0]) + 5'(quads[1]) + 5'(quads[2]) + 5'(sources[SEED_SOURCE]) +
+           (sources[OUT_SOURCE] ? 5'd3 : 5'd0);
   endfunction
+
+  // Lost words are counted a cycle later. The words of every group taken
+  // are counted as well, because the memory limit has to cover the up to
+  // 508 groups still queued when it is reached.
+  logic [SOURCES-1:0] taken_q;
+  logic               taken_marker_q;
+  logic [4:0]         taken_words_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      since     <= '0;
-      lost_q    <= '0;
-      dropped_q <= '0;
+      since          <= '0;
+      lost_q         <= '0;
+      dropped_q      <= '0;
+      taken_q        <= '0;
+      taken_marker_q <= 1'b0;
+      taken_words_q  <= '0;
     end else begin
-      lost_q    <= mask_q & ~push_mask;
-      dropped_q <= lost_words(lost_q);
+      lost_q         <= mask_q & ~push_mask;
+      dropped_q      <= source_words(lost_q);
+      taken_q        <= push_mask;
+      taken_marker_q <= group_push && since_now == 6'd32;
+      taken_words_q  <= source_words(taken_q) + 5'(taken_marker_q);
       if (group_push)
         since <= 6'd1;
       else if (since_now != 6'd32)
@@ -741,12 +755,17 @@ module sf_snapshot_capture
 
   always_ff @(posedge clk) begin
     if (reset || sram_down) begin
-      words <= '0;
+      words        <= '0;
+      words_queued <= '0;
     end else begin
       if (state == ARMED)
         words <= '0;
       else if (write_q && !fifo_full)
         words <= words + 21'(write_count_q);
+      if (state == ARMED)
+        words_queued <= '0;
+      else
+        words_queued <= words_queued + 21'(taken_words_q);
     end
   end
 

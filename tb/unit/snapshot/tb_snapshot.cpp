@@ -110,8 +110,9 @@ struct Sram {
   bool driving = false, drive_next = false;
   uint64_t drive_low = 0, drive_high = 0, next_low = 0, next_high = 0;
   int contention = 0, bad_write = 0;
+  std::vector<uint16_t> writes;  // per memory word
 
-  Sram() : low(1 << 20, 0), high(1 << 20, 0) {}
+  Sram() : low(1 << 20, 0), high(1 << 20, 0), writes(1 << 20, 0) {}
 
   static uint64_t merge(uint64_t old, uint64_t value, int bytes_n) {
     for (int b = 0; b < 4; ++b)
@@ -139,6 +140,7 @@ struct Sram {
     const Command& late = history[2];
     if (late.valid && late.write) {
       if (!fpga_driving) ++bad_write;
+      if (writes[late.address] != 0xFFFF) ++writes[late.address];
       low[late.address] = merge(low[late.address], dq_low, late.bytes_n & 0xF);
       high[late.address] = merge(high[late.address], dq_high, (late.bytes_n >> 4) & 0xF);
     }
@@ -564,6 +566,70 @@ void abort_phase_runs() {
   check("RUN = 0 in either phase of the last counted crossing records the same words",
         !early.words.empty() && early.words == late.words,
         std::to_string(early.words.size()) + " and " + std::to_string(late.words.size()) + " words");
+}
+
+// ============================================================================
+// Capture to the memory limit at the worst input
+// ============================================================================
+// Every link sends a hit every 8.5 core cycles, a candidate comes in every
+// crossing and a valid frame in every crossing, 3.4 words a cycle, for the
+// largest CAPTURE_CROSSINGS. The capture must end by the memory limit with
+// no capture word written over the header or over an earlier word.
+void limit_run() {
+  Bench bench;
+  Vsf_snapshot* top = bench.top.get();
+  top->capture_crossings = (1 << 20) - 1;
+  top->capture_base = 0x1FFF00;
+  for (int l = 0; l < 12; ++l) top->link_offset[l] = 0;
+  const int64_t start_cycle = 2 * 300;
+  bench.on_core = [&](int64_t cycle) {
+    set_bx(top, cycle);
+    top->core_reset = cycle < 16;
+    top->control_write = cycle == start_cycle;
+    top->control_value = 1;
+    top->tap_hit_valid = 0;
+    for (int l = 0; l < 12; ++l) {
+      int64_t position = (cycle + 3 * l) % 17;
+      if (position == 0 || position == 8) top->tap_hit_valid |= 1u << l;
+      top->tap_hit_word[l] = uint32_t((cycle + l) * 2654435761u);
+      top->tap_hit_crossing[l] = uint32_t((cycle >> 1) & 4095);
+    }
+    top->tap_seed_valid = (cycle % 2 == 0);
+    top->tap_seed_word = sector_word(1, int(cycle / 2), int(cycle & 0xFF), 6);
+    top->tap_frame_valid = (cycle % 2 == 1);
+    top->tap_frame[0] = uint32_t(cycle);
+    top->tap_frame[1] = uint32_t(cycle * 7);
+    top->tap_frame[2] = 0x80000 | uint32_t(cycle & 0x3FFF);
+  };
+  bench.on_eth = [&]() {
+    top->eth_reset = bench.eth_cycles < 20;
+    top->sram_reset = bench.eth_cycles < 10;
+  };
+  bench.run_core_cycles(start_cycle + 40);
+  std::fill(bench.sram.writes.begin(), bench.sram.writes.end(), 0);
+  int64_t guard = 0;
+  while ((top->snapshot_status & 1) && guard++ < 1500000) bench.run_core_cycles(1);
+  bench.run_core_cycles(100);
+
+  const uint32_t header = 0x1FFF00 >> 1, limit = (1u << 21) - 8;
+  int header_writes = 0, overwritten = 0;
+  for (uint32_t k = 0; k < 4; ++k) header_writes += bench.sram.writes[header + k];
+  for (uint32_t a = 0; a < (1u << 20); ++a)
+    if ((a - header) % (1u << 20) >= 4 && bench.sram.writes[a] > 1) ++overwritten;
+  uint32_t count = top->capture_words;
+  uint64_t word4 = bench.sram.word(0x1FFF00 + 4);
+  std::printf("memory limit: SNAPSHOT_STATUS %02x, %u words, header word 4 %09llx, %d header writes, "
+              "%d memory words written more than once, %u drops\n", int(top->snapshot_status), count,
+              (unsigned long long)word4, header_writes, overwritten, unsigned(top->count_capture_drops));
+  check("capture to the memory limit ends with the overflow bit and not complete",
+        (top->snapshot_status & 0x19) == 0x10, std::to_string(top->snapshot_status));
+  check("capture to the memory limit fills the memory to within 512 words", count <= limit && count + 512 >= limit,
+        std::to_string(count));
+  check("header words 0 to 7 written only at Z1 and at the stop", header_writes == 8,
+        std::to_string(header_writes));
+  check("no capture word written twice or over the header", overwritten == 0, std::to_string(overwritten));
+  check("header word 4 holds CAPTURE_WORDS", bits(word4, 35, 28) == 0xF4 && bits(word4, 20, 0) == count);
+  check("memory-limit run without bus contention", bench.sram.contention == 0 && bench.sram.bad_write == 0);
 }
 
 }  // namespace
@@ -1092,9 +1158,10 @@ int main(int argc, char** argv) {
         std::to_string(bench.sram.contention));
 
   // --------------------------------------------------------------------------
-  // Abort in the last counted crossing and full-rate capture
+  // Abort in the last counted crossing, memory limit and full-rate capture
   // --------------------------------------------------------------------------
   abort_phase_runs();
+  limit_run();
   full_rate_run(full_rate_crossings);
 
   std::printf("%d passed, %d failed\n", passed, failed);
