@@ -960,7 +960,7 @@ class Bench {
       }
     }
     if (sram_contention_ || sram_bad_write_) {
-      std::printf("  snapshot memory: %" PRIu64 " cycles driven from both sides, %" PRIu64
+      std::printf("  snapshot memory: %" PRIu64 " overlaps of board and SRAM drive, %" PRIu64
                   " writes without data\n", sram_contention_, sram_bad_write_);
       failures++;
     }
@@ -1031,16 +1031,29 @@ class Bench {
     return pins;
   }
 
+  // The devices drive their data pins from kSramDataPs after the edge that
+  // brings a read's data until kSramDataPs after the next edge, and the
+  // board drives them while its enables are on. Both are checked at every
+  // evaluation, which includes the start of each drive, and each overlap is
+  // counted once.
   void sram_watch() {
     if (sram_low_.empty()) return;
     int clock = top_->sram_clk & 1;
     if (clock && !last_sram_clk_) sram_edge(sram_before_);
     last_sram_clk_ = clock;
     sram_before_ = sram_pins();
+
+    while (!sram_bus_changes_.empty() && sram_bus_changes_.front().first <= now_ps_) {
+      sram_bus_driven_ = sram_bus_changes_.front().second;
+      sram_bus_changes_.pop_front();
+    }
+    bool overlap = sram_bus_driven_ && sram_before_.driving;
+    if (overlap && !sram_overlap_ && sram_contention_++ < 5)
+      std::printf("  snapshot memory: board and SRAM both drive the data pins at %" PRId64 " ps\n", now_ps_);
+    sram_overlap_ = overlap;
   }
 
   void sram_edge(const SramPins& pins) {
-    if (sram_driving_ && pins.driving) sram_contention_++;
     for (int k = 2; k > 0; k--) sram_history_[k] = sram_history_[k - 1];
     sram_history_[0] = pins.command;
     const SramCommand& late = sram_history_[2];
@@ -1049,9 +1062,10 @@ class Bench {
       sram_low_[late.address] = merge(sram_low_[late.address], pins.low, late.bytes_n & 0xf);
       sram_high_[late.address] = merge(sram_high_[late.address], pins.high, (late.bytes_n >> 4) & 0xf);
     }
-    sram_driving_ = late.valid && !late.write;
-    sram_out_low_ = sram_driving_ ? sram_low_[late.address] : 0x123456789ull;
-    sram_out_high_ = sram_driving_ ? sram_high_[late.address] : 0x987654321ull;
+    bool read = late.valid && !late.write;
+    sram_out_low_ = read ? sram_low_[late.address] : 0x123456789ull;
+    sram_out_high_ = read ? sram_high_[late.address] : 0x987654321ull;
+    sram_bus_changes_.emplace_back(now_ps_ + kSramDataPs, read);
     schedule(now_ps_ + kSramDataPs, kSramData, 0);
   }
 
@@ -2034,7 +2048,8 @@ class Bench {
   SramCommand sram_history_[3];
   uint64_t sram_out_low_ = 0, sram_out_high_ = 0;
   SramPins sram_before_;
-  bool sram_driving_ = false;
+  std::deque<std::pair<int64_t, bool>> sram_bus_changes_;  // time, devices driving from then
+  bool sram_bus_driven_ = false, sram_overlap_ = false;
   int last_sram_clk_ = 0;
   uint64_t sram_contention_ = 0, sram_bad_write_ = 0;
   std::string inject_kind_;
