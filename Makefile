@@ -12,7 +12,7 @@ SEEDS ?= 1 2 3 4
 TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flight \
             sector_crc_error link_errors reset_mid_traffic clock_loss configure_state \
             sector_phase_sweep latency_41 sector_clock_stop snapshot_restart snapshot_seeds \
-            snapshot_overflow output_reset refused_count alarm_clear four_state
+            snapshot_overflow snapshot_reset output_reset refused_count alarm_clear four_state
 
 # ----------------------------------------------------------------------------
 # Continuous integration

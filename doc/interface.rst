@@ -797,9 +797,17 @@ A marker word holds code 14, bits 31:13 zero, ``bx_count`` in bits 12:1 and
 The header is eight words with code 15 and the word index in bits 31:28.
 Seed capture starts in crossing Z0, and hit and output capture in crossing
 ``Z1 = Z0 + L - 35``, the seed delay. All three end with the last crossing,
-so the seed words of the last four crossings are written after hit capture
-has ended, unless a core reset comes first. Words 0, 1 and 2 are written at
-Z1, words 3 and 4 when capture stops.
+so the seed words of the last four crossings are written in the four
+crossings after it. The eight words are written at Z1, with words 3 and 4
+holding only their code and index. Words 3 and 4 are written again once
+those seed words and every queued capture word are in memory, and capture
+stays active (``SNAPSHOT_STATUS`` bit 0) until then.
+
+A reset of the core or SRAM domain while capture is active, its seed tail
+included, ends it without that second write. Words 3 and 4 then keep the
+contents written at Z1, a reset before Z1 writes no header, and the capture
+words still queued in the core domain are lost. A core reset also clears
+``SNAPSHOT_STATUS``, while an SRAM reset sets bit 5 and keeps bit 2.
 
 ====== ========= ===============================================================
 Word   Bits      Content

@@ -522,8 +522,12 @@ class Board {
   // Core-domain reset held in crossings x to x + crossings - 1. bx_count
   // is 0 in crossing x + crossings. Stores, rings, threads, the delay line,
   // RS_OFFSET, link lock and the core counters are cleared and capture is
-  // aborted. Frames due meanwhile are idle with tag 0.
+  // aborted without header words 3 and 4. Frames due meanwhile are idle
+  // with tag 0.
   void core_reset(int64_t x, int crossings = 1);
+  // SRAM-domain reset reaching the core domain in crossing x, which aborts
+  // capture without header words 3 and 4 and leaves the chain alone
+  void sram_reset(int64_t x);
   // Crossing clock lost in crossings x to x + crossings - 1: the core is
   // held in reset as above and no frame at all is sent in those crossings.
   void clock_loss(int64_t x, int crossings);
@@ -532,8 +536,10 @@ class Board {
   // Z1 = x + L - 35 for CAPTURE_CROSSINGS crossings; refused while a
   // capture runs, outside the running state and in its first 128 crossings
   bool capture_start(int64_t x);
-  // ends capture after crossing x (or earlier at CAPTURE_CROSSINGS) and
-  // returns the header and capture words
+  // ends capture after crossing x (or earlier at CAPTURE_CROSSINGS), runs
+  // the chain to x + 4 for the seed words of the last four crossings and
+  // returns the header and capture words; the inputs of those crossings
+  // must be given first
   Snapshot capture_stop(int64_t x);
 
   // Decodes the capture words and replays them on a fresh board: header

@@ -251,9 +251,12 @@ struct Board::Impl {
   std::vector<std::pair<int64_t, OutputFrame>> ready;   // at the pins, not yet returned
 
   // capture
-  enum class CaptureState { kIdle, kArmed, kActive } capture = CaptureState::kIdle;
-  int64_t z0 = 0, z1 = 0, capture_last = 0, abort_at = kNever;
+  // kTail waits for the seed words of the last four crossings
+  enum class CaptureState { kIdle, kArmed, kActive, kTail } capture = CaptureState::kIdle;
+  int64_t z0 = 0, z1 = 0, capture_last = 0, abort_at = kNever, tail_end = 0;
   int capture_status = 0;
+  bool header_at_z1 = false;
+  std::set<int64_t> sram_resets;
   int64_t last_timed = 0;
   std::array<uint64_t, kHeaderWords> header{};
   std::vector<uint64_t> stream;
@@ -290,7 +293,9 @@ struct Board::Impl {
   bool capturing_seeds(int64_t c) const { return capture == CaptureState::kActive && c >= z0 && c <= capture_last; }
   bool capturing_hits(int64_t c) const { return capture == CaptureState::kActive && c >= z1 && c <= capture_last; }
   void capture_flush();
-  void capture_end(int64_t c, int status_bit, bool presented = true);
+  void capture_last_crossing(int64_t c, int status_bit);
+  void capture_finish();
+  void capture_cut();
 };
 
 // ---------------------------------------------------------------------------
@@ -640,19 +645,21 @@ void Board::Impl::capture_flush() {
   items.clear();
 
   // capture stops short of the header in the circular memory
-  if (capture == CaptureState::kActive && stream.size() + kHeaderWords > 2 * (uint64_t(1) << 20))
+  if (capture != CaptureState::kIdle && stream.size() + kHeaderWords > 2 * (uint64_t(1) << 20))
     throw std::runtime_error("capture: memory full");
 }
 
-void Board::Impl::capture_end(int64_t c, int status_bit, bool presented) {
-  // the seed words of crossings up to c that the seed manager sees after
-  // c, which it never does when the core domain is reset
-  for (const Item& item : seed_items)
-    if (presented && item.cycle < 2 * (c + 1 + kCaptureC)) items.push_back(item);
-  seed_items.clear();
-  capture_flush();
+// Hit and output capture end with crossing c. The seed manager sees the
+// seeds of the last four crossings in the four crossings after it.
+void Board::Impl::capture_last_crossing(int64_t c, int status_bit) {
   capture_last = std::min(capture_last, c);
   capture_status |= status_bit;
+  tail_end = capture_last + kCaptureC;
+  capture = CaptureState::kTail;
+}
+
+void Board::Impl::capture_finish() {
+  capture_flush();
   header[3] |= (uint64_t(capture_status & 31) << 12) | uint64_t(bx(capture_last));
   header[4] |= stream.size() & 0x1FFFFF;
   finished = Snapshot();
@@ -660,6 +667,25 @@ void Board::Impl::capture_end(int64_t c, int status_bit, bool presented) {
   finished.words.insert(finished.words.end(), stream.begin(), stream.end());
   finished.base = z0;
   finished.decode();
+  stream.clear();
+  capture = CaptureState::kIdle;
+}
+
+// A core or SRAM reset before words 3 and 4 are written: the header stays
+// as written at Z1 (zero words when Z1 has not come), seeds not yet seen
+// are dropped, and the board's memory holds the start of the stream.
+void Board::Impl::capture_cut() {
+  finished = Snapshot();
+  if (capture != CaptureState::kArmed) {
+    if (header_at_z1)
+      finished.words.assign(header.begin(), header.end());
+    else
+      finished.words.assign(kHeaderWords, 0);
+    finished.words.insert(finished.words.end(), stream.begin(), stream.end());
+    finished.base = z0;
+  }
+  items.clear();
+  seed_items.clear();
   stream.clear();
   capture = CaptureState::kIdle;
 }
@@ -679,11 +705,10 @@ OutputFrame Board::Impl::pin_frame(int64_t y) {
 
 void Board::Impl::crossing(int64_t c) {
   const Outage* held = outage(c);
+  // a capture armed for a later Z0 was started after the reset
+  bool cut = capture != CaptureState::kIdle && !(capture == CaptureState::kArmed && z0 > c);
   if (held && c == held->from) {
-    if (capture != CaptureState::kIdle) {
-      if (capture == CaptureState::kActive) capture_end(c - 1, 4, false);
-      capture = CaptureState::kIdle;
-    }
+    if (cut) capture_cut();
     reset_core();
   }
   if (held) {
@@ -696,9 +721,12 @@ void Board::Impl::crossing(int64_t c) {
     return;
   }
 
+  if (cut && capture != CaptureState::kIdle && sram_resets.count(c)) capture_cut();
+
   // capture start and header words 0 to 2
   if (capture == CaptureState::kArmed && c == z0) {
     capture = CaptureState::kActive;
+    header_at_z1 = false;
     last_timed = 2 * c;
     stream.clear();
     items.clear();
@@ -715,8 +743,9 @@ void Board::Impl::crossing(int64_t c) {
     uint64_t packed = 0;
     for (int t = 0; t < kThreads; ++t) packed |= uint64_t(occupancy[t] & 31) << (5 * t);
     header[2] |= packed;
+    header_at_z1 = true;
   }
-  if (capture == CaptureState::kActive && c == abort_at) capture_end(c - 1, 4);
+  if (capture == CaptureState::kActive && c == abort_at) capture_last_crossing(c - 1, 4);
 
   sector_stage(c);
   start_stage(c);
@@ -745,7 +774,7 @@ void Board::Impl::crossing(int64_t c) {
   }
 
   framer(c);
-  if (capture == CaptureState::kActive) {
+  if (capture == CaptureState::kActive || capture == CaptureState::kTail) {
     // seed words are written when the seed manager sees them, in A + 3
     for (auto item = seed_items.begin(); item != seed_items.end();) {
       if (item->cycle <= 2 * c + 1) {
@@ -756,7 +785,9 @@ void Board::Impl::crossing(int64_t c) {
       }
     }
     capture_flush();
-    if (c == capture_last) capture_end(c, c == z1 + reg.capture_crossings - 1 ? 1 : 0);
+    if (capture == CaptureState::kActive && c == capture_last)
+      capture_last_crossing(c, c == z1 + reg.capture_crossings - 1 ? 1 : 0);
+    if (capture == CaptureState::kTail && c == tail_end) capture_finish();
   }
 }
 
@@ -817,6 +848,11 @@ void Board::core_reset(int64_t x, int crossings) {
   impl_->outages.push_back({x, x + crossings, false});
 }
 
+void Board::sram_reset(int64_t x) {
+  if (x < impl_->next_crossing) throw std::runtime_error("sram_reset: crossing already run");
+  impl_->sram_resets.insert(x);
+}
+
 void Board::clock_loss(int64_t x, int crossings) {
   if (x < impl_->next_crossing) throw std::runtime_error("clock_loss: crossing already run");
   if (crossings < 1) throw std::runtime_error("clock_loss: at least one crossing");
@@ -841,13 +877,20 @@ bool Board::capture_start(int64_t x) {
 
 Snapshot Board::capture_stop(int64_t x) {
   Impl& impl = *impl_;
-  if (impl.capture == Impl::CaptureState::kActive) impl.capture_last = std::min(impl.capture_last, x);
+  if (impl.capture == Impl::CaptureState::kArmed && x < impl.z0) {
+    impl.capture = Impl::CaptureState::kIdle;
+    impl.finished = Snapshot();
+  } else if (impl.capture == Impl::CaptureState::kActive && x < impl.next_crossing) {
+    impl.capture_last_crossing(impl.next_crossing - 1, 0);
+  } else if (impl.capture != Impl::CaptureState::kIdle && impl.capture != Impl::CaptureState::kTail) {
+    impl.capture_last = std::min(impl.capture_last, x);
+  }
 
   // frames of the crossings run here are returned by the next run_until
-  std::vector<std::pair<int64_t, OutputFrame>> frames = run_until(x);
+  int64_t until = x + kCaptureC;
+  if (impl.capture == Impl::CaptureState::kTail) until = std::max(until, impl.tail_end);
+  std::vector<std::pair<int64_t, OutputFrame>> frames = run_until(until);
   impl.ready.insert(impl.ready.begin(), frames.begin(), frames.end());
-  if (impl.capture == Impl::CaptureState::kActive) impl.capture_end(std::min(x, impl.next_crossing - 1), 0);
-  impl.capture = Impl::CaptureState::kIdle;
   return impl.finished;
 }
 

@@ -188,6 +188,12 @@ class Rig {
 
   // pushes every input up to the end of pin crossing x and runs the board
   void run(int64_t x) {
+    feed(x);
+    for (auto& [crossing, output] : board_->run_until(x)) frames[crossing] = output;
+  }
+
+  // pushes every input up to the end of pin crossing x
+  void feed(int64_t x) {
     start();
     int64_t last_cycle = 2 * x + 1;
     struct Event {
@@ -208,7 +214,7 @@ class Rig {
                                              : reference::sector_word(0, tag_of(c), 0, 0);
       events.push_back({2 * c, 0, -1, word});
     }
-    next_sector_ = x + 1;
+    next_sector_ = std::max(next_sector_, x + 1);
     std::stable_sort(events.begin(), events.end(), [](const Event& a, const Event& b) {
       return std::tie(a.cycle, a.order) < std::tie(b.cycle, b.order);
     });
@@ -218,7 +224,6 @@ class Rig {
       else
         board_->link_frame(e.link, e.cycle, e.value);
     }
-    for (auto& [crossing, output] : board_->run_until(x)) frames[crossing] = output;
   }
 
   // sector words given, by pin crossing; the others are idle words

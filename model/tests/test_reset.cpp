@@ -94,9 +94,11 @@ TEST("reset", core_reset_mid_traffic) {
   equal("core counters restart: candidates since the reset", c.candidates, 5);
   equal("inner hits stored after the relock", c.stored[0], 4);
 
-  // capture aborted: SNAPSHOT_STATUS bit 5 is bit 14 of header word 3
+  // the reset comes before Z1 = 535, so no header is written
   sf::Snapshot snap = r.board().capture_stop(1600);
-  equal("capture aborted by the core reset", snap.words.size() > 3 && ((snap.words[3] >> 14) & 1), true);
+  bool unwritten = snap.words.size() >= 8;
+  for (size_t i = 0; i < 8 && i < snap.words.size(); ++i) unwritten = unwritten && snap.words[i] == 0;
+  equal("capture cut by the core reset before Z1, no header", unwritten, true);
 }
 
 TEST("reset", core_reset_offset_cleared) {

@@ -162,6 +162,7 @@ void stream_run(StreamRun& run) {
   r.run(kStreamZ0 - 1);
   equal("capture start accepted", r.board().capture_start(kStreamZ0), true);
   r.run(kStreamStop);
+  r.feed(kStreamStop + 80);
   run.snap = r.board().capture_stop(kStreamStop);
   r.run(kStreamStop + 80);
 }
@@ -326,6 +327,7 @@ TEST("capture", start_refusals) {
   r.run(139);
   equal("second start refused while active", r.board().capture_start(140), false);
   r.run(200);
+  r.feed(249);
   sf::Snapshot snap = r.board().capture_stop(200);
   equal("record has its header", snap.words.size() >= 8, true);
   equal("header decodes", snap.decode(), true);
@@ -339,6 +341,58 @@ TEST("capture", start_refusals) {
   equal("RUN 0", r.board().host_run(250, false), true);
   r.run(319);
   equal("start refused in configure", r.board().capture_start(320), false);
+}
+
+TEST("capture", resets_end_without_words_3_and_4) {
+  // A capture of 40 crossings from Z0 = 300 (Z1 325, last 364) with a
+  // candidate in every crossing. Its seed tail runs to 368. A core reset in
+  // 366 keeps the seeds of 361 and 362, seen in 365 and 366 less one, and
+  // an SRAM reset in 340 cuts the capture with the header of Z1.
+  auto capture = [](int64_t core, int64_t sram) {
+    rig::Rig r;
+    r.resync(kResync);
+    for (int64_t x = 290; x < 380; ++x) r.candidate(x, kRegion, 0);
+    r.board().registers().capture_crossings = 40;
+    r.run(298);
+    r.board().capture_start(300);
+    if (core > 0) r.board().core_reset(core, 4);
+    if (sram > 0) r.board().sram_reset(sram);
+    r.feed(400);
+    sf::Snapshot snap = r.board().capture_stop(364);
+    std::set<int64_t> seeds;
+    int64_t cycle = 2 * 300;
+    for (size_t i = 8; i < snap.words.size(); ++i) {
+      int code = int(snap.words[i] >> 32);
+      cycle += code == sf::kCodeOutput ? int((snap.words[i] >> 22) & 31) : int(snap.words[i] & 31);
+      if (code == sf::kCodeSeed) seeds.insert(cycle / 2 - sf::kCaptureC);
+      if (code == sf::kCodeOutput) i += 2;
+    }
+    return std::make_pair(snap, seeds);
+  };
+
+  auto [whole, whole_seeds] = capture(0, 0);
+  equal("words 3 and 4 written after the seed tail", whole.words.size() > 8 && (whole.words[3] >> 12 & 31) == 1 &&
+                                                          (whole.words[4] & 0x1FFFFF) == whole.words.size() - 8,
+        true);
+  equal("seed words of Z0 to the last crossing", whole_seeds.size() == 65 && *whole_seeds.begin() == 300 &&
+                                                     *whole_seeds.rbegin() == 364,
+        true);
+
+  auto [tail, tail_seeds] = capture(366, 0);
+  equal("core reset in the tail: word 3 as written at Z1", tail.words.size() > 8 ? tail.words[3] : 0, 0xF30000000ull);
+  equal("core reset in the tail: word 4 as written at Z1", tail.words.size() > 8 ? tail.words[4] : 0, 0xF40000000ull);
+  equal("core reset in the tail: header words 0 and 1 kept", tail.words.size() > 8 && tail.words[0] == whole.words[0] &&
+                                                                 tail.words[1] == whole.words[1],
+        true);
+  equal("core reset in the tail: seeds up to the one seen in 365",
+        !tail_seeds.empty() ? *tail_seeds.rbegin() : 0, 361);
+
+  auto [cut, cut_seeds] = capture(0, 340);
+  equal("SRAM reset: word 2 kept, words 3 and 4 as written at Z1",
+        cut.words.size() > 8 && cut.words[2] == whole.words[2] && cut.words[3] == 0xF30000000ull &&
+            cut.words[4] == 0xF40000000ull,
+        true);
+  equal("SRAM reset: seeds up to the one seen in 339", !cut_seeds.empty() ? *cut_seeds.rbegin() : 0, 335);
 }
 
 // ============================================================================
@@ -382,6 +436,7 @@ void loaded(Loaded& run, bool dense) {
   r.run(kZ0 - 1);
   equal("capture start accepted", r.board().capture_start(kZ0), true);
   r.run(kStop);
+  r.feed(kStop + 80);
   run.snap = r.board().capture_stop(kStop);
   r.run(kStop + 80);
 }
@@ -523,6 +578,7 @@ TEST("snapshot", early_hits_and_compare_margin) {
   equal("capture start accepted", r.board().capture_start(kZ0), true);
   int64_t stop = kZ1 + kMargin + kK + kL + 5;
   r.run(stop);
+  r.feed(stop + sf::kCaptureC);
   sf::Snapshot snap = r.board().capture_stop(stop);
   equal("live inner segment of N = Z1", r.at(kZ1 + kK + kL).segment[0].hits, 4);
   equal("live middle segment of N = Z1 + 10", r.at(kZ1 + kMargin + kK + kL).segment[1].hits, 4);

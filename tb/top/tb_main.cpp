@@ -144,6 +144,7 @@ class Bench {
     if (!st_.captures.empty()) {
       sram_low_.assign(size_t(1) << 20, 0);
       sram_high_.assign(size_t(1) << 20, 0);
+      sram_written_.assign(size_t(1) << 21, false);
     }
     results_.assign(st_.host.size(), HostResult());
     quiet_end_ = st_.quiet_end;
@@ -754,6 +755,7 @@ class Bench {
   // ---- snapshot captures ----
   struct CaptureRun {
     int64_t z0 = -1, z1 = -1, last = -1;  // pin crossings
+    int64_t earliest = -1;                // first crossing a reset can have reached
     int64_t shift = 0;                    // pin crossing minus bx_count
     sf::Snapshot model;
     bool modelled = false;
@@ -775,6 +777,13 @@ class Bench {
     for (int64_t x = first; x <= last; x++)
       if (((x - shift) & 4095) == count) return x;
     return -1;
+  }
+
+  // pin crossing minus the model's bx_count, which restarts after each core
+  // reset the model is given
+  static int64_t model_shift(const CaptureRun& run) {
+    if (run.model.words.empty()) return 0;
+    return ((run.z0 - field(run.model.words[0], 27, 16)) % 4096 + 4096) % 4096;
   }
 
   // The model's words with its crossing counts moved to the board's
@@ -840,12 +849,124 @@ class Bench {
                   capture.base, run.z0);
       return 1;
     }
-    if (capture.end == Capture::kCount) {
+    if (capture.end == Capture::kCount && capture.reset_label.empty()) {
       run.last = run.z1 + capture.crossings - 1;
       run.model = board.capture_stop(run.last);
       run.modelled = true;
     }
     return 0;
+  }
+
+  // A reset of the core or SRAM domain during a capture or its seed tail.
+  // The core reset's first crossing is placed from the pins, the SRAM
+  // reset is given to the model in the last crossing it can reach, two
+  // after its reply, and earliest is the first one.
+  int reset_capture(size_t k, size_t step) {
+    const Capture& capture = st_.captures[k];
+    CaptureRun& run = captures_[k];
+    if (run.z0 < 0) return 0;
+    sf::Board& board = *boards_[0];
+    int64_t x = -1;
+    if (st_.host[step].model == HostStep::kResetHold) {
+      auto placed = reset_placed_.find(step);
+      if (placed != reset_placed_.end()) x = run.earliest = placed->second;
+    } else if (accepted(st_.host[step], results_[step])) {
+      x = crossing_of(results_[step].reply_ps) + 2;
+      run.earliest = crossing_of(results_[step].end_ps);
+      board.sram_reset(x);
+      if (edited_) edited_->sram_reset(x);
+    }
+    if (x < 0) {
+      std::printf("  capture at %06x: %s not placed\n", capture.base, capture.reset_label.c_str());
+      return 1;
+    }
+    int64_t count_last = run.z1 + capture.crossings - 1;
+    if (capture.tail_reset && (x <= count_last || x > count_last + sf::kCaptureC)) {
+      std::printf("  tb error: capture at %06x: %s in crossing %" PRId64 ", outside the seed tail %" PRId64
+                  " to %" PRId64 "\n", capture.base, capture.reset_label.c_str(), x, count_last + 1,
+                  count_last + sf::kCaptureC);
+      return 1;
+    }
+    run.last = std::min(count_last, x);
+    run.model = board.capture_stop(run.last);
+    run.modelled = true;
+    std::printf("  capture at %06x: %s in crossing %" PRId64 ", %" PRId64 " after Z1, count ends in %" PRId64
+                "\n", capture.base, capture.reset_label.c_str(), x, x - run.z1, count_last);
+    return 0;
+  }
+
+  // pin crossing of every capture word after the header
+  std::vector<int64_t> word_crossings(const std::vector<uint64_t>& words, const CaptureRun& run) const {
+    std::vector<int64_t> crossings(words.size(), run.z0);
+    int64_t cycle = 0;
+    for (size_t i = 8; i < words.size(); i++) {
+      int code = field(words[i], 35, 32);
+      if (code == sf::kCodeMarker) {
+        int64_t now = 2 * (run.z0 - run.shift) + cycle, target = field(words[i], 12, 0);
+        cycle += ((target - now) % 8192 + 8192) % 8192;
+      } else if (code == sf::kCodeOutput) {
+        cycle += field(words[i], 26, 22);
+      } else {
+        cycle += field(words[i], 4, 0);
+      }
+      crossings[i] = run.z0 + cycle / 2;
+      if (code == sf::kCodeOutput)
+        for (int j = 1; j <= 2 && i + 1 < words.size(); j++) crossings[++i] = run.z0 + cycle / 2;
+    }
+    return crossings;
+  }
+
+  // After a reset the memory holds the header of Z1, with words 3 and 4
+  // still zero, and the model's words up to where the reset cut the
+  // queue and the capture FIFO off. The words written must be exactly the
+  // start of the model's, and they must reach all the model's words before
+  // the earliest crossing of the reset less a full FIFO of 2048.
+  int check_reset_capture(size_t k, int print_limit) {
+    const Capture& capture = st_.captures[k];
+    const CaptureRun& run = captures_[k];
+    if (run.model.words.size() < 8) {
+      std::printf("  capture at %06x: the model gave no header\n", capture.base);
+      return 1;
+    }
+    // word 3 holds no last crossing to move
+    std::vector<uint64_t> want = board_count(run.model.words, run.shift - model_shift(run));
+    want[3] = run.model.words[3];
+    uint64_t differ = 0;
+    for (size_t i = 0; i < 8; i++) {
+      uint64_t got = sram_word((capture.base + uint32_t(i)) & 0x1fffff);
+      if (got == want[i]) continue;
+      if (differ++ < uint64_t(print_limit))
+        std::printf("  capture at %06x: header word %zu %09" PRIx64 ", model %09" PRIx64 "\n", capture.base, i,
+                    got, want[i]);
+    }
+    size_t written = 8;
+    while (written < want.size() + 16 && sram_written_[(capture.base + written) & 0x1fffff]) written++;
+    size_t beyond = 0;
+    for (size_t i = written; i < want.size() + 64; i++) beyond += sram_written_[(capture.base + i) & 0x1fffff];
+    for (size_t i = 8; i < written; i++) {
+      uint64_t got = sram_word((capture.base + uint32_t(i)) & 0x1fffff);
+      uint64_t model = i < want.size() ? want[i] : 0;
+      if (got == model && i < want.size()) continue;
+      if (i == written - 1 && i == want.size() && got == 0) continue;  // pad word after an odd count
+      if (differ++ < uint64_t(print_limit))
+        std::printf("  capture at %06x: word %zu %09" PRIx64 ", model %09" PRIx64 "%s\n", capture.base, i, got,
+                    model, i >= want.size() ? " beyond the model" : "");
+    }
+    std::vector<int64_t> crossings = word_crossings(want, run);
+    size_t before = 8;
+    while (before < want.size() && crossings[before] < run.earliest) before++;
+    int64_t lost = int64_t(before) - int64_t(std::min(written, want.size()));
+    std::printf("  capture at %06x: %zu words written after the header, model %zu, %zu before crossing %" PRId64
+                ", %" PRIu64 " differ, %zu written beyond\n", capture.base, written - 8, want.size() - 8,
+                before - 8, run.earliest, differ, beyond);
+    int failures = 0;
+    if (differ || beyond) failures++;
+    if (lost > 2048) {
+      std::printf("  capture at %06x: %" PRId64 " words of the crossings before the reset never written\n",
+                  capture.base, lost);
+      failures++;
+    }
+    return failures;
   }
 
   // the last crossing of header word 3 lies between the stop or abort
@@ -893,6 +1014,10 @@ class Bench {
         failures++;
         continue;
       }
+      if (!capture.reset_label.empty()) {
+        failures += check_reset_capture(k, print_limit);
+        continue;
+      }
       if (((run.last - run.shift) & 4095) != field(header[3], 11, 0)) {
         std::printf("  capture at %06x: last crossing %03x, expected %03" PRIx64 " (crossing %" PRId64 ")\n",
                     capture.base, field(header[3], 11, 0), (run.last - run.shift) & 4095, run.last);
@@ -936,7 +1061,7 @@ class Bench {
 
       // every word against the model's snapshot
       if (capture.model && run.modelled) {
-        std::vector<uint64_t> want = board_count(run.model.words, run.shift);
+        std::vector<uint64_t> want = board_count(run.model.words, run.shift - model_shift(run));
         uint64_t differ = 0;
         size_t length = std::max(words.size(), want.size());
         for (size_t i = 0; i < length; i++) {
@@ -1061,6 +1186,8 @@ class Bench {
       if (!pins.driving) sram_bad_write_++;
       sram_low_[late.address] = merge(sram_low_[late.address], pins.low, late.bytes_n & 0xf);
       sram_high_[late.address] = merge(sram_high_[late.address], pins.high, (late.bytes_n >> 4) & 0xf);
+      if ((late.bytes_n & 0xf) != 0xf) sram_written_[2 * late.address] = true;
+      if ((late.bytes_n >> 4) != 0xf) sram_written_[2 * late.address + 1] = true;
     }
     bool read = late.valid && !late.write;
     sram_out_low_ = read ? sram_low_[late.address] : 0x123456789ull;
@@ -1085,6 +1212,7 @@ class Bench {
     sf::Board& board = *boards_[0];
     sf::Registers registers = st_.registers;
     captures_.assign(st_.captures.size(), CaptureRun());
+    failures += place_reset();
     for (size_t i = 0; i < st_.host.size(); i++) {
       const HostStep& step = st_.host[i];
       const HostResult& result = results_[i];
@@ -1092,12 +1220,13 @@ class Bench {
       for (size_t k = 0; k < st_.captures.size(); k++) {
         const Capture& capture = st_.captures[k];
         if (capture.start_label == step.label) failures += start_capture(k, result);
+        if (!capture.reset_label.empty() && capture.reset_label == step.label) failures += reset_capture(k, i);
         if (capture.end_label == step.label && capture.end == Capture::kStop)
           failures += end_capture(k, result, 0);
         if (capture.end_label == step.label && capture.end == Capture::kAbort) aborted = int(k);
       }
       if (step.model == HostStep::kNoModel || step.model == HostStep::kResetHold ||
-          step.model == HostStep::kResetRelease)
+          step.model == HostStep::kResetRelease || step.model == HostStep::kSramReset)
         continue;
       if (!accepted(step, result)) {
         std::printf("  host: %s not answered as expected, the model cannot follow it\n", step.label.c_str());
@@ -1157,7 +1286,6 @@ class Bench {
         failures++;
       }
     }
-    failures += place_reset();
     failures += place_realignment();
     failures += place_glitches();
     return failures;
@@ -1281,14 +1409,22 @@ class Bench {
   // request and two crossings after the end of its reply, the release
   // passing two synchronizer flops.
   int place_reset() {
-    int hold = -1, release = -1;
+    std::vector<size_t> holds, releases;
     for (size_t i = 0; i < st_.host.size(); i++) {
-      if (st_.host[i].model == HostStep::kResetHold) hold = int(i);
-      if (st_.host[i].model == HostStep::kResetRelease) release = int(i);
+      if (st_.host[i].model == HostStep::kResetHold) holds.push_back(i);
+      if (st_.host[i].model == HostStep::kResetRelease) releases.push_back(i);
     }
-    if (hold < 0 && release < 0) return 0;
-    if (hold < 0 || release < 0 || !accepted(st_.host[hold], results_[hold]) ||
-        !accepted(st_.host[release], results_[release])) {
+    if (holds.size() != releases.size()) {
+      std::printf("  tb error: %zu core resets held and %zu released\n", holds.size(), releases.size());
+      return 1;
+    }
+    int failures = 0;
+    for (size_t r = 0; r < holds.size(); r++) failures += place_one_reset(holds[r], releases[r]);
+    return failures;
+  }
+
+  int place_one_reset(size_t hold, size_t release) {
+    if (!accepted(st_.host[hold], results_[hold]) || !accepted(st_.host[release], results_[release])) {
       std::printf("  host: the core reset or its release was not answered OK, nothing to place\n");
       return 1;
     }
@@ -1335,6 +1471,7 @@ class Bench {
       }
     }
     counted_from_ = end;
+    reset_placed_[hold] = start;
     boards_[0]->core_reset(start, int(end - start));
     if (edited_) edited_->core_reset(start, int(end - start));
     return 0;
@@ -2023,6 +2160,7 @@ class Bench {
   int64_t quiet_end_ = -1;
   int frame_failures_ = 0;
   int64_t counted_from_ = 0;
+  std::map<size_t, int64_t> reset_placed_;  // first crossing of each core reset, by its hold step
   sf::Counters at_clear_;
   bool cleared_ = false;
   std::set<int64_t> excluded_;
@@ -2050,6 +2188,7 @@ class Bench {
   SramPins sram_before_;
   std::deque<std::pair<int64_t, bool>> sram_bus_changes_;  // time, devices driving from then
   bool sram_bus_driven_ = false, sram_overlap_ = false;
+  std::vector<bool> sram_written_;  // by capture word
   int last_sram_clk_ = 0;
   uint64_t sram_contention_ = 0, sram_bad_write_ = 0;
   std::string inject_kind_;

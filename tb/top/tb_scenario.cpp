@@ -842,7 +842,7 @@ std::vector<std::string> case_names() {
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
           "latency_41",       "training_drift_slow", "counter_readback",  "sector_clock_stop",
           "snapshot_restart", "snapshot_seeds",   "snapshot_overflow",  "output_reset",
-          "refused_count",    "alarm_clear"};
+          "refused_count",    "alarm_clear",      "snapshot_reset"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -855,7 +855,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"latency_41", 114},       {"training_drift_slow", 115},
       {"counter_readback", 104}, {"sector_clock_stop", 116}, {"snapshot_restart", 116},
       {"snapshot_seeds", 117},   {"snapshot_overflow", 118}, {"output_reset", 116},
-      {"refused_count", 117},    {"alarm_clear", 118}};
+      {"refused_count", 117},    {"alarm_clear", 118},      {"snapshot_reset", 119}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1521,6 +1521,69 @@ bool build_case(const std::string& name, const CaseOptions& options,
     capture.model = false;
     capture.compared = false;
     capture.replay_label = "replay of capture 1";
+    st->captures.push_back(capture);
+    return true;
+  }
+
+  if (name == "snapshot_reset") {
+    // A core reset aborts a capture without header words 3 and 4 and clears
+    // SNAPSHOT_STATUS, also in the seed tail of its last four crossings, and
+    // an SRAM reset aborts it with the aborted bit set (interface 12.3 and
+    // specification 13.1). Three captures, each at its own base: a core
+    // reset 400 crossings into the first, one in the seed tail of a
+    // 54-crossing capture, and an SRAM reset 400 crossings into the third.
+    // The second reset is sent right behind the start's reply, which puts it
+    // in the second crossing of the tail, and the testbench fails the case
+    // when it misses the tail. The hit links stay quiet after the first
+    // reset, and a resynchronization word follows every release.
+    int64_t first = up + 300;
+    int64_t hold1 = first + 400;
+    int64_t second = hold1 + 500;
+    int64_t hold2 = second;
+    int64_t third = hold2 + 500;
+    int64_t hold3 = third + 400;
+    int64_t end_words = hold3 + 300;
+    b.set_end(end_words + tail + 300);
+    b.resync(up);
+    random_candidates(b, up + 1, hold1 - 60, 1.0 / 12.0);
+    b.fill_to_rate(0.05, up + 1, hold1 - 80, all_links());
+    b.resync(hold1 + 300);
+    for (int64_t x = second + 150; x < second + 330; x += 2) b.random_candidate(x, false);
+    b.resync(hold2 + 450);
+    random_candidates(b, third, end_words, 1.0 / 12.0, false);
+    for (auto& link : st->hits)
+      std::stable_sort(link.begin(), link.end(),
+                       [](const auto& a, const auto& c) { return a.second < c.second; });
+    b.expectations(0, up - settle, hold1 - b.latency() - 10);
+    st->compare.push_back({0, up - settle + b.latency(), end_words - 1 + b.latency()});
+
+    const int64_t holds[2] = {hold1, hold2};
+    for (int k = 0; k < 2; k++) {
+      std::string number = std::to_string(k + 1);
+      capture_steps(st, k == 0 ? first : second, 0x040000 * uint32_t(k), k == 0 ? 2000 : 54,
+                    "capture " + number);
+      HostStep held = write_step(holds[k], kRegResetCtrl, 1, "RESET_CTRL core held " + number);
+      held.model = HostStep::kResetHold;
+      st->host.push_back(held);
+      HostStep freed = write_step(holds[k] + 60, kRegResetCtrl, 0, "RESET_CTRL core released " + number);
+      freed.model = HostStep::kResetRelease;
+      st->host.push_back(freed);
+      st->host.push_back(status_step(holds[k] + 200, 0xff, 0x00,
+                                     "read SNAPSHOT_STATUS after core reset " + number));
+      Capture capture = capture_of("capture " + number, Capture::kCount, "", 0x040000 * uint32_t(k),
+                                   k == 0 ? 2000 : 54, 0);
+      capture.reset_label = held.label;
+      capture.tail_reset = k == 1;
+      st->captures.push_back(capture);
+    }
+    capture_steps(st, third, 0x080000, 2000, "capture 3");
+    HostStep held = write_step(hold3, kRegResetCtrl, 2, "RESET_CTRL SRAM held");
+    held.model = HostStep::kSramReset;
+    st->host.push_back(held);
+    st->host.push_back(write_step(hold3 + 60, kRegResetCtrl, 0, "RESET_CTRL SRAM released"));
+    st->host.push_back(status_step(hold3 + 200, 0xff, 0x24, "read SNAPSHOT_STATUS after the SRAM reset"));
+    Capture capture = capture_of("capture 3", Capture::kCount, "", 0x080000, 2000, 0);
+    capture.reset_label = held.label;
     st->captures.push_back(capture);
     return true;
   }

@@ -57,7 +57,7 @@ struct CounterFloor {
 // has begun and the previous reply has come, or right behind the previous
 // request when behind is set.
 struct HostStep {
-  enum Model { kNoModel, kRunStop, kRunStart, kConfigureWrite, kResetHold, kResetRelease };
+  enum Model { kNoModel, kRunStop, kRunStart, kConfigureWrite, kResetHold, kResetRelease, kSramReset };
   int64_t crossing = 0;
   bool behind = false;
   Request request;                  // seq is given by the host
@@ -91,7 +91,10 @@ struct SlipRead {
 // capture crossings Z0 to the last one, and with model set every word must
 // equal the model's snapshot. A replay of it is the host step replay_label,
 // and it counts in COMPARED what the model's replay compares, or nothing
-// when compared is false.
+// when compared is false. A capture with reset_label is cut off by the
+// core reset (kResetHold) or SRAM reset (kSramReset) of that host step,
+// in its seed tail when tail_reset is set: header words 3 and 4 must stay
+// as written at Z1 and the words written must be the start of the model's.
 struct Capture {
   enum End { kCount, kStop, kAbort };
   std::string start_label;
@@ -103,6 +106,8 @@ struct Capture {
   bool model = true;
   std::string replay_label;
   bool compared = true;
+  std::string reset_label;
+  bool tail_reset = false;
 };
 
 struct Stimulus {

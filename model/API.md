@@ -37,6 +37,7 @@ The entry points are listed below in chain order, one line each.
 | Board | `Board::host_run`, `configure_state`, `host_write` | run states, refusals |
 | Board | `Board::core_reset(x, crossings)` | core domain held in reset from crossing x, `bx_count` 0 after it |
 | Board | `Board::clock_loss(x, crossings)` | crossing clock lost from crossing x, core in reset, no frames sent |
+| Board | `Board::sram_reset(x)` | SRAM domain reset reaching the core in crossing x, capture aborted |
 | Snapshot | `Board::capture_start`, `capture_stop` | header and capture words of interface section 12 |
 | Snapshot | `Snapshot::decode` | header fields and recorded frames read back from the words |
 | Snapshot | `Board::replay(snapshot, registers, tables, &mismatches, preload, &compared)` | decodes the words, replays them on a fresh board and compares |
@@ -56,7 +57,7 @@ The scenario tool uses the trigger latency K = 40 (a sector word reaches the pin
 
 Core cycle 2X is phase 0 of pin crossing X, and `bx_count` equals X modulo 4096 until the first core reset. A hit frame given with `cycle0` reaches its link receiver in cycle `cycle0` and its hit is presented to the station store in cycle `cycle0 + 16`. A sector word given for pin crossing X is numbered A = X in the local count. It starts its thread in S = A + L - 35, which reads the window from the ring address of slot N = A - K to the end of slot N + 31, with the ring as it stands at the start of S. The framer builds its frame in crossing A + L - 3 and the frame leaves the pins in crossing A + L. A crossing given to `sector_lost` is answered as a word with a CRC error of an unaligned link and counted in `sector_unlocked`, and a crossing given neither a word nor a loss is taken as a good idle word. Three CRC errors in consecutive crossings drop the sector link. The third is counted in `sector_crc`, and every later crossing is answered as one of an unaligned link and counted in `sector_unlocked` until the crossing given to `sector_aligned`. `run_until` returns one frame for every pin crossing from 0, except the crossings of a clock loss. A frame answering a crossing before the board started or before the release of a core reset is idle with every field zero apart from its CRC.
 
-A core reset or clock loss scheduled from crossing x takes effect at the start of x. Frames built before x are still sent. From x on the core clears its stores, rings, threads, delay line, `RS_OFFSET`, link lock and counters (`core_resets` excepted), aborts capture and drops the link frames and sector words of the reset crossings. `bx_count` is 0 in the first crossing after the reset, whose words are answered at latency L, unprocessed until the first resynchronization word. The expected tag restarts from `bx_count` after the reset, as interface 3.3 gives.
+A core reset or clock loss scheduled from crossing x takes effect at the start of x. Frames built before x are still sent. From x on the core clears its stores, rings, threads, delay line, `RS_OFFSET`, link lock and counters (`core_resets` excepted), aborts capture without header words 3 and 4 and drops the link frames and sector words of the reset crossings. `bx_count` is 0 in the first crossing after the reset, whose words are answered at latency L, unprocessed until the first resynchronization word. The expected tag restarts from `bx_count` after the reset, as interface 3.3 gives.
 
 ## 4. Rules where the documents leave a choice
 
@@ -87,7 +88,8 @@ The model implements the rules below. The RTL copies them.
 | Capture count | `capture_words` counts hits that passed the accept rule, sector words other than good idle words, and three words per candidate frame, without markers. |
 | Output | A frame answering a crossing without a word carries the expected tag and is idle. A reserved type or a CRC error gives a candidate frame with processed 0. |
 | Registers | `registers_valid` applies interface section 11.3 (41 <= L <= 60, CLOSE <= K + L - 68, K + L - CLOSE <= 99, CLOSE <= 54, MAX_REMOVE <= 2), the field widths and `capture_crossings` in 1 to 2^20 - 1. |
-| Snapshot | `capture_start(x)` sets Z0 = x and Z1 = x + L - 35 and is refused while a capture runs, outside the running state and when x is fewer than 128 crossings after the running state began. Header word 1 holds the state at the start of Z0, word 2 the thread occupancy at the start of Z1 before any thread starts there. Replay runs the record 1000 crossings later than recorded, preloads the occupancy and the offset state, injects seed words of crossings from Z0 (from Z1 when `preload` is false, which also leaves the threads idle) and hit words from Z1, and compares candidates with N >= Z1 + 10 and A + L at or before the last crossing. |
-| Capture words | A seed word has the cycle of phase 0 of crossing A + 4 and is written when seed capture was active in A, from Z0 to the last crossing, also when A + 4 comes after the end of capture. A core reset drops the seed words not yet seen. A hit word has its presentation cycle and `rel` = a - (`le_bx` + `LINK_OFFSET` + `RS_OFFSET`). The three output words have phase 1 of crossing A + L - 3. Kind 2 seed words carry the tag of their frame, the expected tag for a CRC error and the word's tag for a reserved type. The first timed word counts its delta from phase 0 of Z0. |
+| Snapshot | `capture_start(x)` sets Z0 = x and Z1 = x + L - 35 and is refused while a capture runs, outside the running state and when x is fewer than 128 crossings after the running state began. Header word 1 holds the state at the start of Z0, word 2 the thread occupancy at the start of Z1 before any thread starts there. Replay runs the record 1000 crossings later than recorded, preloads the occupancy and the offset state, injects seed words of crossings from Z0 (from Z1 when `preload` is false, which also leaves the threads idle) and hit words from Z1, and compares candidates with N >= Z1 + 10 and A + L at or before the last crossing. `capture_stop(x)` runs the chain to x + 4 for the seeds of the last crossings. |
+| Capture words | A seed word has the cycle of phase 0 of crossing A + 4 and is written when seed capture was active in A, from Z0 to the last crossing, also when A + 4 comes after the end of capture. Header words 3 and 4 are written at the end of crossing last + 4, after those seeds. A hit word has its presentation cycle and `rel` = a - (`le_bx` + `LINK_OFFSET` + `RS_OFFSET`). The three output words have phase 1 of crossing A + L - 3. Kind 2 seed words carry the tag of their frame, the expected tag for a CRC error and the word's tag for a reserved type. The first timed word counts its delta from phase 0 of Z0. |
+| Capture reset | A core reset or `sram_reset` in crossing x while a capture is armed, running or waiting for the seeds of its last four crossings ends it at the start of x. Its snapshot holds the header as written at Z1 (eight zero words before Z1, none before Z0), words 3 and 4 with their code and index only, and the words of the cycles before x. The board's memory holds the start of these words, as the reset loses those still in its capture queue and FIFO. The board writes words 3 and 4 once its queue has drained, a few crossings after last + 4 at light load, and a reset between the two crossings is not modelled. |
 | Capture decode | A marker sets the cycle to the first one at or after the running cycle with its 13 bits. The 12-bit last crossing of header word 3 is the first crossing with that count at or after the crossing four before the last timed word, because the seeds of the last crossing are written four crossings later. A capture whose last 4096 crossings hold no word therefore cannot be decoded. |
 | Replay hits | A replayed hit word is given `le_bx` = a - `rel` - `LINK_OFFSET` - `RS_OFFSET` at presentation, with the values then in force, and is then calibrated as a received hit. Its slot relative to the windows is the recorded one. |
