@@ -452,8 +452,7 @@ Port               Width   Dir    Use
 ``rgmii_rx_ctl``   1       in     RGMII receive control
 ``mdc``            1       out    PHY management clock
 ``mdio``           1       inout  PHY management data
-``phy_reset_n``    1       out    PHY reset, held low for 10 ms after the
-                                  Ethernet PLL locks
+``phy_reset_n``    1       out    PHY reset, low 10 ms after Ethernet lock
 ================== ======= ====== ===========================================
 
 The SRAM uses 106 pins, the PHY 16, and the 38 LVDS pairs 76, 198 in all.
