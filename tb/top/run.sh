@@ -27,7 +27,7 @@ done
 
 all_cases="nominal full_load thread_saturation finder_worst_case resync_in_flight
 sector_crc_error training_drift link_errors reset_mid_traffic clock_loss configure_state
-sector_phase_sweep latency_41 training_drift_slow counter_readback four_state"
+sector_phase_sweep latency_41 training_drift_slow counter_readback training_drift_steps four_state"
 [ ${#cases[@]} -eq 0 ] && cases=($all_cases)
 
 # TB_BUILD moves the build and the logs, build/tb by default

@@ -36,6 +36,20 @@ void HitLink::retrain() {
   sample_offset_ = int64_t(std::ceil(centre / double(kHitBitPs)));
 }
 
+// phase step of the gap drift taken at the start of this crossing
+double HitLink::gap_step(int64_t crossing) const {
+  if (channel_.drift_ps_per_gap == 0.0 || windows_.size() < 2) return 0.0;
+  int64_t gap = windows_[1].first_crossing - windows_[0].end_crossing;
+  int steps = channel_.drift_gap_steps;
+  for (size_t w = 0; w < windows_.size(); w++) {
+    int64_t start = windows_[w].first_crossing - gap;
+    if (crossing < start || crossing >= windows_[w].first_crossing) continue;
+    for (int i = 1; i <= steps; i++)
+      if (crossing == start + i * gap / (steps + 1)) return channel_.drift_ps_per_gap / steps;
+  }
+  return 0.0;
+}
+
 // ---------------------------------------------------------------------------
 // Next bit from the front end
 // ---------------------------------------------------------------------------
@@ -77,6 +91,8 @@ void HitLink::compute_next() {
       }
     }
   }
+
+  if (bit % kHitBitsPerCrossing == 0) next_delay_ps_ += gap_step(crossing);
 
   // level, header corruption
   bool done = false;

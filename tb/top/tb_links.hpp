@@ -54,6 +54,11 @@ struct ChannelSettings {
   double phase_ps = 0.0;       // starting phase
   double drift_ps_per_window = 0.0;  // phase move inside each training window
   int drift_margin_crossings = 6;    // no move this close to a window edge
+  // Phase move in the hit traffic before each window, in equal steps spread
+  // over the gap that ends at the window. The gap before the first window is
+  // as long as the one before the second.
+  double drift_ps_per_gap = 0.0;
+  int drift_gap_steps = 5;
   // The sampling edge keeps its link-up offset and moves only by the bit
   // slips the receiver reports, placed after the run (specification 9.4)
   bool follow_slips = false;
@@ -97,6 +102,7 @@ class HitLink {
  private:
   void compute_next();
   void retrain();
+  double gap_step(int64_t crossing) const;
 
   int link_;
   ChannelSettings channel_;

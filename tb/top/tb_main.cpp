@@ -903,7 +903,7 @@ class Bench {
         int64_t count = int64_t(reads[r].second[link] - reads[r - 1].second[link]);
         if (count == 0) continue;
         slips[link] += uint64_t(count);
-        double drift = st_.channels[link].drift_ps_per_window;
+        double drift = st_.channels[link].drift_ps_per_window + st_.channels[link].drift_ps_per_gap;
         int64_t step = drift > 0 ? count : drift < 0 ? -count : 0;
         if (step == 0) {
           std::printf("  slips: link %d slipped %" PRId64 " times without drift\n", link, count);
@@ -919,10 +919,18 @@ class Bench {
     for (int link = 0; link < sf::kLinks; link++) std::printf(" %" PRIu64, slips[link]);
     std::printf("\n");
     for (int link = 0; link < sf::kLinks; link++) {
-      if (st_.channels[link].drift_ps_per_window == 0.0 || slips[link] >= st_.min_slips) continue;
-      std::printf("  coverage: link %d made %" PRIu64 " slips in the windows, below %" PRIu64 "\n",
-                  link, slips[link], st_.min_slips);
-      failures++;
+      const ChannelSettings& channel = st_.channels[link];
+      if (channel.drift_ps_per_window == 0.0 && channel.drift_ps_per_gap == 0.0) continue;
+      if (slips[link] < st_.min_slips) {
+        std::printf("  coverage: link %d made %" PRIu64 " slips in the windows, below %" PRIu64 "\n",
+                    link, slips[link], st_.min_slips);
+        failures++;
+      }
+      if (slips[link] > st_.max_slips) {
+        std::printf("  slips: link %d made %" PRIu64 " slips in the windows, above %" PRIu64 "\n",
+                    link, slips[link], st_.max_slips);
+        failures++;
+      }
     }
     for (int link = 0; link < sf::kLinks; link++) {
       if (moves[link].empty()) continue;

@@ -649,8 +649,7 @@ void configure(Stimulus* st, int64_t crossing,
 // configure state, read once traffic has ended. The counters are cleared
 // before traffic, and each is compared with the model's count from then on,
 // or with zero where the case gives it nothing to count. Each table word is
-// compared with the loaded tables. BIT_SLIPS has no model and is read
-// unchecked.
+// compared with the loaded tables.
 constexpr int64_t kReadEverythingCrossings = 5000;
 
 void read_everything(Stimulus* st, const sf::Tables& tables, int64_t clear, int64_t read) {
@@ -659,7 +658,7 @@ void read_everything(Stimulus* st, const sf::Tables& tables, int64_t clear, int6
 
   const std::vector<std::pair<uint32_t, std::string>> link_counters = {
       {0x000100, "lock_losses"}, {0x000110, "header_errors"}, {0x000120, "crc_errors"},
-      {0x000130, "-"},           {0x000140, "absent_tubes"},  {0x000150, "value 0"},
+      {0x000130, "value 0"},     {0x000140, "absent_tubes"},  {0x000150, "value 0"},
       {0x000160, "value 0"}};
   for (auto& base : link_counters) {
     HostStep step = host_step(read, kOpBlockRead, base.first, {}, {kOk}, "");
@@ -736,7 +735,7 @@ std::vector<std::string> case_names() {
   return {"nominal",          "full_load",        "thread_saturation", "finder_worst_case",
           "resync_in_flight", "sector_crc_error", "training_drift",    "link_errors",
           "reset_mid_traffic", "clock_loss",      "configure_state",   "sector_phase_sweep",
-          "latency_41",       "training_drift_slow", "counter_readback"};
+          "latency_41",       "training_drift_slow", "counter_readback", "training_drift_steps"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -747,7 +746,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"training_drift", 107},   {"link_errors", 108},      {"reset_mid_traffic", 109},
       {"clock_loss", 110},       {"configure_state", 112},  {"sector_phase_sweep", 113},
       {"latency_41", 114},       {"training_drift_slow", 115},
-      {"counter_readback", 104}};
+      {"counter_readback", 104}, {"training_drift_steps", 116}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1001,10 +1000,75 @@ bool build_case(const std::string& name, const CaseOptions& options,
     return true;
   }
 
+  if (name == "training_drift_steps") {
+    // DR-1 with the phase moving in the hit traffic. A 48-crossing window
+    // every 600 crossings, and before each window the bit stream of every
+    // link moves 125 ps later in five steps of 25 ps, 3.25 ns over 26
+    // windows. The windows open 31 + CLOSE crossings after the last filled
+    // bunch of a 119-crossing gap, so no hit waits behind them.
+    const int64_t period = 600, gap = 119, length = 48;
+    const int64_t filled = period - gap;
+    const int64_t train_start = filled - 1 + 31 + st->registers.close;
+    const int windows = 26;
+    int64_t end_words = up + 1 + period * windows + 200;
+    b.set_end(end_words + tail + 1400);
+    b.training_windows(up + train_start, period, length,
+                       up + train_start + (windows - 1) * period + length);
+    for (auto& channel : st->channels) {
+      channel.drift_ps_per_gap = 125.0;
+      channel.follow_slips = true;
+    }
+
+    HostStep core_up = read_step(1000, kRegClockStatus, "read CLOCK_STATUS, core domain up");
+    core_up.mask = 0x10;
+    core_up.value = 0x10;
+    st->host.push_back(core_up);
+    configure(st, 1000, {{kRegTrainStart, uint32_t(train_start)}, {kRegTrainLen, uint32_t(length)}});
+    b.resync(up);
+
+    int64_t k_offset = b.window_offset();
+    for (int64_t o = up; o < end_words; o += period) {
+      int64_t first = std::max(up + 1, o);
+      int64_t end = std::min(end_words, o + filled);
+      random_candidates(b, std::max(up + 1, first + k_offset), std::min(end_words, end + k_offset),
+                        1.0 / 12.0);
+      b.fill_to_rate(0.05, first, std::min(end_words, end + 30), all_links());
+    }
+    finish(b, st, up - settle, end_words - 1);
+
+    auto slip_read = [&](int64_t crossing, int64_t window_end, const std::string& label) {
+      st->host.push_back(host_step(crossing, kOpBlockRead, kRegBitSlips, {}, {kOk}, label));
+      st->host.back().request.length = uint16_t(sf::kLinks);
+      st->slip_reads.push_back({window_end, label});
+    };
+    slip_read(up, -1, "read BIT_SLIPS before the windows");
+    for (const Window& w : st->windows)
+      slip_read(w.end_crossing + 20, w.end_crossing,
+                "read BIT_SLIPS after the window ending in crossing " + std::to_string(w.end_crossing));
+    st->min_slips = 1;
+    st->max_slips = 1;
+    st->check_held = true;
+
+    int64_t read = end_words + 20;
+    std::vector<int64_t> zeros(sf::kLinks, 0);
+    for (auto& entry : std::vector<std::pair<uint32_t, std::string>>{
+             {kRegLockLoss, "read LOCK_LOSS"}, {kRegHeaderErrors, "read HEADER_ERRORS"},
+             {kRegCrcErrors, "read CRC_ERRORS"}}) {
+      HostStep step = host_step(read, kOpBlockRead, entry.first, {}, {kOk}, entry.second);
+      step.request.length = uint16_t(sf::kLinks);
+      step.expect = zeros;
+      st->host.push_back(step);
+    }
+    HostStep frames = read_step(read, kRegTrainingFrames, "read TRAINING_FRAMES link 0");
+    frames.at_least = 10 * windows;
+    st->host.push_back(frames);
+    return true;
+  }
+
   if (name == "link_errors") {
     int64_t traffic = long_run ? 8000 : 3600;
     int64_t end_words = up + 1 + traffic;
-    b.set_end(end_words + tail);
+    b.set_end(end_words + tail + 2400);
     b.resync(up);
     const int link = 5;
     random_candidates(b, up + 1, end_words, 1.0 / 12.0);
@@ -1042,11 +1106,31 @@ bool build_case(const std::string& name, const CaseOptions& options,
     (void)unlocked_end;
     finish(b, st, up - settle, end_words - 1);
     st->floors.push_back({"header_errors_link5", 8});
+
+    // No training window, so no bit slip, neither at link-up nor at the
+    // relock of link 5 (interface 11.6)
+    auto zero_read = [&](int64_t crossing, uint32_t base, const std::string& label) {
+      HostStep step = host_step(crossing, kOpBlockRead, base, {}, {kOk}, label);
+      step.request.length = uint16_t(sf::kLinks);
+      step.expect.assign(sf::kLinks, 0);
+      st->host.push_back(step);
+    };
+    zero_read(up - 900, kRegBitSlips, "read BIT_SLIPS after link-up");
     st->host.push_back(write_step(up - 400, 0x000005, 1, "COUNTER_CLEAR"));
-    st->host.push_back(counter_step(end_words + tail - 200, kRegHeaderErrors + link,
+    int64_t read = end_words + tail - 200;
+    st->host.push_back(counter_step(read, kRegHeaderErrors + link,
                                     "header_errors_link5", "read HEADER_ERRORS link 5"));
-    st->host.push_back(counter_step(end_words + tail - 200, kRegLockLoss + link,
+    st->host.push_back(counter_step(read, kRegLockLoss + link,
                                     "lock_losses_link5", "read LOCK_LOSS link 5"));
+    zero_read(read, kRegBitSlips, "read BIT_SLIPS after the relock");
+
+    // COUNTER_CLEAR once traffic has ended clears every link counter
+    st->host.push_back(write_step(read, 0x000005, 1, "COUNTER_CLEAR after traffic"));
+    for (auto& entry : std::vector<std::pair<uint32_t, std::string>>{
+             {kRegLockLoss, "LOCK_LOSS"}, {kRegHeaderErrors, "HEADER_ERRORS"},
+             {kRegCrcErrors, "CRC_ERRORS"}, {kRegBitSlips, "BIT_SLIPS"},
+             {0x000140, "ABSENT_TUBES"}, {kRegTrainingFrames, "TRAINING_FRAMES"}})
+      zero_read(read, entry.first, "read every " + entry.second + " after the clear");
     return true;
   }
 

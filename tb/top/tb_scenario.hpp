@@ -101,6 +101,7 @@ struct Stimulus {
   SectorSettings sector;
   std::vector<SlipRead> slip_reads;
   uint64_t min_slips = 0;      // slips every drifting link must make
+  uint64_t max_slips = UINT64_MAX;  // and may make at most
   bool check_held = false;     // no hit held by training may be on time
   std::string blocked;  // reason the case cannot run, empty when it can
 
