@@ -229,6 +229,7 @@ module boulia_sf_top
   logic [NUM_LINKS-1:0]        absent_tube;
   logic [31:0]                 link_count [NUM_LINKS];
   logic [2:0]                  link_count_select;
+  logic                        counter_clear;
 
   logic                        replay_active;
   logic [NUM_LINKS-1:0]        replay_hit_valid;
@@ -251,6 +252,7 @@ module boulia_sf_top
       .locked              (link_locked[i]),
       .delay_tap           (link_delay_tap[i]),
       .range_alarm         (link_range_alarm[i]),
+      .counter_clear       (counter_clear),
       .count_select        (link_count_select),
       .count_value         (link_count[i])
     );
@@ -288,7 +290,6 @@ module boulia_sf_top
   ring_entry_t [NUM_STATIONS-1:0][3:0] bcast_entry;
   logic                bcast_slot_start [NUM_STATIONS];
   logic [11:0]         bcast_slot       [NUM_STATIONS];
-  logic                counter_clear;
   logic [31:0]         store_counts     [NUM_STATIONS][6];
   logic [31:0]         store_late       [NUM_STATIONS];
   logic [31:0]         store_early      [NUM_STATIONS];

@@ -21,7 +21,8 @@ module sf_hit_rx
   output logic        locked,
   output logic [6:0]  delay_tap,
   output logic        range_alarm,
-  // counter read port
+  // counters
+  input  logic        counter_clear,
   input  logic [2:0]  count_select,
   output logic [31:0] count_value
 );
@@ -41,15 +42,13 @@ module sf_hit_rx
   localparam int   HALF_BIT       = 62;
   localparam int   SCAN_STEP      = 3;   // one step per frame
   localparam int   SETTLE_FRAMES  = 2;
-  localparam int   TRACK_STEP     = 8;
   localparam int   PROBE_GUARD    = 8;
   localparam int   PROBE_MINIMUM  = 2;
   localparam int   DWELL_CYCLES   = 10;
   localparam int   FLUSH_FRAMES   = 3;
-  localparam int   TRACK_LOW      = 16;
-  localparam int   TRACK_HIGH     = TAP_LAST - 16;
   localparam int   WRAP_BUDGET    = 48;
-  localparam int   STAY_WINDOWS   = 4;
+  localparam int   STAY_WINDOWS   = 7;
+  localparam int   SHIFT_MARGIN   = 2;
 
   // ==========================================================================
   // Arithmetic in LUTs
@@ -230,7 +229,6 @@ module sf_hit_rx
   logic        crc_armed;
   logic        crc_match;
   logic        is_training;
-  logic        frame_good;
 
   assign header_valid = decoded_header == 2'b01 || decoded_header == 2'b10;
   assign is_hit       = decoded_header == 2'b01;
@@ -238,8 +236,6 @@ module sf_hit_rx
   assign control_type = decoded_payload[31:28];
   assign crc_match    = decoded_payload[15:0] == crc_running;
   assign is_training  = is_control && control_type == 4'd1 && crc_match;
-  assign frame_good   = header_valid && !(is_control && !ripple_below(10'(control_type), 10'd2))
-                        && !(is_control && control_type == 4'd1 && !crc_match);
 
   // ==========================================================================
   // Delay mover
@@ -284,12 +280,13 @@ module sf_hit_rx
   // ignored on the walks back, which recross an edge on purpose. Locked, the
   // tap moves only inside training windows. Each window probes one side at
   // the largest offset the window length allows and returns. A probe turns
-  // back at its first error, and the centre then moves away from that side
-  // on the same return if the window has time left, or else in the next
-  // window. A side with errors is probed in the next windows too. When the
-  // centre reaches the end of the range the
-  // delay is reloaded and walked to the same eye position one bit away,
-  // and the frame pointer slips one bit the other way, so no frame moves.
+  // back at its first error, which places that eye edge, and the centre is
+  // set half the eye width from it. The return goes on towards the new
+  // centre while the window has time left, and later windows walk the rest.
+  // The side with errors is probed in the next windows too. A centre
+  // outside the delay range is taken one bit away: the delay is reloaded
+  // and walked there, and the frame pointer slips one bit the other way,
+  // so no frame moves.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -330,6 +327,8 @@ module sf_hit_rx
   logic [6:0]  target;
   logic        probe_high;
   logic        probe_failed;
+  logic [6:0]  edge_tap;
+  logic [2:0]  edge_age;
   logic        shifted;
   logic [2:0]  stay;
   logic        probing;
@@ -342,41 +341,33 @@ module sf_hit_rx
   logic        hit_pending;
 
   // window budget in core cycles
-  logic [7:0] shift_limit;
   logic [6:0] spent;
   logic [6:0] probe_reach;
   logic [6:0] walk_budget;
   logic       wrap_allowed;
-  logic [8:0] wrap_span;
-  logic [6:0] wrap_clamped;
+  logic [6:0] wrap_destination;
   logic       deliver;
   logic [6:0] window_reach;
   logic [6:0] width_reach;
-  logic [7:0] span_base;
 
   // The budgets of a training window follow TRAIN_LEN alone, so they come
   // from a table in block RAM. A window of 2 * TRAIN_LEN - 40 cycles
-  // gives a walk budget of half its last 4 cycles, a probe reach of a
-  // quarter of what its dwell leaves and a shift limit 20 cycles short of
-  // its end, held to -1 to 127. The wrap span, one bit less the half
-  // width plus the probe reach, starts from one bit plus the reach.
-  function automatic logic [29:0] budget_entry(input int length);
+  // gives a walk budget of half its last 4 cycles and a probe reach of a
+  // quarter of what its dwell leaves.
+  function automatic logic [13:0] budget_entry(input int length);
     int         window;
-    int         limit;
     logic [6:0] walk;
     logic [5:0] reach;
     window = 2 * length - 40;
     walk   = window <= 4 ? 7'd0 : 7'((window - 4) / 2);
     reach  = window < DWELL_CYCLES ? 6'd0 : 6'((window - DWELL_CYCLES) / 4);
-    limit  = window - (2 * TRACK_STEP + 4);
-    limit  = limit < -1 ? -1 : limit > TAP_LAST ? TAP_LAST : limit;
-    return {8'(TAPS_PER_BIT) + {2'b00, reach}, walk, reach, 8'(limit), window >= WRAP_BUDGET};
+    return {walk, reach, window >= WRAP_BUDGET};
   endfunction
 
   (* rom_style = "block" *)
-  logic [29:0] budget_table [128];
-  logic [29:0] budget_read;
-  logic [29:0] budget_word;
+  logic [13:0] budget_table [128];
+  logic [13:0] budget_read;
+  logic [13:0] budget_word;
 
   initial
     for (int i = 0; i < 128; i++)
@@ -388,41 +379,30 @@ module sf_hit_rx
     budget_word <= budget_read;
   end
 
-  assign span_base    = budget_word[29:22];
-  assign walk_budget  = budget_word[21:15];
-  assign window_reach = {1'b0, budget_word[14:9]};
-  assign shift_limit  = budget_word[8:1];
+  assign walk_budget  = budget_word[13:7];
+  assign window_reach = {1'b0, budget_word[6:1]};
   assign wrap_allowed = budget_word[0];
 
   // reach allowed by the eye
   assign width_reach = 7'(ripple_sum(10'(half_width), -10'(PROBE_GUARD), 1'b0));
 
-  // A probe is made only with a reach of 2 or more, and then a reach held
-  // by the eye width gives a wrap span of one bit less the probe guard.
-  always_ff @(posedge clk) begin
+  // a probe is made only with a reach of 2 or more
+  always_ff @(posedge clk)
     probe_reach <= 7'(choose(ripple_below(10'(half_width), 10'(PROBE_GUARD)), '0,
                              ripple_below(10'(width_reach), 10'(window_reach)) ? 10'(width_reach)
                                                                                : 10'(window_reach)));
-    wrap_span   <= 9'(choose(ripple_below(10'(width_reach), 10'(window_reach)),
-                             10'(TAPS_PER_BIT - PROBE_GUARD),
-                             ripple_sum(10'(span_base), ~10'(half_width), 1'b1)));
-  end
 
   // The scan limit is edge_low + 124 held at the last tap, one bit less a
   // tap above the low edge. It lies between 124 and 127 and needs no sum.
   assign scan_limit = {5'b11111, edge_low[1:0] | {2{edge_low[6:2] != 0}}};
 
-  // One adder moves the tap for the action of a training window, another
-  // moves the centre for a verdict, in every case by a signed step. The
-  // action goal is computed over three registered steps and the moved
-  // centre over one. A return walks from goal towards target, a wrap from
-  // the default tap towards its clamped destination, both by at most the
-  // walk budget, and a probe moves from goal by the probe reach. A
-  // training action needs the mover idle, so the tap equals goal, and
-  // goal, target, the wrap destination and the budgets have been still
-  // for far longer than those three cycles. A wrap destination never
-  // equals the default tap, because it lies at least 65 taps from a
-  // centre at most 24 taps from its end.
+  // One adder moves the tap for the action of a training window, in every
+  // case by a signed step, over three registered stages. A wrap walks from
+  // the default tap towards its destination and a return from goal towards
+  // target, both by at most the walk budget, and a probe moves from goal by
+  // the probe reach. A training action needs the mover idle, so the tap
+  // equals goal, and goal, target, the wrap destination and the budgets
+  // have been still for far longer than those three cycles.
   logic [6:0] walk_from;
   logic [6:0] walk_towards;
   logic       walk_needed;
@@ -433,9 +413,6 @@ module sf_hit_rx
   logic [6:0] step_target;
   logic       passes_target;
   logic [6:0] action_goal;
-  logic       near_end;
-  logic [8:0] centre_step;
-  logic [8:0] moved_target;
   logic [9:0] tap_offset;
   logic [7:0] tap_moved;
   logic       edge_by_half;
@@ -449,8 +426,8 @@ module sf_hit_rx
     logic [6:0] from;
     logic [6:0] towards;
     logic [6:0] size;
-    from         = target == goal && wrap_pending ? 7'(DELAY_DEFAULT) : goal;
-    towards      = target == goal && wrap_pending ? wrap_clamped : target;
+    from         = wrap_pending ? 7'(DELAY_DEFAULT) : goal;
+    towards      = wrap_pending ? wrap_destination : target;
     walk_from    <= from;
     walk_towards <= towards;
     walk_needed  <= target != goal || wrap_pending;
@@ -464,20 +441,43 @@ module sf_hit_rx
 
     action_goal  <= step_return ? (passes_target ? step_target : stepped[6:0])
                   : stepped[7] ? (step_up ? 7'(TAP_LAST) : 7'd0) : stepped[6:0];
+  end
 
-    moved_target <= 9'(ripple_sum(10'(target), probe_high == near_end ? 10'(centre_step)
-                                                                      : ~10'(centre_step),
-                                  probe_high != near_end));
+  // The eye centre measured by a failed probe lies half the eye width from
+  // the tap of the first error, away from the probed side. The error is
+  // seen a frame after its bits, so that tap lies a few taps past the edge,
+  // as the scan edges that gave the half width do. A centre outside the
+  // delay range is taken one bit away. The return of the probe goes on
+  // towards the centre by what the walk budget leaves. Four stages follow
+  // the error, and the shift waits for them (edge_age).
+  logic [9:0] measured;
+  logic       beyond_range;
+  logic [6:0] measured_tap;
+  logic [9:0] alias_tap;
+  logic [9:0] lag;
+  logic [9:0] budget_left;
+  logic [6:0] shift_step;
+  logic [6:0] shift_goal;
+
+  always_ff @(posedge clk) begin
+    measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(half_width) : 10'(half_width), probe_high);
+
+    beyond_range <= measured[9] || measured[8:7] != 0;
+    measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
+    alias_tap    <= ripple_sum(measured, measured[9] ? 10'(TAPS_PER_BIT) : -10'(TAPS_PER_BIT), 1'b0);
+    budget_left  <= ripple_sum(10'(walk_budget), ~10'(7'(spent[6:1]) + 7'(SHIFT_MARGIN - 1)), 1'b0);
+
+    lag          <= probe_high ? ripple_sum(10'(target), ~10'(measured_tap), 1'b1)
+                               : ripple_sum(10'(measured_tap), ~10'(target), 1'b1);
+    shift_step   <= lag[9] || budget_left[9] ? 7'd0
+                  : ripple_below(lag, budget_left) ? lag[6:0] : budget_left[6:0];
+    shift_goal   <= 7'(ripple_sum(10'(target), probe_high ? ~10'(shift_step) : 10'(shift_step),
+                                  probe_high));
   end
 
   always_comb begin
     passes_target = step_up ? !ripple_below(10'(stepped), 10'(step_target))
                             : (stepped[7] || !ripple_below(10'(step_target), 10'(stepped)));
-
-    // a failed high probe moves the centre down, a failed low probe up
-    near_end     = probe_high ? ripple_below(10'(target), 10'(TRACK_LOW + TRACK_STEP))
-                              : ripple_below(10'(TRACK_HIGH - TRACK_STEP), 10'(target));
-    centre_step  = near_end ? wrap_span : 9'(TRACK_STEP);
 
     // link-up scan sums, one on the tap and one on the low edge
     case (state)
@@ -498,7 +498,7 @@ module sf_hit_rx
     edge_moved    = {1'b0, edge_low} + {1'b0, edge_by_half ? 7'(HALF_BIT) : eye_half};
 
     // An eye cut off at tap 0 or at the last tap is centred half a bit from
-    // its one edge, held inside the delay range by the sign or carry of the sum.
+    // its one edge, held measured_tap the delay range by the sign or carry of the sum.
     scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
                 : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
@@ -524,8 +524,7 @@ module sf_hit_rx
   assign header_error = in_lock && !header_valid;
   assign lock_lost    = header_error && block_errors == 4'(LOSS_ERRORS - 1);
   assign wrap_taken   = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
-                        && action == ACTION_NONE && mover_idle && target == tap && wrap_pending
-                        && wrap_allowed;
+                        && action == ACTION_NONE && mover_idle && wrap_pending && wrap_allowed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -537,7 +536,7 @@ module sf_hit_rx
       events[COUNT_LOCK_LOSS] <= lock_lost;
       events[COUNT_HEADER]    <= header_error;
       events[COUNT_CRC]       <= in_lock && is_control && crc_armed && !crc_match;
-      events[COUNT_SLIPS]     <= hunt_slip || wrap_taken;
+      events[COUNT_SLIPS]     <= wrap_taken;
       events[COUNT_ABSENT]    <= 1'b0;
       events[COUNT_TRAINING]  <= decoded_strobe && state == LOCKED && is_training;
       events[COUNT_LOCKS]     <= lock_gained;
@@ -571,7 +570,7 @@ module sf_hit_rx
     probe_back   = (action == ACTION_PROBE_OUT && probe_failed)
                    || (action == ACTION_PROBE_DWELL && (dwell == 0 || probe_failed));
     centre_shift = action == ACTION_RETURN && mover_idle && probing && probe_failed && !shifted
-                   && !near_end && !shift_limit[7] && !ripple_below(10'(shift_limit[6:0]), 10'(spent));
+                   && edge_age == 3'd7 && shift_step != 0;
     down_end     = decoded_strobe && state == SCAN_DOWN
                    && (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP))));
     up_end       = decoded_strobe && state == SCAN_UP && settle == 0
@@ -579,20 +578,18 @@ module sf_hit_rx
     scan_move    = decoded_strobe && ((state == HUNT && !header_valid && hunt_failures == 6'(HUNT_LIMIT))
                                       || (state == SCAN_DOWN && !down_end && mover_idle)
                                       || (state == SCAN_UP && settle == 0 && !up_end && mover_idle));
-    window_goal  = window_start && (target != tap || (wrap_pending && wrap_allowed)
-                                    || (!wrap_pending && !ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM))));
+    window_goal  = window_start && (wrap_pending ? wrap_allowed
+                                    : target != tap || !ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM)));
     hunt_end     = decoded_strobe && state == HUNT && header_valid && mover_idle
                    && !ripple_below(10'(good_run), 10'(SCAN_RUN - 1));
     verdict_move = decoded_strobe && state == LOCKED && disturbed && action == ACTION_NONE && mover_idle
-                   && !load_request && flush == 0 && probing && (probe_failed || !frame_good)
-                   && !shifted && !near_end;
+                   && !load_request && flush == 0 && probing && probe_failed;
 
-    goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & moved_target[6:0])
+    goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & shift_goal)
                    | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre)
                    | ({7{window_goal}} & action_goal);
     target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre)
-                   | ({7{centre_shift || verdict_move}} & moved_target[6:0])
-                   | ({7{wrap_taken}} & wrap_clamped);
+                   | ({7{verdict_move}} & measured_tap) | ({7{wrap_taken}} & wrap_destination);
   end
 
   always_ff @(posedge clk) begin
@@ -602,7 +599,7 @@ module sf_hit_rx
     end else begin
       if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal)
         goal <= goal_next;
-      if (hunt_end || up_end || centre_shift || verdict_move || wrap_taken)
+      if (hunt_end || up_end || verdict_move || wrap_taken)
         target <= target_next;
     end
   end
@@ -631,7 +628,9 @@ module sf_hit_rx
       window_used         <= 1'b0;
       wrap_pending        <= 1'b0;
       wrap_up             <= 1'b0;
-      wrap_clamped        <= 7'(TRACK_LOW);
+      wrap_destination    <= DELAY_DEFAULT[6:0];
+      edge_tap            <= DELAY_DEFAULT[6:0];
+      edge_age            <= '0;
       crc_running         <= 16'hFFFF;
       crc_nibble          <= '0;
       crc_busy            <= 1'b0;
@@ -644,6 +643,8 @@ module sf_hit_rx
       // leaves time in the window to move the centre on the return.
       spent <= 7'(choose(action == ACTION_NONE, '0,
                          spent == 7'd127 ? 10'(spent) : ripple_sum(10'(spent), 10'd1, 1'b0)));
+      if (edge_age != 3'd7)
+        edge_age <= 3'(ripple_sum(10'(edge_age), 10'd1, 1'b0));
       case (action)
         ACTION_PROBE_OUT:
           if (probe_failed) begin
@@ -660,7 +661,7 @@ module sf_hit_rx
           end
         ACTION_RETURN:
           if (mover_idle) begin
-            // failed probe, centre moved away on the same return
+            // failed probe, on towards the measured centre
             if (centre_shift) begin
               shifted <= 1'b1;
             end else begin
@@ -753,16 +754,22 @@ module sf_hit_rx
               // The probe or wrap made these errors on purpose. A tap in the
               // next eye reads every frame one bit off, and such a frame can
               // carry a valid hit or idle header, so while the tap is away
-              // only a training frame counts as good.
-              if (!frame_good || (action != ACTION_NONE && !is_training))
+              // only a training frame counts as good. The tap of the first
+              // error places the eye edge.
+              if (action != ACTION_NONE && !is_training) begin
                 probe_failed <= 1'b1;
+                if (!probe_failed) begin
+                  edge_tap <= tap;
+                  edge_age <= '0;
+                end
+              end
               crc_armed <= 1'b0;
             end else begin
               block_frames <= 6'(ripple_sum(10'(block_frames), 10'd1, 1'b0));
               if (block_frames == 6'd63)
                 block_errors <= '0;
               if (!header_valid) begin
-                // Every action runs inside a disturbance, so action and
+                // Every action runs measured_tap a disturbance, so action and
                 // disturbed are idle when the lock is lost and need no clear.
                 if (lock_lost) begin
                   state         <= HUNT;
@@ -781,10 +788,7 @@ module sf_hit_rx
             if (is_training) begin
               if (!window_used && !disturbed && action == ACTION_NONE && mover_idle) begin
                 window_used <= 1'b1;
-                if (target != tap) begin
-                  disturbed <= 1'b1;
-                  action    <= ACTION_RETURN;
-                end else if (wrap_pending) begin
+                if (wrap_pending) begin
                   if (wrap_allowed) begin
                     disturbed    <= 1'b1;
                     action       <= ACTION_RETURN;
@@ -792,6 +796,9 @@ module sf_hit_rx
                   end else begin
                     range_alarm <= 1'b1;
                   end
+                end else if (target != tap) begin
+                  disturbed <= 1'b1;
+                  action    <= ACTION_RETURN;
                 end else if (!ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM))) begin
                   disturbed    <= 1'b1;
                   probe_failed <= 1'b0;
@@ -811,16 +818,14 @@ module sf_hit_rx
                 disturbed    <= 1'b0;
                 probing      <= 1'b0;
                 shifted      <= 1'b0;
-                if (probing && (probe_failed || !frame_good)) begin
+                if (probing && probe_failed) begin
                   // probe the same side in the next windows
                   stay <= 3'(STAY_WINDOWS);
-                  if (!shifted && near_end) begin
+                  if (beyond_range) begin
                     wrap_pending     <= 1'b1;
-                    wrap_up          <= probe_high;
-                    wrap_clamped     <= moved_target[8] || ripple_below(10'(moved_target[7:0]), 10'(TRACK_LOW))
-                                        ? 7'(TRACK_LOW)
-                                        : ripple_below(10'(TRACK_HIGH), 10'(moved_target[7:0])) ? 7'(TRACK_HIGH)
-                                        : moved_target[6:0];
+                    wrap_up          <= measured[9];
+                    wrap_destination <= alias_tap[9] ? 7'd0 : alias_tap[8:7] != 0 ? 7'(TAP_LAST)
+                                                                                  : alias_tap[6:0];
                   end
                 end else if (probing) begin
                   if (stay != 0)
@@ -875,7 +880,9 @@ module sf_hit_rx
   // makes at most three, so no event is lost. The read port serves the
   // counter read in every cycle without an addition, and count_value
   // follows one cycle later. A read in a write cycle is never used, so
-  // the collision of the two ports is left undefined.
+  // the collision of the two ports is left undefined. A counter clear
+  // drops the waiting events and writes zeros as a reset does, and the
+  // events of the clearing cycles are added after it.
   (* ram_style = "block", no_rw_check *)
   logic [31:0] counter_memory [8];
   logic [7:0]  pending;
@@ -903,7 +910,7 @@ module sf_hit_rx
   // The read register is held at zero while clearing, so the clearing
   // writes need no multiplexer of their own.
   always_ff @(posedge clk) begin
-    if (reset || clearing)
+    if (reset || counter_clear || clearing)
       read_value <= '0;
     else
       read_value <= counter_memory[read_index];
@@ -924,15 +931,21 @@ module sf_hit_rx
       increment_index <= '0;
       count_value     <= '0;
     end else begin
-      pending         <= (pending & ~(adding ? 8'd1 << add_index : 8'd0)) | arriving;
-      incrementing    <= adding;
-      selected        <= !adding && !clearing && !incrementing;
+      pending         <= (pending & ~(adding ? 8'd1 << add_index : 8'd0) & ~{8{counter_clear}})
+                         | arriving;
+      incrementing    <= adding && !counter_clear;
+      selected        <= !adding && !clearing && !incrementing && !counter_clear;
       increment_index <= add_index;
-      if (clearing) begin
+      if (counter_clear) begin
+        clear_index <= '0;
+        clearing    <= 1'b1;
+      end else if (clearing) begin
         clear_index <= 3'(ripple_sum(10'(clear_index), 10'd1, 1'b0));
         clearing    <= clear_index != 3'd7;
       end
-      if (selected)
+      if (counter_clear)
+        count_value <= '0;
+      else if (selected)
         count_value <= read_value;
     end
   end

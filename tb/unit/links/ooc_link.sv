@@ -77,9 +77,9 @@ module ooc_link
   // Register inputs from one serial pin
   // ==========================================================================
   // Every setting is a register, so synthesis keeps the logic behind it.
-  logic [76:0] settings;
+  logic [77:0] settings;
 
-  always_ff @(posedge core_clk) settings <= {settings[75:0], config_in};
+  always_ff @(posedge core_clk) settings <= {settings[76:0], config_in};
 
   // ==========================================================================
   // Receiver and calibration
@@ -91,19 +91,20 @@ module ooc_link
   decoded_hit_t decoded;
 
   sf_hit_rx receiver (
-    .clk          (core_clk),
-    .reset        (reset),
-    .link_eclk    (link_eclk),
-    .serial_in    (hit_in),
-    .train_len    (settings[6:0]),
-    .hit_valid    (hit_valid),
-    .hit_word     (hit_word),
-    .absent_tube  (absent_tube),
-    .locked       (locked),
-    .delay_tap    (delay_tap),
-    .range_alarm  (range_alarm),
-    .count_select (settings[9:7]),
-    .count_value  (count_value)
+    .clk           (core_clk),
+    .reset         (reset),
+    .link_eclk     (link_eclk),
+    .serial_in     (hit_in),
+    .train_len     (settings[6:0]),
+    .hit_valid     (hit_valid),
+    .hit_word      (hit_word),
+    .absent_tube   (absent_tube),
+    .locked        (locked),
+    .delay_tap     (delay_tap),
+    .range_alarm   (range_alarm),
+    .counter_clear (settings[77]),
+    .count_select  (settings[9:7]),
+    .count_value   (count_value)
   );
 
   sf_calib #(

@@ -19,19 +19,20 @@ module tb_hit_budget;
 
   /* verilator lint_off PINCONNECTEMPTY */
   sf_hit_rx dut (
-    .clk          (clk),
-    .reset        (reset),
-    .link_eclk    (clk),
-    .serial_in    (1'b0),
-    .train_len    (train_len),
-    .hit_valid    (),
-    .hit_word     (),
-    .absent_tube  (1'b0),
-    .locked       (),
-    .delay_tap    (),
-    .range_alarm  (),
-    .count_select (3'd0),
-    .count_value  ()
+    .clk           (clk),
+    .reset         (reset),
+    .link_eclk     (clk),
+    .serial_in     (1'b0),
+    .train_len     (train_len),
+    .hit_valid     (),
+    .hit_word      (),
+    .absent_tube   (1'b0),
+    .locked        (),
+    .delay_tap     (),
+    .range_alarm   (),
+    .counter_clear (1'b0),
+    .count_select  (3'd0),
+    .count_value   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -51,8 +52,7 @@ module tb_hit_budget;
   // A window of TRAIN_LEN crossings leaves 2 * TRAIN_LEN - 40 core cycles
   // for tap moves. A return walks at most half of them less 4, a probe
   // reaches a quarter of them less the 10-cycle dwell and stays 8 taps
-  // inside the half width, the centre may move while at least 20 cycles
-  // remain, and a wrap needs 48 cycles.
+  // inside the half width, and a wrap needs 48 cycles.
   function automatic int walk_rule(input int length);
     int window = 2 * length - 40;
     return window <= 4 ? 0 : (window - 4) / 2;
@@ -75,8 +75,6 @@ module tb_hit_budget;
     int walk_errors  = 0;
     int reach_errors = 0;
     int allow_errors = 0;
-    int limit_errors = 0;
-    int span_errors  = 0;
     int settings     = 0;
     repeat (4) @(posedge clk);
     reset = 1'b0;
@@ -91,20 +89,12 @@ module tb_hit_budget;
         if (int'(dut.walk_budget) != walk_rule(length)) walk_errors++;
         if (int'(dut.probe_reach) != reach_rule(length, width)) reach_errors++;
         if (dut.wrap_allowed != (2 * length - 40 >= 48)) allow_errors++;
-        for (int spent = 0; spent < 128; spent++)
-          if ((!dut.shift_limit[7] && int'(dut.shift_limit[6:0]) >= spent) != (spent <= 2 * length - 60))
-            limit_errors++;
-        // one bit less the half width plus the probe reach, used only after a probe
-        if (reach_rule(length, width) >= 2 && int'(dut.wrap_span) != 125 - width + reach_rule(length, width))
-          span_errors++;
       end
     end
     $display("%0d settings of TRAIN_LEN and half width", settings);
     check("walk budget", walk_errors == 0);
     check("probe reach", reach_errors == 0);
     check("wrap allowed", allow_errors == 0);
-    check("centre shift limit", limit_errors == 0);
-    check("wrap span", span_errors == 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

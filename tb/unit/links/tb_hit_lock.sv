@@ -53,19 +53,20 @@ module tb_hit_lock;
   logic [31:0] count_value;
 
   sf_hit_rx dut (
-    .clk          (clk),
-    .reset        (reset),
-    .link_eclk    (eclk),
-    .serial_in    (line),
-    .train_len    (7'd0),
-    .hit_valid    (hit_valid),
-    .hit_word     (hit_word),
-    .absent_tube  (1'b0),
-    .locked       (locked),
-    .delay_tap    (delay_tap),
-    .range_alarm  (range_alarm),
-    .count_select (count_select),
-    .count_value  (count_value)
+    .clk           (clk),
+    .reset         (reset),
+    .link_eclk     (eclk),
+    .serial_in     (line),
+    .train_len     (7'd0),
+    .hit_valid     (hit_valid),
+    .hit_word      (hit_word),
+    .absent_tube   (1'b0),
+    .locked        (locked),
+    .delay_tap     (delay_tap),
+    .range_alarm   (range_alarm),
+    .counter_clear (1'b0),
+    .count_select  (count_select),
+    .count_value   (count_value)
   );
 
   // counter numbers of the read port

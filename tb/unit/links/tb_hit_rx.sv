@@ -61,6 +61,7 @@ module tb_hit_rx;
     .locked              (locked),
     .delay_tap           (delay_tap),
     .range_alarm         (range_alarm),
+    .counter_clear       (1'b0),
     .count_select        (count_select),
     .count_value         (count_value)
   );
@@ -294,7 +295,11 @@ module tb_hit_rx;
     check("training frames counted", training_count > WINDOWS * 8);
     check("no range alarm", !range_alarm);
 
-    // lock loss: 16 invalid headers in one block
+    // Lock loss: 16 invalid headers in one block. The 20 bad frames start
+    // just after a block boundary and away from a window, so that no
+    // boundary splits them.
+    wait ((bit_index / 8) % ORBIT == 100);
+    wait (dut.block_frames == 6'd2);
     corrupt_header_frames = 20;
     wait (!locked);
     read_count(HEADER, header_count);

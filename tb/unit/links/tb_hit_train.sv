@@ -51,19 +51,20 @@ module train_lane #(
   logic [31:0] count_value;
 
   sf_hit_rx dut (
-    .clk          (clk),
-    .reset        (reset),
-    .link_eclk    (eclk),
-    .serial_in    (line),
-    .train_len    (7'(TRAIN_LEN)),
-    .hit_valid    (hit_valid),
-    .hit_word     (hit_word),
-    .absent_tube  (1'b0),
-    .locked       (locked),
-    .delay_tap    (delay_tap),
-    .range_alarm  (range_alarm),
-    .count_select (3'd0),
-    .count_value  (count_value)
+    .clk           (clk),
+    .reset         (reset),
+    .link_eclk     (eclk),
+    .serial_in     (line),
+    .train_len     (7'(TRAIN_LEN)),
+    .hit_valid     (hit_valid),
+    .hit_word      (hit_word),
+    .absent_tube   (1'b0),
+    .locked        (locked),
+    .delay_tap     (delay_tap),
+    .range_alarm   (range_alarm),
+    .counter_clear (1'b0),
+    .count_select  (3'd0),
+    .count_value   (count_value)
   );
 
   // ==========================================================================
