@@ -344,6 +344,7 @@ module sf_hit_rx
   logic [6:0] spent;
   logic [6:0] probe_reach;
   logic [6:0] walk_budget;
+  logic [6:0] shift_budget;
   logic       wrap_allowed;
   logic [6:0] wrap_destination;
   logic       deliver;
@@ -353,21 +354,24 @@ module sf_hit_rx
   // The budgets of a training window follow TRAIN_LEN alone, so they come
   // from a table in block RAM. A window of 2 * TRAIN_LEN - 40 cycles
   // gives a walk budget of half its last 4 cycles and a probe reach of a
-  // quarter of what its dwell leaves.
-  function automatic logic [13:0] budget_entry(input int length);
+  // quarter of what its dwell leaves. The shift budget is the walk budget
+  // less a margin for the late sample of the cycles spent.
+  function automatic logic [20:0] budget_entry(input int length);
     int         window;
     logic [6:0] walk;
+    logic [6:0] shift;
     logic [5:0] reach;
     window = 2 * length - 40;
     walk   = window <= 4 ? 7'd0 : 7'((window - 4) / 2);
+    shift  = walk <= 7'(SHIFT_MARGIN) ? 7'd0 : walk - 7'(SHIFT_MARGIN);
     reach  = window < DWELL_CYCLES ? 6'd0 : 6'((window - DWELL_CYCLES) / 4);
-    return {walk, reach, window >= WRAP_BUDGET};
+    return {shift, walk, reach, window >= WRAP_BUDGET};
   endfunction
 
   (* rom_style = "block" *)
-  logic [13:0] budget_table [128];
-  logic [13:0] budget_read;
-  logic [13:0] budget_word;
+  logic [20:0] budget_table [128];
+  logic [20:0] budget_read;
+  logic [20:0] budget_word;
 
   initial
     for (int i = 0; i < 128; i++)
@@ -379,6 +383,7 @@ module sf_hit_rx
     budget_word <= budget_read;
   end
 
+  assign shift_budget = budget_word[20:14];
   assign walk_budget  = budget_word[13:7];
   assign window_reach = {1'b0, budget_word[6:1]};
   assign wrap_allowed = budget_word[0];
@@ -448,8 +453,8 @@ module sf_hit_rx
   // seen a frame after its bits, so that tap lies a few taps past the edge,
   // as the scan edges that gave the half width do. A centre outside the
   // delay range is taken one bit away. The return of the probe goes on
-  // towards the centre by what the walk budget leaves. Four stages follow
-  // the error, and the shift waits for them (edge_age).
+  // towards the centre by what the shift budget leaves. The shift waits
+  // for the five stages that follow the error (edge_age).
   logic [9:0] measured;
   logic       beyond_range;
   logic [6:0] measured_tap;
@@ -464,8 +469,7 @@ module sf_hit_rx
 
     beyond_range <= measured[9] || measured[8:7] != 0;
     measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
-    alias_tap    <= ripple_sum(measured, measured[9] ? 10'(TAPS_PER_BIT) : -10'(TAPS_PER_BIT), 1'b0);
-    budget_left  <= ripple_sum(10'(walk_budget), ~10'(7'(spent[6:1]) + 7'(SHIFT_MARGIN - 1)), 1'b0);
+    budget_left  <= ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1);
 
     lag          <= probe_high ? ripple_sum(10'(target), ~10'(measured_tap), 1'b1)
                                : ripple_sum(10'(measured_tap), ~10'(target), 1'b1);
@@ -474,6 +478,8 @@ module sf_hit_rx
     shift_goal   <= 7'(ripple_sum(10'(target), probe_high ? ~10'(shift_step) : 10'(shift_step),
                                   probe_high));
   end
+
+  assign alias_tap = ripple_sum(measured, measured[9] ? 10'(TAPS_PER_BIT) : -10'(TAPS_PER_BIT), 1'b0);
 
   always_comb begin
     passes_target = step_up ? !ripple_below(10'(stepped), 10'(step_target))
