@@ -603,13 +603,35 @@ next filled bunch. The front end discards hits whose leading edge falls in
 the window, so no backlog builds up during it.
 
 Inside a 48-crossing window the delay line can move one 25 ps tap every two
-core cycles, which leaves room to probe about 11 taps and to move the
-sampling point by at most 8 taps. The receiver therefore follows a phase
-drift of at most 8 taps (200 ps) per training window, one window per orbit
-of 89 us. Temperature drift of the front ends is far slower. A faster drift
-is not tracked without error, and a drift past one bit is absorbed by a bit
-slip in a window, which moves the store cycle of later hits by one core cycle
-only when the whole bit stream has moved by a bit at the pins.
+core cycles, 28 taps in the 56 cycles that the window leaves. A window makes
+one action: a probe 11 taps out and back, or a walk of at most 26 taps. The
+receiver has one sampler per bit, so it sees an eye edge only when a probe
+reaches it. With the sampling point at the eye centre the edges lie half the
+eye width (62 taps without jitter) away, so a probe fails only once the drift
+has moved the centre about 51 taps from the sampling point. A failed probe
+places the edge 6 taps short of the tap at which it saw its first error, and
+the sampling point is set half the eye width from that edge, partly on the
+return of the probe and by walks in the following windows. The side that
+failed is probed in the next 7 windows, and the sides alternate when no probe
+has failed for longer.
+
+The receiver therefore follows a phase drift of at most 8 taps (200 ps) per
+training window once a probe has failed on the side the drift approaches,
+because the sampling point then lies at most 51 + 8 = 59 taps from the
+centre. While the sides alternate, the bound is 51 + 2 x 8 = 67 taps, beyond
+the half width, so only 5 taps (125 ps) per window are followed by
+construction before the drift's side is known. One window per orbit is
+89 us, and temperature drift of the front ends is far slower.
+
+A drift past one bit is absorbed by a bit slip in a window, so no word is
+lost and the store cycle of later hits moves by one core cycle. The window
+reloads the delay, slips the frame pointer one bit and walks towards the same
+eye position one bit away. The slip is made for a centre measured outside the
+delay range, and also when the drift rate of the last two failed probes (the
+drift between them over the windows between them, from at least 3 windows)
+carries the centre 6 taps past an end of the range before the next failure
+is due. The first failed probe after lock sets only the reference for that
+rate.
 
 10. Snapshot and test memory
 ============================

@@ -49,6 +49,9 @@ module sf_hit_rx
   localparam int   WRAP_BUDGET    = 48;
   localparam int   STAY_WINDOWS   = 7;
   localparam int   SHIFT_MARGIN   = 2;
+  localparam int   RATE_WINDOWS   = 3;
+  localparam int   WRAP_LEAD      = 6;
+  localparam int   EDGE_LAG       = 6;
 
   // ==========================================================================
   // Arithmetic in LUTs
@@ -286,7 +289,9 @@ module sf_hit_rx
   // The side with errors is probed in the next windows too. A centre
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
-  // so no frame moves.
+  // so no frame moves. A centre that the drift rate of the last two failed
+  // probes carries out of the range before the next failure is taken one
+  // bit away at the predicted window.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -449,12 +454,13 @@ module sf_hit_rx
   end
 
   // The eye centre measured by a failed probe lies half the eye width from
-  // the tap of the first error, away from the probed side. The error is
-  // seen a frame after its bits, so that tap lies a few taps past the edge,
-  // as the scan edges that gave the half width do. A centre outside the
+  // the edge, away from the probed side. The error is seen up to a frame
+  // and three cycles after its bit, so the tap of the first error is taken
+  // to lie 6 taps past the edge. A centre outside the
   // delay range is taken one bit away. The return of the probe goes on
   // towards the centre by what the shift budget leaves. The shift waits
   // for the five stages that follow the error (edge_age).
+  logic [6:0] edge_reach;
   logic [9:0] measured;
   logic       beyond_range;
   logic [6:0] measured_tap;
@@ -465,7 +471,8 @@ module sf_hit_rx
   logic [6:0] shift_goal;
 
   always_ff @(posedge clk) begin
-    measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(half_width) : 10'(half_width), probe_high);
+    edge_reach   <= 7'(ripple_sum(10'(half_width), 10'(EDGE_LAG), 1'b0));
+    measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(edge_reach) : 10'(edge_reach), probe_high);
 
     beyond_range <= measured[9] || measured[8:7] != 0;
     measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
@@ -522,6 +529,8 @@ module sf_hit_rx
   logic header_error;
   logic lock_lost;
   logic wrap_taken;
+  logic timed_wrap;
+  logic timer_down;
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
@@ -692,6 +701,13 @@ module sf_hit_rx
         crc_busy <= !(decoded_strobe && is_control) && crc_nibble != 3'd7;
       end
 
+      if (timed_wrap) begin
+        wrap_pending     <= 1'b1;
+        wrap_up          <= timer_down;
+        wrap_destination <= timer_down ? 7'(TAPS_PER_BIT - WRAP_LEAD)
+                                       : 7'(TAP_LAST + WRAP_LEAD - TAPS_PER_BIT);
+      end
+
       if (decoded_strobe) begin
 
         case (state)
@@ -847,6 +863,63 @@ module sf_hit_rx
 
       end
 
+    end
+  end
+
+  // ==========================================================================
+  // Slip timing
+  // ==========================================================================
+  // A failed probe gives the drift since the previous one, the lag of the
+  // measured centre, over the windows between them. When the measured
+  // centre lies closer to the range end in the drift direction than the
+  // next failure, the drift is stepped on one tap at a time as a digital
+  // differential analyser, and the wrap is made once the predicted centre
+  // lies 6 taps past the end. A wrap walk ends 35 taps short of the alias
+  // of a centre at the range end, so the lead moves part of that lag to the
+  // window before the wrap. The first failure after lock gives no rate,
+  // because the scan centre errs differently, nor does a rate from fewer
+  // than 3 windows.
+  logic       referenced;
+  logic       timing;
+  logic       timer_step;
+  logic [5:0] since;
+  logic [6:0] rate_taps;
+  logic [5:0] rate_windows;
+  logic [8:0] rate_phase;
+  logic [9:0] phase_left;
+  logic [7:0] distance;
+
+  assign phase_left = ripple_sum(10'(rate_phase), ~10'(rate_windows), 1'b1);
+  assign timer_step = timing && !disturbed && action == ACTION_NONE && !decoded_strobe && !phase_left[9];
+  assign timed_wrap = timer_step && distance == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || state != LOCKED) begin
+      referenced <= 1'b0;
+      timing     <= 1'b0;
+      since      <= '0;
+    end else if (verdict_move) begin
+      referenced   <= 1'b1;
+      timing       <= referenced && !ripple_below(10'(since), 10'(RATE_WINDOWS)) && !beyond_range
+                      && !lag[9] && lag[8:7] == 2'b00 && lag[6:0] != 0;
+      timer_down   <= probe_high;
+      since        <= '0;
+      rate_taps    <= lag[6:0];
+      rate_windows <= since;
+      rate_phase   <= '0;
+      distance     <= probe_high ? 8'(ripple_sum(10'(measured_tap), 10'(WRAP_LEAD), 1'b0))
+                                 : 8'(ripple_sum(10'(TAP_LAST + WRAP_LEAD), ~10'(measured_tap), 1'b1));
+    end else if (window_start) begin
+      if (since != 6'd63)
+        since <= 6'(ripple_sum(10'(since), 10'd1, 1'b0));
+      rate_phase <= 9'(ripple_sum(10'(rate_phase), 10'(rate_taps), 1'b0));
+      if (wrap_taken)
+        timing <= 1'b0;
+    end else if (timer_step) begin
+      rate_phase <= phase_left[8:0];
+      distance   <= 8'(ripple_sum(10'(distance), 10'h3FF, 1'b0));
+      if (timed_wrap)
+        timing <= 1'b0;
     end
   end
 

@@ -109,6 +109,8 @@ module tb_hit_rx;
   bit     window_active = 1'b0;
   int     corrupt_header_frames = 0;
   bit     corrupt_crc_next = 1'b0;
+  bit     last_was_hit = 1'b0;
+  bit     last_was_control = 1'b0;
   real    eye_centre_ps = 0.0;
 
   function automatic real uniform(input real span);
@@ -153,18 +155,28 @@ module tb_hit_rx;
     logic [1:0]  header;
     crossing      = bit_index / 8;
     window_active = (crossing % ORBIT) >= ORBIT - TRAIN_LEN && frames_sent > 300;
-    if (!window_active && hits_on && hit_queue.size() != 0) begin
+    // Bad headers are sent back to back after a good control frame. A
+    // receiver cannot restart its CRC at a control frame with a bad header,
+    // so a hit between them would make the next good control frame
+    // mismatch as well. A bad CRC goes into a control frame that follows a
+    // good one, which arms the receiver's check.
+    if (!window_active && hits_on && hit_queue.size() != 0 && corrupt_header_frames == 0) begin
       word     = hit_queue.pop_front();
       crc_sent = crc16_word(crc_sent, word);
       send_frame(2'b01, word, 1'b1);
+      last_was_hit     = 1'b1;
+      last_was_control = 1'b0;
     end else begin
-      crc_field = corrupt_crc_next ? ~crc_sent : crc_sent;
-      header    = corrupt_header_frames != 0 ? 2'b11 : 2'b10;
-      if (corrupt_header_frames != 0)
+      crc_field = corrupt_crc_next && last_was_control ? ~crc_sent : crc_sent;
+      header    = corrupt_header_frames != 0 && !last_was_hit ? 2'b11 : 2'b10;
+      if (corrupt_header_frames != 0 && !last_was_hit)
         corrupt_header_frames--;
-      corrupt_crc_next = 1'b0;
+      if (last_was_control)
+        corrupt_crc_next = 1'b0;
       crc_sent         = 16'hFFFF;
       send_frame(header, {window_active ? 4'd1 : 4'd0, 12'(crossing), crc_field}, 1'b0);
+      last_was_hit     = 1'b0;
+      last_was_control = header == 2'b10 && !window_active;
     end
   endtask
 
