@@ -11,7 +11,7 @@ SEEDS ?= 1 2 3 4
 # top-level cases of CI; training_drift and counter_readback run as their own checks
 TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flight \
             sector_crc_error link_errors reset_mid_traffic clock_loss configure_state \
-            sector_phase_sweep latency_41 four_state
+            sector_phase_sweep latency_41 training_drift_steps four_state
 
 # ----------------------------------------------------------------------------
 # Continuous integration
