@@ -350,3 +350,64 @@ Info:      setup  0.00  7.83 Source receiver.goal_TRELLIS_FF_Q_6.DI
 The final RTL was compared cycle by cycle with the previous RTL, bound into every receiver of `tb_hit_rx`, `tb_hit_lock` and `tb_hit_train`, and of six variants of `tb_hit_rx` (`TRAIN_LEN` 30, 100 and 127, seed 11, a drift of 12,000 ps, and the drift reversed with 500 ps of jitter). `hit_valid`, `hit_word`, `locked`, `delay_tap`, `range_alarm`, `count_value` and the DELAYF controls were compared on every core cycle. Over 1,812,792 core cycles, with 97,828 hits, 312 eye scans, 47 lock losses, 823 window actions, 734 probes turned back, 93 centre moves at a verdict, 34 on a return and 15 wraps, there was no difference. The comparison failed on a copy of the last step whose target did not follow the probe verdict, with 22,169, 25,011 and 261,344 differing cycles in three of the six variants, while the other three showed none. The versions after the first step, after the change of the scan centre and after the change of goal and target were compared on the three unit testbenches alone, also with no difference. The lockstep bench needs a copy of the previous RTL and is not part of the repository.
 
 `make -C tb/unit/links` passes its 70 checks before and after. `make -C tb/unit/links drift` fails 5 of its 8 checks before and after, with the same figures (10,796 word errors, 10,998 cycle errors and 32 lock losses at 0.35 bit a window, 1,127 of 14,350 hits off the sampling rule at 0.02 bit a window), as listed in `tests/known_failures.txt`. The top-level cases nominal, link_errors, full_load, reset_mid_traffic and clock_loss pass, and so do the 13 cases of `TOP_CASES`. `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved from line 110 to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The full-board synthesis and place and route, a post-synthesis simulation, an equivalence proof with the previous RTL and the rest of the mutation run were not run, so the slots, flops and reset groups of the links in the board netlist were not measured again.
+
+## 12. Eye tracking from the measured edge, slip timing and link counters
+
+The hit receiver takes one sample per bit, so once locked it learns about the eye only when a probe meets an edge. A 48-crossing window leaves 56 core cycles, 28 taps of delay moves, and a probe reaches 11 taps out and back. With the sampling point at the centre the edges lie 62 taps away (no jitter), so a probe fails only once the drift has moved the centre about 51 taps. The previous receiver then moved its centre 8 taps a window, which at 8 taps of drift a window held that lag, and its probes returned to alternate sides after 4 windows, so the lag could pass the half width. A wrap needed the centre within 8 taps of a tracking limit 16 taps inside the range. No design with this sampler can place an edge in every window from the eye centre. A second sampling phase was not available: each link has one PIO with one DELAYF and one IDDRX2F on its frozen pin, and the complement pin of the LVDS pair has no input path.
+
+Three designs were built and run in turn.
+
+- Measured re-centring (commits cff503f and aeb9e54). A failed probe keeps the tap of its first error, the centre is set half the eye width from it, the return of the probe goes on towards that centre by what the window leaves (walk budget less half the cycles spent, less 2 taps) and later windows walk the rest. A centre outside the delay range is taken one bit away in the next window. The side with errors is probed for 7 windows. The drift rate of specification 9.4 was followed without a lock loss or word error, but the slip came only once a probe failed with the centre out of range, up to 51 taps of drift late, so link 6 of `training_drift_steps` and links 3 and 4 of `training_drift_slow` never slipped.
+- Predicted centre. The centre was moved between failures at the drift rate, stepped by a digital differential analyser, and the probe returned to the moved centre with its reach cut by half the distance. With the rate taken from the link-up centre (4.25 taps a window in `tb_hit_rx` against 2.3) a predicted wrap landed about 81 taps from the alias centre, with word errors and a lock loss. With the rate from the last two failures and the wrap 12 taps past the range end, the link unit tests and `training_drift_steps` passed, but `sf_hit_rx` took 1,020 LUT4 against 779 for the first design, so only its slip timing was kept.
+- Slip timing (commit d7d29bb, kept). The sampling point moves as in the first design, and only the slip is predicted. The drift between the last two failed probes over the windows between them (at least 3, the first failure after lock only setting the reference) is stepped on, and when it carries the centre 6 taps past an end of the range before the next failure is due, the next window wraps. The edge is now taken 6 taps short of the failing tap, because the error is seen up to a frame and three cycles after its bit and the centres measured in `training_drift_steps` lay 8 to 14 taps towards the probed side.
+
+`COUNTER_CLEAR` now reaches the receivers. A clear drops the waiting events and writes zeros through the counter block RAM as a reset does, and events of the clearing cycles are added after it. `BIT_SLIPS` counts the wrap slips alone, not the pointer steps of the frame search before lock.
+
+The new case `training_drift_steps` (seed 116) opens a 48-crossing window every 600 crossings, 31 + CLOSE crossings after the last filled bunch of a 119-crossing gap, and moves every link's bit stream 125 ps later in five 25 ps steps before each of 26 windows, 3.25 ns in all. `link_errors` now reads `BIT_SLIPS` after link-up and after the relock of link 5, and every hit-link counter after a clear once traffic has ended. The testbench lines of the new case before and after are shown below.
+
+```
+before  link 11 lost lock in crossing 11201
+before  link 7 lost lock in crossing 11336
+before  host: read LOCK_LOSS: ... OK 00000000 00000001 00000000 00000000, data differs ... FAIL
+before  slips: BIT_SLIPS in the windows, link 0 to 11: 1 1 1 1 1 1 0 1 1 0 1 1
+before  frames compared 15861, mismatched 25, missing 0
+after   slips: BIT_SLIPS in the windows, link 0 to 11: 1 1 1 1 1 1 1 1 1 1 1 1
+after   frames compared 15861, mismatched 0, missing 0
+after   case training_drift_steps: pass (0 failures, 14.6 s)
+```
+
+The results before and after are listed below.
+
+| Test | Check | Previous RTL | Final RTL |
+|---|---|---|---|
+| training_drift_steps | lock losses, slips, frames differing of 15,861 | links 1, 7, 10 and 11, links 6 and 9 no slip, 25 | none, one slip per link, 0 |
+| training_drift_slow | lock losses | 10 on 9 links | none |
+| training_drift_slow | links without a slip, frames differing of 71,741 | links 3 and 4, 426 | none, 51 |
+| training_drift (0.35 bit a window) | frames differing of 5,061 | 62 | 62 |
+| tb_hit_train, 0.35 bit a window | word errors, lock losses | 10,796, 32 | 10,826, 32 |
+| tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 1,127 | 662 |
+| link_errors | BIT_SLIPS without training, counters after a clear | 5 checks fail | pass |
+| nominal | BIT_SLIPS read 0 | 3 to 34 a link | 0 |
+| make -C tb/unit/links | checks | 70 pass | 68 pass |
+
+The 51 frames of `training_drift_slow` come from links 4 and 9 alone. Their eye centres lie 0.5 and 0.66 taps (13 and 16 ps) after a sampling edge at link-up, where the hunt at tap 64 takes the eye one bit later than the testbench's rule, which takes the first sampling edge at or after the centre. The two rules disagree only for centres within 1.5 taps after a sampling edge. With those two links expected one bit later in a scratch copy of the testbench, the case passed with no frame differing and every counter as the model. This is a fault of link-up, not of the tracking, and was not mended. `training_drift` steps 44 taps inside a window that can move 28, and `tb_hit_train`'s slow group asks for the slip in the window in which the centre crosses the range end, while the receiver slips 6 taps or more past it. Both ask for more than specification 9.4 and stay known misses.
+
+`tb_hit_rx` passed its lock-loss check only when no 64-frame block boundary split its 20 bad headers, and its CRC count depended on whether a bad header fell between hits. Its bad headers now start after a block boundary, back to back behind a good control frame, and its bad CRC goes behind a good control frame. The previous RTL passes the revised test with 13 of 13 checks. `tb_hit_budget` lost its shift limit and wrap span checks with the registers they checked.
+
+The area was measured as in section 11, and the placed figures come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz. The previous RTL was packed again from an export of commit 383c662 and gave the figures of section 11, and its Fmax is that of section 11.
+
+| RTL | sf_hit_rx LUT4, CCU2C, flops | sf_hit_rx `-dff` LUT4 | TRELLIS_COMB, wrapper | One link | TRELLIS_FF, wrapper | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| Previous | 733, 24, 519 | 731 | 928 | 894 | 733 | 132.47, 130.92, 127.78 |
+| Measured re-centring (aeb9e54) | 779, 24, 549 | 780 | 988 | 954 | 763 | 134.97, 132.68, 133.17 |
+| Slip timing, final | 894, 24, 595 | 892 | 1,075 | 1,041 | 809 | 120.85, 122.99, 117.29 |
+
+One link now takes 1,041 slots, 16% more than 894, and the twelve links about 12,500 slots instead of 10,700. The critical path on every seed runs from the counter block RAM output through the incrementer into its write data, as on seed 1 before, and is now 8.13 to 8.53 ns:
+
+```
+Info: Max frequency for clock '$glbnet$core_clk': 117.29 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
+Info:      setup  0.13  8.53 Source receiver.counter_memory.0.0.DIB8
+```
+
+The top-level cases of `TOP_CASES` (now with `training_drift_steps`) pass, `training_drift`, `training_drift_slow` and `counter_readback` fail as described (the last with its known `LATE` and `WINDOW_OVERFLOW` counts of station 2), `make -C tb/unit/links drift` fails 5 of 8 checks, `scripts/lint.sh` reports no warning and `mutate.py run M7` catches its row at line 119. The first detection of a drift whose side is not yet known is followed by construction only to 5 taps a window (specification 9.4). `training_drift_slow` drives 8 taps a window to both sides without a loss, but no case forces the worst phase of the alternation. The full-board synthesis and place and route, a post-synthesis simulation and the rest of the mutation run were not run, and no lockstep comparison was made, because the tracking changed on purpose.
