@@ -456,10 +456,10 @@ module sf_hit_rx
   // The eye centre measured by a failed probe lies half the eye width from
   // the edge, away from the probed side. The error is seen up to a frame
   // and three cycles after its bit, so the tap of the first error is taken
-  // to lie 6 taps past the edge. A centre outside the
-  // delay range is taken one bit away. The return of the probe goes on
-  // towards the centre by what the shift budget leaves. The shift waits
-  // for the five stages that follow the error (edge_age).
+  // to lie 6 taps past the edge. A centre outside the delay range is taken
+  // one bit away. The return of the probe goes on towards the centre by
+  // what the shift budget leaves. The shift waits for the five stages that
+  // follow the error (edge_age).
   logic [6:0] edge_reach;
   logic [9:0] measured;
   logic       beyond_range;
@@ -511,7 +511,7 @@ module sf_hit_rx
     edge_moved    = {1'b0, edge_low} + {1'b0, edge_by_half ? 7'(HALF_BIT) : eye_half};
 
     // An eye cut off at tap 0 or at the last tap is centred half a bit from
-    // its one edge, held measured_tap the delay range by the sign or carry of the sum.
+    // its one edge, held inside the delay range by the sign or carry of the sum.
     scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
                 : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
@@ -791,7 +791,7 @@ module sf_hit_rx
               if (block_frames == 6'd63)
                 block_errors <= '0;
               if (!header_valid) begin
-                // Every action runs measured_tap a disturbance, so action and
+                // Every action runs inside a disturbance, so action and
                 // disturbed are idle when the lock is lost and need no clear.
                 if (lock_lost) begin
                   state         <= HUNT;
