@@ -410,4 +410,4 @@ Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
 Info:      setup  0.13  8.53 Source receiver.counter_memory.0.0.DIB8
 ```
 
-The top-level cases of `TOP_CASES` (now with `training_drift_steps`) pass, `training_drift`, `training_drift_slow` and `counter_readback` fail as described (the last with its known `LATE` and `WINDOW_OVERFLOW` counts of station 2), `make -C tb/unit/links drift` fails 5 of 8 checks, `scripts/lint.sh` reports no warning and `mutate.py run M7` catches its row at line 119. The first detection of a drift whose side is not yet known is followed by construction only to 5 taps a window (specification 9.4). `training_drift_slow` drives 8 taps a window to both sides without a loss, but no case forces the worst phase of the alternation. The full-board synthesis and place and route, a post-synthesis simulation and the rest of the mutation run were not run, and no lockstep comparison was made, because the tracking changed on purpose.
+The top-level cases of `TOP_CASES` (now with `training_drift_steps`) pass, `training_drift`, `training_drift_slow` and `counter_readback` fail as described (the last with its known `LATE` and `WINDOW_OVERFLOW` counts of station 2), `make -C tb/unit/links drift` fails 5 of 8 checks, `scripts/lint.sh` reports no warning and `mutate.py run M7` catches its row at line 119. The first detection of a drift whose side is not yet known is followed by construction only to 5 taps a window (specification 9.4). `training_drift_slow` drives 8 taps a window to both sides without a loss, but no case forces the worst phase of the alternation. The whole board was synthesized and packed (`flow/synth.sh`, `flow/pack.sh`) at 74,695 TRELLIS_COMB (89.3%) and 55,671 TRELLIS_FF, and `check_fit` passes. The board of commit 5c9a608 packed at 72,783 (87.0%) in `pnr_05`, so the links add about 1,900 slots. The board was not placed and routed, no post-synthesis simulation was run, the rest of the mutation run was not run, and no lockstep comparison was made, because the tracking changed on purpose.
