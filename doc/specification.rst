@@ -770,21 +770,21 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 72,783 of 83,640 slots (87.0%, run ``pnr_05``).
+board packs at 74,838 of 83,640 slots (89.5%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    894        10,728   36     0
-Sector receiver            1     (above)  about 580  580      0      0
+Hit receiver, calibration  12    9,300    1,041      12,492   36     0
+Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
 Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              74,282   184    116
+Total                            50,600              76,146   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 
@@ -793,7 +793,9 @@ adds a sixth of the height fill (237). The Ethernet row
 holds the Ethernet unit (2,399), the register port (1,739) and the
 configuration unit (534). The unit figures are packed out of context and
 include some logic that the board shares or trims, so their total is above
-the board's. The finders are three fifths of the total. A pair's two finders
+the board's. The output framer and snapshot rows were measured before
+their last changes, which add a few dozen LUT4 to each. The finders are
+three fifths of the total. A pair's two finders
 share one fit engine (section 6.6) and one table of height sums (section
 6.6), and the write side of the ring is built once per station.
 

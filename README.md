@@ -48,7 +48,9 @@ which `bash .ci/run` calls after installing its Debian packages. It runs, side
 by side, the synthesis and packing of the whole board, the top-level
 testbench, the planted faults, every unit testbench, the model's unit tests,
 the lint, and the table, document and pin checks, and ends with one line
-`N passed, M failed`. A check listed in `tests/known_failures.txt` still runs
+`N passed, M failed`. The synthesis check also compares the crossings of the
+synthesized netlist with `flow/crossings.tsv` and the clock kinds with
+`flow/clocks.tsv` (`scripts/netlist_crossings.py`). A check listed in `tests/known_failures.txt` still runs
 and is reported as a known miss with its reason.
 
 Tools are those of the machine image: yosys 0.69 with `read_slang`,
@@ -60,7 +62,7 @@ Full-size runs, outside CI:
 | Command | Result |
 |---|---|
 | `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
-| `make pnr-seeds` | seeds 1 to 4 side by side, all four reported |
+| `make pnr-seeds` | seeds 1 to 4 side by side (`flow/pnr_seeds.sh`), timing checked on all four and crossings on each; fails when a seed does not finish or any check fails |
 | `make release` | `make test`, the four seeds and the full-length testbench runs |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
@@ -69,50 +71,51 @@ Full-size runs, outside CI:
 
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
-timing from the `runs/ooc_*.md` records, and the whole-board synthesis and
-placement figures from `runs/pnr_05.md`.
+timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
+from `make test` on commit 709092e, and the placement figures from
+`runs/pnr_05.md`.
 
 | Item | State | Figure and run |
 |---|---|---|
 | Specification, interfaces, pin plan, review table | written | `doc/` |
 | Pin plan against the device | met, checked in CI | 198 of 259 I/O, 38 LVDS pairs (`check_pins.py`) |
-| Bit-exact model and its unit tests | met, in CI | 867 checks (`model/tests`) |
+| Bit-exact model and its unit tests | met, in CI | 901 checks (`model/tests`) |
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
-| Top-level testbench against the model | met for 13 of 16 cases, in CI | the two drift cases (item 14) and `counter_readback` (item 16) are known misses |
-| Whole board fits the LFE5U-85F | met, checked in CI | 72,783 of 83,640 LUT slots (87.0%), 54,759 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`pnr_05`) |
+| Top-level testbench against the model | met for 22 of 25 cases, in CI | `training_drift`, `training_drift_slow` (item 14) and `counter_readback` (item 16) are known misses |
+| Whole board fits the LFE5U-85F | met, checked in CI | 74,838 of 83,640 LUT slots (89.5%), 55,760 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 709092e) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | `ooc_links`, `ooc_core`, `ooc_eth`, `ooc_snapshot` |
-| Legal placement of the whole board | met on seeds 1 and 2 | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
+| Other units at a third above their clock | met | hit receiver 120.9 / 123.0 / 117.3 MHz (`ooc_links` section 14), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Crossing delays bounded in routed delays | not run | the check is tested on made-up reports only |
+| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 709092e, `crossings_01`) |
+| Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
+| Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
+| SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
+| RGMII timing budget | not met with assumed figures | receive hold -1.6 ns with the PHY's clock delay, setup -0.6 ns without it (`doc/rgmii_timing.rst`, item 22) |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
 | Unprocessed fraction | model figure | 2.41% with random candidates one crossing in twelve (`model_figures`) |
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
-The whole-board synthesis figures come from `flow/synth.sh` and
-`flow/pack.sh` run on commit 5c9a608, whose RTL is that of the present main
-branch, and the placement figures from `flow/pnr.sh` of d278d16 to 599320d on
-that netlist, with the options that `runs/pnr_05.md` names. The last CI trial, of commit dd2b0aa
-(`bash .ci/run` in a fresh clone with an empty HOME), ended with 15 checks
-passed, 0 failed and 4 known misses in 15 minutes, and the trial of ed76ade
-the same while place-and-route runs shared the machine. Later commits change
-the README only.
-The other figures come from the runs
-named.
+The whole-board synthesis figures come from the synthesis check of
+`make test` run on commit 709092e, whose RTL is that of the present main
+branch unless a later commit below says otherwise. The placement figures come
+from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
+options that `runs/pnr_05.md` names, and no placement has run on a later
+netlist. The other figures come from the runs named.
 
 ## 5. Known issues
 
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 87.0%
+1. **The finders are well above their estimate.** The board fits at 89.5%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 10,900
+   twice its estimate (specification 11.2). The fill leaves about 8,800
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
@@ -133,10 +136,12 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    (`PNR_FLOORPLAN=multipliers`) lowered the overuse by about 7%, but it
    levelled off at 68,000 to 71,000 wires too. So no clock, hold or
    crossing-delay figure of the full device exists, no seed is reported, no
-   routed picture is committed and no bitstream is packed.
-   `scripts/check_timing.py` and `scripts/check_crossings.py` were run only
-   on made-up reports (`scripts/test_timing_checks.sh`), and
-   `flow/clocks.tsv` holds net names read from the pack log. The station
+   routed picture is committed, no bitstream is packed, and `make release`
+   fails in `make pnr-seeds`, which runs `scripts/check_timing.py` on the
+   four seeds and `scripts/check_crossings.py` on each. Both checks have run
+   only on made-up reports (`scripts/test_timing_checks.sh`). The kinds in
+   `flow/clocks.tsv` and the crossing list are checked against the
+   synthesized netlist in CI (`runs/crossings_01.md`). The station
    bands of `PNR_FLOORPLAN=bands` kept the static legaliser from finishing.
    The next attempt copies the fit engines' operand selects in the RTL (up
    to 600 sinks each), removes the duplicated sign bits from the finders'
@@ -158,28 +163,69 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    answers the bad-address status because the Ethernet unit has no memory
    port yet. Capture, replay and the hardware comparison are built and unit
    tested.
-6. **SRAM clock phase.** All four outputs of the left PLL are used, so
-   `sram_clk` leaves at 0 degrees. The SRAM timing budget
-   (`doc/sram_timing.rst`) assumes a 3.125 ns lead, and at 0 degrees its
-   command hold fails by 0.6 ns with the assumed SRAM figures.
-7. **Output marker edge and phase alarm.** `OUTPUT_EDGE` (interface 11.4) is
-   a constant in the top level, not a register, and the output phase alarm
-   (ALARM bit 1) is set again right after every clear at the reset values.
+6. **SRAM clock path untimed.** The SRAM clocks leave the right PLL's
+   CLKOS3, 3.385 ns ahead of `sram_clk` (CLKOS2 of the same VCO), through
+   general routing to T26 and AB26, with the right PLL fixed at the lower
+   right corner. The budget meets with assumed figures only. Its smallest
+   margins are read hold 0.51 ns and read setup 0.72 ns
+   (`doc/sram_timing.rst` section 7, `runs/sram_clock.md`), no jitter figure
+   is assumed, and the command hold margin rests on the data and clock
+   output paths of one die tracking each other by corner (without that
+   assumption it fails by 0.12 ns). nextpnr does not time the route from the
+   PLL to the pads and the board is not routed, so no margin rests on a
+   routed delay. No top-level case checks the SRAM turnaround beyond a
+   read and a write on the same edge.
+7. **Output marker edge.** `OUTPUT_EDGE` (interface 11.4) is not built as
+   a register. The top level samples the crossing marker on the rising edge
+   of `out_sclk`, the register's reset value, and a request to 0x000034 is
+   answered with the bad-address status (and counted in `REFUSED`). An
+   installation whose marker changes within a quarter of an `out_sclk`
+   cycle of the rising edge would keep ALARM bit 1 set and cannot select the
+   falling edge, whose path is exercised only by the framer unit test. At
+   the reset values in simulation the marker changes in quarter 1, and ALARM
+   reads 0x00 after a clear (case `alarm_clear`). In hardware the first bit
+   for a given `OUTPUT_DELAY` can differ by about half an `out_sclk` cycle
+   with the marker's quarter, and an output reset requested by the host
+   silences the lanes up to about 42 ns after it arrives, because the frame
+   on the lanes is finished first.
 8. **Counters and training start.** `TRAINING_OUTSIDE` and `OUTPUT_DROPS`
-   read 0 because no unit produces them, `COUNTER_CLEAR` does not clear the
-   hit-link counters, and `TRAIN_START` is stored but unused, because the
-   receivers follow the training frames themselves.
-9. **Eye tracking per window.** A 48-crossing training window lets the
-   receiver probe about 11 delay taps, so the sampling point is held only
-   about 275 ps from an eye edge between orbits. A longer window does not fit
+   read 0 because no unit produces them, and `TRAIN_START` is stored but
+   unused, because the receivers follow the training frames themselves.
+9. **Eye tracking per window.** The receivers sample each bit once, so a
+   locked receiver sees an eye edge only when a probe reaches it, about 11
+   taps in a 48-crossing window. The sampling point may lag the eye centre
+   by about 51 taps (1.3 ns) before a probe fails and the receiver
+   re-centres on the measured edge. A drift of 8 taps (200 ps) a window, the
+   rate of specification 9.4, is followed once a probe has failed on the
+   drift's side, and only 5 taps (125 ps) a window before that, because the
+   probes alternate sides. No case forces the worst phase of the alternating
+   probes. A drift that stops after its rate was measured can trigger a
+   predicted wrap that lands about 45 taps from the alias eye's centre, and
+   an eye cut off at the end of the delay range is taken as 62 taps
+   half-wide, which with 300 ps of jitter biases the measured centre by
+   about 12 taps. Each link takes 1,041 LUT slots, 147 more than before this
+   training (`runs/ooc_links.md` section 14). A longer window does not fit
    the assumed 119-crossing abort gap after the 63 crossings the window must
    wait.
-10. **Crossings through LUT RAM FIFOs.** nextpnr gives no delay from the
+10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context
-    the sector receiver's read side leaves about 4.2 ns of the 11.5 ns
-    window for that write-to-output time, which is not checked. Once
-    aligned, the sector receiver never checks its alignment again.
+    at most 3.4 ns of the sector receiver's logic follow a LUT RAM output,
+    which leaves about 8.1 ns of the 11.5 ns window for that write-to-output
+    time (`runs/ooc_links.md` section 13). On the board the seed manager
+    computes the CRC of the word again from the FIFO output, and that path
+    has not been timed. No check bounds the routed delay of the three
+    references sampled as data (`left_ref80`, `left_ref40`, `out_ref`, with
+    margins of 3.1, 6.25 and 2.1 ns) or of the STOP, RST and ALIGNWD clock
+    controls (specification 12.2), and the 2.1 ns of `out_ref` is small next
+    to the insertion delay of a divided clock. nextpnr reports only the worst
+    path of each clock pair, so a reset release is held to its pair's data
+    window and the skew between the four marker samplers is not checked. A
+    few rows of `flow/crossings.tsv` name their receivers by module, because
+    yosys renames merged flip-flops, so a new crossing into those modules
+    would pass, and the specification's crossing table is compared with
+    `flow/crossings.tsv` by hand. The sector CLKDIVF is neither aligned nor
+    checked, and ALARM bit 4 is reserved.
 11. **Margins.** Out of context the finder pair reaches 107.7, 106.5 and
     113.0 MHz against the 107 MHz target of a third above 80 MHz. Seeds 1
     and 2 end in step 5 of the fit engine, from the operand and sum registers
@@ -191,28 +237,28 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     crossings without a word cannot place its last crossing, a capture that
     fills the memory stops the model with an error, and the generator never
     makes early hits, so the 10-crossing comparison margin is covered only by
-    a unit test.
+    a unit test. A core or SRAM reset between crossing last + 4 and the
+    board's write of header words 3 and 4 is not modelled.
 13. **CI time.** `make test` takes about 14 minutes on this machine, set by
     the synthesis of the whole board (829 s), which runs beside the other
     checks (CI trial of 32c3edc), and 17 minutes while place-and-route runs
     share the machine (CI trial of 8a079d2).
 
-14. **The receivers do not follow the stated drift rate.** The case
-    `training_drift_slow` drifts every link 200 ps per training window, the
-    rate of specification 9.4, across 1.28 bits at full load. Nine of the
-    twelve links lose lock between windows 9 and 19 (426 frames differ from
-    the model). A probe reaches about 11 taps of the 48-crossing window, so
-    it fails only once the sample lags the eye centre by about 51 taps;
-    from then on the receiver moves 8 taps a window, which holds the lag but
-    does not reduce it, and a wrap of the delay range costs a window. At 100
-    ps per window no link loses lock, but 49 frames still differ. The faster
-    case `training_drift` (0.35 bit per window) and the unit test
-    `tb_hit_train` fail too, and `tb_hit_train`'s slow group also expects
-    the sampling edge to switch as soon as the eye centre crosses a bit,
-    while the receiver switches with hysteresis. All three stay in as known
+14. **Drift cases.** `training_drift_steps` (125 ps between windows, 26
+    windows, just over one bit) passes with one slip per link and no frame
+    differing. `training_drift_slow` (200 ps a window across 1.28 bits)
+    keeps lock and slips once on every link, but 51 frames differ, because
+    links 4 and 9 lock 0.5 and 0.66 taps after a sampling edge, where the
+    link-up hunt takes the eye one bit later than the testbench expects, and
+    the specification does not yet say which eye link-up takes. This is also
+    the cause of the mismatched frames before its first training window.
+    `training_drift` steps 44 taps inside a window in which the delay line
+    can move 28, and `tb_hit_train`'s slow group expects the slip in the
+    window in which the eye centre crosses a sampling edge, while the
+    receiver slips once its predicted centre is 6 taps past the end of the
+    delay range. Both ask more than specification 9.4. All three stay known
     misses (`top_drift_slow`, `top_drift`, `links_drift`), so design-review
-    item DR-1 is not yet shown met. The same case also shows 5 mismatched
-    frames before its first training window, whose cause is not found.
+    item DR-1 is shown met by `training_drift_steps` only.
 15. **Replay of the control test cases at the top level.** The six
     `tests/cases/control_*.txt` sequences are replayed by the Ethernet unit
     testbench only.
@@ -223,16 +269,27 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     model counts in a full window reaches the RTL store late. Every output
     frame still matches, because the hit lies beyond the window cap. The
     register port before its area cut reads the same values. The case is a
-    known miss (`top_counters`). `BIT_SLIPS` has no model and is read
-    unchecked.
-17. **Bit slips without training.** In the case `nominal` the hit links
-    report 3 to 34 bit slips each (`BIT_SLIPS`) although no training frame
-    is sent, while interface section 10 says that slips happen only while
-    training frames arrive. `BIT_SLIPS` has no model value, so no case
-    checks it, and the cause is not traced.
-18. **Snapshot at the top level.** No top-level case captures a snapshot and
-    replays it. Capture, replay and the comparison are checked by the
-    snapshot unit testbench against the model only.
+    known miss (`top_counters`).
+17. **Sector link loss.** The sector receiver drops an aligned link after
+    three CRC errors in a row or when a write lies two quarters from its
+    start phase, and then aligns again on idle words (interface 3.3). A
+    slipped word that passes the CRC before the third error is still
+    answered as a good word, which at the measured false-pass rate of
+    slipped idle words happens in about one slip of one quarter in six.
+    Realignment takes 900 crossings at the top level and 1,620 to 1,760 in
+    the unit testbench, and the specification gives no bound for it.
+18. **Snapshot rates.** The capture encoder and the replay decoder each
+    handle at most two words a core cycle (160 million a second), below the
+    168 million of specification 10.2, so at the worst input the encoder's
+    queue of 508 groups fills after 614 crossings. The memory limit counts
+    the words still queued, so a capture never writes past its area. A
+    replay of a stream above about 4 words a crossing underruns, so the
+    overflow case `snapshot_overflow` starts with 800 crossings of light
+    traffic. At the full load of specification 10.1 (2.73 words a crossing)
+    the unit testbench replays without underrun. No top-level case puts a
+    write within two cycles of a read on the SRAM bus, so the turnaround
+    rule that the testbench's drive-interval check enforces was seen to
+    fail only on a modified copy of the controller (`runs/snapshot_top.md`).
 19. **Netlist simulation.** No unit and no top-level case runs on the
     synthesized ECP5 netlist. The carry steps of `scripts/trim_carry.py`
     change that netlist; each moved chain is checked structurally by the
@@ -255,3 +312,24 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     their processed flag, because the eight further writes moved the change
     to the running state among the candidates, so the case's timing needs
     rework before it can carry them.
+22. **RGMII receive timing.** With the assumed figures of the RGMII timing
+    budget (`doc/rgmii_timing.rst`), the receive side closes in neither PHY
+    setting: the data eye at the pins (2.2 or 2.4 ns) is narrower than the
+    2.7 ns window that an input register without an input delay needs, and
+    the margins are 1.1 / -1.6 ns (setup / hold) with the PHY's receive
+    clock delay and -0.6 / 0.3 ns without it. The transmit hold is -0.1 ns
+    at the worst duty cycle and skew. The ECP5 input figures are assumed,
+    not read from the data sheet, so the PHY's straps stay open until they
+    are confirmed or an input delay is added on `rgmii_rxd` and
+    `rgmii_rx_ctl`.
+23. **Values that are not allowed are not refused.** `OUTPUT_DELAY = 3` and
+    `CAPTURE_CROSSINGS = 0` are not allowed (interface 11.4) but are
+    accepted with the OK status.
+24. **Hit path budget.** Specification 4.3 gives 0.5 crossings for the
+    deserializer group and 8 for the receiver to the store, 8.5 from the end
+    of a frame. The time that interface 8 derives from the simulation
+    models, 217.2 to 229.7 ns from the start of the frame's last bit, is 8.56
+    to 9.06 crossings from its end, so the 31 crossings of the hit path are
+    exceeded by up to 0.56 crossings, which the front-end queue's remainder
+    of 7.25 crossings has to give up. Whether this explains the late hit of
+    item 16 has not been traced.
