@@ -403,17 +403,18 @@ cycle ``R_HIT`` after
     t = t_s + t_g + 17 x 12.5 ns
 
 ``t_s`` runs from the start of the bit to the ``link_eclk`` edge that
-samples it. The trained delay (0 to 127 taps of 25 ps) places the bit centre
-at that edge, so ``t_s`` lies between half a bit and one and a half bits
-(1.56 to 4.69 ns). ``t_g`` runs from that edge to the next ``core_clk`` edge
-and is 3.125, 6.25, 9.375 or 12.5 ns, depending on where the frame falls in
-the 4-bit groups. ``t`` therefore lies between 217.2 and 229.7 ns (17.375 to
-18.375 core cycles). With the bit edges 1.56 ns after a ``link_eclk`` edge
-the bit centre falls on an edge, and link-up takes either that edge (delay
-near tap 0, ``t_s`` = 1.56 ns) or the next one (near tap 125, ``t_s`` =
-4.69 ns). Over the four group positions ``t`` then averages 221.9 ns (17.75
-core cycles) or 225.0 ns (18.0 core cycles). These figures are those of the
-simulation models, which have no input buffer delay.
+samples it. Link-up gives each bit to the first edge at least 1.6 ns after
+its start (specification, section 9.4), and the trained delay places the
+bit centre at that edge, so ``t_s`` lies from 1.6 ns up to 4.725 ns. A bit
+that starts exactly 1.6 ns before an edge, within the jitter of its edges,
+can be taken by either edge. ``t_g`` runs from that edge to the next
+``core_clk`` edge and is 3.125, 6.25, 9.375 or 12.5 ns, depending on where
+the frame falls in the 4-bit groups. ``t`` therefore lies between 217.2 and
+229.7 ns (17.38 to 18.38 core cycles). With the bit edges 1.56 ns after a
+``link_eclk`` edge the bit centre falls on an edge, and link-up takes the
+next edge (delay near tap 125, ``t_s`` = 4.69 ns), so over the four group
+positions ``t`` averages 225.0 ns (18.0 core cycles). These figures are
+those of the simulation models, which have no input buffer delay.
 
 The sector word captured from the crossing X at the pins is presented to the
 seed manager in phase 0 of crossing X + 4. Its capture crossing is A = X.

@@ -607,6 +607,31 @@ leaves 8 crossings for the hits queued before the window to drain before the
 next filled bunch. The front end discards hits whose leading edge falls in
 the window, so no backlog builds up during it.
 
+At link-up the receiver hunts the frame boundary with its delay at tap 64
+(1,600 ps), so every sampling edge takes the bit that was at the pins 1,600
+ps before it. The delay is then scanned down and up from tap 64 in steps of
+3 taps to the first header error on each side and set to the middle of the
+eye, or half a bit from its one edge when the eye reaches past an end of the
+delay range. The scan stays inside the eye that the hunt found, so it never
+changes the edge that takes a bit. Counted from the bit centre at the pins,
+a bit is therefore taken by the first sampling edge that comes at least
+37.5 ps (1.5 taps) after the centre, and the trained delay lies between
+tap 1.5 and tap 126.5. A lock loss, or a header error in the 64 frames
+before lock, returns the delay to tap 64 and starts the hunt again, so the
+same rule holds after a relock.
+
+The choice rests on the one sample at tap 64, not on the scan steps, so its
+resolution is that of the bit edges themselves. A centre that lies 37.5 ps
+before a sampling edge, within the jitter of the bit edges, can be taken by
+either edge. Tap 64 then sits on a bit edge, and after 41 header errors the
+hunt moves the delay half a bit to tap 2, where the edge 37.5 ps after the
+centre takes the bit. The hunt returns to tap 64 after 41 header errors at
+tap 2. Header errors at tap 64 count only after a valid header has been
+seen there, so a line that is still at link-up holds the hunt at tap 64
+until the frames begin. A disturbance that brings the header errors of the
+hunt at tap 64 past 40 also moves it to tap 2, where every edge takes the
+bit that was at the pins 50 ps before it.
+
 Inside a 48-crossing window the delay line can move one 25 ps tap every two
 core cycles, 28 taps in the 56 cycles that the window leaves. A window makes
 one action: a probe 11 taps out and back, or a walk of at most 26 taps. The

@@ -36,7 +36,7 @@ module sf_hit_rx
   localparam int   LOCK_RUN       = 64;
   localparam int   LOSS_ERRORS    = 16;
   localparam int   SCAN_RUN       = 16;
-  // More slips than frame positions means the tap sits on an edge, so
+  // More failures than frame positions means the tap sits on an edge, so
   // the hunt moves the tap half a bit.
   localparam int   HUNT_LIMIT     = 40;
   localparam int   HALF_BIT       = 62;
@@ -277,10 +277,17 @@ module sf_hit_rx
   // ==========================================================================
   // Link-up: the frame boundary is hunted at the default tap, the eye is
   // scanned down and then up from that tap to its first header errors, and
-  // the tap is set to the middle, or half a bit from the one edge found. The scan spans at most 124 taps, less
-  // than one bit, because a span over one bit can end past both edges and
-  // leave the middle one bit away from the hunted boundary. Errors are
-  // ignored on the walks back, which recross an edge on purpose. Locked, the
+  // the tap is set to the middle, or half a bit from the one edge found.
+  // The scan spans at most 124 taps, less than one bit, because a span over
+  // one bit can end past both edges and leave the middle one bit away from
+  // the hunted boundary. Errors are ignored on the walks back, which
+  // recross an edge on purpose. A lock loss or a failed lock check walks
+  // back to the default tap and hunts again, so the eye taken depends on
+  // the pin phase alone. At the default tap, header errors count as hunt
+  // failures only once a valid header has been seen there. A still line at
+  // link-up then holds the hunt at the default tap, where it would
+  // otherwise alternate with the tap half a bit lower and take whichever
+  // eye lay there when the frames began. Locked, the
   // tap moves only inside training windows. Each window probes one side at
   // the largest offset the window length allows and returns. A probe turns
   // back at its first error, which places that eye edge, and the centre is
@@ -322,6 +329,7 @@ module sf_hit_rx
   logic [7:0]  events;
   logic [6:0]  good_run;
   logic [5:0]  hunt_failures;
+  logic        framed;
   logic [6:0]  edge_low;
   logic        floor_reached;
   logic [6:0]  half_width;
@@ -525,6 +533,9 @@ module sf_hit_rx
   // ==========================================================================
   logic in_lock;
   logic hunt_slip;
+  logic hunt_failure;
+  logic centre_failed;
+  logic rehunt;
   logic lock_gained;
   logic header_error;
   logic lock_lost;
@@ -534,10 +545,14 @@ module sf_hit_rx
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
+  // the hunt tap rests at 64 or 2, so bit 6 tells them apart
+  assign hunt_failure = hunt_slip && mover_idle && (framed || !tap[6]);
+  assign centre_failed = decoded_strobe && state == CENTRE && settle == 0 && !header_valid;
   assign lock_gained  = decoded_strobe && state == CENTRE && settle == 0 && header_valid
                         && good_run == 7'(LOCK_RUN - 1);
   assign header_error = in_lock && !header_valid;
   assign lock_lost    = header_error && block_errors == 4'(LOSS_ERRORS - 1);
+  assign rehunt       = lock_lost || centre_failed;
   assign wrap_taken   = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
                         && action == ACTION_NONE && mover_idle && wrap_pending && wrap_allowed;
 
@@ -590,9 +605,9 @@ module sf_hit_rx
                    && (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP))));
     up_end       = decoded_strobe && state == SCAN_UP && settle == 0
                    && (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit))));
-    scan_move    = decoded_strobe && ((state == HUNT && !header_valid && hunt_failures == 6'(HUNT_LIMIT))
-                                      || (state == SCAN_DOWN && !down_end && mover_idle)
-                                      || (state == SCAN_UP && settle == 0 && !up_end && mover_idle));
+    scan_move    = (hunt_failure && hunt_failures == 6'(HUNT_LIMIT))
+                   || (decoded_strobe && state == SCAN_DOWN && !down_end && mover_idle)
+                   || (decoded_strobe && state == SCAN_UP && settle == 0 && !up_end && mover_idle);
     window_goal  = window_start && (wrap_pending ? wrap_allowed
                                     : target != tap || !ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM)));
     hunt_end     = decoded_strobe && state == HUNT && header_valid && mover_idle
@@ -602,7 +617,7 @@ module sf_hit_rx
 
     goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & shift_goal)
                    | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre)
-                   | ({7{window_goal}} & action_goal);
+                   | ({7{window_goal}} & action_goal) | ({7{rehunt}} & DELAY_DEFAULT[6:0]);
     target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre)
                    | ({7{verdict_move}} & measured_tap) | ({7{wrap_taken}} & wrap_destination);
   end
@@ -612,7 +627,7 @@ module sf_hit_rx
       goal   <= DELAY_DEFAULT[6:0];
       target <= DELAY_DEFAULT[6:0];
     end else begin
-      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal)
+      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal || rehunt)
         goal <= goal_next;
       if (hunt_end || up_end || verdict_move || wrap_taken)
         target <= target_next;
@@ -625,6 +640,7 @@ module sf_hit_rx
       action              <= ACTION_NONE;
       good_run            <= '0;
       hunt_failures       <= '0;
+      framed              <= 1'b0;
       edge_low            <= '0;
       floor_reached       <= 1'b0;
       half_width          <= 7'd40;
@@ -715,13 +731,18 @@ module sf_hit_rx
           HUNT: begin
             if (header_valid) begin
               good_run <= good_run == 7'd127 ? good_run : 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
+              framed   <= !hunt_end;
               if (hunt_end)
                 state <= SCAN_DOWN;
             end else begin
-              good_run      <= '0;
-              hunt_failures <= 6'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
-              if (hunt_failures == 6'(HUNT_LIMIT))
-                hunt_failures <= '0;
+              good_run <= '0;
+              if (hunt_failure) begin
+                hunt_failures <= 6'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
+                if (hunt_failures == 6'(HUNT_LIMIT)) begin
+                  hunt_failures <= '0;
+                  framed        <= 1'b0;
+                end
+              end
             end
           end
           // ------------------------------------------------------------------

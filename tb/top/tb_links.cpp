@@ -32,8 +32,9 @@ bool HitLink::in_window(int64_t crossing) const {
 }
 
 void HitLink::retrain() {
-  double centre = delay_ps_ + kHitBitPs / 2.0 - double(rx_.sample_phase_ps);
-  sample_offset_ = int64_t(std::ceil(centre / double(kHitBitPs)));
+  int64_t point = std::llround(delay_ps_) + kLinkUpDelayPs - rx_.sample_phase_ps;
+  sample_offset_ = -floor_div(-point, kHitBitPs);
+  on_link_up_point_ = point % kHitBitPs == 0;
 }
 
 // phase step of the gap drift taken at the start of this crossing

@@ -31,11 +31,15 @@ inline int64_t floor_div(int64_t a, int64_t b) {
 // ---------------------------------------------------------------------------
 // Receiver timing of one hit link
 // ---------------------------------------------------------------------------
-// The deserializer takes 4 bits per core cycle. A bit whose eye centre
-// reaches the pins at time t is taken by sampling edge ceil((t - phase) /
-// bit) once the input delay is trained. The delay and the bit slip only
-// move while training frames arrive, so the edge offset of a link is
-// refreshed at link-up and at the end of every training window.
+// The deserializer takes 4 bits per core cycle. Link-up gives a bit whose
+// start reaches the pins at time t to the first sampling edge at or after
+// t + 1,600 ps, the delay of tap 64 (specification 9.4). A start exactly
+// 1,600 ps before an edge is left open by that rule, so the testbench
+// refuses such a phase. The delay and the bit slip only move while
+// training frames arrive, so the edge offset of a link is refreshed at
+// link-up and at the end of every training window.
+constexpr int64_t kLinkUpDelayPs = 1600;
+
 struct RxTiming {
   int64_t sample_phase_ps = 0;  // receiver sampling edge 0, relative to T0
   int deserializer_cycles = 0;  // core cycles from group capture to cycle0
@@ -98,6 +102,7 @@ class HitLink {
   int64_t header_errors_sent() const { return header_errors_sent_; }
   bool in_window(int64_t crossing) const;
   bool framing_error() const { return framing_error_; }
+  bool on_link_up_point() const { return on_link_up_point_; }
 
  private:
   void compute_next();
@@ -128,6 +133,7 @@ class HitLink {
   std::deque<uint32_t> queued_;  // words in the front-end queue
   bool training_ = false;
   bool framing_error_ = false;
+  bool on_link_up_point_ = false;
   int64_t frames_sent_ = 0, hits_sent_ = 0, header_errors_sent_ = 0;
 };
 

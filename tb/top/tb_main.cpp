@@ -50,10 +50,9 @@ constexpr int64_t kHostTimeoutPs = 40000000;
 constexpr int kHostRetries = 3;
 
 // The IDDRX2F model samples on both link_eclk edges and a core clock edge
-// delivers the four samples before it. With core_clk rising on the bc_clk
-// edges, the sample of a bit whose centre reaches the pins at t is the first
-// edge at or after t, and its group is delivered in the core cycle that
-// starts at the next core clock edge.
+// delivers the four samples before it. The link_eclk edges fall on the
+// bc_clk edges, so sampling edge 0 is at T0, and a group is delivered in the
+// core cycle that starts at the next core clock edge.
 RxTiming hit_rx_timing() {
   RxTiming rx;
   rx.sample_phase_ps = 0;
@@ -135,6 +134,11 @@ class Bench {
     RxTiming rx = hit_rx_timing();
     for (int link = 0; link < sf::kLinks; link++) {
       links_.emplace_back(std::make_unique<HitLink>(link, st_.channels[link], rx, kOriginPs));
+      if (links_.back()->on_link_up_point()) {
+        std::printf("  tb error: link %d starts its bits exactly 1,600 ps before a sampling edge,"
+                    " where the link-up rule gives either edge\n", link);
+        phase_errors_++;
+      }
       for (auto& h : st_.hits[link]) links_.back()->add_hit(h.first, h.second);
       for (auto& w : st_.windows) links_.back()->add_window(w);
     }
@@ -419,7 +423,7 @@ class Bench {
         failures++;
       }
     }
-    failures += table_errors_;
+    failures += table_errors_ + phase_errors_;
     model_frames_ = model;
     if (diag_hits_ && !st_.compare.empty())
       compare_hits(st_.compare.front().first - 60, st_.compare.back().last, print_limit);
@@ -2147,6 +2151,7 @@ class Bench {
   sf::Tables edited_tables_;
   std::unique_ptr<sf::Board> edited_;
   int table_errors_ = 0;
+  int phase_errors_ = 0;
   std::map<int64_t, PinFrame> frames_;
   PinFrame current_;
   bool sampling_ = false;

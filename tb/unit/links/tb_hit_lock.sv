@@ -17,6 +17,9 @@ module tb_hit_lock;
   localparam int     JITTER_PS   = 300;
   localparam int     CHECK_HITS  = 60;
   localparam int     TRIAL_LIMIT = 4000;    // crossings before a trial is abandoned
+  localparam longint LINK_UP_PS  = 1600;    // delay of the hunt tap 64
+  localparam int     STILL_PHASES = 12;     // 250 ps steps over one bit
+  localparam int     STILL_CROSSINGS [2] = '{120, 300};
 
   // cable delays in bits, 0 to 4 crossings, two of them with jitter
   localparam int CABLE_BITS [CABLES] = '{0, 11, 19, 27, 32};
@@ -85,6 +88,7 @@ module tb_hit_lock;
   bit          hits_on = 1'b0;
   logic [31:0] expected_word  [$];
   longint      expected_cycle [$];
+  longint      rule_cycle     [$];
 
   function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [31:0] data);
     logic [15:0] value = crc;
@@ -109,6 +113,13 @@ module tb_hit_lock;
     return (sample - BIT_PS) / CORE_PS + 1;
   endfunction
 
+  // Core cycle of a bit starting at the pins at bit_start under the link-up
+  // rule: the first sampling edge at least 1,600 ps after the start.
+  function automatic longint link_up_cycle(input longint bit_start);
+    longint sample = ((bit_start + LINK_UP_PS + BIT_PS - 1) / BIT_PS) * BIT_PS;
+    return (sample - BIT_PS) / CORE_PS + 1;
+  endfunction
+
   task automatic send_frame(input logic [1:0] header, input logic [31:0] payload, input bit is_hit);
     logic [33:0] frame;
     longint      nominal;
@@ -127,6 +138,7 @@ module tb_hit_lock;
     if (is_hit) begin
       expected_word.push_back(payload);
       expected_cycle.push_back(delivery_cycle(nominal) + 12);
+      rule_cycle.push_back(link_up_cycle(nominal - BIT_PS / 2) + 12);
     end
   endtask
 
@@ -149,6 +161,7 @@ module tb_hit_lock;
   // ==========================================================================
   int hits_received = 0;
   int hit_errors    = 0;
+  int rule_errors   = 0;
 
   always @(posedge clk) begin
     if (hit_valid) begin
@@ -158,7 +171,9 @@ module tb_hit_lock;
       end else begin
         automatic logic [31:0] want = expected_word.pop_front();
         automatic longint      when = expected_cycle.pop_front();
+        automatic longint      rule = rule_cycle.pop_front();
         if (want != hit_word || when != now_cycle) hit_errors++;
+        if (rule != now_cycle) rule_errors++;
         hits_received++;
       end
     end
@@ -178,6 +193,7 @@ module tb_hit_lock;
     int locks;
     int hits;
     int hit_errors;
+    int rule_errors;
     bit dropped;
   } trial_t;
 
@@ -187,13 +203,17 @@ module tb_hit_lock;
     value = int'(count_value);
   endtask
 
-  task automatic run_trial(input longint phase, input int cable, input int jitter, output trial_t trial);
+  // The line is held still for the given crossings after the reset ends,
+  // and the lock time is counted from the first frame.
+  task automatic run_trial(input longint phase, input int cable, input int jitter, input int still,
+                           output trial_t trial);
     longint released;
     trial.lock_crossings = -1;
     trial.header_errors  = -1;
     trial.locks          = -1;
     trial.hits           = 0;
     trial.hit_errors     = 0;
+    trial.rule_errors    = 0;
     trial.dropped        = 1'b0;
 
     // receiver in reset, front end restarted on a crossing boundary
@@ -203,23 +223,25 @@ module tb_hit_lock;
     phase_ps   = phase;
     cable_bits = cable;
     jitter_ps  = jitter;
-    origin_ps  = ($time / CROSSING_PS + 8) * CROSSING_PS;
+    origin_ps  = ($time / CROSSING_PS + 8 + still) * CROSSING_PS;
     bit_index  = 0;
     repeat (20) @(posedge clk);
     reset    = 1'b0;
-    released = $time;
+    released = still == 0 ? $time : origin_ps;
 
-    while (!locked && ($time - released) / CROSSING_PS < TRIAL_LIMIT) @(posedge clk);
+    while (!locked && (longint'($time) - released) / CROSSING_PS < TRIAL_LIMIT) @(posedge clk);
     if (!locked) return;
-    trial.lock_crossings = int'(($time - released) / CROSSING_PS);
+    trial.lock_crossings = int'((longint'($time) - released) / CROSSING_PS);
 
     // hits after lock
     expected_word.delete();
     expected_cycle.delete();
+    rule_cycle.delete();
     hits_received = 0;
     hit_errors    = 0;
+    rule_errors   = 0;
     hits_on       = 1'b1;
-    while (hits_received < CHECK_HITS && ($time - released) / CROSSING_PS < TRIAL_LIMIT) begin
+    while (hits_received < CHECK_HITS && (longint'($time) - released) / CROSSING_PS < TRIAL_LIMIT) begin
       @(posedge clk);
       if (!locked) trial.dropped = 1'b1;
     end
@@ -227,6 +249,7 @@ module tb_hit_lock;
     repeat (200) @(posedge clk);
     trial.hits       = hits_received;
     trial.hit_errors = hit_errors + expected_word.size();
+    trial.rule_errors = rule_errors;
     trial.dropped    = trial.dropped || !locked;
     read_count(HEADER, trial.header_errors);
     read_count(LOCKS, trial.locks);
@@ -237,21 +260,24 @@ module tb_hit_lock;
   // ==========================================================================
   initial begin
     int slowest = 0, not_locked = 0, late = 0, header_bad = 0, hit_bad = 0, drops = 0;
+    int rule_bad = 0, still_late = 0, still_bad = 0, still_rule_bad = 0;
     #(1000000);
     for (int c = 0; c < CABLES; c++) begin
       for (int p = 0; p < PHASES; p++) begin
         automatic trial_t t;
         automatic longint phase = longint'(p) * 2 * BIT_PS / PHASES;
-        run_trial(phase, CABLE_BITS[c], JITTERED[c] ? JITTER_PS : 0, t);
-        $display("- cable %2d bits%s, phase %4d ps: lock after %0d crossings, tap %0d, header errors %0d, hits %0d, errors %0d%s",
+        run_trial(phase, CABLE_BITS[c], JITTERED[c] ? JITTER_PS : 0, 0, t);
+        $display("- cable %2d bits%s, phase %4d ps: lock after %0d crossings, tap %0d, header errors %0d, hits %0d, errors %0d, off the link-up rule %0d%s",
                  CABLE_BITS[c], JITTERED[c] ? " with jitter" : "", phase, t.lock_crossings, delay_tap, t.header_errors, t.hits, t.hit_errors,
-                 t.dropped ? ", lock dropped" : "");
+                 t.rule_errors, t.dropped ? ", lock dropped" : "");
         if (t.lock_crossings < 0) not_locked++;
         else if (t.lock_crossings > slowest) slowest = t.lock_crossings;
         if (t.lock_crossings < 0 || t.lock_crossings > LOCK_BOUND) late++;
         if (t.header_errors != 0) header_bad++;
         if (t.hits < CHECK_HITS || t.hit_errors != 0) hit_bad++;
         if (t.dropped || t.locks != 1) drops++;
+        // the rule leaves the edge open within the jitter
+        if (!JITTERED[c] && t.rule_errors != 0) rule_bad++;
       end
     end
     $display("%0d link-ups, slowest lock %0d crossings, %0d not locked", CABLES * PHASES, slowest, not_locked);
@@ -259,6 +285,30 @@ module tb_hit_lock;
     check("no header error after lock", header_bad == 0);
     check("hits intact at the fixed delay of 12 cycles", hit_bad == 0);
     check("one lock per link-up, held", drops == 0);
+    check($sformatf("link-up takes the edge of its rule without jitter (%0d link-ups off)", rule_bad),
+          rule_bad == 0);
+
+    // Still line at link-up. A one-bit error moves a hit to another core
+    // cycle only when its frame ends next to a group boundary, so both
+    // parities of the cable delay are run.
+    for (int s = 0; s < $size(STILL_CROSSINGS); s++) begin
+      for (int p = 0; p < 2 * STILL_PHASES; p++) begin
+        automatic trial_t t;
+        automatic longint phase = longint'(p / 2) * BIT_PS / STILL_PHASES;
+        run_trial(phase, p % 2, 0, STILL_CROSSINGS[s], t);
+        $display("- still for %0d crossings, cable %0d, phase %4d ps: lock after %0d crossings, tap %0d, hits %0d, errors %0d, off the link-up rule %0d%s",
+                 STILL_CROSSINGS[s], p % 2, phase, t.lock_crossings, delay_tap, t.hits, t.hit_errors, t.rule_errors,
+                 t.dropped ? ", lock dropped" : "");
+        if (t.lock_crossings < 0 || t.lock_crossings > LOCK_BOUND) still_late++;
+        if (t.header_errors != 0 || t.hits < CHECK_HITS || t.hit_errors != 0 || t.dropped || t.locks != 1)
+          still_bad++;
+        if (t.rule_errors != 0) still_rule_bad++;
+      end
+    end
+    check($sformatf("still line: locked within %0d crossings of the first frame", LOCK_BOUND), still_late == 0);
+    check("still line: hits intact, one lock held", still_bad == 0);
+    check($sformatf("still line: link-up takes the edge of its rule (%0d link-ups off)", still_rule_bad),
+          still_rule_bad == 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
