@@ -449,7 +449,8 @@ module sf_hit_rx
     walk_from    <= from;
     walk_towards <= towards;
     walk_needed  <= target != goal || wrap_pending;
-    walk_up      <= target != goal || wrap_pending ? ripple_below(10'(from), 10'(towards)) : probe_high;
+    walk_up      <= wrap_pending ? !ripple_below(10'(wrap_destination), 10'(DELAY_DEFAULT + 1))
+                  : target != goal ? ripple_below(10'(goal), 10'(target)) : probe_high;
 
     size         = walk_needed ? walk_budget : probe_reach;
     step_up      <= walk_up;
@@ -472,9 +473,9 @@ module sf_hit_rx
   logic [9:0] measured;
   logic       beyond_range;
   logic [6:0] measured_tap;
-  logic [9:0] alias_tap;
-  logic [9:0] lag;
-  logic [9:0] budget_left;
+  logic [6:0] alias_tap;
+  logic [7:0] lag;
+  logic [7:0] budget_left;
   logic [6:0] shift_step;
   logic [6:0] shift_goal;
 
@@ -484,21 +485,27 @@ module sf_hit_rx
 
     beyond_range <= measured[9] || measured[8:7] != 0;
     measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
-    budget_left  <= ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1);
+    // The budget left lies in -63 to 127 and the lag in -127 to 127, so
+    // eight bits hold each with its sign.
+    budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1));
 
-    lag          <= probe_high ? ripple_sum(10'(target), ~10'(measured_tap), 1'b1)
-                               : ripple_sum(10'(measured_tap), ~10'(target), 1'b1);
-    shift_step   <= lag[9] || budget_left[9] ? 7'd0
-                  : ripple_below(lag, budget_left) ? lag[6:0] : budget_left[6:0];
+    // target - measured_tap for a high probe, as (127 - m) - (127 - t)
+    lag          <= 8'(ripple_sum(10'(measured_tap ^ {7{probe_high}}), ~10'(target ^ {7{probe_high}}), 1'b1));
+    shift_step   <= lag[7] || budget_left[7] ? 7'd0
+                  : ripple_below(10'(lag[6:0]), 10'(budget_left[6:0])) ? lag[6:0] : budget_left[6:0];
     shift_goal   <= 7'(ripple_sum(10'(target), probe_high ? ~10'(shift_step) : 10'(shift_step),
                                   probe_high));
   end
 
-  assign alias_tap = ripple_sum(measured, measured[9] ? 10'(TAPS_PER_BIT) : -10'(TAPS_PER_BIT), 1'b0);
+  // A centre beyond the range is measured within 69 taps of its end, so its
+  // alias one bit away lies at tap 3 to 124 and is taken modulo 128, where
+  // 125 taps are 3 less than 128.
+  assign alias_tap = 7'(ripple_sum(10'(measured[6:0]), measured[9] ? -10'd3 : 10'd3, 1'b0));
 
   always_comb begin
-    passes_target = step_up ? !ripple_below(10'(stepped), 10'(step_target))
-                            : (stepped[7] || !ripple_below(10'(step_target), 10'(stepped)));
+    // one compare serves both ways, the operands inverted going down
+    passes_target = !ripple_below(10'(stepped ^ {8{!step_up}}), 10'({1'b0, step_target} ^ {8{!step_up}}))
+                    || (!step_up && stepped[7]);
 
     // link-up scan sums, one on the tap and one on the low edge
     case (state)
@@ -730,7 +737,10 @@ module sf_hit_rx
           // ------------------------------------------------------------------
           HUNT: begin
             if (header_valid) begin
-              good_run <= good_run == 7'd127 ? good_run : 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
+              // The hunt ends at 16 good frames with the delay at rest, and
+              // a walk in the hunt lasts at most 17 frames, so the count
+              // never wraps.
+              good_run <= 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
               framed   <= !hunt_end;
               if (hunt_end)
                 state <= SCAN_DOWN;
@@ -867,8 +877,7 @@ module sf_hit_rx
                   if (beyond_range) begin
                     wrap_pending     <= 1'b1;
                     wrap_up          <= measured[9];
-                    wrap_destination <= alias_tap[9] ? 7'd0 : alias_tap[8:7] != 0 ? 7'(TAP_LAST)
-                                                                                  : alias_tap[6:0];
+                    wrap_destination <= alias_tap;
                   end
                 end else if (probing) begin
                   if (stay != 0)
@@ -922,14 +931,14 @@ module sf_hit_rx
     end else if (verdict_move) begin
       referenced   <= 1'b1;
       timing       <= referenced && !ripple_below(10'(since), 10'(RATE_WINDOWS)) && !beyond_range
-                      && !lag[9] && lag[8:7] == 2'b00 && lag[6:0] != 0;
+                      && !lag[7] && lag[6:0] != 0;
       timer_down   <= probe_high;
       since        <= '0;
       rate_taps    <= lag[6:0];
       rate_windows <= since;
       rate_phase   <= '0;
-      distance     <= probe_high ? 8'(ripple_sum(10'(measured_tap), 10'(WRAP_LEAD), 1'b0))
-                                 : 8'(ripple_sum(10'(TAP_LAST + WRAP_LEAD), ~10'(measured_tap), 1'b1));
+      // measured_tap + 6 for a high probe, else 127 - measured_tap + 6
+      distance     <= 8'(ripple_sum(10'(measured_tap ^ {7{!probe_high}}), 10'(WRAP_LEAD), 1'b0));
     end else if (window_start) begin
       if (since != 6'd63)
         since <= 6'(ripple_sum(10'(since), 10'd1, 1'b0));
