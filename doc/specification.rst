@@ -615,8 +615,8 @@ eye, or half a bit from its one edge when the eye reaches past an end of the
 delay range. The scan stays inside the eye that the hunt found, so it never
 changes the edge that takes a bit. Counted from the bit centre at the pins,
 a bit is therefore taken by the first sampling edge that comes at least
-37.5 ps (1.5 taps) after the centre, and the trained delay lies between
-tap 1.5 and tap 126.5. A lock loss, or a header error in the 64 frames
+37.5 ps (1.5 taps) after the centre, and the centre of that eye lies
+between tap 1.5 and tap 126.5 of the delay. A lock loss, or a header error in the 64 frames
 before lock, returns the delay to tap 64 and starts the hunt again, so the
 same rule holds after a relock.
 
@@ -628,9 +628,10 @@ hunt moves the delay half a bit to tap 2, where the edge 37.5 ps after the
 centre takes the bit. The hunt returns to tap 64 after 41 header errors at
 tap 2. Header errors at tap 64 count only after a valid header has been
 seen there, so a line that is still at link-up holds the hunt at tap 64
-until the frames begin. A disturbance that brings the header errors of the
-hunt at tap 64 past 40 also moves it to tap 2, where every edge takes the
-bit that was at the pins 50 ps before it.
+until the frames begin. Random data before the frames, or a disturbance,
+that brings the header errors of the hunt at tap 64 past 40 also moves it
+to tap 2, where every edge takes the bit that was at the pins 50 ps before
+it.
 
 Inside a 48-crossing window the delay line can move one 25 ps tap every two
 core cycles, 28 taps in the 56 cycles that the window leaves. A window makes

@@ -465,3 +465,61 @@ Info:      setup  0.13  8.53 Source receiver.counter_memory.0.0.DIB8
 ```
 
 The top-level cases of `TOP_CASES` (now with `training_drift_steps`) pass, `training_drift`, `training_drift_slow` and `counter_readback` fail as described (the last with its known `LATE` and `WINDOW_OVERFLOW` counts of station 2), `make -C tb/unit/links drift` fails 5 of 8 checks, `scripts/lint.sh` reports no warning and `mutate.py run M7` catches its row at line 119. The first detection of a drift whose side is not yet known is followed by construction only to 5 taps a window (specification 9.4). `training_drift_slow` drives 8 taps a window to both sides without a loss, but no case forces the worst phase of the alternation. The whole board was synthesized and packed (`flow/synth.sh`, `flow/pack.sh`) at 74,695 TRELLIS_COMB (89.3%) and 55,671 TRELLIS_FF, and `check_fit` passes. The board of commit 5c9a608 packed at 72,783 (87.0%) in `pnr_05`, so the links add about 1,900 slots. The board was not placed and routed, no post-synthesis simulation was run, the rest of the mutation run was not run, and no lockstep comparison was made, because the tracking changed on purpose.
+
+## 15. Link-up eye rule and area of the hit receiver
+
+The hunt at tap 64 gives every sampling edge the bit that was at the pins 1,600 ps before it, which is the first edge at least 37.5 ps (1.5 taps) after the bit centre. The testbench expected the first edge at or after the centre, so the two disagreed for centres up to 1.5 taps before an edge. Links 4 and 9 of seed 115 lie 0.5 and 0.66 taps inside that band, which gave the 51 frames of `training_drift_slow`. Link 9 of seed 104 lies in it as well, which gave the `LATE` and `WINDOW_OVERFLOW` counts of station 2 in `counter_readback`. The specification (section 9.4) and the interface specification (section 8) now state the rule, and the testbench derives each link's edge from it.
+
+The receiver's own choice was not yet a rule of the pins. Every 41 header errors the hunt moved between tap 64 and tap 2, so a line that was still at link-up made it alternate, and the eye taken depended on where the delay stood when the frames began. At tap 2 a centre past tap 64.5 was taken one bit early and the delay was trained to tap 0, up to 60 taps from the centre. A lock loss hunted at the tap it held. Header errors at tap 64 now count only after a valid header has been seen there and with the delay at rest, and a lock loss or a failed lock check walks back to tap 64 before hunting again. `tb_hit_lock` checks every jitter-free link-up against the rule and runs 48 link-ups with the line still for 120 or 300 crossings, at 12 phases and both parities of the cable delay. A one-bit error moves a hit to another core cycle only when its frame ends next to a group boundary, which is why both parities are run. The previous RTL failed 9 of the 48:
+
+```
+previous  - still for 120 crossings, cable 0, phase  260 ps: lock after 697 crossings, tap 0, hits 60, errors 0, off the link-up rule 33
+new       - still for 120 crossings, cable 0, phase  260 ps: lock after 710 crossings, tap 105, hits 60, errors 0, off the link-up rule 0
+```
+
+A scratch receiver that hunts at tap 61, and so takes the earlier edge for centres up to 1.5 taps before an edge, failed `training_drift_slow` with 24 frames differing and the `LATE` counts of stations 1 and 2 off the model. The results of the rule are listed below.
+
+| Test | Check | Previous | Rule in testbench and RTL |
+|---|---|---|---|
+| training_drift_slow | frames differing of 71,741, lock losses | 51, none | 0, none |
+| training_drift_slow | BIT_SLIPS, link 0 to 11 | one each | 1 1 1 1 1 2 1 1 1 2 1 1 |
+| counter_readback | LATE and WINDOW_OVERFLOW of station 2 | 26 and 10 against 25 and 11 | as the model |
+| training_drift | frames differing of 5,061 | 62 | 60 |
+| tb_hit_train, 0.35 bit a window | word errors, lock losses | 10,826, 32 | 8,256, 40 |
+| tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 662 | 662 |
+| tb_hit_lock | still-line link-ups off the rule of 48 | 9 | 0 |
+| tb_hit_lock | slowest lock of 250, bound 1,200 crossings | 1,102 | 1,179 |
+
+With the testbench rule alone, `counter_readback` also passes on the previous RTL. The slowest lock of `tb_hit_lock` comes from a jittered link-up whose hunt had to leave tap 64. Both versions make 16 such moves in the sweep and fail no lock check, and the trials differ only in the jitter and scrambler history that the earlier trials leave. The margin to the 1,200 crossings of the testbench is thin on both.
+
+The receiver was then cut with every output kept. Each change is exact by construction:
+
+- The lag of a failed probe comes from one subtractor, with both operands inverted for a high probe, and it and the shift budget left are held in 8 bits with their signs.
+- The wrap distance comes from one adder on the measured tap, inverted for a low probe.
+- A centre beyond the range is measured within 69 taps of its end, so its alias lies at tap 3 to 124. It is taken modulo 128 on 7 bits as the measured tap plus or minus 3, without a clamp.
+- The walk direction compares the wrap destination with tap 64, or goal with target, instead of two multiplexed operands.
+- The good-frame count of the hunt needs no saturation, because a walk in the hunt lasts at most 17 frames.
+- One comparator gives `passes_target` in both directions, with its operands inverted going down.
+
+A further step let one adder serve both `rate_phase` steps, selected by `decoded_strobe`. It saved 17 LUT4, but the path from `decoded_strobe` through that adder into `wrap_destination` and `wrap_up` became the critical path on all three seeds (117.14 MHz on seed 2), so it was dropped.
+
+The final RTL was compared cycle by cycle with the RTL of the rule, bound into every receiver of `tb_hit_rx`, `tb_hit_lock`, `tb_hit_train`, `tb_hit_budget` and six variants of `tb_hit_rx` as in section 11. Over 2,060,292 core cycles in 17 receivers, with 99,334 hits, 97,023 delay moves, 73 probe verdicts, 22 wraps (8 of them timed), 51 lock losses, 54 new hunts and 27 hunt moves to the other tap, no output or DELAYF control differed. A copy with the alias taken as plus or minus 4 differed in 44,631 cycles of `tb_hit_rx`, which itself passed its 13 checks. The lockstep bench needs a copy of the previous RTL and is not part of the repository. With the receiver probes (`TB_PROBES=1 TB_DIAG_HITS=1`) the cases nominal, link_errors, training_drift_steps and reset_mid_traffic gave the same figures before and after the cut, for example in training_drift_steps:
+
+```
+  diagnostic: presented +0 cycles from cycle0 + 16: 16274 hits
+  diagnostic: presented +1 cycles from cycle0 + 16: 1388 hits
+  receiver probes: 57025 frames matched, extraction 37500 to 50000 ps after the predicted cycle0, 6 links moved
+```
+
+The area was measured as in section 11 and the placed figures come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz.
+
+| RTL | sf_hit_rx LUT4, CCU2C, flops | sf_hit_rx `-dff` LUT4 | TRELLIS_COMB, wrapper | One link | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| Previous | 894, 24, 595 | 892 | 1,075 | 1,041 | 120.85, 122.99, 117.29 |
+| Link-up rule | 893, 24, 596 | 892 | 1,104 | 1,070 | 123.09, 133.28, 122.50 |
+| Cut, shared `rate_phase` adder | 846, 24, 596 | 849 | 1,047 | 1,013 | 126.23, 117.14, 124.67 |
+| Cut, final | 863, 24, 596 | 866 | 1,070 | 1,036 | 122.58, 120.64, 121.23 |
+
+The link-up rule left `sf_hit_rx` alone at the same size but added 29 slots to the wrapper. Counted by the registers that each LUT feeds, the receiver took 881 LUT4 in the wrapper before, 911 with the rule and 874 after the cut. One link now takes 1,036 slots against 1,041 before and 894 in section 11, so most of the growth of section 14 remains in the slip timing and the measured re-centring. The critical path on every seed runs from the counter block RAM output through the incrementer into its write data, 8.16 to 8.29 ns, as before.
+
+`make -C tb/unit/links` passes its 92 checks and `make -C tb/unit/links drift` fails 5 of its 8 as listed above. The 22 cases of `TOP_CASES`, `training_drift_slow` and `counter_readback` pass, `training_drift` fails with 60 frames differing, and `scripts/lint.sh` reports no warning. The whole board was not synthesized or placed again, no post-synthesis simulation was run, and of the mutation table only `mutate.py run M7` was run, which catches its row at line 119. Random data on a line before its frames begin can still move the hunt to tap 2, as can a disturbance during the hunt, and the specification states both.
