@@ -36,7 +36,7 @@ module sf_hit_rx
   localparam int   LOCK_RUN       = 64;
   localparam int   LOSS_ERRORS    = 16;
   localparam int   SCAN_RUN       = 16;
-  // More slips than frame positions means the tap sits on an edge, so
+  // More failures than frame positions means the tap sits on an edge, so
   // the hunt moves the tap half a bit.
   localparam int   HUNT_LIMIT     = 40;
   localparam int   HALF_BIT       = 62;
@@ -277,10 +277,17 @@ module sf_hit_rx
   // ==========================================================================
   // Link-up: the frame boundary is hunted at the default tap, the eye is
   // scanned down and then up from that tap to its first header errors, and
-  // the tap is set to the middle, or half a bit from the one edge found. The scan spans at most 124 taps, less
-  // than one bit, because a span over one bit can end past both edges and
-  // leave the middle one bit away from the hunted boundary. Errors are
-  // ignored on the walks back, which recross an edge on purpose. Locked, the
+  // the tap is set to the middle, or half a bit from the one edge found.
+  // The scan spans at most 124 taps, less than one bit, because a span over
+  // one bit can end past both edges and leave the middle one bit away from
+  // the hunted boundary. Errors are ignored on the walks back, which
+  // recross an edge on purpose. A lock loss or a failed lock check walks
+  // back to the default tap and hunts again, so the eye taken depends on
+  // the pin phase alone. At the default tap, header errors count as hunt
+  // failures only once a valid header has been seen there. A still line at
+  // link-up then holds the hunt at the default tap, where it would
+  // otherwise alternate with the tap half a bit lower and take whichever
+  // eye lay there when the frames began. Locked, the
   // tap moves only inside training windows. Each window probes one side at
   // the largest offset the window length allows and returns. A probe turns
   // back at its first error, which places that eye edge, and the centre is
@@ -322,6 +329,7 @@ module sf_hit_rx
   logic [7:0]  events;
   logic [6:0]  good_run;
   logic [5:0]  hunt_failures;
+  logic        framed;
   logic [6:0]  edge_low;
   logic        floor_reached;
   logic [6:0]  half_width;
@@ -441,7 +449,8 @@ module sf_hit_rx
     walk_from    <= from;
     walk_towards <= towards;
     walk_needed  <= target != goal || wrap_pending;
-    walk_up      <= target != goal || wrap_pending ? ripple_below(10'(from), 10'(towards)) : probe_high;
+    walk_up      <= wrap_pending ? !ripple_below(10'(wrap_destination), 10'(DELAY_DEFAULT + 1))
+                  : target != goal ? ripple_below(10'(goal), 10'(target)) : probe_high;
 
     size         = walk_needed ? walk_budget : probe_reach;
     step_up      <= walk_up;
@@ -464,9 +473,9 @@ module sf_hit_rx
   logic [9:0] measured;
   logic       beyond_range;
   logic [6:0] measured_tap;
-  logic [9:0] alias_tap;
-  logic [9:0] lag;
-  logic [9:0] budget_left;
+  logic [6:0] alias_tap;
+  logic [7:0] lag;
+  logic [7:0] budget_left;
   logic [6:0] shift_step;
   logic [6:0] shift_goal;
 
@@ -476,21 +485,27 @@ module sf_hit_rx
 
     beyond_range <= measured[9] || measured[8:7] != 0;
     measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
-    budget_left  <= ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1);
+    // The budget left lies in -63 to 127 and the lag in -127 to 127, so
+    // eight bits hold each with its sign.
+    budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1));
 
-    lag          <= probe_high ? ripple_sum(10'(target), ~10'(measured_tap), 1'b1)
-                               : ripple_sum(10'(measured_tap), ~10'(target), 1'b1);
-    shift_step   <= lag[9] || budget_left[9] ? 7'd0
-                  : ripple_below(lag, budget_left) ? lag[6:0] : budget_left[6:0];
+    // target - measured_tap for a high probe, as (127 - m) - (127 - t)
+    lag          <= 8'(ripple_sum(10'(measured_tap ^ {7{probe_high}}), ~10'(target ^ {7{probe_high}}), 1'b1));
+    shift_step   <= lag[7] || budget_left[7] ? 7'd0
+                  : ripple_below(10'(lag[6:0]), 10'(budget_left[6:0])) ? lag[6:0] : budget_left[6:0];
     shift_goal   <= 7'(ripple_sum(10'(target), probe_high ? ~10'(shift_step) : 10'(shift_step),
                                   probe_high));
   end
 
-  assign alias_tap = ripple_sum(measured, measured[9] ? 10'(TAPS_PER_BIT) : -10'(TAPS_PER_BIT), 1'b0);
+  // A centre beyond the range is measured within 69 taps of its end, so its
+  // alias one bit away lies at tap 3 to 124 and is taken modulo 128, where
+  // 125 taps are 3 less than 128.
+  assign alias_tap = 7'(ripple_sum(10'(measured[6:0]), measured[9] ? -10'd3 : 10'd3, 1'b0));
 
   always_comb begin
-    passes_target = step_up ? !ripple_below(10'(stepped), 10'(step_target))
-                            : (stepped[7] || !ripple_below(10'(step_target), 10'(stepped)));
+    // one compare serves both ways, the operands inverted going down
+    passes_target = !ripple_below(10'(stepped ^ {8{!step_up}}), 10'({1'b0, step_target} ^ {8{!step_up}}))
+                    || (!step_up && stepped[7]);
 
     // link-up scan sums, one on the tap and one on the low edge
     case (state)
@@ -525,6 +540,9 @@ module sf_hit_rx
   // ==========================================================================
   logic in_lock;
   logic hunt_slip;
+  logic hunt_failure;
+  logic centre_failed;
+  logic rehunt;
   logic lock_gained;
   logic header_error;
   logic lock_lost;
@@ -534,10 +552,14 @@ module sf_hit_rx
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
+  // the hunt tap rests at 64 or 2, so bit 6 tells them apart
+  assign hunt_failure = hunt_slip && mover_idle && (framed || !tap[6]);
+  assign centre_failed = decoded_strobe && state == CENTRE && settle == 0 && !header_valid;
   assign lock_gained  = decoded_strobe && state == CENTRE && settle == 0 && header_valid
                         && good_run == 7'(LOCK_RUN - 1);
   assign header_error = in_lock && !header_valid;
   assign lock_lost    = header_error && block_errors == 4'(LOSS_ERRORS - 1);
+  assign rehunt       = lock_lost || centre_failed;
   assign wrap_taken   = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
                         && action == ACTION_NONE && mover_idle && wrap_pending && wrap_allowed;
 
@@ -590,9 +612,9 @@ module sf_hit_rx
                    && (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP))));
     up_end       = decoded_strobe && state == SCAN_UP && settle == 0
                    && (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit))));
-    scan_move    = decoded_strobe && ((state == HUNT && !header_valid && hunt_failures == 6'(HUNT_LIMIT))
-                                      || (state == SCAN_DOWN && !down_end && mover_idle)
-                                      || (state == SCAN_UP && settle == 0 && !up_end && mover_idle));
+    scan_move    = (hunt_failure && hunt_failures == 6'(HUNT_LIMIT))
+                   || (decoded_strobe && state == SCAN_DOWN && !down_end && mover_idle)
+                   || (decoded_strobe && state == SCAN_UP && settle == 0 && !up_end && mover_idle);
     window_goal  = window_start && (wrap_pending ? wrap_allowed
                                     : target != tap || !ripple_below(10'(probe_reach), 10'(PROBE_MINIMUM)));
     hunt_end     = decoded_strobe && state == HUNT && header_valid && mover_idle
@@ -602,7 +624,7 @@ module sf_hit_rx
 
     goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & shift_goal)
                    | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre)
-                   | ({7{window_goal}} & action_goal);
+                   | ({7{window_goal}} & action_goal) | ({7{rehunt}} & DELAY_DEFAULT[6:0]);
     target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre)
                    | ({7{verdict_move}} & measured_tap) | ({7{wrap_taken}} & wrap_destination);
   end
@@ -612,7 +634,7 @@ module sf_hit_rx
       goal   <= DELAY_DEFAULT[6:0];
       target <= DELAY_DEFAULT[6:0];
     end else begin
-      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal)
+      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal || rehunt)
         goal <= goal_next;
       if (hunt_end || up_end || verdict_move || wrap_taken)
         target <= target_next;
@@ -625,6 +647,7 @@ module sf_hit_rx
       action              <= ACTION_NONE;
       good_run            <= '0;
       hunt_failures       <= '0;
+      framed              <= 1'b0;
       edge_low            <= '0;
       floor_reached       <= 1'b0;
       half_width          <= 7'd40;
@@ -714,14 +737,22 @@ module sf_hit_rx
           // ------------------------------------------------------------------
           HUNT: begin
             if (header_valid) begin
-              good_run <= good_run == 7'd127 ? good_run : 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
+              // The hunt ends at 16 good frames with the delay at rest, and
+              // a walk in the hunt lasts at most 17 frames, so the count
+              // never wraps.
+              good_run <= 7'(ripple_sum(10'(good_run), 10'd1, 1'b0));
+              framed   <= !hunt_end;
               if (hunt_end)
                 state <= SCAN_DOWN;
             end else begin
-              good_run      <= '0;
-              hunt_failures <= 6'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
-              if (hunt_failures == 6'(HUNT_LIMIT))
-                hunt_failures <= '0;
+              good_run <= '0;
+              if (hunt_failure) begin
+                hunt_failures <= 6'(ripple_sum(10'(hunt_failures), 10'd1, 1'b0));
+                if (hunt_failures == 6'(HUNT_LIMIT)) begin
+                  hunt_failures <= '0;
+                  framed        <= 1'b0;
+                end
+              end
             end
           end
           // ------------------------------------------------------------------
@@ -846,8 +877,7 @@ module sf_hit_rx
                   if (beyond_range) begin
                     wrap_pending     <= 1'b1;
                     wrap_up          <= measured[9];
-                    wrap_destination <= alias_tap[9] ? 7'd0 : alias_tap[8:7] != 0 ? 7'(TAP_LAST)
-                                                                                  : alias_tap[6:0];
+                    wrap_destination <= alias_tap;
                   end
                 end else if (probing) begin
                   if (stay != 0)
@@ -901,14 +931,14 @@ module sf_hit_rx
     end else if (verdict_move) begin
       referenced   <= 1'b1;
       timing       <= referenced && !ripple_below(10'(since), 10'(RATE_WINDOWS)) && !beyond_range
-                      && !lag[9] && lag[8:7] == 2'b00 && lag[6:0] != 0;
+                      && !lag[7] && lag[6:0] != 0;
       timer_down   <= probe_high;
       since        <= '0;
       rate_taps    <= lag[6:0];
       rate_windows <= since;
       rate_phase   <= '0;
-      distance     <= probe_high ? 8'(ripple_sum(10'(measured_tap), 10'(WRAP_LEAD), 1'b0))
-                                 : 8'(ripple_sum(10'(TAP_LAST + WRAP_LEAD), ~10'(measured_tap), 1'b1));
+      // measured_tap + 6 for a high probe, else 127 - measured_tap + 6
+      distance     <= 8'(ripple_sum(10'(measured_tap ^ {7{!probe_high}}), 10'(WRAP_LEAD), 1'b0));
     end else if (window_start) begin
       if (since != 6'd63)
         since <= 6'(ripple_sum(10'(since), 10'd1, 1'b0));
