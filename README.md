@@ -82,7 +82,7 @@ from `make test` on commit 709092e, and the placement figures from
 | Bit-exact model and its unit tests | met, in CI | 901 checks (`model/tests`) |
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
-| Top-level testbench against the model | met for 22 of 25 cases, in CI | `training_drift`, `training_drift_slow` (item 14) and `counter_readback` (item 16) are known misses |
+| Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
 | Whole board fits the LFE5U-85F | met, checked in CI | 74,838 of 83,640 LUT slots (89.5%), 55,760 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 709092e) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
 | Other units at a third above their clock | met | hit receiver 120.9 / 123.0 / 117.3 MHz (`ooc_links` section 14), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
@@ -195,16 +195,18 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    locked receiver sees an eye edge only when a probe reaches it, about 11
    taps in a 48-crossing window. The sampling point may lag the eye centre
    by about 51 taps (1.3 ns) before a probe fails and the receiver
-   re-centres on the measured edge. A drift of 8 taps (200 ps) a window, the
-   rate of specification 9.4, is followed once a probe has failed on the
-   drift's side, and only 5 taps (125 ps) a window before that, because the
-   probes alternate sides. No case forces the worst phase of the alternating
-   probes. A drift that stops after its rate was measured can trigger a
-   predicted wrap that lands about 45 taps from the alias eye's centre, and
-   an eye cut off at the end of the delay range is taken as 62 taps
-   half-wide, which with 300 ps of jitter biases the measured centre by
-   about 12 taps. Each link takes 1,041 LUT slots, 147 more than before this
-   training (`runs/ooc_links.md` section 14). A longer window does not fit
+   re-centres on the measured edge. At 8 taps a window it holds the
+   sampling point up to 59 taps from the centre, about 75 ps inside the edge
+   of a jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
+   specification 9.4, is followed once a probe has failed on the drift's
+   side, and only 5 taps (125 ps) a window before that, because the probes
+   alternate sides. No case forces the worst phase of that alternation. A
+   drift that stops after its rate was measured can trigger a predicted wrap
+   that lands about 45 taps from the alias eye's centre, and an eye cut off
+   at the end of the delay range is taken as 62 taps half-wide, which with
+   300 ps of jitter biases the measured centre by about 12 taps. Each link
+   takes 1,036 LUT slots, 142 more than before this training
+   (`runs/ooc_links.md` sections 14 and 15). A longer window does not fit
    the assumed 119-crossing abort gap after the 63 crossings the window must
    wait.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
@@ -244,32 +246,28 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     checks (CI trial of 32c3edc), and 17 minutes while place-and-route runs
     share the machine (CI trial of 8a079d2).
 
-14. **Drift cases.** `training_drift_steps` (125 ps between windows, 26
-    windows, just over one bit) passes with one slip per link and no frame
-    differing. `training_drift_slow` (200 ps a window across 1.28 bits)
-    keeps lock and slips once on every link, but 51 frames differ, because
-    links 4 and 9 lock 0.5 and 0.66 taps after a sampling edge, where the
-    link-up hunt takes the eye one bit later than the testbench expects, and
-    the specification does not yet say which eye link-up takes. This is also
-    the cause of the mismatched frames before its first training window.
-    `training_drift` steps 44 taps inside a window in which the delay line
-    can move 28, and `tb_hit_train`'s slow group expects the slip in the
-    window in which the eye centre crosses a sampling edge, while the
-    receiver slips once its predicted centre is 6 taps past the end of the
-    delay range. Both ask more than specification 9.4. All three stay known
-    misses (`top_drift_slow`, `top_drift`, `links_drift`), so design-review
-    item DR-1 is shown met by `training_drift_steps` only.
+14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
+    between windows) and `training_drift_slow` (200 ps a window across 1.28
+    bits) pass with one or two slips per link and every frame as the model.
+    `training_drift` drifts 0.35 bit (44 taps) a window, more than the 28
+    taps a 48-crossing window can move: every link loses lock twice and 60
+    of 5,061 frames differ. `tb_hit_train` fails 5 of 8 checks for the same
+    reason (8,256 word errors, 40 lock losses), and its slow group's
+    hit-cycle check expects the sampling edge to switch as soon as the eye
+    centre crosses a bit boundary, while the receiver slips once the centre
+    lies 6 taps or more past the end of the delay range (662 of 14,350
+    hits). Both ask for more than specification 9.4 and stay known misses
+    (`top_drift`, `links_drift`).
 15. **Replay of the control test cases at the top level.** The six
     `tests/cases/control_*.txt` sequences are replayed by the Ethernet unit
     testbench only.
-16. **One hit late against the model.** The case `counter_readback` runs the
-    traffic of `finder_worst_case` and then reads every counter and table.
-    `LATE` of station 2 reads 26 against 25 in the model and
-    `WINDOW_OVERFLOW` of station 2 reads 10 against 11, so one hit that the
-    model counts in a full window reaches the RTL store late. Every output
-    frame still matches, because the hit lies beyond the window cap. The
-    register port before its area cut reads the same values. The case is a
-    known miss (`top_counters`).
+16. **Link-up eye.** Link-up takes the eye by the pin phase (specification
+    9.4), so a relock after a drift can move a link's hits by one bit
+    (3.125 ns) against the eye that tracking had followed. The latency does
+    not change, because the front end stamps the hits. Random data before
+    the first frames, or a disturbance during the hunt, can still move the
+    hunt from tap 64 to tap 2. The slowest lock in `tb_hit_lock` takes
+    1,179 crossings against the testbench's bound of 1,200.
 17. **Sector link loss.** The sector receiver drops an aligned link after
     three CRC errors in a row or when a write lies two quarters from its
     start phase, and then aligns again on idle words (interface 3.3). A
@@ -331,5 +329,4 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     models, 217.2 to 229.7 ns from the start of the frame's last bit, is 8.56
     to 9.06 crossings from its end, so the 31 crossings of the hit path are
     exceeded by up to 0.56 crossings, which the front-end queue's remainder
-    of 7.25 crossings has to give up. Whether this explains the late hit of
-    item 16 has not been traced.
+    of 7.25 crossings has to give up.
