@@ -796,7 +796,7 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 74,838 of 83,640 slots (89.5%).
+board packs at 74,505 of 83,640 slots (89.1%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
@@ -931,7 +931,8 @@ finds the word and lane alignment in the ``sl_clk`` words by CRC delineation,
 which absorbs the divider's phase, and the sector crossing measures the word
 phase against the crossing (12.3). A slip of the divider after alignment
 shifts each lane by two bits, which shows as sector words with a CRC error
-(``SECTOR_CRC``), and only a sector reset realigns the link. ALARM bit 4 is
+(``SECTOR_CRC``), and three of them in a row drop the link, which then aligns
+again (interface 3.3). ALARM bit 4 is
 therefore reserved and reads 0.
 
 12.2 Crossings
