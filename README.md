@@ -103,7 +103,9 @@ The whole-board synthesis figures come from the synthesis check of
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
-netlist. The other figures come from the runs named.
+netlist. The other figures come from the runs named. The last CI trial, of
+commit 0133077 (`bash .ci/run` in a fresh clone with an empty HOME), ended
+with 17 checks passed, 0 failed and 2 known misses in 11.5 minutes.
 
 ## 5. Known issues
 
@@ -241,11 +243,9 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     makes early hits, so the 10-crossing comparison margin is covered only by
     a unit test. A core or SRAM reset between crossing last + 4 and the
     board's write of header words 3 and 4 is not modelled.
-13. **CI time.** `make test` takes about 14 minutes on this machine, set by
-    the synthesis of the whole board (829 s), which runs beside the other
-    checks (CI trial of 32c3edc), and 17 minutes while place-and-route runs
-    share the machine (CI trial of 8a079d2).
-
+13. **CI time.** `make test` takes about 11.5 minutes on this machine, set
+    by the synthesis of the whole board (about 9 minutes), which runs beside
+    the other checks (CI trial of 0133077).
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
