@@ -257,7 +257,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     centre crosses a bit boundary, while the receiver slips once the centre
     lies 6 taps or more past the end of the delay range (662 of 14,350
     hits). Both ask for more than specification 9.4 and stay known misses
-    (`top_drift`, `links_drift`).
+    (`top_drift`, `links_drift`). The top-level testbench also applies the
+    link-up rule again at the end of every window for the links of
+    `training_drift`, which do not follow slips, so it expects slips that
+    the receiver is not meant to make there.
 15. **Replay of the control test cases at the top level.** The six
     `tests/cases/control_*.txt` sequences are replayed by the Ethernet unit
     testbench only.
