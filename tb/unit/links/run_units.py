@@ -21,6 +21,15 @@ UNITS = [
     ("hit_lock", ["hit_lock/tb_hit_lock"]),
     ("hit_budget", ["hit_budget/tb_hit_budget"]),
     ("hit_train", ["hit_train/tb_hit_train"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+PHASE=0"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+PHASE=800"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+PHASE=1600"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+PHASE=2400"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+PHASE=800", "+REVERSE=200", "+SLIPS=0"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=100", "+STOP=27", "+WINDOWS=120"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=100", "+STOP=28", "+WINDOWS=120"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=100", "+REVERSE=27", "+WINDOWS=120", "+SLIPS=0"]),
+    ("hit_slow", ["hit_slow/tb_hit_slow", "+RATE=12.5", "+WINDOWS=40", "+CLEARS=1", "+SLIPS=0"]),
     ("store", ["store/tb_store"]),
     ("calib", ["calib/tb_calib", ROOT]),
     ("sector", ["sector/tb_sector_rx"]),
@@ -34,13 +43,17 @@ def main():
     chosen = set(sys.argv[2:])
     passed = 0
     failed = 0
+    built = {}
     for target, command in UNITS:
         if chosen and target not in chosen:
             continue
-        made = subprocess.run(["make", "-s", "-C", HERE, target],
-                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        if made.returncode != 0:
-            print(made.stdout[-3000:])
+        if target not in built:
+            made = subprocess.run(["make", "-s", "-C", HERE, target],
+                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            built[target] = made.returncode == 0
+            if not built[target]:
+                print(made.stdout[-3000:])
+        if not built[target]:
             print(f"FAIL: {target} does not build")
             failed += 1
             continue
@@ -53,7 +66,7 @@ def main():
             failed += 1
             continue
         lines = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
-        print(f"--- {target}")
+        print(f"--- {' '.join([target] + command[1:])}")
         print("\n".join(lines))
         counts = [RESULT.match(line) for line in lines]
         counts = [match for match in counts if match]
