@@ -657,12 +657,18 @@ construction before the drift's side is known. One window per orbit is
 A drift past one bit is absorbed by a bit slip in a window, so no word is
 lost and the store cycle of later hits moves by one core cycle. The window
 reloads the delay, slips the frame pointer one bit and walks towards the same
-eye position one bit away. The slip is made for a centre measured outside the
-delay range, and also when the drift rate of the last two failed probes (the
-drift between them over the windows between them, from at least 3 windows)
-carries the centre 6 taps past an end of the range before the next failure
-is due. The first failed probe after lock sets only the reference for that
-rate.
+eye position one bit away. A slip is made only for a centre that a failed
+probe measured outside the delay range, and the return of that probe heads
+for the range end. A drift that slows, stops or reverses therefore never
+causes a slip. For the failure to come in time, a measured centre sets the
+sampling point no closer to an end of the range than the half width less the
+probe reach and 6 taps (45 taps for an eye of 124 taps). A probe from there
+fails once the centre lies about 6 taps past the end. The failure can come a
+window later while the sides alternate, and the slip is made in the window
+after it, so at 8 taps a window the centre lies at most about 30 taps past
+the range end when the slip is made. Near the range ends the sampling point
+lies up to 51 taps from the centre between failures, as it does elsewhere
+before a probe fails.
 
 10. Snapshot and test memory
 ============================

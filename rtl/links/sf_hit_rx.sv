@@ -32,7 +32,6 @@ module sf_hit_rx
   localparam int   HIT_DELAY      = 12;   // frame-end cycle to hit_valid
   localparam int   HOLD_CYCLES    = HIT_DELAY - 5;
   localparam int   TAP_LAST       = 127;
-  localparam int   TAPS_PER_BIT   = 125;  // 3125 ps at 25 ps a tap
   localparam int   LOCK_RUN       = 64;
   localparam int   LOSS_ERRORS    = 16;
   localparam int   SCAN_RUN       = 16;
@@ -49,7 +48,6 @@ module sf_hit_rx
   localparam int   WRAP_BUDGET    = 48;
   localparam int   STAY_WINDOWS   = 7;
   localparam int   SHIFT_MARGIN   = 2;
-  localparam int   RATE_WINDOWS   = 3;
   localparam int   WRAP_LEAD      = 6;
   localparam int   EDGE_LAG       = 6;
 
@@ -296,9 +294,9 @@ module sf_hit_rx
   // The side with errors is probed in the next windows too. A centre
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
-  // so no frame moves. A centre that the drift rate of the last two failed
-  // probes carries out of the range before the next failure is taken one
-  // bit away at the predicted window.
+  // so no frame moves. The sampling point is held far enough inside the
+  // range that a probe fails once the centre lies 6 taps past an end, so
+  // every slip follows a measured centre and no slip is predicted.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -466,12 +464,19 @@ module sf_hit_rx
   // the edge, away from the probed side. The error is seen up to a frame
   // and three cycles after its bit, so the tap of the first error is taken
   // to lie 6 taps past the edge. A centre outside the delay range is taken
-  // one bit away. The return of the probe goes on towards the centre by
+  // one bit away, and the return heads for the range end meanwhile. A
+  // centre inside is held hold_low taps from the range ends, where
+  // hold_low is the half width less the probe reach and 6 taps. From there
+  // a probe fails once the centre lies about 6 taps past the end, so every
+  // slip follows a failed probe and none is predicted. The return of the
+  // probe goes on towards the centre by
   // what the shift budget leaves. The shift waits for the five stages that
   // follow the error (edge_age).
   logic [6:0] edge_reach;
   logic [9:0] measured;
   logic       beyond_range;
+  logic [7:0] hold_sum;
+  logic [6:0] hold_low;
   logic [6:0] measured_tap;
   logic [6:0] alias_tap;
   logic [7:0] lag;
@@ -484,7 +489,14 @@ module sf_hit_rx
     measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(edge_reach) : 10'(edge_reach), probe_high);
 
     beyond_range <= measured[9] || measured[8:7] != 0;
-    measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
+    // 127 - hold_low is its complement
+    hold_sum     <= 8'(ripple_sum(ripple_sum(10'(half_width), ~10'(probe_reach), 1'b1),
+                                  -10'(WRAP_LEAD), 1'b0));
+    hold_low     <= hold_sum[7] ? 7'd0 : hold_sum[6:0];
+    measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST)
+                  : ripple_below(10'(measured[6:0]), 10'(hold_low)) ? hold_low
+                  : ripple_below(10'(~hold_low), 10'(measured[6:0])) ? ~hold_low
+                  : measured[6:0];
     // The budget left lies in -63 to 127 and the lag in -127 to 127, so
     // eight bits hold each with its sign.
     budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1));
@@ -547,8 +559,6 @@ module sf_hit_rx
   logic header_error;
   logic lock_lost;
   logic wrap_taken;
-  logic timed_wrap;
-  logic timer_down;
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
@@ -724,13 +734,6 @@ module sf_hit_rx
         crc_busy <= !(decoded_strobe && is_control) && crc_nibble != 3'd7;
       end
 
-      if (timed_wrap) begin
-        wrap_pending     <= 1'b1;
-        wrap_up          <= timer_down;
-        wrap_destination <= timer_down ? 7'(TAPS_PER_BIT - WRAP_LEAD)
-                                       : 7'(TAP_LAST + WRAP_LEAD - TAPS_PER_BIT);
-      end
-
       if (decoded_strobe) begin
 
         case (state)
@@ -893,63 +896,6 @@ module sf_hit_rx
 
       end
 
-    end
-  end
-
-  // ==========================================================================
-  // Slip timing
-  // ==========================================================================
-  // A failed probe gives the drift since the previous one, the lag of the
-  // measured centre, over the windows between them. When the measured
-  // centre lies closer to the range end in the drift direction than the
-  // next failure, the drift is stepped on one tap at a time as a digital
-  // differential analyser, and the wrap is made once the predicted centre
-  // lies 6 taps past the end. A wrap walk ends 35 taps short of the alias
-  // of a centre at the range end, so the lead moves part of that lag to the
-  // window before the wrap. The first failure after lock gives no rate,
-  // because the scan centre errs differently, nor does a rate from fewer
-  // than 3 windows.
-  logic       referenced;
-  logic       timing;
-  logic       timer_step;
-  logic [5:0] since;
-  logic [6:0] rate_taps;
-  logic [5:0] rate_windows;
-  logic [8:0] rate_phase;
-  logic [9:0] phase_left;
-  logic [7:0] distance;
-
-  assign phase_left = ripple_sum(10'(rate_phase), ~10'(rate_windows), 1'b1);
-  assign timer_step = timing && !disturbed && action == ACTION_NONE && !decoded_strobe && !phase_left[9];
-  assign timed_wrap = timer_step && distance == 8'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset || state != LOCKED) begin
-      referenced <= 1'b0;
-      timing     <= 1'b0;
-      since      <= '0;
-    end else if (verdict_move) begin
-      referenced   <= 1'b1;
-      timing       <= referenced && !ripple_below(10'(since), 10'(RATE_WINDOWS)) && !beyond_range
-                      && !lag[7] && lag[6:0] != 0;
-      timer_down   <= probe_high;
-      since        <= '0;
-      rate_taps    <= lag[6:0];
-      rate_windows <= since;
-      rate_phase   <= '0;
-      // measured_tap + 6 for a high probe, else 127 - measured_tap + 6
-      distance     <= 8'(ripple_sum(10'(measured_tap ^ {7{!probe_high}}), 10'(WRAP_LEAD), 1'b0));
-    end else if (window_start) begin
-      if (since != 6'd63)
-        since <= 6'(ripple_sum(10'(since), 10'd1, 1'b0));
-      rate_phase <= 9'(ripple_sum(10'(rate_phase), 10'(rate_taps), 1'b0));
-      if (wrap_taken)
-        timing <= 1'b0;
-    end else if (timer_step) begin
-      rate_phase <= phase_left[8:0];
-      distance   <= 8'(ripple_sum(10'(distance), 10'h3FF, 1'b0));
-      if (timed_wrap)
-        timing <= 1'b0;
     end
   end
 

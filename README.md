@@ -201,8 +201,8 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    specification 9.4, is followed once a probe has failed on the drift's
    side, and only 5 taps (125 ps) a window before that, because the probes
    alternate sides. No case forces the worst phase of that alternation. A
-   drift that stops after its rate was measured can trigger a predicted wrap
-   that lands about 45 taps from the alias eye's centre, and an eye cut off
+   slip waits for a probe that measures the centre past the range end, so
+   the centre can lie about 30 taps past it before the slip. An eye cut off
    at the end of the delay range is taken as 62 taps half-wide, which with
    300 ps of jitter biases the measured centre by about 12 taps. Each link
    takes 1,036 LUT slots, 142 more than before this training
