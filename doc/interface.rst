@@ -92,7 +92,9 @@ after 64 consecutive frames with a valid header. It loses lock when 16 of the
 headers in one block of 64 frames are invalid, the blocks following each
 other from the lock. The frames received while a training window moves the
 delay, and the four frames after its return, are left out of the blocks.
-While unlocked it delivers no hits. Lock,
+While unlocked it delivers no hits, and a frame that ends while the delay
+moves or the frame pointer slips, or in the two frames after, is never
+delivered as a hit. Lock,
 header errors, CRC errors and bit slips are counted per link.
 
 2.4 Training window
@@ -672,7 +674,9 @@ at the base plus the station number.
 Base     Counter                 Copies  Counts
 ======== ======================= ======= ==================================================
 0x000100 ``LOCK_LOSS``           12      losses of frame lock
-0x000110 ``HEADER_ERRORS``       12      invalid headers while locked
+0x000110 ``HEADER_ERRORS``       12      invalid headers while locked, except
+                                         in frames of a delay move and the
+                                         four frames after it
 0x000120 ``CRC_ERRORS``          12      control frames with a CRC-16 mismatch
 0x000130 ``BIT_SLIPS``           12      bit slips made in training
 0x000140 ``ABSENT_TUBES``        12      hits dropped by the tube map

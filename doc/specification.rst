@@ -670,6 +670,11 @@ the range end when the slip is made. Near the range ends the sampling point
 lies up to 51 taps from the centre between failures, as it does elsewhere
 before a probe fails.
 
+A frame that ends while the delay moves or the frame pointer slips, and the
+two frames after it, are never delivered as hits, because a frame cut one
+bit off can carry a hit header. A window holds no hits and its moves end
+before it closes, so no hit is lost.
+
 10. Snapshot and test memory
 ============================
 

@@ -177,6 +177,28 @@ module sf_hit_rx
     end
   end
 
+  // A delay move or slip reaches the window bits two or three cycles
+  // later, so the frame ending in that cycle and the next two are marked.
+  logic [1:0] touch_frames;
+  logic       delay_change;
+  logic       frame_touched;
+
+  assign delay_change = !delay_loadn || delay_move || slip_later || slip_earlier;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      touch_frames  <= '0;
+      frame_touched <= 1'b0;
+    end else begin
+      if (delay_change)
+        touch_frames <= 2'd2;
+      else if (frame_due && touch_frames != 0)
+        touch_frames <= touch_frames - 2'd1;
+      if (frame_due)
+        frame_touched <= delay_change || touch_frames != 0;
+    end
+  end
+
   // ==========================================================================
   // Descrambler, cycle 2
   // ==========================================================================
@@ -185,6 +207,7 @@ module sf_hit_rx
   logic        decoded_strobe;
   logic [1:0]  decoded_header;
   logic [31:0] decoded_payload;
+  logic        decoded_touched;
 
   assign extended = {scrambler_state, frame_bits[31:0]};
 
@@ -194,10 +217,12 @@ module sf_hit_rx
       decoded_strobe  <= 1'b0;
       decoded_header  <= '0;
       decoded_payload <= '0;
+      decoded_touched <= 1'b0;
     end else begin
       decoded_strobe <= frame_strobe;
       if (frame_strobe) begin
         scrambler_state <= extended[57:0];
+        decoded_touched <= frame_touched;
         decoded_header  <= frame_bits[33:32];
         for (int i = 0; i < 32; i++)
           decoded_payload[i] <= extended[i] ^ extended[i+39] ^ extended[i+58];
@@ -542,9 +567,10 @@ module sf_hit_rx
     scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
                 : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
-    // A training frame cut one bit off while the tap is out can look like
-    // a hit. The flush frames after the return can hold real hits.
-    deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE;
+    // A training frame cut one bit off by a delay move or slip can look
+    // like a hit, so no frame marked by one is delivered. The flush frames
+    // after the return can hold real hits.
+    deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE && !decoded_touched;
   end
 
   // ==========================================================================
