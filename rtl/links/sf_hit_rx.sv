@@ -961,15 +961,16 @@ module sf_hit_rx
   // makes at most three, so no event is lost. The read port serves the
   // counter read in every cycle without an addition, and count_value
   // follows one cycle later. A read in a write cycle is never used, so
-  // the collision of the two ports is left undefined. A counter clear
-  // drops the waiting events and writes zeros as a reset does, and the
-  // events of the clearing cycles are added after it.
+  // the collision of the two ports is left undefined. A reset or a
+  // counter clear drops the waiting events and marks every counter zeroed.
+  // A zeroed counter reads as zero and its next addition writes one, so
+  // the events of the clear cycle and after it are added at once and none
+  // waits for the clear.
   (* ram_style = "block", no_rw_check *)
   logic [31:0] counter_memory [8];
   logic [7:0]  pending;
   logic [7:0]  arriving;
-  logic [2:0]  clear_index;
-  logic        clearing;
+  logic [7:0]  zeroed;
   logic        adding;
   logic        incrementing;
   logic        selected;
@@ -981,32 +982,30 @@ module sf_hit_rx
   always_comb begin
     arriving = events;
     arriving[COUNT_ABSENT] = absent_tube;
-    adding    = pending != 0 && !clearing && !incrementing;
+    adding    = pending != 0 && !incrementing;
     add_index = '0;
     for (int i = 7; i >= 0; i--)
       if (pending[i]) add_index = 3'(i);
     read_index = adding ? add_index : count_select;
   end
 
-  // The read register is held at zero while clearing, so the clearing
-  // writes need no multiplexer of their own.
+  // zeroed counters through the read register reset
   always_ff @(posedge clk) begin
-    if (reset || counter_clear || clearing)
+    if (reset || counter_clear || zeroed[read_index])
       read_value <= '0;
     else
       read_value <= counter_memory[read_index];
   end
 
   always_ff @(posedge clk) begin
-    if (clearing || incrementing)
-      counter_memory[clearing ? clear_index : increment_index] <= read_value + {31'd0, incrementing};
+    if (incrementing)
+      counter_memory[increment_index] <= read_value + 32'd1;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending         <= '0;
-      clear_index     <= '0;
-      clearing        <= 1'b1;
+      zeroed          <= '1;
       incrementing    <= 1'b0;
       selected        <= 1'b0;
       increment_index <= '0;
@@ -1015,15 +1014,13 @@ module sf_hit_rx
       pending         <= (pending & ~(adding ? 8'd1 << add_index : 8'd0) & ~{8{counter_clear}})
                          | arriving;
       incrementing    <= adding && !counter_clear;
-      selected        <= !adding && !clearing && !incrementing && !counter_clear;
+      selected        <= !adding && !incrementing && !counter_clear;
       increment_index <= add_index;
-      if (counter_clear) begin
-        clear_index <= '0;
-        clearing    <= 1'b1;
-      end else if (clearing) begin
-        clear_index <= 3'(ripple_sum(10'(clear_index), 10'd1, 1'b0));
-        clearing    <= clear_index != 3'd7;
-      end
+      // an addition in the clear cycle carries an event from before it
+      if (counter_clear)
+        zeroed <= '1;
+      else if (incrementing)
+        zeroed[increment_index] <= 1'b0;
       if (counter_clear)
         count_value <= '0;
       else if (selected)
