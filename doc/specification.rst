@@ -813,7 +813,7 @@ board packs at 74,505 of 83,640 slots (89.1%).
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,036      12,432   36     0
+Hit receiver, calibration  12    9,300    967        11,604   36     0
 Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -821,7 +821,7 @@ Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              76,086   184    116
+Total                            50,600              75,258   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

@@ -320,8 +320,8 @@ module sf_hit_rx
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
   // so no frame moves. The sampling point is held far enough inside the
-  // range that a probe fails once the centre lies 6 taps past an end, so
-  // every slip follows a measured centre and no slip is predicted.
+  // range that a probe fails once the centre lies about 6 taps past an
+  // end, so every slip follows a measured centre.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -490,13 +490,10 @@ module sf_hit_rx
   // and three cycles after its bit, so the tap of the first error is taken
   // to lie 6 taps past the edge. A centre outside the delay range is taken
   // one bit away, and the return heads for the range end meanwhile. A
-  // centre inside is held hold_low taps from the range ends, where
-  // hold_low is the half width less the probe reach and 6 taps. From there
-  // a probe fails once the centre lies about 6 taps past the end, so every
-  // slip follows a failed probe and none is predicted. The return of the
-  // probe goes on towards the centre by
-  // what the shift budget leaves. The shift waits for the five stages that
-  // follow the error (edge_age).
+  // centre inside is held hold_low taps from the range ends, the half width
+  // less the probe reach and 6 taps. The return of the probe goes on
+  // towards the centre by what the shift budget leaves. The shift waits
+  // for the five stages that follow the error (edge_age).
   logic [6:0] edge_reach;
   logic [9:0] measured;
   logic       beyond_range;

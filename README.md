@@ -205,8 +205,8 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    the centre can lie about 30 taps past it before the slip. An eye cut off
    at the end of the delay range is taken as 62 taps half-wide, which with
    300 ps of jitter biases the measured centre by about 12 taps. Each link
-   takes 1,036 LUT slots, 142 more than before this training
-   (`runs/ooc_links.md` sections 14 and 15). A longer window does not fit
+   takes 967 LUT slots, 73 more than before this training
+   (`runs/ooc_links.md` sections 14 to 16). A longer window does not fit
    the assumed 119-crossing abort gap after the 63 crossings the window must
    wait.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
@@ -250,12 +250,12 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
     `training_drift` drifts 0.35 bit (44 taps) a window, more than the 28
-    taps a 48-crossing window can move: every link loses lock twice and 60
+    taps a 48-crossing window can move: every link loses lock twice and 62
     of 5,061 frames differ. `tb_hit_train` fails 5 of 8 checks for the same
-    reason (8,256 word errors, 40 lock losses), and its slow group's
+    reason (8,225 word errors, 40 lock losses), and its slow group's
     hit-cycle check expects the sampling edge to switch as soon as the eye
     centre crosses a bit boundary, while the receiver slips once the centre
-    lies 6 taps or more past the end of the delay range (662 of 14,350
+    lies 6 taps or more past the end of the delay range (687 of 14,350
     hits). Both ask for more than specification 9.4 and stay known misses
     (`top_drift`, `links_drift`).
 15. **Replay of the control test cases at the top level.** The six

@@ -523,3 +523,58 @@ The area was measured as in section 11 and the placed figures come from `make -C
 The link-up rule left `sf_hit_rx` alone at the same size but added 29 slots to the wrapper. Counted by the registers that each LUT feeds, the receiver took 881 LUT4 in the wrapper before, 911 with the rule and 874 after the cut. One link now takes 1,036 slots against 1,041 before and 894 in section 11, so most of the growth of section 14 remains in the slip timing and the measured re-centring. The critical path on every seed runs from the counter block RAM output through the incrementer into its write data, 8.16 to 8.29 ns, as before.
 
 `make -C tb/unit/links` passes its 92 checks and `make -C tb/unit/links drift` fails 5 of its 8 as listed above. The 22 cases of `TOP_CASES`, `training_drift_slow` and `counter_readback` pass, `training_drift` fails with 60 frames differing, and `scripts/lint.sh` reports no warning. The whole board was not synthesized or placed again, no post-synthesis simulation was run, and of the mutation table only `mutate.py run M7` was run, which catches its row at line 119. Random data on a line before its frames begin can still move the hunt to tap 2, as can a disturbance during the hunt, and the specification states both.
+
+## 16. Slip on a measured centre, touched frames and counter clears
+
+Three faults of the hit receiver were mended in turn.
+
+The timed slip of section 14 was wrong for any drift other than a steady one above about 0.8 tap a window. Its window count saturated at 63, so a drift of 0.5 tap (12.5 ps) a window, well inside specification 9.4, was read as 51 taps over 63 windows. Once started, the timer was stopped only by another failed probe, so a drift that slowed, stopped or reversed still wrapped the delay with the centre well inside the range. The wrap reloaded tap 64 and walked to tap 119 or 8, and the frames between the windows of that walk were read one bit off. The slip timing was removed. A measured centre now sets the sampling point no closer to a range end than the half width less the probe reach and 6 taps (45 taps for a 124-tap eye and an 11-tap reach), so a probe from there fails once the centre lies about 6 taps past the end, and every slip follows a centre measured outside the range. A first version also held a centre measured beyond the range at that limit, so the return of the failing probe no longer moved towards the range end. `training_drift_steps` then lost lock on link 1, which never slipped (9 frames differing), and `training_drift_slow` lost lock with 43 frames differing. Such a centre now sets the range end again, as before.
+
+A hit was delivered whenever the receiver was locked with no action running. The frame in flight when a wrap reloads the delay and slips the pointer gets a repeated bit and loses its first header bit, so a training frame can carry a hit header, and after a short wrap walk it was decoded and delivered. Every delay load, delay move and pointer slip now marks the frame ending in that cycle and the next two, and a marked frame is never delivered.
+
+A counter clear walked zeros through the counter block RAM for 9 cycles and held the events of those cycles one bit per counter, so a second event of one counter was lost. A reset or clear now marks all eight counters zeroed. A zeroed counter reads as zero through the reset of the read register, and its next addition writes one.
+
+The new unit bench `tb_hit_slow` runs one receiver with 300 ps of jitter and checks lock, every hit word and cycle, hits that were not sent, header errors and slips. Its nine runs are listed below with the RTL before (main) and after.
+
+| Run | Before | After |
+|---|---|---|
+| 0.5 tap a window, 400 windows, start 0 ps | 22,202 word errors, 17 header errors | pass, 2 slips |
+| 0.5 tap a window, start 800 ps | lock lost, 2,570 word errors | pass, 1 slip |
+| 0.5 tap a window, start 1,600 ps | lock lost, 8,127 word errors | pass, 2 slips |
+| 0.5 tap a window, start 2,400 ps | lock lost, 18,711 word errors, 1 hit not sent | pass, 2 slips |
+| 0.5 tap a window, reversed after window 200 | pass | pass |
+| 4 taps a window, stopped after window 27 | lock lost, 10,661 word errors | pass, 1 slip |
+| 4 taps a window, stopped after window 28 | lock lost, 10,647 word errors | pass, 1 slip |
+| 4 taps a window, reversed after window 27 | lock lost, 10,687 word errors | pass, 4 slips |
+| 16 clears in windows, drops 8 cycles apart | 16 of 16 clears lose a count | pass |
+
+The first fault alone explains every failure of the drift runs, including the hit that was not sent. A copy of the final RTL without the delivery mask passed all nine runs. Their slips are measured at most about 30 taps past the range end, so each wrap walks at least 31 taps from tap 64 and the touched frame is decoded during the walk. No run isolates the second fault, which needs a centre measured about 60 taps past the range end. The other results are listed below.
+
+| Test | Check | Before | After |
+|---|---|---|---|
+| training_drift_steps | slips, frames differing of 15,861 | one per link, 0 | one per link, 0 |
+| training_drift_slow | slips, frames differing of 71,741 | 1 1 1 1 1 2 1 1 1 2 1 1, 0 | 1 1 1 1 1 1 1 1 1 2 1 1, 0 |
+| training_drift (0.35 bit a window) | frames differing of 5,061 | 60 | 62 |
+| tb_hit_train, 0.35 bit a window | word errors, lock losses | 8,256, 40 | 8,225, 40 |
+| tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 662 | 687 |
+| make -C tb/unit/links | checks | 92 pass | 155 pass |
+
+The figures before of the top-level cases are those of sections 14 and 15. The slow group of `tb_hit_train` has 25 more hits off its rule, because the slip now waits for a probe that measures the centre past the range end. The area was measured as in section 11 and the placed figures come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz. The previous figures are those of section 15, and the synthesis of main was repeated with the same result.
+
+| RTL | sf_hit_rx LUT4, CCU2C, flops | sf_hit_rx `-dff` LUT4 | TRELLIS_COMB, wrapper | One link | TRELLIS_FF, wrapper | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| Previous | 863, 24, 596 | 866 | 1,070 | 1,036 | 810 | 122.58, 120.64, 121.23 |
+| Mended | 823, 24, 580 | 801 | 1,001 | 967 | 794 | 133.40, 135.14, 134.93 |
+
+One link now takes 967 slots, and the twelve about 11,600. The critical path runs from the tube map read of calibration on seeds 1 and 2 and from the counter block RAM through the incrementer on seed 3:
+
+```
+Info: Max frequency for clock '$glbnet$core_clk': 133.40 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source calibration.tubemap.0.0.DOA1
+Info:      setup  0.00  7.50 Source calibration.corrected_14_TRELLIS_FF_Q_16.DI
+Info: Max frequency for clock '$glbnet$core_clk': 134.93 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
+Info:      setup  0.13  7.41 Source receiver.counter_memory.0.0.DIB13
+```
+
+The top-level cases `training_drift_steps`, `training_drift_slow`, `link_errors`, `nominal`, `counter_readback`, `full_load`, `reset_mid_traffic` and `clock_loss` pass, `training_drift` and `make -C tb/unit/links drift` fail as listed above (5 of 8 checks for the latter), and `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The whole board was not synthesized or placed again, so the board figures of section 11.2 of the specification keep the packed total of the last board run, and no post-synthesis simulation or lockstep comparison was made, because the tracking changed on purpose.
