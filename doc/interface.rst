@@ -411,13 +411,13 @@ bit centre at that edge, so at link-up ``t_s`` lies from 1.6 ns up to
 4.725 ns. A bit that starts exactly 1.6 ns before an edge, within the jitter
 of its edges, can be taken by either edge. Once locked, the bit centre
 drifts against the edges and the delay follows it, and the centre can lie up
-to about 30 taps (0.75 ns) past an end of the delay range before the slip
-(specification, section 9.4). ``t_s`` then lies from about 0.81 ns up to
-5.49 ns. ``t_g`` runs from that edge to the next ``core_clk`` edge and is
+to about 52 taps (1.3 ns) past an end of the delay range before a slip
+(specification, section 9.4). ``t_s`` then lies from about 0.26 ns up to
+6.04 ns. ``t_g`` runs from that edge to the next ``core_clk`` edge and is
 3.125, 6.25, 9.375 or 12.5 ns, depending on where the frame falls in the
 4-bit groups. ``t`` therefore lies between 217.2 and 229.7 ns (17.38 to
-18.38 core cycles) at link-up, and between 216.4 and 230.5 ns (17.32 to
-18.44 core cycles) while tracking. With the bit edges 1.56 ns after a
+18.38 core cycles) at link-up, and between 215.9 and 231.0 ns (17.27 to
+18.48 core cycles) while tracking. With the bit edges 1.56 ns after a
 ``link_eclk`` edge the bit centre falls on an edge, and link-up takes the
 next edge (delay near tap 125, ``t_s`` = 4.69 ns), so over the four group
 positions ``t`` averages 225.0 ns (18.0 core cycles). These figures are

@@ -668,7 +668,12 @@ window later while the sides alternate, and the slip is made in the window
 after it, so at 8 taps a window the centre lies at most about 30 taps past
 the range end when the slip is made. Near the range ends the sampling point
 lies up to 51 taps from the centre between failures, as it does elsewhere
-before a probe fails.
+before a probe fails. An eye that link-up found cut off by the range end is
+taken as 62 taps half-wide, so with 300 ps of jitter its measured centres lie
+about 15 taps towards the drift and its slips can come with the centre up to
+about 15 taps short of the end. The link-up centre is not held, so the first
+slip after lock from a centre near an end comes with the centre up to about
+52 taps past it.
 
 A frame that ends while the delay moves or the frame pointer slips, and the
 two frames after it, are never delivered as hits, because a frame cut one

@@ -11,14 +11,15 @@ VFLAGS := --timescale 1ps/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include"
 TFLAGS := $(VFLAGS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all drift lint model hit_rx hit_lock hit_train hit_budget hit_slow store calib sector ooc clean
+.PHONY: all drift lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
 
 all: lint model
 	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget hit_slow store calib sector
 
-# drift faster than the specified tracking rate, run on its own
+# drift faster than the specified tracking rate, and 5 taps a window
+# against 300 ps of jitter, run on their own
 drift:
-	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_train
+	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_train hit_slip
 
 lint:
 	@mkdir -p $(BUILD)
@@ -56,6 +57,8 @@ hit_slow:
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_slow -o tb_hit_slow \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_slow.sv --top-module tb_hit_slow
+
+hit_slip: hit_slow
 
 store: model
 	verilator --cc --exe --build $(TFLAGS) --Mdir $(BUILD)/store -o tb_store \

@@ -281,6 +281,30 @@ module tb_hit_slow;
   end
 
   // ==========================================================================
+  // Eye centre against the delay range
+  // ==========================================================================
+  // The bit centre lies on a sampling edge at a delay of centre_tap taps,
+  // taken one bit at a time nearest the delay tap in use. The window
+  // actions move the tap on purpose and are left out.
+  real centre_low  = 1000.0;
+  real centre_high = -1000.0;
+  real offset_most = 0.0;
+
+  always @(posedge clk) begin
+    if (hits_on && locked && !dut.disturbed) begin
+      real centre_tap;
+      centre_tap = -(phase_ps + drift_now) / 25.0;
+      centre_tap = centre_tap - 125.0 * $floor(centre_tap / 125.0);
+      while (centre_tap - real'(delay_tap) > 62.5) centre_tap -= 125.0;
+      while (real'(delay_tap) - centre_tap > 62.5) centre_tap += 125.0;
+      if (centre_tap < centre_low)  centre_low  = centre_tap;
+      if (centre_tap > centre_high) centre_high = centre_tap;
+      if (centre_tap - real'(delay_tap) > offset_most)  offset_most = centre_tap - real'(delay_tap);
+      if (real'(delay_tap) - centre_tap > offset_most)  offset_most = real'(delay_tap) - centre_tap;
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   bit lock_dropped = 1'b0;
@@ -306,6 +330,8 @@ module tb_hit_slow;
     read_count(HEADER, header_count);
     $display("rate %0.1f ps, phase %0.0f ps, stop %0d, reverse %0d: drift %0.0f ps, hits %0d, slips %0d",
              rate_ps, phase_ps, stop, reverse, drift_now, hits_received, slip_count - slips_at_lock);
+    $display("centre at taps %0.1f to %0.1f, at most %0.1f taps from the sampling point",
+             centre_low, centre_high, offset_most);
     // the clears zero the lock and slip counts
     check("lock held", !lock_dropped && loss_count == 0 && (clears || lock_count == 1));
     check("every hit received", hits_received > 1000 && expected_word.size() == 0);

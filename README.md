@@ -195,20 +195,26 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    locked receiver sees an eye edge only when a probe reaches it, about 11
    taps in a 48-crossing window. The sampling point may lag the eye centre
    by about 51 taps (1.3 ns) before a probe fails and the receiver
-   re-centres on the measured edge. At 8 taps a window it holds the
-   sampling point up to 59 taps from the centre, about 75 ps inside the edge
-   of a jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
+   re-centres on the measured edge. At 8 taps a window it holds the sampling
+   point up to 59 taps from the centre, about 75 ps inside the edge of a
+   jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
    specification 9.4, is followed once a probe has failed on the drift's
    side, and only 5 taps (125 ps) a window before that, because the probes
    alternate sides. No case forces the worst phase of that alternation. A
    slip waits for a probe that measures the centre past the range end, so
-   the centre can lie about 30 taps past it before the slip. An eye cut off
-   at the end of the delay range is taken as 62 taps half-wide, which with
-   300 ps of jitter biases the measured centre by about 12 taps. Each link
-   takes 967 LUT slots, 73 more than before this training
-   (`runs/ooc_links.md` sections 14 to 16). A longer window does not fit
-   the assumed 119-crossing abort gap after the 63 crossings the window must
-   wait.
+   the centre can lie up to about 52 taps past it before the first slip
+   after lock and about 30 taps after that. An eye cut off at the end of the
+   delay range is taken as 62 taps half-wide, which with 300 ps of jitter
+   biases the measured centre by about 12 taps. A slip can then come 15 taps
+   early, and the wrap walk leaves the sampling point about 50 taps from the
+   centre between windows. `tb_hit_slow` at 5 taps (125 ps) a window,
+   drifting through the whole orbit with 300 ps of jitter, therefore loses
+   lock from start phases 1,000 and 1,500 ps and reads 16 words wrong from
+   3,000 ps, of seven phases 0 to 3,000 ps (11 of 49 checks, run in
+   `links_drift`). Each link takes 967 LUT slots, 73 more than before this
+   training (`runs/ooc_links.md` sections 14 to 16). A longer window does
+   not fit the assumed 119-crossing abort gap after the 63 crossings the
+   window must wait.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context

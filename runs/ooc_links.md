@@ -548,7 +548,18 @@ The new unit bench `tb_hit_slow` runs one receiver with 300 ps of jitter and che
 | 4 taps a window, reversed after window 27 | lock lost, 10,687 word errors | pass, 4 slips |
 | 16 clears in windows, drops 8 cycles apart | 16 of 16 clears lose a count | pass |
 
-The first fault alone explains every failure of the drift runs, including the hit that was not sent. A copy of the final RTL without the delivery mask passed all nine runs. Their slips are measured at most about 30 taps past the range end, so each wrap walks at least 31 taps from tap 64 and the touched frame is decoded during the walk. No run isolates the second fault, which needs a centre measured about 60 taps past the range end. The other results are listed below.
+The first fault alone explains every failure of the drift runs, including the hit that was not sent. A copy of the final RTL without the delivery mask passed all nine runs and 72 more, at 4 taps a window either way and 0.5 tap a window with 24 seeds each, so no run isolates the second fault. A false hit needs a short wrap walk and a touched frame that reads as a hit header, and none of these runs met both.
+
+The bench reports where the bit centre lay against the delay range outside the window actions. From a link-up centre at tap 3, the first slip after lock came with the centre 37 to 47 taps past the range end, because the link-up centre is not held. Later slips came with the centre 3 to 13 taps short of the end. That eye was cut off by the range end at link-up and taken as 62 taps half-wide, so its measured centres lay 12 to 19 taps towards the drift. The sampling point stayed within 50 taps of the centre in every passing run. The figures of specification 9.4 and interface section 8 follow these runs.
+
+A further sweep at 5 taps (125 ps) a window, drifting through the whole orbit with 300 ps of jitter over 60 windows, failed from three of seven start phases on both RTLs, as listed below. At 1,500 ps a slip was measured at tap -3 with the centre at 16.5, so the wrap walk left the sampling point about 50 taps from the centre between windows, at the edge of the jittered eye. The sweep is run by `make -C tb/unit/links drift` and is listed as a known miss.
+
+| Start phase (ps) | 0 | 500 | 1,000 | 1,500 | 2,000 | 2,500 | 3,000 |
+|---|---|---|---|---|---|---|---|
+| Before | pass | pass | lock lost, 5,791 word errors | pass | lock lost, 1,455 word errors | pass | 16 word errors |
+| After | pass | pass | lock lost, 5,559 word errors | lock lost, 3,792 word errors | pass | pass | 16 word errors |
+
+The other results are listed below.
 
 | Test | Check | Before | After |
 |---|---|---|---|
@@ -558,6 +569,7 @@ The first fault alone explains every failure of the drift runs, including the hi
 | tb_hit_train, 0.35 bit a window | word errors, lock losses | 8,256, 40 | 8,225, 40 |
 | tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 662 | 687 |
 | make -C tb/unit/links | checks | 92 pass | 155 pass |
+| make -C tb/unit/links drift | checks failing | 5 of 8 | 16 of 57 |
 
 The figures before of the top-level cases are those of sections 14 and 15. The slow group of `tb_hit_train` has 25 more hits off its rule, because the slip now waits for a probe that measures the centre past the range end. The area was measured as in section 11 and the placed figures come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz. The previous figures are those of section 15, and the synthesis of main was repeated with the same result.
 
@@ -577,4 +589,4 @@ Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
 Info:      setup  0.13  7.41 Source receiver.counter_memory.0.0.DIB13
 ```
 
-The top-level cases `training_drift_steps`, `training_drift_slow`, `link_errors`, `nominal`, `counter_readback`, `full_load`, `reset_mid_traffic` and `clock_loss` pass, `training_drift` and `make -C tb/unit/links drift` fail as listed above (5 of 8 checks for the latter), and `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The whole board was not synthesized or placed again, so the board figures of section 11.2 of the specification keep the packed total of the last board run, and no post-synthesis simulation or lockstep comparison was made, because the tracking changed on purpose.
+The top-level cases `training_drift_steps`, `training_drift_slow`, `link_errors`, `nominal`, `counter_readback`, `full_load`, `reset_mid_traffic` and `clock_loss` pass, `training_drift` and `make -C tb/unit/links drift` fail as listed above, and `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The whole board was not synthesized or placed again, so the board figures of section 11.2 of the specification keep the packed total of the last board run, and no post-synthesis simulation or lockstep comparison was made, because the tracking changed on purpose.
