@@ -657,12 +657,28 @@ construction before the drift's side is known. One window per orbit is
 A drift past one bit is absorbed by a bit slip in a window, so no word is
 lost and the store cycle of later hits moves by one core cycle. The window
 reloads the delay, slips the frame pointer one bit and walks towards the same
-eye position one bit away. The slip is made for a centre measured outside the
-delay range, and also when the drift rate of the last two failed probes (the
-drift between them over the windows between them, from at least 3 windows)
-carries the centre 6 taps past an end of the range before the next failure
-is due. The first failed probe after lock sets only the reference for that
-rate.
+eye position one bit away. A slip is made only for a centre that a failed
+probe measured outside the delay range, and the return of that probe heads
+for the range end. A drift that slows, stops or reverses therefore never
+causes a slip. For the failure to come in time, a measured centre sets the
+sampling point no closer to an end of the range than the half width less the
+probe reach and 6 taps (45 taps for an eye of 124 taps). A probe from there
+fails once the centre lies about 6 taps past the end. The failure can come a
+window later while the sides alternate, and the slip is made in the window
+after it, so at 8 taps a window the centre lies at most about 30 taps past
+the range end when the slip is made. Near the range ends the sampling point
+lies up to 51 taps from the centre between failures, as it does elsewhere
+before a probe fails. An eye that link-up found cut off by the range end is
+taken as 62 taps half-wide, so with 300 ps of jitter its measured centres lie
+about 15 taps towards the drift and its slips can come with the centre up to
+about 15 taps short of the end. The link-up centre is not held, so the first
+slip after lock from a centre near an end comes with the centre up to about
+52 taps past it.
+
+A frame that ends while the delay moves or the frame pointer slips, and the
+two frames after it, are never delivered as hits, because a frame cut one
+bit off can carry a hit header. A window holds no hits and its moves end
+before it closes, so no hit is lost.
 
 10. Snapshot and test memory
 ============================
@@ -802,7 +818,7 @@ board packs at 74,505 of 83,640 slots (89.1%).
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,036      12,432   36     0
+Hit receiver, calibration  12    9,300    967        11,604   36     0
 Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -810,7 +826,7 @@ Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              76,086   184    116
+Total                            50,600              75,258   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

@@ -32,7 +32,6 @@ module sf_hit_rx
   localparam int   HIT_DELAY      = 12;   // frame-end cycle to hit_valid
   localparam int   HOLD_CYCLES    = HIT_DELAY - 5;
   localparam int   TAP_LAST       = 127;
-  localparam int   TAPS_PER_BIT   = 125;  // 3125 ps at 25 ps a tap
   localparam int   LOCK_RUN       = 64;
   localparam int   LOSS_ERRORS    = 16;
   localparam int   SCAN_RUN       = 16;
@@ -49,7 +48,6 @@ module sf_hit_rx
   localparam int   WRAP_BUDGET    = 48;
   localparam int   STAY_WINDOWS   = 7;
   localparam int   SHIFT_MARGIN   = 2;
-  localparam int   RATE_WINDOWS   = 3;
   localparam int   WRAP_LEAD      = 6;
   localparam int   EDGE_LAG       = 6;
 
@@ -179,6 +177,28 @@ module sf_hit_rx
     end
   end
 
+  // A delay move or slip reaches the window bits two or three cycles
+  // later, so the frame ending in that cycle and the next two are marked.
+  logic [1:0] touch_frames;
+  logic       delay_change;
+  logic       frame_touched;
+
+  assign delay_change = !delay_loadn || delay_move || slip_later || slip_earlier;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      touch_frames  <= '0;
+      frame_touched <= 1'b0;
+    end else begin
+      if (delay_change)
+        touch_frames <= 2'd2;
+      else if (frame_due && touch_frames != 0)
+        touch_frames <= touch_frames - 2'd1;
+      if (frame_due)
+        frame_touched <= delay_change || touch_frames != 0;
+    end
+  end
+
   // ==========================================================================
   // Descrambler, cycle 2
   // ==========================================================================
@@ -187,6 +207,7 @@ module sf_hit_rx
   logic        decoded_strobe;
   logic [1:0]  decoded_header;
   logic [31:0] decoded_payload;
+  logic        decoded_touched;
 
   assign extended = {scrambler_state, frame_bits[31:0]};
 
@@ -196,10 +217,12 @@ module sf_hit_rx
       decoded_strobe  <= 1'b0;
       decoded_header  <= '0;
       decoded_payload <= '0;
+      decoded_touched <= 1'b0;
     end else begin
       decoded_strobe <= frame_strobe;
       if (frame_strobe) begin
         scrambler_state <= extended[57:0];
+        decoded_touched <= frame_touched;
         decoded_header  <= frame_bits[33:32];
         for (int i = 0; i < 32; i++)
           decoded_payload[i] <= extended[i] ^ extended[i+39] ^ extended[i+58];
@@ -296,9 +319,9 @@ module sf_hit_rx
   // The side with errors is probed in the next windows too. A centre
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
-  // so no frame moves. A centre that the drift rate of the last two failed
-  // probes carries out of the range before the next failure is taken one
-  // bit away at the predicted window.
+  // so no frame moves. The sampling point is held far enough inside the
+  // range that a probe fails once the centre lies about 6 taps past an
+  // end, so every slip follows a measured centre.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -466,12 +489,16 @@ module sf_hit_rx
   // the edge, away from the probed side. The error is seen up to a frame
   // and three cycles after its bit, so the tap of the first error is taken
   // to lie 6 taps past the edge. A centre outside the delay range is taken
-  // one bit away. The return of the probe goes on towards the centre by
-  // what the shift budget leaves. The shift waits for the five stages that
-  // follow the error (edge_age).
+  // one bit away, and the return heads for the range end meanwhile. A
+  // centre inside is held hold_low taps from the range ends, the half width
+  // less the probe reach and 6 taps. The return of the probe goes on
+  // towards the centre by what the shift budget leaves. The shift waits
+  // for the five stages that follow the error (edge_age).
   logic [6:0] edge_reach;
   logic [9:0] measured;
   logic       beyond_range;
+  logic [7:0] hold_sum;
+  logic [6:0] hold_low;
   logic [6:0] measured_tap;
   logic [6:0] alias_tap;
   logic [7:0] lag;
@@ -484,7 +511,14 @@ module sf_hit_rx
     measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(edge_reach) : 10'(edge_reach), probe_high);
 
     beyond_range <= measured[9] || measured[8:7] != 0;
-    measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST) : measured[6:0];
+    // 127 - hold_low is its complement
+    hold_sum     <= 8'(ripple_sum(ripple_sum(10'(half_width), ~10'(probe_reach), 1'b1),
+                                  -10'(WRAP_LEAD), 1'b0));
+    hold_low     <= hold_sum[7] ? 7'd0 : hold_sum[6:0];
+    measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST)
+                  : ripple_below(10'(measured[6:0]), 10'(hold_low)) ? hold_low
+                  : ripple_below(10'(~hold_low), 10'(measured[6:0])) ? ~hold_low
+                  : measured[6:0];
     // The budget left lies in -63 to 127 and the lag in -127 to 127, so
     // eight bits hold each with its sign.
     budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1));
@@ -530,9 +564,10 @@ module sf_hit_rx
     scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
                 : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
-    // A training frame cut one bit off while the tap is out can look like
-    // a hit. The flush frames after the return can hold real hits.
-    deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE;
+    // A training frame cut one bit off by a delay move or slip can look
+    // like a hit, so no frame marked by one is delivered. The flush frames
+    // after the return can hold real hits.
+    deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE && !decoded_touched;
   end
 
   // ==========================================================================
@@ -547,8 +582,6 @@ module sf_hit_rx
   logic header_error;
   logic lock_lost;
   logic wrap_taken;
-  logic timed_wrap;
-  logic timer_down;
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
@@ -724,13 +757,6 @@ module sf_hit_rx
         crc_busy <= !(decoded_strobe && is_control) && crc_nibble != 3'd7;
       end
 
-      if (timed_wrap) begin
-        wrap_pending     <= 1'b1;
-        wrap_up          <= timer_down;
-        wrap_destination <= timer_down ? 7'(TAPS_PER_BIT - WRAP_LEAD)
-                                       : 7'(TAP_LAST + WRAP_LEAD - TAPS_PER_BIT);
-      end
-
       if (decoded_strobe) begin
 
         case (state)
@@ -897,63 +923,6 @@ module sf_hit_rx
   end
 
   // ==========================================================================
-  // Slip timing
-  // ==========================================================================
-  // A failed probe gives the drift since the previous one, the lag of the
-  // measured centre, over the windows between them. When the measured
-  // centre lies closer to the range end in the drift direction than the
-  // next failure, the drift is stepped on one tap at a time as a digital
-  // differential analyser, and the wrap is made once the predicted centre
-  // lies 6 taps past the end. A wrap walk ends 35 taps short of the alias
-  // of a centre at the range end, so the lead moves part of that lag to the
-  // window before the wrap. The first failure after lock gives no rate,
-  // because the scan centre errs differently, nor does a rate from fewer
-  // than 3 windows.
-  logic       referenced;
-  logic       timing;
-  logic       timer_step;
-  logic [5:0] since;
-  logic [6:0] rate_taps;
-  logic [5:0] rate_windows;
-  logic [8:0] rate_phase;
-  logic [9:0] phase_left;
-  logic [7:0] distance;
-
-  assign phase_left = ripple_sum(10'(rate_phase), ~10'(rate_windows), 1'b1);
-  assign timer_step = timing && !disturbed && action == ACTION_NONE && !decoded_strobe && !phase_left[9];
-  assign timed_wrap = timer_step && distance == 8'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset || state != LOCKED) begin
-      referenced <= 1'b0;
-      timing     <= 1'b0;
-      since      <= '0;
-    end else if (verdict_move) begin
-      referenced   <= 1'b1;
-      timing       <= referenced && !ripple_below(10'(since), 10'(RATE_WINDOWS)) && !beyond_range
-                      && !lag[7] && lag[6:0] != 0;
-      timer_down   <= probe_high;
-      since        <= '0;
-      rate_taps    <= lag[6:0];
-      rate_windows <= since;
-      rate_phase   <= '0;
-      // measured_tap + 6 for a high probe, else 127 - measured_tap + 6
-      distance     <= 8'(ripple_sum(10'(measured_tap ^ {7{!probe_high}}), 10'(WRAP_LEAD), 1'b0));
-    end else if (window_start) begin
-      if (since != 6'd63)
-        since <= 6'(ripple_sum(10'(since), 10'd1, 1'b0));
-      rate_phase <= 9'(ripple_sum(10'(rate_phase), 10'(rate_taps), 1'b0));
-      if (wrap_taken)
-        timing <= 1'b0;
-    end else if (timer_step) begin
-      rate_phase <= phase_left[8:0];
-      distance   <= 8'(ripple_sum(10'(distance), 10'h3FF, 1'b0));
-      if (timed_wrap)
-        timing <= 1'b0;
-    end
-  end
-
-  // ==========================================================================
   // Fixed delay to cycle 12
   // ==========================================================================
   // Frames end at least 8 cycles apart, so one holding register suffices.
@@ -989,15 +958,16 @@ module sf_hit_rx
   // makes at most three, so no event is lost. The read port serves the
   // counter read in every cycle without an addition, and count_value
   // follows one cycle later. A read in a write cycle is never used, so
-  // the collision of the two ports is left undefined. A counter clear
-  // drops the waiting events and writes zeros as a reset does, and the
-  // events of the clearing cycles are added after it.
+  // the collision of the two ports is left undefined. A reset or a
+  // counter clear drops the waiting events and marks every counter zeroed.
+  // A zeroed counter reads as zero and its next addition writes one, so
+  // the events of the clear cycle and after it are added at once and none
+  // waits for the clear.
   (* ram_style = "block", no_rw_check *)
   logic [31:0] counter_memory [8];
   logic [7:0]  pending;
   logic [7:0]  arriving;
-  logic [2:0]  clear_index;
-  logic        clearing;
+  logic [7:0]  zeroed;
   logic        adding;
   logic        incrementing;
   logic        selected;
@@ -1009,32 +979,30 @@ module sf_hit_rx
   always_comb begin
     arriving = events;
     arriving[COUNT_ABSENT] = absent_tube;
-    adding    = pending != 0 && !clearing && !incrementing;
+    adding    = pending != 0 && !incrementing;
     add_index = '0;
     for (int i = 7; i >= 0; i--)
       if (pending[i]) add_index = 3'(i);
     read_index = adding ? add_index : count_select;
   end
 
-  // The read register is held at zero while clearing, so the clearing
-  // writes need no multiplexer of their own.
+  // zeroed counters through the read register reset
   always_ff @(posedge clk) begin
-    if (reset || counter_clear || clearing)
+    if (reset || counter_clear || zeroed[read_index])
       read_value <= '0;
     else
       read_value <= counter_memory[read_index];
   end
 
   always_ff @(posedge clk) begin
-    if (clearing || incrementing)
-      counter_memory[clearing ? clear_index : increment_index] <= read_value + {31'd0, incrementing};
+    if (incrementing)
+      counter_memory[increment_index] <= read_value + 32'd1;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending         <= '0;
-      clear_index     <= '0;
-      clearing        <= 1'b1;
+      zeroed          <= '1;
       incrementing    <= 1'b0;
       selected        <= 1'b0;
       increment_index <= '0;
@@ -1043,15 +1011,13 @@ module sf_hit_rx
       pending         <= (pending & ~(adding ? 8'd1 << add_index : 8'd0) & ~{8{counter_clear}})
                          | arriving;
       incrementing    <= adding && !counter_clear;
-      selected        <= !adding && !clearing && !incrementing && !counter_clear;
+      selected        <= !adding && !incrementing && !counter_clear;
       increment_index <= add_index;
-      if (counter_clear) begin
-        clear_index <= '0;
-        clearing    <= 1'b1;
-      end else if (clearing) begin
-        clear_index <= 3'(ripple_sum(10'(clear_index), 10'd1, 1'b0));
-        clearing    <= clear_index != 3'd7;
-      end
+      // an addition in the clear cycle carries an event from before it
+      if (counter_clear)
+        zeroed <= '1;
+      else if (incrementing)
+        zeroed[increment_index] <= 1'b0;
       if (counter_clear)
         count_value <= '0;
       else if (selected)

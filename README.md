@@ -197,20 +197,26 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    locked receiver sees an eye edge only when a probe reaches it, about 11
    taps in a 48-crossing window. The sampling point may lag the eye centre
    by about 51 taps (1.3 ns) before a probe fails and the receiver
-   re-centres on the measured edge. At 8 taps a window it holds the
-   sampling point up to 59 taps from the centre, about 75 ps inside the edge
-   of a jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
+   re-centres on the measured edge. At 8 taps a window it holds the sampling
+   point up to 59 taps from the centre, about 75 ps inside the edge of a
+   jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
    specification 9.4, is followed once a probe has failed on the drift's
    side, and only 5 taps (125 ps) a window before that, because the probes
    alternate sides. No case forces the worst phase of that alternation. A
-   drift that stops after its rate was measured can trigger a predicted wrap
-   that lands about 45 taps from the alias eye's centre, and an eye cut off
-   at the end of the delay range is taken as 62 taps half-wide, which with
-   300 ps of jitter biases the measured centre by about 12 taps. Each link
-   takes 1,036 LUT slots, 142 more than before this training
-   (`runs/ooc_links.md` sections 14 and 15). A longer window does not fit
-   the assumed 119-crossing abort gap after the 63 crossings the window must
-   wait.
+   slip waits for a probe that measures the centre past the range end, so
+   the centre can lie up to about 52 taps past it before the first slip
+   after lock and about 30 taps after that. An eye cut off at the end of the
+   delay range is taken as 62 taps half-wide, which with 300 ps of jitter
+   biases the measured centre by about 12 taps. A slip can then come 15 taps
+   early, and the wrap walk leaves the sampling point about 50 taps from the
+   centre between windows. `tb_hit_slow` at 5 taps (125 ps) a window,
+   drifting through the whole orbit with 300 ps of jitter, therefore loses
+   lock from start phases 1,000 and 1,500 ps and reads 16 words wrong from
+   3,000 ps, of seven phases 0 to 3,000 ps (11 of 49 checks, run in
+   `links_drift`). Each link takes 967 LUT slots, 73 more than before this
+   training (`runs/ooc_links.md` sections 14 to 16). A longer window does
+   not fit the assumed 119-crossing abort gap after the 63 crossings the
+   window must wait.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context
@@ -250,12 +256,12 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
     `training_drift` drifts 0.35 bit (44 taps) a window, more than the 28
-    taps a 48-crossing window can move: every link loses lock twice and 60
+    taps a 48-crossing window can move: every link loses lock twice and 62
     of 5,061 frames differ. `tb_hit_train` fails 5 of 8 checks for the same
-    reason (8,256 word errors, 40 lock losses), and its slow group's
+    reason (8,225 word errors, 40 lock losses), and its slow group's
     hit-cycle check expects the sampling edge to switch as soon as the eye
     centre crosses a bit boundary, while the receiver slips once the centre
-    lies 6 taps or more past the end of the delay range (662 of 14,350
+    lies 6 taps or more past the end of the delay range (687 of 14,350
     hits). Both ask for more than specification 9.4 and stay known misses
     (`top_drift`, `links_drift`). The top-level testbench also applies the
     link-up rule again at the end of every window for the links of
