@@ -72,7 +72,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit 915f1f8, and the placement figures from
+from `make test` on commit f7a87d7, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -83,12 +83,12 @@ from `make test` on commit 915f1f8, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 74,505 of 83,640 LUT slots (89.1%), 55,772 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 915f1f8) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 73,779 of 83,640 LUT slots (88.2%), 55,580 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of f7a87d7) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 122.6 / 120.6 / 121.2 MHz (`ooc_links` section 15), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 133.4 / 135.1 / 134.9 MHz (`ooc_links` section 16), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 156 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 915f1f8, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of f7a87d7, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
@@ -99,7 +99,7 @@ from `make test` on commit 915f1f8, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit 915f1f8, whose RTL is that of the present main
+`make test` run on commit f7a87d7, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -112,12 +112,12 @@ with 17 checks passed, 0 failed and 2 known misses in 11.5 minutes.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 89.1%
+1. **The finders are well above their estimate.** The board fits at 88.2%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 9,100
+   twice its estimate (specification 11.2). The fill leaves about 9,900
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
