@@ -646,13 +646,17 @@ return of the probe and by walks in the following windows. The side that
 failed is probed in the next 7 windows, and the sides alternate when no probe
 has failed for longer.
 
-The receiver therefore follows a phase drift of at most 8 taps (200 ps) per
-training window once a probe has failed on the side the drift approaches,
-because the sampling point then lies at most 51 + 8 = 59 taps from the
-centre. While the sides alternate, the bound is 51 + 2 x 8 = 67 taps, beyond
-the half width, so only 5 taps (125 ps) per window are followed by
-construction before the drift's side is known. One window per orbit is
-89 us, and temperature drift of the front ends is far slower.
+Away from the range ends, a drift of 8 taps (200 ps) per training window
+leaves the sampling point at most 51 + 8 = 59 taps from the centre once a
+probe has failed on the side the drift approaches. While the sides
+alternate, the bound is 51 + 2 x 8 = 67 taps, beyond the half width, so only
+5 taps (125 ps) per window fit before the drift's side is known. After a
+slip the sampling point is not held away from the range end, so the probe
+towards that end reaches only 3 to 8 taps and fails only once the eye edge
+is that close. A steady drift of 4 taps (100 ps) per window can then carry
+the edge past the sampling point first and the link loses lock, so the rate
+of 200 ps per window is not followed at every phase. One window per orbit
+is 89 us, and temperature drift of the front ends is far slower.
 
 A drift past one bit is absorbed by a bit slip in a window, so no word is
 lost and the store cycle of later hits moves by one core cycle. The window
@@ -671,14 +675,17 @@ lies up to 51 taps from the centre between failures, as it does elsewhere
 before a probe fails. An eye that link-up found cut off by the range end is
 taken as 62 taps half-wide, so with 300 ps of jitter its measured centres lie
 about 15 taps towards the drift and its slips can come with the centre up to
-about 15 taps short of the end. The link-up centre is not held, so the first
+about 25 taps short of the end, which can lose lock. The link-up centre is not held, so the first
 slip after lock from a centre near an end comes with the centre up to about
 52 taps past it.
 
 A frame that ends while the delay moves or the frame pointer slips, and the
 two frames after it, are never delivered as hits, because a frame cut one
 bit off can carry a hit header. A window holds no hits and its moves end
-before it closes, so no hit is lost.
+before it closes when it starts on its first training frame, so no hit is
+lost. A window whose first two or three training frames fail their CRC
+starts its moves later, and a hit frame after the window can then be among
+the marked frames.
 
 10. Snapshot and test memory
 ============================

@@ -90,6 +90,7 @@ from `make test` on commit f7a87d7, and the placement figures from
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
 | Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of f7a87d7, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
+| Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | `training_drift_steps` and `training_drift_slow` pass, steady 100 ps a window loses lock after a slip (item 9, `ooc_links` section 17) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -106,7 +107,7 @@ options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
 commit 1f73827 (`bash .ci/run` in a fresh clone with an empty HOME), ended
 with 17 checks passed, 0 failed and 2 known misses in 9.3 minutes. Later
-commits change the README only.
+commits change the README, the specification's text and `runs/` only.
 
 ## 5. Known issues
 
@@ -194,30 +195,30 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 8. **Counters and training start.** `TRAINING_OUTSIDE` and `OUTPUT_DROPS`
    read 0 because no unit produces them, and `TRAIN_START` is stored but
    unused, because the receivers follow the training frames themselves.
-9. **Eye tracking per window.** The receivers sample each bit once, so a
-   locked receiver sees an eye edge only when a probe reaches it, about 11
-   taps in a 48-crossing window. The sampling point may lag the eye centre
-   by about 51 taps (1.3 ns) before a probe fails and the receiver
-   re-centres on the measured edge. At 8 taps a window it holds the sampling
-   point up to 59 taps from the centre, about 75 ps inside the edge of a
-   jitter-free eye. A drift of 8 taps (200 ps) a window, the rate of
-   specification 9.4, is followed once a probe has failed on the drift's
-   side, and only 5 taps (125 ps) a window before that, because the probes
-   alternate sides. No case forces the worst phase of that alternation. A
-   slip waits for a probe that measures the centre past the range end, so
-   the centre can lie up to about 52 taps past it before the first slip
-   after lock and about 30 taps after that. An eye cut off at the end of the
-   delay range is taken as 62 taps half-wide, which with 300 ps of jitter
-   biases the measured centre by about 12 taps. A slip can then come 15 taps
-   early, and the wrap walk leaves the sampling point about 50 taps from the
-   centre between windows. `tb_hit_slow` at 5 taps (125 ps) a window,
-   drifting through the whole orbit with 300 ps of jitter, therefore loses
-   lock from start phases 1,000 and 1,500 ps and reads 16 words wrong from
-   3,000 ps, of seven phases 0 to 3,000 ps (11 of 49 checks, run in
-   `links_drift`). Each link takes 967 LUT slots, 73 more than before this
-   training (`runs/ooc_links.md` sections 14 to 16). A longer window does
-   not fit the assumed 119-crossing abort gap after the 63 crossings the
-   window must wait.
+9. **The receivers do not follow 200 ps a window at every phase.** The
+   receivers sample each bit once, so a locked receiver sees an eye edge
+   only when a probe reaches it, about 11 taps in a 48-crossing window, and
+   the sampling point may lag the eye centre by about 51 taps (1.3 ns)
+   before a probe fails. Three designs of the training were tried
+   (`runs/ooc_links.md` sections 14 to 16), and the last one, which slips
+   only on a measured centre, still misses specification 9.4 in three ways
+   that simulation shows (section 17). After a slip the sampling point is
+   not held away from the range end, so the probe towards that end reaches
+   only 3 to 8 taps, and a steady drift of 4 taps (100 ps) a window loses
+   lock after the slip in 20 of 24 jitter-free runs and 35 of 48 runs with
+   300 ps of jitter (the RTL before these designs fails 15 of 24). An eye cut
+   off by the range end at link-up is taken as 62 taps half-wide, about 12
+   taps more than with 300 ps of jitter, so a slip can come about 23 taps
+   early and lose lock even at 0.5 tap a window (2 of 10 seeds at one
+   phase). Before the drift's side is known only 5 taps a window fit, and
+   `tb_hit_slow` at 5 taps a window with jitter fails from 3 of 7 start
+   phases (11 of 49 checks, run in `links_drift`). A frame that ends while
+   the delay moves and the two after it are never delivered, so a window
+   whose first two or three training frames fail their CRC can drop a real
+   hit after it, and no test isolates the reason for that marking. Each
+   link takes 967 LUT slots, 73 more than before these designs. A longer
+   window does not fit the assumed 119-crossing abort gap after the 63
+   crossings the window must wait.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context

@@ -590,3 +590,19 @@ Info:      setup  0.13  7.41 Source receiver.counter_memory.0.0.DIB13
 ```
 
 The top-level cases `training_drift_steps`, `training_drift_slow`, `link_errors`, `nominal`, `counter_readback`, `full_load`, `reset_mid_traffic` and `clock_loss` pass, `training_drift` and `make -C tb/unit/links drift` fail as listed above, and `scripts/lint.sh` reports no warning. The row M7 of the mutation table moved to line 117 (`mutate.py prune`), and `mutate.py run M7` still catches it. The whole board was not synthesized or placed again, so the board figures of section 11.2 of the specification keep the packed total of the last board run, and no post-synthesis simulation or lockstep comparison was made, because the tracking changed on purpose.
+
+## 17. Drift runs beyond the unit benches
+
+The receiver of section 16 was run in scratch copies of `tb_hit_slow` with a steady drift at more phases, seeds and rates than the committed runs, with and without the bench's 300 ps of jitter, and with training windows whose first training frames carry a bad CRC. No RTL was changed after these runs.
+
+| Run | Result |
+|---|---|
+| 4 taps (100 ps) a window, steady, no jitter, 4 phases x 6 seeds | 24 of 24 lose lock after the first slip (RTL of 0133077: 15 of 24) |
+| 4 taps a window, steady, 300 ps of jitter | 35 of 48 lose lock |
+| 8 taps a window after 40 windows that fix the failing side | 14 of 14 lose lock, 7 of 8 without jitter |
+| 0.5 tap a window, phase 1500 ps, 10 seeds | 2 lose lock after a slip made with the centre about 23 taps inside the range |
+| Window with its first 3 training frames bad, full hit load | one hit after the window dropped (payload f5bf3d1a) |
+| `tb_hit_slow +RATE=100 +PHASE=800 +SEED=1 +WINDOWS=150 +SLIPS=0` | 5 checks fail: lock lost, 8,843 word errors |
+
+After a slip the sampling point is set to the alias of the measured centre, 3 to 8 taps from the range end, and is not held away from it, so the probe towards that end is cut off at tap 127 or 0 and fails only once the eye edge has passed the sampling point. The half width of 62 taps that link-up assumes for an eye cut off by the range end is about 12 taps more than the eye has with 300 ps of jitter, which moves the measured centre towards the drift. The committed 4-tap runs stop or reverse at window 27, just after the first slip, and so did not show the first fault. The counter clear of section 16 gave the right count in 434 checks of a separate bench, including events in the clear cycle, consecutive events after it and random clears and resets. These faults stay open and are listed in the README.
+
