@@ -28,7 +28,7 @@ test:
 	  "mutants=python3 scripts/mutate.py run" \
 	  "finder_unit=make -C tb/unit/finder" \
 	  "links_unit=make -C tb/unit/links" \
-	  "links_drift=make -C tb/unit/links drift" \
+	  "links_drift=make -C tb/unit/links drift BUILD=$(CURDIR)/build/links_drift" \
 	  "core_unit=make -C tb/unit/core" \
 	  "eth_unit=make -C tb/unit/eth" \
 	  "snapshot_unit=make -C tb/unit/snapshot" \
