@@ -55,7 +55,7 @@ def main():
         if chosen and target not in chosen:
             continue
         if target not in built:
-            made = subprocess.run(["make", "-s", "-C", HERE, target],
+            made = subprocess.run(["make", "-s", "-C", HERE, target, f"BUILD={build}"],
                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             built[target] = made.returncode == 0
             if not built[target]:
