@@ -54,6 +54,7 @@ hit_train:
 	  tb_hit_train.sv --top-module tb_hit_train
 
 hit_slow:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_slow -o tb_hit_slow \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_slow.sv --top-module tb_hit_slow

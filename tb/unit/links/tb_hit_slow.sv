@@ -10,21 +10,28 @@ module tb_hit_slow;
   // ==========================================================================
   localparam longint BIT_PS    = 3125;
   localparam longint CORE_PS   = 12500;
-  localparam int     TRAIN_LEN = 48;
   localparam int     ORBIT     = 600;     // crossings between windows
-  localparam real    JITTER_PS = 300.0;
 
-  // Drift in ps per orbit, positive for later bits. The drift stops after
-  // orbit STOP and changes sign after orbit REVERSE. CLEARS puts one counter
-  // clear into each of 16 windows, one core cycle later in each.
-  real rate_ps  = 12.5;
-  real phase_ps = 0.0;
-  int  stop     = 1 << 30;
-  int  reverse  = 1 << 30;
-  int  windows  = 400;
-  int  slips    = 1;
-  bit  clears   = 1'b0;
-  int  seed     = 7;
+  // Drift in ps per orbit, positive for later bits and negative for earlier
+  // ones. The drift stops after orbit STOP and changes sign after orbit
+  // REVERSE. CLEARS puts one counter clear into each of 16 windows, one core
+  // cycle later in each. JITTER is the uniform edge jitter in ps. BADTRAIN
+  // gives the first training frames of every fourth window a wrong CRC-16.
+  // MARGIN is the distance in taps that the sampling point must keep from
+  // the jittered eye edge.
+  real rate_ps    = 12.5;
+  real phase_ps   = 0.0;
+  int  stop       = 1 << 30;
+  int  reverse    = 1 << 30;
+  int  windows    = 400;
+  int  slips      = 1;
+  bit  clears     = 1'b0;
+  int  seed       = 7;
+  real jitter_ps  = 300.0;
+  int  bad_train  = 0;
+  int  train_len  = 48;
+  real margin     = 0.0;
+  real half_width;
 
   initial begin
     void'($value$plusargs("RATE=%f", rate_ps));
@@ -35,6 +42,17 @@ module tb_hit_slow;
     void'($value$plusargs("SLIPS=%d", slips));
     void'($value$plusargs("CLEARS=%d", clears));
     void'($value$plusargs("SEED=%d", seed));
+    void'($value$plusargs("JITTER=%f", jitter_ps));
+    void'($value$plusargs("BADTRAIN=%d", bad_train));
+    void'($value$plusargs("TRAINLEN=%d", train_len));
+    void'($value$plusargs("MARGIN=%f", margin));
+    half_width = 62.5 - jitter_ps / 25.0;
+    if (train_len < 0 || train_len > 127 || jitter_ps < 0.0 || jitter_ps >= 1562.0 || bad_train < 0) begin
+      $display("FAIL: settings out of range (TRAINLEN %0d, JITTER %0.1f, BADTRAIN %0d)",
+               train_len, jitter_ps, bad_train);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
   end
 
   int passed = 0;
@@ -73,7 +91,7 @@ module tb_hit_slow;
     .reset         (reset),
     .link_eclk     (eclk),
     .serial_in     (line),
-    .train_len     (7'(TRAIN_LEN)),
+    .train_len     (7'(train_len)),
     .hit_valid     (hit_valid),
     .hit_word      (hit_word),
     .absent_tube   (absent_tube),
@@ -86,7 +104,7 @@ module tb_hit_slow;
   );
 
   // counter read port, numbers as in the receiver
-  localparam int LOCK_LOSS = 0, HEADER = 1, SLIPS = 3, ABSENT = 4, TRAINING = 5, LOCKS = 6;
+  localparam int LOCK_LOSS = 0, HEADER = 1, CRC = 2, SLIPS = 3, ABSENT = 4, TRAINING = 5, LOCKS = 6;
 
   task automatic read_count(input int index, output int value);
     count_select = 3'(index);
@@ -146,7 +164,7 @@ module tb_hit_slow;
     frame = {header, scramble(payload)};
     for (int i = 33; i >= 0; i--) begin
       longint nominal = 2000000 + bit_index * BIT_PS + longint'(drift_now + phase_ps);
-      longint edge_at = nominal + longint'(uniform(JITTER_PS)) - BIT_PS / 2;
+      longint edge_at = nominal + longint'(uniform(jitter_ps)) - BIT_PS / 2;
       if (edge_at > $time)
         #(edge_at - $time);
       line      = frame[i];
@@ -163,17 +181,33 @@ module tb_hit_slow;
     end
   endtask
 
+  // Bad training frames are sent only with hits on, so the receiver is
+  // locked and counts every one of them.
+  int training_sent = 0;
+  int bad_sent      = 0;
+
   task automatic send_next;
     longint crossing;
     logic [31:0] word;
+    logic [15:0] crc_field;
     crossing      = bit_index / 8;
-    window_active = (crossing % ORBIT) >= ORBIT - TRAIN_LEN && frames_sent > 300;
+    window_active = (crossing % ORBIT) >= ORBIT - train_len && frames_sent > 300;
+    if (!window_active)
+      training_sent = 0;
     if (!window_active && hits_on && hit_queue.size() != 0) begin
       word     = hit_queue.pop_front();
       crc_sent = crc16_word(crc_sent, word);
       send_frame(2'b01, word, 1'b1);
     end else begin
-      send_frame(2'b10, {window_active ? 4'd1 : 4'd0, 12'(crossing), crc_sent}, 1'b0);
+      crc_field = crc_sent;
+      if (window_active) begin
+        if (hits_on && (crossing / ORBIT) % 4 == 0 && training_sent < bad_train) begin
+          crc_field[0] = !crc_field[0];
+          bad_sent++;
+        end
+        training_sent++;
+      end
+      send_frame(2'b10, {window_active ? 4'd1 : 4'd0, 12'(crossing), crc_field}, 1'b0);
       crc_sent = 16'hFFFF;
     end
   endtask
@@ -288,7 +322,6 @@ module tb_hit_slow;
   // actions move the tap on purpose and are left out.
   real centre_low  = 1000.0;
   real centre_high = -1000.0;
-  real offset_most = 0.0;
 
   always @(posedge clk) begin
     if (hits_on && locked && !dut.disturbed) begin
@@ -299,8 +332,39 @@ module tb_hit_slow;
       while (real'(delay_tap) - centre_tap > 62.5) centre_tap += 125.0;
       if (centre_tap < centre_low)  centre_low  = centre_tap;
       if (centre_tap > centre_high) centre_high = centre_tap;
-      if (centre_tap - real'(delay_tap) > offset_most)  offset_most = centre_tap - real'(delay_tap);
-      if (real'(delay_tap) - centre_tap > offset_most)  offset_most = real'(delay_tap) - centre_tap;
+    end
+  end
+
+  // ==========================================================================
+  // Sampling point against the eye
+  // ==========================================================================
+  // The centre nearest the tap cannot tell a sampling point 70 taps late in
+  // its own eye from one 55 taps early in the next, so the eye taken is
+  // followed instead. It is the nearest one when lock is gained, after 64
+  // good headers at that tap, and then moves one bit with every slip, up
+  // for a later slip and down for an earlier one. Between slips the offset
+  // is taken against that eye alone, however far the drift carries it.
+  real offset_most    = 0.0;
+  int  eye_shift      = 0;
+  int  eye_samples    = 0;
+  bit  locked_before  = 1'b0;
+
+  always @(posedge clk) begin
+    real centre;
+    real offset;
+    centre = -(phase_ps + drift_now) / 25.0;
+    if (locked && !locked_before)
+      eye_shift = int'($floor((real'(dut.input_delay.tap) - centre) / 125.0 + 0.5));
+    locked_before = locked;
+    if (locked && dut.events[SLIPS])
+      eye_shift += dut.slip_later ? 1 : -1;
+    if (hits_on && locked && !dut.disturbed) begin
+      offset = real'(dut.input_delay.tap) - centre - 125.0 * real'(eye_shift);
+      if (offset < 0.0)
+        offset = -offset;
+      if (offset > offset_most)
+        offset_most = offset;
+      eye_samples++;
     end
   end
 
@@ -314,7 +378,7 @@ module tb_hit_slow;
       lock_dropped = 1'b1;
 
   initial begin
-    int slips_at_lock, slip_count, lock_count, loss_count, header_count;
+    int slips_at_lock, slip_count, lock_count, loss_count, header_count, crc_count;
     #(1000000);
     @(posedge clk) reset = 1'b0;
     wait (locked);
@@ -328,17 +392,28 @@ module tb_hit_slow;
     read_count(LOCKS, lock_count);
     read_count(LOCK_LOSS, loss_count);
     read_count(HEADER, header_count);
-    $display("rate %0.1f ps, phase %0.0f ps, stop %0d, reverse %0d: drift %0.0f ps, hits %0d, slips %0d",
-             rate_ps, phase_ps, stop, reverse, drift_now, hits_received, slip_count - slips_at_lock);
-    $display("centre at taps %0.1f to %0.1f, at most %0.1f taps from the sampling point",
-             centre_low, centre_high, offset_most);
+    $display("rate %0.1f ps, phase %0.0f ps, stop %0d, reverse %0d: drift %0.0f ps, hits %0d, slips %0d, offset %0.2f taps, margin %0.2f taps",
+             rate_ps, phase_ps, stop, reverse, drift_now, hits_received, slip_count - slips_at_lock,
+             offset_most, half_width - offset_most);
+    $display("jitter %0.0f ps, window %0d crossings, %0d bad training frames: eye half width %0.1f taps",
+             jitter_ps, train_len, bad_sent, half_width);
+    $display("centre at taps %0.1f to %0.1f", centre_low, centre_high);
     // the clears zero the lock and slip counts
     check("lock held", !lock_dropped && loss_count == 0 && (clears || lock_count == 1));
-    check("every hit received", hits_received > 1000 && expected_word.size() == 0);
+    check($sformatf("every hit received (%0d missing)", expected_word.size()),
+          hits_received > 1000 && expected_word.size() == 0);
     check($sformatf("no hit that was not sent (%0d)", unexpected), unexpected == 0);
     check($sformatf("no word error (%0d)", word_errors), word_errors == 0);
     check($sformatf("fixed delay of 12 cycles (%0d off)", delay_errors), delay_errors == 0);
     check($sformatf("no header error (%0d)", header_count), header_count == 0);
+    check($sformatf("sampling point inside the eye (%0.2f of %0.2f taps, margin %0.1f)",
+                    offset_most, half_width, margin),
+          eye_samples > 0 && offset_most <= half_width - margin);
+    if (bad_train > 0 && !clears) begin
+      read_count(CRC, crc_count);
+      check($sformatf("bad training frames counted (%0d of %0d)", crc_count, bad_sent),
+            bad_sent > 0 && crc_count == bad_sent);
+    end
     if (!clears)
       check($sformatf("slips (%0d, at least %0d)", slip_count - slips_at_lock, slips),
             slip_count - slips_at_lock >= slips);
@@ -349,8 +424,14 @@ module tb_hit_slow;
     $finish;
   end
 
+  // 8 ms, or longer for long runs
   initial begin
-    #(64'd8000000000);
+    longint limit;
+    #(1);
+    limit = 64'd8000000000;
+    if (longint'(windows) * ORBIT * 25000 + 64'd3000000000 > limit)
+      limit = longint'(windows) * ORBIT * 25000 + 64'd3000000000;
+    #(limit - 1);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
