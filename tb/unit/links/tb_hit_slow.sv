@@ -349,10 +349,13 @@ module tb_hit_slow;
   int  eye_samples    = 0;
   bit  locked_before  = 1'b0;
 
+  // The line model rounds each bit to whole ps and holds it from 1,562 ps
+  // before its nominal time to 1,563 ps after, so the centre is taken from
+  // the same rounded time to keep the offset exact at the eye edge.
   always @(posedge clk) begin
     real centre;
     real offset;
-    centre = -(phase_ps + drift_now) / 25.0;
+    centre = -(real'(longint'(drift_now + phase_ps)) + 0.5) / 25.0;
     if (locked && !locked_before)
       eye_shift = int'($floor((real'(dut.input_delay.tap) - centre) / 125.0 + 0.5));
     locked_before = locked;
