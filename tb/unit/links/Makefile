@@ -11,7 +11,7 @@ VFLAGS := --timescale 1ps/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include"
 TFLAGS := $(VFLAGS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all drift lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
+.PHONY: all drift sweep lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
 
 all: lint model
 	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget hit_slow store calib sector
@@ -20,6 +20,20 @@ all: lint model
 # against 300 ps of jitter, run on their own
 drift:
 	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_train hit_slip
+
+# steady drift at 12.5, 50, 100, 150 and 200 ps a window, start phases 0 to
+# 3,000 ps in steps of 250 ps, seeds 1 to 3, with 300 ps and no jitter, 390
+# runs of at least 1.5 bits of drift each, run outside CI
+SWEEP_RATES  ?= 12.5,50,100,150,200
+SWEEP_PHASES ?= 0:3000:250
+SWEEP_SEEDS  ?= 1,2,3
+SWEEP_JITTER ?= 300,0
+SWEEP_JOBS   ?= 12
+
+sweep: hit_slow
+	@python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
+	  --rates $(SWEEP_RATES) --phases $(SWEEP_PHASES) --seeds $(SWEEP_SEEDS) \
+	  --jitter $(SWEEP_JITTER) --jobs $(SWEEP_JOBS)
 
 lint:
 	@mkdir -p $(BUILD)
