@@ -91,10 +91,11 @@ The receiver searches the 34 bit positions for the frame boundary. It locks
 after 64 consecutive frames with a valid header. It loses lock when 16 of the
 headers in one block of 64 frames are invalid, the blocks following each
 other from the lock. The frames received while a training window moves the
-delay, and the four frames after its return, are left out of the blocks.
-While unlocked it delivers no hits, and a frame that ends while the delay
-moves or the frame pointer slips, or in the two frames after, is never
-delivered as a hit. Lock,
+delay, and the first frame after its return, are left out of the blocks.
+While unlocked it delivers no hits. A frame that ends while a training window
+moves the delay is never delivered as a hit, nor is a frame that ends while
+the delay is reloaded or the frame pointer slips, or in the two frames after.
+Lock,
 header errors, CRC errors and bit slips are counted per link.
 
 2.4 Training window
@@ -410,16 +411,16 @@ its start (specification, section 9.4), and the trained delay places the
 bit centre at that edge, so at link-up ``t_s`` lies from 1.6 ns up to
 4.725 ns. A bit that starts exactly 1.6 ns before an edge, within the jitter
 of its edges, can be taken by either edge. Once locked, the bit centre
-drifts against the edges and the delay follows it, and the centre can lie up
-to about 52 taps (1.3 ns) past an end of the delay range before a slip
-(specification, section 9.4). ``t_s`` then lies from about 0.26 ns up to
-6.04 ns. ``t_g`` runs from that edge to the next ``core_clk`` edge and is
+drifts against the edges and the delay follows it, and in the drift runs of
+the receiver the centre lay up to 49 taps (1.2 ns) past an end of the delay
+range before a slip (specification, section 9.4). ``t_s`` then lies from
+about 0.34 ns up to 5.95 ns. ``t_g`` runs from that edge to the next ``core_clk`` edge and is
 3.125, 6.25, 9.375 or 12.5 ns, depending on where the frame falls in the
 4-bit groups. ``t`` therefore lies between 217.2 and 229.7 ns (17.38 to
-18.38 core cycles) at link-up, and between 215.9 and 231.0 ns (17.27 to
+18.38 core cycles) at link-up, and between 216.0 and 231.0 ns (17.28 to
 18.48 core cycles) while tracking. With the bit edges 1.56 ns after a
 ``link_eclk`` edge the bit centre falls on an edge, and link-up takes the
-next edge (delay near tap 125, ``t_s`` = 4.69 ns), so over the four group
+next edge (eye centre near tap 125, ``t_s`` = 4.69 ns), so over the four group
 positions ``t`` averages 225.0 ns (18.0 core cycles). These figures are
 those of the simulation models, which have no input buffer delay.
 
@@ -675,8 +676,8 @@ Base     Counter                 Copies  Counts
 ======== ======================= ======= ==================================================
 0x000100 ``LOCK_LOSS``           12      losses of frame lock
 0x000110 ``HEADER_ERRORS``       12      invalid headers while locked, except
-                                         in frames of a delay move and the
-                                         four frames after it
+                                         in frames of a training action and
+                                         the first frame after it
 0x000120 ``CRC_ERRORS``          12      control frames with a CRC-16 mismatch
 0x000130 ``BIT_SLIPS``           12      bit slips made in training
 0x000140 ``ABSENT_TUBES``        12      hits dropped by the tube map

@@ -612,7 +612,7 @@ At link-up the receiver hunts the frame boundary with its delay at tap 64
 ps before it. The delay is then scanned down and up from tap 64 in steps of
 3 taps to the first header error on each side and set to the middle of the
 eye, or half a bit from its one edge when the eye reaches past an end of the
-delay range. The scan stays inside the eye that the hunt found, so it never
+delay range, and then held away from a range end as described below. The scan stays inside the eye that the hunt found, so it never
 changes the edge that takes a bit. Counted from the bit centre at the pins,
 a bit is therefore taken by the first sampling edge that comes at least
 37.5 ps (1.5 taps) after the centre, and the centre of that eye lies
@@ -633,30 +633,51 @@ that brings the header errors of the hunt at tap 64 past 40 also moves it
 to tap 2, where every edge takes the bit that was at the pins 50 ps before
 it.
 
-Inside a 48-crossing window the delay line can move one 25 ps tap every two
-core cycles, 28 taps in the 56 cycles that the window leaves. A window makes
-one action: a probe 11 taps out and back, or a walk of at most 26 taps. The
-receiver has one sampler per bit, so it sees an eye edge only when a probe
+The action of a window starts when the window's first training frame is
+decoded. Every frame that starts inside the window is a training frame, so
+the training run lasts at least 8 x ``TRAIN_LEN`` - 33 bits, and the first
+frame after the window is decoded at least 2 x ``TRAIN_LEN`` - 3 core cycles
+after that start (93 cycles for 48 crossings). An action is given 2 x
+``TRAIN_LEN`` - 16 cycles (80), so that the frame which ends its disturbance
+is decoded before the first frame after the window and that frame counts in
+the lock blocks. The delay line moves one 25 ps tap every two core cycles, so
+a window makes one action: a probe 17 taps out and back, or a walk of at most
+38 taps. A probe is back inside the eye about 58 cycles after the start, more
+than 58 bits before the first payload bit after the window, so no hit is
+sampled in an eye edge or descrambled from a bit that was. A single tap move
+leaves every bit in place while the sampling point is inside the eye, so a
+move marks no frame. An action starts only on a training frame that follows a
+good hit or idle frame, so a window whose first training frames fail their
+CRC makes no action. A training frame read as an idle frame, with its type
+bits wrong and its CRC right, still lets the action start one frame late,
+and the budget leaves about 3 cycles for that.
+
+The receiver has one sampler per bit, so it sees an eye edge only when a probe
 reaches it. With the sampling point at the eye centre the edges lie half the
-eye width (62 taps without jitter) away, so a probe fails only once the drift
-has moved the centre about 51 taps from the sampling point. A failed probe
-places the edge 6 taps short of the tap at which it saw its first error, and
-the sampling point is set half the eye width from that edge, partly on the
-return of the probe and by walks in the following windows. The side that
+eye width away (62 taps without jitter, 50 with 300 ps of uniform jitter), so
+a probe fails only once the drift has moved the centre 33 to 45 taps from the
+sampling point. A failed probe places the edge 6 taps short of the tap at
+which it saw its first error, and the sampling point is set half the eye width
+from that edge, partly on the return of the probe and by walks in the
+following windows. The half width is the one the link-up scan measured, or 50
+taps for an eye that the scan found cut off by a range end. The side that
 failed is probed in the next 7 windows, and the sides alternate when no probe
-has failed for longer.
+has failed for longer. The first probe after lock goes to the side of an edge
+that the scan found.
 
 Away from the range ends, a drift of 8 taps (200 ps) per training window
-leaves the sampling point at most 51 + 8 = 59 taps from the centre once a
-probe has failed on the side the drift approaches. While the sides
-alternate, the bound is 51 + 2 x 8 = 67 taps, beyond the half width, so only
-5 taps (125 ps) per window fit before the drift's side is known. After a
-slip the sampling point is not held away from the range end, so the probe
-towards that end reaches only 3 to 8 taps and fails only once the eye edge
-is that close. A steady drift of 4 taps (100 ps) per window can then carry
-the edge past the sampling point first and the link loses lock, so the rate
-of 200 ps per window is not followed at every phase. One window per orbit
-is 89 us, and temperature drift of the front ends is far slower.
+leaves the sampling point at most 45 + 8 = 53 taps from the centre of a
+jitter-free eye once a probe has failed on the side the drift approaches.
+While the sides alternate, a probe fails on the approaching side only if the
+edge has come within 17 taps, so 8 taps per window leave it about one tap, and
+with 300 ps of jitter the first failure after lock can come too late. The
+drift runs of ``make -C tb/unit/links sweep`` give the rates that are
+followed (``runs/ooc_links.md`` section 18). Without jitter every rate up to
+200 ps per window is followed from every start phase. With 300 ps of uniform
+jitter every rate up to 150 ps per window is followed, and at 200 ps per
+window 8 and 11 of 75 runs lose lock or come within a tap of the eye edge,
+all from link-up. One window per orbit is 89 us, and temperature drift of
+the front ends is far slower.
 
 A drift past one bit is absorbed by a bit slip in a window, so no word is
 lost and the store cycle of later hits moves by one core cycle. The window
@@ -665,27 +686,18 @@ eye position one bit away. A slip is made only for a centre that a failed
 probe measured outside the delay range, and the return of that probe heads
 for the range end. A drift that slows, stops or reverses therefore never
 causes a slip. For the failure to come in time, a measured centre sets the
-sampling point no closer to an end of the range than the half width less the
-probe reach and 6 taps (45 taps for an eye of 124 taps). A probe from there
-fails once the centre lies about 6 taps past the end. The failure can come a
-window later while the sides alternate, and the slip is made in the window
-after it, so at 8 taps a window the centre lies at most about 30 taps past
-the range end when the slip is made. Near the range ends the sampling point
-lies up to 51 taps from the centre between failures, as it does elsewhere
-before a probe fails. An eye that link-up found cut off by the range end is
-taken as 62 taps half-wide, so with 300 ps of jitter its measured centres lie
-about 15 taps towards the drift and its slips can come with the centre up to
-about 25 taps short of the end, which can lose lock. The link-up centre is not held, so the first
-slip after lock from a centre near an end comes with the centre up to about
-52 taps past it.
+sampling point no closer to an end of the range than a half width of 56 taps
+less the probe reach and 6 taps (33 taps). A probe from there fails once the
+centre of an eye lies 0 to 12 taps past the end, for 300 ps of jitter down to
+none. The slip destination is held the same distance from the range end, so
+that both probes keep their reach after the slip, and the link-up centre is
+held 20 taps from a range end, the probe reach and 3 taps, but no closer than
+20 taps to the edge the scan found.
 
-A frame that ends while the delay moves or the frame pointer slips, and the
-two frames after it, are never delivered as hits, because a frame cut one
-bit off can carry a hit header. A window holds no hits and its moves end
-before it closes when it starts on its first training frame, so no hit is
-lost. A window whose first two or three training frames fail their CRC
-starts its moves later, and a hit frame after the window can then be among
-the marked frames.
+A frame that ends while the delay is reloaded or the frame pointer slips, and
+the two frames after it, are never delivered as hits, because a frame cut one
+bit off can carry a hit header. No frame that ends during an action is
+delivered, and a window holds no hits, so no hit is lost.
 
 10. Snapshot and test memory
 ============================
@@ -819,13 +831,13 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 73,779 of 83,640 slots (88.2%).
+board packs at 75,532 of 83,640 slots (90.3%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    967        11,604   36     0
+Hit receiver, calibration  12    9,300    1,114      13,368   36     0
 Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -833,7 +845,7 @@ Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              75,258   184    116
+Total                            50,600              77,022   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

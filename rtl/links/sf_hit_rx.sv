@@ -39,14 +39,23 @@ module sf_hit_rx
   // the hunt moves the tap half a bit.
   localparam int   HUNT_LIMIT     = 40;
   localparam int   HALF_BIT       = 62;
+  // An eye cut off by a range end shows the scan one edge only. Its centre
+  // is measured from a probe's edge with a half width of 50 taps, that of
+  // an eye with 300 ps of jitter, so a wider eye is centred up to 12 taps
+  // towards the probed edge and keeps 50 taps on that side. Centres near a
+  // range end are held from it as for a half width of 56 taps, between the
+  // jitter-free eye and that one.
+  localparam int   PROBE_HALF     = 50;
+  localparam int   HOLD_HALF      = 56;
+  localparam int   CUT_GUARD      = 20;
   localparam int   SCAN_STEP      = 3;   // one step per frame
   localparam int   SETTLE_FRAMES  = 2;
   localparam int   PROBE_GUARD    = 8;
   localparam int   PROBE_MINIMUM  = 2;
   localparam int   DWELL_CYCLES   = 10;
-  localparam int   FLUSH_FRAMES   = 3;
   localparam int   WRAP_BUDGET    = 48;
   localparam int   STAY_WINDOWS   = 7;
+  localparam int   WRAP_STAY      = 3;
   localparam int   SHIFT_MARGIN   = 2;
   localparam int   WRAP_LEAD      = 6;
   localparam int   EDGE_LAG       = 6;
@@ -177,13 +186,17 @@ module sf_hit_rx
     end
   end
 
-  // A delay move or slip reaches the window bits two or three cycles
-  // later, so the frame ending in that cycle and the next two are marked.
+  // A delay load or pointer slip reaches the window bits two or three
+  // cycles later, so the frame ending in that cycle and the next two are
+  // marked. A single tap move leaves every bit in place while the sampling
+  // point is inside the eye, and the window budget ends every excursion
+  // into an eye edge early enough that no frame after the window holds a
+  // bit sampled there, so moves mark nothing.
   logic [1:0] touch_frames;
   logic       delay_change;
   logic       frame_touched;
 
-  assign delay_change = !delay_loadn || delay_move || slip_later || slip_earlier;
+  assign delay_change = !delay_loadn || slip_later || slip_earlier;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -300,7 +313,8 @@ module sf_hit_rx
   // ==========================================================================
   // Link-up: the frame boundary is hunted at the default tap, the eye is
   // scanned down and then up from that tap to its first header errors, and
-  // the tap is set to the middle, or half a bit from the one edge found.
+  // the tap is set to the middle, or half a bit from the one edge found
+  // and then held from the range end so that both probes have their reach.
   // The scan spans at most 124 taps, less than one bit, because a span over
   // one bit can end past both edges and leave the middle one bit away from
   // the hunted boundary. Errors are ignored on the walks back, which
@@ -320,8 +334,10 @@ module sf_hit_rx
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
   // so no frame moves. The sampling point is held far enough inside the
-  // range that a probe fails once the centre lies about 6 taps past an
-  // end, so every slip follows a measured centre.
+  // range that a probe fails once the centre lies at most 12 taps past an
+  // end, so every slip follows a measured centre. An action starts only
+  // on the first training frame of a window, and the window budget ends it
+  // before the first frame after the window is decoded.
   typedef enum logic [2:0] {
     HUNT,
     SCAN_DOWN,
@@ -370,7 +386,6 @@ module sf_hit_rx
   logic        probing;
   logic [3:0]  dwell;
   logic        disturbed;
-  logic [1:0]  flush;
   logic        window_used;
   logic        wrap_pending;
   logic        wrap_up;
@@ -388,7 +403,11 @@ module sf_hit_rx
   logic [6:0] width_reach;
 
   // The budgets of a training window follow TRAIN_LEN alone, so they come
-  // from a table in block RAM. A window of 2 * TRAIN_LEN - 40 cycles
+  // from a table in block RAM. The first frame after the window is decoded
+  // at least 2 * TRAIN_LEN - 3 cycles after the window's first training
+  // frame. An action of 2 * TRAIN_LEN - 16 cycles ends in time for the
+  // frame that ends the disturbance to be decoded before it, so that the
+  // frames after the window are counted in the lock blocks. That window
   // gives a walk budget of half its last 4 cycles and a probe reach of a
   // quarter of what its dwell leaves. The shift budget is the walk budget
   // less a margin for the late sample of the cycles spent.
@@ -397,7 +416,7 @@ module sf_hit_rx
     logic [6:0] walk;
     logic [6:0] shift;
     logic [5:0] reach;
-    window = 2 * length - 40;
+    window = 2 * length - 16;
     walk   = window <= 4 ? 7'd0 : 7'((window - 4) / 2);
     shift  = walk <= 7'(SHIFT_MARGIN) ? 7'd0 : walk - 7'(SHIFT_MARGIN);
     reach  = window < DWELL_CYCLES ? 6'd0 : 6'((window - DWELL_CYCLES) / 4);
@@ -490,8 +509,8 @@ module sf_hit_rx
   // and three cycles after its bit, so the tap of the first error is taken
   // to lie 6 taps past the edge. A centre outside the delay range is taken
   // one bit away, and the return heads for the range end meanwhile. A
-  // centre inside is held hold_low taps from the range ends, the half width
-  // less the probe reach and 6 taps. The return of the probe goes on
+  // centre inside is held hold_low taps from the range ends, a half width
+  // of HOLD_HALF less the probe reach and 6 taps. The return of the probe goes on
   // towards the centre by what the shift budget leaves. The shift waits
   // for the five stages that follow the error (edge_age).
   logic [6:0] edge_reach;
@@ -501,23 +520,28 @@ module sf_hit_rx
   logic [6:0] hold_low;
   logic [6:0] measured_tap;
   logic [6:0] alias_tap;
+  logic [6:0] hold_high;
   logic [7:0] lag;
   logic [7:0] budget_left;
   logic [6:0] shift_step;
   logic [6:0] shift_goal;
+
+  // 127 - hold_low, inverted on its own 7 bits before any widening
+  assign hold_high = ~hold_low;
 
   always_ff @(posedge clk) begin
     edge_reach   <= 7'(ripple_sum(10'(half_width), 10'(EDGE_LAG), 1'b0));
     measured     <= ripple_sum(10'(edge_tap), probe_high ? ~10'(edge_reach) : 10'(edge_reach), probe_high);
 
     beyond_range <= measured[9] || measured[8:7] != 0;
-    // 127 - hold_low is its complement
-    hold_sum     <= 8'(ripple_sum(ripple_sum(10'(half_width), ~10'(probe_reach), 1'b1),
+    // A probe from the hold fails once the centre lies 0 to 12 taps past
+    // the range end, for eyes of 300 ps of jitter down to none.
+    hold_sum     <= 8'(ripple_sum(ripple_sum(10'(HOLD_HALF), ~10'(probe_reach), 1'b1),
                                   -10'(WRAP_LEAD), 1'b0));
     hold_low     <= hold_sum[7] ? 7'd0 : hold_sum[6:0];
     measured_tap <= measured[9] ? 7'd0 : measured[8:7] != 0 ? 7'(TAP_LAST)
                   : ripple_below(10'(measured[6:0]), 10'(hold_low)) ? hold_low
-                  : ripple_below(10'(~hold_low), 10'(measured[6:0])) ? ~hold_low
+                  : ripple_below(10'(hold_high), 10'(measured[6:0])) ? hold_high
                   : measured[6:0];
     // The budget left lies in -63 to 127 and the lag in -127 to 127, so
     // eight bits hold each with its sign.
@@ -535,6 +559,18 @@ module sf_hit_rx
   // alias one bit away lies at tap 3 to 124 and is taken modulo 128, where
   // 125 taps are 3 less than 128.
   assign alias_tap = 7'(ripple_sum(10'(measured[6:0]), measured[9] ? -10'd3 : 10'd3, 1'b0));
+
+  // The slip destination is held as a measured centre is.
+  function automatic logic [6:0] held(input logic [6:0] value, input logic [6:0] low);
+    logic [6:0] high;
+    high = ~low;
+    return ripple_below(10'(value), 10'(low)) ? low
+         : ripple_below(10'(high), 10'(value)) ? high : value;
+  endfunction
+
+  logic [6:0] held_alias;
+
+  assign held_alias = held(alias_tap, hold_low);
 
   always_comb begin
     // one compare serves both ways, the operands inverted going down
@@ -564,9 +600,8 @@ module sf_hit_rx
     scan_centre = floor_reached && !header_valid ? tap_moved[6:0] & {7{!tap_moved[7]}}
                 : edge_moved[6:0] | {7{edge_by_half && edge_moved[7]}};
 
-    // A training frame cut one bit off by a delay move or slip can look
-    // like a hit, so no frame marked by one is delivered. The flush frames
-    // after the return can hold real hits.
+    // A training frame cut one bit off by a delay load or slip can look
+    // like a hit, so no frame marked by one is delivered.
     deliver = decoded_strobe && state == LOCKED && is_hit && action == ACTION_NONE && !decoded_touched;
   end
 
@@ -582,6 +617,27 @@ module sf_hit_rx
   logic header_error;
   logic lock_lost;
   logic wrap_taken;
+  logic clean_other;
+  logic prior_clean;
+  logic window_open;
+
+  // The window budget counts from the window's first training frame, so an
+  // action starts only on a training frame that follows a good hit or idle
+  // frame. A window whose first training frames fail their CRC makes no
+  // action. A frame marked by a load or slip can read as any kind, so it
+  // neither opens nor closes a window.
+  assign clean_other = header_valid && !decoded_touched
+                       && (is_hit || (is_control && crc_match && control_type == 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      prior_clean <= 1'b0;
+    else if (decoded_strobe)
+      prior_clean <= clean_other;
+  end
+
+  assign window_open  = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
+                        && action == ACTION_NONE && mover_idle && prior_clean;
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
@@ -593,8 +649,7 @@ module sf_hit_rx
   assign header_error = in_lock && !header_valid;
   assign lock_lost    = header_error && block_errors == 4'(LOSS_ERRORS - 1);
   assign rehunt       = lock_lost || centre_failed;
-  assign wrap_taken   = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
-                        && action == ACTION_NONE && mover_idle && wrap_pending && wrap_allowed;
+  assign wrap_taken   = window_open && wrap_pending && wrap_allowed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -633,10 +688,19 @@ module sf_hit_rx
   logic       verdict_move;
   logic [6:0] goal_next;
   logic [6:0] target_next;
+  logic [6:0] link_hold;
+  logic [6:0] cut_limit;
+  logic       cut_low;
+  logic       cut_high;
+  logic [6:0] link_held;
+  logic [6:0] link_centre;
+  logic [2:0] link_stage;
+  logic       link_apply;
+
+  assign link_apply = link_stage[2];
 
   always_comb begin
-    window_start = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
-                   && action == ACTION_NONE && mover_idle;
+    window_start = window_open;
     probe_back   = (action == ACTION_PROBE_OUT && probe_failed)
                    || (action == ACTION_PROBE_DWELL && (dwell == 0 || probe_failed));
     centre_shift = action == ACTION_RETURN && mover_idle && probing && probe_failed && !shifted
@@ -653,12 +717,12 @@ module sf_hit_rx
     hunt_end     = decoded_strobe && state == HUNT && header_valid && mover_idle
                    && !ripple_below(10'(good_run), 10'(SCAN_RUN - 1));
     verdict_move = decoded_strobe && state == LOCKED && disturbed && action == ACTION_NONE && mover_idle
-                   && !load_request && flush == 0 && probing && probe_failed;
+                   && !load_request && probing && probe_failed;
 
     goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & shift_goal)
-                   | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre)
+                   | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre) | ({7{link_apply}} & link_centre)
                    | ({7{window_goal}} & action_goal) | ({7{rehunt}} & DELAY_DEFAULT[6:0]);
-    target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre)
+    target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre) | ({7{link_apply}} & link_centre)
                    | ({7{verdict_move}} & measured_tap) | ({7{wrap_taken}} & wrap_destination);
   end
 
@@ -667,11 +731,39 @@ module sf_hit_rx
       goal   <= DELAY_DEFAULT[6:0];
       target <= DELAY_DEFAULT[6:0];
     end else begin
-      if (probe_back || down_end || centre_shift || scan_move || up_end || window_goal || rehunt)
+      if (probe_back || down_end || centre_shift || scan_move || up_end || link_apply || window_goal || rehunt)
         goal <= goal_next;
-      if (hunt_end || up_end || verdict_move || wrap_taken)
+      if (hunt_end || up_end || link_apply || verdict_move || wrap_taken)
         target <= target_next;
     end
+  end
+
+  // A link-up centre next to a range end is held a probe reach and 3 taps
+  // from it, so that the probe towards that end sees an edge that enters
+  // the range, but no closer than CUT_GUARD to the one edge the scan found,
+  // which for an eye cut off at tap 0 is the tap where the up-scan ends.
+  // The scan centre goes to target at the end of the up-scan, and the held
+  // centre replaces it over three registered stages, long before the
+  // settle frames of the walk there have passed.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_stage <= '0;
+    end else begin
+      link_stage <= {link_stage[1:0], up_end};
+    end
+    link_hold <= 7'(ripple_sum(10'(probe_reach), 10'd3, 1'b0));
+    if (up_end) begin
+      cut_limit <= floor_reached ? 7'(ripple_sum(10'(tap), -10'(CUT_GUARD), 1'b0))
+                                 : 7'(ripple_sum(10'(edge_low), 10'(CUT_GUARD), 1'b0));
+      cut_low   <= floor_reached && !header_valid;
+      cut_high  <= edge_by_half;
+    end
+    link_held   <= held(target, link_hold);
+    link_centre <= cut_low && ripple_below(10'(cut_limit), 10'(link_held))
+                     ? (ripple_below(10'(cut_limit), 10'(target)) ? target : cut_limit)
+                 : cut_high && ripple_below(10'(link_held), 10'(cut_limit))
+                     ? (ripple_below(10'(target), 10'(cut_limit)) ? target : cut_limit)
+                 : link_held;
   end
 
   always_ff @(posedge clk) begin
@@ -695,7 +787,6 @@ module sf_hit_rx
       probing             <= 1'b0;
       dwell               <= '0;
       disturbed           <= 1'b0;
-      flush               <= '0;
       window_used         <= 1'b0;
       wrap_pending        <= 1'b0;
       wrap_up             <= 1'b0;
@@ -737,7 +828,6 @@ module sf_hit_rx
               shifted <= 1'b1;
             end else begin
               action <= ACTION_NONE;
-              flush  <= 2'(FLUSH_FRAMES);
             end
           end
         default: ;
@@ -798,7 +888,7 @@ module sf_hit_rx
                 settle <= settle - 2'd1;
             end else if (up_end) begin
               // An end of the delay range is no eye edge.
-              half_width <= (floor_reached && !header_valid) || edge_by_half ? 7'(HALF_BIT) : eye_half;
+              half_width <= (floor_reached && !header_valid) || edge_by_half ? 7'(PROBE_HALF) : eye_half;
               settle     <= 2'(SETTLE_FRAMES);
               state      <= CENTRE;
             end
@@ -819,6 +909,11 @@ module sf_hit_rx
               if (good_run == 7'(LOCK_RUN - 1)) begin
                 state        <= LOCKED;
                 locked       <= 1'b1;
+                // The first probe goes to the side of an edge the scan
+                // found, the upper one for an eye cut off at tap 0, and the
+                // sides alternate from there.
+                probe_high   <= floor_reached;
+                stay         <= '0;
                 block_frames <= '0;
                 block_errors <= '0;
                 crc_armed    <= 1'b0;
@@ -865,7 +960,7 @@ module sf_hit_rx
 
             // training window and its single action
             if (is_training) begin
-              if (!window_used && !disturbed && action == ACTION_NONE && mover_idle) begin
+              if (window_open) begin
                 window_used <= 1'b1;
                 if (wrap_pending) begin
                   if (wrap_allowed) begin
@@ -885,32 +980,33 @@ module sf_hit_rx
                   action       <= ACTION_PROBE_OUT;
                 end
               end
-            end else if (!disturbed) begin
+            end else if (!disturbed && clean_other) begin
               window_used <= 1'b0;
             end
 
             // end of a disturbance and the probe verdict
             if (disturbed && action == ACTION_NONE && mover_idle && !load_request) begin
-              if (flush != 0) begin
-                flush <= flush - 2'd1;
-              end else begin
-                disturbed    <= 1'b0;
-                probing      <= 1'b0;
-                shifted      <= 1'b0;
-                if (probing && probe_failed) begin
-                  // probe the same side in the next windows
-                  stay <= 3'(STAY_WINDOWS);
-                  if (beyond_range) begin
-                    wrap_pending     <= 1'b1;
-                    wrap_up          <= measured[9];
-                    wrap_destination <= alias_tap;
-                  end
-                end else if (probing) begin
-                  if (stay != 0)
-                    stay <= 3'(ripple_sum(10'(stay), 10'h3FF, 1'b0));
-                  else
-                    probe_high <= !probe_high;
+              disturbed    <= 1'b0;
+              probing      <= 1'b0;
+              shifted      <= 1'b0;
+              if (probing && probe_failed) begin
+                // probe the same side in the next windows
+                stay <= 3'(STAY_WINDOWS);
+                // The slip lands held as far from the range end as a
+                // measured centre, so both probes keep their reach. The
+                // hold moves the sampling point ahead of the drift, so the
+                // other side is probed again sooner.
+                if (beyond_range) begin
+                  wrap_pending     <= 1'b1;
+                  wrap_up          <= measured[9];
+                  wrap_destination <= held_alias;
+                  stay             <= 3'(WRAP_STAY);
                 end
+              end else if (probing) begin
+                if (stay != 0)
+                  stay <= 3'(ripple_sum(10'(stay), 10'h3FF, 1'b0));
+                else
+                  probe_high <= !probe_high;
               end
             end
           end

@@ -49,17 +49,17 @@ module tb_hit_budget;
   // ==========================================================================
   // Budgets of a window, from the receiver's rules
   // ==========================================================================
-  // A window of TRAIN_LEN crossings leaves 2 * TRAIN_LEN - 40 core cycles
+  // A window of TRAIN_LEN crossings leaves 2 * TRAIN_LEN - 16 core cycles
   // for tap moves. A return walks at most half of them less 4, a probe
   // reaches a quarter of them less the 10-cycle dwell and stays 8 taps
   // inside the half width, and a wrap needs 48 cycles.
   function automatic int walk_rule(input int length);
-    int window = 2 * length - 40;
+    int window = 2 * length - 16;
     return window <= 4 ? 0 : (window - 4) / 2;
   endfunction
 
   function automatic int reach_rule(input int length, input int width);
-    int window = 2 * length - 40;
+    int window = 2 * length - 16;
     int by_window;
     int by_width;
     if (window < 10 || width < 8) return 0;
@@ -88,7 +88,7 @@ module tb_hit_budget;
         settings++;
         if (int'(dut.walk_budget) != walk_rule(length)) walk_errors++;
         if (int'(dut.probe_reach) != reach_rule(length, width)) reach_errors++;
-        if (dut.wrap_allowed != (2 * length - 40 >= 48)) allow_errors++;
+        if (dut.wrap_allowed != (2 * length - 16 >= 48)) allow_errors++;
       end
     end
     $display("%0d settings of TRAIN_LEN and half width", settings);

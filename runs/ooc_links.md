@@ -606,3 +606,79 @@ The receiver of section 16 was run in scratch copies of `tb_hit_slow` with a ste
 
 After a slip the sampling point is set to the alias of the measured centre, 3 to 8 taps from the range end, and is not held away from it, so the probe towards that end is cut off at tap 127 or 0 and fails only once the eye edge has passed the sampling point. The half width of 62 taps that link-up assumes for an eye cut off by the range end is about 12 taps more than the eye has with 300 ps of jitter, which moves the measured centre towards the drift. The committed 4-tap runs stop or reverse at window 27, just after the first slip, and so did not show the first fault. The counter clear of section 16 gave the right count in 434 checks of a separate bench, including events in the clear cycle, consecutive events after it and random clears and resets. These faults stay open and are listed in the README.
 
+
+## 18. Window budget, held slips and link-up, and the drift sweep
+
+The training-window budget of 2 x `TRAIN_LEN` - 40 core cycles had no derivation. A scratch copy of `tb_hit_slow` recorded, for every window, the cycle at which the action ended and the cycle at which the first good frame after the window was decoded, counted from the decode of the first training frame. With that budget the action ended at cycle 57, and the first frame after the window was decoded no earlier than cycle 93, so 36 cycles of every window went unused. They covered the three frames that every single-tap move marked as touched and the three flush frames after an action, neither of which a move inside the eye needs: it leaves every bit in place. Moves no longer mark frames (loads and pointer slips still do), the flush is gone, and the budget is 2 x `TRAIN_LEN` - 16 cycles, which raises the probe reach from 11 to 17 taps and the walk from 26 to 38. A budget of 2 x `TRAIN_LEN` - 10 made the frame that ends the disturbance the first frame after the window, so `tb_hit_rx` missed its 3 header errors sent just after a window. With the final budget the scratch bench saw, over 148 windows each at 12.5, 100 and 200 ps a window:
+
+```
+rate 12.5: windows 148, max action end 81, min next decode 93, min slack 12
+rate 100: windows 148, max action end 81, min next decode 93, min slack 12
+rate 200: windows 148, max action end 81, min next decode 85, min slack 8
+```
+
+The window at 200 ps with its next decode at cycle 85 started one frame late, after a training frame that read as an idle frame. An action now starts only on a training frame that follows a good hit or idle frame, and only such a frame re-arms the window. A first version accepted any control frame with a good CRC, and a training frame read after a slip with wrong type bits and a right CRC (type 7) re-armed the window, so a second action ran past its end and took the hits after it for probe failures (`tb_hit_slow +RATE=12.5 +PHASE=0` lost lock).
+
+A fault of the earlier RTL was found in a trace. The upper hold compared with `10'(~hold_low)`, which widens `hold_low` to 10 bits before inverting it, so no centre near tap 127 was ever held: a slip destination showed `alias 112 held 112 hold_low 27`. The complement is now taken on 7 bits (`hold_high`).
+
+The slip destination is held as far from the range end as a measured centre, and the link-up centre is held the probe reach and 3 taps (20) from a range end, but no closer than 20 taps to the edge the scan found. The link-up scan checks headers alone and stops up to about 15 taps inside a jittered edge, while a probe checks whole training frames, so the half width of an eye cut off at link-up is now taken as 50 taps, that of an eye with 300 ps of jitter, instead of 62. The hold from the range end is computed with a half width of 56. The first probe after lock goes to the side of an edge that the scan found. Combinational, the link-up hold put the tap through the scan adders and two compares into `goal` and brought the core clock down to 84.40, 80.65 and 79.62 MHz, so it was moved behind three registered stages.
+
+Several variants were swept on the way and dropped. The first two rows ran before the hold fix, on 273 runs at 300 ps of jitter (7 rates, 13 phases, 3 seeds), where the same RTL without them failed 40. The others ran after it on 750 runs for each jitter (10 rates, 25 phases, 3 seeds), or 825 with 11 rates, where the final RTL fails 0 and 19 of 750.
+
+| Variant | Runs failing | Why dropped |
+|---|---|---|
+| Link-up centre held by `hold_low` (39 taps), not limited by the found edge | 42 of 273 | put the sampling point 5 taps from the found edge for a centre at tap 0 |
+| Cut-off eye entered 25 taps from its edge, half width 56 | 81 of 273 | worse at 100 ps a window and above |
+| Half width 50 for every eye, hold from the half width | 0 and 27 of 825 | worse at 200 ps a window |
+| Half width 50 for cut-off eyes only, hold from the half width | 0 and 13 of 750 | link 6 of `training_drift_steps` made no slip |
+| Hold from a half width of 62 | 14 and 79 of 750 | worse at 200 ps a window, also without jitter |
+| Cut-off eye probed on its found side for 3 windows | 0 and 21 of 750 | no better than alternating |
+
+The sweep is `tb/unit/links/drift_sweep.py` on `tb_hit_slow`: rates of 12.5, 50, 100, 125, 150 and 200 ps a window both ways, start phases 0 to 3,000 ps in 125 ps steps, seeds 1 to 3, without jitter and with 300 ps of uniform jitter on each edge, 75 runs per rate, direction and jitter, each of at least 60 windows and 1.5 bits of drift. A run passes with no lock loss, every hit received at the fixed delay without a word error, no header error and the sampling point inside the jittered eye at every locked cycle outside the window actions. The RTL before these changes (52df507) was built against the same bench. Failures of 150 runs per rate, both directions together:
+
+| Rate (ps a window) | Before, no jitter | After, no jitter | Before, 300 ps | After, 300 ps |
+|---|---|---|---|---|
+| 12.5 | 0 | 0 | 17 | 0 |
+| 50 | 0 | 0 | 14 | 0 |
+| 100 | 10 | 0 | 40 | 0 |
+| 125 | 26 | 0 | 101 | 0 |
+| 150 | 47 | 0 | 125 | 0 |
+| 200 | 85 | 0 | 150 | 19 |
+
+```
+rate  -200.0  jitter  300   67 passed    8 failed  failing phases 750 875 1375 1875 2375 2625 3000
+rate   200.0  jitter  300   64 passed   11 failed  failing phases 250 500 750 1125 1750 2125 2250 2625 3000
+900 passed, 0 failed
+881 passed, 19 failed
+```
+
+All 19 failures start from a link-up with the eye next to a range end, where the first probe failure has to come while the sides still alternate, and at 8 taps a window the probe then has about one tap to spare. In the passing runs the sampling point came at most 39.7, 46.2, 48.4, 49.0 and 50.4 taps from the centre at 12.5, 100, 125, 150 and 200 ps a window with 300 ps of jitter (eye half width 50.5), and at most 61.1 of 62.5 taps at 200 ps without jitter, so the margin above 100 ps a window is thin. In a further 72 runs at 12.5, 125 and 200 ps a window both ways, the bit centre lay at most 26, 39 and 49 taps past an end of the delay range before a slip, which interface section 8 now uses.
+
+The other results are listed below.
+
+| Test | Check | Before | After |
+|---|---|---|---|
+| training_drift_steps | slips, frames differing of 15,861 | one per link, 0 | one per link, 0 |
+| training_drift_slow | slips, frames differing of 71,741 | 1 1 1 1 1 1 1 1 1 2 1 1, 0 | 1 1 1 1 1 1 1 1 1 2 1 1, 0 |
+| training_drift (0.35 bit a window) | frames differing of 5,061 | 62 | 63 |
+| tb_hit_train, 0.35 bit a window | word errors, lock losses | 8,225, 40 | 8,427, 38 |
+| tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 687 | 672 |
+| tb_hit_slow at 125 ps a window, seven phases (`hit_slip`) | runs failing | 3 of 7 | 0 of 7 |
+| make -C tb/unit/links | checks | 155 pass | 152 pass (`run_units.py` with the links benches) |
+
+The area and Fmax come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz. The previous figures are those of section 16.
+
+| RTL | TRELLIS_COMB, wrapper | One link | TRELLIS_FF, wrapper | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|
+| Previous | 1,001 | 967 | 794 | 133.40, 135.14, 134.93 |
+| Final | 1,148 | 1,114 | 826 | 120.93, 117.54, 118.20 |
+
+The critical path on every seed runs from the counter block RAM through the incrementer into its write data, as in section 15:
+
+```
+Info: Max frequency for clock '$glbnet$core_clk': 117.54 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
+Info:      setup  0.13  8.51 Source receiver.counter_memory.0.0.DIB11
+```
+
+The whole board was synthesized and packed by `make test` at 75,532 TRELLIS_COMB (90.3%) and 56,211 TRELLIS_FF, about 1,750 and 630 more than at f7a87d7, and `check_fit` passes. The board was not placed or routed. The top-level cases were run with jitter-free links only, no top-level case drifts at 200 ps a window with jitter, and no lockstep comparison was made, because the tracking changed on purpose. The sweep is not part of CI, and its runs above were made by hand.
