@@ -64,6 +64,7 @@ Full-size runs, outside CI:
 | `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side (`flow/pnr_seeds.sh`), timing checked on all four and crossings on each; fails when a seed does not finish or any check fails |
 | `make release` | `make test`, the four seeds and the full-length testbench runs |
+| `make -C tb/unit/links sweep` | the drift sweep of the hit receiver, `tb_hit_slow` over rates, start phases, seeds and jitter (`tb/unit/links/drift_sweep.py`) |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
 
@@ -72,7 +73,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit f7a87d7, and the placement figures from
+from `make test` on commit 80b03f1, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -83,14 +84,14 @@ from `make test` on commit f7a87d7, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 73,779 of 83,640 LUT slots (88.2%), 55,580 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of f7a87d7) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,532 of 83,640 LUT slots (90.3%), 56,211 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 80b03f1) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 133.4 / 135.1 / 134.9 MHz (`ooc_links` section 16), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 120.9 / 117.5 / 118.2 MHz (`ooc_links` section 18), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of f7a87d7, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 80b03f1, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
-| Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | `training_drift_steps` and `training_drift_slow` pass, steady 100 ps a window loses lock after a slip (item 9, `ooc_links` section 17) |
+| Hit links follow 200 ps of drift a window (specification 9.4) | met without jitter, not met with 300 ps of jitter | every start phase followed up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 19 of 150 runs fail at 200 ps with it (`tb_hit_slow` sweep, item 9, `ooc_links` section 18) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -100,7 +101,7 @@ from `make test` on commit f7a87d7, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit f7a87d7, whose RTL is that of the present main
+`make test` run on commit 80b03f1, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -114,12 +115,12 @@ commits change the README, the specification's text and `runs/` only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 88.2%
+1. **The finders are well above their estimate.** The board fits at 90.3%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 9,900
+   twice its estimate (specification 11.2). The fill leaves about 8,100
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
@@ -195,30 +196,25 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 8. **Counters and training start.** `TRAINING_OUTSIDE` and `OUTPUT_DROPS`
    read 0 because no unit produces them, and `TRAIN_START` is stored but
    unused, because the receivers follow the training frames themselves.
-9. **The receivers do not follow 200 ps a window at every phase.** The
-   receivers sample each bit once, so a locked receiver sees an eye edge
-   only when a probe reaches it, about 11 taps in a 48-crossing window, and
-   the sampling point may lag the eye centre by about 51 taps (1.3 ns)
-   before a probe fails. Three designs of the training were tried
-   (`runs/ooc_links.md` sections 14 to 16), and the last one, which slips
-   only on a measured centre, still misses specification 9.4 in three ways
-   that simulation shows (section 17). After a slip the sampling point is
-   not held away from the range end, so the probe towards that end reaches
-   only 3 to 8 taps, and a steady drift of 4 taps (100 ps) a window loses
-   lock after the slip in 20 of 24 jitter-free runs and 35 of 48 runs with
-   300 ps of jitter (the RTL before these designs fails 15 of 24). An eye cut
-   off by the range end at link-up is taken as 62 taps half-wide, about 12
-   taps more than with 300 ps of jitter, so a slip can come about 23 taps
-   early and lose lock even at 0.5 tap a window (2 of 10 seeds at one
-   phase). Before the drift's side is known only 5 taps a window fit, and
-   `tb_hit_slow` at 5 taps a window with jitter fails from 3 of 7 start
-   phases (11 of 49 checks, run in `links_drift`). A frame that ends while
-   the delay moves and the two after it are never delivered, so a window
-   whose first two or three training frames fail their CRC can drop a real
-   hit after it, and no test isolates the reason for that marking. Each
-   link takes 967 LUT slots, 73 more than before these designs. A longer
-   window does not fit the assumed 119-crossing abort gap after the 63
-   crossings the window must wait.
+9. **The receivers do not follow 200 ps a window at every phase with
+   jitter.** The receivers sample each bit once, so a locked receiver sees an
+   eye edge only when a probe reaches it, 17 taps in a 48-crossing window. In
+   the drift sweep of `tb_hit_slow` (`make -C tb/unit/links sweep`, 25 start
+   phases, 3 seeds, both directions), every rate up to 200 ps a window is
+   followed without jitter (900 of 900 runs), and every rate up to 150 ps a
+   window with 300 ps of uniform jitter. At 200 ps a window with that jitter,
+   11 and 8 of 75 runs per direction fail (`runs/ooc_links.md` section 18),
+   all starting from a link-up next to a range end, where the first failure
+   must come while the probe sides still alternate and 8 taps a window leave
+   the probe about one tap. In passing runs the sampling point came within
+   0.1 tap of the jittered eye edge at 200 ps a window and within 1.5 taps at
+   150 ps, so the margin at those rates is thin. The scan at link-up checks
+   headers alone, so the half width of an eye cut off by a range end is taken
+   as 50 taps, and such an eye without jitter is centred up to 12 taps off.
+   A training frame whose type bits read as an idle frame can still start a
+   window's action one frame late (seen once in 148 windows at 200 ps a
+   window), which the budget allows with about 3 cycles to spare. Each link
+   takes about 145 LUT slots more than before.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context
@@ -257,18 +253,17 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
-    `training_drift` drifts 0.35 bit (44 taps) a window, more than the 28
-    taps a 48-crossing window can move: every link loses lock twice and 62
-    of 5,061 frames differ. `tb_hit_train` fails 5 of 8 checks for the same
-    reason (8,225 word errors, 40 lock losses), and its slow group's
-    hit-cycle check expects the sampling edge to switch as soon as the eye
-    centre crosses a bit boundary, while the receiver slips once the centre
-    lies 6 taps or more past the end of the delay range (687 of 14,350
-    hits). Both ask for more than specification 9.4 and stay known misses
-    (`top_drift`, `links_drift`). The top-level testbench also applies the
-    link-up rule again at the end of every window for the links of
-    `training_drift`, which do not follow slips, so it expects slips that
-    the receiver is not meant to make there.
+    `training_drift` drifts 0.35 bit (44 taps) a window, more than the 38
+    taps a 48-crossing window can move, and 63 of 5,061 frames differ.
+    `tb_hit_train` fails 5 of 8 checks for the same reason (8,427 word
+    errors, 38 lock losses), and its slow group's hit-cycle check expects the
+    sampling edge to switch as soon as the eye centre crosses a bit boundary,
+    while the receiver slips once a probe measures the centre past the end of
+    the delay range (672 of 14,350 hits). Both ask for more than
+    specification 9.4 and stay known misses (`top_drift`, `links_drift`). The
+    top-level testbench also applies the link-up rule again at the end of
+    every window for the links of `training_drift`, which do not follow
+    slips, so it expects slips that the receiver is not meant to make there.
 15. **Replay of the control test cases at the top level.** The six
     `tests/cases/control_*.txt` sequences are replayed by the Ethernet unit
     testbench only.
