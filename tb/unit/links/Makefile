@@ -14,18 +14,17 @@ TFLAGS := $(VFLAGS) -Wno-fatal -Wno-lint -Wno-style
 .PHONY: all drift sweep lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
 
 all: lint model
-	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget hit_slow store calib sector
+	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget hit_slow hit_slip store calib sector
 
-# drift faster than the specified tracking rate, and 5 taps a window
-# against 300 ps of jitter, run on their own
+# drift faster than the specified tracking rate, run on its own
 drift:
-	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_train hit_slip
+	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_train
 
-# steady drift at 12.5, 50, 100, 150 and 200 ps a window, start phases 0 to
-# 3,000 ps in steps of 250 ps, seeds 1 to 3, with 300 ps and no jitter, 390
+# steady drift at 12.5 to 200 ps a window both ways, start phases 0 to
+# 3,000 ps in steps of 125 ps, seeds 1 to 3, with 300 ps and no jitter, 1,800
 # runs of at least 1.5 bits of drift each, run outside CI
-SWEEP_RATES  ?= 12.5,50,100,150,200
-SWEEP_PHASES ?= 0:3000:250
+SWEEP_RATES  ?= 12.5,50,100,125,150,200,-12.5,-50,-100,-125,-150,-200
+SWEEP_PHASES ?= 0:3000:125
 SWEEP_SEEDS  ?= 1,2,3
 SWEEP_JITTER ?= 300,0
 SWEEP_JOBS   ?= 12

@@ -634,7 +634,7 @@ Several variants were swept on the way and dropped. The first two rows ran befor
 | Hold from a half width of 62 | 14 and 79 of 750 | worse at 200 ps a window, also without jitter |
 | Cut-off eye probed on its found side for 3 windows | 0 and 21 of 750 | no better than alternating |
 
-The sweep is `tb/unit/links/drift_sweep.py` on `tb_hit_slow`: rates of 12.5, 50, 100, 125, 150 and 200 ps a window both ways, start phases 0 to 3,000 ps in 125 ps steps, seeds 1 to 3, without jitter and with 300 ps of uniform jitter on each edge, 75 runs per rate, direction and jitter, each of at least 60 windows and 1.5 bits of drift. A run passes with no lock loss, every hit received at the fixed delay without a word error, no header error and the sampling point inside the jittered eye at every locked cycle outside the window actions. The RTL before these changes (52df507) was built against the same bench. Failures of 150 runs per rate, both directions together:
+The bench's check that the sampling point stays inside the jittered eye was seen to fail on a bad input: `+RATE=1100 +WINDOWS=60 +JITTER=0 +SLIPS=0` gave an offset of 82.78 of 62.5 taps, and `+MARGIN=10` failed that check alone at 42.22 of 50.5 taps. The sweep is `tb/unit/links/drift_sweep.py` on `tb_hit_slow`: rates of 12.5, 50, 100, 125, 150 and 200 ps a window both ways, start phases 0 to 3,000 ps in 125 ps steps, seeds 1 to 3, without jitter and with 300 ps of uniform jitter on each edge, 75 runs per rate, direction and jitter, each of at least 60 windows and 1.5 bits of drift. A run passes with no lock loss, every hit received at the fixed delay without a word error, no header error and the sampling point inside the jittered eye at every locked cycle outside the window actions. The RTL before these changes (52df507) was built against the same bench. Failures of 150 runs per rate, both directions together:
 
 | Rate (ps a window) | Before, no jitter | After, no jitter | Before, 300 ps | After, 300 ps |
 |---|---|---|---|---|
@@ -664,7 +664,7 @@ The other results are listed below.
 | tb_hit_train, 0.35 bit a window | word errors, lock losses | 8,225, 40 | 8,427, 38 |
 | tb_hit_train, 0.02 bit a window | hits off the sampling rule of 14,350 | 687 | 672 |
 | tb_hit_slow at 125 ps a window, seven phases (`hit_slip`) | runs failing | 3 of 7 | 0 of 7 |
-| make -C tb/unit/links | checks | 155 pass | 152 pass (`run_units.py` with the links benches) |
+| make -C tb/unit/links | checks | 155 pass | 252 pass, with the seven 125 ps runs moved in from `links_drift`, four runs at 150 and 200 ps a window added and the eye check of `tb_hit_slow` |
 
 The area and Fmax come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz. The previous figures are those of section 16.
 
