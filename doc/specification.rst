@@ -635,22 +635,35 @@ it.
 
 The action of a window starts when the window's first training frame is
 decoded. Every frame that starts inside the window is a training frame, so
-the training run lasts at least 8 x ``TRAIN_LEN`` - 33 bits, and the first
-frame after the window is decoded at least 2 x ``TRAIN_LEN`` - 3 core cycles
-after that start (93 cycles for 48 crossings). An action is given 2 x
-``TRAIN_LEN`` - 16 cycles (80), so that the frame which ends its disturbance
-is decoded before the first frame after the window and that frame counts in
-the lock blocks. The delay line moves one 25 ps tap every two core cycles, so
-a window makes one action: a probe 17 taps out and back, or a walk of at most
-38 taps. A probe is back inside the eye about 58 cycles after the start, more
-than 58 bits before the first payload bit after the window, so no hit is
-sampled in an eye edge or descrambled from a bit that was. A single tap move
-leaves every bit in place while the sampling point is inside the eye, so a
-move marks no frame. An action starts only on a training frame that follows a
-good hit or idle frame, so a window whose first training frames fail their
-CRC makes no action. A training frame read as an idle frame, with its type
-bits wrong and its CRC right, still lets the action start one frame late,
-and the budget leaves about 3 cycles for that.
+the first frame after the window starts at least 34 x ceil((8 x
+``TRAIN_LEN`` - 33) / 34) bits after the first training frame, and it is
+decoded that many bits less a core cycle after the action starts (92 cycles
+for 48 crossings). The frame that ends a disturbance is decoded up to 9
+cycles after the action, so an action is given 12 cycles less (80 for 48
+crossings) and the first frame after the window counts in the lock blocks.
+The delay line moves one 25 ps tap every two core cycles, so a window makes
+one action: a probe 17 taps out and back, or a walk of at most 38 taps. The
+payload of the first frame after the window is descrambled with bits sampled
+up to 27 cycles before its decode, and a probe is back inside the eye 24
+cycles after twice its reach, so the reach is held to half of the cycles to
+that decode less 50, which limits it only below 44 crossings. The reach is
+held to 17 taps for longer windows, so that a probe from the hold described
+below keeps its reach towards the range end. A slip walks from tap 64,
+which can lie in an eye edge, so slips are made only from ``TRAIN_LEN`` = 44
+on, and a shorter window does not follow a drift past one bit. A single tap
+move leaves every bit in place while the sampling point is inside the eye,
+so a move marks no frame.
+
+An action starts only on a training frame that follows a good hit or idle
+frame, so a window whose first training frames fail their CRC makes no
+action, and at 150 ps per window or more such windows can lose the lock
+(``runs/ooc_links.md`` section 19). A training frame read as an idle frame,
+with its type bits wrong and its CRC right, still lets the action start one
+frame late, and the budget leaves about 3 cycles for that. A single line
+error can make such a frame two frames later through the scrambler, so a
+window is opened again only 2 x ``TRAIN_LEN`` cycles after its action
+started. The first frame after an action restarts the CRC check, so the
+CRC-16 of the hits after the window is checked.
 
 The receiver has one sampler per bit, so it sees an eye edge only when a probe
 reaches it. With the sampling point at the eye centre the edges lie half the
@@ -659,8 +672,12 @@ a probe fails only once the drift has moved the centre 33 to 45 taps from the
 sampling point. A failed probe places the edge 6 taps short of the tap at
 which it saw its first error, and the sampling point is set half the eye width
 from that edge, partly on the return of the probe and by walks in the
-following windows. The half width is the one the link-up scan measured, or 50
-taps for an eye that the scan found cut off by a range end. The side that
+following windows. An error in the crossing count, which the frame check
+does not cover, shows only when the scrambler carries it into a checked
+bit up to 58 bits later, so a first error seen on the return of a probe is
+placed at the tap where the probe turned. The half width is the one the
+link-up scan measured, or 50 taps for an eye that the scan found cut off by
+a range end. The side that
 failed is probed in the next 7 windows, and the sides alternate when no probe
 has failed for longer. The first probe after lock goes to the side of an edge
 that the scan found.
@@ -831,13 +848,13 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 75,532 of 83,640 slots (90.3%).
+board packs at 75,866 of 83,640 slots (90.7%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,114      13,368   36     0
+Hit receiver, calibration  12    9,300    1,126      13,512   36     0
 Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -845,7 +862,7 @@ Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              77,022   184    116
+Total                            50,600              77,166   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

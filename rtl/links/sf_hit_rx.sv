@@ -53,7 +53,8 @@ module sf_hit_rx
   localparam int   PROBE_GUARD    = 8;
   localparam int   PROBE_MINIMUM  = 2;
   localparam int   DWELL_CYCLES   = 10;
-  localparam int   WRAP_BUDGET    = 48;
+  localparam int   WRAP_LENGTH    = 44;
+  localparam int   REACH_LIMIT    = 17;
   localparam int   STAY_WINDOWS   = 7;
   localparam int   WRAP_STAY      = 3;
   localparam int   SHIFT_MARGIN   = 2;
@@ -380,6 +381,7 @@ module sf_hit_rx
   logic        probe_high;
   logic        probe_failed;
   logic [6:0]  edge_tap;
+  logic [6:0]  turn_tap;
   logic [2:0]  edge_age;
   logic        shifted;
   logic [2:0]  stay;
@@ -392,7 +394,7 @@ module sf_hit_rx
   logic        hit_pending;
 
   // window budget in core cycles
-  logic [6:0] spent;
+  logic [7:0] spent;
   logic [6:0] probe_reach;
   logic [6:0] walk_budget;
   logic [6:0] shift_budget;
@@ -403,24 +405,41 @@ module sf_hit_rx
   logic [6:0] width_reach;
 
   // The budgets of a training window follow TRAIN_LEN alone, so they come
-  // from a table in block RAM. The first frame after the window is decoded
-  // at least 2 * TRAIN_LEN - 3 cycles after the window's first training
-  // frame. An action of 2 * TRAIN_LEN - 16 cycles ends in time for the
-  // frame that ends the disturbance to be decoded before it, so that the
-  // frames after the window are counted in the lock blocks. That window
-  // gives a walk budget of half its last 4 cycles and a probe reach of a
-  // quarter of what its dwell leaves. The shift budget is the walk budget
-  // less a margin for the late sample of the cycles spent.
+  // from a table in block RAM. Every frame that starts in the window is a
+  // training frame, so the first frame after it starts at least
+  // 34 * ceil((8 * TRAIN_LEN - 33) / 34) bits after the first training
+  // frame and is decoded that many bits, less a cycle, after the action
+  // starts (first). The frame that ends a disturbance is decoded up to 9
+  // cycles after the action, so an action of first - 12 cycles ends the
+  // disturbance before that frame, which counts in the lock blocks. That
+  // window gives a walk budget of half its last 4 cycles and a probe reach
+  // of a quarter of what its dwell leaves. The payload of the first frame
+  // after the window is descrambled with bits sampled up to 27 cycles
+  // before its decode, and a probe is back inside the eye 24 cycles after
+  // twice its reach, which holds the reach to (first - 50) / 2. The reach
+  // is held to 17 taps, less than the hold of 33 taps, so that a probe
+  // from the hold towards the range end keeps its reach. A slip
+  // walks from the default tap, which can lie in an edge, so it is made
+  // only from TRAIN_LEN 44 on. The shift budget is the walk budget less a
+  // margin for the late sample of the cycles spent.
   function automatic logic [20:0] budget_entry(input int length);
+    int         frames;
+    int         first;
     int         window;
     logic [6:0] walk;
     logic [6:0] shift;
     logic [5:0] reach;
-    window = 2 * length - 16;
+    frames = 8 * length <= 33 ? 0 : (8 * length - 33 + 33) / 34;
+    first  = 34 * frames / 4 - 1;
+    window = first - 12;
     walk   = window <= 4 ? 7'd0 : 7'((window - 4) / 2);
     shift  = walk <= 7'(SHIFT_MARGIN) ? 7'd0 : walk - 7'(SHIFT_MARGIN);
     reach  = window < DWELL_CYCLES ? 6'd0 : 6'((window - DWELL_CYCLES) / 4);
-    return {shift, walk, reach, window >= WRAP_BUDGET};
+    if ((first - 50) / 2 < int'(reach))
+      reach = first < 50 ? 6'd0 : 6'((first - 50) / 2);
+    if (int'(reach) > REACH_LIMIT)
+      reach = 6'(REACH_LIMIT);
+    return {shift, walk, reach, length >= WRAP_LENGTH};
   endfunction
 
   (* rom_style = "block" *)
@@ -545,7 +564,7 @@ module sf_hit_rx
                   : measured[6:0];
     // The budget left lies in -63 to 127 and the lag in -127 to 127, so
     // eight bits hold each with its sign.
-    budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[6:1]), 1'b1));
+    budget_left  <= 8'(ripple_sum(10'(shift_budget), ~10'(spent[7:1]), 1'b1));
 
     // target - measured_tap for a high probe, as (127 - m) - (127 - t)
     lag          <= 8'(ripple_sum(10'(measured_tap ^ {7{probe_high}}), ~10'(target ^ {7{probe_high}}), 1'b1));
@@ -638,6 +657,20 @@ module sf_hit_rx
 
   assign window_open  = decoded_strobe && state == LOCKED && is_training && !window_used && !disturbed
                         && action == ACTION_NONE && mover_idle && prior_clean;
+
+  // A single line error can turn a training frame into a good idle frame
+  // two frames later, through the scrambler, so a window is closed again
+  // only after 2 * TRAIN_LEN cycles, not by the next frame of another kind.
+  logic [7:0] window_timer;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      window_timer <= '0;
+    else if (window_open)
+      window_timer <= {train_len, 1'b0};
+    else if (window_timer != 0)
+      window_timer <= 8'(ripple_sum(10'(window_timer), 10'h3FF, 1'b0));
+  end
 
   assign in_lock      = decoded_strobe && state == LOCKED && !disturbed;
   assign hunt_slip    = decoded_strobe && state == HUNT && !header_valid;
@@ -751,7 +784,7 @@ module sf_hit_rx
     end else begin
       link_stage <= {link_stage[1:0], up_end};
     end
-    link_hold <= 7'(ripple_sum(10'(probe_reach), 10'd3, 1'b0));
+    link_hold <= 7'(ripple_sum(10'(window_reach), 10'd3, 1'b0));
     if (up_end) begin
       cut_limit <= floor_reached ? 7'(ripple_sum(10'(tap), -10'(CUT_GUARD), 1'b0))
                                  : 7'(ripple_sum(10'(edge_low), 10'(CUT_GUARD), 1'b0));
@@ -792,6 +825,7 @@ module sf_hit_rx
       wrap_up             <= 1'b0;
       wrap_destination    <= DELAY_DEFAULT[6:0];
       edge_tap            <= DELAY_DEFAULT[6:0];
+      turn_tap            <= DELAY_DEFAULT[6:0];
       edge_age            <= '0;
       crc_running         <= 16'hFFFF;
       crc_nibble          <= '0;
@@ -803,10 +837,12 @@ module sf_hit_rx
     end else begin
       // Probe motion. A probe that has failed turns back at once, which
       // leaves time in the window to move the centre on the return.
-      spent <= 7'(choose(action == ACTION_NONE, '0,
-                         spent == 7'd127 ? 10'(spent) : ripple_sum(10'(spent), 10'd1, 1'b0)));
+      spent <= 8'(choose(action == ACTION_NONE, '0,
+                         spent == 8'd255 ? 10'(spent) : ripple_sum(10'(spent), 10'd1, 1'b0)));
       if (edge_age != 3'd7)
         edge_age <= 3'(ripple_sum(10'(edge_age), 10'd1, 1'b0));
+      if (probe_back)
+        turn_tap <= tap;
       case (action)
         ACTION_PROBE_OUT:
           if (probe_failed) begin
@@ -930,10 +966,14 @@ module sf_hit_rx
               // carry a valid hit or idle header, so while the tap is away
               // only a training frame counts as good. The tap of the first
               // error places the eye edge.
+              // An error in a field that the frame check does not cover
+              // shows only when the scrambler carries it into a checked bit,
+              // up to 58 bits later, so a first error seen on the return is
+              // placed at the tap where the probe turned.
               if (action != ACTION_NONE && !is_training) begin
                 probe_failed <= 1'b1;
                 if (!probe_failed) begin
-                  edge_tap <= tap;
+                  edge_tap <= action == ACTION_RETURN ? turn_tap : tap;
                   edge_age <= '0;
                 end
               end
@@ -980,7 +1020,7 @@ module sf_hit_rx
                   action       <= ACTION_PROBE_OUT;
                 end
               end
-            end else if (!disturbed && clean_other) begin
+            end else if (!disturbed && clean_other && window_timer == 0) begin
               window_used <= 1'b0;
             end
 
@@ -989,6 +1029,9 @@ module sf_hit_rx
               disturbed    <= 1'b0;
               probing      <= 1'b0;
               shifted      <= 1'b0;
+              // the CRC restarts on this frame, which covers the hits after
+              // the window
+              crc_armed    <= is_control && header_valid && !decoded_touched;
               if (probing && probe_failed) begin
                 // probe the same side in the next windows
                 stay <= 3'(STAY_WINDOWS);

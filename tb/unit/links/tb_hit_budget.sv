@@ -49,21 +49,33 @@ module tb_hit_budget;
   // ==========================================================================
   // Budgets of a window, from the receiver's rules
   // ==========================================================================
-  // A window of TRAIN_LEN crossings leaves 2 * TRAIN_LEN - 16 core cycles
-  // for tap moves. A return walks at most half of them less 4, a probe
-  // reaches a quarter of them less the 10-cycle dwell and stays 8 taps
-  // inside the half width, and a wrap needs 48 cycles.
+  // The first frame after a window of TRAIN_LEN crossings is decoded
+  // first cycles after the action starts, the bits of the fewest whole
+  // training frames that cover 8 * TRAIN_LEN - 33 bits, less a cycle. The
+  // action takes first - 12 cycles. A return walks at most half of them
+  // less 4, a probe reaches a quarter of them less the 10-cycle dwell, at
+  // most (first - 50) / 2 and 17 taps, and stays 8 taps inside the half width,
+  // and a wrap needs a TRAIN_LEN of 44.
+  function automatic int first_decode(input int length);
+    int frames = 0;
+    while (34 * frames < 8 * length - 33) frames++;
+    return 34 * frames / 4 - 1;
+  endfunction
+
   function automatic int walk_rule(input int length);
-    int window = 2 * length - 16;
+    int window = first_decode(length) - 12;
     return window <= 4 ? 0 : (window - 4) / 2;
   endfunction
 
   function automatic int reach_rule(input int length, input int width);
-    int window = 2 * length - 16;
+    int first = first_decode(length);
+    int window = first - 12;
     int by_window;
     int by_width;
     if (window < 10 || width < 8) return 0;
     by_window = (window - 10) / 4;
+    if ((first - 50) / 2 < by_window) by_window = first < 50 ? 0 : (first - 50) / 2;
+    if (by_window > 17) by_window = 17;
     by_width  = width - 8;
     return by_window < by_width ? by_window : by_width;
   endfunction
@@ -88,7 +100,7 @@ module tb_hit_budget;
         settings++;
         if (int'(dut.walk_budget) != walk_rule(length)) walk_errors++;
         if (int'(dut.probe_reach) != reach_rule(length, width)) reach_errors++;
-        if (dut.wrap_allowed != (2 * length - 16 >= 48)) allow_errors++;
+        if (dut.wrap_allowed != (length >= 44)) allow_errors++;
       end
     end
     $display("%0d settings of TRAIN_LEN and half width", settings);

@@ -652,7 +652,7 @@ rate   200.0  jitter  300   64 passed   11 failed  failing phases 250 500 750 11
 881 passed, 19 failed
 ```
 
-All 19 failures start from a link-up with the eye next to a range end, where the first probe failure has to come while the sides still alternate, and at 8 taps a window the probe then has about one tap to spare. In the passing runs the sampling point came at most 39.7, 46.2, 48.4, 49.0 and 50.4 taps from the centre at 12.5, 100, 125, 150 and 200 ps a window with 300 ps of jitter (eye half width 50.5), and at most 61.1 of 62.5 taps at 200 ps without jitter, so the margin above 100 ps a window is thin. In a further 72 runs at 12.5, 125 and 200 ps a window both ways, the bit centre lay at most 26, 39 and 49 taps past an end of the delay range before a slip, which interface section 8 now uses.
+All 19 failures start from a link-up with the eye next to a range end, where the first probe failure has to come while the sides still alternate, and at 8 taps a window the probe then has about one tap to spare. In the passing runs the sampling point came at most 39.7, 46.2, 48.4, 49.0 and 50.4 taps from the centre at 12.5, 100, 125, 150 and 200 ps a window with 300 ps of jitter (eye half width 50.5), and at most 61.1 of 62.5 taps at 200 ps without jitter, so the margin above 100 ps a window is thin. In a further 156 runs at 12.5, 125 and 200 ps a window both ways (13 start phases, seed 1, with and without jitter), the bit centre lay at most 26, 39 and 49 taps past an end of the delay range before a slip, which interface section 8 now uses.
 
 The other results are listed below.
 
@@ -682,3 +682,47 @@ Info:      setup  0.13  8.51 Source receiver.counter_memory.0.0.DIB11
 ```
 
 The whole board was synthesized and packed by `make test` at 75,532 TRELLIS_COMB (90.3%) and 56,211 TRELLIS_FF, about 1,750 and 630 more than at f7a87d7, and `check_fit` passes. The board was not placed or routed. The top-level cases were run with jitter-free links only, no top-level case drifts at 200 ps a window with jitter, and no lockstep comparison was made, because the tracking changed on purpose. The sweep is not part of CI, and its runs above were made by hand.
+
+## 19. Review of the window budget and its fixes
+
+An independent review of the receiver of section 18, with scratch benches that inject single line errors and run other window lengths, found the faults below. Each is mended, and the runs after the fix are listed. The drift sweep of section 18 gives the same 0 and 19 failures of 900 after the fixes, with the same failing phases, so the figures of section 18 stand.
+
+| Finding | Evidence | Fix |
+|---|---|---|
+| `spent` saturated at 127 cycles, so from `TRAIN_LEN` 72 on the return walk ran past the window and took the hits after it for probe failures | `+TRAINLEN=84 +PHASE=1600 +RATE=50 +WINDOWS=150`: 10 hits missing | 8 bits, saturating at 255 |
+| The first frame after a window can be decoded 2 x `TRAIN_LEN` - 8 cycles after the action starts (for `TRAIN_LEN` = 4 mod 17), not 2 x `TRAIN_LEN` - 3, and its payload is descrambled with bits sampled 27 cycles earlier, so at `TRAIN_LEN` 32 to 38 a probe's return through an edge corrupted a hit | `+TRAINLEN=32 +PHASE=0 +RATE=50 +JITTER=0`: `word 913a4d8f, expected 613a4d8f` | the budget table takes the first decode for each `TRAIN_LEN` from whole frames, gives the action 12 cycles less, and holds the reach to (first - 50) / 2 |
+| The first control frame after every window was never CRC-checked, so a hit corrupted there went uncounted | `+BADTRAIN=1 +RATE=12.5`: 96 of 99 bad training frames counted | the frame that ends the disturbance arms the check |
+| An error in the crossing count of a training frame shows 39 or 58 bits later, so a probe first saw it on its return and placed the edge on the wrong side of its turn | `+TRAINLEN=38 +PHASE=1500 +SEED=2 +JITTER=300`: a slip with the centre at tap 22.7, lock lost | a first error on the return is placed at the tap where the probe turned |
+| One line error in a training frame makes a frame two later read as a good idle frame, which re-armed the window for a second action | single bit flipped in frame 99 at `TRAIN_LEN` 48, 56 and 64: lock lost each time | a window is opened again only 2 x `TRAIN_LEN` cycles after its action started |
+| The frame that ends the disturbance could be the first frame after the window for `TRAIN_LEN` = 4 mod 17 | 402 of about 7,100 windows at `TRAIN_LEN` 38 | covered by the budget per `TRAIN_LEN` |
+| The link-up hold used the probe reach of the half width before link-up | held 35 instead of 45 taps at `TRAIN_LEN` 100 | the hold uses the window's reach |
+
+The window-length sweep after these fixes then lost lock at `TRAIN_LEN` 100 and 127 (5 of 168 runs at 100 ps a window with 300 ps of jitter). The longer window gave a probe reach of 42 taps, which put the hold only 8 taps from the range end, so after a slip the probe towards that end reached 8 taps. The reach is now held to 17 taps, which keeps the hold at 33.
+
+Runs after the fixes, with the bench of section 18 (`+TRAINLEN`, `+BADTRAIN`) and the review's bench with line errors:
+
+| Runs | Result |
+|---|---|
+| `TRAIN_LEN` 44, 48, 55, 64, 72, 84, 100, 127 at 12.5, 50 and 100 ps a window both ways, 7 phases, 0 and 300 ps of jitter (672 runs) | all pass |
+| `TRAIN_LEN` 32, 36, 38, 40 at 0 and 12.5 ps a window both ways, 4 phases, 300 ps of jitter (48 runs) | all pass, no word error |
+| `TRAIN_LEN` 32 to 40 at 50 ps a window (32 runs) | 28 lose lock, because no slip is made below 44 |
+| `+BADTRAIN=1,2,3` at 12.5 ps a window and at 100 ps both ways, 7 phases, 0 and 300 ps of jitter | all pass, every bad frame counted |
+| `+BADTRAIN=1,2,3` at 150 ps a window and at 200 ps both ways | 30 or 31 of 42 runs fail, because every fourth window makes no action |
+| Single line error in frame 99 at `TRAIN_LEN` 48, 56 and 64 | pass |
+
+The 22 cases of `TOP_CASES`, `training_drift_slow` and `counter_readback` pass after the fixes, `training_drift_steps` makes one slip per link with all 15,861 frames as the model, and `training_drift` still has 63 of 5,061 frames differing. `tb_hit_train` fails the same 5 checks, with 8,267 word errors and 39 lock losses in its 0.35-bit group and 672 of 14,350 hits off its sampling rule in the slow group. The area and Fmax come from `make -C tb/unit/links ooc`, seeds 1, 2 and 3 at 107 MHz.
+
+| RTL | TRELLIS_COMB, wrapper | One link | TRELLIS_FF, wrapper | Fmax core_clk, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|
+| Section 18 | 1,148 | 1,114 | 826 | 120.93, 117.54, 118.20 |
+| After the fixes | 1,160 | 1,126 | 840 | 134.93, 131.61, 133.56 |
+
+The critical path runs from the counter block RAM through the incrementer on seeds 1 and 2 and from the tube map read of calibration on seed 3, as in section 16:
+
+```
+Info: Max frequency for clock '$glbnet$core_clk': 131.61 MHz (PASS at 107.02 MHz)
+Info:   clk-to-q  4.10  4.10 Source receiver.counter_memory.0.0.DOA0
+Info:      setup  0.13  7.60 Source receiver.counter_memory.0.0.DIB11
+```
+
+`make test` synthesized and packed the whole board at 75,866 TRELLIS_COMB (90.7%) and 56,379 TRELLIS_FF, and `check_fit` passes. The Fmax of section 18 came from a placement in which the link-up hold was combinational until just before it, and its figures differ from these by the seed variation of a unit of this size. The board was not placed or routed.
