@@ -73,7 +73,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit 80b03f1, and the placement figures from
+from `make test` on commit ddb2d97, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -84,14 +84,14 @@ from `make test` on commit 80b03f1, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,532 of 83,640 LUT slots (90.3%), 56,211 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 80b03f1) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,866 of 83,640 LUT slots (90.7%), 56,379 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of ddb2d97) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 120.9 / 117.5 / 118.2 MHz (`ooc_links` section 18), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 134.9 / 131.6 / 133.6 MHz (`ooc_links` section 19), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 80b03f1, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of ddb2d97, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
-| Hit links follow 200 ps of drift a window (specification 9.4) | met without jitter, not met with 300 ps of jitter | every start phase followed up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 19 of 150 runs fail at 200 ps with it (`tb_hit_slow` sweep, item 9, `ooc_links` section 18) |
+| Hit links follow 200 ps of drift a window (specification 9.4) | met without jitter, not met with 300 ps of jitter | every start phase followed up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 19 of 150 runs fail at 200 ps with it (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 and 19) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -101,7 +101,7 @@ from `make test` on commit 80b03f1, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit 80b03f1, whose RTL is that of the present main
+`make test` run on commit ddb2d97, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -115,12 +115,12 @@ commits change the README and `runs/` only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 90.3%
+1. **The finders are well above their estimate.** The board fits at 90.7%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 8,100
+   twice its estimate (specification 11.2). The fill leaves about 7,800
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
@@ -213,8 +213,12 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    as 50 taps, and such an eye without jitter is centred up to 12 taps off.
    A training frame whose type bits read as an idle frame can still start a
    window's action one frame late (seen once in 148 windows at 200 ps a
-   window), which the budget allows with about 3 cycles to spare. Each link
-   takes about 145 LUT slots more than before.
+   window), which the budget allows with about 3 cycles to spare. A window
+   whose first training frames fail their CRC makes no action, so with one
+   such window in four, 150 and 200 ps a window lose lock in 30 of 42 runs
+   (section 19). Below a `TRAIN_LEN` of 44 no slip is made, so a drift past
+   one bit is not followed there. Each link takes 1,126 LUT slots, 159 more
+   than before.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context
@@ -255,8 +259,8 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     bits) pass with one or two slips per link and every frame as the model.
     `training_drift` drifts 0.35 bit (44 taps) a window, more than the 38
     taps a 48-crossing window can move, and 63 of 5,061 frames differ.
-    `tb_hit_train` fails 5 of 8 checks for the same reason (8,427 word
-    errors, 38 lock losses), and its slow group's hit-cycle check expects the
+    `tb_hit_train` fails 5 of 8 checks for the same reason (8,267 word
+    errors, 39 lock losses), and its slow group's hit-cycle check expects the
     sampling edge to switch as soon as the eye centre crosses a bit boundary,
     while the receiver slips once a probe measures the centre past the end of
     the delay range (672 of 14,350 hits). Both ask for more than
