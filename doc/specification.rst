@@ -678,8 +678,9 @@ bit up to 58 bits later, so a first error seen on the return of a probe is
 placed at the tap where the probe turned. The half width is the one the
 link-up scan measured, or 50 taps for an eye that the scan found cut off by
 a range end. The side that
-failed is probed in the next 7 windows, and the sides alternate when no probe
-has failed for longer. The first probe after lock goes to the side of an edge
+failed is probed in the next 3 windows, and the sides alternate when no probe
+has failed for longer. A longer stay on one side follows a steady drift
+slightly better but meets a drift that reverses too late. The first probe after lock goes to the side of an edge
 that the scan found.
 
 Away from the range ends, a drift of 8 taps (200 ps) per training window
@@ -689,11 +690,14 @@ While the sides alternate, a probe fails on the approaching side only if the
 edge has come within 17 taps, so 8 taps per window leave it about one tap, and
 with 300 ps of jitter the first failure after lock can come too late. The
 drift runs of ``make -C tb/unit/links sweep`` give the rates that are
-followed (``runs/ooc_links.md`` section 18). Without jitter every rate up to
-200 ps per window is followed from every start phase. With 300 ps of uniform
-jitter every rate up to 150 ps per window is followed, and at 200 ps per
-window 8 and 11 of 75 runs lose lock or come within a tap of the eye edge,
-all from link-up. One window per orbit is 89 us, and temperature drift of
+followed (``runs/ooc_links.md`` sections 18 to 20). Without jitter every
+steady rate up to 200 ps per window is followed from every start phase. With
+300 ps of uniform jitter every steady rate up to 150 ps per window is
+followed, and at 200 ps per window 8 and 12 of 75 runs per direction lose
+lock or come within a tap of the eye edge, all from link-up. A drift that
+reverses after 10 to 40 windows is followed at 100 ps per window except in 1
+of 104 runs with jitter, and at 200 ps per window 2 of 104 runs fail without
+jitter and 20 of 104 with it. One window per orbit is 89 us, and temperature drift of
 the front ends is far slower.
 
 A drift past one bit is absorbed by a bit slip in a window, so no word is
@@ -848,13 +852,13 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 75,866 of 83,640 slots (90.7%).
+board packs at 75,774 of 83,640 slots (90.6%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
-Hit receiver, calibration  12    9,300    1,126      13,512   36     0
+Hit receiver, calibration  12    9,300    1,128      13,536   36     0
 Sector receiver            1     (above)  680        680      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
@@ -862,7 +866,7 @@ Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              77,166   184    116
+Total                            50,600              77,190   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

@@ -55,8 +55,7 @@ module sf_hit_rx
   localparam int   DWELL_CYCLES   = 10;
   localparam int   WRAP_LENGTH    = 44;
   localparam int   REACH_LIMIT    = 17;
-  localparam int   STAY_WINDOWS   = 7;
-  localparam int   WRAP_STAY      = 3;
+  localparam int   STAY_WINDOWS   = 3;
   localparam int   SHIFT_MARGIN   = 2;
   localparam int   WRAP_LEAD      = 6;
   localparam int   EDGE_LAG       = 6;
@@ -331,7 +330,7 @@ module sf_hit_rx
   // back at its first error, which places that eye edge, and the centre is
   // set half the eye width from it. The return goes on towards the new
   // centre while the window has time left, and later windows walk the rest.
-  // The side with errors is probed in the next windows too. A centre
+  // The side with errors is probed in the next 3 windows too. A centre
   // outside the delay range is taken one bit away: the delay is reloaded
   // and walked there, and the frame pointer slips one bit the other way,
   // so no frame moves. The sampling point is held far enough inside the
@@ -1033,17 +1032,15 @@ module sf_hit_rx
               // the window
               crc_armed    <= is_control && header_valid && !decoded_touched;
               if (probing && probe_failed) begin
-                // probe the same side in the next windows
+                // probe the same side in the next 3 windows, few enough that
+                // a drift that reverses is met on the other side in time
                 stay <= 3'(STAY_WINDOWS);
                 // The slip lands held as far from the range end as a
-                // measured centre, so both probes keep their reach. The
-                // hold moves the sampling point ahead of the drift, so the
-                // other side is probed again sooner.
+                // measured centre, so both probes keep their reach.
                 if (beyond_range) begin
                   wrap_pending     <= 1'b1;
                   wrap_up          <= measured[9];
                   wrap_destination <= held_alias;
-                  stay             <= 3'(WRAP_STAY);
                 end
               end else if (probing) begin
                 if (stay != 0)

@@ -726,3 +726,34 @@ Info:      setup  0.13  7.60 Source receiver.counter_memory.0.0.DIB11
 ```
 
 `make test` synthesized and packed the whole board at 75,866 TRELLIS_COMB (90.7%) and 56,379 TRELLIS_FF, and `check_fit` passes. The Fmax of section 18 came from a placement in which the link-up hold was combinational until just before it, and its figures differ from these by the seed variation of a unit of this size. The board was not placed or routed.
+
+## 20. Probe side after a failure, and drifts that reverse
+
+The sweep of section 18 drifts steadily. The same bench with the drift reversed after window 10, 20, 30 or 40 (`--reverse`, 100 and 200 ps a window both ways, 13 start phases, seed 1, with and without jitter, 416 runs) failed 51 runs on the receiver of section 19: 12 of 104 at 200 ps a window without jitter and 39 of 208 with 300 ps of jitter. A trace of the steady failures at 200 ps showed the other limit: after a slip the side that had failed was probed for only 3 windows (`WRAP_STAY`), and the alternation that followed reached the trailing edge 3 taps short. A failed probe kept its side for 7 windows (`STAY_WINDOWS`), which after a reversal leaves the new trailing edge unprobed for as long. Both stays were swept together:
+
+| `STAY_WINDOWS`, `WRAP_STAY` | Steady, 100 to 200 ps both ways, 0 and 300 ps of jitter, failures of 900 | Reversing, failures of 416 |
+|---|---|---|
+| 7, 3 (section 19) | 19 | 51 |
+| 7, 7 | 7 of 300 (150 and 200 ps with jitter only) | 88 |
+| 5, 5 | 19 | 47 |
+| 5, 3 | 19 | 31 |
+| 4, 3 | 20 | 29 |
+| 3, 3 | 20 | 23 |
+| 2, 3 | 50 | 42 |
+| 2, 2 | 33 | 30 |
+| 1, 1 | 33 | 20 |
+
+Three windows for both gives the fewest failures together, so `STAY_WINDOWS` is 3 and a slip keeps the side for the same 3 windows. A shorter probe dwell (6 and 8 cycles, reach 18) gave 27 and 22 failures of the 300 steady runs at 150 and 200 ps with jitter against 19, and a longer one (12 cycles) 17, so the dwell stays at 10.
+
+| Runs | Section 19 | Final |
+|---|---|---|
+| Steady sweep of section 18, no jitter | 0 of 900 | 0 of 900 |
+| Steady sweep of section 18, 300 ps of jitter | 19 of 900, all at 200 ps | 20 of 900, all at 200 ps (12 and 8 of 75 per direction) |
+| Reversing at 100 ps a window, no jitter and 300 ps | 0 and 3 of 104 | 0 and 1 of 104 |
+| Reversing at 200 ps a window, no jitter and 300 ps | 12 and 36 of 104 | 2 and 20 of 104 |
+| `TRAIN_LEN` 44 to 127, 672 runs of section 19 | all pass | all pass |
+| `+BADTRAIN=1,2,3`, 84 runs each | 31, 30, 30 fail, all at 150 and 200 ps | 32, 31, 31 fail, all at 150 and 200 ps |
+
+In passing runs the sampling point came at most 49.26 of 50.5 taps from the centre at 150 ps a window with 300 ps of jitter and 50.42 at 200 ps, and at most 61.06 of 62.5 taps at 200 ps without jitter. The bit centre lay at most 49 taps past an end of the delay range before a slip, as in section 18.
+
+The top-level cases and unit benches of `make test` pass as in section 19, with one slip per link in `training_drift_steps`, 63 of 5,061 frames differing in `training_drift` and 689 of 14,350 hits off the sampling rule in the slow group of `tb_hit_train`. `make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 134.59, 134.81 and 133.40 MHz, the wrapper 1,162 TRELLIS_COMB and 840 TRELLIS_FF (one link 1,128 slots), and the board packed at 75,774 TRELLIS_COMB (90.6%) and 56,379 TRELLIS_FF.
