@@ -73,7 +73,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit ddb2d97, and the placement figures from
+from `make test` on commit 99556ff, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -84,14 +84,14 @@ from `make test` on commit ddb2d97, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,866 of 83,640 LUT slots (90.7%), 56,379 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of ddb2d97) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,774 of 83,640 LUT slots (90.6%), 56,379 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 99556ff) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 134.9 / 131.6 / 133.6 MHz (`ooc_links` section 19), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 134.6 / 134.8 / 133.4 MHz (`ooc_links` section 20), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of ddb2d97, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 99556ff, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
-| Hit links follow 200 ps of drift a window (specification 9.4) | met without jitter, not met with 300 ps of jitter | every start phase followed up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 19 of 150 runs fail at 200 ps with it (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 and 19) |
+| Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 20) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -101,7 +101,7 @@ from `make test` on commit ddb2d97, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit ddb2d97, whose RTL is that of the present main
+`make test` run on commit 99556ff, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -115,12 +115,12 @@ commits change the README and `runs/` only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 90.7%
+1. **The finders are well above their estimate.** The board fits at 90.6%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 7,800
+   twice its estimate (specification 11.2). The fill leaves about 7,900
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
@@ -200,24 +200,27 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    jitter.** The receivers sample each bit once, so a locked receiver sees an
    eye edge only when a probe reaches it, 17 taps in a 48-crossing window. In
    the drift sweep of `tb_hit_slow` (`make -C tb/unit/links sweep`, 25 start
-   phases, 3 seeds, both directions), every rate up to 200 ps a window is
-   followed without jitter (900 of 900 runs), and every rate up to 150 ps a
-   window with 300 ps of uniform jitter. At 200 ps a window with that jitter,
-   11 and 8 of 75 runs per direction fail (`runs/ooc_links.md` section 18),
-   all starting from a link-up next to a range end, where the first failure
-   must come while the probe sides still alternate and 8 taps a window leave
-   the probe about one tap. In passing runs the sampling point came within
-   0.1 tap of the jittered eye edge at 200 ps a window and within 1.5 taps at
-   150 ps, so the margin at those rates is thin. The scan at link-up checks
-   headers alone, so the half width of an eye cut off by a range end is taken
-   as 50 taps, and such an eye without jitter is centred up to 12 taps off.
+   phases, 3 seeds, both directions), every steady rate up to 200 ps a window
+   is followed without jitter (900 of 900 runs), and every steady rate up to
+   150 ps a window with 300 ps of uniform jitter. At 200 ps a window with
+   that jitter, 12 and 8 of 75 runs per direction fail (`runs/ooc_links.md`
+   sections 18 to 20), all starting from a link-up next to a range end, where
+   the first failure must come while the probe sides still alternate and 8
+   taps a window leave the probe about one tap. A drift that reverses after
+   10 to 40 windows fails in 1 of 104 runs at 100 ps a window with jitter,
+   and at 200 ps a window in 2 of 104 runs without jitter and 20 of 104 with
+   it. In passing runs the sampling point came within 0.1 tap of the
+   jittered eye edge at 200 ps a window and within 1.2 taps at 150 ps, so the
+   margin at those rates is thin. The scan at link-up checks headers alone,
+   so the half width of an eye cut off by a range end is taken as 50 taps,
+   and such an eye without jitter is centred up to 12 taps off.
    A training frame whose type bits read as an idle frame can still start a
    window's action one frame late (seen once in 148 windows at 200 ps a
    window), which the budget allows with about 3 cycles to spare. A window
    whose first training frames fail their CRC makes no action, so with one
-   such window in four, 150 and 200 ps a window lose lock in 30 of 42 runs
+   such window in four, 150 and 200 ps a window lose lock in 31 of 42 runs
    (section 19). Below a `TRAIN_LEN` of 44 no slip is made, so a drift past
-   one bit is not followed there. Each link takes 1,126 LUT slots, 159 more
+   one bit is not followed there. Each link takes 1,128 LUT slots, 161 more
    than before.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
@@ -263,7 +266,7 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     errors, 39 lock losses), and its slow group's hit-cycle check expects the
     sampling edge to switch as soon as the eye centre crosses a bit boundary,
     while the receiver slips once a probe measures the centre past the end of
-    the delay range (672 of 14,350 hits). Both ask for more than
+    the delay range (689 of 14,350 hits). Both ask for more than
     specification 9.4 and stay known misses (`top_drift`, `links_drift`). The
     top-level testbench also applies the link-up rule again at the end of
     every window for the links of `training_drift`, which do not follow
