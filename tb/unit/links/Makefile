@@ -22,7 +22,8 @@ drift:
 
 # steady drift at 12.5 to 200 ps a window both ways, start phases 0 to
 # 3,000 ps in steps of 125 ps, seeds 1 to 3, with 300 ps and no jitter, 1,800
-# runs of at least 1.5 bits of drift each, run outside CI
+# runs of at least 1.5 bits of drift each, then 100 and 200 ps a window
+# reversed after window 10, 20, 30 and 40, 416 runs, all outside CI
 SWEEP_RATES  ?= 12.5,50,100,125,150,200,-12.5,-50,-100,-125,-150,-200
 SWEEP_PHASES ?= 0:3000:125
 SWEEP_SEEDS  ?= 1,2,3
@@ -32,7 +33,12 @@ SWEEP_JOBS   ?= 12
 sweep: hit_slow
 	@python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
 	  --rates $(SWEEP_RATES) --phases $(SWEEP_PHASES) --seeds $(SWEEP_SEEDS) \
-	  --jitter $(SWEEP_JITTER) --jobs $(SWEEP_JOBS)
+	  --jitter $(SWEEP_JITTER) --jobs $(SWEEP_JOBS); \
+	for window in 10 20 30 40; do \
+	  python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
+	    --rates 100,-100,200,-200 --phases 0:3000:250 --seeds 1 --jitter 300,0 \
+	    --reverse $$window --jobs $(SWEEP_JOBS); \
+	done
 
 lint:
 	@mkdir -p $(BUILD)
