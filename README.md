@@ -106,8 +106,8 @@ branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
-commit ee24e3a (`bash .ci/run` in a fresh clone with an empty HOME), ended
-with 17 checks passed, 0 failed and 2 known misses in 10.7 minutes. Later
+commit 29ea4e2 (`bash .ci/run` in a fresh clone with an empty HOME), ended
+with 17 checks passed, 0 failed and 2 known misses in 9.5 minutes. Later
 commits change the README and `runs/` only.
 
 ## 5. Known issues
@@ -256,7 +256,8 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     board's write of header words 3 and 4 is not modelled.
 13. **CI time.** `make test` takes about 9 to 12 minutes on this machine,
     set by the synthesis of the whole board (9 to 11 minutes), which runs
-    beside the other checks (CI trials of 0133077, 1f73827, 48017d8 and ee24e3a).
+    beside the other checks (CI trials of 0133077, 1f73827, 48017d8, ee24e3a
+    and 29ea4e2).
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
