@@ -711,9 +711,10 @@ sampling point no closer to an end of the range than a half width of 56 taps
 less the probe reach and 6 taps (33 taps). A probe from there fails once the
 centre of an eye lies 0 to 12 taps past the end, for 300 ps of jitter down to
 none. The slip destination is held the same distance from the range end, so
-that both probes keep their reach after the slip, and the link-up centre is
-held 20 taps from a range end, the probe reach and 3 taps, but no closer than
-20 taps to the edge the scan found.
+that both probes keep their reach after the slip. The link-up centre is held
+20 taps from a range end, the longest probe reach and 3 taps, whatever
+``TRAIN_LEN`` holds at link-up, but no closer than 20 taps to the edge the
+scan found.
 
 A frame that ends while the delay is reloaded or the frame pointer slips, and
 the two frames after it, are never delivered as hits, because a frame cut one

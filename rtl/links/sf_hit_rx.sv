@@ -55,6 +55,7 @@ module sf_hit_rx
   localparam int   DWELL_CYCLES   = 10;
   localparam int   WRAP_LENGTH    = 44;
   localparam int   REACH_LIMIT    = 17;
+  localparam int   LINK_HOLD      = REACH_LIMIT + 3;
   localparam int   STAY_WINDOWS   = 3;
   localparam int   SHIFT_MARGIN   = 2;
   localparam int   WRAP_LEAD      = 6;
@@ -720,7 +721,6 @@ module sf_hit_rx
   logic       verdict_move;
   logic [6:0] goal_next;
   logic [6:0] target_next;
-  logic [6:0] link_hold;
   logic [6:0] cut_limit;
   logic       cut_low;
   logic       cut_high;
@@ -770,9 +770,11 @@ module sf_hit_rx
     end
   end
 
-  // A link-up centre next to a range end is held a probe reach and 3 taps
-  // from it, so that the probe towards that end sees an edge that enters
-  // the range, but no closer than CUT_GUARD to the one edge the scan found,
+  // A link-up centre next to a range end is held the longest probe reach
+  // and 3 taps from it, so that the probe towards that end sees an edge
+  // that enters the range. The hold does not follow TRAIN_LEN, because a
+  // link can lock before the length of its later windows is written. The
+  // centre comes no closer than CUT_GUARD to the one edge the scan found,
   // which for an eye cut off at tap 0 is the tap where the up-scan ends.
   // The scan centre goes to target at the end of the up-scan, and the held
   // centre replaces it over three registered stages, long before the
@@ -783,14 +785,13 @@ module sf_hit_rx
     end else begin
       link_stage <= {link_stage[1:0], up_end};
     end
-    link_hold <= 7'(ripple_sum(10'(window_reach), 10'd3, 1'b0));
     if (up_end) begin
       cut_limit <= floor_reached ? 7'(ripple_sum(10'(tap), -10'(CUT_GUARD), 1'b0))
                                  : 7'(ripple_sum(10'(edge_low), 10'(CUT_GUARD), 1'b0));
       cut_low   <= floor_reached && !header_valid;
       cut_high  <= edge_by_half;
     end
-    link_held   <= held(target, link_hold);
+    link_held   <= held(target, 7'(LINK_HOLD));
     link_centre <= cut_low && ripple_below(10'(cut_limit), 10'(link_held))
                      ? (ripple_below(10'(cut_limit), 10'(target)) ? target : cut_limit)
                  : cut_high && ripple_below(10'(link_held), 10'(cut_limit))

@@ -23,7 +23,8 @@ drift:
 # steady drift at 12.5 to 200 ps a window both ways, start phases 0 to
 # 3,000 ps in steps of 125 ps, seeds 1 to 3, with 300 ps and no jitter, 1,800
 # runs of at least 1.5 bits of drift each, then 100 and 200 ps a window
-# reversed after window 10, 20, 30 and 40, 416 runs, all outside CI
+# reversed after window 10, 20, 30 and 40, 416 runs, then 100 to 200 ps a
+# window both ways with TRAIN_LEN written after lock, 300 runs, all outside CI
 SWEEP_RATES  ?= 12.5,50,100,125,150,200,-12.5,-50,-100,-125,-150,-200
 SWEEP_PHASES ?= 0:3000:125
 SWEEP_SEEDS  ?= 1,2,3
@@ -38,7 +39,10 @@ sweep: hit_slow
 	  python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
 	    --rates 100,-100,200,-200 --phases 0:3000:250 --seeds 1 --jitter 300,0 \
 	    --reverse $$window --jobs $(SWEEP_JOBS); \
-	done
+	done; \
+	python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
+	  --rates 100,150,200,-100,-150,-200 --phases 0:3000:125 --seeds 1 --jitter 300,0 \
+	  --late --jobs $(SWEEP_JOBS)
 
 lint:
 	@mkdir -p $(BUILD)

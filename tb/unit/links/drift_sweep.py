@@ -66,6 +66,10 @@ def plusargs(run, args):
         command.append(f"+STOP={args.stop}")
     if args.badtrain:
         command.append(f"+BADTRAIN={args.badtrain}")
+    if args.trainlen:
+        command.append(f"+TRAINLEN={args.trainlen}")
+    if args.late:
+        command.append("+LATELEN=1")
 
     # a slip is required only of a steady drift long enough to force one
     steady = args.reverse is None and args.stop is None
@@ -120,6 +124,10 @@ def main():
                         help="window after which the drift stops, or none")
     parser.add_argument("--badtrain", type=int, default=0,
                         help="bad training frames at the start of every fourth window")
+    parser.add_argument("--trainlen", type=int, default=0,
+                        help="TRAIN_LEN in crossings, by default that of the bench (48)")
+    parser.add_argument("--late", action="store_true",
+                        help="TRAIN_LEN written only after the receiver has locked")
     parser.add_argument("--windows", type=int, default=0,
                         help="windows per run, by default 1.5 bits of drift and at least 60")
     parser.add_argument("--binary", default=os.path.join(

@@ -41,6 +41,8 @@ UNITS = [
     ("hit_slip", ["hit_slow/tb_hit_slow", "+RATE=-200", "+WINDOWS=60", "+PHASE=1500", "+JITTER=0"]),
     ("hit_slip", ["hit_slow/tb_hit_slow", "+RATE=150", "+WINDOWS=60", "+PHASE=1000"]),
     ("hit_slip", ["hit_slow/tb_hit_slow", "+RATE=-150", "+WINDOWS=60", "+PHASE=2500"]),
+    ("hit_slip", ["hit_slow/tb_hit_slow", "+RATE=200", "+WINDOWS=60", "+PHASE=0", "+JITTER=0", "+LATELEN=1"]),
+    ("hit_slip", ["hit_slow/tb_hit_slow", "+RATE=200", "+WINDOWS=60", "+PHASE=125", "+JITTER=0", "+LATELEN=1"]),
     ("store", ["store/tb_store"]),
     ("calib", ["calib/tb_calib", ROOT]),
     ("sector", ["sector/tb_sector_rx"]),

@@ -18,7 +18,8 @@ module tb_hit_slow;
   // cycle later in each. JITTER is the uniform edge jitter in ps. BADTRAIN
   // gives the first training frames of every fourth window a wrong CRC-16.
   // MARGIN is the distance in taps that the sampling point must keep from
-  // the jittered eye edge.
+  // the jittered eye edge. LATELEN holds TRAIN_LEN at its reset value of 0
+  // until the receiver has locked, and the windows start only after that.
   real rate_ps    = 12.5;
   real phase_ps   = 0.0;
   int  stop       = 1 << 30;
@@ -31,6 +32,8 @@ module tb_hit_slow;
   int  bad_train  = 0;
   int  train_len  = 48;
   real margin     = 0.0;
+  bit  late_len   = 1'b0;
+  bit  hits_on    = 1'b0;
   real half_width;
 
   initial begin
@@ -46,6 +49,7 @@ module tb_hit_slow;
     void'($value$plusargs("BADTRAIN=%d", bad_train));
     void'($value$plusargs("TRAINLEN=%d", train_len));
     void'($value$plusargs("MARGIN=%f", margin));
+    void'($value$plusargs("LATELEN=%d", late_len));
     half_width = 62.5 - jitter_ps / 25.0;
     if (train_len < 0 || train_len > 127 || jitter_ps < 0.0 || jitter_ps >= 1562.0 || bad_train < 0) begin
       $display("FAIL: settings out of range (TRAINLEN %0d, JITTER %0.1f, BADTRAIN %0d)",
@@ -91,7 +95,7 @@ module tb_hit_slow;
     .reset         (reset),
     .link_eclk     (eclk),
     .serial_in     (line),
-    .train_len     (7'(train_len)),
+    .train_len     (late_len && !hits_on ? 7'd0 : 7'(train_len)),
     .hit_valid     (hit_valid),
     .hit_word      (hit_word),
     .absent_tube   (absent_tube),
@@ -146,7 +150,6 @@ module tb_hit_slow;
   longint bit_index     = 0;
   real    drift_now     = 0.0;
   longint frames_sent   = 0;
-  bit     hits_on       = 1'b0;
   bit     window_active = 1'b0;
 
   // Core cycle in which the deserializer delivers the bit driven at the
@@ -191,7 +194,7 @@ module tb_hit_slow;
     logic [31:0] word;
     logic [15:0] crc_field;
     crossing      = bit_index / 8;
-    window_active = (crossing % ORBIT) >= ORBIT - train_len && frames_sent > 300;
+    window_active = (crossing % ORBIT) >= ORBIT - train_len && frames_sent > 300 && (!late_len || hits_on);
     if (!window_active)
       training_sent = 0;
     if (!window_active && hits_on && hit_queue.size() != 0) begin
