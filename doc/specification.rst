@@ -618,7 +618,10 @@ a bit is therefore taken by the first sampling edge that comes at least
 37.5 ps (1.5 taps) after the centre, and the centre of that eye lies
 between tap 1.5 and tap 126.5 of the delay. A lock loss, or a header error in the 64 frames
 before lock, returns the delay to tap 64 and starts the hunt again, so the
-same rule holds after a relock.
+same rule holds after a relock. Two edges that the scan finds less than a
+quarter bit (32 taps) apart are the jitter of one bit edge at the hunt tap,
+so the hunt then starts again half a bit away, at tap 2 from tap 64 and at
+tap 64 from tap 2.
 
 The choice rests on the one sample at tap 64, not on the scan steps, so its
 resolution is that of the bit edges themselves. A centre that lies 37.5 ps

@@ -38,6 +38,9 @@ module sf_hit_rx
   // More failures than frame positions means the tap sits on an edge, so
   // the hunt moves the tap half a bit.
   localparam int   HUNT_LIMIT     = 40;
+  // Two eye edges found closer than a quarter bit are the jitter of one bit
+  // edge, which the hunt tap sits on.
+  localparam int   NARROW_EYE     = 32;
   localparam int   HALF_BIT       = 62;
   // An eye cut off by a range end shows the scan one edge only. Its centre
   // is measured from a probe's edge with a half width of 50 taps, that of
@@ -715,6 +718,10 @@ module sf_hit_rx
   logic       centre_shift;
   logic       down_end;
   logic       up_end;
+  logic       narrow_eye;
+  logic       narrow_end;
+  logic       centre_end;
+  logic [6:0] hunt_other;
   logic       scan_move;
   logic       window_goal;
   logic       hunt_end;
@@ -741,6 +748,8 @@ module sf_hit_rx
                    && (!header_valid || (mover_idle && ripple_below(10'(tap), 10'(SCAN_STEP))));
     up_end       = decoded_strobe && state == SCAN_UP && settle == 0
                    && (!header_valid || (mover_idle && !ripple_below(10'(tap), 10'(scan_limit))));
+    narrow_end   = up_end && narrow_eye && !header_valid;
+    centre_end   = up_end && !narrow_end;
     scan_move    = (hunt_failure && hunt_failures == 6'(HUNT_LIMIT))
                    || (decoded_strobe && state == SCAN_DOWN && !down_end && mover_idle)
                    || (decoded_strobe && state == SCAN_UP && settle == 0 && !up_end && mover_idle);
@@ -752,9 +761,11 @@ module sf_hit_rx
                    && !load_request && probing && probe_failed;
 
     goal_next    = ({7{probe_back || down_end}} & target) | ({7{centre_shift}} & shift_goal)
-                   | ({7{scan_move}} & scan_step) | ({7{up_end}} & scan_centre) | ({7{link_apply}} & link_centre)
+                   | ({7{scan_move}} & scan_step) | ({7{centre_end}} & scan_centre) | ({7{link_apply}} & link_centre)
+                   | ({7{narrow_end}} & hunt_other)
                    | ({7{window_goal}} & action_goal) | ({7{rehunt}} & DELAY_DEFAULT[6:0]);
-    target_next  = ({7{hunt_end}} & tap) | ({7{up_end}} & scan_centre) | ({7{link_apply}} & link_centre)
+    target_next  = ({7{hunt_end}} & tap) | ({7{centre_end}} & scan_centre) | ({7{link_apply}} & link_centre)
+                   | ({7{narrow_end}} & hunt_other)
                    | ({7{verdict_move}} & measured_tap) | ({7{wrap_taken}} & wrap_destination);
   end
 
@@ -770,6 +781,15 @@ module sf_hit_rx
     end
   end
 
+  // An up-scan that ends on an edge less than a quarter bit above the low
+  // edge found a sliver of jitter at a bit edge, so the hunt goes on half a
+  // bit away, from the other hunt tap. The target holds the hunt tap
+  // through both scans.
+  always_ff @(posedge clk) begin
+    narrow_eye <= !floor_reached && ripple_below(10'(eye_span), 10'(NARROW_EYE));
+    hunt_other <= target[6] ? 7'(DELAY_DEFAULT - HALF_BIT) : 7'(DELAY_DEFAULT);
+  end
+
   // A link-up centre next to a range end is held the longest probe reach
   // and 3 taps from it, so that the probe towards that end sees an edge
   // that enters the range. The hold does not follow TRAIN_LEN, because a
@@ -783,7 +803,7 @@ module sf_hit_rx
     if (reset) begin
       link_stage <= '0;
     end else begin
-      link_stage <= {link_stage[1:0], up_end};
+      link_stage <= {link_stage[1:0], centre_end};
     end
     if (up_end) begin
       cut_limit <= floor_reached ? 7'(ripple_sum(10'(tap), -10'(CUT_GUARD), 1'b0))
@@ -922,6 +942,11 @@ module sf_hit_rx
               // the walk back to the hunt tap recrosses any edge found below
               if (mover_idle)
                 settle <= settle - 2'd1;
+            end else if (narrow_end) begin
+              good_run      <= '0;
+              hunt_failures <= '0;
+              framed        <= 1'b0;
+              state         <= HUNT;
             end else if (up_end) begin
               // An end of the delay range is no eye edge.
               half_width <= (floor_reached && !header_valid) || edge_by_half ? 7'(PROBE_HALF) : eye_half;
