@@ -415,10 +415,10 @@ module tb_hit_slow;
     check($sformatf("sampling point inside the eye (%0.2f of %0.2f taps, margin %0.1f)",
                     offset_most, half_width, margin),
           eye_samples > 0 && offset_most <= half_width - margin);
-    if (bad_train > 0 && !clears) begin
+    if (!clears) begin
       read_count(CRC, crc_count);
-      check($sformatf("bad training frames counted (%0d of %0d)", crc_count, bad_sent),
-            bad_sent > 0 && crc_count == bad_sent);
+      check($sformatf("CRC errors are the bad training frames (%0d of %0d)", crc_count, bad_sent),
+            crc_count == bad_sent && (bad_train == 0 || bad_sent > 0));
     end
     if (!clears)
       check($sformatf("slips (%0d, at least %0d)", slip_count - slips_at_lock, slips),
