@@ -39,9 +39,24 @@ void HitLink::retrain() {
 
 // phase step of the gap drift taken at the start of this crossing
 double HitLink::gap_step(int64_t crossing) const {
-  if (channel_.drift_ps_per_gap == 0.0 || windows_.size() < 2) return 0.0;
-  int64_t gap = windows_[1].first_crossing - windows_[0].end_crossing;
+  if (channel_.drift_ps_per_gap == 0.0) return 0.0;
   int steps = channel_.drift_gap_steps;
+
+  // steps placed before each window
+  if (channel_.drift_gap_from > 0) {
+    int64_t span = channel_.drift_gap_from - channel_.drift_gap_to;
+    for (const Window& window : windows_) {
+      int64_t first = window.first_crossing - channel_.drift_gap_from;
+      for (int i = 0; i < steps; i++)
+        if (crossing == first + (steps > 1 ? i * span / (steps - 1) : 0))
+          return channel_.drift_ps_per_gap / steps;
+    }
+    return 0.0;
+  }
+
+  // steps spread over the gap
+  if (windows_.size() < 2) return 0.0;
+  int64_t gap = windows_[1].first_crossing - windows_[0].end_crossing;
   for (size_t w = 0; w < windows_.size(); w++) {
     int64_t start = windows_[w].first_crossing - gap;
     if (crossing < start || crossing >= windows_[w].first_crossing) continue;

@@ -63,6 +63,10 @@ struct ChannelSettings {
   // as long as the one before the second.
   double drift_ps_per_gap = 0.0;
   int drift_gap_steps = 5;
+  // With drift_gap_from set the steps fall instead from drift_gap_from to
+  // drift_gap_to crossings before each window opens, both included
+  int drift_gap_from = 0;
+  int drift_gap_to = 0;
   // The sampling edge keeps its link-up offset and moves only by the bit
   // slips the receiver reports, placed after the run (specification 9.4)
   bool follow_slips = false;

@@ -1756,6 +1756,11 @@ class Bench {
           for (size_t w = 0; same && w < step.expect.size(); w++)
             if (step.expect[w] >= 0 && uint32_t(step.expect[w]) != reply.data[w]) same = false;
           if (!same) {
+            // a block read longer than the words shown is given whole
+            if (reply.data.size() > 4) {
+              n += std::snprintf(line + n, sizeof line - n, ", words read");
+              for (uint32_t word : reply.data) n += std::snprintf(line + n, sizeof line - n, " %08x", word);
+            }
             n += std::snprintf(line + n, sizeof line - n, ", data differs from");
             for (int64_t e : step.expect) n += std::snprintf(line + n, sizeof line - n, " %08" PRIx64, e);
             ok = false;
