@@ -842,7 +842,7 @@ std::vector<std::string> case_names() {
           "latency_41",       "training_drift_slow", "counter_readback",  "sector_clock_stop",
           "snapshot_restart", "snapshot_seeds",   "snapshot_overflow",  "output_reset",
           "refused_count",    "alarm_clear",      "snapshot_reset",
-          "training_drift_steps"};
+          "training_drift_steps", "training_drift_late"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -856,7 +856,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"counter_readback", 104}, {"sector_clock_stop", 116}, {"snapshot_restart", 116},
       {"snapshot_seeds", 117},   {"snapshot_overflow", 118}, {"output_reset", 116},
       {"refused_count", 117},    {"alarm_clear", 118},      {"snapshot_reset", 119},
-      {"training_drift_steps", 116}};
+      {"training_drift_steps", 116}, {"training_drift_late", 120}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1219,6 +1219,92 @@ bool build_case(const std::string& name, const CaseOptions& options,
       st->slip_reads.push_back({window_end, label});
     };
     slip_read(up, -1, "read BIT_SLIPS before the windows");
+    for (const Window& w : st->windows)
+      slip_read(w.end_crossing + 20, w.end_crossing,
+                "read BIT_SLIPS after the window ending in crossing " + std::to_string(w.end_crossing));
+    st->min_slips = 1;
+    st->max_slips = 1;
+    st->check_held = true;
+
+    int64_t read = end_words + 20;
+    std::vector<int64_t> zeros(sf::kLinks, 0);
+    for (auto& entry : std::vector<std::pair<uint32_t, std::string>>{
+             {kRegLockLoss, "read LOCK_LOSS"}, {kRegHeaderErrors, "read HEADER_ERRORS"},
+             {kRegCrcErrors, "read CRC_ERRORS"}}) {
+      HostStep step = host_step(read, kOpBlockRead, entry.first, {}, {kOk}, entry.second);
+      step.request.length = uint16_t(sf::kLinks);
+      step.expect = zeros;
+      st->host.push_back(step);
+    }
+    HostStep frames = read_step(read, kRegTrainingFrames, "read TRAINING_FRAMES link 0");
+    frames.at_least = 10 * windows;
+    st->host.push_back(frames);
+    return true;
+  }
+
+  if (name == "training_drift_late") {
+    // DR-1 with the window enabled only after link-up. Every link sends from
+    // power-up with its bit edges half a bit after the link_eclk edges, so
+    // the bit centres fall on those edges and tap 64 sits on a bit edge, and
+    // locks while TRAIN_LEN is at its reset value 0. TRAIN_LEN = 48 is then
+    // written in the configure state and a second resynchronization word
+    // follows. Every 600 crossings a 48-crossing window opens 420 crossings
+    // into the period, two candidates carry track hits in crossings 80 to
+    // 160, and five steps of 25 ps between crossings 140 and 380 move every
+    // bit stream later, 4.5 ns over 36 windows.
+    const int64_t period = 600, opening = 420, length = 48;
+    const int windows = 36;
+    int64_t config = up + 300;
+    int64_t resume = config + 500;
+    int64_t end_words = resume + period * windows;
+    b.set_end(end_words + tail + 1400);
+    b.training_windows(resume + opening, period, length,
+                       resume + opening + (windows - 1) * period + length);
+    // The down-scan of link-up stops at the first header error below the
+    // eye edge, which the frames met decide. With each cable below it stops
+    // at tap 58, so the scan finds an eye cut off at tap 127. Other cables
+    // stop it up to 18 taps lower.
+    const int cables[sf::kLinks] = {1, 2, 5, 7, 8, 9, 10, 14, 18, 22, 24, 28};
+    for (int link = 0; link < sf::kLinks; link++) {
+      ChannelSettings& channel = st->channels[link];
+      channel.cable_bits = cables[link];
+      channel.phase_ps = 0.5 * kHitBitPs;
+      channel.drift_ps_per_gap = 125.0;
+      channel.drift_gap_from = int(opening - 140);
+      channel.drift_gap_to = int(opening - 380);
+      channel.follow_slips = true;
+    }
+
+    // TRAIN_LEN read at its reset value, then written once the links have
+    // locked and carried the hits of the first candidates
+    HostStep core_up = read_step(1000, kRegClockStatus, "read CLOCK_STATUS, core domain up");
+    core_up.mask = 0x10;
+    core_up.value = 0x10;
+    st->host.push_back(core_up);
+    HostStep reset_value = read_step(1000, kRegTrainLen, "read TRAIN_LEN at reset");
+    reset_value.expect = {0};
+    st->host.push_back(reset_value);
+    configure(st, config, {{kRegTrainLen, uint32_t(length)}});
+    HostStep readback = read_step(config, kRegTrainLen, "read TRAIN_LEN");
+    readback.expect = {length};
+    st->host.push_back(readback);
+    st->quiet_end = resume;
+    b.resync(up);
+    b.resync(resume);
+
+    random_candidates(b, up + 1, config - 20, 1.0 / 12.0);
+    for (int64_t start = resume; start < end_words; start += period) {
+      b.random_candidate(start + 120);
+      b.random_candidate(start + 150);
+    }
+    finish(b, st, up - settle, end_words - 1);
+
+    auto slip_read = [&](int64_t crossing, int64_t window_end, const std::string& label) {
+      st->host.push_back(host_step(crossing, kOpBlockRead, kRegBitSlips, {}, {kOk}, label));
+      st->host.back().request.length = uint16_t(sf::kLinks);
+      st->slip_reads.push_back({window_end, label});
+    };
+    slip_read(resume, -1, "read BIT_SLIPS before the windows");
     for (const Window& w : st->windows)
       slip_read(w.end_crossing + 20, w.end_crossing,
                 "read BIT_SLIPS after the window ending in crossing " + std::to_string(w.end_crossing));
