@@ -37,8 +37,8 @@ The findings of the first review are listed below.
      - high
      - Window in the abort gap, opening 31 + CLOSE crossings after the last
        filled bunch, hits inside it discarded (9.4).
-     - ``training_drift_steps``, and ``training_drift`` and
-       ``training_drift_late`` as known misses
+     - ``training_drift_steps``, ``training_drift_late``, and
+       ``training_drift`` as a known miss
    * - DR-2
      - One read per cycle and five dependent fits gave 30 crossings against
        T = 16, and the budget summed to 74 crossings.
