@@ -112,7 +112,7 @@ The five cases of the second review are listed below.
        45 crossings on average in the front-end queue.
      - high
      - Open. The 34-bit frame is 85% busy and its framed queue still waits
-       14.1 crossings on average, and 61.7% of hits exceed the 7.25-crossing
+       14.1 crossings on average, and 64.7% of hits exceed the 6.63-crossing
        queue budget of the assumed hit path (9.3). A 320 Mb/s link at the
        limit is at least 80% busy whatever the framing.
      - model figures, ``full_load``

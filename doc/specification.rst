@@ -155,21 +155,20 @@ s + CLOSE, so in the worst case its whole path from the corrected time takes
 at most 31 crossings. The path and the figures assumed for it are given
 below.
 
-================================================= ========== ==============
-Part of the hit path                              Crossings  Source
-================================================= ========== ==============
-t0, bunch crossing to leading edge at zero drift  1          assumed
-Front end, leading edge to hit word ready         5          assumed
-Queue wait in the front end                       7.25       remainder
-Frame, first to last bit                          4.25       interface 2.2
-Cable, including the spread of 4 crossings        5          assumed
-Deserializer group                                0.5        this board
-Receiver to store, ``R_HIT = 16`` core cycles     8          interface 8
+================================================= ============ ==============
+Part of the hit path                              Crossings    Source
+================================================= ============ ==============
+t0, bunch crossing to leading edge at zero drift  1            assumed
+Front end, leading edge to hit word ready         5            assumed
+Queue wait in the front end                       6.63         remainder
+Frame, first to last bit                          4.25         interface 2.2
+Cable, including the spread of 4 crossings        5            assumed
+Sampling, deserializer and receiver to store      8.52 to 9.12 interface 8
 Total                                             31
-================================================= ========== ==============
+================================================= ============ ==============
 
-The queue budget of 7.25 crossings is compared with the queue simulation in
-section 9.
+The queue budget of 6.63 crossings is left by the longest receiver time and
+is compared with the queue simulation in section 9.
 
 4.4 Unprocessed fraction
 ------------------------
@@ -580,13 +579,13 @@ error is below 0.2% for the 34-bit frame and below 1% for the 38-bit one.
 9.3 Late hits at full load
 --------------------------
 
-With the assumed figures of section 4.3 a hit has 7.25 crossings for the
+With the assumed figures of section 4.3 a hit has 6.63 crossings for the
 queue. The t0 of every tube is assumed to lie in 0 to 63 fine, at most 2
 crossings and 1 on average as in that budget, and the default tables follow
 this. The same script, run as ``python3 scripts/link_queue.py --frames 34
---thresholds 7.25``, gives 61.7% of hits waiting longer at 8 million hits a
-second per link. With ``--rate 3e6`` and ``--rate 1.5e6`` it gives 5.8% and
-1.6%. At the link limit
+--thresholds 6.63``, gives 64.7% of hits waiting longer at 8 million hits a
+second per link. With ``--rate 3e6`` and ``--rate 1.5e6`` it gives 7.9% and
+2.6%. At the link limit
 most hits are therefore late, whatever the framing, because the framed queue
 alone waits 14.1 crossings on average. This remains open. The late fraction
 at full load is a model figure, measured with the model's front end, and the
