@@ -102,10 +102,10 @@ header errors, CRC errors and bit slips are counted per link.
 -------------------
 
 Once per orbit the front end sends only training frames for a register-set
-number of crossings (``TRAIN_LEN``, default 48) starting a register-set number
-of crossings after the orbit marker (``TRAIN_START``). It discards hits whose
-leading edge falls inside the window. The receiver moves its input delay and
-makes bit slips only while training frames are received. With
+number of crossings (``TRAIN_LEN``, recommended 48) starting a register-set
+number of crossings after the orbit marker (``TRAIN_START``). It discards hits
+whose leading edge falls inside the window. The receiver moves its input delay
+and makes bit slips only while training frames are received. With
 ``TRAIN_LEN = 0`` the window is disabled and the phase is trained only at lock.
 
 3. Sector link
