@@ -174,8 +174,11 @@ cover a forwarded clock that stops or loses edges:
 From the crossing after the loss, and in the crossing of a word not in the
 FIFO, the link counts as not aligned. ``CLOCK_STATUS`` bit 3 then reads 0
 until the receiver has aligned again on idle words, as after a reset of the
-sector domain, and words are answered at latency L again. The third of
-three words with a CRC error is still answered and counted as a CRC error.
+sector domain, and words are answered at latency L again. On a clean stream
+of idle words this takes at most 1,860 crossings from the loss, from the end
+of a reset of the sector domain or from the return of the forwarded clock.
+The third of three words with a CRC error is still answered and counted as a
+CRC error.
 
 The expected tag of crossing A is the tag of the last word with a good CRC
 plus the number of crossings since it, modulo 256. Before the first good word
