@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 # Each argument is name=command, started in the order given, at most
 # CHECK_JOBS at once. A check listed in tests/known_failures.txt still runs:
-# its failure is reported as a known miss, its pass as news.
+# its failure is reported as a known miss only when its log holds the line
+# of the listing's third column, and its pass or any other failure fails.
 log_dir=build/checks
 mkdir -p "$log_dir"
 jobs=${CHECK_JOBS:-4}
@@ -51,6 +52,11 @@ for name in "${names[@]}"; do
   elif [ "$result" = pass ]; then
     failed=$((failed + 1))
     printf '%-16s FAIL        %5ds  listed as a known miss but passed: update tests/known_failures.txt\n' "$name" "$seconds"
+  elif [ -n "$known" ] && { [ -z "$(echo "$known" | cut -s -f3)" ] \
+         || ! grep -qF -- "$(echo "$known" | cut -s -f3)" "$log_dir/$name.log"; }; then
+    failed=$((failed + 1))
+    printf '%-16s FAIL        %5ds  not the listed miss, no line "%s"\n' "$name" "$seconds" "$(echo "$known" | cut -s -f3)"
+    tail -40 "$log_dir/$name.log" | sed 's/^/    /'
   elif [ -n "$known" ]; then
     missed=$((missed + 1))
     printf '%-16s known miss  %5ds  %s\n' "$name" "$seconds" "$(echo "$known" | cut -f2-)"

@@ -57,21 +57,25 @@ model:
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model $(BUILD)/model/libsfmodel.a
 
 hit_rx:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_rx -o tb_hit_rx \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_rx.sv --top-module tb_hit_rx
 
 hit_lock:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_lock -o tb_hit_lock \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_lock.sv --top-module tb_hit_lock
 
 hit_budget:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_budget -o tb_hit_budget \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_budget.sv --top-module tb_hit_budget
 
 hit_train:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing $(TFLAGS) --Mdir $(BUILD)/hit_train -o tb_hit_train \
 	  $(RTL)/sf_pkg.sv $(RTL)/sim/ecp5_io_sim.sv $(RTL)/links/sf_hit_rx.sv \
 	  tb_hit_train.sv --top-module tb_hit_train
