@@ -692,14 +692,16 @@ While the sides alternate, a probe fails on the approaching side only if the
 edge has come within 17 taps, so 8 taps per window leave it about one tap, and
 with 300 ps of jitter the first failure after lock can come too late. The
 drift runs of ``make -C tb/unit/links sweep`` give the rates that are
-followed (``runs/ooc_links.md`` sections 18 to 20). Without jitter every
+followed (``runs/ooc_links.md`` sections 18 to 21), for a 48-crossing window
+whether ``TRAIN_LEN`` was written before or after lock. Without jitter every
 steady rate up to 200 ps per window is followed from every start phase. With
 300 ps of uniform jitter every steady rate up to 150 ps per window is
 followed, and at 200 ps per window 8 and 12 of 75 runs per direction lose
 lock or come within a tap of the eye edge, all from link-up. A drift that
 reverses after 10 to 40 windows is followed at 100 ps per window except in 1
 of 104 runs with jitter, and at 200 ps per window 2 of 104 runs fail without
-jitter and 20 of 104 with it. One window per orbit is 89 us, and temperature drift of
+jitter and 20 of 104 with it. A window of 44 to 46 crossings has a reach of 15
+taps and follows every steady rate up to 100 ps per window. One window per orbit is 89 us, and temperature drift of
 the front ends is far slower.
 
 A drift past one bit is absorbed by a bit slip in a window, so no word is

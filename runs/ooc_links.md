@@ -757,3 +757,32 @@ Three windows for both gives the fewest failures together, so `STAY_WINDOWS` is 
 In passing runs the sampling point came at most 49.26 of 50.5 taps from the centre at 150 ps a window with 300 ps of jitter and 50.42 at 200 ps, and at most 61.06 of 62.5 taps at 200 ps without jitter. The bit centre lay at most 49 taps past an end of the delay range before a slip, as in section 18.
 
 The top-level cases and unit benches of `make test` pass as in section 19, with one slip per link in `training_drift_steps`, 63 of 5,061 frames differing in `training_drift` and 689 of 14,350 hits off the sampling rule in the slow group of `tb_hit_train`. `make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 134.59, 134.81 and 133.40 MHz, the wrapper 1,162 TRELLIS_COMB and 840 TRELLIS_FF (one link 1,128 slots), and the board packed at 75,774 TRELLIS_COMB (90.6%) and 56,379 TRELLIS_FF.
+
+## 21. Link-up hold without TRAIN_LEN, and the narrow link-up eye
+
+The link-up hold of section 18 was the window reach of the `TRAIN_LEN` in force at link-up plus 3 taps. Links lock at power-up, when `TRAIN_LEN` is 0 and the reach is 0, so the hold was 3 taps, and a length written after lock did not move the centre. The top-level case `training_drift_late` locks every link at `TRAIN_LEN = 0` with the bit centres on the `link_eclk` edges, writes 48 after a drain, and then moves every link 125 ps later before each of 36 windows. Its down-scans stop at tap 58 and the eyes reach past tap 127, so every link centred at tap 120, 7 taps from the range end, and the edge that the drift brings in from beyond the end was never probed. All twelve links lost lock after the 13th or 14th window:
+
+```
+host: read LOCK_LOSS ... 00000001 00000001 00000001 00000001 ...
+host: read HEADER_ERRORS ... 00000010 00000010 ... 0000001a 00000019
+4 of 22,460 frames differ (empty segments in the period after the loss)
+```
+
+The hold is now the longest probe reach and 3 taps (20), whatever `TRAIN_LEN` holds. From `TRAIN_LEN` 47 up the reach is 17 and nothing changes. The case then passes with link 0 locked at tap 107, one slip per link, `LOCK_LOSS`, `HEADER_ERRORS` and `CRC_ERRORS` 0 and every frame as the model. `tb_hit_slow` got `+LATELEN`, which holds `TRAIN_LEN` at 0 until lock, and the sweep runs it (`drift_sweep.py --late`):
+
+| Runs | Hold from `TRAIN_LEN` | Hold of 20 taps |
+|---|---|---|
+| `TRAIN_LEN` after lock, 100 to 200 ps both ways, 25 phases, seeds 1 to 3, no jitter | 9 of 450 fail (3 at 100 ps) | 0 of 450 |
+| The same with 300 ps of jitter | 47 of 450 | 20 of 450, the runs that fail with `TRAIN_LEN` set before lock |
+| Steady sweep of section 18, 1,800 runs | 20 fail | 20 fail, the same runs |
+| Reversing runs of section 20, 416 | 23 fail | 23 fail |
+| `TRAIN_LEN` 44, 50 to 200 ps both ways, 13 phases, seed 1, 0 and 300 ps, set before and after lock | 26 and 34 of 208 | 27 and 27 of 208 |
+| `TRAIN_LEN` 46, the same | 31 and 39 of 208 | 30 and 30 of 208 |
+
+At 44 to 46 crossings the reach is 15 taps and the walk 34. Every run up to 100 ps a window passes there (`TRAIN_LEN` 44, 45 and 46), 150 ps a window fails in 0 to 2 of 26 runs per direction, all with jitter, and 200 ps a window in 11 to 15, 1 to 4 of them without jitter. The rates of specification 9.4 are those of the recommended 48 crossings. The figures of the right-hand column were taken again on the final receiver below and did not change.
+
+The new jitter draws of `tb_hit_lock` then gave one link-up of 1,445 crossings against the bench's bound of 1,200 (cable 11 bits, 6,000 ps, with jitter). A trace showed the hunt at tap 64 passing 16 headers on the inner side of a jittered bit edge, the scans finding an eye from tap 64 to tap 73, the centre failing in its 64 frames, and the hunt at tap 64 gathering its 41 header errors only after 663 crossings. The same path exists in the earlier receiver, whose draws did not meet it. Two edges less than a quarter bit (32 taps) apart cannot bound an eye with 300 ps of jitter, so such an up-scan now sends the hunt half a bit away to the other hunt tap at once. In the 250 link-ups the rule fired once, on that trial, which locked in 1,100 crossings, and no centre failed. The slowest lock is 1,187 crossings (1,179 before the hold changed), which leaves the bench's bound a thin margin still.
+
+`tb_hit_slow` read the CRC error counter only with `+BADTRAIN`. Every run without counter clears now requires the count to equal the bad training frames sent. Counting on `crc_match` instead of its inverse fails a 20-window run with 220 of 0, and the sweep above passes the check in every run that passes its other checks.
+
+`make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 129.57, 133.53 and 132.89 MHz against 107.02 MHz, with the wrapper at 1,146 TRELLIS_COMB and 837 TRELLIS_FF (section 20: 1,162 and 840). The board was not placed or routed.
