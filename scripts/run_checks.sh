@@ -59,7 +59,7 @@ for name in "${names[@]}"; do
     tail -40 "$log_dir/$name.log" | sed 's/^/    /'
   elif [ -n "$known" ]; then
     missed=$((missed + 1))
-    printf '%-16s known miss  %5ds  %s\n' "$name" "$seconds" "$(echo "$known" | cut -f2-)"
+    printf '%-16s known miss  %5ds  %s\n' "$name" "$seconds" "$(echo "$known" | cut -f2)"
     tail -5 "$log_dir/$name.log" | sed 's/^/    /'
   else
     failed=$((failed + 1))

@@ -51,7 +51,9 @@ the lint, and the table, document and pin checks, and ends with one line
 `N passed, M failed`. The synthesis check also compares the crossings of the
 synthesized netlist with `flow/crossings.tsv` and the clock kinds with
 `flow/clocks.tsv` (`scripts/netlist_crossings.py`). A check listed in `tests/known_failures.txt` still runs
-and is reported as a known miss with its reason.
+and is reported as a known miss with its reason, but only when its log holds
+the failure line that the list gives, so a check that fails in another way
+fails.
 
 Tools are those of the machine image: yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12 and
@@ -73,7 +75,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit 99556ff, and the placement figures from
+from `make test` on commit 9d826bb, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -83,15 +85,15 @@ from `make test` on commit 99556ff, and the placement figures from
 | Bit-exact model and its unit tests | met, in CI | 901 checks (`model/tests`) |
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
-| Top-level testbench against the model | met for 24 of 25 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,774 of 83,640 LUT slots (90.6%), 56,379 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 99556ff) |
+| Top-level testbench against the model | met for 25 of 26 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,646 of 83,640 LUT slots (90.4%), 56,096 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 9d826bb) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 134.6 / 134.8 / 133.4 MHz (`ooc_links` section 20), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 158 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 99556ff, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 159 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 9d826bb, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
-| Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 20) |
+| Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter, the same with `TRAIN_LEN` written after lock (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 21) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -101,7 +103,7 @@ from `make test` on commit 99556ff, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit 99556ff, whose RTL is that of the present main
+`make test` run on commit 9d826bb, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -115,12 +117,12 @@ commits change the README and `runs/` only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 90.6%
+1. **The finders are well above their estimate.** The board fits at 90.4%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
    the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 7,900
+   twice its estimate (specification 11.2). The fill leaves about 8,000
    slots for the per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
@@ -206,7 +208,9 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    that jitter, 12 and 8 of 75 runs per direction fail (`runs/ooc_links.md`
    sections 18 to 20), all starting from a link-up next to a range end, where
    the first failure must come while the probe sides still alternate and 8
-   taps a window leave the probe about one tap. A drift that reverses after
+   taps a window leave the probe about one tap. Links that lock before
+   `TRAIN_LEN` is written give the same figures (900 runs, section 21). A
+   drift that reverses after
    10 to 40 windows fails in 1 of 104 runs at 100 ps a window with jitter,
    and at 200 ps a window in 2 of 104 runs without jitter and 20 of 104 with
    it. In passing runs the sampling point came within 0.1 tap of the
@@ -219,9 +223,11 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
    window), which the budget allows with about 3 cycles to spare. A window
    whose first training frames fail their CRC makes no action, so with one
    such window in four, 150 and 200 ps a window lose lock in 31 of 42 runs
-   (section 19). Below a `TRAIN_LEN` of 44 no slip is made, so a drift past
-   one bit is not followed there. Each link takes 1,128 LUT slots, 161 more
-   than before.
+   (section 19). A window of 44 to 46 crossings reaches 15 taps and follows
+   every rate up to 100 ps a window, but 150 ps a window fails in up to 2 of
+   26 runs per direction and 200 ps in 11 to 15, some without jitter
+   (section 21). Below a `TRAIN_LEN` of 44 no slip is made, so a drift past
+   one bit is not followed there. Each link takes 1,112 LUT slots.
 10. **Crossings without a routed bound.** nextpnr gives no delay from the
     write clock to the data output of a LUT RAM, so the routed-delay check
     does not bound the data of the sector and output FIFOs. Out of context
@@ -261,8 +267,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
-    `training_drift` drifts 0.35 bit (44 taps) a window, more than the 38
-    taps a 48-crossing window can move, and 63 of 5,061 frames differ.
+    `training_drift_late` (125 ps between windows, `TRAIN_LEN` written
+    after lock) passes with one slip per link. `training_drift` drifts 0.35
+    bit (44 taps) a window, more than the 38 taps a 48-crossing window can
+    move, and 63 of 5,061 frames differ.
     `tb_hit_train` fails 5 of 8 checks for the same reason (8,267 word
     errors, 39 lock losses), and its slow group's hit-cycle check expects the
     sampling edge to switch as soon as the eye centre crosses a bit boundary,
@@ -280,16 +288,27 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     (3.125 ns) against the eye that tracking had followed. The latency does
     not change, because the front end stamps the hits. Random data before
     the first frames, or a disturbance during the hunt, can still move the
-    hunt from tap 64 to tap 2. The slowest lock in `tb_hit_lock` takes
-    1,179 crossings against the testbench's bound of 1,200.
+    hunt from tap 64 to tap 2. The lock time is random and not bounded by
+    construction. A hunt at tap 64 that passes its headers on the inner side
+    of a jittered bit edge now moves to tap 2 when the scans find less than
+    a quarter bit of eye, but one that fails later still waits for 41 header
+    errors at tap 64. The slowest lock in `tb_hit_lock` takes 1,187
+    crossings against the testbench's bound of 1,200 (section 21), and all
+    its trials draw one fixed jitter sequence, because the testbench's seed
+    does not reach `$random` inside its tasks under Verilator.
 17. **Sector link loss.** The sector receiver drops an aligned link after
     three CRC errors in a row or when a write lies two quarters from its
     start phase, and then aligns again on idle words (interface 3.3). A
     slipped word that passes the CRC before the third error is still
     answered as a good word, which at the measured false-pass rate of
     slipped idle words happens in about one slip of one quarter in six.
-    Realignment takes 900 crossings at the top level and 1,620 to 1,760 in
-    the unit testbench, and the specification gives no bound for it.
+    Realignment takes 900 crossings at the top level and 1,614 to 1,765 in
+    the unit testbench, within the 1,860 crossings that interface 3.3 gives
+    for a clean stream of idle words. That bound holds only while no lane's
+    default delay tap lies inside an eye edge, because the word search can
+    then repeat, and the unit testbench drives only level, edge-aligned
+    lanes, so its worst search case (skewed lanes) was reached only by a
+    word-level model of the search that is not in the repository.
 18. **Snapshot rates.** The capture encoder and the replay decoder each
     handle at most two words a core cycle (160 million a second), below the
     168 million of specification 10.2, so at the worst input the encoder's
@@ -337,10 +356,3 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 23. **Values that are not allowed are not refused.** `OUTPUT_DELAY = 3` and
     `CAPTURE_CROSSINGS = 0` are not allowed (interface 11.4) but are
     accepted with the OK status.
-24. **Hit path budget.** Specification 4.3 gives 0.5 crossings for the
-    deserializer group and 8 for the receiver to the store, 8.5 from the end
-    of a frame. The time that interface 8 derives from the simulation
-    models, 217.2 to 229.7 ns from the start of the frame's last bit, is 8.56
-    to 9.06 crossings from its end, so the 31 crossings of the hit path are
-    exceeded by up to 0.56 crossings, which the front-end queue's remainder
-    of 7.25 crossings has to give up.

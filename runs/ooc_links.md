@@ -785,4 +785,4 @@ The new jitter draws of `tb_hit_lock` then gave one link-up of 1,445 crossings a
 
 `tb_hit_slow` read the CRC error counter only with `+BADTRAIN`. Every run without counter clears now requires the count to equal the bad training frames sent. Counting on `crc_match` instead of its inverse fails a 20-window run with 220 of 0, and the sweep above passes the check in every run that passes its other checks.
 
-`make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 129.57, 133.53 and 132.89 MHz against 107.02 MHz, with the wrapper at 1,146 TRELLIS_COMB and 837 TRELLIS_FF (section 20: 1,162 and 840). The board was not placed or routed.
+`make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 129.57, 133.53 and 132.89 MHz against 107.02 MHz, with the wrapper at 1,146 TRELLIS_COMB and 837 TRELLIS_FF (section 20: 1,162 and 840), so one link takes 1,112 slots. `make test` of 9d826bb synthesized and packed the whole board at 75,646 TRELLIS_COMB (90.4%) and 56,096 TRELLIS_FF, with 159 crossing transfers and no problem, all checks passing and the two known misses failing as listed. The board was not placed or routed.
