@@ -414,15 +414,18 @@ samples it. Link-up gives each bit to the first edge at least 1.6 ns after
 its start (specification, section 9.4), and the trained delay places the
 bit centre at that edge, so at link-up ``t_s`` lies from 1.6 ns up to
 4.725 ns. A bit that starts exactly 1.6 ns before an edge, within the jitter
-of its edges, can be taken by either edge. Once locked, the bit centre
+of its edges, can be taken by either edge. A hunt that random data or a
+disturbance has moved to tap 2 (specification, section 9.4) can give a bit
+to an edge as early as 0.05 ns after its start. Once locked, the bit centre
 drifts against the edges and the delay follows it, and in the drift runs of
 the receiver the centre lay up to 49 taps (1.2 ns) past an end of the delay
 range before a slip (specification, section 9.4). ``t_s`` then lies from
 about 0.34 ns up to 5.95 ns. ``t_g`` runs from that edge to the next ``core_clk`` edge and is
 3.125, 6.25, 9.375 or 12.5 ns, depending on where the frame falls in the
 4-bit groups. ``t`` therefore lies between 217.2 and 229.7 ns (17.38 to
-18.38 core cycles) at link-up, and between 216.0 and 231.0 ns (17.28 to
-18.48 core cycles) while tracking. With the bit edges 1.56 ns after a
+18.38 core cycles) at link-up from tap 64, from 215.7 ns after a hunt at tap
+2, and between 216.0 and 231.0 ns (17.28 to 18.48 core cycles) while
+tracking. With the bit edges 1.56 ns after a
 ``link_eclk`` edge the bit centre falls on an edge, and link-up takes the
 next edge (eye centre near tap 125, ``t_s`` = 4.69 ns), so over the four group
 positions ``t`` averages 225.0 ns (18.0 core cycles). These figures are

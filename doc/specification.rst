@@ -163,7 +163,7 @@ Front end, leading edge to hit word ready         5            assumed
 Queue wait in the front end                       6.63         remainder
 Frame, first to last bit                          4.25         interface 2.2
 Cable, including the spread of 4 crossings        5            assumed
-Sampling, deserializer and receiver to store      8.52 to 9.12 interface 8
+Sampling, deserializer and receiver to store      8.50 to 9.12 interface 8
 Total                                             31
 ================================================= ============ ==============
 
@@ -1174,8 +1174,8 @@ output       the lanes finish the frame on them and then send zeros, frames
              gearbox is realigned to the crossing and checked against
              ``OUTPUT_DELAY``
 sector       the receiver retrains its delays on idle words and finds word
-             alignment again, and every crossing meanwhile is answered as a
-             word with a CRC error
+             alignment again, and every crossing meanwhile is answered as an
+             unprocessed frame and counted in ``SECTOR_UNLOCKED``
 Ethernet     the MAC, the control protocol state and its stored replies are
              cleared. The register file and tables keep their contents, which
              only configuration of the device initializes.
@@ -1202,9 +1202,9 @@ host memory write          capture or replay active          status 7
 capture FIFO               SRAM domain in reset              capture aborted
 replay FIFO                core in reset                     replay aborted
 output frame FIFO          output domain in reset            frame dropped, counted
-sector word FIFO           sector domain in reset, not       answered as a CRC
-                           aligned, or link lost (interface  error, counted
-                           section 3.3)
+sector word FIFO           sector domain in reset, not       answered unprocessed,
+                           aligned, or link lost (interface  counted in
+                           section 3.3)                      ``SECTOR_UNLOCKED``
 receive FIFO               Ethernet domain in reset          frame dropped
 ========================== ================================= ========================
 

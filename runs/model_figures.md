@@ -45,7 +45,7 @@ The efficiency before and after the change is given below.
 
 ## 3. Remaining loss
 
-Efficiency is still poor, and late hits are the cause. At full load the stores dropped 377,516 late hits and kept 97,560. Window and road overflow, slot overflow and early hits were all zero, the fit passed its cut for 98 % to 100 % of counted segments, and nearly every segment found was within the match window (16.49 % found against 16.08 % matched, inner station). At 8 M hits/s of random hits 48.5 % are late, as the queue figures of specification section 9.3 predict. Tracks alone are late too, 20.4 % at 0.12 M hits/s per link, because one chamber feeds one link. A track leaves about 8 hits in one chamber within its 30-crossing drift time, and they need 34 crossings of frames. The rules of the specification were not changed.
+Efficiency is still poor, and late hits are the cause. At full load the stores dropped 377,516 late hits and kept 97,560. Window and road overflow, slot overflow and early hits were all zero, the fit passed its cut for 98 % to 100 % of counted segments, and nearly every segment found was within the match window (16.49 % found against 16.08 % matched, inner station). At 8 M hits/s of random hits 48.5 % are late, fewer than the 64.7 % of hits that wait longer than the queue budget in the queue figures of specification section 9.3, which take the worst receiver time of section 4.3 for every hit. Tracks alone are late too, 20.4 % at 0.12 M hits/s per link, because one chamber feeds one link. A track leaves about 8 hits in one chamber within its 30-crossing drift time, and they need 34 crossings of frames. The rules of the specification were not changed.
 
 The capture rate is below the 109.3 million words/s of specification section 10.1 because only hits that pass the accept rule are captured. With every hit accepted the stream would hold the 96 million hits/s of that table. No early hit occurs in the generated data, so the margin of 10 crossings is covered by the unit tests and not by these runs.
 
