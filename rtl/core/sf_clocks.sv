@@ -198,9 +198,13 @@ module sf_clocks (
   // ==========================================================================
   // Ethernet PLL, VCO 500 MHz
   // ==========================================================================
+  // eth_clk90 follows eth_clk by 7 VCO eighths, 1.75 ns, the phase of the
+  // RGMII timing budget. The oscillator on PCLKT0_0 reaches the upper left
+  // PLL by its dedicated route, and the upper right one is the receive PLL.
   logic eth_lock_raw;
 
-  (* FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125" *)
+  (* BEL = "X1/Y4/EHXPLL_UL",
+     FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
@@ -211,8 +215,8 @@ module sf_clocks (
     .CLKOP_FPHASE  (0),
     .CLKOS_ENABLE  ("ENABLED"),
     .CLKOS_DIV     (4),
-    .CLKOS_CPHASE  (4),
-    .CLKOS_FPHASE  (0)
+    .CLKOS_CPHASE  (3),
+    .CLKOS_FPHASE  (7)
   ) eth_pll (
     .CLKI         (eth_osc),
     .CLKFB        (eth_clk),

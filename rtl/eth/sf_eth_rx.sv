@@ -28,37 +28,122 @@ module sf_eth_rx
   localparam int MAX_FRAME    = 2200;
 
   // ==========================================================================
-  // Double-data-rate capture
+  // Receive clock and capture
   // ==========================================================================
+  logic       rx_clk, rx_locked;
   logic [3:0] data_rise, data_fall;
   logic       control_rise, control_fall;
 
-  // Out of context the pins have no I/O tiles, so fabric flops stand in.
+  // The PLL feeds CLKOP back through the primary network, so rx_clk at the
+  // registers follows rgmii_rxc at the pin. The 250 MHz CLKOS samples both
+  // halves of a byte with rising edges only, 2.0 ns after CLKOP, which
+  // centres them in the eye of a PHY that does not delay its clock (RGMII
+  // timing budget, section 5). The reference must enter on PCLKT1_0, whose
+  // dedicated route reaches the upper right PLL only.
   if (IO_PRIMITIVES) begin : io_capture
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : data_capture
-      IDDRX1F data_ddr (
-        .D    (rgmii_rxd[bit_index]),
-        .SCLK (rgmii_rxc),
-        .RST  (1'b0),
-        .Q0   (data_rise[bit_index]),
-        .Q1   (data_fall[bit_index])
+    logic       feedback_pll, capture_pll, capture_clk;
+    logic [4:0] pins, pin_sample;
+
+    // unused PLL outputs
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0] pll_spare;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign pins = {rgmii_rx_ctl, rgmii_rxd};
+
+    (* BEL = "X125/Y4/EHXPLL_UR",
+       FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "250" *)
+    EHXPLLL #(
+      .CLKI_DIV      (1),
+      .CLKFB_DIV     (1),
+      .FEEDBK_PATH   ("CLKOP"),
+      .CLKOP_ENABLE  ("ENABLED"),
+      .CLKOP_DIV     (4),
+      .CLKOP_CPHASE  (3),
+      .CLKOP_FPHASE  (0),
+      .CLKOS_ENABLE  ("ENABLED"),
+      .CLKOS_DIV     (2),
+      .CLKOS_CPHASE  (2),
+      .CLKOS_FPHASE  (0)
+    ) rx_pll (
+      .CLKI         (rgmii_rxc),
+      .CLKFB        (rx_clk),
+      .PHASESEL1    (1'b0),
+      .PHASESEL0    (1'b0),
+      .PHASEDIR     (1'b0),
+      .PHASESTEP    (1'b0),
+      .PHASELOADREG (1'b0),
+      .STDBY        (1'b0),
+      .PLLWAKESYNC  (1'b0),
+      .RST          (1'b0),
+      .ENCLKOP      (1'b0),
+      .ENCLKOS      (1'b0),
+      .ENCLKOS2     (1'b0),
+      .ENCLKOS3     (1'b0),
+      .CLKOP        (feedback_pll),
+      .CLKOS        (capture_pll),
+      .CLKOS2       (pll_spare[0]),
+      .CLKOS3       (pll_spare[1]),
+      .LOCK         (rx_locked),
+      .INTLOCK      (pll_spare[2]),
+      .REFCLK       (pll_spare[3]),
+      .CLKINTFB     (pll_spare[4])
+    );
+
+    // explicit buffers, so the feedback is taken from the primary network
+    DCCA feedback_buffer (
+      .CLKI (feedback_pll),
+      .CE   (1'b1),
+      .CLKO (rx_clk)
+    );
+
+    DCCA capture_buffer (
+      .CLKI (capture_pll),
+      .CE   (1'b1),
+      .CLKO (capture_clk)
+    );
+
+    for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : pin_capture
+      IFS1P3IX pin_register (
+        .D    (pins[bit_index]),
+        .SP   (1'b1),
+        .SCLK (capture_clk),
+        .CD   (1'b0),
+        .Q    (pin_sample[bit_index])
       );
     end
 
-    IDDRX1F control_ddr (
-      .D    (rgmii_rx_ctl),
-      .SCLK (rgmii_rxc),
-      .RST  (1'b0),
-      .Q0   (control_rise),
-      .Q1   (control_fall)
-    );
+    // Byte pairing. rgmii_rx_ctl rises with the first half of a frame's
+    // first byte, which sets the pairing, and idle samples pair either way.
+    // The pair is loaded 2 ns after an rx_clk edge and held for 8 ns, so
+    // rx_clk takes it 6 ns after the load. The flip-flops start at their
+    // configuration values, since this domain has no reset.
+    /* verilator lint_off PROCASSINIT */
+    logic [4:0] first_sample = '0;
+    logic       second_half  = 1'b0;
+    logic [9:0] byte_pair    = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge capture_clk) begin
+      first_sample <= pin_sample;
+      second_half  <= (pin_sample[4] && !first_sample[4]) || !second_half;
+      if (second_half)
+        byte_pair <= {pin_sample, first_sample};
+    end
+
+    always_ff @(posedge rx_clk)
+      {control_fall, data_fall, control_rise, data_rise} <= byte_pair;
   end else begin : fabric_capture
+    // Out of context the pins have no I/O tiles, so fabric flops stand in.
     logic [4:0] rise_sample, fall_sample;
+
+    assign rx_clk    = rgmii_rxc;
+    assign rx_locked = 1'b1;
 
     always_ff @(negedge rgmii_rxc)
       fall_sample <= {rgmii_rx_ctl, rgmii_rxd};
 
-    always_ff @(posedge rgmii_rxc) begin
+    always_ff @(posedge rx_clk) begin
       rise_sample <= {rgmii_rx_ctl, rgmii_rxd};
       {control_rise, data_rise} <= rise_sample;
       {control_fall, data_fall} <= fall_sample;
@@ -68,21 +153,35 @@ module sf_eth_rx
   // ==========================================================================
   // Receive clock domain
   // ==========================================================================
-  logic rx_reset;
+  // While the PLL is out of lock the state machine sees an idle line, so a
+  // frame in progress ends as a bad frame and the stored frames stay intact.
+  logic rx_reset, rx_hold;
 
   sf_reset_sync rx_reset_sync (
-    .clk       (rgmii_rxc),
+    .clk       (rx_clk),
     .reset_in  (reset),
     .reset_out (rx_reset)
+  );
+
+  sf_reset_sync rx_hold_sync (
+    .clk       (rx_clk),
+    .reset_in  (reset || !rx_locked),
+    .reset_out (rx_hold)
   );
 
   logic [7:0] rx_byte;
   logic       rx_valid, rx_error;
 
-  always_ff @(posedge rgmii_rxc) begin
-    rx_byte  <= {data_fall, data_rise};
-    rx_valid <= control_rise;
-    rx_error <= control_rise ^ control_fall;
+  always_ff @(posedge rx_clk or posedge rx_hold) begin
+    if (rx_hold) begin
+      rx_byte  <= '0;
+      rx_valid <= 1'b0;
+      rx_error <= 1'b0;
+    end else begin
+      rx_byte  <= {data_fall, data_rise};
+      rx_valid <= control_rise;
+      rx_error <= control_rise ^ control_fall;
+    end
   end
 
   // read pointer from the eth_clk side
@@ -90,7 +189,7 @@ module sf_eth_rx
   (* keep *) logic [ADDRESS_BITS:0] read_gray_meta, read_gray_rx;
   logic [ADDRESS_BITS:0] read_pointer_rx;
 
-  always_ff @(posedge rgmii_rxc) begin
+  always_ff @(posedge rx_clk) begin
     read_gray_meta <= read_gray_eth;
     read_gray_rx   <= read_gray_meta;
   end
@@ -132,7 +231,7 @@ module sf_eth_rx
 
   assign fill = write_pointer - read_pointer_held;
 
-  always_ff @(posedge rgmii_rxc) begin
+  always_ff @(posedge rx_clk) begin
     read_pointer_held <= read_pointer_rx;
     space_left        <= below(16'(fill), 16'(DEPTH - 2));
   end
@@ -146,10 +245,10 @@ module sf_eth_rx
   // sequence.
   localparam logic [11:0] COUNT_START = 12'hFFC;
 
-  always_ff @(posedge rgmii_rxc)
+  always_ff @(posedge rx_clk)
     crc_good <= crc == CRC32_RESIDUE;
 
-  always_ff @(posedge rgmii_rxc or posedge rx_reset) begin
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       rx_state       <= RX_IDLE;
       length_low_address  <= ADDRESS_BITS'(0);
@@ -260,7 +359,7 @@ module sf_eth_rx
   logic [ADDRESS_BITS-1:0] ram_read_address;
   logic [7:0]              ram_read_data;
 
-  always_ff @(posedge rgmii_rxc)
+  always_ff @(posedge rx_clk)
     if (ram_write)
       memory[ram_write_address] <= ram_write_data;
 

@@ -115,18 +115,18 @@ bool decode_reply(const Bytes& wire, Reply* reply, std::string* error);
 // ---------------------------------------------------------------------------
 // Bytes leave at 125 MHz, the low nibble with the rising edge of rgmii_rxc
 // and the high nibble with the falling one, rgmii_rx_ctl high for a valid
-// byte on both edges. The data changes 2 ns ahead of each clock edge, as
-// from a PHY that delays its clock.
+// byte on both edges. The data changes 0.3 ns after the clock edge that it
+// belongs to, as from a PHY that does not delay its clock.
 class RgmiiSource {
  public:
   static constexpr int64_t kHalfPeriodPs = 4000;
-  static constexpr int64_t kSetupPs = 2000;
+  static constexpr int64_t kSkewPs = 300;
   static constexpr int kGapBytes = 12;
 
   // a frame from wire_bytes, behind at least the inter-frame gap
   void queue(const Bytes& wire);
 
-  // levels for the coming clock edge
+  // levels for the clock edge just made
   void next(bool rising, uint8_t* rxd, bool* ctl);
 
   bool idle() const { return line_.empty(); }

@@ -332,7 +332,7 @@ class Bench {
     schedule(sector_bit_time(0, 0), kSectorBit, 0);
     schedule(sector_bit_time(0, 0) + st_.sector.clock_offset_ps, kSectorClock, 0);
     schedule(1000, kEth, 0);
-    schedule(500, kRxcData, 0);
+    schedule(500, kRxc, 0);
 
     int64_t end_ps = kOriginPs + st_.end_crossing * kCrossingPs;
     top_->eval();
@@ -1898,15 +1898,15 @@ class Bench {
       case kRxcData: {
         uint8_t rxd = 0;
         bool ctl = false;
-        rgmii_.next(!top_->rgmii_rxc, &rxd, &ctl);
+        rgmii_.next(top_->rgmii_rxc, &rxd, &ctl);
         top_->rgmii_rxd = rxd;
         top_->rgmii_rx_ctl = ctl;
-        schedule(e.time + RgmiiSource::kSetupPs, kRxc, 0);
+        schedule(e.time + RgmiiSource::kHalfPeriodPs - RgmiiSource::kSkewPs, kRxc, 0);
         break;
       }
       case kRxc:
         top_->rgmii_rxc = !top_->rgmii_rxc;
-        schedule(e.time + RgmiiSource::kHalfPeriodPs - RgmiiSource::kSetupPs, kRxcData, 0);
+        schedule(e.time + RgmiiSource::kSkewPs, kRxcData, 0);
         break;
       case kSample:
         sample(int(e.arg));

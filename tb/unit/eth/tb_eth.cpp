@@ -34,6 +34,8 @@ const uint16_t HOST_PORT  = 40000;
 
 const int64_t ETH_HALF_PS  = 4000;
 const int64_t RXC_PERIOD_PS = 8001;
+// The PHY does not delay its clock, so its data changes just after each edge.
+const int64_t LINE_SKEW_PS = 300;
 const int64_t CORE_HALF_PS = 6250;
 const int64_t US = 1000000;
 
@@ -198,11 +200,13 @@ class Bench {
   int64_t eth_cycles() const { return eth_cycles_; }
   int gap = 12;
 
-  // one edge at a time
+  // one edge at a time, the PLL model's own edges included
   void step() {
     int64_t next = std::min({next_eth_, next_eth90_, next_rxc_, next_line_,
                              core_running_ ? next_core_ : INT64_MAX, core_release_});
+    if (top_->eventsPending()) next = std::min(next, int64_t(top_->nextTimeSlot()));
     now_ = next;
+    context_->time(uint64_t(now_));
     if (next_eth_ == now_) {
       top_->eth_clk = !top_->eth_clk;
       if (top_->eth_clk) ++eth_cycles_;
@@ -214,7 +218,7 @@ class Bench {
     }
     if (next_rxc_ == now_) {
       top_->rgmii_rxc = !top_->rgmii_rxc;
-      next_line_ = now_ + 2000;
+      next_line_ = now_ + LINE_SKEW_PS;
       next_rxc_ += top_->rgmii_rxc ? RXC_PERIOD_PS / 2 : RXC_PERIOD_PS - RXC_PERIOD_PS / 2;
     }
     if (next_line_ == now_) {
@@ -264,6 +268,13 @@ class Bench {
 
   bool line_idle() const { return line_.empty(); }
 
+  void stop_receive_clock() { next_rxc_ = INT64_MAX; }
+
+  void start_receive_clock() {
+    top_->rgmii_rxc = 0;
+    next_rxc_ = now_ + RXC_PERIOD_PS / 2;
+  }
+
   void stop_core_clock() {
     core_running_ = false;
     top_->core_locked = 0;
@@ -296,9 +307,9 @@ class Bench {
 
  private:
   void drive_line() {
-    // the next edge is the opposite of the present level
-    bool next_rising = !top_->rgmii_rxc;
-    if (next_rising) {
+    // levels of the edge just made
+    bool rising = top_->rgmii_rxc;
+    if (rising) {
       if (line_.empty()) {
         current_ = {0, false, false};
         ++idle_;
@@ -339,7 +350,7 @@ class Bench {
   int64_t now_ = 0;
   int64_t eth_cycles_ = 0;
   int64_t next_eth_ = ETH_HALF_PS;
-  int64_t next_eth90_ = ETH_HALF_PS + 2000;
+  int64_t next_eth90_ = ETH_HALF_PS + 1750;
   int64_t next_rxc_ = 1300;
   int64_t next_line_ = INT64_MAX;
   int64_t next_core_ = CORE_HALF_PS;
@@ -914,6 +925,22 @@ void test_drain_clock_loss() {
 
 }  // namespace
 
+// The receive clock stops in the middle of a request. The receive PLL drops
+// its lock, the request is lost, and the frames stored before are kept.
+void test_receive_clock_loss() {
+  Bench bench;
+  bool ok = write_word(bench, 1, 0x45, 9) == 0;
+  send_request(bench, 2, 1, 0x45, 1, {});
+  bench.run(300000);
+  bench.stop_receive_clock();
+  bench.run(5 * US);
+  bench.start_receive_clock();
+  Reply reply;
+  bool lost = !next_reply(bench, reply, 20 * US);
+  ok = ok && lost && read_word(bench, 3, 0x45) == 9;
+  check("receive_clock_loss", ok, lost ? "" : describe(reply));
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   std::string cases = argc > 1 ? argv[1] : "tests/cases";
@@ -937,6 +964,7 @@ int main(int argc, char** argv) {
   test_core_reset();
   test_eth_reset();
   test_drain_clock_loss();
+  test_receive_clock_loss();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;
