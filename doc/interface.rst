@@ -466,14 +466,16 @@ Port               Width   Dir    Use
 
 The SRAM uses 106 pins, the PHY 16, and the 38 LVDS pairs 76, 198 in all.
 
-``rgmii_rxd`` and ``rgmii_rx_ctl`` are sampled without an input delay in
-``IDDRX1F`` cells clocked straight by ``rgmii_rxc``, which reaches them
-through the primary clock network. ``rgmii_txc`` is ``eth_clk90``, 2 ns after
-the data, so the PHY must add no transmit delay. MDIO is not used (``mdc``
-is held low and ``mdio`` is never driven), so the PHY's straps must select
-RGMII, its link mode and whether it delays its receive clock. The RGMII
-timing budget gives the margins of both directions, with and without that
-delay.
+``rgmii_rxd`` and ``rgmii_rx_ctl`` are sampled without an input delay by
+input registers on a 250 MHz clock of the receive PLL, whose reference is
+``rgmii_rxc``, 2.25 ns and 6.25 ns after each rising edge of ``rgmii_rxc`` at
+the pins. ``rgmii_txc`` is ``eth_clk90``, 1.75 ns after the data, so the PHY
+must add no transmit delay. MDIO is not used (``mdc`` is held low and
+``mdio`` is never driven), so the PHY's straps must select RGMII at
+1000 Mb/s and no delay of its receive clock. At another rate the receive PLL
+does not lock and no frame is received. The RGMII timing budget gives the
+margins of both directions and shows that a PHY delaying its receive clock
+cannot be sampled.
 
 10. Training window
 ===================

@@ -69,6 +69,13 @@ LLC PLL input       ``LLC_GPLL0T_IN`` and ``LLC_GPLL0C_IN`` are W2 and W3, PIO C
 ``PCLKT0_0``        A12 (complement A13), column 65 in bank 0.
 Top PCLK pins       ``PCLKT0_1`` (E11), ``PCLKT1_0`` (D13) and ``PCLKT1_1`` (E13)
                     are free. ``rgmii_rxc`` takes ``PCLKT1_0``.
+Top PCLK to PLL     In the routing graph of nextpnr-ecp5 0.11, built from the same
+                    database, the pad of ``PCLKT0_0`` drives ``JREFCLK0_6`` and
+                    ``JREFCLK1_6`` of the upper left PLL (X1/Y4) and that of
+                    ``PCLKT1_0`` the same inputs of the upper right PLL
+                    (X125/Y4). No other PLL has a dedicated route from either
+                    pin, so ``eth_osc`` is the reference of the upper left PLL
+                    and ``rgmii_rxc`` that of the upper right one.
 Bottom edge         Row 95 bonds 27 pins: bank 8 in columns 4 to 18 (13 pins,
                     each with a sysCONFIG function) and bank 4 in columns 107 to
                     121 (14 pins).
@@ -137,7 +144,7 @@ Port             Pin       Bank   Function                Frequency   Use
 ``bc_clk``       W2/W3     6      ``LLC_GPLL0T_IN``       40 MHz      reference of the left PLL
 ``sector_clk``   N21/N22   2      ``PCLKT2_0``            160 MHz     sector-lane edge clock
 ``eth_osc``      A12       0      ``PCLKT0_0``            125 MHz     Ethernet PLL reference
-``rgmii_rxc``    D13       1      ``PCLKT1_0``            125 MHz     RGMII receive clock
+``rgmii_rxc``    D13       1      ``PCLKT1_0``            125 MHz     receive PLL reference
 ================ ========= ====== ======================= =========== ==========================
 
 The complement pins of the two single-ended clocks (A13 and D14) are the B

@@ -890,15 +890,16 @@ of the whole board places them.
 ======================= ====== ====== =============================================
 Resource                Used   Device Use
 ======================= ====== ====== =============================================
-PLL                     3      4      left (LLC), right (LRC), Ethernet
+PLL                     4      4      left (LLC), right (LRC), Ethernet (ULC),
+                                      receive (URC)
 Edge clock              4      8      banks 6 and 7 ``link_eclk``, bank 2
                                       ``out_eclk`` and ``sector_eclk``
 CLKDIVF                 3      4      left ``core_clk``, right ``out_sclk``,
                                       sector ``sl_clk``
-Primary clock           9      16     ``core_clk``, ``left_sequence_clk``,
+Primary clock           10     16     ``core_clk``, ``left_sequence_clk``,
                                       ``sram_clk``, ``out_sclk``, ``out_ref``,
                                       ``sl_clk``, ``eth_clk``, ``eth_clk90``,
-                                      ``rgmii_rxc``
+                                      ``rx_clk``, ``capture_clk``
 ======================= ====== ====== =============================================
 
 Bank 2 uses both its edge clocks and the right side both its CLKDIVF, so no
@@ -917,40 +918,51 @@ the checks use. The left PLL has its reference on the LLC dedicated input and
 runs its VCO at 480 MHz, and the right PLL takes ``left_ref40`` as its
 reference. The right PLL is fixed at the lower right corner (``EHXPLL_LR``)
 near the ``sram_clk`` pins, because ``sram_pin_clk`` reaches them through
-general routing (SRAM timing budget). A PLL phase is given against the PLL's CLKOP. A clock without
+general routing (SRAM timing budget). The Ethernet PLL is fixed at the upper
+left corner and the receive PLL at the upper right, the only PLLs that
+``PCLKT0_0`` and ``PCLKT1_0`` reach by a dedicated route. The receive PLL
+takes its feedback from ``rx_clk`` on the primary network (RGMII timing
+budget). A PLL phase is given against the PLL's CLKOP. A clock without
 registers clocks no register-to-register path, so nextpnr reports no
 frequency for it. It feeds only a PLL, an edge clock, the edge-clock input of
 the I/O registers, the RGMII clock output, whose data is constant, or a
 sampler that reads it as data.
 
-===================== ============= ========= ============================================ =========
-Clock                 Domain        Frequency Source                                       Registers
-===================== ============= ========= ============================================ =========
-``bc_clk``            bc_ref        40 MHz    crossing clock pair, LLC PLL input           no
-``left_op``           left_op       160 MHz   left PLL CLKOP, VCO 480 MHz / 3              no
-``link_eclk``         link_eclk     160 MHz   ``left_op`` through ECLKSYNCB, edge clocks   no
-                                              of banks 6 and 7
-``core_clk``          core          80 MHz    ``link_eclk`` / 2, left CLKDIVF              yes
-``left_ref80``        left_ref80    80 MHz    left PLL CLKOS, VCO / 6 at 270 degrees       no
-``left_sequence_clk`` left_sequence 120 MHz   left PLL CLKOS2, VCO / 4                     yes
-``left_ref40``        left_ref40    40 MHz    left PLL CLKOS3, VCO / 12 at 90 degrees      no
-``right_op``          right_op      240 MHz   right PLL CLKOP, VCO 480 MHz / 2             no
-``out_eclk``          out_eclk      240 MHz   ``right_op`` through ECLKSYNCB, edge clock   no
-                                              of bank 2
-``out_sclk``          out           120 MHz   ``out_eclk`` / 2, right CLKDIVF              yes
-``out_ref``           out_ref       120 MHz   right PLL CLKOS, VCO / 4 at 270 degrees      yes
-``sram_clk``          sram          120 MHz   right PLL CLKOS2, VCO / 4                    yes
-``sram_pin_clk``      sram_pin      120 MHz   right PLL CLKOS3, VCO / 4, 3.385 ns ahead    no
-                                              of ``sram_clk``, to the ``sram_clk`` pins
-``sector_clk``        sector_pin    160 MHz   sector forwarded clock on ``PCLKT2_0``       no
-``sector_eclk``       sector_eclk   160 MHz   ``sector_clk`` through ECLKSYNCB, edge clock no
-                                              of bank 2
-``sl_clk``            sector        80 MHz    ``sector_eclk`` / 2, sector CLKDIVF          yes
-``eth_osc``           eth_osc       125 MHz   oscillator on ``PCLKT0_0``                   no
-``eth_clk``           eth           125 MHz   Ethernet PLL CLKOP                           yes
-``eth_clk90``         eth90         125 MHz   Ethernet PLL CLKOS, 90 degrees               no
-``rgmii_rxc``         rgmii         125 MHz   PHY receive clock                            yes
-===================== ============= ========= ============================================ =========
+===================== ================= ========= ============================================ =========
+Clock                 Domain            Frequency Source                                       Registers
+===================== ================= ========= ============================================ =========
+``bc_clk``            bc_ref            40 MHz    crossing clock pair, LLC PLL input           no
+``left_op``           left_op           160 MHz   left PLL CLKOP, VCO 480 MHz / 3              no
+``link_eclk``         link_eclk         160 MHz   ``left_op`` through ECLKSYNCB, edge clocks   no
+                                                  of banks 6 and 7
+``core_clk``          core              80 MHz    ``link_eclk`` / 2, left CLKDIVF              yes
+``left_ref80``        left_ref80        80 MHz    left PLL CLKOS, VCO / 6 at 270 degrees       no
+``left_sequence_clk`` left_sequence     120 MHz   left PLL CLKOS2, VCO / 4                     yes
+``left_ref40``        left_ref40        40 MHz    left PLL CLKOS3, VCO / 12 at 90 degrees      no
+``right_op``          right_op          240 MHz   right PLL CLKOP, VCO 480 MHz / 2             no
+``out_eclk``          out_eclk          240 MHz   ``right_op`` through ECLKSYNCB, edge clock   no
+                                                  of bank 2
+``out_sclk``          out               120 MHz   ``out_eclk`` / 2, right CLKDIVF              yes
+``out_ref``           out_ref           120 MHz   right PLL CLKOS, VCO / 4 at 270 degrees      yes
+``sram_clk``          sram              120 MHz   right PLL CLKOS2, VCO / 4                    yes
+``sram_pin_clk``      sram_pin          120 MHz   right PLL CLKOS3, VCO / 4, 3.385 ns ahead    no
+                                                  of ``sram_clk``, to the ``sram_clk`` pins
+``sector_clk``        sector_pin        160 MHz   sector forwarded clock on ``PCLKT2_0``       no
+``sector_eclk``       sector_eclk       160 MHz   ``sector_clk`` through ECLKSYNCB, edge clock no
+                                                  of bank 2
+``sl_clk``            sector            80 MHz    ``sector_eclk`` / 2, sector CLKDIVF          yes
+``eth_osc``           eth_osc           125 MHz   oscillator on ``PCLKT0_0``                   no
+``eth_clk``           eth               125 MHz   Ethernet PLL CLKOP                           yes
+``eth_clk90``         eth90             125 MHz   Ethernet PLL CLKOS, 1.75 ns (78.75 degrees)  no
+``rgmii_rxc``         rgmii_pin         125 MHz   PHY receive clock on ``PCLKT1_0``, receive   no
+                                                  PLL reference
+``feedback_pll``      rgmii_feedback    125 MHz   receive PLL CLKOP, VCO 500 MHz / 4           no
+``capture_pll``       rgmii_capture_pll 250 MHz   receive PLL CLKOS, VCO / 2, 2.0 ns           no
+``rx_clk``            rgmii             125 MHz   ``feedback_pll`` through a DCCA, PLL         yes
+                                                  feedback and receive MAC
+``capture_clk``       rgmii_capture     250 MHz   ``capture_pll`` through a DCCA, receive pin  yes
+                                                  registers and byte pairing
+===================== ================= ========= ============================================ =========
 
 nextpnr relates two clocks only through a common driver, which PLL and
 CLKDIVF outputs lack, so it checks no transfer between any two rows of this
@@ -1001,7 +1013,9 @@ its window, so its window is the shorter of the two periods less 1 ns. Data
 held with a toggle changes in the same source cycle as the toggle and is
 taken at least two destination edges later, so it has the window of the
 toggle. A multi-bit value that is neither Gray-coded nor held is static while
-it is read, or its bits are independent flags. The crossings are listed
+it is read, or its bits are independent flags. The receive byte pair comes
+from the same VCO as ``rx_clk`` and is loaded 6.0 ns before the ``rx_clk``
+edge that takes it, so its window is 6.0 ns less 1 ns. The crossings are listed
 below, in the order of ``flow/crossings.tsv``, which adds the names of the
 receiving registers.
 
@@ -1064,7 +1078,8 @@ out           eth           output phase alarm, output domain ready  2 flops per
 out_ref       eth           right CLKDIVF alarm                      2 flops                  7.0 ns
 rgmii         eth           receive FIFO frame count                 Gray, 2 flops            7.0 ns
 eth           rgmii         receive FIFO read pointer                Gray, 2 flops            7.0 ns
-eth           rgmii         Ethernet domain reset                    reset release            none
+rgmii_capture rgmii         byte pair of the receive pins            same VCO, held 8 ns      5.0 ns
+eth           rgmii         Ethernet domain reset, receive hold      reset release            none
 left_ref40    core          left_ref40, crossing phase check         clock sampled as data    none
 left_ref80    core          left_ref80, left CLKDIVF check           clock sampled as data    none
 left_sequence left_op       STOP of the left edge clock              clock control            none
@@ -1174,6 +1189,9 @@ sector       the receiver retrains its delays on idle words and finds word
 Ethernet     the MAC, the control protocol state and its stored replies are
              cleared. The register file and tables keep their contents, which
              only configuration of the device initializes.
+receive      the receive PLL's lock holds the receive state machine's input
+             idle, so a frame in progress is dropped as a bad frame, and the
+             frames already stored are kept (RGMII timing budget, section 5.4)
 ============ ==================================================================
 
 A stored reply lost in an Ethernet reset means that a repeated request is
