@@ -84,7 +84,7 @@ uncertainty u of 0.3 ns either way.
 
 The receive path was placed and routed on its board pins with the Ethernet
 PLL beside it (``make -C tb/unit/eth ooc``, nextpnr-ecp5 0.11, seeds 1 to
-3, ``runs/ooc_eth.md`` section 5). nextpnr gives the primary clock network,
+3, ``runs/ooc_eth.md`` section 6). nextpnr gives the primary clock network,
 the I/O logic and the pad buffers no delay, so only the routes below are
 measured, and the pad buffers of the clock and of the data are taken as
 equal.

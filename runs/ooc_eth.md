@@ -232,3 +232,90 @@ equal to those before the change, and the known misses `training_drift` and
 and new `sf_eth`, side by side in the unit testbench, found every output equal
 in every cycle. That comparison is not kept in the project, the whole board
 was not synthesized again, and no hardware was run.
+
+## 6. RGMII receive capture and transmit phase
+
+The RGMII timing budget closed in neither PHY setting on the receive side.
+The `IDDRX1F` cells were clocked straight by `rgmii_rxc` through the primary
+network, and with the assumed figures of a primary clock without PLL (setup
+0.0 ns, hold 2.7 ns) they need a 2.7 ns window against a data eye of 2.2 ns
+(PHY delays its clock) or 2.4 ns (it does not). Transmit hold was 0.1 ns
+short with `eth_clk90` 2.0 ns after the data. The pinout is frozen, so the
+fix had to keep `rgmii_rxc` on D13 (`PCLKT1_0`).
+
+Three captures were worked through the budget with the same assumed figures
+(RGMII timing budget, section 2), for a PHY without receive clock delay:
+
+| Capture | Best receive setup / hold | Result |
+|---|---|---|
+| Fixed input delay on the data, `IDDRX1F` on the pin clock | -0.15 / -0.15 ns, the delay's own spread not counted | not built |
+| `IDDRX1F` on a 125 MHz PLL clock, feedback through the primary network | 0.0 / 0.0 ns at best, -0.15 / 0.15 or 0.1 / -0.1 ns at the 0.25 ns steps | not built |
+| Input registers on a 250 MHz PLL clock, rising edges only | 0.25 / 0.15 ns | built |
+
+A delay moves the 2.7 ns window and does not narrow it. The 125 MHz PLL clock
+narrows the window to that of tSU_GPLL and tH_GPLL, but its falling edge
+carries the PLL's duty cycle (45 to 55 %) on top of the PHY's, which leaves
+no room. The 250 MHz clock samples both nibbles with rising edges 4.0 ns
+apart, so only the PHY's duty cycle is left in the eye. The settings of the
+PHY with its receive clock delayed close for no phase of any of the three.
+
+The routed figures of the budget (section 3) come from
+`make -C tb/unit/eth ooc` (wrapper `tb/unit/eth/ooc_rgmii_rx.sv` on the
+board pins, Ethernet PLL beside it, seeds 1 to 3, `rgmii_rxc` constrained at
+167 MHz). In the routing graph the `PCLKT1_0` pad drives the reference select
+of the upper right PLL only, and `PCLKT0_0` that of the upper left PLL only,
+so the receive PLL is fixed at `EHXPLL_UR` and the Ethernet PLL at
+`EHXPLL_UL`. Without an explicit DCCA nextpnr took the feedback from the PLL
+output through general routing (0.70 ns), before the clock network, and
+with one it takes it from the primary network:
+
+    RX clock receive_mac.io_capture.rx_pll CLKI 0.250 X125/Y4/CLKI_PLL <- ... <- X125/Y4/JREFCLK0_6 <- X71/Y0/JPADDIA_PIO
+    RX clock receive_mac.io_capture.rx_pll CLKFB 0.000 X125/Y4/CLKFB_PLL <- X125/Y4/CLKFB <- X125/Y4/JCLKFB3 <- X125/Y5/JCLK0 <- X125/Y5/G_HPBX0100
+
+| Seed | `rx_clk` | `capture_clk` | Byte pair to `rx_clk` |
+|---|---|---|---|
+| 1 | 231.54 MHz | 645.58 MHz | 1.19 ns |
+| 2 | 234.58 MHz | 587.54 MHz | 0.94 ns |
+| 3 | 223.31 MHz | 705.72 MHz | 1.19 ns |
+
+The five input registers were packed into the `SIOLOGIC` of their pins. The
+byte pair is loaded 6.0 ns before the `rx_clk` edge that takes it, and
+`flow/crossings.tsv` bounds it at 5.0 ns.
+
+The margins before and after are listed below, from the assumed figures and
+the 0.25 ns routed reference delay.
+
+| Path | Before | After |
+|---|---|---|
+| Transmit setup | 0.3 ns | 0.05 ns |
+| Transmit hold | -0.1 ns | 0.15 ns |
+| Receive setup, PHY clock not delayed | -0.6 ns | 0.25 ns |
+| Receive hold, PHY clock not delayed | 0.3 ns | 0.15 ns |
+| Receive setup, PHY clock delayed | 1.1 ns | -0.1 ns at the best phase, setting not used |
+| Receive hold, PHY clock delayed | -1.6 ns | -0.1 ns at the best phase, setting not used |
+
+The PHY's straps must therefore select 1000 Mb/s without receive clock delay.
+At 10 or 100 Mb/s the receive PLL does not lock and nothing is received.
+
+`make -C tb/unit/eth` passed 27 of 27 tests on the RTL and on the
+elaborated netlist, among them `receive_clock_loss`, which stops
+`rgmii_rxc` for 5 us in the middle of a request and finds the request lost
+and a register written before it read back. Both testbenches now drive the
+PHY without clock delay, the data 0.3 ns after each clock edge. The
+top-level cases of the CI list, `counter_readback` and
+`training_drift_slow` passed (24 of 24), and the known miss `training_drift`
+was not run. The whole board synthesized and
+packed with 4 of 4 PLLs and 10 of 56 DCCA, and `scripts/netlist_crossings.py`
+found 164 transfers in 31 pairs with no problem. The whole board was not
+placed or routed with the change.
+
+The sampling figures rest on assumed values that were not read from the
+data sheet: tSU_GPLL 0.7 ns, tH_GPLL 0.3 ns, and 0.1 ns each for the PLL's
+static phase, its jitter and the skew between the feedback tap and the
+registers. The receive side keeps a positive phase step while tSU_GPLL +
+tH_GPLL plus twice the sum of the other three stays below 1.75 ns (1.6 ns
+here). nextpnr gives the primary network, the I/O logic and the pad buffers
+no delay, so no routed figure covers them. The PLL model of the testbenches
+stops its outputs with the reference, so no simulation shows a free-running
+VCO while the lock is lost. The byte pairing follows the rise of
+`rgmii_rx_ctl`, and a false carrier pairs wrongly until the next idle gap.
