@@ -33,8 +33,8 @@ clock network, so ``rx_clk`` (CLKOP, 125 MHz) at the registers follows
 clocks an input register on each of ``rgmii_rxd`` and ``rgmii_rx_ctl``
 without an input delay. Its rising edges sample the low nibble and, 4.0 ns
 later, the high nibble, so the PLL's duty cycle does not enter the
-sampling. The two samples are paired in the 250 MHz domain
-and handed to ``rx_clk`` (section 5.3).
+sampling. The two samples are paired in the 250 MHz domain and handed to
+``rx_clk`` (section 5.3).
 
 The PHY is not managed over MDIO, so its straps fix its mode. They must
 select RGMII, 1000 Mb/s and no delay of the receive clock. Section 5.2 shows
