@@ -306,8 +306,10 @@ top-level cases of the CI list, `counter_readback` and
 `training_drift_slow` passed (24 of 24), and the known miss `training_drift`
 was not run. The whole board synthesized and
 packed with 4 of 4 PLLs and 10 of 56 DCCA, and `scripts/netlist_crossings.py`
-found 164 transfers in 31 pairs with no problem. The whole board was not
-placed or routed with the change.
+found 164 transfers in 31 pairs with no problem. The first placement pass of
+`flow/pnr.sh` (groups under 64 masked, seed 1, static placer, no routing)
+finished normally on that netlist with the `BEL` attributes of both upper
+PLLs in force. The second pass and the routing of the board were not run.
 
 The sampling figures rest on assumed values that were not read from the
 data sheet: tSU_GPLL 0.7 ns, tH_GPLL 0.3 ns, and 0.1 ns each for the PLL's
