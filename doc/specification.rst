@@ -857,7 +857,7 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 75,646 of 83,640 slots (90.4%).
+board packs at 75,684 of 83,640 slots (90.5%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18

@@ -66,6 +66,7 @@ Full-size runs, outside CI:
 | `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side (`flow/pnr_seeds.sh`), timing checked on all four and crossings on each; fails when a seed does not finish or any check fails |
 | `make release` | `make test`, the four seeds and the full-length testbench runs |
+| `make -C tb/unit/eth ooc` | the RGMII receive path placed and routed on its board pins, seeds 1 to 3 (`runs/ooc_eth.md` section 6) |
 | `make -C tb/unit/links sweep` | the drift sweep of the hit receiver, `tb_hit_slow` over rates, start phases, seeds and jitter (`tb/unit/links/drift_sweep.py`) |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
@@ -75,7 +76,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit 9d826bb, and the placement figures from
+from `make test` on commit 1c63a12, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -86,24 +87,24 @@ from `make test` on commit 9d826bb, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 25 of 26 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,646 of 83,640 LUT slots (90.4%), 56,096 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 9d826bb) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,684 of 83,640 LUT slots (90.5%), 56,125 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 1c63a12) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 159 transfers in 30 domain pairs against `flow/crossings.tsv` (`make test` of 9d826bb, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 164 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of 1c63a12, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
 | Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter, the same with `TRAIN_LEN` written after lock (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 21) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
-| RGMII timing budget | not met with assumed figures | receive hold -1.6 ns with the PHY's clock delay, setup -0.6 ns without it (`doc/rgmii_timing.rst`, item 22) |
+| RGMII timing budget | met with assumed figures, PHY without receive clock delay | receive setup 0.25 ns, hold 0.15 ns; transmit setup 0.05 ns, hold 0.15 ns (`doc/rgmii_timing.rst`, `ooc_eth` section 6, item 22) |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
 | Unprocessed fraction | model figure | 2.41% with random candidates one crossing in twelve (`model_figures`) |
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit 9d826bb, whose RTL is that of the present main
+`make test` run on commit 1c63a12, whose RTL is that of the present main
 branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
@@ -117,7 +118,7 @@ commits change the README and `runs/` only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 90.4%
+1. **The finders are well above their estimate.** The board fits at 90.5%
    of the LUT slots, but the six finder pairs take about 46,600 slots against
    the requirement's estimate of 27,600 for twelve finders, because the fit
    keeps eight residual and square lanes (three dependent 8-cycle fits fill
@@ -343,16 +344,24 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     their processed flag, because the eight further writes moved the change
     to the running state among the candidates, so the case's timing needs
     rework before it can carry them.
-22. **RGMII receive timing.** With the assumed figures of the RGMII timing
-    budget (`doc/rgmii_timing.rst`), the receive side closes in neither PHY
-    setting: the data eye at the pins (2.2 or 2.4 ns) is narrower than the
-    2.7 ns window that an input register without an input delay needs, and
-    the margins are 1.1 / -1.6 ns (setup / hold) with the PHY's receive
-    clock delay and -0.6 / 0.3 ns without it. The transmit hold is -0.1 ns
-    at the worst duty cycle and skew. The ECP5 input figures are assumed,
-    not read from the data sheet, so the PHY's straps stay open until they
-    are confirmed or an input delay is added on `rgmii_rxd` and
-    `rgmii_rx_ctl`.
+22. **RGMII timing rests on assumed figures.** The receive pins are sampled
+    by input registers on a 250 MHz clock of a fourth PLL whose reference is
+    `rgmii_rxc`, and the PHY must be strapped for 1000 Mb/s without a delay
+    of its receive clock. With the assumed figures of the budget
+    (`doc/rgmii_timing.rst`) the margins are 0.25 / 0.15 ns (setup / hold)
+    on receive and 0.05 / 0.15 ns on transmit, and the setting with the
+    receive clock delayed closes at no phase (-0.1 / -0.1 ns at best). The
+    ECP5 register, PLL and clock-network figures are assumed, not read from
+    the data sheet, nextpnr gives the clock network, the I/O cells and the
+    pad buffers no delay, and the board is not routed, so only the 0.25 ns
+    from the clock pin to the PLL is a routed figure (`runs/ooc_eth.md`
+    section 6). The margins stay positive only while the register setup and
+    hold and twice the PLL and clock-network uncertainty add to less than
+    1.75 ns (1.6 ns assumed). The simulation PLL stops its outputs with its
+    reference, so a free-running VCO after a loss of `rgmii_rxc` is not
+    simulated, and a false-carrier indication pairs the nibbles of the
+    following bytes wrongly until the next idle gap. All four PLLs of the
+    device are now used.
 23. **Values that are not allowed are not refused.** `OUTPUT_DELAY = 3` and
     `CAPTURE_CROSSINGS = 0` are not allowed (interface 11.4) but are
     accepted with the OK status.
