@@ -109,9 +109,10 @@ branch unless a later commit below says otherwise. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
-commit 29ea4e2 (`bash .ci/run` in a fresh clone with an empty HOME), ended
-with 17 checks passed, 0 failed and 2 known misses in 9.5 minutes. Later
-commits change the README and `runs/` only.
+commit 481e6b0 (`bash .ci/run` in a fresh clone with an empty HOME), ended
+with 17 checks passed, 0 failed and 2 known misses, each failing with its
+listed line, in 8.1 minutes. Later commits change the README and `runs/`
+only.
 
 ## 5. Known issues
 
@@ -261,10 +262,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     makes early hits, so the 10-crossing comparison margin is covered only by
     a unit test. A core or SRAM reset between crossing last + 4 and the
     board's write of header words 3 and 4 is not modelled.
-13. **CI time.** `make test` takes about 9 to 12 minutes on this machine,
-    set by the synthesis of the whole board (9 to 11 minutes), which runs
-    beside the other checks (CI trials of 0133077, 1f73827, 48017d8, ee24e3a
-    and 29ea4e2).
+13. **CI time.** `make test` takes about 8 to 12 minutes on this machine,
+    set by the synthesis of the whole board (8 to 11 minutes), which runs
+    beside the other checks (CI trials of 0133077, 1f73827, 48017d8, ee24e3a,
+    29ea4e2 and 481e6b0).
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
