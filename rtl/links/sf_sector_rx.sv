@@ -5,7 +5,9 @@
 module sf_sector_rx
   import sf_pkg::*;
 #(
-  parameter int DELAY_DEFAULT = 64
+  parameter int DELAY_DEFAULT = 64,
+  parameter int SCAN_STEP     = 6,
+  parameter int SETTLE_WORDS  = 3
 ) (
   // sector side
   input  logic        sector_clk,
@@ -217,6 +219,16 @@ module sf_sector_rx
   // errors, with the other lanes fixed, and the lane is set to the middle.
   // Only words with a proof count as good. The scan spans at most 124
   // taps, less than one bit, so its middle never lies one bit away.
+  //
+  // A delay that moves across a bit edge repeats or drops a bit, and a
+  // word holds bits up to three sl_clk cycles older than the deserializer
+  // group. Every move is therefore followed by SETTLE_WORDS words that are
+  // not judged, two for the word pipeline and one for a deserializer
+  // slower than its model. The up scan starts one step above the default
+  // tap, which the down scan judged first, so the middle always lies
+  // between taps judged good. A default tap that fails the first word of
+  // its down scan, or a check that fails, sends every lane back to its
+  // default tap and the search starts again.
   typedef enum logic [2:0] {
     SEARCH,
     SCAN_DOWN,
@@ -233,9 +245,13 @@ module sf_sector_rx
   logic [6:0]   goal;
   logic [6:0]   edge_low;
   logic [6:0]   scan_limit;
-  logic         settle;
+  logic [1:0]   settle;
+  logic         scan_first;
+  logic         reload;
+  logic         judge;
   logic         move_phase;
   logic         direction;
+  logic         at_goal;
   logic         lane_idle;
   logic         rotate;
   logic [6:0]   scan_middle;
@@ -248,21 +264,28 @@ module sf_sector_rx
   // ring turns when the scan passes to the next lane and when a new search
   // leaves lane 3 for lane 0. Every other lane rests at its goal.
   always_comb begin
-    lane_idle   = tap[0] == goal && !move_phase;
+    at_goal     = tap[0] == goal && !move_phase;
 
     // The middle edge_low + ((tap - edge_low) mod 128) / 2 is half the sum,
     // moved by 64 when tap lies below edge_low, which saves one carry path.
     scan_middle = 7'(ripple_sum(8'(tap[0]), 8'(edge_low), 1'b0) >> 1);
     scan_below  = ripple_below(8'(tap[0]), 8'(edge_low));
 
-    tap_up      = ripple_sum(8'(tap[0]), 8'd2, 1'b0);
+    tap_up      = ripple_sum(8'(tap[0]), 8'(SCAN_STEP), 1'b0);
+    judge       = lane_idle && settle == 2'd0;
     rotate      = assembled_strobe &&
                   ((align_state == CENTRE && lane_idle && scan_lane != 2'd3) ||
-                   (align_state == SEARCH && assembled_proof && good_run == 4'd3 &&
+                   (align_state == SEARCH && judge && assembled_proof && good_run == 4'd3 &&
                     scan_lane != 2'd0));
   end
 
   assign delay_direction = {4{direction}};
+
+  // Goals, rotations and the last tap of a move all change on strobe
+  // edges, so the idle flag taken a cycle early reads the same at a strobe.
+  // Only after a reload does it come one strobe late.
+  always_ff @(posedge sl_clk)
+    lane_idle <= at_goal;
 
   // edge_low + 124 modulo 128 when edge_low is below 4
   always_ff @(posedge sl_clk)
@@ -291,6 +314,12 @@ module sf_sector_rx
         delay_move[scan_lane] <= 1'b1;
         tap[0]                <= 7'(ripple_sum(8'(tap[0]), {8{direction}}, !direction));
       end
+      if (reload) begin
+        delay_loadn <= '0;
+        move_phase  <= 1'b0;
+        for (int lane = 0; lane < 4; lane++)
+          tap[lane] <= DELAY_DEFAULT[6:0];
+      end
     end
   end
 
@@ -300,106 +329,122 @@ module sf_sector_rx
       good_run     <= '0;
       scan_lane    <= '0;
       edge_low     <= '0;
-      settle       <= 1'b0;
+      settle       <= '0;
+      scan_first   <= 1'b0;
+      reload       <= 1'b0;
       lead_index   <= '0;
       write_parity <= 1'b0;
       sl_aligned   <= 1'b0;
       goal         <= DELAY_DEFAULT[6:0];
       for (int lane = 0; lane < 4; lane++)
         lane_skew[lane] <= 2'd0;
-    end else if (assembled_strobe) begin
-      if (rotate)
-        goal <= tap[1];
+    end else begin
+      reload <= 1'b0;
+      if (assembled_strobe) begin
+        if (rotate)
+          goal <= tap[1];
+        if (lane_idle && settle != 2'd0)
+          settle <= 2'(ripple_sum(8'(settle), 8'hFF, 1'b0));
 
-      case (align_state)
-        SEARCH: begin
-          if (assembled_good && !assembled_proof) begin
-            good_run <= good_run;
-          end else if (assembled_good) begin
-            good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
-            if (good_run == 4'd3) begin
-              align_state <= SCAN_DOWN;
-              scan_lane   <= '0;
-              settle      <= 1'b1;
-              good_run    <= '0;
-            end
-          end else begin
-            // next lane skews, then write parity, then lead index
-            good_run <= '0;
-            if (lane_skew[3] != 2'd2) begin
-              lane_skew[3] <= {lane_skew[3][0], !lane_skew[3][0]};
+        case (align_state)
+          SEARCH: begin
+            if (!judge || (assembled_good && !assembled_proof)) begin
+              good_run <= good_run;
+            end else if (assembled_good) begin
+              good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
+              if (good_run == 4'd3) begin
+                align_state <= SCAN_DOWN;
+                scan_lane   <= '0;
+                scan_first  <= 1'b1;
+                good_run    <= '0;
+              end
             end else begin
-              lane_skew[3] <= '0;
-              if (lane_skew[2] != 2'd2) begin
-                lane_skew[2] <= {lane_skew[2][0], !lane_skew[2][0]};
+              // next lane skews, then write parity, then lead index
+              good_run <= '0;
+              if (lane_skew[3] != 2'd2) begin
+                lane_skew[3] <= {lane_skew[3][0], !lane_skew[3][0]};
               end else begin
-                lane_skew[2] <= '0;
-                if (lane_skew[1] != 2'd2) begin
-                  lane_skew[1] <= {lane_skew[1][0], !lane_skew[1][0]};
+                lane_skew[3] <= '0;
+                if (lane_skew[2] != 2'd2) begin
+                  lane_skew[2] <= {lane_skew[2][0], !lane_skew[2][0]};
                 end else begin
-                  lane_skew[1] <= '0;
-                  write_parity <= !write_parity;
-                  if (write_parity)
-                    lead_index <= lead_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(lead_index), 8'd1, 1'b0));
+                  lane_skew[2] <= '0;
+                  if (lane_skew[1] != 2'd2) begin
+                    lane_skew[1] <= {lane_skew[1][0], !lane_skew[1][0]};
+                  end else begin
+                    lane_skew[1] <= '0;
+                    write_parity <= !write_parity;
+                    if (write_parity)
+                      lead_index <= lead_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(lead_index), 8'd1, 1'b0));
+                  end
                 end
               end
             end
           end
-        end
-        SCAN_DOWN: begin
-          if (lane_idle) begin
-            if (settle) begin
-              settle <= 1'b0;
-            end else if (!assembled_good || tap[0][6:1] == 6'd0) begin
-              // back to the default tap, recrossing the edge just found
-              edge_low    <= tap[0];
-              goal        <= DELAY_DEFAULT[6:0];
-              align_state <= SCAN_UP;
-              settle      <= 1'b1;
-            end else if (assembled_proof) begin
-              goal   <= 7'(ripple_sum(8'(tap[0]), 8'hFE, 1'b0));
-              settle <= 1'b1;
+          SCAN_DOWN: begin
+            if (judge) begin
+              if (!assembled_good && scan_first) begin
+                // no eye at the default tap
+                align_state <= SEARCH;
+                goal        <= DELAY_DEFAULT[6:0];
+                reload      <= 1'b1;
+                settle      <= 2'(SETTLE_WORDS);
+              end else if (!assembled_good || ripple_below(8'(tap[0]), 8'(SCAN_STEP))) begin
+                // one step above the default tap, recrossing the edge just found
+                edge_low    <= tap[0];
+                goal        <= 7'(DELAY_DEFAULT + SCAN_STEP);
+                align_state <= SCAN_UP;
+                settle      <= 2'(SETTLE_WORDS);
+              end else if (assembled_proof) begin
+                goal       <= 7'(ripple_sum(8'(tap[0]), 8'(-SCAN_STEP), 1'b0));
+                settle     <= 2'(SETTLE_WORDS);
+                scan_first <= 1'b0;
+              end
             end
           end
-        end
-        SCAN_UP: begin
-          if (lane_idle) begin
-            if (settle) begin
-              settle <= 1'b0;
-            end else if (!assembled_good || !ripple_below(8'(tap[0]), 8'(scan_limit))) begin
-              goal        <= {scan_middle[6] ^ scan_below, scan_middle[5:0]};
-              align_state <= CENTRE;
-            end else if (assembled_proof) begin
-              goal   <= ripple_below(8'(scan_limit), tap_up) ? scan_limit : tap_up[6:0];
-              settle <= 1'b1;
+          SCAN_UP: begin
+            if (judge) begin
+              if (!assembled_good || !ripple_below(8'(tap[0]), 8'(scan_limit))) begin
+                goal        <= {scan_middle[6] ^ scan_below, scan_middle[5:0]};
+                align_state <= CENTRE;
+              end else if (assembled_proof) begin
+                goal   <= ripple_below(8'(scan_limit), tap_up) ? scan_limit : tap_up[6:0];
+                settle <= 2'(SETTLE_WORDS);
+              end
             end
           end
-        end
-        CENTRE: begin
-          if (lane_idle) begin
-            if (scan_lane == 2'd3) begin
-              align_state <= VERIFY;
+          CENTRE: begin
+            if (lane_idle) begin
+              settle <= 2'(SETTLE_WORDS);
+              if (scan_lane == 2'd3) begin
+                align_state <= VERIFY;
+                good_run    <= '0;
+              end else begin
+                scan_lane   <= {scan_lane[1] ^ scan_lane[0], !scan_lane[0]};
+                align_state <= SCAN_DOWN;
+                scan_first  <= 1'b1;
+              end
+            end
+          end
+          VERIFY: begin
+            if (!judge) begin
+              good_run <= good_run;
+            end else if (!assembled_good) begin
+              align_state <= SEARCH;
               good_run    <= '0;
-            end else begin
-              scan_lane   <= {scan_lane[1] ^ scan_lane[0], !scan_lane[0]};
-              align_state <= SCAN_DOWN;
-              settle      <= 1'b1;
+              goal        <= DELAY_DEFAULT[6:0];
+              reload      <= 1'b1;
+              settle      <= 2'(SETTLE_WORDS);
+            end else if (assembled_proof && good_run == 4'd15) begin
+              align_state <= READY;
+              sl_aligned  <= 1'b1;
+            end else if (assembled_proof) begin
+              good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
             end
           end
-        end
-        VERIFY: begin
-          if (!assembled_good) begin
-            align_state <= SEARCH;
-            good_run    <= '0;
-          end else if (assembled_proof && good_run == 4'd15) begin
-            align_state <= READY;
-            sl_aligned  <= 1'b1;
-          end else if (assembled_proof) begin
-            good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
-          end
-        end
-        default: ;
-      endcase
+          default: ;
+        endcase
+      end
     end
   end
 
