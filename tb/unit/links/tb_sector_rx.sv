@@ -237,13 +237,23 @@ module tb_sector_rx
     return data;
   endfunction
 
+  // Lane k sends every bit lane_lag[k] bit times after lane 0 (-1, 0 or +1),
+  // and each clock edge follows its bit edge by clock_phase_ps, taken at the
+  // start of a word. Lane 0 alone numbers the words.
+  int     lane_lag [4] = '{0, 0, 0, 0};
+  longint clock_phase_ps = 0;
+
   // A wait of zero is skipped on purpose: a #0 at the word boundary made the
-  // DELAYF model miss the pin change of the first bit.
+  // DELAYF model miss the pin change of the first bit. At clock phase 0 the
+  // lanes and the clock therefore change in one step, as before.
   initial begin
     longint n;
     longint start;
-    logic [31:0] data;
+    longint edge_ps;
+    longint next_n;
+    logic [31:0] data, previous, next;
     n = 0;
+    next_n = -1;
     forever begin
       start = phase_ps + n * CROSSING_PS;
       if (start < $time) begin
@@ -252,13 +262,35 @@ module tb_sector_rx
       end
       if (start > $time)
         #(start - $time);
-      data = make_word(n);
+      data = next_n == n ? next : make_word(n);
       sent[n] = data;
+      if (lane_lag[1] > 0 || lane_lag[2] > 0 || lane_lag[3] > 0)
+        previous = sent.exists(n - 1) ? sent[n - 1] : make_word(n - 1);
+      edge_ps = clock_phase_ps;
       for (int i = 0; i < 8; i++) begin
-        for (int lane = 0; lane < 4; lane++)
-          sector_in[lane] = data[31 - 8 * lane - i];
-        sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
-        #(BIT_PS);
+        for (int lane = 0; lane < 4; lane++) begin
+          int position;
+          position = i - lane_lag[lane];
+          if (position < 0) begin
+            sector_in[lane] = previous[24 - 8 * lane];
+          end else if (position > 7) begin
+            if (next_n != n + 1) begin
+              next   = make_word(n + 1);
+              next_n = n + 1;
+            end
+            sector_in[lane] = next[31 - 8 * lane];
+          end else begin
+            sector_in[lane] = data[31 - 8 * lane - position];
+          end
+        end
+        if (edge_ps == 0) begin
+          sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
+          #(BIT_PS);
+        end else begin
+          #(edge_ps);
+          sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
+          #(BIT_PS - edge_ps);
+        end
       end
       sector_clk = 1'b0;
       n++;
