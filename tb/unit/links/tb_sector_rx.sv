@@ -918,26 +918,329 @@ module tb_sector_rx
   endtask
 
   // ==========================================================================
+  // Realignment at every clock phase and lane lag
+  // ==========================================================================
+  // The clock phase is the time from a bit edge of the lanes to the next
+  // clock edge at the pins. A trial powers up at that phase, or aligns at a
+  // reference phase, moves the clock and then takes the link down by a
+  // sector reset, three CRC errors or a stop of the clock. It counts the
+  // crossings from the release, the loss or the clock's return to the first
+  // word presented at latency L. Lags of lanes 1 to 3 are written as three
+  // signs, so ++0 has lanes 1 and 2 one bit behind lane 0.
+  localparam longint REALIGN_BOUND  = 1860;
+  localparam longint REFERENCE_PS   = 1500;
+  localparam int     HOLD_CROSSINGS = 20;
+  localparam int     MOVE_CROSSINGS = 8;
+  localparam int     STOP_CROSSINGS = 200;
+  localparam int     CHECKED_AFTER  = 40;
+  localparam int     ARRANGEMENTS   = 27;
+
+  typedef enum {POWER_UP, SECTOR_RESET, CRC_LOSS, CLOCK_RETURN} realign_kind_t;
+
+  typedef struct {
+    longint crossings;
+    int     wrong_after;
+    string  fault;
+  } realign_t;
+
+  int realign_limit = 2500;   // crossings watched for the first word
+  int setup_limit   = 4000;   // crossings allowed to align at the reference
+  int release_tag   = 0;
+
+  // The idle word's tag decides which words prove an alignment, so the word
+  // starting at or after at_ps gets release_tag and a trial does not depend
+  // on the time it runs at. The tags jump three words after the one on the
+  // lanes, past any word the sender has already made.
+  task automatic tag_from(input longint at_ps);
+    longint now_n, at_n;
+    now_n      = ($time - phase_ps) / CROSSING_PS;
+    at_n       = (at_ps - phase_ps + CROSSING_PS - 1) / CROSSING_PS;
+    tag_shift  = int'(((longint'(release_tag) - at_n) % 256 + 256) % 256);
+    shift_from = now_n + 3;
+  endtask
+
+  function automatic string kind_name(input realign_kind_t kind);
+    case (kind)
+      POWER_UP:     return "power-up";
+      SECTOR_RESET: return "sector reset";
+      CRC_LOSS:     return "CRC loss";
+      default:      return "clock return";
+    endcase
+  endfunction
+
+  // arrangement 0 to 26, lane 1 the most significant of three digits
+  task automatic set_lags(input int arrangement);
+    lane_lag[1] = arrangement / 9 - 1;
+    lane_lag[2] = arrangement / 3 % 3 - 1;
+    lane_lag[3] = arrangement % 3 - 1;
+  endtask
+
+  function automatic string lag_name();
+    string name = "";
+    for (int lane = 1; lane < 4; lane++)
+      name = {name, lane_lag[lane] > 0 ? "+" : lane_lag[lane] < 0 ? "-" : "0"};
+    return name;
+  endfunction
+
+  // Core and sector reset together. The sender moves at the start of the
+  // hold, and its phase is set from the crossing start the release will give.
+  task automatic power_up(input longint clock_ps, output longint release_ps, output bit on_grid);
+    reset          = 1'b1;
+    sector_reset   = 1'b1;
+    clock_phase_ps = clock_ps;
+    @(posedge clk);
+    phase_ps = ($time + 17 * CORE_PS) % CROSSING_PS + 4 * BIT_PS;
+    tag_from($time + 16 * CORE_PS);
+    repeat (16) @(posedge clk);
+    sector_reset = 1'b0;
+    release_ps   = $time;
+    @(negedge clk);
+    @(negedge clk);
+    reset   = 1'b0;
+    on_grid = phase_ps == crossing0_ps % CROSSING_PS + 4 * BIT_PS;
+  endtask
+
+  task automatic hold_sector_reset(output longint release_ps, output bit dropped);
+    @(posedge clk);
+    tag_from($time + 2 * HOLD_CROSSINGS * CORE_PS);
+    sector_reset = 1'b1;
+    repeat (2 * HOLD_CROSSINGS) @(posedge clk);
+    dropped      = !running && !word_valid;
+    sector_reset = 1'b0;
+    release_ps   = $time;
+  endtask
+
+  // crossings to the first word at latency L, then the words after it
+  task automatic watch_realign(input longint from_ps, output longint crossings, output int wrong_after);
+    longint limit;
+    crossings   = -1;
+    wrong_after = 0;
+    limit = from_ps + longint'(realign_limit) * CROSSING_PS;
+    while ($time < limit) begin
+      @(posedge clk);
+      if (!bx_phase && word_valid && crc_ok && word_right($time)) begin
+        crossings = ($time - from_ps + CROSSING_PS - 1) / CROSSING_PS;
+        break;
+      end
+    end
+    if (crossings < 0) return;
+    repeat (2 * CHECKED_AFTER) begin
+      @(posedge clk);
+      if (!bx_phase && (!word_valid || !crc_ok || !word_right($time))) wrong_after++;
+    end
+  endtask
+
+  task automatic realign_trial(input realign_kind_t kind, input longint clock_ps,
+                               input longint reference_ps, output realign_t result);
+    longint from_ps, limit, n;
+    bit     ok;
+    result.crossings   = -1;
+    result.wrong_after = 0;
+    result.fault       = "";
+    sector_delay <= 3'd0;
+    if (kind == POWER_UP) begin
+      power_up(clock_ps, from_ps, ok);
+      if (!ok) result.fault = "core reset off the crossing grid";
+    end else begin
+      // aligned at the reference phase first
+      clock_phase_ps = reference_ps;
+      repeat (2 * 2) @(posedge clk);
+      hold_sector_reset(from_ps, ok);
+      limit = from_ps + longint'(setup_limit) * CROSSING_PS;
+      while (!running && $time < limit) @(posedge clk);
+      repeat (2 * MOVE_CROSSINGS) @(posedge clk);
+      if (!running) begin
+        result.fault = $sformatf("not aligned at the reference phase %0d ps", reference_ps);
+        return;
+      end
+
+      clock_phase_ps = clock_ps;
+      repeat (2 * MOVE_CROSSINGS) @(posedge clk);
+      if (kind != SECTOR_RESET && !running) begin
+        result.fault = "link lost by the move of the clock";
+        return;
+      end
+
+      case (kind)
+        SECTOR_RESET: begin
+          hold_sector_reset(from_ps, ok);
+          if (!ok) result.fault = "link still running in the sector reset";
+        end
+        CRC_LOSS: begin
+          n = ($time - phase_ps) / CROSSING_PS + 4;
+          tag_from(phase_ps + n * CROSSING_PS);
+          for (int k = 0; k < 3; k++) corrupted[n + k] = 1'b1;
+          limit = phase_ps + (n + LOSS_LIMIT) * CROSSING_PS;
+          while (running && $time < limit) @(posedge clk);
+          from_ps = $time;
+          corrupted.delete();
+          if (running) result.fault = "link not lost on three CRC errors";
+        end
+        default: begin
+          tag_from($time + 2 * STOP_CROSSINGS * CORE_PS);
+          clock_held = 1'b1;
+          repeat (2 * STOP_CROSSINGS) @(posedge clk);
+          ok         = !running;
+          clock_held = 1'b0;
+          from_ps    = $time;
+          if (!ok) result.fault = "link still running with the clock stopped";
+        end
+      endcase
+    end
+    if (result.fault != "") return;
+    watch_realign(from_ps, result.crossings, result.wrong_after);
+  endtask
+
+  function automatic bit realign_good(input realign_t result);
+    return result.fault == "" && result.crossings >= 0 && result.crossings <= REALIGN_BOUND;
+  endfunction
+
+  function automatic string realign_text(input realign_t result);
+    if (result.fault != "") return result.fault;
+    if (result.crossings < 0) return $sformatf("not realigned within %0d crossings", realign_limit);
+    return $sformatf("%0d crossings, %0d wrong after", result.crossings, result.wrong_after);
+  endfunction
+
+  // One kind at a list of phases and arrangements, one check per phase.
+  task automatic realign_test(input realign_kind_t kind, input longint phases [], input int arrangements []);
+    longint   most = -1, release_ps;
+    int       trials = 0, never = 0, wrong_trials = 0;
+    realign_t result;
+    bit       started_up;
+    power_up(REFERENCE_PS, release_ps, started_up);
+    foreach (phases[p]) begin
+      string line, names;
+      int    good = 0;
+      line  = $sformatf("%s at clock phase %0d ps:", kind_name(kind), phases[p]);
+      names = "";
+      foreach (arrangements[a]) begin
+        set_lags(arrangements[a]);
+        realign_trial(kind, phases[p], REFERENCE_PS, result);
+        $display("- trial %s phase %0d lags %s tag %0d: %s", kind_name(kind), phases[p], lag_name(),
+                 release_tag, realign_text(result));
+        line  = {line, " ", lag_name(), " ", result.fault != "" ? "fault" :
+                 result.crossings < 0 ? "none" : $sformatf("%0d", result.crossings)};
+        names = {names, " ", lag_name()};
+        if (realign_good(result)) good++;
+        if (result.crossings > most) most = result.crossings;
+        if (result.crossings < 0) never++;
+        if (result.crossings >= 0 && result.wrong_after != 0) wrong_trials++;
+        trials++;
+      end
+      $display("%s", line);
+      check($sformatf("%s at clock phase %0d ps: realigned within 1,860 crossings, lags%s",
+                      kind_name(kind), phases[p], names),
+            started_up && good == arrangements.size());
+    end
+    set_lags(13);
+    clock_phase_ps = 0;
+    shift_from     = -1;
+    $display("%s: %0d trials, most %0d crossings when realigned, %0d not realigned, %0d with wrong words after",
+             kind_name(kind), trials, most, never, wrong_trials);
+    check($sformatf("%s: every word at latency L for %0d crossings after realignment", kind_name(kind),
+                    CHECKED_AFTER), wrong_trials == 0 && trials > 0);
+  endtask
+
+  // ==========================================================================
+  // Realignment sweep outside CI
+  // ==========================================================================
+  // One clock phase and one kind per run, every arrangement or one
+  // (+ARRANGEMENT), judged trial by trial.
+  realign_kind_t sweep_kind = POWER_UP;
+  longint        sweep_phase_ps = REFERENCE_PS;
+  longint        sweep_reference_ps = REFERENCE_PS;
+  int            sweep_arrangement = -1;
+  bit            sweep_arguments_ok = 1'b1;
+
+  task automatic read_sweep_arguments;
+    string kind = "power";
+    void'($value$plusargs("KIND=%s", kind));
+    void'($value$plusargs("CLOCK_PHASE=%d", sweep_phase_ps));
+    void'($value$plusargs("REFERENCE=%d", sweep_reference_ps));
+    void'($value$plusargs("ARRANGEMENT=%d", sweep_arrangement));
+    void'($value$plusargs("LIMIT=%d", realign_limit));
+    void'($value$plusargs("SETUP_LIMIT=%d", setup_limit));
+    void'($value$plusargs("TAG=%d", release_tag));
+    case (kind)
+      "power": sweep_kind = POWER_UP;
+      "reset": sweep_kind = SECTOR_RESET;
+      "loss":  sweep_kind = CRC_LOSS;
+      "clock": sweep_kind = CLOCK_RETURN;
+      default: sweep_arguments_ok = 1'b0;
+    endcase
+    if (sweep_phase_ps < 0 || sweep_phase_ps >= BIT_PS || sweep_reference_ps < 0 ||
+        sweep_reference_ps >= BIT_PS || sweep_arrangement >= ARRANGEMENTS || realign_limit <= 0 ||
+        release_tag < 0 || release_tag > 255)
+      sweep_arguments_ok = 1'b0;
+  endtask
+
+  task automatic realign_sweep;
+    realign_t result;
+    longint   release_ps;
+    bit       started_up;
+    if (!sweep_arguments_ok) begin
+      check("sweep arguments", 1'b0);
+      return;
+    end
+    power_up(sweep_reference_ps, release_ps, started_up);
+    for (int a = 0; a < ARRANGEMENTS; a++) begin
+      if (sweep_arrangement >= 0 && a != sweep_arrangement) continue;
+      set_lags(a);
+      realign_trial(sweep_kind, sweep_phase_ps, sweep_reference_ps, result);
+      $display("trial %s phase %0d lags %s tag %0d: %s", kind_name(sweep_kind), sweep_phase_ps, lag_name(),
+               release_tag, realign_text(result));
+      check($sformatf("%s at clock phase %0d ps, lags %s: realigned within 1,860 crossings",
+                      kind_name(sweep_kind), sweep_phase_ps, lag_name()),
+            started_up && realign_good(result) && result.wrong_after == 0);
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
-    sweep(3'd0, 1'b1);
-    sweep(3'd4, 1'b0);
-    tag_test();
-    schedule_test();
-    core_reset_test(3'd0, 4 * BIT_PS);
-    core_reset_test(3'd4, BIT_PS / 2);
-    zero_idle_test();
-    clock_stop_test();
-    crc_run_test();
-    for (int word_phase = 3; word_phase <= 5; word_phase++)
-      short_stop_test(word_phase);
+    // phases about the window where the default tap samples next to an edge
+    longint window_phases [] = '{1566, 1572, 1578, 1584, 1590, 1596, 1602, 1608};
+    longint edge_phases [] = '{1572, 1578, 1584, 1590, 1596, 1602};
+
+    // level, then one, two or three of lanes 1 to 3 one bit behind
+    int     behind [] = '{13, 22, 16, 14, 25, 23, 17, 26};
+    int     loss_arrangements [] = '{13, 25, 26};
+
+    if ($test$plusargs("SECTOR_SWEEP")) begin
+      read_sweep_arguments();
+      realign_sweep();
+    end else begin
+      sweep(3'd0, 1'b1);
+      sweep(3'd4, 1'b0);
+      tag_test();
+      schedule_test();
+      core_reset_test(3'd0, 4 * BIT_PS);
+      core_reset_test(3'd4, BIT_PS / 2);
+      zero_idle_test();
+      clock_stop_test();
+      crc_run_test();
+      for (int word_phase = 3; word_phase <= 5; word_phase++)
+        short_stop_test(word_phase);
+      realign_test(SECTOR_RESET, window_phases, behind);
+      realign_test(POWER_UP, edge_phases, '{25});
+      realign_test(CRC_LOSS, edge_phases, loss_arrangements);
+      realign_test(CLOCK_RETURN, edge_phases, loss_arrangements);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
+  // The sweep's limit covers every trial failing at its longest.
   initial begin
-    #(64'd40000000000);
+    longint limit_ps = 64'd80000000000;
+    int     limit = 2500, setup = 4000;
+    if ($test$plusargs("SECTOR_SWEEP")) begin
+      void'($value$plusargs("LIMIT=%d", limit));
+      void'($value$plusargs("SETUP_LIMIT=%d", setup));
+      limit_ps = longint'(ARRANGEMENTS) * longint'(limit + setup + 1000) * CROSSING_PS;
+    end
+    #(limit_ps);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
