@@ -11,7 +11,7 @@ VFLAGS := --timescale 1ps/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -O2 \
           -CFLAGS "-std=c++17 -O1 -I$(ROOT)/model/include"
 TFLAGS := $(VFLAGS) -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all drift sweep lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
+.PHONY: all drift sweep sector_sweep lint model hit_rx hit_lock hit_train hit_budget hit_slow hit_slip store calib sector ooc clean
 
 all: lint model
 	@python3 $(ROOT)/tb/unit/links/run_units.py $(BUILD) hit_rx hit_lock hit_budget hit_slow hit_slip store calib sector
@@ -43,6 +43,26 @@ sweep: hit_slow
 	python3 $(ROOT)/tb/unit/links/drift_sweep.py --binary $(BUILD)/hit_slow/tb_hit_slow \
 	  --rates 100,150,200,-100,-150,-200 --phases 0:3000:125 --seeds 1 --jitter 300,0 \
 	  --late --jobs $(SWEEP_JOBS)
+
+# Sector realignment over every lag of lanes 1 to 3 (27), all outside CI.
+# Power-up and sector reset run at clock phases over a whole bit in 5 ps
+# steps and in 1 ps steps from 1,500 to 1,662 ps, with idle tag 0 at the
+# release. CRC loss and clock return run in 25 ps steps and in 6 ps steps
+# over that window. Power-up and sector reset then run in 125 ps steps and
+# 6 ps steps over the window with 18 idle tags at the release.
+SECTOR_JOBS ?= 8
+SECTOR_RUN  := python3 $(ROOT)/tb/unit/links/sector_sweep.py --binary $(BUILD)/sector/tb_sector_rx \
+               --jobs $(SECTOR_JOBS)
+
+sector_sweep: sector
+	@status=0; \
+	$(SECTOR_RUN) --kinds power,reset --phases 0:3120:5,1500:1662:1 --tags 0 \
+	  --report $(BUILD)/sector_sweep_start.txt || status=1; \
+	$(SECTOR_RUN) --kinds loss,clock --phases 0:3100:25,1500:1662:6 --tags 0 \
+	  --report $(BUILD)/sector_sweep_loss.txt || status=1; \
+	$(SECTOR_RUN) --kinds power,reset --phases 0:3000:125,1500:1662:6 --tags 0:255:15 \
+	  --report $(BUILD)/sector_sweep_tags.txt || status=1; \
+	exit $$status
 
 lint:
 	@mkdir -p $(BUILD)

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+# ============================================================================
+# sector_sweep.py
+# Sector receiver realignment over clock phases and lane lags
+# ============================================================================
+"""One run of tb_sector_rx per kind, clock phase and idle tag at the
+release, each with every arrangement of lanes 1 to 3. A trial passes only when its line reports a
+first word at latency L within 1,860 crossings and no wrong word after it. A
+run fails when it crashes, times out, exits with an error or prints fewer
+trial lines than asked for."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+BOUND = 1860
+ARRANGEMENTS = 27
+KINDS = ("power", "reset", "loss", "clock")
+
+# A loss or a stop needs an aligned link first. Near the window where the
+# default tap samples next to an edge it is aligned at 1,500 ps and the clock
+# then moved, elsewhere it is aligned at the trial phase itself.
+REFERENCE_PS = 1500
+REFERENCE_SPAN = range(1000, 2001)
+
+TRIAL = re.compile(r"^trial (.+) phase (\d+) lags ([-0+]{3}) tag (\d+): (.*)$")
+REALIGNED = re.compile(r"^(\d+) crossings, (\d+) wrong after$")
+RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def number_list(text):
+    phases = set()
+    for item in text.split(","):
+        if ":" in item:
+            start, stop, step = (int(value) for value in item.split(":"))
+            if step <= 0:
+                raise argparse.ArgumentTypeError("phase step must be positive")
+            phases.update(range(start, stop + 1, step))
+        elif item:
+            phases.add(int(item))
+    return sorted(phases)
+
+
+def phase_list(text):
+    phases = number_list(text)
+    if any(phase < 0 or phase >= 3125 for phase in phases):
+        raise argparse.ArgumentTypeError("phases lie in 0 to 3,124 ps")
+    return phases
+
+
+def kind_list(text):
+    kinds = [item for item in text.split(",") if item]
+    for kind in kinds:
+        if kind not in KINDS:
+            raise argparse.ArgumentTypeError(f"kind {kind} is not one of {', '.join(KINDS)}")
+    return kinds
+
+
+def reference(kind, phase):
+    if kind == "reset" or phase in REFERENCE_SPAN:
+        return REFERENCE_PS
+    return phase
+
+
+def tag_list(text):
+    tags = number_list(text)
+    if any(tag < 0 or tag > 255 for tag in tags):
+        raise argparse.ArgumentTypeError("tags lie in 0 to 255")
+    return tags
+
+
+def run_one(kind, phase, tag, args):
+    command = [args.binary, "+SECTOR_SWEEP", f"+KIND={kind}", f"+CLOCK_PHASE={phase}",
+               f"+REFERENCE={reference(kind, phase)}", f"+TAG={tag}", f"+LIMIT={args.limit}",
+               f"+SETUP_LIMIT={args.setup_limit}"]
+    expected = ARRANGEMENTS
+    if args.arrangement is not None:
+        command.append(f"+ARRANGEMENT={args.arrangement}")
+        expected = 1
+    problems = []
+    trials = []
+    try:
+        done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                              text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        return kind, phase, tag, trials, [f"time-out after {args.timeout} s"]
+    except OSError as error:
+        return kind, phase, tag, trials, [f"no binary ({error.strerror})"]
+
+    lines = [line for line in done.stdout.splitlines() if line and not line.startswith("- ")]
+    for line in lines:
+        match = TRIAL.match(line)
+        if not match:
+            continue
+        text = match.group(5)
+        realigned = REALIGNED.match(text)
+        crossings = int(realigned.group(1)) if realigned else None
+        good = bool(realigned) and crossings <= BOUND and realigned.group(2) == "0"
+        trials.append((match.group(3), crossings, good, text))
+    result = RESULT.match(lines[-1]) if lines else None
+    if len(trials) != expected:
+        problems.append(f"{len(trials)} trial lines of {expected}")
+    if not result:
+        problems.append("no result line")
+    if done.returncode != 0:
+        problems.append(f"exit {done.returncode}")
+    return kind, phase, tag, trials, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Realignment trials of tb_sector_rx over a grid")
+    parser.add_argument("--kinds", type=kind_list, default=kind_list("power,reset"),
+                        help="power, reset, loss, clock")
+    parser.add_argument("--phases", type=phase_list, default=phase_list("0:3100:25,1500:1662:6"),
+                        help="clock phases in ps, comma list of values or start:stop:step")
+    parser.add_argument("--tags", type=tag_list, default=tag_list("0"),
+                        help="tag of the idle word at the release, loss or return")
+    parser.add_argument("--arrangement", type=int, choices=range(ARRANGEMENTS), default=None,
+                        help="one arrangement of lanes 1 to 3 instead of all 27")
+    parser.add_argument("--limit", type=int, default=2500, help="crossings watched per trial")
+    parser.add_argument("--setup-limit", type=int, default=4000,
+                        help="crossings allowed to align at the reference phase")
+    parser.add_argument("--binary", default=os.path.join(
+        os.environ.get("BUILD", os.path.join(ROOT, "build", "links")), "sector", "tb_sector_rx"))
+    parser.add_argument("--report", default=None, help="file for every trial line")
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--timeout", type=int, default=600, help="seconds per run")
+    args = parser.parse_args()
+
+    runs = [(kind, phase, tag) for kind in args.kinds for phase in args.phases for tag in args.tags]
+    report = open(args.report, "w") if args.report else None
+    passed = 0
+    failed = 0
+    summary = {kind: {"trials": 0, "failed": 0, "most": -1, "never": 0, "phases": set()}
+               for kind in args.kinds}
+    begin = time.time()
+
+    # rows in grid order
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = pool.map(lambda run: run_one(*run, args), runs)
+        for kind, phase, tag, trials, problems in results:
+            group = summary[kind]
+            worst = -1
+            bad = 0
+            for lags, crossings, good, text in trials:
+                verdict = "PASS" if good else "FAIL"
+                line = f"{kind:5s}  phase {phase:4d}  tag {tag:3d}  lags {lags}  {verdict}  {text}"
+                if report:
+                    report.write(line + "\n")
+                if not good:
+                    print(line, flush=True)
+                    bad += 1
+                if crossings is None:
+                    group["never"] += 1
+                else:
+                    worst = max(worst, crossings)
+            for problem in problems:
+                line = f"{kind:5s}  phase {phase:4d}  tag {tag:3d}  FAIL  {problem}"
+                print(line, flush=True)
+                if report:
+                    report.write(line + "\n")
+                bad += 1
+            if report:
+                report.write(f"{kind:5s}  phase {phase:4d}  tag {tag:3d}  {len(trials)} trials  most {worst}  "
+                             f"{bad} failed\n")
+            group["trials"] += len(trials)
+            group["most"] = max(group["most"], worst)
+            passed += sum(1 for trial in trials if trial[2])
+            failed += bad
+            group["failed"] += bad
+            if bad:
+                group["phases"].add(phase)
+
+    # counts by kind
+    for kind, group in summary.items():
+        listed = " ".join(str(phase) for phase in sorted(group["phases"])) or "none"
+        print(f"{kind:5s}  {group['trials']} trials  most {group['most']} crossings when realigned  "
+              f"{group['never']} not realigned within {args.limit}  {group['failed']} failed  "
+              f"failing phases {listed}")
+    print(f"{len(runs)} runs in {time.time() - begin:.0f} s with {args.jobs} jobs")
+    print(f"{passed} passed, {failed} failed")
+    if report:
+        report.close()
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
