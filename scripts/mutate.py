@@ -186,6 +186,25 @@ def run(selected):
             if line.strip() and not line.startswith("#"):
                 identifier, reason = line.rstrip("\n").split("\t", 1)
                 equivalent[identifier] = reason
+    # A check that already fails on the unchanged design catches every fault
+    # and proves nothing, so each check runs once on a clean copy first.
+    checks = sorted({row[6] for row in rows
+                     if (not selected or row[0] in selected) and row[0] not in equivalent})
+    for number, check in enumerate(checks):
+        copy = os.path.join(WORK, "baseline")
+        copy_tree(copy)
+        start = time.time()
+        result = subprocess.run(check, shell=True, cwd=copy,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        with open(os.path.join(WORK, f"baseline_{number}.log"), "wb") as handle:
+            handle.write(result.stdout)
+        shutil.rmtree(copy)
+        if result.returncode != 0:
+            print(f"baseline FAILS {seconds:5.0f}s  {check}")
+            sys.exit(f"mutate: the check fails on the unchanged design, so no fault can be judged: {check}")
+        print(f"baseline passes {seconds:5.0f}s  {check}")
+
     for identifier, path, number, name, original, mutated, check in rows:
         if selected and identifier not in selected:
             continue
