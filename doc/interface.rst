@@ -175,9 +175,11 @@ From the crossing after the loss, and in the crossing of a word not in the
 FIFO, the link counts as not aligned. ``CLOCK_STATUS`` bit 3 then reads 0
 until the receiver has aligned again on idle words, as after a reset of the
 sector domain, and words are answered at latency L again. On a clean stream
-of idle words, with no lane's default delay tap inside an eye edge, this
-takes at most 1,860 crossings from the loss, from the end of a reset of the
-sector domain or from the return of the forwarded clock.
+of idle words this takes at most 1,680 crossings from the loss, from the end
+of a reset of the sector domain or from the return of the forwarded clock,
+provided that no lane's bit edge, jitter included, reaches the pins 1.6 ns
+before a forwarded-clock edge, where the default delay of 64 taps samples.
+An edge there can make the search repeat, and no bound then holds.
 The third of three words with a CRC error is still answered and counted as a
 CRC error.
 

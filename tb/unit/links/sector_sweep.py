@@ -5,7 +5,7 @@
 # ============================================================================
 """One run of tb_sector_rx per kind, clock phase and idle tag at the
 release, each with every arrangement of lanes 1 to 3. A trial passes only when its line reports a
-first word at latency L within 1,860 crossings and no wrong word after it. A
+first word at latency L within 1,680 crossings and no wrong word after it. A
 run fails when it crashes, times out, exits with an error or prints fewer
 trial lines than asked for."""
 
@@ -19,7 +19,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BOUND = 1860
+BOUND = 1680
 ARRANGEMENTS = 27
 KINDS = ("power", "reset", "loss", "clock")
 

@@ -927,7 +927,7 @@ module tb_sector_rx
   // crossings from the release, the loss or the clock's return to the first
   // word presented at latency L. Lags of lanes 1 to 3 are written as three
   // signs, so ++0 has lanes 1 and 2 one bit behind lane 0.
-  localparam longint REALIGN_BOUND  = 1860;
+  localparam longint REALIGN_BOUND  = 1680;
   localparam longint REFERENCE_PS   = 1500;
   localparam int     HOLD_CROSSINGS = 20;
   localparam int     MOVE_CROSSINGS = 8;
@@ -1128,7 +1128,7 @@ module tb_sector_rx
         trials++;
       end
       $display("%s", line);
-      check($sformatf("%s at clock phase %0d ps: realigned within 1,860 crossings, lags%s",
+      check($sformatf("%s at clock phase %0d ps: realigned within 1,680 crossings, lags%s",
                       kind_name(kind), phases[p], names),
             started_up && good == arrangements.size());
     end
@@ -1189,7 +1189,7 @@ module tb_sector_rx
       realign_trial(sweep_kind, sweep_phase_ps, sweep_reference_ps, result);
       $display("trial %s phase %0d lags %s tag %0d: %s", kind_name(sweep_kind), sweep_phase_ps, lag_name(),
                release_tag, realign_text(result));
-      check($sformatf("%s at clock phase %0d ps, lags %s: realigned within 1,860 crossings",
+      check($sformatf("%s at clock phase %0d ps, lags %s: realigned within 1,680 crossings",
                       kind_name(sweep_kind), sweep_phase_ps, lag_name()),
             started_up && realign_good(result) && result.wrong_after == 0);
     end

@@ -786,3 +786,15 @@ The new jitter draws of `tb_hit_lock` then gave one link-up of 1,445 crossings a
 `tb_hit_slow` read the CRC error counter only with `+BADTRAIN`. Every run without counter clears now requires the count to equal the bad training frames sent. Counting on `crc_match` instead of its inverse fails a 20-window run with 220 of 0, and the sweep above passes the check in every run that passes its other checks.
 
 `make -C tb/unit/links ooc` on seeds 1, 2 and 3 gave 129.57, 133.53 and 132.89 MHz against 107.02 MHz, with the wrapper at 1,146 TRELLIS_COMB and 837 TRELLIS_FF (section 20: 1,162 and 840), so one link takes 1,112 slots. `make test` of 9d826bb synthesized and packed the whole board at 75,646 TRELLIS_COMB (90.4%) and 56,096 TRELLIS_FF, with 159 crossing transfers and no problem, all checks passing and the two known misses failing as listed. The board was not placed or routed.
+
+## 22. Sector receiver settle, restart and registered idle flag
+
+The sector receiver now follows each delay move with three unjudged words, steps its scans 6 taps, restarts the search from reloaded default taps and registers its idle flag (commit 2517ce0, `runs/sector_realign.md`). The wrapper was run as in section 13 (`make -C tb/unit/links ooc_sector`, seeds 1 to 3 side by side). Before the idle flag was registered, seed 2 reached 97.70 MHz on `sl_clk`, on a path of 12 LUTs from the tap compare through the state logic into the goal. The figures of the kept RTL are listed below.
+
+| Seed | TRELLIS_COMB | TRELLIS_FF | Fmax sl_clk (MHz) | Fmax core_clk (MHz) | sl_clk to core_clk rise, fall (ns) |
+|---|---|---|---|---|---|
+| 1 | 726 | 287 | 118.58 | 149.12 | 1.43, 0.93 |
+| 2 | 726 | 287 | 115.00 | 168.80 | 1.62, 0.91 |
+| 3 | 726 | 287 | 118.57 | 147.95 | 1.38, 1.13 |
+
+Every seed meets 107 MHz on both clocks, against 110.19, 108.41 and 117.92 MHz on `sl_clk` before (section 13). The 23 cases of `TOP_CASES` pass, and `sector_clock_stop` aligns again 771 and 772 crossings after the clock returns (900 before). The full board was not synthesized, placed or routed in this step.

@@ -2,8 +2,8 @@
 
 ## Method
 
-Interface section 3.3 bounds the realignment of the sector link at 1,860
-crossings from a loss, from the end of a sector reset or from the return of
+When the runs of commit 6c6f844 below were made, interface section 3.3
+bounded the realignment of the sector link at 1,860 crossings from a loss, from the end of a sector reset or from the return of
 the forwarded clock, on a clean stream of idle words. The sender of
 `tb/unit/links/tb_sector_rx.sv` now places each forwarded-clock edge a set
 time after its bit edge (the clock phase) and sends each of lanes 1 to 3 one
@@ -90,8 +90,43 @@ Outside the window the realignment is slowest near a clock phase of 3,050 to
 tags 0 to 255 in steps of 5 (11,232 trials) gave at most 1,835 crossings
 for a power-up and 1,806 for a sector reset, 25 crossings inside the bound.
 
+## Repaired receiver
+
+The receiver of commit 2517ce0 follows every delay move with three words
+that are not judged, starts the up scan one 6-tap step above the default
+tap, restarts the search when the first word of a down scan fails at the
+default tap, and reloads every default tap on a return to the search. Its
+bound was derived again from the RTL, in crossings, as listed below.
+
+| Part | Crossings |
+|---|---|
+| Loss to the release of the sector-domain reset | 4 |
+| Word and lane search, 270 hypotheses (word-level model, unchanged) | 282 |
+| Lane 0, first word 1, down 10 steps of 10, walk back 66 taps in 70, up 9 steps of 10 and 3 taps in 7, centre 62 taps in 63 | 331 |
+| Lanes 1 to 3, as lane 0 with 3 settle words before the first | 1,002 |
+| Check, 3 settle words and 16 words | 19 |
+| Idle words without proof, 5 in 256 | 35 |
+| Aligned flag to `CLOCK_STATUS` | 3 |
+| Total | 1,676 |
+
+Interface 3.3 now gives 1,680 crossings, and the unit bench and the sweep
+judge against it. The CI entry and the sweep were run on the repaired
+receiver (commands as above, the sweep with `SECTOR_JOBS=12`).
+
+| Run | Trials | Failed | Crossings |
+|---|---|---|---|
+| `tb_sector_rx`, 78 checks | 78 checks | 0 | 891 to 1,123 in the new trials |
+| Sweep, power-up and sector reset, tag 0 | 40,770 | 0 | 870 to 1,639 |
+| Sweep, CRC loss and clock return, tag 0 | 8,154 | 0 | 844 to 1,619 |
+| Sweep, power-up and sector reset, 18 tags | 50,544 | 0 | most 1,607 |
+
+The sweep took 5.6 minutes. Between clock phases of 1,575 and 1,599 ps every
+trial now realigns in 844 to 912 crossings. The slowest trials lie near a
+clock phase of 3,100 ps, where every scan runs from tap 4 to tap 127.
+
 ## Not run
 
-The repaired receiver was not run. The sweep was not run with jitter, with
-more than one bit of lag, or with the clock moved while the link runs
-beyond the reference moves above.
+The sweep was not run with jitter, with more than one bit of lag, or with
+the clock moved while the link runs beyond the reference moves above. The
+search figure of 282 crossings still rests on a word-level model that is not
+in the repository.
