@@ -62,6 +62,7 @@ pnr-seeds: synth
 
 release: test pnr-seeds
 	tb/top/run.sh --long
+	$(MAKE) -C tb/unit/links sector_sweep
 
 model:
 	$(MAKE) -C formal model

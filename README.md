@@ -65,9 +65,10 @@ Full-size runs, outside CI:
 |---|---|
 | `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side (`flow/pnr_seeds.sh`), timing checked on all four and crossings on each; fails when a seed does not finish or any check fails |
-| `make release` | `make test`, the four seeds and the full-length testbench runs |
+| `make release` | `make test`, the four seeds, the full-length testbench runs and the sector realignment sweep |
 | `make -C tb/unit/eth ooc` | the RGMII receive path placed and routed on its board pins, seeds 1 to 3 (`runs/ooc_eth.md` section 6) |
 | `make -C tb/unit/links sweep` | the drift sweep of the hit receiver, `tb_hit_slow` over rates, start phases, seeds and jitter (`tb/unit/links/drift_sweep.py`) |
+| `make -C tb/unit/links sector_sweep` | the realignment sweep of the sector receiver, `tb_sector_rx` over forwarded-clock phases, the 27 lane lags, idle tags and four kinds of loss (`tb/unit/links/sector_sweep.py`, `runs/sector_realign.md`) |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
 
@@ -89,7 +90,7 @@ from `make test` on commit 1c63a12, and the placement figures from
 | Top-level testbench against the model | met for 25 of 26 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
 | Whole board fits the LFE5U-85F | met, checked in CI | 75,684 of 83,640 LUT slots (90.5%), 56,125 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 1c63a12) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 110.2 / 108.4 / 117.9 MHz on `sl_clk` (section 13), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 118.6 / 115.0 / 118.6 MHz on `sl_clk` (section 22), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
 | Every clock crossing listed and synchronized | met, checked in CI | 164 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of 1c63a12, `crossings_01`) |
@@ -304,12 +305,18 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     slipped word that passes the CRC before the third error is still
     answered as a good word, which at the measured false-pass rate of
     slipped idle words happens in about one slip of one quarter in six.
-    Realignment takes 900 crossings at the top level and 1,614 to 1,765 in
-    the unit testbench, within the 1,860 crossings that interface 3.3 gives
-    for a clean stream of idle words. That bound holds only while no lane's
-    default delay tap lies inside an eye edge, because the word search can
-    then repeat, and the unit testbench drives only level, edge-aligned
-    lanes, so its worst search case (skewed lanes) was reached only by a
+    Realignment takes 771 and 772 crossings at the top level
+    (`sector_clock_stop`) and 844 to 1,639 crossings over 99,468 trials of
+    the unit testbench's sweep of clock phase, lane lag and idle tag
+    (`runs/sector_realign.md`), within the 1,680 crossings that interface
+    3.3 gives for a clean stream of idle words. That bound holds only while
+    no lane's bit edge, jitter included, reaches the pins 1.6 ns before a
+    forwarded-clock edge, where the default delay of 64 taps samples: the
+    search and the first word of a scan can then fail and repeat. A
+    forwarded clock centred on the bits puts every bit edge 38 ps from that
+    point, so such a sender meets the bound only with less than about 75 ps
+    of jitter. The simulation models have no jitter, so no case exercises
+    that condition. The search's part of the bound (282 crossings) rests on a
     word-level model of the search that is not in the repository.
 18. **Snapshot rates.** The capture encoder and the replay decoder each
     handle at most two words a core cycle (160 million a second), below the
