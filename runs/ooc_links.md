@@ -797,4 +797,4 @@ The sector receiver now follows each delay move with three unjudged words, steps
 | 2 | 726 | 287 | 115.00 | 168.80 | 1.62, 0.91 |
 | 3 | 726 | 287 | 118.57 | 147.95 | 1.38, 1.13 |
 
-Every seed meets 107 MHz on both clocks, against 110.19, 108.41 and 117.92 MHz on `sl_clk` before (section 13). The 23 cases of `TOP_CASES` pass, and `sector_clock_stop` aligns again 771 and 772 crossings after the clock returns (900 before). The full board was not synthesized, placed or routed in this step.
+Every seed meets 107 MHz on both clocks, against 110.19, 108.41 and 117.92 MHz on `sl_clk` before (section 13). The 23 cases of `TOP_CASES` pass, and `sector_clock_stop` aligns again 771 and 772 crossings after the clock returns (900 before). The whole board was synthesized in the CI trial of f0e56f2 (75,690 LUT slots) and was not placed or routed.
