@@ -49,7 +49,8 @@ sweep: hit_slow
 # steps and in 1 ps steps from 1,500 to 1,662 ps, with idle tag 0 at the
 # release. CRC loss and clock return run in 25 ps steps and in 6 ps steps
 # over that window. Power-up and sector reset then run in 125 ps steps and
-# 6 ps steps over the window with 18 idle tags at the release.
+# 6 ps steps over the window with 18 idle tags at the release. Power-up last
+# runs with +-50 ps of jitter on every lane edge in 25 ps steps, three seeds.
 SECTOR_JOBS ?= 8
 SECTOR_RUN  := python3 $(ROOT)/tb/unit/links/sector_sweep.py --binary $(BUILD)/sector/tb_sector_rx \
                --jobs $(SECTOR_JOBS)
@@ -62,6 +63,8 @@ sector_sweep: sector
 	  --report $(BUILD)/sector_sweep_loss.txt || status=1; \
 	$(SECTOR_RUN) --kinds power,reset --phases 0:3000:125,1500:1662:6 --tags 0:255:15 \
 	  --report $(BUILD)/sector_sweep_tags.txt || status=1; \
+	$(SECTOR_RUN) --kinds power --phases 0:3100:25 --tags 0 --jitter 50 --seeds 1,2,3 --limit 12000 \
+	  --report $(BUILD)/sector_sweep_jitter.txt || status=1; \
 	exit $$status
 
 lint:

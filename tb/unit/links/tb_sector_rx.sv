@@ -237,60 +237,188 @@ module tb_sector_rx
     return data;
   endfunction
 
-  // Lane k sends every bit lane_lag[k] bit times after lane 0 (-1, 0 or +1),
-  // and each clock edge follows its bit edge by clock_phase_ps, taken at the
-  // start of a word. Lane 0 alone numbers the words.
-  int     lane_lag [4] = '{0, 0, 0, 0};
-  longint clock_phase_ps = 0;
+  // Lane k sends bit b of the stream (bit b % 8 of word b / 8) lane_lag[k]
+  // bits plus lag_fraction_ps[k] after lane 0's nominal edge of that bit, so
+  // the lanes' edges can sit anywhere in the bit. Every lane edge is moved by
+  // its own draw, uniform in +-jitter_ps, a hash of the seed and the bit and,
+  // with lane_jitter, the lane. The clock has exact edges, each following its
+  // nominal bit edge by clock_phase_ps, taken at the start of a word. Lane 0
+  // alone numbers the words.
+  int          lane_lag [4] = '{0, 0, 0, 0};
+  longint      lag_fraction_ps [4] = '{0, 0, 0, 0};
+  longint      clock_phase_ps = 0;
+  longint      jitter_ps = 0;
+  longint      jitter_seed = 1;
+  bit          lane_jitter = 1'b0;
+  bit          sender_arguments_ok = 1'b1;
+  localparam longint JITTER_MAX = 1000;   // keeps every lane's edges in order
+
+  // JITTER, JITTER_SEED, JITTER_LANES and LAG_PS
+  task automatic read_sender_arguments;
+    string lanes = "shared";
+    string lags = "";
+    void'($value$plusargs("JITTER=%d", jitter_ps));
+    void'($value$plusargs("JITTER_SEED=%d", jitter_seed));
+    void'($value$plusargs("JITTER_LANES=%s", lanes));
+    if ($value$plusargs("LAG_PS=%s", lags)) begin
+      longint fraction [3];
+      if ($sscanf(lags, "%d,%d,%d", fraction[0], fraction[1], fraction[2]) != 3)
+        sender_arguments_ok = 1'b0;
+      for (int lane = 1; lane < 4; lane++) begin
+        lag_fraction_ps[lane] = fraction[lane - 1];
+        if (fraction[lane - 1] < -BIT_PS || fraction[lane - 1] > BIT_PS) sender_arguments_ok = 1'b0;
+      end
+    end
+    case (lanes)
+      "shared":      lane_jitter = 1'b0;
+      "independent": lane_jitter = 1'b1;
+      default:       sender_arguments_ok = 1'b0;
+    endcase
+    if (jitter_ps < 0 || jitter_ps > JITTER_MAX) sender_arguments_ok = 1'b0;
+  endtask
+
+  function automatic longint lane_lag_ps(input int lane);
+    return longint'(lane_lag[lane]) * BIT_PS + lag_fraction_ps[lane];
+  endfunction
+
+  // Lags and jitter are taken at the start of every bit, as the whole-bit
+  // lags always were, so a change between trials moves no edge mid-bit.
+  longint      send_lag_ps [4] = '{0, 0, 0, 0};
+  longint      send_jitter_ps = 0;
+  longint      send_seed = 1;
+  bit          send_lane_jitter = 1'b0;
+
+  task automatic take_lane_settings;
+    for (int lane = 0; lane < 4; lane++)
+      send_lag_ps[lane] = lane_lag_ps(lane);
+    send_jitter_ps   = jitter_ps;
+    send_seed        = jitter_seed;
+    send_lane_jitter = lane_jitter;
+  endtask
+
+  // splitmix64 of seed, lane and bit
+  function automatic longint edge_jitter(input int lane, input longint bit_index);
+    logic [63:0] state;
+    if (send_jitter_ps == 0) return 0;
+    state = 64'(send_seed) * 64'h9E3779B97F4A7C15 + 64'(bit_index) * 64'hD1B54A32D192ED03 +
+            64'(send_lane_jitter ? lane + 1 : 0) * 64'h8CB92BA72F3D8DD7;
+    state = (state ^ (state >> 30)) * 64'hBF58476D1CE4E5B9;
+    state = (state ^ (state >> 27)) * 64'h94D049BB133111EB;
+    state = state ^ (state >> 31);
+    return longint'(state % $unsigned(64'(2 * send_jitter_ps + 1))) - send_jitter_ps;
+  endfunction
+
+  function automatic longint floor_divide(input longint value, input longint divisor);
+    return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // Word send_n is on lane 0 and word base_n starts at base_start. Words are
+  // made once, the next one when a leading lane first needs it.
+  longint      send_n = -1;
+  longint      base_n = 0;
+  longint      base_start = 0;
+  longint      next_n = -1;
+  longint      next_bit [4];
+  logic [31:0] send_data, send_previous, send_next;
+
+  function automatic logic [31:0] stream_word(input longint m);
+    if (m == send_n) return send_data;
+    if (m == send_n - 1) return send_previous;
+    if (m == send_n + 1) begin
+      if (next_n != m) begin
+        send_next = make_word(m);
+        next_n    = m;
+      end
+      return send_next;
+    end
+    return sent.exists(m) ? sent[m] : make_word(m);
+  endfunction
+
+  function automatic logic lane_bit(input int lane, input longint bit_index);
+    logic [31:0] data;
+    longint      m;
+    m    = floor_divide(bit_index, 8);
+    data = stream_word(m);
+    return data[31 - 8 * lane - int'(bit_index - 8 * m)];
+  endfunction
+
+  // timed from the word being sent or awaited
+  function automatic longint lane_edge(input int lane, input longint bit_index);
+    return base_start + (bit_index - 8 * base_n) * BIT_PS + send_lag_ps[lane] + edge_jitter(lane, bit_index);
+  endfunction
+
+  // Lane edges before limit, or at it with at_limit, in time order and at
+  // one time in lane order.
+  task automatic send_lanes(input longint limit, input bit at_limit);
+    forever begin
+      longint first = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        longint at;
+        at = lane_edge(lane, next_bit[lane]);
+        if ((at < limit || (at_limit && at == limit)) && (first < 0 || at < first)) first = at;
+      end
+      if (first < 0) break;
+      if (first > $time) #(first - $time);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_edge(lane, next_bit[lane]) <= $time) begin
+          sector_in[lane] = lane_bit(lane, next_bit[lane]);
+          next_bit[lane]++;
+        end
+      end
+    end
+  endtask
 
   // A wait of zero is skipped on purpose: a #0 at the word boundary made the
   // DELAYF model miss the pin change of the first bit. At clock phase 0 the
-  // lanes and the clock therefore change in one step, as before.
+  // lanes and the clock therefore change in one step, as before. After a jump
+  // of the word start the lanes hold until the new start, and every lane then
+  // takes the bit due there.
   initial begin
     longint n;
     longint start;
     longint edge_ps;
-    longint next_n;
-    logic [31:0] data, previous, next;
-    n = 0;
-    next_n = -1;
+    bit     restart;
+    read_sender_arguments();
+    n       = 0;
+    restart = 1'b1;
     forever begin
       start = phase_ps + n * CROSSING_PS;
       if (start < $time) begin
-        n = ($time - phase_ps + CROSSING_PS - 1) / CROSSING_PS;
+        n       = ($time - phase_ps + CROSSING_PS - 1) / CROSSING_PS;
+        restart = 1'b1;
         continue;
       end
-      if (start > $time)
-        #(start - $time);
-      data = next_n == n ? next : make_word(n);
-      sent[n] = data;
-      if (lane_lag[1] > 0 || lane_lag[2] > 0 || lane_lag[3] > 0)
-        previous = sent.exists(n - 1) ? sent[n - 1] : make_word(n - 1);
+      base_n     = n;
+      base_start = start;
+      if (restart) begin
+        if (start > $time) #(start - $time);
+      end else begin
+        send_lanes(start, 1'b0);
+        if (start > $time) #(start - $time);
+      end
+      send_previous = sent.exists(n - 1) ? sent[n - 1] : make_word(n - 1);
+      send_data     = next_n == n ? send_next : make_word(n);
+      send_n        = n;
+      sent[n]       = send_data;
+      if (restart) begin
+        take_lane_settings();
+        for (int lane = 0; lane < 4; lane++) begin
+          next_bit[lane]  = 8 * n + floor_divide(-send_lag_ps[lane], BIT_PS);
+          sector_in[lane] = lane_bit(lane, next_bit[lane]);
+          next_bit[lane]++;
+        end
+        restart = 1'b0;
+      end
       edge_ps = clock_phase_ps;
       for (int i = 0; i < 8; i++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          int position;
-          position = i - lane_lag[lane];
-          if (position < 0) begin
-            sector_in[lane] = previous[24 - 8 * lane];
-          end else if (position > 7) begin
-            if (next_n != n + 1) begin
-              next   = make_word(n + 1);
-              next_n = n + 1;
-            end
-            sector_in[lane] = next[31 - 8 * lane];
-          end else begin
-            sector_in[lane] = data[31 - 8 * lane - position];
-          end
-        end
-        if (edge_ps == 0) begin
-          sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
-          #(BIT_PS);
-        end else begin
-          #(edge_ps);
-          sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
-          #(BIT_PS - edge_ps);
-        end
+        longint slot;
+        slot = start + longint'(i) * BIT_PS;
+        take_lane_settings();
+        send_lanes(slot + edge_ps, 1'b1);
+        if (slot + edge_ps > $time) #(slot + edge_ps - $time);
+        sector_clk = (i[0] || clock_held) ? 1'b0 : 1'b1;
+        send_lanes(slot + BIT_PS, 1'b0);
+        if (slot + BIT_PS > $time) #(slot + BIT_PS - $time);
       end
       sector_clk = 1'b0;
       n++;
@@ -1091,8 +1219,8 @@ module tb_sector_rx
     watch_realign(from_ps, result.crossings, result.wrong_after);
   endtask
 
-  function automatic bit realign_good(input realign_t result);
-    return result.fault == "" && result.crossings >= 0 && result.crossings <= REALIGN_BOUND;
+  function automatic bit realign_good(input realign_t result, input longint bound = REALIGN_BOUND);
+    return result.fault == "" && result.crossings >= 0 && result.crossings <= bound;
   endfunction
 
   function automatic string realign_text(input realign_t result);
@@ -1142,6 +1270,154 @@ module tb_sector_rx
   endtask
 
   // ==========================================================================
+  // Realignment with jitter
+  // ==========================================================================
+  // The search moves all lanes together over the search taps, 25 taps apart
+  // from the default tap. The edges of a lane, spread by the jitter and the
+  // sampling window, block at most one of them, so one of the five is clear
+  // of all four lanes and the link realigns within REALIGN_BOUND_JITTER.
+  // With the default tap itself clear the first search tap passes and the
+  // bound of a clean clock holds. Lags below add a fraction in ps to the
+  // whole bits of the arrangement.
+  localparam longint REALIGN_BOUND_JITTER = 10000;
+  localparam longint TAP_PS               = 25;
+  localparam longint DEFAULT_TAP          = 64;
+  localparam longint WINDOW_PS            = 50;   // sampling window either side of an edge
+  localparam int     SEARCH_TAPS [5]      = '{64, 89, 39, 114, 14};
+
+  // distance from the tap's sampling point to the nearest nominal edge of any lane
+  function automatic longint tap_clearance(input longint phase, input longint tap);
+    longint clearance = BIT_PS;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint offset;
+      offset = ((phase - tap * TAP_PS - lane_lag_ps(lane)) % BIT_PS + BIT_PS) % BIT_PS;
+      if (BIT_PS - offset < offset) offset = BIT_PS - offset;
+      if (offset < clearance) clearance = offset;
+    end
+    return clearance;
+  endfunction
+
+  function automatic longint jitter_bound(input longint phase);
+    return tap_clearance(phase, DEFAULT_TAP) > jitter_ps + WINDOW_PS ? REALIGN_BOUND : REALIGN_BOUND_JITTER;
+  endfunction
+
+  function automatic string blocked_taps(input longint phase);
+    string taps = "";
+    foreach (SEARCH_TAPS[t])
+      if (tap_clearance(phase, longint'(SEARCH_TAPS[t])) <= jitter_ps + WINDOW_PS)
+        taps = {taps, taps == "" ? "" : " ", $sformatf("%0d", SEARCH_TAPS[t])};
+    return taps == "" ? "none" : taps;
+  endfunction
+
+  function automatic bit lags_in_bit();
+    for (int lane = 1; lane < 4; lane++)
+      if (lane_lag_ps(lane) < -BIT_PS || lane_lag_ps(lane) > BIT_PS) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string grouped(input longint value);
+    return value >= 1000 ? $sformatf("%0d,%03d", value / 1000, value % 1000) : $sformatf("%0d", value);
+  endfunction
+
+  function automatic string lane_text();
+    string draws = "shared";
+    if (lane_jitter) draws = "lane";
+    return $sformatf("lags %s %0d %0d %0d ps, %s draws, seed %0d", lag_name(), lag_fraction_ps[1],
+                     lag_fraction_ps[2], lag_fraction_ps[3], draws, jitter_seed);
+  endfunction
+
+  longint jitter_most;
+  int     jitter_trials, jitter_never;
+
+  task automatic jitter_check(input realign_kind_t kind, input longint phase, input int arrangement,
+                              input longint lag1, input longint lag2, input longint lag3, input longint jitter,
+                              input int seed, input bit independent);
+    realign_t result;
+    longint   bound;
+    set_lags(arrangement);
+    lag_fraction_ps = '{0, lag1, lag2, lag3};
+    jitter_ps       = jitter;
+    jitter_seed     = seed;
+    lane_jitter     = independent;
+    bound           = jitter_bound(phase);
+    realign_trial(kind, phase, REFERENCE_PS, result);
+    $display("jitter %0d ps, %s at clock phase %0d ps, %s, taps blocked %s: %s", jitter, kind_name(kind), phase,
+             lane_text(), blocked_taps(phase), realign_text(result));
+    check($sformatf("jitter %0d ps, %s at clock phase %0d ps, %s: word at latency L within %s crossings, %0d after it right",
+                    jitter, kind_name(kind), phase, lane_text(), grouped(bound), CHECKED_AFTER),
+          lags_in_bit() && realign_good(result, bound) && result.wrong_after == 0);
+    if (result.crossings > jitter_most) jitter_most = result.crossings;
+    if (result.crossings < 0) jitter_never++;
+    jitter_trials++;
+  endtask
+
+  task automatic jitter_test;
+    longint saved_jitter = jitter_ps, saved_seed = jitter_seed, saved_fraction [4] = lag_fraction_ps;
+    bit     saved_lanes = lane_jitter;
+    int     saved_limit = realign_limit;
+    longint release_ps;
+    bit     started_up;
+    int     cycle [] = '{13, 26, 23, 25, 0, 22, 16, 14};
+    int     seed = 100;
+    jitter_most   = -1;
+    jitter_trials = 0;
+    jitter_never  = 0;
+    realign_limit = int'(REALIGN_BOUND_JITTER) + 2000;
+    power_up(REFERENCE_PS, release_ps, started_up);
+
+    // clock centred on the bits
+    jitter_check(POWER_UP, 1562, 13, 0, 0, 0, 50, 1, 1'b0);
+    jitter_check(POWER_UP, 1562, 26, 0, 0, 0, 50, 2, 1'b0);
+    jitter_check(POWER_UP, 1562, 23, 0, 0, 0, 50, 3, 1'b0);
+    jitter_check(POWER_UP, 1562, 25, 0, 0, 0, 50, 4, 1'b0);
+    jitter_check(POWER_UP, 1562, 13, 60, 60, 60, 50, 5, 1'b0);
+    jitter_check(POWER_UP, 1562, 13, 60, 0, 60, 50, 6, 1'b0);
+
+    // clock phases about the default tap
+    for (int p = 0; p <= 15; p++)
+      jitter_check(POWER_UP, 1540 + 8 * p, cycle[p % cycle.size()], 0, 0, 0, 50, seed++, 1'b0);
+
+    // small jitter on the default tap
+    foreach (cycle[a]) begin
+      if (a > 1) break;
+      jitter_check(POWER_UP, 1600, cycle[a], 0, 0, 0, 2, seed++, 1'b0);
+      jitter_check(POWER_UP, 1600, cycle[a], 0, 0, 0, 5, seed++, 1'b0);
+      jitter_check(POWER_UP, 1600, cycle[a], 0, 0, 0, 10, seed++, 1'b0);
+      jitter_check(POWER_UP, 1594, cycle[a], 0, 0, 0, 10, seed++, 1'b0);
+      jitter_check(POWER_UP, 1606, cycle[a], 0, 0, 0, 10, seed++, 1'b0);
+    end
+
+    // lane edges on three and on four search taps
+    jitter_check(POWER_UP, 1600, 13, -625, 625, 0, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 1600, 13, -625, 625, -1250, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 1600, 15, -1250, -2500, 2500, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 1590, 15, -1255, -2510, 2490, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 1562, 5, 607, -693, -1278, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 1600, 13, -625, 625, -1250, 50, seed++, 1'b1);
+
+    // default tap clear
+    jitter_check(POWER_UP, 500, 13, 0, 0, 0, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 500, 26, 0, 0, 0, 50, seed++, 1'b0);
+    jitter_check(POWER_UP, 500, 5, 0, 0, 0, 50, seed++, 1'b1);
+    jitter_check(POWER_UP, 2700, 13, 0, 0, 0, 50, seed++, 1'b0);
+
+    // sector reset and loss of the link
+    jitter_check(SECTOR_RESET, 1562, 26, 0, 0, 0, 50, seed++, 1'b0);
+    jitter_check(CRC_LOSS, 1562, 13, 0, 0, 0, 50, seed++, 1'b0);
+
+    $display("jitter: %0d trials, most %0d crossings when realigned, %0d not realigned", jitter_trials,
+             jitter_most, jitter_never);
+    set_lags(13);
+    lag_fraction_ps = saved_fraction;
+    jitter_ps       = saved_jitter;
+    jitter_seed     = saved_seed;
+    lane_jitter     = saved_lanes;
+    realign_limit   = saved_limit;
+    clock_phase_ps  = 0;
+    shift_from      = -1;
+  endtask
+
+  // ==========================================================================
   // Realignment sweep outside CI
   // ==========================================================================
   // One clock phase and one kind per run, every arrangement or one
@@ -1170,13 +1446,15 @@ module tb_sector_rx
     endcase
     if (sweep_phase_ps < 0 || sweep_phase_ps >= BIT_PS || sweep_reference_ps < 0 ||
         sweep_reference_ps >= BIT_PS || sweep_arrangement >= ARRANGEMENTS || realign_limit <= 0 ||
-        release_tag < 0 || release_tag > 255)
+        release_tag < 0 || release_tag > 255 || !sender_arguments_ok)
       sweep_arguments_ok = 1'b0;
   endtask
 
+  // Without jitter every trial is held to REALIGN_BOUND, with it as the
+  // default tap's clearance decides.
   task automatic realign_sweep;
     realign_t result;
-    longint   release_ps;
+    longint   release_ps, bound;
     bit       started_up;
     if (!sweep_arguments_ok) begin
       check("sweep arguments", 1'b0);
@@ -1186,12 +1464,19 @@ module tb_sector_rx
     for (int a = 0; a < ARRANGEMENTS; a++) begin
       if (sweep_arrangement >= 0 && a != sweep_arrangement) continue;
       set_lags(a);
-      realign_trial(sweep_kind, sweep_phase_ps, sweep_reference_ps, result);
+      bound = jitter_ps == 0 ? REALIGN_BOUND : jitter_bound(sweep_phase_ps);
+      if (lags_in_bit()) begin
+        realign_trial(sweep_kind, sweep_phase_ps, sweep_reference_ps, result);
+      end else begin
+        result.crossings   = -1;
+        result.wrong_after = 0;
+        result.fault       = "lag beyond one bit";
+      end
       $display("trial %s phase %0d lags %s tag %0d: %s", kind_name(sweep_kind), sweep_phase_ps, lag_name(),
                release_tag, realign_text(result));
-      check($sformatf("%s at clock phase %0d ps, lags %s: realigned within 1,680 crossings",
-                      kind_name(sweep_kind), sweep_phase_ps, lag_name()),
-            started_up && realign_good(result) && result.wrong_after == 0);
+      check($sformatf("%s at clock phase %0d ps, lags %s: realigned within %s crossings",
+                      kind_name(sweep_kind), sweep_phase_ps, lag_name(), grouped(bound)),
+            started_up && realign_good(result, bound) && result.wrong_after == 0);
     end
   endtask
 
@@ -1226,6 +1511,8 @@ module tb_sector_rx
       realign_test(POWER_UP, edge_phases, '{25});
       realign_test(CRC_LOSS, edge_phases, loss_arrangements);
       realign_test(CLOCK_RETURN, edge_phases, loss_arrangements);
+      check("sender arguments", sender_arguments_ok);
+      jitter_test();
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
