@@ -5,9 +5,11 @@
 module sf_sector_rx
   import sf_pkg::*;
 #(
-  parameter int DELAY_DEFAULT = 64,
-  parameter int SCAN_STEP     = 6,
-  parameter int SETTLE_WORDS  = 3
+  parameter int DELAY_DEFAULT  = 64,
+  parameter int SEARCH_SPACING = 25,
+  parameter int SEARCH_WORDS   = 320,
+  parameter int SCAN_STEP      = 6,
+  parameter int SETTLE_WORDS   = 3
 ) (
   // sector side
   input  logic        sector_clk,
@@ -131,8 +133,9 @@ module sf_sector_rx
   // first, which keeps the write within 16 bit times of the first bit when
   // the lanes are level and within 17 when they are skewed.
 
-  // The lane index lead_index + lane_skew - 1 is read from a table, so the
-  // cut selects come from the registers through two LUT levels.
+  // The lane index lead_index + lane_skew - 1 is read from a table on the
+  // next hypothesis and registered beside it, so the cut selects come
+  // straight from flops.
   function automatic logic [127:0] lane_index_table();
     logic [127:0] table_value;
     for (int entry = 0; entry < 32; entry++)
@@ -149,6 +152,9 @@ module sf_sector_rx
   logic [2:0]  lead_index;
   logic [1:0]  lane_skew [4];
   logic [3:0]  lane_index [4];
+  logic [2:0]  lead_next;
+  logic        parity_next;
+  logic [1:0]  skew_next [4];
   logic [31:0] cut;
   logic        write_now;
   logic        assembled_strobe;
@@ -157,7 +163,6 @@ module sf_sector_rx
     for (int lane = 0; lane < 4; lane++) begin
       window[lane] = {history[lane], group[lane][0], group[lane][1], group[lane][2], group[lane][3]};
       // skew 0, 1, 2 is one bit newer, level or one bit older than lane 0
-      lane_index[lane] = lane == 0 ? 4'(lead_index) : LANE_INDEX[4 * {lead_index, lane_skew[lane]} +: 4];
       cut[31 - 8 * lane -: 8] = lane_index[lane] > 4'd5 ? 8'd0 : window[lane][lane_index[lane] +: 8];
     end
     write_now = word_cycle == write_parity;
@@ -185,6 +190,25 @@ module sf_sector_rx
     return value;
   endfunction
 
+  // The CRC is linear, so each syndrome bit is the parity of a fixed set
+  // of word bits. Written as masks the parities map to balanced XOR trees,
+  // where the bit-serial form above had left a chain of LUTs.
+  function automatic logic [255:0] syndrome_masks();
+    logic [255:0] masks;
+    logic [7:0]   column;
+    masks = '0;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      column = crc8(24'(1) << bit_index);
+      for (int check = 0; check < 8; check++)
+        masks[32 * check + 8 + bit_index] = column[check];
+    end
+    for (int check = 0; check < 8; check++)
+      masks[32 * check + check] = 1'b1;
+    return masks;
+  endfunction
+
+  localparam logic [255:0] SYNDROME_MASK = syndrome_masks();
+
   // A lane byte of all zeros or all ones reads the same one bit off, so
   // a word proves the alignment only when every lane byte holds both a 0
   // and a 1. Idle words of constant lanes then never align the link.
@@ -193,8 +217,12 @@ module sf_sector_rx
   logic assembled_good;
   logic assembled_proof;
 
+  logic [7:0] syndrome;
+
   always_comb begin
-    cut_error = crc8(cut[31:8]) != cut[7:0];
+    for (int check = 0; check < 8; check++)
+      syndrome[check] = ^(cut & SYNDROME_MASK[32 * check +: 32]);
+    cut_error = syndrome != 8'd0;
     cut_proof = !cut_error;
     for (int lane = 0; lane < 4; lane++)
       if (cut[31 - 8 * lane -: 8] == 8'h00 || cut[31 - 8 * lane -: 8] == 8'hFF)
@@ -214,21 +242,39 @@ module sf_sector_rx
   // ==========================================================================
   // Link-up, sl_clk
   // ==========================================================================
-  // Word and lane alignment are searched first at the default taps. Each
-  // lane's eye is then scanned down and up from its default tap on CRC
-  // errors, with the other lanes fixed, and the lane is set to the middle.
-  // Only words with a proof count as good. The scan spans at most 124
-  // taps, less than one bit, so its middle never lies one bit away.
+  // Word and lane alignment are searched with every lane at one search
+  // tap. Each lane's eye is then scanned down and up from the search tap on
+  // CRC errors, with the other lanes fixed, and the lane is set to the
+  // middle. Only words with a proof count as good. The scan spans at most
+  // 124 taps, less than one bit, so its middle never lies one bit away.
+  //
+  // The search taps 64, 89, 39, 114 and 14 lie a fifth of a bit apart, so
+  // a lane whose edges, jitter included, spread over less than that can
+  // block only one of them, and one is clear of all four lanes. A search
+  // that passes no hypothesis in SEARCH_WORDS words, a search tap that
+  // fails the first word of a down scan, or a check that fails reloads
+  // every lane and moves them together to the next search tap, where the
+  // search starts again from its first hypothesis.
   //
   // A delay that moves across a bit edge repeats or drops a bit, and a
   // word holds bits up to three sl_clk cycles older than the deserializer
   // group. Every move is therefore followed by SETTLE_WORDS words that are
   // not judged, two for the word pipeline and one for a deserializer
-  // slower than its model. The up scan starts one step above the default
+  // slower than its model. The up scan starts one step above the search
   // tap, which the down scan judged first, so the middle always lies
-  // between taps judged good. A default tap that fails the first word of
-  // its down scan, or a check that fails, sends every lane back to its
-  // default tap and the search starts again.
+  // between taps judged good.
+  function automatic logic [34:0] search_table(input int offset);
+    logic [34:0] table_value;
+    for (int entry = 0; entry < 5; entry++)
+      table_value[7 * entry +: 7] = 7'(DELAY_DEFAULT + offset +
+                                       SEARCH_SPACING * ((entry + 1) / 2) * (entry % 2 == 1 ? 1 : -1));
+    return table_value;
+  endfunction
+
+  localparam logic [34:0] SEARCH_TAP  = search_table(0);
+  localparam logic [34:0] UP_START    = search_table(SCAN_STEP);
+  localparam logic [8:0]  SEARCH_LAST = 9'(SEARCH_WORDS - 1);
+
   typedef enum logic [2:0] {
     SEARCH,
     SCAN_DOWN,
@@ -248,6 +294,12 @@ module sf_sector_rx
   logic [1:0]   settle;
   logic         scan_first;
   logic         reload;
+  logic         restart;
+  logic [2:0]   search_index;
+  logic [2:0]   search_next;
+  logic [6:0]   up_start;
+  logic [8:0]   search_count;
+  logic         search_pass;
   logic         judge;
   logic         move_phase;
   logic         direction;
@@ -273,10 +325,14 @@ module sf_sector_rx
 
     tap_up      = ripple_sum(8'(tap[0]), 8'(SCAN_STEP), 1'b0);
     judge       = lane_idle && settle == 2'd0;
-    rotate      = assembled_strobe &&
-                  ((align_state == CENTRE && lane_idle && scan_lane != 2'd3) ||
-                   (align_state == SEARCH && judge && assembled_proof && good_run == 4'd3 &&
-                    scan_lane != 2'd0));
+    rotate      = assembled_strobe && align_state == CENTRE && lane_idle && scan_lane != 2'd3;
+
+    search_pass = assembled_good && assembled_proof && good_run == 4'd3;
+    search_next = search_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(search_index), 8'd1, 1'b0));
+    restart     = assembled_strobe && judge &&
+                  ((align_state == SEARCH && !search_pass && search_count == SEARCH_LAST) ||
+                   (align_state == SCAN_DOWN && !assembled_good && scan_first) ||
+                   (align_state == VERIFY && !assembled_good));
   end
 
   assign delay_direction = {4{direction}};
@@ -291,7 +347,8 @@ module sf_sector_rx
   always_ff @(posedge sl_clk)
     scan_limit <= edge_low[6:2] != 5'd0 ? 7'd127 : {5'b11111, edge_low[1:0]};
 
-  // delay mover, one tap every second cycle
+  // delay mover, one tap every second cycle, all lanes together while
+  // the search runs
   always_ff @(posedge sl_clk) begin
     if (sl_reset) begin
       delay_loadn <= '0;
@@ -310,12 +367,17 @@ module sf_sector_rx
       end else if (!move_phase && tap[0] != goal) begin
         direction  <= ripple_below(8'(goal), 8'(tap[0]));
         move_phase <= 1'b1;
+      end else if (move_phase && align_state == SEARCH) begin
+        delay_move <= '1;
+        for (int lane = 0; lane < 4; lane++)
+          tap[lane] <= 7'(ripple_sum(8'(tap[0]), {8{direction}}, !direction));
       end else if (move_phase) begin
         delay_move[scan_lane] <= 1'b1;
         tap[0]                <= 7'(ripple_sum(8'(tap[0]), {8{direction}}, !direction));
       end
       if (reload) begin
         delay_loadn <= '0;
+        delay_move  <= '0;
         move_phase  <= 1'b0;
         for (int lane = 0; lane < 4; lane++)
           tap[lane] <= DELAY_DEFAULT[6:0];
@@ -332,12 +394,11 @@ module sf_sector_rx
       settle       <= '0;
       scan_first   <= 1'b0;
       reload       <= 1'b0;
-      lead_index   <= '0;
-      write_parity <= 1'b0;
       sl_aligned   <= 1'b0;
       goal         <= DELAY_DEFAULT[6:0];
-      for (int lane = 0; lane < 4; lane++)
-        lane_skew[lane] <= 2'd0;
+      search_index <= '0;
+      search_count <= '0;
+      up_start     <= UP_START[6:0];
     end else begin
       reload <= 1'b0;
       if (assembled_strobe) begin
@@ -345,8 +406,21 @@ module sf_sector_rx
           goal <= tap[1];
         if (lane_idle && settle != 2'd0)
           settle <= 2'(ripple_sum(8'(settle), 8'hFF, 1'b0));
+        if (align_state == SEARCH && judge)
+          search_count <= 9'(search_count + 9'd1);
 
-        case (align_state)
+        // next search tap, every lane reloaded first
+        if (restart) begin
+          align_state  <= SEARCH;
+          good_run     <= '0;
+          scan_lane    <= '0;
+          search_count <= '0;
+          search_index <= search_next;
+          goal         <= SEARCH_TAP[7 * search_next +: 7];
+          up_start     <= UP_START[7 * search_next +: 7];
+          reload       <= 1'b1;
+          settle       <= 2'(SETTLE_WORDS);
+        end else case (align_state)
           SEARCH: begin
             if (!judge || (assembled_good && !assembled_proof)) begin
               good_run <= good_run;
@@ -359,40 +433,15 @@ module sf_sector_rx
                 good_run    <= '0;
               end
             end else begin
-              // next lane skews, then write parity, then lead index
               good_run <= '0;
-              if (lane_skew[3] != 2'd2) begin
-                lane_skew[3] <= {lane_skew[3][0], !lane_skew[3][0]};
-              end else begin
-                lane_skew[3] <= '0;
-                if (lane_skew[2] != 2'd2) begin
-                  lane_skew[2] <= {lane_skew[2][0], !lane_skew[2][0]};
-                end else begin
-                  lane_skew[2] <= '0;
-                  if (lane_skew[1] != 2'd2) begin
-                    lane_skew[1] <= {lane_skew[1][0], !lane_skew[1][0]};
-                  end else begin
-                    lane_skew[1] <= '0;
-                    write_parity <= !write_parity;
-                    if (write_parity)
-                      lead_index <= lead_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(lead_index), 8'd1, 1'b0));
-                  end
-                end
-              end
             end
           end
           SCAN_DOWN: begin
             if (judge) begin
-              if (!assembled_good && scan_first) begin
-                // no eye at the default tap
-                align_state <= SEARCH;
-                goal        <= DELAY_DEFAULT[6:0];
-                reload      <= 1'b1;
-                settle      <= 2'(SETTLE_WORDS);
-              end else if (!assembled_good || ripple_below(8'(tap[0]), 8'(SCAN_STEP))) begin
-                // one step above the default tap, recrossing the edge just found
+              if (!assembled_good || ripple_below(8'(tap[0]), 8'(SCAN_STEP))) begin
+                // one step above the search tap, recrossing the edge just found
                 edge_low    <= tap[0];
-                goal        <= 7'(DELAY_DEFAULT + SCAN_STEP);
+                goal        <= up_start;
                 align_state <= SCAN_UP;
                 settle      <= 2'(SETTLE_WORDS);
               end else if (assembled_proof) begin
@@ -429,12 +478,6 @@ module sf_sector_rx
           VERIFY: begin
             if (!judge) begin
               good_run <= good_run;
-            end else if (!assembled_good) begin
-              align_state <= SEARCH;
-              good_run    <= '0;
-              goal        <= DELAY_DEFAULT[6:0];
-              reload      <= 1'b1;
-              settle      <= 2'(SETTLE_WORDS);
             end else if (assembled_proof && good_run == 4'd15) begin
               align_state <= READY;
               sl_aligned  <= 1'b1;
@@ -444,6 +487,59 @@ module sf_sector_rx
           end
           default: ;
         endcase
+      end
+    end
+  end
+
+  // Hypotheses: lane skews, then write parity, then lead index. A word
+  // with a CRC error in the search steps to the next one.
+  always_comb begin
+    lead_next   = lead_index;
+    parity_next = write_parity;
+    for (int lane = 0; lane < 4; lane++)
+      skew_next[lane] = lane_skew[lane];
+
+    if (restart) begin
+      lead_next   = '0;
+      parity_next = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        skew_next[lane] = 2'd0;
+    end else if (assembled_strobe && align_state == SEARCH && judge && !assembled_good) begin
+      if (lane_skew[3] != 2'd2) begin
+        skew_next[3] = {lane_skew[3][0], !lane_skew[3][0]};
+      end else begin
+        skew_next[3] = '0;
+        if (lane_skew[2] != 2'd2) begin
+          skew_next[2] = {lane_skew[2][0], !lane_skew[2][0]};
+        end else begin
+          skew_next[2] = '0;
+          if (lane_skew[1] != 2'd2) begin
+            skew_next[1] = {lane_skew[1][0], !lane_skew[1][0]};
+          end else begin
+            skew_next[1] = '0;
+            parity_next  = !write_parity;
+            if (write_parity)
+              lead_next = lead_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(lead_index), 8'd1, 1'b0));
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge sl_clk) begin
+    if (sl_reset) begin
+      lead_index   <= '0;
+      write_parity <= 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_skew[lane]  <= 2'd0;
+        lane_index[lane] <= lane == 0 ? 4'd0 : LANE_INDEX[4 * {3'd0, 2'd0} +: 4];
+      end
+    end else begin
+      lead_index   <= lead_next;
+      write_parity <= parity_next;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_skew[lane]  <= skew_next[lane];
+        lane_index[lane] <= lane == 0 ? 4'(lead_next) : LANE_INDEX[4 * {lead_next, skew_next[lane]} +: 4];
       end
     end
   end
