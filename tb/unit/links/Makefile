@@ -50,7 +50,11 @@ sweep: hit_slow
 # release. CRC loss and clock return run in 25 ps steps and in 6 ps steps
 # over that window. Power-up and sector reset then run in 125 ps steps and
 # 6 ps steps over the window with 18 idle tags at the release. Power-up last
-# runs with +-50 ps of jitter on every lane edge in 25 ps steps, three seeds.
+# runs with +-50 ps of jitter on every lane edge, over a whole bit in 25 ps
+# steps and from 1,500 to 1,700 ps in 5 ps steps with one draw for all lanes
+# and three seeds, in 25 ps steps with a draw per lane and three seeds, and
+# in 25 ps steps with lanes 1 to 3 lagged by -625, 625 and -1,250 ps on top
+# of the whole bits that keep them within one bit, two seeds.
 SECTOR_JOBS ?= 8
 SECTOR_RUN  := python3 $(ROOT)/tb/unit/links/sector_sweep.py --binary $(BUILD)/sector/tb_sector_rx \
                --jobs $(SECTOR_JOBS)
@@ -63,8 +67,12 @@ sector_sweep: sector
 	  --report $(BUILD)/sector_sweep_loss.txt || status=1; \
 	$(SECTOR_RUN) --kinds power,reset --phases 0:3000:125,1500:1662:6 --tags 0:255:15 \
 	  --report $(BUILD)/sector_sweep_tags.txt || status=1; \
-	$(SECTOR_RUN) --kinds power --phases 0:3100:25 --tags 0 --jitter 50 --seeds 1,2,3 --limit 12000 \
-	  --report $(BUILD)/sector_sweep_jitter.txt || status=1; \
+	$(SECTOR_RUN) --kinds power --phases 0:3100:25,1500:1700:5 --tags 0 --jitter 50 --seeds 1,2,3 \
+	  --limit 12000 --report $(BUILD)/sector_sweep_jitter.txt || status=1; \
+	$(SECTOR_RUN) --kinds power --phases 0:3100:25 --tags 0 --jitter 50 --seeds 4,5,6 \
+	  --jitter-lanes independent --limit 12000 --report $(BUILD)/sector_sweep_jitter_lanes.txt || status=1; \
+	$(SECTOR_RUN) --kinds power --phases 0:3100:25 --tags 0 --jitter 50 --seeds 7,8 --lag-ps=-625,625,-1250 \
+	  --limit 12000 --report $(BUILD)/sector_sweep_jitter_spread.txt || status=1; \
 	exit $$status
 
 lint:

@@ -4,7 +4,8 @@
 # Sector receiver realignment over clock phases and lane lags
 # ============================================================================
 """One run of tb_sector_rx per kind, clock phase, idle tag at the release
-and jitter seed, each with every arrangement of lanes 1 to 3. A trial passes
+and jitter seed, each with every arrangement of lanes 1 to 3 that the lags
+in ps (--lag-ps) keep within one bit of lane 0. A trial passes
 only when its line reports a first word at latency L within its bound and no
 wrong word after it. Without jitter the bound is 1,680 crossings. With jitter
 it is 1,680 crossings when the default tap samples clear of every lane's
@@ -101,6 +102,16 @@ def lag_fractions(text):
     return fractions
 
 
+def whole_lags(arrangement):
+    """Signs of lanes 1 to 3, lane 1 the most significant of three digits."""
+    return "".join("-0+"[arrangement // 3 ** (2 - lane) % 3] for lane in range(3))
+
+
+def lags_in_bit(lags, fractions):
+    whole = {"-": -BIT_PS, "0": 0, "+": BIT_PS}
+    return all(abs(whole[sign] + fraction) <= BIT_PS for sign, fraction in zip(lags, fractions))
+
+
 def default_tap_clearance(phase, lags, fractions):
     """Distance from the default tap's sampling point to the nearest nominal
     edge of any lane, lane 0 included."""
@@ -127,7 +138,8 @@ def run_one(kind, phase, tag, seed, args):
         command += [f"+JITTER={args.jitter}", f"+JITTER_SEED={seed}", f"+JITTER_LANES={args.jitter_lanes}"]
     if any(args.lag_ps):
         command.append("+LAG_PS=" + ",".join(str(fraction) for fraction in args.lag_ps))
-    expected = ARRANGEMENTS
+    expected = sum(1 for arrangement in range(ARRANGEMENTS)
+                   if lags_in_bit(whole_lags(arrangement), args.lag_ps))
     if args.arrangement is not None:
         command.append(f"+ARRANGEMENT={args.arrangement}")
         expected = 1
@@ -195,6 +207,9 @@ def main():
         parser.error("jitter lies in 0 to 1,000 ps")
     if args.jitter == 0:
         args.seeds = args.seeds[:1]
+    if args.arrangement is None and not any(lags_in_bit(whole_lags(arrangement), args.lag_ps)
+                                            for arrangement in range(ARRANGEMENTS)):
+        parser.error("no arrangement keeps every lane within one bit of lane 0")
 
     runs = [(kind, phase, tag, seed) for kind in args.kinds for phase in args.phases for tag in args.tags
             for seed in args.seeds]
@@ -248,7 +263,7 @@ def main():
     # counts by kind
     for kind, group in summary.items():
         listed = " ".join(str(phase) for phase in sorted(group["phases"])) or "none"
-        clear = f"most {group['most_clear']} within the 1,680 bound  " if args.jitter else ""
+        clear = f"most {group['most_clear']} with the default tap clear  " if args.jitter else ""
         print(f"{kind:5s}  {group['trials']} trials  most {group['most']} crossings when realigned  {clear}"
               f"{group['never']} not realigned within {args.limit}  {group['failed']} failed  "
               f"failing phases {listed}")

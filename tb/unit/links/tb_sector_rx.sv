@@ -1451,7 +1451,8 @@ module tb_sector_rx
   endtask
 
   // Without jitter every trial is held to REALIGN_BOUND, with it as the
-  // default tap's clearance decides.
+  // default tap's clearance decides. Arrangements that the lags in ps take
+  // beyond one bit run only when asked for by ARRANGEMENT, and then fail.
   task automatic realign_sweep;
     realign_t result;
     longint   release_ps, bound;
@@ -1464,6 +1465,7 @@ module tb_sector_rx
     for (int a = 0; a < ARRANGEMENTS; a++) begin
       if (sweep_arrangement >= 0 && a != sweep_arrangement) continue;
       set_lags(a);
+      if (sweep_arrangement < 0 && !lags_in_bit()) continue;
       bound = jitter_ps == 0 ? REALIGN_BOUND : jitter_bound(sweep_phase_ps);
       if (lags_in_bit()) begin
         realign_trial(sweep_kind, sweep_phase_ps, sweep_reference_ps, result);
@@ -1495,6 +1497,9 @@ module tb_sector_rx
     if ($test$plusargs("SECTOR_SWEEP")) begin
       read_sweep_arguments();
       realign_sweep();
+    end else if ($test$plusargs("JITTER_CHECKS")) begin
+      check("sender arguments", sender_arguments_ok);
+      jitter_test();
     end else begin
       sweep(3'd0, 1'b1);
       sweep(3'd4, 1'b0);
