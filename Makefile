@@ -13,7 +13,7 @@ TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flig
             sector_crc_error link_errors reset_mid_traffic clock_loss configure_state \
             sector_phase_sweep latency_41 sector_clock_stop snapshot_restart snapshot_seeds \
             snapshot_overflow snapshot_reset output_reset refused_count alarm_clear \
-            training_drift_steps training_drift_late four_state
+            training_drift_steps training_drift_late sector_jitter sector_jitter_edge four_state
 
 # ----------------------------------------------------------------------------
 # Continuous integration

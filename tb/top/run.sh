@@ -29,7 +29,7 @@ all_cases="nominal full_load thread_saturation finder_worst_case resync_in_fligh
 sector_crc_error training_drift link_errors reset_mid_traffic clock_loss configure_state
 sector_phase_sweep latency_41 training_drift_slow counter_readback sector_clock_stop snapshot_restart
 snapshot_seeds snapshot_overflow snapshot_reset output_reset refused_count alarm_clear
-training_drift_steps training_drift_late four_state"
+training_drift_steps training_drift_late sector_jitter sector_jitter_edge four_state"
 [ ${#cases[@]} -eq 0 ] && cases=($all_cases)
 
 # TB_BUILD moves the build and the logs, build/tb by default

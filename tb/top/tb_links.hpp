@@ -153,15 +153,40 @@ class HitLink {
 constexpr int64_t kSectorPointPs = 12500;
 constexpr int64_t kSectorGuardPs = 6250;
 
+// Realignment bound of interface 3.3 for lanes whose edges, jitter
+// included, may block one search tap, in crossings on idle words
+constexpr int64_t REALIGN_BOUND_JITTER = 10000;
+
 struct SectorSettings {
   int64_t phase_ps = 22000;        // first bit of word X after the start of X
   int64_t clock_offset_ps = 1562;  // clock edge after the bit edge
+  int64_t jitter_ps = 0;           // lane edges uniform in +-jitter_ps
+  uint64_t jitter_seed = 0;
 };
 
 // Bit j of lane k in crossing X is driven at origin + X crossings + phase +
 // j bits. Rising clock edges come every second bit, starting with bit 0.
 inline int sector_lane_bit(uint32_t word, int lane, int bit) {
   return (word >> (31 - 8 * lane - bit)) & 1;
+}
+
+// Lane edge jitter
+// Every bit edge of the four lanes moves by one draw, taken from a hash of
+// the seed and the bit index (splitmix64) so that the sequence is the same
+// on every platform and in every order of events. The forwarded clock keeps
+// its nominal edges.
+inline uint64_t mix64(uint64_t value) {
+  value += 0x9e3779b97f4a7c15ull;
+  value = (value ^ (value >> 30)) * 0xbf58476d1ce4e5b9ull;
+  value = (value ^ (value >> 27)) * 0x94d049bb133111ebull;
+  return value ^ (value >> 31);
+}
+
+inline int64_t sector_edge_jitter(const SectorSettings& sector, int64_t bit_index) {
+  if (sector.jitter_ps <= 0) return 0;
+  uint64_t draw = mix64(sector.jitter_seed ^ mix64(uint64_t(bit_index)));
+  uint64_t span = uint64_t(2 * sector.jitter_ps + 1);
+  return int64_t((draw >> 11) % span) - sector.jitter_ps;
 }
 
 }  // namespace tb

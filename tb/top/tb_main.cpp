@@ -329,7 +329,7 @@ class Bench {
     init_pins();
     for (int link = 0; link < sf::kLinks; link++) schedule(links_[link]->next_time_ps(), kHit, link);
     schedule(kOriginPs, kBcRise, 0);
-    schedule(sector_bit_time(0, 0), kSectorBit, 0);
+    schedule(sector_edge_time(0), kSectorBit, 0);
     schedule(sector_bit_time(0, 0) + st_.sector.clock_offset_ps, kSectorClock, 0);
     schedule(1000, kEth, 0);
     schedule(500, kRxc, 0);
@@ -392,6 +392,7 @@ class Bench {
   int check(int print_limit) {
     int failures = 0;
     failures += tell_model();
+    failures += check_jitter();
     failures += place_slips();
     failures += check_held();
     std::vector<std::map<int64_t, sf::OutputFrame>> model(boards_.size());
@@ -445,7 +446,7 @@ class Bench {
     uint64_t compared = 0, mismatched = 0, missing = 0, clock_bad = 0, printed = 0;
     uint64_t excluded = 0, start_outside = 0, quiet = 0;
     for (const CompareRange& range : st_.compare) {
-      for (int64_t x = range.first; x <= range.last; x++) {
+      for (int64_t x = std::max(range.first, compare_from_); x <= range.last; x++) {
         if (in_quiet_window(x) && frames_.find(x) == frames_.end()) {
           quiet++;
           continue;
@@ -639,6 +640,11 @@ class Bench {
 
   int64_t sector_bit_time(int64_t crossing, int bit) const {
     return kOriginPs + crossing * kCrossingPs + st_.sector.phase_ps + bit * kSectorBitPs;
+  }
+
+  // lane edge of bit index crossing * 8 + bit, jitter included
+  int64_t sector_edge_time(int64_t index) const {
+    return sector_bit_time(index / 8, int(index % 8)) + sector_edge_jitter(st_.sector, index);
   }
 
   bool clock_running(int64_t crossing) const {
@@ -1292,6 +1298,7 @@ class Bench {
     }
     failures += place_realignment();
     failures += place_glitches();
+    failures += place_power_up_alignment();
     return failures;
   }
 
@@ -1340,6 +1347,95 @@ class Bench {
       }
     }
     return failures;
+  }
+
+  // The lane edges must reach both ends of the jitter span, or the jitter
+  // did not reach the pins
+  int check_jitter() {
+    if (st_.sector.jitter_ps <= 0) return 0;
+    std::printf("  sector lanes: %" PRIu64 " bit edges moved by %" PRId64 " to %+" PRId64
+                " ps, forwarded clock %" PRId64 " ps after the nominal edges\n",
+                jitter_edges_, jitter_low_, jitter_high_, st_.sector.clock_offset_ps);
+    if (jitter_low_ != -st_.sector.jitter_ps || jitter_high_ != st_.sector.jitter_ps) {
+      std::printf("  tb error: the lane jitter does not span +-%" PRId64 " ps\n", st_.sector.jitter_ps);
+      return 1;
+    }
+    return 0;
+  }
+
+  // From power-up the sector link aligns on idle words at a crossing the
+  // specification does not fix, and the core leaves its power-on reset at
+  // a crossing set by the clock start. Both are placed from the pins. The
+  // first unaligned answer, tag 0, answers the first crossing out of reset,
+  // which the model takes as the end of a core reset from crossing 0; the
+  // frames before it are not compared. The words are then answered as
+  // those of an unaligned link up to the first idle frame, which answers
+  // the first word of the aligned link. The bound is counted from the core
+  // release, which the power-on reset of the sector domain follows.
+  int place_power_up_alignment() {
+    if (st_.power_up_align_limit <= 0) return 0;
+    int latency = st_.registers.latency;
+    int64_t traffic = std::min(st_.power_up_traffic, st_.end_crossing);
+    for (int64_t x = 0; x < traffic; x++) {
+      sf::SectorWord w = sf::SectorWord::unpack(st_.sector_words[x]);
+      if (!st_.sector_word_sent[x] || w.type != sf::kSectorIdle || !w.crc_ok()) {
+        std::printf("  tb error: the word of crossing %" PRId64 " before traffic is not a good idle word\n", x);
+        return 1;
+      }
+    }
+
+    // first frame, first unaligned answer, first idle frame after it
+    int64_t first_frame = -1, released = -1, aligned = -1;
+    int first_tag = -1;
+    for (auto& entry : frames_) {
+      int64_t x = entry.first - latency;
+      if (first_frame < 0) first_frame = entry.first;
+      if (x >= traffic || (released >= 0 && x - released > st_.power_up_align_limit)) break;
+      bool crc_ok = false;
+      sf::OutputFrame f = sf::OutputFrame::unpack(entry.second.bits, &crc_ok);
+      if (released < 0) {
+        if (crc_ok && f.valid && !f.processed) {
+          released = x;
+          first_tag = f.tag;
+        }
+        continue;
+      }
+      if (!f.valid) {
+        aligned = x;
+        break;
+      }
+    }
+    if (released < 0 || first_tag != 0) {
+      std::printf("  no unaligned answer with tag 0 after power-up (first frame in crossing %" PRId64
+                  "), so the core release cannot be placed\n", first_frame);
+      return 1;
+    }
+    if (released + st_.power_up_align_limit > traffic) {
+      std::printf("  tb error: traffic from crossing %" PRId64 " comes before the alignment bound ends,"
+                  " %" PRId64 " crossings after the core release in crossing %" PRId64 "\n",
+                  traffic, st_.power_up_align_limit, released);
+      return 1;
+    }
+    boards_[0]->core_reset(0, int(released));
+    if (edited_) edited_->core_reset(0, int(released));
+    compare_from_ = released + latency;
+    int64_t lost_end = aligned < 0 ? st_.end_crossing : aligned;
+    for (int64_t x = released; x < lost_end; x++) {
+      boards_[0]->sector_lost(x);
+      if (edited_) edited_->sector_lost(x);
+    }
+    if (aligned < 0) {
+      std::printf("  sector link not aligned within %" PRId64 " crossings of the core release: first"
+                  " frame in crossing %" PRId64 ", unaligned answers from the word of crossing %" PRId64
+                  ", the model is told that the link never aligns\n", st_.power_up_align_limit,
+                  first_frame, released);
+      return 1;
+    }
+    std::printf("  sector link aligned from power-up: first frame in crossing %" PRId64
+                ", unaligned answers from the word of crossing %" PRId64 ", aligned from crossing %" PRId64
+                ", %" PRId64 " crossings after the core release (bound %" PRId64 ")\n",
+                first_frame, released, aligned, aligned - released, st_.power_up_align_limit);
+    return 0;
   }
 
   // A stop of sector_clk shorter than a crossing slips the word cut, and the
@@ -1884,8 +1980,14 @@ class Bench {
         uint32_t lanes = 0;
         for (int lane = 0; lane < 4; lane++) lanes |= uint32_t(sector_lane_bit(word, lane, bit)) << lane;
         top_->sector_in = lanes;
+        if (crossing < st_.end_crossing) {
+          int64_t moved = e.time - sector_bit_time(crossing, bit);
+          jitter_low_ = std::min(jitter_low_, moved);
+          jitter_high_ = std::max(jitter_high_, moved);
+          jitter_edges_++;
+        }
         int64_t next = e.arg + 1;
-        schedule(sector_bit_time(next / 8, int(next % 8)), kSectorBit, next);
+        schedule(sector_edge_time(next), kSectorBit, next);
         break;
       }
       case kSectorClock: {
@@ -2162,6 +2264,9 @@ class Bench {
   bool sampling_ = false;
   int last_seg_clk_ = 0;
   uint64_t duplicates_ = 0;
+  int64_t compare_from_ = INT64_MIN;  // output crossing, set at power-up placement
+  int64_t jitter_low_ = INT64_MAX, jitter_high_ = INT64_MIN;
+  uint64_t jitter_edges_ = 0;
   int64_t start_low_ = 0, start_high_ = 0;
   struct PresentedHit {
     int64_t cycle;
@@ -2420,10 +2525,18 @@ int main(int argc, char** argv) {
       position = comma == std::string::npos ? text.size() : comma + 1;
     }
   }
+  // TB_DIAG_SECTOR_JITTER and TB_DIAG_SECTOR_CLOCK set the lane jitter and
+  // the forwarded-clock phase in ps
+  if (const char* jitter = std::getenv("TB_DIAG_SECTOR_JITTER")) stimulus.sector.jitter_ps = std::atoll(jitter);
+  if (const char* clock = std::getenv("TB_DIAG_SECTOR_CLOCK")) stimulus.sector.clock_offset_ps = std::atoll(clock);
   std::printf("  links: cable bits and phase ps");
   for (const auto& channel : stimulus.channels)
     std::printf(" %d/%.0f", channel.cable_bits, channel.phase_ps);
-  std::printf(", sector phase %" PRId64 " ps\n", stimulus.sector.phase_ps);
+  std::printf(", sector phase %" PRId64 " ps", stimulus.sector.phase_ps);
+  if (stimulus.sector.jitter_ps > 0)
+    std::printf(", clock %" PRId64 " ps after the lane edges, jitter +-%" PRId64 " ps",
+                stimulus.sector.clock_offset_ps, stimulus.sector.jitter_ps);
+  std::printf("\n");
 
   tb::Bench bench(stimulus, tables, trace);
   bench.run();

@@ -67,6 +67,9 @@ class Builder {
   int latency() const { return latency_; }
   int window_offset() const { return window_offset_; }
 
+  // sender crossing number minus ours, before set_end
+  void set_tag_offset(int offset) { tag_offset_ = offset; }
+
   // schedule written over the control path before traffic
   void set_schedule(int latency, int window_offset) {
     latency_ = latency;
@@ -85,7 +88,7 @@ class Builder {
 
   // idle words carry region ~tag and curvature -22 (interface 3.1)
   uint32_t word(int type, int64_t x, int region, int curv) const {
-    int tag = int((x + kTagOffset) & 0xff);
+    int tag = int((x + tag_offset_) & 0xff);
     if (type == 0) return sf::idle_word(tag);
     return sf::sector_word(type, tag, region, curv);
   }
@@ -124,6 +127,15 @@ class Builder {
       }
     }
     for (int64_t x = end; x < end + align_limit && x < st_.end_crossing; x++) kinds_[x] = Kind::kAligning;
+  }
+
+  // From power-up the link aligns on idle words within limit crossings of
+  // the core release, at a crossing placed from the pins. The words before
+  // traffic must be idle.
+  void power_up_alignment(int64_t limit, int64_t traffic) {
+    st_.power_up_align_limit = limit;
+    st_.power_up_traffic = traffic;
+    for (int64_t x = 0; x < traffic && x < st_.end_crossing; x++) kinds_[x] = Kind::kAligning;
   }
 
   // sector_clk held low for a few bits of the word of crossing x. The word
@@ -432,7 +444,7 @@ class Builder {
       if (kinds_[x] == Kind::kAligning) continue;
       int64_t start = x + latency_ - 35;
       int64_t window = x - window_offset_;
-      int tag = int((x + kTagOffset) & 0xff);
+      int tag = int((x + tag_offset_) & 0xff);
       Expectation e{x + latency_, false, false, tag, ""};
 
       // a crossing without a word is answered as a CRC error with the
@@ -612,6 +624,7 @@ class Builder {
   std::mt19937_64 rng_;
   int latency_ = 60;
   int window_offset_ = 40;
+  int tag_offset_ = kTagOffset;
   std::vector<Kind> kinds_;
   std::vector<int64_t> resyncs_;  // capture crossings A = X of resynchronization words
   std::vector<Tube> layers_[sf::kStations][sf::kLayers];
@@ -842,7 +855,7 @@ std::vector<std::string> case_names() {
           "latency_41",       "training_drift_slow", "counter_readback",  "sector_clock_stop",
           "snapshot_restart", "snapshot_seeds",   "snapshot_overflow",  "output_reset",
           "refused_count",    "alarm_clear",      "snapshot_reset",
-          "training_drift_steps", "training_drift_late"};
+          "training_drift_steps", "training_drift_late", "sector_jitter", "sector_jitter_edge"};
 }
 
 bool build_case(const std::string& name, const CaseOptions& options,
@@ -856,7 +869,8 @@ bool build_case(const std::string& name, const CaseOptions& options,
       {"counter_readback", 104}, {"sector_clock_stop", 116}, {"snapshot_restart", 116},
       {"snapshot_seeds", 117},   {"snapshot_overflow", 118}, {"output_reset", 116},
       {"refused_count", 117},    {"alarm_clear", 118},      {"snapshot_reset", 119},
-      {"training_drift_steps", 116}, {"training_drift_late", 120}};
+      {"training_drift_steps", 116}, {"training_drift_late", 120},
+      {"sector_jitter", 121},        {"sector_jitter_edge", 122}};
   if (!seeds.count(name)) return false;
   st->name = name;
   st->seed = seeds[name];
@@ -1046,6 +1060,50 @@ bool build_case(const std::string& name, const CaseOptions& options,
     st->host.push_back(counter_step(read, kRegUnprocessed, "unprocessed", "read UNPROCESSED"));
     st->host.push_back(counter_step(read, kRegSectorCrc, "sector_crc", "read SECTOR_CRC"));
     st->host.push_back(counter_step(read, kRegCandidates, "good_candidate_words", "read CANDIDATES"));
+    return true;
+  }
+
+  if (name == "sector_jitter" || name == "sector_jitter_edge") {
+    // The forwarded clock comes 1.562 ns (sector_jitter_edge 1.600 ns)
+    // after the nominal lane edges, and every lane edge moves by a draw in
+    // +-50 ps (+-10 ps), so the lane edges reach the sampling point of the
+    // default delay. From power-up the lanes send idle words, and the link
+    // must align on them within the bound. A resynchronization and the
+    // candidates follow the bound, and each candidate must come back
+    // processed at latency L.
+    bool edge = name == "sector_jitter_edge";
+    st->sector.clock_offset_ps = edge ? 1600 : 1562;
+    st->sector.jitter_ps = edge ? 10 : 50;
+    st->sector.jitter_seed = st->seed;
+    int count = edge ? 5 : 15;
+    const int64_t spacing = 150;
+
+    // The sender's tag is the low 8 bits of the crossing. The bound runs
+    // from the core release, which comes about 400 crossings after power-up.
+    b.set_tag_offset(0);
+    int64_t start = std::max(up, REALIGN_BOUND_JITTER + 1000);
+    int64_t clear = start - 150;
+    int64_t first = start + 100;
+    int64_t end_words = first + (count - 1) * spacing + 100;
+    b.set_end(end_words + tail + 500);
+    b.power_up_alignment(REALIGN_BOUND_JITTER, clear);
+    b.resync(start);
+    for (int i = 0; i < count; i++) b.random_candidate(first + i * spacing);
+    b.fill_to_rate(0.05, start + 1, end_words, all_links());
+    finish(b, st, 0, end_words - 1);
+
+    // counters from after the alignment bound, read once traffic has ended
+    st->host.push_back(write_step(clear, 0x000005, 1, "COUNTER_CLEAR"));
+    st->counters_cleared = clear;
+    HostStep aligned = read_step(start - 100, kRegClockStatus, "read CLOCK_STATUS after the bound");
+    aligned.mask = 0x88;
+    aligned.value = 0x88;
+    st->host.push_back(aligned);
+    int64_t read = end_words + tail;
+    st->host.push_back(counter_step(read, kRegSectorUnlocked, "sector_unlocked", "read SECTOR_UNLOCKED"));
+    st->host.push_back(counter_step(read, kRegSectorCrc, "sector_crc", "read SECTOR_CRC"));
+    st->host.push_back(counter_step(read, kRegCandidates, "good_candidate_words", "read CANDIDATES"));
+    st->host.push_back(counter_step(read, kRegUnprocessed, "unprocessed", "read UNPROCESSED"));
     return true;
   }
 

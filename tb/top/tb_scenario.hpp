@@ -131,6 +131,12 @@ struct Stimulus {
   // its CRC errors and aligns again within align_limit crossings
   std::vector<SectorGlitch> sector_glitches;
   int64_t align_limit = 0;
+  // From power-up to power_up_traffic the sector lanes send good idle
+  // words, and the link must align on them within power_up_align_limit
+  // crossings of the core release, both placed from the pins; a limit of 0
+  // leaves the power-up unchecked
+  int64_t power_up_align_limit = 0;
+  int64_t power_up_traffic = 0;
   std::vector<int64_t> board_starts;           // first pin crossing per model
   std::vector<CompareRange> compare;
   std::vector<Expectation> expect;
