@@ -2525,10 +2525,11 @@ int main(int argc, char** argv) {
       position = comma == std::string::npos ? text.size() : comma + 1;
     }
   }
-  // TB_DIAG_SECTOR_JITTER and TB_DIAG_SECTOR_CLOCK set the lane jitter and
-  // the forwarded-clock phase in ps
+  // TB_DIAG_SECTOR_JITTER, TB_DIAG_SECTOR_CLOCK and TB_DIAG_SECTOR_SEED set
+  // the lane jitter and the forwarded-clock phase in ps, and the jitter seed
   if (const char* jitter = std::getenv("TB_DIAG_SECTOR_JITTER")) stimulus.sector.jitter_ps = std::atoll(jitter);
   if (const char* clock = std::getenv("TB_DIAG_SECTOR_CLOCK")) stimulus.sector.clock_offset_ps = std::atoll(clock);
+  if (const char* seed = std::getenv("TB_DIAG_SECTOR_SEED")) stimulus.sector.jitter_seed = std::strtoull(seed, nullptr, 10);
   std::printf("  links: cable bits and phase ps");
   for (const auto& channel : stimulus.channels)
     std::printf(" %d/%.0f", channel.cable_bits, channel.phase_ps);
