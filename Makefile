@@ -38,7 +38,8 @@ test:
 	  "timing_checks=scripts/test_timing_checks.sh" \
 	  "placement_flow=scripts/test_placement_flow.sh" \
 	  "docs=python3 scripts/check_docs.py" \
-	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf"
+	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf" \
+	  "sector_bound=python3 scripts/sector_search_model.py --check 278 --check-cycles 565 && python3 scripts/sector_realign_bound.py --check 8730 --check-first 1680"
 
 lint:
 	scripts/lint.sh

@@ -176,10 +176,13 @@ FIFO, the link counts as not aligned. ``CLOCK_STATUS`` bit 3 then reads 0
 until the receiver has aligned again on idle words, as after a reset of the
 sector domain, and words are answered at latency L again. On a clean stream
 of idle words this takes at most 1,680 crossings from the loss, from the end
-of a reset of the sector domain or from the return of the forwarded clock,
-provided that no lane's bit edge, jitter included, reaches the pins 1.6 ns
-before a forwarded-clock edge, where the default delay of 64 taps samples.
-An edge there can make the search repeat, and no bound then holds.
+of a reset of the sector domain or from the return of the forwarded clock
+when the point 1.6 ns before each forwarded-clock edge, where the first
+search tap samples, lies outside the spread of every lane's bit edges,
+jitter included. At any other clock phase it takes at most 8,730 crossings,
+provided that the bit edges of each lane, jitter and the input register's
+setup and hold window included, spread over less than 625 ps at the pins
+(specification 12.4).
 The third of three words with a CRC error is still answered and counted as a
 CRC error.
 
