@@ -153,9 +153,9 @@ class HitLink {
 constexpr int64_t kSectorPointPs = 12500;
 constexpr int64_t kSectorGuardPs = 6250;
 
-// Realignment bound of interface 3.3 for lanes whose edges, jitter
-// included, may block one search tap, in crossings on idle words
-constexpr int64_t REALIGN_BOUND_JITTER = 10000;
+// Realignment bound of interface 3.3 at any clock phase, for lanes whose
+// edges spread over less than 625 ps, in crossings on idle words
+constexpr int64_t REALIGN_BOUND_JITTER = 8730;
 
 struct SectorSettings {
   int64_t phase_ps = 22000;        // first bit of word X after the start of X
