@@ -1081,12 +1081,12 @@ bool build_case(const std::string& name, const CaseOptions& options,
     // The sender's tag is the low 8 bits of the crossing. The bound runs
     // from the core release, which comes about 400 crossings after power-up.
     b.set_tag_offset(0);
-    int64_t start = std::max(up, REALIGN_BOUND_JITTER + 1000);
+    int64_t start = std::max(up, kSectorRealignBound + 1000);
     int64_t clear = start - 150;
     int64_t first = start + 100;
     int64_t end_words = first + (count - 1) * spacing + 100;
     b.set_end(end_words + tail + 500);
-    b.power_up_alignment(REALIGN_BOUND_JITTER, clear);
+    b.power_up_alignment(kSectorRealignBound, clear);
     b.resync(start);
     for (int i = 0; i < count; i++) b.random_candidate(first + i * spacing);
     b.fill_to_rate(0.05, start + 1, end_words, all_links());
