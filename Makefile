@@ -13,7 +13,7 @@ TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flig
             sector_crc_error link_errors reset_mid_traffic clock_loss configure_state \
             sector_phase_sweep latency_41 sector_clock_stop snapshot_restart snapshot_seeds \
             snapshot_overflow snapshot_reset output_reset refused_count alarm_clear \
-            training_drift_steps training_drift_late four_state
+            training_drift_steps training_drift_late sector_jitter sector_jitter_edge four_state
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -38,7 +38,8 @@ test:
 	  "timing_checks=scripts/test_timing_checks.sh" \
 	  "placement_flow=scripts/test_placement_flow.sh" \
 	  "docs=python3 scripts/check_docs.py" \
-	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf"
+	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf" \
+	  "sector_bound=python3 scripts/sector_search_model.py --check 278 --check-cycles 565 && python3 scripts/sector_realign_bound.py --check 8730 --check-first 1680"
 
 lint:
 	scripts/lint.sh
