@@ -8,9 +8,9 @@ and jitter seed, each with every arrangement of lanes 1 to 3 that the lags
 in ps (--lag-ps) keep within one bit of lane 0. A trial passes
 only when its line reports a first word at latency L within its bound and no
 wrong word after it. Without jitter the bound is 1,680 crossings. With jitter
-it is 1,680 crossings when the default tap samples clear of every lane's
-edges by more than the jitter and the sampling window, and
-REALIGN_BOUND_JITTER otherwise. A run fails when it crashes, times out, exits
+it is 1,680 crossings when the default tap samples outside the spread of
+every lane's edges, and REALIGN_BOUND_JITTER otherwise (interface 3.3). The
+I/O models sample at an instant, so the spread is the jitter alone. A run fails when it crashes, times out, exits
 with an error or prints fewer trial lines than asked for."""
 
 import argparse
@@ -24,14 +24,13 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BOUND = 1680
-REALIGN_BOUND_JITTER = 10000
+REALIGN_BOUND_JITTER = 8730
 ARRANGEMENTS = 27
 KINDS = ("power", "reset", "loss", "clock")
 
-# default tap 64 at 25 ps a tap, sampling window either side of an edge
+# default tap 64 at 25 ps a tap
 BIT_PS = 3125
 DEFAULT_TAP_PS = 64 * 25
-WINDOW_PS = 50
 
 # A loss or a stop needs an aligned link first. Near the window where the
 # default tap samples next to an edge it is aligned at 1,500 ps and the clock
@@ -126,7 +125,7 @@ def default_tap_clearance(phase, lags, fractions):
 def trial_bound(phase, lags, args):
     if args.jitter == 0:
         return BOUND
-    clear = default_tap_clearance(phase, lags, args.lag_ps) > args.jitter + WINDOW_PS
+    clear = default_tap_clearance(phase, lags, args.lag_ps) > args.jitter
     return BOUND if clear else args.bound_jitter
 
 

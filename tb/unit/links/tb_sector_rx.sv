@@ -1273,17 +1273,17 @@ module tb_sector_rx
   // Realignment with jitter
   // ==========================================================================
   // The search moves all lanes together over the search taps, 25 taps apart
-  // from the default tap. The edges of a lane, spread by the jitter and the
-  // sampling window, block at most one of them, so one of the five is clear
-  // of all four lanes and the link realigns within REALIGN_BOUND_JITTER.
-  // With the default tap itself clear the first search tap passes and the
-  // bound of a clean clock holds. Lags below add a fraction in ps to the
-  // whole bits of the arrangement.
-  localparam longint REALIGN_BOUND_JITTER = 10000;
+  // from the default tap. The edges of a lane block at most one of them, so
+  // one of the five is clear of all four lanes and the link realigns within
+  // REALIGN_BOUND_JITTER (interface 3.3). With the default tap itself clear
+  // the first search tap passes and REALIGN_BOUND holds. The I/O models
+  // sample at an instant, so a lane's edges spread over the jitter alone.
+  // Lags below add a fraction in ps to the whole bits of the arrangement.
+  localparam longint REALIGN_BOUND_JITTER = 8730;
   localparam longint TAP_PS               = 25;
   localparam longint DEFAULT_TAP          = 64;
-  localparam longint WINDOW_PS            = 50;   // sampling window either side of an edge
   localparam int     SEARCH_TAPS [5]      = '{64, 89, 39, 114, 14};
+  localparam int     JITTER_WATCH         = 12000;   // crossings watched for the first word
 
   // distance from the tap's sampling point to the nearest nominal edge of any lane
   function automatic longint tap_clearance(input longint phase, input longint tap);
@@ -1298,13 +1298,13 @@ module tb_sector_rx
   endfunction
 
   function automatic longint jitter_bound(input longint phase);
-    return tap_clearance(phase, DEFAULT_TAP) > jitter_ps + WINDOW_PS ? REALIGN_BOUND : REALIGN_BOUND_JITTER;
+    return tap_clearance(phase, DEFAULT_TAP) > jitter_ps ? REALIGN_BOUND : REALIGN_BOUND_JITTER;
   endfunction
 
   function automatic string blocked_taps(input longint phase);
     string taps = "";
     foreach (SEARCH_TAPS[t])
-      if (tap_clearance(phase, longint'(SEARCH_TAPS[t])) <= jitter_ps + WINDOW_PS)
+      if (tap_clearance(phase, longint'(SEARCH_TAPS[t])) <= jitter_ps)
         taps = {taps, taps == "" ? "" : " ", $sformatf("%0d", SEARCH_TAPS[t])};
     return taps == "" ? "none" : taps;
   endfunction
@@ -1362,7 +1362,7 @@ module tb_sector_rx
     jitter_most   = -1;
     jitter_trials = 0;
     jitter_never  = 0;
-    realign_limit = int'(REALIGN_BOUND_JITTER) + 2000;
+    realign_limit = JITTER_WATCH;
     power_up(REFERENCE_PS, release_ps, started_up);
 
     // clock centred on the bits
