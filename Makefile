@@ -39,7 +39,7 @@ test:
 	  "placement_flow=scripts/test_placement_flow.sh" \
 	  "docs=python3 scripts/check_docs.py" \
 	  "pins=python3 scripts/check_pins.py constraints/boulia_sf.lpf" \
-	  "sector_bound=python3 scripts/sector_search_model.py --check 278 --check-cycles 565 && python3 scripts/sector_realign_bound.py --check 8730 --check-first 1680"
+	  "sector_bound=python3 scripts/sector_search_model.py --check 278 --check-cycles 565 && python3 scripts/sector_realign_bound.py --check 10380 --check-first 2010"
 
 lint:
 	scripts/lint.sh

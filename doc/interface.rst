@@ -175,11 +175,11 @@ From the crossing after the loss, and in the crossing of a word not in the
 FIFO, the link counts as not aligned. ``CLOCK_STATUS`` bit 3 then reads 0
 until the receiver has aligned again on idle words, as after a reset of the
 sector domain, and words are answered at latency L again. On a clean stream
-of idle words this takes at most 1,680 crossings from the loss, from the end
+of idle words this takes at most 2,010 crossings from the loss, from the end
 of a reset of the sector domain or from the return of the forwarded clock
 when the point 1.6 ns before each forwarded-clock edge, where the first
 search tap samples, lies outside the spread of every lane's bit edges,
-jitter included. At any other clock phase it takes at most 8,730 crossings,
+jitter included. At any other clock phase it takes at most 10,380 crossings,
 provided that the bit edges of each lane, jitter and the input register's
 setup and hold window included, spread over less than 625 ps at the pins
 (specification 12.4).

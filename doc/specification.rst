@@ -1165,12 +1165,13 @@ is raised.
 --------------------------
 
 The sector receiver finds the word and lane alignment with every lane's
-delay at one search tap, scans each lane's eye from there, sets the lane to
-the middle of the eye and checks 16 words (interface 3.3). A delay tap is
-25 ps, so the default tap 64 samples the bit that was at the pins 1.6 ns
-before each forwarded-clock edge. A bit edge within the jitter of that point
-makes the words fail at random, so the search is tried at the five taps
-below, which lie a fifth of a bit (625 ps) apart around the bit.
+delay at one search tap and confirms it on more words. It then scans each
+lane's eye from there, sets the lane to the middle of the eye and checks
+128 words (interface 3.3). A delay tap is 25 ps, so the default tap 64
+samples the bit that was at the pins 1.6 ns before each forwarded-clock
+edge. A bit edge within the jitter of that point makes the words fail at
+random, so the search is tried at the five taps below, which lie a fifth of
+a bit (625 ps) apart around the bit.
 
 ===== ===== ========== ====================================================
 Order Tap   Delay      Reached from
@@ -1187,43 +1188,57 @@ lead index, write parity and lane skews, and four good words with a proof in
 a row pass. On a clean stream it passes at the true alignment within 278
 judged words (282.5 crossings) for every word phase, lane lag and tag, and
 never at a wrong one (``scripts/sector_search_model.py``). Each search tap
-is given 320 judged words. A search without a pass in them, a first scan
-word that fails at the search tap, or a check that fails moves every lane to
-the next tap of the table, after tap 5 to tap 1 again, and the search starts
-from its first hypothesis after three settle words.
+is given 320 judged words, and a pass must be followed by 124 more good
+words at the search tap. A scan takes a failed word as the eye edge only
+when the next word at the same tap fails too.
+
+Every lane is moved to the next tap of the table, after tap 5 to tap 1
+again, and the search starts from its first hypothesis after three settle
+words, when any of the following fails:
+
+- the search, which passes no hypothesis in its 320 words,
+- the confirmation, on any word with a CRC error,
+- the first word of a lane's down scan at the search tap, twice in a row,
+- the check, on any word with a CRC error.
 
 The bit edges of one lane, jitter and the register's setup and hold window
 included, that spread over less than 625 ps can cover at most one search tap,
 so the four lanes leave at least one tap clear of all their edges. At a clear
-tap every word of the search, the scans and the check is sampled away from
-an edge, and the attempt passes. At a covered tap an attempt can still pass,
-because the scans move each lane to the middle of its eye, but it can also
-fail at any point up to the last word of the check.
+tap every word of the search, the confirmation and the check is sampled away
+from an edge, and the attempt passes. A tap that an edge reaches only now
+and then can pass the search, and there the other lanes' errors would end a
+lane's scan short of its edge and leave the lane near the edge. The
+confirmation turns such a tap away unless its errors are rare, the second
+word makes a false edge rarer still, and the check of 128 words catches a
+lane left with a word error rate of a few percent. These three steps lower
+the chance of such an outcome but do not rule it out.
 
 The bound of interface 3.3 takes the first four taps as failing at their
-longest, a search that passes at its last word, full scans and a check that
-fails at its last word, and the fifth as passing. Each lane's scan is the
-longest over every scan end the receiver can reach. The derivation is that
-of ``scripts/sector_realign_bound.py``.
+longest, with a search that passes at its last word, a confirmation, full
+scans in which every judged tap takes two words, and a check that fails at
+its last word, and the fifth as passing. Each lane's scan is the longest
+over every scan end the receiver can reach. The derivation is that of
+``scripts/sector_realign_bound.py``.
 
-=========================================================== =========
-Part                                                        Crossings
-=========================================================== =========
-Loss to the release of the sector-domain reset              4
-Tap 64 fails: zero word, search 326, scans 1,333, check 19  1,678.5
-Tap 89 fails: move 30, search 326, scans 1,421, check 19    1,796
-Tap 39 fails: move 30, search 326, scans 1,241, check 19    1,616
-Tap 114 fails: move 55, search 326, scans 1,553, check 19   1,953
-Tap 14 passes: move 55, search 282.5, scans 1,145, check 19 1,501.5
-Aligned flag to ``CLOCK_STATUS``                            3
-Words without a proof, 5 in 256 crossings                   175
-Total                                                       8,727
-=========================================================== =========
+=============================================================== =========
+Part                                                            Crossings
+=============================================================== =========
+Loss to the release of the sector-domain reset                  4
+Tap 64 fails: zero word, search 326, confirmation, scans 1,421  2,002.5
+Tap 89 fails: move 30, search 326, confirmation, scans 1,509    2,120
+Tap 39 fails: move 30, search 326, confirmation, scans 1,329    1,940
+Tap 114 fails: move 55, search 326, confirmation, scans 1,641   2,277
+Tap 14 passes: move 55, search 282.5, confirmation, scans 1,233 1,825.5
+Aligned flag to ``CLOCK_STATUS``                                3
+Words without a proof, 5 in 256 crossings                       205
+Total                                                           10,377
+=============================================================== =========
 
-A move is the reload, one crossing a tap and three settle words, and the
+A move is the reload, one crossing a tap and three settle words, the
+confirmation is 124 words, the check 131 with its settle words, and the
 scans of four lanes are four lane scans and the settle words between them.
-When tap 64 is clear the first attempt passes: 4 + 283.5 + 1,333 + 19 + 3
-crossings and 35 words without a proof give 1,678 crossings.
+When tap 64 is clear the first attempt passes: 4 + 283.5 + 124 + 1,421 +
+131 + 3 crossings and 40 words without a proof give 2,007 crossings.
 
 13. Resets and ports
 ====================

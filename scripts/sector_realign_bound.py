@@ -10,7 +10,9 @@ idle words from the parameters of rtl/links/sf_sector_rx.sv, counted in
 crossings (one judged word, one settle word or one tap move each), and
 prints the derivation. The search figures are those of
 scripts/sector_search_model.py. Every scan end that the RTL can reach is
-enumerated, so the scan figures are the longest a lane can take.
+enumerated, and every judged tap of a scan is taken to need a second word
+(a first word failed and the next passed), so the scan figures are the
+longest a lane can take.
 
 --check CROSSINGS        exit 1 unless the bound is at most CROSSINGS
 --check-first CROSSINGS  the same for the bound when the first search tap
@@ -30,7 +32,6 @@ HYPOTHESES_PER_TOGGLE = 27  # hypotheses between two write-parity toggles
 TAP_LAST = 127
 RESET_RELEASE = 4      # loss to the release of the sector-domain reset
 ALIGNED_FLAG = 3       # aligned flag to CLOCK_STATUS
-VERIFY_WORDS = 16
 NO_PROOF_PER_256 = 5   # idle tags whose word holds a lane byte of 0x00 or 0xFF
 
 
@@ -45,7 +46,8 @@ def read_parameters(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     values = {}
-    for name in ("DELAY_DEFAULT", "SEARCH_SPACING", "SEARCH_WORDS", "SCAN_STEP", "SETTLE_WORDS"):
+    for name in ("DELAY_DEFAULT", "SEARCH_SPACING", "SEARCH_WORDS", "CONFIRM_WORDS", "CHECK_WORDS",
+                 "SCAN_STEP", "SETTLE_WORDS"):
         match = re.search(rf"parameter\s+int\s+{name}\s*=\s*(\d+)", text)
         if not match:
             fail(f"parameter {name} not found in {path}")
@@ -73,13 +75,14 @@ def scan_lane(tap, p):
     longest = 0
     worst = None
     floor_moves = tap // step
+    judge = 2
     for down_moves in range(1, floor_moves + 1):
         edge_low = tap - step * down_moves
-        time = 1 + down_moves * (step + settle + 1)
+        time = judge + down_moves * (step + settle + judge)
 
         # walk back to one step above the search tap
         start = tap + step
-        time += (start - edge_low) + settle + 1
+        time += (start - edge_low) + settle + judge
 
         limit = TAP_LAST if edge_low >= 4 else edge_low + 124
         up_ends = [start]
@@ -92,7 +95,7 @@ def scan_lane(tap, p):
             position = start
             while position < end:
                 target = min(position + step, limit)
-                up_time += (target - position) + settle + 1
+                up_time += (target - position) + settle + judge
                 position = target
             middle = (edge_low + end) // 2
             total = time + up_time + (end - middle) + 1
@@ -125,7 +128,8 @@ def main():
     p = read_parameters(args.rtl)
     taps = search_taps(p)
     settle = p["SETTLE_WORDS"]
-    verify = settle + VERIFY_WORDS
+    verify = settle + p["CHECK_WORDS"]
+    confirm = p["CONFIRM_WORDS"]
     budget = budget_crossings(p)
 
     rows = []
@@ -133,7 +137,7 @@ def main():
 
     # first tap clear: the attempt at the default tap passes
     scan_total, lane, worst = scans(taps[0], p)
-    first = RESET_RELEASE + SEARCH_FIRST + scan_total + verify + ALIGNED_FLAG
+    first = RESET_RELEASE + SEARCH_FIRST + confirm + scan_total + verify + ALIGNED_FLAG
     first_holds = NO_PROOF_PER_256 * math.ceil(first / 256)
     first += first_holds
 
@@ -147,10 +151,10 @@ def main():
         else:
             move = 1 + abs(tap - p["DELAY_DEFAULT"]) + 1 + settle
         search = (SEARCH_SETTLED - settle if index else SEARCH_FIRST - 0.5) if last else budget
-        attempt = move + search + scan_total + verify
+        attempt = move + search + confirm + scan_total + verify
         total += attempt
         kind = "passes" if last else "fails in its check"
-        rows.append((f"tap {tap} {kind}: move {move:g}, search {search:g}, lane scan {lane} "
+        rows.append((f"tap {tap} {kind}: move {move:g}, search {search:g}, confirm {confirm}, lane scan {lane} "
                      f"(edge {worst[0]}, end {worst[1]}, middle {worst[2]}), four lanes {scan_total}, "
                      f"check {verify}", attempt))
     rows.append(("aligned flag to CLOCK_STATUS", ALIGNED_FLAG))

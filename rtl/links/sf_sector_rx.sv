@@ -8,6 +8,8 @@ module sf_sector_rx
   parameter int DELAY_DEFAULT  = 64,
   parameter int SEARCH_SPACING = 25,
   parameter int SEARCH_WORDS   = 320,
+  parameter int CONFIRM_WORDS  = 124,
+  parameter int CHECK_WORDS    = 128,
   parameter int SCAN_STEP      = 6,
   parameter int SETTLE_WORDS   = 3
 ) (
@@ -243,18 +245,26 @@ module sf_sector_rx
   // Link-up, sl_clk
   // ==========================================================================
   // Word and lane alignment are searched with every lane at one search
-  // tap. Each lane's eye is then scanned down and up from the search tap on
-  // CRC errors, with the other lanes fixed, and the lane is set to the
-  // middle. Only words with a proof count as good. The scan spans at most
-  // 124 taps, less than one bit, so its middle never lies one bit away.
+  // tap and confirmed on CONFIRM_WORDS more words. Each lane's eye is then
+  // scanned down and up from the search tap on CRC errors, with the other
+  // lanes fixed, and the lane is set to the middle. A check of CHECK_WORDS
+  // words ends the alignment. Only words with a proof count as good. The
+  // scan spans at most 124 taps, less than one bit, so its middle never
+  // lies one bit away.
   //
   // The search taps 64, 89, 39, 114 and 14 lie a fifth of a bit apart, so
   // a lane whose edges, jitter included, spread over less than that can
   // block only one of them, and one is clear of all four lanes. A search
-  // that passes no hypothesis in SEARCH_WORDS words, a search tap that
-  // fails the first word of a down scan, or a check that fails reloads
-  // every lane and moves them together to the next search tap, where the
-  // search starts again from its first hypothesis.
+  // that passes no hypothesis in SEARCH_WORDS words, a confirmation that
+  // fails, a search tap that fails the first word of a down scan, or a
+  // check that fails reloads every lane and moves them together to the next
+  // search tap, where the search starts again from its first hypothesis.
+  //
+  // A search tap that an edge reaches only now and then can pass the
+  // search, and the other lanes' errors there would end a scan early. The
+  // confirmation turns such a tap away unless its errors are rare, and a
+  // scan takes a failed word as an edge only when the next word at the
+  // same tap fails too.
   //
   // A delay that moves across a bit edge repeats or drops a bit, and a
   // word holds bits up to three sl_clk cycles older than the deserializer
@@ -273,10 +283,13 @@ module sf_sector_rx
 
   localparam logic [34:0] SEARCH_TAP  = search_table(0);
   localparam logic [34:0] UP_START    = search_table(SCAN_STEP);
-  localparam logic [8:0]  SEARCH_LAST = 9'(SEARCH_WORDS - 1);
+  localparam logic [8:0]  SEARCH_LAST  = 9'(SEARCH_WORDS - 1);
+  localparam logic [6:0]  CONFIRM_LAST = 7'(CONFIRM_WORDS - 1);
+  localparam logic [6:0]  CHECK_LAST   = 7'(CHECK_WORDS - 1);
 
   typedef enum logic [2:0] {
     SEARCH,
+    CONFIRM,
     SCAN_DOWN,
     SCAN_UP,
     CENTRE,
@@ -285,7 +298,8 @@ module sf_sector_rx
   } align_state_t;
 
   align_state_t align_state;
-  logic [3:0]   good_run;
+  logic [6:0]   good_run;
+  logic         doubt;
   logic [1:0]   scan_lane;
   logic [6:0]   tap [4];
   logic [6:0]   goal;
@@ -327,11 +341,12 @@ module sf_sector_rx
     judge       = lane_idle && settle == 2'd0;
     rotate      = assembled_strobe && align_state == CENTRE && lane_idle && scan_lane != 2'd3;
 
-    search_pass = assembled_good && assembled_proof && good_run == 4'd3;
+    search_pass = assembled_good && assembled_proof && good_run == 7'd3;
     search_next = search_index == 3'd4 ? 3'd0 : 3'(ripple_sum(8'(search_index), 8'd1, 1'b0));
     restart     = assembled_strobe && judge &&
                   ((align_state == SEARCH && !search_pass && search_count == SEARCH_LAST) ||
-                   (align_state == SCAN_DOWN && !assembled_good && scan_first) ||
+                   (align_state == CONFIRM && !assembled_good) ||
+                   (align_state == SCAN_DOWN && !assembled_good && doubt && scan_first) ||
                    (align_state == VERIFY && !assembled_good));
   end
 
@@ -393,6 +408,7 @@ module sf_sector_rx
       edge_low     <= '0;
       settle       <= '0;
       scan_first   <= 1'b0;
+      doubt        <= 1'b0;
       reload       <= 1'b0;
       sl_aligned   <= 1'b0;
       goal         <= DELAY_DEFAULT[6:0];
@@ -413,6 +429,7 @@ module sf_sector_rx
         if (restart) begin
           align_state  <= SEARCH;
           good_run     <= '0;
+          doubt        <= 1'b0;
           scan_lane    <= '0;
           search_count <= '0;
           search_index <= search_next;
@@ -425,40 +442,58 @@ module sf_sector_rx
             if (!judge || (assembled_good && !assembled_proof)) begin
               good_run <= good_run;
             end else if (assembled_good) begin
-              good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
-              if (good_run == 4'd3) begin
-                align_state <= SCAN_DOWN;
-                scan_lane   <= '0;
-                scan_first  <= 1'b1;
+              good_run <= 7'(ripple_sum(8'(good_run), 8'd1, 1'b0));
+              if (good_run == 7'd3) begin
+                align_state <= CONFIRM;
                 good_run    <= '0;
               end
             end else begin
               good_run <= '0;
             end
           end
+          CONFIRM: begin
+            if (!judge || !assembled_proof) begin
+              good_run <= good_run;
+            end else if (good_run == CONFIRM_LAST) begin
+              align_state <= SCAN_DOWN;
+              scan_lane   <= '0;
+              scan_first  <= 1'b1;
+              good_run    <= '0;
+            end else begin
+              good_run <= 7'(ripple_sum(8'(good_run), 8'd1, 1'b0));
+            end
+          end
           SCAN_DOWN: begin
             if (judge) begin
-              if (!assembled_good || ripple_below(8'(tap[0]), 8'(SCAN_STEP))) begin
+              if (!assembled_good && !doubt) begin
+                doubt <= 1'b1;
+              end else if (!assembled_good || ripple_below(8'(tap[0]), 8'(SCAN_STEP))) begin
                 // one step above the search tap, recrossing the edge just found
                 edge_low    <= tap[0];
                 goal        <= up_start;
                 align_state <= SCAN_UP;
                 settle      <= 2'(SETTLE_WORDS);
+                doubt       <= 1'b0;
               end else if (assembled_proof) begin
                 goal       <= 7'(ripple_sum(8'(tap[0]), 8'(-SCAN_STEP), 1'b0));
                 settle     <= 2'(SETTLE_WORDS);
                 scan_first <= 1'b0;
+                doubt      <= 1'b0;
               end
             end
           end
           SCAN_UP: begin
             if (judge) begin
-              if (!assembled_good || !ripple_below(8'(tap[0]), 8'(scan_limit))) begin
+              if (!assembled_good && !doubt) begin
+                doubt <= 1'b1;
+              end else if (!assembled_good || !ripple_below(8'(tap[0]), 8'(scan_limit))) begin
                 goal        <= {scan_middle[6] ^ scan_below, scan_middle[5:0]};
                 align_state <= CENTRE;
+                doubt       <= 1'b0;
               end else if (assembled_proof) begin
                 goal   <= ripple_below(8'(scan_limit), tap_up) ? scan_limit : tap_up[6:0];
                 settle <= 2'(SETTLE_WORDS);
+                doubt  <= 1'b0;
               end
             end
           end
@@ -478,11 +513,11 @@ module sf_sector_rx
           VERIFY: begin
             if (!judge) begin
               good_run <= good_run;
-            end else if (assembled_proof && good_run == 4'd15) begin
+            end else if (assembled_proof && good_run == CHECK_LAST) begin
               align_state <= READY;
               sl_aligned  <= 1'b1;
             end else if (assembled_proof) begin
-              good_run <= 4'(ripple_sum(8'(good_run), 8'd1, 1'b0));
+              good_run <= 7'(ripple_sum(8'(good_run), 8'd1, 1'b0));
             end
           end
           default: ;

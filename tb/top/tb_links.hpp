@@ -155,7 +155,7 @@ constexpr int64_t kSectorGuardPs = 6250;
 
 // Realignment bound of interface 3.3 at any clock phase, for lanes whose
 // edges spread over less than 625 ps, in crossings on idle words
-constexpr int64_t kSectorRealignBound = 8730;
+constexpr int64_t kSectorRealignBound = 10380;
 
 struct SectorSettings {
   int64_t phase_ps = 22000;        // first bit of word X after the start of X

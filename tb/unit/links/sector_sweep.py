@@ -7,8 +7,8 @@
 and jitter seed, each with every arrangement of lanes 1 to 3 that the lags
 in ps (--lag-ps) keep within one bit of lane 0. A trial passes
 only when its line reports a first word at latency L within its bound and no
-wrong word after it. Without jitter the bound is 1,680 crossings. With jitter
-it is 1,680 crossings when the default tap samples outside the spread of
+wrong word after it. Without jitter the bound is 2,010 crossings. With jitter
+it is 2,010 crossings when the default tap samples outside the spread of
 every lane's edges, and REALIGN_BOUND_JITTER otherwise (interface 3.3). The
 I/O models sample at an instant, so the spread is the jitter alone. A run fails when it crashes, times out, exits
 with an error or prints fewer trial lines than asked for."""
@@ -23,8 +23,8 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BOUND = 1680
-REALIGN_BOUND_JITTER = 8730
+BOUND = 2010
+REALIGN_BOUND_JITTER = 10380
 ARRANGEMENTS = 27
 KINDS = ("power", "reset", "loss", "clock")
 

@@ -1055,12 +1055,12 @@ module tb_sector_rx
   // crossings from the release, the loss or the clock's return to the first
   // word presented at latency L. Lags of lanes 1 to 3 are written as three
   // signs, so ++0 has lanes 1 and 2 one bit behind lane 0.
-  localparam longint REALIGN_BOUND  = 1680;
+  localparam longint REALIGN_BOUND  = 2010;
   localparam longint REFERENCE_PS   = 1500;
   localparam int     HOLD_CROSSINGS = 20;
   localparam int     MOVE_CROSSINGS = 8;
   localparam int     STOP_CROSSINGS = 200;
-  localparam int     CHECKED_AFTER  = 40;
+  localparam int     CHECKED_AFTER  = 200;
   localparam int     ARRANGEMENTS   = 27;
 
   typedef enum {POWER_UP, SECTOR_RESET, CRC_LOSS, CLOCK_RETURN} realign_kind_t;
@@ -1256,7 +1256,7 @@ module tb_sector_rx
         trials++;
       end
       $display("%s", line);
-      check($sformatf("%s at clock phase %0d ps: realigned within 1,680 crossings, lags%s",
+      check($sformatf("%s at clock phase %0d ps: realigned within 2,010 crossings, lags%s",
                       kind_name(kind), phases[p], names),
             started_up && good == arrangements.size());
     end
@@ -1279,7 +1279,7 @@ module tb_sector_rx
   // the first search tap passes and REALIGN_BOUND holds. The I/O models
   // sample at an instant, so a lane's edges spread over the jitter alone.
   // Lags below add a fraction in ps to the whole bits of the arrangement.
-  localparam longint REALIGN_BOUND_JITTER = 8730;
+  localparam longint REALIGN_BOUND_JITTER = 10380;
   localparam longint TAP_PS               = 25;
   localparam longint DEFAULT_TAP          = 64;
   localparam int     SEARCH_TAPS [5]      = '{64, 89, 39, 114, 14};

@@ -801,20 +801,21 @@ Every seed meets 107 MHz on both clocks, against 110.19, 108.41 and 117.92 MHz o
 
 ## 23. Sector receiver with five search taps
 
-The sector receiver now searches at the taps 64, 89, 39, 114 and 14 with a budget of 320 judged words each, and moves all four lanes together to the next tap when a search, a first scan word or the check fails (specification 12.4, `runs/sector_realign.md`). The wrapper was run as in section 13 (`make -C tb/unit/links ooc_sector`, seeds 1 to 3 side by side) on three versions of the RTL.
+The sector receiver now searches at the taps 64, 89, 39, 114 and 14 with a budget of 320 judged words each, and moves all four lanes together to the next tap when a search, a first scan word or the check fails (specification 12.4, `runs/sector_realign.md`). The wrapper was run as in section 13 (`make -C tb/unit/links ooc_sector`, seeds 1 to 3 side by side) on four versions of the RTL.
 
 | RTL | Seed 1 sl_clk (MHz) | Seed 2 sl_clk (MHz) | Seed 3 sl_clk (MHz) | Worst path |
 |---|---|---|---|---|
 | search taps added | 118.41 | 104.00 | 113.24 | `lead_index` through the cut select table, the CRC and the error into the FIFO |
 | lane index registered from the next hypothesis | 108.05 | 118.68 | 103.37 | deserializer or `lead_index` through the cut and a chain of 8 LUTs of the CRC |
-| CRC syndrome as parities of fixed masks (kept) | 125.38 | 130.29 | 121.24 | deserializer through the cut and the syndrome into the FIFO, 7.7 to 8.3 ns |
+| CRC syndrome as parities of fixed masks | 125.38 | 130.29 | 121.24 | deserializer through the cut and the syndrome into the FIFO, 7.7 to 8.3 ns |
+| confirmation of 124 words, second word before a scan edge, check of 128 words (kept) | 119.12 | 126.49 | 125.23 | deserializer through the cut and the syndrome into the FIFO |
 
 The bit-serial CRC function had been mapped into a chain of up to 8 LUTs behind the cut select. Written as one parity per syndrome bit over a fixed mask it maps into balanced trees. The figures of the kept RTL are listed below.
 
 | Seed | TRELLIS_COMB | TRELLIS_FF | Fmax sl_clk (MHz) | Fmax core_clk (MHz) | sl_clk to core_clk rise, fall (ns) |
 |---|---|---|---|---|---|
-| 1 | 842 | 318 | 125.38 | 161.92 | 1.43, 0.92 |
-| 2 | 842 | 318 | 130.29 | 160.57 | 1.42, 0.96 |
-| 3 | 842 | 318 | 121.24 | 177.09 | 1.13, 1.13 |
+| 1 | 861 | 323 | 119.12 | 153.68 | 1.18, 1.18 |
+| 2 | 861 | 323 | 126.49 | 162.87 | 1.16, 1.10 |
+| 3 | 861 | 323 | 125.23 | 173.04 | 1.40, 0.79 |
 
-Every seed meets 107 MHz on both clocks, against 118.58, 115.00 and 118.57 MHz on `sl_clk` in section 22. The receiver takes 116 more TRELLIS_COMB cells, most of them for the parity trees, which share fewer terms than the serial form. The 78 checks of `tb_sector_rx` printed the same lines on all three versions. The seed manager's own CRC of the sector word was not changed.
+Every seed meets 107 MHz on both clocks, against 118.58, 115.00 and 118.57 MHz on `sl_clk` in section 22. The receiver takes 135 more TRELLIS_COMB cells than there, most of them for the parity trees, which share fewer terms than the serial form. The seed manager's own CRC of the sector word was not changed.
