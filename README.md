@@ -47,7 +47,10 @@ The test command is
 which `bash .ci/run` calls after installing its Debian packages. It runs, side
 by side, the synthesis and packing of the whole board, the top-level
 testbench, the planted faults, every unit testbench, the model's unit tests,
-the lint, and the table, document and pin checks, and ends with one line
+the lint, the table, document and pin checks, and the word-level model of
+the sector search with the realignment bound of interface 3.3
+(`scripts/sector_search_model.py`, `scripts/sector_realign_bound.py`), and
+ends with one line
 `N passed, M failed`. The synthesis check also compares the crossings of the
 synthesized netlist with `flow/crossings.tsv` and the clock kinds with
 `flow/clocks.tsv` (`scripts/netlist_crossings.py`). A check listed in `tests/known_failures.txt` still runs
@@ -68,7 +71,7 @@ Full-size runs, outside CI:
 | `make release` | `make test`, the four seeds, the full-length testbench runs and the sector realignment sweep |
 | `make -C tb/unit/eth ooc` | the RGMII receive path placed and routed on its board pins, seeds 1 to 3 (`runs/ooc_eth.md` section 6) |
 | `make -C tb/unit/links sweep` | the drift sweep of the hit receiver, `tb_hit_slow` over rates, start phases, seeds and jitter (`tb/unit/links/drift_sweep.py`) |
-| `make -C tb/unit/links sector_sweep` | the realignment sweep of the sector receiver, `tb_sector_rx` over forwarded-clock phases, the 27 lane lags, idle tags and four kinds of loss (`tb/unit/links/sector_sweep.py`, `runs/sector_realign.md`) |
+| `make -C tb/unit/links sector_sweep` | the realignment sweep of the sector receiver, `tb_sector_rx` over forwarded-clock phases, the 27 lane lags, idle tags, four kinds of loss and +-50 ps of lane jitter (`tb/unit/links/sector_sweep.py`, `runs/sector_realign.md`) |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
 
@@ -77,7 +80,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit f0e56f2, and the placement figures from
+from `make test` on commit 15b32ae, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -87,15 +90,16 @@ from `make test` on commit f0e56f2, and the placement figures from
 | Bit-exact model and its unit tests | met, in CI | 901 checks (`model/tests`) |
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
-| Top-level testbench against the model | met for 25 of 26 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,690 of 83,640 LUT slots (90.5%), 56,129 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of f0e56f2) |
+| Top-level testbench against the model | met for 27 of 28 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,973 of 83,640 LUT slots (90.8%), 56,160 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 15b32ae) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 118.6 / 115.0 / 118.6 MHz on `sl_clk` (section 22), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 125.4 / 130.3 / 121.2 MHz on `sl_clk` (section 23), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 165 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of f0e56f2, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 162 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of 15b32ae, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
 | Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter, the same with `TRAIN_LEN` written after lock (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 21) |
+| Sector link aligns at any forwarded-clock phase with jitter | met in simulation, in CI | `sector_jitter` and `sector_jitter_edge` align from power-up in 1,456 crossings; the unit sweep realigns 123,810 of 123,810 trials, +-50 ps included, within the 2,010 and 10,380 crossings of interface 3.3 (`runs/sector_realign.md`, item 17) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
 | Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
@@ -299,25 +303,46 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     crossings against the testbench's bound of 1,200 (section 21), and all
     its trials draw one fixed jitter sequence, because the testbench's seed
     does not reach `$random` inside its tasks under Verilator.
-17. **Sector link loss.** The sector receiver drops an aligned link after
-    three CRC errors in a row or when a write lies two quarters from its
-    start phase, and then aligns again on idle words (interface 3.3). A
-    slipped word that passes the CRC before the third error is still
-    answered as a good word, which at the measured false-pass rate of
-    slipped idle words happens in about one slip of one quarter in six.
-    Realignment takes 771 and 772 crossings at the top level
-    (`sector_clock_stop`) and 844 to 1,639 crossings over 99,468 trials of
-    the unit testbench's sweep of clock phase, lane lag and idle tag
-    (`runs/sector_realign.md`), within the 1,680 crossings that interface
-    3.3 gives for a clean stream of idle words. That bound holds only while
-    no lane's bit edge, jitter included, reaches the pins 1.6 ns before a
-    forwarded-clock edge, where the default delay of 64 taps samples: the
-    search and the first word of a scan can then fail and repeat. A
-    forwarded clock centred on the bits puts every bit edge 38 ps from that
-    point, so such a sender meets the bound only with less than about 75 ps
-    of jitter. The simulation models have no jitter, so no case exercises
-    that condition. The search's part of the bound (282 crossings) rests on a
-    word-level model of the search that is not in the repository.
+17. **Sector link loss and realignment.** The sector receiver drops an
+    aligned link after three CRC errors in a row or when a write lies two
+    quarters from its start phase, and then aligns again on idle words
+    (interface 3.3). A slipped word that passes the CRC before the third
+    error is still answered as a good word, which at the measured false-pass
+    rate of slipped idle words happens in about one slip of one quarter in
+    six. The search runs at five delay taps a fifth of a bit apart
+    (specification 12.4), so the link aligns at any forwarded-clock phase as
+    long as each lane's bit edges, jitter and the register's sampling window
+    included, spread over less than 625 ps. Interface 3.3 bounds the
+    realignment at 2,010 crossings when tap 64 is clear of every lane's
+    edges and at 10,380 crossings otherwise. The top-level cases
+    `sector_jitter` (clock 1.562 ns after the lane edges, +-50 ps) and
+    `sector_jitter_edge` (1.600 ns, +-10 ps) align from power-up 1,456
+    crossings after the core release, `sector_clock_stop` realigns in 1,010
+    and 1,022 crossings, and the unit sweep realigns 123,810 of 123,810
+    trials in at most 1,885 crossings without jitter and 2,744 with +-50 ps
+    and the lanes spread over the bit (`runs/sector_realign.md`). Its
+    weaknesses are listed below.
+    - The 10,380 crossings assume that every covered tap fails as late as it
+      can, and no run came near them. The bound is derived from the RTL's
+      structure by `scripts/sector_realign_bound.py`, and its search figure
+      from the word-level model `scripts/sector_search_model.py`, not from
+      the RTL itself.
+    - At a search tap that a lane's edge reaches only rarely, the
+      confirmation of 124 words, the second word before a scan edge and the
+      check of 128 words make a lane left next to its edge unlikely, but do
+      not rule it out. Such a lane gives scattered CRC errors that never come
+      three in a row, so the link stays up and those words are answered
+      unprocessed. The benches check 200 crossings after alignment.
+    - The simulation models sample at an instant, the jitter is uniform and
+      white, and the forwarded clock has none, so the sampling window in the
+      condition is not exercised.
+    - At taps 114 and 14 a lane whose eye is cut by the end of the delay
+      range is centred in the part inside the range, which can leave it a few
+      taps from its edge.
+    - Every realignment starts again at tap 64, so a link with tap 64
+      covered spends a failed search each time, and the confirmation and the
+      longer check add about 240 crossings to every realignment (1,680 to
+      2,010 crossings when tap 64 is clear).
 18. **Snapshot rates.** The capture encoder and the replay decoder each
     handle at most two words a core cycle (160 million a second), below the
     168 million of specification 10.2, so at the worst input the encoder's

@@ -130,3 +130,79 @@ The sweep was not run with jitter, with more than one bit of lag, or with
 the clock moved while the link runs beyond the reference moves above. The
 search figure of 282 crossings still rests on a word-level model that is not
 in the repository.
+
+## Search taps and lane jitter
+
+The sender of `tb/unit/links/tb_sector_rx.sv` now also moves every lane edge
+by a uniform draw of up to +-J ps (`+JITTER`, one draw for all lanes or one
+per lane) and lags lanes by fractions of a bit (`+LAG_PS`), and the
+top-level sender moves every lane edge by a draw of +-J ps
+(`sector_jitter`, 1,562 ps and +-50 ps, and `sector_jitter_edge`, 1,600 ps
+and +-10 ps). The forwarded clock keeps exact edges, and the simulation
+models sample at an instant, so the spread of a lane's edges is the jitter
+alone. At J = 0 both senders drive the pins exactly as before.
+
+### Receiver with one search tap (2517ce0)
+
+With jitter the edges reach the point sampled by tap 64 at random, the
+search at tap 64 never sees four good words in a row, and the link never
+aligns, so every crossing is answered unprocessed.
+
+| Run | Result |
+|---|---|
+| 44 new checks of `tb_sector_rx` | 33 fail, none aligned within 12,000 crossings |
+| Sweep, one draw, 0 to 3,100 ps in 25 ps, +-50 ps, 27 lags, 3 seeds | 243 of 10,125 trials never aligned (every trial at 1,575, 1,600 and 1,625 ps), 8 at 1,550 ps gave wrong words after the first good one |
+| `sector_jitter`, `sector_jitter_edge` | never aligned, every candidate unprocessed (4,905 and 1,905 frame failures) |
+| `sector_jitter` with J of 0 to 37, 38, 39, 40 ps and 42 to 50 ps | 771, 662, 485, 4,501 crossings and never |
+
+### Five search taps (d01e5f9)
+
+The search moved to the taps 64, 89, 39, 114 and 14 in turn, with 320
+judged words at each (specification 12.4). All 44 checks then passed in 880
+to 2,491 crossings, and the top-level cases aligned in 1,211 crossings with
+every candidate processed at latency L. The sweep failed 4 of its 24,842
+jitter trials, all at 1,550 ps. There tap 64 lies at the edge of the jitter,
+and the search passed. In a lane's scan the other lanes, still at tap 64,
+failed a word now and then, which ended the down scan at tap 58 and the up
+scan at its first word at tap 70, so the lane was centred at tap 64 on its
+edge. The 16-word check passed, and 933 of the next 20,000 words (4.7%) had
+a CRC error without three in a row, so the link stayed up.
+
+### Confirmation, second scan word and longer check (631cb13)
+
+A search pass is now followed by 124 more good words at the search tap, a
+scan takes a failed word as an edge only when the next word at that tap also
+fails, and the check runs 128 words. The bound of interface 3.3 was derived
+again (`scripts/sector_realign_bound.py`, specification 12.4): 10,377
+crossings at any clock phase when every lane's edges spread over less than
+625 ps, and 2,007 when tap 64 is clear. The interface gives 10,380 and
+2,010. The benches now check 200 crossings after the first word instead of
+40.
+
+| Run | Trials | Failed | Crossings |
+|---|---|---|---|
+| `tb_sector_rx`, 123 checks | 123 checks | 0 | jitter checks 1,125 to 2,722 |
+| Sweep, power-up and sector reset, tag 0 | 40,770 | 0 | most 1,885 |
+| Sweep, CRC loss and clock return, tag 0 | 8,154 | 0 | most 1,862 |
+| Sweep, power-up and sector reset, 18 tags | 50,544 | 0 | most 1,850 |
+| Sweep, +-50 ps, one draw, 0 to 3,100 ps in 25 ps and 1,500 to 1,700 ps in 5 ps, seeds 1 to 3 | 12,717 | 0 | most 1,867 |
+| Sweep, +-50 ps, a draw per lane, seeds 4 to 6 | 10,125 | 0 | most 1,867 |
+| Sweep, +-50 ps, lanes lagged -625, 625 and -1,250 ps, seeds 7 and 8 | 2,000 | 0 | most 2,744, 1,677 where tap 64 is clear |
+
+The sweep took 9.6 minutes on 12 jobs. The 44 jitter checks cover the phases
+1,540 to 1,660 ps, 1,600 ps with 2 to 10 ps of jitter, and five cases whose
+lanes block taps 64, 89 and 39, or all four of 64, 89, 39 and 114, which a
+rule with three search taps fails. They were seen to fail on copies of the
+receiver of d01e5f9 with two or three search taps, slow scans, a lane set to its scan
+edge, a budget of 40 words and a FIFO read one crossing early.
+
+### Not run
+
+The simulation models have no setup and hold window, the jitter is uniform
+and white, and the forwarded clock has none. No run checks the word error
+rate over more than 200 crossings after alignment. The confirmation and the
+second scan word make a lane left near its edge unlikely, but do not rule it
+out at a search tap that an edge reaches only rarely (specification 12.4).
+The longest realignment seen was 2,744 crossings, far inside the
+10,380-crossing bound, which assumes that every covered tap fails as late as
+it can.
