@@ -1619,9 +1619,10 @@ bool build_case(const std::string& name, const CaseOptions& options,
 
   if (name == "sector_phase_sweep") {
     // one point of the sweep: sector words only, compared once the sector
-    // link has aligned (about 700 crossings after power-up), read back at
-    // the end
-    int64_t first = 1500, end_words = 2200;
+    // link has aligned, read back at the end. The core leaves its reset near
+    // crossing 400 and the link aligns within 2,010 crossings of that on a
+    // clean stream (interface 3.3), so the words start at 2,600.
+    int64_t first = 2600, end_words = 3300;
     b.set_end(end_words + tail + 500);
     if (options.sector_phase_ps >= 0) st->sector.phase_ps = options.sector_phase_ps;
     b.resync(first - 100);
@@ -1946,8 +1947,9 @@ bool build_case(const std::string& name, const CaseOptions& options,
     // ALARM cleared at the reset values and read 100 crossings later, after
     // power-up, after each of four core resets, which clear the crossing
     // marker at either core cycle of a crossing, and after an output reset.
-    // Frames are compared before the resets.
-    int64_t first = 1500, end_words = 2200;
+    // Frames are compared before the resets, from crossing 2,600, after the
+    // sector link has aligned as in sector_phase_sweep.
+    int64_t first = 2600, end_words = 3300;
     int64_t core = end_words + tail + 100;
     int64_t output = core + 4 * 500;
     b.set_end(output + 800);
