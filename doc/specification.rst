@@ -857,21 +857,21 @@ The finders take 108 MULT18 (section 6.5), the height fill 1, the seed
 manager 6 and the register port 1, 116 of the 156 in the device (74%). The
 requirement estimates 50,600 LUT4. The units' out-of-context runs measure the
 LUT slots below, one slot being a LUT4 or half of a carry cell, and the whole
-board packs at 75,973 of 83,640 slots (90.8%).
+board packs at 75,948 of 83,640 slots (90.8%).
 
 ========================== ===== ======== ========== ======== ====== =======
 Unit                       Count LUT4     LUT slots  Total    EBR    MULT18
                                  estimate measured
 ========================== ===== ======== ========== ======== ====== =======
 Hit receiver, calibration  12    9,300    1,112      13,344   36     0
-Sector receiver            1     (above)  842        842      0      0
+Sector receiver            1     (above)  861        861      0      0
 Station hit stores         3     4,500    1,223      3,669    12     0
 Seed manager               1     2,500    1,861      1,861    10     6
 Segment finders, pairs     6     27,600   7,770      46,620   78     109
 Output framer              1     1,200    585        585      0      0
 Snapshot and SRAM control  1     2,500    5,567      5,567    36     0
 Ethernet and register bus  1     3,000    4,672      4,672    12     1
-Total                            50,600              77,160   184    116
+Total                            50,600              77,179   184    116
 Device                           83,640   83,640              208    156
 ========================== ===== ======== ========== ======== ====== =======
 

@@ -80,7 +80,7 @@ Full-size runs, outside CI:
 The table below says what is met and what is open. Each figure names the run
 that made it. The model figures come from `runs/model_figures.md`, the unit
 timing from the `runs/ooc_*.md` records, the whole-board synthesis figures
-from `make test` on commit 15b32ae, and the placement figures from
+from `make test` on commit 54ff01e, and the placement figures from
 `runs/pnr_05.md`.
 
 | Item | State | Figure and run |
@@ -91,12 +91,12 @@ from `make test` on commit 15b32ae, and the placement figures from
 | Control protocol model check | met, outside CI | two Murphi models, `make model` |
 | Main path, Ethernet and snapshot RTL at full size | written, unit tests in CI | every unit has a testbench against the model or the specification |
 | Top-level testbench against the model | met for 27 of 28 cases, in CI | `training_drift`, which drifts faster than specification 9.4, is a known miss (item 14) |
-| Whole board fits the LFE5U-85F | met, checked in CI | 75,973 of 83,640 LUT slots (90.8%), 56,160 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 15b32ae) |
+| Whole board fits the LFE5U-85F | met, checked in CI | 75,948 of 83,640 LUT slots (90.8%), 56,165 flip-flops, 184 of 208 block RAMs, 116 of 156 multipliers (`make test` of 54ff01e) |
 | Finder pair at 107 MHz out of context | met on two of three seeds | 107.7 / 106.5 / 113.0 MHz, 33 to 41% above the 80 MHz clock (`ooc_finder` section 12) |
-| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 125.4 / 130.3 / 121.2 MHz on `sl_clk` (section 23), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
+| Other units at a third above their clock | met | hit receiver 129.6 / 133.5 / 132.9 MHz (`ooc_links` section 21), sector receiver 119.1 / 126.5 / 125.2 MHz on `sl_clk` (section 23), RGMII receive path 223 to 235 MHz on `rx_clk` and 588 to 706 MHz on its 250 MHz capture clock (`ooc_eth` section 6), `ooc_core`, `ooc_eth`, `ooc_snapshot` |
 | Legal placement of the whole board | met on seeds 1 and 2 of the board of 5c9a608 (87.0%), not run since | two passes, groups under 64 flip-flops masked, about 22,000 flip-flops moved a median of 2 tiles (`pnr_05`) |
 | Every clock met after place and route, hold too | not met | not routed: router2's overuse stops falling at about 73,000 wires (`pnr_05`, item 2) |
-| Every clock crossing listed and synchronized | met, checked in CI | 162 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of 15b32ae, `crossings_01`) |
+| Every clock crossing listed and synchronized | met, checked in CI | 165 transfers in 31 domain pairs against `flow/crossings.tsv` (`make test` of 54ff01e, `crossings_01`) |
 | Crossing delays bounded in routed delays | not met | checked on every seed by `make pnr-seeds`; the board does not route (item 2) |
 | Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter, the same with `TRAIN_LEN` written after lock (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 21) |
 | Sector link aligns at any forwarded-clock phase with jitter | met in simulation, in CI | `sector_jitter` and `sector_jitter_edge` align from power-up in 1,456 crossings; the unit sweep realigns 123,810 of 123,810 trials, +-50 ps included, within the 2,010 and 10,380 crossings of interface 3.3 (`runs/sector_realign.md`, item 17) |
@@ -109,8 +109,8 @@ from `make test` on commit 15b32ae, and the placement figures from
 | Capture rate at full load | model figure | 62.8 million words/s with late hits dropped (`model_figures`) |
 
 The whole-board synthesis figures come from the synthesis check of
-`make test` run on commit f0e56f2 in the CI trial below, whose RTL is that
-of the present main branch. The placement figures come
+`make test` run on commit 54ff01e, whose RTL is that of the present main
+branch. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
