@@ -407,3 +407,54 @@ found the document mismatches AR-6 to AR-8 and the test weakness AR-9.
        flip-flops and 276 of 24 to 63, and the first pass masks every group
        under 64.
      - ``placement_flow``, run records ``pnr_04`` and ``pnr_05``
+
+6. Review of the sector link alignment
+======================================
+
+The sector receiver's alignment was changed after runs with jitter on the
+sector lanes. The cases below were found by those runs, by the realignment
+sweep of the unit testbench and by the derivation of the bound
+(``runs/sector_realign.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SL-1
+     - A forwarded clock centred on the bits puts every lane edge 38 ps from
+       the point that tap 64 samples. With 50 ps of jitter the search at tap
+       64 never sees four good words in a row, the link never aligns, and
+       every candidate is answered unprocessed.
+     - high
+     - The search is tried at five taps a fifth of a bit apart, 320 judged
+       words each, and lanes whose edges spread over less than 625 ps leave
+       one tap clear (12.4, interface 3.3).
+     - ``sector_jitter``, ``sector_jitter_edge``, ``links_unit``
+       (``tb_sector_rx`` jitter checks), ``make -C tb/unit/links
+       sector_sweep``
+   * - SL-2
+     - At a clock phase of 1,550 ps with 50 ps of jitter an edge reaches tap
+       64 now and then, and the search passes there. Another lane's error
+       ends a lane's scan at its first step and leaves the lane on its edge,
+       and 4.7% of its words then fail without three in a row, so the link
+       stays up.
+     - medium
+     - A pass is confirmed on 124 more words, a scan edge needs two failed
+       words in a row, and the check runs 128 words (12.4). This makes the
+       outcome unlikely without ruling it out, which the README lists.
+     - ``make -C tb/unit/links sector_sweep`` (jitter parts),
+       ``links_unit``
+   * - SL-3
+     - The search's part of the realignment bound rested on a word-level
+       model that was not in the repository.
+     - low
+     - ``scripts/sector_search_model.py`` models the search over every word
+       phase, lane lag and tag (278 judged words), and
+       ``scripts/sector_realign_bound.py`` derives the bound from the RTL's
+       parameters. The model agreed with 543 searches of the RTL.
+     - ``sector_bound``
