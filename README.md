@@ -114,10 +114,10 @@ branch. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
-commit f0e56f2 (`bash .ci/run` in a fresh clone with an empty HOME), ended
-with 17 checks passed, 0 failed and 2 known misses, each failing with its
-listed line, in 8.9 minutes. Later commits change the README, the
-documents and `runs/` only.
+commit 7946728 (`bash .ci/run` in a fresh clone with an empty HOME), ended
+with 18 checks passed, 0 failed and 2 known misses, each failing with its
+listed line, in 14.0 minutes, and its synthesis gave the board figures
+above again. Later commits change the README and the documents only.
 
 ## 5. Known issues
 
@@ -267,10 +267,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
     makes early hits, so the 10-crossing comparison margin is covered only by
     a unit test. A core or SRAM reset between crossing last + 4 and the
     board's write of header words 3 and 4 is not modelled.
-13. **CI time.** `make test` takes about 8 to 12 minutes on this machine,
-    set by the synthesis of the whole board (8 to 11 minutes), which runs
-    beside the other checks (CI trials of 0133077, 1f73827, 48017d8, ee24e3a,
-    29ea4e2 and 481e6b0).
+13. **CI time.** `make test` takes about 8 to 14 minutes on this machine,
+    set by the synthesis of the whole board (8 to 11 minutes) and the planted
+    faults (9 to 13 minutes), which run beside the other checks (CI trials of
+    0133077, 1f73827, 48017d8, ee24e3a, 29ea4e2, 481e6b0 and 7946728).
 14. **Drift faster than the specified rate.** `training_drift_steps` (125 ps
     between windows) and `training_drift_slow` (200 ps a window across 1.28
     bits) pass with one or two slips per link and every frame as the model.
