@@ -332,7 +332,9 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
       check of 128 words make a lane left next to its edge unlikely, but do
       not rule it out. Such a lane gives scattered CRC errors that never come
       three in a row, so the link stays up and those words are answered
-      unprocessed. The benches check 200 crossings after alignment.
+      unprocessed. The benches check 200 crossings after alignment, and a
+      probe of 33,866 jitter trials that checked 2,000 crossings found no
+      wrong word (`runs/sector_realign.md`).
     - The simulation models sample at an instant, the jitter is uniform and
       white, and the forwarded clock has none, so the sampling window in the
       condition is not exercised.

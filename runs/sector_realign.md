@@ -193,16 +193,24 @@ The sweep took 9.6 minutes on 12 jobs. The 44 jitter checks cover the phases
 1,540 to 1,660 ps, 1,600 ps with 2 to 10 ps of jitter, and five cases whose
 lanes block taps 64, 89 and 39, or all four of 64, 89, 39 and 114, which a
 rule with three search taps fails. They were seen to fail on copies of the
-receiver of d01e5f9 with two or three search taps, slow scans, a lane set to its scan
-edge, a budget of 40 words and a FIFO read one crossing early.
+receiver of d01e5f9 with two or three search taps, slow scans, a lane set to
+its scan edge, a budget of 40 words and a FIFO read one crossing early.
+
+A probe on a copy of the bench with `CHECKED_AFTER` at 2,000 crossings,
+kept outside the repository and run with `sector_sweep.py --jitter 50`,
+found no wrong word in 33,866 trials: 12,096 at 1,530 to 1,580 ps and 1,620
+to 1,680 ps in 1 ps steps with one draw (seeds 11 to 14), 16,794 at 0 to
+3,100 ps in 10 ps steps with a draw per lane (seeds 21 and 22), and 4,976
+with the lanes lagged -625, 625 and -1,250 ps (seeds 23 and 24), in at
+most 2,751 crossings.
 
 ### Not run
 
 The simulation models have no setup and hold window, the jitter is uniform
 and white, and the forwarded clock has none. No run checks the word error
-rate over more than 200 crossings after alignment. The confirmation and the
+rate over more than 2,000 crossings after alignment. The confirmation and the
 second scan word make a lane left near its edge unlikely, but do not rule it
 out at a search tap that an edge reaches only rarely (specification 12.4).
-The longest realignment seen was 2,744 crossings, far inside the
+The longest realignment seen was 2,751 crossings, far inside the
 10,380-crossing bound, which assumes that every covered tap fails as late as
 it can.
