@@ -117,7 +117,7 @@ netlist. The other figures come from the runs named. The last CI trial, of
 commit 7946728 (`bash .ci/run` in a fresh clone with an empty HOME), ended
 with 18 checks passed, 0 failed and 2 known misses, each failing with its
 listed line, in 14.0 minutes, and its synthesis gave the board figures
-above again. Later commits change the README and the documents only.
+above again. Later commits change the README, the documents and `runs/` only.
 
 ## 5. Known issues
 
