@@ -858,7 +858,11 @@ Replay reads the header, loads ``RS_OFFSET``, the resynchronization state and
 the thread occupancy shifted to the replay start, and then injects every
 recorded seed at the seed manager input and every recorded hit at its link
 receiver output, each in its recorded core cycle plus a fixed offset. The live
-sector words and hits are ignored while replay is active. Every recorded
+sector words and hits are ignored while replay is active. At the SRAM pins a
+replay reads the four memory words of the header and then the memory words
+holding the capture words that header word 4 counts, each once and in address
+order, and no other word. Host memory reads can come between them, and a
+replay that stops early reads only a first part. Every recorded
 candidate with window start ``A - K >= Z1 + 10`` and output crossing
 ``A + L`` at or before the last crossing of capture is compared with its
 replayed frame. The 10 crossings cover hits presented up to 8 crossings

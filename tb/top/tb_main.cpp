@@ -166,34 +166,50 @@ class Bench {
       else boards_[board]->sector_lost(x);
     }
 
-    // second model with the tables the host leaves written, fed like board 0;
-    // TB_INJECT=tables:0 leaves the model's tables as loaded
+    // second model with the tables the host leaves written, fed like board 0,
+    // and one more for each group of writes with that group left out;
+    // TB_INJECT=tables:0 leaves the models' tables as loaded
     if (!st_.table_writes.empty()) {
-      edited_tables_ = tables_;
+      std::vector<std::string> groups = {""};
       for (auto& write : st_.table_writes)
-        if (inject_kind_ != "tables" && !write_table(&edited_tables_, write.first, write.second)) {
-          std::printf("  tb error: no model table at address %06x\n", write.first);
-          table_errors_++;
+        if (std::find(groups.begin(), groups.end(), write.group) == groups.end()) groups.push_back(write.group);
+      for (const std::string& left_out : groups) {
+        sf::Tables edited_tables = tables_;
+        for (auto& write : st_.table_writes) {
+          if (inject_kind_ == "tables" || (!left_out.empty() && write.group == left_out)) continue;
+          if (!write_table(&edited_tables, write.address, write.word) && left_out.empty()) {
+            std::printf("  tb error: no model table at address %06x\n", write.address);
+            table_errors_++;
+          }
         }
-      edited_ = std::make_unique<sf::Board>(st_.registers, edited_tables_);
-      for (const ClockGap& gap : st_.clock_gaps)
-        edited_->clock_loss(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
-      for (const ClockGap& gap : st_.core_resets)
-        edited_->core_reset(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
-      for (int64_t x = 0; x < st_.end_crossing; x++) {
-        if (board_of(x) != 0) continue;
-        if (st_.sector_word_sent[x]) edited_->sector(x, st_.sector_words[x]);
-        else edited_->sector_lost(x);
+        edited_.emplace_back(std::make_unique<sf::Board>(st_.registers, edited_tables));
+        edited_left_out_.push_back(left_out);
+      }
+      for (auto& edited : edited_) {
+        for (const ClockGap& gap : st_.clock_gaps)
+          edited->clock_loss(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
+        for (const ClockGap& gap : st_.core_resets)
+          edited->core_reset(gap.first_crossing, int(gap.end_crossing - gap.first_crossing));
+        for (int64_t x = 0; x < st_.end_crossing; x++) {
+          if (board_of(x) != 0) continue;
+          if (st_.sector_word_sent[x]) edited->sector(x, st_.sector_words[x]);
+          else edited->sector_lost(x);
+        }
       }
     }
   }
 
   // road entries, bits 31:0 at the even address and 59:32 at the odd one,
-  // and layer heights, 12 bits signed
+  // layer heights, 12 bits signed, and r-t entries, 9 bits
   static bool write_table(sf::Tables* tables, uint32_t address, uint32_t word) {
     if (address >= kTableLayerHeight && address < kTableLayerHeight + 0x8 * sf::kStations) {
       uint32_t offset = address - kTableLayerHeight;
       tables->zq[offset / 8][offset % 8] = int16_t(uint16_t(word << 4)) >> 4;
+      return true;
+    }
+    if (address >= kTableRt && address < kTableRt + 0x800 * sf::kStations) {
+      uint32_t offset = address - kTableRt;
+      tables->rt[offset / 0x800][offset % 0x800] = uint16_t(word & 0x1ff);
       return true;
     }
     if (address < kTableRoad || address >= kTableRoad + 0x200 * sf::kStations) return false;
@@ -407,12 +423,14 @@ class Bench {
     }
 
     // From tables_from on board 0 is answered by the model with the written
-    // tables. The written entry must change some of those frames, or the
-    // comparison could not tell whether the write landed.
-    if (edited_) {
+    // tables. The writes must change some of those frames, and so must each
+    // group of them, or the comparison could not tell whether it landed.
+    if (!edited_.empty()) {
+      std::map<int64_t, sf::OutputFrame> written;
+      for (auto& entry : edited_[0]->run_until(last))
+        if (entry.first >= st_.tables_from) written[entry.first] = entry.second;
       uint64_t changed = 0;
-      for (auto& entry : edited_->run_until(last)) {
-        if (entry.first < st_.tables_from) continue;
+      for (auto& entry : written) {
         auto original = model[0].find(entry.first);
         if (original != model[0].end() && original->second.bits() != entry.second.bits()) changed++;
         model[0][entry.first] = entry.second;
@@ -420,8 +438,21 @@ class Bench {
       std::printf("  written tables: model frames from crossing %" PRId64 " on, %" PRIu64
                   " differ from the loaded tables\n", st_.tables_from, changed);
       if (changed == 0 || st_.tables_from < 0) {
-        std::printf("  tb error: the written table changes no model frame\n");
+        std::printf("  tb error: the written tables change no model frame\n");
         failures++;
+      }
+      for (size_t g = 1; g < edited_.size(); g++) {
+        uint64_t differ = 0;
+        for (auto& entry : edited_[g]->run_until(last)) {
+          auto kept = written.find(entry.first);
+          if (kept != written.end() && kept->second.bits() != entry.second.bits()) differ++;
+        }
+        std::printf("  written tables: %" PRIu64 " frames differ without the %s writes\n", differ,
+                    edited_left_out_[g].c_str());
+        if (differ == 0) {
+          std::printf("  tb error: the %s writes change no model frame\n", edited_left_out_[g].c_str());
+          failures++;
+        }
       }
     }
     failures += table_errors_ + phase_errors_;
@@ -612,6 +643,7 @@ class Bench {
     if (duplicates_) std::printf("  %" PRIu64 " crossings held two frame starts\n", duplicates_);
     if (excluded) std::printf("  %" PRIu64 " crossings excluded at clock stops\n", excluded);
     failures += check_captures(print_limit);
+    failures += check_replay_reads(print_limit);
     if (!quiet_windows_.empty())
       std::printf("  %zu windows of quiet lanes, %" PRIu64 " crossings without a frame in them\n",
                   quiet_windows_.size(), quiet);
@@ -884,7 +916,7 @@ class Bench {
       x = crossing_of(results_[step].reply_ps) + 2;
       run.earliest = crossing_of(results_[step].end_ps);
       board.sram_reset(x);
-      if (edited_) edited_->sram_reset(x);
+      for (auto& edited : edited_) edited->sram_reset(x);
     }
     if (x < 0) {
       std::printf("  capture at %06x: %s not placed\n", capture.base, capture.reset_label.c_str());
@@ -1102,6 +1134,65 @@ class Bench {
     return failures;
   }
 
+  // ---- replay reads at the pins ----
+  // A replay reads the four memory words of the header and then the memory
+  // words of the capture words that header word 4 counts, each once, in
+  // address order, and no other word. A replay that runs to its end reads
+  // all of them, one that stops early the first part. The reads of a replay
+  // are those from its start request to the next start of a capture or
+  // replay, and no host memory request may fall among them.
+  static bool snapshot_start(const Request& request) {
+    return request.opcode == kOpWrite && request.address == kRegSnapshotCtrl && !request.data.empty() &&
+           (request.data[0] == 1 || request.data[0] == 3);
+  }
+
+  int check_replay_reads(int print_limit) {
+    int failures = 0;
+    for (size_t k = 0; k < st_.captures.size(); k++) {
+      const Capture& capture = st_.captures[k];
+      if (capture.replay_label.empty()) continue;
+      size_t step = st_.host.size();
+      for (size_t i = 0; i < st_.host.size(); i++)
+        if (st_.host[i].label == capture.replay_label) step = i;
+      if (step == st_.host.size() || !results_[step].sent) {
+        std::printf("  tb error: replay step \"%s\" not sent\n", capture.replay_label.c_str());
+        failures++;
+        continue;
+      }
+      int64_t from = results_[step].sent_ps, until = INT64_MAX;
+      for (size_t i = step + 1; i < st_.host.size() && until == INT64_MAX; i++)
+        if (results_[i].sent && snapshot_start(st_.host[i].request)) until = results_[i].sent_ps;
+      for (size_t i = 0; i < st_.host.size(); i++)
+        if (results_[i].sent && results_[i].sent_ps >= from && results_[i].sent_ps < until &&
+            (st_.host[i].request.address >> 24) == (kMemorySpace >> 24)) {
+          std::printf("  tb error: host memory request \"%s\" among the reads of the %s\n",
+                      st_.host[i].label.c_str(), capture.replay_label.c_str());
+          failures++;
+        }
+
+      uint32_t count = uint32_t(field(sram_word((capture.base + 4) & 0x1fffff), 20, 0));
+      uint32_t first = (capture.base >> 1) & 0xfffff, words = 4 + (count + 1) / 2;
+      uint64_t reads = 0, wrong = 0;
+      for (const auto& read : sram_reads_) {
+        if (read.first < from || read.first >= until) continue;
+        uint32_t want = (first + uint32_t(reads)) & 0xfffff;
+        if (reads >= words || read.second != want) {
+          if (wrong++ < uint64_t(print_limit))
+            std::printf("  %s: read %" PRIu64 " of memory word %05x at %" PRId64 " ps, %s\n",
+                        capture.replay_label.c_str(), reads, read.second, read.first,
+                        reads >= words ? "beyond the snapshot" : "out of order");
+        }
+        reads++;
+      }
+      bool short_read = capture.replay_whole && reads < words;
+      std::printf("  %s: %" PRIu64 " memory reads, the header and %u capture words span %u, %" PRIu64
+                  " out of order or beyond%s\n", capture.replay_label.c_str(), reads, count, words, wrong,
+                  capture.replay_whole ? "" : ", a first part allowed");
+      if (wrong || short_read) failures++;
+    }
+    return failures;
+  }
+
   // COMPARED expected after the replay step named: the model's counts of
   // every replay up to it
   uint64_t compared_through(const std::string& label) const {
@@ -1191,6 +1282,7 @@ class Bench {
   void sram_edge(const SramPins& pins) {
     for (int k = 2; k > 0; k--) sram_history_[k] = sram_history_[k - 1];
     sram_history_[0] = pins.command;
+    if (pins.command.valid && !pins.command.write) sram_reads_.emplace_back(now_ps_, pins.command.address);
     const SramCommand& late = sram_history_[2];
     if (late.valid && late.write) {
       if (!pins.driving) sram_bad_write_++;
@@ -1257,7 +1349,8 @@ class Bench {
             captures_[size_t(aborted)].model = board.capture_stop(x);
             captures_[size_t(aborted)].modelled = true;
           }
-          if (edited_ && edited_->host_run(x, false) != ok) ok = false;
+          for (auto& edited : edited_)
+            if (edited->host_run(x, false) != ok) ok = false;
           // the reply comes once the drain of L crossings has ended;
           // TB_INJECT=drain:0 takes it as L crossings earlier
           if (crossing_of(result.reply_ps) - (inject_kind_ == "drain" ? registers.latency : 0) <
@@ -1269,7 +1362,8 @@ class Bench {
           break;
         case HostStep::kRunStart:
           ok = board.host_run(x, true);
-          if (edited_ && edited_->host_run(x, true) != ok) ok = false;
+          for (auto& edited : edited_)
+            if (edited->host_run(x, true) != ok) ok = false;
           if (quiet_end_ > 0 && x + registers.window_offset + 8 >= quiet_end_) {
             std::printf("  tb error: running again from crossing %" PRId64 ", too late for the quiet"
                         " crossings that end at %" PRId64 "\n", x + 1, quiet_end_);
@@ -1285,7 +1379,8 @@ class Bench {
           if (address == kRegTrainStart) registers.train_start = int(value);
           if (address == kRegTrainLen) registers.train_len = int(value);
           ok = board.host_write(x, registers);
-          if (edited_ && edited_->host_write(x, registers) != ok) ok = false;
+          for (auto& edited : edited_)
+            if (edited->host_write(x, registers) != ok) ok = false;
           break;
         }
         default:
@@ -1343,7 +1438,7 @@ class Bench {
                   stop.first_crossing, back - 1, aligned, aligned - back);
       for (int64_t x = back; x < aligned; x++) {
         boards_[0]->sector_lost(x);
-        if (edited_) edited_->sector_lost(x);
+        for (auto& edited : edited_) edited->sector_lost(x);
       }
     }
     return failures;
@@ -1417,12 +1512,12 @@ class Bench {
       return 1;
     }
     boards_[0]->core_reset(0, int(released));
-    if (edited_) edited_->core_reset(0, int(released));
+    for (auto& edited : edited_) edited->core_reset(0, int(released));
     compare_from_ = released + latency;
     int64_t lost_end = aligned < 0 ? st_.end_crossing : aligned;
     for (int64_t x = released; x < lost_end; x++) {
       boards_[0]->sector_lost(x);
-      if (edited_) edited_->sector_lost(x);
+      for (auto& edited : edited_) edited->sector_lost(x);
     }
     if (aligned < 0) {
       std::printf("  sector link not aligned within %" PRId64 " crossings of the core release: first"
@@ -1492,10 +1587,10 @@ class Bench {
                   first, aligned);
       for (int64_t x = first; x < aligned; x++) {
         boards_[0]->sector(x, st_.sector_words[x] ^ 1u);
-        if (edited_) edited_->sector(x, st_.sector_words[x] ^ 1u);
+        for (auto& edited : edited_) edited->sector(x, st_.sector_words[x] ^ 1u);
       }
       boards_[0]->sector_aligned(aligned);
-      if (edited_) edited_->sector_aligned(aligned);
+      for (auto& edited : edited_) edited->sector_aligned(aligned);
     }
     return failures;
   }
@@ -1573,7 +1668,7 @@ class Bench {
     counted_from_ = end;
     reset_placed_[hold] = start;
     boards_[0]->core_reset(start, int(end - start));
-    if (edited_) edited_->core_reset(start, int(end - start));
+    for (auto& edited : edited_) edited->core_reset(start, int(end - start));
     return 0;
   }
 
@@ -1684,7 +1779,8 @@ class Bench {
       last_cycle[f.link] = cycle0;
       int board = board_of(floor_div(cycle0, 2));
       if (board >= 0) boards_[board]->link_frame(f.link, cycle0, f.frame);
-      if (board == 0 && edited_) edited_->link_frame(f.link, cycle0, f.frame);
+      if (board == 0)
+        for (auto& edited : edited_) edited->link_frame(f.link, cycle0, f.frame);
     }
     if (disordered) failures++;
     return failures;
@@ -1958,7 +2054,8 @@ class Bench {
           int board = board_of(floor_div(cycle0, 2));
           if (board >= 0)
             boards_[board]->link_frame(int(e.arg), cycle0, frame);
-          if (board == 0 && edited_) edited_->link_frame(int(e.arg), cycle0, frame);
+          if (board == 0)
+            for (auto& edited : edited_) edited->link_frame(int(e.arg), cycle0, frame);
         }
         schedule(link.next_time_ps(), kHit, e.arg);
         break;
@@ -2255,8 +2352,10 @@ class Bench {
   std::priority_queue<Event, std::vector<Event>, std::greater<Event>> events_;
   std::vector<std::unique_ptr<HitLink>> links_;
   std::vector<std::unique_ptr<sf::Board>> boards_;
-  sf::Tables edited_tables_;
-  std::unique_ptr<sf::Board> edited_;
+  // models with the written tables, all of them first, then each without
+  // one group of writes
+  std::vector<std::unique_ptr<sf::Board>> edited_;
+  std::vector<std::string> edited_left_out_;
   int table_errors_ = 0;
   int phase_errors_ = 0;
   std::map<int64_t, PinFrame> frames_;
@@ -2307,6 +2406,7 @@ class Bench {
   std::vector<CaptureRun> captures_;
   std::vector<uint64_t> sram_low_, sram_high_;
   SramCommand sram_history_[3];
+  std::vector<std::pair<int64_t, uint32_t>> sram_reads_;  // time, memory word
   uint64_t sram_out_low_ = 0, sram_out_high_ = 0;
   SramPins sram_before_;
   std::deque<std::pair<int64_t, bool>> sram_bus_changes_;  // time, devices driving from then

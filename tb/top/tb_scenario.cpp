@@ -181,6 +181,22 @@ class Builder {
       track(station, window, seed, shape);
   }
 
+  // the r-t entry of a station that most track hits of the candidates of
+  // crossings first to end - 1 used
+  int busiest_rt_entry(int station, int64_t first, int64_t end) const {
+    std::map<int, int> uses;
+    for (const RtUse& use : rt_uses_)
+      if (use.station == station && use.window >= first - window_offset_ && use.window < end - window_offset_)
+        uses[use.entry]++;
+    int best = 0, most = 0;
+    for (auto& entry : uses)
+      if (entry.second > most) {
+        best = entry.first;
+        most = entry.second;
+      }
+    return best;
+  }
+
   // Spreads the roads over the chambers: of a few draws the one whose links
   // carry the fewest track hits so far, so that no link runs above its rate.
   void random_candidate(int64_t x, bool with_track = true) {
@@ -605,6 +621,7 @@ class Builder {
       if (drift > kMaxDriftFine) continue;
       hit(near->link, near->tube, window * 32 + drift + near->t0, width(rng_));
       track_load_[near->link]++;
+      rt_uses_.push_back({window, station, chamber * 512 + index});
     }
   }
 
@@ -633,6 +650,12 @@ class Builder {
   std::vector<double> chamber_low_, chamber_high_;
   std::vector<int> good_regions_;
   std::array<int64_t, sf::kLinks> track_load_{};
+  struct RtUse {
+    int64_t window;
+    int station;
+    int entry;
+  };
+  std::vector<RtUse> rt_uses_;
 };
 
 // ---------------------------------------------------------------------------
@@ -1531,14 +1554,14 @@ bool build_case(const std::string& name, const CaseOptions& options,
 
   if (name == "configure_state") {
     // DR-6: a road entry written while running is refused and changes no
-    // frame. In the configure state it and the inner layer heights are
-    // written and kept, and the frames after RUN = 1 are compared with a
-    // model built with the new tables. The
+    // frame. In the configure state it, the inner layer heights and one r-t
+    // entry of each station are written and kept, and the frames after
+    // RUN = 1 are compared with a model built with the new tables. The
     // first write after RUN = 1 meets the running state. Candidates stay
     // away from the run-state changes (quiet_end).
     int64_t running_write = up + 400;
     int64_t config = up + 1000;
-    int64_t resume = config + 2200;
+    int64_t resume = config + 2500;
     int64_t end_words = resume + (long_run ? 4000 : 900);
     b.set_end(end_words + tail + 200);
     b.resync(up);
@@ -1558,7 +1581,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
     uint32_t road_high = kTableRoad + 2 * uint32_t(region) + 1;
     uint32_t original = uint32_t(tables.road[0][size_t(region)] >> 32);
     uint32_t changed = original ^ 0x4000;  // pos0 moved by 1 mm
-    st->table_writes.push_back({road_high, changed});
+    st->table_writes.push_back({road_high, changed, "road"});
     st->tables_from = resume;
 
     // Only the layer height and chi-square tables have a read path. A read
@@ -1599,8 +1622,19 @@ bool build_case(const std::string& name, const CaseOptions& options,
     // fit inverse table exact, and the height sum tables are filled again.
     for (uint32_t layer = 0; layer < 8; layer++) {
       uint32_t moved = uint32_t(tables.zq[0][layer] + 4) & 0xfff;
-      st->table_writes.push_back({kTableLayerHeight + layer, moved});
+      st->table_writes.push_back({kTableLayerHeight + layer, moved, "layer height"});
       st->host.push_back(write_step(config, kTableLayerHeight + layer, moved, "layer height in configure"));
+    }
+    // In each station the r-t entry that most track hits after RUN = 1 use
+    // moves by 1 mm, outward unless that leaves the 9 bits.
+    for (int station = 0; station < sf::kStations; station++) {
+      int entry = b.busiest_rt_entry(station, resume, end_words);
+      uint32_t radius = tables.rt[size_t(station)][size_t(entry)];
+      uint32_t moved = radius + 32 <= 0x1ff ? radius + 32 : radius - 32;
+      uint32_t address = kTableRt + 0x800 * uint32_t(station) + uint32_t(entry);
+      std::string group = "station " + std::to_string(station) + " r-t";
+      st->table_writes.push_back({address, moved, group});
+      st->host.push_back(write_step(config, address, moved, group + " write in configure"));
     }
     HostStep start = host_step(config, kOpRunState, kRegRun, {1}, {kOk}, "run state 1");
     start.model = HostStep::kRunStart;
@@ -1752,6 +1786,7 @@ bool build_case(const std::string& name, const CaseOptions& options,
     capture.model = false;
     capture.compared = false;
     capture.replay_label = "replay of capture 1";
+    capture.replay_whole = false;
     st->captures.push_back(capture);
     return true;
   }

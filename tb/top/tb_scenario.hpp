@@ -47,6 +47,13 @@ struct SectorGlitch {
   int bits;
 };
 
+// A table word written by the host
+struct TableWrite {
+  uint32_t address;
+  uint32_t word;
+  std::string group;
+};
+
 // Coverage the case must reach, read from the model's counters
 struct CounterFloor {
   std::string name;
@@ -91,10 +98,12 @@ struct SlipRead {
 // capture crossings Z0 to the last one, and with model set every word must
 // equal the model's snapshot. A replay of it is the host step replay_label,
 // and it counts in COMPARED what the model's replay compares, or nothing
-// when compared is false. A capture with reset_label is cut off by the
-// core reset (kResetHold) or SRAM reset (kSramReset) of that host step,
-// in its seed tail when tail_reset is set: header words 3 and 4 must stay
-// as written at Z1 and the words written must be the start of the model's.
+// when compared is false. The replay reads the whole snapshot at the pins,
+// or a first part of it when replay_whole is false. A capture with
+// reset_label is cut off by the core reset (kResetHold) or SRAM reset
+// (kSramReset) of that host step, in its seed tail when tail_reset is set:
+// header words 3 and 4 must stay as written at Z1 and the words written
+// must be the start of the model's.
 struct Capture {
   enum End { kCount, kStop, kAbort };
   std::string start_label;
@@ -106,6 +115,7 @@ struct Capture {
   bool model = true;
   std::string replay_label;
   bool compared = true;
+  bool replay_whole = true;
   std::string reset_label;
   bool tail_reset = false;
 };
@@ -145,8 +155,9 @@ struct Stimulus {
   std::vector<Capture> captures;
   int64_t quiet_end = -1;  // end of the crossings kept free of candidates
   // Table words written in the configure state and kept. A second model
-  // built with them answers the output crossings from tables_from on.
-  std::vector<std::pair<uint32_t, uint32_t>> table_writes;  // address, word
+  // built with them answers the output crossings from tables_from on, and
+  // the writes of each group must change some of its frames.
+  std::vector<TableWrite> table_writes;
   int64_t tables_from = -1;
   // the host clears the counters before this crossing and after every event
   // that the model counts up to it, -1 none
