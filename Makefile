@@ -6,7 +6,7 @@
 SEED  ?= 1
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint synth pack pnr pnr-seeds release model figures tables clean
+.PHONY: test lint synth pack pnr pnr-seeds release probes model figures tables clean
 
 # top-level cases of CI; training_drift and counter_readback run as their own checks
 TOP_CASES = nominal full_load thread_saturation finder_worst_case resync_in_flight \
@@ -64,6 +64,10 @@ pnr-seeds: synth
 release: test pnr-seeds
 	tb/top/run.sh --long
 	$(MAKE) -C tb/unit/links sector_sweep
+	python3 scripts/mutate.py probe
+
+probes:
+	python3 scripts/mutate.py probe
 
 model:
 	$(MAKE) -C formal model

@@ -7,10 +7,12 @@
   mutate.py draw --seed N [--count K]   draw K new rows into tests/mutants.tsv
   mutate.py run [ID ...]                run every row (or the named ones)
   mutate.py prune                       remove the rows whose line is gone, renumber moved ones
+  mutate.py probe [ID ...]              run the written faults of tests/cases/fault_probes.tsv
 
 A row names a file, a line, the operator applied and the check that must
 fail on the faulty copy. Rows are only added by draws. A row leaves the table
-only when its line is gone (prune) or its copy does not build.
+only when its line is gone (prune) or its copy does not build. The probe
+table holds faults written by hand in the same columns, run outside CI.
 """
 
 import os
@@ -23,6 +25,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants.tsv")
+PROBES = os.path.join(ROOT, "tests", "cases", "fault_probes.tsv")
 EQUIVALENT = os.path.join(ROOT, "tests", "mutants_equivalent.tsv")
 WORK = os.path.join(ROOT, "build", "mutants")
 
@@ -91,15 +94,15 @@ def files_of(target):
     return sorted(found)
 
 
-def read_table():
+def read_table(table=TABLE):
     rows = []
-    if os.path.exists(TABLE):
-        for line in open(TABLE):
+    if os.path.exists(table):
+        for line in open(table):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 7:
-                sys.exit(f"mutate: bad row in {TABLE}: {line!r}")
+                sys.exit(f"mutate: bad row in {table}: {line!r}")
             rows.append(fields)
     return rows
 
@@ -172,16 +175,17 @@ def locate(lines, number, original):
     return matches[0] if len(matches) == 1 else None
 
 
-def run(selected):
-    rows = read_table()
+def run(selected, table=TABLE):
+    drawn = table == TABLE
+    rows = read_table(table)
     if not rows:
-        sys.exit("mutate: no rows in tests/mutants.tsv")
+        sys.exit(f"mutate: no rows in {os.path.relpath(table, ROOT)}")
     caught = 0
     escaped = []
     gone = []
     live = []
     equivalent = {}
-    if os.path.exists(EQUIVALENT):
+    if drawn and os.path.exists(EQUIVALENT):
         for line in open(EQUIVALENT):
             if line.strip() and not line.startswith("#"):
                 identifier, reason = line.rstrip("\n").split("\t", 1)
@@ -247,7 +251,9 @@ def run(selected):
           f"{len(equivalent)} equivalent")
     if escaped:
         sys.exit(1)
-    if not selected:
+    if not drawn and gone:
+        sys.exit("mutate: a probe's line is gone; write the probe again for the present line")
+    if drawn and not selected:
         constraints = [path for path in live if path.endswith(".lpf")]
         if len(live) < 3 or not constraints:
             sys.exit("mutate: fewer than three live faults, or none in the constraints; draw more")
@@ -284,6 +290,8 @@ def main():
         run(set(sys.argv[2:]))
     elif sys.argv[1] == "prune":
         prune()
+    elif sys.argv[1] == "probe":
+        run(set(sys.argv[2:]), PROBES)
     else:
         sys.exit(__doc__)
 

@@ -36,7 +36,7 @@ gigabit Ethernet. The device is an LFE5U-85F, speed grade 8, CABGA554.
 | `constraints/` | the LPF with every pin and I/O type |
 | `flow/` | synthesis, packing, place and route, out-of-context runs |
 | `scripts/` | checks and generators |
-| `tests/` | planted-fault table, known misses, protocol test cases |
+| `tests/` | planted-fault table, written fault probes, known misses, protocol test cases |
 
 ## 3. Build and test
 
@@ -68,10 +68,11 @@ Full-size runs, outside CI:
 |---|---|
 | `make pnr SEED=1` | place and route in two passes (`flow/pnr.sh`) with the committed seed, timing and crossing checks |
 | `make pnr-seeds` | seeds 1 to 4 side by side (`flow/pnr_seeds.sh`), timing checked on all four and crossings on each; fails when a seed does not finish or any check fails |
-| `make release` | `make test`, the four seeds, the full-length testbench runs and the sector realignment sweep |
+| `make release` | `make test`, the four seeds, the full-length testbench runs, the sector realignment sweep and the written faults |
 | `make -C tb/unit/eth ooc` | the RGMII receive path placed and routed on its board pins, seeds 1 to 3 (`runs/ooc_eth.md` section 6) |
 | `make -C tb/unit/links sweep` | the drift sweep of the hit receiver, `tb_hit_slow` over rates, start phases, seeds and jitter (`tb/unit/links/drift_sweep.py`) |
 | `make -C tb/unit/links sector_sweep` | the realignment sweep of the sector receiver, `tb_sector_rx` over forwarded-clock phases, the 27 lane lags, idle tags, four kinds of loss and +-50 ps of lane jitter (`tb/unit/links/sector_sweep.py`, `runs/sector_realign.md`) |
+| `make probes` | the faults written in `tests/cases/fault_probes.tsv`, each planted in a copy of the design with the check that must fail on it (`scripts/mutate.py probe`, `runs/fault_probes.md`) |
 | `make model` | the Murphi model checks (Debian package `rumur`) |
 | `make figures` | the model figures of `runs/model_figures.md` |
 
@@ -101,7 +102,7 @@ from `make test` on commit 54ff01e, and the placement figures from
 | Hit links follow 200 ps of drift a window (specification 9.4) | not met at every phase | steady drift followed from every start phase up to 200 ps a window without jitter and up to 150 ps with 300 ps of jitter, 20 of 150 runs fail at 200 ps with it, and a reversing drift at 200 ps fails in 2 of 104 runs without jitter, the same with `TRAIN_LEN` written after lock (`tb_hit_slow` sweep, item 9, `ooc_links` sections 18 to 21) |
 | Sector link aligns at any forwarded-clock phase with jitter | met in simulation, in CI | `sector_jitter` and `sector_jitter_edge` align from power-up in 1,456 crossings; the unit sweep realigns 123,810 of 123,810 trials, +-50 ps included, within the 2,010 and 10,380 crossings of interface 3.3 (`runs/sector_realign.md`, item 17) |
 | Latency L at most 60 crossings, fixed | met in simulation | every compared frame at X + L in the top-level cases |
-| Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM (`snapshot_top`) |
+| Snapshot capture and replay at the top level | met in simulation, in CI | `snapshot_seeds`, `snapshot_restart`, `snapshot_overflow`, `snapshot_reset` against the model and a model of the SRAM, and every replay read at the SRAM pins (`snapshot_top`, `fault_probes`) |
 | SRAM timing budget at 120 MHz | met with assumed figures | read hold 0.51 ns, read setup 0.72 ns (`doc/sram_timing.rst`, `sram_clock`, item 6) |
 | RGMII timing budget | met with assumed figures, PHY without receive clock delay | receive setup 0.25 ns, hold 0.15 ns; transmit setup 0.05 ns, hold 0.15 ns (`doc/rgmii_timing.rst`, `ooc_eth` section 6, item 22) |
 | Segment efficiency and resolution | model figure | 73 to 83% at light load, 16 to 20% at full load; 70 to 91 um, 1.25 to 1.30 mrad (`model_figures`) |
@@ -400,3 +401,10 @@ with its reason. `tests/known_failures.txt` names the CI checks among them.
 23. **Values that are not allowed are not refused.** `OUTPUT_DELAY = 3` and
     `CAPTURE_CROSSINGS = 0` are not allowed (interface 11.4) but are
     accepted with the OK status.
+24. **Table writes without a top-level case.** The top-level cases write
+    road entries, layer heights and one r-t entry of each station through
+    the register port (`configure_state`). No case writes a tube map, fit
+    inverse or root entry, so a fault in the register port's decode of
+    those addresses would show in no test. Each table's own write port is
+    tested in its unit testbench (tube map in `tb_calib`, r-t and fit
+    inverse in `tb_finder`, road and root in the seed manager test).
