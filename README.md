@@ -115,10 +115,10 @@ branch. The placement figures come
 from `flow/pnr.sh` of d278d16 to 599320d on the netlist of 5c9a608, with the
 options that `runs/pnr_05.md` names, and no placement has run on a later
 netlist. The other figures come from the runs named. The last CI trial, of
-commit 7946728 (`bash .ci/run` in a fresh clone with an empty HOME), ended
+commit 45cbdb5 (`bash .ci/run` in a fresh clone with an empty HOME), ended
 with 18 checks passed, 0 failed and 2 known misses, each failing with its
 listed line, in 14.0 minutes, and its synthesis gave the board figures
-above again. Later commits change the README, the documents and `runs/` only.
+above again. Later commits change the README only.
 
 ## 5. Known issues
 
