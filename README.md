@@ -125,13 +125,14 @@ above again. Later commits change the README only.
 Missed targets, failing tests and parts not built are listed below, each
 with its reason. `tests/known_failures.txt` names the CI checks among them.
 
-1. **The finders are well above their estimate.** The board fits at 90.5%
-   of the LUT slots, but the six finder pairs take about 46,600 slots against
-   the requirement's estimate of 27,600 for twelve finders, because the fit
-   keeps eight residual and square lanes (three dependent 8-cycle fits fill
-   the 26 cycles left after selection). Every other unit is within about
-   twice its estimate (specification 11.2). The fill leaves about 8,000
-   slots for the per-tube rate counters and masks that follow the release.
+1. **The finders are well above their estimate.** The board fits (section
+   4 and specification 11.2 give the fill), but the six finder pairs take
+   about 46,600 slots against the requirement's estimate of 27,600 for
+   twelve finders, because the fit keeps eight residual and square lanes
+   (three dependent 8-cycle fits fill the 26 cycles left after selection).
+   Every other unit is within about twice its estimate (specification
+   11.2). The synthesis of 54ff01e leaves about 7,700 slots for the
+   per-tube rate counters and masks that follow the release.
 2. **The whole board is placed but not routed.** nextpnr gives the eight
    flip-flops of a logic tile one clock and one LSR net. The finder and hit
    receiver changes of 0ee7607 and d3046ef cut the clock and reset groups
